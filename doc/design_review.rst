@@ -1,0 +1,195 @@
+==========================
+Pamba-SMG Design Review
+==========================
+
+The architecture of Pamba-SMG (its floorplan, power grid, clocking, arithmetic,
+cycle budget and the ordering rules at its streams and registers) was reviewed
+twice before design work, by reading and calculation against the requirements,
+the SRAM views and the standard-cell Liberty. Each finding has a failing case
+that can be shown. Findings R1 to R12 come from the first review of the plan,
+and S1 to S6 from the second, which worked the stream, staging and register
+orderings through step by step. The Pamba-SMG Specification and the Pamba-SMG
+Interface Specification contain every fix.
+
+
+1 Findings
+==========
+
+The findings are listed below with the bench or flow run that covers each. The
+bench runs are named by their test argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 29 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The response and staging memories were rotated. Their met4 supply strips
+       then ran parallel to the met5 straps under a met4 obstruction, so VPWR
+       could not be reached. The banks' port sides were misstated, and a 60 um
+       channel had to carry about 74 nets and 64 capture flops.
+     - critical
+     - Every macro in R0, MX, MY or R180, writer on the port 0 side and reader
+       on the port 1 side. Bank column in alternating R0 and MX with channels of
+       about 40 um at the ends and 85 um between banks.
+     - flow: floorplan with the power grid and the grid check on both nets, CI
+       check of macro orientation and channel widths, sign-off grid and LVS
+   * - R2
+     - ``axi_clk`` at 23.529 ns against a core period of 11.764 ns left STA no
+       common period and a 0.001 ns setup window on every crossing.
+     - critical
+     - ``axi_clk`` is exactly 23.528 ns in every constraint and limit.
+     - flow: timing report of a ``core_clk`` to ``axi_clk`` path shows an
+       11.764 ns relationship, and sign-off timing
+   * - R3
+     - At full scale a lag-0 term reaches 2^31, so 31 terms (6.66e10) wrap the
+       36-bit accumulator (3.44e10) and the diagonal turns negative without
+       saturating.
+     - critical
+     - Each product is rounded by one bit ahead of the accumulator, bounding the
+       sum by 31 x 2^30.
+     - bench: full-scale run against the model, a bounded proof that a lane never
+       wraps (smtbmc with z3), and the model tests
+   * - R4
+     - One register copy of code k served the Gram jobs, but from code 3 on the
+       jobs run behind the convolver, so later jobs multiplied against the wrong
+       code. The copy reloads were missing from the port budget.
+     - major
+     - Each job reloads its copy from the response memory, with the port
+       schedule fixed cycle by cycle. A single-beam update takes its copy from
+       the convolver and balances lanes by MAC. Estimates restated at about
+       3,430 and 430 cycles.
+     - bench: test=workload compares every entry with the model and reports
+       the full and single-beam cycle figures against their goals
+   * - R5
+     - Weight blocks named only a set. In slot-major traffic the next
+       carrier-sector's set overwrote a set still being read, and a single-beam
+       block for another carrier-slot was applied to the wrong one.
+     - major
+     - Weight blocks carry their carrier-slot. The ingest tracks each set's
+       carrier-slot and state and holds ``bw_ready`` rather than overwrite a set
+       in use. A single-beam block for another carrier-slot is refused and
+       counted.
+     - bench: test=weights with two carrier-sectors back to back, the next set
+       sent during combining, and matching and non-matching single-beam blocks
+   * - R6
+     - A core reset at beat 600 of a channel block let beat 600 be written as
+       beat 0, and a half-written bank could be marked complete.
+     - major
+     - Both input streams mark first and last beats. After a reset the ingest
+       drops beats up to the next first beat and counts the lost block.
+     - bench: test=resets with a core reset of minimum length at beat 600 and
+       between blocks
+   * - R7
+     - An asynchronous AXI reset during the sequencer's capture cleared part of
+       a table between core edges, so an update ran on a torn entry and a
+       capture flop could go metastable.
+     - major
+     - Flops read by the other domain are cleared synchronously. The whole
+       entry is captured at one core edge, and a registered AXI reset state
+       blocks new updates.
+     - bench: test=resets with the AXI reset in each core cycle of a capture
+       and of a status read, on RTL and netlist
+   * - R8
+     - A one-cycle core event launched at an edge aligned with ``axi_clk`` was
+       gone before the next ``axi_clk`` edge, so counters and the B1 flag
+       missed it. A B1 spare flop behind a closed clock gate would miss the
+       clear.
+     - major
+     - Counters and flags stay in the core domain and are read as levels. B1
+       spare flops near the sequencer and Gram rounding hang on ungated
+       ``core_clk`` leaves.
+     - bench: test=status with events in both core phases, a B1 netlist run
+       and the spare-cell check
+   * - R9
+     - The plan listed the SRAM address and mask pins' 0.04 ns slew limit as
+       unmeetable, although a ``clkinv_8`` into the 6.9 fF pin gives about
+       0.033 ns.
+     - major
+     - Each of the 172 limited pins gets its own inverter pair close to the
+       pin. An exception only where a run shows the limit cannot be met.
+     - flow: sign-off electrical checks at every corner with no SRAM pin
+       excepted
+   * - R10
+     - Eight chains, each within one clock domain, cannot be balanced within 5%
+       when the AXI domain holds about 56% of the flops.
+     - major
+     - The balance target is dropped. Chains are split in proportion to the flop
+       counts, and the longest sets the shift time.
+     - flow: CI scan check of flop counts and chain lengths, and the shift simulation
+       through every chain
+   * - R11
+     - With every met5 strap as an ideal source, the analysis saw none of the
+       drop along met5, although the chip feeds met5 only from the block's
+       edges. Straps in the keep-out's band are fed from one end.
+     - major
+     - The IR sources are the west and east ends of each met5 strap, and the
+       band's straps are fed from the west alone.
+     - flow: sign-off IR analysis with those sources, SRAMs at 3 mW
+   * - R12
+     - Band beats carried two entries and the index of the first. The changed
+       entries of a single-beam update are not adjacent, so the second entry of
+       a beat landed on the wrong index.
+     - major
+     - A beat carries an aligned pair (2m, 2m + 1) and its pair index m. A
+       single-beam update sends every pair that holds a changed entry,
+       completed from the staging memory.
+     - bench: single-beam updates of codes 0, 5 and 15 with the band rebuilt
+       from the beats and compared with the model
+   * - S1
+     - Five weight sets were sent while the first channel block was still
+       arriving. The fifth set overwrote the first before its full update had
+       used it.
+     - critical
+     - A set is reserved from its first beat until a later full update starts,
+       and ``bw_ready`` is low when no set is free. Both streams present
+       carrier-slots in the same order.
+     - bench: test=weights with five sets sent during the first channel block
+   * - S2
+     - A single-beam block was accepted for the last full update's
+       carrier-slot, but the full update of the next carrier-slot started
+       before its grant. Its weights were then applied to the replaced data.
+     - major
+     - The block is checked again at the grant, and refused and counted if its
+       carrier-slot is no longer the last full update's.
+     - bench: test=weights with a single-beam block held behind a starting
+       full update, BEAM_REFUSED checked
+   * - S3
+     - In a slot with fewer than 16 codes, the entries of unused codes kept
+       values of another carrier-slot, and a single-beam update sent them.
+     - major
+     - Both update kinds use the mask captured at the full update. Every entry
+       that involves an unused code is written as zero and sent.
+     - bench: test=config with partial masks in full and single-beam updates,
+       and the model tests
+   * - S4
+     - A new full update wrote staging entries whose pairs had not yet been
+       sent, so those pairs went out with the next carrier-slot's values.
+     - critical
+     - A full update writes no staging word until every earlier pair has been
+       sent. The outcome of a single-beam update that interleaves with a full
+       update's band is specified per entry, and a read that meets a write of
+       the same word is delayed.
+     - bench: test=stress with ``band_ready`` throttled and single-beam updates
+       during a full update's band, last beat of each pair checked against the
+       model
+   * - S5
+     - An update captured an entry after software had written words 0 and 1
+       only, so it ran with a new mask and old windows.
+     - major
+     - Words 0 to 2 go to a 96-bit holding buffer, and the write of word 3
+       commits the whole entry. Software writes words 0 to 3 in order.
+     - bench: test=config with entries rewritten word by word around update
+       starts
+   * - S6
+     - A clear that lasted two core cycles, with set winning, kept an event of
+       its first cycle only until its second cycle erased it.
+     - major
+     - The clear is applied in one core cycle only, and an event in that cycle
+       wins.
+     - bench: test=status with the clear written in each core cycle around an
+       event

@@ -1,0 +1,810 @@
+=====================================
+Pamba-SMG Interface Specification
+=====================================
+
+Pamba-SMG (top module ``smg_top``) builds the band of the Gram matrix of the
+joint-detection system matrix for 72 carrier-slots (18 carrier-sectors with 4
+uplink slots each). It takes one channel-estimate block and one weight set of a
+carrier-slot, computes the combined responses of up to 16 codes and sends the
+392 band entries to the joint detector as 196 pairs. A single-beam update
+replaces the weights of one code and sends only the pairs that change. The
+arithmetic is given in the Pamba-SMG Specification, section 2, and is
+implemented bit for bit by the project's reference model. This document gives
+everything that is seen at the ports and registers.
+
+A carrier-slot is numbered cs = 4 * cso + ts, where cso (0 to 17) is the
+carrier-sector and ts (0 to 3) the uplink slot. Antennas are a = 0 to 7, taps
+t = 0 to 127 and codes k = 0 to 15.
+
+
+1 Ports
+=======
+
+All stream ports are sampled and driven on the rising edge of ``core_clk``. The
+AXI4-Lite port belongs to ``axi_clk``. Every output except ``scan_out`` comes
+from a flop, with at most one buffer after it. The ports are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 6 8 62
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - Core clock, 85 MHz (11.764 ns)
+   * - ``axi_clk``
+     - in
+     - 1
+     -
+     - Register clock, 42.5 MHz (23.528 ns), rising edges on every second
+       ``core_clk`` rising edge
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - Core-domain reset, active low
+   * - ``axi_rst_n``
+     - in
+     - 1
+     - async
+     - AXI-domain reset, active low
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 in scan test. Bypasses the reset synchronizers and holds the clock
+       gates open. 0 in functional use.
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - Scan shift enable
+   * - ``scan_in``
+     - in
+     - 8
+     - both
+     - Scan chain inputs, one per chain
+   * - ``scan_out``
+     - out
+     - 8
+     - both
+     - Scan chain outputs, one per chain
+   * - ``chest_data``
+     - in
+     - 32
+     - core
+     - Channel-estimate tap, I in [31:16], Q in [15:0]
+   * - ``chest_valid``
+     - in
+     - 1
+     - core
+     - Beat valid
+   * - ``chest_ready``
+     - out
+     - 1
+     - core
+     - Beat accepted when high with ``chest_valid``
+   * - ``chest_slot``
+     - in
+     - 7
+     - core
+     - Carrier-slot of the block, sampled on the first beat
+   * - ``chest_first``
+     - in
+     - 1
+     - core
+     - First beat of a block
+   * - ``chest_last``
+     - in
+     - 1
+     - core
+     - Last beat of a block
+   * - ``bw_data``
+     - in
+     - 32
+     - core
+     - Beam weight, I in [31:16], Q in [15:0]
+   * - ``bw_valid``
+     - in
+     - 1
+     - core
+     - Beat valid
+   * - ``bw_ready``
+     - out
+     - 1
+     - core
+     - Beat accepted when high with ``bw_valid``
+   * - ``bw_slot``
+     - in
+     - 7
+     - core
+     - Carrier-slot of the block, sampled on the first beat
+   * - ``bw_code``
+     - in
+     - 4
+     - core
+     - Code of a single-beam block, sampled on the first beat
+   * - ``bw_single``
+     - in
+     - 1
+     - core
+     - 1 for a single-beam block (8 beats), 0 for a full set (128 beats),
+       sampled on the first beat
+   * - ``bw_first``
+     - in
+     - 1
+     - core
+     - First beat of a block
+   * - ``bw_last``
+     - in
+     - 1
+     - core
+     - Last beat of a block
+   * - ``band_data``
+     - out
+     - 64
+     - core
+     - Entry 2m in [63:32], entry 2m + 1 in [31:0]
+   * - ``band_valid``
+     - out
+     - 1
+     - core
+     - Beat valid
+   * - ``band_ready``
+     - in
+     - 1
+     - core
+     - Beat accepted when high with ``band_valid``
+   * - ``band_slot``
+     - out
+     - 7
+     - core
+     - Carrier-slot of the update that sends the beat
+   * - ``band_kind``
+     - out
+     - 1
+     - core
+     - 0 for a full update, 1 for a single-beam update
+   * - ``band_pair``
+     - out
+     - 8
+     - core
+     - Pair index m, 0 to 195
+   * - ``band_last``
+     - out
+     - 1
+     - core
+     - Last beat of the update
+   * - ``s_axi_awaddr``
+     - in
+     - 12
+     - axi
+     - Write address (byte address)
+   * - ``s_axi_awvalid``
+     - in
+     - 1
+     - axi
+     - Write address valid
+   * - ``s_axi_awready``
+     - out
+     - 1
+     - axi
+     - Write address ready
+   * - ``s_axi_wdata``
+     - in
+     - 32
+     - axi
+     - Write data
+   * - ``s_axi_wstrb``
+     - in
+     - 4
+     - axi
+     - Byte strobes. A register is written only when all four are 1.
+   * - ``s_axi_wvalid``
+     - in
+     - 1
+     - axi
+     - Write data valid
+   * - ``s_axi_wready``
+     - out
+     - 1
+     - axi
+     - Write data ready
+   * - ``s_axi_bresp``
+     - out
+     - 2
+     - axi
+     - Write response, always OKAY (2'b00)
+   * - ``s_axi_bvalid``
+     - out
+     - 1
+     - axi
+     - Write response valid
+   * - ``s_axi_bready``
+     - in
+     - 1
+     - axi
+     - Write response ready
+   * - ``s_axi_araddr``
+     - in
+     - 12
+     - axi
+     - Read address (byte address)
+   * - ``s_axi_arvalid``
+     - in
+     - 1
+     - axi
+     - Read address valid
+   * - ``s_axi_arready``
+     - out
+     - 1
+     - axi
+     - Read address ready
+   * - ``s_axi_rdata``
+     - out
+     - 32
+     - axi
+     - Read data
+   * - ``s_axi_rresp``
+     - out
+     - 2
+     - axi
+     - Read response, always OKAY (2'b00)
+   * - ``s_axi_rvalid``
+     - out
+     - 1
+     - axi
+     - Read data valid
+   * - ``s_axi_rready``
+     - in
+     - 1
+     - axi
+     - Read data ready
+
+The AXI4-Lite port has no protection signals. ``scan_in`` and ``scan_out`` are
+connected to the chains when scan is inserted. In the RTL ``scan_out`` is tied
+to 0.
+
+
+2 Handshake rules
+=================
+
+A transfer takes place at a rising clock edge at which valid and ready are both
+1. The following rules hold for the three streams and for every AXI4-Lite
+channel.
+
+* Once valid is asserted, valid, data and sideband signals stay unchanged until
+  the transfer. The block keeps this rule on its outputs and requires it on its
+  inputs.
+* Valid never depends on ready in the same cycle. The block's valid and ready
+  outputs are registered.
+* Gaps between beats are allowed anywhere in a block.
+* ``chest_slot``, ``bw_slot``, ``bw_code`` and ``bw_single`` are sampled on the
+  first beat of a block and ignored on the others.
+
+Within a block, ``chest_ready`` and ``bw_ready`` stay high. Between blocks they
+are held low only for the reasons given in section 4.
+
+
+3 Stream formats
+================
+
+3.1 Words
+---------
+
+Every stream word is complex, with a 16-bit two's-complement I part in bits
+[31:16] and Q part in bits [15:0]. Weights are sent as they are, and the combiner
+applies the conjugate.
+
+3.2 Channel block
+-----------------
+
+A channel block carries the 8 x 128 taps of one carrier-slot in 1,024 beats,
+antenna-major and tap-minor, so beat b holds antenna a = b / 128 and tap
+t = b mod 128. ``chest_first`` is 1 on beat 0 and only there, and
+``chest_last`` is 1 on beat 1,023 and only there.
+
+3.3 Weight blocks
+-----------------
+
+A full weight set carries the 16 x 8 weights of one carrier-slot in 128 beats
+(``bw_single`` = 0), code-major, so beat b holds code k = b / 8 and antenna
+a = b mod 8. A single-beam block carries the 8 weights of one code
+(``bw_single`` = 1, code ``bw_code``) in 8 beats, beat a for antenna a. Both
+kinds mark their first and last beats as channel blocks do.
+
+3.4 Band beats
+--------------
+
+The band holds 392 entries, each a complex word as in section 3.1. The 136
+entries of the lag-0 block (Hermitian, upper triangle stored) come first,
+followed by the 256 entries of the lag-1 block. The band index of each entry is
+given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 25 25
+
+   * - Block
+     - Entry
+     - Band index
+     - Range
+   * - lag 0
+     - T0[i][k], i <= k
+     - k (k + 1) / 2 + i
+     - 0 to 135
+   * - lag 1
+     - T1[i][k], all i, k
+     - 136 + 16 i + k
+     - 136 to 391
+
+Pair m (0 to 195) holds band indices 2m (``band_data[63:32]``) and 2m + 1
+(``band_data[31:0]``). Each beat carries one pair with its index on
+``band_pair``, the update's carrier-slot on ``band_slot`` and its kind on
+``band_kind``. ``band_last`` is 1 on the last beat of each update. Entries that
+involve a code whose mask bit is 0 are 0 and are sent like the others.
+
+
+4 Channel and weight ingest
+===========================
+
+4.1 Channel sides
+-----------------
+
+The channel banks form two sides, each of which holds one channel block. A side
+moves through these states:
+
+* FREE, until the first beat of a block arrives.
+* FILLING, until the last beat.
+* FULL(cs), until its full update starts.
+* ACTIVE, while it belongs to the last full update started. It stays ACTIVE
+  after the update ends, because single-beam updates read it, and becomes FREE
+  when the next full update starts.
+
+Between blocks, ``chest_ready`` is low while neither side is FREE. Beats that
+arrive before a ``chest_first`` (after a reset or after a broken block) are
+accepted and dropped. A block is broken when ``chest_first`` comes again before
+its 1,024th beat, when ``chest_last`` comes on another beat, or when the
+1,024th beat has no ``chest_last``. A broken block is dropped, its side becomes
+FREE and CHEST_LOST counts one. A ``chest_first`` that breaks a block starts a
+new block. After a core reset, CHEST_LOST counts one if any beat was dropped
+before the first ``chest_first``.
+
+4.2 Weight sets
+---------------
+
+The weight memories hold four weight sets. A set moves through these states:
+
+* FREE.
+* FILLING(cs), from the first beat of a full set. The set is reserved from this
+  beat on.
+* READY(cs), after the last beat.
+* ACTIVE, when its full update starts. It becomes FREE when the next full update
+  starts.
+
+Between blocks, ``bw_ready`` is low while the next beat would start a full set
+and no set is FREE, so a set that an update may still read is never written. A
+single-beam block does not need a FREE set. When its first beat is presented
+while ``bw_ready`` is low only for lack of a FREE set and the beam buffer is
+empty, it is accepted within four ``core_clk`` cycles. Length errors are
+handled as for channel blocks (section 4.1). The set of a broken block becomes
+FREE and WEIGHT_LOST counts one.
+
+4.3 Single-beam blocks
+----------------------
+
+A single-beam block is received into an 8-word beam buffer. From its last beat
+until the buffer is emptied, ``bw_ready`` is low. At the last beat the block is
+checked. It is accepted when ``bw_slot`` equals the carrier-slot of the last full
+update that has started and code ``bw_code`` is active in that update's captured
+mask. Otherwise it is discarded, the buffer is emptied and BEAM_REFUSED counts
+one. A broken single-beam block is discarded and WEIGHT_LOST counts one. An
+accepted block waits in the buffer for its grant (section 5.2).
+
+
+5 Updates
+=========
+
+One update runs at a time. Its time runs from its start to the acceptance of
+its last band beat.
+
+5.1 Full update
+---------------
+
+The sequencer takes the oldest FULL side and waits until the weight set of the
+same carrier-slot is READY. Blocks of different carrier-slots are never paired.
+At one ``core_clk`` edge it then reads the slot's enable bit and captures the
+128-bit entry ENTRY[cs], SCRAMBLE[cs >> 2] and CONTROL.BAND_SHIFT.
+
+* If the slot is disabled, the side and the set become FREE and SLOT_SKIPPED
+  counts one.
+* If it is enabled, the side and set become ACTIVE (the previous ACTIVE side and
+  set become FREE) and the full update starts.
+
+A full update computes every entry from the channel block, the weight set and
+the captured configuration, as the reference model's full update does, and
+sends all 196 pairs exactly once in any order with ``band_kind`` = 0. It writes
+no staging entry until every pair of every earlier update has been sent, so its
+beats never carry values of another update's configuration.
+
+5.2 Single-beam update
+----------------------
+
+When the engine is idle and the AXI domain is not in reset, an accepted
+single-beam block is granted before any full update starts. At the grant it is
+checked again by the rule of section 4.3. If the check fails, the block is
+discarded and BEAM_REFUSED counts one. Otherwise its 8 weights replace those of
+code ``bw_code`` in the ACTIVE set and the update runs. It uses the configuration
+captured by the last full update (mask, code numbers, windows, scrambling word
+and band shift), not the registers as they stand at the grant.
+
+A single-beam update of code c recomputes the response of code c and every entry
+in row or column c of both blocks: the 16 lag-0 entries with band index of
+(min(i, c), max(i, c)) and the 31 lag-1 entries (i, c) and (c, i). It sends each
+pair that holds one of these 47 entries exactly once, in any order, with
+``band_kind`` = 1. The other entry of such a pair is read back from the staging
+memory. The pair count depends on c, from 31 (c = 15) to 39 (c = 1). Later
+single-beam updates of the same carrier-slot use the weights as replaced.
+
+In the base revision, a single-beam update can be granted while the band of the
+full update of its carrier-slot is still being sent. In revision B1 its grant
+waits until that band has been sent. The Pamba-SMG Specification, section 11,
+describes the change.
+
+5.3 Band order and values
+-------------------------
+
+Beats of different updates never interleave. An update's beats follow the last
+beat of the update started before it. Each beat carries the staging values of
+its two entries at the moment the pair is read for sending. This gives the
+following outcomes:
+
+* A full update's beats carry its own values, except as below.
+* When a single-beam update of the same carrier-slot writes its entries while
+  the full update's band is still being sent (base revision), a full-update beat
+  of a pair in the single-beam pair set carries, for each entry, either the full
+  update's value or the single-beam update's value. The single-beam beats follow
+  with the new values.
+* The same holds between two single-beam updates of one carrier-slot.
+* In every case, the last beat with a given ``band_slot`` and ``band_pair``
+  carries the values of the reference model after all updates so far.
+
+5.4 Cycle goals
+---------------
+
+With ``band_ready`` held high and nothing else running, the goals below hold
+for ``GRAM_LANES`` lanes (read from CAPABILITY). The testbench measures full
+updates from the acceptance of the last beat of the later of the channel block
+and the weight set, so the sequencer starts within a few cycles of that beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Update
+     - Measured from, to
+     - Goal (cycles of ``core_clk``)
+   * - Full
+     - last beat of the later block, last band beat
+     - 1,100 + 8,100 / ``GRAM_LANES`` (3,800 at 3 lanes)
+   * - Single-beam
+     - last beat of the single-beam block, last band beat
+     - 180 + 960 / ``GRAM_LANES`` (500 at 3 lanes)
+
+
+6 Registers
+===========
+
+6.1 Access
+----------
+
+The registers are 32-bit words at 12-bit byte addresses. Address bits [1:0] are
+ignored. A write takes effect at the ``axi_clk`` edge at which the later of its
+address and data is accepted (the write edge). The two can be accepted in either
+order or at the same edge. A read returns the state just before the edge at
+which its address is accepted, so a read and a write accepted at the same edge
+give the value before the write. At most one write and one read are in progress,
+and a new address is accepted only after the previous response has been taken.
+The latency of a response is not fixed. Every response is OKAY.
+
+A write with ``s_axi_wstrb`` other than 4'hF is ignored and answered OKAY.
+Addresses outside the map below read 0 and ignore writes. Bits not listed read
+0 and ignore writes.
+
+Counters and flags live in the core domain and are read as levels. A read
+returns the value that they hold just before the read edge.
+
+6.2 Map
+-------
+
+The register map is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 10 46
+
+   * - Address
+     - Name
+     - Access
+     - Contents
+   * - 0x000
+     - CAPABILITY
+     - RO
+     - [2:0] GRAM_LANES, [15:8] 18 carrier-sectors, [23:16] 16 codes,
+       [31:24] 8 antennas
+   * - 0x004
+     - CONTROL
+     - RW
+     - [4:0] BAND_SHIFT, reset 20
+   * - 0x008
+     - STATUS
+     - RO, W1C
+     - flags and state, section 6.3
+   * - 0x010
+     - CHEST_LOST
+     - RO
+     - [15:0] channel blocks lost
+   * - 0x014
+     - WEIGHT_LOST
+     - RO
+     - [15:0] weight blocks lost
+   * - 0x018
+     - BEAM_REFUSED
+     - RO
+     - [15:0] single-beam blocks refused
+   * - 0x01C
+     - SLOT_SKIPPED
+     - RO
+     - [15:0] carrier-slots skipped because disabled
+   * - 0x020
+     - SAT_ENTRIES
+     - RO
+     - [15:0] band entries saturated
+   * - 0x024
+     - FULL_DONE
+     - RO
+     - [15:0] full updates completed
+   * - 0x028
+     - BEAM_DONE
+     - RO
+     - [15:0] single-beam updates completed
+   * - 0x040, 0x044, 0x048
+     - SLOT_ENABLE0 to 2
+     - RW
+     - bit cs mod 32 of word cs / 32 enables carrier-slot cs, word 2 has bits
+       [7:0] only, reset 0
+   * - 0x080 + 4 cso
+     - SCRAMBLE[cso], cso 0 to 17
+     - RW
+     - [15:0] scrambling bits, bit q = 1 for -1 on chip q, reset 0
+   * - 0x400 + 16 cs + 4 j
+     - ENTRY[cs] word j, cs 0 to 71, j 0 to 3
+     - RW
+     - bits [32j + 31 : 32j] of the 128-bit entry, reset 0
+
+The counters saturate at 0xFFFF and are cleared only by a core reset.
+SAT_ENTRIES counts every saturated entry written by either update kind, and
+FULL_DONE and BEAM_DONE count at the acceptance of an update's last band beat.
+
+6.3 STATUS
+----------
+
+The STATUS fields are listed below. Each flag is set by every event of its
+counter, including events while the counter is saturated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 14 44
+
+   * - Bit
+     - Name
+     - Access
+     - Meaning
+   * - 0
+     - CHEST_LOST_FLAG
+     - W1C
+     - a channel block was lost
+   * - 1
+     - WEIGHT_LOST_FLAG
+     - W1C
+     - a weight block was lost
+   * - 2
+     - GRAM_SAT
+     - W1C
+     - reads 0 in the base revision. In B1, sticky flag set by every saturated
+       entry.
+   * - 3
+     - BEAM_REFUSED_FLAG
+     - W1C
+     - a single-beam block was refused
+   * - 4
+     - SLOT_SKIPPED_FLAG
+     - W1C
+     - a carrier-slot was skipped
+   * - 16
+     - UPDATE_RUNNING
+     - RO
+     - an update is computing
+   * - 17
+     - BEAM_RUNNING
+     - RO
+     - the update computing is a single-beam update
+   * - 18
+     - BAND_BUSY
+     - RO
+     - pairs are still to be sent
+
+A write to STATUS with bit x set clears flag x in exactly one core cycle, the
+first ``core_clk`` cycle after the write edge. With the write edge at core edge
+E, the flag is cleared at edge E + 1 unless its event occurs in the cycle from E
+to E + 1, in which case the flag stays set. An event in any later cycle sets the
+flag again. No event is lost, because the clear acts for one core cycle only.
+
+6.4 Configuration entry
+-----------------------
+
+Each carrier-slot has a 128-bit entry E with the fields listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Bits of E
+     - Field
+     - Meaning
+   * - [15:0]
+     - mask
+     - bit k = 1 when code k is active
+   * - [16 + 4k + 3 : 16 + 4k]
+     - n_k, k 0 to 15
+     - channelization code number of code k
+   * - [80 + 3k + 2 : 80 + 3k]
+     - win_k, k 0 to 15
+     - midamble window of code k (taps 16 win_k to 16 win_k + 15)
+
+Word j of the entry holds E[32j + 31 : 32j], so win_5 spans words 2 and 3.
+Writes to words 0, 1 and 2 of any entry go to one shared 96-bit holding
+buffer. A write to word 3 of ENTRY[cs] commits {word 3, buffer word 2, buffer
+word 1, buffer word 0} to ENTRY[cs] at that write edge. An entry therefore
+changes only as a whole. Reads return the committed entry, never the buffer.
+The holding buffer is cleared by an AXI reset.
+
+
+7 Resets
+========
+
+Each domain has its own active-low reset, asserted asynchronously and released
+through a two-flop synchronizer of its own domain. ``core_rst_n`` must be held
+low for at least 8 ``core_clk`` cycles and ``axi_rst_n`` for at least 4
+``axi_clk`` cycles, with both clocks running. The Pamba-SMG Specification,
+section 6.2, gives what these lengths cover.
+
+While a reset is asserted, the ports of its domain accept nothing.
+``chest_ready``, ``bw_ready`` and ``band_valid`` are low during a core reset,
+and ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid``
+and ``s_axi_rvalid`` are low during an AXI reset. After release these outputs
+are low at the first three rising edges of the domain's clock and can rise just
+after the third, so the earliest transfer takes place at the fourth.
+
+A core reset alone aborts the running update and stops the band stream, which
+ends without ``band_last``. It makes every side and set FREE, empties the beam
+buffer, forgets the last full update (so single-beam blocks are refused until
+the next full update starts), and clears the counters and flags. The
+configuration is kept.
+
+An AXI reset alone clears CONTROL (BAND_SHIFT to 20), SLOT_ENABLE, SCRAMBLE, the
+entries and the holding buffer. An AXI transaction in progress is abandoned
+without a response. While the AXI domain is in reset, no update starts. A
+running update finishes with its captured configuration and its band is sent.
+An accepted single-beam block waits and is granted after the release if it still
+passes the check. The core counters and flags are kept. After the release all
+slots are disabled until software enables them.
+
+With both resets asserted, the block ends in the state of both resets, whatever
+the order of release.
+
+
+8 Concurrent requests
+=====================
+
+The table below gives the outcome wherever two requests can meet on one
+address or resource.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - A full weight set arrives while no set is FREE (five sets sent during the
+       first channel block)
+     - ``bw_ready`` stays low before its first beat until a full update starts
+       and frees a set. No set that an update can read is written.
+   * - A channel block arrives while neither side is FREE
+     - ``chest_ready`` stays low before its first beat until a full update
+       starts and frees a side.
+   * - A full update is ready while the band of an earlier update is still
+       being sent
+     - The full update may compute, but writes no staging entry until every
+       earlier pair has been sent. Its beats follow the earlier update's last
+       beat.
+   * - A single-beam update rewrites entries of pairs that the full update of
+       the same carrier-slot has not yet sent (base revision)
+     - Each of those entries is sent with the old or the new value, and the
+       single-beam beats follow with the new values (section 5.3). In B1 the
+       grant waits, so this cannot occur.
+   * - A staging read meets a write of the same word in the same cycle
+     - The read is delayed and returns the new value.
+   * - The response memory's ports are requested by the convolver and by the
+       Gram array in the same cycle
+     - The schedule is fixed cycle by cycle (Pamba-SMG Specification, section
+       4.4). It is not visible at the ports.
+   * - ENTRY, SCRAMBLE, SLOT_ENABLE or CONTROL is written around the start of a
+       full update
+     - The update uses the values before or after the write, each entry whole,
+       never a mix. Values committed at or before the edge at which the last
+       beat of the later block is accepted are used. Values committed after
+       the update's first band beat are not used by it or by its single-beam
+       updates.
+   * - Two masters write entry words interleaved
+     - Not supported. Word 3 commits whatever the holding buffer holds.
+   * - An AXI read and write are accepted at the same edge
+     - The read returns the value before the write.
+   * - The write address and write data arrive in different cycles
+     - The order is free. The write takes effect when both have been accepted.
+   * - A STATUS clear meets an event of the same flag in the same core cycle
+     - The event wins and the flag stays set (section 6.3).
+   * - A counter event meets a counter at 0xFFFF
+     - The counter stays at 0xFFFF and its flag is set.
+   * - An accepted single-beam block and a FULL side with a READY set wait when
+       the engine becomes idle
+     - The single-beam update is granted first.
+   * - A single-beam block for carrier-slot cs meets the start of a full update
+       of another carrier-slot
+     - If that full update starts before the grant, the block is refused at the
+       grant and counted. It is never applied to another carrier-slot.
+   * - A single-beam block names a code whose mask bit is 0
+     - Refused at its last beat and counted.
+   * - A core reset during a block on either stream
+     - The block is lost. Its beats up to the next first beat are dropped, and
+       the block is counted once (section 4.1).
+   * - A core reset during an update or its band
+     - The update is abandoned. No further beat of it is sent and it is not
+       counted as done.
+   * - An AXI reset during a full update
+     - The update finishes with its captured configuration. No new update starts
+       until the AXI domain leaves reset.
+   * - An AXI reset during a read of a core counter
+     - The read is abandoned without a response.
+   * - A block of one stream is lost and its partner on the other stream is
+       complete
+     - The partner keeps its side or set, since blocks of different
+       carrier-slots are never paired. The streams stall once the free sides or
+       sets are used up. Software recovers with a core reset (section 9).
+
+
+9 Integration rules
+===================
+
+The block relies on the following rules at its ports.
+
+* Both streams present carrier-slots in the same order, and each carrier-slot
+  that is sent on one stream is sent whole on the other.
+* A single-beam block is sent only for the carrier-slot of the last full update,
+  and before the weight stream runs more than three full sets ahead of the
+  channel stream, since it queues behind them.
+* Software writes the words of an entry in the order 0, 1, 2, 3, from one master
+  at a time.
+* The configuration of a carrier-slot (its entry, its carrier-sector's
+  scrambling word, its enable bit and BAND_SHIFT) is written before the last
+  beat of its later block.
+* The joint detector discards a band update that is cut short by a core reset.
+  A new update starts with the next beat.
+* When CHEST_LOST or WEIGHT_LOST advances, software checks whether the streams
+  have stalled and applies a core reset if they have.

@@ -1,0 +1,875 @@
+==========================
+Pamba-SMG Specification
+==========================
+
+Pamba-SMG is the beamformed system-matrix generator of the TD-SCDMA NodeB uplink
+chip. For each carrier-slot it folds the channel estimates of 8 antennas with
+the beam weights of up to 16 codes, spreads each code's effective channel into a
+31-chip combined response, and sends the band of the Gram matrix of the
+joint-detection system matrix to the joint detector. One instance serves 18
+carrier-sectors (3 sectors x 6 carriers) with 4 uplink slots each, so 72
+carrier-slots in every 5 ms subframe, at spreading factor 16 and with 16-tap
+channel windows. It is one flat level (``smg``, top module ``smg_top``) on
+sky130hd with eight SRAM macros, closed at 85 MHz. What is seen at the ports and
+registers is given in the Pamba-SMG Interface Specification.
+
+
+1 Design
+========
+
+1.1 Data flow
+-------------
+
+Data flows from west to east. Channel estimates enter on the west edge and are
+written to four channel banks. The beam combiner reads two antennas per cycle
+from the banks and two weights from the weight memories on the south side, and
+forms each code's 16-tap effective channel. The code convolver spreads it into a
+31-chip combined response, which is written to the response memory. The Gram
+array reads the responses, forms the lag-0 and lag-1 blocks, rounds them and
+writes them to the band staging memory. The band streamer sends them out on the
+east edge. The update sequencer starts a full update when a carrier-slot's
+channel block and weight set are both complete, or a single-beam update when a
+single-beam weight block is waiting.
+
+1.2 Units
+---------
+
+The units and their planned sizes at the first synthesis are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 42 18
+
+   * - Unit
+     - Module
+     - Function
+     - Planned cells
+   * - Channel ingest
+     - ``smg_chest_ingest``
+     - skid buffer, side and bank select, write addressing
+     - 1,000
+   * - Weight ingest
+     - ``smg_weight_ingest``
+     - skid buffer, weight sets, beam buffer
+     - 500
+   * - Beam combiner
+     - ``smg_combiner``
+     - two complex MACs per cycle, conjugate weights
+     - 4,000
+   * - Code convolver
+     - ``smg_convolver``
+     - chip sequence, 31 complex accumulators
+     - 4,000
+   * - Gram array
+     - ``smg_gram``
+     - ``GRAM_LANES`` complex MAC lanes, operand registers, rounding
+     - 13,000 (3 lanes)
+   * - Band streamer
+     - ``smg_band_out``
+     - staging reads, 64-bit output, skid buffer
+     - 1,000
+   * - Update sequencer
+     - ``smg_sequencer``
+     - full and single-beam updates, arbitration
+     - 1,000
+   * - Register file
+     - ``smg_regs``
+     - AXI4-Lite slave, configuration tables (about 9,200 bits), status
+     - 16,000
+   * - Engine
+     - ``smg_engine``
+     - groups the combiner, convolver, Gram array and streamer
+     - none of its own
+   * - Wrappers
+     - ``smg_sram_512x32``, ``smg_sram_256x32``, ``smg_clock_gate``,
+       ``smg_reset_sync``
+     - macros, ``sdlclkp`` gates, synchronizers
+     - small
+
+``GRAM_LANES`` (2 to 4, 3 planned) is the sizing parameter of ``smg_top`` and
+``smg_gram``. It is set after the first synthesis to bring the total nearest to
+40,000 cells and is readable in CAPABILITY.
+
+
+2 Arithmetic
+============
+
+2.1 Words and rounding
+----------------------
+
+Every complex word holds a 16-bit two's-complement I part in bits [31:16] and Q
+part in bits [15:0]. I and Q are computed as separate integers. Two helper
+functions are used, where the shift is arithmetic (floor):
+
+* rnd(x, s) = (x + 2^(s-1)) >> s for s >= 1, and rnd(x, 0) = x.
+* sat16(x) = min(max(x, -32768), 32767).
+
+The model and the RTL agree bit for bit on the steps below. The project's
+reference model (``model/smg_model.py``) implements them and raises an error
+wherever a sum leaves its accumulator width.
+
+2.2 Beam combiner
+-----------------
+
+For code k, window tap t (0 to 15), with h = h[a][16 win_k + t] and w = w[k][a]:
+
+* acc_re = sum over a of (w_re h_re + w_im h_im)
+* acc_im = sum over a of (w_re h_im - w_im h_re)
+* g_k[t] = sat16(rnd(acc, 15)) per part
+
+2.3 Chip sequence and convolver
+-------------------------------
+
+Chip q (0 to 15) of code k has the sign bit b = parity(n_k AND q) XOR scr[q]
+(Walsh-Hadamard order, scr from SCRAMBLE of the carrier-sector) and the rotation
+r = (q + 2b) mod 4. The chip value is j^r, so r = 0, 1, 2, 3 gives +1, +j, -1,
+-j and the convolver only adds, subtracts and swaps parts. Chip n (0 to 30) of
+the combined response is
+
+* acc = sum over t with 0 <= n - t <= 15 of g_k[t] c_k[n - t]
+* b_k[n] = sat16(rnd(acc, 2)) per part
+
+An inactive code (mask bit 0) has b_k = 0 and is not computed.
+
+2.4 Gram entries
+----------------
+
+Each product p(x, y) = conj(x) y is rounded by one bit per part ahead of the
+accumulator: p_re = x_re y_re + x_im y_im, p_im = x_re y_im - x_im y_re, and
+the accumulated term is rnd(p, 1). The entries are
+
+* lag 0, i <= k: T0[i][k] = sum over n = 0..30 of rnd(p(b_i[n], b_k[n]), 1)
+* lag 1, all i, k: T1[i][k] = sum over n = 0..14 of rnd(p(b_i[n + 16], b_k[n]), 1)
+* output entry = sat16(rnd(T, BAND_SHIFT)) per part
+
+An entry that involves an inactive code is 0. A saturation event is raised for
+an entry when either part clips. Only the upper triangle of the Hermitian lag-0
+block (i <= k) is computed and sent. Note that the rounding floors halves, so a
+lower-triangle entry computed the same way would differ from the conjugate by up
+to 31 in its imaginary part before the shift. The band index of each
+entry is given in the Pamba-SMG Interface Specification, section 3.4.
+
+2.5 Accumulator widths
+----------------------
+
+The widths follow from full-scale inputs (every part -32768), as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 15 15
+
+   * - Sum
+     - Largest magnitude
+     - Needs
+     - Width
+   * - combiner
+     - 8 antennas x 2 x 2^30 = 2^34
+     - 36 bits
+     - 36
+   * - convolver
+     - 16 taps x 2^15 = 2^19
+     - 21 bits
+     - 21
+   * - Gram, lag 0
+     - 31 x 2^30 = 33,285,996,544, below 2^35 = 34,359,738,368
+     - 36 bits
+     - 36
+   * - Gram, lag 1
+     - 15 x 2^30
+     - 35 bits
+     - 36
+
+A product p_re reaches 2^31, and rnd(p, 1) reaches 2^30 in either part
+(p_im is at most 2,147,450,880). Without the one-bit rounding, 31 lag-0 terms
+would reach 31 x 2^31 = 6.66e10, which wraps a 36-bit accumulator (limit
+3.44e10). The rounding keeps each lane's accumulate to one 36-bit complex add
+with its clear mux in one cycle.
+
+
+3 Memories
+==========
+
+3.1 Macros
+----------
+
+All memories are ``sky130_sram_*_1rw1r`` macros behind one wrapper each. Their
+Liberty is typical only, so every figure that rests on it is an estimate and the
+instances carry a 10% derate. The instances are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 14 22 10 10
+
+   * - Instances
+     - Macro
+     - Size (um)
+     - Contents
+     - Port 0 (RW)
+     - Port 1 (R)
+   * - ``u_chan_bank0`` to ``3``
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - 683.1 x 416.54
+     - bank 2 side + parity: 4 antennas x 128 taps
+     - ingest writes
+     - combiner reads
+   * - ``u_weight_mem0``, ``1``
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - 479.78 x 397.5
+     - even and odd antennas, 4 sets x 16 codes x 4 antennas
+     - ingest writes
+     - combiner reads
+   * - ``u_resp_mem``
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - 683.1 x 416.54
+     - 16 codes x 31 chips
+     - convolver writes, Gram reads when free
+     - Gram reads
+   * - ``u_stage_mem``
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - 683.1 x 416.54
+     - 392 rounded entries
+     - Gram writes
+     - streamer reads
+
+3.2 Memory maps
+---------------
+
+The address of each word is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Memory
+     - Address
+   * - channel bank (side s, parity p)
+     - 128 (a >> 1) + t for antenna a with a & 1 = p
+   * - weight memory p
+     - 64 set + 4 k + (a >> 1) for antenna a with a & 1 = p
+   * - response memory
+     - 32 k + n, n = 0 to 30 (word 31 unused)
+   * - staging memory
+     - band index, 0 to 391
+
+3.3 Wrapper timing
+------------------
+
+The wrapper registers enable, write enable, address and data on the rising edge,
+so a request in cycle N reaches the macro's inputs at edge N + 1. The macro
+latches them at that edge, its read data appears after the falling edge, and the
+wrapper captures it at the next rising edge. A read requested in cycle N
+therefore gives data in cycle N + 3, held until the next read result, and a
+write requested in cycle N lands in the array in cycle N + 2. Each address and
+mask pin carries a 0.04 ns slew limit in the macro's Liberty, so each is driven
+by its own ``clkinv_2`` and ``clkinv_8`` pair after the wrapper flop. A
+``clkinv_8`` at ss_100C_1v60 gives about 0.033 ns into the 6.9 fF pin and a few
+um of wire. A port 1 read and a port 0 write of the same word in one cycle are
+never issued.
+
+
+4 Updates and cycle budget
+==========================
+
+4.1 Sequencing
+--------------
+
+One update runs at a time. The sequencer grants a waiting single-beam block
+first, and otherwise pairs the oldest complete channel block with the weight set
+of the same carrier-slot. It captures the carrier-slot's 128-bit entry, the
+scrambling word and BAND_SHIFT at one core edge and sends the command to the
+engine. The grant term of single-beam updates is written as one AND of named
+signals, so that revision B1 can add one term by metal (section 11). The
+outcomes seen at the ports are given in the Pamba-SMG Interface Specification,
+sections 4 and 5.
+
+4.2 Combine and convolve
+------------------------
+
+The combiner folds 8 antennas with two complex MACs per cycle, so a code takes
+16 taps x 8 antennas / 2 = 64 cycles and the combine phase of a full update
+1,024 cycles. A tap reaches the convolver at most 12 cycles after its first
+channel read (read, capture, two multiplier stages, four accumulate cycles,
+rounding). The convolver adds each tap into 16 of its 31 accumulators and
+writes the 31 chips while the next code is combined.
+
+4.3 Gram code jobs
+------------------
+
+The Gram array works in code jobs. Code k's job forms the lag-0 entries (i, k)
+and the lag-1 entries (i, k) and (k, i) for each partner code i already present,
+which is i <= k in a full update and all 16 codes in a single-beam update. A
+partner i < k costs 31 + 2 x 15 = 61 complex MACs and the partner i = k costs
+31 + 15 = 46. The counts per update are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Update
+     - Complex MACs
+     - Gram cycles at 3 lanes
+   * - Full
+     - 136 x 31 + 256 x 15 = 8,056
+     - 2,686
+   * - Single-beam
+     - 16 x 31 + 31 x 15 = 961
+     - 321
+
+Code k's response is held in a register copy with three read ports. Each partner
+response is read from the response memory once and feeds both its lag-0 and its
+lag-1 MACs, about two MACs per word, so three lanes need 1.5 memory words per
+cycle. From code 3 on the jobs run behind the convolver, so each job reloads its
+copy from the response memory when it starts. A single-beam update takes the
+copy straight from the convolver's accumulators, balances its lanes by MAC
+rather than by partner, and writes the new response of its code back to the
+response memory for later single-beam updates.
+
+A full update writes no staging entry until every pair of every earlier update
+has been sent. A read of the staging memory that meets a write of the same word
+in the same cycle is delayed by the streamer.
+
+4.4 Response memory port schedule
+---------------------------------
+
+The cycle-by-cycle schedule of the response memory's two ports is added here
+with the engine's RTL. It must keep to these fixed points:
+
+* Port 0 is written by the convolver (b_k[n] at address 32 k + n) and read by
+  the Gram array in cycles in which no convolver write is due.
+* Port 1 is read by the Gram array only.
+* A port 1 read and a port 0 write of the same word in the same cycle are never
+  issued, and a word is read only after its write has landed (section 3.3).
+* Each job reloads its register copy of code k when it starts, and the reloads
+  count against the same two ports as the partner streams.
+* A request in cycle N returns data in cycle N + 3 (section 3.3).
+
+4.5 Cycle budget
+----------------
+
+An update's time runs from its start to the acceptance of its last band beat,
+with ``band_ready`` high. The limits are those of the requirements, and the
+estimates are those of the plan with copy reloads and port limits included. They
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 35 35
+
+   * - Update
+     - Lanes
+     - Estimate (cycles)
+     - Limit (cycles)
+   * - Full
+     - 3
+     - about 3,430
+     - 1,100 + 8,100 / 3 = 3,800
+   * - Full
+     - 4
+     - about 2,900
+     - 3,125
+   * - Single-beam
+     - 3
+     - about 430 (75 to the copy, 321 Gram, 30 drain)
+     - 180 + 960 / 3 = 500
+   * - Single-beam
+     - 4
+     - about 350
+     - 420
+
+The 8,100 and 960 of the limits are the MAC counts of section 4.3, rounded. A
+subframe of 5 ms holds 425,000 core cycles. The 72 full updates take at most
+72 x 3,800 = 273,600 of them at the limit, and about 247,000 at the estimate.
+The remaining 151,400 cycles at the limit hold about 300 single-beam updates of
+500 cycles.
+
+
+5 Clocks and timing
+===================
+
+5.1 Clocks
+----------
+
+Both clocks come from one source outside the block. ``axi_clk`` is divided from
+it and arrives in phase with every second ``core_clk`` rising edge, so every
+transfer between the domains is synchronous and timed by STA. The clocks are
+listed below (SDC names equal the port names).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Clock
+     - func
+     - shift
+   * - ``core_clk``
+     - 11.764 ns (85 MHz)
+     - 50 ns (20 MHz)
+   * - ``axi_clk``
+     - 23.528 ns (42.5 MHz), exactly twice the core period, rising edges
+       aligned with ``core_clk``
+     - 50 ns, same waveform as ``core_clk``
+
+The AXI period must be exactly twice the core period. At 23.529 ns OpenSTA finds
+no common period and leaves a 0.001 ns setup window on every ``core_clk`` to
+``axi_clk`` path. With 23.528 ns these paths get an 11.764 ns relationship.
+Uncertainty is 0.35 ns for setup and 0.05 ns for hold in both modes. Setup is
+closed at ss_100C_1v60 with 5% OCV, and hold at ss and ff.
+
+5.2 Port budgets
+----------------
+
+The outside delays are listed below. Each stream's delay applies to both
+directions of its handshake, so ``chest_ready`` also leaves 4.1 ns to the
+estimator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Ports
+     - Clock
+     - Input and output delay
+   * - ``chest_*``
+     - ``core_clk``
+     - 4.1 ns
+   * - ``bw_*``
+     - ``core_clk``
+     - 5.3 ns
+   * - ``band_*``
+     - ``core_clk``
+     - 4.7 ns
+   * - ``s_axi_*``
+     - ``axi_clk``
+     - 11.8 ns on the 23.528 ns period
+   * - ``scan_*``
+     - both, shift mode
+     - 10 ns
+
+5.3 Internal budgets
+--------------------
+
+About 10.9 ns of logic and wire remain per core cycle after uncertainty and OCV.
+The paths that set the pipeline are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 28 40
+
+   * - Path
+     - Budget
+     - Design
+   * - SRAM ``dout`` to capture flop
+     - half period, section 5.4
+     - capture flop at the pin, no logic
+   * - flop to SRAM address and data
+     - full period
+     - registered in the wrapper, placed at the macro edge
+   * - Gram accumulate loop
+     - full period
+     - prefix or carry-save adder, product pipelined ahead
+   * - 16 x 16 complex multiply
+     - two stages
+     - Booth partial products, then compression and final add
+   * - AXI tables to sequencer capture
+     - 11.764 ns (``axi_clk`` edge to next ``core_clk`` edge)
+     - whole entry captured at one core edge through a registered select
+   * - response memory port 0 to Gram array
+     - half period to capture, then a full period
+     - captured on the macro's south side, one more cycle to the array
+   * - port to first flop
+     - period less the port budget
+     - skid buffer at every stream port
+
+5.4 SRAM read budget
+--------------------
+
+Read data leaves the macro after the falling clock edge, so the capture flop has
+half a period. The budget is derived below at ss_100C_1v60.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - ns
+   * - half period
+     - 5.882
+   * - setup uncertainty
+     - -0.35
+   * - ``dout`` delay after the falling edge (0.529 typical, 10% derate)
+     - -0.58
+   * - capture flop setup (``dfxtp_1``)
+     - -0.30
+   * - OCV on about 2 ns of clock latency (5%)
+     - -0.10
+   * - left for wire and clock skew
+     - 4.55
+
+The time is ample. The binding limit is the ``dout`` pin's 27.6 fF
+``max_capacitance``. After the flop's 1.7 fF pin, about 26 fF remain, which is
+about 130 um of met3 at 0.2 fF/um with coupling. Each read bit is therefore
+captured by a flop within about 50 um of its pin, which leaves half of that
+length for detours. The ``dout`` delay is an estimate from the typical-only
+Liberty.
+
+
+6 Resets
+========
+
+6.1 Structure
+-------------
+
+Each domain has its own active-low reset (``core_rst_n``, ``axi_rst_n``) and a
+two-flop synchronizer wrapper (``smg_reset_sync``) in its own domain. Assertion
+is asynchronous and release is synchronous. ``test_mode`` bypasses the
+synchronizers, so in scan test the reset comes straight from the port. The
+flops are cleared in three ways:
+
+* The handshake flops at the ports (``chest_ready``, ``bw_ready``,
+  ``band_valid`` and the AXI ready and valid flops) are cleared asynchronously
+  by the synchronized reset, so a port accepts nothing from the moment its
+  domain enters reset.
+* Every flop that the other domain reads (configuration tables, CONTROL and the
+  enables in the AXI domain, counters and flags in the core domain) is cleared
+  synchronously by its own domain's synchronized reset. It changes only on a
+  clock edge that STA times.
+* Other flops are cleared synchronously or not at all, as their unit needs.
+
+The configuration tables live in the AXI domain. The sequencer captures a
+carrier-slot's whole entry at one core edge, and a registered copy of the AXI
+reset state stops it from starting an update. Counters and sticky flags live in
+the core domain, where their events happen, and the AXI side reads them as
+levels.
+
+6.2 Minimum lengths
+-------------------
+
+The minimum lengths are listed below. Both clocks must run during a reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - Reset
+     - Minimum
+     - Reason
+   * - ``core_rst_n``
+     - 8 ``core_clk`` cycles
+     - one edge for the synchronous clears, three edges for the memory wrappers'
+       pipeline to drain, and four ``axi_clk`` edges at which the register file
+       reads the cleared counters
+   * - ``axi_rst_n``
+     - 4 ``axi_clk`` cycles
+     - one edge for the table clears, and eight ``core_clk`` edges for the
+       sequencer's registered copy of the AXI reset state and any capture in
+       flight
+
+The port behaviour during and after a reset is given in the Pamba-SMG Interface
+Specification, section 7.
+
+6.3 Each reset alone and together
+---------------------------------
+
+The effect of each reset is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Reset
+     - Clears
+     - Keeps
+   * - core alone
+     - running update and band stream, channel sides and weight sets (all
+       FREE), beam buffer, record of the last full update, counters and flags,
+       STATUS state bits
+     - configuration tables, CONTROL, enables, scrambling words
+   * - AXI alone
+     - CONTROL (BAND_SHIFT 20), SLOT_ENABLE, SCRAMBLE, entries, holding buffer,
+       AXI transactions in progress
+     - running update (it finishes with its captured copy), sides, sets, beam
+       buffer, counters and flags
+   * - both
+     - everything above
+     - nothing
+
+While the AXI domain is in reset, no update starts. After an AXI reset alone all
+slots are disabled until software enables them, so complete blocks that arrive
+before then are skipped and counted. The memories are not cleared by either
+reset, because a full update writes all 392 staging entries and every response
+it reads before it sends a pair.
+
+
+7 Modes and scan
+================
+
+7.1 Modes
+---------
+
+The block has two modes. Mode ``func`` has ``test_mode`` = 0 and ``scan_en`` = 0.
+Mode ``shift`` has both at 1, with both clocks at 20 MHz. In shift mode
+``test_mode`` holds the clock gates open and bypasses the reset synchronizers.
+The clock gates are ``sky130_fd_sc_hd__sdlclkp_4`` cells behind
+``smg_clock_gate``, with ``scan_en`` on the test enable.
+
+7.2 Scan chains
+---------------
+
+All flops are scan flops in 8 chains. Each chain stays within one clock domain,
+so no lockup latch is needed. The chains are split between the domains in
+proportion to their flop counts at the first synthesis, choosing the split that
+makes the longest chain shortest. With the AXI domain at about 56% of the flops,
+four chains go to each domain (five AXI chains would leave the core chains
+longer). With about 9,700 AXI flops (9,216 entry bits, enables, scrambling
+words and the holding buffer), the longest chain is about 2,400 flops, so one
+load takes about 120 us at 20 MHz. The figure from the first synthesis is
+recorded with that run. No chain ends on a synchronizer's first stage, so that
+no port is driven by a flop that can go metastable.
+
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+The core is sized from the synthesized area at 46% utilization (cells and macros
+over the core) with an aspect ratio of about 1.4. The eight macros take
+6 x 284,538 + 2 x 190,713 = 2,088,656 um^2. With about 520,000 um^2 of standard
+cells (40,000 cells at about 13 um^2), the core is
+
+* area = (2,088,656 + 520,000) / 0.46 = 5.67 mm^2
+* width = sqrt(1.4 x area) = about 2,820 um, height = about 2,010 um.
+
+The outline is computed again from the synthesized area by the same rule and
+fixed at RTL freeze. A 200 x 200 um keep-out at the northeast corner
+(x 2,620 to 2,820 um, y 1,810 to 2,010 um at the estimate) holds the chip's
+process monitor and its analog feed. It contains no cell, wire, pin or strap of
+the block.
+
+8.2 Pins
+--------
+
+The pin groups are placed as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 12 28
+
+   * - Edge
+     - Ports
+     - Pins
+     - Reason
+   * - west
+     - ``chest_*``
+     - 43
+     - channel estimator, ingest
+   * - east
+     - ``band_*``, south of the keep-out
+     - 83
+     - joint detector, streamer
+   * - south
+     - ``bw_*`` (48), ``s_axi_*`` (106), ``core_clk``, ``axi_clk``,
+       ``core_rst_n``, ``axi_rst_n``, ``test_mode``
+     - 159
+     - weights and registers, with clock, reset and test pins between the weight and
+       AXI groups
+   * - north
+     - ``scan_in``, ``scan_out``, ``scan_en``, west of the keep-out
+     - 17
+     - scan access
+
+8.3 Macros
+----------
+
+In the macros' LEF, port 0 has its data pins (``din0``, ``dout0``, ``wmask0``)
+on the south edge and its address and controls on the lower west edge. Port 1
+has ``dout1`` on the north edge and its address and controls on the upper east
+edge. The supply ring's met4 strips run north to south along the west and east
+edges under a met4 obstruction, so a macro reaches the horizontal met5 straps
+only when it is not rotated. Every macro is therefore placed in R0, MX, MY or
+R180, with its writer on the port 0 side and its reader on the port 1 side. The
+floorplan script places the macros by query, as listed below (coordinates from
+the core's southwest corner).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 12 28
+
+   * - Macros
+     - Place
+     - Orientation
+     - Reason
+   * - 4 channel banks
+     - column at the west edge, x = 60 um, bank 0 at the south
+     - R0, MX alternating from the south
+     - write ports of a pair share one channel, read ports of neighbours the
+       next
+   * - 2 weight memories
+     - south row at y = 70 um, under the combiner
+     - R0
+     - port 0 faces the south pins, port 1 faces the combiner
+   * - response memory
+     - centre, above the convolver
+     - R0
+     - convolver writes from the south, Gram array reads from the north
+   * - band staging
+     - east, below the keep-out
+     - MX
+     - Gram array writes from the north, streamer reads from the south
+
+8.4 Bank column channels
+------------------------
+
+The bank column holds 4 x 416.54 = 1,666 um of macros and five channels. A
+channel needs about 10 um for the pins of each macro edge to escape, one met3
+track (0.68 um pitch) for each net that runs along it, and rows for its capture
+flops. Addresses and controls enter at the macros' west and east edges and do
+not run along the channels. The channels are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 24 14 28 14
+
+   * - Channel
+     - Ports
+     - Nets along
+     - Flops
+     - Height (um)
+   * - south end
+     - bank 0 write
+     - 36
+     - none
+     - 40
+   * - banks 0 and 1
+     - two reads
+     - 64
+     - 64 capture flops (four rows)
+     - 85
+   * - banks 1 and 2
+     - two writes
+     - 72
+     - none
+     - 85
+   * - banks 2 and 3
+     - two reads
+     - 64
+     - 64 capture flops (four rows)
+     - 85
+   * - north end
+     - bank 3 write
+     - 36
+     - none
+     - 40
+
+A write port runs 36 nets (32 data, 4 mask) along its channel from the west
+channel. A pair of read ports runs the 64 captured bits east to the combiner.
+The end channels then need 36 x 0.68 + 10 = 35 um, the write channels
+72 x 0.68 + 20 = 69 um, and the read channels 64 x 0.68 + 20 = 64 um plus four
+flop rows of 2.72 um, 75 um. The column then needs 1,666 + 2 x 40 + 3 x 85 = 2,001 um, which the estimated height
+of 2,010 um just holds. If the synthesized area gives a shorter outline, the
+banks go in two columns of two, with the read ports facing one middle channel.
+
+8.5 Logic regions and routing
+-----------------------------
+
+The logic regions follow the data flow. The ingest sits in the 60 um west
+channel, the combiner north of the weight memories, the convolver south of the
+response memory and the Gram array north of it. The streamer sits south of the
+band staging memory, beside the band pins on the east edge. The Gram array's
+writes reach the staging memory through the channel between its north edge and
+the keep-out. The sequencer and register file sit in the southeast near the AXI
+pins. Signals use met1 to met4, and soft blockages keep the channels at the
+macro mouths clear enough to route.
+
+
+9 Power grid
+============
+
+Standard-cell rails on met1 join vertical met4 straps over the logic regions.
+Horizontal met5 straps follow the chip's pitch, taken as 180 um, with one VPWR
+and one VGND strap 3.1 um wide per pitch. They cross every macro and join its
+vertical met4 supply strips by via4. No strap enters the keep-out.
+
+Met5 is the top metal, so the chip feeds the straps only along met5 from the
+block's edges. The IR sources are therefore the west and east ends of each met5
+strap, and the straps in the keep-out's band (y above 1,810 um) end at the
+keep-out and are fed from the west alone. Static drop is held to 3% per rail
+(54 mV of 1.8 V) at the typical corner, with each SRAM taken as 3 mW. The
+resulting capacity is estimated below from met5 alone (0.0285 ohm per square).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Strap
+     - Resistance
+     - Worst drop for current I spread evenly
+     - Current for 54 mV
+   * - full width, fed at both ends (2,820 um)
+     - 26 ohm
+     - I R / 8
+     - 16.6 mA
+   * - keep-out band, fed from the west (2,620 um)
+     - 24 ohm
+     - I R / 2
+     - 4.5 mA
+
+With 11 straps per net, the full-width straps carry about 180 mA per rail
+(about 320 mW at 1.8 V), against 24 mW for the eight SRAMs and the standard
+cells' share, which the sign-off analysis takes from the workload run. The band
+straps carry the least, and the analysis checks them first. These figures are estimates because the SRAM
+Liberty is typical only. The sign-off analysis uses the same sources.
+
+
+10 Clock tree
+=============
+
+``core_clk`` enters on the south edge. A placed trunk brings it to the centre of
+the logic before the tree builder clusters the sinks. The 16 SRAM clock pins
+(``clk0`` and ``clk1`` of eight macros) are hung on the register tree after it
+is built, so that their arrival matches the flops. The read budget of section
+5.4 depends on this. ``axi_clk`` drives the register file only, and delay at its
+root brings its mean latency within 100 ps of that of ``core_clk``, since every
+crossing between the two is timed.
+
+
+11 Spare cells and the B1 respin
+================================
+
+11.1 Spare cells
+----------------
+
+Spare cells take at least 2% of the standard-cell area. They are placed in
+clusters after global placement on a grid of at most 160 um, so that no point is
+more than 160 / sqrt(2) = 113 um from a cluster and no flop lies over 120 um
+from one. Each cluster holds two scan flops with reset (``sdfrtp_1``), on the
+local clock leaf, the domain's reset and a scan chain, and one each of NAND2,
+NOR2, AOI21, OAI21, MUX2 and XOR2 with two inverters, inputs tied. A cluster
+takes about 108 um^2. About 150 of the 234 grid points of the estimated core lie
+outside the macros, so the clusters take about 16,000 um^2, 3% of the cell area.
+
+A clock gate cannot be added by metal alone, so the spare flops of the clusters
+near the sequencer and the Gram rounding hang on ungated ``core_clk`` leaves.
+The spare-cell check confirms it.
+
+11.2 B1 respin
+--------------
+
+Revision B1 is planned now and made with spares only. Layers through licon stay
+unchanged and no cell is added, moved or resized. B1 contains two changes:
+
+* Arbitration. A single-beam update is held while the band of a full update of
+  the same carrier-slot is still being sent, instead of interleaving with it. The
+  grant term gains ``& ~band_busy_same_slot``, a 7-bit compare of
+  ``band_busy_slot`` with the update's carrier-slot gated by ``band_busy``
+  (about 15 gates and one flop). This change awaits the joint-detector team's
+  approval.
+* Saturation flag. STATUS bit 2 (GRAM_SAT) becomes a sticky core-domain flag
+  beside the Gram rounding. It is set by the rounding's saturation events,
+  cleared by the STATUS write-one-to-clear term for one core cycle with set
+  winning, and read through one read-mux bit.
+
+B1 is a script on the routed base database, proved equivalent to the patched
+RTL, with its own sign-off configuration (``smg-b1``) and a frozen table. A
+layer comparison shows that it differs from the base only from mcon up.

@@ -1,0 +1,64 @@
+# ----------------------------------------------------------------------------
+# smg.toml  Sign-off configuration of the system-matrix generator
+# ----------------------------------------------------------------------------
+include = "signoff/smg.limits.toml"
+design  = "design.json"
+patience = 4
+
+# axi_clk is divided from the core source outside the block, in phase with
+# every second core_clk edge, so paths between the two are timed by STA.
+related_clocks = [["core_clk", "axi_clk"]]
+
+[files]
+synth = "build/flow/results/sky130hd/smg/base/1_2_yosys.v"
+odb   = "build/flow/results/sky130hd/smg/base/6_final.odb"
+gds   = "build/flow/results/sky130hd/smg/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/smg_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/smg_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Memories
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+
+# ----------------------------------------------------------------------------
+# Clocks and crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "axi_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, asserted at once and released through a two-flop synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "axi_rst_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so in shift mode the reset pins reach the flops straight from the port"
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Power and IR drop
+# ----------------------------------------------------------------------------
+[power]
+mode     = "func"
+workload = "test=workload"
