@@ -1,0 +1,373 @@
+// ----------------------------------------------------------------------------
+// smg_weight_ingest.sv  Weight sets, beam buffer and single-beam copy
+// ----------------------------------------------------------------------------
+
+module smg_weight_ingest (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // weight stream
+  input  logic [31:0] bw_data,
+  input  logic        bw_valid,
+  output logic        bw_ready,
+  input  logic [6:0]  bw_slot,
+  input  logic [3:0]  bw_code,
+  input  logic        bw_single,
+  input  logic        bw_first,
+  input  logic        bw_last,
+
+  // weight memory writes, port 0, memory = antenna parity
+  output logic [1:0]  weight_en,
+  output logic [7:0]  weight_addr,
+  output logic [31:0] weight_wdata0,
+  output logic [31:0] weight_wdata1,
+
+  // set table towards the sequencer
+  input  logic [6:0]  query_slot,
+  output logic        query_hit,
+  output logic [1:0]  query_set,
+  output logic        ready_any,
+  output logic        filling_any,
+  input  logic        set_activate,
+  input  logic [1:0]  activate_set,
+  input  logic        set_discard,
+
+  // last full update
+  input  logic        last_full_valid,
+  input  logic [6:0]  last_full_slot,
+  input  logic [15:0] last_full_mask,
+
+  // beam buffer
+  output logic        beam_pending,
+  output logic [3:0]  beam_code,
+  input  logic        beam_grant,
+  output logic        beam_copied,
+
+  output logic        weight_lost,
+  output logic        beam_refused
+);
+
+  localparam logic [1:0] FREE    = 2'd0;
+  localparam logic [1:0] FILLING = 2'd1;
+  localparam logic [1:0] READY   = 2'd2;
+  localparam logic [1:0] ACTIVE  = 2'd3;
+
+  logic [1:0]  set_state   [4];
+  logic [1:0]  set_state_n [4];
+  logic [6:0]  set_slot    [4];
+  logic [3:0]  older       [4];
+
+  logic        in_block;
+  logic        block_single;
+  logic [1:0]  fill_set;
+  logic [6:0]  beat;
+  logic [6:0]  block_slot;
+  logic [3:0]  block_code;
+  logic        after_reset;
+
+  logic [31:0] beam_word [8];
+  logic [6:0]  beam_slot;
+  logic        copying;
+  logic [1:0]  copy_index;
+  logic [1:0]  active_set;
+  logic        active_valid;
+
+  logic        accept;
+  logic        reuse_set;
+  logic        any_free;
+  logic [1:0]  free_set;
+  logic        start_ok;
+  logic        open_block;
+  logic        cur_single;
+  logic [1:0]  cur_set;
+  logic [6:0]  cur_slot;
+  logic [3:0]  cur_code;
+  logic [6:0]  write_beat;
+  logic        end_beat;
+  logic        block_done;
+  logic        block_broken;
+  logic        old_broken;
+  logic        drop_after_reset;
+  logic        in_block_n;
+  logic        beam_ok_last;
+  logic        beam_ok_grant;
+  logic        seek_ready;
+
+  assign accept = bw_valid & bw_ready;
+
+  // ---------------------------------------------------------------------------
+  // Set selection
+  // ---------------------------------------------------------------------------
+  always_comb begin
+    any_free = 1'b0;
+    free_set = 2'd0;
+    for (int i = 3; i >= 0; i--) begin
+      if (set_state[i] == FREE) begin
+        any_free = 1'b1;
+        free_set = 2'(i);
+      end
+    end
+  end
+
+  always_comb begin
+    active_valid = 1'b0;
+    active_set   = 2'd0;
+    for (int i = 0; i < 4; i++) begin
+      if (set_state[i] == ACTIVE) begin
+        active_valid = 1'b1;
+        active_set   = 2'(i);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Block framing
+  // ---------------------------------------------------------------------------
+  // A full set may start only on a free set, or on the set of a full block
+  // that the new first beat breaks. A block that finds neither is dropped.
+  assign reuse_set  = in_block & ~block_single;
+  assign start_ok   = bw_single ? ~beam_pending : (reuse_set | any_free);
+  assign open_block = accept & bw_first & start_ok;
+
+  assign cur_single = bw_first ? bw_single : block_single;
+  assign cur_set    = (bw_first && !reuse_set) ? free_set : fill_set;
+  assign cur_slot   = bw_first ? bw_slot : block_slot;
+  assign cur_code   = bw_first ? bw_code : block_code;
+  assign write_beat = bw_first ? 7'd0 : beat;
+  assign end_beat   = cur_single ? (write_beat == 7'd7) : (write_beat == 7'd127);
+
+  always_comb begin
+    old_broken   = accept & bw_first & in_block;
+    block_done   = 1'b0;
+    block_broken = 1'b0;
+    if (open_block || (accept && !bw_first && in_block)) begin
+      if (end_beat) begin
+        block_done   = bw_last;
+        block_broken = ~bw_last;
+      end else begin
+        block_broken = bw_last;
+      end
+    end
+    if (accept && bw_first && !start_ok) begin
+      block_broken = 1'b1;
+    end
+  end
+
+  assign drop_after_reset = accept & ~bw_first & ~in_block & after_reset;
+
+  always_comb begin
+    in_block_n = in_block;
+    if (accept && (bw_first || in_block)) begin
+      in_block_n = (bw_first ? start_ok : 1'b1) & ~block_done & ~block_broken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_block     <= 1'b0;
+      block_single <= 1'b0;
+      fill_set     <= 2'd0;
+      beat         <= 7'd0;
+      after_reset  <= 1'b1;
+      weight_lost  <= 1'b0;
+    end else begin
+      in_block    <= in_block_n;
+      weight_lost <= drop_after_reset | old_broken | block_broken;
+      if (accept) begin
+        after_reset <= 1'b0;
+        if (bw_first) begin
+          block_single <= bw_single;
+          fill_set     <= cur_set;
+          beat         <= 7'd1;
+        end else if (in_block) begin
+          beat <= beat + 7'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept && bw_first) begin
+      block_slot <= bw_slot;
+      block_code <= bw_code;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Set table
+  // ---------------------------------------------------------------------------
+  for (genvar s = 0; s < 4; s++) begin : g_set
+    always_comb begin
+      set_state_n[s] = set_state[s];
+
+      if (set_activate) begin
+        if (activate_set == 2'(s)) begin
+          set_state_n[s] = ACTIVE;
+        end else if (set_state[s] == ACTIVE) begin
+          set_state_n[s] = FREE;
+        end else if (set_state[s] == READY && older[s][activate_set]) begin
+          set_state_n[s] = FREE;
+        end
+      end
+
+      // A skipped carrier-slot never uses its weights
+      if (set_discard && set_state[s] == READY && set_slot[s] == query_slot) begin
+        set_state_n[s] = FREE;
+      end
+
+      if (old_broken && !block_single && fill_set == 2'(s)) begin
+        set_state_n[s] = FREE;
+      end
+
+      if (accept && !cur_single && cur_set == 2'(s) && (open_block || (!bw_first && in_block))) begin
+        if (block_done) begin
+          set_state_n[s] = READY;
+        end else if (block_broken) begin
+          set_state_n[s] = FREE;
+        end else begin
+          set_state_n[s] = FILLING;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        set_state[s] <= FREE;
+      end else begin
+        set_state[s] <= set_state_n[s];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (open_block && !bw_single && cur_set == 2'(s)) begin
+        set_slot[s] <= bw_slot;
+      end
+    end
+
+    // Arrival order, older[i][j] = set i was opened before set j
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        older[s] <= 4'd0;
+      end else if (open_block && !bw_single) begin
+        if (cur_set == 2'(s)) begin
+          older[s] <= 4'd0;
+        end else begin
+          older[s][cur_set] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Oldest ready set of a carrier-slot
+  always_comb begin
+    logic [3:0] match;
+    ready_any   = 1'b0;
+    filling_any = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      match[i]    = (set_state[i] == READY) && (set_slot[i] == query_slot);
+      ready_any   = ready_any | (set_state[i] == READY);
+      filling_any = filling_any | (set_state[i] == FILLING);
+    end
+    query_hit = |match;
+    query_set = 2'd0;
+    for (int i = 0; i < 4; i++) begin
+      if (match[i] && !(|(match & ~older[i] & ~(4'd1 << i)))) begin
+        query_set = 2'(i);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Beam buffer
+  // ---------------------------------------------------------------------------
+  assign beam_ok_last  = last_full_valid & (cur_slot == last_full_slot) & last_full_mask[cur_code];
+  assign beam_ok_grant = last_full_valid & (beam_slot == last_full_slot) & last_full_mask[beam_code] & active_valid;
+
+  always_ff @(posedge clk) begin
+    if (accept && cur_single && (open_block || (!bw_first && in_block))) begin
+      beam_word[write_beat[2:0]] <= bw_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beam_pending <= 1'b0;
+      beam_refused <= 1'b0;
+      beam_copied  <= 1'b0;
+      copying      <= 1'b0;
+      copy_index   <= 2'd0;
+    end else begin
+      beam_refused <= 1'b0;
+      beam_copied  <= 1'b0;
+
+      if (block_done && cur_single) begin
+        beam_pending <= beam_ok_last;
+        beam_refused <= ~beam_ok_last;
+      end
+
+      if (beam_grant && beam_pending) begin
+        copying      <= beam_ok_grant;
+        beam_pending <= 1'b0;
+        beam_refused <= ~beam_ok_grant;
+        copy_index   <= 2'd0;
+      end else if (copying) begin
+        copy_index <= copy_index + 2'd1;
+        if (copy_index == 2'd3) begin
+          copying     <= 1'b0;
+          beam_copied <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (block_done && cur_single) begin
+      beam_slot <= cur_slot;
+      beam_code <= cur_code;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Weight memory write request
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      weight_en <= 2'd0;
+    end else begin
+      weight_en <= 2'd0;
+      if (copying) begin
+        weight_en <= 2'b11;
+      end else if (accept && !cur_single && (open_block || (!bw_first && in_block))) begin
+        weight_en[write_beat[0]] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (copying) begin
+      weight_addr   <= {active_set, beam_code, copy_index};
+      weight_wdata0 <= beam_word[{copy_index, 1'b0}];
+      weight_wdata1 <= beam_word[{copy_index, 1'b1}];
+    end else begin
+      weight_addr   <= {cur_set, write_beat[6:3], write_beat[2:1]};
+      weight_wdata0 <= bw_data;
+      weight_wdata1 <= bw_data;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Ready
+  // ---------------------------------------------------------------------------
+  // Between blocks the waiting beat shows what it needs, because a stream
+  // source holds a beat until it is taken. Ready then rises one cycle later.
+  assign seek_ready = ~accept & bw_valid & ~beam_pending & ~copying & (~bw_first | bw_single | any_free);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bw_ready <= 1'b0;
+    end else begin
+      bw_ready <= in_block_n | seek_ready;
+    end
+  end
+
+endmodule
