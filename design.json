@@ -55,7 +55,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=stalls +seed=2",
+      "+test=beams +seed=3",
+      "+test=weights +seed=4",
+      "+test=config +seed=5",
+      "+test=status +seed=6",
+      "+test=core_reset +seed=7",
+      "+test=axi_reset +seed=8",
+      "+test=axi_reset +seed=9",
+      "+test=resets +seed=9",
+      "+test=resets +seed=10",
+      "+test=resets +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

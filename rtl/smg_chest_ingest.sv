@@ -27,7 +27,7 @@ module smg_chest_ingest (
   input  logic        side_release,
   input  logic        command_side,
 
-  output logic        chest_lost
+  output logic [1:0]  chest_lost
 );
 
   localparam logic [1:0] FREE    = 2'd0;
@@ -52,6 +52,7 @@ module smg_chest_ingest (
   logic [9:0] write_beat;
   logic       block_done;
   logic       block_broken;
+  logic       double_loss;
   logic       drop_after_reset;
   logic       in_block_n;
   logic       any_free_n;
@@ -87,6 +88,9 @@ module smg_chest_ingest (
 
   assign drop_after_reset = accept & ~chest_first & ~in_block & after_reset;
 
+  // A one-beat block that breaks the block in flight loses two blocks at once
+  assign double_loss = accept & chest_first & chest_last & in_block;
+
   always_comb begin
     in_block_n = in_block;
     if (accept) begin
@@ -104,10 +108,10 @@ module smg_chest_ingest (
       fill_side   <= 1'b0;
       beat        <= 10'd0;
       after_reset <= 1'b1;
-      chest_lost  <= 1'b0;
+      chest_lost  <= 2'd0;
     end else begin
       in_block   <= in_block_n;
-      chest_lost <= drop_after_reset | block_broken;
+      chest_lost <= 2'(drop_after_reset | block_broken) + 2'(double_loss);
       if (accept) begin
         after_reset <= 1'b0;
         if (chest_first) begin

@@ -7,8 +7,8 @@ module smg_status (
   input  logic         rst_n,
 
   // events, one-cycle pulses
-  input  logic         chest_lost,
-  input  logic         weight_lost,
+  input  logic [1:0]   chest_lost,
+  input  logic [1:0]   weight_lost,
   input  logic         beam_refused,
   input  logic         slot_skipped,
   input  logic         sat_event,
@@ -29,23 +29,29 @@ module smg_status (
   output logic [2:0]   running
 );
 
-  logic [6:0]  events;
+  logic [13:0] amounts;
+  logic [16:0] sums [7];
   logic [4:0]  flag_events;
   logic        toggle_seen;
   logic [4:0]  clear_now;
 
-  assign events      = {beam_done, full_done, sat_event, slot_skipped, beam_refused, weight_lost, chest_lost};
-  assign flag_events = {slot_skipped, beam_refused, 1'b0, weight_lost, chest_lost};
+  assign amounts     = {1'b0, beam_done, 1'b0, full_done, 1'b0, sat_event, 1'b0, slot_skipped, 1'b0, beam_refused, weight_lost, chest_lost};
+  assign flag_events = {slot_skipped, beam_refused, 1'b0, |weight_lost, |chest_lost};
 
   // ---------------------------------------------------------------------------
   // Counters
   // ---------------------------------------------------------------------------
   for (genvar i = 0; i < 7; i++) begin : g_counter
+    assign sums[i] = {1'b0, counters[16*i +: 16]} + 17'(amounts[2*i +: 2]);
+
+    // Counters stop at 0xFFFF
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         counters[16*i +: 16] <= 16'd0;
-      end else if (events[i] && counters[16*i +: 16] != 16'hFFFF) begin
-        counters[16*i +: 16] <= counters[16*i +: 16] + 16'd1;
+      end else if (sums[i][16]) begin
+        counters[16*i +: 16] <= 16'hFFFF;
+      end else begin
+        counters[16*i +: 16] <= sums[i][15:0];
       end
     end
   end

@@ -86,7 +86,7 @@ module smg_top #(
   logic          side_activate;
   logic          side_release;
   logic          command_side;
-  logic          chest_lost;
+  logic [1:0]     chest_lost;
 
   // weight sets
   logic [1:0]    weight_en;
@@ -108,7 +108,7 @@ module smg_top #(
   logic [3:0]    beam_code;
   logic          beam_grant;
   logic          beam_copied;
-  logic          weight_lost;
+  logic [1:0]     weight_lost;
   logic          beam_refused;
   logic          slot_skipped;
 

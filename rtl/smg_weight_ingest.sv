@@ -43,7 +43,7 @@ module smg_weight_ingest (
   input  logic        beam_grant,
   output logic        beam_copied,
 
-  output logic        weight_lost,
+  output logic [1:0]  weight_lost,
   output logic        beam_refused
 );
 
@@ -169,10 +169,10 @@ module smg_weight_ingest (
       fill_set     <= 2'd0;
       beat         <= 7'd0;
       after_reset  <= 1'b1;
-      weight_lost  <= 1'b0;
+      weight_lost  <= 2'd0;
     end else begin
       in_block    <= in_block_n;
-      weight_lost <= drop_after_reset | old_broken | block_broken;
+      weight_lost <= 2'(drop_after_reset | old_broken | block_broken) + 2'(old_broken & block_broken);
       if (accept) begin
         after_reset <= 1'b0;
         if (bw_first) begin

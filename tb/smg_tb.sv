@@ -1,0 +1,2309 @@
+// ----------------------------------------------------------------------------
+// smg_tb.sv  Self-checking top-level testbench of smg_top
+// ----------------------------------------------------------------------------
+`timescale 1ns/1ps
+
+module smg_tb;
+  import smg_tb_pkg::*;
+
+  // --------------------------------------------------------------------------
+  // Ports of the design
+  // --------------------------------------------------------------------------
+  logic        core_clk = 1'b0;
+  logic        axi_clk  = 1'b0;
+  logic        core_rst_n;
+  logic        axi_rst_n;
+  logic        test_mode;
+  logic        scan_en;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+
+  logic [31:0] chest_data;
+  logic        chest_valid;
+  logic        chest_ready;
+  logic [6:0]  chest_slot;
+  logic        chest_first;
+  logic        chest_last;
+
+  logic [31:0] bw_data;
+  logic        bw_valid;
+  logic        bw_ready;
+  logic [6:0]  bw_slot;
+  logic [3:0]  bw_code;
+  logic        bw_single;
+  logic        bw_first;
+  logic        bw_last;
+
+  logic [63:0] band_data;
+  logic        band_valid;
+  logic        band_ready;
+  logic [6:0]  band_slot;
+  logic        band_kind;
+  logic [7:0]  band_pair;
+  logic        band_last;
+
+  logic [11:0] s_axi_awaddr;
+  logic        s_axi_awvalid;
+  logic        s_axi_awready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0]  s_axi_wstrb;
+  logic        s_axi_wvalid;
+  logic        s_axi_wready;
+  logic [1:0]  s_axi_bresp;
+  logic        s_axi_bvalid;
+  logic        s_axi_bready;
+  logic [11:0] s_axi_araddr;
+  logic        s_axi_arvalid;
+  logic        s_axi_arready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0]  s_axi_rresp;
+  logic        s_axi_rvalid;
+  logic        s_axi_rready;
+
+  smg_top dut (
+    .core_clk      (core_clk),
+    .axi_clk       (axi_clk),
+    .core_rst_n    (core_rst_n),
+    .axi_rst_n     (axi_rst_n),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .chest_data    (chest_data),
+    .chest_valid   (chest_valid),
+    .chest_ready   (chest_ready),
+    .chest_slot    (chest_slot),
+    .chest_first   (chest_first),
+    .chest_last    (chest_last),
+    .bw_data       (bw_data),
+    .bw_valid      (bw_valid),
+    .bw_ready      (bw_ready),
+    .bw_slot       (bw_slot),
+    .bw_code       (bw_code),
+    .bw_single     (bw_single),
+    .bw_first      (bw_first),
+    .bw_last       (bw_last),
+    .band_data     (band_data),
+    .band_valid    (band_valid),
+    .band_ready    (band_ready),
+    .band_slot     (band_slot),
+    .band_kind     (band_kind),
+    .band_pair     (band_pair),
+    .band_last     (band_last),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready)
+  );
+
+  // --------------------------------------------------------------------------
+  // Register map
+  // --------------------------------------------------------------------------
+  localparam logic [11:0] ADDR_CAPABILITY   = 12'h000;
+  localparam logic [11:0] ADDR_CONTROL      = 12'h004;
+  localparam logic [11:0] ADDR_STATUS       = 12'h008;
+  localparam logic [11:0] ADDR_CHEST_LOST   = 12'h010;
+  localparam logic [11:0] ADDR_WEIGHT_LOST  = 12'h014;
+  localparam logic [11:0] ADDR_BEAM_REFUSED = 12'h018;
+  localparam logic [11:0] ADDR_SLOT_SKIPPED = 12'h01C;
+  localparam logic [11:0] ADDR_SAT_ENTRIES  = 12'h020;
+  localparam logic [11:0] ADDR_FULL_DONE    = 12'h024;
+  localparam logic [11:0] ADDR_BEAM_DONE    = 12'h028;
+  localparam logic [11:0] ADDR_SLOT_ENABLE  = 12'h040;
+  localparam logic [11:0] ADDR_SCRAMBLE     = 12'h080;
+  localparam logic [11:0] ADDR_ENTRY        = 12'h400;
+
+  localparam int FLAG_CHEST_LOST   = 0;
+  localparam int FLAG_WEIGHT_LOST  = 1;
+  localparam int FLAG_BEAM_REFUSED = 3;
+  localparam int FLAG_SLOT_SKIPPED = 4;
+
+  // Resets: minimum lengths, and the rising edge after release at which the
+  // first transfer takes place (ready rises at the third edge)
+  localparam int CORE_RESET_CYCLES = 8;
+  localparam int AXI_RESET_CYCLES  = 4;
+  localparam int FIRST_ACCEPT_EDGE = 4;
+
+  // --------------------------------------------------------------------------
+  // Bench state
+  // --------------------------------------------------------------------------
+  string       test_name;
+  int unsigned seed;
+  real         period_ns;
+  real         half_ns;
+  int          errors = 0;
+  longint      core_cycle = 0;
+  bit          checks_on = 1'b0;
+  bit          core_quiet = 1'b1;
+  bit          axi_quiet = 1'b1;
+  bit          chest_abort = 1'b0;
+  bit          bw_abort = 1'b0;
+  bit          axi_abort = 1'b0;
+  int          gram_lanes;
+  int          ready_mode = 0;
+  int          ready_percent;
+
+  // sampled at the falling core edge, used at the next rising edge
+  logic        s_chest_ready;
+  logic        s_bw_ready;
+  logic        s_awready;
+  logic        s_wready;
+  logic        s_bvalid;
+  logic [1:0]  s_bresp;
+  logic        s_arready;
+  logic        s_rvalid;
+  logic [31:0] s_rdata;
+  logic [1:0]  s_rresp;
+
+  // band port history
+  logic        prev_band_valid;
+  logic        prev_band_ready;
+  logic [63:0] prev_band_data;
+  logic [6:0]  prev_band_slot;
+  logic        prev_band_kind;
+  logic [7:0]  prev_band_pair;
+  logic        prev_band_last;
+
+  // configuration shadow
+  logic [127:0] cfg_entry  [72];
+  logic [15:0]  cfg_scramble [18];
+  logic [71:0]  cfg_enable;
+  int           cfg_shift;
+  logic [95:0]  cfg_holding;
+
+  // expected updates and counters
+  band_record   expq [$];
+  band_record   last_done;
+  smg_model     active_model;
+  int           active_slot;
+  logic [31:0]  rebuilt [ENTRIES];
+  int           exp_chest_lost;
+  int           exp_weight_lost;
+  int           exp_beam_refused;
+  int           exp_slot_skipped;
+  int           exp_sat_entries;
+  int           exp_full_done;
+  int           exp_beam_done;
+  int           optional_dropped;
+  int           full_done_seen;
+  int           beam_done_seen;
+  longint       worst_full_cycles;
+  longint       worst_beam_cycles;
+  longint       last_chest_cycle;
+  longint       last_bw_cycle;
+
+  // --------------------------------------------------------------------------
+  // Reporting
+  // --------------------------------------------------------------------------
+  task automatic fail(string message);
+    errors++;
+    if (errors <= 40)
+      $display("ERROR at %0t, cycle %0d: %s", $time, core_cycle, message);
+    if (errors == 200)
+      finish_run();
+  endtask
+
+  task automatic check_equal(string what, longint seen, longint expected);
+    if (seen != expected)
+      fail($sformatf("%s is %0d (0x%0h), expected %0d (0x%0h)", what, seen, seen, expected, expected));
+  endtask
+
+  function automatic void finish_run();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+    $finish;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Clocks
+  // --------------------------------------------------------------------------
+  // axi_clk rises with every second core_clk edge and is exactly twice the period.
+  initial begin
+    core_clk = 1'b0;
+    axi_clk  = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 11.764;
+    half_ns = period_ns / 2.0;
+    #(half_ns);
+    forever begin
+      core_clk = 1'b1;
+      axi_clk  = 1'b1;
+      #(half_ns);
+      core_clk = 1'b0;
+      #(half_ns);
+      core_clk = 1'b1;
+      axi_clk  = 1'b0;
+      #(half_ns);
+      core_clk = 1'b0;
+      #(half_ns);
+    end
+  end
+
+  // Inputs change 1 ns after a rising edge, never at the edge itself
+  task automatic core_step();
+    @(posedge core_clk);
+    #1;
+  endtask
+
+  task automatic axi_step();
+    @(posedge axi_clk);
+    #1;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Sampling and port checks at the falling core edge
+  // --------------------------------------------------------------------------
+  always @(negedge core_clk) begin
+    core_cycle = core_cycle + 1;
+    s_chest_ready = chest_ready;
+    s_bw_ready    = bw_ready;
+    s_awready     = s_axi_awready;
+    s_wready      = s_axi_wready;
+    s_bvalid      = s_axi_bvalid;
+    s_bresp       = s_axi_bresp;
+    s_arready     = s_axi_arready;
+    s_rvalid      = s_axi_rvalid;
+    s_rdata       = s_axi_rdata;
+    s_rresp       = s_axi_rresp;
+    if (checks_on)
+      port_checks();
+    prev_band_valid = band_valid;
+    prev_band_ready = band_ready;
+    prev_band_data  = band_data;
+    prev_band_slot  = band_slot;
+    prev_band_kind  = band_kind;
+    prev_band_pair  = band_pair;
+    prev_band_last  = band_last;
+  end
+
+  task automatic port_checks();
+    if (core_quiet) begin
+      if (chest_ready !== 1'b0)
+        fail("chest_ready not low in core reset");
+      if (bw_ready !== 1'b0)
+        fail("bw_ready not low in core reset");
+      if (band_valid !== 1'b0)
+        fail("band_valid not low in core reset");
+    end else begin
+      if ($isunknown({chest_ready, bw_ready, band_valid}))
+        fail("core handshake output unknown after reset");
+      if (band_valid === 1'b1 && $isunknown({band_slot, band_kind, band_pair, band_last, band_data}))
+        fail("band beat carries unknown bits");
+      if (prev_band_valid === 1'b1 && prev_band_ready === 1'b0) begin
+        if (band_valid !== 1'b1)
+          fail("band_valid dropped before the beat was accepted");
+        else if (band_data !== prev_band_data || band_slot !== prev_band_slot || band_kind !== prev_band_kind ||
+                 band_pair !== prev_band_pair || band_last !== prev_band_last)
+          fail("band beat changed before it was accepted");
+      end
+      if (band_valid === 1'b1 && band_ready === 1'b1)
+        take_beat();
+    end
+    if (axi_quiet) begin
+      if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0 ||
+          s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0)
+        fail("AXI ready or valid not low in AXI reset");
+    end else begin
+      if ($isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid}))
+        fail("AXI handshake output unknown after reset");
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Band beats against the expected updates
+  // --------------------------------------------------------------------------
+  function automatic bit entry_matches(band_record r, int c, int idx, logic [31:0] value);
+    if (value === r.model[c].band[idx])
+      return 1'b1;
+    for (int v = 0; v < r.late_count[idx]; v++)
+      if (value === r.late_value[idx][v])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic take_beat();
+    band_record r;
+    int         m;
+    logic [31:0] even_word;
+    logic [31:0] odd_word;
+    bit         any_alive;
+
+    m = int'(band_pair);
+    even_word = band_data[63:32];
+    odd_word  = band_data[31:0];
+
+    // an optional update that did not run is skipped
+    while (expq.size() > 0 && expq[0].optional_update && expq[0].beats == 0 &&
+           !(int'(band_slot) == expq[0].slot && band_kind == expq[0].beam && m < PAIRS && expq[0].needed[m])) begin
+      optional_dropped++;
+      void'(expq.pop_front());
+    end
+    if (expq.size() == 0) begin
+      fail($sformatf("unexpected band beat: slot %0d kind %0d pair %0d", band_slot, band_kind, band_pair));
+      return;
+    end
+    r = expq[0];
+
+    if (int'(band_slot) != r.slot || band_kind != r.beam) begin
+      fail($sformatf("band beat of slot %0d kind %0d, expected slot %0d kind %0d",
+                     band_slot, band_kind, r.slot, r.beam));
+      return;
+    end
+    if (m >= PAIRS) begin
+      fail($sformatf("band pair index %0d out of range", m));
+      return;
+    end
+    if (!r.needed[m]) begin
+      fail($sformatf("single-beam update of code %0d sent pair %0d, which holds no entry of its row or column",
+                     r.code, m));
+      return;
+    end
+    if (r.seen[m]) begin
+      fail($sformatf("slot %0d kind %0d sent pair %0d twice", r.slot, r.beam, m));
+      return;
+    end
+
+    any_alive = 1'b0;
+    for (int c = 0; c < r.candidates; c++) begin
+      if (!r.alive[c])
+        continue;
+      if (!entry_matches(r, c, 2 * m, even_word) || !entry_matches(r, c, 2 * m + 1, odd_word))
+        r.alive[c] = 1'b0;
+      else
+        any_alive = 1'b1;
+    end
+    if (!any_alive) begin
+      fail($sformatf("slot %0d kind %0d pair %0d: entries %0d,%0d are %08h %08h, expected %08h %08h",
+                     r.slot, r.beam, m, 2 * m, 2 * m + 1, even_word, odd_word,
+                     r.model[0].band[2 * m], r.model[0].band[2 * m + 1]));
+      for (int c = 0; c < r.candidates; c++)
+        r.alive[c] = 1'b1;
+    end
+
+    r.seen[m] = 1'b1;
+    r.beats++;
+    r.remaining--;
+    rebuilt[2 * m]     = even_word;
+    rebuilt[2 * m + 1] = odd_word;
+    if (band_last !== (r.remaining == 0))
+      fail($sformatf("band_last is %0d on pair %0d with %0d pairs still to come", band_last, m, r.remaining));
+    if (r.remaining == 0)
+      complete_record(r);
+  endtask
+
+  task automatic complete_record(band_record r);
+    int     c;
+    longint cycles;
+
+    c = r.surviving();
+    if (c < 0)
+      c = 0;
+
+    // rebuilt band
+    for (int e = 0; e < ENTRIES; e++)
+      if (!entry_matches(r, c, e, rebuilt[e]))
+        fail($sformatf("rebuilt band of slot %0d kind %0d: entry %0d is %08h, expected %08h",
+                       r.slot, r.beam, e, rebuilt[e], r.model[c].band[e]));
+
+    if (r.beam) begin
+      exp_beam_done++;
+      beam_done_seen++;
+    end else begin
+      exp_full_done++;
+      full_done_seen++;
+    end
+    exp_sat_entries += r.saturated_entries(c);
+    if (r.measured && r.start_cycle >= 0) begin
+      cycles = core_cycle - r.start_cycle;
+      $display("NOTE update slot %0d kind %0d took %0d cycles", r.slot, r.beam, cycles);
+      if (r.beam && cycles > worst_beam_cycles)
+        worst_beam_cycles = cycles;
+      if (!r.beam && cycles > worst_full_cycles)
+        worst_full_cycles = cycles;
+    end
+    if (!r.beam && r.candidates > 1 && r.slot == active_slot && active_model == r.model[0])
+      active_model = r.model[c];
+    last_done = r;
+    void'(expq.pop_front());
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Band ready
+  // --------------------------------------------------------------------------
+  always @(posedge core_clk) begin
+    case (ready_mode)
+      0:       band_ready <= 1'b1;
+      1:       band_ready <= ($urandom_range(99) < ready_percent);
+      default: band_ready <= 1'b0;
+    endcase
+  end
+
+  // --------------------------------------------------------------------------
+  // Stimulus data
+  // --------------------------------------------------------------------------
+  function automatic smg_model new_model(int style);
+    smg_model m;
+    m = new();
+    m.fill(style);
+    return m;
+  endfunction
+
+  function automatic logic [127:0] random_entry(int min_codes, int max_codes);
+    return smg_stimulus::entry(min_codes, max_codes);
+  endfunction
+
+  // A full update's expected band from the configuration as it stands now
+  function automatic band_record full_record(int cs, smg_model m);
+    band_record r;
+    m.entry    = cfg_entry[cs];
+    m.scramble = cfg_scramble[cs >> 2];
+    m.shift    = cfg_shift;
+    m.compute_full();
+    r = new(cs, 1'b0, 0);
+    r.add_candidate(m);
+    return r;
+  endfunction
+
+  function automatic void add_candidate_entry(band_record r, logic [127:0] e);
+    smg_model m;
+    m = r.model[0].copy();
+    m.entry = e;
+    m.compute_full();
+    r.add_candidate(m);
+  endfunction
+
+  // Expect a full update; it becomes the update that single-beam blocks refer to
+  function automatic band_record expect_full(int cs, smg_model m);
+    band_record r;
+    r = full_record(cs, m);
+    expq.push_back(r);
+    active_slot  = cs;
+    active_model = r.model[0];
+    return r;
+  endfunction
+
+  // Expect a single-beam update of the active slot, or its refusal
+  function automatic band_record expect_beam(int cs, int code, logic [31:0] beam_weight [ANTENNAS]);
+    band_record r;
+    smg_model   m;
+    if (cs != active_slot || active_model == null) begin
+      exp_beam_refused++;
+      return null;
+    end
+    if (!active_model.entry[code]) begin
+      exp_beam_refused++;
+      return null;
+    end
+    m = active_model.copy();
+    m.compute_beam(code, beam_weight);
+    r = new(cs, 1'b1, code);
+    r.add_candidate(m);
+
+    // earlier bands of this slot still streaming may show the new entries
+    foreach (expq[q]) begin
+      band_record earlier;
+      earlier = expq[q];
+      if (earlier.slot == cs)
+        earlier.add_late_values(m, code);
+    end
+    expq.push_back(r);
+    active_model = m;
+    return r;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Stream drivers
+  // --------------------------------------------------------------------------
+  // One process drives each stream from a queue of jobs, so that the driving
+  // code exists once however many tests send blocks. A core reset ends the
+  // job in flight and empties the queue.
+  stream_job chest_jobs [$];
+  stream_job bw_jobs    [$];
+
+  initial begin : chest_driver
+    stream_job job;
+    int        b;
+    core_step();
+    forever begin
+      while (chest_jobs.size() == 0)
+        core_step();
+      job = chest_jobs[0];
+      for (b = 0; b < job.data.size() && !chest_abort; b++) begin
+        while (job.gap_percent > 0 && $urandom_range(99) < job.gap_percent && !chest_abort) begin
+          chest_valid = 1'b0;
+          chest_data  = $urandom;
+          core_step();
+        end
+        chest_data  = job.data[b];
+        chest_slot  = job.first[b] ? 7'(job.slot) : 7'($urandom);
+        chest_first = job.first[b];
+        chest_last  = job.last[b];
+        chest_valid = 1'b1;
+        do
+          core_step();
+        while (s_chest_ready !== 1'b1 && !chest_abort);
+        chest_valid = 1'b0;
+        if (chest_abort)
+          break;
+        job.sent++;
+        if (b == 0)
+          job.first_cycle = core_cycle;
+        job.last_cycle   = core_cycle;
+        last_chest_cycle = core_cycle;
+      end
+      if (chest_abort) begin
+        foreach (chest_jobs[j])
+          chest_jobs[j].done = 1'b1;
+        chest_jobs.delete();
+      end else begin
+        job.done = 1'b1;
+        void'(chest_jobs.pop_front());
+      end
+    end
+  end
+
+  initial begin : bw_driver
+    stream_job job;
+    int        b;
+    core_step();
+    forever begin
+      while (bw_jobs.size() == 0)
+        core_step();
+      job = bw_jobs[0];
+      for (b = 0; b < job.data.size() && !bw_abort; b++) begin
+        while (job.gap_percent > 0 && $urandom_range(99) < job.gap_percent && !bw_abort) begin
+          bw_valid = 1'b0;
+          bw_data  = $urandom;
+          core_step();
+        end
+        bw_data   = job.data[b];
+        bw_slot   = job.first[b] ? 7'(job.slot) : 7'($urandom);
+        bw_code   = job.first[b] ? 4'(job.code) : 4'($urandom);
+        bw_single = job.first[b] ? job.single : 1'($urandom);
+        bw_first  = job.first[b];
+        bw_last   = job.last[b];
+        bw_valid  = 1'b1;
+        do
+          core_step();
+        while (s_bw_ready !== 1'b1 && !bw_abort);
+        bw_valid = 1'b0;
+        if (bw_abort)
+          break;
+        job.sent++;
+        if (b == 0)
+          job.first_cycle = core_cycle;
+        job.last_cycle = core_cycle;
+        last_bw_cycle  = core_cycle;
+      end
+      if (bw_abort) begin
+        foreach (bw_jobs[j])
+          bw_jobs[j].done = 1'b1;
+        bw_jobs.delete();
+      end else begin
+        job.done = 1'b1;
+        void'(bw_jobs.pop_front());
+      end
+    end
+  end
+
+  task automatic run_chest(stream_job job);
+    chest_jobs.push_back(job);
+    while (!job.done)
+      core_step();
+  endtask
+
+  task automatic run_bw(stream_job job);
+    bw_jobs.push_back(job);
+    while (!job.done)
+      core_step();
+  endtask
+
+  // Beats first_beat to first_beat + count - 1 of a channel block
+  function automatic stream_job chest_block(int slot, smg_model m, int gap_percent, int first_beat = 0,
+                                            int count = 1024);
+    stream_job job;
+    job = new(slot, gap_percent);
+    for (int b = first_beat; b < first_beat + count; b++)
+      job.add(m.chan[b / 128][b % 128], b == 0, b == 1023);
+    return job;
+  endfunction
+
+  function automatic stream_job weight_block(int slot, smg_model m, int gap_percent, int first_beat = 0,
+                                             int count = 128);
+    stream_job job;
+    job = new(slot, gap_percent);
+    job.code = $urandom_range(15);
+    for (int b = first_beat; b < first_beat + count; b++)
+      job.add(m.weight[b / 8][b % 8], b == 0, b == 127);
+    return job;
+  endfunction
+
+  task automatic send_chest(int slot, smg_model m, int gap_percent, int count = 1024);
+    run_chest(chest_block(slot, m, gap_percent, 0, count));
+  endtask
+
+  task automatic send_weights(int slot, smg_model m, int gap_percent);
+    run_bw(weight_block(slot, m, gap_percent));
+  endtask
+
+  task automatic send_beam(int slot, int code, logic [31:0] beam_weight [ANTENNAS], int gap_percent);
+    stream_job job;
+    job = new(slot, gap_percent);
+    job.code   = code;
+    job.single = 1'b1;
+    for (int a = 0; a < ANTENNAS; a++)
+      job.add(beam_weight[a], a == 0, a == 7);
+    run_bw(job);
+  endtask
+
+  // A first beat that is also a last beat: a one-beat set, lost
+  task automatic bw_beat_last(int slot);
+    stream_job job;
+    job = new(slot, 0);
+    job.add(32'd0, 1'b1, 1'b1);
+    run_bw(job);
+  endtask
+
+  // One channel beat with the given marks; returns the cycle it was taken
+  task automatic chest_beat(logic [31:0] data, int slot, bit first, bit last, output longint taken_cycle);
+    stream_job job;
+    job = new(slot, 0);
+    job.add(data, first, last);
+    run_chest(job);
+    taken_cycle = job.last_cycle;
+  endtask
+
+  function automatic void random_beam(int style, output logic [31:0] beam_weight [ANTENNAS]);
+    for (int a = 0; a < ANTENNAS; a++)
+      beam_weight[a] = smg_stimulus::word(style);
+  endfunction
+
+  // Single-beam block with its expectation; returns the record (null if refused)
+  task automatic beam_update(int slot, int code, int style, bit measure, output band_record r);
+    logic [31:0] beam_weight [ANTENNAS];
+    random_beam(style, beam_weight);
+    r = expect_beam(slot, code, beam_weight);
+    send_beam(slot, code, beam_weight, 0);
+    if (r != null && measure) begin
+      r.measured    = 1'b1;
+      r.start_cycle = last_bw_cycle;
+    end
+  endtask
+
+  // Full update with both blocks sent together; measured from the later last beat
+  task automatic full_update(int slot, smg_model m, int gap_percent, bit measure, output band_record r);
+    r = expect_full(slot, m);
+    fork
+      send_weights(slot, m, gap_percent);
+      send_chest(slot, m, gap_percent);
+    join
+    if (measure) begin
+      r.measured    = 1'b1;
+      r.start_cycle = (last_chest_cycle > last_bw_cycle) ? last_chest_cycle : last_bw_cycle;
+    end
+  endtask
+
+  // Waits until every expected band has been received
+  task automatic wait_bands(int limit_cycles = 20000);
+    int waited;
+    waited = 0;
+    while (expq.size() > 0) begin
+      core_step();
+      waited++;
+      if (waited > limit_cycles) begin
+        fail($sformatf("band of slot %0d kind %0d not complete after %0d cycles (%0d pairs missing)",
+                       expq[0].slot, expq[0].beam, limit_cycles, expq[0].remaining));
+        expq.delete();
+        return;
+      end
+    end
+  endtask
+
+  // Waits for the first beat of a record, which shows that its update has started
+  task automatic wait_first_beat(band_record r, int limit_cycles = 20000);
+    int waited;
+    waited = 0;
+    while (r.beats == 0 && r.remaining > 0) begin
+      core_step();
+      waited++;
+      if (waited > limit_cycles) begin
+        fail($sformatf("no band beat of slot %0d after %0d cycles", r.slot, limit_cycles));
+        return;
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // AXI4-Lite
+  // --------------------------------------------------------------------------
+  // One process for each direction, so that a read and a write can meet
+  axi_request write_jobs [$];
+  axi_request read_jobs  [$];
+
+  initial begin : axi_write_driver
+    axi_request req;
+    bit         aw_done;
+    bit         w_done;
+    bit         bvalid_seen;
+    int         waited;
+    axi_step();
+    forever begin
+      while (write_jobs.size() == 0)
+        axi_step();
+      req = write_jobs[0];
+      aw_done = 1'b0;
+      w_done  = 1'b0;
+      waited  = 0;
+      s_axi_awaddr = req.addr;
+      s_axi_wdata  = req.data;
+      s_axi_wstrb  = req.strobe;
+      while (!(aw_done && w_done) && !axi_abort) begin
+        if (!aw_done && waited >= req.aw_delay)
+          s_axi_awvalid = 1'b1;
+        if (!w_done && waited >= req.w_delay)
+          s_axi_wvalid = 1'b1;
+        axi_step();
+        if (s_axi_awvalid && s_awready === 1'b1) begin
+          aw_done = 1'b1;
+          s_axi_awvalid = 1'b0;
+        end
+        if (s_axi_wvalid && s_wready === 1'b1) begin
+          w_done = 1'b1;
+          s_axi_wvalid = 1'b0;
+        end
+        waited++;
+        if (waited > 200 && !axi_abort) begin
+          fail($sformatf("AXI write to %03h not accepted", req.addr));
+          aw_done = 1'b1;
+          w_done  = 1'b1;
+        end
+      end
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid  = 1'b0;
+      req.accept_cycle = core_cycle;
+
+      // response, with bready low now and then
+      waited = 0;
+      bvalid_seen = 1'b0;
+      s_axi_bready = ($urandom_range(3) != 0);
+      while (!axi_abort) begin
+        axi_step();
+        if (s_axi_bready && s_bvalid === 1'b1) begin
+          if (s_bresp !== 2'b00)
+            fail($sformatf("AXI write to %03h answered %0d", req.addr, s_bresp));
+          break;
+        end
+        if (s_bvalid === 1'b1)
+          bvalid_seen = 1'b1;
+        else if (bvalid_seen)
+          fail($sformatf("AXI write response for %03h withdrawn before it was accepted", req.addr));
+        s_axi_bready = 1'b1;
+        waited++;
+        if (waited > 200) begin
+          fail($sformatf("AXI write response for %03h missing", req.addr));
+          break;
+        end
+      end
+      s_axi_bready = 1'b0;
+      if (axi_abort) begin
+        foreach (write_jobs[j])
+          write_jobs[j].done = 1'b1;
+        write_jobs.delete();
+      end else begin
+        req.done = 1'b1;
+        void'(write_jobs.pop_front());
+      end
+    end
+  end
+
+  initial begin : axi_read_driver
+    axi_request  req;
+    int          waited;
+    logic [31:0] held;
+    bit          holding;
+    axi_step();
+    forever begin
+      while (read_jobs.size() == 0)
+        axi_step();
+      req = read_jobs[0];
+      s_axi_araddr  = req.addr;
+      s_axi_arvalid = 1'b1;
+      waited = 0;
+      do begin
+        axi_step();
+        waited++;
+        if (waited > 200 && !axi_abort) begin
+          fail($sformatf("AXI read of %03h not accepted", req.addr));
+          break;
+        end
+      end while (s_arready !== 1'b1 && !axi_abort);
+      s_axi_arvalid = 1'b0;
+      req.accept_cycle = core_cycle;
+
+      // data, with rready low now and then; data must hold while waiting
+      s_axi_rready = ($urandom_range(3) != 0);
+      waited  = 0;
+      holding = 1'b0;
+      while (!axi_abort) begin
+        axi_step();
+        if (holding && (s_rvalid !== 1'b1 || s_rdata !== held))
+          fail($sformatf("AXI read data of %03h changed before it was accepted", req.addr));
+        if (s_rvalid === 1'b1 && s_axi_rready) begin
+          req.data = s_rdata;
+          if (s_rresp !== 2'b00)
+            fail($sformatf("AXI read of %03h answered %0d", req.addr, s_rresp));
+          break;
+        end
+        holding = s_rvalid === 1'b1;
+        held    = s_rdata;
+        s_axi_rready = 1'b1;
+        waited++;
+        if (waited > 200) begin
+          fail($sformatf("AXI read data of %03h missing", req.addr));
+          break;
+        end
+      end
+      s_axi_rready = 1'b0;
+      if (axi_abort) begin
+        foreach (read_jobs[j])
+          read_jobs[j].done = 1'b1;
+        read_jobs.delete();
+      end else begin
+        req.done = 1'b1;
+        void'(read_jobs.pop_front());
+      end
+    end
+  end
+
+  task automatic axi_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strobe, int aw_delay, int w_delay,
+                           output longint accept_cycle);
+    axi_request req;
+    req = new(addr, data, strobe, aw_delay, w_delay);
+    write_jobs.push_back(req);
+    while (!req.done)
+      axi_step();
+    accept_cycle = req.accept_cycle;
+  endtask
+
+  task automatic axi_read(logic [11:0] addr, output logic [31:0] data, output longint accept_cycle);
+    axi_request req;
+    req = new(addr, 32'd0, 4'h0, 0, 0);
+    read_jobs.push_back(req);
+    while (!req.done)
+      axi_step();
+    data = req.data;
+    accept_cycle = req.accept_cycle;
+  endtask
+
+  task automatic write_reg(logic [11:0] addr, logic [31:0] data);
+    longint accept_cycle;
+    axi_write(addr, data, 4'hF, 0, 0, accept_cycle);
+  endtask
+
+  task automatic read_reg(logic [11:0] addr, output logic [31:0] data);
+    longint accept_cycle;
+    axi_read(addr, data, accept_cycle);
+  endtask
+
+  task automatic expect_reg(logic [11:0] addr, logic [31:0] expected, logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] data;
+    read_reg(addr, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("register %03h reads %08h, expected %08h (mask %08h)", addr, data, expected, mask));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Configuration
+  // --------------------------------------------------------------------------
+  task automatic write_entry(int cs, logic [127:0] e);
+    for (int j = 0; j < 4; j++)
+      write_reg(ADDR_ENTRY + 12'(16 * cs + 4 * j), e[32 * j +: 32]);
+    cfg_entry[cs] = e;
+  endtask
+
+  task automatic write_scramble(int cso, logic [15:0] bits);
+    write_reg(ADDR_SCRAMBLE + 12'(4 * cso), {16'h0, bits});
+    cfg_scramble[cso] = bits;
+  endtask
+
+  task automatic write_enables(logic [71:0] enables);
+    write_reg(ADDR_SLOT_ENABLE,     enables[31:0]);
+    write_reg(ADDR_SLOT_ENABLE + 4, enables[63:32]);
+    write_reg(ADDR_SLOT_ENABLE + 8, {24'h0, enables[71:64]});
+    cfg_enable = enables;
+  endtask
+
+  task automatic write_shift(int shift);
+    write_reg(ADDR_CONTROL, 32'(shift));
+    cfg_shift = shift;
+  endtask
+
+  // Entry, scrambling word and enable of one carrier-slot
+  task automatic configure_slot(int cs, logic [127:0] e);
+    prepare_slot(cs, e);
+    write_slot(cs);
+  endtask
+
+  function automatic void prepare_slot(int cs, logic [127:0] e);
+    cfg_entry[cs]         = e;
+    cfg_scramble[cs >> 2] = 16'($urandom);
+    cfg_enable[cs]        = 1'b1;
+  endfunction
+
+  task automatic write_slot(int cs);
+    write_entry(cs, cfg_entry[cs]);
+    write_scramble(cs >> 2, cfg_scramble[cs >> 2]);
+    write_enables(cfg_enable);
+  endtask
+
+  // Core reset at minimum length; returns once the ports may accept again
+  task automatic core_reset_pulse();
+    core_reset_begin();
+    core_reset_end(CORE_RESET_CYCLES);
+    repeat (FIRST_ACCEPT_EDGE - 1) core_step();
+    core_quiet = 1'b0;
+  endtask
+
+  task automatic axi_reset_pulse();
+    axi_reset_begin();
+    axi_reset_end(AXI_RESET_CYCLES);
+    repeat (FIRST_ACCEPT_EDGE - 1) axi_step();
+    axi_quiet = 1'b0;
+  endtask
+
+  function automatic void clear_config_shadow();
+    for (int cs = 0; cs < 72; cs++)
+      cfg_entry[cs] = '0;
+    for (int cso = 0; cso < 18; cso++)
+      cfg_scramble[cso] = '0;
+    cfg_enable  = '0;
+    cfg_shift   = 20;
+    cfg_holding = '0;
+  endfunction
+
+  function automatic void clear_core_expectations();
+    expq.delete();
+    active_slot      = -1;
+    active_model     = null;
+    exp_chest_lost   = 0;
+    exp_weight_lost  = 0;
+    exp_beam_refused = 0;
+    exp_slot_skipped = 0;
+    exp_sat_entries  = 0;
+    exp_full_done    = 0;
+    exp_beam_done    = 0;
+  endfunction
+
+  task automatic check_counters(string where);
+    logic [31:0] data;
+    int          expected [7];
+    string       names    [7];
+    expected = '{exp_chest_lost, exp_weight_lost, exp_beam_refused, exp_slot_skipped, exp_sat_entries,
+                 exp_full_done, exp_beam_done};
+    names    = '{"CHEST_LOST", "WEIGHT_LOST", "BEAM_REFUSED", "SLOT_SKIPPED", "SAT_ENTRIES", "FULL_DONE",
+                 "BEAM_DONE"};
+    for (int c = 0; c < 7; c++) begin
+      read_reg(ADDR_CHEST_LOST + 12'(4 * c), data);
+      check_equal({where, ": ", names[c]}, data, expected[c] > 16'hFFFF ? 16'hFFFF : expected[c]);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Resets
+  // --------------------------------------------------------------------------
+  // Asserted 2 ns after a rising edge, so the reset is low across exactly
+  // `cycles` rising edges and released between edges.
+  task automatic core_reset_begin();
+    core_step();
+    #2;
+    core_rst_n  = 1'b0;
+    chest_abort = 1'b1;
+    bw_abort    = 1'b1;
+    core_quiet  = 1'b1;
+    clear_core_expectations();
+  endtask
+
+  task automatic core_reset_end(int cycles_low);
+    repeat (cycles_low) core_step();
+    #2;
+    core_rst_n  = 1'b1;
+    chest_abort = 1'b0;
+    bw_abort    = 1'b0;
+  endtask
+
+  task automatic axi_reset_begin();
+    #2;
+    axi_rst_n = 1'b0;
+    axi_abort = 1'b1;
+    axi_quiet = 1'b1;
+    clear_config_shadow();
+  endtask
+
+  task automatic axi_reset_end(int cycles_low);
+    repeat (cycles_low) axi_step();
+    #2;
+    axi_rst_n = 1'b1;
+    axi_abort = 1'b0;
+  endtask
+
+  // After core deassertion: a beat is offered on both streams at once and
+  // must be taken at exactly the FIRST_ACCEPT_EDGE-th rising edge, never earlier.
+  task automatic core_first_access(smg_model m, int slot);
+    int edge_index;
+    bit chest_taken;
+    bit bw_taken;
+
+    chest_data  = m.chan[0][0];
+    chest_slot  = 7'(slot);
+    chest_first = 1'b1;
+    chest_last  = 1'b0;
+    chest_valid = 1'b1;
+    bw_data     = m.weight[0][0];
+    bw_slot     = 7'(slot);
+    bw_code     = 4'($urandom);
+    bw_single   = 1'b0;
+    bw_first    = 1'b1;
+    bw_last     = 1'b0;
+    bw_valid    = 1'b1;
+    chest_taken = 1'b0;
+    bw_taken    = 1'b0;
+    for (edge_index = 1; edge_index <= FIRST_ACCEPT_EDGE + 20 && !(chest_taken && bw_taken); edge_index++) begin
+      core_step();
+      if (edge_index == FIRST_ACCEPT_EDGE - 1)
+        core_quiet = 1'b0;
+      if (edge_index < FIRST_ACCEPT_EDGE && (s_chest_ready === 1'b1 || s_bw_ready === 1'b1))
+        fail($sformatf("core port accepted at rising edge %0d after reset", edge_index));
+      if (edge_index == FIRST_ACCEPT_EDGE && s_chest_ready !== 1'b1)
+        fail($sformatf("chest port not accepting at rising edge %0d after reset", edge_index));
+      if (edge_index == FIRST_ACCEPT_EDGE && s_bw_ready !== 1'b1)
+        fail($sformatf("bw port not accepting at rising edge %0d after reset", edge_index));
+      if (!chest_taken && s_chest_ready === 1'b1) begin
+        chest_taken = 1'b1;
+        chest_valid = 1'b0;
+      end
+      if (!bw_taken && s_bw_ready === 1'b1) begin
+        bw_taken = 1'b1;
+        bw_valid = 1'b0;
+      end
+    end
+    if (!(chest_taken && bw_taken)) begin
+      fail("first beats after core reset not taken");
+      chest_valid = 1'b0;
+      bw_valid    = 1'b0;
+      return;
+    end
+
+    // the rest of both blocks
+    fork
+      run_chest(chest_block(slot, m, 0, 1, 1023));
+      run_bw(weight_block(slot, m, 0, 1, 127));
+    join
+  endtask
+
+  // After AXI deassertion: a read and a write are offered at once and must be
+  // taken at exactly the FIRST_ACCEPT_EDGE-th rising axi_clk edge.
+  task automatic axi_first_access(logic [11:0] addr, logic [31:0] expected);
+    int          edge_index;
+    bit          ar_taken;
+    bit          aw_taken;
+    bit          w_taken;
+    logic [31:0] data;
+
+    s_axi_araddr  = addr;
+    s_axi_arvalid = 1'b1;
+    s_axi_awaddr  = ADDR_SCRAMBLE + 12'h004;
+    s_axi_wdata   = 32'h0000_5A3C;
+    s_axi_wstrb   = 4'hF;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid  = 1'b1;
+    ar_taken = 1'b0;
+    aw_taken = 1'b0;
+    w_taken  = 1'b0;
+    for (edge_index = 1; edge_index <= FIRST_ACCEPT_EDGE + 20 && !(ar_taken && aw_taken && w_taken); edge_index++) begin
+      axi_step();
+      if (edge_index == FIRST_ACCEPT_EDGE - 1)
+        axi_quiet = 1'b0;
+      if (edge_index < FIRST_ACCEPT_EDGE && (s_arready === 1'b1 || s_awready === 1'b1 || s_wready === 1'b1))
+        fail($sformatf("AXI port accepted at rising edge %0d after reset", edge_index));
+      if (edge_index == FIRST_ACCEPT_EDGE && s_arready !== 1'b1)
+        fail($sformatf("AXI read address not accepted at rising edge %0d after reset", edge_index));
+      if (edge_index == FIRST_ACCEPT_EDGE && s_awready !== 1'b1 && s_wready !== 1'b1)
+        fail($sformatf("AXI write not accepted at rising edge %0d after reset", edge_index));
+      if (!ar_taken && s_arready === 1'b1) begin
+        ar_taken = 1'b1;
+        s_axi_arvalid = 1'b0;
+        s_axi_rready  = 1'b1;
+      end
+      if (!aw_taken && s_awready === 1'b1) begin
+        aw_taken = 1'b1;
+        s_axi_awvalid = 1'b0;
+      end
+      if (!w_taken && s_wready === 1'b1) begin
+        w_taken = 1'b1;
+        s_axi_wvalid = 1'b0;
+      end
+    end
+    if (!(ar_taken && aw_taken && w_taken)) begin
+      fail("first AXI accesses after reset not taken");
+      s_axi_arvalid = 1'b0;
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid  = 1'b0;
+      return;
+    end
+
+    // read data, then write response
+    s_axi_rready = 1'b1;
+    s_axi_bready = 1'b1;
+    do axi_step(); while (s_rvalid !== 1'b1);
+    s_axi_rready = 1'b0;
+    if (s_rdata !== expected)
+      fail($sformatf("first read after AXI reset of %03h gives %08h, expected %08h", addr, s_rdata, expected));
+    while (s_bvalid !== 1'b1)
+      axi_step();
+    s_axi_bready = 1'b0;
+    axi_step();
+    cfg_scramble[1] = 16'h5A3C;
+    read_reg(ADDR_SCRAMBLE + 12'h004, data);
+    check_equal("scrambling word written in the first cycles after AXI reset", data, 32'h5A3C);
+  endtask
+
+  // Both domains reset at minimum length from power-up
+  task automatic power_up();
+    core_rst_n  = 1'b0;
+    axi_rst_n   = 1'b0;
+    core_quiet  = 1'b1;
+    axi_quiet   = 1'b1;
+    axi_abort   = 1'b1;
+    chest_abort = 1'b1;
+    bw_abort    = 1'b1;
+    axi_step();
+    checks_on = 1'b1;
+    fork
+      core_reset_end(CORE_RESET_CYCLES);
+      axi_reset_end(AXI_RESET_CYCLES);
+    join
+    fork
+      begin
+        repeat (FIRST_ACCEPT_EDGE - 1) core_step();
+        core_quiet = 1'b0;
+      end
+      begin
+        repeat (FIRST_ACCEPT_EDGE - 1) axi_step();
+        axi_quiet = 1'b0;
+      end
+    join
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Common checks
+  // --------------------------------------------------------------------------
+  task automatic read_capability();
+    logic [31:0] data;
+    read_reg(ADDR_CAPABILITY, data);
+    gram_lanes = int'(data[2:0]);
+    check_equal("CAPABILITY carrier-sectors", data[15:8], 18);
+    check_equal("CAPABILITY codes", data[23:16], 16);
+    check_equal("CAPABILITY antennas", data[31:24], 8);
+    check_equal("CAPABILITY reserved bits", data[7:3], 0);
+    if (gram_lanes < 2 || gram_lanes > 4)
+      fail($sformatf("CAPABILITY gives %0d Gram lanes", gram_lanes));
+  endtask
+
+  task automatic finish_checks(string where);
+    wait_bands();
+    repeat (20) core_step();
+    check_counters(where);
+  endtask
+
+  task automatic wait_beats(band_record r, int count, int limit_cycles = 20000);
+    int waited;
+    waited = 0;
+    while (r.beats < count && r.remaining > 0) begin
+      core_step();
+      waited++;
+      if (waited > limit_cycles) begin
+        fail($sformatf("slot %0d sent %0d of %0d beats within %0d cycles", r.slot, r.beats, count, limit_cycles));
+        return;
+      end
+    end
+  endtask
+
+  // Waits for every expected band; an optional update that has sent nothing
+  // 5,000 cycles after all else is done did not run and is dropped
+  task automatic wait_required(output int dropped, input int limit_cycles = 20000);
+    int waited;
+    int unstarted_cycles;
+    bit required;
+    waited  = 0;
+    unstarted_cycles = 0;
+    while (expq.size() > 0 && unstarted_cycles < 5000) begin
+      required = 1'b0;
+      foreach (expq[q])
+        if (!expq[q].optional_update || expq[q].beats > 0)
+          required = 1'b1;
+      if (required)
+        unstarted_cycles = 0;
+      else
+        unstarted_cycles++;
+      core_step();
+      waited++;
+      if (waited > limit_cycles) begin
+        fail($sformatf("band of slot %0d kind %0d not complete after %0d cycles", expq[0].slot, expq[0].beam,
+                       limit_cycles));
+        break;
+      end
+    end
+    dropped = expq.size();
+    expq.delete();
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  // --------------------------------------------------------------------------
+  // Sustained workload and throughput
+  // --------------------------------------------------------------------------
+  task automatic test_workload();
+    band_record r;
+    smg_model   m;
+    smg_model   models [6];
+    int         slots [6];
+    int         full_goal;
+    int         beam_goal;
+    int         code;
+
+    read_capability();
+    write_shift(18 + $urandom_range(3));
+    slots = '{5, 22, 41, 60, 71, 0};
+    configure_slot(slots[0], random_entry(16, 16));
+    for (int s = 1; s < 6; s++)
+      configure_slot(slots[s], random_entry(3, 15));
+
+    // isolated updates, measured
+    for (int s = 0; s < 2; s++) begin
+      m = new_model(0);
+      full_update(slots[s], m, 0, 1'b1, r);
+      wait_bands();
+    end
+
+    // back-to-back updates with both streams busy
+    for (int s = 2; s < 5; s++) begin
+      models[s] = new_model(0);
+      r = expect_full(slots[s], models[s]);
+    end
+    fork
+      for (int s = 2; s < 5; s++)
+        send_weights(slots[s], models[s], 10);
+      for (int s = 2; s < 5; s++)
+        send_chest(slots[s], models[s], 5);
+    join
+    wait_bands(40000);
+
+    // back-to-back single-beam updates of active codes, the first measured
+    for (int i = 0; i < 4; i++) begin
+      do code = $urandom_range(15); while (!active_model.entry[code]);
+      beam_update(slots[4], code, 0, i == 0, r);
+    end
+    wait_bands();
+    do code = $urandom_range(15); while (!active_model.entry[code]);
+    beam_update(slots[4], code, 0, 1'b1, r);
+    wait_bands();
+
+    // another 16-code update and a single-beam of code 15, both measured
+    m = new_model(0);
+    full_update(slots[0], m, 0, 1'b1, r);
+    wait_bands();
+    beam_update(slots[0], 15, 0, 1'b1, r);
+    finish_checks("workload");
+
+    full_goal = 1100 + 8100 / (gram_lanes > 0 ? gram_lanes : 1);
+    beam_goal = 180 + 960 / (gram_lanes > 0 ? gram_lanes : 1);
+    $display("FIGURE full_update_cycles %0d", worst_full_cycles);
+    $display("FIGURE beam_update_cycles %0d", worst_beam_cycles);
+    $display("FIGURE gram_lanes %0d", gram_lanes);
+    if (worst_full_cycles <= 0 || worst_beam_cycles <= 0)
+      fail("no update was measured");
+    if (worst_full_cycles > full_goal)
+      fail($sformatf("full update took %0d cycles, goal %0d", worst_full_cycles, full_goal));
+    if (worst_beam_cycles > beam_goal)
+      fail($sformatf("single-beam update took %0d cycles, goal %0d", worst_beam_cycles, beam_goal));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Full scale, band_ready stalls, overlapping single-beam
+  // --------------------------------------------------------------------------
+  task automatic test_stalls();
+    band_record r;
+    band_record first;
+    smg_model   m;
+    longint     stall_start;
+    int         beats_before;
+
+    write_shift(20);
+    configure_slot(12, random_entry(16, 16));
+    configure_slot(13, random_entry(4, 12));
+    configure_slot(30, random_entry(16, 16));
+
+    // every estimate and weight at -32768: lag-0 sums near 31 x 2^30 must not wrap
+    m = new_model(3);
+    full_update(12, m, 0, 1'b0, r);
+    wait_bands();
+
+    // random full-scale values, random stalls, and a single-beam update
+    // granted while that band still streams
+    m = new_model(1);
+    ready_mode = 1;
+    ready_percent = 60;
+    full_update(12, m, 0, 1'b0, r);
+    wait_first_beat(r);
+    beam_update(12, 7, 1, 1'b0, r);
+    wait_bands();
+
+    // a 4,500-cycle stall across the start of the next update
+    ready_mode = 0;
+    m = new_model(0);
+    first = expect_full(13, m);
+    fork
+      send_weights(13, m, 0);
+      send_chest(13, m, 0);
+    join
+    wait_beats(first, 3);
+    ready_mode = 2;
+    repeat (2) core_step();
+    stall_start = core_cycle;
+    beats_before = first.beats;
+    m = new_model(0);
+    r = expect_full(30, m);
+    fork
+      send_weights(30, m, 0);
+      send_chest(30, m, 0);
+    join
+    while (core_cycle < stall_start + 4500)
+      core_step();
+    if (first.beats != beats_before)
+      fail("band beats accepted during the stall");
+    ready_mode = 1;
+    ready_percent = 30;
+    wait_bands(40000);
+
+    // saturating shift
+    ready_percent = 80;
+    write_shift(9);
+    m = new_model(0);
+    full_update(30, m, 20, 1'b0, r);
+    wait_bands();
+    ready_mode = 0;
+    finish_checks("stalls");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Single-beam updates: codes, masks, refusals
+  // --------------------------------------------------------------------------
+  task automatic test_beams();
+    band_record   r;
+    band_record   pending;
+    smg_model     m;
+    smg_model     beam_model;
+    logic [127:0] e;
+    logic [31:0]  beam_weight [ANTENNAS];
+    logic [31:0]  status;
+
+    configure_slot(3, random_entry(16, 16));
+    e = random_entry(5, 5);
+    e[15:0] = 16'h8063;
+    configure_slot(44, e);
+    e = random_entry(6, 10);
+    e[1] = 1'b1;
+    configure_slot(45, e);
+
+    // 16-code slot and its single-beam updates of codes 0, 5 and 15
+    m = new_model(0);
+    full_update(3, m, 0, 1'b0, r);
+    wait_bands();
+    beam_update(3, 0, 0, 1'b0, r);
+    wait_bands();
+    beam_update(3, 5, 0, 1'b0, r);
+    beam_update(3, 15, 0, 1'b0, r);
+    wait_bands();
+
+    // then a slot with 5 codes, single-beam of its active codes
+    m = new_model(0);
+    full_update(44, m, 0, 1'b0, r);
+    wait_bands();
+
+    // registers changed after the full update: single-beam updates keep the
+    // captured entry, scrambling word and shift (code 7 stays inactive)
+    write_entry(44, random_entry(16, 16));
+    write_scramble(11, 16'($urandom));
+    write_shift(cfg_shift == 20 ? 17 : 20);
+    beam_update(44, 5, 0, 1'b0, r);
+    wait_bands();
+    beam_update(44, 15, 0, 1'b0, r);
+    beam_update(44, 0, 0, 1'b0, r);
+    wait_bands();
+
+    // refused: another carrier-slot, an inactive code
+    beam_update(3, 5, 0, 1'b0, r);
+    beam_update(44, 7, 0, 1'b0, r);
+    beam_update(45, 1, 0, 1'b0, r);
+    if (exp_beam_refused != 3)
+      fail("bench expected three refusals");
+    repeat (100) core_step();
+    read_reg(ADDR_STATUS, status);
+    if (!status[FLAG_BEAM_REFUSED])
+      fail("BEAM_REFUSED flag not set");
+    beam_update(44, 6, 0, 1'b0, r);
+    wait_bands();
+    check_counters("refusals");
+
+    // a single-beam block for slot 44 that meets the start of slot 45's update:
+    // it runs first, or it is refused at its last beat or at its grant
+    for (int trial = 0; trial < 3; trial++) begin
+      int dropped;
+      m = new_model(0);
+      random_beam(0, beam_weight);
+      beam_model = active_model.copy();
+      beam_model.compute_beam(5, beam_weight);
+      pending = new(44, 1'b1, 5);
+      pending.add_candidate(beam_model);
+      pending.optional_update = 1'b1;
+      expq.push_back(pending);
+      r = full_record(45, m);
+      expq.push_back(r);
+      fork
+        send_weights(45, m, 0);
+        send_chest(45, m, 0, 1023);
+      join
+      fork
+        begin
+          repeat (3 * trial) core_step();
+          send_beam(44, 5, beam_weight, 0);
+        end
+        begin
+          repeat (9) core_step();
+          run_chest(chest_block(45, m, 0, 1023, 1));
+        end
+      join
+      wait_bands();
+      if (pending.beats == 0) begin
+        exp_beam_refused++;
+        $display("NOTE race trial %0d: single-beam refused", trial);
+      end else begin
+        $display("NOTE race trial %0d: single-beam ran first", trial);
+      end
+      check_counters($sformatf("race trial %0d", trial));
+
+      // back to slot 44 for the next trial
+      m = new_model(0);
+      full_update(44, m, 0, 1'b0, r);
+      wait_bands();
+    end
+    finish_checks("beams");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Weight sets: five sets ahead of the first block, sectors of one slot
+  // --------------------------------------------------------------------------
+  task automatic test_weights();
+    band_record r;
+    band_record records [5];
+    smg_model   models [5];
+    int         slots [5];
+    longint     fifth_offered;
+    longint     fifth_taken;
+    longint     second_block_done;
+
+    write_shift(19);
+    slots = '{9, 13, 17, 21, 25};
+    for (int s = 0; s < 5; s++)
+      configure_slot(slots[s], random_entry(4, 16));
+
+    // five weight sets while the first channel block is still arriving
+    for (int s = 0; s < 5; s++) begin
+      models[s]  = new_model(0);
+      records[s] = full_record(slots[s], models[s]);
+      expq.push_back(records[s]);
+    end
+    second_block_done = -1;
+    fifth_offered     = -1;
+    fifth_taken       = -1;
+    fork
+      for (int s = 0; s < 5; s++) begin
+        stream_job job;
+        job = weight_block(slots[s], models[s], 0);
+        if (s == 4)
+          fifth_offered = core_cycle;
+        run_bw(job);
+        if (s == 4)
+          fifth_taken = job.first_cycle;
+      end
+      for (int s = 0; s < 5; s++) begin
+        send_chest(slots[s], models[s], s == 0 ? 70 : 0);
+        if (s == 1)
+          second_block_done = last_chest_cycle;
+      end
+    join
+    active_slot  = slots[4];
+    active_model = records[4].model[0];
+    $display("NOTE fifth set offered at %0d, taken at %0d, second block complete at %0d",
+             fifth_offered, fifth_taken, second_block_done);
+    if (second_block_done < 0 || fifth_taken <= second_block_done)
+      fail("fifth weight set taken before the second channel block was complete");
+    wait_bands(40000);
+
+    // two carrier-sectors of one slot back to back, the next set sent mid-combine
+    configure_slot(6, random_entry(16, 16));
+    configure_slot(10, random_entry(8, 16));
+    models[0] = new_model(0);
+    full_update(6, models[0], 0, 1'b0, r);
+    repeat (300) core_step();
+    models[1]  = new_model(0);
+    records[1] = expect_full(10, models[1]);
+    send_weights(10, models[1], 0);
+    send_chest(10, models[1], 0);
+    wait_first_beat(records[1]);
+    beam_update(6, 3, 0, 1'b0, r);
+    beam_update(10, 4, 0, 1'b0, r);
+    finish_checks("weights");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Configuration registers
+  // --------------------------------------------------------------------------
+  task automatic test_config();
+    logic [31:0]  data;
+    logic [127:0] e;
+    logic [127:0] old_entry;
+    logic [127:0] new_entry;
+    band_record   r;
+    smg_model     m;
+    longint       commit_cycle;
+    longint       read_cycle;
+    longint       write_cycle;
+    logic [11:0]  unmapped [10];
+
+    // reset values
+    read_capability();
+    expect_reg(ADDR_CONTROL, 32'd20);
+    expect_reg(ADDR_STATUS, 32'd0);
+    for (int a = 0; a < 3; a++)
+      expect_reg(ADDR_SLOT_ENABLE + 12'(4 * a), 32'd0);
+    for (int cso = 0; cso < 18; cso++)
+      expect_reg(ADDR_SCRAMBLE + 12'(4 * cso), 32'd0);
+    for (int j = 0; j < 4; j++) begin
+      expect_reg(ADDR_ENTRY + 12'(4 * j), 32'd0);
+      expect_reg(ADDR_ENTRY + 12'(16 * 71 + 4 * j), 32'd0);
+    end
+    check_counters("after reset");
+
+    // every register class, with unused bits written as ones
+    write_reg(ADDR_CONTROL, 32'hFFFF_FFEB);
+    expect_reg(ADDR_CONTROL, 32'h0000_000B);
+    write_shift(20);
+    write_reg(ADDR_SLOT_ENABLE + 8, 32'hFFFF_FFFF);
+    expect_reg(ADDR_SLOT_ENABLE + 8, 32'h0000_00FF);
+    write_enables(72'h0);
+    // written upwards and then downwards, so that a write reaching a second
+    // address is not hidden by that address's own later write
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int i = 0; i < 18; i++) begin
+        int cso;
+        cso = pass == 0 ? i : 17 - i;
+        cfg_scramble[cso] = 16'($urandom);
+        write_reg(ADDR_SCRAMBLE + 12'(4 * cso), 32'hA5A5_0000 | 32'(cfg_scramble[cso]));
+      end
+      for (int cso = 0; cso < 18; cso++)
+        expect_reg(ADDR_SCRAMBLE + 12'(4 * cso), 32'(cfg_scramble[cso]));
+    end
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int i = 0; i < 72; i++) begin
+        e = {$urandom, $urandom, $urandom, $urandom};
+        write_entry(pass == 0 ? i : 71 - i, e);
+      end
+      for (int cs = 0; cs < 72; cs++)
+        for (int j = 0; j < 4; j++)
+          expect_reg(ADDR_ENTRY + 12'(16 * cs + 4 * j), cfg_entry[cs][32 * j +: 32]);
+    end
+    write_enables({8'hA5, 32'h1234_5678, 32'h9ABC_DEF0});
+    expect_reg(ADDR_SLOT_ENABLE,     32'h9ABC_DEF0);
+    expect_reg(ADDR_SLOT_ENABLE + 4, 32'h1234_5678);
+    expect_reg(ADDR_SLOT_ENABLE + 8, 32'h0000_00A5);
+    write_enables(72'h0);
+
+    // read-only and unmapped addresses
+    write_reg(ADDR_CAPABILITY, 32'hFFFF_FFFF);
+    read_capability();
+    write_reg(ADDR_FULL_DONE, 32'hFFFF_FFFF);
+    write_reg(ADDR_SAT_ENTRIES, 32'hFFFF_FFFF);
+    check_counters("after writes to counters");
+    unmapped = '{12'h00C, 12'h02C, 12'h03C, 12'h04C, 12'h07C, 12'h0C8, 12'h200, 12'h3FC, 12'h880, 12'hFFC};
+    foreach (unmapped[u]) begin
+      write_reg(unmapped[u], 32'hFFFF_FFFF);
+      expect_reg(unmapped[u], 32'h0);
+    end
+    expect_reg(ADDR_CONTROL, 32'd20);
+    expect_reg(ADDR_SLOT_ENABLE, 32'h0);
+    expect_reg(ADDR_STATUS, 32'h0);
+
+    // address bits [1:0] are ignored
+    write_reg(ADDR_CONTROL + 12'h003, 32'd17);
+    expect_reg(ADDR_CONTROL + 12'h002, 32'd17);
+    write_shift(20);
+    expect_reg(ADDR_CONTROL + 12'h001, 32'd20);
+    expect_reg(ADDR_ENTRY + 12'(16 * 71 + 12), cfg_entry[71][127:96]);
+    expect_reg(ADDR_ENTRY, cfg_entry[0][31:0]);
+
+    // holding buffer: words 0 to 2 are shared, word 3 commits the whole entry
+    old_entry = cfg_entry[7];
+    new_entry = {$urandom, $urandom, $urandom, $urandom};
+    for (int j = 0; j < 3; j++)
+      write_reg(ADDR_ENTRY + 12'(16 * 7 + 4 * j), new_entry[32 * j +: 32]);
+    for (int j = 0; j < 4; j++)
+      expect_reg(ADDR_ENTRY + 12'(16 * 7 + 4 * j), old_entry[32 * j +: 32]);
+    write_reg(ADDR_ENTRY + 12'(16 * 50 + 12), new_entry[127:96]);
+    cfg_entry[50] = new_entry;
+    for (int j = 0; j < 4; j++) begin
+      expect_reg(ADDR_ENTRY + 12'(16 * 50 + 4 * j), new_entry[32 * j +: 32]);
+      expect_reg(ADDR_ENTRY + 12'(16 * 7 + 4 * j), old_entry[32 * j +: 32]);
+    end
+
+    // partial strobes are ignored, for the buffer and for the commit
+    axi_write(ADDR_ENTRY + 12'(16 * 7 + 4), 32'hDEAD_BEEF, 4'h3, 0, 0, write_cycle);
+    axi_write(ADDR_ENTRY + 12'(16 * 7 + 12), 32'h0BAD_F00D, 4'hE, 0, 0, write_cycle);
+    for (int j = 0; j < 4; j++)
+      expect_reg(ADDR_ENTRY + 12'(16 * 7 + 4 * j), old_entry[32 * j +: 32]);
+    axi_write(ADDR_ENTRY + 12'(16 * 7 + 12), 32'h1357_9BDF, 4'hF, 2, 0, write_cycle);
+    cfg_entry[7] = {32'h1357_9BDF, new_entry[95:0]};
+    for (int j = 0; j < 4; j++)
+      expect_reg(ADDR_ENTRY + 12'(16 * 7 + 4 * j), cfg_entry[7][32 * j +: 32]);
+
+    // address before data and data before address
+    axi_write(ADDR_SCRAMBLE + 12'h010, 32'h0000_1111, 4'hF, 0, 3, write_cycle);
+    expect_reg(ADDR_SCRAMBLE + 12'h010, 32'h0000_1111);
+    axi_write(ADDR_SCRAMBLE + 12'h010, 32'h0000_2222, 4'hF, 3, 0, write_cycle);
+    expect_reg(ADDR_SCRAMBLE + 12'h010, 32'h0000_2222);
+    cfg_scramble[4] = 16'h2222;
+
+    // a read and a write of one address at the same edge: the read gives the old value
+    for (int trial = 0; trial < 2; trial++) begin
+      fork
+        axi_write(ADDR_SCRAMBLE + 12'h014, 32'(16'h4000 + 16'(trial)), 4'hF, 0, 0, write_cycle);
+        axi_read(ADDR_SCRAMBLE + 12'h014, data, read_cycle);
+      join
+      if (read_cycle == write_cycle && data !== 32'(cfg_scramble[5]))
+        fail($sformatf("read at the write edge gives %08h, expected the old %08h", data, cfg_scramble[5]));
+      if (read_cycle > write_cycle && data !== 32'(16'h4000 + 16'(trial)))
+        fail("read after the write edge gives the old value");
+      if (read_cycle == write_cycle)
+        $display("NOTE read and write met at one edge");
+      cfg_scramble[5] = 16'h4000 + 16'(trial);
+    end
+
+    // entry replaced while traffic runs: committed before the last beat (new
+    // entry), near the fetch (either, never a mix), after the band started (old)
+    write_shift(20);
+    for (int trial = 0; trial < 4; trial++) begin
+      int cs;
+      cs = 33 + trial;
+      configure_slot(cs, random_entry(6, 14));
+      old_entry = cfg_entry[cs];
+      do new_entry = random_entry(6, 14); while (new_entry[15:0] == old_entry[15:0]);
+      m = new_model(0);
+      r = full_record(cs, m);
+      if (trial == 0) begin
+        r.model[0].entry = new_entry;
+        r.model[0].compute_full();
+      end else if (trial < 3) begin
+        add_candidate_entry(r, new_entry);
+      end
+      expq.push_back(r);
+      fork
+        send_weights(cs, m, 0);
+        send_chest(cs, m, 0);
+        begin
+          for (int j = 0; j < 3; j++)
+            write_reg(ADDR_ENTRY + 12'(16 * cs + 4 * j), new_entry[32 * j +: 32]);
+          if (trial == 1 || trial == 2) begin
+            while (!(chest_valid && chest_last))
+              core_step();
+            repeat (2 * (trial - 1)) core_step();
+          end else if (trial == 3) begin
+            while (r.beats == 0)
+              core_step();
+          end
+          axi_write(ADDR_ENTRY + 12'(16 * cs + 12), new_entry[127:96], 4'hF, 0, 0, commit_cycle);
+          cfg_entry[cs] = new_entry;
+          if (trial == 0 && chest_valid !== 1'b1)
+            fail("bench: entry not committed before the last channel beat");
+        end
+      join
+      wait_bands();
+      if (trial == 1 || trial == 2)
+        $display("NOTE entry committed near the fetch: candidate %0d used", last_done.surviving());
+      for (int j = 0; j < 4; j++)
+        expect_reg(ADDR_ENTRY + 12'(16 * cs + 4 * j), new_entry[32 * j +: 32]);
+    end
+    finish_checks("config");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Status flags and counters
+  // --------------------------------------------------------------------------
+  task automatic test_status();
+    logic [31:0]  status;
+    logic [31:0]  data;
+    logic [127:0] e;
+    band_record   r;
+    smg_model     m;
+    longint       write_cycle;
+    longint       event_cycle;
+    longint       offset [12];
+    bit           flag   [12];
+
+    e = random_entry(10, 16);
+    e[0] = 1'b1;
+    configure_slot(20, e);
+    write_shift(8);
+
+    read_reg(ADDR_STATUS, status);
+    check_equal("STATUS after reset", status, 0);
+
+    // an event in every core cycle while clears are written: the flag never reads 0
+    fork
+      begin
+        stream_job flood;
+        flood = new(20, 0);
+        for (int b = 0; b < 200; b++)
+          flood.add($urandom, 1'b1, 1'b0);
+        run_chest(flood);
+        exp_chest_lost += 199;
+      end
+      begin
+        repeat (12) axi_step();
+        for (int trial = 0; trial < 6; trial++) begin
+          fork
+            write_reg(ADDR_STATUS, 32'h1F);
+            begin
+              repeat (trial % 3) axi_step();
+              read_reg(ADDR_STATUS, status);
+            end
+          join
+          if (!status[FLAG_CHEST_LOST])
+            fail($sformatf("CHEST_LOST flag reads 0 although an event came in every cycle (trial %0d)", trial));
+          read_reg(ADDR_STATUS, status);
+          if (!status[FLAG_CHEST_LOST])
+            fail($sformatf("CHEST_LOST flag cleared by a clear that met an event (trial %0d)", trial));
+        end
+      end
+    join
+    repeat (10) core_step();
+    read_reg(ADDR_CHEST_LOST, data);
+    check_equal("CHEST_LOST after the flood", data, exp_chest_lost);
+
+    // clear with no event
+    write_reg(ADDR_STATUS, 32'h1F);
+    read_reg(ADDR_STATUS, status);
+    check_equal("STATUS after clear", status[4:0], 0);
+
+    // single events at offsets around a clear: a later event is never lost
+    for (int trial = 0; trial < 12; trial++) begin
+      chest_beat($urandom, 20, 1'b1, 1'b0, event_cycle);
+      exp_chest_lost++;
+      repeat (10) core_step();
+      read_reg(ADDR_STATUS, status);
+      if (!status[FLAG_CHEST_LOST])
+        fail("CHEST_LOST flag not set by its event");
+      event_cycle = -1;
+      fork
+        axi_write(ADDR_STATUS, 32'h01, 4'hF, 0, 0, write_cycle);
+        begin
+          repeat (trial) core_step();
+          chest_beat($urandom, 20, 1'b1, 1'b0, event_cycle);
+          exp_chest_lost++;
+        end
+      join
+      repeat (10) core_step();
+      read_reg(ADDR_STATUS, status);
+      offset[trial] = event_cycle - write_cycle;
+      flag[trial]   = status[FLAG_CHEST_LOST];
+    end
+    for (int i = 0; i < 12; i++)
+      for (int j = 0; j < 12; j++)
+        if (offset[j] > offset[i] && flag[i] && !flag[j])
+          fail($sformatf("event %0d cycles after the clear lost, one %0d cycles after kept", offset[j], offset[i]));
+    for (int i = 0; i < 12; i++)
+      $display("NOTE clear trial: event %0d cycles after the clear write, flag %0d", offset[i], flag[i]);
+
+    // weight block errors: last too early, then first again
+    m = new_model(0);
+    begin
+      stream_job early;
+      stream_job broken;
+      early = weight_block(20, m, 0, 0, 100);
+      early.last[99] = 1'b1;
+      run_bw(early);
+      exp_weight_lost++;
+      broken = weight_block(20, m, 0, 0, 40);
+      run_bw(broken);
+    end
+
+    // blocks of a disabled slot: skipped once both are in
+    fork
+      send_weights(21, m, 0);
+      send_chest(21, m, 0);
+    join
+    exp_weight_lost++;
+    exp_chest_lost++;
+    exp_slot_skipped++;
+    repeat (50) core_step();
+
+    // a full update with saturation and a held band
+    m = new_model(0);
+    ready_mode = 2;
+    full_update(20, m, 0, 1'b0, r);
+    repeat (600) core_step();
+    read_reg(ADDR_STATUS, status);
+    if (!status[16])
+      fail("STATUS update running not set during a full update");
+    while (!band_valid)
+      core_step();
+    repeat (3000) core_step();
+    read_reg(ADDR_STATUS, status);
+    if (!status[18])
+      fail("STATUS band busy not set while band_ready is held low");
+    ready_mode = 0;
+    wait_bands();
+    repeat (20) core_step();
+    read_reg(ADDR_STATUS, status);
+    check_equal("STATUS running bits after the band", status[18:16], 0);
+
+    // single-beam running, then a refusal
+    beam_update(20, 0, 0, 1'b0, r);
+    repeat (20) core_step();
+    read_reg(ADDR_STATUS, status);
+    if (!status[17] && r.remaining > 0)
+      fail("STATUS single-beam running not set during a single-beam update");
+    wait_bands();
+    beam_update(21, 0, 0, 1'b0, r);
+    repeat (50) core_step();
+
+    read_reg(ADDR_STATUS, status);
+    check_equal("STATUS flags", status[4:0], 5'b11011);
+    check_counters("status");
+    write_reg(ADDR_STATUS, 32'h0);
+    read_reg(ADDR_STATUS, status);
+    check_equal("STATUS flags after a write of 0", status[4:0], 5'b11011);
+    write_reg(ADDR_STATUS, 32'h12);
+    read_reg(ADDR_STATUS, status);
+    check_equal("STATUS flags after clearing two", status[4:0], 5'b01001);
+    write_reg(ADDR_STATUS, 32'hFFFF_FFFF);
+    read_reg(ADDR_STATUS, status);
+    check_equal("STATUS after clearing all", status, 0);
+
+    // WEIGHT_LOST, one event per cycle
+    begin
+      stream_job flood;
+      flood = new(20, 0);
+      for (int b = 0; b < 300; b++)
+        flood.add(32'(b), 1'b1, 1'b0);
+      run_bw(flood);
+      exp_weight_lost += flood.data.size() - 1;
+    end
+    repeat (10) core_step();
+    read_reg(ADDR_WEIGHT_LOST, data);
+    check_equal("WEIGHT_LOST after a flood", data, exp_weight_lost);
+
+    // a first beat that is also a last beat loses two blocks at once: the
+    // one it breaks and itself
+    bw_beat_last(20);
+    exp_weight_lost += 2;
+    repeat (10) core_step();
+    read_reg(ADDR_WEIGHT_LOST, data);
+    check_equal("WEIGHT_LOST after two blocks lost at one beat", data, exp_weight_lost);
+
+    // CHEST_LOST taken to saturation; its flag is still set by every event
+    begin
+      stream_job flood;
+      flood = new(20, 0);
+      for (int b = 0; b < 65536 - exp_chest_lost; b++)
+        flood.add(32'(b), 1'b1, 1'b0);
+      run_chest(flood);
+      exp_chest_lost += flood.data.size() - 1;
+    end
+    repeat (10) core_step();
+    read_reg(ADDR_CHEST_LOST, data);
+    check_equal("CHEST_LOST at saturation", data, 16'hFFFF);
+    write_reg(ADDR_STATUS, 32'h01);
+    chest_beat(32'd0, 20, 1'b1, 1'b0, event_cycle);
+    chest_beat(32'd0, 20, 1'b1, 1'b0, event_cycle);
+    exp_chest_lost += 2;
+    repeat (10) core_step();
+    read_reg(ADDR_STATUS, status);
+    check_equal("CHEST_LOST flag set by an event at saturation", status[FLAG_CHEST_LOST], 1);
+    finish_checks("status");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Core reset alone
+  // --------------------------------------------------------------------------
+  task automatic test_core_reset();
+    band_record   r;
+    smg_model     m;
+    smg_model     lost;
+    logic [127:0] entry_before;
+    int           edge_index;
+
+    configure_slot(40, random_entry(8, 16));
+    configure_slot(41, random_entry(8, 16));
+    entry_before = cfg_entry[40];
+
+    // a complete update, so that the counters are not zero
+    m = new_model(0);
+    full_update(41, m, 0, 1'b0, r);
+    wait_bands();
+
+    // reset at beat 600 of a channel block, with its weight set already in
+    lost = new_model(0);
+    send_weights(40, lost, 0);
+    send_chest(40, lost, 0, 600);
+    core_reset_begin();
+    core_reset_end(CORE_RESET_CYCLES);
+
+    // the rest of the broken block is offered at once, taken and dropped
+    chest_data  = lost.chan[600 / 128][600 % 128];
+    chest_slot  = 7'($urandom);
+    chest_first = 1'b0;
+    chest_last  = 1'b0;
+    chest_valid = 1'b1;
+    for (edge_index = 1; edge_index <= FIRST_ACCEPT_EDGE; edge_index++) begin
+      core_step();
+      if (edge_index == FIRST_ACCEPT_EDGE - 1)
+        core_quiet = 1'b0;
+      if (edge_index < FIRST_ACCEPT_EDGE && s_chest_ready === 1'b1)
+        fail($sformatf("chest port accepted at rising edge %0d after core reset", edge_index));
+    end
+    if (s_chest_ready !== 1'b1)
+      fail("chest port not accepting at the first allowed edge after core reset");
+    while (s_chest_ready !== 1'b1)
+      core_step();
+    chest_valid = 1'b0;
+    run_chest(chest_block(40, lost, 0, 601, 423));
+    exp_chest_lost = 1;
+    repeat (3000) core_step();
+    check_counters("after core reset at beat 600");
+    for (int j = 0; j < 4; j++)
+      expect_reg(ADDR_ENTRY + 12'(16 * 40 + 4 * j), entry_before[32 * j +: 32]);
+
+    // the next complete block gives its band
+    m = new_model(0);
+    full_update(40, m, 0, 1'b0, r);
+    wait_bands();
+    check_counters("after the block that followed the reset");
+
+    // reset between blocks while an update runs; first access at once
+    m = new_model(0);
+    full_update(41, m, 0, 1'b0, r);
+    repeat (1500) core_step();
+    core_reset_begin();
+    core_reset_end(CORE_RESET_CYCLES);
+    m = new_model(0);
+    r = expect_full(40, m);
+    core_first_access(m, 40);
+    wait_bands();
+    check_counters("after core reset between blocks");
+
+    // reset while a band streams; single-beam refused until the next full update
+    m = new_model(0);
+    full_update(41, m, 0, 1'b0, r);
+    wait_beats(r, 20);
+    core_reset_pulse();
+    repeat (20) core_step();
+    beam_update(41, 0, 0, 1'b0, r);
+    if (r != null)
+      fail("bench expected a refusal after core reset");
+    repeat (50) core_step();
+    check_counters("after core reset during a band");
+    m = new_model(0);
+    full_update(41, m, 0, 1'b0, r);
+    wait_bands();
+    finish_checks("core reset");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // AXI reset alone
+  // --------------------------------------------------------------------------
+  task automatic test_axi_reset();
+    band_record  r;
+    smg_model    m;
+    logic [31:0] data;
+    int          dropped;
+
+    // during a configuration fetch, in each core cycle of the transfer: the
+    // update runs on the whole old entry, or does not start and is skipped
+    for (int trial = 0; trial < 4; trial++) begin
+      int cs;
+      cs = 50 + trial;
+      write_shift(20);
+      configure_slot(cs, random_entry(12, 16));
+      m = new_model(0);
+      r = full_record(cs, m);
+      r.optional_update = 1'b1;
+      expq.push_back(r);
+      send_weights(cs, m, 0);
+      fork
+        send_chest(cs, m, 0);
+        begin
+          // from three beats before the last one to a few cycles after it
+          while (!(chest_jobs.size() > 0 && chest_jobs[0].sent >= 1020))
+            core_step();
+          repeat (2 * trial + int'(seed % 2)) core_step();
+          axi_reset_pulse();
+        end
+      join
+      wait_required(dropped);
+      read_reg(ADDR_SLOT_SKIPPED, data);
+      if (dropped > 0) begin
+        exp_slot_skipped++;
+        $display("NOTE AXI reset trial %0d: update not started", trial);
+      end else begin
+        $display("NOTE AXI reset trial %0d: update ran on its captured entry", trial);
+      end
+      check_equal("SLOT_SKIPPED after AXI reset at the fetch", data, exp_slot_skipped);
+      expect_reg(ADDR_CONTROL, 32'd20);
+      expect_reg(ADDR_ENTRY + 12'(16 * cs), 32'd0);
+      check_counters($sformatf("AXI reset trial %0d", trial));
+
+      // a core reset alone between trials
+      core_reset_pulse();
+    end
+
+    // a full update keeps running through an AXI reset
+    write_shift(20);
+    configure_slot(58, random_entry(12, 16));
+    m = new_model(0);
+    full_update(58, m, 0, 1'b0, r);
+    repeat (200) core_step();
+    axi_reset_pulse();
+    wait_bands();
+    check_counters("after AXI reset during an update");
+
+    // during a status read, in each core cycle of the transfer
+    for (int trial = 0; trial < 4; trial++) begin
+      longint accept_cycle;
+      fork
+        axi_read(trial < 2 ? ADDR_FULL_DONE : ADDR_STATUS, data, accept_cycle);
+        begin
+          while (!s_axi_arvalid)
+            core_step();
+          repeat (trial) core_step();
+          axi_reset_begin();
+          axi_reset_end(AXI_RESET_CYCLES);
+        end
+      join
+      axi_first_access(ADDR_FULL_DONE, 32'(exp_full_done));
+    end
+    check_counters("after AXI resets during reads");
+
+    // first cycle after an AXI reset: a read of the control register and a write
+    axi_reset_begin();
+    axi_reset_end(AXI_RESET_CYCLES);
+    axi_first_access(ADDR_CONTROL, 32'd20);
+    finish_checks("AXI reset");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Resets at minimum length, alone and together, at random moments
+  // --------------------------------------------------------------------------
+  task automatic test_resets();
+    band_record r;
+    band_record next;
+    smg_model   m;
+    smg_model   next_model;
+    int         kind;
+    int         delay;
+    int         dropped;
+
+    for (int trial = 0; trial < 3; trial++) begin
+      write_shift(20);
+      configure_slot(64, random_entry(4, 16));
+      m = new_model(0);
+      r = expect_full(64, m);
+      ready_mode    = 1;
+      ready_percent = 70;
+      kind  = (trial + int'(seed)) % 3;
+      delay = $urandom_range(5000, 20);
+      $display("NOTE reset trial %0d: kind %0d after %0d cycles", trial, kind, delay);
+
+      // each reset is followed at once by an access on its ports
+      fork
+        send_weights(64, m, 10);
+        send_chest(64, m, 10);
+        begin
+          repeat (delay) core_step();
+          if ($urandom_range(1) != 0)
+            core_step();
+          case (kind)
+            0: begin
+              core_reset_begin();
+              next_model = new_model(0);
+              next = expect_full(64, next_model);
+              core_reset_end(CORE_RESET_CYCLES);
+              core_first_access(next_model, 64);
+            end
+            1: begin
+              // the update runs on its captured entry, or it is skipped
+              if (r.beats == 0)
+                r.optional_update = 1'b1;
+              axi_reset_begin();
+              axi_reset_end(AXI_RESET_CYCLES);
+              axi_first_access(ADDR_CONTROL, 32'd20);
+            end
+            default: begin
+              // asserted together, released in either order
+              axi_step();
+              core_reset_begin();
+              axi_reset_begin();
+              prepare_slot(64, random_entry(4, 16));
+              next_model = new_model(0);
+              next = expect_full(64, next_model);
+              fork
+                begin
+                  core_reset_end(CORE_RESET_CYCLES + ((seed % 2 == 0) ? 3 : 0));
+                  core_first_access(next_model, 64);
+                end
+                begin
+                  axi_reset_end(AXI_RESET_CYCLES + ((seed % 2 == 1) ? 2 : 0));
+                  axi_first_access(ADDR_CONTROL, 32'd20);
+                  write_shift(20);
+                  write_slot(64);
+                end
+              join
+            end
+          endcase
+        end
+      join
+      wait_required(dropped, 40000);
+      if (dropped > 0)
+        exp_slot_skipped++;
+      ready_mode = 0;
+      check_counters($sformatf("reset trial %0d", trial));
+
+      // known state for the next trial
+      core_reset_pulse();
+    end
+    write_shift(20);
+    configure_slot(64, random_entry(4, 16));
+    m = new_model(0);
+    full_update(64, m, 0, 1'b0, r);
+    finish_checks("resets");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run
+  // --------------------------------------------------------------------------
+  initial begin
+    longint limit_cycles;
+
+    errors        = 0;
+    core_cycle    = 0;
+    checks_on     = 1'b0;
+    core_quiet    = 1'b1;
+    axi_quiet     = 1'b1;
+    chest_abort   = 1'b0;
+    bw_abort      = 1'b0;
+    axi_abort     = 1'b0;
+    gram_lanes    = 0;
+    ready_mode    = 0;
+    ready_percent = 100;
+    worst_full_cycles = 0;
+    worst_beam_cycles = 0;
+    last_chest_cycle  = -1;
+    last_bw_cycle     = -1;
+    optional_dropped  = 0;
+    full_done_seen    = 0;
+    beam_done_seen    = 0;
+    last_done         = null;
+    prev_band_valid   = 1'b0;
+    prev_band_ready   = 1'b0;
+
+    test_mode     = 1'b0;
+    scan_en       = 1'b0;
+    scan_in       = 8'h00;
+    chest_data    = '0;
+    chest_valid   = 1'b0;
+    chest_slot    = '0;
+    chest_first   = 1'b0;
+    chest_last    = 1'b0;
+    bw_data       = '0;
+    bw_valid      = 1'b0;
+    bw_slot       = '0;
+    bw_code       = '0;
+    bw_single     = 1'b0;
+    bw_first      = 1'b0;
+    bw_last       = 1'b0;
+    band_ready    = 1'b1;
+    s_axi_awaddr  = '0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wdata   = '0;
+    s_axi_wstrb   = '0;
+    s_axi_wvalid  = 1'b0;
+    s_axi_bready  = 1'b0;
+    s_axi_araddr  = '0;
+    s_axi_arvalid = 1'b0;
+    s_axi_rready  = 1'b0;
+    core_rst_n    = 1'b0;
+    axi_rst_n     = 1'b0;
+    clear_config_shadow();
+    clear_core_expectations();
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+
+    // watchdog
+    limit_cycles = 400000;
+    fork
+      begin
+        #(period_ns * limit_cycles);
+        fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, limit_cycles));
+        finish_run();
+      end
+    join_none
+
+    power_up();
+    case (test_name)
+      "workload":   test_workload();
+      "stalls":     test_stalls();
+      "beams":      test_beams();
+      "weights":    test_weights();
+      "config":     test_config();
+      "status":     test_status();
+      "core_reset": test_core_reset();
+      "axi_reset":  test_axi_reset();
+      "resets":     test_resets();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+    $display("NOTE %0d full and %0d single-beam bands checked, %0d optional updates not run, %0d cycles",
+             full_done_seen, beam_done_seen, optional_dropped, core_cycle);
+    finish_run();
+  end
+
+endmodule
