@@ -1,0 +1,82 @@
+# ----------------------------------------------------------------------------
+# config.mk  ORFS settings of the system-matrix generator
+# ----------------------------------------------------------------------------
+
+SMG_ROOT    := $(abspath $(dir $(DESIGN_CONFIG))/..)
+SMG_SCRIPTS := $(SMG_ROOT)/flow/scripts
+SRAM_DIR    := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+HD_LIB_DIR  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_NAMES  := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+export PLATFORM        = sky130hd
+export DESIGN_NAME     = smg_top
+export DESIGN_NICKNAME = smg
+
+# one module per file, all of rtl/
+export VERILOG_FILES   = $(sort $(wildcard $(SMG_ROOT)/rtl/*.sv))
+export SMG_FUNC_SDC    = $(SMG_ROOT)/constraints/smg_func.sdc
+export SMG_SHIFT_SDC   = $(SMG_ROOT)/constraints/smg_shift.sdc
+export SDC_FILE        = $(SMG_ROOT)/flow/smg_flow.sdc
+
+# ----------------------------------------------------------------------------
+# Memories and corners
+# ----------------------------------------------------------------------------
+export ADDITIONAL_LEFS = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lef/$(name).lef)
+export ADDITIONAL_GDS  = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/gds/$(name).gds)
+export ADDITIONAL_LIBS = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(name)_TT_1p8V_25C.lib)
+
+# The SRAMs have a typical view only, so it stands in both corners.
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(HD_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(HD_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 1000
+# The area script with the adder map left out and -noabc gave 176,000 cells,
+# over the cell ceiling, against 82,000 for the stock speed script with the
+# full-adder map. The core clock leaves room, so the stock mapping is used.
+export ABC_AREA                = 0
+# The configuration tables are flops by design and exceed the stock memory check.
+export SYNTH_MEMORY_MAX_BITS   = 16384
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+SMG_UTILIZATION ?= 46
+export CORE_UTILIZATION   = $(SMG_UTILIZATION)
+# 1.4 wide to 1 high, and ORFS takes height over width
+export CORE_ASPECT_RATIO  = 0.7143
+export CORE_MARGIN        = 10
+export KEEPOUT_SIZE       = 200
+
+export PRE_FLOORPLAN_TCL  = $(SMG_SCRIPTS)/floorplan_pre.tcl
+export POST_FLOORPLAN_TCL = $(SMG_SCRIPTS)/floorplan_post.tcl
+export MACRO_PLACEMENT_TCL = $(SMG_SCRIPTS)/macro_place.tcl
+export MACRO_HALO         = 5
+export TAPCELL_TCL        = $(SMG_SCRIPTS)/tapcell.tcl
+export PDN_TCL            = $(SMG_SCRIPTS)/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PRE_IO_PLACEMENT_TCL = $(SMG_SCRIPTS)/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(SMG_SCRIPTS)/global_place_post.tcl
+export SCAN_CHAINS          = 8
+# The cells fill a sixth of the room between the macros. A lower density
+# spreads them for met1 to met4 routing, and the routability loop of the
+# placer is left out because it inflates the cells and overflows.
+export PLACE_DENSITY          = 0.50
+export GPL_ROUTABILITY_DRIVEN = 0
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4

@@ -1,0 +1,43 @@
+# ----------------------------------------------------------------------------
+# floorplan_pre.tcl  Protects the SRAM pin drivers before any repair
+# ----------------------------------------------------------------------------
+
+# SRAM address and mask drivers
+# Each limited pin is driven by its own clkinv_2 and clkinv_8 from the wrapper.
+# Both cells, both nets and the net from the wrapper flop are held, so repair
+# never removes, resizes or buffers them. The resizer cannot buffer a net
+# with a held load either, and stops on it (RSZ-3006).
+set block [ord::get_db_block]
+set held_pairs 0
+set faults {}
+
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![regexp {^(addr[01]|wmask0)\[} $pin]} continue
+    set pin_net [$iterm getNet]
+    set second [expr {$pin_net eq "NULL" ? "NULL" : [$pin_net getFirstOutput]}]
+    if {$second eq "NULL" || [[[$second getInst] getMaster] getName] ne "sky130_fd_sc_hd__clkinv_8"} {
+      lappend faults "[$inst getName]/$pin"
+      continue
+    }
+    set second_inst [$second getInst]
+    set mid_net [[$second_inst findITerm A] getNet]
+    set first [$mid_net getFirstOutput]
+    if {$first eq "NULL" || [[[$first getInst] getMaster] getName] ne "sky130_fd_sc_hd__clkinv_2"} {
+      lappend faults "[$inst getName]/$pin"
+      continue
+    }
+    set flop_net [[[$first getInst] findITerm A] getNet]
+    foreach object [list [$first getInst] $second_inst $flop_net $mid_net $pin_net] {
+      $object setDoNotTouch 1
+    }
+    incr held_pairs
+  }
+}
+
+if {[llength $faults]} {
+  utl::error FLW 901 "SRAM pins without a clkinv_2 and clkinv_8 pair: [join [lrange $faults 0 9] { }]"
+}
+utl::report "Held $held_pairs SRAM pin driver pairs"
