@@ -8,15 +8,17 @@ twice before design work, by reading and calculation against the requirements,
 the SRAM views and the standard-cell Liberty. Each finding has a failing case
 that can be shown. Findings R1 to R12 come from the first review of the plan,
 and S1 to S6 from the second, which worked the stream, staging and register
-orderings through step by step. The Pamba-SMG Specification and the Pamba-SMG
-Interface Specification contain every fix.
+orderings through step by step. Findings L1 to L3 come from the first layout
+run (section 2). The Pamba-SMG Specification and the Pamba-SMG Interface
+Specification contain every fix.
 
 
 1 Findings
 ==========
 
-The findings are listed below with the bench or flow run that covers each. The
-bench runs are named by their test argument.
+The findings are listed below with the testbench run or check that covers
+each. Testbench runs are named by their test argument and listed in the
+Pamba-SMG Specification, section 12.
 
 .. list-table::
    :header-rows: 1
@@ -36,8 +38,8 @@ bench runs are named by their test argument.
      - Every macro in R0, MX, MY or R180, writer on the port 0 side and reader
        on the port 1 side. Bank column in alternating R0 and MX with channels of
        about 40 um at the ends and 85 um between banks.
-     - flow: floorplan with the power grid and the grid check on both nets, CI
-       check of macro orientation and channel widths, sign-off grid and LVS
+     - flow: floorplan and scan check in CI (macro orientations and bank
+       channels), power grid check on both nets, sign-off grid and LVS
    * - R2
      - ``axi_clk`` at 23.529 ns against a core period of 11.764 ns left STA no
        common period and a 0.001 ns setup window on every crossing.
@@ -52,8 +54,9 @@ bench runs are named by their test argument.
      - critical
      - Each product is rounded by one bit ahead of the accumulator, bounding the
        sum by 31 x 2^30.
-     - bench: full-scale run against the model, a bounded proof that a lane never
-       wraps (smtbmc with z3), and the model tests
+     - bench: test=stalls (full-scale estimates and weights, SAT_ENTRIES). Lane
+       no-wrap proof (product and sum on smtbmc with z3, term count on abc
+       pdr). Model tests.
    * - R4
      - One register copy of code k served the Gram jobs, but from code 3 on the
        jobs run behind the convolver, so later jobs multiplied against the wrong
@@ -62,9 +65,10 @@ bench runs are named by their test argument.
      - Each job reloads its copy from the response memory, with the port
        schedule fixed cycle by cycle. A single-beam update takes its copy from
        the convolver and balances lanes by MAC. Estimates restated at about
-       3,430 and 430 cycles.
-     - bench: test=workload compares every entry with the model and reports
-       the full and single-beam cycle figures against their goals
+       3,430 and 430 cycles at 3 lanes. At the 2 lanes built, 4,542 and 608
+       cycles were measured.
+     - bench: test=workload (every entry against the model, FIGURE lines
+       against the goals), test=stalls
    * - R5
      - Weight blocks named only a set. In slot-major traffic the next
        carrier-sector's set overwrote a set still being read, and a single-beam
@@ -74,16 +78,17 @@ bench runs are named by their test argument.
        carrier-slot and state and holds ``bw_ready`` rather than overwrite a set
        in use. A single-beam block for another carrier-slot is refused and
        counted.
-     - bench: test=weights with two carrier-sectors back to back, the next set
-       sent during combining, and matching and non-matching single-beam blocks
+     - bench: test=weights (two carrier-sectors of one slot back to back, the
+       next set sent during combining), test=beams (refusal for another
+       carrier-slot)
    * - R6
      - A core reset at beat 600 of a channel block let beat 600 be written as
        beat 0, and a half-written bank could be marked complete.
      - major
      - Both input streams mark first and last beats. After a reset the ingest
        drops beats up to the next first beat and counts the lost block.
-     - bench: test=resets with a core reset of minimum length at beat 600 and
-       between blocks
+     - bench: test=core_reset (reset at beat 600, during an update and a band),
+       test=resets (minimum-length resets at random moments)
    * - R7
      - An asynchronous AXI reset during the sequencer's capture cleared part of
        a table between core edges, so an update ran on a torn entry and a
@@ -92,8 +97,9 @@ bench runs are named by their test argument.
      - Flops read by the other domain are cleared synchronously. The whole
        entry is captured at one core edge, and a registered AXI reset state
        blocks new updates.
-     - bench: test=resets with the AXI reset in each core cycle of a capture
-       and of a status read, on RTL and netlist
+     - bench: test=axi_reset (reset across the capture in both core phases and
+       in each core cycle of a status read), test=config (entry replaced around
+       the capture), test=resets. Four-state reset simulation.
    * - R8
      - A one-cycle core event launched at an edge aligned with ``axi_clk`` was
        gone before the next ``axi_clk`` edge, so counters and the B1 flag
@@ -103,25 +109,27 @@ bench runs are named by their test argument.
      - Counters and flags stay in the core domain and are read as levels. B1
        spare flops near the sequencer and Gram rounding hang on ungated
        ``core_clk`` leaves.
-     - bench: test=status with events in both core phases, a B1 netlist run
-       and the spare-cell check
+     - bench: test=status (every counter and flag, events in both core
+       phases). The B1 netlist run and the spare-cell check are not yet
+       written.
    * - R9
      - The plan listed the SRAM address and mask pins' 0.04 ns slew limit as
        unmeetable, although a ``clkinv_8`` into the 6.9 fF pin gives about
        0.033 ns.
      - major
      - Each of the 172 limited pins gets its own inverter pair close to the
-       pin. An exception only where a run shows the limit cannot be met.
-     - flow: sign-off electrical checks at every corner with no SRAM pin
-       excepted
+       pin. An exception only where a run shows the limit cannot be met. The
+       pair was revised after the first layout run (L2).
+     - flow: floorplan and scan check (pair present within 15 um of its pin),
+       sign-off electrical checks at every corner with no SRAM pin excepted
    * - R10
      - Eight chains, each within one clock domain, cannot be balanced within 5%
        when the AXI domain holds about 56% of the flops.
      - major
      - The balance target is dropped. Chains are split in proportion to the flop
        counts, and the longest sets the shift time.
-     - flow: CI scan check of flop counts and chain lengths, and the shift simulation
-       through every chain
+     - flow: floorplan and scan check in CI (chains by domain, flop shares).
+       The shift simulation through every chain is not yet written.
    * - R11
      - With every met5 strap as an ideal source, the analysis saw none of the
        drop along met5, although the chip feeds met5 only from the block's
@@ -138,8 +146,9 @@ bench runs are named by their test argument.
      - A beat carries an aligned pair (2m, 2m + 1) and its pair index m. A
        single-beam update sends every pair that holds a changed entry,
        completed from the staging memory.
-     - bench: single-beam updates of codes 0, 5 and 15 with the band rebuilt
-       from the beats and compared with the model
+     - bench: test=beams (codes 0, 5 and 15, band rebuilt from the beats),
+       test=stalls (single-beam rewrite while the full band streams). Model
+       tests of the pair sets.
    * - S1
      - Five weight sets were sent while the first channel block was still
        arriving. The fifth set overwrote the first before its full update had
@@ -148,7 +157,7 @@ bench runs are named by their test argument.
      - A set is reserved from its first beat until a later full update starts,
        and ``bw_ready`` is low when no set is free. Both streams present
        carrier-slots in the same order.
-     - bench: test=weights with five sets sent during the first channel block
+     - bench: test=weights (five sets sent during a slow first channel block)
    * - S2
      - A single-beam block was accepted for the last full update's
        carrier-slot, but the full update of the next carrier-slot started
@@ -156,16 +165,16 @@ bench runs are named by their test argument.
      - major
      - The block is checked again at the grant, and refused and counted if its
        carrier-slot is no longer the last full update's.
-     - bench: test=weights with a single-beam block held behind a starting
-       full update, BEAM_REFUSED checked
+     - bench: test=beams (a single-beam block racing the next carrier-slot's
+       start, BEAM_REFUSED checked)
    * - S3
      - In a slot with fewer than 16 codes, the entries of unused codes kept
        values of another carrier-slot, and a single-beam update sent them.
      - major
      - Both update kinds use the mask captured at the full update. Every entry
        that involves an unused code is written as zero and sent.
-     - bench: test=config with partial masks in full and single-beam updates,
-       and the model tests
+     - bench: test=beams (a 5-code slot after a 16-code slot, refusal for an
+       inactive code), test=workload (fewer than 16 codes). Model tests.
    * - S4
      - A new full update wrote staging entries whose pairs had not yet been
        sent, so those pairs went out with the next carrier-slot's values.
@@ -174,22 +183,57 @@ bench runs are named by their test argument.
        sent. The outcome of a single-beam update that interleaves with a full
        update's band is specified per entry, and a read that meets a write of
        the same word is delayed.
-     - bench: test=stress with ``band_ready`` throttled and single-beam updates
-       during a full update's band, last beat of each pair checked against the
-       model
+     - bench: test=stalls (random ``band_ready`` stalls, a single-beam rewrite
+       during the full band, a 4,500-cycle stall across the next start)
    * - S5
      - An update captured an entry after software had written words 0 and 1
        only, so it ran with a new mask and old windows.
      - major
      - Words 0 to 2 go to a 96-bit holding buffer, and the write of word 3
        commits the whole entry. Software writes words 0 to 3 in order.
-     - bench: test=config with entries rewritten word by word around update
-       starts
+     - bench: test=config (holding buffer, an entry replaced before, near and
+       after the capture)
    * - S6
      - A clear that lasted two core cycles, with set winning, kept an event of
        its first cycle only until its second cycle erased it.
      - major
      - The clear is applied in one core cycle only, and an event in that cycle
        wins.
-     - bench: test=status with the clear written in each core cycle around an
-       event
+     - bench: test=status (clears during events at every offset)
+
+
+2 Findings of the first layout runs
+===================================
+
+The first layout run (P1: 3 lanes, stock synthesis, through placement) showed
+the faults listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 29 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The stock array multipliers put the Gram product registers 9.24 ns past
+       the core period after placement.
+     - critical
+     - Synthesis maps multipliers to Booth form with Kogge-Stone carry chains.
+     - flow: timing after placement, sign-off timing
+   * - L2
+     - R9's ``clkinv_2`` and ``clkinv_8`` pair left the SRAM address and mask
+       pins at up to 0.123 ns at ss_100C_1v60, because a ``clkinv_2`` driving
+       the 20 fF ``clkinv_8`` input gives about a 0.12 ns edge at that corner.
+     - major
+     - The pair is now ``clkinv_4`` then ``clkinv_8``.
+     - flow: floorplan and scan check (pair present), sign-off electrical
+       checks
+   * - L3
+     - Synthesis merged the registered ``wmask`` bits of a wrapper into one
+       flop, so one flop drove the inverters of four pins (1.76 ns slew).
+     - major
+     - Open.
+     - flow: sign-off electrical checks

@@ -2,8 +2,10 @@
 Pamba-SMG Integration Notes
 ===============================
 
-Pamba-SMG is a flat hard block (``smg``, top module ``smg_top``) of about
-2,820 x 2,010 um on sky130hd, with eight SRAM macros inside. It takes channel
+Pamba-SMG is a flat hard block (``smg``, top module ``smg_top``) on sky130hd,
+with eight SRAM macros inside. Its core measured 3,056 x 2,181 um in the first
+layout run. The outline follows the synthesized area and will be fixed at RTL
+freeze. It takes channel
 estimates on its west edge and beam weights and AXI4-Lite accesses on its south
 edge, and sends the band of the Gram matrix to the joint detector on its east
 edge. These notes give what the chip must provide around it. Ports, registers

@@ -289,7 +289,11 @@ channel.
   first beat of a block and ignored on the others.
 
 Within a block, ``chest_ready`` and ``bw_ready`` stay high. Between blocks they
-are held low only for the reasons given in section 4.
+are held low only for the reasons given in section 4. Between blocks
+``chest_ready`` is high whenever a block can start, so channel blocks can follow
+each other without a gap. ``bw_ready`` rises in the cycle after a waiting first
+beat is seen and can be taken, so the first beat of a weight block is accepted
+no earlier than its second cycle.
 
 
 3 Stream formats
@@ -362,7 +366,7 @@ moves through these states:
 
 * FREE, until the first beat of a block arrives.
 * FILLING, until the last beat.
-* FULL(cs), until its full update starts.
+* FULL(cs), until its full update starts or it is skipped (section 5.1).
 * ACTIVE, while it belongs to the last full update started. It stays ACTIVE
   after the update ends, because single-beam updates read it, and becomes FREE
   when the next full update starts.
@@ -373,8 +377,9 @@ accepted and dropped. A block is broken when ``chest_first`` comes again before
 its 1,024th beat, when ``chest_last`` comes on another beat, or when the
 1,024th beat has no ``chest_last``. A broken block is dropped, its side becomes
 FREE and CHEST_LOST counts one. A ``chest_first`` that breaks a block starts a
-new block. After a core reset, CHEST_LOST counts one if any beat was dropped
-before the first ``chest_first``.
+new block on the same side. If that beat also carries ``chest_last``, it is a
+broken block of its own, and CHEST_LOST counts two. After a core reset,
+CHEST_LOST counts one if any beat was dropped before the first ``chest_first``.
 
 4.2 Weight sets
 ---------------
@@ -388,19 +393,31 @@ The weight memories hold four weight sets. A set moves through these states:
 * ACTIVE, when its full update starts. It becomes FREE when the next full update
   starts.
 
+A READY set also becomes FREE, without being counted, when a set that was opened
+after it becomes ACTIVE, and when the carrier-slot it belongs to is skipped as
+disabled (section 5.1).
+
 Between blocks, ``bw_ready`` is low while the next beat would start a full set
 and no set is FREE, so a set that an update may still read is never written. A
 single-beam block does not need a FREE set. When its first beat is presented
 while ``bw_ready`` is low only for lack of a FREE set and the beam buffer is
 empty, it is accepted within four ``core_clk`` cycles. Length errors are
 handled as for channel blocks (section 4.1). The set of a broken block becomes
-FREE and WEIGHT_LOST counts one.
+FREE and WEIGHT_LOST counts one. A first beat that breaks the block in flight
+and cannot start a block of its own is dropped with the rest of its block. This
+happens to a full-set first beat inside a single-beam block while no set is
+FREE, and to a single-beam first beat inside a full set while the beam buffer is
+occupied. A beat that breaks the block in flight and is itself a broken block
+counts two in WEIGHT_LOST.
 
 4.3 Single-beam blocks
 ----------------------
 
 A single-beam block is received into an 8-word beam buffer. From its last beat
-until the buffer is emptied, ``bw_ready`` is low. At the last beat the block is
+until the buffer is emptied, ``bw_ready`` is low for every beat, of either kind
+of block. An accepted block empties the buffer only after its grant, so it can
+stall the weight stream for as long as a running full update, up to a whole
+one. At the last beat the block is
 checked. It is accepted when ``bw_slot`` equals the carrier-slot of the last full
 update that has started and code ``bw_code`` is active in that update's captured
 mask. Otherwise it is discarded, the buffer is emptied and BEAM_REFUSED counts
@@ -417,15 +434,28 @@ its last band beat.
 5.1 Full update
 ---------------
 
-The sequencer takes the oldest FULL side and waits until the weight set of the
-same carrier-slot is READY. Blocks of different carrier-slots are never paired.
-At one ``core_clk`` edge it then reads the slot's enable bit and captures the
-128-bit entry ENTRY[cs], SCRAMBLE[cs >> 2] and CONTROL.BAND_SHIFT.
+When the previous update has finished computing, the AXI domain is not in reset
+and no single-beam block waits, the sequencer examines the oldest FULL side. At
+one ``core_clk`` edge it reads the slot's enable bit and captures the 128-bit
+entry ENTRY[cs], SCRAMBLE[cs >> 2] and CONTROL.BAND_SHIFT. Blocks of different
+carrier-slots are never paired. The outcome is decided in the order below.
 
-* If the slot is disabled, the side and the set become FREE and SLOT_SKIPPED
-  counts one.
-* If it is enabled, the side and set become ACTIVE (the previous ACTIVE side and
-  set become FREE) and the full update starts.
+* If a READY set of the same carrier-slot exists and the slot is disabled, the
+  side becomes FREE, every READY set of the same carrier-slot becomes FREE and
+  SLOT_SKIPPED counts one. The enable is judged only once the weight set is
+  READY, so a slot may be enabled while its weights are still arriving.
+* If a READY set of the same carrier-slot exists and the slot is enabled, the
+  side and the oldest such set become ACTIVE and the full update starts. The previous ACTIVE side and set
+  become FREE, and so does every READY set opened before the new ACTIVE set.
+* If another carrier-slot's set is READY and no set is FILLING, the side's
+  weights are taken as lost. The side becomes FREE and SLOT_SKIPPED counts one.
+* Otherwise the side waits and is examined again.
+
+After a start or a skip the next examination comes at least three cycles
+later. The third rule keeps both streams moving after a lost weight set. A READY
+set left by a lost channel block also satisfies it, so while such a set remains,
+a side whose own weight set has not yet begun to arrive can be skipped wrongly
+(section 8).
 
 A full update computes every entry from the channel block, the weight set and
 the captured configuration, as the reference model's full update does, and
@@ -437,8 +467,10 @@ beats never carry values of another update's configuration.
 ----------------------
 
 When the engine is idle and the AXI domain is not in reset, an accepted
-single-beam block is granted before any full update starts. At the grant it is
-checked again by the rule of section 4.3. If the check fails, the block is
+single-beam block is granted before any full update that is examined after its
+last beat. A full update whose examination began before that beat can still
+start first. At the grant the block is checked again by the rule of section
+4.3. If the check fails, the block is
 discarded and BEAM_REFUSED counts one. Otherwise its 8 weights replace those of
 code ``bw_code`` in the ACTIVE set and the update runs. It uses the configuration
 captured by the last full update (mask, code numbers, windows, scrambling word
@@ -479,7 +511,7 @@ following outcomes:
 ---------------
 
 With ``band_ready`` held high and nothing else running, the goals below hold
-for ``GRAM_LANES`` lanes (read from CAPABILITY). The testbench measures full
+for ``GRAM_LANES`` lanes (read from CAPABILITY, 2 in this design). The testbench measures full
 updates from the acceptance of the last beat of the later of the channel block
 and the weight set, so the sequencer starts within a few cycles of that beat.
 
@@ -492,10 +524,10 @@ and the weight set, so the sequencer starts within a few cycles of that beat.
      - Goal (cycles of ``core_clk``)
    * - Full
      - last beat of the later block, last band beat
-     - 1,100 + 8,100 / ``GRAM_LANES`` (3,800 at 3 lanes)
+     - 1,100 + 8,100 / ``GRAM_LANES`` (5,150 at 2 lanes)
    * - Single-beam
      - last beat of the single-beam block, last band beat
-     - 180 + 960 / ``GRAM_LANES`` (500 at 3 lanes)
+     - 180 + 960 / ``GRAM_LANES`` (660 at 2 lanes)
 
 
 6 Registers
@@ -505,20 +537,43 @@ and the weight set, so the sequencer starts within a few cycles of that beat.
 ----------
 
 The registers are 32-bit words at 12-bit byte addresses. Address bits [1:0] are
-ignored. A write takes effect at the ``axi_clk`` edge at which the later of its
-address and data is accepted (the write edge). The two can be accepted in either
-order or at the same edge. A read returns the state just before the edge at
-which its address is accepted, so a read and a write accepted at the same edge
-give the value before the write. At most one write and one read are in progress,
-and a new address is accepted only after the previous response has been taken.
-The latency of a response is not fixed. Every response is OKAY.
+ignored. At most one write and one read are in progress, and a new address is
+accepted only after the previous response of its kind has been taken. Every
+response is OKAY. The timing of a transaction is listed below in ``axi_clk``
+edges.
 
-A write with ``s_axi_wstrb`` other than 4'hF is ignored and answered OKAY.
-Addresses outside the map below read 0 and ignore writes. Bits not listed read
-0 and ignore writes.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
 
-Counters and flags live in the core domain and are read as levels. A read
-returns the value that they hold just before the read edge.
+   * - Step
+     - Timing
+   * - AW accepted
+     - ``s_axi_awready`` is high while no write is in progress
+   * - W accepted
+     - only after AW has been decoded, at the second edge after AW at the
+       earliest. W presented earlier waits.
+   * - write takes effect
+     - at the edge that accepts W (the write edge). ``s_axi_bvalid`` rises at
+       that edge.
+   * - AR accepted
+     - ``s_axi_arready`` rises one cycle after ``s_axi_arvalid`` is seen
+   * - read data
+     - ``s_axi_rdata`` and ``s_axi_rvalid`` rise two edges after AR is accepted
+
+AR and W are never accepted at the same edge, and no W is accepted at the edge
+after an AR. A read therefore returns every write whose W was accepted before
+its AR edge and none accepted later, and a read and a write can never take
+effect at one edge. When a read and a write wait together, the order in which
+they are accepted is free.
+
+A write with ``s_axi_wstrb`` other than 4'hF is ignored on every register,
+STATUS included, and answered OKAY. Addresses outside the map below read 0 and
+ignore writes. Bits not listed read 0 and ignore writes.
+
+Counters, flags and STATUS bits 16 to 18 live in the core domain and are read as
+levels. A read returns the value that they hold just before the edge that loads
+``s_axi_rdata``, two edges after its AR edge.
 
 6.2 Map
 -------
@@ -561,7 +616,7 @@ The register map is listed below.
    * - 0x01C
      - SLOT_SKIPPED
      - RO
-     - [15:0] carrier-slots skipped because disabled
+     - [15:0] carrier-slots skipped (section 5.1)
    * - 0x020
      - SAT_ENTRIES
      - RO
@@ -589,8 +644,9 @@ The register map is listed below.
      - bits [32j + 31 : 32j] of the 128-bit entry, reset 0
 
 The counters saturate at 0xFFFF and are cleared only by a core reset.
-SAT_ENTRIES counts every saturated entry written by either update kind, and
-FULL_DONE and BEAM_DONE count at the acceptance of an update's last band beat.
+SAT_ENTRIES counts every saturated entry written by either update kind.
+FULL_DONE counts every band beat accepted with ``band_last`` = 1 and
+``band_kind`` = 0, and BEAM_DONE every one with ``band_kind`` = 1.
 
 6.3 STATUS
 ----------
@@ -640,7 +696,8 @@ counter, including events while the counter is saturated.
      - RO
      - pairs are still to be sent
 
-A write to STATUS with bit x set clears flag x in exactly one core cycle, the
+An accepted write to STATUS with all four strobes and bit x set clears flag x
+in exactly one core cycle, the
 first ``core_clk`` cycle after the write edge. With the write edge at core edge
 E, the flag is cleared at edge E + 1 unless its event occurs in the cycle from E
 to E + 1, in which case the flag stays set. An event in any later cycle sets the
@@ -748,16 +805,21 @@ address or resource.
    * - ENTRY, SCRAMBLE, SLOT_ENABLE or CONTROL is written around the start of a
        full update
      - The update uses the values before or after the write, each entry whole,
-       never a mix. Values committed at or before the edge at which the last
-       beat of the later block is accepted are used. Values committed after
+       never a mix. Values committed before the edge at which the last beat
+       of the later block is accepted are used. A value committed at that same
+       edge may or may not be used. Values committed after
        the update's first band beat are not used by it or by its single-beam
        updates.
    * - Two masters write entry words interleaved
      - Not supported. Word 3 commits whatever the holding buffer holds.
-   * - An AXI read and write are accepted at the same edge
-     - The read returns the value before the write.
-   * - The write address and write data arrive in different cycles
-     - The order is free. The write takes effect when both have been accepted.
+   * - An AXI read and write are requested together
+     - They cannot take effect at one edge, since AR and W are never accepted
+       at the same edge and no W is accepted at the edge after an AR. The read
+       returns every write whose W was accepted before its AR edge (section
+       6.1).
+   * - The write address and write data are presented in either order
+     - The master may present them in any order. W is accepted only after AW,
+       and the write takes effect at the edge that accepts W.
    * - A STATUS clear meets an event of the same flag in the same core cycle
      - The event wins and the flag stays set (section 6.3).
    * - A counter event meets a counter at 0xFFFF
@@ -782,11 +844,20 @@ address or resource.
        until the AXI domain leaves reset.
    * - An AXI reset during a read of a core counter
      - The read is abandoned without a response.
-   * - A block of one stream is lost and its partner on the other stream is
-       complete
-     - The partner keeps its side or set, since blocks of different
-       carrier-slots are never paired. The streams stall once the free sides or
-       sets are used up. Software recovers with a core reset (section 9).
+   * - A weight set is lost and its channel block is complete
+     - Blocks of different carrier-slots are never paired. Once another
+       carrier-slot's set is READY and none is FILLING, the side is skipped and
+       SLOT_SKIPPED counts one (section 5.1).
+   * - A channel block is lost and its weight set is complete
+     - The set stays READY until a set opened after it becomes ACTIVE, and is
+       then freed without being counted. While it remains, a later side whose
+       own set has not begun to arrive can be skipped and counted in
+       SLOT_SKIPPED although its weights are still to come. This is a known
+       limitation of the base revision.
+   * - A single-beam block waits for its grant while a full update runs
+     - ``bw_ready`` stays low for every beat until the block is granted and
+       copied, or refused. The weight stream can stall for up to a whole full
+       update.
 
 
 9 Integration rules
@@ -807,4 +878,5 @@ The block relies on the following rules at its ports.
 * The joint detector discards a band update that is cut short by a core reset.
   A new update starts with the next beat.
 * When CHEST_LOST or WEIGHT_LOST advances, software checks whether the streams
-  have stalled and applies a core reset if they have.
+  have stalled or a carrier-slot was skipped wrongly (section 8), and applies a
+  core reset if so.

@@ -34,61 +34,87 @@ single-beam weight block is waiting.
 1.2 Units
 ---------
 
-The units and their planned sizes at the first synthesis are listed below.
+The units are listed below with their planned sizes and the sizes measured by
+plain Yosys synthesis (synthesis and ABC mapping to the typical Liberty, every
+flop counted as a cell) with ``GRAM_LANES`` = 2.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 22 42 18
+   :widths: 16 20 36 14 14
 
    * - Unit
      - Module
      - Function
      - Planned cells
+     - Measured cells
    * - Channel ingest
      - ``smg_chest_ingest``
-     - skid buffer, side and bank select, write addressing
+     - side and bank select, write addressing
      - 1,000
+     - 195
    * - Weight ingest
      - ``smg_weight_ingest``
-     - skid buffer, weight sets, beam buffer
+     - weight sets, beam buffer, single-beam copy
      - 500
+     - 1,224
    * - Beam combiner
      - ``smg_combiner``
      - two complex MACs per cycle, conjugate weights
      - 4,000
+     - 13,944
    * - Code convolver
      - ``smg_convolver``
      - chip sequence, 31 complex accumulators
      - 4,000
+     - 4,862
    * - Gram array
-     - ``smg_gram``
-     - ``GRAM_LANES`` complex MAC lanes, operand registers, rounding
+     - ``smg_gram``, ``smg_gram_lane``
+     - ``GRAM_LANES`` complex MAC lanes, two copy slots, rounding
      - 13,000 (3 lanes)
+     - 26,467 (2 lanes)
    * - Band streamer
      - ``smg_band_out``
-     - staging reads, 64-bit output, skid buffer
+     - staging reads, 64-bit output
      - 1,000
+     - 1,418
    * - Update sequencer
      - ``smg_sequencer``
-     - full and single-beam updates, arbitration
+     - full and single-beam updates, arbitration, entry capture
      - 1,000
+     - 6,256
    * - Register file
      - ``smg_regs``
-     - AXI4-Lite slave, configuration tables (about 9,200 bits), status
+     - AXI4-Lite slave, configuration tables (about 9,200 bits)
      - 16,000
+     - 17,991
+   * - Status
+     - ``smg_status``
+     - core-domain counters and sticky flags
+     - in the register file
+     - 528
    * - Engine
      - ``smg_engine``
      - groups the combiner, convolver, Gram array and streamer
      - none of its own
+     -
    * - Wrappers
-     - ``smg_sram_512x32``, ``smg_sram_256x32``, ``smg_clock_gate``,
-       ``smg_reset_sync``
-     - macros, ``sdlclkp`` gates, synchronizers
+     - ``smg_sram_512x32``, ``smg_sram_256x32``, ``smg_pin_driver``,
+       ``smg_clock_gate``, ``smg_reset_sync``
+     - macros and their pin drivers, ``sdlclkp`` gates, synchronizers
      - small
+     -
 
-``GRAM_LANES`` (2 to 4, 3 planned) is the sizing parameter of ``smg_top`` and
-``smg_gram``. It is set after the first synthesis to bring the total nearest to
-40,000 cells and is readable in CAPABILITY.
+The whole block comes to about 72,000 cells at 2 lanes and about 82,500 at 3
+lanes, against the estimate of 40,000. The estimate missed the 16 x 16 complex
+multipliers, which take about 6,000 cells each (four at 2 lanes, two in the
+combiner and one in each Gram lane), and the Gram array's two 31-word copies.
+The sequencer is larger than planned because capturing an entry takes a 72:1
+multiplexer over 145 bits (entry, scrambling word and enable).
+
+``GRAM_LANES`` (2 to 4) is the sizing parameter of ``smg_top`` and ``smg_gram``.
+Three lanes were planned. Two were chosen after the first synthesis, because 2
+is the count that brings the total nearest to 40,000 cells and both cycle goals
+are met with it (section 4.5). The count is readable in CAPABILITY.
 
 
 2 Arithmetic
@@ -261,10 +287,13 @@ wrapper captures it at the next rising edge. A read requested in cycle N
 therefore gives data in cycle N + 3, held until the next read result, and a
 write requested in cycle N lands in the array in cycle N + 2. Each address and
 mask pin carries a 0.04 ns slew limit in the macro's Liberty, so each is driven
-by its own ``clkinv_2`` and ``clkinv_8`` pair after the wrapper flop. A
-``clkinv_8`` at ss_100C_1v60 gives about 0.033 ns into the 6.9 fF pin and a few
-um of wire. A port 1 read and a port 0 write of the same word in one cycle are
-never issued.
+by its own pair of inverters after the wrapper flop (``smg_pin_driver``), a
+``clkinv_4`` followed by a ``clkinv_8``. The design review estimated about
+0.033 ns for a ``clkinv_8`` at ss_100C_1v60 into the 6.9 fF pin and a few um of
+wire. The first stage is a ``clkinv_4``, because a ``clkinv_2`` driving the
+20 fF ``clkinv_8`` input gives about a 0.12 ns edge at that corner, which left
+these pins at up to 0.123 ns in the first layout run. A port 1 read and a port 0
+write of the same word in one cycle are never issued.
 
 
 4 Updates and cycle budget
@@ -273,14 +302,23 @@ never issued.
 4.1 Sequencing
 --------------
 
-One update runs at a time. The sequencer grants a waiting single-beam block
-first, and otherwise pairs the oldest complete channel block with the weight set
-of the same carrier-slot. It captures the carrier-slot's 128-bit entry, the
-scrambling word and BAND_SHIFT at one core edge and sends the command to the
-engine. The grant term of single-beam updates is written as one AND of named
-signals, so that revision B1 can add one term by metal (section 11). The
-outcomes seen at the ports are given in the Pamba-SMG Interface Specification,
-sections 4 and 5.
+One update runs at a time. When the engine is idle, the sequencer grants a
+waiting single-beam block first. Otherwise it examines the oldest complete
+channel block and captures, at one core edge, the carrier-slot's 128-bit entry,
+its enable bit, the scrambling word and BAND_SHIFT through a registered select
+of the table multiplexer. It starts the full update when the slot is enabled and
+the weight set of the same carrier-slot is READY, and otherwise skips the block
+or waits, by the rules of the Pamba-SMG Interface Specification, section 5.1.
+After each start or skip it waits three cycles before it examines the tables
+again, so that the side and set commands have taken effect and the engine has
+dropped ``upd_idle``.
+
+A single-beam block is checked at its last beat and again at its grant. A full
+update whose examination began before that last beat can still start ahead of
+the grant, so the second check is needed. The grant term of single-beam updates
+is written as one AND of named signals, so that revision B1 can add one term by
+metal (section 11). The outcomes seen at the ports are given in the Pamba-SMG
+Interface Specification, sections 4 and 5.
 
 4.2 Combine and convolve
 ------------------------
@@ -307,80 +345,189 @@ partner i < k costs 31 + 2 x 15 = 61 complex MACs and the partner i = k costs
 
    * - Update
      - Complex MACs
-     - Gram cycles at 3 lanes
+     - Gram cycles at 2 lanes
    * - Full
      - 136 x 31 + 256 x 15 = 8,056
-     - 2,686
+     - 4,028
    * - Single-beam
      - 16 x 31 + 31 x 15 = 961
-     - 321
+     - 481
 
-Code k's response is held in a register copy with three read ports. Each partner
-response is read from the response memory once and feeds both its lag-0 and its
-lag-1 MACs, about two MACs per word, so three lanes need 1.5 memory words per
-cycle. From code 3 on the jobs run behind the convolver, so each job reloads its
-copy from the response memory when it starts. A single-beam update takes the
-copy straight from the convolver's accumulators, balances its lanes by MAC
-rather than by partner, and writes the new response of its code back to the
-response memory for later single-beam updates.
+A job is split into one task per partner, and each task goes to the first free
+lane. Task (k, i) streams partner i's response once from the response memory.
+Word n feeds the lag-0 MAC of T0[i][k] with copy word n and one lag-1 MAC, words
+0 to 14 with copy word n + 16 for T1[k][i] and words 16 to 30 with copy word
+n - 16 for T1[i][k]. The diagonal task (i = k) skips the lag-1 MACs of words 16
+to 30. A lane therefore takes about one word every two cycles, and two lanes
+need about one memory word per cycle.
 
-A full update writes no staging entry until every pair of every earlier update
-has been sent. A read of the staging memory that meets a write of the same word
-in the same cycle is delayed by the streamer.
+Code k's response is held in one of two register copies of 31 words (copy
+slots), each with one read port per lane. From code 3 on the jobs run behind the
+convolver, so in a full update each job loads its copy from the response memory.
+The second slot lets the lanes move into job k + 1 while the tasks of job k
+finish. A slot is freed when the task generator has moved past its job and no
+lane holds a task of it.
 
-4.4 Response memory port schedule
----------------------------------
+A single-beam update of code c has one job. It takes its copy from the
+convolver's rounded write stream and issues no load reads. Its partner reads
+start before the copy is complete, and its MACs wait for it. The last partner is
+split into three tasks (its lag-0 entry, T1[c][15] and T1[15][c]), so that the
+lanes share the tail of the job. The new response of code c is written back to
+the response memory for later single-beam updates.
 
-The cycle-by-cycle schedule of the response memory's two ports is added here
-with the engine's RTL. It must keep to these fixed points:
+Each lane has operand registers, two product stages, one 36-bit accumulate with
+its clear, a lag-0 and a lag-1 accumulator and two holding registers. The first
+product stage forms 16 x 8 partial products, with the second operand split at
+bit 8. The second stage adds four terms per part, and the one-bit rounding of
+section 2.4 enters this sum as low-order bits, so it needs no adder of its own.
+A shared writer takes one holding register per cycle in turn, computes
+sat16(rnd(T, BAND_SHIFT)) in three stages (bias add, arithmetic shift, clip) and
+writes the entry to the staging memory, with a saturation event for an entry
+with a clipped part. Entries that involve an inactive code are written as zeros
+by tasks without MACs.
 
-* Port 0 is written by the convolver (b_k[n] at address 32 k + n) and read by
-  the Gram array in cycles in which no convolver write is due.
-* Port 1 is read by the Gram array only.
-* A port 1 read and a port 0 write of the same word in the same cycle are never
-  issued, and a word is read only after its write has landed (section 3.3).
-* Each job reloads its register copy of code k when it starts, and the reloads
-  count against the same two ports as the partner streams.
-* A request in cycle N returns data in cycle N + 3 (section 3.3).
+4.4 Port schedule and band order
+--------------------------------
+
+The response memory's ports are assigned every cycle by the fixed priorities
+listed below. No port is requested twice in one cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Port
+     - First
+     - Second
+     - Third
+   * - port 0 (RW)
+     - convolver write of one chip
+     - copy load, word w + 1
+     - partner read of one lane
+   * - port 1 (R)
+     - copy load, word w
+     - partner read of one lane
+     -
+
+The schedule rests on these rules:
+
+* The convolver writes at most one chip per cycle, in the order n = 0 to 30 at
+  address 32 k + n. Its write always wins port 0, so it is never stalled.
+* A code counts as written in the cycle after its chip 30 is requested, and only
+  written codes are read. Codes are written in order, so a port 1 read never
+  meets a port 0 write of the same word. In a single-beam update the beam code is
+  rewritten while the lanes read the other 15 codes, and the beam code's own
+  task waits until it is written.
+* A copy load, in a full update only, reads the 31 words of one code, two per
+  cycle when port 0 is free. It starts when the code is written and a copy slot
+  is free.
+* A lane has at most six partner words outstanding. Requesting lanes are served
+  in an order that rotates by one lane every cycle, the first requester on port 1
+  and the second on port 0.
+* Read data is captured in the wrapper (cycle N + 3) and again in the Gram array
+  (cycle N + 4) before it enters a lane buffer or a copy slot.
+
+The staging memory's ports are used as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Port
+     - Use
+   * - port 0 (RW)
+     - Gram write of one rounded entry at its band index, otherwise the odd entry
+       2m + 1 of the pair being read
+   * - port 1 (R)
+     - even entry 2m of the pair being read
+
+A pair is read with both ports in one cycle, and only in a cycle without a Gram
+write, so a read never meets a write. A write requested in cycle N is seen by
+every pair read requested from cycle N + 1 on.
+
+Bands are sent in the order in which their updates started. The streamer holds
+at most two updates, one sending and one computing, and ``upd_idle`` is low
+while two are queued or while the Gram array is busy. The pair order within an
+update is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 47 35
+
+   * - Update
+     - Pair order
+     - A pair is read once
+   * - Full
+     - pairs 0 to 195 in increasing order
+     - lag 0: the job of its higher code (that of entry 2m + 1) has written all
+       its entries. Lag 1, row r and columns 2j and 2j + 1: jobs up to
+       max(r, 2j + 1) have.
+   * - Single-beam, code c
+     - for each partner i = 0 to 15 in turn, the lag-0 pair of
+       (min(i, c), max(i, c)), the lag-1 pair of (i, c) for i other than c, and
+       for odd i the lag-1 pair of (c, i - 1) and (c, i). A pair already sent is
+       skipped.
+     - partners 0 to i have written their entries
+
+In a full update the 68 lag-0 pairs stream during the Gram phase and the 128
+lag-1 pairs after job 15. In a single-beam update a lag-0 pair in row c is sent
+at its odd entry or at i = c. For c = 0 the pair of (0, 0) and (0, 1) is sent
+once, at i = 0, after partner 1 has also written. The last beat carries the
+lag-1 pair of (c, 14) and (c, 15).
+
+The staging memory is shared by successive updates under two rules:
+
+* A full update issues no Gram task, and so writes no staging entry, until every
+  pair of every earlier update has been read. Pairs read but not yet accepted at
+  the port keep the values they were read with.
+* A single-beam update writes at once, also while the full update before it
+  still sends. A pair of the full update that is read after the single-beam
+  update has rewritten one of its entries carries the new value.
 
 4.5 Cycle budget
 ----------------
 
 An update's time runs from its start to the acceptance of its last band beat,
-with ``band_ready`` high. The limits are those of the requirements, and the
-estimates are those of the plan with copy reloads and port limits included. They
-are listed below.
+with ``band_ready`` high. The limits are those of the requirements,
+1,100 + 8,100 / ``GRAM_LANES`` cycles for a full update and
+180 + 960 / ``GRAM_LANES`` for a single-beam update, where 8,100 and 960 are the
+MAC counts of section 4.3, rounded. The plan estimated about 3,430 and 430
+cycles at 3 lanes. The cycles measured on the engine alone, from its start, are
+listed below for each lane count.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 10 35 35
+   :widths: 12 22 22 22 22
 
-   * - Update
-     - Lanes
-     - Estimate (cycles)
-     - Limit (cycles)
-   * - Full
-     - 3
-     - about 3,430
-     - 1,100 + 8,100 / 3 = 3,800
-   * - Full
-     - 4
-     - about 2,900
+   * - Lanes
+     - Full, measured
+     - Full, limit
+     - Single-beam, measured
+     - Single-beam, limit
+   * - 2
+     - 4,538
+     - 5,150
+     - 606
+     - 660
+   * - 3
+     - 3,316
+     - 3,800
+     - 447
+     - 500
+   * - 4
+     - 2,875
      - 3,125
-   * - Single-beam
-     - 3
-     - about 430 (75 to the copy, 321 Gram, 30 drain)
-     - 180 + 960 / 3 = 500
-   * - Single-beam
-     - 4
-     - about 350
+     - 383
      - 420
 
-The 8,100 and 960 of the limits are the MAC counts of section 4.3, rounded. A
-subframe of 5 ms holds 425,000 core cycles. The 72 full updates take at most
-72 x 3,800 = 273,600 of them at the limit, and about 247,000 at the estimate.
-The remaining 151,400 cycles at the limit hold about 300 single-beam updates of
-500 cycles.
+The testbench's workload run (``test=workload``) measures the block at 2 lanes
+from the last beat of the later input block, as the Pamba-SMG Interface
+Specification, section 5.4, defines. It reports 4,542 cycles for a full update
+against 5,150, and 608 cycles for a single-beam update against 660.
+
+A subframe of 5 ms holds 425,000 core cycles. The 72 full updates take
+72 x 4,542 = 327,024 of them, and 72 x 5,150 = 370,800 at the limit. The
+remaining 97,976 cycles hold about 160 single-beam updates of 608 cycles.
 
 
 5 Clocks and timing
@@ -449,7 +596,10 @@ estimator.
 --------------------
 
 About 10.9 ns of logic and wire remain per core cycle after uncertainty and OCV.
-The paths that set the pipeline are listed below.
+The paths that set the pipeline are listed below. Synthesis maps multipliers to
+Booth form and the carry chains of adders to Kogge-Stone form, because the stock array
+multipliers left the Gram product registers 9.24 ns past the core period after
+placement in the first layout run.
 
 .. list-table::
    :header-rows: 1
@@ -466,10 +616,11 @@ The paths that set the pipeline are listed below.
      - registered in the wrapper, placed at the macro edge
    * - Gram accumulate loop
      - full period
-     - prefix or carry-save adder, product pipelined ahead
+     - Kogge-Stone carry chain, product pipelined ahead
    * - 16 x 16 complex multiply
      - two stages
-     - Booth partial products, then compression and final add
+     - 16 x 8 partial products (Booth multipliers), then a four-term sum per
+       part with Kogge-Stone carry chains
    * - AXI tables to sequencer capture
      - 11.764 ns (``axi_clk`` edge to next ``core_clk`` edge)
      - whole entry captured at one core edge through a registered select
@@ -635,17 +786,20 @@ no port is driven by a flop that can go metastable.
 
 The core is sized from the synthesized area at 46% utilization (cells and macros
 over the core) with an aspect ratio of about 1.4. The eight macros take
-6 x 284,538 + 2 x 190,713 = 2,088,656 um^2. With about 520,000 um^2 of standard
-cells (40,000 cells at about 13 um^2), the core is
+6 x 284,538 + 2 x 190,713 = 2,088,656 um^2. In the first layout run (P1, 3
+lanes, stock synthesis) the standard cells took about 984,000 um^2, so the core
+is
 
-* area = (2,088,656 + 520,000) / 0.46 = 5.67 mm^2
-* width = sqrt(1.4 x area) = about 2,820 um, height = about 2,010 um.
+* area = (2,088,656 + 984,000) / 0.461 = 6.67 mm^2
+* width = sqrt(1.4 x area) = about 3,055 um, height = about 2,182 um.
 
-The outline is computed again from the synthesized area by the same rule and
-fixed at RTL freeze. A 200 x 200 um keep-out at the northeast corner
-(x 2,620 to 2,820 um, y 1,810 to 2,010 um at the estimate) holds the chip's
-process monitor and its analog feed. It contains no cell, wire, pin or strap of
-the block.
+Run P1 placed a core of 3,056 x 2,181 um, at 46.1% utilization and an aspect
+ratio of 1.401. The
+outline follows the synthesized area, so it moves with ``GRAM_LANES`` and the
+synthesis settings, and it will be fixed at RTL freeze. A 200 x 200 um keep-out
+at the northeast corner (x 2,856 to 3,056 um, y 1,981 to 2,181 um in run P1)
+holds the chip's process monitor and its analog feed. It contains no cell, wire,
+pin or strap of the block.
 
 8.2 Pins
 --------
@@ -725,50 +879,59 @@ The bank column holds 4 x 416.54 = 1,666 um of macros and five channels. A
 channel needs about 10 um for the pins of each macro edge to escape, one met3
 track (0.68 um pitch) for each net that runs along it, and rows for its capture
 flops. Addresses and controls enter at the macros' west and east edges and do
-not run along the channels. The channels are listed below.
+not run along the channels. The channels are listed below from the south, with
+the planned heights and those of run P1.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 24 14 28 14
+   :widths: 18 18 12 24 14 14
 
    * - Channel
      - Ports
      - Nets along
      - Flops
-     - Height (um)
+     - Planned (um)
+     - Run P1 (um)
    * - south end
      - bank 0 write
      - 36
      - none
      - 40
+     - 41.0
    * - banks 0 and 1
      - two reads
      - 64
      - 64 capture flops (four rows)
      - 85
+     - 83.9
    * - banks 1 and 2
      - two writes
      - 72
      - none
      - 85
+     - 83.9
    * - banks 2 and 3
      - two reads
      - 64
      - 64 capture flops (four rows)
      - 85
+     - 86.7
    * - north end
      - bank 3 write
      - 36
      - none
      - 40
+     - 219.8
 
 A write port runs 36 nets (32 data, 4 mask) along its channel from the west
 channel. A pair of read ports runs the 64 captured bits east to the combiner.
 The end channels then need 36 x 0.68 + 10 = 35 um, the write channels
 72 x 0.68 + 20 = 69 um, and the read channels 64 x 0.68 + 20 = 64 um plus four
-flop rows of 2.72 um, 75 um. The column then needs 1,666 + 2 x 40 + 3 x 85 = 2,001 um, which the estimated height
-of 2,010 um just holds. If the synthesized area gives a shorter outline, the
-banks go in two columns of two, with the read ports facing one middle channel.
+flop rows of 2.72 um, 75 um. The column needs at least
+1,666 + 2 x 40 + 3 x 85 = 2,001 um. The core of run P1 is 2,181 um tall, and
+the height left over goes to the north end channel. If the synthesized area
+gives an outline shorter than 2,001 um, the banks go in two columns of two, with
+the read ports facing one middle channel.
 
 8.5 Logic regions and routing
 -----------------------------
@@ -793,10 +956,11 @@ vertical met4 supply strips by via4. No strap enters the keep-out.
 
 Met5 is the top metal, so the chip feeds the straps only along met5 from the
 block's edges. The IR sources are therefore the west and east ends of each met5
-strap, and the straps in the keep-out's band (y above 1,810 um) end at the
+strap, and the straps in the keep-out's band (y above 1,981 um in run P1) end at the
 keep-out and are fed from the west alone. Static drop is held to 3% per rail
 (54 mV of 1.8 V) at the typical corner, with each SRAM taken as 3 mW. The
-resulting capacity is estimated below from met5 alone (0.0285 ohm per square).
+resulting capacity is estimated below from met5 alone (0.0285 ohm per square)
+for the outline of run P1.
 
 .. list-table::
    :header-rows: 1
@@ -806,20 +970,20 @@ resulting capacity is estimated below from met5 alone (0.0285 ohm per square).
      - Resistance
      - Worst drop for current I spread evenly
      - Current for 54 mV
-   * - full width, fed at both ends (2,820 um)
-     - 26 ohm
+   * - full width, fed at both ends (3,056 um)
+     - 28 ohm
      - I R / 8
-     - 16.6 mA
-   * - keep-out band, fed from the west (2,620 um)
-     - 24 ohm
+     - 15.4 mA
+   * - keep-out band, fed from the west (2,856 um)
+     - 26 ohm
      - I R / 2
-     - 4.5 mA
+     - 4.1 mA
 
-With 11 straps per net, the full-width straps carry about 180 mA per rail
-(about 320 mW at 1.8 V), against 24 mW for the eight SRAMs and the standard
+With 11 full-width straps per net, the straps carry about 170 mA per rail
+(about 300 mW at 1.8 V), against 24 mW for the eight SRAMs and the standard
 cells' share, which the sign-off analysis takes from the workload run. The band
-straps carry the least, and the analysis checks them first. These figures are estimates because the SRAM
-Liberty is typical only. The sign-off analysis uses the same sources.
+straps carry the least, and the analysis checks them first. These figures are
+estimates because the SRAM Liberty is typical only. The sign-off analysis uses the same sources.
 
 
 10 Clock tree
@@ -846,8 +1010,9 @@ more than 160 / sqrt(2) = 113 um from a cluster and no flop lies over 120 um
 from one. Each cluster holds two scan flops with reset (``sdfrtp_1``), on the
 local clock leaf, the domain's reset and a scan chain, and one each of NAND2,
 NOR2, AOI21, OAI21, MUX2 and XOR2 with two inverters, inputs tied. A cluster
-takes about 108 um^2. About 150 of the 234 grid points of the estimated core lie
-outside the macros, so the clusters take about 16,000 um^2, 3% of the cell area.
+takes about 108 um^2. About 190 of the 280 grid points of the core of run P1 lie
+outside the macros, so the clusters take about 20,500 um^2. That is 2.1% of the
+cell area of run P1 (about 984,000 um^2), close to the 2% floor.
 
 A clock gate cannot be added by metal alone, so the spare flops of the clusters
 near the sequencer and the Gram rounding hang on ungated ``core_clk`` leaves.
@@ -873,3 +1038,98 @@ unchanged and no cell is added, moved or resized. B1 contains two changes:
 B1 is a script on the routed base database, proved equivalent to the patched
 RTL, with its own sign-off configuration (``smg-b1``) and a frozen table. A
 layer comparison shows that it differs from the base only from mcon up.
+
+
+12 Verification
+===============
+
+12.1 Testbench runs
+-------------------
+
+The top-level testbench (``smg_tb``) is self-checking. It rebuilds every band
+from the beats, compares each entry with the reference model, and reads the
+counters and flags over AXI4-Lite after each step. Its runs are listed below by
+their arguments, with the findings of the Pamba-SMG Design Review that each
+covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 60 16
+
+   * - Run
+     - Checks
+     - Findings
+   * - ``+test=workload +seed=1``
+     - isolated and back-to-back full updates with 16 and fewer codes, random
+       windows, code numbers and scrambling words, back-to-back single-beam
+       updates including code 15, the three FIGURE lines and the cycle goals
+     - R4
+   * - ``+test=stalls +seed=2``
+     - full-scale estimates and weights, random ``band_ready`` stalls, a
+       single-beam rewrite while the full update's band still streams, a
+       4,500-cycle stall across the next update's start, saturation and
+       SAT_ENTRIES
+     - R3, R4, R12, S4
+   * - ``+test=beams +seed=3``
+     - single-beam updates of codes 0, 5 and 15, a 5-code slot after a 16-code
+       slot, a single-beam update after changed registers, refusals for another
+       carrier-slot and for an inactive code, a single-beam block racing the
+       next carrier-slot's start
+     - R5, R12, S2, S3
+   * - ``+test=weights +seed=4``
+     - five weight sets sent during a slow first channel block, two
+       carrier-sectors of one slot back to back with the next set sent during
+       combining
+     - R5, S1
+   * - ``+test=config +seed=5``
+     - reset values, every register class, unmapped addresses, address bits
+       [1:0], the holding buffer and partial strobes, both AW and W orders, an
+       entry replaced before, near and after the capture
+     - R7, S5
+   * - ``+test=status +seed=6``
+     - STATUS clears during events at every offset, every counter and flag,
+       STATUS bits 16 to 18, saturation of CHEST_LOST, two blocks lost at one
+       beat
+     - R8, S6
+   * - ``+test=core_reset +seed=7``
+     - a core reset at beat 600, during an update and during a band, an access
+       from the first allowed edge, the configuration kept
+     - R6
+   * - ``+test=axi_reset +seed=8``, ``+seed=9``
+     - an AXI reset across the configuration capture in both core phases, an
+       update running through it, a reset in each core cycle of a status read
+     - R7
+   * - ``+test=resets +seed=9``, ``+seed=10``, ``+seed=11``
+     - minimum-length resets alone and together, with either release order at
+       random moments, each followed by an access and a checked update
+     - R6, R7
+
+12.2 Other checks
+-----------------
+
+The project's own checks are listed below with their limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 42 32
+
+   * - Check
+     - Shows
+     - Limits
+   * - lane no-wrap proof (``formal/gram_lane_nowrap.sby``), three tasks: the
+       product and the sum on smtbmc with z3, the term count on abc pdr
+     - a Gram lane's products stay within their bound, each accumulator takes
+       at most 31 terms after its clear, and neither accumulator wraps
+     - one lane only. The rounding after the accumulator is not covered.
+   * - four-state reset simulation (``scripts/xprop_sim.sh``), 55 checks
+     - no control output is unknown after reset, on the RTL or a netlist
+     - both resets are applied together, from power-up only
+   * - model tests (``tests/test_model.py``), 22 tests
+     - the reference model's arithmetic, widths, band index, single-beam pair
+       sets and refusals, against hand-worked and exact results
+     - the model only
+   * - floorplan and scan check (``scripts/check_floorplan.py``)
+     - utilization, aspect ratio, keep-out, pin sides, macro places and
+       orientations, SRAM pin drivers within 15 um, scan chains by domain,
+       routing layers
+     - the placed database, before the clock tree and routing
