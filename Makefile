@@ -40,3 +40,71 @@ clean-flow:
 	       $(FLOW_WORK)/logs/sky130hd/smg/$(FLOW_VARIANT) \
 	       $(FLOW_WORK)/reports/sky130hd/smg/$(FLOW_VARIANT) \
 	       $(FLOW_WORK)/objects/sky130hd/smg/$(FLOW_VARIANT)
+
+# ----------------------------------------------------------------------------
+# Function: model, bench, proofs, four-state run
+# ----------------------------------------------------------------------------
+SIGNOFF_CONFIG = signoff/smg.toml
+SIGNOFF_CORES ?= 8
+FORMAL_WORK   ?= $(ROOT)/build/formal
+
+.PHONY: model-test bench mutants formal xprop
+
+model-test:
+	cd $(ROOT) && python3 -m pytest -q -p no:cacheprovider tests/test_model.py
+
+bench:
+	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage \
+	    -j $(SIGNOFF_CORES) --out build/signoff/bench
+
+mutants:
+	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) --only mutants \
+	    -j $(SIGNOFF_CORES) --out build/signoff/mutants
+
+formal:
+	mkdir -p $(FORMAL_WORK)
+	cd $(ROOT) && sby -f -j 3 --prefix $(FORMAL_WORK)/gram_lane_nowrap formal/gram_lane_nowrap.sby
+
+xprop:
+	$(ROOT)/scripts/xprop_sim.sh
+
+# ----------------------------------------------------------------------------
+# Checks on the placed database
+# ----------------------------------------------------------------------------
+.PHONY: early
+
+early: place
+	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb \
+	    -j $(SIGNOFF_CORES) --out build/signoff/early
+
+# ----------------------------------------------------------------------------
+# Landing checks
+# ----------------------------------------------------------------------------
+# The function checks and the proof run beside the flow, which takes most of
+# the time; each writes its own log under build/ci.
+CI_LOGS = $(ROOT)/build/ci
+
+.PHONY: ci ci-function ci-flow
+
+ci-function:
+	mkdir -p $(CI_LOGS)
+	$(MAKE) --no-print-directory model-test
+	$(MAKE) --no-print-directory xprop
+	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
+	    -j 4 --out build/signoff/ci-function
+	$(MAKE) --no-print-directory formal
+
+ci-flow:
+	mkdir -p $(CI_LOGS)
+	$(MAKE) --no-print-directory place NUM_CORES=8
+	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory early SIGNOFF_CORES=4
+
+ci:
+	mkdir -p $(CI_LOGS)
+	$(MAKE) --no-print-directory ci-function > $(CI_LOGS)/function.log 2>&1 & function_pid=$$!; \
+	$(MAKE) --no-print-directory ci-flow > $(CI_LOGS)/flow.log 2>&1; flow_status=$$?; \
+	wait $$function_pid; function_status=$$?; \
+	tail -n 40 $(CI_LOGS)/function.log; tail -n 60 $(CI_LOGS)/flow.log; \
+	echo "function checks exit $$function_status, flow checks exit $$flow_status"; \
+	test $$function_status -eq 0 && test $$flow_status -eq 0

@@ -45,6 +45,9 @@ export SYNTH_MINIMUM_KEEP_SIZE = 1000
 export ABC_AREA                = 0
 # The configuration tables are flops by design and exceed the stock memory check.
 export SYNTH_MEMORY_MAX_BITS   = 16384
+# Booth multipliers with Kogge-Stone carry chains. The stock array multiplier
+# put the Gram product registers 9 ns past the core period after placement.
+export SYNTH_OPERATIONS_ARGS   = -booth -extra-map $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -66,6 +69,9 @@ export PDN_TCL            = $(SMG_SCRIPTS)/pdn.tcl
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
+# The floorplan's repair of the ABC buffer tree takes longer than placing
+# the design; timing is repaired after placement and after the clock tree.
+export REMOVE_ABC_BUFFERS   = 1
 export PRE_IO_PLACEMENT_TCL = $(SMG_SCRIPTS)/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(SMG_SCRIPTS)/global_place_post.tcl
 export SCAN_CHAINS          = 8

@@ -12,9 +12,11 @@ module smg_pin_driver #(
   logic [WIDTH-1:0] value_n;
 
   // The macro Liberty limits these pins to a 0.04 ns slew, so every pin gets
-  // its own clkinv_2 and clkinv_8. Two inversions keep the flop at the true value.
+  // its own clkinv_4 and clkinv_8. A clkinv_2 into the clkinv_8 input left
+  // about 0.12 ns at its output, too slow an edge for the second stage. Two
+  // inversions keep the flop at the true value.
   for (genvar i = 0; i < WIDTH; i++) begin : g_bit
-    sky130_fd_sc_hd__clkinv_2 u_first (
+    sky130_fd_sc_hd__clkinv_4 u_first (
       .A (value[i]),
       .Y (value_n[i])
     );

@@ -176,6 +176,8 @@ module smg_sequencer (
           end
         end
 
+        // The enable is judged only once the slot's weight set is READY, so a
+        // slot can still be enabled while its weights are arriving.
         // Weights arrive in the order of the channel blocks, so a finished set
         // of another carrier-slot with none in progress means that this side's
         // weights were lost. The side is then skipped to keep both streams moving.
@@ -183,7 +185,7 @@ module smg_sequencer (
         // table from being examined again before they have taken effect.
         DECIDE: begin
           hold_count <= 2'd0;
-          if (!enable_q) begin
+          if (query_hit && !enable_q) begin
             side_release <= 1'b1;
             set_discard  <= 1'b1;
             slot_skipped <= 1'b1;

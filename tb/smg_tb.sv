@@ -1877,7 +1877,11 @@ module smg_tb;
     m = new_model(0);
     ready_mode = 2;
     full_update(20, m, 0, 1'b0, r);
-    repeat (600) core_step();
+    repeat (50) core_step();
+    read_reg(ADDR_STATUS, status);
+    if (!status[18])
+      fail("STATUS band busy not set while an update has pairs still to send");
+    repeat (550) core_step();
     read_reg(ADDR_STATUS, status);
     if (!status[16])
       fail("STATUS update running not set during a full update");
