@@ -48,6 +48,9 @@ export SYNTH_MEMORY_MAX_BITS   = 16384
 # Booth multipliers with Kogge-Stone carry chains. The stock array multiplier
 # put the Gram product registers 9 ns past the core period after placement.
 export SYNTH_OPERATIONS_ARGS   = -booth -extra-map $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+# No full-adder cells: the platform's map turned every carry chain back into a
+# ripple of fa_1 and ha_1 cells (run P2: a 16-bit counter took 11.7 ns at ss).
+export ADDER_MAP_FILE          =
 
 # ----------------------------------------------------------------------------
 # Floorplan

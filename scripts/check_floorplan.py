@@ -282,7 +282,7 @@ def main():
                 broken.append(label)
                 continue
             first = second.getInst().findITerm("A").getNet().getFirstOutput()
-            if first is None or master_kind(first.getInst()) != "clkinv_2":
+            if first is None or master_kind(first.getInst()) != "clkinv_4":
                 broken.append(label)
                 continue
             for driver in (first.getInst(), second.getInst()):
@@ -293,7 +293,7 @@ def main():
                                       (box.yMin() + box.yMax() - pin.yMin() - pin.yMax()) / 2)
                 if um(block, distance) > DRIVER_REACH_UM:
                     far.append(f"{label} {um(block, distance):.1f} um")
-    check(not broken, f"every SRAM address and mask pin has its clkinv_2 and clkinv_8 ({len(broken)} missing)")
+    check(not broken, f"every SRAM address and mask pin has its clkinv_4 and clkinv_8 ({len(broken)} missing)")
     check(not loose, f"pin drivers are dont_touch ({len(loose)} free)")
     check(not far, f"pin drivers within {DRIVER_REACH_UM:.0f} um of their pins ({len(far)} far{': ' + far[0] if far else ''})")
 

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 # SRAM address and mask drivers
-# Each limited pin is driven by its own clkinv_2 and clkinv_8 from the wrapper.
+# Each limited pin is driven by its own clkinv_4 and clkinv_8 from the wrapper.
 # Both cells, both nets and the net from the wrapper flop are held, so repair
 # never removes, resizes or buffers them. The resizer cannot buffer a net
 # with a held load either, and stops on it (RSZ-3006).
@@ -25,7 +25,7 @@ foreach inst [$block getInsts] {
     set second_inst [$second getInst]
     set mid_net [[$second_inst findITerm A] getNet]
     set first [$mid_net getFirstOutput]
-    if {$first eq "NULL" || [[[$first getInst] getMaster] getName] ne "sky130_fd_sc_hd__clkinv_2"} {
+    if {$first eq "NULL" || [[[$first getInst] getMaster] getName] ne "sky130_fd_sc_hd__clkinv_4"} {
       lappend faults "[$inst getName]/$pin"
       continue
     }
@@ -38,6 +38,6 @@ foreach inst [$block getInsts] {
 }
 
 if {[llength $faults]} {
-  utl::error FLW 901 "SRAM pins without a clkinv_2 and clkinv_8 pair: [join [lrange $faults 0 9] { }]"
+  utl::error FLW 901 "SRAM pins without a clkinv_4 and clkinv_8 pair: [join [lrange $faults 0 9] { }]"
 }
 utl::report "Held $held_pairs SRAM pin driver pairs"

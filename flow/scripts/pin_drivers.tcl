@@ -4,7 +4,7 @@
 
 # Global placement leaves the held inverter pairs wherever their flop pulls
 # them. Each clkinv_8 is moved out from its pin by the halo and a little, the
-# clkinv_2 and the wrapper flop behind it, and detailed placement legalizes
+# clkinv_4 and the wrapper flop behind it, and detailed placement legalizes
 # them there, within about 15 um of the pin.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]

@@ -1,0 +1,57 @@
+=========
+Run table
+=========
+
+Every run of the implementation flow that decided something is listed below,
+with its record. Setup and hold are at ss_100C_1v60 and ff_n40C_1v95 with the
+functional SDC, on the stage reached, with ideal clocks before the clock tree.
+Area is the standard-cell area over the core, with the macros counted in the
+utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Stage reached
+     - Cells
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Utilization
+     - Record
+   * - S0
+     - area script, no adder map, ``-noabc``, 3 lanes
+     - synthesis
+     - 176,460
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`p1_stock_multipliers`
+   * - P1
+     - stock speed script and adder map, 3 lanes
+     - detailed placement
+     - 81,598
+     - -9.24
+     - -4,840.67
+     - +0.10
+     - not routed
+     - not routed
+     - 46.1%
+     - :doc:`p1_stock_multipliers`
+   * - P2
+     - Booth and Kogge-Stone, 2 lanes, clkinv_4 drivers
+     - detailed placement
+     - 82,110
+     - -9.26
+     - -2,972.70
+     - +0.12
+     - not routed
+     - not routed
+     - 46.1% (50% placed)
+     - :doc:`p2_booth_ripple_adders`
