@@ -325,9 +325,10 @@ Interface Specification, sections 4 and 5.
 
 The combiner folds 8 antennas with two complex MACs per cycle, so a code takes
 16 taps x 8 antennas / 2 = 64 cycles and the combine phase of a full update
-1,024 cycles. A tap reaches the convolver at most 12 cycles after its first
-channel read (read, capture, two multiplier stages, four accumulate cycles,
-rounding). The convolver adds each tap into 16 of its 31 accumulators and
+1,024 cycles. A tap reaches the convolver at most 13 cycles after its first
+channel read (read, capture, three multiplier stages, four accumulate cycles,
+rounding). The plan's 12 cycles assumed a two-stage multiplier, and the
+convolver's tap buffer depends on the tap rate, not on this latency. The convolver adds each tap into 16 of its 31 accumulators and
 writes the 31 chips while the next code is combined.
 
 4.3 Gram code jobs
@@ -375,11 +376,13 @@ split into three tasks (its lag-0 entry, T1[c][15] and T1[15][c]), so that the
 lanes share the tail of the job. The new response of code c is written back to
 the response memory for later single-beam updates.
 
-Each lane has operand registers, two product stages, one 36-bit accumulate with
-its clear, a lag-0 and a lag-1 accumulator and two holding registers. The first
-product stage forms 16 x 8 partial products, with the second operand split at
-bit 8. The second stage adds four terms per part, and the one-bit rounding of
-section 2.4 enters this sum as low-order bits, so it needs no adder of its own.
+Each lane has operand registers, three product stages, one 36-bit accumulate
+with its clear, a lag-0 and a lag-1 accumulator and two holding registers. The
+first product stage forms the 16 byte products of the four real products (8 x 8
+bits, lower bytes unsigned). The second adds them by weight into a low, a middle
+and a high partial sum per part, and the third forms the product. The one-bit
+rounding of section 2.4 enters the low sum as a carry-in, so it needs no adder
+of its own. Two product stages were not enough at ss_100C_1v60 (run P2).
 A shared writer takes one holding register per cycle in turn, computes
 sat16(rnd(T, BAND_SHIFT)) in three stages (bias add, arithmetic shift, clip) and
 writes the entry to the staging memory, with a saturation event for an entry
@@ -618,9 +621,9 @@ placement in the first layout run.
      - full period
      - Kogge-Stone carry chain, product pipelined ahead
    * - 16 x 16 complex multiply
-     - two stages
-     - 16 x 8 partial products (Booth multipliers), then a four-term sum per
-       part with Kogge-Stone carry chains
+     - three stages
+     - 8 x 8 byte products, then partial sums by weight, then the final sum,
+       with Kogge-Stone carry chains
    * - AXI tables to sequencer capture
      - 11.764 ns (``axi_clk`` edge to next ``core_clk`` edge)
      - whole entry captured at one core edge through a registered select

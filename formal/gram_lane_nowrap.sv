@@ -139,9 +139,9 @@ endmodule
 bind smg_gram_lane smg_gram_lane_nowrap u_nowrap (
   .clk        (clk),
   .rst_n      (rst_n),
-  .accumulate (sx_valid[2]),
-  .select     (sx_sel[2]),
-  .clear      (sx_clear[2]),
+  .accumulate (sx_valid[3]),
+  .select     (sx_sel[3]),
+  .clear      (sx_clear[3]),
   .acc_re0    (acc_re[0]),
   .acc_re1    (acc_re[1]),
   .acc_im0    (acc_im[0]),

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// smg_cmul_conj.sv  Two-stage conjugate complex multiplier
+// smg_cmul_conj.sv  Three-stage conjugate complex multiplier
 // ----------------------------------------------------------------------------
 
 module smg_cmul_conj #(
@@ -16,67 +16,97 @@ module smg_cmul_conj #(
 );
 
   // ---------------------------------------------------------------------------
-  // Partial products
+  // Byte products
   // ---------------------------------------------------------------------------
-  // Each product is split at bit 8 of b, because a full 16 x 16 product and
-  // its final carry chain do not fit one cycle at the slow corner. The upper
-  // byte of b is signed, the lower byte unsigned.
+  // Both operands are split at bit 8, because a 16 x 8 product and its carry
+  // chain do not fit one cycle at the slow corner. Lower bytes are unsigned,
+  // upper bytes signed. a_im_neg reaches +32768, so its upper part has nine
+  // bits, but each of its products still fits 16 bits.
+  logic signed [8:0]  a_re_low;
+  logic signed [8:0]  a_im_low;
+  logic signed [8:0]  a_neg_low;
   logic signed [8:0]  b_re_low;
   logic signed [8:0]  b_im_low;
-  logic signed [23:0] rr_high;
-  logic signed [24:0] rr_low;
-  logic signed [23:0] ii_high;
-  logic signed [24:0] ii_low;
-  logic signed [23:0] ri_high;
-  logic signed [24:0] ri_low;
-  logic signed [24:0] ir_high;
-  logic signed [25:0] ir_low;
+  logic signed [7:0]  a_re_high;
+  logic signed [7:0]  a_im_high;
+  logic signed [8:0]  a_neg_high;
+  logic signed [7:0]  b_re_high;
+  logic signed [7:0]  b_im_high;
 
-  assign b_re_low = signed'({1'b0, b_re[7:0]});
-  assign b_im_low = signed'({1'b0, b_im[7:0]});
+  assign a_re_low   = signed'({1'b0, a_re[7:0]});
+  assign a_im_low   = signed'({1'b0, a_im[7:0]});
+  assign a_neg_low  = signed'({1'b0, a_im_neg[7:0]});
+  assign b_re_low   = signed'({1'b0, b_re[7:0]});
+  assign b_im_low   = signed'({1'b0, b_im[7:0]});
+  assign a_re_high  = a_re[15:8];
+  assign a_im_high  = a_im[15:8];
+  assign a_neg_high = a_im_neg[16:8];
+  assign b_re_high  = b_re[15:8];
+  assign b_im_high  = b_im[15:8];
+
+  logic [15:0]        rr_ll;
+  logic signed [15:0] rr_lh;
+  logic signed [15:0] rr_hl;
+  logic signed [15:0] rr_hh;
+  logic [15:0]        ii_ll;
+  logic signed [15:0] ii_lh;
+  logic signed [15:0] ii_hl;
+  logic signed [15:0] ii_hh;
+  logic [15:0]        ri_ll;
+  logic signed [15:0] ri_lh;
+  logic signed [15:0] ri_hl;
+  logic signed [15:0] ri_hh;
+  logic [15:0]        ir_ll;
+  logic signed [15:0] ir_lh;
+  logic signed [15:0] ir_hl;
+  logic signed [15:0] ir_hh;
 
   always_ff @(posedge clk) begin
-    rr_high <= a_re * signed'(b_re[15:8]);
-    rr_low  <= a_re * b_re_low;
-    ii_high <= a_im * signed'(b_im[15:8]);
-    ii_low  <= a_im * b_im_low;
-    ri_high <= a_re * signed'(b_im[15:8]);
-    ri_low  <= a_re * b_im_low;
-    ir_high <= a_im_neg * signed'(b_re[15:8]);
-    ir_low  <= a_im_neg * b_re_low;
+    rr_ll <= a_re[7:0] * b_re[7:0];
+    rr_lh <= a_re_low * b_re_high;
+    rr_hl <= a_re_high * b_re_low;
+    rr_hh <= a_re_high * b_re_high;
+    ii_ll <= a_im[7:0] * b_im[7:0];
+    ii_lh <= a_im_low * b_im_high;
+    ii_hl <= a_im_high * b_im_low;
+    ii_hh <= a_im_high * b_im_high;
+    ri_ll <= a_re[7:0] * b_im[7:0];
+    ri_lh <= a_re_low * b_im_high;
+    ri_hl <= a_re_high * b_im_low;
+    ri_hh <= a_re_high * b_im_high;
+    ir_ll <= a_im_neg[7:0] * b_re[7:0];
+    ir_lh <= a_neg_low * b_re_high;
+    ir_hl <= a_neg_high * b_re_low;
+    ir_hh <= a_neg_high * b_re_high;
   end
 
   // ---------------------------------------------------------------------------
-  // Sums
+  // Partial sums by weight
   // ---------------------------------------------------------------------------
-  // With ROUND set, two of the four addends carry a low bit of 1, which adds
-  // one to the sum after the shift, so the rounding costs no further adder.
-  logic [33:0] rr_high_term;
-  logic [33:0] rr_low_term;
-  logic [33:0] ii_high_term;
-  logic [33:0] ii_low_term;
-  logic [33:0] ri_high_term;
-  logic [33:0] ri_low_term;
-  logic [33:0] ir_high_term;
-  logic [33:0] ir_low_term;
-  logic [33:0] sum_re;
-  logic [33:0] sum_im;
-
-  assign rr_high_term = {rr_high[23], rr_high, 8'd0, ROUND};
-  assign rr_low_term  = {{8{rr_low[24]}}, rr_low, ROUND};
-  assign ii_high_term = {ii_high[23], ii_high, 9'd0};
-  assign ii_low_term  = {{8{ii_low[24]}}, ii_low, 1'b0};
-  assign ri_high_term = {ri_high[23], ri_high, 8'd0, ROUND};
-  assign ri_low_term  = {{8{ri_low[24]}}, ri_low, ROUND};
-  assign ir_high_term = {ir_high, 9'd0};
-  assign ir_low_term  = {{7{ir_low[25]}}, ir_low, 1'b0};
-
-  assign sum_re = rr_high_term + rr_low_term + ii_high_term + ii_low_term;
-  assign sum_im = ri_high_term + ri_low_term + ir_high_term + ir_low_term;
+  // With ROUND set, the low sum takes a carry-in of one, so p is the product
+  // plus one and costs no further adder.
+  logic [16:0]        re_low;
+  logic signed [17:0] re_mid;
+  logic signed [16:0] re_high;
+  logic [16:0]        im_low;
+  logic signed [17:0] im_mid;
+  logic signed [16:0] im_high;
 
   always_ff @(posedge clk) begin
-    p_re <= sum_re[33:1];
-    p_im <= sum_im[33:1];
+    re_low  <= 17'(rr_ll) + 17'(ii_ll) + 17'(ROUND);
+    re_mid  <= 18'(rr_lh) + 18'(rr_hl) + 18'(ii_lh) + 18'(ii_hl);
+    re_high <= 17'(rr_hh) + 17'(ii_hh);
+    im_low  <= 17'(ri_ll) + 17'(ir_ll) + 17'(ROUND);
+    im_mid  <= 18'(ri_lh) + 18'(ri_hl) + 18'(ir_lh) + 18'(ir_hl);
+    im_high <= 17'(ri_hh) + 17'(ir_hh);
+  end
+
+  // ---------------------------------------------------------------------------
+  // Final sum
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    p_re <= (33'(re_high) <<< 16) + (33'(re_mid) <<< 8) + 33'(re_low);
+    p_im <= (33'(im_high) <<< 16) + (33'(im_mid) <<< 8) + 33'(im_low);
   end
 
 endmodule

@@ -28,7 +28,7 @@ module smg_combiner (
   output logic signed [15:0] tap_im
 );
 
-  localparam int DEPTH = 9;
+  localparam int DEPTH = 10;
 
   logic        running;
   logic [3:0]  code;
@@ -177,11 +177,11 @@ module smg_combiner (
     pair_im <= 34'(mac_im[0]) + 34'(mac_im[1]);
   end
 
-  assign acc_next_re = (stage_first[6] ? 36'sd0 : acc_re) + 36'(pair_re);
-  assign acc_next_im = (stage_first[6] ? 36'sd0 : acc_im) + 36'(pair_im);
+  assign acc_next_re = (stage_first[7] ? 36'sd0 : acc_re) + 36'(pair_re);
+  assign acc_next_im = (stage_first[7] ? 36'sd0 : acc_im) + 36'(pair_im);
 
   always_ff @(posedge clk) begin
-    if (stage_valid[6]) begin
+    if (stage_valid[7]) begin
       acc_re <= acc_next_re;
       acc_im <= acc_next_im;
     end
@@ -199,13 +199,13 @@ module smg_combiner (
     if (!rst_n) begin
       tap_valid <= 1'b0;
     end else begin
-      tap_valid <= stage_valid[8] & stage_last[8];
+      tap_valid <= stage_valid[9] & stage_last[9];
     end
   end
 
   always_ff @(posedge clk) begin
-    tap_code  <= stage_code[8];
-    tap_index <= stage_tap[8];
+    tap_code  <= stage_code[9];
+    tap_index <= stage_tap[9];
     tap_re    <= smg_sat16(round_re);
     tap_im    <= smg_sat16(round_im);
   end

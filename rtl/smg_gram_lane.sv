@@ -288,16 +288,17 @@ module smg_gram_lane (
   logic              s1_valid;
   logic              s1_sel;
   logic              s1_end;
-  logic [2:1]        sx_valid;
-  logic [2:1]        sx_sel;
-  logic [2:1]        sx_end;
+  logic [3:1]        sx_valid;
+  logic [3:1]        sx_sel;
+  logic [3:1]        sx_end;
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       end_pending[s] = hold_valid[s]
                      | (s1_valid    & s1_end    & (s1_sel    == 1'(s)))
                      | (sx_valid[1] & sx_end[1] & (sx_sel[1] == 1'(s)))
-                     | (sx_valid[2] & sx_end[2] & (sx_sel[2] == 1'(s)));
+                     | (sx_valid[2] & sx_end[2] & (sx_sel[2] == 1'(s)))
+                     | (sx_valid[3] & sx_end[3] & (sx_sel[3] == 1'(s)));
     end
   end
 
@@ -343,11 +344,13 @@ module smg_gram_lane (
   logic signed [16:0] s1_a_im_neg;
   logic signed [15:0] s1_b_re;
   logic signed [15:0] s1_b_im;
-  logic [2:1]         sx_clear;
+  logic [3:1]         sx_clear;
   logic [8:0]         s2_index;
   logic [8:0]         s3_index;
+  logic [8:0]         s4_index;
   logic [3:0]         s2_unit;
   logic [3:0]         s3_unit;
+  logic [3:0]         s4_unit;
 
   assign a_word = zero ? 32'd0 : (op_swap ? copy_word : stream_word);
   assign b_word = zero ? 32'd0 : (op_swap ? stream_word : copy_word);
@@ -358,7 +361,7 @@ module smg_gram_lane (
       sx_valid <= '0;
     end else begin
       s1_valid <= issue && op_valid;
-      sx_valid <= {sx_valid[1], s1_valid};
+      sx_valid <= {sx_valid[2:1], s1_valid};
     end
   end
 
@@ -373,13 +376,15 @@ module smg_gram_lane (
     s1_a_im_neg <= -17'(signed'(a_word[15:0]));
     s1_b_re     <= b_word[31:16];
     s1_b_im     <= b_word[15:0];
-    sx_sel      <= {sx_sel[1], s1_sel};
-    sx_clear    <= {sx_clear[1], s1_clear};
-    sx_end      <= {sx_end[1], s1_end};
+    sx_sel      <= {sx_sel[2:1], s1_sel};
+    sx_clear    <= {sx_clear[2:1], s1_clear};
+    sx_end      <= {sx_end[2:1], s1_end};
     s2_index    <= s1_index;
     s3_index    <= s2_index;
+    s4_index    <= s3_index;
     s2_unit     <= s1_unit;
     s3_unit     <= s2_unit;
+    s4_unit     <= s3_unit;
   end
 
   // ---------------------------------------------------------------------------
@@ -410,23 +415,23 @@ module smg_gram_lane (
   logic signed [35:0] sum_re;
   logic signed [35:0] sum_im;
 
-  assign sum_re = (sx_clear[2] ? 36'sd0 : acc_re[sx_sel[2]]) + 36'(signed'(prod_re[32:1]));
-  assign sum_im = (sx_clear[2] ? 36'sd0 : acc_im[sx_sel[2]]) + 36'(signed'(prod_im[32:1]));
+  assign sum_re = (sx_clear[3] ? 36'sd0 : acc_re[sx_sel[3]]) + 36'(signed'(prod_re[32:1]));
+  assign sum_im = (sx_clear[3] ? 36'sd0 : acc_im[sx_sel[3]]) + 36'(signed'(prod_im[32:1]));
 
   always_ff @(posedge clk) begin
-    if (sx_valid[2]) begin
-      acc_re[sx_sel[2]] <= sum_re;
-      acc_im[sx_sel[2]] <= sum_im;
+    if (sx_valid[3]) begin
+      acc_re[sx_sel[3]] <= sum_re;
+      acc_im[sx_sel[3]] <= sum_im;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
-      if (sx_valid[2] && sx_end[2] && sx_sel[2] == 1'(s)) begin
+      if (sx_valid[3] && sx_end[3] && sx_sel[3] == 1'(s)) begin
         hold_re[36*s +: 36]   <= sum_re;
         hold_im[36*s +: 36]   <= sum_im;
-        hold_index[9*s +: 9]  <= s3_index;
-        hold_unit[4*s +: 4]   <= s3_unit;
+        hold_index[9*s +: 9]  <= s4_index;
+        hold_unit[4*s +: 4]   <= s4_unit;
       end
     end
   end
@@ -436,7 +441,7 @@ module smg_gram_lane (
       hold_valid <= '0;
     end else begin
       for (int s = 0; s < 2; s++) begin
-        if (sx_valid[2] && sx_end[2] && sx_sel[2] == 1'(s)) begin
+        if (sx_valid[3] && sx_end[3] && sx_sel[3] == 1'(s)) begin
           hold_valid[s] <= 1'b1;
         end else if (hold_take[s]) begin
           hold_valid[s] <= 1'b0;
