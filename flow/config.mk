@@ -85,6 +85,17 @@ export PLACE_DENSITY          = 0.50
 export GPL_ROUTABILITY_DRIVEN = 0
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Timing is repaired in the post hook, after the SDC is read again with the
+# tree built, so that port budgets follow the clock arrival.
+export SMG_FLOW_SDC           = $(SMG_ROOT)/flow/smg_flow.sdc
+export PRE_CTS_TCL            = $(SMG_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL           = $(SMG_SCRIPTS)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 0.1
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 export MIN_ROUTING_LAYER = met1

@@ -4,3 +4,4 @@
 
 source [file join [file dirname [info script]] pin_drivers.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] spares.tcl]
