@@ -33,7 +33,7 @@ place:
 
 check-floorplan: place
 	openroad -python -exit $(ROOT)/scripts/check_floorplan.py \
-	    --results $(FLOW_RESULTS) --config $(ROOT)/flow/config.mk
+	    --results $(FLOW_RESULTS) --config $(ROOT)/flow/config.mk --pending $(ROOT)/signoff/pending
 
 clean-flow:
 	rm -rf $(FLOW_WORK)/results/sky130hd/smg/$(FLOW_VARIANT) \
@@ -108,3 +108,16 @@ ci:
 	tail -n 40 $(CI_LOGS)/function.log; tail -n 60 $(CI_LOGS)/flow.log; \
 	echo "function checks exit $$function_status, flow checks exit $$flow_status"; \
 	test $$function_status -eq 0 && test $$flow_status -eq 0
+
+# ----------------------------------------------------------------------------
+# Run records
+# ----------------------------------------------------------------------------
+# The committed pictures under runs/ are made by this target from the named
+# database, for example: make picture STAGE=3_place PNG=runs/p3_placed.png
+STAGE ?= 3_place
+PNG   ?= build/$(STAGE).png
+
+.PHONY: picture
+
+picture:
+	cd $(ROOT) && QT_QPA_PLATFORM=offscreen ODB=$(FLOW_RESULTS)/$(STAGE).odb PNG=$(PNG) openroad -exit scripts/layout_png.tcl

@@ -47,15 +47,17 @@ module smg_convolver (
   logic               step_first;
   logic [3:0]         step_code;
   logic [4:0]         step_chip;
-  logic signed [16:0] step_re;
-  logic signed [16:0] step_im;
-  logic signed [16:0] step_re_neg;
-  logic signed [16:0] step_im_neg;
-  logic [1:0]         step_rot [16];
+  logic signed [16:0] head_re;
+  logic signed [16:0] head_im;
+  logic signed [16:0] head_re_neg;
+  logic signed [16:0] head_im_neg;
+  logic [1:0]         head_rot [16];
   logic [3:0]         head_code_num;
 
   logic signed [20:0] partial_re [15];
   logic signed [20:0] partial_im [15];
+  logic signed [16:0] next_term_re [16];
+  logic signed [16:0] next_term_im [16];
   logic signed [16:0] term_re [16];
   logic signed [16:0] term_im [16];
 
@@ -125,50 +127,54 @@ module smg_convolver (
 
   always_ff @(posedge clk) begin
     if (flush_step) begin
-      step_first  <= 1'b0;
-      step_code   <= flush_code;
-      step_chip   <= 5'd31 - 5'(flush_left);
-      step_re     <= '0;
-      step_im     <= '0;
-      step_re_neg <= '0;
-      step_im_neg <= '0;
+      step_first <= 1'b0;
+      step_code  <= flush_code;
+      step_chip  <= 5'd31 - 5'(flush_left);
     end else begin
-      step_first  <= (fifo_index[fifo_rd_ptr] == 4'd0);
-      step_code   <= fifo_code[fifo_rd_ptr];
-      step_chip   <= 5'(fifo_index[fifo_rd_ptr]);
-      step_re     <= 17'(fifo_re[fifo_rd_ptr]);
-      step_im     <= 17'(fifo_im[fifo_rd_ptr]);
-      step_re_neg <= -17'(fifo_re[fifo_rd_ptr]);
-      step_im_neg <= -17'(fifo_im[fifo_rd_ptr]);
-    end
-    for (int q = 0; q < 16; q++) begin
-      step_rot[q] <= {(q[1] ^ (^(head_code_num & 4'(q))) ^ scramble[q]), q[0]};
+      step_first <= (fifo_index[fifo_rd_ptr] == 4'd0);
+      step_code  <= fifo_code[fifo_rd_ptr];
+      step_chip  <= 5'(fifo_index[fifo_rd_ptr]);
     end
   end
 
   // ---------------------------------------------------------------------------
   // Chip rotation
   // ---------------------------------------------------------------------------
+  // The rotated terms are registered, so that the partial sums below take one
+  // 21-bit add a cycle. A flush step feeds zero terms.
+  assign head_re     = flush_step ? 17'sd0 : 17'(fifo_re[fifo_rd_ptr]);
+  assign head_im     = flush_step ? 17'sd0 : 17'(fifo_im[fifo_rd_ptr]);
+  assign head_re_neg = -head_re;
+  assign head_im_neg = -head_im;
+
   always_comb begin
     for (int q = 0; q < 16; q++) begin
-      case (step_rot[q])
+      head_rot[q] = {(q[1] ^ (^(head_code_num & 4'(q))) ^ scramble[q]), q[0]};
+      case (head_rot[q])
         2'd0: begin
-          term_re[q] = step_re;
-          term_im[q] = step_im;
+          next_term_re[q] = head_re;
+          next_term_im[q] = head_im;
         end
         2'd1: begin
-          term_re[q] = step_im_neg;
-          term_im[q] = step_re;
+          next_term_re[q] = head_im_neg;
+          next_term_im[q] = head_re;
         end
         2'd2: begin
-          term_re[q] = step_re_neg;
-          term_im[q] = step_im_neg;
+          next_term_re[q] = head_re_neg;
+          next_term_im[q] = head_im_neg;
         end
         default: begin
-          term_re[q] = step_im;
-          term_im[q] = step_re_neg;
+          next_term_re[q] = head_im;
+          next_term_im[q] = head_re_neg;
         end
       endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < 16; q++) begin
+      term_re[q] <= next_term_re[q];
+      term_im[q] <= next_term_im[q];
     end
   end
 

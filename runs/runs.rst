@@ -55,3 +55,14 @@ utilization.
      - not routed
      - 46.1% (50% placed)
      - :doc:`p2_booth_ripple_adders`
+   * - P3
+     - no adder map
+     - detailed placement
+     - 90,357
+     - -2.00
+     - -130.44
+     - +0.12
+     - not routed
+     - not routed
+     - 46.0% (50% placed)
+     - :doc:`p3_without_adder_map`

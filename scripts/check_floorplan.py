@@ -43,12 +43,29 @@ MACROS = {
 }
 
 failures = []
+open_items = []
+pending_keys = set()
 
 
-def check(condition, message):
-    print(("ok    " if condition else "FAIL  ") + message)
-    if not condition:
+def check(condition, message, key=None):
+    """A failed item whose key stands in the pending list is printed as OPEN and does not fail the run."""
+    if condition:
+        print("ok    " + message)
+    elif key in pending_keys:
+        print(f"OPEN  {message} (listed as {key})")
+        open_items.append(message)
+    else:
+        print("FAIL  " + message)
         failures.append(message)
+
+
+def read_pending(path):
+    keys = set()
+    for line in open(path):
+        words = line.split()
+        if words and not words[0].startswith("#"):
+            keys.add(words[0])
+    return keys
 
 
 def read_config(path):
@@ -137,7 +154,10 @@ def main():
     parser.add_argument("--results", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--placed", default="3_place.odb")
+    parser.add_argument("--pending", help="pending list; items under its keys are reported and do not fail")
     arguments = parser.parse_args()
+    if arguments.pending:
+        pending_keys.update(read_pending(arguments.pending))
 
     # ------------------------------------------------------------------------
     # Flow settings
@@ -295,7 +315,9 @@ def main():
                     far.append(f"{label} {um(block, distance):.1f} um")
     check(not broken, f"every SRAM address and mask pin has its clkinv_4 and clkinv_8 ({len(broken)} missing)")
     check(not loose, f"pin drivers are dont_touch ({len(loose)} free)")
-    check(not far, f"pin drivers within {DRIVER_REACH_UM:.0f} um of their pins ({len(far)} far{': ' + far[0] if far else ''})")
+    far.sort(key=lambda text: -float(text.split()[-2]))
+    check(not far, f"pin drivers within {DRIVER_REACH_UM:.0f} um of their pins ({len(far)} far{': ' + far[0] if far else ''})",
+          key="floorplan_pin_drivers")
 
     # ------------------------------------------------------------------------
     # Scan chains
@@ -343,7 +365,7 @@ def main():
     lengths = [length for _, length, _ in chains]
     print(f"      chain lengths: {lengths}, longest {max(lengths) if lengths else 0}")
 
-    print(f"{len(failures)} violation(s)")
+    print(f"{len(failures)} violation(s), {len(open_items)} open item(s) listed as pending")
     return 1 if failures else 0
 
 

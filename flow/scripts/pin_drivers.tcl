@@ -5,10 +5,11 @@
 # Global placement leaves the held inverter pairs wherever their flop pulls
 # them. Each clkinv_8 is moved out from its pin by the halo and a little, the
 # clkinv_4 and the wrapper flop behind it, and detailed placement legalizes
-# them there, within about 15 um of the pin.
+# them there, within about 15 um of the pin (run P3 left 30 of 344 at up to
+# 17.4 um with all three cells on one line 2.5 um apart).
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set step  [expr {round(2.5 * $dbu)}]
+set row   [expr {round(2.72 * $dbu)}]
 set clear [expr {round(($::env(MACRO_HALO) + 1.0) * $dbu)}]
 
 proc put_near {inst x y} {
@@ -41,10 +42,23 @@ foreach macro [$block getInsts] {
     set flop   [[[$first getInst] findITerm A] getNet]
     set flop   [$flop getFirstOutput]
 
-    set offset $clear
-    foreach driver [list [$second getInst] [$first getInst] [$flop getInst]] {
-      put_near $driver [expr {$x + $dx * $offset}] [expr {$y + $dy * $offset}]
-      incr offset $step
+    # Along a west or east edge the three cells sit end to end in the pin's
+    # row. Along a south or north edge neighbouring pins are closer than a
+    # clkinv_8 is wide, so each cell takes its own row, and the wide flop
+    # goes two rows further out to keep it from pushing the inverters away.
+    set drivers [list [$second getInst] [$first getInst] [$flop getInst]]
+    if {$dx != 0} {
+      set offset $clear
+      foreach driver $drivers {
+        set half [expr {[[$driver getMaster] getWidth] / 2}]
+        put_near $driver [expr {$x + $dx * ($offset + $half)}] $y
+        incr offset [expr {2 * $half}]
+      }
+    } else {
+      set offset [expr {$clear + $row / 2}]
+      foreach driver $drivers rows {0 1 4} {
+        put_near $driver $x [expr {$y + $dy * ($offset + $rows * $row)}]
+      }
     }
     incr moved
   }

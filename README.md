@@ -8,23 +8,26 @@ into a 31-chip response, and streams the band of the Gram matrix (lag-0 and
 lag-1 blocks, 392 entries) to the joint detector. It is one flat block, `smg`
 (top module `smg_top`), on sky130hd at 85 MHz with eight SRAM macros.
 
-![Placed layout](runs/p2_placed.png)
+![Placed layout, run P3](runs/p3_placed.png)
 
-**Status: not signed off.** The figures below come from run P2 (see
-`runs/runs.rst`) of commit `PENDING_COMMIT`. The design has been placed; clock
-tree, routing and a full sign-off run have not been made yet.
+**Status: not signed off.** Layout figures below come from run P3 (see
+`runs/runs.rst`) of commit `ab698dc`, and bench figures from the bench run on
+the current commit. The design has been placed; clock tree, routing and a full
+sign-off run have not been made yet, and the RTL is not frozen.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Full update | at most 1,100 + 8,100 / lanes = 5,150 cycles | 4,542 cycles | bench test=workload |
-| Single-beam update | at most 180 + 960 / lanes = 660 cycles | 608 cycles | bench test=workload |
+| Full update | at most 1,100 + 8,100 / lanes = 5,150 cycles | 4,559 cycles | bench test=workload |
+| Single-beam update | at most 180 + 960 / lanes = 660 cycles | 610 cycles | bench test=workload |
 | Gram lanes | 2 to 4 | 2 | bench, CAPABILITY register |
-| Cells | about 40,000 (estimate), ceiling 80,000 | PENDING | P2 synthesis |
-| Starting utilization | 46% | PENDING | P2 floorplan |
-| Setup, ss 1.60 V 100 C, OCV 5%, 0.35 ns uncertainty | slack >= 0 | PENDING (placed, ideal clocks) | P2 |
-| Hold, ss and ff | slack >= 0 | PENDING | P2 |
+| Cells | about 40,000 (estimate), ceiling 80,000 | 90,357 after synthesis (within the check's 1.5 x 80,000) | P3 synthesis |
+| Starting utilization | 46% | 46.0% (50% after placement) | P3 |
+| Setup, ss 1.60 V 100 C, OCV 5%, 0.35 ns uncertainty | slack >= 0 | WNS -2.00 ns, TNS -130.44 ns (placed, ideal clocks) | P3 |
+| Hold, ss and ff | slack >= 0 | +0.12 ns (placed, ideal clocks) | P3 |
+| SRAM address and mask pin slew | 0.04 ns (macro Liberty) | 0.05 to 0.11 ns on all 172 pins | P3 |
+| Die | rectangle about 1.4:1, 200 x 200 um keep-out | 3,052.75 x 2,186.30 um, keep-out clear | P3 |
 | Static IR drop | 3% per rail | not measured | |
 | Spare cells | at least 2% of cell area | not placed | |
 | DRC, LVS, antennas | clean | not routed | |
@@ -42,9 +45,24 @@ Closed:
   through detailed placement on the designed floorplan (`flow/`).
 
 Open items are listed in `signoff/pending` with their figures. The main ones:
-- Placed setup timing (see the table).
-- Clock tree, spare cells, routing, GDS, a full sign-off run and RTL freeze.
-- Mutant score (see `signoff/pending`).
+- Placed setup timing (see the table). The multiplier now has three stages and
+  the convolver registers its rotated terms; the Gram lane's operand negation
+  is still in the copy-read cycle.
+- The SRAM address and mask pin slew limit, missed in two attempts (runs P1 and
+  P3).
+- Clock tree (hooks written, a trial missed the clock-pin slew and skew),
+  routing, GDS, hand-off views, a full sign-off run and RTL freeze.
+- Four mutants survive in the overall draw (26 of 30 caught, the bar is 26)
+  and two in control logic (18 of 20): a channel-ingest beat counter, a
+  response-memory mask pin driver, the saturation of a status counter, a Gram
+  copy-slot flag and two weight-ingest set terms.
+- The four-state run applies both resets together from power-up only, and the
+  lane proof covers one lane and not the rounding after the accumulator.
+- The weight stream stalls while a single-beam block waits for its grant, and
+  a stale READY weight set left by a lost channel block can skip a later slot
+  (interface specification, section 8).
+- The throughput estimate was for 3 lanes; 2 lanes were chosen because the
+  design is about twice the 40,000-cell estimate (specification, unit table).
 
 ## Use
 
@@ -64,6 +82,7 @@ with `sky130_fd_sc_hd` and `sky130_sram_macros` under `PDK_ROOT`.
 | `make place` | synthesis, floorplan and placement under `build/flow` |
 | `make check-floorplan` | the placed design against the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
+| `make picture` | the layout picture of a stage for `runs/` |
 
 `build/` holds every product of the flow and of the checks and is never
 committed.
