@@ -380,7 +380,9 @@ Each lane has operand registers, three product stages, one 36-bit accumulate
 with its clear, a lag-0 and a lag-1 accumulator and two holding registers. The
 first product stage forms the 16 byte products of the four real products (8 x 8
 bits, lower bytes unsigned). The second adds them by weight into a low, a middle
-and a high partial sum per part, and the third forms the product. The one-bit
+and a high partial sum per part, and the third forms the product. The
+imaginary part subtracts its a_im x b_re byte products in the second stage, so
+no operand is negated ahead of the multiplier. The one-bit
 rounding of section 2.4 enters the low sum as a carry-in, so it needs no adder
 of its own. Two product stages were not enough at ss_100C_1v60 (run P2).
 A shared writer takes one holding register per cycle in turn, computes

@@ -8,7 +8,6 @@ module smg_cmul_conj #(
   input  logic               clk,
   input  logic signed [15:0] a_re,
   input  logic signed [15:0] a_im,
-  input  logic signed [16:0] a_im_neg,
   input  logic signed [15:0] b_re,
   input  logic signed [15:0] b_im,
   output logic signed [32:0] p_re,
@@ -20,27 +19,23 @@ module smg_cmul_conj #(
   // ---------------------------------------------------------------------------
   // Both operands are split at bit 8, because a 16 x 8 product and its carry
   // chain do not fit one cycle at the slow corner. Lower bytes are unsigned,
-  // upper bytes signed. a_im_neg reaches +32768, so its upper part has nine
-  // bits, but each of its products still fits 16 bits.
+  // upper bytes signed. The a_im x b_re products are subtracted in the sums,
+  // so no operand is negated ahead of the multiplier.
   logic signed [8:0]  a_re_low;
   logic signed [8:0]  a_im_low;
-  logic signed [8:0]  a_neg_low;
   logic signed [8:0]  b_re_low;
   logic signed [8:0]  b_im_low;
   logic signed [7:0]  a_re_high;
   logic signed [7:0]  a_im_high;
-  logic signed [8:0]  a_neg_high;
   logic signed [7:0]  b_re_high;
   logic signed [7:0]  b_im_high;
 
   assign a_re_low   = signed'({1'b0, a_re[7:0]});
   assign a_im_low   = signed'({1'b0, a_im[7:0]});
-  assign a_neg_low  = signed'({1'b0, a_im_neg[7:0]});
   assign b_re_low   = signed'({1'b0, b_re[7:0]});
   assign b_im_low   = signed'({1'b0, b_im[7:0]});
   assign a_re_high  = a_re[15:8];
   assign a_im_high  = a_im[15:8];
-  assign a_neg_high = a_im_neg[16:8];
   assign b_re_high  = b_re[15:8];
   assign b_im_high  = b_im[15:8];
 
@@ -74,10 +69,10 @@ module smg_cmul_conj #(
     ri_lh <= a_re_low * b_im_high;
     ri_hl <= a_re_high * b_im_low;
     ri_hh <= a_re_high * b_im_high;
-    ir_ll <= a_im_neg[7:0] * b_re[7:0];
-    ir_lh <= a_neg_low * b_re_high;
-    ir_hl <= a_neg_high * b_re_low;
-    ir_hh <= a_neg_high * b_re_high;
+    ir_ll <= a_im[7:0] * b_re[7:0];
+    ir_lh <= a_im_low * b_re_high;
+    ir_hl <= a_im_high * b_re_low;
+    ir_hh <= a_im_high * b_re_high;
   end
 
   // ---------------------------------------------------------------------------
@@ -88,7 +83,7 @@ module smg_cmul_conj #(
   logic [16:0]        re_low;
   logic signed [17:0] re_mid;
   logic signed [16:0] re_high;
-  logic [16:0]        im_low;
+  logic signed [17:0] im_low;
   logic signed [17:0] im_mid;
   logic signed [16:0] im_high;
 
@@ -96,9 +91,9 @@ module smg_cmul_conj #(
     re_low  <= 17'(rr_ll) + 17'(ii_ll) + 17'(ROUND);
     re_mid  <= 18'(rr_lh) + 18'(rr_hl) + 18'(ii_lh) + 18'(ii_hl);
     re_high <= 17'(rr_hh) + 17'(ii_hh);
-    im_low  <= 17'(ri_ll) + 17'(ir_ll) + 17'(ROUND);
-    im_mid  <= 18'(ri_lh) + 18'(ri_hl) + 18'(ir_lh) + 18'(ir_hl);
-    im_high <= 17'(ri_hh) + 17'(ir_hh);
+    im_low  <= 18'(ri_ll) - 18'(ir_ll) + 18'(ROUND);
+    im_mid  <= 18'(ri_lh) + 18'(ri_hl) - 18'(ir_lh) - 18'(ir_hl);
+    im_high <= 17'(ri_hh) - 17'(ir_hh);
   end
 
   // ---------------------------------------------------------------------------

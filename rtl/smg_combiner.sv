@@ -52,7 +52,6 @@ module smg_combiner (
   logic signed [15:0] h_im [2];
   logic signed [15:0] w_re [2];
   logic signed [15:0] w_im [2];
-  logic signed [16:0] w_im_neg [2];
   logic signed [32:0] mac_re [2];
   logic signed [32:0] mac_im [2];
   logic signed [33:0] pair_re;
@@ -147,7 +146,6 @@ module smg_combiner (
       h_im[m]     <= side ? chan_rd_data[64+32*m    +: 16] : chan_rd_data[32*m    +: 16];
       w_re[m]     <= weight_rd_data[32*m+16 +: 16];
       w_im[m]     <= weight_rd_data[32*m    +: 16];
-      w_im_neg[m] <= -17'(signed'(weight_rd_data[32*m +: 16]));
     end
   end
 
@@ -161,7 +159,6 @@ module smg_combiner (
       .clk      (clk),
       .a_re     (w_re[m]),
       .a_im     (w_im[m]),
-      .a_im_neg (w_im_neg[m]),
       .b_re     (h_re[m]),
       .b_im     (h_im[m]),
       .p_re     (mac_re[m]),

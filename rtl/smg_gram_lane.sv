@@ -341,7 +341,6 @@ module smg_gram_lane (
   logic [3:0]         s1_unit;
   logic signed [15:0] s1_a_re;
   logic signed [15:0] s1_a_im;
-  logic signed [16:0] s1_a_im_neg;
   logic signed [15:0] s1_b_re;
   logic signed [15:0] s1_b_im;
   logic [3:1]         sx_clear;
@@ -373,7 +372,6 @@ module smg_gram_lane (
     s1_unit     <= unit;
     s1_a_re     <= a_word[31:16];
     s1_a_im     <= a_word[15:0];
-    s1_a_im_neg <= -17'(signed'(a_word[15:0]));
     s1_b_re     <= b_word[31:16];
     s1_b_im     <= b_word[15:0];
     sx_sel      <= {sx_sel[2:1], s1_sel};
@@ -399,7 +397,6 @@ module smg_gram_lane (
     .clk      (clk),
     .a_re     (s1_a_re),
     .a_im     (s1_a_im),
-    .a_im_neg (s1_a_im_neg),
     .b_re     (s1_b_re),
     .b_im     (s1_b_im),
     .p_re     (prod_re),

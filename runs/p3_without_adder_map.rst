@@ -66,8 +66,10 @@ depth, which the RTL must fix:
 * The convolver's partial sums took the chip rotation mux and a 21-bit add in
   one cycle (11.8 ns on the worst path). The rotated terms are now registered
   at the step, with no change of latency.
-* The Gram lane negates the imaginary part of its operand in the same cycle as
-  the 62-way copy read (12.4 ns). Not fixed yet.
+* The Gram lane negated the imaginary part of its operand in the same cycle as
+  the 62-way copy read (12.4 ns). The multiplier now subtracts the a_im x b_re
+  byte products in its second stage instead, so the operand registers take the
+  copy word as it is.
 * The pin-driver hook placed the clkinv_8, the clkinv_4 and the flop on one
   line 2.5 um apart, so that neighbouring pins pushed each other out. Each cell
   now takes its own row along south and north edges, and cells sit end to end
