@@ -66,3 +66,14 @@ utilization.
      - not routed
      - 46.0% (50% placed)
      - :doc:`p3_without_adder_map`
+   * - P4
+     - three-stage multiplier, spare cells
+     - detailed placement
+     - 92,617
+     - -1.67
+     - -78.91
+     - +0.13
+     - not routed
+     - not routed
+     - 46.1% (51% placed)
+     - :doc:`p4_three_stage_multiplier`

@@ -8,11 +8,12 @@ into a 31-chip response, and streams the band of the Gram matrix (lag-0 and
 lag-1 blocks, 392 entries) to the joint detector. It is one flat block, `smg`
 (top module `smg_top`), on sky130hd at 85 MHz with eight SRAM macros.
 
-![Placed layout, run P3](runs/p3_placed.png)
+![Placed layout, run P4](runs/p4_placed.png)
 
-**Status: not signed off.** Layout figures below come from run P3 (see
-`runs/runs.rst`) of commit `ab698dc`, and bench figures from the bench run on
-the current commit. The design has been placed; clock tree, routing and a full
+**Status: not signed off.** Layout figures below come from run P4 (see
+`runs/runs.rst`), which placed the RTL of commit `449a995` with the flow
+scripts of commit `b0c3446`. Bench figures come from the bench run on the
+current commit, whose two later timing fixes have not been placed yet. The design has been placed; clock tree, routing and a full
 sign-off run have not been made yet, and the RTL is not frozen.
 
 ## Targets and results
@@ -22,14 +23,16 @@ sign-off run have not been made yet, and the RTL is not frozen.
 | Full update | at most 1,100 + 8,100 / lanes = 5,150 cycles | 4,559 cycles | bench test=workload |
 | Single-beam update | at most 180 + 960 / lanes = 660 cycles | 610 cycles | bench test=workload |
 | Gram lanes | 2 to 4 | 2 | bench, CAPABILITY register |
-| Cells | about 40,000 (estimate), ceiling 80,000 | 90,357 after synthesis (within the check's 1.5 x 80,000) | P3 synthesis |
-| Starting utilization | 46% | 46.0% (50% after placement) | P3 |
-| Setup, ss 1.60 V 100 C, OCV 5%, 0.35 ns uncertainty | slack >= 0 | WNS -2.00 ns, TNS -130.44 ns (placed, ideal clocks) | P3 |
-| Hold, ss and ff | slack >= 0 | +0.12 ns (placed, ideal clocks) | P3 |
+| Cells | about 40,000 (estimate), ceiling 80,000 | 92,617 after synthesis (within the check's 1.5 x 80,000) | P4 synthesis |
+| Gram lanes | 2 to 4, nearest 40,000 cells | 2 | specification, unit table |
+| Starting utilization | 46% | 46.1% (51% after placement) | P4 |
+| Setup, ss 1.60 V 100 C, OCV 5%, 0.35 ns uncertainty | slack >= 0 | WNS -1.67 ns, TNS -78.91 ns (placed, ideal clocks) | P4 |
+| Setup, ff -40 C 1.95 V | slack >= 0 | WNS +2.80 ns (placed, ideal clocks) | P4 |
+| Hold, ss and ff | slack >= 0 | +0.51 ns and +0.13 ns (placed, ideal clocks) | P4 |
 | SRAM address and mask pin slew | 0.04 ns (macro Liberty) | 0.05 to 0.11 ns on all 172 pins | P3 |
-| Die | rectangle about 1.4:1, 200 x 200 um keep-out | 3,052.75 x 2,186.30 um, keep-out clear | P3 |
+| Die | rectangle about 1.4:1, 200 x 200 um keep-out | 3,061.71 x 2,192.70 um, keep-out clear | P4 |
 | Static IR drop | 3% per rail | not measured | |
-| Spare cells | at least 2% of cell area | not placed | |
+| Spare cells | at least 2% of cell area, no flop over 120 um from a cluster | 2.49%, farthest flop 113.6 um (placed) | P4 |
 | DRC, LVS, antennas | clean | not routed | |
 
 ## What is closed and what is open
@@ -45,9 +48,13 @@ Closed:
   through detailed placement on the designed floorplan (`flow/`).
 
 Open items are listed in `signoff/pending` with their figures. The main ones:
-- Placed setup timing (see the table). The multiplier now has three stages and
-  the convolver registers its rotated terms; the Gram lane's operand negation
-  is still in the copy-read cycle.
+- Placed setup timing (see the table), against the target of -0.59 ns at
+  placement. Two fixes made after run P4 (the convolver's registered terms and
+  the multiplier without operand negation) remove its two worst groups but have
+  not been placed; the Gram lane's copy read into its operand registers
+  (-1.10 ns in P4) is not fixed.
+- SRAM pin drivers: 24 of 344 lie beyond 15 um of their pin in P4 (up to
+  26.4 um), listed in `signoff/pending`.
 - The SRAM address and mask pin slew limit, missed in two attempts (runs P1 and
   P3).
 - Clock tree (hooks written, a trial missed the clock-pin slew and skew),
