@@ -274,7 +274,10 @@ the faults listed below.
        overflowed there in runs P5, P6 and P7 (over 99,000 after the placer's
        routability loop).
      - critical
-     - Open. The reads need an RTL change that spreads or shares them:
-       selection in stages placed beside the table, or one read port shared
-       by the sequencer and the AXI side.
-     - flow: global routing without overflow, then sign-off routing
+     - The table has one 72-way read port. AXI entry reads hold it during
+       the AXI cycle before their data edge, and the sequencer's capture
+       waits for that cycle (at most two core cycles). Synthesis fell from
+       118,619 to 99,243 cells, 19,376 of them in the second selection.
+     - flow: global routing without overflow, then sign-off routing (run
+       P8). Bench: test=table_port (AXI entry reads in each core cycle
+       around the capture).

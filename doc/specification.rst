@@ -306,7 +306,10 @@ One update runs at a time. When the engine is idle, the sequencer grants a
 waiting single-beam block first. Otherwise it examines the oldest complete
 channel block and captures, at one core edge, the carrier-slot's 128-bit entry,
 its enable bit, the scrambling word and BAND_SHIFT through a registered select
-of the table multiplexer. It starts the full update when the slot is enabled and
+of the table multiplexer. The table has one 72-way read port, shared with AXI
+reads of ENTRY words. An AXI entry read holds the port during the AXI cycle
+before its data edge, and a capture that falls in that cycle waits for the next
+core edge, at most two core cycles in all. It starts the full update when the slot is enabled and
 the weight set of the same carrier-slot is READY, and otherwise skips the block
 or waits, by the rules of the Pamba-SMG Interface Specification, section 5.1.
 After each start or skip it waits three cycles before it examines the tables

@@ -29,7 +29,9 @@ module smg_regs #(
   input  logic          s_axi_rready,
 
   // configuration towards the sequencer
-  output logic [9215:0] entry_table,
+  input  logic [6:0]    fetch_slot,
+  output logic [127:0]  table_entry,
+  output logic          table_read,
   output logic [287:0]  scramble_table,
   output logic [71:0]   slot_enable,
   output logic [4:0]    control_shift,
@@ -80,6 +82,9 @@ module smg_regs #(
   logic [1:0]   rd_enable_index_q;
   logic         rd_misc_q;
   logic [3:0]   rd_misc_index_q;
+
+  logic [9215:0] entry_table;
+  logic [6:0]   table_slot;
 
   logic [95:0]  hold;
   logic [127:0] entry_bus;
@@ -312,14 +317,28 @@ module smg_regs #(
     endcase
   end
 
+  // ---------------------------------------------------------------------------
+  // Shared entry read port
+  // ---------------------------------------------------------------------------
+  // The sequencer and the AXI port read the table through one 72-way
+  // selection. An AXI entry read owns it for the AXI cycle before its data
+  // edge, and the sequencer waits out that cycle before it captures.
+  assign table_read = rd_step2 & rd_entry_q;
+  assign table_slot = table_read ? rd_entry_word_q[8:2] : fetch_slot;
+
+  always_comb begin
+    table_entry = 128'd0;
+    for (int e = 0; e < 72; e++) begin
+      if (table_slot == 7'(e)) begin
+        table_entry = entry_table[128*e +: 128];
+      end
+    end
+  end
+
   always_comb begin
     read_word = 32'd0;
     if (rd_entry_q) begin
-      for (int i = 0; i < 288; i++) begin
-        if (rd_entry_word_q == 9'(i)) begin
-          read_word = entry_table[32*i +: 32];
-        end
-      end
+      read_word = table_entry[32*rd_entry_word_q[1:0] +: 32];
     end
     if (rd_scramble_q) begin
       read_word = {16'd0, scramble_table[rd_scramble_index_q * 16 +: 16]};

@@ -7,7 +7,8 @@ module smg_sequencer (
   input  logic          rst_n,
 
   // configuration, AXI-domain flops
-  input  logic [9215:0] entry_table,
+  input  logic [127:0]  table_entry,
+  input  logic          table_read,
   input  logic [287:0]  scramble_table,
   input  logic [71:0]   slot_enable,
   input  logic [4:0]    control_shift,
@@ -76,8 +77,8 @@ module smg_sequencer (
   logic         enable_q;
   logic [4:0]   shift_q;
 
-  logic [127:0] fetched_entry;
   logic [15:0]  fetched_scramble;
+  logic         capture;
 
   logic         engine_idle;
   logic         sequencer_idle;
@@ -105,7 +106,9 @@ module smg_sequencer (
   // Entry capture
   // ---------------------------------------------------------------------------
   // query_slot holds the examined carrier-slot and doubles as the registered
-  // select of the table mux, so the whole entry is taken at one core edge.
+  // select of the table read port, so the whole entry is taken at one core
+  // edge. An AXI entry read holds the port for one AXI cycle, and FETCH then
+  // waits.
   always_ff @(posedge clk) begin
     if (full_request) begin
       query_slot <= full_slot;
@@ -113,14 +116,10 @@ module smg_sequencer (
     end
   end
 
+  assign capture = (state == FETCH) & ~table_read;
+
   always_comb begin
-    fetched_entry    = 128'd0;
     fetched_scramble = 16'd0;
-    for (int e = 0; e < 72; e++) begin
-      if (query_slot == 7'(e)) begin
-        fetched_entry = entry_table[128*e +: 128];
-      end
-    end
     for (int c = 0; c < 18; c++) begin
       if (query_slot[6:2] == 5'(c)) begin
         fetched_scramble = scramble_table[16*c +: 16];
@@ -129,8 +128,8 @@ module smg_sequencer (
   end
 
   always_ff @(posedge clk) begin
-    if (state == FETCH) begin
-      entry_q    <= fetched_entry;
+    if (capture) begin
+      entry_q    <= table_entry;
       scramble_q <= fetched_scramble;
       enable_q   <= slot_enable[query_slot];
       shift_q    <= control_shift;
@@ -171,7 +170,7 @@ module smg_sequencer (
         FETCH: begin
           if (axi_reset_seen) begin
             state <= IDLE;
-          end else begin
+          end else if (!table_read) begin
             state <= DECIDE;
           end
         end

@@ -65,7 +65,8 @@ module smg_top #(
   logic          axi_rst_sync_n;
 
   // configuration
-  logic [9215:0] entry_table;
+  logic [127:0]  table_entry;
+  logic          table_read;
   logic [287:0]  scramble_table;
   logic [71:0]   slot_enable;
   logic [4:0]    control_shift;
@@ -204,7 +205,9 @@ module smg_top #(
     .s_axi_rresp    (s_axi_rresp),
     .s_axi_rvalid   (s_axi_rvalid),
     .s_axi_rready   (s_axi_rready),
-    .entry_table    (entry_table),
+    .fetch_slot     (query_slot),
+    .table_entry    (table_entry),
+    .table_read     (table_read),
     .scramble_table (scramble_table),
     .slot_enable    (slot_enable),
     .control_shift  (control_shift),
@@ -306,7 +309,8 @@ module smg_top #(
   smg_sequencer u_sequencer (
     .clk             (core_clk),
     .rst_n           (core_rst_sync_n),
-    .entry_table     (entry_table),
+    .table_entry     (table_entry),
+    .table_read      (table_read),
     .scramble_table  (scramble_table),
     .slot_enable     (slot_enable),
     .control_shift   (control_shift),
