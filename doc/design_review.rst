@@ -279,5 +279,5 @@ the faults listed below.
        waits for that cycle (at most two core cycles). Synthesis fell from
        118,619 to 99,243 cells, 19,376 of them in the second selection.
      - flow: global routing without overflow, then sign-off routing (run
-       P8). Bench: test=table_port (AXI entry reads in each core cycle
-       around the capture).
+       P8). Bench: test=config (AXI entry reads in each core cycle around
+       the capture).

@@ -1094,8 +1094,10 @@ covers.
    * - ``+test=config +seed=5``
      - reset values, every register class, unmapped addresses, address bits
        [1:0], the holding buffer and partial strobes, both AW and W orders, an
-       entry replaced before, near and after the capture
-     - R7, S5
+       entry replaced before, near and after the capture. Then 20 full
+       updates, each with ENTRY reads of other carrier-slots and of its own
+       whose data edges fall 0 to 24 core cycles after its last channel beat
+     - R7, S5, L6
    * - ``+test=status +seed=6``
      - STATUS clears during events at every offset, every counter and flag,
        STATUS bits 16 to 18, saturation of CHEST_LOST, SAT_ENTRIES counted

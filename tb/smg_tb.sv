@@ -2328,6 +2328,140 @@ module smg_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Table read port shared by the entry capture and AXI entry reads
+  // --------------------------------------------------------------------------
+  localparam int PORT_OFFSETS = 20;
+  localparam int PORT_READS   = 6;
+  localparam int PORT_SPAN    = 24;
+
+  task automatic test_table_port();
+    band_record   r;
+    band_record   next;
+    smg_model     m;
+    smg_model     next_model;
+    axi_request   reads [PORT_READS];
+    int           read_slot [PORT_READS];
+    int           read_word [PORT_READS];
+    int           slots [5];
+    int           cs;
+    int           next_cs;
+    int           last_beat_cycle;
+    int           distance;
+    bit           other_hit [PORT_SPAN + 1];
+    bit           own_hit   [PORT_SPAN + 1];
+    logic [127:0] e;
+    logic [15:0]  word;
+    bit           unique_value;
+
+    // distinct entries and scrambling words, every slot enabled, so that a
+    // capture of another carrier-slot's row gives another band
+    write_shift(20);
+    for (int c = 0; c < 72; c++) begin
+      do begin
+        e = random_entry(2, 4);
+        unique_value = 1'b1;
+        for (int d = 0; d < c; d++)
+          if (cfg_entry[d] == e)
+            unique_value = 1'b0;
+      end while (!unique_value);
+      write_entry(c, e);
+    end
+    for (int cso = 0; cso < 18; cso++) begin
+      do begin
+        word = 16'($urandom);
+        unique_value = 1'b1;
+        for (int d = 0; d < cso; d++)
+          if (cfg_scramble[d] == word)
+            unique_value = 1'b0;
+      end while (!unique_value);
+      write_scramble(cso, word);
+    end
+    write_enables({72{1'b1}});
+    for (int d = 0; d <= PORT_SPAN; d++) begin
+      other_hit[d] = 1'b0;
+      own_hit[d]   = 1'b0;
+    end
+
+    // Every block is held back at its last channel beat. The next block is
+    // sent while the previous update computes, so the engine is idle when
+    // the last beat arrives and the capture follows it within a few cycles.
+    slots = '{2, 19, 38, 53, 67};
+    cs = slots[0];
+    m  = new_model(0);
+    r  = expect_full(cs, m);
+    fork
+      send_weights(cs, m, 0);
+      send_chest(cs, m, 0, 1023);
+    join
+
+    // Reads of other slots alternate with reads of the slot being updated,
+    // one every ten core cycles. The last beat moves by one core cycle per
+    // update, so each read kind meets the capture in every core-cycle phase.
+    // Jobs are queued 1 ns after the edge at which the drivers look for them,
+    // so that each driver takes its job at its next edge whatever the order
+    // of the processes.
+    for (int offset = 0; offset < PORT_OFFSETS; offset++) begin
+      axi_step();
+      #1;
+      for (int i = 0; i < PORT_READS; i++) begin
+        if (i % 2 == 1) begin
+          read_slot[i] = cs;
+        end else begin
+          do read_slot[i] = $urandom_range(71); while (read_slot[i] == cs);
+        end
+        read_word[i] = $urandom_range(3);
+        reads[i] = new(ADDR_ENTRY + 12'(16 * read_slot[i] + 4 * read_word[i]), 32'd0, 4'h0, 0, 0);
+        read_jobs.push_back(reads[i]);
+      end
+      repeat (offset) core_step();
+      #1;
+      run_chest(chest_block(cs, m, 0, 1023, 1));
+      last_beat_cycle = int'(last_chest_cycle);
+      foreach (reads[i])
+        while (!reads[i].done)
+          axi_step();
+
+      // read data, and its data edge (two AXI edges after AR) against the last beat
+      foreach (reads[i]) begin
+        if (reads[i].data !== cfg_entry[read_slot[i]][32 * read_word[i] +: 32])
+          fail($sformatf("ENTRY[%0d] word %0d read during the capture of slot %0d gives %08h, expected %08h",
+                         read_slot[i], read_word[i], cs, reads[i].data,
+                         cfg_entry[read_slot[i]][32 * read_word[i] +: 32]));
+        distance = int'(reads[i].accept_cycle) + 4 - last_beat_cycle;
+        if (distance >= 0 && distance <= PORT_SPAN) begin
+          if (read_slot[i] == cs)
+            own_hit[distance] = 1'b1;
+          else
+            other_hit[distance] = 1'b1;
+        end
+      end
+
+      // blocks of the next update while this one computes
+      if (offset < PORT_OFFSETS - 1) begin
+        next_cs    = slots[(offset + 1) % 5];
+        next_model = new_model(0);
+        next       = expect_full(next_cs, next_model);
+        fork
+          send_weights(next_cs, next_model, 0);
+          send_chest(next_cs, next_model, 0, 1023);
+        join
+      end
+      wait_beats(r, PAIRS);
+      r  = next;
+      cs = next_cs;
+      m  = next_model;
+    end
+
+    // The sweep must have put a data edge of each kind at every distance
+    // from the last beat, or the capture may have missed some phases.
+    for (int d = 0; d <= PORT_SPAN; d++)
+      if (!other_hit[d] || !own_hit[d])
+        fail($sformatf("bench: no %s-slot read data edge %0d core cycles after the last beat",
+                       other_hit[d] ? "own" : "other", d));
+    finish_checks("table port");
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run
   // --------------------------------------------------------------------------
   initial begin
@@ -2407,11 +2541,15 @@ module smg_tb;
       "stalls":     test_stalls();
       "beams":      test_beams();
       "weights":    test_weights();
-      "config":     test_config();
+      "config": begin
+        test_config();
+        test_table_port();
+      end
       "status":     test_status();
       "core_reset": test_core_reset();
       "axi_reset":  test_axi_reset();
       "resets":     test_resets();
+      "table_port": test_table_port();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     $display("NOTE %0d full and %0d single-beam bands checked, %0d optional updates not run, %0d cycles",
