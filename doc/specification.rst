@@ -307,9 +307,11 @@ waiting single-beam block first. Otherwise it examines the oldest complete
 channel block and captures, at one core edge, the carrier-slot's 128-bit entry,
 its enable bit, the scrambling word and BAND_SHIFT through a registered select
 of the table multiplexer. The table has one 72-way read port, shared with AXI
-reads of ENTRY words. An AXI entry read holds the port during the AXI cycle
-before its data edge, and a capture that falls in that cycle waits for the next
-core edge, at most two core cycles in all. It starts the full update when the slot is enabled and
+reads of ENTRY words. Its select is an ``axi_clk`` register that follows the
+examined carrier-slot, except that an AXI entry read takes it for the AXI cycle
+before its data edge. The capture waits until the select holds the examined
+carrier-slot, one or two core cycles, or up to two more behind an AXI entry
+read. It starts the full update when the slot is enabled and
 the weight set of the same carrier-slot is READY, and otherwise skips the block
 or waits, by the rules of the Pamba-SMG Interface Specification, section 5.1.
 After each start or skip it waits three cycles before it examines the tables
@@ -631,7 +633,8 @@ placement in the first layout run.
        with Kogge-Stone carry chains
    * - AXI tables to sequencer capture
      - 11.764 ns (``axi_clk`` edge to next ``core_clk`` edge)
-     - whole entry captured at one core edge through a registered select
+     - whole entry captured at one core edge through the read port's
+       ``axi_clk`` select register
    * - response memory port 0 to Gram array
      - half period to capture, then a full period
      - captured on the macro's south side, one more cycle to the array

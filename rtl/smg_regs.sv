@@ -31,6 +31,7 @@ module smg_regs #(
   // configuration towards the sequencer
   input  logic [6:0]    fetch_slot,
   output logic [127:0]  table_entry,
+  output logic [6:0]    table_slot,
   output logic          table_read,
   output logic [287:0]  scramble_table,
   output logic [71:0]   slot_enable,
@@ -75,7 +76,7 @@ module smg_regs #(
 
   // read decode
   logic         rd_entry_q;
-  logic [8:0]   rd_entry_word_q;
+  logic [1:0]   rd_entry_word_q;
   logic         rd_scramble_q;
   logic [4:0]   rd_scramble_index_q;
   logic         rd_enable_q;
@@ -84,7 +85,7 @@ module smg_regs #(
   logic [3:0]   rd_misc_index_q;
 
   logic [9215:0] entry_table;
-  logic [6:0]   table_slot;
+  logic         ar_entry;
 
   logic [95:0]  hold;
   logic [127:0] entry_bus;
@@ -285,9 +286,11 @@ module smg_regs #(
   // ---------------------------------------------------------------------------
   // Read decode
   // ---------------------------------------------------------------------------
+  assign ar_entry = (ar_addr_q[11:4] >= 8'h40) && (ar_addr_q[11:4] <= 8'h87);
+
   always_ff @(posedge clk) begin
-    rd_entry_q          <= (ar_addr_q[11:4] >= 8'h40) && (ar_addr_q[11:4] <= 8'h87);
-    rd_entry_word_q     <= {ar_addr_q[10:4] - 7'h40, ar_addr_q[3:2]};
+    rd_entry_q          <= ar_entry;
+    rd_entry_word_q     <= ar_addr_q[3:2];
     rd_scramble_q       <= (ar_addr_q[11:2] >= 10'h020) && (ar_addr_q[11:2] <= 10'h031);
     rd_scramble_index_q <= ar_addr_q[6:2];
     rd_enable_q         <= (ar_addr_q[11:2] >= 10'h010) && (ar_addr_q[11:2] <= 10'h012);
@@ -321,10 +324,18 @@ module smg_regs #(
   // Shared entry read port
   // ---------------------------------------------------------------------------
   // The sequencer and the AXI port read the table through one 72-way
-  // selection. An AXI entry read owns it for the AXI cycle before its data
-  // edge, and the sequencer waits out that cycle before it captures.
+  // selection. Its select register follows the sequencer's slot, except that
+  // an AXI entry read takes it for the AXI cycle before its data edge. The
+  // sequencer captures only while the select holds its own slot.
+  always_ff @(posedge clk) begin
+    if (rd_step1 && ar_entry) begin
+      table_slot <= ar_addr_q[10:4] - 7'h40;
+    end else begin
+      table_slot <= fetch_slot;
+    end
+  end
+
   assign table_read = rd_step2 & rd_entry_q;
-  assign table_slot = table_read ? rd_entry_word_q[8:2] : fetch_slot;
 
   always_comb begin
     table_entry = 128'd0;
@@ -338,7 +349,7 @@ module smg_regs #(
   always_comb begin
     read_word = 32'd0;
     if (rd_entry_q) begin
-      read_word = table_entry[32*rd_entry_word_q[1:0] +: 32];
+      read_word = table_entry[32*rd_entry_word_q +: 32];
     end
     if (rd_scramble_q) begin
       read_word = {16'd0, scramble_table[rd_scramble_index_q * 16 +: 16]};

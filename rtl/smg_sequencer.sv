@@ -8,6 +8,7 @@ module smg_sequencer (
 
   // configuration, AXI-domain flops
   input  logic [127:0]  table_entry,
+  input  logic [6:0]    table_slot,
   input  logic          table_read,
   input  logic [287:0]  scramble_table,
   input  logic [71:0]   slot_enable,
@@ -105,10 +106,9 @@ module smg_sequencer (
   // ---------------------------------------------------------------------------
   // Entry capture
   // ---------------------------------------------------------------------------
-  // query_slot holds the examined carrier-slot and doubles as the registered
-  // select of the table read port, so the whole entry is taken at one core
-  // edge. An AXI entry read holds the port for one AXI cycle, and FETCH then
-  // waits.
+  // query_slot holds the examined carrier-slot. The table read port's select
+  // register follows it at axi_clk edges, and FETCH takes the whole entry at
+  // one core edge once the select holds this slot.
   always_ff @(posedge clk) begin
     if (full_request) begin
       query_slot <= full_slot;
@@ -116,7 +116,7 @@ module smg_sequencer (
     end
   end
 
-  assign capture = (state == FETCH) & ~table_read;
+  assign capture = (state == FETCH) & ~table_read & (table_slot == query_slot);
 
   always_comb begin
     fetched_scramble = 16'd0;
@@ -170,7 +170,7 @@ module smg_sequencer (
         FETCH: begin
           if (axi_reset_seen) begin
             state <= IDLE;
-          end else if (!table_read) begin
+          end else if (capture) begin
             state <= DECIDE;
           end
         end

@@ -66,6 +66,7 @@ module smg_top #(
 
   // configuration
   logic [127:0]  table_entry;
+  logic [6:0]    table_slot;
   logic          table_read;
   logic [287:0]  scramble_table;
   logic [71:0]   slot_enable;
@@ -207,6 +208,7 @@ module smg_top #(
     .s_axi_rready   (s_axi_rready),
     .fetch_slot     (query_slot),
     .table_entry    (table_entry),
+    .table_slot     (table_slot),
     .table_read     (table_read),
     .scramble_table (scramble_table),
     .slot_enable    (slot_enable),
@@ -310,6 +312,7 @@ module smg_top #(
     .clk             (core_clk),
     .rst_n           (core_rst_sync_n),
     .table_entry     (table_entry),
+    .table_slot      (table_slot),
     .table_read      (table_read),
     .scramble_table  (scramble_table),
     .slot_enable     (slot_enable),
