@@ -92,7 +92,7 @@ export SCAN_CHAINS          = 8
 # against -0.18 ns without it (run P6).
 export PLACE_DENSITY          = 0.50
 export GPL_ROUTABILITY_DRIVEN = 0
-export PRE_GLOBAL_PLACE_TCL   = $(SMG_SCRIPTS)/padding.tcl
+export PRE_GLOBAL_PLACE_TCL   = $(SMG_SCRIPTS)/global_place_pre.tcl
 export PRE_DETAIL_PLACE_TCL   = $(SMG_SCRIPTS)/padding.tcl
 
 # ----------------------------------------------------------------------------

@@ -110,3 +110,25 @@ utilization.
      - not routed
      - 45.6% (51% placed)
      - :doc:`p7_routability_loop`
+   * - P8
+     - one table read port shared by the sequencer and AXI reads
+     - global routing, stopped (no convergence)
+     - 99,243
+     - -0.62 (placed), -0.18 (after the tree)
+     - -6.29 (placed), -66.7 (after the tree)
+     - +0.11
+     - 98,627 after 15 rounds, not converging
+     - not routed
+     - 46.0% (50.2% placed)
+     - :doc:`p8_shared_read_port`
+   * - P9
+     - the read port's select as an axi_clk register
+     - detailed placement
+     - 98,968
+     - +0.61
+     - 0
+     - +0.12
+     - not routed
+     - not routed
+     - 46.0% (50.1% placed)
+     - :doc:`p8_shared_read_port`
