@@ -17,6 +17,7 @@
     "rtl/smg_weight_ingest.sv",
     "rtl/smg_sequencer.sv",
     "rtl/smg_status.sv",
+    "rtl/smg_entry_group.sv",
     "rtl/smg_regs.sv",
     "rtl/smg_top.sv"
   ],

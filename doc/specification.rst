@@ -83,8 +83,9 @@ flop counted as a cell) with ``GRAM_LANES`` = 2.
      - 1,000
      - 6,256
    * - Register file
-     - ``smg_regs``
-     - AXI4-Lite slave, configuration tables (about 9,200 bits)
+     - ``smg_regs``, ``smg_entry_group``
+     - AXI4-Lite slave, configuration tables (about 9,200 bits), the entry
+       table in nine groups of eight entries behind one read port
      - 16,000
      - 17,991
    * - Status
@@ -108,8 +109,9 @@ The whole block comes to about 72,000 cells at 2 lanes and about 82,500 at 3
 lanes, against the estimate of 40,000. The estimate missed the 16 x 16 complex
 multipliers, which take about 6,000 cells each (four at 2 lanes, two in the
 combiner and one in each Gram lane), and the Gram array's two 31-word copies.
-The sequencer is larger than planned because capturing an entry takes a 72:1
-multiplexer over 145 bits (entry, scrambling word and enable).
+In that trial the sequencer was larger than planned because capturing an
+entry took its own 72:1 multiplexer over 145 bits. The entry table now has one
+read port, shared with AXI reads, which took 19,376 cells out (section 4.1).
 
 ``GRAM_LANES`` (2 to 4) is the sizing parameter of ``smg_top`` and ``smg_gram``.
 Three lanes were planned. Two were chosen after the first synthesis, because 2

@@ -84,7 +84,8 @@ module smg_regs #(
   logic         rd_misc_q;
   logic [3:0]   rd_misc_index_q;
 
-  logic [9215:0] entry_table;
+  logic [71:0]  entry_load;
+  logic [127:0] group_entry [9];
   logic         ar_entry;
 
   logic [95:0]  hold;
@@ -196,19 +197,23 @@ module smg_regs #(
   assign entry_bus = config_clear ? 128'd0 : {s_axi_wdata, hold};
   assign word_bus  = config_clear ? 32'd0 : s_axi_wdata;
 
-  for (genvar e = 0; e < 72; e++) begin : g_entry
-    logic entry_clk;
+  // The table is built from groups of eight entries. Synthesis keeps each
+  // group whole, so the first levels of the read selection stay beside the
+  // entries that they read.
+  for (genvar e = 0; e < 72; e++) begin : g_load
+    assign entry_load[e] = (write_commit & wr_entry_q[e]) | config_clear;
+  end
 
-    smg_clock_gate u_gate (
-      .clk         (clk),
-      .enable      ((write_commit & wr_entry_q[e]) | config_clear),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
+  for (genvar g = 0; g < 9; g++) begin : g_group
+    smg_entry_group u_group (
+      .clk        (clk),
+      .scan_en    (scan_en),
+      .load       (entry_load[8*g +: 8]),
+      .entry_bus  (entry_bus),
+      .selected   (table_slot[6:3] == 4'(g)),
+      .slot       (table_slot[2:0]),
+      .read_entry (group_entry[g])
     );
-
-    always_ff @(posedge entry_clk) begin
-      entry_table[128*e +: 128] <= entry_bus;
-    end
   end
 
   for (genvar j = 0; j < 3; j++) begin : g_hold
@@ -324,7 +329,8 @@ module smg_regs #(
   // Shared entry read port
   // ---------------------------------------------------------------------------
   // The sequencer and the AXI port read the table through one 72-way
-  // selection. Its select register follows the sequencer's slot, except that
+  // selection, eight entries in each group and an OR of the groups. Its
+  // select register follows the sequencer's slot, except that
   // an AXI entry read takes it for the AXI cycle before its data edge. The
   // sequencer captures only while the select holds its own slot.
   always_ff @(posedge clk) begin
@@ -339,10 +345,8 @@ module smg_regs #(
 
   always_comb begin
     table_entry = 128'd0;
-    for (int e = 0; e < 72; e++) begin
-      if (table_slot == 7'(e)) begin
-        table_entry = entry_table[128*e +: 128];
-      end
+    for (int g = 0; g < 9; g++) begin
+      table_entry = table_entry | group_entry[g];
     end
   end
 

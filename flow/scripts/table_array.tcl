@@ -26,11 +26,11 @@ set rows_per_entry [expr {$flop_rows + 1}]
 set pitch          [expr {round(27.60 * $dbu)}]
 set margin         [expr {round(20.0 * $dbu)}]
 
-# Table flops by bit index
+# Table flops by entry and bit, eight entries to a group
 set flops [dict create]
 foreach inst [$block getInsts] {
-  if {[regexp {^u_regs/entry_table\\?\[([0-9]+)\\?\]} [$inst getName] -> index]} {
-    dict set flops $index $inst
+  if {[regexp {^u_regs/g_group\\?\[([0-9]+)\\?\]\.u_group/entries\\?\[([0-9]+)\\?\]} [$inst getName] -> group index]} {
+    dict set flops [expr {$group * 1024 + $index}] $inst
   }
 }
 if {[dict size $flops] != $entries * $bits} {
