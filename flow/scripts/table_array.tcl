@@ -4,16 +4,15 @@
 
 # Each table flop joins two nets that run along its entry (the entry's gated
 # clock and its read select) and two that run along its bit (the write bus
-# and the read port's OR tree). Global placement mixed the two orders, so
-# every one of these 456 nets spanned the whole table and global routing
-# overflowed there (runs P6 and P8). The flops are therefore fixed in an
-# array before global placement: entry e takes four cell rows, with 32 bits
-# in a row, and bit b sits in column b mod 32. Entry nets then run along
-# their rows and bit nets up their columns. A fifth row in each entry and
-# the column pitch leave room for the read gates and OR trees that global
-# placement adds. At a pitch of 24.84 um and no free row (run P10) the flops
-# filled 39% of the array, the array reached 0.6 to 0.7 with its gates, and
-# global routing overflowed by 50,879 in it without the clock nets.
+# and the read port's OR tree). Global placement orders the flops by bit, so
+# each of the 72 gated clock trees spanned the whole table and global routing
+# overflowed there once the tree was built (run P8). The flops are therefore
+# fixed in an array before global placement: entry e takes a band of five
+# cell rows, four of them with 32 bits each, and bit b sits in column b mod
+# 32. Entry nets then run along their band. Each group of eight entries
+# (smg_entry_group) has its own read selection, so its OR trees stay within
+# the group's 40 rows and only the OR of the nine groups runs up a column.
+# The free row and the column pitch leave room for the read gates.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
