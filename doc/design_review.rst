@@ -274,10 +274,13 @@ the faults listed below.
        overflowed there in runs P5, P6 and P7 (over 99,000 after the placer's
        routability loop).
      - critical
-     - The table has one 72-way read port. AXI entry reads hold it during
-       the AXI cycle before their data edge, and the sequencer's capture
-       waits for that cycle (at most two core cycles). Synthesis fell from
-       118,619 to 99,243 cells, 19,376 of them in the second selection.
-     - flow: global routing without overflow, then sign-off routing (run
-       P8). Bench: test=config (AXI entry reads in each core cycle around
-       the capture).
+     - The table has one 72-way read port, whose select is an ``axi_clk``
+       register that AXI entry reads take for the cycle before their data
+       edge, and the capture waits for it. Synthesis fell from 118,619 to
+       about 99,000 cells. The table is built from nine groups of eight
+       entries, each with its own read selection, and its flops are fixed in
+       an array, one band of rows an entry, so that each gated entry clock
+       stays in its band.
+     - flow: routing probes of runs P8 to P12, global routing of run P12a.
+       Bench: test=config (AXI entry reads in each core cycle around the
+       capture).

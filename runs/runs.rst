@@ -132,3 +132,36 @@ utilization.
      - not routed
      - 46.0% (50.1% placed)
      - :doc:`p8_shared_read_port`
+   * - P10
+     - table flops fixed in an array, four rows an entry
+     - global placement, stopped (probe overflow)
+     - 98,968
+     - not timed
+     - not timed
+     - not timed
+     - probe: 50,879 after 10 rounds, clock nets left out
+     - not routed
+     - 46.0%
+     - :doc:`p10_table_array`
+   * - P11
+     - array with a free row an entry and a 27.6 um pitch
+     - global placement, stopped (probe overflow)
+     - 98,968
+     - not timed
+     - not timed
+     - not timed
+     - probe: 39,324 after 10 rounds, clock nets left out
+     - not routed
+     - 46.0%
+     - :doc:`p10_table_array`
+   * - P12
+     - table in groups of eight entries, no array
+     - global placement, stopped (groups spread)
+     - 100,516
+     - not timed
+     - not timed
+     - not timed
+     - probe: 996 final, clock nets left out
+     - not routed
+     - 46.0%
+     - :doc:`p10_table_array`

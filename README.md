@@ -8,36 +8,35 @@ into a 31-chip response, and streams the band of the Gram matrix (lag-0 and
 lag-1 blocks, 392 entries) to the joint detector. It is one flat block, `smg`
 (top module `smg_top`), on sky130hd at 85 MHz with eight SRAM macros.
 
-![Placed layout, run P6](runs/p6_placed.png)
+![Placed layout, run P12a](runs/p12a_placed.png)
 
-**Status: not signed off.** Layout figures below come from run P6 (see
-`runs/runs.rst`), which placed the RTL and flow scripts of commit `3c5f734`.
-Since then the RTL changed only in how the multiplier registers its
-compressed rows (written element by element for Icarus, same logic), and
-the flow holds the clock tree to 200 ps at ss (run P7). Bench figures come from the bench run on the current
-commit. The design has
-been placed; runs P5, P6 and P7 built clock trees and stopped in global
-routing, which did not converge. No run has been routed, no full sign-off run has been made,
-and the RTL is not frozen.
+**Status: not signed off.** Layout figures below come from run P12a (see
+`runs/runs.rst`), which placed the RTL and flow scripts of commit `64bcc7b`.
+Bench figures come from the bench run on the same commit. Since run P6 the
+register file reads its 9,216-flop entry table through one shared port,
+built from nine groups of eight entries, and the flow fixes those flops in
+an array, one band of rows an entry. The routing probe without clock nets
+then found no overflow in the table (runs P8 to P12). No run has been
+routed, no full sign-off run has been made, and the RTL is not frozen.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Full update | at most 1,100 + 8,100 / lanes = 5,150 cycles | 4,560 cycles | bench test=workload |
+| Full update | at most 1,100 + 8,100 / lanes = 5,150 cycles | 4,562 cycles | bench test=workload |
 | Single-beam update | at most 180 + 960 / lanes = 660 cycles | 611 cycles | bench test=workload |
 | Gram lanes | 2 to 4, nearest 40,000 cells | 2 | bench, CAPABILITY register |
-| Cells | about 40,000 (estimate), ceiling 80,000 | 118,619 after synthesis, 111,710 without ABC buffers (under the check's 1.5 x 80,000, over the ceiling) | P6 synthesis |
-| Starting utilization | 46% | 45.6% (50.3% after placement) | P6 |
-| Setup at placement, ss 1.60 V 100 C, OCV 5%, 0.35 ns uncertainty | WNS no worse than -0.59 ns | WNS -0.18 ns, TNS -16.98 ns (ideal clocks) | P6 |
-| Setup at placement, ff -40 C 1.95 V | slack >= 0 | WNS +2.78 ns (ideal clocks) | P6 |
-| Hold at placement, ss and ff | slack >= 0 | +0.46 ns and +0.11 ns (ideal clocks) | P6 |
+| Cells | about 40,000 (estimate), ceiling 80,000 | 100,516 after synthesis (under the check's 1.5 x 80,000, over the ceiling) | P12 synthesis |
+| Starting utilization | 46% | 46.0% (50.0% after placement) | P12a |
+| Setup at placement, ss 1.60 V 100 C, OCV 5%, 0.35 ns uncertainty | WNS no worse than -0.59 ns | WNS +0.28 ns, TNS 0 (ideal clocks) | P12a |
+| Setup at placement, ff -40 C 1.95 V | slack >= 0 | WNS +2.79 ns (ideal clocks) | P12a |
+| Hold at placement, ss and ff | slack >= 0 | +0.47 ns and +0.11 ns (ideal clocks) | P12a |
 | Setup, hold after routing | slack >= 0 | not routed | |
-| SRAM address and mask pin slew | 0.04 ns (macro Liberty) | 0.05 ns on 140 pins, 0.07 ns on 32 mask pins | P6 |
-| Die | rectangle about 1.4:1, 200 x 200 um keep-out | 3,042.82 x 2,179.20 um, keep-out clear | P6 |
+| SRAM address and mask pin slew | 0.04 ns (macro Liberty) | 0.05 ns on 139 pins, up to 0.06 ns on 2, 0.07 ns on 32 mask pins | P12a |
+| Die | rectangle about 1.4:1, 200 x 200 um keep-out | 3,000.21 x 2,148.77 um, keep-out clear | P12a |
 | Clock-pin slew | 150 ps at typical | not routed; P7's tree: 133 ps worst at typical (placement parasitics) | P7 |
 | Static IR drop | 3% per rail | not measured | |
-| Spare cells | at least 2% of cell area, no flop over 120 um from a cluster | 2.45%, farthest flop 115.9 um (placed) | P6 |
+| Spare cells | at least 2% of cell area, no flop over 120 um from a cluster | 2.46%, farthest flop 117.8 um (placed) | P12a |
 | DRC, LVS, antennas | clean | not routed | |
 
 ## What is closed and what is open
@@ -50,8 +49,11 @@ Closed:
 - Proof that a Gram lane's 36-bit accumulator never wraps (`formal/`), and a
   four-state reset run (`scripts/xprop_sim.sh`).
 - Constraints for modes `func` and `shift` (`constraints/`) and the flow
-  through detailed placement on the designed floorplan (`flow/`), with placed
-  setup within the plan's 0.59 ns at placement (run P6).
+  through detailed placement on the designed floorplan (`flow/`), with setup
+  met at placement (+0.28 ns at ss, run P12a).
+- The configuration table's routing (review finding L6): one shared read
+  port, nine groups of eight entries and a fixed flop array. The routing
+  probe without clock nets found no overflow in the table (runs P8 to P12).
 - Scan chains (8, by domain), spare-cell clusters and the clock-tree hooks;
   routing hooks (layer adjustments, antenna repair with margin, tie-cell
   padding); `make signoff` with the project's own scripts (scan shift
@@ -61,39 +63,38 @@ Closed:
   runs/own_checks.rst.
 
 Open items are listed in `signoff/pending` with their figures. The main ones:
-- Routing. Global routing of runs P5, P6 and P7 did not converge: each
-  overflowed around the register file, whose 9,216-flop configuration table
-  is read by two 72-way selections (the sequencer's and the AXI port's). The
-  placer's routability loop (P7) halved the overflow but did not remove it
-  and cost 1.25 ns of setup at placement. The table's reads need an RTL
-  change (selection distributed beside the table, or one shared read).
+- Routing. No run has been routed yet. Runs P5 to P8 stopped in global
+  routing, which overflowed around the register file. Run P12a is the first
+  with the table array and goes on to the clock tree and global routing.
   GDS, hand-off views, a full sign-off run and RTL freeze follow routing.
 - Clock tree (placement parasitics): held to 200 ps at ss, P7's tree met
   150 ps at the typical corner on every clock pin (worst 133 ps), with
   axi_clk 90 ps from core_clk, but skew of 1.5 ns (core_clk) and 1.6 ns
   (axi_clk) at ss on P7's spread placement; P6's tree had 0.64 and 0.37 ns.
-  Two SRAM read clocks joined P6's tree 1.5 to 1.8 ns early.
+  In run P8, with the flat table, the tree's 72 gated entry clocks each
+  spanned the whole table and overflowed global routing (98,627).
 - The SRAM address and mask pin slew limit of 0.04 ns, missed after three
   driver designs (runs P1, P3 and P5): 0.05 ns, and 0.07 ns on the mask pins
-  that share one flop per memory.
-- SRAM pin drivers: 27 of 344 lie beyond 15 um of their pin in P6 (up to
-  23.9 um).
-- The cell count, 118,619 after synthesis in P6, is over the 80,000-cell
-  ceiling (under the check's 1.5 times that) and three times the estimate.
-  The area script maps many small cells: P5's speed script gave 93,563 cells
-  at a slightly larger area, with ripple carries 1.53 ns too slow.
-- Three mutants survive in the overall draw (27 of 30 caught) and none in
-  control logic (20 of 20). Each of the three is argued equivalent: a
-  channel-ingest beat counter that only moves the address of a disabled
-  bank, a response-memory mask pin that is all ones on every write, and a
-  Gram copy-slot flag that is already set whenever it is read.
+  that share one flop per memory (run P12a).
+- SRAM pin drivers: 40 of 344 lie beyond 15 um of their pin in run P12a (up
+  to 24.2 um).
+- The cell count, 100,516 after synthesis (run P12), is over the
+  80,000-cell ceiling (under the check's 1.5 times that) and two and a half
+  times the estimate.
+- Three mutants survive in the overall draw (28 of 30 caught, one set aside
+  by the tool) and one in control logic (19 of 20). Each is argued
+  equivalent: a channel-ingest beat counter that only moves the address of
+  a disabled bank, a response-memory mask pin that is all ones on every
+  write, and the sequencer's scrambling-word capture inverted, which takes
+  the word one core cycle earlier, after the channel block's last beat,
+  where the interface specification leaves either value free (section 8).
 - The multiplier's carry-save form was compared with the earlier one by
   simulation over 50 million operand sets, not by a formal equivalence proof;
   the lane proof covers one lane and not the rounding after the accumulator.
 - The four-state run applies both resets together from power-up only.
-- CI took 80 minutes on commit 99812c1 and 97 on 59a7366 (aim 20, limit
-  180): the flow to placement takes about an hour, and the lane's term-count
-  proof (PDR) took up to 80 minutes beside it.
+- CI took 109 minutes on commit c863e47 (aim 20, limit 180): the flow to
+  placement takes about an hour, and the lane's term-count proof (PDR) took
+  108 minutes beside it under load.
 - The weight stream stalls while a single-beam block waits for its grant
   (interface specification, section 8).
 - The throughput estimate was for 3 lanes; 2 lanes were chosen because the
