@@ -81,3 +81,58 @@ The flow keeps the array (``PRE_GLOBAL_PLACE_TCL``), and run P12a goes on
 to the clock tree and global routing. P12's placement was stopped after the
 probe. Stopping it also ended P12a's resizer step, which was run again from
 P12a's global placement.
+
+4 Run P12a through global routing
+=================================
+
+P12a placed the RTL of commit d20dd6d with the flow scripts of commit
+64bcc7b and went on through the clock tree to global routing. Its figures
+are listed below, from the session's timing script on ``3_place.odb`` and
+from the flow's logs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - P8 (flat table, no array)
+     - P12a
+   * - Cells after synthesis
+     - 99,243
+     - 100,516
+   * - Setup at placement, ss: WNS, TNS (ns)
+     - -0.62, -6.29
+     - +0.28, 0
+   * - Hold at placement, ss and ff (ns)
+     - +0.47, +0.11
+     - +0.47, +0.11
+   * - Setup after the tree's repair, ss (ns)
+     - -0.18
+     - -0.006 (one endpoint, ``u_status`` counter)
+   * - Hold buffers added after the tree, worst hold left (ns)
+     - 2,268, met
+     - 626, -0.49 at ``u_weight_mem1`` ``addr1[1]``
+   * - Mean clock latency at ss, core_clk and axi_clk (ns)
+     - 4.66, 4.57
+     - 5.22, 5.30
+   * - Worst clock slew after the tree's own slew passes, ss (ns)
+     - 0.20
+     - 0.28 (target 0.20)
+   * - Global routing overflow
+     - 98,627 after 15 rounds, stopped
+     - 0 (converged, 7,150,815 um of wire)
+
+The flow's log lines:
+
+.. code-block:: text
+
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: core_clk_tap15_out
+   [INFO GRT-0096] Final congestion report:
+   Total          2602934        753571           28.95%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 7150815 um
+   [INFO GRT-0014] Routed nets: 106419
+
+Global routing converged for the first time in this project, so P12a goes
+on to detailed routing. The hold miss at the weight memory's read address
+and the clock slew of 0.28 ns at ss are open: the tree's slew passes
+stopped at five rounds, and the SRAM read clock's latency is not yet
+balanced to the address flops' clock.

@@ -165,3 +165,14 @@ utilization.
      - not routed
      - 46.0%
      - :doc:`p10_table_array`
+   * - P12a
+     - table in groups of eight entries, flops in an array
+     - global routing (converged), detailed routing started
+     - 100,516
+     - +0.28 (placed), -0.006 (after the tree)
+     - 0 (placed)
+     - +0.11 (placed), -0.49 after the tree (SRAM address)
+     - 0
+     - not yet routed
+     - 46.0% (50.0% placed)
+     - :doc:`p10_table_array`

@@ -16,8 +16,9 @@ Bench figures come from the bench run on the same commit. Since run P6 the
 register file reads its 9,216-flop entry table through one shared port,
 built from nine groups of eight entries, and the flow fixes those flops in
 an array, one band of rows an entry. The routing probe without clock nets
-then found no overflow in the table (runs P8 to P12). No run has been
-routed, no full sign-off run has been made, and the RTL is not frozen.
+then found no overflow in the table (runs P8 to P12), and global routing of
+run P12a, clock tree included, converged with no overflow. Detailed routing,
+a full sign-off run and RTL freeze are still to come.
 
 ## Targets and results
 
@@ -63,10 +64,12 @@ Closed:
   runs/own_checks.rst.
 
 Open items are listed in `signoff/pending` with their figures. The main ones:
-- Routing. No run has been routed yet. Runs P5 to P8 stopped in global
-  routing, which overflowed around the register file. Run P12a is the first
-  with the table array and goes on to the clock tree and global routing.
-  GDS, hand-off views, a full sign-off run and RTL freeze follow routing.
+- Routing. Global routing of run P12a converged with no overflow (runs P5
+  to P8 had overflowed around the register file). Detailed routing, GDS,
+  hand-off views, a full sign-off run and RTL freeze follow.
+- After P12a's tree, setup was -0.006 ns on one endpoint and hold -0.49 ns
+  at a weight memory's read address, and the tree's slew passes left
+  0.28 ns at ss against their 0.20 ns target.
 - Clock tree (placement parasitics): held to 200 ps at ss, P7's tree met
   150 ps at the typical corner on every clock pin (worst 133 ps), with
   axi_clk 90 ps from core_clk, but skew of 1.5 ns (core_clk) and 1.6 ns
