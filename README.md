@@ -95,9 +95,10 @@ Open items are listed in `signoff/pending` with their figures. The main ones:
   simulation over 50 million operand sets, not by a formal equivalence proof;
   the lane proof covers one lane and not the rounding after the accumulator.
 - The four-state run applies both resets together from power-up only.
-- CI took 109 minutes on commit c863e47 (aim 20, limit 180): the flow to
-  placement takes about an hour, and the lane's term-count proof (PDR) took
-  108 minutes beside it under load.
+- CI took 104 minutes on commit 64bcc7b, the last commit that changes code
+  or flow scripts (aim 20, limit 180): the flow to placement takes about an
+  hour, and the lane's term-count proof (PDR) ran about 100 minutes beside it
+  under load.
 - The weight stream stalls while a single-beam block waits for its grant
   (interface specification, section 8).
 - The throughput estimate was for 3 lanes; 2 lanes were chosen because the
