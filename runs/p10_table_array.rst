@@ -131,8 +131,13 @@ The flow's log lines:
    [INFO GRT-0018] Total wirelength: 7150815 um
    [INFO GRT-0014] Routed nets: 106419
 
-Global routing converged for the first time in this project, so P12a goes
-on to detailed routing. The hold miss at the weight memory's read address
+Global routing converged for the first time in this project, so P12a went
+on to detailed routing (14 threads). The first pass ended with no
+violations after 62 minutes (59,048 at the start, 27 after eight rounds).
+Three rounds of antenna repair followed (83, 8 and 2 nets), each with an
+incremental pass. The final check found no pin or net antenna violation,
+and the router's DRC report is empty. Detailed routing took 1 hour 42
+minutes in all. The hold miss at the weight memory's read address
 and the clock slew of 0.28 ns at ss are open: the tree's slew passes
 stopped at five rounds, and the SRAM read clock's latency is not yet
 balanced to the address flops' clock.

@@ -167,12 +167,12 @@ utilization.
      - :doc:`p10_table_array`
    * - P12a
      - table in groups of eight entries, flops in an array
-     - global routing (converged), detailed routing started
+     - detailed routing (router's DRC and antenna checks clean)
      - 100,516
      - +0.28 (placed), -0.006 (after the tree)
      - 0 (placed)
      - +0.11 (placed), -0.49 after the tree (SRAM address)
      - 0
-     - not yet routed
+     - 0 (router)
      - 46.0% (50.0% placed)
      - :doc:`p10_table_array`

@@ -17,8 +17,9 @@ register file reads its 9,216-flop entry table through one shared port,
 built from nine groups of eight entries, and the flow fixes those flops in
 an array, one band of rows an entry. The routing probe without clock nets
 then found no overflow in the table (runs P8 to P12), and global routing of
-run P12a, clock tree included, converged with no overflow. Detailed routing,
-a full sign-off run and RTL freeze are still to come.
+run P12a, clock tree included, converged with no overflow. P12a was then
+routed in detail with no violation left in the router's DRC and antenna
+checks. A full sign-off run of it and RTL freeze are still to come.
 
 ## Targets and results
 
@@ -64,9 +65,9 @@ Closed:
   runs/own_checks.rst.
 
 Open items are listed in `signoff/pending` with their figures. The main ones:
-- Routing. Global routing of run P12a converged with no overflow (runs P5
-  to P8 had overflowed around the register file). Detailed routing, GDS,
-  hand-off views, a full sign-off run and RTL freeze follow.
+- Routing. Run P12a was routed (global routing with no overflow, detailed
+  routing with the router's DRC and antenna checks clean). Its sign-off run,
+  hand-off views and RTL freeze follow.
 - After P12a's tree, setup was -0.006 ns on one endpoint and hold -0.49 ns
   at a weight memory's read address, and the tree's slew passes left
   0.28 ns at ss against their 0.20 ns target.
