@@ -8,7 +8,7 @@ into a 31-chip response, and streams the band of the Gram matrix (lag-0 and
 lag-1 blocks, 392 entries) to the joint detector. It is one flat block, `smg`
 (top module `smg_top`), on sky130hd at 85 MHz with eight SRAM macros.
 
-![Placed layout, run P12a](runs/p12a_placed.png)
+![Routed layout, run P12a](runs/p12a_routed.png)
 
 **Status: not signed off.** Layout figures below come from run P12a (see
 `runs/runs.rst`), which placed the RTL and flow scripts of commit `64bcc7b`.
