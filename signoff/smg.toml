@@ -58,6 +58,19 @@ from   = ["core_rst_n", "axi_rst_n"]
 modes  = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, so in shift mode the reset pins reach the flops straight from the port"
 
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every access is answered OKAY (Pamba-SMG Interface Specification, sections 1 and 6.1)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "registers are 32-bit words, and address bits [1:0] are ignored (Pamba-SMG Interface Specification, section 6.1)"
+
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
