@@ -82,4 +82,4 @@ reason = "scan chains are stitched after global placement"
 # ----------------------------------------------------------------------------
 [power]
 mode     = "func"
-workload = "test=workload"
+workload = "test=workload,seed=1"
