@@ -141,3 +141,31 @@ minutes in all. The hold miss at the weight memory's read address
 and the clock slew of 0.28 ns at ss are open: the tree's slew passes
 stopped at five rounds, and the SRAM read clock's latency is not yet
 balanced to the address flops' clock.
+
+5 Sign-off run of P12a
+======================
+
+``signoff run signoff/smg.toml -D variant=p12a`` was started on the routed
+database. By the end of the working session these checks had ended:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Checks
+   * - passed
+     - lock, design, size, bench, coverage, mutants, gatesim, equiv,
+       structure (after the two [[allow]] entries), crossings, placement,
+       macros, grid, antenna, corners, parasitics
+   * - missed
+     - slack (setup -0.49 ns at ss on 4 endpoints, hold -0.43 ns at one
+       weight-memory read address, shift-mode reset paths), electrical (699
+       slew and 60 capacitance misses at ss, worst ``u_engine.u_gram/_16420_``
+       at 3.10 ns), rtl (1,620 registers' next states, not yet diagnosed)
+   * - stopped
+     - power and ir, on the workload key, which named no bench run
+   * - not finished
+     - routing, drc, lvs, clocks, record
+
+The passed checks' rows were taken off ``signoff/pending``. The missed ones
+stand there with these figures.

@@ -19,7 +19,10 @@ an array, one band of rows an entry. The routing probe without clock nets
 then found no overflow in the table (runs P8 to P12), and global routing of
 run P12a, clock tree included, converged with no overflow. P12a was then
 routed in detail with no violation left in the router's DRC and antenna
-checks. A full sign-off run of it and RTL freeze are still to come.
+checks. Its sign-off run passed gatesim, equivalence, structure, crossings,
+placement, macros, grid, antenna, corners and parasitics; the misses stand
+in `signoff/pending`, and DRC, LVS, routing and clocks had not finished when
+the working session ended. RTL freeze is not declared.
 
 ## Targets and results
 
@@ -33,13 +36,13 @@ checks. A full sign-off run of it and RTL freeze are still to come.
 | Setup at placement, ss 1.60 V 100 C, OCV 5%, 0.35 ns uncertainty | WNS no worse than -0.59 ns | WNS +0.28 ns, TNS 0 (ideal clocks) | P12a |
 | Setup at placement, ff -40 C 1.95 V | slack >= 0 | WNS +2.79 ns (ideal clocks) | P12a |
 | Hold at placement, ss and ff | slack >= 0 | +0.47 ns and +0.11 ns (ideal clocks) | P12a |
-| Setup, hold after routing | slack >= 0 | not routed | |
+| Setup, hold after routing | slack >= 0 | setup -0.49 ns at ss (4 endpoints), hold -0.43 ns at ss and -0.23 ns at ff (3 endpoints at one SRAM read address), sign-off timing with extracted parasitics | P12a |
 | SRAM address and mask pin slew | 0.04 ns (macro Liberty) | 0.05 ns on 139 pins, up to 0.06 ns on 2, 0.07 ns on 32 mask pins | P12a |
 | Die | rectangle about 1.4:1, 200 x 200 um keep-out | 3,000.21 x 2,148.77 um, keep-out clear | P12a |
 | Clock-pin slew | 150 ps at typical | not routed; P7's tree: 133 ps worst at typical (placement parasitics) | P7 |
 | Static IR drop | 3% per rail | not measured | |
 | Spare cells | at least 2% of cell area, no flop over 120 um from a cluster | 2.46%, farthest flop 117.8 um (placed) | P12a |
-| DRC, LVS, antennas | clean | not routed | |
+| DRC, LVS, antennas | clean | router: 0 DRC, 0 antenna; sign-off antenna check passed; sign-off DRC and LVS not finished | P12a |
 
 ## What is closed and what is open
 
@@ -66,8 +69,13 @@ Closed:
 
 Open items are listed in `signoff/pending` with their figures. The main ones:
 - Routing. Run P12a was routed (global routing with no overflow, detailed
-  routing with the router's DRC and antenna checks clean). Its sign-off run,
-  hand-off views and RTL freeze follow.
+  routing with the router's DRC and antenna checks clean). Its sign-off run
+  left setup -0.49 ns (4 endpoints in a Gram lane), hold -0.43 ns at one
+  weight-memory read address, 699 slew and 60 capacitance misses at ss
+  (worst on Gram nets), the rtl register check (not yet diagnosed), and
+  power and IR, which stopped on a misnamed workload key. Its DRC, LVS,
+  routing and clock checks, the hand-off views, the own scripts on the
+  routed database and RTL freeze are still open.
 - After P12a's tree, setup was -0.006 ns on one endpoint and hold -0.49 ns
   at a weight memory's read address, and the tree's slew passes left
   0.28 ns at ss against their 0.20 ns target.
