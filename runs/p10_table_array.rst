@@ -156,16 +156,19 @@ database. By the end of the working session these checks had ended:
    * - passed
      - lock, design, size, bench, coverage, mutants, gatesim, equiv,
        structure (after the two [[allow]] entries), crossings, placement,
-       macros, grid, antenna, corners, parasitics
+       macros, grid, antenna, corners, parasitics, routing, sdc,
+       constrained, exceptions; power in a run of its own with the workload
+       key corrected
    * - missed
      - slack (setup -0.49 ns at ss on 4 endpoints, hold -0.43 ns at one
        weight-memory read address, shift-mode reset paths), electrical (699
        slew and 60 capacitance misses at ss, worst ``u_engine.u_gram/_16420_``
-       at 3.10 ns), rtl (1,620 registers' next states, not yet diagnosed)
+       at 3.10 ns), rtl (1,620 registers' next states, not yet diagnosed),
+       clocks (core_clk port-register skew 1.02 ns at ss against 0.5 ns)
    * - stopped
      - power and ir, on the workload key, which named no bench run
    * - not finished
-     - routing, drc, lvs, clocks, record
+     - drc, lvs, ir, record
 
 The passed checks' rows were taken off ``signoff/pending``. The missed ones
 stand there with these figures.

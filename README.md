@@ -20,9 +20,10 @@ then found no overflow in the table (runs P8 to P12), and global routing of
 run P12a, clock tree included, converged with no overflow. P12a was then
 routed in detail with no violation left in the router's DRC and antenna
 checks. Its sign-off run passed gatesim, equivalence, structure, crossings,
-placement, macros, grid, antenna, corners and parasitics; the misses stand
-in `signoff/pending`, and DRC, LVS, routing and clocks had not finished when
-the working session ended. RTL freeze is not declared.
+placement, macros, grid, antenna, corners, parasitics, routing, sdc,
+constrained and exceptions, and power in a run of its own. The misses stand
+in `signoff/pending`. DRC, LVS and IR had not finished when the working
+session ended. RTL freeze is not declared.
 
 ## Targets and results
 
@@ -73,9 +74,10 @@ Open items are listed in `signoff/pending` with their figures. The main ones:
   left setup -0.49 ns (4 endpoints in a Gram lane), hold -0.43 ns at one
   weight-memory read address, 699 slew and 60 capacitance misses at ss
   (worst on Gram nets), the rtl register check (not yet diagnosed), and
-  power and IR, which stopped on a misnamed workload key. Its DRC, LVS,
-  routing and clock checks, the hand-off views, the own scripts on the
-  routed database and RTL freeze are still open.
+  core_clk port-register skew of 1.02 ns at ss against 0.5 ns. Power
+  passed once its workload key was corrected. DRC, LVS and IR had not
+  finished. The hand-off views, the own scripts on the routed database and
+  RTL freeze are still open.
 - After P12a's tree, setup was -0.006 ns on one endpoint and hold -0.49 ns
   at a weight memory's read address, and the tree's slew passes left
   0.28 ns at ss against their 0.20 ns target.
