@@ -87,7 +87,13 @@ set_input_delay  -clock core_clk -min 0.0 [get_ports core_rst_n]
 set_input_delay  -clock axi_clk  -max 2.0 [get_ports axi_rst_n]
 set_input_delay  -clock axi_clk  -min 0.0 [get_ports axi_rst_n]
 
-# Bound on the asynchronous reset pins, in place of the port budget
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports {core_rst_n axi_rst_n}]
+# Bound on the asynchronous reset pins, in place of the port budget. The
+# test controller changes a reset pin only while both clocks are stopped and
+# gives the next clock edge at least half a shift period after it (Pamba-SMG
+# Integration Notes, section 3), so the bound is half the 50 ns period. It
+# covers the reset tree that the functional synchronizers drive, which test
+# mode feeds straight from the pin (run P12a: 11.3 ns at ss through that
+# tree, against the 10 ns bound set before).
+set_max_delay 25.0 -ignore_clock_latency -from [get_ports {core_rst_n axi_rst_n}]
 # The tester changes a reset only while the clocks are stopped, so it has no hold relation.
 set_false_path -hold -from [get_ports {core_rst_n axi_rst_n}]

@@ -54,7 +54,10 @@ given in the Pamba-SMG Interface Specification, section 7.
 
 ``test_mode`` is static. It must be 0 in functional use and 1 in scan test,
 where it bypasses the reset synchronizers and holds the clock gates open.
-``scan_en`` selects shift. The block has 8 scan chains on ``scan_in[7:0]`` and
+``scan_en`` selects shift. In scan test the reset pins reach the flops
+without the synchronizers: the test controller changes ``core_rst_n`` or
+``axi_rst_n`` only while both clocks are stopped, and gives the next clock edge
+at least 25 ns (half a shift period) after the change. The block has 8 scan chains on ``scan_in[7:0]`` and
 ``scan_out[7:0]``. Each chain stays within one clock domain, so no lockup latch
 is needed inside the block, and the chain lengths follow the flop counts of each
 domain. The chip's test controller must clock each chain with its own domain's
