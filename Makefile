@@ -46,6 +46,22 @@ route: kit
 finish: kit
 	$(ORFS) finish
 
+# ECO on a routed database (flow/scripts/eco.tcl): reads the variant ECO_BASE
+# and the sign-off run's parasitics of it, and writes the variant FLOW_VARIANT
+# through 6_final.odb and the GDS.
+ECO_BASE     ?= base
+ECO_SPEF_DIR ?= $(ROOT)/build/signoff/full/parasitics
+ECO_PORT_SKEW ?= 1
+
+.PHONY: eco
+
+eco: kit
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	    ECO_BASE_RESULTS=$(FLOW_WORK)/results/sky130hd/smg/$(ECO_BASE) \
+	    ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_PORT_SKEW=$(ECO_PORT_SKEW)
+	test -f $(FLOW_RESULTS)/6_1_fill.odb
+	$(ORFS) do-6_report do-gds
+
 check-floorplan: place
 	openroad -python -exit $(ROOT)/scripts/check_floorplan.py \
 	    --results $(FLOW_RESULTS) --config $(ROOT)/flow/config.mk --pending $(ROOT)/signoff/pending

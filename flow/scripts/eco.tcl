@@ -1,0 +1,225 @@
+# ----------------------------------------------------------------------------
+# eco.tcl  Timing and electrical ECO on a routed database
+# ----------------------------------------------------------------------------
+# Run by 'make eco' in a flow variant of its own. It reads the routed and
+# filled database of the variant ECO_BASE, the sign-off run's extracted
+# parasitics of that database (ss for the slow corner, ff for the fast), and
+# the flow SDC with the tree built. It then
+#   1. moves port registers whose clock arrival lies far from their clock's
+#      mean onto a nearby leaf net nearer that mean (ECO_PORT_SKEW),
+#   2. repairs slew, capacitance and fanout (repair_design),
+#   3. repairs setup and then hold, where the hold misses at SRAM pins may
+#      also buffer the flop-to-driver net that the floorplan holds,
+#   4. legalizes the new and resized cells with every other cell locked,
+#   5. routes again only the nets whose pins changed or moved (incremental
+#      global routing, then detailed routing), repairs antennas and fills.
+# It writes a database after the edits (eco_1_edit.odb), after global
+# routing (eco_2_grt.odb), and as 6_1_fill.odb with its SDC, from which
+# 'make do-6_report do-gds' in the same variant makes 6_final.odb and the GDS.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source /opt/signoff/sdc.tcl
+
+set base    $::env(ECO_BASE_RESULTS)
+set spefs   $::env(ECO_SPEF_DIR)
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+file mkdir $results $reports
+
+# ECO_BASE_ODB names another stage's database of the base variant (a trial
+# on the tree's database, with ECO_SPEF_DIR = estimate).
+set base_odb [expr {[info exists ::env(ECO_BASE_ODB)] && $::env(ECO_BASE_ODB) ne "" ? $::env(ECO_BASE_ODB) : "6_final.odb"}]
+log_cmd read_db $base/$base_odb
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+
+# The flow SDC with the tree built gives port budgets against this tree.
+set ::clock_tree_built 1
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Extracted parasitics of the routed database. A net that the edits create or
+# change is estimated from its global route.
+proc read_parasitics {} {
+  if {$::spefs eq "estimate"} {
+    log_cmd estimate_parasitics -placement
+    return
+  }
+  foreach {corner file} [list slow $::spefs/ss_100C_1v60.spef fast $::spefs/ff_n40C_1v95.spef] {
+    if {![file exists $file]} { utl::error FLW 950 "missing parasitics file $file" }
+    log_cmd read_spef -corner $corner $file
+  }
+}
+# The parasitics are read before the SDC, since its port budgets count from
+# the clock arrival, and again after it, since a load that it sets is timed
+# rightly only once they are read after it. The SDC is read once: an input
+# delay with a reference pin can't be replaced.
+read_parasitics
+log_cmd read_sdc $::env(SMG_FLOW_SDC)
+set_propagated_clock [all_clocks]
+read_parasitics
+
+proc report_state {label} {
+  sta::worst_slack_cmd max
+  set setup [sta::worst_slack_cmd max]
+  set hold  [sta::worst_slack_cmd min]
+  utl::report [format "%s: worst setup %.3f ns, worst hold %.3f ns, setup TNS %.3f ns" \
+    $label [expr {$setup * 1e9}] [expr {$hold * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}]]
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $::reports/eco_${label}_electrical.rpt
+  utl::report "$label: slew, capacitance and fanout violators in $::reports/eco_${label}_electrical.rpt"
+}
+report_state before
+
+# ----------------------------------------------------------------------------
+# Snapshot
+# ----------------------------------------------------------------------------
+# Every instance's master, place and status, and every signal net's pins, so
+# that the nets whose pins change or move are found afterwards.
+proc inst_key {inst} {
+  lassign [$inst getLocation] x y
+  return [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
+}
+
+proc net_key {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [inst_key [$iterm getInst]]]
+  }
+  foreach bterm [$net getBTerms] { lappend pins [list PIN [$bterm getName]] }
+  return [lsort $pins]
+}
+
+set before_inst {}
+foreach inst [$block getInsts] {
+  dict set before_inst [$inst getName] [list [inst_key $inst] [$inst getPlacementStatus]]
+}
+set before_net {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  dict set before_net [$net getName] [net_key $net]
+}
+utl::report "Snapshot: [dict size $before_inst] instances, [dict size $before_net] signal nets"
+
+set trial [expr {[info exists ::env(ECO_STOP_AFTER)] && $::env(ECO_STOP_AFTER) eq "edit"}]
+log_cmd remove_fillers
+source $::env(FASTROUTE_TCL)
+source $::env(SMG_SCRIPTS)/grt_pre.tcl
+if {!$trial} { log_cmd global_route -start_incremental }
+
+# ----------------------------------------------------------------------------
+# 1. Port register clock arrival
+# ----------------------------------------------------------------------------
+if {[info exists ::env(ECO_PORT_SKEW)] && $::env(ECO_PORT_SKEW)} {
+  source $::env(SMG_SCRIPTS)/eco_port_skew.tcl
+}
+
+# ----------------------------------------------------------------------------
+# 2. Slew, capacitance and fanout
+# ----------------------------------------------------------------------------
+log_cmd repair_design -verbose -slew_margin 10 -cap_margin 10
+report_state after_design
+
+# ----------------------------------------------------------------------------
+# 3. Setup, then hold
+# ----------------------------------------------------------------------------
+# The SRAM address and mask pins are driven by held inverter pairs whose
+# input net comes straight from the wrapper's flop. Where such a pin misses
+# hold, that net is freed for this repair, so that a delay cell can go
+# between the flop and the pair; the pair and the pin net stay held.
+log_cmd repair_timing -setup -setup_margin 0.05 -verbose
+set freed {}
+foreach path [find_timing_paths -path_delay min -group_path_count 200 -slack_max 0.1] {
+  set pin [get_property $path endpoint]
+  set inst [get_property $pin instance]
+  set odb_inst [$block findInst [get_full_name $inst]]
+  if {$odb_inst eq "NULL" || ![[$odb_inst getMaster] isBlock]} continue
+  set net [[$odb_inst findITerm [get_property $pin lib_pin_name]] getNet]
+  set second [$net getFirstOutput]
+  if {$second eq "NULL"} continue
+  set first [[[[$second getInst] findITerm A] getNet] getFirstOutput]
+  if {$first eq "NULL"} continue
+  set flop_net [[[$first getInst] findITerm A] getNet]
+  if {[$flop_net isDoNotTouch]} {
+    $flop_net setDoNotTouch 0
+    lappend freed $flop_net
+  }
+}
+utl::report "Flop-to-driver nets freed for hold repair: [llength $freed]"
+log_cmd repair_timing -hold -hold_margin 0.05 -verbose
+foreach net $freed {
+  if {![catch {$net getName}]} { $net setDoNotTouch 1 }
+}
+report_state after_timing
+
+# ----------------------------------------------------------------------------
+# 4. Legalize new and resized cells only
+# ----------------------------------------------------------------------------
+set added 0
+set resized 0
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_inst $name]} {
+    incr added
+    continue
+  }
+  lassign [dict get $before_inst $name] key status
+  if {[lindex $key 0] ne [[$inst getMaster] getName]} {
+    incr resized
+    continue
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set removed 0
+dict for {name entry} $before_inst {
+  if {[$block findInst $name] eq "NULL"} { incr removed }
+}
+utl::report "ECO cells: $added added, $resized resized, $removed removed"
+source $::env(SMG_SCRIPTS)/padding.tcl
+log_cmd detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+log_cmd write_db $results/eco_1_edit.odb
+if {$trial} {
+  utl::report "ECO stopped after the edits (ECO_STOP_AFTER = edit)"
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# 5. Routing of the changed nets
+# ----------------------------------------------------------------------------
+set changed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {[dict exists $before_net $name] && [dict get $before_net $name] eq [net_key $net]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  incr changed
+}
+utl::report "Nets to route again: $changed"
+
+log_cmd global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+log_cmd write_db $results/eco_2_grt.odb
+
+set drt_args [list -output_drc $reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
+log_cmd detailed_route {*}$drt_args
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  log_cmd detailed_route {*}$drt_args
+}
+check_antennas -report_file $reports/eco_antennas.log
+if {![design_is_routed]} { utl::error FLW 951 "the ECO left nets unrouted" }
+
+log_cmd filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+utl::report "ECO nets rerouted: $changed"
+log_cmd write_db $results/6_1_fill.odb
+log_cmd write_sdc -no_timestamp $results/6_1_fill.sdc
