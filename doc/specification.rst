@@ -1010,6 +1010,14 @@ is built, so that their arrival matches the flops. The read budget of section
 root brings its mean latency within 100 ps of that of ``core_clk``, since every
 crossing between the two is timed.
 
+The port budgets of section 5.2 count from each clock's mean arrival at its
+registers, so every register on a port path must arrive within 0.5 ns of that
+mean at every corner. The flow's tree leaves the registers at the die's edges
+apart from the rest, so the routed ECO gives each group of port registers
+that lies outside 0.3 ns of the mean at ss a clock buffer of its own, fed
+from the point of the tree (and through delay cells where needed) whose
+arrival comes nearest the mean.
+
 
 11 Spare cells and the B1 respin
 ================================

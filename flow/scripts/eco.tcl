@@ -67,6 +67,8 @@ proc report_state {label} {
   utl::report [format "%s: worst setup %.3f ns, worst hold %.3f ns, setup TNS %.3f ns" \
     $label [expr {$setup * 1e9}] [expr {$hold * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}]]
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $::reports/eco_${label}_electrical.rpt
+  report_checks -path_delay min -group_path_count 10 -format end > $::reports/eco_${label}_hold.rpt
+  report_checks -path_delay max -group_path_count 10 -format end > $::reports/eco_${label}_setup.rpt
   utl::report "$label: slew, capacitance and fanout violators in $::reports/eco_${label}_electrical.rpt"
 }
 report_state before
@@ -124,32 +126,86 @@ report_state after_design
 # 3. Setup, then hold
 # ----------------------------------------------------------------------------
 # The SRAM address and mask pins are driven by held inverter pairs whose
-# input net comes straight from the wrapper's flop. Where such a pin misses
-# hold, that net is freed for this repair, so that a delay cell can go
-# between the flop and the pair; the pair and the pin net stay held.
+# input net comes straight from the wrapper's flop, and the resizer can't
+# buffer it. Where such a pin misses hold, a delay cell goes between the flop
+# and the pair; the flop's other loads (the scan chain) stay on its net. The
+# cell is sized up while hold misses and down while setup at the pin does.
+set hold_cells {
+  sky130_fd_sc_hd__clkdlybuf4s15_1
+  sky130_fd_sc_hd__clkdlybuf4s25_1
+  sky130_fd_sc_hd__clkdlybuf4s50_1
+}
 log_cmd repair_timing -setup -setup_margin 0.05 -verbose
-set freed {}
-foreach path [find_timing_paths -path_delay min -group_path_count 200 -slack_max 0.1] {
+
+proc sram_pin_slack {pin_name side} {
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} { return 1.0 }
+  set paths [find_timing_paths -path_delay $side -to $pin]
+  if {![llength $paths]} { return 1.0 }
+  return [expr {[get_property [lindex $paths 0] slack] * 1e9}]
+}
+
+set sram_delays {}
+foreach path [find_timing_paths -path_delay min -group_path_count 400 -slack_max 0.05] {
   set pin [get_property $path endpoint]
-  set inst [get_property $pin instance]
+  if {[catch {$pin instance} inst] || $inst eq "NULL"} continue
   set odb_inst [$block findInst [get_full_name $inst]]
   if {$odb_inst eq "NULL" || ![[$odb_inst getMaster] isBlock]} continue
-  set net [[$odb_inst findITerm [get_property $pin lib_pin_name]] getNet]
-  set second [$net getFirstOutput]
-  if {$second eq "NULL"} continue
+  set pin_name [get_full_name $pin]
+  if {[dict exists $sram_delays $pin_name]} continue
+  # only pins behind a held clkinv_4 and clkinv_8 pair
+  set iterm [$odb_inst findITerm [get_property $pin lib_pin_name]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+  set second [[$iterm getNet] getFirstOutput]
+  if {$second eq "NULL" || [[[$second getInst] getMaster] getName] ne "sky130_fd_sc_hd__clkinv_8"} continue
   set first [[[[$second getInst] findITerm A] getNet] getFirstOutput]
-  if {$first eq "NULL"} continue
-  set flop_net [[[$first getInst] findITerm A] getNet]
-  if {[$flop_net isDoNotTouch]} {
-    $flop_net setDoNotTouch 0
-    lappend freed $flop_net
+  if {$first eq "NULL" || [[[$first getInst] getMaster] getName] ne "sky130_fd_sc_hd__clkinv_4"} continue
+  set input [[$first getInst] findITerm A]
+  set flop_net [$input getNet]
+  lassign [[$first getInst] getLocation] x y
+  set name eco_hold_[incr ::eco_hold_count]
+  set master [$db findMaster [lindex $hold_cells 0]]
+  set cell [odb::dbInst_create $block $master $name]
+  set out [odb::dbNet_create $block ${name}_out]
+  set pair [$first getInst]
+  $flop_net setDoNotTouch 0
+  $pair setDoNotTouch 0
+  $input disconnect
+  [$cell findITerm A] connect $flop_net
+  [$cell findITerm X] connect $out
+  $input connect $out
+  $pair setDoNotTouch 1
+  $flop_net setDoNotTouch 1
+  $out setDoNotTouch 1
+  $cell setLocation [expr {$x - [$master getWidth]}] $y
+  $cell setPlacementStatus PLACED
+  dict set sram_delays $pin_name [list $cell 0]
+}
+set ::eco_hold_count [dict size $sram_delays]
+utl::report "SRAM pins with a hold delay cell: [dict size $sram_delays]"
+for {set round 0} {$round < 3 && [dict size $sram_delays]} {incr round} {
+  if {$::spefs eq "estimate"} { estimate_parasitics -placement }
+  set changed 0
+  dict for {pin_name entry} $sram_delays {
+    lassign $entry cell index
+    set hold [sram_pin_slack $pin_name min]
+    set setup [sram_pin_slack $pin_name max]
+    if {$hold < 0.05 && $setup > 0.5 && $index < [llength $hold_cells] - 1} {
+      incr index
+    } elseif {$setup < 0.05 && $index > 0} {
+      incr index -1
+    } else {
+      continue
+    }
+    $cell swapMaster [$db findMaster [lindex $hold_cells $index]]
+    dict set sram_delays $pin_name [list $cell $index]
+    incr changed
   }
+  utl::report "SRAM hold cells, round $round: $changed resized"
+  if {!$changed} break
 }
-utl::report "Flop-to-driver nets freed for hold repair: [llength $freed]"
+if {$::spefs eq "estimate"} { estimate_parasitics -placement }
 log_cmd repair_timing -hold -hold_margin 0.05 -verbose
-foreach net $freed {
-  if {![catch {$net getName}]} { $net setDoNotTouch 1 }
-}
 report_state after_timing
 
 # ----------------------------------------------------------------------------

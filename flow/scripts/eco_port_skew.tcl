@@ -1,33 +1,82 @@
 # ----------------------------------------------------------------------------
 # eco_port_skew.tcl  Port registers' clock arrival toward their clock's mean
 # ----------------------------------------------------------------------------
-# Sourced by eco.tcl with the routed database, the flow SDC and the extracted
-# parasitics loaded. The clock budget of the ports counts from the mean
-# arrival of each clock's registers, and the registers that launch or capture
-# a port path must lie within 0.5 ns of it at every corner (specification,
-# clocking section). The slow corner spreads the most, so it is balanced
-# here, toward a window of ECO_SKEW_WINDOW (0.3 ns) either side.
+# Sourced by eco.tcl with the routed database, the flow SDC and the
+# parasitics loaded. The port budgets count from the mean clock arrival of
+# each clock's registers, so the registers on port paths must arrive within
+# 0.5 ns of that mean at every corner (Pamba-SMG Specification, section 10).
+# The slow corner spreads the most, so it is balanced here, toward a window
+# of ECO_SKEW_WINDOW (0.3 ns) either side.
 #
-# A register outside the window moves its clock pin to a leaf net of the same
-# branch (behind the same clock gate, or none) within ECO_SKEW_RADIUS um whose
-# registers arrive nearest the mean. An early register with no such net gets
-# a delay cell ahead of its clock pin instead. Each round measures again.
+# The port registers outside the window are grouped by 80 um squares, late
+# and early apart. Each group gets a clkbuf_8 (over 16 registers a clkbuf_16)
+# of its own at its centre, fed from the net of its ungated tree within
+# ECO_SKEW_RADIUS um, and through delay cells, whose arrival comes nearest
+# the mean. Registers behind a clock gate are left on it. Each round measures
+# again and corrects the assumed driver delay by the last round's median
+# miss. On run P13's tree (placement parasitics) four rounds took the worst
+# port register from 1.28 ns to 0.33 ns off the mean at ss.
 
 set window [expr {[info exists ::env(ECO_SKEW_WINDOW)] ? $::env(ECO_SKEW_WINDOW) : 0.3}]
-set radius [expr {[info exists ::env(ECO_SKEW_RADIUS)] ? $::env(ECO_SKEW_RADIUS) : 250}]
+set radius [expr {[info exists ::env(ECO_SKEW_RADIUS)] ? $::env(ECO_SKEW_RADIUS) : 500}]
 set skew_corner slow
 
-# Registers on port paths: data pins reached from an input port, and
-# registers whose output reaches an output port, each without another
-# register between.
+# Registers on port paths: the flops that an input port reaches, and those
+# that reach an output port, through combinational cells only. Found on the
+# netlist, from the ports' nets, without the clock ports.
+proc is_flop {inst} {
+  return [regexp {__(s?e?df|sdf|dl)} [[$inst getMaster] getName]]
+}
+
 proc port_registers {} {
+  set block [ord::get_db_block]
   set names {}
-  set inputs [lsearch -all -inline -not -regexp [get_full_name [all_inputs]] {^(core_clk|axi_clk)$}]
-  # Ports among the results have no instance and are passed over.
-  foreach pin [concat [all_fanout -from [get_ports $inputs] -endpoints_only -flat] \
-                 [all_fanin -to [all_outputs] -startpoints_only -flat]] {
-    if {[catch {get_property $pin instance} inst] || $inst eq ""} continue
-    dict set names [get_full_name $inst] 1
+  set forward {}
+  set backward {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    # clocks, resets and the static test controls reach no data pin
+    if {$net eq "NULL" || [$bterm getName] in {core_clk axi_clk core_rst_n axi_rst_n scan_en test_mode}} continue
+    if {[$bterm getIoType] eq "INPUT"} { lappend forward $net } else { lappend backward $net }
+  }
+  # forward: loads of each net; a combinational load passes on its outputs
+  set seen {}
+  while {[llength $forward]} {
+    set net [lindex $forward end]
+    set forward [lrange $forward 0 end-1]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} continue
+      if {[is_flop $inst]} {
+        if {[[$iterm getMTerm] getName] in {D DE SCD}} { dict set names [string map {\\ ""} [$inst getName]] 1 }
+        continue
+      }
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend forward [$out getNet] }
+      }
+    }
+  }
+  # backward: the driver of each net; a combinational driver passes on its inputs
+  set seen {}
+  while {[llength $backward]} {
+    set net [lindex $backward end]
+    set backward [lrange $backward 0 end-1]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    if {[is_flop $inst]} {
+      dict set names [string map {\\ ""} [$inst getName]] 1
+      continue
+    }
+    foreach in [$inst getITerms] {
+      if {[$in isInputSignal] && [$in getNet] ne "NULL"} { lappend backward [$in getNet] }
+    }
   }
   return $names
 }
@@ -64,20 +113,83 @@ proc register_arrivals {} {
   return $found
 }
 
-set skew_delay_cells {
-  sky130_fd_sc_hd__clkdlybuf4s50_2 0.88
-  sky130_fd_sc_hd__clkdlybuf4s15_1 0.37
-  sky130_fd_sc_hd__clkbuf_2        0.19
+# Delay cells that may go ahead of a new driver, with their slow-corner
+# delays, and the new driver's own delay with a group of registers
+set chains {
+  {}                                                                 0.00
+  {sky130_fd_sc_hd__clkbuf_2}                                        0.19
+  {sky130_fd_sc_hd__clkdlybuf4s15_1}                                 0.37
+  {sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s15_1} 0.74
+  {sky130_fd_sc_hd__clkdlybuf4s50_2}                                 0.88
+  {sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s15_1} 1.25
 }
+set driver_delay 0.25
+
+# Every net of the two ungated trees, from the ports through buffers and
+# inverters, with its driver's place and the upright arrival at its driver
+# at the slow corner: {net clock seconds x y}. Delay cells' nets are left
+# out, since they can take no further load.
+proc tree_nets {} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach port {core_clk axi_clk} {
+    set nets [list [[$block findBTerm $port] getNet]]
+    for {set i 0} {$i < [llength $nets]} {incr i} {
+      foreach iterm [[lindex $nets $i] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {__(clkbuf|clkinv|buf|inv|clkdlybuf4s)\d*_} [[$inst getMaster] getName]]} continue
+        foreach out [$inst getITerms] {
+          if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+          lappend nets [$out getNet]
+          if {[regexp {clkdlybuf4s} [[$inst getMaster] getName]]} continue
+          # the drivers added here take no further load
+          if {[string match eco_skew_* [$inst getName]]} continue
+          set pin [get_pins -quiet [string map {\\ ""} [$out getName]]]
+          if {$pin eq ""} continue
+          set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+          if {![dict exists $arrivals $port $::skew_corner]} continue
+          lassign [$inst getLocation] x y
+          lappend found [list [$out getNet] $port [dict get $arrivals $port $::skew_corner] $x $y]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# A cell of the given master at (x y) with its input on net; returns its
+# output net.
+proc skew_cell {master_name x y net} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set name eco_skew_[incr ::eco_skew_count]
+  set cell [odb::dbInst_create $block $master $name]
+  set out [odb::dbNet_create $block ${name}_clk]
+  $out setSigType CLOCK
+  foreach iterm [$cell getITerms] {
+    if {[$iterm isInputSignal]} { $iterm connect $net }
+    if {[$iterm isOutputSignal]} { $iterm connect $out }
+  }
+  $cell setLocation [expr {$x - [$master getWidth] / 2}] $y
+  $cell setPlacementStatus PLACED
+  lappend ::skew_cells $cell
+  return $out
+}
+
+# the timer's names (without escapes) to database instances
+set odb_of {}
+foreach inst [$block getInsts] { dict set odb_of [string map {\\ ""} [$inst getName]] $inst }
 
 set ports [port_registers]
 utl::report "Port registers: [dict size $ports]"
-set skew_moved 0
 set ::eco_skew_count 0
-set skew_delayed 0
-for {set round 0} {$round < 3} {incr round} {
+set ::skew_cells {}
+set ::skew_used {}
+set ::skew_aims {}
+set skew_groups 0
+for {set round 0} {$round < 4} {incr round} {
   set arrivals [register_arrivals]
-  # mean of each clock over all its registers
   set sums {}
   dict for {name entry} $arrivals {
     lassign $entry clock seconds
@@ -85,83 +197,103 @@ for {set round 0} {$round < 3} {incr round} {
   }
   set mean {}
   dict for {clock values} $sums {
-    dict set mean $clock [expr {[::tcl::mathop::+ {*}$values] / [llength $values]}]
+    dict set mean $clock [expr {[::tcl::mathop::+ {*}$values] / [llength $values] * 1e9}]
   }
-  # leaf nets: each clock net that drives registers, with its registers'
-  # mean arrival, its branch and its driver's place
-  set leaves {}
-  set leaf_of {}
-  dict for {name entry} $arrivals {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} continue
-    set clk [$inst findITerm CLK]
-    if {$clk eq "NULL" || [$clk getNet] eq "NULL"} continue
-    set net [$clk getNet]
-    dict lappend leaves [$net getName] [lindex $entry 1]
-    dict set leaf_of $name $net
-  }
-  set candidates {}
-  foreach net_name [dict keys $leaves] {
-    set net [$block findNet $net_name]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set dinst [$driver getInst]
-    if {![regexp {__(clkbuf|clkinv)_} [[$dinst getMaster] getName]]} continue
-    set values [dict get $leaves $net_name]
-    lassign [$dinst getLocation] x y
-    lappend candidates [list $net [expr {[::tcl::mathop::+ {*}$values] / [llength $values]}] \
-      [clock_branch $net] $x $y]
-  }
+  # port registers outside the window, grouped by their clock net
+  set groups {}
   set outside 0
-  set fixed 0
   set worst 0.0
   dict for {name -} $ports {
-    if {![dict exists $arrivals $name] || ![dict exists $leaf_of $name]} continue
+    if {![dict exists $arrivals $name]} continue
     lassign [dict get $arrivals $name] clock seconds
-    set gap [expr {($seconds - [dict get $mean $clock]) * 1e9}]
+    set gap [expr {$seconds * 1e9 - [dict get $mean $clock]}]
     set worst [expr {max($worst, abs($gap))}]
     if {abs($gap) <= $window} continue
+    set inst [dict get $odb_of $name]
+    set net [[$inst findITerm CLK] getNet]
+    # registers behind a clock gate stay on its tree
+    if {[clock_branch $net] ne $clock} continue
     incr outside
-    set inst [$block findInst $name]
-    set net  [dict get $leaf_of $name]
-    set branch [clock_branch $net]
+    # groups: registers late or early alike within one 80 um square
     lassign [$inst getLocation] x y
-    set best ""
-    foreach candidate $candidates {
-      lassign $candidate cnet cseconds cbranch cx cy
-      if {$cbranch ne $branch || $cnet eq $net} continue
-      if {abs($cx - $x) + abs($cy - $y) > $radius * $dbu} continue
-      set off [expr {abs($cseconds - [dict get $mean $clock]) * 1e9}]
-      if {$off < $window * 0.7 && ($best eq "" || $off < $best_off)} {
-        set best $cnet
-        set best_off $off
-      }
-    }
-    if {$best ne ""} {
-      [$inst findITerm CLK] connect $best
-      incr skew_moved
-      incr fixed
-    } elseif {$gap < 0} {
-      set choice ""
-      foreach {cell delay} $skew_delay_cells {
-        if {$choice eq "" && $delay <= -$gap + 0.05} { set choice $cell }
-      }
-      if {$choice eq ""} continue
-      set master [$db findMaster $choice]
-      set cell [odb::dbInst_create $block $master eco_skew_delay[incr ::eco_skew_count]]
-      set out [odb::dbNet_create $block eco_skew_clk$::eco_skew_count]
-      [$cell findITerm A] connect $net
-      [$cell findITerm X] connect $out
-      [$inst findITerm CLK] connect $out
-      $cell setLocation [expr {$x - [$master getWidth]}] $y
-      $cell setPlacementStatus PLACED
-      incr skew_delayed
-      incr fixed
-    }
+    set key [list $clock [expr {$gap > 0}] [expr {$x / (80 * $dbu)}] [expr {$y / (80 * $dbu)}]]
+    dict lappend groups $key [list $inst $clock $gap]
   }
-  utl::report [format "Port skew, round %d: %d port registers outside %.2f ns (worst %.3f ns), %d moved or delayed" \
-    $round $outside $window $worst $fixed]
-  if {!$fixed} break
+  # The new drivers of the last round against their aim: the median miss
+  # corrects the driver delay that this round assumes.
+  set misses {}
+  dict for {out_name aim} $::skew_aims {
+    set values {}
+    dict for {name entry} $arrivals {
+      if {![dict exists $odb_of $name]} continue
+      set clk [[dict get $odb_of $name] findITerm CLK]
+      if {$clk eq "NULL" || [$clk getNet] eq "NULL" || [[$clk getNet] getName] ne $out_name} continue
+      lassign $entry clock seconds
+      lappend values [expr {$seconds * 1e9 - [dict get $mean $clock]}]
+    }
+    if {[llength $values]} { lappend misses [expr {[::tcl::mathop::+ {*}$values] / [llength $values] - $aim}] }
+  }
+  if {[llength $misses]} {
+    set misses [lsort -real $misses]
+    set median [lindex $misses [expr {[llength $misses] / 2}]]
+    set driver_delay [expr {$driver_delay + $median}]
+    utl::report [format "Port skew: the last round's drivers missed their aim by %+.3f ns (median of %d), driver delay now %.3f ns" \
+      $median [llength $misses] $driver_delay]
+  }
+  set ::skew_aims {}
+  utl::report [format "Port skew, round %d: %d port registers outside %.2f ns of their clock's mean (worst %.3f ns), %d groups" \
+    $round $outside $window $worst [dict size $groups]]
+  if {![dict size $groups]} break
+  set sources [tree_nets]
+  dict for {key members} $groups {
+    set net_name [[[[lindex $members 0 0] findITerm CLK] getNet] getName]
+    set clock [lindex $members 0 1]
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      lassign [[lindex $member 0] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set now [expr {[::tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members]}]
+    set gx [expr {$sum_x / [llength $members]}]
+    set gy [expr {$sum_y / [llength $members]}]
+    # the source net and delay chain whose arrival comes nearest the mean,
+    # with 1 ps for each 2 um to the group
+    set best ""
+    foreach source $sources {
+      lassign $source snet sclock sseconds sx sy
+      if {$sclock ne $clock} continue
+      # a net feeds four new drivers at most, since each adds load to it
+      if {[dict exists $::skew_used [$snet getName]] && [dict get $::skew_used [$snet getName]] >= 4} continue
+      set distance [expr {(abs($sx - $gx) + abs($sy - $gy)) / double($dbu)}]
+      if {$distance > $radius} continue
+      foreach {chain delay} $chains {
+        set signed [expr {$sseconds * 1e9 + $delay + $driver_delay - [dict get $mean $clock]}]
+        set off [expr {abs($signed)}]
+        set cost [expr {$off + 0.0005 * $distance}]
+        if {$best eq "" || $cost < $best_cost} {
+          set best [list $snet $chain]
+          set best_cost $cost
+          set best_off $off
+          set best_sign [expr {$signed < 0 ? -1 : 1}]
+        }
+      }
+    }
+    if {$best eq "" || $best_off > $window} continue
+    lassign $best snet chain
+    dict incr ::skew_used [$snet getName]
+    set feed $snet
+    foreach cell $chain { set feed [skew_cell $cell $gx $gy $feed] }
+    set out [skew_cell [expr {[llength $members] > 16 ? "sky130_fd_sc_hd__clkbuf_16" : "sky130_fd_sc_hd__clkbuf_8"}] $gx $gy $feed]
+    foreach member $members { [[lindex $member 0] findITerm CLK] connect $out }
+    dict set ::skew_aims [$out getName] [expr {$best_off * $best_sign}]
+    incr skew_groups
+    utl::report [format "Port skew group: %d registers at %+.3f ns on %s, now from %s through %d delay cells, aimed at %+.3f ns" \
+      [llength $members] $now $net_name [$snet getName] [llength $chain] \
+      [expr {$best_off * ($best_sign)}]]
+  }
   global_connect
+  if {$::spefs eq "estimate"} { estimate_parasitics -placement }
 }
-utl::report "Port skew: $skew_moved clock pins moved to another leaf, $skew_delayed delay cells"
+utl::report "Port skew: $skew_groups groups moved to new drivers, [llength $::skew_cells] cells added"
