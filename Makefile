@@ -48,21 +48,27 @@ finish: kit
 
 # ECO on a routed database (flow/scripts/eco.tcl): reads the variant ECO_BASE
 # and the sign-off run's parasitics of it, and writes the variant FLOW_VARIANT
-# through 6_final.odb and the GDS.
+# through 6_final.odb and the GDS. The base's netlist and placed database are
+# copied along, for sign-off and the floorplan check.
 ECO_BASE     ?= base
 ECO_SPEF_DIR ?= $(ROOT)/build/signoff/full/parasitics
 ECO_PORT_SKEW ?= 1
 
 .PHONY: eco
 
+ECO_BASE_RESULTS = $(FLOW_WORK)/results/sky130hd/smg/$(ECO_BASE)
+
 eco: kit
+	mkdir -p $(FLOW_RESULTS)
+	cd $(ECO_BASE_RESULTS) && cp -p 1_2_yosys.v 1_synth.odb 1_synth.sdc 3_place.odb 3_place.sdc spare_map.csv $(FLOW_RESULTS)/
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	    ECO_BASE_RESULTS=$(FLOW_WORK)/results/sky130hd/smg/$(ECO_BASE) \
+	    ECO_BASE_RESULTS=$(ECO_BASE_RESULTS) \
 	    ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_PORT_SKEW=$(ECO_PORT_SKEW)
 	test -f $(FLOW_RESULTS)/6_1_fill.odb
 	$(ORFS) do-6_report do-gds
 
-check-floorplan: place
+check-floorplan:
+	test -f $(FLOW_RESULTS)/3_place.odb || $(MAKE) --no-print-directory place
 	openroad -python -exit $(ROOT)/scripts/check_floorplan.py \
 	    --results $(FLOW_RESULTS) --config $(ROOT)/flow/config.mk --pending $(ROOT)/signoff/pending
 
@@ -173,10 +179,16 @@ own-checks:
 	done; \
 	exit $$status
 
-signoff: finish
+# A variant that already has its final database (an ECO variant, made by
+# 'make eco') is judged as it is; otherwise the flow runs to GDS first.
+# SIGNOFF_FLAGS = --record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
+signoff:
+	test -f $(FINAL_ODB) -a -f $(FINAL_GDS) || $(MAKE) --no-print-directory finish
 	status=0; \
 	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) -j $(SIGNOFF_CORES) \
-	    --out $(SIGNOFF_OUT) || status=1; \
+	    $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
