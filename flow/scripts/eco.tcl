@@ -129,11 +129,65 @@ report_state after_design
 # input net comes straight from the wrapper's flop, and the resizer can't
 # buffer it. Where such a pin misses hold, a delay cell goes between the flop
 # and the pair; the flop's other loads (the scan chain) stay on its net. The
-# cell is sized up while hold misses and down while setup at the pin does.
-set hold_cells {
-  sky130_fd_sc_hd__clkdlybuf4s15_1
-  sky130_fd_sc_hd__clkdlybuf4s25_1
-  sky130_fd_sc_hd__clkdlybuf4s50_1
+# chain steps up while hold misses and down while setup at the pin does.
+#
+# Delay steps, each a chain of cells (ff delays about 0.10, 0.14, 0.29,
+# 0.35, 0.43 and 0.58 ns; ss about 2.5 times that)
+set hold_steps {
+  {sky130_fd_sc_hd__clkdlybuf4s15_1}
+  {sky130_fd_sc_hd__clkdlybuf4s25_1}
+  {sky130_fd_sc_hd__clkdlybuf4s50_1}
+  {sky130_fd_sc_hd__dlygate4sd3_1}
+  {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1}
+  {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s50_1}
+}
+
+# Sets the chain ahead of a held pair input to the masters given: cells are
+# added at its end or taken off, then each is given its master. Returns the
+# chain's cells.
+proc set_chain {cells input masters} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set pair [$input getInst]
+  while {[llength $cells] < [llength $masters]} {
+    set last [lindex $cells end]
+    set out [[$last findITerm X] getNet]
+    set name eco_hold_[incr ::eco_hold_count]
+    set master [$db findMaster [lindex $masters [llength $cells]]]
+    set cell [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_out]
+    $pair setDoNotTouch 0
+    $out setDoNotTouch 0
+    $input disconnect
+    [$cell findITerm A] connect $out
+    [$cell findITerm X] connect $net
+    $input connect $net
+    $pair setDoNotTouch 1
+    $out setDoNotTouch 1
+    $net setDoNotTouch 1
+    lassign [$last getLocation] x y
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    lappend cells $cell
+  }
+  while {[llength $cells] > [llength $masters]} {
+    set last [lindex $cells end]
+    set in_net [[$last findITerm A] getNet]
+    set out [[$last findITerm X] getNet]
+    $pair setDoNotTouch 0
+    $in_net setDoNotTouch 0
+    $input disconnect
+    odb::dbInst_destroy $last
+    odb::dbNet_destroy $out
+    $input connect $in_net
+    $pair setDoNotTouch 1
+    $in_net setDoNotTouch 1
+    set cells [lrange $cells 0 end-1]
+  }
+  foreach cell $cells master $masters {
+    if {[[$cell getMaster] getName] ne $master} { $cell swapMaster [$db findMaster $master] }
+  }
+  return $cells
 }
 log_cmd repair_timing -setup -setup_margin 0.05 -verbose
 
@@ -164,7 +218,7 @@ foreach path [find_timing_paths -path_delay min -group_path_count 400 -slack_max
   set flop_net [$input getNet]
   lassign [[$first getInst] getLocation] x y
   set name eco_hold_[incr ::eco_hold_count]
-  set master [$db findMaster [lindex $hold_cells 0]]
+  set master [$db findMaster [lindex $hold_steps 0 0]]
   set cell [odb::dbInst_create $block $master $name]
   set out [odb::dbNet_create $block ${name}_out]
   set pair [$first getInst]
@@ -179,26 +233,25 @@ foreach path [find_timing_paths -path_delay min -group_path_count 400 -slack_max
   $out setDoNotTouch 1
   $cell setLocation [expr {$x - [$master getWidth]}] $y
   $cell setPlacementStatus PLACED
-  dict set sram_delays $pin_name [list $cell 0]
+  dict set sram_delays $pin_name [list [list $cell] 0 $input]
 }
-set ::eco_hold_count [dict size $sram_delays]
 utl::report "SRAM pins with a hold delay cell: [dict size $sram_delays]"
-for {set round 0} {$round < 3 && [dict size $sram_delays]} {incr round} {
+for {set round 0} {$round < 6 && [dict size $sram_delays]} {incr round} {
   if {$::spefs eq "estimate"} { estimate_parasitics -placement }
   set changed 0
   dict for {pin_name entry} $sram_delays {
-    lassign $entry cell index
+    lassign $entry cells index input
     set hold [sram_pin_slack $pin_name min]
     set setup [sram_pin_slack $pin_name max]
-    if {$hold < 0.05 && $setup > 0.5 && $index < [llength $hold_cells] - 1} {
+    if {$hold < 0.05 && $setup > 0.5 && $index < [llength $hold_steps] - 1} {
       incr index
     } elseif {$setup < 0.05 && $index > 0} {
       incr index -1
     } else {
       continue
     }
-    $cell swapMaster [$db findMaster [lindex $hold_cells $index]]
-    dict set sram_delays $pin_name [list $cell $index]
+    set cells [set_chain $cells $input [lindex $hold_steps $index]]
+    dict set sram_delays $pin_name [list $cells $index $input]
     incr changed
   }
   utl::report "SRAM hold cells, round $round: $changed resized"
