@@ -103,7 +103,8 @@ foreach net [$block getNets] {
 }
 utl::report "Snapshot: [dict size $before_inst] instances, [dict size $before_net] signal nets"
 
-set trial [expr {[info exists ::env(ECO_STOP_AFTER)] && $::env(ECO_STOP_AFTER) eq "edit"}]
+set stop_after [expr {[info exists ::env(ECO_STOP_AFTER)] ? $::env(ECO_STOP_AFTER) : ""}]
+set trial [expr {$stop_after eq "edit"}]
 log_cmd remove_fillers
 source $::env(FASTROUTE_TCL)
 source $::env(SMG_SCRIPTS)/grt_pre.tcl
@@ -315,6 +316,10 @@ utl::report "Nets to route again: $changed"
 
 log_cmd global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 log_cmd write_db $results/eco_2_grt.odb
+if {$stop_after eq "grt"} {
+  utl::report "ECO stopped after global routing (ECO_STOP_AFTER = grt)"
+  exit
+}
 
 set drt_args [list -output_drc $reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
 log_cmd detailed_route {*}$drt_args
