@@ -1,21 +1,8 @@
 # ----------------------------------------------------------------------------
 # eco.tcl  Timing and electrical ECO on a routed database
 # ----------------------------------------------------------------------------
-# Run by 'make eco' in a flow variant of its own. It reads the routed and
-# filled database of the variant ECO_BASE, the sign-off run's extracted
-# parasitics of that database (ss for the slow corner, ff for the fast), and
-# the flow SDC with the tree built. It then
-#   1. moves port registers whose clock arrival lies far from their clock's
-#      mean onto a nearby leaf net nearer that mean (ECO_PORT_SKEW),
-#   2. repairs slew, capacitance and fanout (repair_design),
-#   3. repairs setup and then hold, where the hold misses at SRAM pins may
-#      also buffer the flop-to-driver net that the floorplan holds,
-#   4. legalizes the new and resized cells with every other cell locked,
-#   5. routes again only the nets whose pins changed or moved (incremental
-#      global routing, then detailed routing), repairs antennas and fills.
-# It writes a database after the edits (eco_1_edit.odb), after global
-# routing (eco_2_grt.odb), and as 6_1_fill.odb with its SDC, from which
-# 'make do-6_report do-gds' in the same variant makes 6_final.odb and the GDS.
+# The sign-off run's extracted parasitics of the base database stand in for
+# the flow's estimates; nets that the edits change are estimated.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl

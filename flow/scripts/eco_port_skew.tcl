@@ -1,21 +1,11 @@
 # ----------------------------------------------------------------------------
 # eco_port_skew.tcl  Port registers' clock arrival toward their clock's mean
 # ----------------------------------------------------------------------------
-# Sourced by eco.tcl with the routed database, the flow SDC and the
-# parasitics loaded. The port budgets count from the mean clock arrival of
-# each clock's registers, so the registers on port paths must arrive within
-# 0.5 ns of that mean at every corner (Pamba-SMG Specification, section 10).
-# The slow corner spreads the most, so it is balanced here, toward a window
-# of ECO_SKEW_WINDOW (0.3 ns) either side.
-#
-# The port registers outside the window are grouped by 80 um squares, late
-# and early apart. Each group gets a clkbuf_8 (over 16 registers a clkbuf_16)
-# of its own at its centre, fed from the net of its ungated tree within
-# ECO_SKEW_RADIUS um, and through delay cells, whose arrival comes nearest
-# the mean. Registers behind a clock gate are left on it. Each round measures
-# again and corrects the assumed driver delay by the last round's median
-# miss. On run P13's tree (placement parasitics) four rounds took the worst
-# port register from 1.28 ns to 0.33 ns off the mean at ss.
+# The port budgets count from each clock's mean register arrival, and the
+# flow's tree leaves groups of port registers at the die's edges up to 1.3 ns
+# from it. Each group outside the window gets a clock buffer of its own, fed
+# from the tree point whose arrival, through delay cells, comes nearest the
+# mean; every round measures again. Registers behind a clock gate stay there.
 
 set window [expr {[info exists ::env(ECO_SKEW_WINDOW)] ? $::env(ECO_SKEW_WINDOW) : 0.3}]
 set radius [expr {[info exists ::env(ECO_SKEW_RADIUS)] ? $::env(ECO_SKEW_RADIUS) : 500}]
