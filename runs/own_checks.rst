@@ -4,8 +4,8 @@ Own checks on bad inputs
 
 Each of the project's own scripts was run once on an input that must fail,
 and failed. The runs are listed below with the input and what the script
-printed. The databases were those of runs P4 and of a clock-tree trial on
-the P4 placement.
+printed. The databases were those of runs P4 and P13 and of a clock-tree
+trial on the P4 placement.
 
 .. list-table::
    :header-rows: 1
@@ -47,7 +47,21 @@ the P4 placement.
    * - ``scripts/scan_shift_sim.sh``
      - a database that does not exist
      - "missing /nonexistent.odb", 0 passed, 1 failed, exit 1
+   * - ``scripts/scan_shift_sim.sh``
+     - run P13's placed netlist with the SCD input of one chain-3 flop
+       (``u_regs/g_group[5].u_group/entries[206]``) tied low
+     - "chain 3: FAIL, not traced in the netlist", 7 passed, 1 failed, exit 1
+   * - ``scripts/scan_shift_sim.sh``
+     - the same netlist with that flop's SCE tied low, so that the chain still
+       traces and only the shift can show the fault
+     - "chain 3: FAIL, 2465 flops, 45 of 96 bits wrong, first at bit 1",
+       7 passed, 1 failed, exit 1
+   * - ``scripts/xprop_sim.sh``
+     - a copy of the RTL in which ``band_valid`` has no reset
+     - "FAIL band_valid unknown" in all five phases, 50 passed, 5 failed,
+       exit 1
 
-The scan shift simulation has been seen to fail only on a missing input, not
-on a broken chain, and no bad-input run of the four-state run is recorded
-here.
+On the unchanged inputs the same scripts passed: the scan shift simulation
+shifted all 8 chains of run P13's placed netlist (2,465 to 2,692 flops a
+chain) in 345 seconds, and the four-state run of the RTL passed 55 of 55
+samples. The four-state run's netlist mode has not been run on a bad input.
