@@ -41,6 +41,9 @@ trial on the P4 placement.
    * - ``scripts/check_floorplan.py``
      - the P6 placement against a configuration sized at 50% utilization
      - "FAIL core sized at 46% utilization", 1 violation, exit 1
+   * - ``scripts/ir_sources.py``
+     - run P13's synthesized database, which has no supply nets
+     - "no net VDD", exit 1
    * - ``scripts/kit_views.py``
      - a kit folder without the SRAM views
      - "missing ...lib", exit 1

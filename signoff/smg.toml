@@ -83,3 +83,8 @@ reason = "scan chains are stitched after global placement"
 [power]
 mode     = "func"
 workload = "test=workload,seed=1"
+# The chip feeds the met5 straps from the block's west and east edges, and the
+# two straps in the keep-out's band from the west alone (Pamba-SMG
+# Specification, section 9). The lines below are written by scripts/ir_sources.py from p13.
+sources.VDD = [["met5", 1.0, 145.88], ["met5", 3006.785, 145.88], ["met5", 1.0, 325.88], ["met5", 3006.785, 325.88], ["met5", 1.0, 505.88], ["met5", 3006.785, 505.88], ["met5", 1.0, 685.88], ["met5", 3006.785, 685.88], ["met5", 1.0, 865.88], ["met5", 3006.785, 865.88], ["met5", 1.0, 1045.88], ["met5", 3006.785, 1045.88], ["met5", 1.0, 1225.88], ["met5", 3006.785, 1225.88], ["met5", 1.0, 1405.88], ["met5", 3006.785, 1405.88], ["met5", 1.0, 1585.88], ["met5", 3006.785, 1585.88], ["met5", 1.0, 1765.88], ["met5", 3006.785, 1765.88], ["met5", 1.0, 1945.88], ["met5", 3006.785, 1945.88], ["met5", 1.0, 2125.88]]
+sources.VSS = [["met5", 1.0, 55.88], ["met5", 3006.785, 55.88], ["met5", 1.0, 235.88], ["met5", 3006.785, 235.88], ["met5", 1.0, 415.88], ["met5", 3006.785, 415.88], ["met5", 1.0, 595.88], ["met5", 3006.785, 595.88], ["met5", 1.0, 775.88], ["met5", 3006.785, 775.88], ["met5", 1.0, 955.88], ["met5", 3006.785, 955.88], ["met5", 1.0, 1135.88], ["met5", 3006.785, 1135.88], ["met5", 1.0, 1315.88], ["met5", 3006.785, 1315.88], ["met5", 1.0, 1495.88], ["met5", 3006.785, 1495.88], ["met5", 1.0, 1675.88], ["met5", 3006.785, 1675.88], ["met5", 1.0, 1855.88], ["met5", 3006.785, 1855.88], ["met5", 1.0, 2035.88]]
