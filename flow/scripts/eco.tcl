@@ -79,6 +79,10 @@ proc net_key {net} {
   return [lsort $pins]
 }
 
+set stop_after [expr {[info exists ::env(ECO_STOP_AFTER)] ? $::env(ECO_STOP_AFTER) : ""}]
+set trial [expr {$stop_after eq "edit"}]
+log_cmd remove_fillers
+
 set before_inst {}
 foreach inst [$block getInsts] {
   dict set before_inst [$inst getName] [list [inst_key $inst] [$inst getPlacementStatus]]
@@ -90,9 +94,6 @@ foreach net [$block getNets] {
 }
 utl::report "Snapshot: [dict size $before_inst] instances, [dict size $before_net] signal nets"
 
-set stop_after [expr {[info exists ::env(ECO_STOP_AFTER)] ? $::env(ECO_STOP_AFTER) : ""}]
-set trial [expr {$stop_after eq "edit"}]
-log_cmd remove_fillers
 source $::env(FASTROUTE_TCL)
 source $::env(SMG_SCRIPTS)/grt_pre.tcl
 if {!$trial} { log_cmd global_route -start_incremental }
