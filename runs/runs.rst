@@ -176,3 +176,27 @@ utilization.
      - 0 (router)
      - 46.0% (50.0% placed)
      - :doc:`p10_table_array`
+   * - P13
+     - P12a's RTL and flow again from a clean build, shift-mode reset
+       bound of 25 ns
+     - GDS and a full sign-off run (drc, lvs, ir passed)
+     - 100,516
+     - -0.49 (sign-off, ss)
+     - -1.70 (sign-off, ss)
+     - -0.43 (sign-off, ss, SRAM address)
+     - 0
+     - 0 (router), sign-off drc passed
+     - 46.0% (50.0% placed)
+     - :doc:`p13_first_full_pass`
+   * - P13e
+     - routed ECO on P13: port-register clock groups, SRAM address hold
+       chains, repair with sign-off parasitics
+     - GDS and a full sign-off run
+     - P13's and 202 cells, 136 resized
+     - P13E_SETUP
+     - P13E_TNS
+     - P13E_HOLD
+     - 0 (793 nets routed again)
+     - 0 (router), P13E_DRC
+     - 46.0%
+     - :doc:`p13_first_full_pass`

@@ -108,7 +108,14 @@ if {[info exists ::env(ECO_PORT_SKEW)] && $::env(ECO_PORT_SKEW)} {
 # ----------------------------------------------------------------------------
 # 2. Slew, capacitance and fanout
 # ----------------------------------------------------------------------------
+# The resizer finds long wires only on estimated parasitics: with the
+# extracted ones alone it left a 296 fF address wire at 3.1 ns of slew (run
+# P13e). With ECO_DESIGN_ESTIMATE the repair runs on placement estimates and
+# the extracted parasitics are read again for the timing repair.
+set design_estimate [expr {[info exists ::env(ECO_DESIGN_ESTIMATE)] && $::env(ECO_DESIGN_ESTIMATE)}]
+if {$design_estimate} { log_cmd estimate_parasitics -placement }
 log_cmd repair_design -verbose -slew_margin 10 -cap_margin 10
+if {$design_estimate && $::spefs ne "estimate"} { read_parasitics }
 report_state after_design
 
 # ----------------------------------------------------------------------------
