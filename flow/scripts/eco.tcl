@@ -101,6 +101,14 @@ if {!$trial} { log_cmd global_route -start_incremental }
 # ----------------------------------------------------------------------------
 # 1. Port register clock arrival
 # ----------------------------------------------------------------------------
+# The resizer finds long wires, and the new clock nets get their wire, only
+# on estimated parasitics: with the extracted ones alone the new nets count
+# no wire, and run P13e left a 296 fF address wire at 3.1 ns of slew and its
+# new clock groups up to 0.97 ns off the mean. With ECO_DESIGN_ESTIMATE the
+# clock groups and the slew repair run on placement estimates, and the
+# extracted parasitics are read again for the timing repair.
+set design_estimate [expr {[info exists ::env(ECO_DESIGN_ESTIMATE)] && $::env(ECO_DESIGN_ESTIMATE)}]
+if {$design_estimate} { log_cmd estimate_parasitics -placement }
 if {[info exists ::env(ECO_PORT_SKEW)] && $::env(ECO_PORT_SKEW)} {
   source $::env(SMG_SCRIPTS)/eco_port_skew.tcl
 }
@@ -108,14 +116,12 @@ if {[info exists ::env(ECO_PORT_SKEW)] && $::env(ECO_PORT_SKEW)} {
 # ----------------------------------------------------------------------------
 # 2. Slew, capacitance and fanout
 # ----------------------------------------------------------------------------
-# The resizer finds long wires only on estimated parasitics: with the
-# extracted ones alone it left a 296 fF address wire at 3.1 ns of slew (run
-# P13e). With ECO_DESIGN_ESTIMATE the repair runs on placement estimates and
-# the extracted parasitics are read again for the timing repair.
-set design_estimate [expr {[info exists ::env(ECO_DESIGN_ESTIMATE)] && $::env(ECO_DESIGN_ESTIMATE)}]
 if {$design_estimate} { log_cmd estimate_parasitics -placement }
 log_cmd repair_design -verbose -slew_margin 10 -cap_margin 10
-if {$design_estimate && $::spefs ne "estimate"} { read_parasitics }
+if {$design_estimate && $::spefs ne "estimate" && [catch read_parasitics message]} {
+  utl::warn FLW 952 "extracted parasitics not read again ($message), placement estimates stay"
+  log_cmd estimate_parasitics -placement
+}
 report_state after_design
 
 # ----------------------------------------------------------------------------

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 # The port budgets count from each clock's mean register arrival, and the
 # flow's tree leaves groups of port registers at the die's edges up to 1.3 ns
-# from it. Each group outside the window gets a clock buffer of its own, fed
+# from it. Each group outside the window gets a clkbuf_16 of its own, fed
 # from the tree point whose arrival, through delay cells, comes nearest the
 # mean; every round measures again. Registers behind a clock gate stay there.
 
@@ -113,7 +113,7 @@ set chains {
   {sky130_fd_sc_hd__clkdlybuf4s50_2}                                 0.88
   {sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s15_1} 1.25
 }
-set driver_delay 0.25
+set driver_delay 0.20
 
 # Every net of the two ungated trees, from the ports through buffers and
 # inverters, with its driver's place and the upright arrival at its driver
@@ -204,9 +204,9 @@ for {set round 0} {$round < 4} {incr round} {
     # registers behind a clock gate stay on its tree
     if {[clock_branch $net] ne $clock} continue
     incr outside
-    # groups: registers late or early alike within one 80 um square
+    # groups: registers late or early alike within one 60 um square
     lassign [$inst getLocation] x y
-    set key [list $clock [expr {$gap > 0}] [expr {$x / (80 * $dbu)}] [expr {$y / (80 * $dbu)}]]
+    set key [list $clock [expr {$gap > 0}] [expr {$x / (60 * $dbu)}] [expr {$y / (60 * $dbu)}]]
     dict lappend groups $key [list $inst $clock $gap]
   }
   # The new drivers of the last round against their aim: the median miss
@@ -275,7 +275,7 @@ for {set round 0} {$round < 4} {incr round} {
     dict incr ::skew_used [$snet getName]
     set feed $snet
     foreach cell $chain { set feed [skew_cell $cell $gx $gy $feed] }
-    set out [skew_cell [expr {[llength $members] > 16 ? "sky130_fd_sc_hd__clkbuf_16" : "sky130_fd_sc_hd__clkbuf_8"}] $gx $gy $feed]
+    set out [skew_cell sky130_fd_sc_hd__clkbuf_16 $gx $gy $feed]
     foreach member $members { [[lindex $member 0] findITerm CLK] connect $out }
     dict set ::skew_aims [$out getName] [expr {$best_off * $best_sign}]
     incr skew_groups
@@ -284,6 +284,6 @@ for {set round 0} {$round < 4} {incr round} {
       [expr {$best_off * ($best_sign)}]]
   }
   global_connect
-  if {$::spefs eq "estimate"} { estimate_parasitics -placement }
+  if {$::spefs eq "estimate" || $::design_estimate} { estimate_parasitics -placement }
 }
 utl::report "Port skew: $skew_groups groups moved to new drivers, [llength $::skew_cells] cells added"
