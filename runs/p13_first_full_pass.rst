@@ -121,7 +121,93 @@ trial stopped at the largest single cell with -0.16 ns left at ff; with
 two-cell chains the trial ended at hold +0.050 ns and setup +0.158 ns
 (placement parasitics) after all the ECO's edits.
 
-6 Detailed routing, sign-off and the ECO
-========================================
+6 Detailed routing and sign-off of P13
+======================================
 
-To be completed from the runs that follow.
+Detailed routing (12 threads) took 1 hour 17 minutes and ended with no
+violation and no antenna left. The full sign-off run (``signoff run
+signoff/smg.toml -D variant=p13 -j 10 --record``) took 45 minutes, most of it
+DRC. It passed 22 checks, DRC, LVS, routing, antennas, grid and IR drop among
+them, and left the misses below. Its verdict was FAIL only because rows for
+drc, lvs, ir and record still stood in ``signoff/pending`` although those
+checks passed; the rows were removed.
+
+.. code-block:: text
+
+   fail setup/func/ss_100C_1v60: -0.48816 ns (at least 0), u_engine.u_gram/g_lane[0].u_lane/copy_index[0]$_DFF_P_/Q to u_engine.u_gram/g_lane[0].u_lane/s1_a_im[2]$_SDFF_PP0_/D; 4 of 46440 endpoints miss
+   fail hold/func/ss_100C_1v60: -0.42851 ns (at least 0), u_weight_mem1/addr1_q[1]$_DFF_P_/Q to u_weight_mem1/u_macro/addr1[1]; 3 of 46438 endpoints miss
+   fail port_skew/func/ss_100C_1v60/core_clk: 1.0158 ns (at most 0.5), u_chan_bank3/csb0_q$_DFF_P_/CLK at 6.03, mean 5.014; 395 of 627 port registers over
+   fail slew/func/ss_100C_1v60: 699 pins over; worst u_engine.u_gram/_16420_/Y 3.095 ns (at most 1.498)
+
+The shift-mode reset paths that P12a missed (setup -1.32 ns and recovery
+-1.03 ns against a 10 ns bound) passed under the 25 ns bound. The IR check of
+this run fed each met5 strap along its whole length, as R11 of the design
+review warns against, so the sources were set to the strap ends for the next
+run (``scripts/ir_sources.py``).
+
+7 Run P13e, the routed ECO
+==========================
+
+``make eco FLOW_VARIANT=p13e ECO_BASE=p13`` read P13's final database with
+the sign-off run's SPEF for ss and ff. The port-register groups came within
+0.28 ns of the mean in one round (38 groups, 72 cells), the SRAM address
+chains cleared hold, and the repairs ended at setup +0.089 ns and hold
++0.030 ns in the ECO's own timing. 202 cells were added and 136 resized, and
+793 nets were routed again, clean after three antenna rounds. The whole ECO
+with the final report and GDS took 50 minutes.
+
+The sign-off run of P13e (with IR fed at the strap ends) is compared with
+P13's below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - P13
+     - P13e
+   * - Setup, worst over modes and corners (ns)
+     - -0.49 (4 endpoints)
+     - +0.10
+   * - Hold, worst (ns)
+     - -0.43 (3 endpoints)
+     - +0.02
+   * - core_clk port-register skew at ss (ns), registers over 0.5 ns
+     - 1.02, 395 of 627
+     - 0.97, 136 of 627
+   * - Clock-pin slew at tt (ps)
+     - met
+     - 197 on 148 pins
+   * - Slew and capacitance misses at ss
+     - 699 and 60
+     - 218 and 6
+   * - DRC, LVS, routing, antennas
+     - clean
+     - clean
+   * - IR drop
+     - passed (straps fed along their length)
+     - passed (fed at the strap ends)
+   * - Power on the workload (mW)
+     - 171.2
+     - 171.9
+
+Two of the ECO's estimates were wrong at sign-off. The new clock nets had no
+parasitics in the ECO's timing (the resizer fell back to wire-load models,
+EST-0027), so the groups aimed at the mean came out up to 0.97 ns off it, and
+their clkbuf_8 drivers, with their wire, reached 197 ps of clock slew at tt.
+And the resizer found no long wire on extracted parasitics alone, so the
+worst slew, a 296 fF address wire from the Gram unit to the response memory
+(``u_engine.u_gram/_16420_``, 3.1 ns), stayed. The verdict was FAIL: slack
+passed with its pending row still standing, and clocks failed unlisted. The
+project's own clock report found axi_clk's mean latency 213 ps after
+core_clk's at ss, against 100 ps.
+
+8 Run P13f
+==========
+
+P13f repeats the ECO on P13 with the clock groups and the slew repair on
+placement estimates (``ECO_DESIGN_ESTIMATE = 1``), a clkbuf_16 for each 60 um
+group, and the extracted parasitics read again for the timing repair. In its
+own timing the groups ended 0.54 ns off the mean at worst after four rounds
+(the correction from a few groups' median overshot), and the repairs ended at
+setup +0.020 ns and hold +0.043 ns. Its sign-off results follow below when
+the run has ended.

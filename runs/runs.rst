@@ -193,10 +193,10 @@ utilization.
        chains, repair with sign-off parasitics
      - GDS and a full sign-off run
      - P13's and 202 cells, 136 resized
-     - P13E_SETUP
-     - P13E_TNS
-     - P13E_HOLD
+     - +0.10 (sign-off, ss)
+     - 0
+     - +0.02 (sign-off, both modes)
      - 0 (793 nets routed again)
-     - 0 (router), P13E_DRC
+     - 0 (router), sign-off drc passed
      - 46.0%
      - :doc:`p13_first_full_pass`

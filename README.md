@@ -8,22 +8,26 @@ into a 31-chip response, and streams the band of the Gram matrix (lag-0 and
 lag-1 blocks, 392 entries) to the joint detector. It is one flat block, `smg`
 (top module `smg_top`), on sky130hd at 85 MHz with eight SRAM macros.
 
-![Routed layout, run P12a](runs/p12a_routed.png)
+![Routed layout after the ECO, run P13e](runs/p13e_routed.png)
 
-**Status: not signed off.** Layout figures below come from run P12a (see
-`runs/runs.rst`), which placed the RTL and flow scripts of commit `64bcc7b`.
-Bench figures come from the bench run on the same commit. Since run P6 the
-register file reads its 9,216-flop entry table through one shared port,
-built from nine groups of eight entries, and the flow fixes those flops in
-an array, one band of rows an entry. The routing probe without clock nets
-then found no overflow in the table (runs P8 to P12), and global routing of
-run P12a, clock tree included, converged with no overflow. P12a was then
-routed in detail with no violation left in the router's DRC and antenna
-checks. Its sign-off run passed gatesim, equivalence, structure, crossings,
-placement, macros, grid, antenna, corners, parasitics, routing, sdc,
-constrained and exceptions, and power in a run of its own. The misses stand
-in `signoff/pending`. DRC, LVS and IR had not finished when the working
-session ended. RTL freeze is not declared.
+**Status: not signed off.** The layout figures come from run P13, which took
+the RTL of commit `64bcc7b` (unchanged since) through the flow scripts of
+commit `7a17a0d` to GDS, and from run P13e, the scripted ECO on P13's routed
+database (`make eco`, scripts of commit `62f836e`). Both were judged by full
+sign-off runs, every check in both modes at all three corners (records in
+`runs/p13_first_full_pass.rst`, verdict lines in `runs/p13_signoff.txt` and
+`runs/p13e_signoff.txt`). P13e passed setup and hold everywhere, DRC, LVS,
+routing, antennas and IR drop. It misses the SRAM pin slew limit and 218 slew
+and 6 capacitance limits at ss, the rtl check, and the core_clk port-register
+window and the typical clock-pin slew, which its own clock groups made worse.
+The open items stand in `signoff/pending`.
+
+**RTL freeze** is declared at commit `64bcc7b`'s RTL: no RTL change has been
+made since, the bench and coverage pass, and equivalence holds from synthesis
+to the final netlist. The rtl check's miss lies between the RTL and synthesis
+(register arrays renamed and equal flops merged), and a trial rewrite did not
+clear it. A later RTL change needs a reason from a report, a review or a
+failing test, recorded with it.
 
 ## Targets and results
 
@@ -32,18 +36,19 @@ session ended. RTL freeze is not declared.
 | Full update | at most 1,100 + 8,100 / lanes = 5,150 cycles | 4,562 cycles | bench test=workload |
 | Single-beam update | at most 180 + 960 / lanes = 660 cycles | 611 cycles | bench test=workload |
 | Gram lanes | 2 to 4, nearest 40,000 cells | 2 | bench, CAPABILITY register |
-| Cells | about 40,000 (estimate), ceiling 80,000 | 100,516 after synthesis (under the check's 1.5 x 80,000, over the ceiling) | P12 synthesis |
-| Starting utilization | 46% | 46.0% (50.0% after placement) | P12a |
-| Setup at placement, ss 1.60 V 100 C, OCV 5%, 0.35 ns uncertainty | WNS no worse than -0.59 ns | WNS +0.28 ns, TNS 0 (ideal clocks) | P12a |
-| Setup at placement, ff -40 C 1.95 V | slack >= 0 | WNS +2.79 ns (ideal clocks) | P12a |
-| Hold at placement, ss and ff | slack >= 0 | +0.47 ns and +0.11 ns (ideal clocks) | P12a |
-| Setup, hold after routing | slack >= 0 | setup -0.49 ns at ss (4 endpoints), hold -0.43 ns at ss and -0.23 ns at ff (3 endpoints at one SRAM read address), sign-off timing with extracted parasitics | P12a |
-| SRAM address and mask pin slew | 0.04 ns (macro Liberty) | 0.05 ns on 139 pins, up to 0.06 ns on 2, 0.07 ns on 32 mask pins | P12a |
-| Die | rectangle about 1.4:1, 200 x 200 um keep-out | 3,000.21 x 2,148.77 um, keep-out clear | P12a |
-| Clock-pin slew | 150 ps at typical | not routed; P7's tree: 133 ps worst at typical (placement parasitics) | P7 |
-| Static IR drop | 3% per rail | not measured | |
-| Spare cells | at least 2% of cell area, no flop over 120 um from a cluster | 2.46%, farthest flop 117.8 um (placed) | P12a |
-| DRC, LVS, antennas | clean | router: 0 DRC, 0 antenna; sign-off antenna check passed; sign-off DRC and LVS not finished | P12a |
+| Cells | about 40,000 (estimate), ceiling 80,000 | 100,516 after synthesis (under the check's 1.5 x 80,000, over the ceiling) | P13 |
+| Starting utilization | 46% | 46.0% (52.1% with macros after routing) | P13, P13e layout report |
+| Setup, ss 1.60 V 100 C, OCV 5% | slack >= 0 | P13: -0.49 ns (4 endpoints); P13e: met in both modes | P13, P13e sign-off |
+| Hold, ss, tt and ff | slack >= 0 | P13: -0.43 ns at one SRAM read address; P13e: met in both modes | P13, P13e sign-off |
+| Port registers' clock arrival | within 0.5 ns of the clock's mean | P13: 1.02 ns at ss (395 of 627); P13e: 0.97 ns (136 of 627) | P13, P13e sign-off |
+| Clock-pin slew | 150 ps at typical | P13: met; P13e: 197 ps on 148 pins behind the ECO's clock groups | P13, P13e sign-off |
+| SRAM address and mask pin slew | 0.04 ns (macro Liberty) | up to 0.047 ns at tt on the mask pins, 0.05 ns at ss | P13e sign-off |
+| Other slew and capacitance | Liberty limits | P13: 699 slew and 60 capacitance misses at ss; P13e: 218 and 6 (worst one address wire, 3.1 ns) | P13, P13e sign-off |
+| Static IR drop | 3% per rail, SRAMs at 3 mW, fed at the met5 strap ends | passed | P13e sign-off |
+| Die | rectangle about 1.4:1, 200 x 200 um keep-out | 3,007.79 x 2,154.18 um (6,479,295 um2), keep-out clear | P13 |
+| Spare cells | at least 2% of cell area, no flop over 120 um from a cluster | 2.19% after routing, farthest flop 118.1 um | P13e layout report |
+| DRC, LVS, antennas | clean | clean | P13 and P13e sign-off |
+| Power | reported | 171 mW on the workload | P13 sign-off |
 
 ## What is closed and what is open
 
@@ -51,69 +56,46 @@ Closed:
 - Specification, interface datasheet, integration notes and review table
   (`doc/`), with the bit-exact Python reference model (`model/`).
 - Full RTL (`rtl/`) and a self-checking testbench (`tb/`): all 12 runs pass
-  on the RTL, with coverage over 90% of lines and branches.
+  on the RTL and on the synthesized and final netlists, with coverage over
+  90% of lines and branches; mutants 28 of 30 and 19 of 20.
 - Proof that a Gram lane's 36-bit accumulator never wraps (`formal/`), and a
   four-state reset run (`scripts/xprop_sim.sh`).
-- Constraints for modes `func` and `shift` (`constraints/`) and the flow
-  through detailed placement on the designed floorplan (`flow/`), with setup
-  met at placement (+0.28 ns at ss, run P12a).
-- The configuration table's routing (review finding L6): one shared read
-  port, nine groups of eight entries and a fixed flop array. The routing
-  probe without clock nets found no overflow in the table (runs P8 to P12).
-- Scan chains (8, by domain), spare-cell clusters and the clock-tree hooks;
-  routing hooks (layer adjustments, antenna repair with margin, tie-cell
-  padding); `make signoff` with the project's own scripts (scan shift
-  simulation, four-state run, layout and spare report, clock report, hand-off
-  views). The scan shift simulation passed through all 8 chains of run P6's
-  placed netlist. Bad-input runs of the own scripts are listed in
-  runs/own_checks.rst.
+- Constraints for modes `func` and `shift` (`constraints/`), the flow to GDS
+  (`flow/`) and a scripted ECO on the routed database (`make eco`).
+- Scan (8 chains by domain, shifted through in simulation on P13e's final
+  netlist), spare clusters (map in `runs/p13_spare_map.csv`), the clock tree,
+  the power grid and the IR feed points (`scripts/ir_sources.py`).
+- Sign-off of P13e: lock, design, size, bench, coverage, mutants, gatesim,
+  equiv, structure, crossings, placement, macros, grid, routing, antenna,
+  power, ir, drc, lvs, corners, parasitics, slack, sdc, constrained,
+  exceptions and goals passed.
+- The project's own scripts on P13e: scan shift simulation (8 of 8 chains),
+  four-state run, layout and spare report, floorplan and scan check, hand-off
+  views. Each was seen to fail on a bad input (`runs/own_checks.rst`).
 
-Open items are listed in `signoff/pending` with their figures. The main ones:
-- Routing. Run P12a was routed (global routing with no overflow, detailed
-  routing with the router's DRC and antenna checks clean). Its sign-off run
-  left setup -0.49 ns (4 endpoints in a Gram lane), hold -0.43 ns at one
-  weight-memory read address, 699 slew and 60 capacitance misses at ss
-  (worst on Gram nets), the rtl register check (not yet diagnosed), and
-  core_clk port-register skew of 1.02 ns at ss against 0.5 ns. Power
-  passed once its workload key was corrected. DRC, LVS and IR had not
-  finished. The hand-off views, the own scripts on the routed database and
-  RTL freeze are still open.
-- After P12a's tree, setup was -0.006 ns on one endpoint and hold -0.49 ns
-  at a weight memory's read address, and the tree's slew passes left
-  0.28 ns at ss against their 0.20 ns target.
-- Clock tree (placement parasitics): held to 200 ps at ss, P7's tree met
-  150 ps at the typical corner on every clock pin (worst 133 ps), with
-  axi_clk 90 ps from core_clk, but skew of 1.5 ns (core_clk) and 1.6 ns
-  (axi_clk) at ss on P7's spread placement; P6's tree had 0.64 and 0.37 ns.
-  In run P8, with the flat table, the tree's 72 gated entry clocks each
-  spanned the whole table and overflowed global routing (98,627).
-- The SRAM address and mask pin slew limit of 0.04 ns, missed after three
-  driver designs (runs P1, P3 and P5): 0.05 ns, and 0.07 ns on the mask pins
-  that share one flop per memory (run P12a).
-- SRAM pin drivers: 40 of 344 lie beyond 15 um of their pin in run P12a (up
-  to 24.2 um).
-- The cell count, 100,516 after synthesis (run P12), is over the
-  80,000-cell ceiling (under the check's 1.5 times that) and two and a half
-  times the estimate.
-- Three mutants survive in the overall draw (28 of 30 caught, one set aside
-  by the tool) and one in control logic (19 of 20). Each is argued
-  equivalent: a channel-ingest beat counter that only moves the address of
-  a disabled bank, a response-memory mask pin that is all ones on every
-  write, and the sequencer's scrambling-word capture inverted, which takes
-  the word one core cycle earlier, after the channel block's last beat,
-  where the interface specification leaves either value free (section 8).
-- The multiplier's carry-save form was compared with the earlier one by
-  simulation over 50 million operand sets, not by a formal equivalence proof;
-  the lane proof covers one lane and not the rounding after the accumulator.
-- The four-state run applies both resets together from power-up only.
-- CI took 104 minutes on commit 64bcc7b, the last commit that changes code
-  or flow scripts (aim 20, limit 180): the flow to placement takes about an
-  hour, and the lane's term-count proof (PDR) ran about 100 minutes beside it
-  under load.
-- The weight stream stalls while a single-beam block waits for its grant
-  (interface specification, section 8).
-- The throughput estimate was for 3 lanes; 2 lanes were chosen because the
-  design is about twice the 40,000-cell estimate (specification, unit table).
+Open (each in `signoff/pending` or below, with its figure):
+- Electrical: the SRAM address and mask pins stay over their 0.04 ns slew
+  limit after three driver designs; 218 slew and 6 capacitance misses at ss,
+  the worst a 296 fF address wire that the resizer left on extracted
+  parasitics alone. A second ECO round (run P13f) repairs slew on placement
+  estimates.
+- Clocks: the ECO's port-register clock groups brought the worst register
+  from 1.02 to 0.97 ns off the mean at sign-off, not within 0.5 ns, and their
+  clkbuf_8 drivers raised the clock-pin slew to 197 ps at tt. In the ECO's own
+  timing the groups had no wire, so they met their aim (0.28 ns) only there.
+- The rtl check: 1,620 registers and the 24 SRAM mask inputs, from synthesis
+  (see above).
+- The clock report (`make clock-report`) finds axi_clk's mean latency 213 ps
+  after core_clk's at ss on P13e, against 100 ps; the flow's tree estimate
+  had 87 ps. It passes at ff.
+- SRAM pin drivers: 40 of 344 lie beyond 15 um of their pin.
+- The cell count, 100,516 after synthesis, is over the 80,000-cell ceiling
+  and two and a half times the estimate.
+- Surviving mutants (three overall, one in control logic), each argued
+  equivalent in the bench record; the multiplier's carry-save form is compared
+  by simulation only; the four-state run applies both resets together from
+  power-up only.
+- CI took 67 minutes on commit `a1206cf` (limit 180, aim 20).
 
 ## Use
 
