@@ -153,7 +153,7 @@ the sign-off run's SPEF for ss and ff. The port-register groups came within
 0.28 ns of the mean in one round (38 groups, 72 cells), the SRAM address
 chains cleared hold, and the repairs ended at setup +0.089 ns and hold
 +0.030 ns in the ECO's own timing. 202 cells were added and 136 resized, and
-793 nets were routed again, clean after three antenna rounds. The whole ECO
+793 nets were routed again, clean after its antenna repair rounds. The whole ECO
 with the final report and GDS took 50 minutes.
 
 The sign-off run of P13e (with IR fed at the strap ends) is compared with
