@@ -39,16 +39,17 @@ Pamba-SMG Specification, section 12.
        on the port 1 side. Bank column in alternating R0 and MX with channels of
        about 40 um at the ends and 85 um between banks.
      - flow: floorplan and scan check in CI (macro orientations and bank
-       channels), passed on runs P5 and P6. The sign-off grid check and LVS
-       need a routed run and have not been made.
+       channels), passed on runs P5, P6 and P13. Sign-off grid check and LVS
+       passed on the routed runs P13 and P13e.
    * - R2
      - ``axi_clk`` at 23.529 ns against a core period of 11.764 ns left STA no
        common period and a 0.001 ns setup window on every crossing.
      - critical
      - ``axi_clk`` is exactly 23.528 ns in every constraint and limit.
      - flow: the sign-off constraint checks (sdc, constrained, exceptions)
-       of the early run on run P6's placement passed with the 23.528 ns
-       clock. Sign-off timing needs a routed run.
+       passed with the 23.528 ns clock on run P6's placement and on the
+       routed runs P13 and P13e. Sign-off timing of P13e met setup and hold
+       in both modes at all three corners.
    * - R3
      - At full scale a lag-0 term reaches 2^31, so 31 terms (6.66e10) wrap the
        36-bit accumulator (3.44e10) and the diagonal turns negative without
@@ -112,8 +113,9 @@ Pamba-SMG Specification, section 12.
        spare flops near the sequencer and Gram rounding hang on ungated
        ``core_clk`` leaves.
      - bench: test=status (every counter and flag, events in both core
-       phases). The B1 netlist run and the spare-cell check are not yet
-       written.
+       phases). The layout report checks the spares on P13e (2.19% of the
+       cell area, farthest flop 118.1 um). The B1 netlist run is not yet
+       made.
    * - R9
      - The plan listed the SRAM address and mask pins' 0.04 ns slew limit as
        unmeetable, although a ``clkinv_8`` into the 6.9 fF pin gives about
@@ -122,10 +124,10 @@ Pamba-SMG Specification, section 12.
      - Each of the 172 limited pins gets its own inverter pair close to the
        pin. An exception only where a run shows the limit cannot be met. The
        pair was revised after the first layout run (L2).
-     - flow: floorplan and scan check (pair present; 27 of 344 beyond 15 um
-       in run P6, listed as pending). Placed slew at ss in runs P5 and P6:
-       0.05 ns, and 0.07 ns on the mask pins, against 0.04 ns (pending). No
-       SRAM pin is excepted.
+     - flow: floorplan and scan check (pair present; 40 of 344 beyond 15 um
+       in runs P12a and P13, listed as pending). Sign-off slew of run P13e:
+       0.05 ns at ss and up to 0.047 ns at tt on the mask pins, against
+       0.04 ns (pending). No SRAM pin is excepted.
    * - R10
      - Eight chains, each within one clock domain, cannot be balanced within 5%
        when the AXI domain holds about 56% of the flops.
@@ -133,8 +135,9 @@ Pamba-SMG Specification, section 12.
      - The balance target is dropped. Chains are split in proportion to the flop
        counts, and the longest sets the shift time.
      - flow: floorplan and scan check in CI (chains by domain, flop shares).
-       Scan shift simulation through all 8 chains of run P6's placed
-       netlist (2,464 to 2,656 flops a chain, each shifted out exactly).
+       Scan shift simulation through all 8 chains of run P13e's final
+       netlist (2,465 to 2,692 flops a chain, each shifted out exactly), and
+       a cut chain seen to fail.
    * - R11
      - With every met5 strap as an ideal source, the analysis saw none of the
        drop along met5, although the chip feeds met5 only from the block's
@@ -142,8 +145,9 @@ Pamba-SMG Specification, section 12.
      - major
      - The IR sources are the west and east ends of each met5 strap, and the
        band's straps are fed from the west alone.
-     - flow: sign-off IR analysis with those sources, SRAMs at 3 mW. It
-       needs a routed run and has not been made.
+     - flow: sign-off IR analysis of run P13e with those sources (23 feed
+       points a rail, written by ``scripts/ir_sources.py``), SRAMs at 3 mW:
+       passed. Run P13's analysis had fed the straps along their length.
    * - R12
      - Band beats carried two entries and the index of the first. The changed
        entries of a single-beam update are not adjacent, so the second entry of
