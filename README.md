@@ -115,11 +115,19 @@ with `sky130_fd_sc_hd` and `sky130_sram_macros` under `PDK_ROOT`.
 | `make kit` | the run-time SRAM views that the flow reads |
 | `make place` | synthesis, floorplan and placement under `build/flow` |
 | `make cts`, `make route`, `make finish` | the clock tree, routing, and fill with GDS |
-| `make signoff` | the flow to GDS, `signoff run` and every own script |
+| `make signoff` | the flow to GDS (unless the variant has its final database), `signoff run` and every own script |
+| `make eco ECO_BASE=V FLOW_VARIANT=E` | the ECO on variant V's routed database with the parasitics of V's sign-off run (`ECO_SPEF_DIR`), written as variant E to GDS |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC under `build/handoff` |
 | `make check-floorplan` | the placed design against the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
 | `make picture` | the layout picture of a stage for `runs/` |
+
+The layout of run P13e is rebuilt by `make signoff FLOW_VARIANT=p13
+SIGNOFF_OUT=build/signoff/p13`, then `make eco ECO_BASE=p13 FLOW_VARIANT=p13e
+ECO_SPEF_DIR=build/signoff/p13/parasitics` and `make signoff
+FLOW_VARIANT=p13e SIGNOFF_OUT=build/signoff/p13e SIGNOFF_FLAGS=--record`.
+`scripts/ir_sources.py` writes the IR feed points of `signoff/smg.toml` from a
+final database.
 
 `build/` holds every product of the flow and of the checks and is never
 committed.
