@@ -124,7 +124,7 @@ with `sky130_fd_sc_hd` and `sky130_sram_macros` under `PDK_ROOT`.
 
 The layout of run P13e is rebuilt by `make signoff FLOW_VARIANT=p13
 SIGNOFF_OUT=build/signoff/p13`, then `make eco ECO_BASE=p13 FLOW_VARIANT=p13e
-ECO_SPEF_DIR=build/signoff/p13/parasitics` and `make signoff
+ECO_SPEF_DIR=$PWD/build/signoff/p13/parasitics` (an absolute path) and `make signoff
 FLOW_VARIANT=p13e SIGNOFF_OUT=build/signoff/p13e SIGNOFF_FLAGS=--record`.
 `scripts/ir_sources.py` writes the IR feed points of `signoff/smg.toml` from a
 final database.
