@@ -209,5 +209,39 @@ placement estimates (``ECO_DESIGN_ESTIMATE = 1``), a clkbuf_16 for each 60 um
 group, and the extracted parasitics read again for the timing repair. In its
 own timing the groups ended 0.54 ns off the mean at worst after four rounds
 (the correction from a few groups' median overshot), and the repairs ended at
-setup +0.020 ns and hold +0.043 ns. Its sign-off results follow below when
-the run has ended.
+setup +0.020 ns and hold +0.043 ns.
+
+Its sign-off run was stopped once the timing and clock checks had ended,
+before drc and lvs, since P13f came out worse than P13e on every open item
+but the clock-pin slew:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - P13e
+     - P13f
+   * - Hold, worst (ns)
+     - +0.02
+     - -0.27 at ss, -0.13 at ff (``u_weight_mem1`` ``addr0[6]``, up to 39
+       endpoints)
+   * - core_clk port-register skew at ss (ns), registers over 0.5 ns
+     - 0.97, 136
+     - 1.26, 138 (``u_weight_ingest`` ``weight_wdata1[12]``)
+   * - Clock-pin slew at tt
+     - 197 ps on 148 pins
+     - met
+   * - Slew and capacitance misses at ss
+     - 218 and 6
+     - 537 and 46
+
+The slew repair on placement estimates did not reach the 296 fF address wire
+either, and its buffers left the write address of a weight memory short of
+hold, where the ECO's own timing (placement estimates for the changed nets)
+saw none. P13e stays the reference layout. The port-register window has now
+been missed by three designs: the flow's tree (1.02 ns), clock groups timed
+on extracted parasitics (0.97 ns) and on placement estimates (1.26 ns). In
+both ECOs the new clock nets were timed on a model that the extraction did
+not bear out, so the next attempt has to measure the groups on extracted
+parasitics inside the loop, or build the leaf balance of the tree so that it
+also pulls late leaves in, rather than patch the routed database.

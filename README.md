@@ -77,12 +77,17 @@ Open (each in `signoff/pending` or below, with its figure):
 - Electrical: the SRAM address and mask pins stay over their 0.04 ns slew
   limit after three driver designs; 218 slew and 6 capacitance misses at ss,
   the worst a 296 fF address wire that the resizer left on extracted
-  parasitics alone. A second ECO round (run P13f) repairs slew on placement
-  estimates.
+  parasitics alone. A second ECO (run P13f), with the slew repair on
+  placement estimates, did not reach that wire either and left 537 misses
+  and a hold miss, so P13e stays the reference.
 - Clocks: the ECO's port-register clock groups brought the worst register
   from 1.02 to 0.97 ns off the mean at sign-off, not within 0.5 ns, and their
   clkbuf_8 drivers raised the clock-pin slew to 197 ps at tt. In the ECO's own
   timing the groups had no wire, so they met their aim (0.28 ns) only there.
+  Timed on placement estimates instead (run P13f) they came out 1.26 ns off.
+  The window stays open after these three designs; the next attempt must
+  measure the groups on extracted parasitics, or change the tree's leaf
+  balance.
 - The rtl check: 1,620 registers and the 24 SRAM mask inputs, from synthesis
   (see above).
 - The clock report (`make clock-report`) finds axi_clk's mean latency 213 ps
