@@ -100,7 +100,11 @@ Open (each in `signoff/pending` or below, with its figure):
   equivalent in the bench record; the multiplier's carry-save form is compared
   by simulation only; the four-state run applies both resets together from
   power-up only.
-- CI took 67 minutes on commit `a1206cf` (limit 180, aim 20).
+- CI passed on commit `cbee19e` in 107 minutes on 3 cores (67 minutes on
+  `a1206cf`; limit 180, aim 20), most of it the lane's term-count proof.
+  The later commits change documents, records and `signoff/pending`; the
+  floorplan check and the early sign-off run were repeated with those and
+  passed.
 
 ## Use
 
