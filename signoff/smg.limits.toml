@@ -1,7 +1,10 @@
 # smg: the specification's limits for the system-matrix generator (one flat level)
 kind = "block"
 kit = "sky130hd"
-cells = 80000                    # twice the 40,000-cell estimate: a ceiling, not a size
+cells = 200000                   # twice the corrected estimate of 100,000 cells: a ceiling, not a size
+# The first synthesis at the fewest Gram lanes (2) gave 100,516 cells against
+# the 40,000-cell estimate; the estimate had left out the 16 x 16 complex
+# multipliers and the Gram copies, so the planned size was corrected.
 
 [limits]
 ir_drop_pct = 3                  # static drop per rail, each SRAM taken as 3 mW
@@ -86,3 +89,14 @@ max = 0
 figure = "beam_update_excess_cycles"
 value = "bench_beam_update_cycles - (180 + 960 / bench_gram_lanes)"
 max = 0
+
+# outline, fixed at RTL freeze: 46% starting utilization, about 1.4:1
+[[goal]]
+figure = "die_area_um2"
+max = 6480000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.35
+max = 1.45
