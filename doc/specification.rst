@@ -34,69 +34,85 @@ single-beam weight block is waiting.
 1.2 Units
 ---------
 
-The units are listed below with their planned sizes and the sizes measured by
-plain Yosys synthesis (synthesis and ABC mapping to the typical Liberty, every
-flop counted as a cell) with ``GRAM_LANES`` = 2.
+The units are listed below with their first size estimates, the sizes
+measured by plain Yosys synthesis (synthesis and ABC mapping to the typical
+Liberty, every flop counted as a cell) and the sizes of the flow's own
+synthesis of run P13 (Booth multipliers, area script, hierarchy kept), all with
+``GRAM_LANES`` = 2. The planned size of the block was corrected at RTL freeze
+to 100,000 cells, the flow's count of run P13 (100,516), and its ceiling is
+200,000. Units below the flow's hierarchy threshold are counted in the top
+level there.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 20 36 14 14
+   :widths: 15 19 30 12 12 12
 
    * - Unit
      - Module
      - Function
-     - Planned cells
-     - Measured cells
+     - First estimate
+     - Plain Yosys
+     - Flow, run P13
    * - Channel ingest
      - ``smg_chest_ingest``
      - side and bank select, write addressing
      - 1,000
      - 195
+     - top level
    * - Weight ingest
      - ``smg_weight_ingest``
      - weight sets, beam buffer, single-beam copy
      - 500
      - 1,224
+     - top level
    * - Beam combiner
      - ``smg_combiner``
      - two complex MACs per cycle, conjugate weights
      - 4,000
      - 13,944
+     - 15,725
    * - Code convolver
      - ``smg_convolver``
      - chip sequence, 31 complex accumulators
      - 4,000
      - 4,862
+     - 8,860
    * - Gram array
      - ``smg_gram``, ``smg_gram_lane``
      - ``GRAM_LANES`` complex MAC lanes, two copy slots, rounding
      - 13,000 (3 lanes)
      - 26,467 (2 lanes)
+     - 36,986
    * - Band streamer
      - ``smg_band_out``
      - staging reads, 64-bit output
      - 1,000
      - 1,418
+     - 2,033
    * - Update sequencer
      - ``smg_sequencer``
      - full and single-beam updates, arbitration, entry capture
      - 1,000
      - 6,256
+     - 1,100
    * - Register file
      - ``smg_regs``, ``smg_entry_group``
      - AXI4-Lite slave, configuration tables (about 9,200 bits), the entry
        table in nine groups of eight entries behind one read port
      - 16,000
      - 17,991
+     - 32,029
    * - Status
      - ``smg_status``
      - core-domain counters and sticky flags
      - in the register file
      - 528
+     - 553
    * - Engine
      - ``smg_engine``
      - groups the combiner, convolver, Gram array and streamer
      - none of its own
+     -
      -
    * - Wrappers
      - ``smg_sram_512x32``, ``smg_sram_256x32``, ``smg_pin_driver``,
@@ -104,9 +120,12 @@ flop counted as a cell) with ``GRAM_LANES`` = 2.
      - macros and their pin drivers, ``sdlclkp`` gates, synchronizers
      - small
      -
+     - 1,356
 
-The whole block comes to about 72,000 cells at 2 lanes and about 82,500 at 3
-lanes, against the estimate of 40,000. The estimate missed the 16 x 16 complex
+In plain Yosys the whole block comes to about 72,000 cells at 2 lanes and
+about 82,500 at 3 lanes, against the first estimate of 40,000, and the flow's
+synthesis of run P13 gives 100,516 with its Booth multipliers and Kogge-Stone
+carry chains. The estimate missed the 16 x 16 complex
 multipliers, which take about 6,000 cells each (four at 2 lanes, two in the
 combiner and one in each Gram lane), and the Gram array's two 31-word copies.
 In that trial the sequencer was larger than planned because capturing an
@@ -290,12 +309,189 @@ therefore gives data in cycle N + 3, held until the next read result, and a
 write requested in cycle N lands in the array in cycle N + 2. Each address and
 mask pin carries a 0.04 ns slew limit in the macro's Liberty, so each is driven
 by its own pair of inverters after the wrapper flop (``smg_pin_driver``), a
-``clkinv_4`` followed by a ``clkinv_8``. The design review estimated about
+``clkinv_4`` followed by a ``clkinv_8`` in the RTL. The flow sizes them up to
+an ``inv_16`` and a ``clkinv_16`` after a four-drive flop (section 3.4). The design review estimated about
 0.033 ns for a ``clkinv_8`` at ss_100C_1v60 into the 6.9 fF pin and a few um of
-wire. The first stage is a ``clkinv_4``, because a ``clkinv_2`` driving the
-20 fF ``clkinv_8`` input gives about a 0.12 ns edge at that corner, which left
-these pins at up to 0.123 ns in the first layout run. A port 1 read and a port 0
-write of the same word in one cycle are never issued.
+wire, but that figure is the cell table's 20 to 80% time. Measured over the
+macro's 10 to 90% it is 0.047 ns, over the limit (section 3.4). The first stage
+is a ``clkinv_4``, because a ``clkinv_2`` driving the 20 fF ``clkinv_8`` input
+gives about a 0.12 ns edge at that corner, which left these pins at up to
+0.123 ns in the first layout run. A port 1 read and a port 0 write of the same
+word in one cycle are never issued.
+
+3.4 Address and mask pin slew
+-----------------------------
+
+The macro's Liberty measures slew between 10% and 90% of the supply, and the
+sky130hd tables between 20% and 80%. The timer converts a driver's table slew
+by 0.8 / 0.6 at the macro pin, so the 0.04 ns limit is 0.030 ns in the cells'
+own terms. The pin load is the 6.89 fF pin capacitance plus the wire to a driver
+just outside the 5 um halo, taken as 6 um of met1 at 0.172 fF/um (the
+platform's setRC, 7.92 fF in all). The figures below were computed by
+``scripts/pin_slew_table.py`` from the ss_100C_1v60 and tt_025C_1v80 tables,
+interpolated as the timer does, for the sdfxtp_1 wrapper flop clocked by a
+0.15 ns edge, 10 um from the first stage and 3 um between stages. The table
+gives the slew at the pin in ns (10 to 90%) for each strong last stage, fed by
+an ideal 0.01 ns edge, by the present ``clkinv_4``, and by the best chain of up
+to two stages of any size found between the flop and it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Last stage
+     - ss, ideal edge
+     - ss, after ``clkinv_4``
+     - ss, best chain
+     - tt, ideal edge
+     - tt, after ``clkinv_4``
+     - tt, best chain
+   * - ``clkinv_8``
+     - 0.039
+     - 0.047
+     - 0.039
+     - 0.024
+     - 0.031
+     - 0.024
+   * - ``clkinv_16``
+     - 0.033
+     - 0.057
+     - 0.036
+     - 0.021
+     - 0.036
+     - 0.024
+   * - ``inv_8``
+     - 0.048
+     - 0.053
+     - 0.048
+     - 0.030
+     - 0.035
+     - 0.030
+   * - ``inv_12``
+     - 0.044
+     - 0.055
+     - 0.044
+     - 0.027
+     - 0.036
+     - 0.028
+   * - ``inv_16``
+     - 0.042
+     - 0.059
+     - 0.042
+     - 0.027
+     - 0.038
+     - 0.027
+   * - ``bufinv_8``
+     - 0.069
+     - 0.069
+     - 0.069
+     - 0.042
+     - 0.042
+     - 0.042
+   * - ``bufinv_16``
+     - 0.066
+     - 0.066
+     - 0.066
+     - 0.042
+     - 0.042
+     - 0.042
+   * - ``buf_8``
+     - 0.062
+     - 0.062
+     - 0.062
+     - 0.038
+     - 0.038
+     - 0.038
+   * - ``buf_12``
+     - 0.059
+     - 0.059
+     - 0.059
+     - 0.036
+     - 0.036
+     - 0.036
+   * - ``buf_16``
+     - 0.063
+     - 0.063
+     - 0.063
+     - 0.041
+     - 0.041
+     - 0.041
+   * - ``clkbuf_8``
+     - 0.077
+     - 0.077
+     - 0.077
+     - 0.046
+     - 0.046
+     - 0.046
+   * - ``clkbuf_16``
+     - 0.070
+     - 0.070
+     - 0.070
+     - 0.042
+     - 0.042
+     - 0.042
+   * - ``bufbuf_8``
+     - 0.070
+     - 0.070
+     - 0.070
+     - 0.042
+     - 0.042
+     - 0.042
+   * - ``bufbuf_16``
+     - 0.068
+     - 0.067
+     - 0.067
+     - 0.044
+     - 0.044
+     - 0.044
+
+Only ``clkinv_16`` and ``clkinv_8`` stay under 0.04 ns at ss_100C_1v60, and
+only when their input edge is short: 0.083 ns or less for ``clkinv_16`` and
+0.049 ns or less for ``clkinv_8`` at 6 um. At 12 um a ``clkinv_8`` misses even
+with an ideal edge (0.042 ns). Every buffer misses at ss_100C_1v60, because its
+own output stage is no stronger than a ``clkinv_8`` and the tables' fastest
+edge is already too slow. At tt_025C_1v80 the present pair meets the limit with
+0.031 ns.
+
+The RTL fixes the driver as the wrapper flop followed by two inverters, so only
+their sizes can change. The next table compares the present cells with the best
+sizes found among the sdfxtp and inverter cells, at 6 and 12 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Flop, first, second
+     - ss, 6 um
+     - ss, 12 um
+     - tt, 6 um
+     - tt, 12 um
+   * - ``sdfxtp_1``, ``clkinv_4``, ``clkinv_8``
+     - 0.047
+     - 0.049
+     - 0.031
+     - 0.032
+   * - ``sdfxtp_4``, ``inv_16``, ``clkinv_16``
+     - 0.037
+     - 0.038
+     - 0.025
+     - 0.025
+
+The estimate agrees with the routed layout of run P13e, which was extracted
+with the maximum calibre rules at ss_100C_1v60. Its 140 address pins read 0.044
+to 0.059 ns there (median 0.047 ns) and 0.029 to 0.038 ns at tt_025C_1v80
+(median 0.032 ns), against 0.047 ns and 0.031 ns above. Their pin nets carry
+0.7 to 7.2 fF of wire (median 1.2 fF, about 7 um). The 32 mask pins are slower,
+0.069 to 0.073 ns and 0.045 to 0.047 ns, because one ``wmask0`` flop drives the
+four ``clkinv_4`` inputs of its macro and gives them a 0.75 ns edge at
+ss_100C_1v60. With that sharing no sizing of the flop and the two inverters was
+found under 0.044 ns at ss_100C_1v60.
+
+Every address and mask pin is therefore driven by ``sdfxtp_4``, ``inv_16`` and
+``clkinv_16``, which the floorplan step sizes before any repair and holds, and
+the pin driver placement keeps within 12 um of the pin. Synthesis keeps one
+``wmask0`` flop for each mask pin, so the mask pins take the same chain as the
+address pins and no pin is left to a limit that no cell meets.
 
 
 4 Updates and cycle budget
@@ -1017,6 +1213,109 @@ apart from the rest, so the routed ECO gives each group of port registers
 that lies outside 0.3 ns of the mean at ss a clock buffer of its own, fed
 from the point of the tree (and through delay cells where needed) whose
 arrival comes nearest the mean.
+
+10.1 Trunk stages
+-----------------
+
+The trunk's stage cell and spacing are set by the 150 ps clock slew limit at
+ss_100C_1v60. A stage is one cell driving its wire, with the next stage's input
+pin at the far end (plain stage) or two of them at a branch point (branch
+stage). The cell's delay and output slew are read from the NLDM tables at the
+whole wire and pin load, with the input slew of the identical stage before it,
+repeated until it settles. The wire adds its Elmore delay, and its slew adds to
+the cell's as the root of the sum of squares, taking 2.2 times the Elmore delay
+for the wire. Two wire models are used. The placement estimate gives met3
+0.157 ohm/um and 0.215 fF/um. The max extraction rules of the PDK give 0.232
+ohm/um and 0.252 fF/um for a minimum-width met3 wire between neighbours at
+minimum spacing, over met2 and under met4. Met4 allows an equal or longer
+stage for every cell, so met3 sets the limits.
+
+The longest stage within 150 ps, on a 50 um grid from 100 to 1,000 um, is
+listed below with its delay per mm. The table is printed by
+``scripts/clock_stage_table.py --rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 24 23 23
+
+   * - Cell
+     - Input pin (fF)
+     - Plain, estimate
+     - Plain, max RC
+     - Branch, max RC
+   * - ``clkinv_8``
+     - 21.6
+     - 200 um, 830 ps/mm
+     - 200 um, 911 ps/mm
+     - 100 um, 1,739 ps/mm
+   * - ``clkinv_16``
+     - 40.8
+     - 350 um, 514 ps/mm
+     - 300 um, 606 ps/mm
+     - 150 um, 1,221 ps/mm
+   * - ``inv_12``
+     - 27.0
+     - 200 um, 651 ps/mm
+     - 200 um, 708 ps/mm
+     - 100 um, 1,431 ps/mm
+   * - ``inv_16``
+     - 34.9
+     - 250 um, 543 ps/mm
+     - 250 um, 592 ps/mm
+     - 100 um, 1,424 ps/mm
+   * - ``bufinv_16``
+     - 7.1
+     - 300 um, 1,303 ps/mm
+     - 250 um, 1,558 ps/mm
+     - 250 um, 1,597 ps/mm
+   * - ``clkbuf_8``
+     - 4.2
+     - 150 um, 1,986 ps/mm
+     - 150 um, 2,084 ps/mm
+     - 150 um, 2,155 ps/mm
+   * - ``clkbuf_16``
+     - 7.9
+     - 300 um, 1,082 ps/mm
+     - 250 um, 1,292 ps/mm
+     - 200 um, 1,578 ps/mm
+   * - ``buf_12``
+     - 9.4
+     - 250 um, 1,064 ps/mm
+     - 250 um, 1,123 ps/mm
+     - 200 um, 1,378 ps/mm
+   * - ``buf_16``
+     - 13.9
+     - 300 um, 935 ps/mm
+     - 250 um, 1,117 ps/mm
+     - 200 um, 1,404 ps/mm
+   * - ``bufbuf_16``
+     - 2.4
+     - 350 um, 1,543 ps/mm
+     - 250 um, 2,093 ps/mm
+     - 250 um, 2,107 ps/mm
+
+Delay per mm falls with stage length across the whole range for every cell,
+so the longest stage within the limit is also the fastest one. ``clkinv_16`` is
+the fastest trunk cell under both models. Its plain stage is held to 300 um and
+its branch stage to 150 um, which keeps the far-end slew within 140 ps and
+143 ps under the max rules, and below 90 ps at tt_025C_1v80. At 350 um the
+plain stage reaches 154 ps under the max rules. The extraction rules of the
+flow's final report give 0.296 fF/um for the same wire, and under them the
+plain stage reaches 154 ps at 300 um. Where sign-off extracts with those rules,
+the plain stage is held to 250 um (138 ps) and the branch stage stays at 150 um
+(150 ps). The tables are read at the whole load without resistive shielding,
+so the cell figures are upper bounds.
+
+The ``core_clk`` pin lies on the south edge at about (1,897, 0) um, and the
+root at the registers' centre near (1,509, 1,043) um, so the trunk runs
+1,431 um. Four median splits of an evenly filled die add 752, 539, 376 and
+269 um to the farthest tap. With the clkbuf_16 at the pin, 300 um plain and
+150 um branch stages give 18 cells and 2.99 ns at ss_100C_1v60 to the tap's
+input under the max rules (2.82 ns under the placement estimate). The
+registers are not spread evenly, and the legs of the tree in run P13e were
+1,111, 807, 533 and 532 um to its farthest tap, which gives 22 cells and
+3.67 ns. The tap's clkbuf_16 and the tree below it come on top of these
+figures.
 
 
 11 Spare cells and the B1 respin

@@ -44,6 +44,10 @@ export FAST_LIB_FILES  = $(HD_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDIT
 # ----------------------------------------------------------------------------
 export SYNTH_HDL_FRONTEND      = slang
 export SYNTH_HIERARCHICAL      = 1
+# Unpacked arrays are mapped to flops before synthesis can join them into
+# wide memory words, and equal flops are kept apart, so that the rtl check
+# pairs every register with the RTL.
+export SYNTH_CANONICALIZE_TCL  = $(SMG_SCRIPTS)/synth_named.tcl
 export SYNTH_MINIMUM_KEEP_SIZE = 1000
 # ORFS's area script maps for delay as well. The speed script times every
 # cone of a module against one critical delay and rebuilds the adders that
@@ -104,7 +108,18 @@ export SMG_FLOW_SDC           = $(SMG_ROOT)/flow/smg_flow.sdc
 export PRE_CTS_TCL            = $(SMG_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL           = $(SMG_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN      = 0.1
+
+# ----------------------------------------------------------------------------
+# Repair margins
+# ----------------------------------------------------------------------------
+# The extracted parasitics of run P13 took 0.43 ns of hold and 0.49 ns of
+# setup that the flow's estimates had shown met with a hold margin of
+# 0.1 ns, and sign-off found 699 slew misses at ss where global-route repair
+# had seen and cleared 149. Every repair therefore aims past the limits.
+export SETUP_SLACK_MARGIN     = 0.1
+export HOLD_SLACK_MARGIN      = 0.15
+export SLEW_MARGIN            = 30
+export CAP_MARGIN             = 30
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -4,11 +4,13 @@
 
 # Distances in database units. An inverter stage spans at most
 # clock_stage_step of wire, and the stage that ends at a branch point, where
-# two inverters load it, at most clock_branch_step. At ss_100C_1v60 a
-# clkinv_16 reaches 150 ps slew at about 130 fF, and the estimate counts
-# 0.215 fF/um of met3.
+# two inverters load it, at most clock_branch_step. Both are the longest
+# clkinv_16 stages whose far-end slew stays within 150 ps at ss_100C_1v60
+# on met3 with the extraction's maximum RC (Pamba-SMG Specification,
+# section 10.1); 350 um, which the placement estimate allows, reaches
+# 154 ps there.
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set ::clock_stage_step  [expr {round(350.0 * $dbu)}]
+set ::clock_stage_step  [expr {round(300.0 * $dbu)}]
 set ::clock_branch_step [expr {round(150.0 * $dbu)}]
 set ::clock_clear       [expr {round(15.0 * $dbu)}]
 

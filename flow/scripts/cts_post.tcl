@@ -73,10 +73,16 @@ proc clock_net_slew {net} {
 # loads, split across the longer side of their box. Both keep the stage's
 # delay, so the balance of the tree stays. The cells are legalized after
 # each repair, since the legalizer moves a cell placed on others by up to
-# 200 um, and the repair runs again on the legal places.
-proc clock_slew_repair {} {
+# 200 um, and the repair runs again on the legal places. Once the tree is
+# balanced the repair runs local: a second driver goes beside the first,
+# and no stage is added, since a driver placed out at its loads stretches
+# the net above it and the repairs of that net then cascade up the tree
+# (run P13c: a 1.09 ns slew after one such split and registers 1.45 ns
+# after their mean).
+proc clock_slew_repair {passes local} {
   set db [ord::get_db]
-  for {set pass 0} {$pass < 6} {incr pass} {
+  set total 0
+  for {set pass 0} {$pass < $passes} {incr pass} {
     set changed 0
     set worst 0.0
     # A full update first, since a pin's slew is not recomputed on request
@@ -104,6 +110,7 @@ proc clock_slew_repair {} {
         if {[$iterm isInputSignal]} { lappend loads $iterm }
       }
       lassign [$inst getLocation] x y
+      if {$local && ([regexp {__sdlclkp_} $master] || [llength $loads] < 2)} continue
       if {[regexp {__sdlclkp_} $master]} {
         # A gate drives one clkbuf_16 beside it.
         set out [clock_cell sky130_fd_sc_hd__clkbuf_16 clock_split[incr ::clock_split] $x $y $net]
@@ -139,15 +146,20 @@ proc clock_slew_repair {} {
         incr sum_y [lindex $ys $k]
       }
       set input [[lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
-      set out [clock_cell $master clock_split[incr ::clock_split] [expr {$sum_x / [llength $half]}] \
-        [expr {$sum_y / [llength $half]}] $input]
+      if {!$local} {
+        set x [expr {$sum_x / [llength $half]}]
+        set y [expr {$sum_y / [llength $half]}]
+      }
+      set out [clock_cell $master clock_split[incr ::clock_split] $x $y $input]
       foreach k $half { [lindex $loads $k] connect $out }
       incr changed
     }
     utl::report [format "Clock slew, pass %d: worst %.3f ns, %d drivers sized or split" $pass $worst $changed]
+    incr total $changed
     if {!$changed} break
     clock_legalize
   }
+  return $total
 }
 
 proc clock_legalize {} {
@@ -157,24 +169,25 @@ proc clock_legalize {} {
 }
 
 set ::clock_split 0
-clock_slew_repair
+clock_slew_repair 8 0
 
 # ----------------------------------------------------------------------------
-# Branch balance
+# Arrival measures
 # ----------------------------------------------------------------------------
-# The taps of core_clk, the gates of axi_clk and its register tap each lead
-# a tree of their own, built apart, and are brought to the latest of them
-# first. The buffers that drive registers are then brought to the 80th
-# percentile of their clock's leaves, which leaves the latest ones alone
-# rather than delay the whole clock. A branch whose registers are over
-# 120 ps early on average at the slow corner gets delay cells ahead of its
-# input, and each round is measured again. The smallest cell adds about
-# 190 ps, so a branch comes out within 120 ps either way. Only cells that hold 150 ps into a clkbuf_16 input are
-# used; the delays are their slow-corner estimates.
-set ::delay_cells {
-  sky130_fd_sc_hd__clkdlybuf4s50_2 0.88
-  sky130_fd_sc_hd__clkdlybuf4s15_1 0.37
-  sky130_fd_sc_hd__clkbuf_2        0.19
+proc mean_of {values} {
+  return [expr {[llength $values] ? [::tcl::mathop::+ {*}$values] / [llength $values] : 0.0}]
+}
+
+# Register -> seconds at one corner, for both clocks
+proc register_arrivals {corner} {
+  set found {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      set key [expr {[dict exists $corners $corner] ? $corner : [lindex [dict keys $corners] 0]}]
+      dict set found [string map {\\ ""} [sta::get_full_name [$pin instance]]] [dict get $corners $key]
+    }
+  }
+  return $found
 }
 
 proc branch_registers {net} {
@@ -195,45 +208,105 @@ proc branch_registers {net} {
   return $registers
 }
 
-proc mean_of {values} {
-  return [expr {[llength $values] ? [::tcl::mathop::+ {*}$values] / [llength $values] : 0.0}]
+# ----------------------------------------------------------------------------
+# axi_clk trunk delay
+# ----------------------------------------------------------------------------
+# The register file's gated tree is shallower than core_clk's, so delay
+# cells go between the axi_clk input buffer and its trunk first, one at a
+# time, until the two means are within 100 ps at the slow corner. The
+# branch and leaf balance below then bring both clocks to one target.
+set ::delay_cells {
+  sky130_fd_sc_hd__clkdlybuf4s50_2 0.88
+  sky130_fd_sc_hd__clkdlybuf4s15_1 0.37
+  sky130_fd_sc_hd__clkbuf_2        0.19
 }
 
-# branches: name -> {input pins, clock}; owner: register -> branch
-proc clock_balance {branches owner quantile label corner} {
+proc latency_gap {corner} {
+  set core [mean_clock_arrival core_clk $corner]
+  set axi  [mean_clock_arrival axi_clk $corner]
+  return [list $core $axi [expr {$core - $axi}]]
+}
+
+lassign [latency_gap $corner_name] core_latency axi_latency gap
+utl::report [format "Mean latency at %s: core_clk %.3f ns, axi_clk %.3f ns" $corner_name $core_latency $axi_latency]
+set inserted 0
+while {abs($gap) > 0.1 && $inserted < 16} {
+  set early [expr {$gap > 0 ? "axi_clk" : "core_clk"}]
+  set sink [[$block findInst ${early}_trunk_input] findITerm A]
+  lassign [[$sink getInst] getLocation] x y
+  set out [clock_cell [lindex $::delay_cells 0] ${early}_delay$inserted [expr {$x - 5 * $dbu}] $y [$sink getNet]]
+  $sink connect $out
+  set inst [[$out getFirstOutput] getInst]
+  estimate_parasitics -placement
+  lassign [latency_gap $corner_name] core_latency axi_latency next_gap
+  foreach smaller [lrange [dict keys $::delay_cells] 1 end] {
+    if {abs($next_gap) <= 0.1 || ($next_gap > 0) == ($gap > 0)} break
+    $inst swapMaster [$db findMaster $smaller]
+    estimate_parasitics -placement
+    lassign [latency_gap $corner_name] core_latency axi_latency next_gap
+  }
+  utl::report [format "%s at the %s input: core_clk %.3f ns, axi_clk %.3f ns" \
+    [[$inst getMaster] getName] $early $core_latency $axi_latency]
+  set gap $next_gap
+  incr inserted
+}
+
+# ----------------------------------------------------------------------------
+# Branch and leaf balance
+# ----------------------------------------------------------------------------
+# Every tap of core_clk, every gate of axi_clk and its register tap, and
+# then every buffer that drives registers, is brought to one target arrival
+# at the slow corner, shared by both clocks. This runs after every change
+# of structure, because a split or a new load upstream moves whole halves
+# of the tree (run P13: the taps of the east half ended 1.2 ns ahead of the
+# west half after the slew repair that followed the branch balance). An
+# early branch gets delay cells ahead of its input. A late leaf is fed from
+# the input net of the buffer ahead of it, which removes one stage. Only
+# cells that hold 150 ps into a clkbuf_16 input are used as delay, and
+# their delays are slow-corner estimates. A branch comes out within 120 ps
+# of the target either way.
+proc promote {inst} {
+  set pin [$inst findITerm A]
+  set net [$pin getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return 0 }
+  set upstream [$driver getInst]
+  set name [$upstream getName]
+  if {![regexp {__clkbuf_} [[$upstream getMaster] getName]]} { return 0 }
+  if {[regexp {^(core_clk|axi_clk)_} $name] || [string match clock_delay* $name]} { return 0 }
+  set input [[$upstream findITerm A] getNet]
+  if {$input eq "NULL"} { return 0 }
+  $pin connect $input
+  return 1
+}
+
+# branches: name -> {input pins}; owner: register -> branch
+proc clock_balance {branches owner quantile label corner {fixed ""}} {
   set db  [ord::get_db]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set added {}
-  for {set round 0} {$round < 4} {incr round} {
+  for {set round 0} {$round < 5} {incr round} {
+    set arrivals [register_arrivals $corner]
     set found {}
-    dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
-      dict for {pin corners} $pins {
-        set register [sta::get_full_name [$pin instance]]
-        if {![dict exists $owner $register]} continue
-        set key [expr {[dict exists $corners $corner] ? $corner : [lindex [dict keys $corners] 0]}]
-        dict lappend found [dict get $owner $register] [dict get $corners $key]
-      }
+    dict for {register seconds} $arrivals {
+      if {[dict exists $owner $register]} { dict lappend found [dict get $owner $register] $seconds }
     }
     # The target of every round is set in the first.
     if {!$round} {
-      set means {}
-      dict for {name seconds} $found {
-        dict lappend means [lindex [dict get $branches $name] 1] [mean_of $seconds]
-      }
-      set target {}
-      dict for {clock values} $means {
-        set values [lsort -real $values]
-        dict set target $clock [lindex $values [expr {min([llength $values] - 1, int($quantile * [llength $values]))}]]
-      }
+      set means [lsort -real [lmap {name seconds} $found {mean_of $seconds}]]
+      set target [lindex $means [expr {min([llength $means] - 1, int($quantile * [llength $means]))}]]
+      if {$fixed ne ""} { set target $fixed }
     }
     set changed 0
-    set widest 0.0
+    set early 0.0
+    set late 0.0
     dict for {name seconds} $found {
-      lassign [dict get $branches $name] pins clock
+      set pins [dict get $branches $name]
       set cells {}
       if {[dict exists $added $name]} { lassign [dict get $added $name] pins cells }
-      set gap [expr {([dict get $target $clock] - [mean_of $seconds]) * 1e9}]
-      set widest [expr {max($widest, $gap)}]
+      set gap [expr {($target - [mean_of $seconds]) * 1e9}]
+      set early [expr {max($early, $gap)}]
+      set late  [expr {min($late, $gap)}]
       lassign [[[lindex $pins 0] getInst] getLocation] x y
       if {$gap > 0.12} {
         # New cells go ahead of the earlier ones, so that each drives one
@@ -280,15 +353,17 @@ proc clock_balance {branches owner quantile label corner} {
           set cells [lrange $cells 0 end-1]
         }
         incr changed
+      } elseif {$gap < -0.12 && [llength $pins] == 1} {
+        incr changed [promote [[lindex $pins 0] getInst]]
       }
       dict set added $name [list $pins $cells]
     }
-    utl::report [format "%s balance, round %d: widest gap %.3f ns, %d cells added or changed" $label $round $widest $changed]
+    utl::report [format "%s balance, round %d: target %.3f ns, earliest %.3f ns before it, latest %.3f ns after, %d cells added or changed" \
+      $label $round [expr {$target * 1e9}] $early [expr {-$late}] $changed]
     if {!$changed} break
-    global_connect
-    estimate_parasitics -placement
+    clock_legalize
   }
-  clock_legalize
+  return $target
 }
 
 set branches {}
@@ -299,58 +374,72 @@ foreach inst [$block getInsts] {
   if {[regexp {^core_clk_tap[0-9]+$} $name] || $name eq "axi_clk_register_tap"} {
     set net [[$inst findITerm A] getNet]
     set pins [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    set clock [expr {[string match core_clk* $name] ? "core_clk" : "axi_clk"}]
   } elseif {[regexp {__sdlclkp_} [[$inst getMaster] getName]]} {
     set net [[$inst findITerm GCLK] getNet]
     set pins [list [$inst findITerm CLK]]
-    set clock axi_clk
   } else {
     continue
   }
-  dict set branches $name [list $pins $clock]
+  dict set branches $name $pins
   foreach register [branch_registers $net] { dict set owner $register $name }
 }
 set ::clock_delay 0
 clock_balance $branches $owner 1.0 Branch $corner_name
 
-# Leaves: every clock buffer that drives a register directly
-set clock_of {}
-foreach register [dict keys $owner] {
-  dict set clock_of $register [lindex [dict get $branches [dict get $owner $register]] 1]
-}
-set branches {}
-set owner {}
-foreach net [clock_tree_nets] {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} continue
-  set inst [$driver getInst]
-  if {![regexp {__clkbuf_} [[$inst getMaster] getName]]} continue
-  set registers {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
-    set register [string map {\\ ""} [[$iterm getInst] getName]]
-    if {[dict exists $clock_of $register]} { lappend registers $register }
+# Leaves: every clock buffer that drives registers directly. A local slew
+# repair follows each balance, and the leaves are balanced again to the
+# same target until the repair has nothing left to split.
+proc clock_leaves {} {
+  set branches {}
+  set owner {}
+  foreach net [clock_tree_nets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {![regexp {__clkbuf_} [[$inst getMaster] getName]]} continue
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+      if {[[[$iterm getInst] getMaster] isBlock]} continue
+      lappend registers [string map {\\ ""} [[$iterm getInst] getName]]
+    }
+    if {![llength $registers]} continue
+    dict set branches [$inst getName] [list [$inst findITerm A]]
+    foreach register $registers { dict set owner $register [$inst getName] }
   }
-  if {![llength $registers]} continue
-  dict set branches [$inst getName] [list [list [$inst findITerm A]] [dict get $clock_of [lindex $registers 0]]]
-  foreach register $registers { dict set owner $register [$inst getName] }
+  return [list $branches $owner]
 }
-clock_balance $branches $owner 0.8 Leaf $corner_name
+
+lassign [clock_leaves] branches owner
+set target [clock_balance $branches $owner 0.9 Leaf $corner_name]
+for {set pass 0} {$pass < 3} {incr pass} {
+  if {![clock_slew_repair 4 1]} break
+  lassign [clock_leaves] branches owner
+  clock_balance $branches $owner 0.9 Leaf $corner_name $target
+}
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins
 # ----------------------------------------------------------------------------
-# Each macro clock pin gets its own clkbuf_8 beside it, fed from the core_clk
-# tree net nearby whose arrival plus the buffer's delay comes closest to the
-# registers' mean at the slow corner. The pins join once the tree is
-# balanced, since the arrivals move until then.
-set core_mean [expr {[mean_clock_arrival core_clk $corner_name] * 1e-9}]
+# Each macro clock pin gets its own clkbuf_8 beside it, fed from the input
+# net of a leaf buffer nearby whose arrival plus the buffer's delay comes
+# closest to 0.25 ns ahead of its wrapper's registers at the slow corner.
+# The address and mask pins are driven through held inverters that hold
+# repair cannot delay, so the macro clock is set early instead (run P13:
+# hold -0.43 ns at ss on u_weight_mem1 addr1 with the macro clocked at the
+# registers' mean). Its read data leaves after the falling edge, and its
+# inputs have most of a cycle, so neither side needs the time. The pins join
+# once the tree is balanced, and only leaf inputs are used, so that no
+# branch above them takes the load.
 set sram_delay 0.22e-9
+set sram_lead  0.25e-9
+set register_times [register_arrivals $corner_name]
 set candidates {}
-foreach net [clock_tree_nets] {
+foreach name [dict keys $branches] {
+  set net [[[$block findInst $name] findITerm A] getNet]
   set driver [$net getFirstOutput]
-  # Delay cells are too weak for a further load.
   if {$driver eq "NULL" || [string match clock_delay* [[$driver getInst] getName]]} continue
+  if {![regexp {__clkbuf_16} [[[$driver getInst] getMaster] getName]]} continue
   set pin [get_pins -quiet [string map {\\ ""} [$driver getName]]]
   if {$pin eq ""} continue
   set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
@@ -369,12 +458,19 @@ foreach inst [$block getInsts] {
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set wrapper [string map {\\ ""} [file dirname [$inst getName]]]/
+    set times {}
+    dict for {register seconds} $register_times {
+      if {[string first $wrapper $register] == 0} { lappend times $seconds }
+    }
+    if {![llength $times]} { utl::error FLW 933 "no registers found for [$inst getName]" }
+    set aim [expr {[mean_of $times] - $sram_lead}]
     # Nets beyond 250 um count only when there is none nearer.
     set best ""
     foreach candidate $candidates {
       lassign $candidate net cx cy seconds
       set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-      set cost [expr {abs($seconds + $sram_delay - $core_mean) + 0.5e-12 * $distance / $dbu}]
+      set cost [expr {abs($seconds + $sram_delay - $aim) + 0.5e-12 * $distance / $dbu}]
       if {$distance > 250 * $dbu} { set cost [expr {$cost + 1e-9 * $distance / $dbu}] }
       if {$best eq "" || $cost < $best_cost} {
         set best $net
@@ -384,55 +480,13 @@ foreach inst [$block getInsts] {
     }
     set out [clock_cell sky130_fd_sc_hd__clkbuf_8 [$inst getName]_${name}_buffer $x $y $best]
     $iterm connect $out
-    utl::report "[$inst getName]/$name from [$best getName],\
-      [format %.0f [expr {$best_distance / $dbu}]] um from its driver"
+    utl::report [format "%s/%s from %s, %.0f um from its driver, aimed at %.3f ns" [$inst getName] $name \
+      [$best getName] [expr {$best_distance / $dbu}] [expr {$aim * 1e9}]]
     incr joined
   }
 }
 if {$joined != 16} {
   utl::warn FLW 931 "joined $joined SRAM clock pins to the tree, expected 16"
-}
-clock_legalize
-clock_slew_repair
-
-# ----------------------------------------------------------------------------
-# axi_clk latency
-# ----------------------------------------------------------------------------
-# Every crossing between the domains is timed, so the mean register latency
-# of axi_clk is brought within 100 ps of core_clk's at the slow corner. Delay
-# cells go between the earlier clock's port and its input buffer, one at a
-# time, and a cell that overshoots is swapped for a shorter one.
-proc latency_gap {corner} {
-  set core [mean_clock_arrival core_clk $corner]
-  set axi  [mean_clock_arrival axi_clk $corner]
-  return [list $core $axi [expr {$core - $axi}]]
-}
-
-lassign [latency_gap $corner_name] core_latency axi_latency gap
-utl::report [format "Mean latency at %s: core_clk %.3f ns, axi_clk %.3f ns" $corner_name $core_latency $axi_latency]
-set inserted 0
-while {abs($gap) > 0.1 && $inserted < 16} {
-  set early [expr {$gap > 0 ? "axi_clk" : "core_clk"}]
-  set sink [[$block findInst ${early}_trunk_input] findITerm A]
-  lassign [[$sink getInst] getLocation] x y
-  set out [clock_cell [lindex $::delay_cells 0] ${early}_delay$inserted [expr {$x - 5 * $dbu}] $y [$sink getNet]]
-  $sink connect $out
-  set inst [[$out getFirstOutput] getInst]
-  estimate_parasitics -placement
-  lassign [latency_gap $corner_name] core_latency axi_latency next_gap
-  foreach smaller [lrange [dict keys $::delay_cells] 1 end] {
-    if {abs($next_gap) <= 0.1 || ($next_gap > 0) == ($gap > 0)} break
-    $inst swapMaster [$db findMaster $smaller]
-    estimate_parasitics -placement
-    lassign [latency_gap $corner_name] core_latency axi_latency next_gap
-  }
-  utl::report [format "%s at the %s input: core_clk %.3f ns, axi_clk %.3f ns" \
-    [[$inst getMaster] getName] $early $core_latency $axi_latency]
-  set gap $next_gap
-  incr inserted
-}
-if {abs($gap) > 0.1} {
-  utl::warn FLW 932 [format "axi_clk mean latency is %.3f ns from core_clk's" [expr {-$gap}]]
 }
 clock_legalize
 
@@ -451,8 +505,25 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
+# ----------------------------------------------------------------------------
+# Tree report
+# ----------------------------------------------------------------------------
+# The widest register offset from its clock's mean at each corner; the
+# sign-off window for port registers is 0.5 ns.
 foreach corner $corner_names {
   lassign [latency_gap $corner] core_latency axi_latency gap
-  utl::report [format "Mean latency at %s after repair: core_clk %.3f ns, axi_clk %.3f ns" \
-    $corner $core_latency $axi_latency]
+  set spread {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    set values {}
+    dict for {pin corners} $pins {
+      set key [expr {[dict exists $corners $corner] ? $corner : [lindex [dict keys $corners] 0]}]
+      lappend values [dict get $corners $key]
+    }
+    set mean [mean_of $values]
+    set low  [expr {([tcl::mathfunc::min {*}$values] - $mean) * 1e9}]
+    set high [expr {([tcl::mathfunc::max {*}$values] - $mean) * 1e9}]
+    lappend spread [format "%s %+.3f/%+.3f ns" $clock $low $high]
+  }
+  utl::report [format "Mean latency at %s after repair: core_clk %.3f ns, axi_clk %.3f ns; registers from their mean: %s" \
+    $corner $core_latency $axi_latency [join $spread {, }]]
 }

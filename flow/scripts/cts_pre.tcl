@@ -59,8 +59,8 @@ utl::report "Clock gates moved to their registers: [llength $gates]"
 # Trunks and taps
 # ----------------------------------------------------------------------------
 # Each clock port drives one clkbuf_16 beside its pin and then a clkinv_16
-# chain, since an inverter stage covers about 350 um in 0.17 ns at the slow
-# corner where a clkbuf_16 stage covers about 300 um in 0.30 ns. Every path
+# chain, since an inverter stage covers 300 um in about 0.18 ns at the slow
+# corner, two to three times faster per mm than any buffer. Every path
 # has an even number of inverters. Each tap ends in a clkbuf_16, ahead of
 # which the post hook adds delay to balance the taps.
 
