@@ -968,9 +968,9 @@ it reads before it sends a pair.
 
 The block has two modes. Mode ``func`` has ``test_mode`` = 0 and ``scan_en`` = 0.
 Mode ``shift`` has both at 1, with both clocks at 20 MHz. In shift mode
-``test_mode`` holds the clock gates open and bypasses the reset synchronizers.
-The clock gates are ``sky130_fd_sc_hd__sdlclkp_4`` cells behind
-``smg_clock_gate``, with ``scan_en`` on the test enable.
+``scan_en`` holds the clock gates open through their test enable, and
+``test_mode`` bypasses the reset synchronizers. The clock gates are
+``sky130_fd_sc_hd__sdlclkp_4`` cells behind ``smg_clock_gate``.
 
 7.2 Scan chains
 ---------------
@@ -1198,21 +1198,46 @@ estimates because the SRAM Liberty is typical only. The sign-off analysis uses t
 10 Clock tree
 =============
 
-``core_clk`` enters on the south edge. A placed trunk brings it to the centre of
-the logic before the tree builder clusters the sinks. The 16 SRAM clock pins
-(``clk0`` and ``clk1`` of eight macros) are hung on the register tree after it
-is built, so that their arrival matches the flops. The read budget of section
-5.4 depends on this. ``axi_clk`` drives the register file only, and delay at its
-root brings its mean latency within 100 ps of that of ``core_clk``, since every
-crossing between the two is timed.
+Both clocks enter on the south edge. Each port drives a ``clkbuf_16`` beside its
+pin and then a ``clkinv_16`` trunk to the centre of its registers (section
+10.1). The ``core_clk`` trunk splits four times, each time at the median of the
+registers across the longer side of their box, into 16 taps of about 660
+registers each. ``axi_clk`` has one tap for the register file's clock gates and
+one for the registers it clocks directly. The tree builder then clusters the
+sinks below each tap and behind each gate. A clock net whose pins exceed
+200 ps at ss_100C_1v60 gets a stronger driver or a second one in parallel, so
+that the clock pins stay within 150 ps at tt_025C_1v80.
 
-The port budgets of section 5.2 count from each clock's mean arrival at its
-registers, so every register on a port path must arrive within 0.5 ns of that
-mean at every corner. The flow's tree leaves the registers at the die's edges
-apart from the rest, so the routed ECO gives each group of port registers
-that lies outside 0.3 ns of the mean at ss a clock buffer of its own, fed
-from the point of the tree (and through delay cells where needed) whose
-arrival comes nearest the mean.
+The tree is then balanced at ss_100C_1v60, in three steps, each measured
+again after every change.
+
+1. Delay cells between the earlier clock's port and its input buffer bring
+   the two mean latencies within 100 ps.
+2. Every tap and gate of both clocks is brought to the latest of them, with
+   delay cells ahead of its input.
+3. Every buffer that drives registers is brought to one target shared by both
+   clocks, the 90th percentile of their arrivals. An early one gets delay cells
+   ahead of it, and a late one is fed from the input of the buffer above it,
+   which removes a stage. Each round ends within 120 ps of the target.
+
+A slew repair after the balance splits drivers in place, without adding a
+stage, and the leaves are balanced again to the same target. The port budgets of
+section 5.2 count from each clock's mean arrival at its registers, so every
+register on a port path must arrive within 0.5 ns of that mean at every corner.
+A single target for every leaf meets this for every register, not only the
+port registers, and also keeps the two clocks' means together. Run P13 showed
+the need for the order. Its slew repair ran after its balance and left the
+taps of the east half 1.2 ns ahead of the west half.
+
+The 16 SRAM clock pins (``clk0`` and ``clk1`` of eight macros) join the tree
+after the balance, each through its own ``clkbuf_8`` from the input net of a
+nearby leaf buffer, one pin a net, aimed 0.4 ns ahead of the mean arrival at
+its wrapper's registers at ss_100C_1v60, about 0.15 ns at ff_n40C_1v95. The
+address and mask pins are driven through held inverters that hold repair
+cannot delay, and an early macro clock gives them hold margin. The read data
+leave after the falling edge and the inputs have most of a cycle, so neither
+path needs the 0.4 ns (section 5.4). The local slew repair and the leaf
+balance then run again, since the new loads slow the leaves beside them.
 
 10.1 Trunk stages
 -----------------

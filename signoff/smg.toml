@@ -9,13 +9,16 @@ patience = 4
 # every second core_clk edge, so paths between the two are timed by STA.
 related_clocks = [["core_clk", "axi_clk"]]
 
-# The flow variant whose results are judged: signoff run ... -D variant=NAME
+# The flow variant whose results are judged: signoff run ... -D variant=NAME.
+# -D stage=5_1_grt judges the clocks of a globally routed database before
+# detailed routing.
 [vars]
 variant = "base"
+stage   = "6_final"
 
 [files]
 synth = "build/flow/results/sky130hd/smg/$variant/1_2_yosys.v"
-odb   = "build/flow/results/sky130hd/smg/$variant/6_final.odb"
+odb   = "build/flow/results/sky130hd/smg/$variant/$stage.odb"
 gds   = "build/flow/results/sky130hd/smg/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------------

@@ -412,32 +412,27 @@ proc clock_leaves {} {
 
 lassign [clock_leaves] branches owner
 set target [clock_balance $branches $owner 0.9 Leaf $corner_name]
-for {set pass 0} {$pass < 3} {incr pass} {
-  if {![clock_slew_repair 4 1]} break
-  lassign [clock_leaves] branches owner
-  clock_balance $branches $owner 0.9 Leaf $corner_name $target
-}
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins
 # ----------------------------------------------------------------------------
-# Each macro clock pin gets its own clkbuf_8 beside it, fed from the input
-# net of a leaf buffer nearby whose arrival plus the buffer's delay comes
-# closest to 0.25 ns ahead of its wrapper's registers at the slow corner.
+# Each macro clock pin gets its own clkbuf_8 beside it, fed from a clock net
+# driven by a clkbuf_16 nearby, one pin a net, whose arrival plus the
+# buffer's delay comes closest to 0.4 ns ahead of its wrapper's registers at
+# the slow corner, which leaves about 0.15 ns at the fast corner.
 # The address and mask pins are driven through held inverters that hold
 # repair cannot delay, so the macro clock is set early instead (run P13:
 # hold -0.43 ns at ss on u_weight_mem1 addr1 with the macro clocked at the
 # registers' mean). Its read data leaves after the falling edge, and its
 # inputs have most of a cycle, so neither side needs the time. The pins join
-# once the tree is balanced, and only leaf inputs are used, so that no
-# branch above them takes the load.
+# once the tree is balanced, and the leaves are balanced again after them.
 set sram_delay 0.22e-9
-set sram_lead  0.25e-9
+set sram_lead  0.40e-9
 set register_times [register_arrivals $corner_name]
 set candidates {}
-foreach name [dict keys $branches] {
-  set net [[[$block findInst $name] findITerm A] getNet]
+foreach net [clock_tree_nets] {
   set driver [$net getFirstOutput]
+  # Delay cells are too weak for a further load.
   if {$driver eq "NULL" || [string match clock_delay* [[$driver getInst] getName]]} continue
   if {![regexp {__clkbuf_16} [[[$driver getInst] getMaster] getName]]} continue
   set pin [get_pins -quiet [string map {\\ ""} [$driver getName]]]
@@ -450,6 +445,7 @@ foreach name [dict keys $branches] {
   lappend candidates [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $seconds]
 }
 set joined 0
+set used {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach name {clk0 clk1} {
@@ -472,12 +468,14 @@ foreach inst [$block getInsts] {
       set distance [expr {abs($cx - $x) + abs($cy - $y)}]
       set cost [expr {abs($seconds + $sram_delay - $aim) + 0.5e-12 * $distance / $dbu}]
       if {$distance > 250 * $dbu} { set cost [expr {$cost + 1e-9 * $distance / $dbu}] }
+      if {[dict exists $used [$net getName]]} continue
       if {$best eq "" || $cost < $best_cost} {
         set best $net
         set best_cost $cost
         set best_distance $distance
       }
     }
+    dict set used [$best getName] 1
     set out [clock_cell sky130_fd_sc_hd__clkbuf_8 [$inst getName]_${name}_buffer $x $y $best]
     $iterm connect $out
     utl::report [format "%s/%s from %s, %.0f um from its driver, aimed at %.3f ns" [$inst getName] $name \
@@ -489,6 +487,14 @@ if {$joined != 16} {
   utl::warn FLW 931 "joined $joined SRAM clock pins to the tree, expected 16"
 }
 clock_legalize
+
+# The new loads slow the leaves beside them, so the local slew repair and
+# the leaf balance run again until the repair has nothing left to split.
+for {set pass 0} {$pass < 3} {incr pass} {
+  lassign [clock_leaves] branches owner
+  clock_balance $branches $owner 0.9 Leaf $corner_name $target
+  if {![clock_slew_repair 4 1]} break
+}
 
 # ----------------------------------------------------------------------------
 # Timing repair
