@@ -69,9 +69,10 @@ eco: kit
 	$(ORFS) do-6_report do-gds
 
 check-floorplan:
-	test -f $(FLOW_RESULTS)/3_place.odb || $(MAKE) --no-print-directory place
+	test -f $(PLACED_ODB) || $(MAKE) --no-print-directory $(PLACED_TARGET)
 	openroad -python -exit $(ROOT)/scripts/check_floorplan.py \
-	    --results $(FLOW_RESULTS) --config $(ROOT)/flow/config.mk --pending $(ROOT)/signoff/pending
+	    --results $(FLOW_RESULTS) --config $(ROOT)/flow/config.mk --pending $(ROOT)/signoff/pending \
+	    --placed $(PLACED_STAGE).odb $(if $(filter 3_3_place_gp,$(PLACED_STAGE)),--global-placement)
 
 clean-flow:
 	rm -rf $(FLOW_WORK)/results/sky130hd/smg/$(FLOW_VARIANT) \
@@ -109,10 +110,21 @@ xprop:
 # ----------------------------------------------------------------------------
 # Checks on the placed database
 # ----------------------------------------------------------------------------
-.PHONY: early
+# check-floorplan and early judge the detailed placement. CI gives
+# PLACED_STAGE=3_3_place_gp, the global placement, which already holds the
+# scan chains and the SRAM pin drivers of its post hook.
+PLACED_STAGE ?= 3_place
+PLACED_ODB    = $(FLOW_RESULTS)/$(PLACED_STAGE).odb
+PLACED_TARGET = $(if $(filter 3_3_place_gp,$(PLACED_STAGE)),place-global,place)
 
-early: place
-	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb \
+.PHONY: place-global early
+
+place-global: kit
+	$(ORFS) 3_3_place_gp
+
+early:
+	$(MAKE) --no-print-directory $(PLACED_TARGET)
+	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) \
 	    -j $(SIGNOFF_CORES) --out build/signoff/early
 
 # ----------------------------------------------------------------------------
@@ -125,14 +137,59 @@ REPORTS   = $(ROOT)/build/reports
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
 
-# Folder of sign-off's own CORNER.spef files, copied in place of a new
-# extraction when given
-PARASITICS_DIR ?=
+# The base revision and B1 are flow variants of their own, B1 made by
+# 'make b1'. Each gets build/handoff/VARIANT. HANDOFF_BASE_ONLY=1 writes the
+# base alone; otherwise a missing B1 stops the target before any session.
+HANDOFF_BASE      ?= $(FLOW_VARIANT)
+HANDOFF_B1        ?= $(HANDOFF_BASE)_b1
+HANDOFF_BASE_ONLY ?= 0
+HANDOFF_VARIANTS   = $(HANDOFF_BASE) $(if $(filter 1,$(HANDOFF_BASE_ONLY)),,$(HANDOFF_B1))
 
-.PHONY: handoff clock-report layout-report
+# Sign-off runs whose extraction a variant's views take, where the run's
+# report names that variant's final database
+HANDOFF_SIGNOFF_RUNS ?= $(foreach variant,$(HANDOFF_VARIANTS),$(ROOT)/build/signoff/$(variant)) $(ROOT)/$(SIGNOFF_OUT)
+
+# The committed pin order was written from PIN_ORDER_VARIANT's final
+# database. The check compares every line below the header, which names the
+# variant, so that B1 is held to the base's pins too.
+PIN_ORDER         = $(ROOT)/doc/pin_order.csv
+PIN_ORDER_VARIANT ?= p13e
+PIN_ORDER_ODB      = $(FLOW_WORK)/results/sky130hd/smg/$(PIN_ORDER_VARIANT)/6_final.odb
+
+.PHONY: handoff pin-order pin-order-update clock-report layout-report
 
 handoff:
-	cd $(ROOT) && PARASITICS_DIR=$(PARASITICS_DIR) scripts/handoff.sh $(FINAL_ODB) $(FINAL_GDS) $(HANDOFF)
+	@missing=; \
+	for variant in $(HANDOFF_VARIANTS); do \
+	  test -f $(FLOW_WORK)/results/sky130hd/smg/$$variant/6_final.odb || missing="$$missing $$variant"; \
+	done; \
+	if [ -n "$$missing" ]; then \
+	  echo "handoff: no final database for$$missing (base $(HANDOFF_BASE), B1 $(HANDOFF_B1) from 'make b1')." >&2; \
+	  echo "handoff: nothing written; HANDOFF_BASE_ONLY=1 writes the base alone." >&2; \
+	  exit 1; \
+	fi
+	for variant in $(HANDOFF_VARIANTS); do \
+	  cd $(ROOT) && SIGNOFF_RUNS="$(HANDOFF_SIGNOFF_RUNS)" HANDOFF_THREADS=2 \
+	    scripts/handoff.sh $(FLOW_WORK)/results/sky130hd/smg/$$variant $(HANDOFF)/$$variant || exit 1; \
+	done
+
+pin-order:
+	mkdir -p $(HANDOFF)/$(PIN_ORDER_VARIANT)
+	openroad -python -exit $(ROOT)/scripts/pin_order.py $(PIN_ORDER_ODB) \
+	    $(HANDOFF)/$(PIN_ORDER_VARIANT)/pin_order.csv $(PIN_ORDER_VARIANT)
+	@tail -n +2 $(PIN_ORDER) > $(HANDOFF)/pin_order.committed; \
+	tail -n +2 $(HANDOFF)/$(PIN_ORDER_VARIANT)/pin_order.csv > $(HANDOFF)/pin_order.database; \
+	diff $(HANDOFF)/pin_order.committed $(HANDOFF)/pin_order.database > $(HANDOFF)/pin_order.diff; \
+	status=$$?; \
+	if [ $$status -ne 0 ]; then \
+	  head -n 20 $(HANDOFF)/pin_order.diff; \
+	  echo "pin-order: FAIL, $(PIN_ORDER) differs from $(PIN_ORDER_VARIANT)'s database (diff exit $$status)"; \
+	  exit 1; \
+	fi; \
+	echo "pin-order: PASS, $(PIN_ORDER) matches $(PIN_ORDER_VARIANT)'s database"
+
+pin-order-update:
+	openroad -python -exit $(ROOT)/scripts/pin_order.py $(PIN_ORDER_ODB) $(PIN_ORDER) $(PIN_ORDER_VARIANT)
 
 clock-report:
 	mkdir -p $(REPORTS)
@@ -141,7 +198,7 @@ clock-report:
 	  pids=; \
 	  for corner in ss_100C_1v60 ff_n40C_1v95; do \
 	    ( cd $(ROOT) && ODB=$(FINAL_ODB) SDC=$(ROOT)/constraints/smg_$$mode.sdc CORNER=$$corner \
-	      SPEF=$(HANDOFF)/spef/smg_top_$$corner.spef openroad -threads 2 -exit scripts/clock_report.tcl \
+	      SPEF=$(HANDOFF)/$(FLOW_VARIANT)/spef/smg_top_$$corner.spef openroad -threads 2 -exit scripts/clock_report.tcl \
 	      > $(REPORTS)/clock_$${mode}_$$corner.log 2>&1 ) & pids="$$pids $$!"; \
 	  done; \
 	  for pid in $$pids; do wait $$pid || status=1; done; \
@@ -159,9 +216,9 @@ layout-report:
 # Sign-off
 # ----------------------------------------------------------------------------
 # make signoff rebuilds the layout to GDS, runs the sign-off command on it and
-# then the project's own scripts. Every part runs, and the target fails if any
-# of them fails; a failure that stands in signoff/pending leaves the command's
-# verdict at SIGNOFF OPEN.
+# then the project's own scripts and the lane proof. Every part runs, and the
+# target fails if any of them fails; a failure that stands in signoff/pending
+# leaves the command's verdict at SIGNOFF OPEN.
 SIGNOFF_OUT = build/signoff/full
 
 .PHONY: signoff own-checks scan-sim
@@ -174,7 +231,7 @@ scan-sim:
 own-checks:
 	mkdir -p $(REPORTS)
 	status=0; \
-	for target in scan-sim xprop layout-report check-floorplan handoff clock-report; do \
+	for target in scan-sim xprop formal layout-report check-floorplan handoff clock-report; do \
 	  echo "== $$target"; \
 	  $(MAKE) --no-print-directory $$target || { echo "$$target failed"; status=1; }; \
 	done; \
@@ -196,25 +253,35 @@ signoff:
 # ----------------------------------------------------------------------------
 # Landing checks
 # ----------------------------------------------------------------------------
-# The function checks and the proof run beside the flow, which takes most of
-# the time; each writes its own log under build/ci.
-CI_LOGS = $(ROOT)/build/ci
+# The flow runs through global placement, and the floorplan check and the
+# early sign-off run judge that database. The function checks run beside it
+# with four cores, since the placer keeps few of its four busy. The early
+# run comes last and gets all eight. The lane proof takes over an hour, so it
+# runs in make signoff instead. Each lane writes its own log under build/ci,
+# and each step its wall time there, on a line that begins with "ci:". Both
+# checks run on the placement even when one of them fails.
+CI_LOGS           = $(ROOT)/build/ci
+CI_FLOW_CORES     ?= 4
+CI_FUNCTION_CORES ?= 4
+CI_EARLY_CORES    ?= 8
+CI_TIME           = /usr/bin/time -f "ci: %e s  %C"
 
 .PHONY: ci ci-function ci-flow
 
 ci-function:
 	mkdir -p $(CI_LOGS)
-	$(MAKE) --no-print-directory model-test
-	$(MAKE) --no-print-directory xprop
-	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
-	    -j 4 --out build/signoff/ci-function
-	$(MAKE) --no-print-directory formal
+	$(CI_TIME) $(MAKE) --no-print-directory model-test
+	$(CI_TIME) $(MAKE) --no-print-directory xprop
+	cd $(ROOT) && $(CI_TIME) signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
+	    -j $(CI_FUNCTION_CORES) --out build/signoff/ci-function
 
 ci-flow:
 	mkdir -p $(CI_LOGS)
-	$(MAKE) --no-print-directory place NUM_CORES=8
-	$(MAKE) --no-print-directory check-floorplan
-	$(MAKE) --no-print-directory early SIGNOFF_CORES=4
+	$(CI_TIME) $(MAKE) --no-print-directory place-global NUM_CORES=$(CI_FLOW_CORES)
+	status=0; \
+	$(CI_TIME) $(MAKE) --no-print-directory check-floorplan PLACED_STAGE=3_3_place_gp || status=1; \
+	$(CI_TIME) $(MAKE) --no-print-directory early PLACED_STAGE=3_3_place_gp SIGNOFF_CORES=$(CI_EARLY_CORES) || status=1; \
+	exit $$status
 
 ci:
 	mkdir -p $(CI_LOGS)
@@ -222,6 +289,7 @@ ci:
 	$(MAKE) --no-print-directory ci-flow > $(CI_LOGS)/flow.log 2>&1; flow_status=$$?; \
 	wait $$function_pid; function_status=$$?; \
 	tail -n 40 $(CI_LOGS)/function.log; tail -n 60 $(CI_LOGS)/flow.log; \
+	grep -h "^ci: " $(CI_LOGS)/function.log $(CI_LOGS)/flow.log; \
 	echo "function checks exit $$function_status, flow checks exit $$flow_status"; \
 	test $$function_status -eq 0 && test $$flow_status -eq 0
 
@@ -237,3 +305,73 @@ PNG   ?= build/$(STAGE).png
 
 picture:
 	cd $(ROOT) && QT_QPA_PLATFORM=offscreen ODB=$(FLOW_RESULTS)/$(STAGE).odb PNG=$(PNG) openroad -exit scripts/layout_png.tcl
+
+# ----------------------------------------------------------------------------
+# Revision B1
+# ----------------------------------------------------------------------------
+# B1 is made with spare cells on the routed base B1_BASE, in the flow variant
+# B1_BASE_b1 (flow/scripts/b1_eco.tcl). Its RTL is a copy of rtl/ and tb/ with
+# the patches of eco/ applied in order; the arbitration patch awaits the joint
+# detector team and is left out with B1_ARBITRATION=0, in the RTL and in the
+# ECO alike. b1-synth synthesizes that copy for sign-off's equivalence check.
+B1_BASE         ?= p13e
+B1_ARBITRATION  ?= 1
+B1_CORES        ?= 4
+B1_VARIANT       = $(B1_BASE)_b1
+B1_SOURCES       = $(ROOT)/build/b1/src
+B1_SYNTH_WORK    = $(ROOT)/build/b1eco/flow
+B1_SYNTH_VARIANT = b1synth
+B1_SYNTH         = $(B1_SYNTH_WORK)/results/sky130hd/smg/$(B1_SYNTH_VARIANT)/1_2_yosys.v
+B1_BASE_RESULTS  = $(FLOW_WORK)/results/sky130hd/smg/$(B1_BASE)
+B1_RESULTS       = $(FLOW_WORK)/results/sky130hd/smg/$(B1_VARIANT)
+B1_PATCHES       = $(if $(filter 0,$(B1_ARBITRATION)),,eco/b1_arbitration.patch) eco/b1_gram_sat.patch \
+                   $(if $(wildcard $(ROOT)/eco/b1_bench.patch),eco/b1_bench.patch)
+
+B1_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+          DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+          WORK_HOME=$(FLOW_WORK) \
+          FLOW_VARIANT=$(B1_VARIANT) \
+          NUM_CORES=$(B1_CORES)
+
+.PHONY: b1-sources b1-synth b1 b1-layers
+
+b1-sources:
+	rm -rf $(B1_SOURCES)
+	mkdir -p $(B1_SOURCES)
+	cp -r $(ROOT)/rtl $(ROOT)/tb $(B1_SOURCES)/
+	for patch in $(B1_PATCHES); do \
+	  echo "b1-sources: applying $$patch"; \
+	  patch -p1 -d $(B1_SOURCES) --forward --batch --no-backup-if-mismatch -r - -i $(ROOT)/$$patch || exit 1; \
+	done
+
+b1-synth: kit b1-sources
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+	    DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(B1_SYNTH_WORK) \
+	    FLOW_VARIANT=$(B1_SYNTH_VARIANT) NUM_CORES=$(B1_CORES) \
+	    VERILOG_FILES="$$(ls $(B1_SOURCES)/rtl/*.sv | sort | tr '\n' ' ')" synth
+	test -f $(B1_SYNTH)
+
+# The base's synthesis, placement and SDC are copied along for sign-off and
+# the handoff; the netlist is B1's own.
+b1: kit
+	test -f $(B1_BASE_RESULTS)/6_final.odb
+	test -f $(B1_SYNTH) || $(MAKE) --no-print-directory b1-synth
+	mkdir -p $(B1_RESULTS)
+	cd $(B1_BASE_RESULTS) && cp -p 1_synth.odb 1_synth.sdc 3_place.odb 3_place.sdc spare_map.csv $(B1_RESULTS)/
+	cp -p $(B1_SYNTH) $(B1_RESULTS)/1_2_yosys.v
+	rm -f $(B1_RESULTS)/6_1_fill.odb
+	$(B1_ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/b1_eco.tcl RUN_LOG_NAME_STEM=6_0_b1 \
+	    B1_BASE_RESULTS=$(B1_BASE_RESULTS) B1_ARBITRATION=$(B1_ARBITRATION)
+	test -f $(B1_RESULTS)/6_1_fill.odb
+	$(B1_ORFS) do-6_report do-gds
+
+# Layers below mcon must match the base exactly (Pamba-SMG Specification,
+# section 11.2).
+PYTHON_EXE ?= python3
+B1_LAYERS_LOG = $(ROOT)/build/b1/layers_$(B1_VARIANT).log
+
+b1-layers:
+	mkdir -p $(ROOT)/build/b1
+	$(PYTHON_EXE) $(ROOT)/scripts/gds_layer_diff.py --threads $(B1_CORES) \
+	    $(B1_BASE_RESULTS)/6_final.gds $(B1_RESULTS)/6_final.gds > $(B1_LAYERS_LOG) 2>&1; \
+	status=$$?; cat $(B1_LAYERS_LOG); exit $$status

@@ -18,6 +18,8 @@ ASPECT = 1.4
 KEEPOUT_UM = 200.0
 SCAN_CHAINS = 8
 DRIVER_REACH_UM = 15.0
+FIRST_DRIVER = "inv_16"
+SECOND_DRIVER = "clkinv_16"
 ALLOWED_ORIENTATIONS = {"R0", "MX", "MY", "R180"}
 
 PIN_SIDES = [
@@ -155,6 +157,8 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--placed", default="3_place.odb")
     parser.add_argument("--pending", help="pending list; items under its keys are reported and do not fail")
+    parser.add_argument("--global-placement", action="store_true",
+                        help="the placed database is from global placement, before legalization")
     arguments = parser.parse_args()
     if arguments.pending:
         pending_keys.update(read_pending(arguments.pending))
@@ -187,7 +191,15 @@ def main():
     # ------------------------------------------------------------------------
     size = round(KEEPOUT_UM * block.getDbUnitsPerMicron())
     keep = (die.xMax() - size, die.yMax() - size, die.xMax(), die.yMax())
-    cells = [inst.getName() for inst in block.getInsts() if overlaps(inst.getBBox(), *keep)]
+    cells = [inst for inst in block.getInsts() if overlaps(inst.getBBox(), *keep)]
+
+    # Global placement may leave a movable cell over the keep-out, which has
+    # no row, so legalization moves it out. Only fixed cells are held there.
+    if arguments.global_placement:
+        movable = [inst.getName() for inst in cells if inst.getPlacementStatus() == "PLACED"]
+        cells = [inst for inst in cells if inst.getPlacementStatus() != "PLACED"]
+        print(f"      before legalization, {len(movable)} movable cell(s) over the keep-out{': ' + movable[0] if movable else ''}")
+    cells = [inst.getName() for inst in cells]
     check(not cells, f"keep-out holds no cell ({len(cells)} found{': ' + cells[0] if cells else ''})")
     pins = sorted({bterm.getName() for bterm in block.getBTerms() for bpin in bterm.getBPins()
                    for pin_box in bpin.getBoxes() if overlaps(pin_box, *keep)})
@@ -298,11 +310,11 @@ def main():
             pin = iterm.getBBox()
             label = f"{inst.getName()}/{iterm.getMTerm().getName()}"
             second = iterm.getNet().getFirstOutput() if iterm.getNet() else None
-            if second is None or master_kind(second.getInst()) != "clkinv_8":
+            if second is None or master_kind(second.getInst()) != SECOND_DRIVER:
                 broken.append(label)
                 continue
             first = second.getInst().findITerm("A").getNet().getFirstOutput()
-            if first is None or master_kind(first.getInst()) != "clkinv_4":
+            if first is None or master_kind(first.getInst()) != FIRST_DRIVER:
                 broken.append(label)
                 continue
             for driver in (first.getInst(), second.getInst()):
@@ -313,7 +325,7 @@ def main():
                                       (box.yMin() + box.yMax() - pin.yMin() - pin.yMax()) / 2)
                 if um(block, distance) > DRIVER_REACH_UM:
                     far.append(f"{label} {um(block, distance):.1f} um")
-    check(not broken, f"every SRAM address and mask pin has its clkinv_4 and clkinv_8 ({len(broken)} missing)")
+    check(not broken, f"every SRAM address and mask pin has its {FIRST_DRIVER} and {SECOND_DRIVER} ({len(broken)} missing)")
     check(not loose, f"pin drivers are dont_touch ({len(loose)} free)")
     far.sort(key=lambda text: -float(text.split()[-2]))
     check(not far, f"pin drivers within {DRIVER_REACH_UM:.0f} um of their pins ({len(far)} far{': ' + far[0] if far else ''})",

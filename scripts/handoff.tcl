@@ -2,7 +2,7 @@
 # handoff.tcl  Hand-off views of the final database, one step a session
 # ----------------------------------------------------------------------------
 # Run by scripts/handoff.sh as: STEP=layout|corner|mode ODB=... HANDOFF=DIR
-#   [GDS=...] [CORNER=ss_100C_1v60] [MODE=func SDC=...] openroad -exit scripts/handoff.tcl
+#   [GDS=...] [CORNER=ss_100C_1v60 SDC=...] [MODE=func SDC=...] openroad -exit scripts/handoff.tcl
 
 proc stop {message} {
   puts "handoff: $message"
@@ -156,6 +156,12 @@ if {$step eq "corner"} {
       if {[$net getWire] ne "NULL"} { incr routed }
     }
     if {!$routed} { stop "$::env(ODB) holds no routed net, so there is nothing to extract" }
+
+    # The technology LEF gives the cuts no resistance, so the kit's values per
+    # cut are set before extraction; without them every via counts as short.
+    foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+      [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
     define_process_corner -ext_model_index 0 $corner
     extract_parasitics -ext_model_file $rules
     write_spef $spef
@@ -164,33 +170,18 @@ if {$step eq "corner"} {
   }
 
   # write_timing_model adds the clock port's driving cell to every arc, so
-  # the view is written from a copy of the functional constraints without
-  # set_driving_cell.
-  set channel [open $::env(SDC)]
-  set lines [split [read $channel] \n]
-  close $channel
-  set kept {}
-  set dropping 0
-  foreach line $lines {
-    if {[regexp {^\s*set_driving_cell\s} $line]} { set dropping 1 }
-    if {!$dropping} { lappend kept $line }
-    if {$dropping && ![string match {*\\} $line]} { set dropping 0 }
-  }
-  set view_sdc $out/work/[file rootname [file tail $::env(SDC)]]_views.sdc
-  set channel [open $view_sdc w]
-  puts $channel [join $kept \n]
-  close $channel
-
+  # the SDC given here is the functional one without set_driving_cell, and
+  # the constraints as read are searched for one.
   set ::clock_tree_built 1
-  read_sdc $view_sdc
-  set channel [file tempfile as_read /tmp/handoff_sdc]
-  close $channel
+  read_sdc $::env(SDC)
+  set as_read $out/work/${corner}_as_read.sdc
   write_sdc -no_timestamp $as_read
   set channel [open $as_read]
-  set driven [regexp -line {^set_driving_cell} [read $channel]]
+  set driven [regexp -line {^\s*set_driving_cell} [read $channel]]
   close $channel
-  file delete $as_read
-  if {$driven} { stop "the constraints as read still set a driving cell" }
+  if {$driven} { stop "the constraints as read from $::env(SDC) still set a driving cell" }
+  if {[llength [get_scenes]] != 1} { stop "[llength [get_scenes]] scenes are loaded, not one" }
+  puts "handoff: $corner view from [file tail $::env(SDC)], libraries [lmap library [get_libs *] {get_name $library}]"
   set_propagated_clock [all_clocks]
   # Source latency is the integrator's, so none goes into the view.
   set_clock_latency -source 0 [all_clocks]
@@ -199,6 +190,24 @@ if {$step eq "corner"} {
   # be timed without it.
   read_spef $spef
   write_timing_model -library_name ${design}_${corner} -cell_name $design $out/lib/${design}_${corner}.lib
+
+  # Crossings between the two clocks stay inside the block, so the views
+  # carry none of them. Their slack is what skew between the two clock pins
+  # may use up, and it goes to the integration notes.
+  set channel [open $out/work/${corner}_crossings.txt w]
+  foreach {launch capture} {core_clk axi_clk axi_clk core_clk} {
+    foreach {check delay} {setup max hold min} {
+      set paths [find_timing_paths -from [all_registers -clock $launch] -to [all_registers -clock $capture] \
+                   -path_delay $delay -group_path_count 1]
+      if {![llength $paths]} { stop "no $check path from $launch to $capture registers" }
+      set line [format "%-8s to %-8s %-5s slack %8.3f ns  %s" $launch $capture $check \
+                  [get_property [lindex $paths 0] slack] \
+                  [get_full_name [get_property [lindex $paths 0] endpoint]]]
+      puts $channel $line
+      puts "handoff: $corner crossing $line"
+    }
+  }
+  close $channel
 }
 
 # ----------------------------------------------------------------------------
