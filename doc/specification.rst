@@ -1371,14 +1371,22 @@ unchanged and no cell is added, moved or resized. B1 contains two changes:
 
 * Arbitration. A single-beam update is held while the band of a full update of
   the same carrier-slot is still being sent, instead of interleaving with it. The
-  grant term gains ``& ~band_busy_same_slot``, a 7-bit compare of
-  ``band_busy_slot`` with the update's carrier-slot gated by ``band_busy``
-  (about 15 gates and one flop). This change awaits the joint-detector team's
-  approval.
-* Saturation flag. STATUS bit 2 (GRAM_SAT) becomes a sticky core-domain flag
-  beside the Gram rounding. It is set by the rounding's saturation events,
-  cleared by the STATUS write-one-to-clear term for one core cycle with set
-  winning, and read through one read-mux bit.
+  grant term gains ``& ~band_busy_same_slot``. The plan compared
+  ``band_busy_slot`` with the waiting block's carrier-slot, but that
+  multiplexer has no load in the base and is removed by the floorplan step. The
+  youngest band in the band unit always belongs to the last update started, so
+  the term is the registered BAND_BUSY level (``running[2]`` of the status
+  block, which stands for the plan's one flop), ANDed with the inverse of
+  ``upd_beam`` and a 7-bit compare of ``upd_slot`` with the waiting block's
+  carrier-slot. The grant can then come
+  one cycle after the band has left. This change awaits the joint-detector
+  team's approval.
+* Saturation flag. STATUS bit 2 (GRAM_SAT) becomes a sticky core-domain flag.
+  It is set by the rounding's saturation events, cleared by the STATUS
+  write-one-to-clear term for one core cycle with set winning, and read through
+  one read-mux bit. The base already holds that flag in the status block, with
+  its clear term and read-mux input, set by nothing, so B1 connects the Gram
+  unit's ``sat_event`` to it.
 
 B1 is a script on the routed base database, proved equivalent to the patched
 RTL, with its own sign-off configuration (``smg-b1``) and a frozen table. A
@@ -1453,6 +1461,34 @@ covers.
        random moments, each followed by an access and a checked update
      - R6, R7
 
+Revision B1 (section 11.2) has a bench of its own, the patched copy of this
+one. It runs the same arguments, and five of them run a B1 test after the base
+test, with both resets between them. Its B1 tests are listed below, with the
+Pamba-SMG Interface Specification, section 10, as their reference.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Run
+     - Checks
+   * - ``+test=stalls,b1_hold +seed=2``
+     - a single-beam request for the carrier-slot whose full band is being
+       sent is held across the whole band and granted only after its last pair
+   * - ``+test=beams,b1_other_slot +seed=3``
+     - a request for another carrier-slot is not held
+   * - ``+test=status,b1_gram_sat +seed=6``
+     - a Gram entry driven into saturation sets GRAM_SAT, which stays set until
+       it is cleared
+   * - ``+test=core_reset,b1_hold_reset +seed=7``
+     - a core reset and an AXI reset in the middle of a hold
+   * - ``+test=resets,b1_sat_clear +seed=10``
+     - the STATUS write-one-to-clear at every cycle offset against a
+       saturation event, the set winning in the same cycle
+
+``+hold=0`` makes the B1 runs expect the base arbitration, for B1 built
+without the arbitration change.
+
 12.2 Other checks
 -----------------
 
@@ -1473,7 +1509,7 @@ The project's own checks are listed below with their limits.
    * - four-state reset simulation (``scripts/xprop_sim.sh``), 55 checks
      - no control output is unknown after reset, on the RTL or a netlist
      - both resets are applied together, from power-up only
-   * - model tests (``tests/test_model.py``), 22 tests
+   * - model tests (``tests/test_model.py``), 44 tests
      - the reference model's arithmetic, widths, band index, single-beam pair
        sets and refusals, against hand-worked and exact results
      - the model only

@@ -35,7 +35,7 @@ proc clock_tree_nets {} {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[regexp {__(clkbuf|clkinv|clkdlybuf4s|buf|inv)_} $master]
+      if {[regexp {__(clkbuf|clkinv|clkdlybuf4s[0-9]+|buf|inv)_} $master]
           || ([regexp {__sdlclkp_} $master] && [[$iterm getMTerm] getName] eq "CLK")} {
         set out [clock_output $inst]
         if {$out ne "NULL" && ![dict exists $seen [$out getName]]} {
@@ -96,6 +96,8 @@ proc clock_slew_repair {passes local} {
       if {$driver eq "NULL"} continue
       set inst [$driver getInst]
       set master [[$inst getMaster] getName]
+      # A delay cell keeps its size, since a larger one has no delay to give.
+      if {[regexp {(^clock_delay|_clk_delay)[0-9]+$} [$inst getName]]} continue
       if {[regexp {__(clkbuf|clkinv)_([0-9]+)$} $master -> kind size]} {
         if {$size < 16} {
           $inst swapMaster [$db findMaster sky130_fd_sc_hd__${kind}_16]
@@ -197,7 +199,7 @@ proc branch_registers {net} {
     foreach iterm [[lindex $nets $i] getITerms] {
       if {![$iterm isInputSignal]} continue
       set load [$iterm getInst]
-      if {[regexp {__(clkbuf|clkinv|clkdlybuf4s|buf|inv)_} [[$load getMaster] getName]]} {
+      if {[regexp {__(clkbuf|clkinv|clkdlybuf4s[0-9]+|buf|inv)_} [[$load getMaster] getName]]} {
         set out [clock_output $load]
         if {$out ne "NULL"} { lappend nets $out }
       } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![[$load getMaster] isBlock]} {
@@ -502,7 +504,21 @@ for {set pass 0} {$pass < 3} {incr pass} {
 # The gates moved to their registers, so their enable and scan-enable nets
 # are long now and are buffered first. The port budgets of the SDC follow
 # the registers' mean clock arrival once the tree is built, so it is read
-# again here. SDC_FILE is unset at this step.
+# again here. SDC_FILE is unset at this step. Every cell of the balanced
+# tree is held first, since repair_design with its margins otherwise resizes
+# delay cells and makes whole taps early (run P15's first tree step: 896
+# registers of taps 3 and 15 over 0.25 ns before the mean after it). The
+# cells stay held through global routing's repairs.
+set held 0
+foreach net [clock_tree_nets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  if {[regexp {__sdlclkp_} [[$inst getMaster] getName]]} continue
+  $inst setDoNotTouch 1
+  incr held
+}
+utl::report "Clock tree cells held: $held"
 repair_design_helper
 estimate_parasitics -placement
 source $::env(SMG_FLOW_SDC)
