@@ -288,3 +288,198 @@ the faults listed below.
      - flow: routing probes of runs P8 to P12, global routing of run P12a.
        Bench: test=config (AXI entry reads in each core cycle around the
        capture).
+
+Findings C1 to C10 come from a review of the clock tree of the rebuild, made by
+reading the requirements, sections 5, 10 and 10.1 of the Pamba-SMG
+Specification and the flow's clock-tree hooks, and looking for failing cases
+only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 29 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The 0.5 ns port-register window is met only on placement estimates at
+       ss_100C_1v60, where every leaf ends within 120 ps of the target. A
+       probe on run P13's routed database found the extracted latency of a
+       leaf 226 ps below its estimate on average, with a standard deviation of
+       119 ps from leaf to leaf and outliers up to +808 ps. The corners take
+       about 70 ps more, because a branch balanced with 1 ns of
+       ``clkdlybuf4s50_2`` (tt/ss 0.56, ff/ss 0.37) runs 60 to 80 ps ahead at
+       tt and ff of one that reaches the same time through ``clkinv_16``
+       stages (0.63 and 0.43). About 310 ps, or 2.6 standard deviations, are
+       left for extraction. If the 627 port registers of run P13e sit on about
+       50 leaves, one of them falls outside with a probability near 40% from
+       the spread alone, and every outlier on a port leaf fails.
+     - critical
+     - Balance the port-register leaves again after global routing on the
+       global-route parasitics, and after routing on extracted parasitics in
+       an ECO that extracts inside its loop, each to its clock's mean within
+       150 ps at ss, tt and ff. Give the port registers of each stream leaves
+       of their own, so that few leaves carry the window.
+     - flow: sign-off clocks check (port-register window at every corner),
+       on run P15
+   * - C2
+     - The 16 SRAM clock buffers join after the last leaf balance. Each
+       ``clkbuf_8`` is fed from a leaf's input net up to 250 um from its
+       driver, and two pins can take the same net, since the choice has no
+       cost for reuse. The driver above the leaf, which the hook's note says
+       takes no load, then carries 3.9 fF of pin and up to 54 fF of met3 for
+       each.
+       Two pins on a 60 fF ``clkbuf_16`` net bring it to about 176 fF, which
+       at ss_100C_1v60 raises its delay from 0.31 to 0.44 ns and its slew from
+       0.13 to 0.29 ns (0.19 ns at tt, over 150 ps). Every sibling leaf then
+       arrives about 0.13 ns late. The SRAM clock itself was aimed with its
+       source's arrival before the join and a 0.22 ns buffer delay where the
+       Liberty gives 0.245 ns, so about 0.1 ns of its 0.25 ns lead remains.
+       Neither balance nor slew repair runs after the join.
+     - major
+     - Join the SRAM clocks before the leaf balance, as leaves of their own
+       with the lead as an offset to the target. Allow one SRAM pin for each
+       source net, and run the slew repair and the leaf balance after the
+       join.
+     - flow: sign-off clocks check (clock-pin slew at tt, port-register
+       window), on run P15
+   * - C3
+     - The SRAM address and mask pins can miss hold at ff_n40C_1v95. They are
+       driven through held inverters that hold repair cannot delay, so only
+       the clock lead protects them. The 0.25 ns lead is set at ss on
+       placement estimates and scales with the clock cells to about 0.09 ns at
+       ff (``clkbuf`` ff/ss 0.36 to 0.38). The flop (``sdfxtp_1``, 0.20 ns at
+       ff), the ``clkinv_4`` and ``clkinv_8`` pair (0.05 and 0.04 ns) and the
+       5% early derate bring the data 0.27 ns after the launch edge, against a
+       hold of -0.056 ns and 0.05 ns of uncertainty. A pin therefore fails
+       once its SRAM clock comes out about 0.37 ns later than its launch flop,
+       relative to the estimate. An outlier of +808 ps fails it even if only
+       half of it remains at ff, and the new nets beside the macros are the
+       likely outliers. Run P13 failed this way at ss (-0.43 ns on
+       ``u_weight_mem1`` ``addr1``), with the macro clocked at its registers'
+       mean.
+     - major
+     - Aim the lead at ff, 0.25 ns there, which is about 0.6 ns at ss. The
+       address pins keep more than 9 ns of setup at ss, and the read data
+       only gain (section 5.4). Measure the lead at ss and ff on extracted
+       parasitics after routing.
+     - flow: sign-off timing (hold at ff on the SRAM pins), on run P15
+   * - C4
+     - A late leaf is promoted only when its driver is a ``clkbuf`` other
+       than a trunk cell, a tap or a delay cell. A leaf directly under a
+       ``core_clk`` tap or an ``axi_clk`` tap, under a gate's ``GCLK``, or
+       behind delay cells added by an earlier balance call (each call starts
+       with no record of added cells) therefore stays late. The rounds then
+       end without a change and without an error, so the 120 ps of section 10
+       is not enforced. Registers driven straight by a gate or an inverter
+       belong to no leaf. They stay at the branch target while the leaves go
+       to the 90th percentile of leaf means, about 1.3 leaf standard
+       deviations above it. A leaf left 0.38 ns late uses the whole window
+       before extraction.
+     - major
+     - Set the target no earlier than the latest leaf that cannot be
+       promoted, let a later call remove earlier delay cells, treat the
+       registers of a gate without a buffer as a leaf, and stop the flow when
+       a leaf ends more than 120 ps from the target.
+     - open: to be checked on run P15 (the leaf balance's latest figure).
+       Sign-off clocks check for the port registers.
+   * - C5
+     - The flow never measures the clock-pin slew at tt_025C_1v80, which is
+       the sign-off corner for it, because it loads only the slow and fast
+       corners. The slew repair holds nets to 200 ps at ss on placement
+       estimates. A ``clkbuf_16`` reaches 200 ps at ss at about 114 fF and
+       150 ps at tt at 133 fF, so a net at the repair limit fails at sign-off
+       once its extracted load is 17% above the estimate. The max rules give
+       0.252 fF/um and the flow's final report 0.296 fF/um against the
+       0.215 fF/um estimate (section 10.1), and run P13's leaf-to-leaf
+       latency error shows that single nets come out well above their
+       estimate.
+     - major
+     - Add the typical corner to the flow and hold every clock pin to 135 ps
+       at tt, measured again after global routing on the global-route
+       parasitics. Otherwise the ss limit must come down to about 175 ps
+       (95 fF on a ``clkbuf_16``), which leaves 40% for extraction.
+     - flow: sign-off clocks check (clock-pin slew at tt), on run P15
+   * - C6
+     - Hold is repaired after the tree on placement estimates with a
+       0.15 ns margin. The launch and capture leaves of a path move apart by
+       about 168 ps (one standard deviation, two leaves of 119 ps) at
+       extraction, so about one path in five left at the margin between two
+       leaves fails at sign-off where the errors of the two leaves are
+       independent, and an outlier leaf fails every path near the margin that
+       it captures.
+     - major
+     - Repair hold again after global routing on the global-route parasitics
+       and after routing on extracted parasitics, or raise the margin for
+       paths between leaves to the spread that a probe of the new tree
+       measures.
+     - flow: sign-off timing (hold at ss and ff), on run P15
+   * - C7
+     - Step 1 of section 10 matches the two clocks' means within 100 ps at ss
+       on placement estimates, before the branch and leaf balance. That
+       balance then leaves each leaf up to 120 ps either side of a shared
+       target and does not measure the gap again, so the 100 ps is not held
+       even on estimates. On sign-off parasitics run P13e measured 213 ps
+       where its estimate had 87 ps. At ff the means part again, since the
+       ``axi_clk`` path has an ``sdlclkp_4`` (ff/ss 0.31) and delay cells
+       (0.37) where ``core_clk`` has ``clkinv_16`` stages (0.43). That is
+       about 60 ps for each ns of delay cell and 40 ps for the gate. Run P13
+       had ``axi_clk`` 87 ps late at ss and 127 ps early at ff, so every
+       transfer from ``axi_clk`` to ``core_clk``, such as the registered copy
+       of the AXI reset state, needs about 0.2 ns more hold at ff than at ss.
+     - major
+     - Measure and match the means after the leaf balance, at ss and ff, on
+       global-route parasitics, with the ``axi_clk`` delay taken into the
+       leaf target rather than a trunk step. Repair hold on the crossings at
+       ff.
+     - flow: project clock check (``axi_clk`` mean within 100 ps at ss on
+       sign-off parasitics), sign-off timing (hold at ff), on run P15
+   * - C8
+     - After the last leaf balance the tree is still changed by the SRAM join
+       (C2), by the legalization after the last round, by detailed placement
+       making room for the cells that ``repair_design`` and ``repair_timing``
+       insert, and by the repairs and any antenna diodes after global
+       routing. Nothing measures the tree again, and the tree
+       report of the clock step prints the spread without failing. The
+       legalizer moves a cell placed on others by up to 200 um, and a
+       ``clkdlybuf4s50_2`` moved 200 um from its leaf drives about 50 fF
+       instead of 8 fF. That adds over 0.2 ns (0.94 to over 1.13 ns at ss)
+       and a slew over 0.35 ns at ss and 0.22 ns at tt. The slew repair never
+       sees such a net, because it acts only on ``clkbuf``, ``clkinv`` and
+       gate drivers, and it would size a ``clkbuf_2`` used as delay up to
+       ``clkbuf_16``, which removes most of its delay.
+     - major
+     - Place delay cells on free sites beside their loads and fix every clock
+       cell after the last balance, so that later placement steps cannot move
+       them. Run the slew repair and the leaf balance once more after the
+       timing repair and after global routing, and stop the flow when a
+       register leaves the window or a clock pin exceeds its slew at any
+       corner.
+     - open: to be checked on run P15
+   * - C9
+     - Section 7.1 says that ``test_mode`` holds the clock gates open in shift
+       mode. The RTL drives the test enable of every ``sdlclkp_4`` from
+       ``scan_en``, and ``test_mode`` does not reach the gates, so in a
+       capture cycle (``test_mode`` 1, ``scan_en`` 0) the table entries are
+       clocked only where their functional enable is set. Both constraint
+       sets fix ``scan_en`` as a constant, so its change between shift and
+       capture at the gate latches, which must settle in the low phase before
+       the next edge, is timed in neither mode.
+     - minor
+     - Correct section 7.1 to name ``scan_en``. Time ``scan_en`` to the gates
+       and the scan flops in the shift constraints, with ``scan_en`` free and
+       an input delay as in the flow's constraints, and a written reason.
+     - open: to be checked on run P15
+   * - C10
+     - Step 1 of section 10 places the delay cells between the ``axi_clk``
+       input buffer and its trunk. The hook puts them between the port and
+       the input buffer, and on whichever clock is early, so a ``core_clk``
+       that comes out early gets them too. The cells then take the outside
+       driver's edge, and they stack 5 um west of the input buffer with no
+       legalization inside the loop that measures them.
+     - minor
+     - Put the cells behind the input buffer, as the text says, and legalize
+       before each measure, or correct the text.
+     - open: to be checked on run P15
