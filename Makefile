@@ -353,9 +353,8 @@ b1-synth: kit b1-sources
 
 # The base's synthesis, placement and SDC are copied along for sign-off and
 # the handoff; the netlist is B1's own.
-b1: kit
+b1: kit b1-synth
 	test -f $(B1_BASE_RESULTS)/6_final.odb
-	test -f $(B1_SYNTH) || $(MAKE) --no-print-directory b1-synth
 	mkdir -p $(B1_RESULTS)
 	cd $(B1_BASE_RESULTS) && cp -p 1_synth.odb 1_synth.sdc 3_place.odb 3_place.sdc spare_map.csv $(B1_RESULTS)/
 	cp -p $(B1_SYNTH) $(B1_RESULTS)/1_2_yosys.v

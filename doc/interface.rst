@@ -486,8 +486,7 @@ single-beam updates of the same carrier-slot use the weights as replaced.
 
 In the base revision, a single-beam update can be granted while the band of the
 full update of its carrier-slot is still being sent. In revision B1 its grant
-waits until that band has been sent. The Pamba-SMG Specification, section 11,
-describes the change.
+waits until that band has been sent (section 10.2).
 
 5.3 Band order and values
 -------------------------
@@ -499,7 +498,8 @@ following outcomes:
 
 * A full update's beats carry its own values, except as below.
 * When a single-beam update of the same carrier-slot writes its entries while
-  the full update's band is still being sent (base revision), a full-update beat
+  the full update's band is still being sent (base revision, or B1 without its
+  arbitration change, section 10.4), a full-update beat
   of a pair in the single-beam pair set carries, for each entry, either the full
   update's value or the single-beam update's value. The single-beam beats follow
   with the new values.
@@ -673,8 +673,8 @@ counter, including events while the counter is saturated.
    * - 2
      - GRAM_SAT
      - W1C
-     - reads 0 in the base revision. In B1, sticky flag set by every saturated
-       entry.
+     - reads 0 in the base revision, and a write of 1 has no effect. In B1,
+       an entry was saturated (section 10.3).
    * - 3
      - BEAM_REFUSED_FLAG
      - W1C
@@ -696,8 +696,9 @@ counter, including events while the counter is saturated.
      - RO
      - pairs are still to be sent
 
-An accepted write to STATUS with all four strobes and bit x set clears flag x
-in exactly one core cycle, the
+In B1 GRAM_SAT follows the same rules as the other flags, its event being the
+saturation event that SAT_ENTRIES counts. An accepted write to STATUS with all
+four strobes and bit x set clears flag x in exactly one core cycle, the
 first ``core_clk`` cycle after the write edge. With the write edge at core edge
 E, the flag is cleared at edge E + 1 unless its event occurs in the cycle from E
 to E + 1, in which case the flag stays set. An event in any later cycle sets the
@@ -771,7 +772,8 @@ the order of release.
 =====================
 
 The table below gives the outcome wherever two requests can meet on one
-address or resource.
+address or resource. Revision B1 changes the outcomes of a single-beam block
+that waits while a band of its carrier-slot is sent, as section 10.2 lists.
 
 .. list-table::
    :header-rows: 1
@@ -795,7 +797,8 @@ address or resource.
        the same carrier-slot has not yet sent (base revision)
      - Each of those entries is sent with the old or the new value, and the
        single-beam beats follow with the new values (section 5.3). In B1 the
-       grant waits, so this cannot occur.
+       grant waits until the full update's last pair has been accepted, so
+       this cannot occur (section 10.2).
    * - A staging read meets a write of the same word in the same cycle
      - The read is delayed and returns the new value.
    * - The response memory's ports are requested by the convolver and by the
@@ -821,7 +824,8 @@ address or resource.
      - The master may present them in any order. W is accepted only after AW,
        and the write takes effect at the edge that accepts W.
    * - A STATUS clear meets an event of the same flag in the same core cycle
-     - The event wins and the flag stays set (section 6.3).
+     - The event wins and the flag stays set (section 6.3). In B1 this holds
+       for GRAM_SAT and a saturation event as well (section 10.3).
    * - A counter event meets a counter at 0xFFFF
      - The counter stays at 0xFFFF and its flag is set.
    * - An accepted single-beam block and a FULL side with a READY set wait when
@@ -880,3 +884,177 @@ The block relies on the following rules at its ports.
 * When CHEST_LOST or WEIGHT_LOST advances, software checks whether the streams
   have stalled or a carrier-slot was skipped wrongly (section 8), and applies a
   core reset if so.
+
+
+10 Revision B1
+==============
+
+Revision B1 is a metal-only respin of the base with two changes: a single-beam
+update is held while a band of a full update of its carrier-slot is still being
+sent, and STATUS bit 2 (GRAM_SAT) becomes a sticky saturation flag (Pamba-SMG
+Specification, section 11.2). The ports, the register map, the handshakes and
+the reset lengths are those of the base, and every section above applies to
+both revisions except where this section says otherwise. The arbitration change
+awaits the joint detector team's approval and can be left out on its own
+(section 10.4).
+
+10.1 Differences
+----------------
+
+The differences seen at the ports and registers are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - Base
+     - B1
+   * - Single-beam grant
+     - when the engine is idle and the AXI domain is not in reset
+     - as the base, and also not while a full update of the block's
+       carrier-slot has pairs still to be sent
+   * - Full-update beats
+     - may carry values of a later single-beam update of the same
+       carrier-slot (section 5.3)
+     - always carry the full update's own values
+   * - STATUS bit 2
+     - reads 0, writes have no effect
+     - GRAM_SAT, a sticky flag set by every saturation event
+   * - Everything else
+     - as specified above
+     - unchanged
+
+10.2 Single-beam hold
+---------------------
+
+An accepted single-beam block of carrier-slot cs waits for its grant while a
+full update of cs has pairs that have not yet been accepted at the port. This
+holds whether that band is on the port or queued behind the last pairs of
+another carrier-slot's band. The grant follows the acceptance of the last pair
+of the band within a few ``core_clk`` cycles. The testbench allows 64 and
+measures 8 from that pair to the first accepted beat of the next weight block.
+Bands of single-beam updates do not hold a grant, so two single-beam updates of
+one carrier-slot still follow the base rules of section 5.3.
+
+While the block is held, the engine stays idle, ``bw_ready`` stays low for every
+beat (section 4.3), and no full update starts, because the held block is still
+granted before any full update examined after its last beat (section 5.2). The
+hold therefore lasts as long as the joint detector keeps the last pair waiting
+with ``band_ready`` low. The single-beam cycle goal of section 5.4 is measured
+with nothing else running and is unchanged. The time of a held block includes
+the rest of the band.
+
+The outcomes where a waiting single-beam block meets other requests are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 34 34
+
+   * - Case
+     - Base
+     - B1
+   * - Block of cs while the full update of cs sends its band
+     - granted when the engine is idle. Full-update beats in the single-beam
+       pair set may carry the new values.
+     - held until the last pair of that band is accepted. Every full-update
+       beat carries the full update's own value.
+   * - Block of cs while the last pairs of another carrier-slot's band wait at
+       the port and the full update of cs, already computed, waits behind them
+     - granted when the engine is idle
+     - held until the last pair of the band of cs is accepted
+   * - Block of cs while an earlier single-beam update of cs sends its band
+     - granted when the engine is idle. Earlier beats may carry the new values.
+     - as the base, not held
+   * - Block for a carrier-slot other than that of the last full update
+     - refused at its last beat and counted in BEAM_REFUSED. The next block is
+       accepted at once.
+     - as the base, never held
+   * - Channel block and weight set of another carrier-slot complete during
+       the hold
+     - not applicable, since the block is granted first
+     - the full update waits. The single-beam update starts at the end of the
+       hold and the full update after it.
+   * - A full update of another carrier-slot whose examination began before
+       the block's last beat starts first
+     - the block is refused at its grant and counted
+     - as the base
+   * - Core reset during the hold
+     - not applicable
+     - the held block is dropped without being counted, the band ends without
+       ``band_last`` and the counters are cleared (section 7). Single-beam
+       blocks are refused until the next full update starts.
+   * - AXI reset during the hold
+     - not applicable
+     - the band keeps being sent. The block is granted once its last pair has
+       been accepted and the AXI domain has left reset, whichever comes later,
+       if it still passes the check of section 4.3.
+
+10.3 GRAM_SAT
+-------------
+
+In B1, STATUS bit 2 is a sticky flag in the core domain. It is set by every
+saturation event, an entry with a clipped part written by either update kind,
+which is the event that SAT_ENTRIES counts. It is also set while SAT_ENTRIES is
+at 0xFFFF. It is read as a level like the other flags, so a read returns the
+value that it holds just before the edge that loads ``s_axi_rdata``. An
+accepted write to STATUS with all four strobes and bit 2 set clears it in the
+first core cycle after the write edge, and in no other cycle.
+
+With the write edge at core edge E, the outcomes are listed below. T is the
+core edge at which the event sets the flag, so an event in the cycle from E to
+E + 1 has T = E + 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - GRAM_SAT
+   * - Event, no clear
+     - 1 from edge T on, until a clear
+   * - Clear, no event
+     - 0 from edge E + 1 on
+   * - Event with T <= E, then the clear
+     - 0 from edge E + 1 on
+   * - Event with T = E + 1 (set and clear in the same cycle)
+     - stays 1, the set wins
+   * - Event with T > E + 1
+     - 1 again from edge T on
+   * - STATUS write with bit 2 at 0, or with fewer than four strobes
+     - unchanged
+   * - Core reset
+     - 0
+   * - AXI reset
+     - unchanged
+   * - Base revision
+     - always 0, and writes have no effect
+
+No event is lost, because the clear acts in one core cycle only. The testbench
+finds T from STATUS reads and then places the write edge at every offset from
+T - 4 to T + 3.
+
+10.4 B1 without the arbitration change
+--------------------------------------
+
+B1 can be built without the single-beam hold. The arbitration change and its
+ECO are then both left out. The parts of this section that apply are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Part
+     - B1
+     - B1 without the hold
+   * - Single-beam hold (section 10.2)
+     - applies
+     - does not apply. Sections 5.2, 5.3 and 8 hold as in the base.
+   * - GRAM_SAT (section 10.3)
+     - applies
+     - applies
+   * - Testbench runs of the hold
+     - as listed
+     - with ``+hold=0``, which expects the base outcomes

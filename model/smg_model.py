@@ -345,3 +345,157 @@ def beam_update(state, slot, code, beam_words):
     pairs = beam_pairs(code)
     beats = [(m, pair_data(new_state.staging, m)) for m in pairs]
     return UpdateResult(new_state, 1, pairs, beats, written, saturated)
+
+
+# ----------------------------------------------------------------------------
+# Revisions
+# ----------------------------------------------------------------------------
+@dataclass(frozen=True)
+class Revision:
+    name: str = "base"
+    hold_same_slot: bool = False
+    sticky_gram_sat: bool = False
+
+
+BASE = Revision()
+
+
+def revision(name="base", arbitration=True):
+    if name == "base":
+        return BASE
+    if name == "B1":
+        return Revision("B1", arbitration, True)
+    raise ValueError(f"unknown revision {name}")
+
+
+# ----------------------------------------------------------------------------
+# Single-beam grant
+# ----------------------------------------------------------------------------
+# pending lists the bands that still have pairs to send, oldest first, as
+# (carrier-slot, kind) with kind 0 for a full update and 1 for a single-beam
+# update. B1 holds the grant while the band is busy and the update started
+# last is a full update of the block's own carrier-slot, so its band is held
+# also where it waits behind another carrier-slot's band.
+def beam_held(rev, pending, beam_slot):
+    return rev.hold_same_slot and len(pending) > 0 and pending[-1] == (beam_slot, 0)
+
+
+def beam_grant(rev, engine_idle, axi_in_reset, pending, beam_slot):
+    return engine_idle and not axi_in_reset and not beam_held(rev, pending, beam_slot)
+
+
+@dataclass
+class Arbiter:
+    rev: Revision = BASE
+    last_full_slot: int = None
+    last_full_mask: int = 0
+    beam: tuple = None
+    pending: list = field(default_factory=list)
+    axi_in_reset: bool = False
+    refused: int = 0
+    granted: list = field(default_factory=list)
+
+    def full_start(self, slot, mask):
+        self.last_full_slot = slot
+        self.last_full_mask = mask
+        self.pending.append((slot, 0))
+
+    def check(self, slot, code):
+        return slot == self.last_full_slot and (self.last_full_mask >> code) & 1 == 1
+
+    def beam_block(self, slot, code):
+        if self.beam is not None:
+            raise ValueError("beam buffer occupied, bw_ready is low")
+        if not self.check(slot, code):
+            self.refused += 1
+            return "refused"
+        self.beam = (slot, code)
+        return "waiting"
+
+    def step(self, engine_idle=True):
+        if self.beam is None:
+            return None
+        slot, code = self.beam
+        if not beam_grant(self.rev, engine_idle, self.axi_in_reset, self.pending, slot):
+            return "held"
+        self.beam = None
+        if not self.check(slot, code):
+            self.refused += 1
+            return "refused"
+        self.granted.append((slot, code))
+        self.pending.append((slot, 1))
+        return "granted"
+
+    def band_sent(self):
+        self.pending.pop(0)
+
+    def core_reset(self):
+        self.last_full_slot = None
+        self.last_full_mask = 0
+        self.beam = None
+        self.pending = []
+        self.refused = 0
+
+    def axi_reset(self, asserted):
+        self.axi_in_reset = asserted
+
+
+# ----------------------------------------------------------------------------
+# Band values around a single-beam update
+# ----------------------------------------------------------------------------
+# Values each beat of an earlier update of the same carrier-slot may carry
+# when a single-beam update follows it. A held grant leaves a full update's
+# beats with their own values. Otherwise a pair of the single-beam pair set
+# may show the new value of either entry, and so may the beats of an earlier
+# single-beam update in every revision.
+def earlier_beat_choices(earlier, beam, rev):
+    slot = earlier.state.slot
+    held = earlier.kind == 0 and beam_held(rev, [(slot, 0)], beam.state.slot)
+    choices = []
+    for m, own in earlier.beats:
+        if held or beam.state.slot != slot or m not in beam.pairs:
+            choices.append({own})
+            continue
+        evens = {earlier.state.staging[2 * m], beam.state.staging[2 * m]}
+        odds = {earlier.state.staging[2 * m + 1], beam.state.staging[2 * m + 1]}
+        choices.append({(even << 32) | odd for even in evens for odd in odds})
+    return choices
+
+
+# ----------------------------------------------------------------------------
+# STATUS bit 2, GRAM_SAT
+# ----------------------------------------------------------------------------
+# One call is one core edge. event is a saturation event in the cycle before
+# the edge, clear the write-one-to-clear term, which acts at the first core
+# edge after the STATUS write edge.
+@dataclass
+class GramSatFlag:
+    rev: Revision = BASE
+    value: bool = False
+
+    def step(self, event=False, clear=False):
+        if self.rev.sticky_gram_sat:
+            self.value = (self.value and not clear) or event
+        return self.value
+
+    def core_reset(self):
+        self.value = False
+
+    def axi_reset(self):
+        return self.value
+
+    def read(self):
+        return int(self.value and self.rev.sticky_gram_sat)
+
+
+def gram_sat_after_clear(rev, set_edge, write_edge, before=False):
+    flag = GramSatFlag(rev, before)
+    for edge in range(min(set_edge, write_edge) - 2, max(set_edge, write_edge + 1) + 3):
+        flag.step(event=edge == set_edge, clear=edge == write_edge + 1)
+    return flag.read()
+
+
+def status_flags(rev, chest_lost, weight_lost, gram_sat, beam_refused, slot_skipped):
+    sat_bit = int(gram_sat) if rev.sticky_gram_sat else 0
+    return (int(chest_lost) | int(weight_lost) << 1 | sat_bit << 2
+            | int(beam_refused) << 3 | int(slot_skipped) << 4)

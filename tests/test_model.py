@@ -278,3 +278,179 @@ def test_committed_vectors_are_current(tmp_path):
     cases = Path(__file__).resolve().parent / "cases"
     for path in sorted(tmp_path.iterdir()):
         assert (cases / path.name).read_text() == path.read_text(), path.name
+
+
+# ----------------------------------------------------------------------------
+# Revision B1
+# ----------------------------------------------------------------------------
+B1 = smg.revision("B1")
+B1_WITHOUT_HOLD = smg.revision("B1", arbitration=False)
+
+
+def test_revision_switch():
+    assert smg.revision() == smg.BASE
+    assert not smg.BASE.hold_same_slot and not smg.BASE.sticky_gram_sat
+    assert B1.hold_same_slot and B1.sticky_gram_sat
+    assert not B1_WITHOUT_HOLD.hold_same_slot and B1_WITHOUT_HOLD.sticky_gram_sat
+    with pytest.raises(ValueError):
+        smg.revision("B2")
+
+
+@pytest.mark.parametrize("rev, pending, held", [
+    (smg.BASE, [(21, 0)], False),
+    (B1, [(21, 0)], True),
+    (B1, [(22, 0)], False),
+    (B1, [(22, 0), (21, 0)], True),
+    (B1, [(21, 0), (22, 0)], False),
+    (B1, [(21, 1)], False),
+    (B1, [], False),
+    (B1_WITHOUT_HOLD, [(21, 0)], False),
+])
+def test_grant_term(rev, pending, held):
+    assert smg.beam_held(rev, pending, 21) == held
+    assert smg.beam_grant(rev, True, False, pending, 21) == (not held)
+    assert not smg.beam_grant(rev, False, False, [], 21)
+    assert not smg.beam_grant(rev, True, True, [], 21)
+
+
+def test_hold_released_on_the_last_pair():
+    arbiter = smg.Arbiter(B1)
+    arbiter.full_start(21, 0xFFFF)
+    assert arbiter.beam_block(21, 4) == "waiting"
+    for _ in range(195):
+        assert arbiter.step() == "held"
+    arbiter.band_sent()
+    assert arbiter.step() == "granted"
+    assert arbiter.granted == [(21, 4)]
+
+    base = smg.Arbiter(smg.BASE)
+    base.full_start(21, 0xFFFF)
+    base.beam_block(21, 4)
+    assert base.step() == "granted"
+
+
+def test_second_single_beam_block_is_not_held():
+    arbiter = smg.Arbiter(B1)
+    arbiter.full_start(21, 0xFFFF)
+    arbiter.beam_block(21, 4)
+    arbiter.band_sent()
+    assert arbiter.step() == "granted"
+    arbiter.beam_block(21, 5)
+    assert arbiter.pending == [(21, 1)]
+    assert arbiter.step() == "granted"
+
+
+def test_hold_through_an_axi_reset():
+    arbiter = smg.Arbiter(B1)
+    arbiter.full_start(21, 0xFFFF)
+    arbiter.beam_block(21, 4)
+    arbiter.axi_reset(True)
+    arbiter.band_sent()
+    assert arbiter.step() == "held"
+    arbiter.axi_reset(False)
+    assert arbiter.step() == "granted"
+
+
+def test_core_reset_in_mid_hold_drops_the_block():
+    arbiter = smg.Arbiter(B1)
+    arbiter.full_start(21, 0xFFFF)
+    arbiter.beam_block(21, 4)
+    arbiter.core_reset()
+    assert arbiter.step() is None
+    assert arbiter.beam_block(21, 4) == "refused"
+    assert arbiter.refused == 1 and arbiter.granted == []
+
+
+def test_other_slot_is_refused_without_a_hold():
+    arbiter = smg.Arbiter(B1)
+    arbiter.full_start(21, 0xFFFF)
+    assert arbiter.beam_block(22, 3) == "refused"
+    assert arbiter.beam is None and arbiter.pending == [(21, 0)]
+
+
+def test_own_band_queued_behind_another_slot_holds():
+    # slot 22 starts while the last pair of slot 21 still waits at the port
+    arbiter = smg.Arbiter(B1)
+    arbiter.full_start(21, 0xFFFF)
+    arbiter.full_start(22, 0xFFFF)
+    assert arbiter.beam_block(22, 3) == "waiting"
+    assert arbiter.step() == "held"
+    arbiter.band_sent()
+    assert arbiter.step() == "held"
+    arbiter.band_sent()
+    assert arbiter.step() == "granted"
+
+
+def test_held_block_refused_after_another_full_update():
+    arbiter = smg.Arbiter(B1)
+    arbiter.full_start(21, 0xFFFF)
+    arbiter.beam_block(21, 4)
+    assert arbiter.step() == "held"
+    arbiter.band_sent()
+    arbiter.full_start(22, 0xFFFF)
+    assert arbiter.step() == "refused"
+    assert arbiter.refused == 1
+
+
+def test_full_beats_keep_their_values_when_held():
+    rng, _, _, _, _, full = random_update(8)
+    beam = smg.beam_update(full.state, 21, 9, [random_word(rng, 16384) for _ in range(8)])
+    changed = [m for m in beam.pairs
+               if smg.pair_data(beam.state.staging, m) != smg.pair_data(full.state.staging, m)]
+    assert changed
+
+    held = smg.earlier_beat_choices(full, beam, B1)
+    assert all(held[m] == {data} for m, data in full.beats)
+
+    for rev in [smg.BASE, B1_WITHOUT_HOLD]:
+        loose = smg.earlier_beat_choices(full, beam, rev)
+        for m, data in full.beats:
+            assert data in loose[m]
+            if m in changed:
+                assert smg.pair_data(beam.state.staging, m) in loose[m]
+            if m not in beam.pairs:
+                assert loose[m] == {data}
+
+    # a single-beam band before another one is never protected
+    later = smg.beam_update(beam.state, 21, 9, [random_word(rng, 16384) for _ in range(8)])
+    loose = smg.earlier_beat_choices(beam, later, B1)
+    for index, (m, data) in enumerate(beam.beats):
+        assert smg.pair_data(later.state.staging, m) in loose[index]
+
+
+def test_gram_sat_reads_zero_in_the_base():
+    flag = smg.GramSatFlag(smg.BASE)
+    assert flag.step(event=True) is False
+    assert flag.read() == 0
+    assert smg.status_flags(smg.BASE, 1, 0, 1, 0, 1) == 0b10001
+
+
+def test_gram_sat_is_sticky_in_b1():
+    flag = smg.GramSatFlag(B1)
+    assert flag.step(event=True)
+    for _ in range(10):
+        assert flag.step()
+    flag.axi_reset()
+    assert flag.read() == 1
+    assert not flag.step(clear=True)
+    assert not flag.step()
+    flag.step(event=True)
+    flag.core_reset()
+    assert flag.read() == 0
+    assert smg.status_flags(B1, 0, 0, 1, 0, 0) == 0b00100
+
+
+@pytest.mark.parametrize("before", [False, True])
+def test_gram_sat_clear_sweep(before):
+    # write edge E clears at E + 1; an event that sets the flag at E + 1 wins
+    set_edge = 100
+    for write_edge in range(90, 111):
+        outcome = smg.gram_sat_after_clear(B1, set_edge, write_edge, before)
+        assert outcome == int(set_edge >= write_edge + 1), write_edge
+        assert smg.gram_sat_after_clear(smg.BASE, set_edge, write_edge, before) == 0
+
+
+def test_set_wins_in_the_clear_cycle():
+    flag = smg.GramSatFlag(B1, True)
+    assert flag.step(event=True, clear=True)
+    assert not flag.step(clear=True)

@@ -1,0 +1,62 @@
+# ----------------------------------------------------------------------------
+# b1_arbitration.tcl  Single-beam grant held behind its slot's band
+# ----------------------------------------------------------------------------
+
+# Registers
+set upd_beam  [[[b1_register u_sequencer/upd_beam] findITerm Q] getNet]
+set band_busy [[[b1_register u_status/running\[2\]] findITerm Q] getNet]
+
+# Grant
+# The grant is one AND of named signals. Where synthesis drives beam_grant
+# through an inverter, its input also feeds the state machine, so the term
+# goes in on that inverted net.
+set grant      [b1_net beam_grant]
+set grant_cell [b1_driver $grant]
+set grant_at   [b1_location $grant_cell]
+set inverted   [regexp {__(inv|clkinv)_[0-9]+$} [[$grant_cell getMaster] getName]]
+if {$inverted} {
+  set term_net [[$grant_cell findITerm A] getNet]
+} else {
+  set term_net $grant
+}
+set loads {}
+foreach iterm [$term_net getITerms] {
+  if {[$iterm isInputSignal]} { lappend loads $iterm }
+}
+utl::report "Grant: [$grant getName] from [$grant_cell getName], term added on [$term_net getName] ([llength $loads] loads)"
+
+# Slot compare
+set differences {}
+for {set bit 0} {$bit < 7} {incr bit} {
+  set beam [[[b1_register u_weight_ingest/beam_slot\[$bit\]] findITerm Q] getNet]
+  set slot [[[b1_register [list u_sequencer/upd_slot\[$bit\] u_sequencer/last_full_slot\[$bit\]]] findITerm Q] getNet]
+  lappend differences [b1_gate xor2 [b1_at [list $beam $slot]] [list $beam $slot] b1_slot_difference$bit arbitration]
+}
+
+# Same carrier-slot, full update
+set pairs [list [lrange $differences 0 1] [lrange $differences 2 3] [lrange $differences 4 5] \
+  [list [lindex $differences 6] $upd_beam]]
+set equal {}
+foreach pair $pairs label {01 23 45 6_full} {
+  lappend equal [b1_gate nor2 [b1_at $pair] $pair b1_slot_equal$label arbitration]
+}
+set low_n  [b1_gate nand2 [b1_at [lrange $equal 0 1]] [lrange $equal 0 1] b1_slot_low_n arbitration]
+set high_n [b1_gate nand2 [b1_at [lrange $equal 2 3]] [lrange $equal 2 3] b1_slot_high_n arbitration]
+set same   [b1_gate nor2 [b1_at [list $low_n $high_n]] [list $low_n $high_n] b1_same_slot_full arbitration]
+
+# Grant term
+# On the inverted net the new level is not(grant) or (busy and same slot),
+# an AOI21 and an inverter; on beam_grant itself it is grant and not (busy
+# and same slot), an inverter and an AOI21.
+set busy [b1_nearest_copy $band_busy $grant_at]
+set at   [b1_mean [list $grant_at [b1_at [list $same]]]]
+if {$inverted} {
+  set held [b1_gate aoi21 $at [list $busy $same $term_net] b1_beam_grant_held arbitration]
+  set new_net [b1_gate inv [b1_at [list $held]] [list $held] b1_beam_grant_n arbitration]
+} else {
+  set grant_n [b1_gate inv $grant_at [list $grant] b1_beam_grant_base_n arbitration]
+  set new_net [b1_gate aoi21 $at [list $busy $same $grant_n] b1_beam_grant arbitration]
+}
+foreach iterm $loads {
+  b1_connect [$iterm getInst] [[$iterm getMTerm] getName] $new_net
+}
