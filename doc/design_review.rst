@@ -343,8 +343,10 @@ only.
        with the lead as an offset to the target. Allow one SRAM pin for each
        source net, and run the slew repair and the leaf balance after the
        join.
-     - flow: sign-off clocks check (clock-pin slew at tt, port-register
-       window), on run P15
+     - flow: the SRAM pins join after the balance, one pin a source net, and the
+       slew repair and the leaf balance run again after them (commit
+       ``d240f4b``); run P15's tree step ended within 0.12 ns of the target
+       after them. Sign-off clocks check on run P15.
    * - C3
      - The SRAM address and mask pins can miss hold at ff_n40C_1v95. They are
        driven through held inverters that hold repair cannot delay, so only
@@ -365,7 +367,8 @@ only.
        address pins keep more than 9 ns of setup at ss, and the read data
        only gain (section 5.4). Measure the lead at ss and ff on extracted
        parasitics after routing.
-     - flow: sign-off timing (hold at ff on the SRAM pins), on run P15
+     - flow: the lead was raised to 0.4 ns at ss (about 0.15 ns at ff). Sign-off
+       hold at ff on the SRAM pins, run P15.
    * - C4
      - A late leaf is promoted only when its driver is a ``clkbuf`` other
        than a trunk cell, a tap or a delay cell. A leaf directly under a
@@ -383,8 +386,10 @@ only.
        promoted, let a later call remove earlier delay cells, treat the
        registers of a gate without a buffer as a leaf, and stop the flow when
        a leaf ends more than 120 ps from the target.
-     - open: to be checked on run P15 (the leaf balance's latest figure).
-       Sign-off clocks check for the port registers.
+     - flow: run P15's tree step brought its latest leaf from 1.63 ns to
+       0.12 ns after the target by promotion, once the walk found the leaves
+       behind delay cells. A leaf that cannot be promoted is still not
+       reported.
    * - C5
      - The flow never measures the clock-pin slew at tt_025C_1v80, which is
        the sign-off corner for it, because it loads only the slow and fast
@@ -457,7 +462,10 @@ only.
        timing repair and after global routing, and stop the flow when a
        register leaves the window or a clock pin exceeds its slew at any
        corner.
-     - open: to be checked on run P15
+     - flow: every tree cell is held (dont_touch) after the last balance, so
+       that no later repair resizes it, and the slew repair keeps delay
+       cells at their size. Moves by later legalization are not measured
+       again in the flow. Sign-off clocks check on run P15.
    * - C9
      - Section 7.1 says that ``test_mode`` holds the clock gates open in shift
        mode. The RTL drives the test enable of every ``sdlclkp_4`` from
@@ -471,7 +479,8 @@ only.
      - Correct section 7.1 to name ``scan_en``. Time ``scan_en`` to the gates
        and the scan flops in the shift constraints, with ``scan_en`` free and
        an input delay as in the flow's constraints, and a written reason.
-     - open: to be checked on run P15
+     - open: section 7.1 now names ``scan_en``. The change of ``scan_en`` at
+       the gate latches is still not timed in either mode.
    * - C10
      - Step 1 of section 10 places the delay cells between the ``axi_clk``
        input buffer and its trunk. The hook puts them between the port and
@@ -482,4 +491,6 @@ only.
      - minor
      - Put the cells behind the input buffer, as the text says, and legalize
        before each measure, or correct the text.
-     - open: to be checked on run P15
+     - flow: section 10 now describes the cells as the hook places them,
+       between the earlier clock's port and its input buffer. They are
+       legalized once after the loop, not inside it.

@@ -63,6 +63,39 @@ trial on the P4 placement.
      - a copy of the RTL in which ``band_valid`` has no reset
      - "FAIL band_valid unknown" in all five phases, 50 passed, 5 failed,
        exit 1
+   * - ``scripts/pin_order.py`` (``make pin-order``)
+     - a copy of the committed pin order with one pin moved 2 um
+     - the difference printed, FAIL, exit 2
+   * - ``scripts/pin_order.py``
+     - a variant with no database
+     - "missing ...odb", exit 1
+   * - ``make handoff``
+     - a B1 variant that does not exist
+     - both variants' status printed, nothing written, exit 2
+   * - ``scripts/handoff.tcl``
+     - the corner step given the functional SDC with its driving cells
+     - "still set a driving cell", exit 1
+   * - ``scripts/check_floorplan.py --global-placement``
+     - a fixed tap cell moved into the keep-out
+     - FAIL, exit 1
+   * - ``scripts/check_floorplan.py``
+     - run P13e's placement, whose SRAM pins still have the ``clkinv_4`` and
+       ``clkinv_8`` pairs
+     - 172 pins without the ``inv_16`` and ``clkinv_16`` pair, FAIL, exit 1
+   * - ``scripts/gds_layer_diff.py`` (``make b1-layers``)
+     - run P13e's GDS with one ``nand2`` moved by a site
+     - nwell, diff, poly, licon1, li1 and others differ, FAIL, exit 1
+   * - ``scripts/pin_slew_table.py``, ``scripts/clock_stage_table.py``
+     - ``PDK_ROOT`` pointing at a folder without the kit
+     - "missing ...lib", exit 1
+   * - ``tests/test_model.py``
+     - a GRAM_SAT flag model in which the clear wins over a set in the same
+       cycle, and a hold that ignores the update kind
+     - 3 and 2 tests failed
+   * - B1 bench runs (``eco/b1_bench.patch``)
+     - the base RTL, which has neither B1 change
+     - the five runs with a B1 test failed (86 wrong values in ``b1_hold``,
+       "GRAM_SAT never read 1" in ``b1_sat_clear``)
 
 On the unchanged inputs the same scripts passed: the scan shift simulation
 shifted all 8 chains of run P13's placed netlist (2,465 to 2,692 flops a

@@ -122,6 +122,12 @@ if {$design_estimate && $::spefs ne "estimate" && [catch read_parasitics message
   utl::warn FLW 952 "extracted parasitics not read again ($message), placement estimates stay"
   log_cmd estimate_parasitics -placement
 }
+
+# The resizer takes every net the short way, so the nets that the router
+# detoured are buffered at their drivers from the extracted parasitics.
+source $::env(SMG_SCRIPTS)/detour_buffers.tcl
+set ::detour_count 1000
+detour_buffers $reports/eco_detour_violators.rpt
 report_state after_design
 
 # ----------------------------------------------------------------------------
@@ -209,13 +215,13 @@ foreach path [find_timing_paths -path_delay min -group_path_count 400 -slack_max
   if {$odb_inst eq "NULL" || ![[$odb_inst getMaster] isBlock]} continue
   set pin_name [get_full_name $pin]
   if {[dict exists $sram_delays $pin_name]} continue
-  # only pins behind a held clkinv_4 and clkinv_8 pair
+  # only pins behind a held inverter pair
   set iterm [$odb_inst findITerm [get_property $pin lib_pin_name]]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
   set second [[$iterm getNet] getFirstOutput]
-  if {$second eq "NULL" || [[[$second getInst] getMaster] getName] ne "sky130_fd_sc_hd__clkinv_8"} continue
+  if {$second eq "NULL" || [[[$second getInst] getMaster] getName] ni {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}} continue
   set first [[[[$second getInst] findITerm A] getNet] getFirstOutput]
-  if {$first eq "NULL" || [[[$first getInst] getMaster] getName] ne "sky130_fd_sc_hd__clkinv_4"} continue
+  if {$first eq "NULL" || [[[$first getInst] getMaster] getName] ni {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__inv_16}} continue
   set input [[$first getInst] findITerm A]
   set flop_net [$input getNet]
   lassign [[$first getInst] getLocation] x y
