@@ -242,12 +242,21 @@ own-checks:
 # SIGNOFF_FLAGS = --record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
+# Revision B1 is then made on the variant's routed database and judged by
+# smg-b1 and the layer comparison, before the own checks, whose hand-off
+# views cover both revisions.
+SIGNOFF_B1_OUT = build/signoff/$(FLOW_VARIANT)_b1
+
 signoff:
 	test -f $(FINAL_ODB) -a -f $(FINAL_GDS) || $(MAKE) --no-print-directory finish
 	status=0; \
 	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) -j $(SIGNOFF_CORES) \
 	    $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory b1 B1_BASE=$(FLOW_VARIANT) || status=1; \
+	cd $(ROOT) && signoff run signoff/smg_b1.toml -D base=$(FLOW_VARIANT) -D variant=$(FLOW_VARIANT)_b1 \
+	    -j $(SIGNOFF_CORES) --out $(SIGNOFF_B1_OUT) || status=1; \
+	$(MAKE) --no-print-directory b1-layers B1_BASE=$(FLOW_VARIANT) || status=1; \
+	$(MAKE) --no-print-directory own-checks HANDOFF_BASE=$(FLOW_VARIANT) || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
