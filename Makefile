@@ -319,7 +319,9 @@ picture:
 # Revision B1
 # ----------------------------------------------------------------------------
 # B1 is made with spare cells on the routed base B1_BASE, in the flow variant
-# B1_BASE_b1 (flow/scripts/b1_eco.tcl). Its RTL is a copy of rtl/ and tb/ with
+# B1_BASE_b1 (flow/scripts/b1_eco.tcl). Only the changed connections are
+# routed, in a scratch session that holds every other wire, so that layers
+# below mcon stay those of the base. Its RTL is a copy of rtl/ and tb/ with
 # the patches of eco/ applied in order; the arbitration patch awaits the joint
 # detector team and is left out with B1_ARBITRATION=0, in the RTL and in the
 # ECO alike. b1-synth synthesizes that copy for sign-off's equivalence check.
