@@ -5,7 +5,7 @@
 #         openroad -threads 2 -exit scripts/clock_report.tcl
 
 set clock_names   {core_clk axi_clk}
-set slow_corner   ss_100C_1v60
+set mean_corners  {ss_100C_1v60 ff_n40C_1v95}
 set mean_limit_ps 100.0
 set slew_limit_ps 150.0
 
@@ -280,9 +280,9 @@ if {![dict size $path_limits]} {
 }
 
 # ----------------------------------------------------------------------------
-# Slow-corner limits
+# Mean latency match at the slow and fast corners
 # ----------------------------------------------------------------------------
-if {$corner eq $slow_corner} {
+if {$corner in $mean_corners} {
   if {[dict exists $means core_clk] && [dict exists $means axi_clk]} {
     set difference [expr {[dict get $means axi_clk] - [dict get $means core_clk]}]
     check [expr {abs($difference) <= $mean_limit_ps}] \
@@ -291,7 +291,7 @@ if {$corner eq $slow_corner} {
     check 0 "axi_clk and core_clk mean latencies both measured"
   }
 } else {
-  puts "The mean latency match is judged at $slow_corner only."
+  puts "The mean latency match is judged at [join $mean_corners { and }] only."
 }
 # Clock-pin slew against 150 ps is sign-off's check, made at the typical
 # corner; the counts over 150 ps above are for information.
