@@ -66,11 +66,16 @@ export ADDER_MAP_FILE          =
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
+# The outline was fixed at RTL freeze at the one that 46% utilization and a
+# 1.4 to 1 core gave run P13 (Pamba-SMG Specification, section 8.1). It is
+# given by its coordinates, so that it no longer grows with the synthesized
+# area (run P15, sized by utilization: 6,502,100 um2 against the 6,480,000
+# goal).
 SMG_UTILIZATION ?= 46
-export CORE_UTILIZATION   = $(SMG_UTILIZATION)
 # 1.4 wide to 1 high, and ORFS takes height over width
 export CORE_ASPECT_RATIO  = 0.7143
-export CORE_MARGIN        = 10
+export DIE_AREA           = 0 0 3007.785 2154.175
+export CORE_AREA          = 10.12 10.88 2997.36 2143.36
 export KEEPOUT_SIZE       = 200
 
 export PRE_FLOORPLAN_TCL  = $(SMG_SCRIPTS)/floorplan_pre.tcl
