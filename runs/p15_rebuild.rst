@@ -267,3 +267,76 @@ wires global routing lengthened, and the SRAM clock pins arrive 0.43 to
 at. ``signoff run --only clocks -D stage=5_1_grt`` could not judge this
 database: "extraction found no routed net", so the clock report stands in
 before detailed routing.
+
+6.2 Sign-off
+------------
+
+Detailed routing took 78 minutes on 12 threads and ended clean, after which
+the flow's antenna loop ran detailed routing four more times (97, 6, 2, 1
+and 1 antenna nets). Sign-off ran as two runs on P15's final database: every
+check but drc, lvs and mutants (``build/signoff/p15``), and drc and lvs
+(``build/signoff/p15_decks``); mutants ran in CI on the same RTL and bench.
+Its verdict lines:
+
+.. code-block:: text
+
+   PASS  rtl          (only the pending row smg:rtl failed: "nothing fails ... remove the row")
+   PASS  equiv, bench, coverage, gatesim, crossings, structure, placement,
+         macros, grid, power, parasitics, corners, sdc, constrained, exceptions
+   PASS  lvs          11 of 11 items passed, 1102 s
+   FAIL  slack        setup/func/ss_100C_1v60: -1.3016 ns ... 237 of 46558 endpoints miss
+                      hold/func/tt_025C_1v80: -0.17027 ns ... fifo_slot[0][3] to tag_pair[0][6]/SCD
+   OPEN  clocks       port_skew/func/ss_100C_1v60/core_clk: 0.70909 ns (at most 0.5) ... 16 of 624
+                      slew/func/tt_025C_1v80: 157.63 ps (at most 150) ... 4 of 20431 pins over
+   OPEN  electrical   slew/func/ss_100C_1v60: 502 pins over; worst u_regs/_3799_/A 3.141 ns
+                      port_buffers: scan_out[7]
+   FAIL  antenna      net10695 on met1 at u_chan_bank2/wmask0_q[1] (ratio 480.49, at most 400.00)
+   ERROR routing      openroad exited with -9 (one tile of the check's own router session)
+
+The classes of the slew misses changed as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Class at ss_100C_1v60
+     - P13
+     - P13e
+     - P15
+   * - SRAM address and mask pins (0.04 ns)
+     - 172
+     - 172
+     - 0
+   * - antenna diodes on long nets
+     - n/a
+     - 33
+     - 320
+   * - logic pins
+     - n/a
+     - 13
+     - 182
+   * - all
+     - 699
+     - 218
+     - 502
+
+The SRAM pins are closed by the sized drivers and the separate mask flops.
+The rest grew because the stock repair after global routing was left out
+(section 6.1): the logic misses are long nets in the register file, the
+combiner and the sequencer, and the diode pins sit on nets that the antenna
+repair loaded after routing. The own checks on P15 passed: scan shift
+simulation 8 of 8 chains, four-state run, layout and spare report (2.14%,
+farthest flop 113.7 um), floorplan and scan check (0 violations, the pin
+drivers' row open), hand-off views and the clock report on the hand-off SPEF,
+which puts the axi_clk mean 63.9 ps after core_clk's at ss and 83.8 ps before
+it at ff, within the 100 ps limit at both.
+
+6.3 Next
+--------
+
+The tree now meets its aims on placement and global-route estimates but
+loses them where global routing lengthens leaf wires. The stock repair after
+global routing must come back, without the margins at that stage, and the
+tree's leaves should be balanced once more on global-route parasitics before
+detailed routing, since the sign-off command cannot judge an unrouted
+database. The routed ECO then closes what is left, as it did for P13e.

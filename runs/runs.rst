@@ -200,3 +200,27 @@ utilization.
      - 0 (router), sign-off drc passed
      - 46.0%
      - :doc:`p13_first_full_pass`
+   * - P13c
+     - P13's placement through the rebuilt tree step, four trials
+     - clock tree
+     - P13's
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 46.0%
+     - :doc:`p15_rebuild`
+   * - P15
+     - the base rebuilt: names kept in synthesis, pin drivers sized, repair
+       margins, one-target tree, detoured nets buffered, no stock repair after
+       global routing
+     - GDS and a sign-off run (lvs, ir passed)
+     - 101,114
+     - -1.30 (sign-off, ss)
+     - -102.9 (sign-off, ss)
+     - -0.17 (sign-off, tt, scan inputs)
+     - 0
+     - 0 (router), 1 antenna net
+     - 46% (sized), 50% placed
+     - :doc:`p15_rebuild`
