@@ -282,8 +282,12 @@ Its verdict lines:
 
    PASS  rtl          (only the pending row smg:rtl failed: "nothing fails ... remove the row")
    PASS  equiv, bench, coverage, gatesim, crossings, structure, placement,
-         macros, grid, power, parasitics, corners, sdc, constrained, exceptions
+         macros, grid, power (175.4 mW), parasitics, corners, sdc, constrained,
+         exceptions
+   FAIL  goals        die_area_um2: 6.5021e+06 (at most 6.48e+06)
    PASS  lvs          11 of 11 items passed, 1102 s
+   PASS  drc          3 of 3 items passed, 2083 s
+   PASS  ir           2 of 2 items passed, 1327 s
    FAIL  slack        setup/func/ss_100C_1v60: -1.3016 ns ... 237 of 46558 endpoints miss
                       hold/func/tt_025C_1v80: -0.17027 ns ... fifo_slot[0][3] to tag_pair[0][6]/SCD
    OPEN  clocks       port_skew/func/ss_100C_1v60/core_clk: 0.70909 ns (at most 0.5) ... 16 of 624

@@ -215,7 +215,7 @@ utilization.
      - the base rebuilt: names kept in synthesis, pin drivers sized, repair
        margins, one-target tree, detoured nets buffered, no stock repair after
        global routing
-     - GDS and a sign-off run (lvs, ir passed)
+     - GDS and a sign-off run (drc, lvs, ir passed)
      - 101,114
      - -1.30 (sign-off, ss)
      - -102.9 (sign-off, ss)

@@ -23,7 +23,7 @@ predates the fixed outline of commit `b36a3fc`.
 Its sign-off run (every check but drc, lvs and mutants in one run, drc and
 lvs in a second, mutants in CI) passed lock, design, size, bench, coverage,
 gatesim, equiv, rtl, structure, crossings, placement, macros, grid, power,
-parasitics, corners, sdc, constrained, exceptions, ir and lvs; its drc check had not finished when these lines were written. It is open on
+parasitics, corners, sdc, constrained, exceptions, ir, drc and lvs. It is open on
 setup (-1.30 ns at ss, 237 endpoints) and hold (-0.17 ns at tt, band
 streamer scan inputs), 502 slew misses at ss, the port-register window
 (0.71 ns against 0.5), clock-pin slew on 4 pins (157.6 ps), one antenna net,
@@ -67,7 +67,7 @@ The figures come from the sign-off runs of P15 (base rebuild) and P13e
 | Other slew and capacitance | Liberty limits | 502 slew, 55 capacitance at ss; 12 slew at tt; SRAM dout1 capacitance; scan_out[7] unbuffered | 218 slew, 6 capacitance at ss |
 | rtl check | RTL equal to the final netlist | passed | 1,620 registers, 24 mask inputs |
 | Static IR drop | 3% per rail, fed at the met5 strap ends | passed | passed |
-| DRC, LVS, antennas | clean | lvs passed; drc not finished at writing; one antenna net | clean |
+| DRC, LVS, antennas | clean | drc and lvs passed; one antenna net | clean |
 | Spare cells | at least 2%, no flop over 120 um from a cluster | 2.14%, 113.7 um (own layout report) | 2.19%, 118.1 um |
 | Power | reported | 175.4 mW | 171.9 mW |
 
@@ -95,8 +95,10 @@ Closed:
 - Revision B1 (`eco/`, `make b1`): RTL and bench patches, a spare-cell ECO
   that routes only the changed connections, and `signoff/smg_b1.toml`. On P13e
   it passes frozen, equiv, routing and antenna, and the layer comparison shows
-  every layer below mcon unchanged (`runs/b1_p13e.rst`). The B1 bench passes
-  all 12 runs on the B1 RTL and fails its five B1 runs on the base RTL.
+  every layer below mcon unchanged (`runs/b1_p13e.rst`). The B1 bench, run by
+  `signoff run --only design,bench` with `design_b1.json`, passed all 12 runs on
+  the B1 RTL and failed its five B1 runs on the base RTL; it has not run on a
+  B1 netlist.
 - Hand-off views per revision (`make handoff`), the pin order as a generated
   file (`doc/pin_order.csv`, `make pin-order`).
 - CI (`.ci/run`): lock, design, bench, coverage and mutants, the flow through
