@@ -16,6 +16,13 @@ database, which is the reference layout until the final run replaces it. These
 figures will be measured again on the final run. The block is not signed off
 yet, and the misses that concern integration are named where they apply.
 
+Run P15 rebuilt the base with a new clock tree and is not signed off either.
+Its hand-off views put the mean latencies at 5.040 ns (``core_clk``) and
+5.104 ns (``axi_clk``) at ss_100C_1v60, and at 2.001 ns and 1.917 ns at
+ff_n40C_1v95 (clock report on the views' SPEF, mode ``func``). Its die is
+6,502,100 um^2, larger than the outline below, so P15 is not a candidate for
+integration until the outline is restored.
+
 
 1 Clocks
 ========
