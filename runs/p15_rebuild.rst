@@ -295,7 +295,8 @@ Its verdict lines:
    OPEN  electrical   slew/func/ss_100C_1v60: 502 pins over; worst u_regs/_3799_/A 3.141 ns
                       port_buffers: scan_out[7]
    FAIL  antenna      net10695 on met1 at u_chan_bank2/wmask0_q[1] (ratio 480.49, at most 400.00)
-   ERROR routing      openroad exited with -9 (one tile of the check's own router session)
+   ERROR routing      openroad exited with -9 (one tile of the check's own router session);
+                      run again alone: 6 of 7 items passed, only the pending row failed
 
 The classes of the slew misses changed as follows:
 

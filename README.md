@@ -27,10 +27,10 @@ parasitics, corners, sdc, constrained, exceptions, ir, drc and lvs. It is open o
 setup (-1.30 ns at ss, 237 endpoints) and hold (-0.17 ns at tt, band
 streamer scan inputs), 502 slew misses at ss, the port-register window
 (0.71 ns against 0.5), clock-pin slew on 4 pins (157.6 ps), one antenna net,
-the die area (6,502,100 um2 against 6,480,000, since its floorplan was sized
-by utilization; the flow now fixes the outline by its coordinates), and the
-routing check, whose session was killed (signal 9) on a loaded
-machine. The timing and slew misses come from leaving out the flow's stock
+and the die area (6,502,100 um2 against 6,480,000, since its floorplan was
+sized by utilization; the flow now fixes the outline by its coordinates). The
+routing check, whose session was killed (signal 9) on a loaded machine, passed
+when run alone. The timing and slew misses come from leaving out the flow's stock
 repair after global routing, which with the new repair margins had covered
 40% of the design in 33 minutes. The next run is to restore it without
 margins at that stage and close the rest with the routed ECO (`make eco`).
@@ -103,9 +103,10 @@ Closed:
   file (`doc/pin_order.csv`, `make pin-order`).
 - CI (`.ci/run`): lock, design, bench, coverage and mutants, the flow through
   global placement, the floorplan and scan check and `signoff run --early`.
-  CI passed on commit `4874145` in 18.7 minutes on 3 cores (`taskset`, 8
-  threads asked), and on `3c64c27` in 20.3 minutes; the aim is 20, the limit
-  180. The later commits change documents, records and `signoff/pending`.
+  CI passed on commit `b36a3fc` in 15.4 minutes on 6 cores (`taskset`, 8
+  threads asked), on `4874145` in 18.7 minutes and on `3c64c27` in 20.3
+  minutes on 3 cores; the aim is 20, the limit 180. The later commits change
+  documents, records and `signoff/pending`.
 
 Open (each in `signoff/pending` or below, with its figure):
 - Timing of P15: setup -1.30 ns at ss and hold down to -0.17 ns, from the
@@ -117,8 +118,7 @@ Open (each in `signoff/pending` or below, with its figure):
   after four designs (1.02, 0.97, 1.26 and 0.71 ns), limited by leaves whose
   wires global routing lengthens after the tree is balanced on placement
   estimates; clock-pin slew 157.6 ps at tt on 4 pins.
-- One antenna net on P15 (ratio 480 against 400) and the routing check to be
-  run again alone.
+- One antenna net on P15 (ratio 480 against 400).
 - SRAM pin drivers: 121 of 344 beyond 15 um (up to 31.7 um), while the pins
   meet their slew.
 - Revision B1 on P15: `make b1 B1_BASE=p15` stopped in the flow's final
