@@ -131,11 +131,9 @@ export CAP_MARGIN             = 30
 # ----------------------------------------------------------------------------
 export MIN_ROUTING_LAYER            = met1
 export MAX_ROUTING_LAYER            = met4
-# The stock repair on global-route parasitics reroutes each net it changes,
-# and with the repair margins it had done 40% of the design after 33 minutes
-# (run P15; P13's took 13 minutes in all without margins). The repairs after
-# placement and after the tree carry the margins, and the post hook buffers
-# the nets that global routing detours, so the stock repair is left out.
+# The repair on global-route parasitics runs in the post hook, after the
+# antenna diodes and without the slew and capacitance margins (see
+# flow/scripts/grt_post.tcl), so the stock one is left out.
 export SKIP_INCREMENTAL_REPAIR      = 1
 export PRE_GLOBAL_ROUTE_TCL         = $(SMG_SCRIPTS)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL        = $(SMG_SCRIPTS)/grt_post.tcl

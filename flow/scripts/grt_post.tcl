@@ -1,34 +1,71 @@
 # ----------------------------------------------------------------------------
-# grt_post.tcl  Detoured nets and antennas after global routing
+# grt_post.tcl  Antennas, repairs and detoured nets after global routing
 # ----------------------------------------------------------------------------
+# The flow's own repair after global routing is left out (SKIP_INCREMENTAL_
+# REPAIR) and made here, in this order:
+#  1. antenna diodes first, so that the repairs below see their load (run
+#     P15: 320 of the 502 slew misses at sign-off were diode pins, on nets
+#     whose diodes came after the last repair);
+#  2. repair_design and repair_timing on global-route parasitics, as the
+#     stock step makes them, without the slew and capacitance margins of the
+#     earlier steps: with them this repair had covered 40% of the design in
+#     33 minutes (run P15), without them it took 13 minutes in all (run P13);
+#  3. a buffer at the driver of each net that is still over its slew or
+#     capacitance limit, as a detour round a macro leaves it;
+#  4. a last antenna round for the nets that steps 2 and 3 changed.
+# Each edit runs inside an incremental global route, started before the
+# edits, so that the router knows the new nets when detailed placement moves
+# their cells; started after them, it crashed in detailed placement (run
+# P15, signal 11 in addDirtyNet).
 
-# ----------------------------------------------------------------------------
-# Detoured nets
-# ----------------------------------------------------------------------------
-# repair_design takes every net the short way, so a net that the router
-# takes round a macro keeps a driver sized for the short way (run P13:
-# u_engine.u_gram/_16420_, an o21ai_4 whose net has 87 fF of wire at
-# placement and 257 fF after global routing, 3.1 ns at ss against 1.5 ns).
-# The incremental mode starts before the edits, so that the router knows the
-# new nets when detailed placement moves their cells; started after them, it
-# crashed in detailed placement (run P15, signal 11 in addDirtyNet).
 source $::env(SMG_SCRIPTS)/detour_buffers.tcl
-set report $::env(REPORTS_DIR)/grt_limit_violators.rpt
-estimate_parasitics -global_routing
-global_route -start_incremental
-detour_buffers $report
-global_connect
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
-utl::report "Slew and capacitance violators left on global-route parasitics: [llength [limit_violators $report]]"
+set ::env(SLEW_MARGIN) 0
+set ::env(CAP_MARGIN)  0
 
-# ----------------------------------------------------------------------------
-# Antennas
-# ----------------------------------------------------------------------------
+proc grt_report {label} {
+  estimate_parasitics -global_routing
+  set setup [sta::worst_slack_cmd max]
+  set hold  [sta::worst_slack_cmd min]
+  set violators [llength [limit_violators $::env(REPORTS_DIR)/grt_${label}_violators.rpt]]
+  utl::report [format "Global route, %s: worst setup %.3f ns, worst hold %.3f ns, %d slew or capacitance violators" \
+    $label [expr {$setup * 1e9}] [expr {$hold * 1e9}] $violators]
+}
+
+# 1. Antennas
 # The ratio margin leaves room for the differences between the router's
 # antenna model and the layout's, since each later repair costs another
 # detailed route.
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
+grt_report after_antennas
+
+# 2. Slew, capacitance and fanout, then setup and hold
+global_route -start_incremental
+repair_design_helper
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+grt_report after_design
+
+global_route -start_incremental
+repair_timing_helper
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+grt_report after_timing
+
+# 3. Detoured nets
+# repair_design takes every net the short way, so a net that the router
+# takes round a macro keeps a driver sized for the short way (run P13:
+# u_engine.u_gram/_16420_, an o21ai_4 whose net has 87 fF of wire at
+# placement and 257 fF after global routing, 3.1 ns at ss against 1.5 ns).
+global_route -start_incremental
+detour_buffers $::env(REPORTS_DIR)/grt_limit_violators.rpt
+global_connect
+detailed_placement
+global_route -end_incremental
+grt_report after_detours
+
+# 4. Antennas on the changed nets
+repair_antennas -iterations 2 -ratio_margin 30
+check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+grt_report final
