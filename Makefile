@@ -52,7 +52,8 @@ finish: kit
 # copied along, for sign-off and the floorplan check.
 ECO_BASE     ?= base
 ECO_SPEF_DIR ?= $(ROOT)/build/signoff/full/parasitics
-ECO_PORT_SKEW ?= 1
+ECO_PORT_SKEW ?= 0
+ECO_CLOCK_PINS ?= 1
 ECO_DESIGN_ESTIMATE ?= 0
 
 .PHONY: eco
@@ -64,7 +65,7 @@ eco: kit
 	cd $(ECO_BASE_RESULTS) && cp -p 1_2_yosys.v 1_synth.odb 1_synth.sdc 3_place.odb 3_place.sdc spare_map.csv $(FLOW_RESULTS)/
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	    ECO_BASE_RESULTS=$(ECO_BASE_RESULTS) \
-	    ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_PORT_SKEW=$(ECO_PORT_SKEW) ECO_DESIGN_ESTIMATE=$(ECO_DESIGN_ESTIMATE)
+	    ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_PORT_SKEW=$(ECO_PORT_SKEW) ECO_CLOCK_PINS=$(ECO_CLOCK_PINS) ECO_DESIGN_ESTIMATE=$(ECO_DESIGN_ESTIMATE)
 	test -f $(FLOW_RESULTS)/6_1_fill.odb
 	$(ORFS) do-6_report do-gds
 

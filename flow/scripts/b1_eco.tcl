@@ -270,6 +270,17 @@ proc b1_pin_boxes {iterm} {
   return $boxes
 }
 
+# Shapes of a port's pins, as b1_pin_boxes gives them for a cell pin
+proc b1_bterm_boxes {bterm} {
+  set boxes {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+
 proc b1_pin_name {iterm} {
   return [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
 }
@@ -435,6 +446,7 @@ if {$stage eq "route"} {
       foreach iterm [$net getITerms] {
         if {[lsearch -exact $gained $iterm] < 0} { $iterm disconnect }
       }
+      foreach bterm [$net getBTerms] { $bterm disconnect }
       dict set wire_pins $name $kept
     }
     foreach iterm [$net getITerms] { b1_extend region [$iterm getBBox] }
@@ -509,7 +521,11 @@ if {$stage eq "route"} {
       incr i
       if {[lsearch -exact -integer $crossed $i] < 0} { lappend kept_elements $element }
     }
-    set pins      [lmap iterm [$net getITerms] {b1_pin_boxes $iterm}]
+    # A port counts as a pin, or the piece that reaches it is dropped (run
+    # P15's B1: bw_slot[4], [3] and [1] kept only their wiring at the input
+    # buffer, and the final report's extraction failed on them).
+    set pins      [concat [lmap iterm [$net getITerms] {b1_pin_boxes $iterm}] \
+                          [lmap bterm [$net getBTerms] {b1_bterm_boxes $bterm}]]
     set pin_boxes [concat {*}$pins]
     set pieces {}
     foreach piece [b1_pieces $kept_elements $pins] {
@@ -528,6 +544,9 @@ if {$stage eq "route"} {
     dict set routed $name [$net getITerms]
     odb::dbWire_destroy [$net getWire]
     foreach iterm [$net getITerms] { $iterm disconnect }
+    # The port's piece is offered below like the others; the port itself is
+    # left out of this session, so that the router does not run to it.
+    foreach bterm [$net getBTerms] { $bterm disconnect }
     lassign $reach rx1 ry1 rx2 ry2
     set offer [expr {2 * $dbu}]
     dict set cut_nets $name [list $pieces [list [expr {$rx1 - $offer}] [expr {$ry1 - $offer}] \

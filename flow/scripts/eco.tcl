@@ -112,6 +112,11 @@ if {$design_estimate} { log_cmd estimate_parasitics -placement }
 if {[info exists ::env(ECO_PORT_SKEW)] && $::env(ECO_PORT_SKEW)} {
   source $::env(SMG_SCRIPTS)/eco_port_skew.tcl
 }
+# Register clock pins to nearby leaves on the extracted parasitics (runs
+# P16e on); new clock drivers (eco_port_skew.tcl) were runs P13e and P13f.
+if {[info exists ::env(ECO_CLOCK_PINS)] && $::env(ECO_CLOCK_PINS)} {
+  source $::env(SMG_SCRIPTS)/eco_clock_pins.tcl
+}
 
 # ----------------------------------------------------------------------------
 # 2. Slew, capacitance and fanout

@@ -1,0 +1,231 @@
+# ----------------------------------------------------------------------------
+# eco_clock_pins.tcl  Register clock pins moved to nearby leaves of the tree
+# ----------------------------------------------------------------------------
+# Sourced by eco.tcl on the routed database with sign-off's extracted
+# parasitics. No clock cell is added, moved or resized except the leaf
+# drivers sized up in step 2; only register clock pins change nets.
+#
+# 1. Port registers. The port budgets count from each clock's mean register
+#    arrival, and sign-off holds port registers to 0.5 ns from it. The tree
+#    is balanced on placement estimates, and global and detailed routing then
+#    lengthen some leaves (run P15: 16 of 624 core_clk port registers up to
+#    0.71 ns after the mean at ss). A port register outside ECO_PIN_WINDOW of
+#    its clock's mean moves its clock pin to a leaf net nearby, of the same
+#    clock branch (the same clock gate, or none), whose registers arrive
+#    within ECO_PIN_TARGET of the mean. Its arrival then is that leaf's, plus
+#    the short wire to it. Earlier designs fed groups of late registers from
+#    new drivers (runs P13e and P13f), whose nets had no extracted wire when
+#    they were timed, and missed by 0.97 and 1.26 ns; a move to an existing,
+#    extracted leaf has no new net whose delay must be guessed.
+# 2. Clock-pin slew. Sign-off holds clock pins to 150 ps at tt, which is
+#    about 0.21 ns at ss on these leaves (run P15: 157.6 ps at tt, 0.236 ns
+#    at ss). A leaf net whose pins exceed ECO_CLOCK_SLEW at ss gets a
+#    clkbuf_16 or clkinv_16 driver; where it has one already, its registers
+#    farthest from the driver move to other leaves of the same branch that
+#    arrive within 0.1 ns of it.
+# Every move is to a leaf whose pins are below 0.18 ns of slew at ss, and a
+# leaf takes ECO_PIN_LOADS new pins at most.
+
+source $::env(SMG_SCRIPTS)/eco_clock_procs.tcl
+
+proc eco_env {name default} {
+  return [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]
+}
+set ::pin_window [eco_env ECO_PIN_WINDOW 0.40]
+set ::pin_target [eco_env ECO_PIN_TARGET 0.20]
+set ::pin_radius [eco_env ECO_PIN_RADIUS 150]
+set ::pin_loads  [eco_env ECO_PIN_LOADS 3]
+set ::clock_slew [eco_env ECO_CLOCK_SLEW 0.20]
+set ::pin_corner slow
+
+# Every register clock pin of both clocks at the slow corner:
+# {register {clock seconds net}}, and each clock's mean over its registers,
+# as sign-off measures it (/opt/signoff/sdc.tcl).
+proc pin_state {} {
+  set block [ord::get_db_block]
+  set registers {}
+  set sums {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      if {![dict exists $corners $::pin_corner]} continue
+      set seconds [dict get $corners $::pin_corner]
+      set name [sta::get_full_name [$pin instance]]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
+      if {$inst eq "NULL"} continue
+      set clk [$inst findITerm CLK]
+      if {$clk eq "NULL" || [$clk getNet] eq "NULL"} continue
+      dict set registers $name [list $clock $seconds [$clk getNet] $inst]
+      dict lappend sums $clock $seconds
+    }
+  }
+  set means [dict map {clock values} $sums {expr {[::tcl::mathop::+ {*}$values] / [llength $values]}}]
+  return [list $registers $means]
+}
+
+# Worst slew over a net's pins at the slow corner, in ns
+proc net_pin_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set pin [get_pins -quiet [string map {\\ ""} [$iterm getName]]]
+    if {$pin eq ""} continue
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+# Leaf nets: {net name {clock branch mean_seconds driver_inst {x y ...}}}.
+# A leaf is a clock net whose driver is a clock buffer or inverter (not a
+# delay cell) and that drives registers.
+proc leaf_nets {registers} {
+  set found {}
+  set members {}
+  dict for {name entry} $registers {
+    lassign $entry clock seconds net inst
+    dict lappend members [$net getName] [list $clock $seconds $inst]
+  }
+  set block [ord::get_db_block]
+  dict for {net_name list} $members {
+    set net [$block findNet $net_name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set dinst [$driver getInst]
+    if {![regexp {__(clkbuf|clkinv|buf|inv)_[0-9]+$} [[$dinst getMaster] getName]]} continue
+    set clock [lindex $list 0 0]
+    set times [lmap item $list {lindex $item 1}]
+    set places {}
+    foreach item $list {
+      lassign [[lindex $item 2] getLocation] x y
+      lappend places $x $y
+    }
+    dict set found $net_name [list $clock [clock_branch $net] \
+      [expr {[::tcl::mathop::+ {*}$times] / [llength $times]}] $dinst $places]
+  }
+  return $found
+}
+
+# The nearest distance in um from (x y) to a leaf's registers
+proc leaf_distance {leaf x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set best -1
+  foreach {lx ly} [lindex $leaf 4] {
+    set d [expr {(abs($lx - $x) + abs($ly - $y)) / double($dbu)}]
+    if {$best < 0 || $d < $best} { set best $d }
+  }
+  return $best
+}
+
+# The best leaf for a register at (x y) of clock and branch, arriving near
+# aim (seconds): {net cost predicted_seconds distance} or {}.
+proc best_leaf {leaves clock branch x y aim tolerance exclude} {
+  set best {}
+  dict for {net_name leaf} $leaves {
+    if {$net_name eq $exclude} continue
+    lassign $leaf lclock lbranch lmean
+    if {$lclock ne $clock || $lbranch ne $branch} continue
+    if {abs($lmean - $aim) > $tolerance} continue
+    if {[dict exists $::pin_added $net_name] && [dict get $::pin_added $net_name] >= $::pin_loads} continue
+    set distance [leaf_distance $leaf $x $y]
+    if {$distance < 0 || $distance > $::pin_radius} continue
+    if {![dict exists $::leaf_slew $net_name]} {
+      dict set ::leaf_slew $net_name [net_pin_slew [[ord::get_db_block] findNet $net_name]]
+    }
+    if {[dict get $::leaf_slew $net_name] > 0.18} continue
+    # 1 ps for each 2 um, and the wire's own delay of about 0.5 ps an um
+    set predicted [expr {$lmean + 0.5e-12 * $distance}]
+    set cost [expr {abs($predicted - $aim) * 1e9 + 0.0005 * $distance}]
+    if {$best eq {} || $cost < [lindex $best 1]} { set best [list $net_name $cost $predicted $distance] }
+  }
+  return $best
+}
+
+proc move_pin {inst net_name} {
+  set net [[ord::get_db_block] findNet $net_name]
+  [$inst findITerm CLK] connect $net
+  dict incr ::pin_added $net_name
+  incr ::pin_moves
+}
+
+set ::pin_added {}
+set ::leaf_slew {}
+set ::pin_moves 0
+
+# ----------------------------------------------------------------------------
+# 1. Port registers
+# ----------------------------------------------------------------------------
+lassign [pin_state] registers means
+set leaves [leaf_nets $registers]
+set ports [port_registers]
+set outside 0
+set moved 0
+set worst_before 0.0
+dict for {name -} $ports {
+  if {![dict exists $registers $name]} continue
+  lassign [dict get $registers $name] clock seconds net inst
+  set mean [dict get $means $clock]
+  set gap [expr {($seconds - $mean) * 1e9}]
+  set worst_before [expr {max($worst_before, abs($gap))}]
+  if {abs($gap) <= $::pin_window} continue
+  incr outside
+  lassign [$inst getLocation] x y
+  set choice [best_leaf $leaves $clock [clock_branch $net] $x $y $mean [expr {$::pin_target * 1e-9}] [$net getName]]
+  if {$choice eq {}} {
+    utl::report [format "Clock pin: %s at %+.3f ns from the %s mean, no leaf within %.0f um arrives within %.2f ns of it" \
+      $name $gap $clock $::pin_radius $::pin_target]
+    continue
+  }
+  lassign $choice leaf_net cost predicted distance
+  move_pin $inst $leaf_net
+  incr moved
+  utl::report [format "Clock pin: %s at %+.3f ns from the %s mean moved from %s to %s (%.0f um), expected %+.3f ns" \
+    $name $gap $clock [$net getName] $leaf_net $distance [expr {($predicted - $mean) * 1e9}]]
+}
+utl::report [format "Clock pins, port registers: %d outside %.2f ns of their clock's mean (worst %.3f ns), %d moved" \
+  $outside $::pin_window $worst_before $moved]
+
+# ----------------------------------------------------------------------------
+# 2. Clock-pin slew
+# ----------------------------------------------------------------------------
+sta::worst_slack_cmd max
+set sized 0
+set slew_moves 0
+set slow_leaves 0
+dict for {net_name leaf} $leaves {
+  set net [$block findNet $net_name]
+  set slew [net_pin_slew $net]
+  if {$slew <= $::clock_slew} continue
+  incr slow_leaves
+  lassign $leaf clock branch lmean dinst
+  set master [[$dinst getMaster] getName]
+  if {[regexp {__(clkbuf|clkinv|buf|inv)_([0-9]+)$} $master -> kind size] && $size < 16} {
+    set kind [expr {$kind in {clkbuf buf} ? "clkbuf" : "clkinv"}]
+    $dinst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__${kind}_16]
+    incr sized
+    utl::report [format "Clock slew: %s %.3f ns at ss, driver %s now %s_16" $net_name $slew [$dinst getName] $kind]
+    continue
+  }
+  # Farthest registers first, until a third of the leaf's registers has moved
+  lassign [$dinst getLocation] dx dy
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] x y
+    lappend far [list [expr {abs($x - $dx) + abs($y - $dy)}] $inst $x $y]
+  }
+  set far [lsort -integer -decreasing -index 0 $far]
+  set count 0
+  foreach item [lrange $far 0 [expr {max(0, [llength $far] / 3 - 1)}]] {
+    lassign $item - inst x y
+    set choice [best_leaf $leaves $clock $branch $x $y $lmean 0.1e-9 $net_name]
+    if {$choice eq {}} continue
+    move_pin $inst [lindex $choice 0]
+    incr count
+  }
+  incr slew_moves $count
+  utl::report [format "Clock slew: %s %.3f ns at ss, %d of its %d registers moved to other leaves" \
+    $net_name $slew $count [llength $far]]
+}
+utl::report "Clock pins, slew: $slow_leaves leaves over $::clock_slew ns at ss, $sized drivers sized, $slew_moves registers moved"
+utl::report "Clock pins moved in all: $::pin_moves"
