@@ -291,7 +291,10 @@ foreach inst [$block getInsts] {
     incr resized
     continue
   }
-  if {[$inst getPlacementStatus] eq "PLACED"} {
+  # Tie cells stay free: their padding (padding.tcl) holds only for cells
+  # that the legalizer moves, and a locked one took a new neighbour at its
+  # side (run P15e's first ECO: DPL-0011 at spare_1415_1704_tie0).
+  if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

@@ -3,7 +3,8 @@
 # ----------------------------------------------------------------------------
 # Sourced by eco.tcl on the routed database with sign-off's extracted
 # parasitics. No clock cell is added, moved or resized except the leaf
-# drivers sized up in step 2; only register clock pins change nets.
+# drivers sized up or split in step 2; otherwise only register clock pins
+# change nets.
 #
 # 1. Port registers. The port budgets count from each clock's mean register
 #    arrival, and sign-off holds port registers to 0.5 ns from it. The tree
@@ -22,7 +23,9 @@
 #    at ss). A leaf net whose pins exceed ECO_CLOCK_SLEW at ss gets a
 #    clkbuf_16 or clkinv_16 driver; where it has one already, its registers
 #    farthest from the driver move to other leaves of the same branch that
-#    arrive within 0.1 ns of it.
+#    arrive within 0.1 ns of it, or, where no such leaf is near (the two
+#    leaves of a clock gate), a second driver beside the first takes half of
+#    them.
 # Every move is to a leaf whose pins are below 0.18 ns of slew at ss, and a
 # leaf takes ECO_PIN_LOADS new pins at most.
 
@@ -32,8 +35,8 @@ proc eco_env {name default} {
   return [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]
 }
 set ::pin_window [eco_env ECO_PIN_WINDOW 0.40]
-set ::pin_target [eco_env ECO_PIN_TARGET 0.20]
-set ::pin_radius [eco_env ECO_PIN_RADIUS 150]
+set ::pin_target [eco_env ECO_PIN_TARGET 0.30]
+set ::pin_radius [eco_env ECO_PIN_RADIUS 300]
 set ::pin_loads  [eco_env ECO_PIN_LOADS 3]
 set ::clock_slew [eco_env ECO_CLOCK_SLEW 0.20]
 set ::pin_corner slow
@@ -188,6 +191,8 @@ utl::report [format "Clock pins, port registers: %d outside %.2f ns of their clo
 # ----------------------------------------------------------------------------
 sta::worst_slack_cmd max
 set sized 0
+set split 0
+set ::clock_splits 0
 set slew_moves 0
 set slow_leaves 0
 dict for {net_name leaf} $leaves {
@@ -224,8 +229,32 @@ dict for {net_name leaf} $leaves {
     incr count
   }
   incr slew_moves $count
-  utl::report [format "Clock slew: %s %.3f ns at ss, %d of its %d registers moved to other leaves" \
-    $net_name $slew $count [llength $far]]
+  utl::report [format "Clock slew: %s %.3f ns at ss (%s), %d of its %d registers moved to other leaves" \
+    $net_name $slew $master $count [llength $far]]
+  if {$count || [llength $far] < 2} continue
+  # No other leaf of the branch can take them (a gate's own leaves): a
+  # second driver of the same master beside the first, on the same input,
+  # takes the half of the registers on the far side of the wider axis. Both
+  # keep the stage's delay.
+  set input [[lindex [lmap iterm [$dinst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
+  set wide [expr {[tcl::mathfunc::max {*}[lmap item $far {lindex $item 2}]] - [tcl::mathfunc::min {*}[lmap item $far {lindex $item 2}]] >=
+                  [tcl::mathfunc::max {*}[lmap item $far {lindex $item 3}]] - [tcl::mathfunc::min {*}[lmap item $far {lindex $item 3}]]}]
+  set order [lsort -integer -index [expr {$wide ? 2 : 3}] $far]
+  set name eco_clock_split[incr ::clock_splits]
+  set clone [odb::dbInst_create $block [$dinst getMaster] $name]
+  set out [odb::dbNet_create $block ${name}_clk]
+  $out setSigType CLOCK
+  foreach iterm [$clone getITerms] {
+    if {[$iterm isInputSignal]} { $iterm connect $input }
+    if {[$iterm isOutputSignal]} { $iterm connect $out }
+  }
+  $clone setLocation $dx $dy
+  $clone setPlacementStatus PLACED
+  foreach item [lrange $order [expr {[llength $order] / 2}] end] {
+    [[lindex $item 1] findITerm CLK] connect $out
+  }
+  incr split
+  utl::report [format "Clock slew: %s split, %s takes %d registers" $net_name $name [expr {[llength $order] - [llength $order] / 2}]]
 }
-utl::report "Clock pins, slew: $slow_leaves leaves over $::clock_slew ns at ss, $sized drivers sized, $slew_moves registers moved"
+utl::report "Clock pins, slew: $slow_leaves leaves over $::clock_slew ns at ss, $sized drivers sized, $split split, $slew_moves registers moved"
 utl::report "Clock pins moved in all: $::pin_moves"
