@@ -494,3 +494,147 @@ only.
      - flow: section 10 now describes the cells as the hook places them,
        between the earlier clock's port and its input buffer. They are
        legalized once after the loop, not inside it.
+   * - C11
+     - The step finds the port registers by walking from the ports through
+       combinational cells, but its flop test matches every master that
+       begins with ``dl``, so a ``dlygate4sd3_1`` hold buffer ends the walk.
+       Run P15 has 90 of them directly on input ports (``hold11860`` on
+       ``chest_data[1]``, others on ``chest_slot`` and ``s_axi_*``). On its
+       netlist the walk finds 497 of the 624 ``core_clk`` port registers
+       that sign-off counts, and about 2,190 of the 2,837 for ``axi_clk``.
+       The others (71 in the channel-estimate ingest, 50 in the weight
+       ingest and 6 in the band unit) are never measured or moved.
+     - major
+     - Recognize registers from the Liberty or from STA's register list,
+       walk through buffers and delay cells, and report the count, which
+       must equal sign-off's 624 and 2,837.
+     - flow: the flop test now takes only flops and latches (``df``, ``sdf``,
+       ``dlx``, ``dlr``), so the walk passes delay cells and clock gates, and
+       the step reports the port registers it found by clock. Sign-off
+       clocks check on the ECO's layout.
+   * - C12
+     - Section 10.2 says that a move to an extracted leaf leaves no net whose
+       delay must be guessed, but no moved pin is timed on extracted wire.
+       OpenSTA adds no wire for a pin connected after the parasitics are
+       read and keeps the moved pin's wire in its old net, and the 16 split
+       nets have no parasitics at all (the ECO log of run P15e warns
+       ``EST-0027``, wire-load models). The ECO's setup and hold repair (57
+       hold buffers, many on scan ``SCD`` pins) runs on that view. A moved
+       register now launches 0.45 to 0.6 ns at ss, and about 0.15 to 0.2 ns
+       at ff (P15's ff/ss ratio of the worst offset, 0.239/0.709), ahead of
+       the registers it left on the late leaf, such as a scan neighbour. A
+       direct ``Q`` to ``SCD`` path between them then needs a hold buffer
+       sized without the new wire and load of C13. Nothing measures arrival
+       or slew after a move or a split, and the log gives only the expected
+       figure.
+     - major
+     - Route and extract the changed clock nets inside the ECO, or at least
+       estimate them from a global route, then measure every port register
+       and clock pin again at ss, tt and ff and stop when one is outside
+       0.5 ns or over 150 ps at tt. Repair timing only after that.
+     - open: the moved pins and split nets are still timed without extracted
+       wire inside the ECO. The sign-off run on the ECO's layout measures the
+       window, the clock-pin slew and hold at every corner.
+   * - C13
+     - The prediction is the leaf's mean arrival plus 0.5 ps for each um to
+       the moved pin, and the slew test uses the leaf's slew before any move,
+       so the load that the new pins add to the leaf driver is counted
+       nowhere. In run P15e ``clknet_leaf_40_core_clk_tap15_out`` took three
+       band registers 84 to 99 um away, and leaf 28 three at 91 to 97 um.
+       That is about 280 um of new wire on a ``clkbuf_16`` net of 12 pins and
+       about 110 um (leaf 28 has 11 pins and 80 um), so its load rises from
+       about 49 to 124 fF at 0.252 fF/um. By the Liberty tables the driver's
+       slew goes from about 0.11 to 0.21 ns at ss and to about 141 ps at tt,
+       and the 12 registers already on the leaf arrive about 80 ps later. At
+       the 300 um radius three pins can add about 230 fF.
+     - major
+     - Add each new pin and its wire (distance times 0.25 fF/um) to the
+       leaf's load, predict the leaf's delay and slew from it, and refuse a
+       move that takes the leaf over 0.18 ns at ss or adds more than about
+       20% to its load.
+     - flow: a leaf now takes at most two new pins and 120 um of new wire, and
+       only when its pins are below 0.15 ns at ss; the search radius is
+       200 um. The load is still estimated, not extracted.
+   * - C14
+     - Step 2 relieved ``g_scramble[8]`` and ``g_scramble[11]`` (0.207 and
+       0.204 ns at ss) by moving the two registers farthest from the driver
+       to the gate's other leaf, the only other leaf of that branch. By run
+       P15's placement these are ``scramble_table[140]`` and ``[143]``, and
+       ``[176]`` and ``[179]``, 162 to 218 um from the nearest register of
+       the receiving leaf and 263 to 302 um from its driver. The receiving
+       leaf's wire grows from about 390 to 650 um and from 440 to 660 um
+       (55 to 66 fF on about 110 fF). At 1.4 ps/fF for ``clkbuf_16`` that
+       takes it from under 0.18 ns to about 0.26 ns at ss, near 175 ps at
+       tt, while the slow leaf loses only 16% of its wire.
+     - major
+     - Move a register only to a leaf whose nearest pin is closer to it than
+       its own driver, count the added load as in C13, and otherwise split
+       the leaf.
+     - flow: step 2 no longer moves registers; a slow leaf is sized or split.
+   * - C15
+     - Section 10.2 places the second driver beside the first. The step puts
+       it on the first driver's own site and leaves it to the ECO's
+       legalization, in which every other cell is locked. In run P15e that
+       legalization moved a cell 165.1 um, and the clones' final places are
+       not reported. One of the 16 split leaves,
+       ``clknet_1_1__leaf_u_regs/g_scramble[6]``, is fed by the delay cell
+       ``clock_delay943`` (``clkbuf_2``). With the clone beside the driver
+       its load doubles from about 9.5 to 19 fF, which adds about 60 ps at ss
+       to its 8 registers. With the clone moved 50 um the net reaches about
+       30 fF, or about 167 ps at tt on both ``clkbuf_16`` inputs.
+     - major
+     - Place the clone on a free site next to the driver before legalization
+       and lock it, refuse a split whose input net is driven by a cell weaker
+       than ``clkbuf_16``, and measure the input net after the split.
+     - flow: the clone is placed one cell width beside the driver, and a leaf
+       whose input comes from a cell weaker than ``clkbuf_8`` is not split.
+       The clone is still legalized with the other new cells.
+   * - C16
+     - Every net whose pins change is ripped up whole and routed again. The
+       ECO's incremental global route in run P15e then dropped the
+       non-default rule of 11 clock nets that kept it in run P15's own global
+       route. Among them are ``core_clk_tap9_out``, the tap above leaves 79,
+       80, 88 and 89 and about 660 registers, and
+       ``clknet_0_axi_clk_gate_tap_out``, which feeds the register file's
+       gates. The step changed no pin of either net, yet their coupling, and
+       so the arrival of every register below them, change after the step
+       made its predictions.
+     - major
+     - Keep the clock rule in the ECO's route and stop when ``GRT-0273``
+       names a clock net, then measure the port-register window and the
+       clock-pin slew after routing.
+     - open: only the nets whose pins change lose their wiring, and the
+       others keep their routed wire, so a dropped rule affects no kept
+       wire. Sign-off clocks check on the ECO's layout.
+   * - C17
+     - The text and the code differ in three places. Step 1 asks for a leaf
+       whose registers arrive within 0.30 ns of the mean, but the code tests
+       the leaf's mean, so a leaf with registers beyond 0.30 ns qualifies.
+       The code adds 0.5 ps for each um to the predicted arrival, on top of
+       the 1 ps for each 2 um of cost that the text gives. In step 2 a leaf
+       that gives up even one register is neither split nor measured again,
+       so ``g_scramble[8]`` and ``g_scramble[11]`` are left at an unknown
+       slew after losing two of their eight registers.
+     - minor
+     - Test every register of the leaf, state the wire term in section 10.2,
+       and measure a leaf again after its moves, splitting it if it is still
+       over.
+     - flow: section 10.2 now states the leaf's mean arrival, the wire term
+       and the limits as the code has them; step 2 no longer moves
+       registers.
+   * - C18
+     - Step 2 sizes a leaf driver below size 16 up with ``swapMaster``, but
+       the tree step holds every tree driver (dont_touch), and the installed
+       OpenROAD stops with "Attempt to change master of dont_touch
+       instance". The ECO therefore ends at the first such leaf. Run P15e did
+       not reach this branch, because all 2,325 leaf drivers of run P15 are
+       ``clkbuf_16``.
+     - minor
+     - Release the hold for the swap and set it again, or drop the sizing
+       branch and split instead.
+     - flow: the hold is released for the swap and set again.
+
+Findings C11 onwards come from a review of section 10.2 of the Pamba-SMG
+Specification and of the routed ECO's clock-pin step, made by reading the
+specification, the ECO's scripts, the sign-off arrival measure and the log of
+the step's first use on run P15, and looking for failing cases only.

@@ -1343,6 +1343,42 @@ registers are not spread evenly, and the legs of the tree in run P13e were
 figures.
 
 
+10.2 Clock pins after routing
+-----------------------------
+
+The balance above works on placement estimates, and routing lengthens some
+leaves after it. On run P15's routed layout, 16 of the 624 ``core_clk`` port
+registers arrived up to 0.71 ns after their clock's mean at ss_100C_1v60, and
+18 leaves of the register file's clock gates had clock-pin slews of 0.20 to
+0.25 ns there (157.6 ps at tt_025C_1v80 on four pins). The routed ECO
+therefore ends the tree's work on the extracted parasitics of sign-off, in two
+steps, before its timing repair.
+
+1. A port register more than 0.40 ns from its clock's mean moves its clock
+   pin to a leaf net within 200 um of it, fed by a buffer or inverter (not a
+   delay cell), on the same branch of its clock (behind the same clock gate, or
+   behind none), whose registers' mean arrival lies within 0.30 ns of the
+   clock's mean and whose pins are below 0.15 ns of slew. The register's
+   arrival is taken as the leaf's mean plus 0.5 ps for each um to the leaf's
+   nearest register, and the leaf that brings it nearest the mean wins, with a
+   further 1 ps for each 2 um of distance. A leaf takes at most two new pins
+   and 120 um of new wire, about a quarter of a typical leaf's load, since
+   the new wire is not extracted when the ECO times it.
+2. A leaf whose pins exceed 0.20 ns of slew at ss_100C_1v60 gets a
+   ``clkbuf_16`` or ``clkinv_16`` driver. Where it has one, a second driver of
+   the same cell on the same input, placed beside the first, takes the half of
+   its registers on the far side of the wider axis of their box. A leaf whose
+   input comes from a cell weaker than ``clkbuf_8`` is not split, since both
+   halves would then arrive later.
+
+A move changes no function: the register stays on the same clock and behind
+the same gate, and its scan chain is unchanged. The registers that move are
+timed by the ECO's repair on the new arrival, and the nets whose pins change
+are routed again. Earlier ECOs fed groups of late port registers from new
+drivers, whose nets had no extracted wire when they were timed, and missed
+by 0.97 ns (run P13e) and 1.26 ns (run P13f); a move to an extracted leaf
+has no new net whose delay must be guessed.
+
 11 Spare cells and the B1 respin
 ================================
 

@@ -21,12 +21,9 @@
 # 2. Clock-pin slew. Sign-off holds clock pins to 150 ps at tt, which is
 #    about 0.21 ns at ss on these leaves (run P15: 157.6 ps at tt, 0.236 ns
 #    at ss). A leaf net whose pins exceed ECO_CLOCK_SLEW at ss gets a
-#    clkbuf_16 or clkinv_16 driver; where it has one already, its registers
-#    farthest from the driver move to other leaves of the same branch that
-#    arrive within 0.1 ns of it, or, where no such leaf is near (the two
-#    leaves of a clock gate), a second driver beside the first takes half of
-#    them.
-# Every move is to a leaf whose pins are below 0.18 ns of slew at ss, and a
+#    clkbuf_16 or clkinv_16 driver; where it has one already, a second
+#    driver beside the first takes half of its registers.
+# Every move is to a leaf whose pins are below 0.15 ns of slew at ss, and a
 # leaf takes ECO_PIN_LOADS new pins at most.
 
 source $::env(SMG_SCRIPTS)/eco_clock_procs.tcl
@@ -36,8 +33,8 @@ proc eco_env {name default} {
 }
 set ::pin_window [eco_env ECO_PIN_WINDOW 0.40]
 set ::pin_target [eco_env ECO_PIN_TARGET 0.30]
-set ::pin_radius [eco_env ECO_PIN_RADIUS 300]
-set ::pin_loads  [eco_env ECO_PIN_LOADS 3]
+set ::pin_radius [eco_env ECO_PIN_RADIUS 200]
+set ::pin_loads  [eco_env ECO_PIN_LOADS 2]
 set ::clock_slew [eco_env ECO_CLOCK_SLEW 0.20]
 set ::pin_corner slow
 
@@ -130,10 +127,14 @@ proc best_leaf {leaves clock branch x y aim tolerance exclude} {
     if {[dict exists $::pin_added $net_name] && [dict get $::pin_added $net_name] >= $::pin_loads} continue
     set distance [leaf_distance $leaf $x $y]
     if {$distance < 0 || $distance > $::pin_radius} continue
+    # The new wire is not extracted, so a leaf takes 120 um of it at most
+    # (about 30 fF, a quarter of a typical leaf's load).
+    set wire [expr {[dict exists $::pin_wire $net_name] ? [dict get $::pin_wire $net_name] : 0.0}]
+    if {$wire + $distance > 120} continue
     if {![dict exists $::leaf_slew $net_name]} {
       dict set ::leaf_slew $net_name [net_pin_slew [[ord::get_db_block] findNet $net_name]]
     }
-    if {[dict get $::leaf_slew $net_name] > 0.18} continue
+    if {[dict get $::leaf_slew $net_name] > 0.15} continue
     # 1 ps for each 2 um, and the wire's own delay of about 0.5 ps an um
     set predicted [expr {$lmean + 0.5e-12 * $distance}]
     set cost [expr {abs($predicted - $aim) * 1e9 + 0.0005 * $distance}]
@@ -142,14 +143,16 @@ proc best_leaf {leaves clock branch x y aim tolerance exclude} {
   return $best
 }
 
-proc move_pin {inst net_name} {
+proc move_pin {inst net_name distance} {
   set net [[ord::get_db_block] findNet $net_name]
   [$inst findITerm CLK] connect $net
   dict incr ::pin_added $net_name
+  dict set ::pin_wire $net_name [expr {([dict exists $::pin_wire $net_name] ? [dict get $::pin_wire $net_name] : 0.0) + $distance}]
   incr ::pin_moves
 }
 
 set ::pin_added {}
+set ::pin_wire {}
 set ::leaf_slew {}
 set ::pin_moves 0
 
@@ -159,6 +162,11 @@ set ::pin_moves 0
 lassign [pin_state] registers means
 set leaves [leaf_nets $registers]
 set ports [port_registers]
+set counts {}
+dict for {name -} $ports {
+  if {[dict exists $registers $name]} { dict incr counts [lindex [dict get $registers $name] 0] }
+}
+utl::report "Port registers: [dict size $ports] found from the ports, by clock: $counts"
 set outside 0
 set moved 0
 set worst_before 0.0
@@ -178,7 +186,7 @@ dict for {name -} $ports {
     continue
   }
   lassign $choice leaf_net cost predicted distance
-  move_pin $inst $leaf_net
+  move_pin $inst $leaf_net $distance
   incr moved
   utl::report [format "Clock pin: %s at %+.3f ns from the %s mean moved from %s to %s (%.0f um), expected %+.3f ns" \
     $name $gap $clock [$net getName] $leaf_net $distance [expr {($predicted - $mean) * 1e9}]]
@@ -193,7 +201,6 @@ sta::worst_slack_cmd max
 set sized 0
 set split 0
 set ::clock_splits 0
-set slew_moves 0
 set slow_leaves 0
 dict for {net_name leaf} $leaves {
   set net [$block findNet $net_name]
@@ -204,12 +211,14 @@ dict for {net_name leaf} $leaves {
   set master [[$dinst getMaster] getName]
   if {[regexp {__(clkbuf|clkinv|buf|inv)_([0-9]+)$} $master -> kind size] && $size < 16} {
     set kind [expr {$kind in {clkbuf buf} ? "clkbuf" : "clkinv"}]
+    # The tree's cells are held since the tree step.
+    $dinst setDoNotTouch 0
     $dinst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__${kind}_16]
+    $dinst setDoNotTouch 1
     incr sized
     utl::report [format "Clock slew: %s %.3f ns at ss, driver %s now %s_16" $net_name $slew [$dinst getName] $kind]
     continue
   }
-  # Farthest registers first, until a third of the leaf's registers has moved
   lassign [$dinst getLocation] dx dy
   set far {}
   foreach iterm [$net getITerms] {
@@ -217,26 +226,21 @@ dict for {net_name leaf} $leaves {
     set inst [$iterm getInst]
     if {[[$inst getMaster] isBlock]} continue
     lassign [$inst getLocation] x y
-    lappend far [list [expr {abs($x - $dx) + abs($y - $dy)}] $inst $x $y]
+    lappend far [list 0 $inst $x $y]
   }
-  set far [lsort -integer -decreasing -index 0 $far]
-  set count 0
-  foreach item [lrange $far 0 [expr {max(0, [llength $far] / 3 - 1)}]] {
-    lassign $item - inst x y
-    set choice [best_leaf $leaves $clock $branch $x $y $lmean 0.1e-9 $net_name]
-    if {$choice eq {}} continue
-    move_pin $inst [lindex $choice 0]
-    incr count
-  }
-  incr slew_moves $count
-  utl::report [format "Clock slew: %s %.3f ns at ss (%s), %d of its %d registers moved to other leaves" \
-    $net_name $slew $master $count [llength $far]]
-  if {$count || [llength $far] < 2} continue
-  # No other leaf of the branch can take them (a gate's own leaves): a
-  # second driver of the same master beside the first, on the same input,
+  if {[llength $far] < 2} continue
+  # A second driver of the same master beside the first, on the same input,
   # takes the half of the registers on the far side of the wider axis. Both
   # keep the stage's delay.
   set input [[lindex [lmap iterm [$dinst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
+  # A weak or delay cell above would slow both halves (0.06 ns at ss for a
+  # clkbuf_2 with two clkbuf_16 inputs), so such a leaf is left as it is.
+  set above [$input getFirstOutput]
+  if {$above eq "NULL" || ![regexp {__clk(buf|inv)_(8|16)$} [[[$above getInst] getMaster] getName]]} {
+    utl::report [format "Clock slew: %s %.3f ns at ss, not split: its input comes from %s" $net_name $slew \
+      [expr {$above eq "NULL" ? "no cell" : [[[$above getInst] getMaster] getName]}]]
+    continue
+  }
   set wide [expr {[tcl::mathfunc::max {*}[lmap item $far {lindex $item 2}]] - [tcl::mathfunc::min {*}[lmap item $far {lindex $item 2}]] >=
                   [tcl::mathfunc::max {*}[lmap item $far {lindex $item 3}]] - [tcl::mathfunc::min {*}[lmap item $far {lindex $item 3}]]}]
   set order [lsort -integer -index [expr {$wide ? 2 : 3}] $far]
@@ -248,13 +252,14 @@ dict for {net_name leaf} $leaves {
     if {[$iterm isInputSignal]} { $iterm connect $input }
     if {[$iterm isOutputSignal]} { $iterm connect $out }
   }
-  $clone setLocation $dx $dy
+  $clone setLocation [expr {$dx + [[$dinst getMaster] getWidth]}] $dy
   $clone setPlacementStatus PLACED
   foreach item [lrange $order [expr {[llength $order] / 2}] end] {
     [[lindex $item 1] findITerm CLK] connect $out
   }
   incr split
-  utl::report [format "Clock slew: %s split, %s takes %d registers" $net_name $name [expr {[llength $order] - [llength $order] / 2}]]
+  utl::report [format "Clock slew: %s %.3f ns at ss, split, %s takes %d of its %d registers" $net_name $slew $name \
+    [expr {[llength $order] - [llength $order] / 2}] [llength $order]]
 }
-utl::report "Clock pins, slew: $slow_leaves leaves over $::clock_slew ns at ss, $sized drivers sized, $split split, $slew_moves registers moved"
+utl::report "Clock pins, slew: $slow_leaves leaves over $::clock_slew ns at ss, $sized drivers sized, $split split"
 utl::report "Clock pins moved in all: $::pin_moves"

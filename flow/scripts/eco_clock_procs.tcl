@@ -5,8 +5,10 @@
 # Registers on port paths: the flops that an input port reaches, and those
 # that reach an output port, through combinational cells only. Found on the
 # netlist, from the ports' nets, without the clock ports.
+# Flops and latches; the delay cells (dlygate, dlymetal) and the clock gates
+# (dlclkp, sdlclkp) are combinational here.
 proc is_flop {inst} {
-  return [regexp {__(s?e?df|sdf|dl)} [[$inst getMaster] getName]]
+  return [regexp {__(s?e?df|sdf|dlx|dlr)} [[$inst getMaster] getName]]
 }
 
 proc port_registers {} {
