@@ -13,10 +13,10 @@
 #  3. a buffer at the driver of each net that is still over its slew or
 #     capacitance limit, as a detour round a macro leaves it;
 #  4. a last antenna round for the nets that steps 2 and 3 changed.
-# Each edit runs inside an incremental global route, started before the
-# edits, so that the router knows the new nets when detailed placement moves
-# their cells; started after them, it crashed in detailed placement (run
-# P15, signal 11 in addDirtyNet).
+# The detour buffers go in inside an incremental global route, started
+# before the edits, so that the router knows the new nets when detailed
+# placement moves their cells; started after them, it crashed in detailed
+# placement (run P15, signal 11 in addDirtyNet).
 
 source $::env(SMG_SCRIPTS)/detour_buffers.tcl
 set ::env(SLEW_MARGIN) 0
@@ -40,14 +40,16 @@ check_placement -verbose
 grt_report after_antennas
 
 # 2. Slew, capacitance and fanout, then setup and hold
-global_route -start_incremental
+# The repairs run outside the incremental route, as in the stock step:
+# inside it, repair_design stopped with EST-0104 (inconsistent parasitics).
 repair_design_helper
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 grt_report after_design
 
-global_route -start_incremental
 repair_timing_helper
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 grt_report after_timing
