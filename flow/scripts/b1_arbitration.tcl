@@ -9,15 +9,37 @@ set band_busy [[[b1_register u_status/running\[2\]] findITerm Q] getNet]
 # Grant
 # The grant is one AND of named signals. Where synthesis drives beam_grant
 # through an inverter, its input also feeds the state machine, so the term
-# goes in on that inverted net.
+# goes in on that inverted net. Where a gate drives it, the state machine
+# may build its own copy of the grant, so the term goes in on the gate's
+# inverted beam_pending input, which both copies share (run P15's netlist:
+# a nor4 on beam_grant and an a21oi in the next state of state[0]).
+proc b1_through_buffers {net} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver [b1_driver $net]
+    if {$driver eq "NULL" || ![regexp {__(buf|clkbuf)_[0-9]+$} [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
 set grant      [b1_net beam_grant]
 set grant_cell [b1_driver $grant]
 set grant_at   [b1_location $grant_cell]
 set inverted   [regexp {__(inv|clkinv)_[0-9]+$} [[$grant_cell getMaster] getName]]
+set pending    [b1_net beam_pending]
 if {$inverted} {
   set term_net [[$grant_cell findITerm A] getNet]
 } else {
   set term_net $grant
+  foreach iterm [$grant_cell getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set inverter [b1_driver [$iterm getNet]]
+    if {$inverter eq "NULL" || ![regexp {__(inv|clkinv)_[0-9]+$} [[$inverter getMaster] getName]]} continue
+    if {[b1_through_buffers [[$inverter findITerm A] getNet]] ne $pending} continue
+    set term_net [$iterm getNet]
+    set inverted 1
+    break
+  }
 }
 set loads {}
 foreach iterm [$term_net getITerms] {
@@ -45,7 +67,8 @@ set high_n [b1_gate nand2 [b1_at [lrange $equal 2 3]] [lrange $equal 2 3] b1_slo
 set same   [b1_gate nor2 [b1_at [list $low_n $high_n]] [list $low_n $high_n] b1_same_slot_full arbitration]
 
 # Grant term
-# On the inverted net the new level is not(grant) or (busy and same slot),
+# On an inverted net (not grant, or not beam_pending) the new level is that
+# net or (busy and same slot),
 # an AOI21 and an inverter; on beam_grant itself it is grant and not (busy
 # and same slot), an inverter and an AOI21.
 set busy [b1_nearest_copy $band_busy $grant_at]
