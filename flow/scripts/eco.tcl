@@ -96,6 +96,13 @@ utl::report "Snapshot: [dict size $before_inst] instances, [dict size $before_ne
 
 source $::env(FASTROUTE_TCL)
 source $::env(SMG_SCRIPTS)/grt_pre.tcl
+# Only the changed nets are routed here, among wires that the global router
+# does not see, so the adjustments that reserve room for the flow's detailed
+# routing are lowered, and congestion is left to the detailed router. With
+# the flow's adjustments the incremental route of 593 nets was still in its
+# congestion loop after 36 minutes (run P15e's first attempt); on run P13e it
+# took seconds.
+foreach layer {met1 met2 met3 met4} { set_global_routing_layer_adjustment $layer 0.05 }
 if {!$trial} { log_cmd global_route -start_incremental }
 
 # ----------------------------------------------------------------------------
@@ -329,7 +336,8 @@ foreach net [$block getNets] {
 }
 utl::report "Nets to route again: $changed"
 
-log_cmd global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+log_cmd global_route -end_incremental -allow_congestion -congestion_iterations 5 \
+  -congestion_report_file $reports/eco_congestion.rpt
 log_cmd write_db $results/eco_2_grt.odb
 if {$stop_after eq "grt"} {
   utl::report "ECO stopped after global routing (ECO_STOP_AFTER = grt)"
