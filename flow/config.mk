@@ -131,7 +131,7 @@ export CAP_MARGIN             = 30
 # ----------------------------------------------------------------------------
 export MIN_ROUTING_LAYER            = met1
 export MAX_ROUTING_LAYER            = met4
-# The repair on global-route parasitics runs in the post hook, after the
+# The repair on global-route parasitics runs in the post hook, before the
 # antenna diodes and without the slew and capacitance margins (see
 # flow/scripts/grt_post.tcl), so the stock one is left out.
 export SKIP_INCREMENTAL_REPAIR      = 1

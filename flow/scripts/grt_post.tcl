@@ -1,22 +1,15 @@
 # ----------------------------------------------------------------------------
-# grt_post.tcl  Antennas, repairs and detoured nets after global routing
+# grt_post.tcl  Repairs, detoured nets and antennas after global routing
 # ----------------------------------------------------------------------------
 # The flow's own repair after global routing is left out (SKIP_INCREMENTAL_
-# REPAIR) and made here, in this order:
-#  1. antenna diodes first, so that the repairs below see their load (run
-#     P15: 320 of the 502 slew misses at sign-off were diode pins, on nets
-#     whose diodes came after the last repair);
-#  2. repair_design and repair_timing on global-route parasitics, as the
-#     stock step makes them, without the slew and capacitance margins of the
-#     earlier steps: with them this repair had covered 40% of the design in
-#     33 minutes (run P15), without them it took 13 minutes in all (run P13);
-#  3. a buffer at the driver of each net that is still over its slew or
-#     capacitance limit, as a detour round a macro leaves it;
-#  4. a last antenna round for the nets that steps 2 and 3 changed.
-# The detour buffers go in inside an incremental global route, started
-# before the edits, so that the router knows the new nets when detailed
-# placement moves their cells; started after them, it crashed in detailed
-# placement (run P15, signal 11 in addDirtyNet).
+# REPAIR) and made here, in the stock order but without the slew and
+# capacitance margins of the earlier steps: with them this repair had covered
+# 40% of the design in 33 minutes (run P15), without them it took 13 minutes
+# in all (run P13). The antenna diodes come last. Put first, so that the
+# repairs would see their load, they left the parasitics in a state that
+# repair_design refused (EST-0104, runs P15g and P16's first global route);
+# the routed ECO repairs the diode nets on extracted parasitics instead (run
+# P15e: 558 slew and capacitance misses at ss down to 5).
 
 source $::env(SMG_SCRIPTS)/detour_buffers.tcl
 set ::env(SLEW_MARGIN) 0
@@ -31,17 +24,8 @@ proc grt_report {label} {
     $label [expr {$setup * 1e9}] [expr {$hold * 1e9}] $violators]
 }
 
-# 1. Antennas
-# The ratio margin leaves room for the differences between the router's
-# antenna model and the layout's, since each later repair costs another
-# detailed route.
-repair_antennas -iterations 5 -ratio_margin 30
-check_placement -verbose
-grt_report after_antennas
-
-# 2. Slew, capacitance and fanout, then setup and hold
-# The repairs run outside the incremental route, as in the stock step:
-# inside it, repair_design stopped with EST-0104 (inconsistent parasitics).
+# Slew, capacitance and fanout, then setup and hold
+grt_report before_repair
 repair_design_helper
 global_route -start_incremental
 detailed_placement
@@ -54,11 +38,14 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 grt_report after_timing
 
-# 3. Detoured nets
+# Detoured nets
 # repair_design takes every net the short way, so a net that the router
 # takes round a macro keeps a driver sized for the short way (run P13:
 # u_engine.u_gram/_16420_, an o21ai_4 whose net has 87 fF of wire at
 # placement and 257 fF after global routing, 3.1 ns at ss against 1.5 ns).
+# The incremental route starts before the edits, so that the router knows
+# the new nets when detailed placement moves their cells; started after
+# them, it crashed in detailed placement (run P15, signal 11 in addDirtyNet).
 global_route -start_incremental
 detour_buffers $::env(REPORTS_DIR)/grt_limit_violators.rpt
 global_connect
@@ -66,8 +53,10 @@ detailed_placement
 global_route -end_incremental
 grt_report after_detours
 
-# 4. Antennas on the changed nets
-repair_antennas -iterations 2 -ratio_margin 30
+# Antennas
+# The ratio margin leaves room for the differences between the router's
+# antenna model and the layout's, since each later repair costs another
+# detailed route.
+repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
-grt_report final
