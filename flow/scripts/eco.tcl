@@ -95,15 +95,7 @@ foreach net [$block getNets] {
 utl::report "Snapshot: [dict size $before_inst] instances, [dict size $before_net] signal nets"
 
 source $::env(FASTROUTE_TCL)
-source $::env(SMG_SCRIPTS)/grt_pre.tcl
-# Only the changed nets are routed here, among wires that the global router
-# does not see, so the adjustments that reserve room for the flow's detailed
-# routing are lowered, and congestion is left to the detailed router. With
-# the flow's adjustments the incremental route of 593 nets was still in its
-# congestion loop after 36 minutes (run P15e's first attempt); on run P13e it
-# took seconds.
-foreach layer {met1 met2 met3 met4} { set_global_routing_layer_adjustment $layer 0.05 }
-if {!$trial} { log_cmd global_route -start_incremental }
+source $::env(SMG_SCRIPTS)/padding.tcl
 
 # ----------------------------------------------------------------------------
 # 1. Port register clock arrival
@@ -326,30 +318,74 @@ if {$trial} {
 # 5. Routing of the changed nets
 # ----------------------------------------------------------------------------
 set changed 0
+set changed_nets {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
   set name [$net getName]
   if {[dict exists $before_net $name] && [dict get $before_net $name] eq [net_key $net]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  lappend changed_nets $name
   incr changed
 }
 utl::report "Nets to route again: $changed"
 
-log_cmd global_route -end_incremental -allow_congestion -congestion_iterations 5 \
-  -congestion_report_file $reports/eco_congestion.rpt
-log_cmd write_db $results/eco_2_grt.odb
+# Guides
+# Each changed net gets its pins' box, 5 um larger, on every routing layer as
+# its guide, as the B1 change does, in place of an incremental global route.
+# Among the routed wires that it does not see, that route looped on
+# congestion for 36 minutes and, allowed to end congested, gave guides on
+# which the detailed router crashed (run P15e's second attempt, signal 6 in
+# GuideProcessor::genGuides).
+set routing_layers {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] ne "ROUTING"} continue
+  set level [$layer getRoutingLevel]
+  if {$level >= [[[ord::get_db_tech] findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+      && $level <= [[[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]} {
+    lappend routing_layers $layer
+  }
+}
+set margin [expr {5 * $dbu}]
+set die [$block getDieArea]
+set guided 0
+foreach name $changed_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
+  set box {}
+  foreach iterm [$net getITerms] {
+    set b [$iterm getBBox]
+    set box [expr {$box eq {} ? [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]] :
+      [list [expr {min([lindex $box 0], [$b xMin])}] [expr {min([lindex $box 1], [$b yMin])}] \
+            [expr {max([lindex $box 2], [$b xMax])}] [expr {max([lindex $box 3], [$b yMax])}]]}]
+  }
+  foreach bterm [$net getBTerms] {
+    set b [$bterm getBBox]
+    set box [expr {$box eq {} ? [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]] :
+      [list [expr {min([lindex $box 0], [$b xMin])}] [expr {min([lindex $box 1], [$b yMin])}] \
+            [expr {max([lindex $box 2], [$b xMax])}] [expr {max([lindex $box 3], [$b yMax])}]]}]
+  }
+  if {$box eq {}} continue
+  lassign $box x1 y1 x2 y2
+  set rect [odb::new_Rect [expr {max($x1 - $margin, [$die xMin])}] [expr {max($y1 - $margin, [$die yMin])}] \
+                          [expr {min($x2 + $margin, [$die xMax])}] [expr {min($y2 + $margin, [$die yMax])}]]
+  foreach layer $routing_layers { odb::dbGuide_create $net $layer $layer $rect 0 }
+  incr guided
+}
+utl::report "Nets given box guides: $guided"
+log_cmd write_db $results/eco_2_guides.odb
 if {$stop_after eq "grt"} {
-  utl::report "ECO stopped after global routing (ECO_STOP_AFTER = grt)"
+  utl::report "ECO stopped after the guides (ECO_STOP_AFTER = grt)"
   exit
 }
 
 set drt_args [list -output_drc $reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
 log_cmd detailed_route {*}$drt_args
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
-  log_cmd detailed_route {*}$drt_args
-}
+# repair_antennas needs the global router's routes, which this session has
+# not made, so a net over the antenna ratio is reported and left.
+set antenna_nets [check_antennas]
+utl::report "Antenna violations after the ECO's routing: $antenna_nets nets"
 check_antennas -report_file $reports/eco_antennas.log
 if {![design_is_routed]} { utl::error FLW 951 "the ECO left nets unrouted" }
 
