@@ -13,3 +13,19 @@ set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
+
+# Clock nets without their non-default rule
+# The tree's double-spacing rule stopped the repair's incremental route with
+# a heap underflow on a register-file gate net (GRT-0183 on
+# clknet_0_u_regs/g_group[2].u_group/g_entry[7].entry_clk, run P16's second
+# global route), after the router had dropped the rule from such nets for
+# congestion (GRT-0273). Every clock net is routed at the default width and
+# spacing instead.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+utl::report "Non-default rules taken off $ndr_nets nets"
