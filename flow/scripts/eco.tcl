@@ -95,7 +95,8 @@ foreach net [$block getNets] {
 utl::report "Snapshot: [dict size $before_inst] instances, [dict size $before_net] signal nets"
 
 source $::env(FASTROUTE_TCL)
-source $::env(SMG_SCRIPTS)/padding.tcl
+source $::env(SMG_SCRIPTS)/grt_pre.tcl
+if {!$trial} { log_cmd global_route -start_incremental }
 
 # ----------------------------------------------------------------------------
 # 1. Port register clock arrival
@@ -330,53 +331,18 @@ foreach net [$block getNets] {
 }
 utl::report "Nets to route again: $changed"
 
-# Guides
-# Each changed net gets its pins' box, 5 um larger, on every routing layer as
-# its guide, as the B1 change does, in place of an incremental global route.
-# Among the routed wires that it does not see, that route looped on
-# congestion for 36 minutes and, allowed to end congested, gave guides on
-# which the detailed router crashed (run P15e's second attempt, signal 6 in
-# GuideProcessor::genGuides).
-set routing_layers {}
-foreach layer [[ord::get_db_tech] getLayers] {
-  if {[$layer getType] ne "ROUTING"} continue
-  set level [$layer getRoutingLevel]
-  if {$level >= [[[ord::get_db_tech] findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
-      && $level <= [[[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]} {
-    lappend routing_layers $layer
-  }
-}
-set margin [expr {5 * $dbu}]
-set die [$block getDieArea]
-set guided 0
-foreach name $changed_nets {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} continue
-  foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
-  set box {}
-  foreach iterm [$net getITerms] {
-    set b [$iterm getBBox]
-    set box [expr {$box eq {} ? [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]] :
-      [list [expr {min([lindex $box 0], [$b xMin])}] [expr {min([lindex $box 1], [$b yMin])}] \
-            [expr {max([lindex $box 2], [$b xMax])}] [expr {max([lindex $box 3], [$b yMax])}]]}]
-  }
-  foreach bterm [$net getBTerms] {
-    set b [$bterm getBBox]
-    set box [expr {$box eq {} ? [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]] :
-      [list [expr {min([lindex $box 0], [$b xMin])}] [expr {min([lindex $box 1], [$b yMin])}] \
-            [expr {max([lindex $box 2], [$b xMax])}] [expr {max([lindex $box 3], [$b yMax])}]]}]
-  }
-  if {$box eq {}} continue
-  lassign $box x1 y1 x2 y2
-  set rect [odb::new_Rect [expr {max($x1 - $margin, [$die xMin])}] [expr {max($y1 - $margin, [$die yMin])}] \
-                          [expr {min($x2 + $margin, [$die xMax])}] [expr {min($y2 + $margin, [$die yMax])}]]
-  foreach layer $routing_layers { odb::dbGuide_create $net $layer $layer $rect 0 }
-  incr guided
-}
-utl::report "Nets given box guides: $guided"
-log_cmd write_db $results/eco_2_guides.odb
+# The incremental route reroutes only the changed nets. With the tree's
+# non-default rules still on the clock nets (grt_pre.tcl now takes them off)
+# it looped on congestion, dropping them net by net, for 36 minutes, and the
+# detailed router then crashed on its guides (run P15e's second attempt,
+# signal 6 in GuideProcessor::genGuides). Box guides over every routing
+# layer in their place left over 8,000 violations after three passes of the
+# detailed router (the third attempt).
+log_cmd global_route -end_incremental -allow_congestion -congestion_iterations 5 \
+  -congestion_report_file $reports/eco_congestion.rpt
+log_cmd write_db $results/eco_2_grt.odb
 if {$stop_after eq "grt"} {
-  utl::report "ECO stopped after the guides (ECO_STOP_AFTER = grt)"
+  utl::report "ECO stopped after global routing (ECO_STOP_AFTER = grt)"
   exit
 }
 
