@@ -335,11 +335,31 @@ utl::report "Nets to route again: $changed"
 # non-default rules still on the clock nets (grt_pre.tcl now takes them off)
 # it looped on congestion, dropping them net by net, for 36 minutes, and the
 # detailed router then crashed on its guides (run P15e's second attempt,
-# signal 6 in GuideProcessor::genGuides). Box guides over every routing
-# layer in their place left over 8,000 violations after three passes of the
-# detailed router (the third attempt).
-log_cmd global_route -end_incremental -allow_congestion -congestion_iterations 5 \
+# signal 6 in GuideProcessor::genGuides), as it did again without the rules
+# (the fourth). Box guides over every routing layer in their place left over
+# 8,000 violations after three passes of the detailed router (the third).
+log_cmd global_route -end_incremental -allow_congestion -congestion_iterations 30 \
   -congestion_report_file $reports/eco_congestion.rpt
+
+# Congested guides
+# Both crashes came after the route ended congested (GRT-0115), so guides
+# marked congested are written again as plain ones before detailed routing.
+set congested 0
+foreach net [$block getNets] {
+  set redo {}
+  foreach guide [$net getGuides] {
+    if {![$guide isCongested]} continue
+    set box [$guide getBox]
+    lappend redo [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbGuide_destroy $guide
+  }
+  foreach entry $redo {
+    lassign $entry layer via_layer x1 y1 x2 y2
+    odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] 0
+    incr congested
+  }
+}
+utl::report "Congested guides written again: $congested"
 log_cmd write_db $results/eco_2_grt.odb
 if {$stop_after eq "grt"} {
   utl::report "ECO stopped after global routing (ECO_STOP_AFTER = grt)"
