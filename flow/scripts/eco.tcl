@@ -95,8 +95,7 @@ foreach net [$block getNets] {
 utl::report "Snapshot: [dict size $before_inst] instances, [dict size $before_net] signal nets"
 
 source $::env(FASTROUTE_TCL)
-source $::env(SMG_SCRIPTS)/grt_pre.tcl
-if {!$trial} { log_cmd global_route -start_incremental }
+source $::env(SMG_SCRIPTS)/padding.tcl
 
 # ----------------------------------------------------------------------------
 # 1. Port register clock arrival
@@ -331,38 +330,55 @@ foreach net [$block getNets] {
 }
 utl::report "Nets to route again: $changed"
 
-# The incremental route reroutes only the changed nets. With the tree's
-# non-default rules still on the clock nets (grt_pre.tcl now takes them off)
-# it looped on congestion, dropping them net by net, for 36 minutes, and the
-# detailed router then crashed on its guides (run P15e's second attempt,
-# signal 6 in GuideProcessor::genGuides), as it did again without the rules
-# (the fourth). Box guides over every routing layer in their place left over
-# 8,000 violations after three passes of the detailed router (the third).
-log_cmd global_route -end_incremental -allow_congestion -congestion_iterations 30 \
-  -congestion_report_file $reports/eco_congestion.rpt
-
-# Congested guides
-# Both crashes came after the route ended congested (GRT-0115), so guides
-# marked congested are written again as plain ones before detailed routing.
-set congested 0
-foreach net [$block getNets] {
-  set redo {}
-  foreach guide [$net getGuides] {
-    if {![$guide isCongested]} continue
-    set box [$guide getBox]
-    lappend redo [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    odb::dbGuide_destroy $guide
-  }
-  foreach entry $redo {
-    lassign $entry layer via_layer x1 y1 x2 y2
-    odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] 0
-    incr congested
+# Guides
+# Each changed net gets its pins' box, 5 um larger, on every routing layer as
+# its guide, as the B1 change does, in place of an incremental global route.
+# On P15's routed database the detailed router crashed on the incremental
+# route's guides three times (signal 6 in GuideProcessor::genGuides, run
+# P15e with and without the clock-pin step, with and without the clock
+# nets' non-default rules), while it read the base's own guides without
+# fault. Box guides need more passes of the detailed router: 10,758
+# violations after the first, 8,219 after the third, on run P15e.
+set routing_layers {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] ne "ROUTING"} continue
+  set level [$layer getRoutingLevel]
+  if {$level >= [[[ord::get_db_tech] findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+      && $level <= [[[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]} {
+    lappend routing_layers $layer
   }
 }
-utl::report "Congested guides written again: $congested"
-log_cmd write_db $results/eco_2_grt.odb
+set margin [expr {5 * $dbu}]
+set die [$block getDieArea]
+set guided 0
+foreach name $changed_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
+  set box {}
+  foreach iterm [$net getITerms] {
+    set b [$iterm getBBox]
+    set box [expr {$box eq {} ? [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]] :
+      [list [expr {min([lindex $box 0], [$b xMin])}] [expr {min([lindex $box 1], [$b yMin])}] \
+            [expr {max([lindex $box 2], [$b xMax])}] [expr {max([lindex $box 3], [$b yMax])}]]}]
+  }
+  foreach bterm [$net getBTerms] {
+    set b [$bterm getBBox]
+    set box [expr {$box eq {} ? [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]] :
+      [list [expr {min([lindex $box 0], [$b xMin])}] [expr {min([lindex $box 1], [$b yMin])}] \
+            [expr {max([lindex $box 2], [$b xMax])}] [expr {max([lindex $box 3], [$b yMax])}]]}]
+  }
+  if {$box eq {}} continue
+  lassign $box x1 y1 x2 y2
+  set rect [odb::new_Rect [expr {max($x1 - $margin, [$die xMin])}] [expr {max($y1 - $margin, [$die yMin])}] \
+                          [expr {min($x2 + $margin, [$die xMax])}] [expr {min($y2 + $margin, [$die yMax])}]]
+  foreach layer $routing_layers { odb::dbGuide_create $net $layer $layer $rect 0 }
+  incr guided
+}
+utl::report "Nets given box guides: $guided"
+log_cmd write_db $results/eco_2_guides.odb
 if {$stop_after eq "grt"} {
-  utl::report "ECO stopped after global routing (ECO_STOP_AFTER = grt)"
+  utl::report "ECO stopped after the guides (ECO_STOP_AFTER = grt)"
   exit
 }
 
