@@ -603,9 +603,12 @@ only.
      - Keep the clock rule in the ECO's route and stop when ``GRT-0273``
        names a clock net, then measure the port-register window and the
        clock-pin slew after routing.
-     - open: only the nets whose pins change lose their wiring, and the
-       others keep their routed wire, so a dropped rule affects no kept
-       wire. Sign-off clocks check on the ECO's layout.
+     - flow: the global route now takes the tree's non-default rules off
+       every clock net before routing (run P16), since one of them stopped
+       the repair's incremental route (GRT-0183), and the ECO routes the
+       changed nets on box guides without a global route, so no rule is
+       dropped after the tree is timed. Only the nets whose pins change lose
+       their wiring. Sign-off clocks check on the ECO's layout.
    * - C17
      - The text and the code differ in three places. Step 1 asks for a leaf
        whose registers arrive within 0.30 ns of the mean, but the code tests
