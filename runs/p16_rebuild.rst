@@ -171,4 +171,143 @@ were routed, and 90 nets rewired.
 5 Run P16
 =========
 
-(to be completed)
+5.1 Build
+---------
+
+P16 ran with ``make finish FLOW_VARIANT=p16`` from synthesis, on 8 threads
+through global routing and 11 for detailed routing, with the flow of commit
+``1d340c0`` (the global route restarted twice at its own step, section 2).
+Synthesis gave 101,106 cells, as in P15. The outline is the fixed one:
+3,007.785 x 2,154.175 um, 6,479,295 um2, width over height 1.396.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Step
+     - Result
+   * - Global placement
+     - 10 minutes
+   * - Detailed placement
+     - setup +0.21 ns, hold +0.11 ns (estimates)
+   * - Clock tree (16 minutes)
+     - means at ss 5.147 ns (core_clk) and 5.132 ns (axi_clk); every
+       register within -0.104 / +0.153 ns of its clock's mean at ss and
+       -0.064 / +0.070 ns at ff; 3,906 hold buffers
+   * - Global route (16 minutes, section 2)
+     - 0 overflow; setup -0.483 ns, hold +0.144 ns, 4 slew or capacitance
+       violators on global-route parasitics
+   * - Detailed route (82 minutes on 11 threads)
+     - 0 violations after the main passes, then four antenna rounds (264,
+       64, 35 and 12 diodes), 0 violations
+   * - Final report (the flow's extraction)
+     - setup -1.41 ns, hold +0.05 ns, 678 slew misses
+
+5.2 Sign-off
+------------
+
+``signoff run signoff/smg.toml -D variant=p16 -j 7`` (build/signoff/p16, 41
+minutes) passed lock, design, size, structure, bench, coverage, equiv, grid,
+placement, rtl, crossings, macros, gatesim, parasitics, corners, power
+(175.3 mW), mutants, exceptions, constrained, sdc, ir (0.99%), routing, lvs
+and drc (0 violations), and every goal, the die area among them. It failed
+antenna and goals only on the pending rows that P15 had left (nothing fails
+under them any more; the rows are removed), and record, whose figures are
+still those of P13e's run. Open:
+
+.. code-block:: text
+
+   OPEN  slack        setup/func/ss_100C_1v60: -1.8554 ns, u_regs/table_slot[3] to u_sequencer/entry_q[107]; 21 of 46558 endpoints
+                      (hold met: +0.368 / +0.145 / +0.085 ns at ss / tt / ff in both modes)
+   OPEN  clocks       port_skew/func/ss_100C_1v60/core_clk: 0.70634 ns, u_status/counters[81]; 25 of 624 port registers over
+                      slew/func/tt_025C_1v80: 209.18 ps, u_regs/scramble_table[221]/CLK; 48 of 20431 pins over
+   OPEN  electrical   slew/func/ss_100C_1v60: 898 pins over; worst u_regs/_5228_/Y 3.454 ns, ANTENNA_6743/DIODE 3.458 ns
+                      capacitance/func/ss_100C_1v60: 84 pins over; worst u_sequencer/_0851_/Y 389.4 fF
+                      slew/func/tt_025C_1v80: 30 pins over; capacitance at tt 4 and at ff 2 (SRAM dout1)
+
+The setup miss lies on the register file's table read into the sequencer,
+which the repair after global routing had left at -0.48 ns; detailed
+routing and the four antenna rounds took the rest. The clock-pin slew rose
+from 4 pins (P15) to 48: the register-file gate leaves are now routed
+without the tree's double-spacing rule. The own clock report on P16's
+sign-off parasitics passed (axi_clk's mean +89.9 ps from core_clk's at ss
+and -66.5 ps at ff), and reports a tree slew of 508 ps at ss on the input of
+``clkbuf_0_core_clk_tap9_out``, inside the tree, where sign-off sets no
+limit.
+
+5.3 Own checks on P16
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result
+   * - Floorplan and scan (``make check-floorplan``)
+     - 0 violations, eight chains of 2,467 to 2,710 flops, one open item
+       (126 of 344 pin drivers beyond 15 um, up to 31.8 um)
+   * - Layout and spares (``make layout-report``)
+     - FAIL: spares 2.10% of the standard-cell area, but one flop
+       (``u_sequencer/axi_reset_seen``) 128.0 um from a cluster against
+       120 um
+   * - Clock report (``make clock-report``)
+     - PASS at ss and ff in both modes
+   * - Hand-off (``make handoff HANDOFF_BASE=p16 HANDOFF_BASE_ONLY=1``)
+     - written in 202 s (GDS, LEF, Liberty at ss, tt and ff, netlist, SPEF,
+       SDC, pin order and spare map of P16; no B1, see section 6)
+   * - Pin order (``make pin-order PIN_ORDER_VARIANT=p16``)
+     - FAIL: 289 of 303 ports at other positions than P13e's committed
+       order, each on the same side
+   * - Scan shift (``make scan-sim``)
+     - PASS: all eight chains shift 96 bits out after exactly their length
+
+5.4 The routed ECO on P16
+-------------------------
+
+``make eco ECO_BASE=p16 FLOW_VARIANT=p16e`` on P16's sign-off parasitics, 8
+threads:
+
+.. code-block:: text
+
+   before:       worst setup -1.855 ns, worst hold 0.085 ns, setup TNS -8.094 ns   (981 slew, capacitance and fanout violators)
+   Clock pins, port registers: 25 outside 0.40 ns of their clock's mean (worst 0.706 ns), 9 moved
+   Clock pins, slew: 19 leaves over 0.2 ns at ss, 0 drivers sized, 17 split
+   after_design: worst setup -1.014 ns, worst hold 0.047 ns   (2 violators: SRAM dout1 capacitance)
+   after_timing: worst setup 0.074 ns, worst hold 0.052 ns, setup TNS 0.000 ns
+   ECO cells: 39 added, 151 resized, 0 removed
+   Nets to route again: 517
+
+The 16 port registers that did not move are ``u_status`` counters at +0.62
+to +0.71 ns with no leaf within 200 um that arrives within 0.30 ns of the
+mean. Two slow gate leaves were not split, since a ``clkbuf_2`` delay cell
+feeds each. The detailed routing of the changed nets on box guides went
+from 8,167 to 5,894 violations in its first seven passes, at about 4
+minutes a pass, and had not converged when this record was written; P16e has
+no final database, so its figures above are the ECO's own, on sign-off's
+parasitics before routing, and not sign-off's.
+
+6 Revision B1 on P16
+====================
+
+``make b1 B1_BASE=p16`` stopped in its routing session: a neighbour net cut
+back from a changed spare (``net8835``) kept a long piece of wiring that lies
+wholly outside the window offered to the router (FLW-0980, the script's own
+stop). B1 therefore has no database on P16; on P15 it passes frozen, equiv
+and rtl (section 4), and on P13e it is complete.
+
+7 Open after P16
+================
+
+* The routed ECO's detailed routing on box guides converges slowly (section
+  5.4), and the incremental global route's guides crash the detailed router
+  on these databases (section 3.3). Either the crash's cause is found, or
+  the box guides are narrowed to each net's global route corridor.
+* The 16 late ``u_status`` port registers need an earlier source than any
+  nearby leaf; the clock-pin step's search finds none within 200 um.
+* The register-file gate leaves over 150 ps at tt need their split or a
+  stronger feed where a delay cell drives them.
+* The SRAM dout1 pins drive more than their 27.6 fF, and the ECO's repair
+  does not buffer macro outputs.
+* Pin positions follow the pin placer, not the committed pin order.
+* B1 on P16 stops on a long cut-back piece (section 6).

@@ -224,3 +224,50 @@ utilization.
      - 0 (router), 1 antenna net
      - 46% (sized), 50% placed
      - :doc:`p15_rebuild`
+   * - P15g
+     - P15's tree through the new global-route hook (antennas first)
+     - global route, stopped on EST-0104
+     - P15's
+     - -2.07 (global route, before repair)
+     - n/a
+     - -0.14 (global route)
+     - 0
+     - n/a
+     - 46%
+     - :doc:`p16_rebuild`
+   * - P15e, P15x
+     - routed ECO on P15 with the clock-pin step (P15x without it), five
+       routing designs
+     - ECO edits; detailed routing crashed or did not converge
+     - P15's + 96
+     - +0.058 (ECO, sign-off parasitics, before routing)
+     - 0
+     - +0.052 (ECO)
+     - n/a
+     - not finished
+     - 46%
+     - :doc:`p16_rebuild`
+   * - P16
+     - the base on the fixed outline, repair after global routing restored,
+       clock nets without the tree's non-default rule
+     - GDS and a full sign-off run (drc, lvs, ir, routing, antenna, goals
+       passed)
+     - 101,106
+     - -1.86 (sign-off, ss, 21 endpoints)
+     - -8.09 (sign-off, ss)
+     - +0.085 (sign-off, ff)
+     - 0
+     - 0 (router and sign-off)
+     - 46% outline, 53.1% final
+     - :doc:`p16_rebuild`
+   * - P16e
+     - routed ECO on P16 with the clock-pin step
+     - ECO edits; detailed routing of 517 nets not converged at this record
+     - P16's + 39
+     - +0.074 (ECO, sign-off parasitics, before routing)
+     - 0
+     - +0.052 (ECO)
+     - n/a
+     - not finished
+     - 46% outline
+     - :doc:`p16_rebuild`

@@ -9,38 +9,35 @@ lag-1 blocks, 392 entries) to the joint detector. It is one flat block, `smg`
 (top module `smg_top`), on sky130hd at 85 MHz with eight SRAM macros.
 Revision B1 is a metal-only respin of it made with spare cells.
 
-![Routed layout of run P15](runs/p15_routed.png)
+![Routed layout of run P16](runs/p16_routed.png)
 
-**Status: not signed off.** Run P15 rebuilt the base from the frozen RTL with
-the flow of commit `4874145`, each earlier miss fixed at its cause in
-the flow scripts (record `runs/p15_rebuild.rst`): a clock tree balanced to one
-target for both clocks after every change of structure, SRAM pin drivers sized
-to meet the macros' 0.04 ns slew, detoured nets buffered after global
-routing, and register names kept through synthesis, so that the rtl check
-passes on the synthesized netlist. It was built stage by stage with the
-committed targets, not by one `make signoff` from a clean checkout, and it
-predates the fixed outline of commit `b36a3fc`.
-Its sign-off run (every check but drc, lvs and mutants in one run, drc and
-lvs in a second, mutants in CI) passed lock, design, size, bench, coverage,
-gatesim, equiv, rtl, structure, crossings, placement, macros, grid, power,
-parasitics, corners, sdc, constrained, exceptions, ir, drc and lvs. It is open on
-setup (-1.30 ns at ss, 237 endpoints) and hold (-0.17 ns at tt, band
-streamer scan inputs), 502 slew misses at ss, the port-register window
-(0.71 ns against 0.5), clock-pin slew on 4 pins (157.6 ps), one antenna net,
-and the die area (6,502,100 um2 against 6,480,000, since its floorplan was
-sized by utilization; the flow now fixes the outline by its coordinates). The
-routing check, whose session was killed (signal 9) on a loaded machine, passed
-when run alone. The timing and slew misses come from leaving out the flow's stock
-repair after global routing, which with the new repair margins had covered
-40% of the design in 33 minutes. The next run is to restore it without
-margins at that stage and close the rest with the routed ECO (`make eco`).
+**Status: not signed off.** Run P16 rebuilt the base from the frozen RTL on
+the outline fixed at RTL freeze, with the flow of commit `1d340c0` (record
+`runs/p16_rebuild.rst`). Its full sign-off run (`signoff run
+signoff/smg.toml -D variant=p16`, build/signoff/p16) passed 24 checks, drc,
+lvs, routing, antenna, ir, equiv, rtl and every goal (the die area among
+them) included, and hold at every corner in both modes. It is open on setup
+(-1.86 ns at ss on 21 endpoints), the core_clk port-register window (0.71 ns
+against 0.5), clock-pin slew (209 ps on 48 pins against 150), and slew and
+capacitance (898 and 84 pins at ss, with the SRAM dout1 pins at every
+corner). Its `record` check fails because `runs/signoff.csv` still holds
+P13e's figures, which the final sign-off run renews.
 
-Run P13e, the routed ECO on the earlier layout P13, stays the best signed-off
-timing: setup +0.10 ns and hold +0.02 ns in both modes at every corner, with
-DRC, LVS, routing, antennas and IR drop clean, but with the port-register
-window, the SRAM pin slew, 218 slew misses and the rtl check open (record
-`runs/p13_first_full_pass.rst`). Revision B1 was made on P13e with spare cells
-only (record `runs/b1_p13e.rst`).
+The routed ECO (`make eco`) on P16's sign-off parasitics brought setup to
++0.074 ns, hold to +0.052 ns and the slew, capacitance and fanout violators
+from 981 to 2 before routing (run P16e), and moved 9 of the 25 late port
+registers to nearby leaves; its detailed routing of the 517 changed nets had
+not converged when these figures were written, so P16e has no final layout
+and none of its figures is sign-off's. On P15 the incremental global route
+that the ECO used on P13e gave guides on which the detailed router crashed
+(three attempts), which is why the ECO now routes on box guides.
+
+Run P13e, the routed ECO on the earlier layout P13, stays the best timing:
+setup +0.10 ns and hold +0.02 ns in both modes at every corner, with DRC,
+LVS, routing, antennas and IR drop clean, but with the port-register window,
+the SRAM pin slew, 218 slew misses and the rtl check open (record
+`runs/p13_first_full_pass.rst`). Revision B1 is complete on P13e (record
+`runs/b1_p13e.rst`) and passes frozen, equiv and rtl on P15.
 
 **RTL freeze** is declared at commit `64bcc7b`'s RTL: no RTL change has been
 made since. Revision B1's RTL and bench changes are patches in `eco/` that make
@@ -49,27 +46,27 @@ synthesis, and is fixed in the synthesis step (`flow/scripts/synth_named.tcl`).
 
 ## Targets and results
 
-The figures come from the sign-off runs of P15 (base rebuild) and P13e
-(the earlier reference), unless a figure names another run.
+The figures come from the sign-off runs of P16 (base on the fixed outline)
+and P13e (the earlier reference), unless a figure names another run.
 
-| Target | Specification | P15 | P13e |
+| Target | Specification | P16 | P13e |
 |---|---|---|---|
 | Full update | at most 5,150 cycles (2 lanes) | 4,562 cycles (bench test=workload) | same RTL |
 | Single-beam update | at most 660 cycles | 611 cycles (bench test=workload) | same RTL |
-| Cells | planned 100,000, ceiling 200,000 | 101,114 after synthesis | 100,516 |
-| Die | at most 6,480,000 um2, width over height 1.35 to 1.45 | 6,502,100 um2, 1.396 (sized by utilization; the outline is now fixed in the flow) | 3,007.785 x 2,154.175 um, 6,479,295 um2, 1.396 |
-| Setup, ss, OCV 5% | slack >= 0 | -1.30 ns at ss (237 endpoints) | +0.10 ns |
-| Hold, ss, tt and ff | slack >= 0 | -0.15 / -0.17 / -0.13 ns at ss / tt / ff (band streamer scan inputs) | +0.02 ns |
-| Port registers' clock arrival | within 0.5 ns of the clock's mean | 0.71 ns at ss (16 of 624) | 0.97 ns at ss |
-| Clock-pin slew | 150 ps at tt | 157.6 ps on 4 pins | 197 ps |
-| axi_clk mean against core_clk's | within 100 ps at ss and ff | +64 ps at ss, -84 ps at ff (own clock report) | +213 ps at ss |
+| Cells | planned 100,000, ceiling 200,000 | 101,106 after synthesis | 100,516 |
+| Die | at most 6,480,000 um2, width over height 1.35 to 1.45 | 3,007.785 x 2,154.175 um, 6,479,295 um2, 1.396 | the same outline |
+| Setup, ss, OCV 5% | slack >= 0 | -1.86 ns at ss (21 endpoints); +0.074 ns in the ECO before routing (P16e) | +0.10 ns |
+| Hold, ss, tt and ff | slack >= 0 | +0.368 / +0.145 / +0.085 ns | +0.02 ns |
+| Port registers' clock arrival | within 0.5 ns of the clock's mean | 0.71 ns at ss (25 of 624) | 0.97 ns at ss |
+| Clock-pin slew | 150 ps at tt | 209 ps on 48 pins | 197 ps |
+| axi_clk mean against core_clk's | within 100 ps at ss and ff | +89.9 ps at ss, -66.5 ps at ff (own clock report) | +213 ps at ss |
 | SRAM address and mask pin slew | 0.04 ns (macro Liberty) | met at every corner | 0.047 ns at tt |
-| Other slew and capacitance | Liberty limits | 502 slew, 55 capacitance at ss; 12 slew at tt; SRAM dout1 capacitance; scan_out[7] unbuffered | 218 slew, 6 capacitance at ss |
+| Other slew and capacitance | Liberty limits | 898 slew, 84 capacitance at ss; 30 slew at tt; SRAM dout1 capacitance at every corner; 2 left by the ECO before routing (P16e) | 218 slew, 6 capacitance at ss |
 | rtl check | RTL equal to the final netlist | passed | 1,620 registers, 24 mask inputs |
-| Static IR drop | 3% per rail, fed at the met5 strap ends | passed | passed |
-| DRC, LVS, antennas | clean | drc and lvs passed; one antenna net | clean |
-| Spare cells | at least 2%, no flop over 120 um from a cluster | 2.14%, 113.7 um (own layout report) | 2.19%, 118.1 um |
-| Power | reported | 175.4 mW | 171.9 mW |
+| Static IR drop | 3% per rail, fed at the met5 strap ends | 0.99% | passed |
+| DRC, LVS, antennas | clean | clean | clean |
+| Spare cells | at least 2%, no flop over 120 um from a cluster | 2.10%, 128.0 um (one flop; own layout report) | 2.19%, 118.1 um |
+| Power | reported | 175.3 mW | 171.9 mW |
 
 ## What is closed and what is open
 
@@ -77,64 +74,73 @@ Closed:
 - Specification, interface datasheet with revision B1 (section 10),
   integration notes and review table (`doc/`), with the bit-exact Python
   reference model and its 44 tests (`model/`, `tests/`).
-- Full RTL (`rtl/`, frozen) and a self-checking testbench (`tb/`): all 12 runs
-  pass on the RTL and the netlists, coverage over 90% of lines and branches,
-  mutants as before (CI).
+- Full RTL (`rtl/`, frozen) and a self-checking testbench (`tb/`): all runs
+  pass on the RTL and the netlists, coverage 99.0% of lines and 98.3% of
+  branches, mutants 93.3% (control 95%) on P16's sign-off run.
 - The lane no-wrap proof (`formal/`): all three tasks pass (`make formal`,
-  81 minutes on 3 cores; product, sum and term count), now in `make signoff`
-  instead of CI.
-- The rtl check's cause, found by simulating the RTL against the synthesized
-  netlist and fixed in synthesis (`flow/scripts/synth_named.tcl`): the check
-  passes on the synthesized netlist alone (run record P15, section 5).
+  81 minutes on 3 cores), in `make signoff` instead of CI. It was not run
+  again this session.
+- The rtl check's cause, fixed in synthesis (`flow/scripts/synth_named.tcl`):
+  passes on P15 and P16.
 - The SRAM pin slew derivation (Specification, section 3.4) and pin drivers
-  sized to meet it, with one mask flop a pin.
-- The clock tree rebuilt around one target for both clocks (Specification,
-  sections 10 and 10.1, review rows C1 to C10): on the tree step's estimate
-  every register of P15 lies within 0.13 ns of its clock's mean at ss, and
-  the two means within 4 ps.
-- Revision B1 (`eco/`, `make b1`): RTL and bench patches, a spare-cell ECO
-  that routes only the changed connections, and `signoff/smg_b1.toml`. On P13e
-  it passes frozen, equiv, routing and antenna, and the layer comparison shows
-  every layer below mcon unchanged (`runs/b1_p13e.rst`). The B1 bench, run by
-  `signoff run --only design,bench` with `design_b1.json`, passed all 12 runs on
-  the B1 RTL and failed its five B1 runs on the base RTL; it has not run on a
-  B1 netlist.
-- Hand-off views per revision (`make handoff`), the pin order as a generated
-  file (`doc/pin_order.csv`, `make pin-order`).
+  sized to meet it: met at every corner on P15 and P16.
+- The clock tree built around one target for both clocks (Specification,
+  sections 10 and 10.1, review rows C1 to C10), and the ECO's clock-pin step
+  (section 10.2, review rows C11 to C18).
+- The die area: P16 lies on the fixed outline, and the goals check passes.
+- Antennas: P16 passes sign-off's antenna check.
+- Revision B1 (`eco/`, `make b1`): on P13e it passes frozen, equiv, routing
+  and antenna, with every layer below mcon unchanged (`runs/b1_p13e.rst`).
+  On P15 it now passes frozen, equiv and rtl and the layer comparison, after
+  two fixes: a port counts as a pin when a neighbour net is cut back, and the
+  arbitration term goes on the grant gate's inverted `beam_pending` input
+  where the state machine builds its own grant (`runs/p16_rebuild.rst`,
+  section 4).
+- Hand-off views per revision (`make handoff`), written for P16 (base only).
+- Own checks on P16: scan shift through all 8 chains, floorplan and scan
+  check, clock report and hand-off pass (`runs/p16_rebuild.rst`, section
+  5.3).
 - CI (`.ci/run`): lock, design, bench, coverage and mutants, the flow through
   global placement, the floorplan and scan check and `signoff run --early`.
-  CI passed on commit `b36a3fc` in 15.4 minutes on 6 cores (`taskset`, 8
-  threads asked), on `4874145` in 18.7 minutes and on `3c64c27` in 20.3
-  minutes on 3 cores; the aim is 20, the limit 180. The later commits change
-  documents, records and `signoff/pending`.
+  CI passed on commit `4b13d5f` in 23.9 minutes on 3 cores (`taskset`), and
+  on `b36a3fc` in 15.4 minutes on 6 cores; the aim is 20, the limit 180.
 
 Open (each in `signoff/pending` or below, with its figure):
-- Timing of P15: setup -1.30 ns at ss and hold down to -0.17 ns, from the
-  left-out repair after global routing (above). P13e met both.
-- Electrical on P15: 502 slew and 55 capacitance misses at ss (long nets in
-  the register file that only the left-out repair would have buffered), SRAM
-  dout1 capacitance, and `scan_out[7]` without a port buffer.
-- Clocks: the core_clk port-register window, 0.71 ns on P15 against 0.5 ns,
-  after four designs (1.02, 0.97, 1.26 and 0.71 ns), limited by leaves whose
-  wires global routing lengthens after the tree is balanced on placement
-  estimates; clock-pin slew 157.6 ps at tt on 4 pins.
-- One antenna net on P15 (ratio 480 against 400).
-- SRAM pin drivers: 121 of 344 beyond 15 um (up to 31.7 um), while the pins
+- Setup on P16: -1.86 ns at ss (21 endpoints, the register file's table read
+  into the sequencer). The ECO reaches +0.074 ns before routing, but its
+  routing is not done (below).
+- The routed ECO's routing: on P15 the incremental global route's guides
+  crashed the detailed router three times (cause not found), and on box
+  guides the detailed router had gone from 8,167 to 5,894 violations in seven
+  passes on P16e when these figures were written.
+- Electrical on P16: 898 slew and 84 capacitance misses at ss, 30 slew at
+  tt, from antenna diodes and detours after the last repair; the ECO leaves
+  2 (SRAM dout1 capacitance, which it does not buffer).
+- Clocks: the core_clk port-register window, 0.71 ns on P16 against 0.5 ns,
+  after four designs (1.02, 0.97, 1.26 and 0.71 ns) and a fifth, the ECO's
+  clock-pin step, whose figure waits for its routing; 16 `u_status`
+  counters have no leaf near the mean within 200 um. Clock-pin slew 209 ps
+  at tt on 48 pins, the register-file gate leaves routed without the tree's
+  double-spacing rule since P16 (taken off because it stopped global
+  routing's repair with GRT-0183).
+- One flop 128.0 um from a spare cluster on P16 (limit 120 um).
+- SRAM pin drivers: 126 of 344 beyond 15 um (up to 31.8 um), while the pins
   meet their slew.
-- Revision B1 on P15: `make b1 B1_BASE=p15` stopped in the flow's final
-  report, whose SPEF of the B1 database could not be read back (syntax error
-  at line 4,555,533), so B1 has no final database on P15 yet. B1 on P13e is
-  complete (above). The arbitration change still awaits the joint-detector
+- Pin order: the pin placer positions each port inside its side's region,
+  so P16's ports differ from the committed pin order of P13e (289 of 303);
+  fixing the positions in the flow is open.
+- Revision B1 on P16: `make b1 B1_BASE=p16` stops in its routing session on
+  a long piece of a cut-back neighbour net (FLW-0980), so B1 has no database
+  on P16. On P15 one met1 spacing miss between a spare's tie net and a clock
+  leaf is open. The arbitration change still awaits the joint-detector
   team's approval.
-- The integration notes give P13e's figures except the clock latencies; the
-  hand-off views of P15 were written (`make handoff HANDOFF_BASE=p15
-  HANDOFF_BASE_ONLY=1`) and its clock report passed.
+- The integration notes give P13e's figures, with a paragraph on P15.
 - Release 1.0 is not made: no single `make signoff` from a clean checkout has
-  built both revisions and judged them. P15 ran stage by stage.
-- Surviving mutants (three overall, one in control logic), each argued
-  equivalent in the bench record; the multiplier's carry-save form is compared
-  by simulation only; the four-state run applies both resets together from
-  power-up only.
+  built both revisions and judged them.
+- Surviving mutants (three on P16's run, one in control logic), each
+  argued equivalent in the bench record; the multiplier's carry-save form is
+  compared by simulation only; the four-state run applies both resets
+  together from power-up only.
 
 ## Use
 
@@ -166,9 +172,11 @@ Icarus Verilog, SymbiYosys with Z3 and ABC, KLayout's Python module
 | `make clock-report`, `make layout-report`, `make scan-sim` | the own clock, layout and scan shift checks |
 | `make picture` | the layout picture of a stage for `runs/` |
 
-Run P15 is rebuilt by `make place FLOW_VARIANT=p15`, `make cts`, `make route`,
-`make finish` (or `make signoff FLOW_VARIANT=p15`, which goes on to sign-off,
-B1 and the own checks). Run P13e is rebuilt from a checkout of commit `6f1d0dc` by `make signoff
+Run P16 is rebuilt by `make finish FLOW_VARIANT=p16` (or `make signoff
+FLOW_VARIANT=p16`, which goes on to sign-off, B1 and the own checks), and its
+ECO by `make eco ECO_BASE=p16 FLOW_VARIANT=p16e
+ECO_SPEF_DIR=$PWD/build/signoff/p16/parasitics`. Run P15 was built the same
+way with the flow of commit `4874145`. Run P13e is rebuilt from a checkout of commit `6f1d0dc` by `make signoff
 FLOW_VARIANT=p13 SIGNOFF_OUT=build/signoff/p13`, then `make eco ECO_BASE=p13 FLOW_VARIANT=p13e
 ECO_SPEF_DIR=$PWD/build/signoff/p13/parasitics ECO_PORT_SKEW=1`.
 `scripts/ir_sources.py` writes the IR feed points of `signoff/smg.toml` from a
