@@ -226,19 +226,36 @@ proc b1_offer {net pieces window} {
       if {min($x2 - $x1, $y2 - $y1) >= [$tech_layer getWidth]} { lappend inside [list $layer $x1 $y1 $x2 $y2] }
     }
 
-    # A small piece off the window is offered whole.
+    # A small piece off the window is offered whole. A long one is offered
+    # by its routing shape nearest the window (run P16's B1: net8835 kept
+    # such a piece, and the run stopped here).
     if {$inside eq {}} {
+      set offer $boxes
       set window_of_piece {}
       foreach box $boxes { b1_extend window_of_piece [lrange $box 1 end] }
       lassign $window_of_piece px1 py1 px2 py2
       if {max($px2 - $px1, $py2 - $py1) > 20 * [$block getDbUnitsPerMicron]} {
-        utl::error FLW 980 "[$net getName]: a long piece of its wiring lies outside the window offered"
+        set nearest {}
+        foreach box $boxes {
+          lassign $box layer x1 y1 x2 y2
+          set tech_layer [$tech findLayer $layer]
+          if {[$tech_layer getType] ne "ROUTING" || [$tech_layer getRoutingLevel] < 2} continue
+          set distance [expr {max(0, $wx1 - $x2, $x1 - $wx2) + max(0, $wy1 - $y2, $y1 - $wy2)}]
+          if {$nearest eq {} || $distance < [lindex $nearest 0]} { set nearest [list $distance $box] }
+        }
+        if {$nearest eq {}} {
+          utl::error FLW 980 "[$net getName]: a long piece of its wiring has no routing shape to offer"
+        }
+        set offer [list [lindex $nearest 1]]
+        lassign [lindex $nearest 1] layer px1 py1 px2 py2
+        utl::report [format "%s: a long piece offered by its nearest shape, %.1f um from the window" \
+          [$net getName] [expr {double([lindex $nearest 0]) / [$block getDbUnitsPerMicron]}]]
       }
       set wx1 [expr {min($wx1, $px1)}]
       set wy1 [expr {min($wy1, $py1)}]
       set wx2 [expr {max($wx2, $px2)}]
       set wy2 [expr {max($wy2, $py2)}]
-      foreach box $boxes {
+      foreach box $offer {
         set tech_layer [$tech findLayer [lindex $box 0]]
         if {[$tech_layer getType] eq "ROUTING" && [$tech_layer getRoutingLevel] >= 2} { lappend inside $box }
       }
