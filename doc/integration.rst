@@ -23,6 +23,16 @@ ff_n40C_1v95 (clock report on the views' SPEF, mode ``func``). Its die is
 6,502,100 um^2, larger than the outline below, so P15 is not a candidate for
 integration until the outline is restored.
 
+Run P16 rebuilt the base on the outline below and is not signed off either:
+its sign-off run is open on setup at ss_100C_1v60, on the port-register
+window and clock-pin slew, and on slew and capacitance. Its sign-off puts the
+mean latencies at 5.010 ns (``core_clk``) and 5.099 ns (``axi_clk``) at
+ss_100C_1v60, 2.882 ns and 2.845 ns at tt_025C_1v80, and 1.980 ns and
+1.914 ns at ff_n40C_1v95 (mode ``func``). The pin placer put 289 of its 303
+ports at other positions on the same sides than in P13e's pin order, so the
+pin order of the hand-off views belongs to the run that wrote them, and a
+fixed pin order is still open.
+
 
 1 Clocks
 ========
