@@ -290,11 +290,30 @@ parasitics before routing, and not sign-off's.
 6 Revision B1 on P16
 ====================
 
-``make b1 B1_BASE=p16`` stopped in its routing session: a neighbour net cut
-back from a changed spare (``net8835``) kept a long piece of wiring that lies
-wholly outside the window offered to the router (FLW-0980, the script's own
-stop). B1 therefore has no database on P16; on P15 it passes frozen, equiv
-and rtl (section 4), and on P13e it is complete.
+``make b1 B1_BASE=p16`` first stopped in its routing session: a neighbour net
+cut back from a changed spare (``net8835``) kept a long piece of wiring that
+lies wholly outside the window offered to the router (FLW-0980, the script's
+own stop). Such a piece is now offered by its routing shape nearest the
+window (1.2 um away for ``net8835``), with the rest held as obstructions.
+The rerun used 18 spares, rewired 82 nets, and its router left 0 violations.
+``signoff run signoff/smg_b1.toml -D base=p16 -D variant=p16_b1 --only
+frozen,equiv,rtl,routing,antenna`` (build/signoff/p16_b1):
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  frozen       5 of 5 items passed
+   PASS  routing      6 of 6 items passed
+   FAIL  antenna      3 nets: last_full_slot[6] on met3 at spare_1982_583_xor0/B (ratio 825.33, at most 400),
+                      u_regs/net10100 on met1 at spare_1992_331_aoi0/A1 (408.90),
+                      b1_slot_difference5 on met3 at spare_1952_268_nor0/B (612.69)
+
+The three antenna nets are B1's own long connections to spare gate inputs. A
+metal-only change can add no diode, so they need a route that climbs to the
+top routing layer next to the spare's input; the B1 routing session checks
+antennas but does not repair them. The B1 bench on the B1 RTL passed
+(``--only design,bench``, build/signoff/p16_b1_bench, 16 of 16 items).
 
 7 Open after P16
 ================
@@ -310,4 +329,4 @@ and rtl (section 4), and on P13e it is complete.
 * The SRAM dout1 pins drive more than their 27.6 fF, and the ECO's repair
   does not buffer macro outputs.
 * Pin positions follow the pin placer, not the committed pin order.
-* B1 on P16 stops on a long cut-back piece (section 6).
+* B1 on P16 leaves three antenna nets on its new connections (section 6).

@@ -37,7 +37,8 @@ setup +0.10 ns and hold +0.02 ns in both modes at every corner, with DRC,
 LVS, routing, antennas and IR drop clean, but with the port-register window,
 the SRAM pin slew, 218 slew misses and the rtl check open (record
 `runs/p13_first_full_pass.rst`). Revision B1 is complete on P13e (record
-`runs/b1_p13e.rst`) and passes frozen, equiv and rtl on P15.
+`runs/b1_p13e.rst`), and on P15 and P16 passes frozen, equiv and rtl, with
+three antenna nets open on P16.
 
 **RTL freeze** is declared at commit `64bcc7b`'s RTL: no RTL change has been
 made since. Revision B1's RTL and bench changes are patches in `eco/` that make
@@ -129,11 +130,13 @@ Open (each in `signoff/pending` or below, with its figure):
 - Pin order: the pin placer positions each port inside its side's region,
   so P16's ports differ from the committed pin order of P13e (289 of 303);
   fixing the positions in the flow is open.
-- Revision B1 on P16: `make b1 B1_BASE=p16` stops in its routing session on
-  a long piece of a cut-back neighbour net (FLW-0980), so B1 has no database
-  on P16. On P15 one met1 spacing miss between a spare's tie net and a clock
-  leaf is open. The arbitration change still awaits the joint-detector
-  team's approval.
+- Revision B1 on P16 (`make b1 B1_BASE=p16`): frozen, equiv, rtl and
+  routing pass, and the B1 bench passes on the B1 RTL; three of B1's new
+  connections break the antenna rule (ratios 409 to 825 against 400), since
+  a metal-only change can add no diode and its routing does not yet climb to
+  the top layer beside the spare inputs. On P15 one met1 spacing miss
+  between a spare's tie net and a clock leaf is open. The arbitration change
+  still awaits the joint-detector team's approval.
 - The integration notes give P13e's figures, with a paragraph on P15.
 - Release 1.0 is not made: no single `make signoff` from a clean checkout has
   built both revisions and judged them.
