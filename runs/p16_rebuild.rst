@@ -312,8 +312,11 @@ frozen,equiv,rtl,routing,antenna`` (build/signoff/p16_b1):
 The three antenna nets are B1's own long connections to spare gate inputs. A
 metal-only change can add no diode, so they need a route that climbs to the
 top routing layer next to the spare's input; the B1 routing session checks
-antennas but does not repair them. The B1 bench on the B1 RTL passed
-(``--only design,bench``, build/signoff/p16_b1_bench, 16 of 16 items).
+antennas but does not repair them. The B1 bench passed on the B1 RTL and on
+B1's final netlist of P16 (``--only design,bench,gatesim``,
+build/signoff/p16_b1_bench: bench 16 of 16, gatesim 24 of 24 items), and
+the layer comparison of P16 and its B1 passed (``make b1-layers
+B1_BASE=p16``: every layer below mcon is the same).
 
 7 Open after P16
 ================

@@ -130,8 +130,9 @@ Open (each in `signoff/pending` or below, with its figure):
 - Pin order: the pin placer positions each port inside its side's region,
   so P16's ports differ from the committed pin order of P13e (289 of 303);
   fixing the positions in the flow is open.
-- Revision B1 on P16 (`make b1 B1_BASE=p16`): frozen, equiv, rtl and
-  routing pass, and the B1 bench passes on the B1 RTL; three of B1's new
+- Revision B1 on P16 (`make b1 B1_BASE=p16`): frozen, equiv, rtl,
+  routing and the layer comparison pass, and the B1 bench passes on the B1
+  RTL and on B1's final netlist (gatesim 24 of 24); three of B1's new
   connections break the antenna rule (ratios 409 to 825 against 400), since
   a metal-only change can add no diode and its routing does not yet climb to
   the top layer beside the spare inputs. On P15 one met1 spacing miss
