@@ -281,11 +281,21 @@ threads:
 The 16 port registers that did not move are ``u_status`` counters at +0.62
 to +0.71 ns with no leaf within 200 um that arrives within 0.30 ns of the
 mean. Two slow gate leaves were not split, since a ``clkbuf_2`` delay cell
-feeds each. The detailed routing of the changed nets on box guides went
-from 8,167 to 5,894 violations in its first seven passes, at about 4
-minutes a pass, and had not converged when this record was written; P16e has
-no final database, so its figures above are the ECO's own, on sign-off's
-parasitics before routing, and not sign-off's.
+feeds each. The detailed routing of the changed nets on box guides (8
+threads) counted these violations after its passes, at about 4 minutes a
+pass:
+
+.. code-block:: text
+
+   11515 8042 8167 6896 6531 6198 6016 5894 5675 5484 4889 4607 4497 4412 4349 4189 4126 6636
+
+It was stopped after the eighteenth pass, whose count rose again, since it
+could not end in the time left to this record. P16e has no final database,
+so its figures above are the ECO's own, on sign-off's parasitics before
+routing, and not sign-off's. Nearly all of the violations are shorts on met1
+to met3 (after the eighth pass: 1,163, 1,791 and 1,890, and 579 on met4);
+P13e's ECO, on an incremental global route's guides, had fallen from 5,421
+to 0 in seven passes.
 
 6 Revision B1 on P16
 ====================

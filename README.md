@@ -26,9 +26,10 @@ P13e's figures, which the final sign-off run renews.
 The routed ECO (`make eco`) on P16's sign-off parasitics brought setup to
 +0.074 ns, hold to +0.052 ns and the slew, capacitance and fanout violators
 from 981 to 2 before routing (run P16e), and moved 9 of the 25 late port
-registers to nearby leaves; its detailed routing of the 517 changed nets had
-not converged when these figures were written, so P16e has no final layout
-and none of its figures is sign-off's. On P15 the incremental global route
+registers to nearby leaves; its detailed routing of the 517 changed nets on
+box guides fell from 11,515 to 4,126 violations in 17 passes, rose to 6,636
+in the 18th and was stopped, so P16e has no final layout and none of its
+figures is sign-off's. On P15 the incremental global route
 that the ECO used on P13e gave guides on which the detailed router crashed
 (three attempts), which is why the ECO now routes on box guides.
 
@@ -113,8 +114,8 @@ Open (each in `signoff/pending` or below, with its figure):
   routing is not done (below).
 - The routed ECO's routing: on P15 the incremental global route's guides
   crashed the detailed router three times (cause not found), and on box
-  guides the detailed router had gone from 8,167 to 5,894 violations in seven
-  passes on P16e when these figures were written.
+  guides the detailed router on P16e fell from 11,515 to 4,126 violations
+  in 17 passes, rose again and was stopped.
 - Electrical on P16: 898 slew and 84 capacitance misses at ss, 30 slew at
   tt, from antenna diodes and detours after the last repair; the ECO leaves
   2 (SRAM dout1 capacitance, which it does not buffer).
