@@ -127,9 +127,35 @@ failed in four ways before the fifth attempt:
    * - Box guides again, run to the end
      - see section 5
 
-The cause of the crash was not found. The base's guides pass, so it lies in
-the guides that the incremental route writes for this design's changed
-nets.
+The cause of the crash was narrowed by probes on the crashed database of
+the fourth attempt, each reading it, changing guides and running one pass of
+the detailed router on 3 threads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Guides
+     - Outcome
+   * - as the incremental route left them
+     - crash
+   * - jumper guides (437 on 377 nets) written again as plain guides
+     - crash
+   * - li1 guides of the changed nets removed
+     - crash
+   * - box guides for the 96 new nets, the route's for the 497 changed
+       existing nets
+     - crash
+   * - box guides for the 497 changed existing nets, the route's for the 96
+       new nets
+     - no crash; 7,406 violations after the first pass
+   * - the base's guides, no change (P15's final database)
+     - no crash
+
+The crash therefore lies in the incremental route's guides for existing
+nets whose pins changed or moved. Their guide count matched the base's to
+within 0.1%, so the route replaces a net's guides rather than adding to
+them; what in those guides the detailed router cannot read was not found.
 
 4 Revision B1 on P15
 ====================
@@ -212,8 +238,11 @@ placement, rtl, crossings, macros, gatesim, parasitics, corners, power
 (175.3 mW), mutants, exceptions, constrained, sdc, ir (0.99%), routing, lvs
 and drc (0 violations), and every goal, the die area among them. It failed
 antenna and goals only on the pending rows that P15 had left (nothing fails
-under them any more; the rows are removed), and record, whose figures are
-still those of P13e's run. Open:
+under them any more; the rows are removed), and record, whose figures were
+still those of P13e's run. A second run with ``--record``
+(build/signoff/p16_record, 4 threads) renewed ``runs/signoff.csv`` from P16
+and ended ``SIGNOFF OPEN smg (not signed off): 26 passed; open: slack,
+clocks, electrical``. Open:
 
 .. code-block:: text
 

@@ -20,8 +20,9 @@ them) included, and hold at every corner in both modes. It is open on setup
 (-1.86 ns at ss on 21 endpoints), the core_clk port-register window (0.71 ns
 against 0.5), clock-pin slew (209 ps on 48 pins against 150), and slew and
 capacitance (898 and 84 pins at ss, with the SRAM dout1 pins at every
-corner). Its `record` check fails because `runs/signoff.csv` still holds
-P13e's figures, which the final sign-off run renews.
+corner). A second run with `--record` (build/signoff/p16_record) renewed
+`runs/signoff.csv` from P16's figures and ended SIGNOFF OPEN: 26 checks
+passed, and slack, clocks and electrical are open on the pending list.
 
 The routed ECO (`make eco`) on P16's sign-off parasitics brought setup to
 +0.074 ns, hold to +0.052 ns and the slew, capacitance and fanout violators
@@ -113,9 +114,13 @@ Open (each in `signoff/pending` or below, with its figure):
   into the sequencer). The ECO reaches +0.074 ns before routing, but its
   routing is not done (below).
 - The routed ECO's routing: on P15 the incremental global route's guides
-  crashed the detailed router three times (cause not found), and on box
-  guides the detailed router on P16e fell from 11,515 to 4,126 violations
-  in 17 passes, rose again and was stopped.
+  crashed the detailed router three times, and on box guides the detailed
+  router on P16e fell from 11,515 to 4,126 violations in 17 passes, rose
+  again and was stopped. A probe on the crashed database placed the crash in
+  the route's guides for the 497 existing nets that the ECO changed: with
+  box guides for those and the route's guides for the 96 new nets, the
+  router passed its guide step and counted 7,406 violations after its first
+  pass (`runs/p16_rebuild.rst`, section 3.3).
 - Electrical on P16: 898 slew and 84 capacitance misses at ss, 30 slew at
   tt, from antenna diodes and detours after the last repair; the ECO leaves
   2 (SRAM dout1 capacitance, which it does not buffer).
