@@ -81,8 +81,8 @@ Closed:
   pass on the RTL and the netlists, coverage 99.0% of lines and 98.3% of
   branches, mutants 93.3% (control 95%) on P16's sign-off run.
 - The lane no-wrap proof (`formal/`): all three tasks pass (`make formal`,
-  81 minutes on 3 cores), in `make signoff` instead of CI. It was not run
-  again this session.
+  81 minutes on 3 cores), in `make signoff` instead of CI. It has not run on
+  the commits of run P16; the RTL it proves is unchanged since RTL freeze.
 - The rtl check's cause, fixed in synthesis (`flow/scripts/synth_named.tcl`):
   passes on P15 and P16.
 - The SRAM pin slew derivation (Specification, section 3.4) and pin drivers
@@ -145,7 +145,8 @@ Open (each in `signoff/pending` or below, with its figure):
   the top layer beside the spare inputs. On P15 one met1 spacing miss
   between a spare's tie net and a clock leaf is open. The arbitration change
   still awaits the joint-detector team's approval.
-- The integration notes give P13e's figures, with a paragraph on P15.
+- The integration notes give P13e's figures, with paragraphs on P15 and P16
+  (mean latencies at ss, tt and ff, and the pin positions).
 - Release 1.0 is not made: no single `make signoff` from a clean checkout has
   built both revisions and judged them.
 - Surviving mutants (three on P16's run, one in control logic), each
