@@ -319,7 +319,7 @@ pass:
    11515 8042 8167 6896 6531 6198 6016 5894 5675 5484 4889 4607 4497 4412 4349 4189 4126 6636
 
 It was stopped after the eighteenth pass, whose count rose again, since it
-could not end in the time left to this record. P16e has no final database,
+could not have ended before this record was written. P16e has no final database,
 so its figures above are the ECO's own, on sign-off's parasitics before
 routing, and not sign-off's. Nearly all of the violations are shorts on met1
 to met3 (after the eighth pass: 1,163, 1,791 and 1,890, and 579 on met4);
