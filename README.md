@@ -105,8 +105,8 @@ Closed:
   5.3).
 - CI (`.ci/run`): lock, design, bench, coverage and mutants, the flow through
   global placement, the floorplan and scan check and `signoff run --early`.
-  CI passed on commit `4e1019c` in 22.0 minutes and on `4b13d5f` in 23.9
-  minutes on 3 cores (`taskset`), and
+  CI passed on commit `19aa0fe` in 16.8 minutes on 8 cores (`taskset`), on
+  `4e1019c` in 22.0 minutes and on `4b13d5f` in 23.9 minutes on 3 cores, and
   on `b36a3fc` in 15.4 minutes on 6 cores; the aim is 20, the limit 180.
 
 Open (each in `signoff/pending` or below, with its figure):
