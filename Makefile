@@ -229,10 +229,13 @@ scan-sim:
 	cd $(ROOT) && SCAN_BUILD=$(ROOT)/build/scan scripts/scan_shift_sim.sh $(FINAL_ODB) > $(REPORTS)/scan.log 2>&1; \
 	status=$$?; tail -n 12 $(REPORTS)/scan.log; exit $$status
 
+# make signoff runs the lane proof beside the flow and leaves it out here.
+OWN_CHECKS ?= scan-sim xprop formal layout-report check-floorplan handoff clock-report
+
 own-checks:
 	mkdir -p $(REPORTS)
 	status=0; \
-	for target in scan-sim xprop formal layout-report check-floorplan handoff clock-report; do \
+	for target in $(OWN_CHECKS); do \
 	  echo "== $$target"; \
 	  $(MAKE) --no-print-directory $$target || { echo "$$target failed"; status=1; }; \
 	done; \
@@ -248,16 +251,28 @@ SIGNOFF_FLAGS ?=
 # views cover both revisions.
 SIGNOFF_B1_OUT = build/signoff/$(FLOW_VARIANT)_b1
 
+# The lane proof (three cores, over an hour) runs beside the flow from the
+# start, with its log in build/reports/formal.log, and is waited for last.
 signoff:
-	test -f $(FINAL_ODB) -a -f $(FINAL_GDS) || $(MAKE) --no-print-directory finish
+	mkdir -p $(REPORTS)
+	$(MAKE) --no-print-directory formal > $(REPORTS)/formal.log 2>&1 & formal_pid=$$!; \
 	status=0; \
+	if ! test -f $(FINAL_ODB) -a -f $(FINAL_GDS); then $(MAKE) --no-print-directory finish || status=1; fi; \
+	if [ $$status -ne 0 ]; then \
+	  echo "signoff: the flow stopped before GDS; waiting for the lane proof"; \
+	  wait $$formal_pid; tail -n 5 $(REPORTS)/formal.log; exit 1; \
+	fi; \
 	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) -j $(SIGNOFF_CORES) \
 	    $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory b1 B1_BASE=$(FLOW_VARIANT) || status=1; \
 	cd $(ROOT) && signoff run signoff/smg_b1.toml -D base=$(FLOW_VARIANT) -D variant=$(FLOW_VARIANT)_b1 \
 	    -j $(SIGNOFF_CORES) --out $(SIGNOFF_B1_OUT) || status=1; \
 	$(MAKE) --no-print-directory b1-layers B1_BASE=$(FLOW_VARIANT) || status=1; \
-	$(MAKE) --no-print-directory own-checks HANDOFF_BASE=$(FLOW_VARIANT) || status=1; \
+	$(MAKE) --no-print-directory own-checks HANDOFF_BASE=$(FLOW_VARIANT) \
+	    OWN_CHECKS="scan-sim xprop layout-report check-floorplan handoff clock-report" || status=1; \
+	echo "== formal (ran beside the flow)"; \
+	wait $$formal_pid || { echo "formal failed"; status=1; }; \
+	tail -n 5 $(REPORTS)/formal.log; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
