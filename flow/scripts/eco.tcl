@@ -96,6 +96,11 @@ utl::report "Snapshot: [dict size $before_inst] instances, [dict size $before_ne
 
 source $::env(FASTROUTE_TCL)
 source $::env(SMG_SCRIPTS)/padding.tcl
+# The layer adjustments of the flow's global route, and its clock nets
+# without non-default rules; the incremental global route then reroutes the
+# nets that the edits change.
+source $::env(SMG_SCRIPTS)/grt_pre.tcl
+if {!$trial} { log_cmd global_route -start_incremental }
 
 # ----------------------------------------------------------------------------
 # 1. Port register clock arrival
@@ -331,14 +336,16 @@ foreach net [$block getNets] {
 utl::report "Nets to route again: $changed"
 
 # Guides
-# Each changed net gets its pins' box, 5 um larger, on every routing layer as
-# its guide, as the B1 change does, in place of an incremental global route.
-# On P15's routed database the detailed router crashed on the incremental
-# route's guides three times (signal 6 in GuideProcessor::genGuides, run
-# P15e with and without the clock-pin step, with and without the clock
-# nets' non-default rules), while it read the base's own guides without
-# fault. Box guides need more passes of the detailed router: 10,758
-# violations after the first, 8,219 after the third, on run P15e.
+# The incremental global route gives the changed nets their guides. Where a
+# net's guides miss a pin or fall into two parts, the net gets its pins' box
+# on every routing layer instead (eco_guides.tcl): on such guides the
+# detailed router stopped three times on P15's ECO (signal 6 in
+# GuideProcessor::genGuides), and box guides for every changed net did not
+# converge (run P16e: 11,515 violations after the first pass, 4,126 after
+# the seventeenth, 6,636 after the eighteenth).
+log_cmd global_route -end_incremental -allow_congestion -congestion_iterations 5 \
+  -congestion_report_file $reports/eco_congestion.rpt
+source $::env(SMG_SCRIPTS)/eco_guides.tcl
 set routing_layers {}
 foreach layer [[ord::get_db_tech] getLayers] {
   if {[$layer getType] ne "ROUTING"} continue
@@ -348,34 +355,14 @@ foreach layer [[ord::get_db_tech] getLayers] {
     lappend routing_layers $layer
   }
 }
-set margin [expr {5 * $dbu}]
-set die [$block getDieArea]
-set guided 0
+set boxed 0
 foreach name $changed_nets {
   set net [$block findNet $name]
-  if {$net eq "NULL"} continue
-  foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
-  set box {}
-  foreach iterm [$net getITerms] {
-    set b [$iterm getBBox]
-    set box [expr {$box eq {} ? [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]] :
-      [list [expr {min([lindex $box 0], [$b xMin])}] [expr {min([lindex $box 1], [$b yMin])}] \
-            [expr {max([lindex $box 2], [$b xMax])}] [expr {max([lindex $box 3], [$b yMax])}]]}]
-  }
-  foreach bterm [$net getBTerms] {
-    set b [$bterm getBBox]
-    set box [expr {$box eq {} ? [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]] :
-      [list [expr {min([lindex $box 0], [$b xMin])}] [expr {min([lindex $box 1], [$b yMin])}] \
-            [expr {max([lindex $box 2], [$b xMax])}] [expr {max([lindex $box 3], [$b yMax])}]]}]
-  }
-  if {$box eq {}} continue
-  lassign $box x1 y1 x2 y2
-  set rect [odb::new_Rect [expr {max($x1 - $margin, [$die xMin])}] [expr {max($y1 - $margin, [$die yMin])}] \
-                          [expr {min($x2 + $margin, [$die xMax])}] [expr {min($y2 + $margin, [$die yMax])}]]
-  foreach layer $routing_layers { odb::dbGuide_create $net $layer $layer $rect 0 }
-  incr guided
+  if {$net eq "NULL" || [eco_guides_connected $net]} continue
+  utl::report "Box guides for $name: its global-route guides miss a pin or fall apart"
+  incr boxed [eco_box_guides $net $routing_layers [expr {5 * $dbu}]]
 }
-utl::report "Nets given box guides: $guided"
+utl::report "Changed nets: [llength $changed_nets], of them given box guides: $boxed"
 log_cmd write_db $results/eco_2_guides.odb
 if {$stop_after eq "grt"} {
   utl::report "ECO stopped after the guides (ECO_STOP_AFTER = grt)"
@@ -384,9 +371,17 @@ if {$stop_after eq "grt"} {
 
 set drt_args [list -output_drc $reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
 log_cmd detailed_route {*}$drt_args
-# repair_antennas needs the global router's routes, which this session has
-# not made, so a net over the antenna ratio is reported and left.
+# Rerouted long nets can break the antenna rule again. The session holds the
+# global route, so the stock repair (diodes, then the detailed router again)
+# runs up to ECO_ANTENNA_ROUNDS times; what is left is reported.
+set antenna_rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 2}]
 set antenna_nets [check_antennas]
+for {set round 1} {$round <= $antenna_rounds && $antenna_nets > 0} {incr round} {
+  utl::report "Antenna round $round: $antenna_nets nets over the ratio"
+  log_cmd repair_antennas
+  log_cmd detailed_route {*}$drt_args
+  set antenna_nets [check_antennas]
+}
 utl::report "Antenna violations after the ECO's routing: $antenna_nets nets"
 check_antennas -report_file $reports/eco_antennas.log
 if {![design_is_routed]} { utl::error FLW 951 "the ECO left nets unrouted" }

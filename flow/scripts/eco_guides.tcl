@@ -1,0 +1,100 @@
+# ----------------------------------------------------------------------------
+# eco_guides.tcl  Guides of the ECO's changed nets
+# ----------------------------------------------------------------------------
+# The incremental global route leaves a few changed nets with guides that miss
+# a pin or fall into two parts. The detailed router's guide processing then
+# tries to join the parts and stops on an assertion (signal 6 in
+# GuideProcessor::genGuides). On the crashed database of run P15e this check
+# found 5 of 497 changed existing nets so (one pin outside every guide, two
+# parts), and none of the 96 new nets. Such a net gets its pins' box, 5 um
+# larger, on every routing layer as its guide; every other net keeps the
+# global route's guides.
+
+# Routing level of a guide's layer, or -1 below the routing layers
+proc eco_guide_level {layer} {
+  if {[$layer getType] ne "ROUTING"} { return -1 }
+  return [$layer getRoutingLevel]
+}
+
+proc eco_boxes_touch {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  return [expr {$ax1 <= $bx2 && $bx1 <= $ax2 && $ay1 <= $by2 && $by1 <= $ay2}]
+}
+
+proc eco_rect_list {rect} {
+  return [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+}
+
+# Root of node i in the caller's array of parents
+proc eco_find {arr i} {
+  upvar 1 $arr parent
+  while {$parent($i) != $i} { set i $parent($i) }
+  return $i
+}
+
+# Returns 1 when the net's guides reach every pin and form one part: guides
+# join where they overlap on one layer or on adjacent routing levels, and a
+# pin joins every guide that overlaps its box.
+proc eco_guides_connected {net} {
+  set guides {}
+  foreach guide [$net getGuides] {
+    lappend guides [list [eco_guide_level [$guide getLayer]] [eco_rect_list [$guide getBox]]]
+  }
+  set pins {}
+  foreach iterm [$net getITerms] { lappend pins [eco_rect_list [$iterm getBBox]] }
+  foreach bterm [$net getBTerms] { lappend pins [eco_rect_list [$bterm getBBox]] }
+  if {[llength $pins] < 2} { return 1 }
+  if {![llength $guides]} { return 0 }
+  set count [llength $guides]
+  set nodes [expr {$count + [llength $pins]}]
+  for {set i 0} {$i < $nodes} {incr i} { set parent($i) $i }
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $guides $i] li bi
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+      lassign [lindex $guides $j] lj bj
+      if {abs($li - $lj) <= 1 && [eco_boxes_touch $bi $bj]} {
+        set parent([eco_find parent $i]) [eco_find parent $j]
+      }
+    }
+  }
+  set k $count
+  foreach pin $pins {
+    set hit 0
+    for {set i 0} {$i < $count} {incr i} {
+      if {[eco_boxes_touch $pin [lindex $guides $i 1]]} {
+        set parent([eco_find parent $k]) [eco_find parent $i]
+        set hit 1
+      }
+    }
+    if {!$hit} { return 0 }
+    incr k
+  }
+  set root [eco_find parent $count]
+  for {set k [expr {$count + 1}]} {$k < $nodes} {incr k} {
+    if {[eco_find parent $k] != $root} { return 0 }
+  }
+  return 1
+}
+
+# Gives the net its pins' box, grown by margin (database units) and held to
+# the die, on each of the routing layers as its guide.
+proc eco_box_guides {net routing_layers margin} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
+  set box {}
+  set terms [concat [$net getITerms] [$net getBTerms]]
+  foreach term $terms {
+    set b [$term getBBox]
+    set box [expr {$box eq {} ? [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]] :
+      [list [expr {min([lindex $box 0], [$b xMin])}] [expr {min([lindex $box 1], [$b yMin])}] \
+            [expr {max([lindex $box 2], [$b xMax])}] [expr {max([lindex $box 3], [$b yMax])}]]}]
+  }
+  if {$box eq {}} { return 0 }
+  lassign $box x1 y1 x2 y2
+  set rect [odb::new_Rect [expr {max($x1 - $margin, [$die xMin])}] [expr {max($y1 - $margin, [$die yMin])}] \
+                          [expr {min($x2 + $margin, [$die xMax])}] [expr {min($y2 + $margin, [$die yMax])}]]
+  foreach layer $routing_layers { odb::dbGuide_create $net $layer $layer $rect 0 }
+  return 1
+}
