@@ -151,10 +151,141 @@ proc move_pin {inst net_name distance} {
   incr ::pin_moves
 }
 
+# Latest arrival of a pin at the slow corner, in seconds, or "" untimed
+proc pin_arrival {pin_name} {
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} { return "" }
+  set best ""
+  foreach vertex [$pin vertices] {
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![string match "*$::pin_corner*" [$path tag]]} continue
+      set time [$path arrival]
+      if {$best eq "" || $time > $best} { set best $time }
+    }
+    $paths finish
+  }
+  return $best
+}
+
+# Registers below a clock cell: the tree's buffers, inverters and clock
+# gates are walked through, and each register met on its CLK pin is listed.
+proc branch_registers {inst} {
+  set found {}
+  set queue [list $inst]
+  while {[llength $queue]} {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach sink [[$iterm getNet] getITerms] {
+        if {[$sink isOutputSignal]} continue
+        set cell [$sink getInst]
+        set master [[$cell getMaster] getName]
+        set pin [[$sink getMTerm] getName]
+        if {[string match *dlclkp* $master] && $pin eq "CLK"} {
+          lappend queue $cell
+        } elseif {$pin eq "CLK"} {
+          lappend found $cell
+        } elseif {[regexp {__(clkbuf|clkinv|clkdlybuf4s[0-9]+|dlygate4sd[0-9]|buf|inv)_[0-9]+$} $master]} {
+          lappend queue $cell
+        }
+      }
+    }
+  }
+  return $found
+}
+
 set ::pin_added {}
 set ::pin_wire {}
 set ::leaf_slew {}
 set ::pin_moves 0
+
+# ----------------------------------------------------------------------------
+# 0. Delay cells above late branches
+# ----------------------------------------------------------------------------
+# The tree step balances each tap with delay cells (clock_delay*) on
+# placement estimates, and routing can then make a whole branch late. On
+# P16's sign-off parasitics the 660 registers below clock_delay167, a
+# clkbuf_16 kept for its 0.435 ns, arrive from +0.11 to +0.74 ns after
+# core_clk's mean at ss; the 16 u_status counters that no nearby leaf could
+# take (run P16e) are among them. A delay cell whose branch holds a port
+# register more than ECO_PIN_WINDOW after its clock's mean, and whose
+# registers all stay within ECO_PIN_WINDOW of the mean without its delay, is
+# taken out: its loads move to its input net. The branch's registers then
+# arrive earlier by the cell's delay, less what the added load on the input
+# net costs, and the timing repairs that follow see the new arrivals.
+set ::delay_window [eco_env ECO_DELAY_WINDOW $::pin_window]
+lassign [pin_state] registers means
+set ports [port_registers]
+set candidates {}
+foreach inst [$block getInsts] {
+  if {![string match clock_delay* [$inst getName]]} continue
+  set regs [branch_registers $inst]
+  if {[llength $regs]} { lappend candidates [list [llength $regs] $inst $regs] }
+}
+set bypassed 0
+set taken {}
+foreach candidate [lsort -integer -decreasing -index 0 $candidates] {
+  lassign $candidate count inst regs
+  set names [lmap reg $regs {string map {\\ ""} [$reg getName]}]
+  if {[llength [lmap name $names {expr {[dict exists $taken $name] ? $name : [continue]}}]]} continue
+  set input {}
+  set output {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { set output $iterm } elseif {[$iterm isInputSignal]} { set input $iterm }
+  }
+  if {$input eq {} || $output eq {} || [$input getNet] eq "NULL" || [$output getNet] eq "NULL"} continue
+  set in_time  [pin_arrival [$inst getName]/[[$input getMTerm] getName]]
+  set out_time [pin_arrival [$inst getName]/[[$output getMTerm] getName]]
+  if {$in_time eq "" || $out_time eq ""} continue
+  set delay [expr {$out_time - $in_time}]
+  set late 0
+  set low 1.0
+  set high -1.0
+  set clock ""
+  foreach name $names {
+    if {![dict exists $registers $name]} continue
+    lassign [dict get $registers $name] clock seconds
+    set gap [expr {($seconds - [dict get $means $clock]) * 1e9}]
+    set low [expr {min($low, $gap)}]
+    set high [expr {max($high, $gap)}]
+    if {[dict exists $ports $name] && $gap > $::pin_window} { incr late }
+  }
+  if {!$late} continue
+  set shift [expr {$delay * 1e9}]
+  if {$low - $shift < -$::delay_window || $high - $shift > $::delay_window} {
+    utl::report [format "Clock delay: %s (%.3f ns) above %d late port registers kept, its branch would span %+.3f to %+.3f ns" \
+      [$inst getName] $shift $late [expr {$low - $shift}] [expr {$high - $shift}]]
+    continue
+  }
+  set dname [$inst getName]
+  set in_net [$input getNet]
+  set out_net [$output getNet]
+  set loads [lmap iterm [$out_net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+  set in_held [$in_net isDoNotTouch]
+  $in_net setDoNotTouch 0
+  $out_net setDoNotTouch 0
+  $inst setDoNotTouch 0
+  foreach load $loads {
+    set held [[$load getInst] isDoNotTouch]
+    [$load getInst] setDoNotTouch 0
+    $load disconnect
+    $load connect $in_net
+    [$load getInst] setDoNotTouch $held
+  }
+  $input disconnect
+  $output disconnect
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+  $in_net setDoNotTouch $in_held
+  foreach name $names { dict set taken $name 1 }
+  incr bypassed
+  utl::report [format "Clock delay: %s (%.3f ns) taken out above %d registers of %s (%d late port registers), from %+.3f..%+.3f ns to about %+.3f..%+.3f ns" \
+    $dname $shift $count $clock $late $low $high [expr {$low - $shift}] [expr {$high - $shift}]]
+}
+utl::report "Clock delay cells taken out: $bypassed"
 
 # ----------------------------------------------------------------------------
 # 1. Port registers
