@@ -336,13 +336,13 @@ foreach net [$block getNets] {
 utl::report "Nets to route again: $changed"
 
 # Guides
-# The incremental global route gives the changed nets their guides. Where a
-# net's guides miss a pin or fall into two parts, the net gets its pins' box
-# on every routing layer instead (eco_guides.tcl): on such guides the
-# detailed router stopped three times on P15's ECO (signal 6 in
-# GuideProcessor::genGuides), and box guides for every changed net did not
-# converge (run P16e: 11,515 violations after the first pass, 4,126 after
-# the seventeenth, 6,636 after the eighteenth).
+# The incremental global route gives the changed nets their guides, and a net
+# whose guides miss a pin or fall into two parts gets its pins' box on every
+# routing layer instead (eco_guides.tcl). Box guides for every changed net
+# did not converge (run P16e: 11,515 violations after the first pass, 4,126
+# after the seventeenth, 6,636 after the eighteenth); on P15's ECO the
+# detailed router stopped three times on the incremental route's guides
+# (signal 6 in GuideProcessor::genGuides), a stop whose cause is not found.
 log_cmd global_route -end_incremental -allow_congestion -congestion_iterations 5 \
   -congestion_report_file $reports/eco_congestion.rpt
 source $::env(SMG_SCRIPTS)/eco_guides.tcl

@@ -2,13 +2,17 @@
 # eco_guides.tcl  Guides of the ECO's changed nets
 # ----------------------------------------------------------------------------
 # The incremental global route leaves a few changed nets with guides that miss
-# a pin or fall into two parts. The detailed router's guide processing then
-# tries to join the parts and stops on an assertion (signal 6 in
-# GuideProcessor::genGuides). On the crashed database of run P15e this check
-# found 5 of 497 changed existing nets so (one pin outside every guide, two
-# parts), and none of the 96 new nets. Such a net gets its pins' box, 5 um
-# larger, on every routing layer as its guide; every other net keeps the
-# global route's guides.
+# a pin or fall into two parts, and the detailed router then has to patch
+# them. Such a net gets its pins' box, 5 um larger, on every routing layer as
+# its guide; every other net keeps the global route's guides.
+#
+# What this does and does not settle: on the database of run P15e on which
+# the detailed router stopped (signal 6, an out-of-range layer index in
+# GuideProcessor::genGuides) the check found 5 of 497 changed existing nets
+# so, and none of the 96 new nets; with those 5 boxed the router still
+# stopped there (probe on that database), so the stop's cause is not found.
+# On P16's ECO (run P16f) it found 4 of 517, and the router read the guides
+# and converged (8,061 violations after the first pass, 0 after the eighth).
 
 # Routing level of a guide's layer, or -1 below the routing layers
 proc eco_guide_level {layer} {
