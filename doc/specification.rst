@@ -1351,9 +1351,21 @@ leaves after it. On run P15's routed layout, 16 of the 624 ``core_clk`` port
 registers arrived up to 0.71 ns after their clock's mean at ss_100C_1v60, and
 18 leaves of the register file's clock gates had clock-pin slews of 0.20 to
 0.25 ns there (157.6 ps at tt_025C_1v80 on four pins). The routed ECO
-therefore ends the tree's work on the extracted parasitics of sign-off, in two
+therefore ends the tree's work on the extracted parasitics of sign-off, in three
 steps, before its timing repair.
 
+0. A delay cell of the tree (``clock_delay*``, placed by the balance of
+   section 10) whose branch holds a port register more than 0.40 ns after
+   its clock's mean is taken out, its loads moved to its input net, when every
+   register of its branch then lies within 0.40 ns of the mean, its arrival
+   taken as today's less the cell's delay. The largest branch is judged
+   first, and a branch inside one already taken out is left. On run P16 this
+   took out ``clock_delay167``, a ``clkbuf_16`` of 0.435 ns above 660
+   ``core_clk`` registers that arrived 0.11 to 0.71 ns after the mean,
+   among them the 16 ``u_status`` counters for which step 1 found no leaf.
+   The input net then drives the cell's loads as well, so the branch gains
+   somewhat less than the cell's delay; the timing repair that follows sees
+   every register's new arrival.
 1. A port register more than 0.40 ns from its clock's mean moves its clock
    pin to a leaf net within 200 um of it, fed by a buffer or inverter (not a
    delay cell), on the same branch of its clock (behind the same clock gate, or
@@ -1371,8 +1383,9 @@ steps, before its timing repair.
    input comes from a cell weaker than ``clkbuf_8`` is not split, since both
    halves would then arrive later.
 
-A move changes no function: the register stays on the same clock and behind
-the same gate, and its scan chain is unchanged. The registers that move are
+A move or a removed delay cell changes no function: the registers stay on
+the same clock and behind the same gate, the removed cell is a non-inverting
+buffer, and the scan chains are unchanged. The registers that move are
 timed by the ECO's repair on the new arrival, and the nets whose pins change
 are routed again. Earlier ECOs fed groups of late port registers from new
 drivers, whose nets had no extracted wire when they were timed, and missed

@@ -18,6 +18,7 @@ if {![info exists ::env(B1_HOLD_MARGIN)]} { set ::env(B1_HOLD_MARGIN) 40 }
 if {![info exists ::env(B1_ROUTE_ARGS)]} { set ::env(B1_ROUTE_ARGS) "-droute_end_iter 64 -via_in_pin_bottom_layer li1 -via_in_pin_top_layer li1" }
 if {![info exists ::env(B1_CLEAR)]} { set ::env(B1_CLEAR) 0.3 }
 if {![info exists ::env(B1_CROWD_PENALTY)]} { set ::env(B1_CROWD_PENALTY) 25 }
+if {![info exists ::env(B1_ANTENNA_AIM)]} { set ::env(B1_ANTENNA_AIM) 250 }
 set b1_wires 0
 
 # ----------------------------------------------------------------------------
@@ -986,6 +987,100 @@ if {$arbitration} {
 }
 source $::env(SMG_SCRIPTS)/b1_gram_sat.tcl
 
+# ----------------------------------------------------------------------------
+# Antenna loads
+# ----------------------------------------------------------------------------
+# A spare gate's input that B1 joins to a distant net gets a long new wire on
+# a small gate: on P16 three of B1's connections broke the side-area ratio
+# of 400 (a met3 run of about 240 um on an xor2_1 B input, 825; 612 on a
+# nor2_1 input; 409 on met1), and a metal-only change can add no diode.
+# Inputs of unused spare gates of the same cluster are joined to such a net
+# instead, which adds their gate area to the ratio's denominator; their
+# outputs stay open, as every unused spare's are. The wire is estimated from
+# the Manhattan distance between the gate's pin and the net's nearest other
+# pin, all on met3 (side area 2 x 0.845 um a um): inputs are added until
+# that estimate falls to B1_ANTENNA_AIM.
+set b1_gate_area [dict create]
+set lef [open $::env(SC_LEF) r]
+set lef_macro ""
+set lef_pin ""
+while {[gets $lef line] >= 0} {
+  if {[regexp {^\s*MACRO\s+(\S+)} $line -> lef_macro]} continue
+  if {[regexp {^\s*PIN\s+(\S+)} $line -> lef_pin]} continue
+  if {[regexp {^\s*ANTENNAGATEAREA\s+([0-9.]+)} $line -> area]} {
+    dict set b1_gate_area $lef_macro/$lef_pin [expr {([dict exists $b1_gate_area $lef_macro/$lef_pin] ? [dict get $b1_gate_area $lef_macro/$lef_pin] : 0.0) + $area}]
+  }
+}
+close $lef
+
+proc b1_pin_area {iterm} {
+  set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+  return [expr {[dict exists $::b1_gate_area $key] ? [dict get $::b1_gate_area $key] : 0.0}]
+}
+
+set b1_loads [dict create]
+set load_pins 0
+foreach name [lsort [dict keys $b1_used]] {
+  set inst [$block findInst $name]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {[b1_is_tie $net]} continue
+    set gate [b1_pin_area $iterm]
+    if {$gate <= 0} continue
+    lassign [b1_location $inst] gx gy
+    set nearest -1
+    foreach other [$net getITerms] {
+      if {$other eq $iterm} continue
+      lassign [b1_location [$other getInst]] ox oy
+      set d [expr {(abs($ox - $gx) + abs($oy - $gy)) / double($dbu)}]
+      if {$nearest < 0 || $d < $nearest} { set nearest $d }
+    }
+    foreach bterm [$net getBTerms] {
+      set b [$bterm getBBox]
+      set d [expr {(abs(([$b xMin] + [$b xMax]) / 2 - $gx) + abs(([$b yMin] + [$b yMax]) / 2 - $gy)) / double($dbu)}]
+      if {$nearest < 0 || $d < $nearest} { set nearest $d }
+    }
+    if {$nearest < 0} continue
+    set side [expr {$nearest * 2 * 0.845}]
+    set total $gate
+    foreach other [$net getITerms] { if {$other ne $iterm} { set total [expr {$total + [b1_pin_area $other]}] } }
+    set added {}
+    while {$side / $total > $::env(B1_ANTENNA_AIM)} {
+      # the nearest unused spare with a tied input
+      set best ""
+      foreach spare $b1_spares {
+        if {[dict exists $b1_used [$spare getName]] || [string match *__sdf* [[$spare getMaster] getName]]} continue
+        lassign [b1_location $spare] sx sy
+        set d [expr {abs($sx - $gx) + abs($sy - $gy)}]
+        if {$d > 30 * $dbu} continue
+        foreach pin [$spare getITerms] {
+          if {![$pin isInputSignal] || [$pin getNet] eq "NULL" || ![b1_is_tie [$pin getNet]]} continue
+          if {[b1_pin_area $pin] <= 0} continue
+          if {$best eq "" || $d < $best_distance} {
+            set best $pin
+            set best_distance $d
+          }
+        }
+      }
+      if {$best eq ""} break
+      b1_connect [$best getInst] [[$best getMTerm] getName] $net
+      dict set b1_loads [[$best getInst] getName] [$net getName]
+      set total [expr {$total + [b1_pin_area $best]}]
+      lappend added "[[$best getInst] getName]/[[$best getMTerm] getName]"
+      incr load_pins
+    }
+    if {[llength $added]} {
+      utl::report [format "Antenna load: %s/%s on %s, %.0f um to the nearest pin, estimated ratio %.0f with %s" \
+        $name [[$iterm getMTerm] getName] [$net getName] $nearest [expr {$side / $total}] [join $added ", "]]
+    } elseif {$side / $total > $::env(B1_ANTENNA_AIM)} {
+      utl::report [format "Antenna load: %s/%s on %s, estimated ratio %.0f, no free spare input within 30 um" \
+        $name [[$iterm getMTerm] getName] [$net getName] [expr {$side / $total}]]
+    }
+  }
+}
+utl::report "Antenna loads: $load_pins spare inputs on [llength [lsort -unique [dict values $b1_loads]]] nets"
+
 # Every used spare must have left its tie net.
 dict for {name entry} $b1_used {
   set inst [$block findInst $name]
@@ -1009,6 +1104,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   set change ""
   set output ""
   if {[dict exists $b1_used [$inst getName]]} { lassign [dict get $b1_used [$inst getName]] change output }
+  if {[dict exists $b1_loads [$inst getName]]} { set change antenna_load; set output "" }
   puts $map [format "%s,%s,%.3f,%.3f,%s,%s" [$inst getName] [[$inst getMaster] getName] \
     [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $change $output]
 }

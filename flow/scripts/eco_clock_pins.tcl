@@ -222,6 +222,8 @@ set ports [port_registers]
 set candidates {}
 foreach inst [$block getInsts] {
   if {![string match clock_delay* [$inst getName]]} continue
+  # only a non-inverting cell can leave its branch's polarity as it is
+  if {![regexp {__(clkbuf|clkdlybuf4s[0-9]+|dlygate4sd[0-9]|buf)_[0-9]+$} [[$inst getMaster] getName]]} continue
   set regs [branch_registers $inst]
   if {[llength $regs]} { lappend candidates [list [llength $regs] $inst $regs] }
 }
