@@ -371,6 +371,7 @@ if {$stop_after eq "grt"} {
 
 set drt_args [list -output_drc $reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
 log_cmd detailed_route {*}$drt_args
+log_cmd write_db $results/eco_3_route.odb
 # Rerouted long nets can break the antenna rule again. The session holds the
 # global route, so the stock repair (diodes, then the detailed router again)
 # runs up to ECO_ANTENNA_ROUNDS times; what is left is reported.
@@ -379,6 +380,7 @@ set antenna_nets [check_antennas]
 for {set round 1} {$round <= $antenna_rounds && $antenna_nets > 0} {incr round} {
   utl::report "Antenna round $round: $antenna_nets nets over the ratio"
   log_cmd repair_antennas
+  utl::report "Guides marked congested by the antenna repair's route, written again unmarked: [eco_unmark_congested_guides]"
   log_cmd detailed_route {*}$drt_args
   set antenna_nets [check_antennas]
 }

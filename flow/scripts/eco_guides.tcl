@@ -102,3 +102,29 @@ proc eco_box_guides {net routing_layers margin} {
   foreach layer $routing_layers { odb::dbGuide_create $net $layer $layer $rect 0 }
   return 1
 }
+
+# The incremental route of repair_antennas marks the guides of a congested
+# route, and the detailed router then refuses to start (DRT-0352 on run
+# P16f's first antenna round). The overflow is the incremental global route's
+# own, which the detailed router had already resolved on the same route's
+# guides (0 violations after its eighth pass on P16f), so the marked guides are
+# written again unmarked. Returns their count.
+proc eco_unmark_congested_guides {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    set marked {}
+    foreach guide [$net getGuides] {
+      if {[$guide isCongested]} { lappend marked $guide }
+    }
+    foreach guide $marked {
+      set via [$guide getViaLayer]
+      if {$via eq "NULL" || $via eq ""} { set via [$guide getLayer] }
+      set copy [odb::dbGuide_create $net [$guide getLayer] $via [$guide getBox] 0]
+      $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+      $copy setIsJumper [$guide isJumper]
+      odb::dbGuide_destroy $guide
+      incr count
+    }
+  }
+  return $count
+}
