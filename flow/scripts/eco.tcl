@@ -22,6 +22,13 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
 
+# The platform's barred cells stay barred. Without this the repairs took
+# probec_p_8 as a buffer (run P16g), a probe cell whose output lies on met5,
+# above the top routing layer, and the detailed router stopped on its pin
+# (signal 6 in GuideProcessor::genGuides).
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(SMG_SCRIPTS)/eco_checks.tcl
+
 # The flow SDC with the tree built gives port budgets against this tree.
 set ::clock_tree_built 1
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -313,6 +320,7 @@ log_cmd detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
+eco_check_dont_use
 log_cmd write_db $results/eco_1_edit.odb
 if {$trial} {
   utl::report "ECO stopped after the edits (ECO_STOP_AFTER = edit)"
@@ -355,13 +363,24 @@ foreach layer [[ord::get_db_tech] getLayers] {
     lappend routing_layers $layer
   }
 }
+# A changed clock net gets box guides too: the incremental route, which ends
+# congested, sent them on detours of several times their pins' span (run
+# P16g: about 1.7 mm of guides for core_clk_tap9_even_out, whose pins lie
+# within 415 um, design review row C22).
 set boxed 0
+set clock_boxed 0
 foreach name $changed_nets {
   set net [$block findNet $name]
-  if {$net eq "NULL" || [eco_guides_connected $net]} continue
+  if {$net eq "NULL"} continue
+  if {[$net getSigType] eq "CLOCK"} {
+    incr clock_boxed [eco_box_guides $net $routing_layers [expr {5 * $dbu}]]
+    continue
+  }
+  if {[eco_guides_connected $net]} continue
   utl::report "Box guides for $name: its global-route guides miss a pin or fall apart"
   incr boxed [eco_box_guides $net $routing_layers [expr {5 * $dbu}]]
 }
+utl::report "Changed clock nets given box guides: $clock_boxed"
 utl::report "Changed nets: [llength $changed_nets], of them given box guides: $boxed"
 log_cmd write_db $results/eco_2_guides.odb
 if {$stop_after eq "grt"} {

@@ -239,6 +239,10 @@ foreach candidate [lsort -integer -decreasing -index 0 $candidates] {
     if {[$iterm isOutputSignal]} { set output $iterm } elseif {[$iterm isInputSignal]} { set input $iterm }
   }
   if {$input eq {} || $output eq {} || [$input getNet] eq "NULL" || [$output getNet] eq "NULL"} continue
+  # The input net's driver takes the cell's loads, so a weak or delay cell
+  # there would make the branch later, not earlier (design review row C19).
+  set above [[$input getNet] getFirstOutput]
+  if {$above eq "NULL" || ![regexp {__clk(buf|inv)_(8|16)$} [[[$above getInst] getMaster] getName]]} continue
   set in_time  [pin_arrival [$inst getName]/[[$input getMTerm] getName]]
   set out_time [pin_arrival [$inst getName]/[[$output getMTerm] getName]]
   if {$in_time eq "" || $out_time eq ""} continue
