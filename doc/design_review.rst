@@ -636,8 +636,169 @@ only.
      - Release the hold for the swap and set it again, or drop the sizing
        branch and split instead.
      - flow: the hold is released for the swap and set again.
+   * - C19
+     - Step 0 of section 10.2 does not look at the cell that drives the input
+       net of the delay cell it takes out. Seven of the ten ``clkbuf_16``
+       delay cells of run P16 are fed by another delay cell. One of them is
+       ``clock_delay164`` above ``core_clk_tap6`` (660 registers), fed by
+       ``clock_delay165``, a ``clkdlybuf4s15_1``. It drives the tap and
+       ``clock_split371`` over 187 um of wire (39.8 fF extracted at ss). If
+       it were taken out, the ``clkdlybuf4s15_1`` would drive about 55 fF
+       instead of about 9 fF. By the ss_100C_1v60 tables its delay then rises
+       from about 0.40 to 0.87 ns and its edge from 0.16 to 0.83 ns, against
+       about 0.31 ns for the removed cell, and the tap's ``clkbuf_16`` takes
+       about 0.24 ns more with that edge. The branch would arrive about 0.4 ns
+       later instead of 0.3 ns earlier, with a 0.8 ns edge on the tap inputs.
+       The ECO would see little of it, since the moved pins carry no wire
+       (C21).
+     - major
+     - Take out only a cell whose input net is driven by a ``clkbuf_16`` or
+       ``clkinv_16`` of the tree, as step 2 already refuses a leaf fed by a
+       weak cell, or take out the whole chain of delay cells above the
+       branch. Predict the upstream driver's delay and slew at the new load
+       before the cell is taken out.
+     - open: the cell taken out on P16, ``clock_delay167``, is fed by the
+       ``clkinv_16`` ``core_clk_tap9_even``, so P16 does not meet this case.
+   * - C20
+     - Step 0 judges only the port-register window, but the branch below
+       ``clock_delay167`` also holds the sequencer's entry capture registers
+       (``u_sequencer/entry_q``), the capture end of the path from the AXI
+       tables (section 5.3), which was the worst setup path of run P16 at
+       -1.86 ns. Before the timing repair, P16g's edit-only trial had setup
+       at -1.578 ns with a TNS of -13.714 ns on 27 endpoints, where P16f,
+       the same ECO without step 0, had -1.014 ns and -4.520 ns on 14. The
+       repair then ended at +0.038 ns, under its 0.05 ns margin, and warned
+       that it could not repair every violation (RSZ-0062). P16f ended at
+       +0.074 ns without the warning. The paths into the counter
+       registers ``u_status/counters[96]`` to ``[102]`` came within 0.13 ns
+       of failing.
+     - major
+     - Before a cell is taken out, subtract its delay from the worst setup
+       slack into the branch at ss and from the worst hold slack out of it
+       at ff, and keep the cell when either falls below the repair margin.
+       Otherwise take out a cell lower in the tree whose branch holds the
+       late port registers but not the entry registers.
+     - open: no run with step 0 has a routed database (C23), so its setup
+       cost after routing is not known.
+   * - C21
+     - Section 10.2 says that the branch gains somewhat less than the cell's
+       delay and that the repair sees every register's new arrival. The
+       moved pins are not in the input net's extracted network, so they get
+       no wire, as in C12. The cell's output net (841 um, 185 fF at ss) is
+       deleted, and the 241 um of the input net (55 fF) stay in the timing as
+       a stub that ends at the removed cell. The ECO therefore timed the
+       capture clock of ``u_sequencer/entry_q[88]`` 0.57 ns earlier
+       (required time 15.87 ns in P16f, 15.30 ns in the P16g trial), which
+       is 0.14 ns more than the cell's 0.435 ns. The setup repair worked on
+       that view and used 47 resized cells, 6 clones and 3 buffers, where
+       P16f used 22 and 1. The prediction also takes the cell's late
+       (derated) delay against mid-point arrivals, and it ignores the move of
+       the mean itself, about 0.03 ns with 660 of 10,561 ``core_clk``
+       registers. The predicted span of -0.327 to +0.272 ns and the
+       worst port register of 0.345 ns that step 1 then measured both rest on
+       a net without wire.
+     - major
+     - Time the changed net from its incremental global route before step 1
+       and the repair, take the shift from mid-point arrivals, and include
+       the move of the mean. Report the branch's measured span after the
+       step, and stop when it differs from the prediction by more than
+       50 ps.
+     - open: the sign-off run on the ECO's layout is the only measure of the
+       branch after routing, and no such layout exists yet (C23).
+   * - C22
+     - The ECO's global route ends with congestion (GRT-0115), and the
+       changed clock nets get long detours that no step measures. In P16g the
+       net left by step 0, ``core_clk_tap9_even_out``, has its driver and
+       four loads within a half-perimeter of 415 um, but its 73 guides span
+       x 2,360 to 2,926 um and y 462 to 800 um, about 1.7 mm. The branch to
+       ``clock_split422``, 220 um from the driver, runs east to x = 2,926 um
+       and back along y = 800 um. At 0.252 fF/um that is about 430 fF on a
+       ``clkinv_16``, which section 10.1 holds to 300 um a stage. Its delay
+       goes from about 0.14 ns at the load the ECO timed to about 0.4 ns,
+       with an edge of about 0.45 ns at ss, so tap9 gives back most of the
+       0.435 ns that step 0 took out. Step 2's nets fare the same.
+       ``eco_clock_split13_clk`` has four registers within 110 um by 95 um,
+       but its guides span x 2,360 to 2,988 um and y 317 to 835 um (about
+       2.6 mm, and 2.2 mm in P16f). About 650 fF on its ``clkbuf_16`` gives
+       an edge near 1 ns at ss, far over the limit that step 2 exists to
+       meet.
+     - major
+     - Route the changed clock nets first, with the tree's rule, on box
+       guides near their pins, or stop the ECO when a changed clock net's
+       guides are longer than about twice its half-perimeter. Measure the
+       changed clock nets and their registers on the routed nets before the
+       database is handed on.
+     - open: both runs' guides were read from their databases. Nothing in
+       the ECO checks the length of a changed net's route.
+   * - C23
+     - The full ECO with step 0 (run P16g) stopped in the detailed router
+       right after reading 1,001,849 guides, on an out-of-range vector index
+       in ``GuideProcessor::genGuides`` (signal 6), the same stop as P15's
+       ECO. P16f passed that point with the same four nets on box guides and
+       routed. The guide check passed the other 560 of P16g's 564 changed
+       nets, so it did not catch the cause. Fifty-seven changed nets exist
+       only in P16g, among them ``core_clk_tap9_even_out`` and the nets of
+       its larger setup repair, and 114 more were given other guides than in
+       P16f. No routed database of the ECO with step 0 exists, and step 0
+       has no switch of its own, since turning off the clock-pin step also
+       turns off steps 1 and 2.
+     - critical
+     - Find the net by routing halves of those nets on P16g's stored
+       guides database with a single-threaded router probe, and make the
+       guide check test what the router does with it. Give step 0 a switch
+       of its own.
+     - open: the cause of the stop is not found.
+   * - C24
+     - The ECO's antenna round fails. In P16f the detailed route reached 0
+       violations after eight passes (1,231 s), 22 nets broke the antenna
+       rule, and the repair inserted 72 diodes and routed their nets again
+       with the session's global router. The second detailed route then
+       refused the guides as congested (DRT-0352), since the global route
+       had run with congestion allowed, and the ECO ended with an error. The
+       database is written only at the end, so the clean route was lost, and
+       the congestion report that the global route names was written in
+       neither run. The guide check's notes record P16f as converged.
+     - critical
+     - Write the database after the first detailed route. Repair antennas
+       after the incremental global route and before the detailed route, so
+       that the router reads one set of guides, or leave the last antennas
+       to the sign-off count and end the ECO with its routed database.
+     - open: no run of the ECO on P16 has written a routed database.
+   * - C25
+     - The guide check joins a pin to every guide that touches its box on any
+       layer, and two guides on the same or adjacent levels when their boxes
+       merely touch, though a via needs overlap and the notes speak of
+       overlap. A pin on ``li1`` is then counted as covered by a ``met3``
+       guide that passes over it, and it bridges a ``li1`` and ``met1`` group
+       with a ``met3`` and ``met4`` group that never meet. In P16f and P16g
+       the pin ``u_engine.u_convolver/_12491_/A2`` of net ``_05733_`` lies in
+       the gcell from x 2,449.5 to 2,456.4 um, which holds only ``met3`` and
+       ``met4`` guides, while the net's ``li1`` to ``met2`` guides lie in the
+       gcell to the west. The check counts the net as whole, while the
+       router finds no guide on the pin's layer and must patch one.
+     - minor
+     - Join a pin only to guides on its own layer and the one above (``li1``
+       and ``met1`` for cells, the pin layers of macros and ports), and join
+       guides only where their boxes overlap, as the router's own pin test
+       does.
+     - open: P16f routed with this net, so the case has not yet stopped a
+       run.
+   * - C26
+     - The clock-pin step's opening notes still say that no clock cell is
+       removed and that otherwise only register clock pins change nets, but
+       step 0 removes a cell and moves the inputs of three tap buffers and an
+       antenna diode. Step 0's notes give the branch on P16 as +0.11 to
+       +0.74 ns, where the trial's log and section 10.2 give +0.107 to
+       +0.706 ns.
+     - minor
+     - Correct the notes.
+     - open: the notes are unchanged.
 
 Findings C11 onwards come from a review of section 10.2 of the Pamba-SMG
 Specification and of the routed ECO's clock-pin step, made by reading the
 specification, the ECO's scripts, the sign-off arrival measure and the log of
-the step's first use on run P15, and looking for failing cases only.
+the step's first use on run P15, and looking for failing cases only. Findings
+C19 onwards come from a review of step 0 of section 10.2 and of the ECO's guide
+check, made by reading the specification, the ECO's scripts and the logs of
+runs P16f and P16g and of P16g's edit-only trial, with the guides of both runs
+read from their stored databases.

@@ -6,13 +6,11 @@
 # them. Such a net gets its pins' box, 5 um larger, on every routing layer as
 # its guide; every other net keeps the global route's guides.
 #
-# What this does and does not settle: on the database of run P15e on which
-# the detailed router stopped (signal 6, an out-of-range layer index in
-# GuideProcessor::genGuides) the check found 5 of 497 changed existing nets
-# so, and none of the 96 new nets; with those 5 boxed the router still
-# stopped there (probe on that database), so the stop's cause is not found.
-# On P16's ECO (run P16f) it found 4 of 517, and the router read the guides
-# and converged (8,061 violations after the first pass, 0 after the eighth).
+# This check did not cure the detailed router's stops on the ECOs of runs
+# P15e and P16g (signal 6 in GuideProcessor::genGuides). Their cause was a
+# probec_p_8 that the ECO's repairs had placed, a probe cell with its output
+# on met5, above the top routing layer; each of the two databases holds one.
+# The ECO now bars the platform's DONT_USE_CELLS (eco.tcl, eco_checks.tcl).
 
 # Routing level of a guide's layer, or -1 below the routing layers
 proc eco_guide_level {layer} {
