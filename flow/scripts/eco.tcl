@@ -348,9 +348,7 @@ utl::report "Nets to route again: $changed"
 # whose guides miss a pin or fall into two parts gets its pins' box on every
 # routing layer instead (eco_guides.tcl). Box guides for every changed net
 # did not converge (run P16e: 11,515 violations after the first pass, 4,126
-# after the seventeenth, 6,636 after the eighteenth); on P15's ECO the
-# detailed router stopped three times on the incremental route's guides
-# (signal 6 in GuideProcessor::genGuides), a stop whose cause is not found.
+# after the seventeenth, 6,636 after the eighteenth).
 log_cmd global_route -end_incremental -allow_congestion -congestion_iterations 5 \
   -congestion_report_file $reports/eco_congestion.rpt
 source $::env(SMG_SCRIPTS)/eco_guides.tcl
