@@ -657,8 +657,9 @@ only.
        weak cell, or take out the whole chain of delay cells above the
        branch. Predict the upstream driver's delay and slew at the new load
        before the cell is taken out.
-     - open: the cell taken out on P16, ``clock_delay167``, is fed by the
-       ``clkinv_16`` ``core_clk_tap9_even``, so P16 does not meet this case.
+     - flow: step 0 now takes out a cell only where a ``clkbuf_8``,
+       ``clkbuf_16``, ``clkinv_8`` or ``clkinv_16`` drives its input net (run
+       P16h on). P16's cell is fed by a ``clkinv_16`` and stays eligible.
    * - C20
      - Step 0 judges only the port-register window, but the branch below
        ``clock_delay167`` also holds the sequencer's entry capture registers
@@ -678,8 +679,8 @@ only.
        at ff, and keep the cell when either falls below the repair margin.
        Otherwise take out a cell lower in the tree whose branch holds the
        late port registers but not the entry registers.
-     - open: no run with step 0 has a routed database (C23), so its setup
-       cost after routing is not known.
+     - open: step 0 still judges the port-register window alone; the
+       setup cost after routing is measured by the sign-off run of P16h.
    * - C21
      - Section 10.2 says that the branch gains somewhat less than the cell's
        delay and that the repair sees every register's new arrival. The
@@ -703,8 +704,8 @@ only.
        the move of the mean. Report the branch's measured span after the
        step, and stop when it differs from the prediction by more than
        50 ps.
-     - open: the sign-off run on the ECO's layout is the only measure of the
-       branch after routing, and no such layout exists yet (C23).
+     - open: the changed net is still timed without its wire in the ECO;
+       the sign-off run on the ECO's layout measures the branch.
    * - C22
      - The ECO's global route ends with congestion (GRT-0115), and the
        changed clock nets get long detours that no step measures. In P16g the
@@ -728,8 +729,8 @@ only.
        guides are longer than about twice its half-perimeter. Measure the
        changed clock nets and their registers on the routed nets before the
        database is handed on.
-     - open: both runs' guides were read from their databases. Nothing in
-       the ECO checks the length of a changed net's route.
+     - flow: changed clock nets now get their pins' box, 5 um larger, as
+       guides instead of the congested incremental route's (run P16h on).
    * - C23
      - The full ECO with step 0 (run P16g) stopped in the detailed router
        right after reading 1,001,849 guides, on an out-of-range vector index
@@ -747,7 +748,13 @@ only.
        guides database with a single-threaded router probe, and make the
        guide check test what the router does with it. Give step 0 a switch
        of its own.
-     - open: the cause of the stop is not found.
+     - flow: the cause was a ``probec_p_8`` that the ECO's repairs had
+       placed (the ECO did not bar the platform's DONT_USE_CELLS), a probe
+       cell whose output lies on met5, above the top routing layer. Halving
+       the changed nets on P16g's stored guides found it, and P15e's
+       crashed database holds one too. The ECO now bars those cells and
+       stops on any that it finds (``eco_checks.tcl``, seen to fail on
+       P16g's edit). Step 0 still has no switch of its own.
    * - C24
      - The ECO's antenna round fails. In P16f the detailed route reached 0
        violations after eight passes (1,231 s), 22 nets broke the antenna
@@ -763,7 +770,9 @@ only.
        after the incremental global route and before the detailed route, so
        that the router reads one set of guides, or leave the last antennas
        to the sign-off count and end the ECO with its routed database.
-     - open: no run of the ECO on P16 has written a routed database.
+     - flow: the ECO writes its database after the first detailed route,
+       and the guides that the antenna repair's route marks congested are
+       written again unmarked before the next detailed route (run P16h on).
    * - C25
      - The guide check joins a pin to every guide that touches its box on any
        layer, and two guides on the same or adjacent levels when their boxes
@@ -792,7 +801,7 @@ only.
        +0.706 ns.
      - minor
      - Correct the notes.
-     - open: the notes are unchanged.
+     - flow: the notes are corrected.
 
 Findings C11 onwards come from a review of section 10.2 of the Pamba-SMG
 Specification and of the routed ECO's clock-pin step, made by reading the

@@ -2,9 +2,9 @@
 # eco_clock_pins.tcl  Register clock pins moved to nearby leaves of the tree
 # ----------------------------------------------------------------------------
 # Sourced by eco.tcl on the routed database with sign-off's extracted
-# parasitics. No clock cell is added, moved or resized except the leaf
-# drivers sized up or split in step 2; otherwise only register clock pins
-# change nets.
+# parasitics. Step 0 takes out tree delay cells, whose loads move to their
+# input nets, and step 2 sizes up or splits leaf drivers; otherwise only
+# register clock pins change nets.
 #
 # 1. Port registers. The port budgets count from each clock's mean register
 #    arrival, and sign-off holds port registers to 0.5 ns from it. The tree
@@ -208,7 +208,7 @@ set ::pin_moves 0
 # The tree step balances each tap with delay cells (clock_delay*) on
 # placement estimates, and routing can then make a whole branch late. On
 # P16's sign-off parasitics the 660 registers below clock_delay167, a
-# clkbuf_16 kept for its 0.435 ns, arrive from +0.11 to +0.74 ns after
+# clkbuf_16 kept for its 0.435 ns, arrive from +0.107 to +0.706 ns after
 # core_clk's mean at ss; the 16 u_status counters that no nearby leaf could
 # take (run P16e) are among them. A delay cell whose branch holds a port
 # register more than ECO_PIN_WINDOW after its clock's mean, and whose
