@@ -1,0 +1,130 @@
+====================================================
+Runs P16f to P16h: the routed ECO on P16, and B1 loads
+====================================================
+
+1 Why
+=====
+
+Run P16 was open on setup (-1.86 ns at ss), the core_clk port-register
+window (0.71 ns), clock-pin slew (209 ps at tt) and slew and capacitance
+(898 and 84 pins at ss). The routed ECO on P16's sign-off parasitics had
+reached +0.074 ns setup and +0.052 ns hold before routing (run P16e), but its
+routing on box guides did not converge, and on P15 the incremental global
+route's guides had stopped the detailed router three times. These runs find
+that stop's cause, route the ECO, add a clock step for the late branch, and
+make B1's long connections meet the antenna rule.
+
+Every run below starts from P16's routed database with the parasitics of
+P16's sign-off run (``make eco ECO_BASE=p16 FLOW_VARIANT=V
+ECO_SPEF_DIR=$PWD/build/signoff/p16/parasitics``).
+
+2 The detailed router's stop
+============================
+
+The stop is an assertion on a layer index in ``GuideProcessor::genGuides``
+(signal 6). A check of the guides' connectivity found a few changed nets
+whose guides miss a pin (5 of 497 on P15e's crashed database, 4 of 517 on
+P16f), but boxing those did not remove the stop on P15e's database, and run
+P16g stopped the same way after its step 0 (section 4).
+
+The changed nets of P16g were then split into classes, each class keeping
+the incremental route's guides while every other changed net was given box
+guides, and the detailed router was run on P16g's stored guides database
+until it had read them. Only the class of non-clock nets with 12 pins or
+more stopped it, then only one quarter of that class, 16 nets of the
+register file. Two of those nets are driven and loaded by a ``probec_p_8``,
+a probe cell with its output on met5, above the top routing layer. The ECO
+session had not barred the platform's ``DONT_USE_CELLS``, and its repairs
+had taken the cell as a buffer.
+
+The ECO now bars those cells, and ``flow/scripts/eco_checks.tcl`` stops the
+ECO on any that it finds after the edits. The check's results on the stored
+databases are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Database
+     - Check
+   * - P16g, after the edits
+     - fails: ``u_regs/g_group[4].u_group/place8943`` (``probec_p_8``)
+   * - P15e, the crashed guides database
+     - fails: ``u_regs/place10011`` (``probec_p_8``)
+   * - P16f, after the edits
+     - passes, 0 barred cells (P16f routed without a stop)
+
+3 Routing of the changed nets
+=============================
+
+The ECO routes the changed nets on the incremental global route again. A
+net whose guides miss a pin or fall apart, and every changed clock net, get
+their pins' box, 5 um larger, on met1 to met4 instead (design review rows C22
+and C25). The incremental route ends congested (GRT-0115), and it had sent
+changed clock nets on detours of several times their pins' span.
+
+The detailed router's violations after each pass are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Run
+     - Guides
+     - Violations after each pass
+   * - P16e
+     - box, every changed net
+     - 11,515 after the first, 4,126 after the seventeenth, 6,636 after the
+       eighteenth; stopped
+   * - P16f
+     - route, 4 boxed
+     - 8,061, 1,125, 936, 92, 11, 8, 8, 0 (1,231 s on 4 threads)
+   * - P16h
+     - route, 4 boxed, 79 clock nets boxed
+     - 7,195, 1,102, 854, 137, 33, 4, 0
+
+After the first route 22 nets of P16f and 13 of P16h broke the antenna rule.
+The antenna repair's incremental route marks its guides congested, and the
+detailed router then refused them (DRT-0352), which ended P16f without a
+database. The ECO now writes its database after the first route
+(``eco_3_route.odb``) and writes the marked guides again unmarked before the
+next route (380 on P16h), since the detailed router had already resolved the
+same route's overflow.
+
+4 The late branch
+=================
+
+The port registers that no nearby leaf could take in P16e, 16 ``u_status``
+counters, lie below one delay cell of the tree, ``clock_delay167``, a
+``clkbuf_16`` of 0.435 ns above 660 core_clk registers that arrive 0.107 to
+0.706 ns after the mean at ss on P16's sign-off parasitics. Step 0 of the
+clock-pin step (Pamba-SMG Specification, section 10.2) takes such a cell out
+when its whole branch then stays within 0.40 ns of the mean. Its figures
+before routing, on the parasitics of P16's sign-off with the changed nets
+unextracted, are compared below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - P16f (no step 0)
+     - P16h (step 0)
+   * - Port registers over 0.40 ns
+     - 25, worst 0.706 ns, 9 moved
+     - 0, worst 0.345 ns
+   * - Setup after the slew repair
+     - -1.014 ns, TNS -4.520 ns
+     - -1.578 ns, TNS -13.714 ns
+   * - Setup and hold after the timing repair
+     - +0.074 / +0.052 ns
+     - +0.038 / +0.052 ns
+   * - Cells added, resized, removed
+     - 39, 151, 0
+     - 47, 168, 1
+
+The branch also holds the capture registers of P16's worst setup path
+(``u_sequencer/entry_q``), which the step clocks earlier, so the repair
+needed more cells and ended under its 0.05 ns margin (review row C20). The
+changed clock net is timed without its wire in the ECO (row C21), so only the
+sign-off run on the routed layout measures the branch.
