@@ -126,7 +126,10 @@ if {[info exists ::env(ECO_PORT_SKEW)] && $::env(ECO_PORT_SKEW)} {
 # Register clock pins to nearby leaves on the extracted parasitics (runs
 # P16e on); new clock drivers (eco_port_skew.tcl) were runs P13e and P13f.
 if {[info exists ::env(ECO_CLOCK_PINS)] && $::env(ECO_CLOCK_PINS)} {
-  source $::env(SMG_SCRIPTS)/eco_clock_pins.tcl
+  if {[catch {source $::env(SMG_SCRIPTS)/eco_clock_pins.tcl} message]} {
+    puts $::errorInfo
+    utl::error FLW 956 "the clock-pin step failed: $message"
+  }
 }
 
 # ----------------------------------------------------------------------------

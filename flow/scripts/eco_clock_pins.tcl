@@ -341,6 +341,10 @@ set ::clock_splits 0
 set slow_leaves 0
 dict for {net_name leaf} $leaves {
   set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    utl::warn FLW 954 "clock leaf $net_name not found again, left as it is"
+    continue
+  }
   set slew [net_pin_slew $net]
   if {$slew <= $::clock_slew} continue
   incr slow_leaves
@@ -369,7 +373,12 @@ dict for {net_name leaf} $leaves {
   # A second driver of the same master beside the first, on the same input,
   # takes the half of the registers on the far side of the wider axis. Both
   # keep the stage's delay.
-  set input [[lindex [lmap iterm [$dinst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
+  set input_pin [lindex [lmap iterm [$dinst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+  set input [expr {$input_pin eq "" ? "NULL" : [$input_pin getNet]}]
+  if {$input eq "NULL"} {
+    utl::warn FLW 955 "leaf driver [$dinst getName] of $net_name has no input net, left as it is"
+    continue
+  }
   # A weak or delay cell above would slow both halves (0.06 ns at ss for a
   # clkbuf_2 with two clkbuf_16 inputs), so such a leaf is left as it is.
   set above [$input getFirstOutput]
