@@ -128,3 +128,62 @@ The branch also holds the capture registers of P16's worst setup path
 needed more cells and ended under its 0.05 ns margin (review row C20). The
 changed clock net is timed without its wire in the ECO (row C21), so only the
 sign-off run on the routed layout measures the branch.
+
+5 Sign-off of P16h
+==================
+
+The full sign-off run on P16h (``signoff run signoff/smg.toml -D
+variant=p16h``, build/signoff/p16h) ended SIGNOFF FAIL: 26 checks passed,
+drc, lvs, routing, antenna, ir, equiv, rtl, gatesim and hold at every corner
+in both modes among them. The record check failed on the setup figure
+against P16's, and slack, clocks and electrical stay open. Its open items
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Check
+     - P16
+     - P16h
+   * - Setup, ss
+     - -1.86 ns, 21 endpoints
+     - -3.73 ns, 21 endpoints, TNS -16.4 ns
+   * - Port-register window
+     - 0.71 ns (25 of 624)
+     - met (0.5 ns)
+   * - Clock-pin slew, tt
+     - 209 ps on 48 pins
+     - 150.34 ps on 2 pins (``u_regs/scramble_table[136]``)
+   * - Slew, ss
+     - 898 pins
+     - 61 pins
+   * - Capacitance, ss
+     - 84 pins
+     - 6 pins
+   * - SRAM dout1 capacitance
+     - every corner
+     - 54.4 fF at ff against 27.6 fF (``u_resp_mem``)
+
+The worst path runs from ``u_regs/table_slot[4]`` (axi_clk) to
+``u_sequencer/entry_q[15]`` (core_clk), as in P16, but its last net, from
+``u_regs/_3155_`` (``nand2_1``), now carries 341.7 fF with an antenna diode
+of the ECO's first antenna round on it, and reaches the flop with a
+5.4 ns edge. The ECO had timed the nets that it changed without their wire,
+and the congested incremental route then gave some of them detours (design
+review rows C21 and C22). A second ECO round on P16h's own sign-off
+parasitics (run P16i) sees those nets with their wire.
+
+6 B1 antenna loads
+==================
+
+Revision B1 on P16 had broken the antenna rule on three of its new
+connections. Its ECO now joins inputs of unused spare gates of the same
+cluster to a spare input's long new net, where the net's estimated met3
+side-area ratio exceeds 250 (Pamba-SMG Specification, section 11.2). On P16
+that took 51 spare inputs on 12 nets. The sign-off run on that B1
+(``signoff run signoff/smg_b1.toml -D base=p16 -D variant=p16_b1 --only
+frozen,equiv,rtl,routing,antenna``, build/signoff/p16_b1_loads) passed all
+five checks, antenna included, and the layer comparison of P16 and its B1
+passed (every layer below mcon the same). The B1 bench and gate-level runs
+were not repeated on this netlist, and B1 on the ECO's layouts was not made.

@@ -271,3 +271,39 @@ utilization.
      - not finished
      - 46% outline
      - :doc:`p16_rebuild`
+   * - P16f
+     - routed ECO on P16, incremental global route's guides again
+     - ECO routed clean (0 violations after 8 passes); stopped in its
+       antenna round (DRT-0352), no database
+     - P16's + 39
+     - +0.074 (ECO, before routing)
+     - 0
+     - +0.052 (ECO)
+     - congested (GRT-0115)
+     - 0 (router, first route)
+     - 46% outline
+     - :doc:`p16_eco`
+   * - P16g
+     - P16f with the clock step's delay-cell removal
+     - stopped in the detailed router's guide step (a barred probe cell)
+     - P16's + 47
+     - +0.038 (ECO, before routing)
+     - 0
+     - +0.052 (ECO)
+     - congested (GRT-0115)
+     - n/a
+     - 46% outline
+     - :doc:`p16_eco`
+   * - P16h
+     - P16g with barred cells barred, clock nets on box guides, database
+       after routing, congested guides unmarked
+     - GDS and a full sign-off run (drc, lvs, ir, routing, antenna passed;
+       port-register window met)
+     - P16's + 47
+     - -3.73 (sign-off, ss, 21 endpoints)
+     - -16.4 (sign-off, ss)
+     - met (sign-off)
+     - congested (GRT-0115)
+     - 0 (router and sign-off)
+     - 46% outline
+     - :doc:`p16_eco`
