@@ -60,6 +60,9 @@ proc detour_buffers {report} {
     }
     set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
     set number [incr ::detour_count]
+    while {[$block findInst detour_buffer$number] ne "NULL" || [$block findNet detour_net$number] ne "NULL"} {
+      set number [incr ::detour_count]
+    }
     set out [odb::dbNet_create $block detour_net$number]
     set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__buf_16] detour_buffer$number]
     lassign [$driver getLocation] x y

@@ -179,7 +179,7 @@ proc set_chain {cells input masters} {
   while {[llength $cells] < [llength $masters]} {
     set last [lindex $cells end]
     set out [[$last findITerm X] getNet]
-    set name eco_hold_[incr ::eco_hold_count]
+    set name [eco_new_name eco_hold_ ::eco_hold_count]
     set master [$db findMaster [lindex $masters [llength $cells]]]
     set cell [odb::dbInst_create $block $master $name]
     set net [odb::dbNet_create $block ${name}_out]
@@ -244,7 +244,7 @@ foreach path [find_timing_paths -path_delay min -group_path_count 400 -slack_max
   set input [[$first getInst] findITerm A]
   set flop_net [$input getNet]
   lassign [[$first getInst] getLocation] x y
-  set name eco_hold_[incr ::eco_hold_count]
+  set name [eco_new_name eco_hold_ ::eco_hold_count]
   set master [$db findMaster [lindex $hold_steps 0 0]]
   set cell [odb::dbInst_create $block $master $name]
   set out [odb::dbNet_create $block ${name}_out]

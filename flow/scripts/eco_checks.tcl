@@ -28,6 +28,22 @@ proc eco_check_dont_use {} {
   }
 }
 
+# A name for a new cell that no cell or net of the block has yet, with its
+# suffixed nets, so that a second ECO round on an ECO's database does not
+# meet the first round's names (run P16i: dbNet_create returned NULL for
+# eco_clock_split1_clk)
+proc eco_new_name {prefix counter} {
+  upvar #0 $counter count
+  set block [ord::get_db_block]
+  while 1 {
+    set name $prefix[incr count]
+    if {[$block findInst $name] eq "NULL" && [$block findNet ${name}_clk] eq "NULL"
+        && [$block findNet ${name}_out] eq "NULL"} {
+      return $name
+    }
+  }
+}
+
 # Standalone: openroad -exit eco_checks.tcl with ECO_CHECK_ODB set
 if {[info exists ::env(ECO_CHECK_ODB)]} {
   read_db $::env(ECO_CHECK_ODB)

@@ -390,7 +390,7 @@ dict for {net_name leaf} $leaves {
   set wide [expr {[tcl::mathfunc::max {*}[lmap item $far {lindex $item 2}]] - [tcl::mathfunc::min {*}[lmap item $far {lindex $item 2}]] >=
                   [tcl::mathfunc::max {*}[lmap item $far {lindex $item 3}]] - [tcl::mathfunc::min {*}[lmap item $far {lindex $item 3}]]}]
   set order [lsort -integer -index [expr {$wide ? 2 : 3}] $far]
-  set name eco_clock_split[incr ::clock_splits]
+  set name [eco_new_name eco_clock_split ::clock_splits]
   set clone [odb::dbInst_create $block [$dinst getMaster] $name]
   set out [odb::dbNet_create $block ${name}_clk]
   $out setSigType CLOCK
