@@ -88,6 +88,12 @@ trial on the P4 placement.
    * - ``scripts/pin_slew_table.py``, ``scripts/clock_stage_table.py``
      - ``PDK_ROOT`` pointing at a folder without the kit
      - "missing ...lib", exit 1
+   * - ``flow/scripts/eco_checks.tcl`` (barred cells, run standalone with
+       ``ECO_CHECK_ODB``)
+     - the edited database of ECO run P16g, which holds a ``probec_p_8``
+     - FLW-0953 naming ``u_regs/g_group[4].u_group/place8943``, exit 2; P15e's
+       crashed guides database failed the same way on ``u_regs/place10011``,
+       and P16f's edit passed with 0 barred cells
    * - ``tests/test_model.py``
      - a GRAM_SAT flag model in which the clear wins over a set in the same
        cycle, and a hold that ignores the update kind
