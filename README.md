@@ -9,67 +9,51 @@ lag-1 blocks, 392 entries) to the joint detector. It is one flat block, `smg`
 (top module `smg_top`), on sky130hd at 85 MHz with eight SRAM macros.
 Revision B1 is a metal-only respin of it made with spare cells.
 
-![Routed layout of run P16](runs/p16_routed.png)
+![Routed layout of run P16h](runs/p16h_routed.png)
 
-**Status: not signed off.** Run P16 rebuilt the base from the frozen RTL on
-the outline fixed at RTL freeze, with the flow of commit `1d340c0` (record
-`runs/p16_rebuild.rst`). Its full sign-off run (`signoff run
-signoff/smg.toml -D variant=p16`, build/signoff/p16) passed 24 checks, drc,
-lvs, routing, antenna, ir, equiv, rtl and every goal (the die area among
-them) included, and hold at every corner in both modes. It is open on setup
-(-1.86 ns at ss on 21 endpoints), the core_clk port-register window (0.71 ns
-against 0.5), clock-pin slew (209 ps on 48 pins against 150), and slew and
-capacitance (898 and 84 pins at ss, with the SRAM dout1 pins at every
-corner). A second run with `--record` (build/signoff/p16_record) renewed
-`runs/signoff.csv` from P16's figures and ended SIGNOFF OPEN: 26 checks
-passed, and slack, clocks and electrical are open on the pending list.
+**Status: not signed off.** The best layout is run P16h, the routed ECO on
+run P16 (the base rebuilt from the frozen RTL on the fixed outline, flow of
+commit `1d340c0`), made with the ECO of commit `ac474f4` (record
+`runs/p16_eco.rst`). Its full sign-off run (`signoff run signoff/smg.toml -D
+variant=p16h`, build/signoff/p16h) passed 26 checks, drc, lvs, routing,
+antenna, ir, equiv, rtl, gatesim, mutants and every goal among them, with
+hold met at every corner in both modes and the core_clk port-register window
+met for the first time. It is open on setup (-3.73 ns at ss on 21 endpoints,
+one ECO net detoured to 341.7 fF), clock-pin slew (150.34 ps against 150 on
+2 pins) and slew and capacitance (61 and 6 pins at ss). A second ECO round on
+P16h's own sign-off parasitics (run P16i) is in progress at this commit and
+has no sign-off figure yet.
 
-The routed ECO (`make eco`) on P16's sign-off parasitics brought setup to
-+0.074 ns, hold to +0.052 ns and the slew, capacitance and fanout violators
-from 981 to 2 before routing (run P16e), and moved 9 of the 25 late port
-registers to nearby leaves; its detailed routing of the 517 changed nets on
-box guides fell from 11,515 to 4,126 violations in 17 passes, rose to 6,636
-in the 18th and was stopped, so P16e has no final layout and none of its
-figures is sign-off's. On P15 the incremental global route
-that the ECO used on P13e gave guides on which the detailed router crashed
-(three attempts), which is why the ECO now routes on box guides.
-
-Run P13e, the routed ECO on the earlier layout P13, stays the best timing:
-setup +0.10 ns and hold +0.02 ns in both modes at every corner, with DRC,
-LVS, routing, antennas and IR drop clean, but with the port-register window,
-the SRAM pin slew, 218 slew misses and the rtl check open (record
-`runs/p13_first_full_pass.rst`). Revision B1 is complete on P13e (record
-`runs/b1_p13e.rst`), and on P15 and P16 passes frozen, equiv and rtl, with
-three antenna nets open on P16.
+Release 1.0 (section below) is the clean-checkout `make signoff` of commit
+`1b2b885`, which rebuilds the base without the ECO; its verdict is given
+there.
 
 **RTL freeze** is declared at commit `64bcc7b`'s RTL: no RTL change has been
 made since. Revision B1's RTL and bench changes are patches in `eco/` that make
-applies to a copy. The rtl check's earlier miss lay between the RTL and
-synthesis, and is fixed in the synthesis step (`flow/scripts/synth_named.tcl`).
+applies to a copy.
 
 ## Targets and results
 
-The figures come from the sign-off runs of P16 (base on the fixed outline)
-and P13e (the earlier reference), unless a figure names another run.
+The figures come from the sign-off runs of P16h (the routed ECO) and P16 (its
+base), unless a figure names another run.
 
-| Target | Specification | P16 | P13e |
+| Target | Specification | P16h | P16 |
 |---|---|---|---|
 | Full update | at most 5,150 cycles (2 lanes) | 4,562 cycles (bench test=workload) | same RTL |
 | Single-beam update | at most 660 cycles | 611 cycles (bench test=workload) | same RTL |
-| Cells | planned 100,000, ceiling 200,000 | 101,106 after synthesis | 100,516 |
-| Die | at most 6,480,000 um2, width over height 1.35 to 1.45 | 3,007.785 x 2,154.175 um, 6,479,295 um2, 1.396 | the same outline |
-| Setup, ss, OCV 5% | slack >= 0 | -1.86 ns at ss (21 endpoints); +0.074 ns in the ECO before routing (P16e) | +0.10 ns |
-| Hold, ss, tt and ff | slack >= 0 | +0.368 / +0.145 / +0.085 ns | +0.02 ns |
-| Port registers' clock arrival | within 0.5 ns of the clock's mean | 0.71 ns at ss (25 of 624) | 0.97 ns at ss |
-| Clock-pin slew | 150 ps at tt | 209 ps on 48 pins | 197 ps |
-| axi_clk mean against core_clk's | within 100 ps at ss and ff | +89.9 ps at ss, -66.5 ps at ff (own clock report) | +213 ps at ss |
-| SRAM address and mask pin slew | 0.04 ns (macro Liberty) | met at every corner | 0.047 ns at tt |
-| Other slew and capacitance | Liberty limits | 898 slew, 84 capacitance at ss; 30 slew at tt; SRAM dout1 capacitance at every corner; 2 left by the ECO before routing (P16e) | 218 slew, 6 capacitance at ss |
-| rtl check | RTL equal to the final netlist | passed | 1,620 registers, 24 mask inputs |
-| Static IR drop | 3% per rail, fed at the met5 strap ends | 0.99% | passed |
+| Cells | planned 100,000, ceiling 200,000 | 101,106 after synthesis | 101,106 |
+| Die | at most 6,480,000 um2, width over height 1.35 to 1.45 | 3,007.785 x 2,154.175 um, 6,479,295 um2, 1.396 | the same |
+| Setup, ss, OCV 5% | slack >= 0 | -3.73 ns (21 endpoints) | -1.86 ns (21 endpoints) |
+| Hold, ss, tt and ff | slack >= 0 | met in both modes | +0.368 / +0.145 / +0.085 ns |
+| Port registers' clock arrival | within 0.5 ns of the clock's mean | met | 0.71 ns at ss (25 of 624) |
+| Clock-pin slew | 150 ps at tt | 150.34 ps on 2 pins | 209 ps on 48 pins |
+| Other slew and capacitance | Liberty limits | 61 slew, 6 capacitance at ss; SRAM dout1 54.4 fF at ff | 898 slew, 84 capacitance at ss |
+| SRAM address and mask pin slew | 0.04 ns (macro Liberty) | met at every corner | met |
+| rtl check | RTL equal to the final netlist | passed | passed |
+| Static IR drop | 3% per rail, fed at the met5 strap ends | passed | 0.99% |
 | DRC, LVS, antennas | clean | clean | clean |
-| Spare cells | at least 2%, no flop over 120 um from a cluster | 2.10%, 128.0 um (one flop; own layout report) | 2.19%, 118.1 um |
-| Power | reported | 175.3 mW | 171.9 mW |
+| Spare cells | at least 2%, no flop over 120 um from a cluster | as P16 | 2.10%, 128.0 um (one flop; own layout report) |
+| Power | reported | 175.3 mW | 175.3 mW |
 
 ## What is closed and what is open
 
@@ -79,80 +63,62 @@ Closed:
   reference model and its 44 tests (`model/`, `tests/`).
 - Full RTL (`rtl/`, frozen) and a self-checking testbench (`tb/`): all runs
   pass on the RTL and the netlists, coverage 99.0% of lines and 98.3% of
-  branches, mutants 93.3% (control 95%) on P16's sign-off run.
-- The lane no-wrap proof (`formal/`): all three tasks pass (`make formal`,
-  81 minutes on 3 cores), in `make signoff` instead of CI. It has not run on
-  the commits of run P16; the RTL it proves is unchanged since RTL freeze.
-- The rtl check's cause, fixed in synthesis (`flow/scripts/synth_named.tcl`):
-  passes on P15 and P16.
+  branches, mutants 93.3% (control 95%).
+- The lane no-wrap proof (`formal/`): all three tasks pass, in `make formal`
+  and beside the flow in `make signoff` (61 minutes on 3 cores in the release
+  run).
+- The rtl check's cause, fixed in synthesis (`flow/scripts/synth_named.tcl`).
 - The SRAM pin slew derivation (Specification, section 3.4) and pin drivers
-  sized to meet it: met at every corner on P15 and P16.
-- The clock tree built around one target for both clocks (Specification,
-  sections 10 and 10.1, review rows C1 to C10), and the ECO's clock-pin step
-  (section 10.2, review rows C11 to C18).
-- The die area: P16 lies on the fixed outline, and the goals check passes.
-- Antennas: P16 passes sign-off's antenna check.
-- Revision B1 (`eco/`, `make b1`): on P13e it passes frozen, equiv, routing
-  and antenna, with every layer below mcon unchanged (`runs/b1_p13e.rst`).
-  On P15 it now passes frozen, equiv and rtl and the layer comparison, after
-  two fixes: a port counts as a pin when a neighbour net is cut back, and the
-  arbitration term goes on the grant gate's inverted `beam_pending` input
-  where the state machine builds its own grant (`runs/p16_rebuild.rst`,
-  section 4).
-- Hand-off views per revision (`make handoff`), written for P16 (base only).
-- Own checks on P16: scan shift through all 8 chains, floorplan and scan
-  check, clock report and hand-off pass (`runs/p16_rebuild.rst`, section
-  5.3).
+  sized to meet it.
+- The port-register window: met on P16h by the ECO's step that takes out a
+  tree delay cell above a late branch (Specification, section 10.2), after
+  five earlier designs had missed it (1.02, 0.97, 1.26, 0.71 and 0.71 ns).
+- The die area and the antenna rule.
+- The ECO's routing: the detailed router's stops on P15e and P16g came from
+  a barred probe cell that the ECO's repairs had placed (`probec_p_8`, its
+  output on met5); the ECO now bars the platform's cells and stops on any it
+  finds, and its routing converges on the incremental global route's guides
+  (`runs/p16_eco.rst`, sections 2 and 3).
+- Revision B1 (`eco/`, `make b1`): on P16 it passes frozen, equiv, rtl,
+  routing and antenna and the layer comparison, the antenna rule now met by
+  spare inputs joined as gate load to its long new nets
+  (`runs/p16_eco.rst`, section 6). On P13e it passed the same checks
+  (`runs/b1_p13e.rst`).
+- Hand-off views per revision (`make handoff`).
 - CI (`.ci/run`): lock, design, bench, coverage and mutants, the flow through
   global placement, the floorplan and scan check and `signoff run --early`.
-  CI passed on commit `19aa0fe` in 16.8 minutes on 8 cores (`taskset`), on
-  `4e1019c` in 22.0 minutes and on `4b13d5f` in 23.9 minutes on 3 cores, and
-  on `b36a3fc` in 15.4 minutes on 6 cores; the aim is 20, the limit 180.
+  CI passed on commit `19aa0fe` in 16.8 minutes on 8 cores; the aim is 20,
+  the limit 180.
 
 Open (each in `signoff/pending` or below, with its figure):
-- Setup on P16: -1.86 ns at ss (21 endpoints, the register file's table read
-  into the sequencer). The ECO reaches +0.074 ns before routing, but its
-  routing is not done (below).
-- The routed ECO's routing: on P15 the incremental global route's guides
-  crashed the detailed router three times, and on box guides the detailed
-  router on P16e fell from 11,515 to 4,126 violations in 17 passes, rose
-  again and was stopped. A probe on the crashed database placed the crash in
-  the route's guides for the 497 existing nets that the ECO changed: with
-  box guides for those and the route's guides for the 96 new nets, the
-  router passed its guide step and counted 7,406 violations after its first
-  pass (`runs/p16_rebuild.rst`, section 3.3).
-- Electrical on P16: 898 slew and 84 capacitance misses at ss, 30 slew at
-  tt, from antenna diodes and detours after the last repair; the ECO leaves
-  2 (SRAM dout1 capacitance, which it does not buffer).
-- Clocks: the core_clk port-register window, 0.71 ns on P16 against 0.5 ns,
-  after four designs (1.02, 0.97, 1.26 and 0.71 ns) and a fifth, the ECO's
-  clock-pin step, whose figure waits for its routing; 16 `u_status`
-  counters have no leaf near the mean within 200 um. Clock-pin slew 209 ps
-  at tt on 48 pins, the register-file gate leaves routed without the tree's
-  double-spacing rule since P16 (taken off because it stopped global
-  routing's repair with GRT-0183).
-- One flop 128.0 um from a spare cluster on P16 (limit 120 um).
+- Setup on P16h: -3.73 ns at ss on the path from the register file's table
+  into the sequencer, whose last net the ECO changed and the congested
+  incremental route detoured (design review rows C21 and C22).
+- Electrical on P16h: 61 slew and 6 capacitance misses at ss, the same nets,
+  and the SRAM dout1 capacitance, which the ECO does not buffer.
+- Clock-pin slew: 150.34 ps at tt on 2 pins of a register-file gate leaf fed
+  by a `clkbuf_2` delay cell, which the ECO does not split.
+- One flop 128.0 um from a spare cluster (limit 120 um).
 - SRAM pin drivers: 126 of 344 beyond 15 um (up to 31.8 um), while the pins
   meet their slew.
 - Pin order: the pin placer positions each port inside its side's region,
-  so P16's ports differ from the committed pin order of P13e (289 of 303);
-  fixing the positions in the flow is open.
-- Revision B1 on P16 (`make b1 B1_BASE=p16`): frozen, equiv, rtl,
-  routing and the layer comparison pass, and the B1 bench passes on the B1
-  RTL and on B1's final netlist (gatesim 24 of 24); three of B1's new
-  connections break the antenna rule (ratios 409 to 825 against 400), since
-  a metal-only change can add no diode and its routing does not yet climb to
-  the top layer beside the spare inputs. On P15 one met1 spacing miss
-  between a spare's tie net and a clock leaf is open. The arbitration change
-  still awaits the joint-detector team's approval.
-- The integration notes give P13e's figures, with paragraphs on P15 and P16
-  (mean latencies at ss, tt and ff, and the pin positions).
-- Release 1.0 is not made: no single `make signoff` from a clean checkout has
-  built both revisions and judged them.
-- Surviving mutants (three on P16's run, one in control logic), each
-  argued equivalent in the bench record; the multiplier's carry-save form is
-  compared by simulation only; the four-state run applies both resets
-  together from power-up only.
+  so P16's ports differ from the committed pin order of P13e (289 of 303).
+- B1 on the ECO's layouts is not made, and the B1 bench has not run on the
+  netlist with antenna loads. The arbitration change still awaits the
+  joint-detector team's approval.
+- The ECO is not part of `make signoff`: it runs on a base's sign-off
+  parasitics with `make eco`, so release 1.0 judges the base without it.
+- Surviving mutants (three, one in control logic), each argued equivalent
+  in the bench record; the multiplier's carry-save form is compared by
+  simulation only; the four-state run applies both resets together from
+  power-up only.
+
+## Release 1.0
+
+Release 1.0 is commit `1b2b885`. Its run, a clean checkout of that commit
+with `make signoff` (base variant `base`, then B1, the layer comparison and
+the own checks, the lane proof beside the flow), started at 20:35 and is
+still running at this commit; its verdicts are added when it ends.
 
 ## Use
 
@@ -185,12 +151,14 @@ Icarus Verilog, SymbiYosys with Z3 and ABC, KLayout's Python module
 | `make picture` | the layout picture of a stage for `runs/` |
 
 Run P16 is rebuilt by `make finish FLOW_VARIANT=p16` (or `make signoff
-FLOW_VARIANT=p16`, which goes on to sign-off, B1 and the own checks), and its
-ECO by `make eco ECO_BASE=p16 FLOW_VARIANT=p16e
-ECO_SPEF_DIR=$PWD/build/signoff/p16/parasitics`. Run P15 was built the same
-way with the flow of commit `4874145`. Run P13e is rebuilt from a checkout of commit `6f1d0dc` by `make signoff
-FLOW_VARIANT=p13 SIGNOFF_OUT=build/signoff/p13`, then `make eco ECO_BASE=p13 FLOW_VARIANT=p13e
-ECO_SPEF_DIR=$PWD/build/signoff/p13/parasitics ECO_PORT_SKEW=1`.
+FLOW_VARIANT=p16`, which goes on to sign-off, B1 and the own checks), its
+sign-off by `signoff run signoff/smg.toml -D variant=p16 --out
+build/signoff/p16`, and the ECO P16h on it by `make eco ECO_BASE=p16
+FLOW_VARIANT=p16h ECO_SPEF_DIR=$PWD/build/signoff/p16/parasitics`. A second
+round takes the first round's sign-off parasitics: `make eco ECO_BASE=p16h
+FLOW_VARIANT=p16i ECO_SPEF_DIR=$PWD/build/signoff/p16h/parasitics`. B1 on a
+variant V is `make b1 B1_BASE=V`. Run P13e is rebuilt from a checkout of
+commit `6f1d0dc` (record `runs/p13_first_full_pass.rst`).
 `scripts/ir_sources.py` writes the IR feed points of `signoff/smg.toml` from a
 final database.
 
