@@ -87,8 +87,9 @@ Closed:
 - Hand-off views per revision (`make handoff`).
 - CI (`.ci/run`): lock, design, bench, coverage and mutants, the flow through
   global placement, the floorplan and scan check and `signoff run --early`.
-  CI passed on commit `19aa0fe` in 16.8 minutes on 8 cores; the aim is 20,
-  the limit 180.
+  CI passed on commit `001e258` in 16.1 minutes (a clean clone, empty
+  HOME, beside other runs on the 15 cores) and on `19aa0fe` in 16.8 minutes
+  on 8 cores; the aim is 20, the limit 180.
 
 Open (each in `signoff/pending` or below, with its figure):
 - Setup on P16h: -3.73 ns at ss on the path from the register file's table
