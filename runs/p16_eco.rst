@@ -187,3 +187,40 @@ frozen,equiv,rtl,routing,antenna``, build/signoff/p16_b1_loads) passed all
 five checks, antenna included, and the layer comparison of P16 and its B1
 passed (every layer below mcon the same). The B1 bench and gate-level runs
 were not repeated on this netlist, and B1 on the ECO's layouts was not made.
+
+7 Second round: P16i
+====================
+
+Run P16i is the ECO again on P16h's routed database with P16h's own sign-off
+parasitics (``make eco ECO_BASE=p16h FLOW_VARIANT=p16i
+ECO_SPEF_DIR=$PWD/build/signoff/p16h/parasitics``), so that the nets that
+the first round changed and routing detoured are seen with their wire. Its
+first two starts stopped in the clock-pin step: a guard was missing for a
+failed lookup, and the new cells took the first round's names
+(``eco_clock_split1_clk``); new cells and nets now take names that the
+database does not hold yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Step
+     - P16i
+   * - Before, on P16h's parasitics
+     - setup -3.729 ns (TNS -16.4 ns), hold +0.059 ns
+   * - Clock steps
+     - no delay cell taken out, no port register outside 0.40 ns (worst
+       0.313 ns), 11 leaves over 0.20 ns at ss, 9 split, 2 fed by a
+       ``clkbuf_2`` left
+   * - After the slew repair
+     - setup -1.215 ns (TNS -12.7 ns)
+   * - After the timing repair
+     - setup +0.046 ns, hold +0.059 ns
+   * - Cells
+     - 26 added, 27 resized, 0 removed, no barred cell
+   * - Routing
+     - 137 changed nets, 29 clock nets and 1 other on box guides;
+       2,615, 347, 230, 64, 20, 17, 17, 0 violations
+   * - Antennas
+     - 7 nets, one round (257 marked guides written again), then
+       711, 160, 119, 56, 12, 10, 10, 0 violations and 0 antenna nets
