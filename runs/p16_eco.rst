@@ -185,8 +185,11 @@ that took 51 spare inputs on 12 nets. The sign-off run on that B1
 (``signoff run signoff/smg_b1.toml -D base=p16 -D variant=p16_b1 --only
 frozen,equiv,rtl,routing,antenna``, build/signoff/p16_b1_loads) passed all
 five checks, antenna included, and the layer comparison of P16 and its B1
-passed (every layer below mcon the same). The B1 bench and gate-level runs
-were not repeated on this netlist, and B1 on the ECO's layouts was not made.
+passed (every layer below mcon the same). The B1 bench passed again on the B1
+RTL (16 of 16, build/signoff/p16_b1_loads_bench); its gate-level runs on the
+netlist with the loads were started and stopped unfinished, to spare memory
+for the sign-off runs beside them, so they are not run. B1 on the ECO's
+layouts was not made.
 
 7 Second round: P16i
 ====================
