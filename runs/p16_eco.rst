@@ -227,3 +227,56 @@ database does not hold yet.
    * - Antennas
      - 7 nets, one round (257 marked guides written again), then
        711, 160, 119, 56, 12, 10, 10, 0 violations and 0 antenna nets
+
+8 Sign-off of P16i
+==================
+
+The full sign-off run on P16i (``signoff run signoff/smg.toml -D
+variant=p16i``, build/signoff/p16i) closed the clocks check: the
+port-register window and the clock-pin slew are met in both modes at every
+corner, and the check failed only on the pending row that still named them,
+which is now removed. Slack and electrical stay open, with the figures below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Check
+     - P16
+     - P16h
+     - P16i
+   * - Setup, ss
+     - -1.86 ns, 21 endpoints
+     - -3.73 ns, 21 endpoints
+     - -2.16 ns, 35 endpoints, TNS -15.2 ns
+   * - Hold
+     - met
+     - met
+     - met
+   * - Port-register window
+     - 0.71 ns
+     - met
+     - met
+   * - Clock-pin slew, tt
+     - 209 ps on 48 pins
+     - 150.34 ps on 2 pins
+     - met
+   * - Slew and capacitance, ss
+     - 898 and 84
+     - 61 and 6
+     - 13 and 3
+   * - Slew and capacitance, tt
+     - 30 and 4
+     - 12 and 5
+     - 0 and 2 (SRAM dout1)
+
+P16i's worst path again ends in the sequencer's entry registers, from
+``u_regs/table_slot[5]``. On it an ECO buffer, ``place8285`` (``buf_2``),
+drives a net that the congested incremental route detoured to 308 fF (2.35
+ns of edge), and three hold buffers of the ECO (``dlygate4sd3_1``, about
+1.1 ns each at ss) sit in series. Both come from the ECO timing the nets that
+it changes without their wire (design review row C21): the detour is not
+seen when the buffer is chosen, and hold is repaired on arrivals that routing
+then changes. Timing the changed nets from their incremental global route
+before the repairs, and a repair round with box guides for the few nets that
+a round changes, are the next steps.

@@ -307,3 +307,14 @@ utilization.
      - 0 (router and sign-off)
      - 46% outline
      - :doc:`p16_eco`
+   * - P16i
+     - second ECO round on P16h with P16h's sign-off parasitics
+     - GDS and a full sign-off run (clocks met; antenna, routing, ir passed)
+     - P16h's + 26
+     - -2.16 (sign-off, ss, 35 endpoints)
+     - -15.2 (sign-off, ss)
+     - met (sign-off)
+     - congested (GRT-0115)
+     - 0 (router)
+     - 46% outline
+     - :doc:`p16_eco`
