@@ -9,20 +9,20 @@ lag-1 blocks, 392 entries) to the joint detector. It is one flat block, `smg`
 (top module `smg_top`), on sky130hd at 85 MHz with eight SRAM macros.
 Revision B1 is a metal-only respin of it made with spare cells.
 
-![Routed layout of run P16h](runs/p16h_routed.png)
+![Routed layout of run P16i](runs/p16i_routed.png)
 
-**Status: not signed off.** The best layout is run P16h, the routed ECO on
-run P16 (the base rebuilt from the frozen RTL on the fixed outline, flow of
-commit `1d340c0`), made with the ECO of commit `ac474f4` (record
-`runs/p16_eco.rst`). Its full sign-off run (`signoff run signoff/smg.toml -D
-variant=p16h`, build/signoff/p16h) passed 26 checks, drc, lvs, routing,
-antenna, ir, equiv, rtl, gatesim, mutants and every goal among them, with
-hold met at every corner in both modes and the core_clk port-register window
-met for the first time. It is open on setup (-3.73 ns at ss on 21 endpoints,
-one ECO net detoured to 341.7 fF), clock-pin slew (150.34 ps against 150 on
-2 pins) and slew and capacitance (61 and 6 pins at ss). A second ECO round on
-P16h's own sign-off parasitics (run P16i) is in progress at this commit and
-has no sign-off figure yet.
+**Status: not signed off.** The best layout is run P16i, the second round of
+the routed ECO on run P16 (the base rebuilt from the frozen RTL on the fixed
+outline, flow of commit `1d340c0`), made with the ECO of commit `fae1716`
+(record `runs/p16_eco.rst`). Its full sign-off run (`signoff run
+signoff/smg.toml -D variant=p16i`, build/signoff/p16i) passed the clocks
+check for the first time (port-register window and clock-pin slew), with
+antenna, routing, ir, equiv, rtl, gatesim, mutants and hold at every corner
+in both modes. It is open on setup (-2.16 ns at ss on 35 endpoints) and on
+13 slew and 3 capacitance misses at ss, both on a net that the ECO buffered
+and its congested incremental route then detoured, and on the SRAM dout1
+capacitance. DRC and LVS of P16i were still running at this commit; P16h, its
+first round, passed both.
 
 Release 1.0 (section below) is the clean-checkout `make signoff` of commit
 `1b2b885`, which rebuilds the base without the ECO; its verdict is given
@@ -34,26 +34,26 @@ applies to a copy.
 
 ## Targets and results
 
-The figures come from the sign-off runs of P16h (the routed ECO) and P16 (its
-base), unless a figure names another run.
+The figures come from the sign-off runs of P16i (second ECO round), P16h
+(first round) and P16 (their base), unless a figure names another run.
 
-| Target | Specification | P16h | P16 |
-|---|---|---|---|
-| Full update | at most 5,150 cycles (2 lanes) | 4,562 cycles (bench test=workload) | same RTL |
-| Single-beam update | at most 660 cycles | 611 cycles (bench test=workload) | same RTL |
-| Cells | planned 100,000, ceiling 200,000 | 101,106 after synthesis | 101,106 |
-| Die | at most 6,480,000 um2, width over height 1.35 to 1.45 | 3,007.785 x 2,154.175 um, 6,479,295 um2, 1.396 | the same |
-| Setup, ss, OCV 5% | slack >= 0 | -3.73 ns (21 endpoints) | -1.86 ns (21 endpoints) |
-| Hold, ss, tt and ff | slack >= 0 | met in both modes | +0.368 / +0.145 / +0.085 ns |
-| Port registers' clock arrival | within 0.5 ns of the clock's mean | met | 0.71 ns at ss (25 of 624) |
-| Clock-pin slew | 150 ps at tt | 150.34 ps on 2 pins | 209 ps on 48 pins |
-| Other slew and capacitance | Liberty limits | 61 slew, 6 capacitance at ss; SRAM dout1 54.4 fF at ff | 898 slew, 84 capacitance at ss |
-| SRAM address and mask pin slew | 0.04 ns (macro Liberty) | met at every corner | met |
-| rtl check | RTL equal to the final netlist | passed | passed |
-| Static IR drop | 3% per rail, fed at the met5 strap ends | passed | 0.99% |
-| DRC, LVS, antennas | clean | clean | clean |
-| Spare cells | at least 2%, no flop over 120 um from a cluster | as P16 | 2.10%, 128.0 um (one flop; own layout report) |
-| Power | reported | 175.3 mW | 175.3 mW |
+| Target | Specification | P16i | P16h | P16 |
+|---|---|---|---|---|
+| Full update | at most 5,150 cycles (2 lanes) | 4,562 cycles (bench test=workload) | same RTL | same RTL |
+| Single-beam update | at most 660 cycles | 611 cycles (bench test=workload) | same RTL | same RTL |
+| Cells | planned 100,000, ceiling 200,000 | 101,106 after synthesis | the same | the same |
+| Die | at most 6,480,000 um2, width over height 1.35 to 1.45 | 3,007.785 x 2,154.175 um, 6,479,295 um2, 1.396 | the same | the same |
+| Setup, ss, OCV 5% | slack >= 0 | -2.16 ns (35 endpoints) | -3.73 ns (21) | -1.86 ns (21) |
+| Hold, ss, tt and ff | slack >= 0 | met in both modes | met | met |
+| Port registers' clock arrival | within 0.5 ns of the clock's mean | met | met | 0.71 ns at ss |
+| Clock-pin slew | 150 ps at tt | met | 150.34 ps on 2 pins | 209 ps on 48 pins |
+| Other slew and capacitance | Liberty limits | 13 slew, 3 capacitance at ss; SRAM dout1 at tt and ff | 61 and 6 at ss | 898 and 84 at ss |
+| SRAM address and mask pin slew | 0.04 ns (macro Liberty) | met | met | met |
+| rtl check | RTL equal to the final netlist | passed | passed | passed |
+| Static IR drop | 3% per rail, fed at the met5 strap ends | passed | passed | 0.99% |
+| DRC, LVS, antennas | clean | antennas clean; DRC and LVS running | clean | clean |
+| Spare cells | at least 2%, no flop over 120 um from a cluster | as P16 | as P16 | 2.10%, 128.0 um (one flop; own layout report) |
+| Power | reported | 175.3 mW | 175.3 mW | 175.3 mW |
 
 ## What is closed and what is open
 
@@ -70,9 +70,12 @@ Closed:
 - The rtl check's cause, fixed in synthesis (`flow/scripts/synth_named.tcl`).
 - The SRAM pin slew derivation (Specification, section 3.4) and pin drivers
   sized to meet it.
-- The port-register window: met on P16h by the ECO's step that takes out a
-  tree delay cell above a late branch (Specification, section 10.2), after
-  five earlier designs had missed it (1.02, 0.97, 1.26, 0.71 and 0.71 ns).
+- The clock tree's targets: the port-register window is met on P16h and
+  P16i by the ECO's step that takes out a tree delay cell above a late
+  branch (Specification, section 10.2), after five earlier designs had
+  missed it (1.02, 0.97, 1.26, 0.71 and 0.71 ns), and the clock-pin slew on
+  P16i by the ECO's leaf splits of two rounds; sign-off's clocks check
+  passes on P16i.
 - The die area and the antenna rule.
 - The ECO's routing: the detailed router's stops on P15e and P16g came from
   a barred probe cell that the ECO's repairs had placed (`probec_p_8`, its
@@ -92,21 +95,29 @@ Closed:
   on 8 cores; the aim is 20, the limit 180.
 
 Open (each in `signoff/pending` or below, with its figure):
-- Setup on P16h: -3.73 ns at ss on the path from the register file's table
-  into the sequencer, whose last net the ECO changed and the congested
-  incremental route detoured (design review rows C21 and C22).
-- Electrical on P16h: 61 slew and 6 capacitance misses at ss, the same nets,
-  and the SRAM dout1 capacitance, which the ECO does not buffer.
-- Clock-pin slew: 150.34 ps at tt on 2 pins of a register-file gate leaf fed
-  by a `clkbuf_2` delay cell, which the ECO does not split.
+- Setup on P16i: -2.16 ns at ss on 35 endpoints, on the paths from the
+  register file's table into the sequencer. An ECO buffer there drives a net
+  that the congested incremental route detoured to 308 fF, and three ECO
+  hold buffers of about 1.1 ns sit on the same path; the ECO times the nets
+  it changes without their wire (design review rows C21 and C22). Attempts:
+  the flow alone (P15, P16), one ECO round (P13e met; P16h -3.73 ns), a
+  second round on the first round's parasitics (P16i).
+- Electrical on P16i: 13 slew and 3 capacitance misses at ss on the same
+  net, and the SRAM dout1 capacitance at every corner, which the ECO does
+  not buffer.
 - One flop 128.0 um from a spare cluster (limit 120 um).
 - SRAM pin drivers: 126 of 344 beyond 15 um (up to 31.8 um), while the pins
   meet their slew.
 - Pin order: the pin placer positions each port inside its side's region,
   so P16's ports differ from the committed pin order of P13e (289 of 303).
-- B1 on the ECO's layouts is not made, and the B1 bench has not run on the
-  netlist with antenna loads. The arbitration change still awaits the
-  joint-detector team's approval.
+- B1 on the ECO's layouts is not made. On P16 with its antenna loads the B1
+  bench passed on the B1 RTL, and its gate-level runs on that netlist were
+  stopped unfinished to spare memory, so they are not run. The arbitration
+  change still awaits the joint-detector team's approval.
+- The own checks (scan shift, layout and spare report, floorplan check,
+  clock report) and the hand-off views were not run on P16h or P16i; their
+  last figures are P16's (`runs/p16_rebuild.rst`, section 5.3) and the
+  release run's.
 - The ECO is not part of `make signoff`: it runs on a base's sign-off
   parasitics with `make eco`, so release 1.0 judges the base without it.
 - Surviving mutants (three, one in control logic), each argued equivalent
