@@ -235,7 +235,10 @@ The full sign-off run on P16i (``signoff run signoff/smg.toml -D
 variant=p16i``, build/signoff/p16i) closed the clocks check: the
 port-register window and the clock-pin slew are met in both modes at every
 corner, and the check failed only on the pending row that still named them,
-which is now removed. Slack and electrical stay open, with the figures below.
+which is now removed. DRC, LVS, antenna, routing, ir, equiv, rtl, gatesim
+and mutants passed; the run ended SIGNOFF FAIL with 26 checks passed, the
+record check failing on the setup figure against P16's. Slack and electrical
+stay open, with the figures below.
 
 .. list-table::
    :header-rows: 1

@@ -21,8 +21,9 @@ antenna, routing, ir, equiv, rtl, gatesim, mutants and hold at every corner
 in both modes. It is open on setup (-2.16 ns at ss on 35 endpoints) and on
 13 slew and 3 capacitance misses at ss, both on a net that the ECO buffered
 and its congested incremental route then detoured, and on the SRAM dout1
-capacitance. DRC and LVS of P16i were still running at this commit; P16h, its
-first round, passed both.
+capacitance. DRC and LVS pass. The run ended SIGNOFF FAIL (26 passed; clocks
+failed only on its stale pending row, now removed, and record on the setup
+figure against P16's).
 
 Release 1.0 (section below) is the clean-checkout `make signoff` of commit
 `1b2b885`, which rebuilds the base without the ECO; its verdict is given
@@ -51,7 +52,7 @@ The figures come from the sign-off runs of P16i (second ECO round), P16h
 | SRAM address and mask pin slew | 0.04 ns (macro Liberty) | met | met | met |
 | rtl check | RTL equal to the final netlist | passed | passed | passed |
 | Static IR drop | 3% per rail, fed at the met5 strap ends | passed | passed | 0.99% |
-| DRC, LVS, antennas | clean | antennas clean; DRC and LVS running | clean | clean |
+| DRC, LVS, antennas | clean | clean | clean | clean |
 | Spare cells | at least 2%, no flop over 120 um from a cluster | as P16 | as P16 | 2.10%, 128.0 um (one flop; own layout report) |
 | Power | reported | 175.3 mW | 175.3 mW | 175.3 mW |
 
@@ -127,10 +128,27 @@ Open (each in `signoff/pending` or below, with its figure):
 
 ## Release 1.0
 
-Release 1.0 is commit `1b2b885`. Its run, a clean checkout of that commit
-with `make signoff` (base variant `base`, then B1, the layer comparison and
-the own checks, the lane proof beside the flow), started at 20:35 and is
-still running at this commit; its verdicts are added when it ends.
+Release 1.0 is commit `1b2b885`. Its run was a clean clone of that commit
+(build under /var/cache, empty HOME, only PATH and the kit variables set)
+with `make signoff`, which builds the base (variant `base`) to GDS, runs the
+sign-off command on `smg`, makes B1 on it and runs the command on `smg-b1`,
+compares the layers, runs the own checks, and runs the lane proof beside
+the flow. It started at 20:35; the flow reached GDS in about three hours.
+The outcome of each part is given below.
+
+| Part | Outcome |
+|---|---|
+| Lane proof | PASS, all three tasks (61 minutes on 3 cores) |
+| Base flow to GDS | done; every figure equal to run P16's (the record check passed 21 of 21) |
+| `smg` sign-off | SIGNOFF FAIL: 25 checks passed; routing ERROR, because the router's checker was killed by the kernel for memory while other runs shared the machine; slack open (-1.86 ns), clocks open (0.71 ns, 209 ps), electrical open |
+| B1 on the base | made; 3 antenna nets by the router's own count (that commit's B1 has no antenna loads) |
+| `smg-b1` sign-off | killed by the kernel for memory before its verdict; run again alone on the same databases (RELEASE_B1) |
+| Layer comparison | PASS, every layer below mcon the same |
+| Own checks | RELEASE_OWN |
+
+The release is therefore not signed off at either level. Both memory kills
+came from running the release beside the ECO's sign-off runs on the same
+machine, not from the design.
 
 ## Use
 
