@@ -142,11 +142,12 @@ The outcome of each part is given below.
 | Base flow to GDS | done; every figure equal to run P16's (the record check passed 21 of 21) |
 | `smg` sign-off | SIGNOFF FAIL: 25 checks passed; routing ERROR, because the router's checker was killed by the kernel for memory while other runs shared the machine; slack open (-1.86 ns), clocks open (0.71 ns, 209 ps), electrical open |
 | B1 on the base | made; 3 antenna nets by the router's own count (that commit's B1 has no antenna loads) |
-| `smg-b1` sign-off | killed by the kernel for memory before its verdict; run again alone on the same databases (RELEASE_B1) |
+| `smg-b1` sign-off | killed by the kernel for memory before its verdict; run again alone on the same databases, see below |
 | Layer comparison | PASS, every layer below mcon the same |
-| Own checks | RELEASE_OWN |
+| Own checks | scan shift 8 of 8 chains; four-state run 55 of 55; floorplan and scan check ok, with the pin-driver row pending; layout report FAIL on one flop at 128.0 um from a spare cluster (pending row); hand-off views of both revisions written; clock report PASS at ss and ff in both modes (axi_clk's mean +89.9 ps from core_clk's at ss) |
 
-The release is therefore not signed off at either level. Both memory kills
+`make signoff` ended with exit status 2 after 5.2 hours. The release is
+therefore not signed off at either level. Both memory kills
 came from running the release beside the ECO's sign-off runs on the same
 machine, not from the design.
 
