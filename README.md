@@ -142,7 +142,7 @@ The outcome of each part is given below.
 | Base flow to GDS | done; every figure equal to run P16's (the record check passed 21 of 21) |
 | `smg` sign-off | SIGNOFF FAIL: 25 checks passed; routing ERROR, because the router's checker was killed by the kernel for memory while other runs shared the machine; slack open (-1.86 ns), clocks open (0.71 ns, 209 ps), electrical open |
 | B1 on the base | made; 3 antenna nets by the router's own count (that commit's B1 has no antenna loads) |
-| `smg-b1` sign-off | killed by the kernel for memory before its verdict. Run again on the same databases (`signoff run signoff/smg_b1.toml -D base=base -D variant=base_b1`, build/signoff/base_b1_rerun in the release clone): 22 checks passed (frozen, equiv, rtl, routing, lvs, gatesim among them); antenna failed (the 3 nets), and slack, clocks and electrical failed as on the base; drc was still running at this commit |
+| `smg-b1` sign-off | killed by the kernel for memory before its verdict. Run again on the same databases (`signoff run signoff/smg_b1.toml -D base=base -D variant=base_b1`, build/signoff/base_b1_rerun in the release clone): SIGNOFF FAIL, 25 checks passed (frozen, equiv, rtl, routing, drc, lvs, gatesim among them); antenna failed (the 3 nets), slack, clocks and electrical failed as on the base, and record against the base's figures |
 | `smg` routing, run again alone | PASS, 6 of 6 (build/signoff/full_routing in the release clone) |
 | Layer comparison | PASS, every layer below mcon the same |
 | Own checks | scan shift 8 of 8 chains; four-state run 55 of 55; floorplan and scan check ok, with the pin-driver row pending; layout report FAIL on one flop at 128.0 um from a spare cluster (pending row); hand-off views of both revisions written; clock report PASS at ss and ff in both modes (axi_clk's mean +89.9 ps from core_clk's at ss) |
