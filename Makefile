@@ -47,14 +47,19 @@ finish: kit
 	$(ORFS) finish
 
 # ECO on a routed database (flow/scripts/eco.tcl): reads the variant ECO_BASE
-# and the sign-off run's parasitics of it, and writes the variant FLOW_VARIANT
-# through 6_final.odb and the GDS. The base's netlist and placed database are
-# copied along, for sign-off and the floorplan check.
+# and the sign-off run's parasitics of it (or, with ECO_SPEF_DIR = extract,
+# extracts it with sign-off's rules), and writes the variant FLOW_VARIANT
+# through 6_final.odb and the GDS. ECO_ROUNDS rounds of repair and routing
+# run, each after the first on its own extraction of the last one's routing.
+# The base's netlist and placed database are copied along, for sign-off and
+# the floorplan check.
 ECO_BASE     ?= base
 ECO_SPEF_DIR ?= $(ROOT)/build/signoff/full/parasitics
 ECO_PORT_SKEW ?= 0
 ECO_CLOCK_PINS ?= 1
 ECO_DESIGN_ESTIMATE ?= 0
+ECO_ROUNDS ?= 1
+ECO_BASE_ODB ?= 6_final.odb
 
 .PHONY: eco
 
@@ -63,9 +68,17 @@ ECO_BASE_RESULTS = $(FLOW_WORK)/results/sky130hd/smg/$(ECO_BASE)
 eco: kit
 	mkdir -p $(FLOW_RESULTS)
 	cd $(ECO_BASE_RESULTS) && cp -p 1_2_yosys.v 1_synth.odb 1_synth.sdc 3_place.odb 3_place.sdc spare_map.csv $(FLOW_RESULTS)/
-	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	    ECO_BASE_RESULTS=$(ECO_BASE_RESULTS) \
-	    ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_PORT_SKEW=$(ECO_PORT_SKEW) ECO_CLOCK_PINS=$(ECO_CLOCK_PINS) ECO_DESIGN_ESTIMATE=$(ECO_DESIGN_ESTIMATE)
+	rm -f $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/eco_round*.odb
+	input=; spefs=$(ECO_SPEF_DIR); \
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl \
+	    RUN_LOG_NAME_STEM=$$(if [ $$round -eq 1 ]; then echo 6_0_eco; else echo 6_0_eco_round$$round; fi) \
+	    ECO_BASE_RESULTS=$(ECO_BASE_RESULTS) ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_INPUT_ODB=$$input \
+	    ECO_SPEF_DIR=$$spefs ECO_PORT_SKEW=$(ECO_PORT_SKEW) ECO_CLOCK_PINS=$(ECO_CLOCK_PINS) ECO_DESIGN_ESTIMATE=$(ECO_DESIGN_ESTIMATE) \
+	    ECO_ROUND=$$round ECO_ROUNDS=$(ECO_ROUNDS) || exit 1; \
+	  test -f $(FLOW_RESULTS)/6_1_fill.odb && break; \
+	  input=$(FLOW_RESULTS)/eco_round$$round.odb; spefs=extract; \
+	done
 	test -f $(FLOW_RESULTS)/6_1_fill.odb
 	$(ORFS) do-6_report do-gds
 
@@ -249,7 +262,14 @@ SIGNOFF_FLAGS ?=
 # Revision B1 is then made on the variant's routed database and judged by
 # smg-b1 and the layer comparison, before the own checks, whose hand-off
 # views cover both revisions.
-SIGNOFF_B1_OUT = build/signoff/$(FLOW_VARIANT)_b1
+SIGNOFF_B1_OUT = build/signoff/$(SIGNOFF_VARIANT)_b1
+
+# The ECO (SIGNOFF_ECO_ROUNDS rounds on its own extraction, none with 0)
+# takes the flow's routed layout to the variant FLOW_VARIANT_eco, which is
+# the one judged, revised to B1 and handed off.
+SIGNOFF_ECO_ROUNDS ?= 3
+SIGNOFF_VARIANT     = $(if $(filter 0,$(SIGNOFF_ECO_ROUNDS)),$(FLOW_VARIANT),$(FLOW_VARIANT)_eco)
+SIGNOFF_FINAL       = $(FLOW_WORK)/results/sky130hd/smg/$(SIGNOFF_VARIANT)/6_final
 
 # The lane proof (three cores, over an hour) runs beside the flow from the
 # start, with its log in build/reports/formal.log, and is waited for last.
@@ -258,17 +278,21 @@ signoff:
 	$(MAKE) --no-print-directory formal > $(REPORTS)/formal.log 2>&1 & formal_pid=$$!; \
 	status=0; \
 	if ! test -f $(FINAL_ODB) -a -f $(FINAL_GDS); then $(MAKE) --no-print-directory finish || status=1; fi; \
+	if [ $$status -eq 0 ] && [ "$(SIGNOFF_VARIANT)" != "$(FLOW_VARIANT)" ] && ! test -f $(SIGNOFF_FINAL).odb -a -f $(SIGNOFF_FINAL).gds; then \
+	  $(MAKE) --no-print-directory eco ECO_BASE=$(FLOW_VARIANT) FLOW_VARIANT=$(SIGNOFF_VARIANT) \
+	    ECO_SPEF_DIR=extract ECO_ROUNDS=$(SIGNOFF_ECO_ROUNDS) || status=1; \
+	fi; \
 	if [ $$status -ne 0 ]; then \
-	  echo "signoff: the flow stopped before GDS; waiting for the lane proof"; \
+	  echo "signoff: the flow or the ECO stopped before GDS; waiting for the lane proof"; \
 	  wait $$formal_pid; tail -n 5 $(REPORTS)/formal.log; exit 1; \
 	fi; \
-	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) -j $(SIGNOFF_CORES) \
+	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) -D variant=$(SIGNOFF_VARIANT) -j $(SIGNOFF_CORES) \
 	    $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory b1 B1_BASE=$(FLOW_VARIANT) || status=1; \
-	cd $(ROOT) && signoff run signoff/smg_b1.toml -D base=$(FLOW_VARIANT) -D variant=$(FLOW_VARIANT)_b1 \
+	$(MAKE) --no-print-directory b1 B1_BASE=$(SIGNOFF_VARIANT) || status=1; \
+	cd $(ROOT) && signoff run signoff/smg_b1.toml -D base=$(SIGNOFF_VARIANT) -D variant=$(SIGNOFF_VARIANT)_b1 \
 	    -j $(SIGNOFF_CORES) --out $(SIGNOFF_B1_OUT) || status=1; \
-	$(MAKE) --no-print-directory b1-layers B1_BASE=$(FLOW_VARIANT) || status=1; \
-	$(MAKE) --no-print-directory own-checks HANDOFF_BASE=$(FLOW_VARIANT) \
+	$(MAKE) --no-print-directory b1-layers B1_BASE=$(SIGNOFF_VARIANT) || status=1; \
+	$(MAKE) --no-print-directory own-checks FLOW_VARIANT=$(SIGNOFF_VARIANT) HANDOFF_BASE=$(SIGNOFF_VARIANT) \
 	    OWN_CHECKS="scan-sim xprop layout-report check-floorplan handoff clock-report" || status=1; \
 	echo "== formal (ran beside the flow)"; \
 	wait $$formal_pid || { echo "formal failed"; status=1; }; \

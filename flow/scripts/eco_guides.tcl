@@ -126,3 +126,45 @@ proc eco_unmark_congested_guides {} {
   }
   return $count
 }
+
+# Length of a net's global-route guides (um): the longer side of each guide
+# on a routing layer, summed. Guides per gcell or per segment both give about
+# the wire length; a stack of vias adds about a gcell a layer.
+proc eco_guide_length {net} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set length 0
+  foreach guide [$net getGuides] {
+    if {[eco_guide_level [$guide getLayer]] < 0} continue
+    set box [$guide getBox]
+    incr length [expr {max([$box dx], [$box dy])}]
+  }
+  return [expr {double($length) / $dbu}]
+}
+
+# Half perimeter of the net's pins' box (um)
+proc eco_pin_span {net} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box {}
+  foreach term [concat [$net getITerms] [$net getBTerms]] {
+    set b [$term getBBox]
+    if {$box eq {}} {
+      set box [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+    } else {
+      set box [list [expr {min([lindex $box 0], [$b xMin])}] [expr {min([lindex $box 1], [$b yMin])}] \
+                    [expr {max([lindex $box 2], [$b xMax])}] [expr {max([lindex $box 3], [$b yMax])}]]
+    }
+  }
+  if {$box eq {}} { return 0.0 }
+  lassign $box x1 y1 x2 y2
+  return [expr {double(($x2 - $x1) + ($y2 - $y1)) / $dbu}]
+}
+
+# A changed net that the incremental global route sent the long way: its
+# guides are over twice its pins' span and 100 um longer. Run P16i's worst
+# setup path ran through such a net (308 fF, design review row C21); the
+# ECO's repairs had sized its driver for the short way.
+proc eco_guides_detoured {net} {
+  set span [eco_pin_span $net]
+  set length [eco_guide_length $net]
+  return [expr {$length > 2.0 * $span && $length > $span + 100.0}]
+}
