@@ -1354,18 +1354,27 @@ registers arrived up to 0.71 ns after their clock's mean at ss_100C_1v60, and
 therefore ends the tree's work on the extracted parasitics of sign-off, in three
 steps, before its timing repair.
 
-0. A delay cell of the tree (``clock_delay*``, placed by the balance of
-   section 10) whose branch holds a port register more than 0.40 ns after
-   its clock's mean is taken out, its loads moved to its input net, when every
-   register of its branch then lies within 0.40 ns of the mean, its arrival
-   taken as today's less the cell's delay. The largest branch is judged
-   first, and a branch inside one already taken out is left. On run P16 this
-   took out ``clock_delay167``, a ``clkbuf_16`` of 0.435 ns above 660
-   ``core_clk`` registers that arrived 0.11 to 0.71 ns after the mean,
-   among them the 16 ``u_status`` counters for which step 1 found no leaf.
-   The input net then drives the cell's loads as well, so the branch gains
-   somewhat less than the cell's delay; the timing repair that follows sees
-   every register's new arrival.
+0. Where a delay cell of the tree (``clock_delay*``, placed by the balance
+   of section 10) has a port register more than 0.40 ns after its clock's
+   mean in its branch, those of its loads whose own branches hold such a
+   register move to its input net, when every register below them then lies
+   within 0.40 ns of the mean, its arrival taken as today's less the cell's
+   delay. The other loads keep the cell's delay, and the cell is taken out
+   when every load moves. The largest branch is judged
+   first, and a branch inside one already moved is left. On run P16 the
+   whole ``clock_delay167`` was taken out (runs P16h and P16i), a
+   ``clkbuf_16`` of 0.435 ns above 660 ``core_clk`` registers that arrived
+   0.11 to 0.71 ns after the mean, among them the 16 ``u_status`` counters
+   for which step 1 found no leaf. The cell's three loads are
+   ``core_clk_tap9`` (78 registers, 45 of them ``u_status`` counters),
+   ``clock_split422`` (277, with 67 counters and 14 of the sequencer's entry
+   registers) and ``clock_split370`` (305, with 114 entry registers and no
+   port register), so the entry registers, the capture end of the worst
+   setup path (section 5.3), lost the cell's delay with the counters. Moving
+   only the loads with late port registers keeps it for ``clock_split370``.
+   The input net then drives the moved loads as well, so they gain somewhat
+   less than the cell's delay; the timing repair that follows sees every
+   register's new arrival.
 1. A port register more than 0.40 ns from its clock's mean moves its clock
    pin to a leaf net within 200 um of it, fed by a buffer or inverter (not a
    delay cell), on the same branch of its clock (behind the same clock gate, or
@@ -1391,6 +1400,28 @@ are routed again. Earlier ECOs fed groups of late port registers from new
 drivers, whose nets had no extracted wire when they were timed, and missed
 by 0.97 ns (run P13e) and 1.26 ns (run P13f); a move to an extracted leaf
 has no new net whose delay must be guessed.
+
+10.3 Timing repair after routing
+--------------------------------
+
+The flow's last repair works on global-route estimates, and detailed routing
+and its antenna rounds then lengthen some nets and add diode loads. The
+routed ECO repairs what is left in rounds. Each round reads a routed
+database and its extraction with the sign-off rules (maximum RC at
+ss_100C_1v60, minimum at ff_n40C_1v95), repairs slew, capacitance, setup and
+hold, legalizes only the new and resized cells, and routes the nets whose
+pins changed or moved again. The first round works on the flow's layout and
+also runs the clock-pin steps of section 10.2. A later round works on the
+previous round's layout, so that nets which the previous round changed and
+routing detoured are seen with their wire. ``make signoff`` runs three rounds
+and stops early when a round starts with no violation.
+
+A repair sizes a new net by its estimate, so a net that routing takes the
+long way is over its limits until the next round sees it. Two rules shorten
+that loop. A changed net whose global route is more than twice its pins'
+half perimeter, and 100 um longer, is routed inside its pins' box instead.
+An SRAM read-data pin over its 27.6 fF limit gets a ``buf_4`` just outside
+the macro that takes every load of the pin's net.
 
 11 Spare cells and the B1 respin
 ================================

@@ -2,9 +2,9 @@
 # eco_clock_pins.tcl  Register clock pins moved to nearby leaves of the tree
 # ----------------------------------------------------------------------------
 # Sourced by eco.tcl on the routed database with sign-off's extracted
-# parasitics. Step 0 takes out tree delay cells, whose loads move to their
-# input nets, and step 2 sizes up or splits leaf drivers; otherwise only
-# register clock pins change nets.
+# parasitics. Step 0 takes out tree delay cells, or moves some of their loads
+# to their input nets, and step 2 sizes up or splits leaf drivers; otherwise
+# only register clock pins change nets.
 #
 # 1. Port registers. The port budgets count from each clock's mean register
 #    arrival, and sign-off holds port registers to 0.5 ns from it. The tree
@@ -210,10 +210,11 @@ set ::pin_moves 0
 # P16's sign-off parasitics the 660 registers below clock_delay167, a
 # clkbuf_16 kept for its 0.435 ns, arrive from +0.107 to +0.706 ns after
 # core_clk's mean at ss; the 16 u_status counters that no nearby leaf could
-# take (run P16e) are among them. A delay cell whose branch holds a port
-# register more than ECO_PIN_WINDOW after its clock's mean, and whose
-# registers all stay within ECO_PIN_WINDOW of the mean without its delay, is
-# taken out: its loads move to its input net. The branch's registers then
+# take (run P16e) are among them. Where a delay cell's branch holds a port
+# register more than ECO_PIN_WINDOW after its clock's mean, the loads of the
+# cell whose own branches hold such a register move to its input net, if
+# their registers all stay within ECO_PIN_WINDOW of the mean without its
+# delay; the cell is taken out when every load moves. Those registers then
 # arrive earlier by the cell's delay, less what the added load on the input
 # net costs, and the timing repairs that follow see the new arrivals.
 set ::delay_window [eco_env ECO_DELAY_WINDOW $::pin_window]
@@ -247,49 +248,83 @@ foreach candidate [lsort -integer -decreasing -index 0 $candidates] {
   set out_time [pin_arrival [$inst getName]/[[$output getMTerm] getName]]
   if {$in_time eq "" || $out_time eq ""} continue
   set delay [expr {$out_time - $in_time}]
+  set out_net [$output getNet]
+
+  # Only the loads whose branch holds a late port register move, so that
+  # the cell keeps its delay for the rest of its branch: on run P16 the
+  # sequencer's entry registers, the capture end of the worst setup path,
+  # sat below clock_delay167 beside the late u_status counters (design
+  # review row C20).
+  set moving {}
+  set moved_names {}
   set late 0
+  set clock ""
+  foreach load [$out_net getITerms] {
+    if {[$load isOutputSignal]} continue
+    set cell [$load getInst]
+    set sub [expr {[[$load getMTerm] getName] eq "CLK" && ![string match *dlclkp* [[$cell getMaster] getName]]
+      ? [list $cell] : [branch_registers $cell]}]
+    set sub_names [lmap reg $sub {string map {\\ ""} [$reg getName]}]
+    set sub_late 0
+    foreach name $sub_names {
+      if {![dict exists $registers $name]} continue
+      lassign [dict get $registers $name] clock seconds
+      set gap [expr {($seconds - [dict get $means $clock]) * 1e9}]
+      if {[dict exists $ports $name] && $gap > $::pin_window} { incr sub_late }
+    }
+    if {!$sub_late} continue
+    incr late $sub_late
+    lappend moving $load
+    set moved_names [concat $moved_names $sub_names]
+  }
+  if {!$late} continue
   set low 1.0
   set high -1.0
-  set clock ""
-  foreach name $names {
+  foreach name $moved_names {
     if {![dict exists $registers $name]} continue
     lassign [dict get $registers $name] clock seconds
     set gap [expr {($seconds - [dict get $means $clock]) * 1e9}]
     set low [expr {min($low, $gap)}]
     set high [expr {max($high, $gap)}]
-    if {[dict exists $ports $name] && $gap > $::pin_window} { incr late }
   }
-  if {!$late} continue
   set shift [expr {$delay * 1e9}]
   if {$low - $shift < -$::delay_window || $high - $shift > $::delay_window} {
-    utl::report [format "Clock delay: %s (%.3f ns) above %d late port registers kept, its branch would span %+.3f to %+.3f ns" \
+    utl::report [format "Clock delay: %s (%.3f ns) above %d late port registers kept, their branches would span %+.3f to %+.3f ns" \
       [$inst getName] $shift $late [expr {$low - $shift}] [expr {$high - $shift}]]
     continue
   }
   set dname [$inst getName]
   set in_net [$input getNet]
-  set out_net [$output getNet]
   set loads [lmap iterm [$out_net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+  set whole [expr {[llength $moving] == [llength $loads]}]
   set in_held [$in_net isDoNotTouch]
+  set out_held [$out_net isDoNotTouch]
+  set inst_held [$inst isDoNotTouch]
   $in_net setDoNotTouch 0
   $out_net setDoNotTouch 0
   $inst setDoNotTouch 0
-  foreach load $loads {
+  foreach load $moving {
     set held [[$load getInst] isDoNotTouch]
     [$load getInst] setDoNotTouch 0
     $load disconnect
     $load connect $in_net
     [$load getInst] setDoNotTouch $held
   }
-  $input disconnect
-  $output disconnect
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $out_net
+  if {$whole} {
+    $input disconnect
+    $output disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+  } else {
+    $out_net setDoNotTouch $out_held
+    $inst setDoNotTouch $inst_held
+  }
   $in_net setDoNotTouch $in_held
-  foreach name $names { dict set taken $name 1 }
+  foreach name $moved_names { dict set taken $name 1 }
   incr bypassed
-  utl::report [format "Clock delay: %s (%.3f ns) taken out above %d registers of %s (%d late port registers), from %+.3f..%+.3f ns to about %+.3f..%+.3f ns" \
-    $dname $shift $count $clock $late $low $high [expr {$low - $shift}] [expr {$high - $shift}]]
+  utl::report [format "Clock delay: %s (%.3f ns) %s above %d registers of %s (%d late port registers), from %+.3f..%+.3f ns to about %+.3f..%+.3f ns" \
+    $dname $shift [expr {$whole ? "taken out" : "bypassed by [llength $moving] of its [llength $loads] loads"}] \
+    [llength $moved_names] $clock $late $low $high [expr {$low - $shift}] [expr {$high - $shift}]]
 }
 utl::report "Clock delay cells taken out: $bypassed"
 
