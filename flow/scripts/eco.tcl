@@ -380,15 +380,28 @@ if {$round == 1} {
 # --------------------------------------------------------------------------
 # 2. Slew, capacitance and fanout
 # --------------------------------------------------------------------------
-if {$design_estimate && $round == 1} { log_cmd estimate_parasitics -placement }
+# Buffers at detoured drivers and SRAM outputs, and the SRAM hold cells, are
+# database edits that the resizer does not see. After its first command on
+# extracted parasitics it tracks such edits as nets without parasitics, and
+# its next command stops (EST-0104); so from the second round on, where the
+# repairs run without the incremental route, these edits come first.
+proc eco_buffers {} {
+  detour_buffers $::reports/eco_${::tag}detour_violators.rpt
+  set count [eco_macro_output_buffers $::reports/eco_${::tag}macro_violators.rpt]
+  utl::report "Round $::round: SRAM output pins buffered: $count"
+}
+if {$round > 1} {
+  eco_buffers
+  sram_hold_chains
+}
+# The clock-pin step's edits leave placement estimates stale.
+if {$::spefs eq "estimate" || ($design_estimate && $round == 1)} { log_cmd estimate_parasitics -placement }
 log_cmd repair_design -verbose -slew_margin 10 -cap_margin 10
 if {$design_estimate && $round == 1 && $::spefs ne "estimate" && [catch read_parasitics message]} {
   utl::warn FLW 952 "extracted parasitics not read again ($message), placement estimates stay"
   log_cmd estimate_parasitics -placement
 }
-detour_buffers $reports/eco_${tag}detour_violators.rpt
-set macro_buffers [eco_macro_output_buffers $reports/eco_${tag}macro_violators.rpt]
-utl::report "Round $round: SRAM output pins buffered: $macro_buffers"
+if {$round == 1} { eco_buffers }
 report_state ${tag}after_design
 
 # --------------------------------------------------------------------------
@@ -413,8 +426,9 @@ if {$round > 1} {
   proc eco_repair_timing {args} [string map [list $forced {  est::set_parasitics_src "placement"}] $body]
   set repair_timing eco_repair_timing
 }
+if {$::spefs eq "estimate"} { estimate_parasitics -placement }
 log_cmd $repair_timing -setup -setup_margin 0.05 -verbose
-sram_hold_chains
+if {$round == 1} { sram_hold_chains }
 if {$::spefs eq "estimate"} { estimate_parasitics -placement }
 log_cmd $repair_timing -hold -hold_margin 0.05 -verbose
 report_state ${tag}after_timing
