@@ -60,6 +60,10 @@ ECO_CLOCK_PINS ?= 1
 ECO_DESIGN_ESTIMATE ?= 0
 ECO_ROUNDS ?= 1
 ECO_BASE_ODB ?= 6_final.odb
+# A later round of another variant's ECO: ECO_ROUND_START above 1 and its
+# routed database as ECO_INPUT_ODB
+ECO_ROUND_START ?= 1
+ECO_INPUT_ODB ?=
 
 .PHONY: eco
 
@@ -69,8 +73,8 @@ eco: kit
 	mkdir -p $(FLOW_RESULTS)
 	cd $(ECO_BASE_RESULTS) && cp -p 1_2_yosys.v 1_synth.odb 1_synth.sdc 3_place.odb 3_place.sdc spare_map.csv $(FLOW_RESULTS)/
 	rm -f $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/eco_round*.odb
-	input=; spefs=$(ECO_SPEF_DIR); \
-	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	input=$(ECO_INPUT_ODB); spefs=$(ECO_SPEF_DIR); \
+	for round in $$(seq $(ECO_ROUND_START) $(ECO_ROUNDS)); do \
 	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl \
 	    RUN_LOG_NAME_STEM=$$(if [ $$round -eq 1 ]; then echo 6_0_eco; else echo 6_0_eco_round$$round; fi) \
 	    ECO_BASE_RESULTS=$(ECO_BASE_RESULTS) ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_INPUT_ODB=$$input \

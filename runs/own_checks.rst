@@ -94,6 +94,18 @@ trial on the P4 placement.
      - FLW-0953 naming ``u_regs/g_group[4].u_group/place8943``, exit 2; P15e's
        crashed guides database failed the same way on ``u_regs/place10011``,
        and P16f's edit passed with 0 barred cells
+   * - ``flow/scripts/eco.tcl``, extraction stop (FLW-0961)
+     - a small block's placed database, which holds no routed net, given as
+       a later round's input
+     - "holds no routed net" in the extraction log, FLW-0961, exit 2
+   * - ``flow/scripts/eco.tcl``, guides stop (FLW-0964)
+     - a small block's routed ECO database with the guides of its box-guided
+       nets taken off
+     - FLW-0964 "holds no global-route guides", exit 2
+   * - ``flow/scripts/eco.tcl``, repair command stop (FLW-0965)
+     - a copy of the script that looks for another parasitics source in
+       ``repair_timing``'s body
+     - FLW-0965, exit 2
    * - ``tests/test_model.py``
      - a GRAM_SAT flag model in which the clear wins over a set in the same
        cycle, and a hold that ignores the update kind

@@ -550,7 +550,11 @@ if {$round == 1} { log_cmd write_db $results/eco_3_route.odb }
 # Rerouted long nets can break the antenna rule again. The session holds
 # the global route, so the stock repair (diodes, then the detailed router
 # again) runs up to ECO_ANTENNA_ROUNDS times; what is left is reported.
+# A round before the last leaves its antenna misses to the last one, whose
+# repair covers every net: each pass costs a detailed route, and the diodes
+# of an earlier round would only be timed again.
 set antenna_nets [check_antennas]
+if {$round < $rounds} { set antenna_rounds 0 }
 for {set pass 1} {$pass <= $antenna_rounds && $antenna_nets > 0} {incr pass} {
   utl::report "Round $round, antenna pass $pass: $antenna_nets nets over the ratio"
   log_cmd repair_antennas
