@@ -70,10 +70,17 @@ ECO_INPUT_ODB ?=
 ECO_BASE_RESULTS = $(FLOW_WORK)/results/sky130hd/smg/$(ECO_BASE)
 
 eco: kit
+	@if [ $(ECO_ROUND_START) -gt 1 ]; then \
+	  case "$(ECO_INPUT_ODB)" in \
+	    "") echo "eco: ECO_ROUND_START $(ECO_ROUND_START) needs ECO_INPUT_ODB, the earlier round's routed database" >&2; exit 1 ;; \
+	    $(FLOW_RESULTS)/*) echo "eco: ECO_INPUT_ODB lies in $(FLOW_VARIANT)'s own results, which this target clears" >&2; exit 1 ;; \
+	  esac; \
+	  test -f $(ECO_INPUT_ODB) || { echo "eco: missing $(ECO_INPUT_ODB)" >&2; exit 1; }; \
+	fi
 	mkdir -p $(FLOW_RESULTS)
 	cd $(ECO_BASE_RESULTS) && cp -p 1_2_yosys.v 1_synth.odb 1_synth.sdc 3_place.odb 3_place.sdc spare_map.csv $(FLOW_RESULTS)/
 	rm -f $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/eco_round*.odb
-	input=$(ECO_INPUT_ODB); spefs=$(ECO_SPEF_DIR); \
+	input=$(ECO_INPUT_ODB); spefs=$(if $(filter 1,$(ECO_ROUND_START)),$(ECO_SPEF_DIR),extract); \
 	for round in $$(seq $(ECO_ROUND_START) $(ECO_ROUNDS)); do \
 	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl \
 	    RUN_LOG_NAME_STEM=$$(if [ $$round -eq 1 ]; then echo 6_0_eco; else echo 6_0_eco_round$$round; fi) \

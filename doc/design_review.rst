@@ -679,8 +679,13 @@ only.
        at ff, and keep the cell when either falls below the repair margin.
        Otherwise take out a cell lower in the tree whose branch holds the
        late port registers but not the entry registers.
-     - open: step 0 still judges the port-register window alone; the
-       setup cost after routing is measured by the sign-off run of P16h.
+     - flow: step 0 now moves only the loads of the cell whose branches hold
+       a late port register, and keeps the cell for the rest (commit
+       ``e1626cc``). On P16's tree the entry registers then keep the delay
+       below ``clock_split370`` (114 of 128); 14 sit below
+       ``clock_split422`` with 67 counters and move with them. The setup
+       cost is not yet judged against the margin before a move, and the
+       result is measured by the sign-off run of the rounds' layout.
    * - C21
      - Section 10.2 says that the branch gains somewhat less than the cell's
        delay and that the repair sees every register's new arrival. The
@@ -704,8 +709,11 @@ only.
        the move of the mean. Report the branch's measured span after the
        step, and stop when it differs from the prediction by more than
        50 ps.
-     - open: the changed net is still timed without its wire in the ECO;
-       the sign-off run on the ECO's layout measures the branch.
+     - flow: the ECO now runs in rounds (Specification, section 10.3, commit
+       ``56c2035``). Each round after the first repairs the previous round's
+       layout on its own extraction, so a changed net is timed with its wire
+       one round later. Within a round the changed nets are still estimated,
+       and the span is not checked against the prediction.
    * - C22
      - The ECO's global route ends with congestion (GRT-0115), and the
        changed clock nets get long detours that no step measures. In P16g the
@@ -802,6 +810,87 @@ only.
      - minor
      - Correct the notes.
      - flow: the notes are corrected.
+   * - C27
+     - A round after the first could end early with antenna violations in
+       place. Rounds before the last skip the antenna repair and write their
+       database with those misses. When the next round then started with
+       setup and hold met and no slew, capacitance or fanout violator, it
+       wrote the result without ``check_antennas``, and sign-off's antenna
+       check would fail on the earlier round's misses (P16f's reroute alone
+       left 22 nets over the ratio, C24).
+     - major
+     - Check antennas in the early exit and repair them there.
+     - flow: the early exit runs a global route, the antenna passes and
+       the detailed router again when any net is over the ratio. The early
+       exit was tried on a small block's clean third round, which had no
+       antenna miss, so the passes there have not run.
+   * - C28
+     - No round after the first measured the clock. Steps 0 to 2 ran only in
+       the first round, on moved pins and a changed input net without wire
+       (C21). Step 0 on P16 puts the inputs of ``core_clk_tap9`` and
+       ``clock_split422`` on the input net of ``clock_delay167``
+       (``clkinv_16``, 241 um, 55 fF), whose pins lie within a 415 um half
+       perimeter (C22), about 100 fF more at 0.252 fF/um. From the stage
+       figures of section 10.1 that adds roughly 0.1 to 0.2 ns (an estimate)
+       to all three branches, and the top of step 0's predicted span,
+       +0.272 ns, lands near the 0.40 ns window that no later round checked.
+     - major
+     - Measure the port-register window and the clock-pin slew in every
+       round on its own extraction, and count a register or pin outside
+       them in the early-exit test.
+     - flow: steps 1 and 2 run in every round on its own extraction, step 0
+       in the first only, and a round ends the ECO early only when they
+       change nothing. The window after the last round's routing is
+       measured by sign-off alone.
+   * - C29
+     - Step 0 never took out a cell whose output net also holds an antenna
+       diode. The diode has no late port register below it, so it was not
+       among the moving loads, and the cell stayed to drive the diode and
+       its own stub, its input pin still loading the input net. C26 records
+       such a diode on P16's ``clock_delay167`` output net.
+     - minor
+     - Count only loads that reach a clock or register pin, and move the
+       diodes with the last load.
+     - flow: diodes are left out of the count and follow when every clock
+       load moves.
+   * - C30
+     - ``make eco`` with ``ECO_ROUND_START`` above 1 read the base's
+       sign-off parasitics for another variant's routed database, and an
+       input database in the variant's own results was deleted before it
+       was read.
+     - minor
+     - Require ``ECO_INPUT_ODB`` outside the variant's results and extract
+       it.
+     - flow: the target stops on a missing or misplaced input and always
+       extracts.
+   * - C31
+     - Nothing times the last round's antenna diodes or the detailed
+       routes after them. A ``diode_2`` pin is 0.98 fF at ss_100C_1v60, and
+       P16f's 72 diodes on 22 nets were about 3.3 fF a net, about 5 ps on a
+       ``clkbuf_16`` leaf, but the diodes go onto the longest nets, which are
+       already at the repair's limit. Sign-off has listed diode pins among
+       the slew misses (P16: ``ANTENNA_6743/DIODE`` 3.458 ns at ss).
+     - minor
+     - After the last round, extract and report the electrical checks,
+       setup, hold and the antenna count, or run a final round that only
+       measures and repairs.
+     - open: the sign-off run of the last round's layout measures them.
+   * - C32
+     - From the second round on, the edits ahead of the timing repair were
+       made with no parasitics source, although the notes say that the
+       changed nets are timed by their Steiner trees. A small block's second
+       round printed ``EST-0027 no estimated parasitics. Using wire load
+       models`` at ``repair_design``, so a net made there, such as the
+       buffered half of a detoured net, was sized on the library's wire-load
+       model, C12's mechanism in the rounds that were meant to end it.
+     - minor
+     - Set the source to placement before the round's first repair.
+     - flow: from the second round on the source is placement before
+       ``repair_design``, and the small block's second round no longer
+       prints EST-0027. The detour and SRAM output buffers, made before it,
+       keep no parasitics until a repair touches their nets or the next
+       round extracts them. The first round keeps the wire-load fallback of
+       runs P16h and P16i.
 
 Findings C11 onwards come from a review of section 10.2 of the Pamba-SMG
 Specification and of the routed ECO's clock-pin step, made by reading the
@@ -810,4 +899,7 @@ the step's first use on run P15, and looking for failing cases only. Findings
 C19 onwards come from a review of step 0 of section 10.2 and of the ECO's guide
 check, made by reading the specification, the ECO's scripts and the logs of
 runs P16f and P16g and of P16g's edit-only trial, with the guides of both runs
-read from their stored databases.
+read from their stored databases. Findings C27 onwards come from a review of
+the partial step 0 and of the ECO's rounds, made by reading the specification,
+the scripts and the logs of the rounds' trials on a small block, and the
+delay cells of P16's tree database, looking for failing cases only.

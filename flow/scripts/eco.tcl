@@ -127,11 +127,6 @@ report_state ${tag}before
 lassign [eco_violations] setup hold count
 utl::report [format "Round %d of %d starts at setup %.3f ns, hold %.3f ns, %d slew, capacitance or fanout violators" \
   $round $rounds $setup $hold $count]
-if {$round > 1 && $setup >= 0.0 && $hold >= 0.0 && $count == 0} {
-  utl::report "Round $round: nothing to repair, the previous round's routing is the result"
-  eco_finish
-  exit
-}
 
 # ----------------------------------------------------------------------------
 # Rounds
@@ -342,6 +337,23 @@ foreach layer [[ord::get_db_tech] getLayers] {
 }
 set drt_args [list -output_drc $reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
 set antenna_rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 2}]
+
+# Rerouted long nets can break the antenna rule again. The session holds the
+# global route, so the stock repair (diodes, then the detailed router again)
+# runs up to ECO_ANTENNA_ROUNDS times; what is left is reported.
+proc eco_antenna_passes {} {
+  set nets [check_antennas]
+  for {set pass 1} {$pass <= $::antenna_rounds && $nets > 0} {incr pass} {
+    utl::report "Round $::round, antenna pass $pass: $nets nets over the ratio"
+    log_cmd repair_antennas
+    utl::report "Guides marked congested by the antenna repair's route, written again unmarked: [eco_unmark_congested_guides]"
+    log_cmd detailed_route {*}$::drt_args
+    set nets [check_antennas]
+  }
+  utl::report "Round $::round, antenna violations after the ECO's routing: $nets nets"
+  check_antennas -report_file $::reports/eco_${::tag}antennas.log
+  return $nets
+}
 snapshot
 # The global router reads the database's guides when it is first asked for
 # a route. Asked first inside a repair, after an edit, it finds the edited
@@ -353,7 +365,7 @@ if {!$trial && $round == 1} {
 }
 
 # --------------------------------------------------------------------------
-# 1. Port register clock arrival (first round)
+# 1. Port register clock arrival (step 0 in the first round only)
 # --------------------------------------------------------------------------
 # The resizer finds long wires, and the new clock nets get their wire, only
 # on estimated parasitics: with the extracted ones alone the new nets count
@@ -367,14 +379,31 @@ if {$round == 1} {
   if {[info exists ::env(ECO_PORT_SKEW)] && $::env(ECO_PORT_SKEW)} {
     source $::env(SMG_SCRIPTS)/eco_port_skew.tcl
   }
-  # Register clock pins to nearby leaves on the extracted parasitics (runs
-  # P16e on); new clock drivers (eco_port_skew.tcl) were runs P13e and P13f.
-  if {[info exists ::env(ECO_CLOCK_PINS)] && $::env(ECO_CLOCK_PINS)} {
-    if {[catch {source $::env(SMG_SCRIPTS)/eco_clock_pins.tcl} message]} {
-      puts $::errorInfo
-      utl::error FLW 956 "the clock-pin step failed: $message"
-    }
+}
+# Register clock pins to nearby leaves on the extracted parasitics (runs
+# P16e on); new clock drivers (eco_port_skew.tcl) were runs P13e and P13f.
+# A later round measures the window and the clock-pin slew again on its own
+# extraction, without step 0.
+set ::clock_changes 0
+if {[info exists ::env(ECO_CLOCK_PINS)] && $::env(ECO_CLOCK_PINS)} {
+  if {[catch {source $::env(SMG_SCRIPTS)/eco_clock_pins.tcl} message]} {
+    puts $::errorInfo
+    utl::error FLW 956 "the clock-pin step failed: $message"
   }
+}
+
+# A later round with nothing to repair ends the ECO on the previous round's
+# routing, after the antenna passes that the earlier rounds left out.
+if {$round > 1 && $setup >= 0.0 && $hold >= 0.0 && $count == 0 && $::clock_changes == 0} {
+  utl::report "Round $round: nothing to repair, the previous round's routing is the result"
+  if {[check_antennas] > 0} {
+    log_cmd global_route -allow_congestion -congestion_iterations 5 \
+      -congestion_report_file $reports/eco_${tag}congestion.rpt
+    source $::env(SMG_SCRIPTS)/eco_guides.tcl
+    eco_antenna_passes
+  }
+  eco_finish
+  exit
 }
 
 # --------------------------------------------------------------------------
@@ -394,8 +423,12 @@ if {$round > 1} {
   eco_buffers
   sram_hold_chains
 }
-# The clock-pin step's edits leave placement estimates stale.
+# The clock-pin step's edits leave placement estimates stale. From the
+# second round on, the nets that repair_design changes are estimated by
+# their Steiner trees, as in the timing repair below, not by a wire-load
+# model (design review row C32).
 if {$::spefs eq "estimate" || ($design_estimate && $round == 1)} { log_cmd estimate_parasitics -placement }
+if {$round > 1} { est::set_parasitics_src placement }
 log_cmd repair_design -verbose -slew_margin 10 -cap_margin 10
 if {$design_estimate && $round == 1 && $::spefs ne "estimate" && [catch read_parasitics message]} {
   utl::warn FLW 952 "extracted parasitics not read again ($message), placement estimates stay"
@@ -547,23 +580,14 @@ if {$stop_after eq "grt"} {
 
 log_cmd detailed_route {*}$drt_args
 if {$round == 1} { log_cmd write_db $results/eco_3_route.odb }
-# Rerouted long nets can break the antenna rule again. The session holds
-# the global route, so the stock repair (diodes, then the detailed router
-# again) runs up to ECO_ANTENNA_ROUNDS times; what is left is reported.
 # A round before the last leaves its antenna misses to the last one, whose
 # repair covers every net: each pass costs a detailed route, and the diodes
 # of an earlier round would only be timed again.
-set antenna_nets [check_antennas]
-if {$round < $rounds} { set antenna_rounds 0 }
-for {set pass 1} {$pass <= $antenna_rounds && $antenna_nets > 0} {incr pass} {
-  utl::report "Round $round, antenna pass $pass: $antenna_nets nets over the ratio"
-  log_cmd repair_antennas
-  utl::report "Guides marked congested by the antenna repair's route, written again unmarked: [eco_unmark_congested_guides]"
-  log_cmd detailed_route {*}$drt_args
-  set antenna_nets [check_antennas]
+if {$round == $rounds} {
+  eco_antenna_passes
+} else {
+  utl::report "Round $round, antenna violations left to the last round: [check_antennas] nets"
 }
-utl::report "Round $round, antenna violations after the ECO's routing: $antenna_nets nets"
-check_antennas -report_file $reports/eco_${tag}antennas.log
 if {![design_is_routed]} { utl::error FLW 951 "the ECO left nets unrouted in round $round" }
 
 # The last round fills the rows and writes the stage's result; an earlier

@@ -220,8 +220,10 @@ set ::pin_moves 0
 set ::delay_window [eco_env ECO_DELAY_WINDOW $::pin_window]
 lassign [pin_state] registers means
 set ports [port_registers]
+# Step 0 runs in the ECO's first round only; a later round measures the
+# window on its own extraction and moves pins (steps 1 and 2).
 set candidates {}
-foreach inst [$block getInsts] {
+foreach inst [expr {[info exists ::round] && $::round > 1 ? {} : [$block getInsts]}] {
   if {![string match clock_delay* [$inst getName]]} continue
   # only a non-inverting cell can leave its branch's polarity as it is
   if {![regexp {__(clkbuf|clkdlybuf4s[0-9]+|dlygate4sd[0-9]|buf)_[0-9]+$} [[$inst getMaster] getName]]} continue
@@ -257,11 +259,17 @@ foreach candidate [lsort -integer -decreasing -index 0 $candidates] {
   # review row C20).
   set moving {}
   set moved_names {}
+  set diodes {}
   set late 0
   set clock ""
   foreach load [$out_net getITerms] {
     if {[$load isOutputSignal]} continue
     set cell [$load getInst]
+    # an antenna diode follows the last clock load
+    if {[string match *diode* [[$cell getMaster] getName]]} {
+      lappend diodes $load
+      continue
+    }
     set sub [expr {[[$load getMTerm] getName] eq "CLK" && ![string match *dlclkp* [[$cell getMaster] getName]]
       ? [list $cell] : [branch_registers $cell]}]
     set sub_names [lmap reg $sub {string map {\\ ""} [$reg getName]}]
@@ -296,7 +304,8 @@ foreach candidate [lsort -integer -decreasing -index 0 $candidates] {
   set dname [$inst getName]
   set in_net [$input getNet]
   set loads [lmap iterm [$out_net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
-  set whole [expr {[llength $moving] == [llength $loads]}]
+  set whole [expr {[llength $moving] + [llength $diodes] == [llength $loads]}]
+  if {$whole} { set moving [concat $moving $diodes] }
   set in_held [$in_net isDoNotTouch]
   set out_held [$out_net isDoNotTouch]
   set inst_held [$inst isDoNotTouch]
@@ -444,3 +453,4 @@ dict for {net_name leaf} $leaves {
 }
 utl::report "Clock pins, slew: $slow_leaves leaves over $::clock_slew ns at ss, $sized drivers sized, $split split"
 utl::report "Clock pins moved in all: $::pin_moves"
+set ::clock_changes [expr {$bypassed + $::pin_moves + $sized + $split}]
