@@ -159,11 +159,15 @@ proc eco_pin_span {net} {
   return [expr {double(($x2 - $x1) + ($y2 - $y1)) / $dbu}]
 }
 
-# A changed net that the incremental global route sent the long way: its
-# guides are over twice its pins' span and 100 um longer. Run P16i's worst
-# setup path ran through such a net (308 fF, design review row C21); the
-# ECO's repairs had sized its driver for the short way.
+# A changed two-pin net that the incremental global route sent the long
+# way: its guides are over twice its pins' span and 100 um longer. Run
+# P16i's worst setup path ran through such a net (308 fF, design review row
+# C21); the ECO's repairs had sized its driver for the short way. A net of
+# more pins is left alone, since its tree can be longer than twice the span,
+# and boxing 223 such nets beside the clock nets slowed run P16j's detailed
+# routing to 4,301 violations after five passes.
 proc eco_guides_detoured {net} {
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] != 2} { return 0 }
   set span [eco_pin_span $net]
   set length [eco_guide_length $net]
   return [expr {$length > 2.0 * $span && $length > $span + 100.0}]
