@@ -166,8 +166,44 @@ proc eco_pin_span {net} {
 # more pins is left alone, since its tree can be longer than twice the span,
 # and boxing 223 such nets beside the clock nets slowed run P16j's detailed
 # routing to 4,301 violations after five passes.
+#
+# A net whose pins' box reaches over an SRAM goes round it, and its box
+# would send the detailed router straight across the macro: three such nets
+# of P16j's first round were routed on met2 over u_chan_bank1 and ended as
+# shorts with its obstructions. Such a net keeps its guides.
+proc eco_macro_boxes {} {
+  if {![info exists ::eco_macro_box_list]} {
+    set ::eco_macro_box_list {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      set b [$inst getBBox]
+      lappend ::eco_macro_box_list [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+    }
+  }
+  return $::eco_macro_box_list
+}
+
+proc eco_pins_over_macro {net} {
+  set box {}
+  foreach term [concat [$net getITerms] [$net getBTerms]] {
+    set b [$term getBBox]
+    if {$box eq {}} {
+      set box [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+    } else {
+      set box [list [expr {min([lindex $box 0], [$b xMin])}] [expr {min([lindex $box 1], [$b yMin])}] \
+                    [expr {max([lindex $box 2], [$b xMax])}] [expr {max([lindex $box 3], [$b yMax])}]]
+    }
+  }
+  if {$box eq {}} { return 0 }
+  foreach macro [eco_macro_boxes] {
+    if {[eco_boxes_touch $box $macro]} { return 1 }
+  }
+  return 0
+}
+
 proc eco_guides_detoured {net} {
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] != 2} { return 0 }
+  if {[eco_pins_over_macro $net]} { return 0 }
   set span [eco_pin_span $net]
   set length [eco_guide_length $net]
   return [expr {$length > 2.0 * $span && $length > $span + 100.0}]
