@@ -334,8 +334,10 @@ route there freely.
 4.2 Pins
 --------
 
-The pins are placed in the groups listed below (run P13e). Positions run along
-the edge from the die's southwest corner.
+The pins are placed in the groups listed below (run P16, whose ports the
+ECO of run P16j leaves in place). Positions run along the edge from the die's
+southwest corner. The pin placer chooses each port's position inside its
+group's region, so the positions are those of this layout.
 
 .. list-table::
    :header-rows: 1
@@ -350,23 +352,23 @@ the edge from the die's southwest corner.
      - ``chest_*``
      - 43
      - met3
-     - y 872.1 to 1,035.3
+     - y 343.1 to 1,029.9
    * - south
      - ``bw_*``
      - 48
      - met2
-     - x 1,106.1 to 1,872.4
+     - x 1,139.2 to 1,872.4
    * - south
-     - ``axi_rst_n``, ``test_mode``, ``core_rst_n``, ``axi_clk``,
-       ``core_clk``
+     - ``core_rst_n``, ``core_clk``, ``test_mode``, ``axi_clk``,
+       ``axi_rst_n``
      - 5
      - met2
-     - x 1,893.6 to 1,897.3
+     - x 1,893.6 to 1,952.5
    * - south
      - ``s_axi_*``
      - 106
      - met2
-     - x 1,972.7 to 2,069.3
+     - x 1,972.7 to 2,726.2
    * - east
      - ``band_*``, south of the keep-out
      - 83
@@ -376,12 +378,12 @@ the edge from the die's southwest corner.
      - ``scan_out[7:0]``
      - 8
      - met2
-     - x 112.5 to 118.9
+     - x 82.1 to 88.6
    * - north
      - ``scan_en``
      - 1
      - met2
-     - x 1,091.4
+     - x 2,583.6
    * - north
      - ``scan_in[7:0]``, west of the keep-out
      - 8
@@ -389,7 +391,7 @@ the edge from the die's southwest corner.
      - x 2,761.2 to 2,767.6
 
 The edge, layer and position of every port are in ``doc/pin_order.csv``,
-written by ``scripts/pin_order.py`` from run P13e's final database.
+written by ``scripts/pin_order.py`` from run P16's final database.
 ``make pin-order`` writes it again from the database named by
 ``PIN_ORDER_VARIANT`` and fails if any line below the header differs from the
 committed file, and ``make pin-order-update`` renews the file.

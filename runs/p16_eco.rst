@@ -283,3 +283,42 @@ seen when the buffer is chosen, and hold is repaired on arrivals that routing
 then changes. Timing the changed nets from their incremental global route
 before the repairs, and a repair round with box guides for the few nets that
 a round changes, are the next steps.
+
+9 Rounds on their own extraction: P16j
+======================================
+
+The base was rebuilt first, since the databases of the earlier runs were no
+longer on the machine: ``make finish FLOW_VARIANT=p16`` with the flow of
+commit ``1d340c0`` (unchanged since), 8 threads through global routing and
+12 for detailed routing. Every figure that the flow reports came out as in
+P16: 101,106 cells after synthesis, setup -0.483 ns and hold +0.144 ns after
+the global route's repair, -1.41 ns at the final report. The rebuild took
+2.5 hours.
+
+The ECO now runs in rounds, each in a session of its own (Pamba-SMG
+Specification, section 10.3). The first round extracts the base itself with
+the rules that sign-off reads, so no sign-off run is needed before it. Its
+starting figures on that extraction, setup -1.855 ns at ss and hold +0.085
+ns, equal P16's sign-off figures (-1.8554 ns), so the extraction stands in
+for sign-off's. Run P16j is two rounds on P16 (``make eco ECO_BASE=p16
+FLOW_VARIANT=p16j ECO_SPEF_DIR=extract ECO_ROUNDS=2``, 12 threads).
+
+Step 0 now moves only the loads of a delay cell whose branches hold a late
+port register (design review row C20). On P16 it moved ``clock_split422``
+alone off ``clock_delay167``, 277 registers with the 25 late port
+registers, from +0.436..+0.706 ns to about +0.002..+0.272 ns, and the
+sequencer's entry registers below ``clock_split370`` kept the cell's 0.435
+ns. Step 1 then found no port register outside the window (worst 0.282 ns),
+and step 2 split 17 of the 19 slow leaves.
+
+9.1 First round
+---------------
+
+The first attempt gave box guides to every changed net whose guides were
+over twice its pins' half perimeter: 223 nets besides 79 clock nets. Most
+were nets of several pins, whose trees are longer than that by nature, and
+the detailed router fell only from 9,571 to 4,051 violations in six passes,
+the pattern of P16e. It was stopped, and the rule was kept to two-pin nets
+(commit ``8cbcdcc``). The second attempt read the first attempt's
+extraction of the same database.
+
