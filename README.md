@@ -11,19 +11,24 @@ Revision B1 is a metal-only respin of it made with spare cells.
 
 ![Routed layout of run P16i](runs/p16i_routed.png)
 
-**Status: not signed off.** The best layout is run P16i, the second round of
-the routed ECO on run P16 (the base rebuilt from the frozen RTL on the fixed
-outline, flow of commit `1d340c0`), made with the ECO of commit `fae1716`
-(record `runs/p16_eco.rst`). Its full sign-off run (`signoff run
-signoff/smg.toml -D variant=p16i`, build/signoff/p16i) passed the clocks
-check for the first time (port-register window and clock-pin slew), with
-antenna, routing, ir, equiv, rtl, gatesim, mutants and hold at every corner
-in both modes. It is open on setup (-2.16 ns at ss on 35 endpoints) and on
-13 slew and 3 capacitance misses at ss, both on a net that the ECO buffered
-and its congested incremental route then detoured, and on the SRAM dout1
-capacitance. DRC and LVS pass. The run ended SIGNOFF FAIL (26 passed; clocks
-failed only on its stale pending row, now removed, and record on the setup
-figure against P16's).
+**Status: not signed off.** The best signed layout is still run P16i, the
+second round of the routed ECO on run P16 (the base rebuilt from the frozen
+RTL on the fixed outline, flow of commit `1d340c0`), made with the ECO of
+commit `fae1716` (record `runs/p16_eco.rst`). Its full sign-off run
+(`signoff run signoff/smg.toml -D variant=p16i`) passed the clocks check
+(port-register window and clock-pin slew), antenna, routing, ir, equiv, rtl,
+gatesim, mutants, DRC, LVS and hold at every corner in both modes. It is
+open on setup (-2.16 ns at ss on 35 endpoints), on 13 slew and 3 capacitance
+misses at ss on a net that the ECO buffered and its congested incremental
+route then detoured, and on the SRAM dout1 capacitance. It ended SIGNOFF
+FAIL (26 passed).
+
+The ECO now runs in rounds, each in a session of its own on the previous
+round's routed layout and its own extraction with sign-off's rules
+(Specification, section 10.3), and `make signoff` runs two of them. Run
+P16j is that ECO on the rebuilt P16 (same figures as P16 at every flow
+stage); its record is section 9 of `runs/p16_eco.rst`, and its figures
+below are the ECO's own until its sign-off run is listed.
 
 Release 1.0 (section below) is the clean-checkout `make signoff` of commit
 `1b2b885`, which rebuilds the base without the ECO; its verdict is given
@@ -91,9 +96,11 @@ Closed:
 - Hand-off views per revision (`make handoff`).
 - CI (`.ci/run`): lock, design, bench, coverage and mutants, the flow through
   global placement, the floorplan and scan check and `signoff run --early`.
-  CI passed on commit `001e258` in 16.1 minutes (a clean clone, empty
-  HOME, beside other runs on the 15 cores) and on `19aa0fe` in 16.8 minutes
-  on 8 cores; the aim is 20, the limit 180.
+  CI passed on commit `8cbcdcc` in 17.7 minutes (a clean clone, empty
+  HOME, beside an ECO run of 12 threads on the 15 cores), and earlier on
+  `001e258` in 16.1 minutes; the aim is 20, the limit 180.
+- The pin order (`doc/pin_order.csv`), written from run P16's database,
+  which `make pin-order` matches.
 
 Open (each in `signoff/pending` or below, with its figure):
 - Setup on P16i: -2.16 ns at ss on 35 endpoints, on the paths from the
@@ -109,8 +116,6 @@ Open (each in `signoff/pending` or below, with its figure):
 - One flop 128.0 um from a spare cluster (limit 120 um).
 - SRAM pin drivers: 126 of 344 beyond 15 um (up to 31.8 um), while the pins
   meet their slew.
-- Pin order: the pin placer positions each port inside its side's region,
-  so P16's ports differ from the committed pin order of P13e (289 of 303).
 - B1 on the ECO's layouts is not made. On P16 with its antenna loads the B1
   bench passed on the B1 RTL, and its gate-level runs on that netlist were
   stopped unfinished to spare memory, so they are not run. The arbitration
@@ -119,8 +124,9 @@ Open (each in `signoff/pending` or below, with its figure):
   clock report) and the hand-off views were not run on P16h or P16i; their
   last figures are P16's (`runs/p16_rebuild.rst`, section 5.3) and the
   release run's.
-- The ECO is not part of `make signoff`: it runs on a base's sign-off
-  parasitics with `make eco`, so release 1.0 judges the base without it.
+- `make signoff` now runs the ECO's two rounds on the flow's layout and
+  judges that variant, but no clean-checkout run of it has been made since
+  release 1.0, which judged the base without the ECO.
 - Surviving mutants (three, one in control logic), each argued equivalent
   in the bench record; the multiplier's carry-save form is compared by
   simulation only; the four-state run applies both resets together from
