@@ -64,6 +64,8 @@ ECO_BASE_ODB ?= 6_final.odb
 # routed database as ECO_INPUT_ODB
 ECO_ROUND_START ?= 1
 ECO_INPUT_ODB ?=
+# the earlier round's detailed-routing report, whose nets are routed again
+ECO_DRC_REPORT ?=
 
 .PHONY: eco
 
@@ -80,15 +82,15 @@ eco: kit
 	mkdir -p $(FLOW_RESULTS)
 	cd $(ECO_BASE_RESULTS) && cp -p 1_2_yosys.v 1_synth.odb 1_synth.sdc 3_place.odb 3_place.sdc spare_map.csv $(FLOW_RESULTS)/
 	rm -f $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/eco_round*.odb
-	input=$(ECO_INPUT_ODB); spefs=$(if $(filter 1,$(ECO_ROUND_START)),$(ECO_SPEF_DIR),extract); \
+	input=$(ECO_INPUT_ODB); spefs=$(if $(filter 1,$(ECO_ROUND_START)),$(ECO_SPEF_DIR),extract); drc=$(ECO_DRC_REPORT); \
 	for round in $$(seq $(ECO_ROUND_START) $(ECO_ROUNDS)); do \
 	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl \
 	    RUN_LOG_NAME_STEM=$$(if [ $$round -eq 1 ]; then echo 6_0_eco; else echo 6_0_eco_round$$round; fi) \
 	    ECO_BASE_RESULTS=$(ECO_BASE_RESULTS) ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_INPUT_ODB=$$input \
 	    ECO_SPEF_DIR=$$spefs ECO_PORT_SKEW=$(ECO_PORT_SKEW) ECO_CLOCK_PINS=$(ECO_CLOCK_PINS) ECO_DESIGN_ESTIMATE=$(ECO_DESIGN_ESTIMATE) \
-	    ECO_ROUND=$$round ECO_ROUNDS=$(ECO_ROUNDS) || exit 1; \
+	    ECO_ROUND=$$round ECO_ROUNDS=$(ECO_ROUNDS) ECO_DRC_REPORT=$$drc || exit 1; \
 	  test -f $(FLOW_RESULTS)/6_1_fill.odb && break; \
-	  input=$(FLOW_RESULTS)/eco_round$$round.odb; spefs=extract; \
+	  input=$(FLOW_RESULTS)/eco_round$$round.odb; spefs=extract; drc=; \
 	done
 	test -f $(FLOW_RESULTS)/6_1_fill.odb
 	$(ORFS) do-6_report do-gds

@@ -355,6 +355,27 @@ proc eco_antenna_passes {} {
   return $nets
 }
 snapshot
+
+# Nets in the previous round's detailed-routing violations are routed again
+# whole. Their wires stay otherwise, and the router's repair works in tiles
+# too small to take such a net round a macro: run P16j's second round kept
+# the first round's five met2 shorts across u_chan_bank1 through all 64
+# passes. ECO_DRC_REPORT names another variant's report for a round that
+# continues it.
+set drc_report [expr {[info exists ::env(ECO_DRC_REPORT)] && $::env(ECO_DRC_REPORT) ne ""
+  ? $::env(ECO_DRC_REPORT) : ($round > 1 ? "$reports/eco_route_drc.rpt" : "")}]
+set drc_nets {}
+if {$drc_report ne ""} {
+  if {![file isfile $drc_report]} { utl::error FLW 967 "missing detailed-routing report $drc_report" }
+  set stream [open $drc_report]
+  foreach line [split [read $stream] \n] {
+    foreach {- name} [regexp -all -inline {net:(\S+)} $line] { lappend drc_nets $name }
+  }
+  close $stream
+  set drc_nets [lsort -unique $drc_nets]
+  utl::report "Nets in the violations of [file tail $drc_report]: [llength $drc_nets] [lrange $drc_nets 0 9]"
+}
+
 # The global router reads the database's guides when it is first asked for
 # a route. Asked first inside a repair, after an edit, it finds the edited
 # net's guides short of its new pins and stops the repair (RSZ-0074, seen on
@@ -516,7 +537,8 @@ set changed_nets {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
   set name [$net getName]
-  if {[dict exists $::before_net $name] && [dict get $::before_net $name] eq [net_key $net]} continue
+  if {[dict exists $::before_net $name] && [dict get $::before_net $name] eq [net_key $net]
+      && $name ni $drc_nets} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   lappend changed_nets $name
