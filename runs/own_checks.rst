@@ -106,6 +106,11 @@ trial on the P4 placement.
      - a copy of the script that looks for another parasitics source in
        ``repair_timing``'s body
      - FLW-0965, exit 2
+   * - ``flow/scripts/eco.tcl``, routing report stop (FLW-0967)
+     - a later round on a small block given a routing report that does not
+       exist
+     - FLW-0967 "missing detailed-routing report", exit 2; given a report
+       that names two nets, the round routed both again
    * - ``tests/test_model.py``
      - a GRAM_SAT flag model in which the clear wins over a set in the same
        cycle, and a hold that ignores the update kind
