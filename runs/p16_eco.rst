@@ -322,3 +322,54 @@ the pattern of P16e. It was stopped, and the rule was kept to two-pin nets
 (commit ``8cbcdcc``). The second attempt read the first attempt's
 extraction of the same database.
 
+The first round then made 43 cells and resized or moved 152: repair_design
+resized 138 and buffered 18 nets, two SRAM read-data pins got their buffer
+(``u_resp_mem`` and ``u_weight_mem0``), and the setup and hold repairs
+resized 19, split one net and added 3 hold buffers. On its parasitics
+(extracted, the changed nets estimated) setup ended at +0.059 ns and hold
+at +0.052 ns. It routed 519 nets again, 79 clock nets, 3 nets whose guides
+missed a pin and 15 detoured two-pin nets on box guides. The detailed
+router went from 9,571 violations to 12 after 40 passes and stopped with 5,
+all shorts on met2 across ``u_chan_bank1``'s obstructions by three
+combiner nets (``u_engine.u_combiner/_1310_``, ``net10014`` and
+``net9199``). Each is a two-pin net that the global route had taken round
+the macro and that the detour rule had given its pins' box, which spans the
+macro; the router took the straight way. Such nets now keep their guides
+(commit ``371cb91``), and 13 nets over the antenna ratio were left to the
+last round.
+
+9.2 Second round
+----------------
+
+On its own extraction the first round's layout had setup at -5.508 ns at ss
+(TNS -52.6 ns) and 76 slew, capacitance or fanout violators, where the edits
+had predicted +0.059 ns:
+
+.. code-block:: text
+
+   u_sequencer/scramble_q[1]$_DFFE_PP_/D   required 15.58  arrival 21.08  slack -5.51
+   u_sequencer/entry_q[15]$_DFFE_PP_/D     required 13.89  arrival 16.63  slack -2.74
+   u_regs/_3155_/Y    max slew 1.49  slew 4.65 (VIOLATED), with ANTENNA_5464 on the net
+
+The worst nets run from the register file's tables into the sequencer, the
+congested region of P16 and P16h, where the changed nets were routed after
+every other net in the incremental route and took the long way. This is what
+the rounds are for: the second round measured these nets with their wire,
+buffered 5 detoured drivers and sized up 4, split 8 slow leaves, and on its
+estimates ended at +0.065 ns setup and +0.099 ns hold, with 24 cells added
+and 86 nets to route again. Its detailed routing went from 1,765 violations
+to 5 in 64 passes, and the 5 were the first round's shorts again: those nets
+were not among the changed ones, so their wires stayed, and the router's
+repair, which works in tiles, moved them along the macro without taking
+them round it. The run was stopped in its first antenna pass (15 nets),
+before it wrote a layout.
+
+A round now routes the nets of the previous round's routing violations again
+whole (commit ``8958afc``). Run P16k is the second round again, on P16j's
+first-round database and with that round's routing report, whose five
+entries were copied before the second round wrote over the file (``make eco
+ECO_BASE=p16 FLOW_VARIANT=p16k ECO_ROUND_START=2 ECO_ROUNDS=2
+ECO_INPUT_ODB=.../p16j/eco_round1.odb ECO_DRC_REPORT=...``). Its first round
+is therefore that of commit ``8cbcdcc``. The ECO of the current commit would
+not give those three nets box guides, so its first round differs, and it has
+not been run.
