@@ -177,8 +177,8 @@ Icarus Verilog, SymbiYosys with Z3 and ABC, KLayout's Python module
 | `make kit` | the run-time SRAM views that the flow reads |
 | `make place`, `make place-global` | synthesis, floorplan and placement (or global placement alone) under `build/flow` |
 | `make cts`, `make route`, `make finish` | the clock tree, routing, and fill with GDS |
-| `make signoff` | the flow to GDS (unless the variant has its final database), `signoff run` and every own script |
-| `make eco ECO_BASE=V FLOW_VARIANT=E` | the timing and electrical ECO on variant V's routed database with the parasitics of V's sign-off run (`ECO_SPEF_DIR`), written as variant E to GDS |
+| `make signoff` | the flow to GDS (unless the variant has its final database), the ECO's two rounds as variant `V_eco`, `signoff run` on it, B1 on it and every own script |
+| `make eco ECO_BASE=V FLOW_VARIANT=E ECO_SPEF_DIR=extract ECO_ROUNDS=N` | the timing and electrical ECO in N rounds on variant V's routed database, the first on V's own extraction (or on a sign-off run's parasitics named by `ECO_SPEF_DIR`), written as variant E to GDS; `ECO_ROUND_START`, `ECO_INPUT_ODB` and `ECO_DRC_REPORT` continue another variant's ECO at a later round |
 | `make b1-sources`, `make b1-synth` | B1's RTL and bench (patched copies under `build/b1/src`) and its synthesis |
 | `make b1 B1_BASE=V` | revision B1 on variant V's routed database with spare cells, as variant `V_b1` |
 | `make b1-layers` | the layer comparison of the base and B1 GDS (fails if a layer below mcon differs) |
@@ -194,7 +194,11 @@ sign-off by `signoff run signoff/smg.toml -D variant=p16 --out
 build/signoff/p16`, and the ECO P16h on it by `make eco ECO_BASE=p16
 FLOW_VARIANT=p16h ECO_SPEF_DIR=$PWD/build/signoff/p16/parasitics`. A second
 round takes the first round's sign-off parasitics: `make eco ECO_BASE=p16h
-FLOW_VARIANT=p16i ECO_SPEF_DIR=$PWD/build/signoff/p16h/parasitics`. B1 on a
+FLOW_VARIANT=p16i ECO_SPEF_DIR=$PWD/build/signoff/p16h/parasitics`; both
+were made with the ECO of commit `fae1716`. Run P16j is `make eco
+ECO_BASE=p16 FLOW_VARIANT=p16j ECO_SPEF_DIR=extract ECO_ROUNDS=2` at commit
+`8cbcdcc` (stopped in its second round), and P16k the second round again on
+P16j's first-round database (`runs/p16_eco.rst`, section 9). B1 on a
 variant V is `make b1 B1_BASE=V`. Run P13e is rebuilt from a checkout of
 commit `6f1d0dc` (record `runs/p13_first_full_pass.rst`).
 `scripts/ir_sources.py` writes the IR feed points of `signoff/smg.toml` from a
