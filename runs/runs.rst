@@ -318,3 +318,16 @@ utilization.
      - 0 (router)
      - 46% outline
      - :doc:`p16_eco`
+   * - P16j
+     - rebuilt P16, then the ECO in two rounds on its own extraction (first
+       round: partial step 0, SRAM output buffers, two-pin detour boxes)
+     - first round routed with 5 shorts over ``u_chan_bank1``; second round
+       stopped in its antenna pass on the same shorts
+     - P16's + 43 (first round)
+     - -5.51 (first round's layout on the second round's extraction, ss)
+     - -52.6 (same)
+     - +0.111 (same)
+     - congested (GRT-0115)
+     - 5 (router, shorts)
+     - 46% outline
+     - :doc:`p16_eco`
