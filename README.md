@@ -83,6 +83,14 @@ Closed:
   P16i by the ECO's leaf splits of two rounds; sign-off's clocks check
   passes on P16i.
 - The die area and the antenna rule.
+- The ECO in rounds (Specification, section 10.3): each round after the
+  first repairs the previous round's layout on its own extraction with
+  sign-off's rules, whose figures on P16 (setup -1.855 ns) equal sign-off's
+  (-1.8554 ns). Step 0 now moves only the delay cell's loads whose branches
+  hold late port registers, so the sequencer's entry registers keep their
+  delay (design review C20), and the port-register window held at 0.28 ns
+  on the ECO's extraction of P16j's first round. Review rows C27 to C32
+  (C31 open).
 - The ECO's routing: the detailed router's stops on P15e and P16g came from
   a barred probe cell that the ECO's repairs had placed (`probec_p_8`, its
   output on met5); the ECO now bars the platform's cells and stops on any it
@@ -109,10 +117,17 @@ Open (each in `signoff/pending` or below, with its figure):
   hold buffers of about 1.1 ns sit on the same path; the ECO times the nets
   it changes without their wire (design review rows C21 and C22). Attempts:
   the flow alone (P15, P16), one ECO round (P13e met; P16h -3.73 ns), a
-  second round on the first round's parasitics (P16i).
+  second round on the first round's parasitics (P16i), and the ECO in rounds
+  on its own extraction (P16j: its first round predicted +0.059 ns, and its
+  routed layout measured -5.51 ns on the second round's extraction, the same
+  tables-to-sequencer nets detoured again; the second round repaired that to
+  +0.065 ns on estimates but kept five routing shorts over `u_chan_bank1` and
+  was stopped; P16k, the second round again with those nets routed whole,
+  was still in its detailed routing when this was written).
 - Electrical on P16i: 13 slew and 3 capacitance misses at ss on the same
-  net, and the SRAM dout1 capacitance at every corner, which the ECO does
-  not buffer.
+  net, and the SRAM dout1 capacitance at every corner. The ECO now buffers
+  SRAM read-data pins over their limit (two on P16); no sign-off run has
+  judged a layout with them yet.
 - One flop 128.0 um from a spare cluster (limit 120 um).
 - SRAM pin drivers: 126 of 344 beyond 15 um (up to 31.8 um), while the pins
   meet their slew.
