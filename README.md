@@ -88,8 +88,9 @@ Closed:
   sign-off's rules, whose figures on P16 (setup -1.855 ns) equal sign-off's
   (-1.8554 ns). Step 0 now moves only the delay cell's loads whose branches
   hold late port registers, so the sequencer's entry registers keep their
-  delay (design review C20), and the port-register window held at 0.28 ns
-  on the ECO's extraction of P16j's first round. Review rows C27 to C32
+  delay (design review C20); on the extraction of P16j's first routed round
+  every port register lay within 0.31 ns of its clock's mean (sign-off's
+  window is 0.5 ns). Review rows C27 to C32
   (C31 open).
 - The ECO's routing: the detailed router's stops on P15e and P16g came from
   a barred probe cell that the ECO's repairs had placed (`probec_p_8`, its
