@@ -27,8 +27,12 @@ The ECO now runs in rounds, each in a session of its own on the previous
 round's routed layout and its own extraction with sign-off's rules
 (Specification, section 10.3), and `make signoff` runs two of them. Run
 P16j is that ECO on the rebuilt P16 (same figures as P16 at every flow
-stage); its record is section 9 of `runs/p16_eco.rst`, and its figures
-below are the ECO's own until its sign-off run is listed.
+stage). It has no final layout: its first round's routing left five shorts
+over an SRAM, which its second round kept, and it was stopped. Run P16k,
+that second round again with the shorts' nets routed whole, was still in
+detailed routing at the commit that last changed this paragraph, so none of
+the rounds has a sign-off figure yet. Both are recorded in section 9 of
+`runs/p16_eco.rst`; the figures of the targets table below are P16i's.
 
 Release 1.0 (section below) is the clean-checkout `make signoff` of commit
 `1b2b885`, which rebuilds the base without the ECO; its verdict is given
