@@ -373,3 +373,18 @@ ECO_INPUT_ODB=.../p16j/eco_round1.odb ECO_DRC_REPORT=...``). Its first round
 is therefore that of commit ``8cbcdcc``. The ECO of the current commit would
 not give those three nets box guides, so its first round differs, and it has
 not been run.
+
+9.3 P16k
+--------
+
+P16k's second round started from the same figures as P16j's (setup
+-5.508 ns, 76 violators), took the three combiner nets with its 86 changed
+nets (89 in all), and again reached +0.065 ns setup and +0.099 ns hold on its
+estimates. On its extraction of the first round's routed layout every port
+register lay within 0.310 ns of its clock's mean, and step 2 split 8 of the
+10 leaves over 0.2 ns. Its detailed routing fell from 1,975 violations to 80
+after nine passes, with each pass held up for several minutes by one worker
+on one thread, and it had not finished when this record was last written.
+It therefore has no layout and no sign-off figure, and setup and the
+electrical limits stay open with P16i's figures (signoff/pending).
+
