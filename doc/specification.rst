@@ -1418,10 +1418,14 @@ and stops early when a round starts with no violation.
 
 A repair sizes a new net by its estimate, so a net that routing takes the
 long way is over its limits until the next round sees it. Two rules shorten
-that loop. A changed net whose global route is more than twice its pins'
-half perimeter, and 100 um longer, is routed inside its pins' box instead.
+that loop. A changed two-pin net whose global route is more than twice its
+pins' half perimeter, and 100 um longer, is routed inside its pins' box
+instead, unless that box reaches over an SRAM, round which the net must go.
 An SRAM read-data pin over its 27.6 fF limit gets a ``buf_4`` just outside
-the macro that takes every load of the pin's net.
+the macro that takes every load of the pin's net. The nets named in the
+previous round's detailed-routing violations are routed again whole, since
+the router's own repair works in tiles and can't take a long net round a
+macro. Antennas are repaired in the last round only.
 
 11 Spare cells and the B1 respin
 ================================
