@@ -109,9 +109,10 @@ Closed:
 - Hand-off views per revision (`make handoff`).
 - CI (`.ci/run`): lock, design, bench, coverage and mutants, the flow through
   global placement, the floorplan and scan check and `signoff run --early`.
-  CI passed on commit `8cbcdcc` in 17.7 minutes (a clean clone, empty
-  HOME, beside an ECO run of 12 threads on the 15 cores), and earlier on
-  `001e258` in 16.1 minutes; the aim is 20, the limit 180.
+  CI passed on commit `8ce68f6` in 21.1 minutes and on `8cbcdcc` in 17.7
+  minutes (clean clones, empty HOME, each beside an ECO run of 12 threads on
+  the 15 cores); later commits change documents and records only. The aim
+  is 20 minutes, the limit 180.
 - The pin order (`doc/pin_order.csv`), written from run P16's database,
   which `make pin-order` matches.
 
