@@ -383,8 +383,16 @@ nets (89 in all), and again reached +0.065 ns setup and +0.099 ns hold on its
 estimates. On its extraction of the first round's routed layout every port
 register lay within 0.310 ns of its clock's mean, and step 2 split 8 of the
 10 leaves over 0.2 ns. Its detailed routing fell from 1,975 violations to 80
-after nine passes, with each pass held up for several minutes by one worker
-on one thread, and it had not finished when this record was last written.
-It therefore has no layout and no sign-off figure, and setup and the
-electrical limits stay open with P16i's figures (signoff/pending).
+after nine passes, each held up for several minutes by one worker on one
+thread, and ended after 64 passes with one net left: ``net9199``, routed
+whole with the changed nets, again crosses ``u_chan_bank1`` on met2, because
+the full global route, which ends congested, sent its guides over the macro
+(the other two combiner nets went round it). The antenna passes (15 nets,
+then 2) left 2 nets over the ratio and the same short. The flow's final
+report on P16k gives setup +0.21 ns, TNS 0, and no slew, capacitance or
+fanout violator; the whole ECO run took 4.3 hours on 12 threads, of which
+3.8 in detailed routing.
+
+.. image:: p16k_routed.png
+   :width: 100%
 
