@@ -390,8 +390,8 @@ the full global route, which ends congested, sent its guides over the macro
 (the other two combiner nets went round it). The antenna passes (15 nets,
 then 2) left 2 nets over the ratio and the same short. The flow's final
 report on P16k gives setup +0.21 ns, TNS 0, and no slew, capacitance or
-fanout violator; the whole ECO run took 4.3 hours on 12 threads, of which
-3.8 in detailed routing.
+fanout violator. On 12 threads P16j's first round took 50 minutes and
+P16k's second round 1.8 hours, most of both in detailed routing.
 
 .. image:: p16k_routed.png
    :width: 100%
