@@ -9,30 +9,27 @@ lag-1 blocks, 392 entries) to the joint detector. It is one flat block, `smg`
 (top module `smg_top`), on sky130hd at 85 MHz with eight SRAM macros.
 Revision B1 is a metal-only respin of it made with spare cells.
 
-![Routed layout of run P16i](runs/p16i_routed.png)
+![Routed layout of run P16k](runs/p16k_routed.png)
 
-**Status: not signed off.** The best signed layout is still run P16i, the
-second round of the routed ECO on run P16 (the base rebuilt from the frozen
-RTL on the fixed outline, flow of commit `1d340c0`), made with the ECO of
-commit `fae1716` (record `runs/p16_eco.rst`). Its full sign-off run
-(`signoff run signoff/smg.toml -D variant=p16i`) passed the clocks check
-(port-register window and clock-pin slew), antenna, routing, ir, equiv, rtl,
-gatesim, mutants, DRC, LVS and hold at every corner in both modes. It is
-open on setup (-2.16 ns at ss on 35 endpoints), on 13 slew and 3 capacitance
-misses at ss on a net that the ECO buffered and its congested incremental
-route then detoured, and on the SRAM dout1 capacitance. It ended SIGNOFF
-FAIL (26 passed).
+**Status: not signed off.** The newest layout is run P16k: the routed ECO
+in rounds (Specification, section 10.3) on run P16, the base rebuilt from
+the frozen RTL on the fixed outline with the flow of commit `1d340c0`. Its
+first round is P16j's (ECO of commit `8cbcdcc`), its second that of commit
+`8958afc` (record `runs/p16_eco.rst`, section 9). A sign-off run of its
+timing and layout checks (`signoff run signoff/smg.toml -D variant=p16k
+--only slack,clocks,electrical,antenna,drc`, build/signoff/p16k) met setup
+(+0.058 ns at ss) and hold at every corner in both modes for the first time
+since P13e, and passed the clocks check. It is open on one slew miss (an
+SRAM address pin at 0.04003 ns against 0.04) and one capacitance miss
+(0.12 fF over) at ss, and on two antenna nets; the router also left one met2
+short over `u_chan_bank1`. Its other checks (LVS, equivalence, rtl, IR,
+gate-level runs) have not been run on it, nor B1, the own checks or the
+hand-off.
 
-The ECO now runs in rounds, each in a session of its own on the previous
-round's routed layout and its own extraction with sign-off's rules
-(Specification, section 10.3), and `make signoff` runs two of them. Run
-P16j is that ECO on the rebuilt P16 (same figures as P16 at every flow
-stage). It has no final layout: its first round's routing left five shorts
-over an SRAM, which its second round kept, and it was stopped. Run P16k,
-that second round again with the shorts' nets routed whole, was still in
-detailed routing at the commit that last changed this paragraph, so none of
-the rounds has a sign-off figure yet. Both are recorded in section 9 of
-`runs/p16_eco.rst`; the figures of the targets table below are P16i's.
+Run P16i, the earlier ECO's second round, remains the best layout with a full
+sign-off run: DRC, LVS, antenna, clocks and every function check pass, and
+it is open on setup (-2.16 ns at ss) and on 13 slew and 3 capacitance misses
+at ss and the SRAM dout1 pins (SIGNOFF FAIL, 26 passed).
 
 Release 1.0 (section below) is the clean-checkout `make signoff` of commit
 `1b2b885`, which rebuilds the base without the ECO; its verdict is given
@@ -44,26 +41,28 @@ applies to a copy.
 
 ## Targets and results
 
-The figures come from the sign-off runs of P16i (second ECO round), P16h
-(first round) and P16 (their base), unless a figure names another run.
+The figures come from the sign-off runs of P16k (the ECO in rounds, checks
+slack, clocks, electrical, antenna and drc only), P16i (the earlier ECO's
+second round, a full run) and P16 (their base), unless a figure names
+another run.
 
-| Target | Specification | P16i | P16h | P16 |
+| Target | Specification | P16k | P16i | P16 |
 |---|---|---|---|---|
-| Full update | at most 5,150 cycles (2 lanes) | 4,562 cycles (bench test=workload) | same RTL | same RTL |
-| Single-beam update | at most 660 cycles | 611 cycles (bench test=workload) | same RTL | same RTL |
+| Full update | at most 5,150 cycles (2 lanes) | same RTL | 4,562 cycles (bench test=workload) | same RTL |
+| Single-beam update | at most 660 cycles | same RTL | 611 cycles (bench test=workload) | same RTL |
 | Cells | planned 100,000, ceiling 200,000 | 101,106 after synthesis | the same | the same |
 | Die | at most 6,480,000 um2, width over height 1.35 to 1.45 | 3,007.785 x 2,154.175 um, 6,479,295 um2, 1.396 | the same | the same |
-| Setup, ss, OCV 5% | slack >= 0 | -2.16 ns (35 endpoints) | -3.73 ns (21) | -1.86 ns (21) |
-| Hold, ss, tt and ff | slack >= 0 | met in both modes | met | met |
+| Setup, ss, OCV 5% | slack >= 0 | +0.058 ns (`u_sequencer/entry_q[88]`) | -2.16 ns (35 endpoints) | -1.86 ns (21) |
+| Hold, ss, tt and ff | slack >= 0 | +0.443 / +0.190 / +0.101 ns, both modes | met | met |
 | Port registers' clock arrival | within 0.5 ns of the clock's mean | met | met | 0.71 ns at ss |
-| Clock-pin slew | 150 ps at tt | met | 150.34 ps on 2 pins | 209 ps on 48 pins |
-| Other slew and capacitance | Liberty limits | 13 slew, 3 capacitance at ss; SRAM dout1 at tt and ff | 61 and 6 at ss | 898 and 84 at ss |
-| SRAM address and mask pin slew | 0.04 ns (macro Liberty) | met | met | met |
-| rtl check | RTL equal to the final netlist | passed | passed | passed |
-| Static IR drop | 3% per rail, fed at the met5 strap ends | passed | passed | 0.99% |
-| DRC, LVS, antennas | clean | clean | clean | clean |
+| Clock-pin slew | 150 ps at tt | met | met | 209 ps on 48 pins |
+| Other slew and capacitance | Liberty limits | 1 slew (SRAM `addr1[5]`, 0.04003 ns against 0.04) and 1 capacitance (29.43 fF against 29.31) at ss; met at tt and ff | 13 slew, 3 capacitance at ss; SRAM dout1 at tt and ff | 898 and 84 at ss |
+| SRAM address and mask pin slew | 0.04 ns (macro Liberty) | 0.04003 ns on one pin at ss | met | met |
+| rtl check | RTL equal to the final netlist | not run | passed | passed |
+| Static IR drop | 3% per rail, fed at the met5 strap ends | not run | passed | 0.99% |
+| DRC, LVS, antennas | clean | antenna: 2 nets over the ratio; DRC in the run below; LVS not run; the router left one met2 short over `u_chan_bank1` | clean | clean |
 | Spare cells | at least 2%, no flop over 120 um from a cluster | as P16 | as P16 | 2.10%, 128.0 um (one flop; own layout report) |
-| Power | reported | 175.3 mW | 175.3 mW | 175.3 mW |
+| Power | reported | not run | 175.3 mW | 175.3 mW |
 
 ## What is closed and what is open
 
@@ -117,34 +116,32 @@ Closed:
   which `make pin-order` matches.
 
 Open (each in `signoff/pending` or below, with its figure):
-- Setup on P16i: -2.16 ns at ss on 35 endpoints, on the paths from the
-  register file's table into the sequencer. An ECO buffer there drives a net
-  that the congested incremental route detoured to 308 fF, and three ECO
-  hold buffers of about 1.1 ns sit on the same path; the ECO times the nets
-  it changes without their wire (design review rows C21 and C22). Attempts:
-  the flow alone (P15, P16), one ECO round (P13e met; P16h -3.73 ns), a
-  second round on the first round's parasitics (P16i), and the ECO in rounds
-  on its own extraction (P16j: its first round predicted +0.059 ns, and its
-  routed layout measured -5.51 ns on the second round's extraction, the same
-  tables-to-sequencer nets detoured again; the second round repaired that to
-  +0.065 ns on estimates but kept five routing shorts over `u_chan_bank1` and
-  was stopped; P16k, the second round again with those nets routed whole,
-  was still in its detailed routing when this was written).
-- Electrical on P16i: 13 slew and 3 capacitance misses at ss on the same
-  net, and the SRAM dout1 capacitance at every corner. The ECO now buffers
-  SRAM read-data pins over their limit (two on P16); no sign-off run has
-  judged a layout with them yet.
+- P16k's layout checks: two antenna nets in the combiner (ratios 1,614 and
+  2,868 against 400) that the last round's two antenna passes left, and one
+  met2 short over `u_chan_bank1` (`u_engine.u_combiner/net9199`), which the
+  second round's full global route, ending congested, sent over the macro.
+  LVS, equivalence, rtl, IR, power and the gate-level runs were not run on
+  P16k.
+- Electrical on P16k: one slew miss at ss (`u_stage_mem` `addr1[5]`,
+  0.04003 ns against the macro's 0.04) and one capacitance miss
+  (`u_regs/_3154_/Y`, 29.43 fF against 29.31). Earlier: P16 898 and 84,
+  P16h 61 and 6, P16i 13 and 3 with the SRAM dout1 pins at every corner.
+- Setup, met on P16k (+0.058 ns), took four attempts: the flow alone (P15,
+  P16), one ECO round on sign-off parasitics (P16h -3.73 ns), a second round
+  (P16i -2.16 ns), and the ECO in rounds on its own extraction, whose first
+  round's routed layout still measured -5.51 ns (P16j) before the second
+  round took it to +0.058 ns.
 - One flop 128.0 um from a spare cluster (limit 120 um).
 - SRAM pin drivers: 126 of 344 beyond 15 um (up to 31.8 um), while the pins
   meet their slew.
-- B1 on the ECO's layouts is not made. On P16 with its antenna loads the B1
+- B1 on the ECO's layouts (P16h, P16i, P16k) is not made. On P16 with its antenna loads the B1
   bench passed on the B1 RTL, and its gate-level runs on that netlist were
   stopped unfinished to spare memory, so they are not run. The arbitration
   change still awaits the joint-detector team's approval.
 - The own checks (scan shift, layout and spare report, floorplan check,
-  clock report) and the hand-off views were not run on P16h or P16i; their
-  last figures are P16's (`runs/p16_rebuild.rst`, section 5.3) and the
-  release run's.
+  clock report) and the hand-off views were not run on P16h, P16i or P16k;
+  their last figures are P16's (`runs/p16_rebuild.rst`, section 5.3) and
+  the release run's.
 - `make signoff` now runs the ECO's two rounds on the flow's layout and
   judges that variant, but no clean-checkout run of it has been made since
   release 1.0, which judged the base without the ECO.
