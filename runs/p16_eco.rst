@@ -396,3 +396,62 @@ P16k's second round 1.8 hours, most of both in detailed routing.
 .. image:: p16k_routed.png
    :width: 100%
 
+9.4 Sign-off of P16k
+--------------------
+
+``signoff run signoff/smg.toml -D variant=p16k -j 14 --only
+slack,clocks,electrical,antenna,drc`` (build/signoff/p16k) judged the
+timing and layout checks only, to have them within the session:
+
+.. code-block:: text
+
+   FAIL  antenna      2 nets break an antenna rule: u_engine.u_combiner/net10007 on met2 at
+                      u_engine.u_combiner/_3233_/B (ratio 1614.03, at most 400.00), u_engine.u_combiner/net10964
+                      on met2 at u_engine.u_combiner/_3130_/B (ratio 2868.26)
+   OPEN  electrical   slew/func/ss_100C_1v60: 1 pins over; worst u_stage_mem/u_macro/addr1[5] 0.04003 ns (at most 0.04)
+                      capacitance/func/ss_100C_1v60: 1 pins over; worst u_regs/_3154_/Y 29.43 fF (at most 29.31)
+   FAIL  slack        45 of 46 items passed; nothing fails under the pending row smg:slack: remove the row
+   PASS  clocks       16 of 16 items passed
+
+Setup is met at +0.058 ns at ss (``u_sequencer/entry_q[88]``, the capture
+end of the tables' read, which step 0 now leaves behind its delay cell),
+and hold at +0.443, +0.190 and +0.101 ns at ss, tt and ff, in both modes.
+The table below compares the runs on the same base.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Check
+     - P16
+     - P16i
+     - P16k
+   * - Setup, ss
+     - -1.86 ns
+     - -2.16 ns
+     - +0.058 ns
+   * - Hold, ss / tt / ff
+     - met
+     - met
+     - +0.443 / +0.190 / +0.101 ns
+   * - Clocks
+     - 0.71 ns, 209 ps
+     - pass
+     - pass
+   * - Slew and capacitance, ss
+     - 898 and 84
+     - 13 and 3
+     - 1 and 1
+   * - SRAM dout1 capacitance
+     - every corner
+     - every corner
+     - met
+   * - Antenna
+     - pass
+     - pass
+     - 2 nets
+
+The slack row of signoff/pending is removed, the electrical row carries
+P16k's two misses, and an antenna row its two nets. LVS, equivalence, rtl,
+IR drop, power, the bench and gate-level runs, the own checks, B1 and the
+hand-off were not run on P16k.

@@ -331,3 +331,15 @@ utilization.
      - 5 (router, shorts)
      - 46% outline
      - :doc:`p16_eco`
+   * - P16k
+     - P16j's second round again, the nets of its first round's routing
+       violations routed whole
+     - GDS; sign-off of slack, clocks, electrical, antenna and drc
+     - P16's + 67
+     - +0.058 (sign-off, ss)
+     - 0 (sign-off, ss)
+     - +0.101 (sign-off, ff)
+     - congested (GRT-0115)
+     - 1 (router, short over ``u_chan_bank1``)
+     - 46% outline
+     - :doc:`p16_eco`
