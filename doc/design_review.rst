@@ -684,8 +684,9 @@ only.
        ``e1626cc``). On P16's tree the entry registers then keep the delay
        below ``clock_split370`` (114 of 128); 14 sit below
        ``clock_split422`` with 67 counters and move with them. The setup
-       cost is not yet judged against the margin before a move, and the
-       result is measured by the sign-off run of the rounds' layout.
+       cost is not yet judged against the margin before a move. On run
+       P16k's sign-off the port-register window and setup are both met
+       (+0.058 ns at ss, worst at ``u_sequencer/entry_q[88]``).
    * - C21
      - Section 10.2 says that the branch gains somewhat less than the cell's
        delay and that the repair sees every register's new arrival. The
@@ -713,7 +714,9 @@ only.
        ``56c2035``). Each round after the first repairs the previous round's
        layout on its own extraction, so a changed net is timed with its wire
        one round later. Within a round the changed nets are still estimated,
-       and the span is not checked against the prediction.
+       and the span is not checked against the prediction. P16j's first
+       round predicted +0.059 ns and measured -5.51 ns routed; the second
+       round (P16k) predicted +0.065 ns and sign-off measured +0.058 ns.
    * - C22
      - The ECO's global route ends with congestion (GRT-0115), and the
        changed clock nets get long detours that no step measures. In P16g the
