@@ -894,7 +894,19 @@ only.
        keep no parasitics until a repair touches their nets or the next
        round extracts them. The first round keeps the wire-load fallback of
        runs P16h and P16i.
-
+   * - C33
+     - A later round's full global route ends congested and can send a
+       changed net over an SRAM. In run P16k ``u_engine.u_combiner/net9199``,
+       a two-pin net whose pins lie north and south of ``u_chan_bank1``, was
+       routed again whole after the first round's short and again crossed
+       the macro on met2; the detailed router kept the short through its 64
+       passes and the two antenna passes. No check of the ECO looks at
+       guides over a macro's obstructions.
+     - major
+     - Before detailed routing, find changed nets whose guides lie over a
+       macro on a layer that the macro obstructs, and give them guides
+       round it or on the layers above it; stop when one is left.
+     - open
 Findings C11 onwards come from a review of section 10.2 of the Pamba-SMG
 Specification and of the routed ECO's clock-pin step, made by reading the
 specification, the ECO's scripts, the sign-off arrival measure and the log of
@@ -905,4 +917,4 @@ runs P16f and P16g and of P16g's edit-only trial, with the guides of both runs
 read from their stored databases. Findings C27 onwards come from a review of
 the partial step 0 and of the ECO's rounds, made by reading the specification,
 the scripts and the logs of the rounds' trials on a small block, and the
-delay cells of P16's tree database, looking for failing cases only.
+delay cells of P16's tree database, looking for failing cases only. Row C33 comes from run P16k's routing report.
