@@ -907,6 +907,7 @@ only.
        macro on a layer that the macro obstructs, and give them guides
        round it or on the layers above it; stop when one is left.
      - open
+
 Findings C11 onwards come from a review of section 10.2 of the Pamba-SMG
 Specification and of the routed ECO's clock-pin step, made by reading the
 specification, the ECO's scripts, the sign-off arrival measure and the log of
@@ -917,4 +918,5 @@ runs P16f and P16g and of P16g's edit-only trial, with the guides of both runs
 read from their stored databases. Findings C27 onwards come from a review of
 the partial step 0 and of the ECO's rounds, made by reading the specification,
 the scripts and the logs of the rounds' trials on a small block, and the
-delay cells of P16's tree database, looking for failing cases only. Row C33 comes from run P16k's routing report.
+delay cells of P16's tree database, looking for failing cases only. Row C33
+comes from run P16k's routing report.
