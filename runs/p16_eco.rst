@@ -1,6 +1,6 @@
-====================================================
-Runs P16f to P16h: the routed ECO on P16, and B1 loads
-====================================================
+==================================================================
+Runs P16f to P16k: the routed ECO on P16, its rounds, and B1 loads
+==================================================================
 
 1 Why
 =====
