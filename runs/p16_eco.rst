@@ -412,6 +412,9 @@ timing and layout checks only, to have them within the session:
                       capacitance/func/ss_100C_1v60: 1 pins over; worst u_regs/_3154_/Y 29.43 fF (at most 29.31)
    FAIL  slack        45 of 46 items passed; nothing fails under the pending row smg:slack: remove the row
    PASS  clocks       16 of 16 items passed
+   FAIL  drc          rule/m2.2: 261 of 'm2.2 : min. m2 spacing : 0.14um' at (364.91, 954.45) in smg_top,
+                      (365.10, 871.03) in smg_top, (365.10, 868.66) in smg_top and 258 more
+   SIGNOFF FAIL smg (not signed off): 1 passed; failed: antenna, drc, slack; open: electrical
 
 Setup is met at +0.058 ns at ss (``u_sequencer/entry_q[88]``, the capture
 end of the tables' read, which step 0 now leaves behind its delay cell),
@@ -450,8 +453,15 @@ The table below compares the runs on the same base.
      - pass
      - pass
      - 2 nets
+   * - DRC
+     - clean
+     - clean
+     - 261 m2.2 errors, one net
 
-The slack row of signoff/pending is removed, the electrical row carries
-P16k's two misses, and an antenna row its two nets. LVS, equivalence, rtl,
+Every DRC error lies along x = 365 um over ``u_chan_bank1``, the met2 wire
+of ``net9199`` that the router left as its one short (design review row
+C33). The slack row of signoff/pending is removed, the electrical row
+carries P16k's two misses, and new antenna and drc rows its two nets and the
+one net over the macro. LVS, equivalence, rtl,
 IR drop, power, the bench and gate-level runs, the own checks, B1 and the
 hand-off were not run on P16k.

@@ -21,8 +21,9 @@ timing and layout checks (`signoff run signoff/smg.toml -D variant=p16k
 (+0.058 ns at ss) and hold at every corner in both modes for the first time
 since P13e, and passed the clocks check. It is open on one slew miss (an
 SRAM address pin at 0.04003 ns against 0.04) and one capacitance miss
-(0.12 fF over) at ss, and on two antenna nets; the router also left one met2
-short over `u_chan_bank1`. Its other checks (LVS, equivalence, rtl, IR,
+(0.12 fF over) at ss, on two antenna nets, and on DRC: one net that the
+second round routed on met2 across `u_chan_bank1` gives 261 spacing errors
+(SIGNOFF FAIL for the checks run). Its other checks (LVS, equivalence, rtl, IR,
 gate-level runs) have not been run on it, nor B1, the own checks or the
 hand-off.
 
@@ -60,7 +61,7 @@ another run.
 | SRAM address and mask pin slew | 0.04 ns (macro Liberty) | 0.04003 ns on one pin at ss | met | met |
 | rtl check | RTL equal to the final netlist | not run | passed | passed |
 | Static IR drop | 3% per rail, fed at the met5 strap ends | not run | passed | 0.99% |
-| DRC, LVS, antennas | clean | antenna: 2 nets over the ratio; DRC in the run below; LVS not run; the router left one met2 short over `u_chan_bank1` | clean | clean |
+| DRC, LVS, antennas | clean | DRC: 261 met2 spacing errors along one net routed across `u_chan_bank1`; antenna: 2 nets over the ratio; LVS not run | clean | clean |
 | Spare cells | at least 2%, no flop over 120 um from a cluster | as P16 | as P16 | 2.10%, 128.0 um (one flop; own layout report) |
 | Power | reported | not run | 175.3 mW | 175.3 mW |
 
@@ -117,9 +118,10 @@ Closed:
 
 Open (each in `signoff/pending` or below, with its figure):
 - P16k's layout checks: two antenna nets in the combiner (ratios 1,614 and
-  2,868 against 400) that the last round's two antenna passes left, and one
-  met2 short over `u_chan_bank1` (`u_engine.u_combiner/net9199`), which the
-  second round's full global route, ending congested, sent over the macro.
+  2,868 against 400) that the last round's two antenna passes left, and 261
+  met2 spacing errors along `u_engine.u_combiner/net9199`, which the second
+  round's full global route, ending congested, sent over `u_chan_bank1`
+  (design review row C33).
   LVS, equivalence, rtl, IR, power and the gate-level runs were not run on
   P16k.
 - Electrical on P16k: one slew miss at ss (`u_stage_mem` `addr1[5]`,
