@@ -334,12 +334,14 @@ utilization.
    * - P16k
      - P16j's second round again, the nets of its first round's routing
        violations routed whole
-     - GDS; sign-off of slack, clocks, electrical, antenna and drc
+     - GDS; sign-off of slack, clocks, electrical, antenna and drc (clocks
+       and setup and hold met)
      - P16's + 67
      - +0.058 (sign-off, ss)
      - 0 (sign-off, ss)
      - +0.101 (sign-off, ff)
      - congested (GRT-0115)
-     - 1 (router, short over ``u_chan_bank1``)
+     - 261 (sign-off m2.2, along one net over ``u_chan_bank1``; 1 short
+       by the router)
      - 46% outline
      - :doc:`p16_eco`
