@@ -87,6 +87,11 @@ Closed:
   P16i by the ECO's leaf splits of two rounds; sign-off's clocks check
   passes on P16i.
 - The die area and the antenna rule.
+- Setup and hold on P16k (sign-off of its timing checks): setup met (+0.058 ns), after four attempts: the flow alone (P15,
+  P16), one ECO round on sign-off parasitics (P16h -3.73 ns), a second round
+  (P16i -2.16 ns), and the ECO in rounds on its own extraction, whose first
+  round's routed layout still measured -5.51 ns (P16j) before the second
+  round took it to +0.058 ns.
 - The ECO in rounds (Specification, section 10.3): each round after the
   first repairs the previous round's layout on its own extraction with
   sign-off's rules, whose figures on P16 (setup -1.855 ns) equal sign-off's
@@ -128,11 +133,6 @@ Open (each in `signoff/pending` or below, with its figure):
   0.04003 ns against the macro's 0.04) and one capacitance miss
   (`u_regs/_3154_/Y`, 29.43 fF against 29.31). Earlier: P16 898 and 84,
   P16h 61 and 6, P16i 13 and 3 with the SRAM dout1 pins at every corner.
-- Setup, met on P16k (+0.058 ns), took four attempts: the flow alone (P15,
-  P16), one ECO round on sign-off parasitics (P16h -3.73 ns), a second round
-  (P16i -2.16 ns), and the ECO in rounds on its own extraction, whose first
-  round's routed layout still measured -5.51 ns (P16j) before the second
-  round took it to +0.058 ns.
 - One flop 128.0 um from a spare cluster (limit 120 um).
 - SRAM pin drivers: 126 of 344 beyond 15 um (up to 31.8 um), while the pins
   meet their slew.
@@ -146,7 +146,9 @@ Open (each in `signoff/pending` or below, with its figure):
   the release run's.
 - `make signoff` now runs the ECO's two rounds on the flow's layout and
   judges that variant, but no clean-checkout run of it has been made since
-  release 1.0, which judged the base without the ECO.
+  release 1.0, which judged the base without the ECO. P16k itself does not
+  rebuild from one commit: its first round is that of commit `8cbcdcc`,
+  whose detour rule the current ECO has since narrowed.
 - Surviving mutants (three, one in control logic), each argued equivalent
   in the bench record; the multiplier's carry-save form is compared by
   simulation only; the four-state run applies both resets together from
