@@ -1413,7 +1413,7 @@ hold, legalizes only the new and resized cells, and routes the nets whose
 pins changed or moved again. The first round works on the flow's layout and
 also runs the clock-pin steps of section 10.2. A later round works on the
 previous round's layout, so that nets which the previous round changed and
-routing detoured are seen with their wire. ``make signoff`` runs two rounds
+routing detoured are seen with their wire. ``make signoff`` runs up to four rounds
 and stops early when a round starts with no violation.
 
 A repair sizes a new net by its estimate, so a net that routing takes the
@@ -1426,6 +1426,21 @@ the macro that takes every load of the pin's net. The nets named in the
 previous round's detailed-routing violations are routed again whole, since
 the router's own repair works in tiles and can't take a long net round a
 macro. Antennas are repaired in the last round only.
+
+The global routes of a round negotiate congestion for 30 iterations, as the
+flow's own global route does; with 5, a congested route sent a net across an
+SRAM through gcells of no capacity. Before detailed routing, no changed net
+may keep a guide on a layer that one macro obstruction covers across the
+guide's width (the SRAMs obstruct met1 and met2 over their whole outline,
+met3 and met4 in parts): the round stops on such a net. A later round also
+starts with two edits on the routed input. Each pin that ``check_antennas``
+reports over its ratio gets a ``diode_2`` of its own beside its gate, and
+its net is routed again whole, since the stock repair's second pass on run
+P16k left two nets over the ratio with no diode on them. Each held SRAM input driver whose pin reads over 0.039 ns at the
+round's extraction (97.5% of the macro's 0.04 ns, which the flow's Liberty
+copies leave out) moves to the front of its pin. A later round ends early
+only when timing and the limits are met, no clock changes, and there is no
+routing violation, antenna violation or SRAM pin over 0.039 ns left.
 
 11 Spare cells and the B1 respin
 ================================

@@ -173,6 +173,11 @@ proc snapshot {} {
   utl::report "Snapshot: [dict size $::before_inst] instances, [dict size $::before_net] signal nets"
 }
 
+# The ECO's global routes negotiate congestion as long as the flow's own
+# (GLOBAL_ROUTE_ARGS: 30 iterations). With 5, run P16k's second round ended
+# with overflow in gcells of no capacity over u_chan_bank1 and sent a net
+# across the macro (design review row C33).
+set ::grt_iterations 30
 set stop_after [expr {[info exists ::env(ECO_STOP_AFTER)] ? $::env(ECO_STOP_AFTER) : ""}]
 set trial [expr {$stop_after eq "edit"}]
 log_cmd remove_fillers
@@ -188,6 +193,7 @@ source $::env(SMG_SCRIPTS)/grt_pre.tcl
 source $::env(SMG_SCRIPTS)/detour_buffers.tcl
 set ::detour_count 1000
 source $::env(SMG_SCRIPTS)/eco_macro_outputs.tcl
+source $::env(SMG_SCRIPTS)/eco_pin_fixes.tcl
 
 # The SRAM address and mask pins are driven by held inverter pairs whose
 # input net comes straight from the wrapper's flop, and the resizer can't
@@ -414,15 +420,20 @@ if {[info exists ::env(ECO_CLOCK_PINS)] && $::env(ECO_CLOCK_PINS)} {
 }
 
 # A later round with nothing to repair ends the ECO on the previous round's
-# routing, after the antenna passes that the earlier rounds left out.
-if {$round > 1 && $setup >= 0.0 && $hold >= 0.0 && $count == 0 && $::clock_changes == 0} {
+# routing: timing and the limits met on its extraction, no clock change, no
+# net in the previous round's routing violations, no SRAM input pin over its
+# limit (eco_pin_fixes.tcl) and no net over an antenna ratio.
+set sram_pin_slew [expr {[info exists ::env(ECO_SRAM_PIN_SLEW)] && $::env(ECO_SRAM_PIN_SLEW) ne "" ? $::env(ECO_SRAM_PIN_SLEW) : 0.039}]
+set sram_pins_over [expr {$round > 1 ? [eco_sram_pin_drivers $sram_pin_slew 0] : 0}]
+utl::report "Round $round: SRAM input pins over $sram_pin_slew ns: $sram_pins_over"
+set input_antennas 0
+if {$round > 1} {
+  set input_antennas [check_antennas -report_file $reports/eco_${tag}input_antennas.log]
+  utl::report "Round $round: nets over an antenna ratio on the input: $input_antennas"
+}
+if {$round > 1 && $setup >= 0.0 && $hold >= 0.0 && $count == 0 && $::clock_changes == 0
+    && [llength $drc_nets] == 0 && $sram_pins_over == 0 && $input_antennas == 0} {
   utl::report "Round $round: nothing to repair, the previous round's routing is the result"
-  if {[check_antennas] > 0} {
-    log_cmd global_route -allow_congestion -congestion_iterations 5 \
-      -congestion_report_file $reports/eco_${tag}congestion.rpt
-    source $::env(SMG_SCRIPTS)/eco_guides.tcl
-    eco_antenna_passes
-  }
   eco_finish
   exit
 }
@@ -441,6 +452,11 @@ proc eco_buffers {} {
   utl::report "Round $::round: SRAM output pins buffered: $count"
 }
 if {$round > 1} {
+  # on the routed input, before any other edit (eco_pin_fixes.tcl)
+  if {$input_antennas > 0} {
+    utl::report "Round $round: antenna diodes added: [eco_antenna_diodes $reports/eco_${tag}input_antennas.log]"
+  }
+  utl::report "Round $round: SRAM pin drivers moved: [eco_sram_pin_drivers $sram_pin_slew]"
   eco_buffers
   sram_hold_chains
 }
@@ -554,10 +570,10 @@ utl::report "Round $round, nets to route again: $changed"
 # net did not converge (run P16e: 11,515 violations after the first pass,
 # 4,126 after the seventeenth, 6,636 after the eighteenth).
 if {$round == 1} {
-  log_cmd global_route -end_incremental -allow_congestion -congestion_iterations 5 \
+  log_cmd global_route -end_incremental -allow_congestion -congestion_iterations $::grt_iterations \
     -congestion_report_file $reports/eco_${tag}congestion.rpt
 } else {
-  log_cmd global_route -allow_congestion -congestion_iterations 5 \
+  log_cmd global_route -allow_congestion -congestion_iterations $::grt_iterations \
     -congestion_report_file $reports/eco_${tag}congestion.rpt
 }
 source $::env(SMG_SCRIPTS)/eco_guides.tcl
@@ -594,6 +610,19 @@ foreach name $changed_nets {
 }
 utl::report "Round $round, changed clock nets given box guides: $clock_boxed"
 utl::report "Round $round, changed nets: $changed, given box guides: $boxed for their pins, $detoured for a detour"
+# No changed net may keep a guide that a macro obstructs (design review row
+# C33): the round stops here, before the detailed route, and names them.
+set blocked {}
+foreach name $changed_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || $net in $boxed_nets} continue
+  set hits [eco_guides_obstructed $net]
+  if {[llength $hits]} { lappend blocked "$name ([join $hits {, }])" }
+}
+utl::report "Round $round, changed nets with guides over a macro's obstruction: [llength $blocked]"
+if {[llength $blocked]} {
+  utl::error FLW 968 "[llength $blocked] changed nets have guides that a macro obstructs: [join [lrange $blocked 0 4] {; }]"
+}
 if {$round == 1} { log_cmd write_db $results/eco_2_guides.odb }
 if {$stop_after eq "grt"} {
   utl::report "ECO stopped after the guides (ECO_STOP_AFTER = grt)"

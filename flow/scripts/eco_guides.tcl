@@ -208,3 +208,86 @@ proc eco_guides_detoured {net} {
   set length [eco_guide_length $net]
   return [expr {$length > 2.0 * $span && $length > $span + 100.0}]
 }
+
+# Obstructions of the macros on routing layers, in die coordinates: a list
+# per macro of its box and of {layer box} pairs. The SRAMs obstruct met1 and
+# met2 over their whole outline and met3 and met4 in parts.
+proc eco_macro_obstructions {} {
+  if {[info exists ::eco_macro_obstruction_list]} { return $::eco_macro_obstruction_list }
+  set ::eco_macro_obstruction_list {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    lassign [$inst getLocation] lx ly
+    set w [$master getWidth]
+    set h [$master getHeight]
+    set orient [$inst getOrient]
+    if {$orient ni {R0 MX MY R180}} { utl::error FLW 969 "macro [$inst getName] in orientation $orient, which the guide check does not transform" }
+    set shapes {}
+    foreach obs [$master getObstructions] {
+      set layer [$obs getTechLayer]
+      if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+      set x1 [$obs xMin]; set y1 [$obs yMin]; set x2 [$obs xMax]; set y2 [$obs yMax]
+      if {$orient in {MY R180}} { lassign [list [expr {$w - $x2}] [expr {$w - $x1}]] x1 x2 }
+      if {$orient in {MX R180}} { lassign [list [expr {$h - $y2}] [expr {$h - $y1}]] y1 y2 }
+      lappend shapes [list [$layer getName] [list [expr {$lx + $x1}] [expr {$ly + $y1}] [expr {$lx + $x2}] [expr {$ly + $y2}]]]
+    }
+    set b [$inst getBBox]
+    lappend ::eco_macro_obstruction_list [list [$inst getName] [eco_rect_list $b] $shapes]
+  }
+  return $::eco_macro_obstruction_list
+}
+
+# Guides of the net that the detailed router cannot follow: a guide on a
+# layer of which one macro obstruction covers a square as wide as the guide
+# (a whole gcell of a segment guide). Run P16k's second round sent
+# u_engine.u_combiner/net9199 on met2 straight across u_chan_bank1, whose
+# met2 obstruction covers the whole macro; the detailed router kept the
+# short through 64 passes (design review row C33). Returns a list of
+# "macro layer" entries, one per blocked guide.
+proc eco_guides_obstructed {net} {
+  set hits {}
+  foreach guide [$net getGuides] {
+    set layer [$guide getLayer]
+    if {[eco_guide_level $layer] < 0} continue
+    set name [$layer getName]
+    set g [eco_rect_list [$guide getBox]]
+    lassign $g gx1 gy1 gx2 gy2
+    set side [expr {min($gx2 - $gx1, $gy2 - $gy1)}]
+    foreach macro [eco_macro_obstructions] {
+      lassign $macro macro_name macro_box shapes
+      if {![eco_boxes_touch $g $macro_box]} continue
+      foreach shape $shapes {
+        lassign $shape shape_layer box
+        if {$shape_layer ne $name} continue
+        lassign $box ox1 oy1 ox2 oy2
+        set dx [expr {min($gx2, $ox2) - max($gx1, $ox1)}]
+        set dy [expr {min($gy2, $oy2) - max($gy1, $oy1)}]
+        if {$dx >= $side && $dy >= $side && $side > 0} {
+          lappend hits "$macro_name $name"
+          break
+        }
+      }
+    }
+  }
+  return [lsort -unique $hits]
+}
+
+# Standalone: openroad -exit eco_guides.tcl with ECO_GUIDES_ODB set checks
+# the guides of every signal net of that database and stops (FLW-0968) on
+# any that a macro obstructs.
+if {[info exists ::env(ECO_GUIDES_ODB)]} {
+  read_db $::env(ECO_GUIDES_ODB)
+  set checked 0
+  set blocked {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    incr checked
+    set hits [eco_guides_obstructed $net]
+    if {[llength $hits]} { lappend blocked "[$net getName] ([join $hits {, }])" }
+  }
+  utl::report "Nets checked: $checked, with guides over a macro's obstruction: [llength $blocked]"
+  if {[llength $blocked]} {
+    utl::error FLW 968 "[llength $blocked] nets have guides that a macro obstructs: [join [lrange $blocked 0 4] {; }]"
+  }
+}

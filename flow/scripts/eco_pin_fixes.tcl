@@ -1,0 +1,124 @@
+# ----------------------------------------------------------------------------
+# eco_pin_fixes.tcl  Antenna diodes at the pins left over, SRAM input drivers
+# ----------------------------------------------------------------------------
+# Two edits of a later ECO round, made on the previous round's routed
+# database before the repairs (eco.tcl, section 2).
+#
+# Antenna pins left over. The stock repair_antennas puts a diode beside a
+# gate and routes again; on run P16k its second pass left two combiner nets
+# over the ratio on met2 (u_engine.u_combiner/net10007 at _3233_/B, 1,614
+# against 400), each a long met2 run round u_chan_bank1 joined to the gate
+# below met3 with no diode on the net in the routed database. Each pin that
+# check_antennas reports on the routed input gets a diode_2 of its own at
+# the gate's cell; the legalizer puts it on the nearest free site and the
+# net, whose pins then changed, is routed again whole.
+#
+# SRAM input pins. The flow reads the SRAMs' Liberty without their 0.04 ns
+# input limit (flow/config.mk), so no repair sees it, and the pin drivers are
+# held cells (floorplan_pre.tcl). Run P16k's sign-off read
+# u_stage_mem/u_macro/addr1[5] at 0.04003 ns, its clkinv_16 about 9 um off
+# the pin's row. A held driver whose pin reads over ECO_SRAM_PIN_SLEW (ns,
+# 97.5% of the limit unless set) on the round's extraction moves to the point
+# just outside the macro in front of its pin; the legalizer places it there.
+
+set ::eco_diode_master sky130_fd_sc_hd__diode_2
+if {![info exists ::eco_diode_count]} { set ::eco_diode_count 0 }
+
+proc eco_find_net {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { set net [$block findNet [string map {[ \\[ ] \\]} $name]] }
+  return $net
+}
+
+proc eco_find_inst {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
+  return $inst
+}
+
+# Pins over an antenna ratio in a check_antennas report: a list of
+# {net instance pin} entries. A line that the parser does not know stops it.
+proc eco_antenna_report_pins {file} {
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  set pins {}
+  set net ""
+  set pin ""
+  foreach line [split $text \n] {
+    if {[regexp {^Net: (\S+)} $line -> net]} { set pin ""; continue }
+    if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} continue
+    if {[string match *(VIOLATED)* $line]} {
+      if {$net eq "" || $pin eq ""} { utl::error FLW 970 "antenna report $file: a violation outside a net and pin: $line" }
+      set slash [string last / $pin]
+      lappend pins [list $net [string range $pin 0 [expr {$slash - 1}]] [string range $pin [expr {$slash + 1}] end]]
+      continue
+    }
+    if {[regexp {^\s*$|^\s+Layer:|^\s+Partial area ratio:|^\s+Cumulative area ratio:|^\s+Required ratio:} $line]} continue
+    utl::error FLW 970 "antenna report $file: unparsed line: $line"
+  }
+  return [lsort -unique $pins]
+}
+
+# Gives every pin of the report (check_antennas on the routed database) a
+# diode of its own. Returns the number of diodes added.
+proc eco_antenna_diodes {report} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::eco_diode_master]
+  if {$master eq "NULL"} { utl::error FLW 971 "no master $::eco_diode_master" }
+  set added 0
+  foreach entry [eco_antenna_report_pins $report] {
+    lassign $entry net_name inst_name pin_name
+    set net [eco_find_net $net_name]
+    set inst [eco_find_inst $inst_name]
+    if {$net eq "NULL" || $inst eq "NULL"} { utl::error FLW 972 "antenna report names $net_name at $inst_name/$pin_name, which the database lacks" }
+    if {[$net isDoNotTouch]} {
+      utl::warn FLW 973 "antenna pin $inst_name/$pin_name on held net $net_name: no diode"
+      continue
+    }
+    set name [eco_new_name eco_antenna_diode ::eco_diode_count]
+    set diode [odb::dbInst_create $block $master $name]
+    lassign [$inst getLocation] x y
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm DIODE] connect $net
+    utl::report "Antenna pin $inst_name/$pin_name on $net_name: diode $name"
+    incr added
+  }
+  return $added
+}
+
+# Moves each held SRAM input driver whose pin reads over the limit to the
+# front of its pin (with move 0, only counts them). Returns the number.
+proc eco_sram_pin_drivers {limit {move 1}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set cell [$driver getInst]
+      if {![$cell isDoNotTouch] || [[$cell getMaster] isBlock]} continue
+      set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq "NULL" || $pin eq ""} { utl::error FLW 974 "no timing pin for [$inst getName]/[[$iterm getMTerm] getName]" }
+      set slew [get_property $pin slew_max]
+      if {$slew <= $limit} continue
+      if {!$move} { incr moved; continue }
+      set master [$cell getMaster]
+      lassign [eco_point_outside $inst $iterm [expr {2 * $dbu}]] x y
+      $cell setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+      $cell setPlacementStatus PLACED
+      utl::report [format "SRAM pin %s/%s at %.5f ns: driver %s moved to its front" \
+        [$inst getName] [[$iterm getMTerm] getName] $slew [$cell getName]]
+      incr moved
+    }
+  }
+  return $moved
+}

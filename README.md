@@ -199,7 +199,7 @@ Icarus Verilog, SymbiYosys with Z3 and ABC, KLayout's Python module
 | `make kit` | the run-time SRAM views that the flow reads |
 | `make place`, `make place-global` | synthesis, floorplan and placement (or global placement alone) under `build/flow` |
 | `make cts`, `make route`, `make finish` | the clock tree, routing, and fill with GDS |
-| `make signoff` | the flow to GDS (unless the variant has its final database), the ECO's two rounds as variant `V_eco`, `signoff run` on it, B1 on it and every own script |
+| `make signoff` | the flow to GDS (unless the variant has its final database), the ECO's rounds (up to four) as variant `V_eco`, `signoff run` on it, B1 on it and every own script |
 | `make eco ECO_BASE=V FLOW_VARIANT=E ECO_SPEF_DIR=extract ECO_ROUNDS=N` | the timing and electrical ECO in N rounds on variant V's routed database, the first on V's own extraction (or on a sign-off run's parasitics named by `ECO_SPEF_DIR`), written as variant E to GDS; `ECO_ROUND_START`, `ECO_INPUT_ODB` and `ECO_DRC_REPORT` continue another variant's ECO at a later round |
 | `make b1-sources`, `make b1-synth` | B1's RTL and bench (patched copies under `build/b1/src`) and its synthesis |
 | `make b1 B1_BASE=V` | revision B1 on variant V's routed database with spare cells, as variant `V_b1` |
