@@ -1433,14 +1433,19 @@ SRAM through gcells of no capacity. Before detailed routing, no changed net
 may keep a guide on a layer that one macro obstruction covers across the
 guide's width (the SRAMs obstruct met1 and met2 over their whole outline,
 met3 and met4 in parts): the round stops on such a net. A later round also
-starts with two edits on the routed input. Each pin that ``check_antennas``
+starts with an edit on the routed input: each pin that ``check_antennas``
 reports over its ratio gets a ``diode_2`` of its own beside its gate, and
 its net is routed again whole, since the stock repair's second pass on run
-P16k left two nets over the ratio with no diode on them. Each held SRAM input driver whose pin reads over 0.039 ns at the
-round's extraction (97.5% of the macro's 0.04 ns, which the flow's Liberty
-copies leave out) moves to the front of its pin. A later round ends early
-only when timing and the limits are met, no clock changes, and there is no
-routing violation, antenna violation or SRAM pin over 0.039 ns left.
+P16k left two nets over the ratio with no diode on them. A move of each
+held SRAM input driver whose pin reads over 0.039 ns at the round's
+extraction (97.5% of the macro's 0.04 ns, which the flow's Liberty copies
+leave out) to the front of its pin was tried on run P16l and made the worst
+pin worse (0.04003 to 0.04215 ns), since the rows beside the macro are full
+and the legalizer took the driver further from its first inverter; it stays
+off unless ``ECO_SRAM_PIN_SLEW`` is set, and the drivers' places stay with
+the floorplan. A later round ends early only when timing and the limits are
+met, no clock changes, and there is no routing violation or antenna
+violation left.
 
 11 Spare cells and the B1 respin
 ================================

@@ -17,9 +17,14 @@
 # input limit (flow/config.mk), so no repair sees it, and the pin drivers are
 # held cells (floorplan_pre.tcl). Run P16k's sign-off read
 # u_stage_mem/u_macro/addr1[5] at 0.04003 ns, its clkinv_16 about 9 um off
-# the pin's row. A held driver whose pin reads over ECO_SRAM_PIN_SLEW (ns,
-# 97.5% of the limit unless set) on the round's extraction moves to the point
-# just outside the macro in front of its pin; the legalizer places it there.
+# the pin's row. With ECO_SRAM_PIN_SLEW set (ns), a held driver whose pin
+# reads over it on the round's extraction moves to the point just outside
+# the macro in front of its pin, and the legalizer places it. Tried at 0.039
+# on run P16l's third round, it made the pin worse: the rows beside the macro
+# were full, the legalizer gave the driver the site that the other moved
+# driver had left, 16 um further from its first inverter, and the pin read
+# 0.04215 ns. The step is therefore off unless the variable is set; the pin
+# drivers' places belong to the floorplan (floorplan_pre.tcl).
 
 set ::eco_diode_master sky130_fd_sc_hd__diode_2
 if {![info exists ::eco_diode_count]} { set ::eco_diode_count 0 }
