@@ -428,10 +428,14 @@ if {[info exists ::env(ECO_CLOCK_PINS)] && $::env(ECO_CLOCK_PINS)} {
 # u_stage_mem's addr1[5] driver 16 um further from its first inverter, and
 # the pin went from 0.04003 to 0.04215 ns (eco_pin_fixes.tcl).
 set sram_pin_slew [expr {[info exists ::env(ECO_SRAM_PIN_SLEW)] ? $::env(ECO_SRAM_PIN_SLEW) : ""}]
+# Exchanges of held drivers of one master (eco_pin_fixes.tcl) for SRAM input
+# pins over ECO_SRAM_SWAP_SLEW (ns; 0.0398 unless set, 0.5% under the
+# macro's 0.04 ns), from the second round on
+set sram_swap_slew [expr {[info exists ::env(ECO_SRAM_SWAP_SLEW)] && $::env(ECO_SRAM_SWAP_SLEW) ne "" ? $::env(ECO_SRAM_SWAP_SLEW) : 0.0398}]
 set sram_pins_over 0
-if {$round > 1 && $sram_pin_slew ne ""} {
-  set sram_pins_over [eco_sram_pin_drivers $sram_pin_slew 0]
-  utl::report "Round $round: SRAM input pins over $sram_pin_slew ns: $sram_pins_over"
+if {$round > 1} {
+  set sram_pins_over [eco_sram_pin_drivers $sram_swap_slew 0]
+  utl::report "Round $round: SRAM input pins over $sram_swap_slew ns: $sram_pins_over"
 }
 set input_antennas 0
 if {$round > 1} {
@@ -462,6 +466,10 @@ if {$round > 1} {
   # on the routed input, before any other edit (eco_pin_fixes.tcl)
   if {$input_antennas > 0} {
     utl::report "Round $round: antenna diodes added: [eco_antenna_diodes $reports/eco_${tag}input_antennas.log]"
+  }
+  if {$sram_pins_over > 0} {
+    utl::report "Round $round: SRAM pin driver exchanges: [eco_sram_driver_swaps $sram_swap_slew]"
+    if {$::eco_estimated} { read_parasitics }
   }
   if {$sram_pin_slew ne ""} {
     utl::report "Round $round: SRAM pin drivers moved: [eco_sram_pin_drivers $sram_pin_slew]"

@@ -28,6 +28,7 @@
 
 set ::eco_diode_master sky130_fd_sc_hd__diode_2
 if {![info exists ::eco_diode_count]} { set ::eco_diode_count 0 }
+set ::eco_estimated 0
 
 proc eco_find_net {name} {
   set block [ord::get_db_block]
@@ -126,4 +127,108 @@ proc eco_sram_pin_drivers {limit {move 1}} {
     }
   }
   return $moved
+}
+
+# SRAM input pins over the limit, by exchange. Two held drivers of one
+# master trade places, which needs no legalization and moves no other cell.
+# For each pin over the limit on the round's extraction, every held driver
+# of the same master within ECO_SRAM_SWAP_REACH um (60 unless set) that
+# drives another input of the same macro is tried in its place: each trial
+# is timed on placement estimates, and the pins' extracted slews are
+# predicted as the extracted value plus the estimate's change. The exchange
+# that brings the pin lowest is made if that is under the limit and leaves
+# the other pin under the limit too. Tried by hand on run P16m's database:
+# exchanging u_stage_mem's addr1[5] and addr1[3] drivers lowered the
+# addr1[5] estimate by 3.4 ps and raised addr1[3]'s by 0.06 ps. The
+# estimates replace the extracted parasitics, so they are read again after.
+# Returns the number of exchanges.
+proc eco_sram_pin_slew {pin_name} {
+  set pin [sta::find_pin $pin_name]
+  if {$pin eq "NULL" || $pin eq ""} { utl::error FLW 974 "no timing pin for $pin_name" }
+  return [get_property $pin slew_max]
+}
+
+proc eco_swap_places {a b} {
+  set la [$a getLocation]; set oa [$a getOrient]
+  set lb [$b getLocation]; set ob [$b getOrient]
+  $a setLocation {*}$lb; $a setOrient $ob
+  $b setLocation {*}$la; $b setOrient $oa
+}
+
+proc eco_sram_driver_swaps {limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {([info exists ::env(ECO_SRAM_SWAP_REACH)] && $::env(ECO_SRAM_SWAP_REACH) ne "" ? $::env(ECO_SRAM_SWAP_REACH) : 60) * $dbu}]
+  # held drivers of macro inputs: pin name -> driver instance, per macro
+  set drivers {}
+  set over {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 2} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set cell [$driver getInst]
+      if {![$cell isDoNotTouch] || [[$cell getMaster] isBlock]} continue
+      set name "[$inst getName]/[[$iterm getMTerm] getName]"
+      set slew [eco_sram_pin_slew $name]
+      dict set drivers $name [list [$inst getName] $cell $slew]
+      if {$slew > $limit} { lappend over $name }
+    }
+  }
+  utl::report "SRAM input pins with held drivers: [dict size $drivers], over $limit ns: [llength $over]"
+  if {![llength $over]} { return 0 }
+  set swaps 0
+  foreach name $over {
+    lassign [dict get $drivers $name] macro cell extracted
+    lassign [$cell getLocation] x y
+    set candidates {}
+    dict for {other entry} $drivers {
+      lassign $entry other_macro other_cell other_extracted
+      if {$other eq $name || $other_macro ne $macro} continue
+      if {[$other_cell getMaster] ne [$cell getMaster]} continue
+      lassign [$other_cell getLocation] ox oy
+      if {abs($ox - $x) + abs($oy - $y) > $reach} continue
+      lappend candidates $other
+    }
+    if {![llength $candidates]} {
+      utl::report "SRAM pin $name at [format %.5f $extracted] ns: no held driver of its master within reach"
+      continue
+    }
+    estimate_parasitics -placement
+    set ::eco_estimated 1
+    set base_pin [eco_sram_pin_slew $name]
+    set best ""
+    set best_slew $extracted
+    foreach other $candidates {
+      lassign [dict get $drivers $other] - other_cell other_extracted
+      set base_other [eco_sram_pin_slew $other]
+      eco_swap_places $cell $other_cell
+      estimate_parasitics -placement
+      set pin_slew [expr {$extracted + [eco_sram_pin_slew $name] - $base_pin}]
+      set other_slew [expr {$other_extracted + [eco_sram_pin_slew $other] - $base_other}]
+      eco_swap_places $cell $other_cell
+      utl::report [format "  exchange %s with %s: predicted %.5f and %.5f ns" $name $other $pin_slew $other_slew]
+      if {$pin_slew < $best_slew && $other_slew <= $limit} {
+        set best $other
+        set best_slew $pin_slew
+        set best_other $other_slew
+      }
+    }
+    if {$best eq "" || $best_slew > $limit} {
+      utl::report "SRAM pin $name at [format %.5f $extracted] ns: no exchange brings it under $limit ns"
+      continue
+    }
+    lassign [dict get $drivers $best] - other_cell -
+    eco_swap_places $cell $other_cell
+    # both pins' entries now hold the predicted slews
+    dict set drivers $name [list $macro $cell $best_slew]
+    dict set drivers $best [list $macro $other_cell $best_other]
+    utl::report [format "SRAM pin %s at %.5f ns: driver exchanged with that of %s, predicted %.5f and %.5f ns" \
+      $name $extracted $best $best_slew $best_other]
+    incr swaps
+  }
+  return $swaps
 }
