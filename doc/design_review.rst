@@ -906,7 +906,24 @@ only.
      - Before detailed routing, find changed nets whose guides lie over a
        macro on a layer that the macro obstructs, and give them guides
        round it or on the layers above it; stop when one is left.
-     - open
+     - fixed: the ECO's global routes negotiate 30 iterations, as the
+       flow's, and a round stops (FLW-0968) on a changed net with a guide
+       that a macro obstruction covers across its width; the check found
+       none of P16's 112,446 nets and ``net9199`` on P16k. Run P16l's third
+       round routed ``net9199`` round the macro with no violation.
+   * - C34
+     - The SRAM input driver move of the later rounds sends a held driver
+       to the front of its pin and leaves its site to the legalizer, which
+       beside full rows gives it whatever site another moved cell left. On
+       run P16l ``u_stage_mem`` addr1[5]'s driver took the site that
+       addr1[4]'s had left, 16 um further from its first inverter, and the
+       pin went from 0.04003 to 0.04215 ns.
+     - major
+     - Move a driver only to a free site that shortens both of its wires,
+       moving its first inverter with it, or fix the pairs at their pins in
+       the floorplan.
+     - open: the move is off by default; the drivers' places stay with the
+       floorplan (project row floorplan_pin_drivers).
 
 Findings C11 onwards come from a review of section 10.2 of the Pamba-SMG
 Specification and of the routed ECO's clock-pin step, made by reading the
@@ -919,4 +936,5 @@ read from their stored databases. Findings C27 onwards come from a review of
 the partial step 0 and of the ECO's rounds, made by reading the specification,
 the scripts and the logs of the rounds' trials on a small block, and the
 delay cells of P16's tree database, looking for failing cases only. Row C33
-comes from run P16k's routing report.
+comes from run P16k's routing report, row C34 from run P16l's fourth-round
+extraction.

@@ -111,6 +111,18 @@ trial on the P4 placement.
        exist
      - FLW-0967 "missing detailed-routing report", exit 2; given a report
        that names two nets, the round routed both again
+   * - ``flow/scripts/eco_guides.tcl``, guides over a macro's
+       obstruction (FLW-0968), standalone with ``ECO_GUIDES_ODB``
+     - run P16k's final database, whose ``net9199`` is routed across
+       ``u_chan_bank1``
+     - FLW-0968 "1 nets have guides that a macro obstructs:
+       u_engine.u_combiner/net9199 (u_chan_bank1/u_macro met4)", exit 1;
+       on P16's database it passed (112,446 nets, none), 26 s each
+   * - ``flow/scripts/eco_pin_fixes.tcl``, antenna report parser (FLW-0970)
+     - a report with a line that is no part of ``check_antennas``'s format
+       (``something odd`` under a pin)
+     - FLW-0970 "unparsed line"; on P16k's own report (2 nets) it gave a
+       diode to each of the two pins
    * - ``tests/test_model.py``
      - a GRAM_SAT flag model in which the clear wins over a set in the same
        cycle, and a hold that ignores the update kind

@@ -1,5 +1,5 @@
 ==================================================================
-Runs P16f to P16k: the routed ECO on P16, its rounds, and B1 loads
+Runs P16f to P16m: the routed ECO on P16, its rounds, and B1 loads
 ==================================================================
 
 1 Why
@@ -465,3 +465,163 @@ carries P16k's two misses, and new antenna and drc rows its two nets and the
 one net over the macro. LVS, equivalence, rtl,
 IR drop, power, the bench and gate-level runs, the own checks, B1 and the
 hand-off were not run on P16k.
+
+10 Later rounds on P16k: P16l and P16m
+======================================
+
+P16k's sign-off left one net over ``u_chan_bank1`` (DRC and, in the full run
+below, LVS and routing), two antenna nets and two electrical misses. Its
+remaining checks were run on the same layout before the next round:
+``signoff run signoff/smg.toml -D variant=p16k -j 5 --out
+build/signoff/p16k_rest --only`` with every check but the five of section
+9.4 (faults has no entries):
+
+.. code-block:: text
+
+   FAIL  lvs          10 of 11 items passed
+         fail macro/sky130_sram_2kbyte_1rw1r_32x512_8: 464 faults at the macro's edge: a wire
+         touches its inner met2 at (365.01, 774.82), ... and 459 more
+   FAIL  routing      5 of 6 items passed
+   SIGNOFF FAIL smg (not signed off): 23 passed; failed: routing, lvs; not applicable: frozen,
+         rebuilt, levels; not run: antenna, drc, slack, clocks, electrical, faults
+
+Every other check passed on P16k: bench, coverage, mutants, gatesim, size,
+equiv, rtl, structure, crossings, placement, macros, grid, power, ir,
+corners, parasitics, sdc, constrained, exceptions, goals and record. The LVS
+and routing faults are the same wire of ``net9199`` at x = 365 um.
+
+10.1 Causes and fixes
+---------------------
+
+- The round's full global route ran 5 congestion iterations; the flow's own
+  runs 30 (``GLOBAL_ROUTE_ARGS``). P16k's congestion report lists
+  ``net9199`` in a column of gcells of capacity 0 over ``u_chan_bank1``: the
+  router had stopped negotiating with the net across the macro. The ECO's
+  global routes now run 30 iterations.
+- Before detailed routing the round now stops (FLW-0968) on a changed net
+  with a guide that one macro obstruction covers across the guide's width.
+  Run standalone over every signal net (``ECO_GUIDES_ODB=... openroad -exit
+  flow/scripts/eco_guides.tcl``), the check found none of 112,446 nets on
+  P16 and one on P16k, ``net9199`` (``u_chan_bank1`` met4), and stopped with
+  FLW-0968; each run took 26 s.
+- P16k's two antenna nets are long met2 runs round ``u_chan_bank1`` (read
+  from its DEF: ``net10007`` runs 520 um on met2 along x = 773 um and 340 um
+  on met1 to its gate) and have no diode in the routed database, although
+  the last repair pass reported two diodes inserted. A later round now gives
+  each pin that ``check_antennas`` reports on its routed input a
+  ``diode_2`` of its own beside the gate and routes the net again whole.
+- For the SRAM input pin, a move of the held driver to the front of its pin
+  was added and tried (next section); it made the pin worse and is off.
+
+10.2 P16l: third round
+----------------------
+
+``make eco ECO_BASE=p16 FLOW_VARIANT=p16l ECO_ROUND_START=3 ECO_ROUNDS=4
+ECO_INPUT_ODB=build/flow/results/sky130hd/smg/p16k/6_1_fill.odb
+ECO_DRC_REPORT=<P16k's routing report> ECO_SPEF_DIR=extract NUM_CORES=8``
+(commit ``c089aaf``). On its own extraction of P16k the round started at
+setup +0.058 ns and hold +0.101 ns, as P16k's sign-off read. It added the
+two diodes, split five register-table clock leaves over 0.2 ns at ss, moved
+three SRAM input drivers (``u_stage_mem`` addr1[4] and addr1[5] at 0.03953
+and 0.04003 ns, ``u_chan_bank3`` wmask0[1] at 0.03988 ns), and routed 30
+nets again. The global route with 30 iterations took 97 s and left no
+changed net over an obstruction; ``net9199`` went round the macro, and the
+detailed route ended with 0 violations in 21.5 minutes. Four nets were then
+over an antenna ratio (three new clock-split nets in ``u_regs`` and
+``net9199`` at ``_3151_/A``), left to the last round.
+
+The fourth round's extraction read setup +0.061 ns and hold +0.095 ns, and
+``u_stage_mem/u_macro/addr1[5]`` at 0.04215 ns: the rows beside the macro
+were full, the legalizer had given the addr1[5] driver the site that the
+addr1[4] driver had left, and the driver now lay 16 um further from its
+first inverter (the ``inv_16`` at 2981.26, 1819.68 um). The ``wmask0[1]``
+driver found no other site and stayed. The fourth round, which had moved
+the two drivers again, was stopped before its detailed routing; the move
+step was made optional and left off (commit ``9aabeae``), and the round was
+run again from P16l's third-round database as P16m.
+
+10.3 P16m: fourth round and its sign-off
+----------------------------------------
+
+``make eco ECO_BASE=p16 FLOW_VARIANT=p16m ECO_ROUND_START=4 ECO_ROUNDS=4
+ECO_INPUT_ODB=<P16l's third-round database> ECO_DRC_REPORT=<its routing
+report> ECO_SPEF_DIR=extract NUM_CORES=10`` (commit ``9aabeae``). On its
+extraction the round started at setup +0.061 ns and hold +0.095 ns with no
+slew, capacitance or fanout violator; it gave the four antenna pins a diode
+each (three ``u_regs`` clock-split nets and ``net9199``), routed 7 nets again
+(0 violations, 8.8 minutes) and left no net over an antenna ratio, so the
+stock antenna passes did not run.
+
+``signoff run signoff/smg.toml -D variant=p16m -j 6 --record --out
+build/signoff/p16m``, the full run:
+
+.. code-block:: text
+
+   FAIL  antenna      1 of 2 items passed
+         fail pending/*: nothing fails under the pending row smg:antenna: remove the row
+   OPEN  electrical   17 of 19 items passed
+         fail slew/func/ss_100C_1v60: 1 pins over; worst u_stage_mem/u_macro/addr1[5] 0.04215 ns (at most 0.04)
+         fail slew/shift/ss_100C_1v60: 1 pins over; worst u_stage_mem/u_macro/addr1[5] 0.04215 ns (at most 0.04)
+   FAIL  drc          3 of 4 items passed
+         fail pending/*: nothing fails under the pending row smg:drc: remove the row
+   SIGNOFF FAIL smg (not signed off): 26 passed; failed: antenna, drc; open: electrical;
+         not applicable: frozen, rebuilt, levels, faults, record
+
+Every check passed on P16m but electrical: slack (setup +0.061 ns at ss,
+``u_regs/table_slot[3]`` to ``u_sequencer/entry_q[88]``; hold +0.419, +0.170
+and +0.093 ns at ss, tt and ff over both modes), clocks (16 of 16), LVS,
+routing, and DRC and antenna themselves (their only faults are the pending
+rows that P16m no longer needs). Power is 175.35 mW. The capacitance miss of
+P16k is gone. The one pin left is the one that the third round's driver move
+made worse.
+
+10.4 P16n: an exchange of pin drivers
+-------------------------------------
+
+Two held drivers of one master can trade places without legalization, and
+no other cell moves. Tried by hand on P16m's database with its sign-off
+parasitics, the later rounds' new step (``eco_sram_driver_swaps``) timed
+each held ``clkinv_16`` of the same macro within 60 um in the driver's place
+on placement estimates and predicted the pins' slews from their extracted
+values: ``addr1[5]`` with ``addr1[3]``'s driver 0.03877 ns (``addr1[3]``
+0.03817 ns), and ``u_chan_bank3`` ``wmask0[1]`` with ``wmask0[2]``'s driver
+0.03797 ns (``wmask0[2]`` 0.03691 ns); 78 s for both pins.
+
+``make eco ECO_BASE=p16 FLOW_VARIANT=p16n ECO_ROUND_START=5 ECO_ROUNDS=5
+ECO_INPUT_ODB=build/flow/results/sky130hd/smg/p16m/6_1_fill.odb
+ECO_DRC_REPORT=<P16m's routing report> ECO_SPEF_DIR=extract NUM_CORES=8``
+(commit ``9dbfcd2``) made the same two exchanges on its own extraction of
+P16m (setup +0.061 ns, hold +0.093 ns at the start), routed 14 nets again
+with 0 violations and no antenna violation.
+
+``signoff run signoff/smg.toml -D variant=p16n -j 7 --record --out
+build/signoff/p16n`` (the pending file then held no sign-off row, so
+electrical fails rather than stays open):
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed
+         fail slew/func/ss_100C_1v60: 2 pins over; worst u_stage_mem/u_macro/addr1[3] 0.04125 ns
+              (at most 0.04), u_chan_bank3/u_macro/addr0[0] 0.04034 ns (at most 0.04)
+         fail slew/shift/ss_100C_1v60: the same two pins
+   PASS  drc          3 of 3 items passed
+   SIGNOFF FAIL smg (not signed off): 28 passed; failed: electrical; not applicable: frozen,
+         rebuilt, levels, faults, record
+
+The two exchanged pins are met (``addr1[5]`` and ``wmask0[1]``), but
+``addr1[3]``, whose driver took ``addr1[5]``'s old site 30 um of wire from
+its pin, reads 0.04125 ns where the estimates predicted 0.03817 ns, and
+``addr0[0]`` of ``u_chan_bank3``, whose cells did not move, rose to
+0.04034 ns, most likely from the coupling of the rerouted ``wmask0`` wires
+beside its own (not measured separately). The placement estimates time a
+two-pin net by its Steiner length without coupling, and the SRAM pins sit
+within 1% of their limit, so the estimates cannot choose between such
+sites; the exchange stays on (it took the worst pin from 0.04215 to
+0.04125 ns) and the target stays open (pending row ``smg:electrical``, four
+attempts). Every other check passed: setup +0.061 ns at ss and hold +0.419,
++0.170 and +0.093 ns at ss, tt and ff in both modes, clocks 16 of 16, DRC,
+LVS, antenna, routing, IR drop (0.98% on VDD, 0.99% on VSS), power
+(175.3 mW), bench, coverage, mutants, gate-level runs, equiv and rtl.
+``runs/signoff.csv`` holds P16n's figures.
+
+.. image:: p16n_routed.png

@@ -345,3 +345,40 @@ utilization.
        by the router)
      - 46% outline
      - :doc:`p16_eco`
+   * - P16l
+     - third ECO round on P16k: 30 global-route iterations, guide check
+       over macro obstructions, own antenna diodes, SRAM input driver move
+     - third round routed with 0 violations; fourth round stopped before its
+       routing (the driver move had made ``addr1[5]`` 0.04215 ns)
+     - P16k's + 5 (third round)
+     - +0.061 (third round's layout on its own extraction, ss)
+     - 0 (same)
+     - +0.095 (same)
+     - no changed net over a macro
+     - 0 (router)
+     - 46% outline
+     - :doc:`p16_eco`
+   * - P16m
+     - fourth round on P16l's third-round database, driver move off
+     - GDS and a full sign-off run (26 checks passed; electrical open on
+       one SRAM pin, 0.04215 ns)
+     - P16l's + 4 diodes
+     - +0.061 (sign-off, ss)
+     - 0 (sign-off, ss)
+     - +0.093 (sign-off, ff)
+     - no changed net over a macro
+     - 0 (sign-off)
+     - 46% outline
+     - :doc:`p16_eco`
+   * - P16n
+     - fifth round on P16m: exchanges of held SRAM pin drivers
+     - GDS and a full sign-off run (electrical failed on two SRAM pins,
+       every other check passed); B1 made on it
+     - P16m's (4 cells exchanged)
+     - +0.061 (sign-off, ss)
+     - 0 (sign-off, ss)
+     - +0.093 (sign-off, ff)
+     - no changed net over a macro
+     - 0 (sign-off)
+     - 46% outline
+     - :doc:`p16_eco`

@@ -9,31 +9,33 @@ lag-1 blocks, 392 entries) to the joint detector. It is one flat block, `smg`
 (top module `smg_top`), on sky130hd at 85 MHz with eight SRAM macros.
 Revision B1 is a metal-only respin of it made with spare cells.
 
-![Routed layout of run P16k](runs/p16k_routed.png)
+![Routed layout of run P16n](runs/p16n_routed.png)
 
-**Status: not signed off.** The newest layout is run P16k: the routed ECO
-in rounds (Specification, section 10.3) on run P16, the base rebuilt from
-the frozen RTL on the fixed outline with the flow of commit `1d340c0`. Its
-first round is P16j's (ECO of commit `8cbcdcc`), its second that of commit
-`8958afc` (record `runs/p16_eco.rst`, section 9). A sign-off run of its
-timing and layout checks (`signoff run signoff/smg.toml -D variant=p16k
---only slack,clocks,electrical,antenna,drc`, build/signoff/p16k) met setup
-(+0.058 ns at ss) and hold at every corner in both modes for the first time
-since P13e, and passed the clocks check. It is open on one slew miss (an
-SRAM address pin at 0.04003 ns against 0.04) and one capacitance miss
-(0.12 fF over) at ss, on two antenna nets, and on DRC: one net that the
-second round routed on met2 across `u_chan_bank1` gives 261 spacing errors
-(SIGNOFF FAIL for the checks run). Its other checks (LVS, equivalence, rtl, IR,
-gate-level runs) have not been run on it, nor B1, the own checks or the
-hand-off.
+**Status: not signed off.** The newest layout is run P16n: run P16, the
+base rebuilt from the frozen RTL on the fixed outline with the flow of
+commit `1d340c0`, taken through five rounds of the routed ECO on its own
+extraction (Specification, section 10.3; record `runs/p16_eco.rst`,
+sections 9 and 10). Its full sign-off run (`signoff run signoff/smg.toml -D
+variant=p16n --record`, build/signoff/p16n) passed every check but one:
+setup (+0.061 ns at ss) and hold (+0.093 ns at ff) in both modes, clocks,
+DRC, LVS, antenna, routing, IR drop, power, equivalence, rtl, the bench and
+gate-level runs. It is open on electrical: two SRAM input pins at ss lie
+over the macro's 0.04 ns slew limit (`u_stage_mem` `addr1[3]` 0.04125 ns,
+`u_chan_bank3` `addr0[0]` 0.04034 ns), after four attempts at those pins
+(pending row `smg:electrical`). SIGNOFF FAIL.
 
-Run P16i, the earlier ECO's second round, remains the best layout with a full
-sign-off run: DRC, LVS, antenna, clocks and every function check pass, and
-it is open on setup (-2.16 ns at ss) and on 13 slew and 3 capacitance misses
-at ss and the SRAM dout1 pins (SIGNOFF FAIL, 26 passed).
+P16n's rounds come from four commits of the ECO, each continuing the
+previous round's database: round 1 from `8cbcdcc` (run P16j), round 2 from
+`8958afc` (P16k), round 3 from `c089aaf` (P16l), round 4 from `9aabeae`
+(P16m) and round 5 from `9dbfcd2`. `make signoff` from a clean checkout runs
+up to four rounds of the current ECO in one go; that run was not made (it
+takes about seven hours), so P16n does not rebuild from one commit.
+
+Revision B1 was made on P16n (`make b1 B1_BASE=p16n`, variant `p16n_b1`,
+42 spare cells used); see the table below for its checks.
 
 Release 1.0 (section below) is the clean-checkout `make signoff` of commit
-`1b2b885`, which rebuilds the base without the ECO; its verdict is given
+`1b2b885`, which rebuilt the base without the ECO; its verdict is given
 there.
 
 **RTL freeze** is declared at commit `64bcc7b`'s RTL: no RTL change has been
@@ -42,28 +44,29 @@ applies to a copy.
 
 ## Targets and results
 
-The figures come from the sign-off runs of P16k (the ECO in rounds, checks
-slack, clocks, electrical, antenna and drc only), P16i (the earlier ECO's
-second round, a full run) and P16 (their base), unless a figure names
-another run.
+The figures come from the full sign-off runs of P16n and P16m (the ECO's
+fifth and fourth rounds on P16) and of P16 (their base), unless a figure
+names another run.
 
-| Target | Specification | P16k | P16i | P16 |
+| Target | Specification | P16n | P16m | P16 |
 |---|---|---|---|---|
-| Full update | at most 5,150 cycles (2 lanes) | same RTL | 4,562 cycles (bench test=workload) | same RTL |
-| Single-beam update | at most 660 cycles | same RTL | 611 cycles (bench test=workload) | same RTL |
+| Full update | at most 5,150 cycles (2 lanes) | 4,562 cycles (bench test=workload) | the same | the same RTL |
+| Single-beam update | at most 660 cycles | 611 cycles (bench test=workload) | the same | the same RTL |
 | Cells | planned 100,000, ceiling 200,000 | 101,106 after synthesis | the same | the same |
 | Die | at most 6,480,000 um2, width over height 1.35 to 1.45 | 3,007.785 x 2,154.175 um, 6,479,295 um2, 1.396 | the same | the same |
-| Setup, ss, OCV 5% | slack >= 0 | +0.058 ns (`u_sequencer/entry_q[88]`) | -2.16 ns (35 endpoints) | -1.86 ns (21) |
-| Hold, ss, tt and ff | slack >= 0 | +0.443 / +0.190 / +0.101 ns, both modes | met | met |
-| Port registers' clock arrival | within 0.5 ns of the clock's mean | met | met | 0.71 ns at ss |
+| Setup, ss, OCV 5% | slack >= 0 | +0.061 ns (`u_regs/table_slot[3]` to `u_sequencer/entry_q[88]`) | +0.061 ns | -1.86 ns (21 endpoints) |
+| Hold, ss, tt and ff | slack >= 0 | +0.419 / +0.170 / +0.093 ns, both modes | the same | met |
+| Port registers' clock arrival | within 0.5 ns of the clock's mean | met (clocks check) | met | 0.71 ns at ss |
 | Clock-pin slew | 150 ps at tt | met | met | 209 ps on 48 pins |
-| Other slew and capacitance | Liberty limits | 1 slew (SRAM `addr1[5]`, 0.04003 ns against 0.04) and 1 capacitance (29.43 fF against 29.31) at ss; met at tt and ff | 13 slew, 3 capacitance at ss; SRAM dout1 at tt and ff | 898 and 84 at ss |
-| SRAM address and mask pin slew | 0.04 ns (macro Liberty) | 0.04003 ns on one pin at ss | met | met |
-| rtl check | RTL equal to the final netlist | not run | passed | passed |
-| Static IR drop | 3% per rail, fed at the met5 strap ends | not run | passed | 0.99% |
-| DRC, LVS, antennas | clean | DRC: 261 met2 spacing errors along one net routed across `u_chan_bank1`; antenna: 2 nets over the ratio; LVS not run | clean | clean |
-| Spare cells | at least 2%, no flop over 120 um from a cluster | as P16 | as P16 | 2.10%, 128.0 um (one flop; own layout report) |
-| Power | reported | not run | 175.3 mW | 175.3 mW |
+| Other slew and capacitance | Liberty limits | met at every corner | met | 898 and 84 at ss |
+| SRAM address and mask pin slew | 0.04 ns (macro Liberty) | 2 pins over at ss: `u_stage_mem` `addr1[3]` 0.04125 ns, `u_chan_bank3` `addr0[0]` 0.04034 ns | 1 pin: `addr1[5]` 0.04215 ns | met |
+| rtl check | RTL equal to the final netlist | passed | passed | passed |
+| Static IR drop | 3% per rail, fed at the met5 strap ends | 0.98% (VDD), 0.99% (VSS) | passed | 0.99% |
+| DRC, LVS, antennas | clean | clean | clean | clean |
+| Spare cells | at least 2%, no flop over 120 um from a cluster | 2.10%, 128.0 um (one flop; own layout report on P16n) | as P16 | 2.10%, 128.0 um |
+| Power | reported | 175.3 mW | 175.35 mW | 175.3 mW |
+
+Revision B1 on P16n (`p16n_b1`): B1_P16N.
 
 ## What is closed and what is open
 
@@ -74,81 +77,57 @@ Closed:
 - Full RTL (`rtl/`, frozen) and a self-checking testbench (`tb/`): all runs
   pass on the RTL and the netlists, coverage 99.0% of lines and 98.3% of
   branches, mutants 93.3% (control 95%).
-- The lane no-wrap proof (`formal/`): all three tasks pass, in `make formal`
-  and beside the flow in `make signoff` (61 minutes on 3 cores in the release
-  run).
-- The rtl check's cause, fixed in synthesis (`flow/scripts/synth_named.tcl`).
-- The SRAM pin slew derivation (Specification, section 3.4) and pin drivers
-  sized to meet it.
-- The clock tree's targets: the port-register window is met on P16h and
-  P16i by the ECO's step that takes out a tree delay cell above a late
-  branch (Specification, section 10.2), after five earlier designs had
-  missed it (1.02, 0.97, 1.26, 0.71 and 0.71 ns), and the clock-pin slew on
-  P16i by the ECO's leaf splits of two rounds; sign-off's clocks check
-  passes on P16i.
-- The die area and the antenna rule.
-- Setup and hold on P16k (sign-off of its timing checks): setup met (+0.058 ns), after four attempts: the flow alone (P15,
-  P16), one ECO round on sign-off parasitics (P16h -3.73 ns), a second round
-  (P16i -2.16 ns), and the ECO in rounds on its own extraction, whose first
-  round's routed layout still measured -5.51 ns (P16j) before the second
-  round took it to +0.058 ns.
+- The lane no-wrap proof (`formal/`): all three tasks pass (`make formal`,
+  about an hour on 3 cores, last run beside P16n's rounds).
+- The rtl check's cause, fixed in synthesis (`flow/scripts/synth_named.tcl`);
+  the check passes on P16k, P16m and P16n.
+- Setup and hold: met on P16k, P16m and P16n (+0.061 ns setup at ss on
+  P16n), after the flow alone (P15, P16) and the earlier ECO's two rounds on
+  sign-off parasitics (P16h -3.73 ns, P16i -2.16 ns) had missed.
+- The clock tree's targets: the port-register window and the clock-pin slew
+  (sign-off's clocks check passes on P16i, P16k, P16m and P16n), by the
+  ECO's step that takes a tree delay cell off the late branches and its leaf
+  splits (Specification, section 10.2).
+- Slew and capacitance other than the SRAM input pins: met at every corner
+  on P16m and P16n (P16: 898 and 84 at ss).
+- DRC, LVS, antenna and routing on the ECO's later rounds: the net that the
+  second round sent across `u_chan_bank1` is routed round it since the ECO's
+  global routes negotiate 30 iterations, and a round now stops (FLW-0968) on
+  any changed net whose guides a macro obstructs (design review C33); each
+  pin over an antenna ratio on a later round's input gets a diode of its own
+  (Specification, section 10.3).
 - The ECO in rounds (Specification, section 10.3): each round after the
   first repairs the previous round's layout on its own extraction with
-  sign-off's rules, whose figures on P16 (setup -1.855 ns) equal sign-off's
-  (-1.8554 ns). Step 0 now moves only the delay cell's loads whose branches
-  hold late port registers, so the sequencer's entry registers keep their
-  delay (design review C20); on the extraction of P16j's first routed round
-  every port register lay within 0.31 ns of its clock's mean (sign-off's
-  window is 0.5 ns). Review rows C27 to C32
-  (C31 open).
-- The ECO's routing: the detailed router's stops on P15e and P16g came from
-  a barred probe cell that the ECO's repairs had placed (`probec_p_8`, its
-  output on met5); the ECO now bars the platform's cells and stops on any it
-  finds, and its routing converges on the incremental global route's guides
-  (`runs/p16_eco.rst`, sections 2 and 3).
-- Revision B1 (`eco/`, `make b1`): on P16 it passes frozen, equiv, rtl,
-  routing and antenna and the layer comparison, the antenna rule now met by
-  spare inputs joined as gate load to its long new nets
-  (`runs/p16_eco.rst`, section 6). On P13e it passed the same checks
-  (`runs/b1_p13e.rst`).
-- Hand-off views per revision (`make handoff`).
+  sign-off's rules, whose figures equal sign-off's (P16: -1.855 against
+  -1.8554 ns; P16m: +0.061 against +0.0606 ns).
+- The die area and the outline.
+- The pin order (`doc/pin_order.csv`), written from run P16's database,
+  which `make pin-order` matches on P16; the ECO's rounds do not move
+  ports.
 - CI (`.ci/run`): lock, design, bench, coverage and mutants, the flow through
   global placement, the floorplan and scan check and `signoff run --early`.
-  CI passed on commit `8ce68f6` in 21.1 minutes and on `8cbcdcc` in 17.7
-  minutes (clean clones, empty HOME, each beside an ECO run of 12 threads on
-  the 15 cores); later commits change documents and records only. The aim
-  is 20 minutes, the limit 180.
-- The pin order (`doc/pin_order.csv`), written from run P16's database,
-  which `make pin-order` matches.
+  CI_RESULT The aim is 20 minutes, the limit 180.
 
 Open (each in `signoff/pending` or below, with its figure):
-- P16k's layout checks: two antenna nets in the combiner (ratios 1,614 and
-  2,868 against 400) that the last round's two antenna passes left, and 261
-  met2 spacing errors along `u_engine.u_combiner/net9199`, which the second
-  round's full global route, ending congested, sent over `u_chan_bank1`
-  (design review row C33).
-  LVS, equivalence, rtl, IR, power and the gate-level runs were not run on
-  P16k.
-- Electrical on P16k: one slew miss at ss (`u_stage_mem` `addr1[5]`,
-  0.04003 ns against the macro's 0.04) and one capacitance miss
-  (`u_regs/_3154_/Y`, 29.43 fF against 29.31). Earlier: P16 898 and 84,
-  P16h 61 and 6, P16i 13 and 3 with the SRAM dout1 pins at every corner.
+- SRAM input pin slew (`smg:electrical`): two pins over 0.04 ns on P16n
+  (0.04125 and 0.04034 ns). Every SRAM pin met on P16; the ECO's rounds
+  reroute and move cells beside the drivers, and the pins sit within 1% of
+  the limit by design. Attempts: the ECO in rounds (P16k, 0.04003 ns), a
+  move of held drivers to their pins, which made the worst pin worse since
+  the rows beside the macros are full (P16m, 0.04215 ns; design review
+  C34), and an exchange of held drivers chosen on placement estimates, which
+  mended the two pins it took but raised two others, since the estimates
+  miss the routed wire and its coupling (P16n). What limits it: the pin
+  drivers are placed by the global placer, 20 to 30 um of wire from their
+  pins in full rows (`floorplan_pin_drivers`); fixing the pairs at their
+  pins in the floorplan is the next step, and needs a rebuild of the base.
+- SRAM pin drivers: 126 of 344 beyond 15 um (up to 31.8 um).
 - One flop 128.0 um from a spare cluster (limit 120 um).
-- SRAM pin drivers: 126 of 344 beyond 15 um (up to 31.8 um), while the pins
-  meet their slew.
-- B1 on the ECO's layouts (P16h, P16i, P16k) is not made. On P16 with its antenna loads the B1
-  bench passed on the B1 RTL, and its gate-level runs on that netlist were
-  stopped unfinished to spare memory, so they are not run. The arbitration
-  change still awaits the joint-detector team's approval.
-- The own checks (scan shift, layout and spare report, floorplan check,
-  clock report) and the hand-off views were not run on P16h, P16i or P16k;
-  their last figures are P16's (`runs/p16_rebuild.rst`, section 5.3) and
-  the release run's.
-- `make signoff` now runs the ECO's two rounds on the flow's layout and
-  judges that variant, but no clean-checkout run of it has been made since
-  release 1.0, which judged the base without the ECO. P16k itself does not
-  rebuild from one commit: its first round is that of commit `8cbcdcc`,
-  whose detour rule the current ECO has since narrowed.
+- `make signoff` from a clean checkout (base, up to four ECO rounds, B1 and
+  the own checks) was not run on the current commit; P16n rebuilds only
+  round by round from the commits named above.
+- The arbitration change of B1 still awaits the joint-detector team's
+  approval.
 - Surviving mutants (three, one in control logic), each argued equivalent
   in the bench record; the multiplier's carry-save form is compared by
   simulation only; the four-state run applies both resets together from
