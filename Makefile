@@ -280,7 +280,7 @@ SIGNOFF_B1_OUT = build/signoff/$(SIGNOFF_VARIANT)_b1
 # The ECO (SIGNOFF_ECO_ROUNDS rounds on its own extraction, none with 0)
 # takes the flow's routed layout to the variant FLOW_VARIANT_eco, which is
 # the one judged, revised to B1 and handed off.
-SIGNOFF_ECO_ROUNDS ?= 4
+SIGNOFF_ECO_ROUNDS ?= 5
 SIGNOFF_VARIANT     = $(if $(filter 0,$(SIGNOFF_ECO_ROUNDS)),$(FLOW_VARIANT),$(FLOW_VARIANT)_eco)
 SIGNOFF_FINAL       = $(FLOW_WORK)/results/sky130hd/smg/$(SIGNOFF_VARIANT)/6_final
 

@@ -1413,7 +1413,7 @@ hold, legalizes only the new and resized cells, and routes the nets whose
 pins changed or moved again. The first round works on the flow's layout and
 also runs the clock-pin steps of section 10.2. A later round works on the
 previous round's layout, so that nets which the previous round changed and
-routing detoured are seen with their wire. ``make signoff`` runs up to four rounds
+routing detoured are seen with their wire. ``make signoff`` runs up to five rounds
 and stops early when a round starts with no violation.
 
 A repair sizes a new net by its estimate, so a net that routing takes the

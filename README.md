@@ -28,7 +28,7 @@ P16n's rounds come from four commits of the ECO, each continuing the
 previous round's database: round 1 from `8cbcdcc` (run P16j), round 2 from
 `8958afc` (P16k), round 3 from `c089aaf` (P16l), round 4 from `9aabeae`
 (P16m) and round 5 from `9dbfcd2`. `make signoff` from a clean checkout runs
-up to four rounds of the current ECO in one go; that run was not made (it
+up to five rounds of the current ECO in one go; that run was not made (it
 takes about seven hours), so P16n does not rebuild from one commit.
 
 Revision B1 was made on P16n (`make b1 B1_BASE=p16n`, variant `p16n_b1`,
@@ -101,6 +101,13 @@ Closed:
   sign-off's rules, whose figures equal sign-off's (P16: -1.855 against
   -1.8554 ns; P16m: +0.061 against +0.0606 ns).
 - The die area and the outline.
+- The own checks on P16n (`make own-checks FLOW_VARIANT=p16n`, then
+  `make handoff HANDOFF_BASE=p16n` and `make clock-report`): scan shift
+  through all 8 chains (2,467 to 2,710 flops), four-state run 55 of 55,
+  floorplan and scan check with the pin-driver row pending, the hand-off
+  views of P16n and `p16n_b1`; the layout report fails on the one flop at
+  128.0 um (pending row) and the clock report at ss on `axi_clk`'s mean
+  (pending row), and passes at ff.
 - The pin order (`doc/pin_order.csv`), written from run P16's database,
   which `make pin-order` matches on P16; the ECO's rounds do not move
   ports.
@@ -121,9 +128,13 @@ Open (each in `signoff/pending` or below, with its figure):
   drivers are placed by the global placer, 20 to 30 um of wire from their
   pins in full rows (`floorplan_pin_drivers`); fixing the pairs at their
   pins in the floorplan is the next step, and needs a rebuild of the base.
+- `axi_clk`'s mean latency lies 114.3 ps after `core_clk`'s at ss on P16n
+  (limit 100 ps; 57.3 ps before it at ff), by the own clock report on the
+  hand-off SPEF (pending row `clock_axi_mean`); the release run's base had
+  +89.9 ps, and the shift's cause is not traced.
 - SRAM pin drivers: 126 of 344 beyond 15 um (up to 31.8 um).
 - One flop 128.0 um from a spare cluster (limit 120 um).
-- `make signoff` from a clean checkout (base, up to four ECO rounds, B1 and
+- `make signoff` from a clean checkout (base, up to five ECO rounds, B1 and
   the own checks) was not run on the current commit; P16n rebuilds only
   round by round from the commits named above.
 - The arbitration change of B1 still awaits the joint-detector team's
@@ -178,7 +189,7 @@ Icarus Verilog, SymbiYosys with Z3 and ABC, KLayout's Python module
 | `make kit` | the run-time SRAM views that the flow reads |
 | `make place`, `make place-global` | synthesis, floorplan and placement (or global placement alone) under `build/flow` |
 | `make cts`, `make route`, `make finish` | the clock tree, routing, and fill with GDS |
-| `make signoff` | the flow to GDS (unless the variant has its final database), the ECO's rounds (up to four) as variant `V_eco`, `signoff run` on it, B1 on it and every own script |
+| `make signoff` | the flow to GDS (unless the variant has its final database), the ECO's rounds (up to five) as variant `V_eco`, `signoff run` on it, B1 on it and every own script |
 | `make eco ECO_BASE=V FLOW_VARIANT=E ECO_SPEF_DIR=extract ECO_ROUNDS=N` | the timing and electrical ECO in N rounds on variant V's routed database, the first on V's own extraction (or on a sign-off run's parasitics named by `ECO_SPEF_DIR`), written as variant E to GDS; `ECO_ROUND_START`, `ECO_INPUT_ODB` and `ECO_DRC_REPORT` continue another variant's ECO at a later round |
 | `make b1-sources`, `make b1-synth` | B1's RTL and bench (patched copies under `build/b1/src`) and its synthesis |
 | `make b1 B1_BASE=V` | revision B1 on variant V's routed database with spare cells, as variant `V_b1` |
@@ -199,8 +210,11 @@ FLOW_VARIANT=p16i ECO_SPEF_DIR=$PWD/build/signoff/p16h/parasitics`; both
 were made with the ECO of commit `fae1716`. Run P16j is `make eco
 ECO_BASE=p16 FLOW_VARIANT=p16j ECO_SPEF_DIR=extract ECO_ROUNDS=2` at commit
 `8cbcdcc` (stopped in its second round), and P16k the second round again on
-P16j's first-round database (`runs/p16_eco.rst`, section 9). B1 on a
-variant V is `make b1 B1_BASE=V`. Run P13e is rebuilt from a checkout of
+P16j's first-round database (`runs/p16_eco.rst`, section 9). Runs P16l, P16m
+and P16n continue it one round each with `ECO_ROUND_START`, `ECO_INPUT_ODB`
+(the previous variant's routed database) and `ECO_DRC_REPORT` (its routing
+report), at the commits named in the status above (`runs/p16_eco.rst`,
+section 10). B1 on a variant V is `make b1 B1_BASE=V`. Run P13e is rebuilt from a checkout of
 commit `6f1d0dc` (record `runs/p13_first_full_pass.rst`).
 `scripts/ir_sources.py` writes the IR feed points of `signoff/smg.toml` from a
 final database.
