@@ -625,3 +625,43 @@ LVS, antenna, routing, IR drop (0.98% on VDD, 0.99% on VSS), power
 ``runs/signoff.csv`` holds P16n's figures.
 
 .. image:: p16n_routed.png
+
+10.5 B1, own checks and hand-off on P16n
+----------------------------------------
+
+``make b1 B1_BASE=p16n B1_CORES=4`` made revision B1 on P16n's routed
+database with 42 spare cells (``runs/p16n_b1_spare_map.csv``, written by
+``flow/scripts/b1_eco.tcl``; the spares lay 1.6 to 290.7 um from their
+targets). ``make b1-layers B1_BASE=p16n`` passed: every layer below mcon is
+the same in both GDS files. ``signoff run signoff/smg_b1.toml -D base=p16n
+-D variant=p16n_b1 -j 8 --out build/signoff/p16n_b1``:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 19 items passed
+         fail slew/func/ss_100C_1v60: 22 pins over; worst spare_2149_391_xor1/X 2.58 ns (at most 1.486),
+              spare_1952_268_aoi0/A1 2.58 ns (at most 1.5)
+         fail capacitance/func/ss_100C_1v60: 3 pins over; worst spare_2149_391_xor1/X 82.67 fF (at most 45.79)
+         fail capacitance/func/tt_025C_1v80: 1 pins over; worst spare_2149_391_xor1/X 76.95 fF (at most 76.91)
+   ERROR record       runs/signoff.csv has no row for smg-b1: run once with --record, and commit it
+   SIGNOFF FAIL smg-b1 (not signed off): 29 passed; failed: electrical, record; not applicable:
+         rebuilt, levels, faults
+
+B1 passed frozen, equiv, rtl, bench, gate-level runs, slack (setup +0.058 ns
+at ss, hold +0.093 ns at ff), clocks, DRC, LVS, antenna and routing. Its
+electrical misses are the base's two SRAM pins and the nets that one-drive
+spare cells drive over long distances (pending row ``smg-b1:electrical``);
+no repair of them was tried.
+
+The own checks on P16n (``make own-checks FLOW_VARIANT=p16n``, then ``make
+handoff HANDOFF_BASE=p16n`` and ``make clock-report FLOW_VARIANT=p16n``):
+the scan shift simulation shifted all 8 chains (2,467 to 2,710 flops), the
+four-state run passed 55 of 55, the floorplan and scan check found no
+violation with the pin-driver row open, the layout report failed on the one
+flop 128.0 um from a spare cluster (spares 2.10%), and the hand-off views of
+P16n and ``p16n_b1`` were written. The clock report passed at ff_n40C_1v95
+and failed at ss_100C_1v60 in both modes on one check: ``axi_clk``'s mean
+latency lies 114.3 ps after ``core_clk``'s (5,104.2 against 4,989.9 ps; at
+ff 1,916.1 against 1,973.4 ps), over its 100 ps (pending row
+``clock_axi_mean``). The lane proof passed all three tasks (``make formal``,
+beside the rounds).

@@ -21,10 +21,13 @@ setup (+0.061 ns at ss) and hold (+0.093 ns at ff) in both modes, clocks,
 DRC, LVS, antenna, routing, IR drop, power, equivalence, rtl, the bench and
 gate-level runs. It is open on electrical: two SRAM input pins at ss lie
 over the macro's 0.04 ns slew limit (`u_stage_mem` `addr1[3]` 0.04125 ns,
-`u_chan_bank3` `addr0[0]` 0.04034 ns), after four attempts at those pins
-(pending row `smg:electrical`). SIGNOFF FAIL.
+`u_chan_bank3` `addr0[0]` 0.04034 ns), after four attempts at those pins.
+SIGNOFF FAIL (28 passed, electrical failed; the pending file held no
+sign-off row then, and lists `smg:electrical` now). The sign-off figures in
+this README come from runs of signoff 1.6d on the layouts that those
+commits made; the documents are those of the newest commit.
 
-P16n's rounds come from four commits of the ECO, each continuing the
+P16n's rounds come from five commits of the ECO, each continuing the
 previous round's database: round 1 from `8cbcdcc` (run P16j), round 2 from
 `8958afc` (P16k), round 3 from `c089aaf` (P16l), round 4 from `9aabeae`
 (P16m) and round 5 from `9dbfcd2`. `make signoff` from a clean checkout runs
@@ -66,7 +69,19 @@ names another run.
 | Spare cells | at least 2%, no flop over 120 um from a cluster | 2.10%, 128.0 um (one flop; own layout report on P16n) | as P16 | 2.10%, 128.0 um |
 | Power | reported | 175.3 mW | 175.35 mW | 175.3 mW |
 
-Revision B1 on P16n (`p16n_b1`): B1_P16N.
+Revision B1 on P16n (`p16n_b1`, `make b1 B1_BASE=p16n`, 42 spare cells
+used, map in `runs/p16n_b1_spare_map.csv`): the layer comparison passes
+(`make b1-layers B1_BASE=p16n`: every layer below mcon the same). Its
+`smg-b1` sign-off run (`signoff run signoff/smg_b1.toml -D base=p16n -D
+variant=p16n_b1`, build/signoff/p16n_b1) passed 29 checks, among them
+frozen, equiv, rtl, bench, gatesim, slack (setup +0.058 ns at ss, hold
++0.093 ns at ff), clocks, DRC, LVS, antenna and routing. SIGNOFF FAIL on
+electrical, at ss: the base's two SRAM pins, and two long nets of the B1
+change driven by one-drive spare cells (`spare_2149_391_xor1/X` 2.58 ns and
+82.67 fF against 1.486 ns and 45.79 fF, 20 spare input pins on such nets up
+to 2.58 ns; one pin 0.04 fF over its capacitance at tt), and on record
+(`runs/signoff.csv` has no `smg-b1` row, since the run was not made with
+`--record`).
 
 ## What is closed and what is open
 
@@ -113,7 +128,10 @@ Closed:
   ports.
 - CI (`.ci/run`): lock, design, bench, coverage and mutants, the flow through
   global placement, the floorplan and scan check and `signoff run --early`.
-  CI_RESULT The aim is 20 minutes, the limit 180.
+  CI passed on commit `ea2e60f` in 16.1 minutes (a clean clone, empty
+  HOME, beside a sign-off run of 8 cores on the 15); later commits change
+  documents, records and the pending file only. The aim is 20 minutes, the
+  limit 180.
 
 Open (each in `signoff/pending` or below, with its figure):
 - SRAM input pin slew (`smg:electrical`): two pins over 0.04 ns on P16n
@@ -137,6 +155,10 @@ Open (each in `signoff/pending` or below, with its figure):
 - `make signoff` from a clean checkout (base, up to five ECO rounds, B1 and
   the own checks) was not run on the current commit; P16n rebuilds only
   round by round from the commits named above.
+- B1's electrical limits (pending row `smg-b1:electrical`): the spare
+  cells that B1 joins lie up to 291 um from their targets, and a one-drive
+  spare on such a net breaks the slew and capacitance limits at ss; no fix
+  was tried. B1's `smg-b1` record row is not written.
 - The arbitration change of B1 still awaits the joint-detector team's
   approval.
 - Surviving mutants (three, one in control logic), each argued equivalent
