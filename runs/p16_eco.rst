@@ -614,9 +614,9 @@ its pin, reads 0.04125 ns where the estimates predicted 0.03817 ns, and
 ``addr0[0]`` of ``u_chan_bank3``, whose cells did not move, rose to
 0.04034 ns, most likely from the coupling of the rerouted ``wmask0`` wires
 beside its own (not measured separately). The placement estimates time a
-two-pin net by its Steiner length without coupling, and the SRAM pins sit
-within 1% of their limit, so the estimates cannot choose between such
-sites; the exchange stays on (it took the worst pin from 0.04215 to
+two-pin net by its Steiner length without coupling, and the pins in
+question lie within a few percent of their limit (three over 0.039 ns on
+P16k's extraction), so the estimates cannot choose between such sites; the exchange stays on (it took the worst pin from 0.04215 to
 0.04125 ns) and the target stays open (pending row ``smg:electrical``, four
 attempts). Every other check passed: setup +0.061 ns at ss and hold +0.419,
 +0.170 and +0.093 ns at ss, tt and ff in both modes, clocks 16 of 16, DRC,

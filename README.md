@@ -116,7 +116,7 @@ Closed:
   sign-off's rules, whose figures equal sign-off's (P16: -1.855 against
   -1.8554 ns; P16m: +0.061 against +0.0606 ns).
 - The die area and the outline.
-- The own checks on P16n (`make own-checks FLOW_VARIANT=p16n`, then
+- The own checks were run on P16n (`make own-checks FLOW_VARIANT=p16n`, then
   `make handoff HANDOFF_BASE=p16n` and `make clock-report`): scan shift
   through all 8 chains (2,467 to 2,710 flops), four-state run 55 of 55,
   floorplan and scan check with the pin-driver row pending, the hand-off
@@ -136,15 +136,15 @@ Closed:
 Open (each in `signoff/pending` or below, with its figure):
 - SRAM input pin slew (`smg:electrical`): two pins over 0.04 ns on P16n
   (0.04125 and 0.04034 ns). Every SRAM pin met on P16; the ECO's rounds
-  reroute and move cells beside the drivers, and the pins sit within 1% of
-  the limit by design. Attempts: the ECO in rounds (P16k, 0.04003 ns), a
+  reroute and move cells beside the drivers, and several pins sit within
+  2.5% of the limit (three over 0.039 ns on P16k's extraction). Attempts: the ECO in rounds (P16k, 0.04003 ns), a
   move of held drivers to their pins, which made the worst pin worse since
   the rows beside the macros are full (P16m, 0.04215 ns; design review
   C34), and an exchange of held drivers chosen on placement estimates, which
   mended the two pins it took but raised two others, since the estimates
   miss the routed wire and its coupling (P16n). What limits it: the pin
-  drivers are placed by the global placer, 20 to 30 um of wire from their
-  pins in full rows (`floorplan_pin_drivers`); fixing the pairs at their
+  drivers are placed by the global placer, and those of these pins lie 20
+  to 30 um of wire from their pins in full rows (`floorplan_pin_drivers`); fixing the pairs at their
   pins in the floorplan is the next step, and needs a rebuild of the base.
 - `axi_clk`'s mean latency lies 114.3 ps after `core_clk`'s at ss on P16n
   (limit 100 ps; 57.3 ps before it at ff), by the own clock report on the
