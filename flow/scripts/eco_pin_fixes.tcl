@@ -148,11 +148,15 @@ proc eco_sram_pin_slew {pin_name} {
   return [get_property $pin slew_max]
 }
 
+# The orientation is set before the location: set after it, a flip moves
+# the cell by its height, so that a trial and its undoing left both cells a
+# row off (seen on run P16n, whose legalizer then moved u_chan_bank3's
+# addr0[0] driver four rows from its pin).
 proc eco_swap_places {a b} {
   set la [$a getLocation]; set oa [$a getOrient]
   set lb [$b getLocation]; set ob [$b getOrient]
-  $a setLocation {*}$lb; $a setOrient $ob
-  $b setLocation {*}$la; $b setOrient $oa
+  $a setOrient $ob; $a setLocation {*}$lb
+  $b setOrient $oa; $b setLocation {*}$la
 }
 
 proc eco_sram_driver_swaps {limit} {
