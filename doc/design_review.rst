@@ -924,6 +924,18 @@ only.
        the floorplan.
      - open: the move is off by default; the drivers' places stay with the
        floorplan (project row floorplan_pin_drivers).
+   * - C35
+     - The SRAM driver exchange of the later rounds sets a cell's location
+       before its orientation. A flip then moves the cell by its height, so
+       a trial exchange and its undoing leave both cells a row off, the
+       legalizer moves them, and the predictions are made for the wrong
+       sites. On run P16n ``u_chan_bank3`` addr0[0]'s driver ended four
+       rows from where it was and its pin rose to 0.04034 ns.
+     - major
+     - Set the orientation first, and check that a trial and its undoing
+       leave both cells in place.
+     - fixed: the orientation is set first; a trial and its undoing on
+       P16m's database left both cells where they were.
 
 Findings C11 onwards come from a review of section 10.2 of the Pamba-SMG
 Specification and of the routed ECO's clock-pin step, made by reading the
@@ -937,4 +949,4 @@ the partial step 0 and of the ECO's rounds, made by reading the specification,
 the scripts and the logs of the rounds' trials on a small block, and the
 delay cells of P16's tree database, looking for failing cases only. Row C33
 comes from run P16k's routing report, row C34 from run P16l's fourth-round
-extraction.
+extraction, row C35 from P16n's layout read against P16m's.

@@ -610,18 +610,20 @@ electrical fails rather than stays open):
 
 The two exchanged pins are met (``addr1[5]`` and ``wmask0[1]``), but
 ``addr1[3]``, whose driver took ``addr1[5]``'s old site 30 um of wire from
-its pin, reads 0.04125 ns where the estimates predicted 0.03817 ns, and
-``addr0[0]`` of ``u_chan_bank3``, whose cells did not move, rose to
-0.04034 ns, most likely from the coupling of the rerouted ``wmask0`` wires
-beside its own (not measured separately). The placement estimates time a
-two-pin net by its Steiner length without coupling, and the pins in
-question lie within a few percent of their limit (three over 0.039 ns on
-P16k's extraction), so the estimates cannot choose between such sites; the exchange stays on (it took the worst pin from 0.04215 to
-0.04125 ns) and the target stays open (pending row ``smg:electrical``, four
-attempts). Every other check passed: setup +0.061 ns at ss and hold +0.419,
-+0.170 and +0.093 ns at ss, tt and ff in both modes, clocks 16 of 16, DRC,
-LVS, antenna, routing, IR drop (0.98% on VDD, 0.99% on VSS), power
-(175.3 mW), bench, coverage, mutants, gate-level runs, equiv and rtl.
+its pin, reads 0.04125 ns where the step predicted 0.03817 ns, and
+``addr0[0]`` of ``u_chan_bank3`` rose to 0.04034 ns. Reading P16n's DEF
+against P16m's showed why: the step's trial exchanges set each cell's
+location before its orientation, and a flip then moved the cell by its
+height, so that a trial and its undoing left both cells a row off. The
+legalizer then moved such cells to free sites: ``addr0[0]``'s driver four
+rows up (1,985.6 to 1,996.48 um), ``addr0[1]``'s and ``wmask0[3]``'s by a row
+or two, none of which the step meant to move; and the predictions had been
+made for those wrong sites. The exchange now sets the orientation first; a
+trial and its undoing were checked to leave both cells where they were
+(design review row C35). Every other check passed: setup +0.061 ns at ss
+and hold +0.419, +0.170 and +0.093 ns at ss, tt and ff in both modes, clocks
+16 of 16, DRC, LVS, antenna, routing, IR drop (0.98% on VDD, 0.99% on VSS),
+power (175.3 mW), bench, coverage, mutants, gate-level runs, equiv and rtl.
 ``runs/signoff.csv`` holds P16n's figures.
 
 .. image:: p16n_routed.png

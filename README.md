@@ -141,8 +141,10 @@ Open (each in `signoff/pending` or below, with its figure):
   move of held drivers to their pins, which made the worst pin worse since
   the rows beside the macros are full (P16m, 0.04215 ns; design review
   C34), and an exchange of held drivers chosen on placement estimates, which
-  mended the two pins it took but raised two others, since the estimates
-  miss the routed wire and its coupling (P16n). What limits it: the pin
+  mended the two pins it took but raised two others (P16n): its trials set
+  a cell's location before its orientation, a flip moved the cell a row,
+  and the legalizer then moved three drivers that the step did not mean to
+  move (design review C35, fixed since). What limits it: the pin
   drivers are placed by the global placer, and those of these pins lie 20
   to 30 um of wire from their pins in full rows (`floorplan_pin_drivers`); fixing the pairs at their
   pins in the floorplan is the next step, and needs a rebuild of the base.
