@@ -1442,16 +1442,19 @@ extraction (97.5% of the macro's 0.04 ns, which the flow's Liberty copies
 leave out) to the front of its pin was tried on run P16l and made the worst
 pin worse (0.04003 to 0.04215 ns), since the rows beside the macro are full
 and the legalizer took the driver further from its first inverter; it stays
-off unless ``ECO_SRAM_PIN_SLEW`` is set. Instead, a pin over 0.0398 ns
-(0.5% under the limit) at the round's extraction gets an exchange of places
-between its held driver and another held driver of the same master at the
-same macro within 60 um: such an exchange needs no legalization and moves no
-other cell. Each candidate is timed on placement estimates, both pins'
-slews are predicted as their extracted value plus the estimate's change, and
-the exchange that takes the pin lowest is made when both predictions lie
-under the limit. A later round ends early only when timing and the limits
-are met, no clock changes, and there is no routing violation, antenna
-violation or SRAM input pin over 0.0398 ns left.
+off unless ``ECO_SRAM_PIN_SLEW`` is set. An exchange of places between a
+pin's held driver and another held driver of the same master at the same
+macro within 60 um, which needs no legalization and moves no other cell,
+was tried next (``ECO_SRAM_SWAP_SLEW``, at 0.0398 ns): each candidate is
+timed on placement estimates, both pins' slews are predicted as their
+extracted value plus the estimate's change, and the exchange that takes the
+pin lowest is made when both predictions lie under the limit. On runs P16n
+and P16o it mended the pin it took, but the partner pin ended over the
+limit (3.6 ps over its prediction on P16o), since the estimates miss the
+routed wire of the new site; it stays off unless the variable is set. The
+SRAM pins' slew belongs to the drivers' places in the floorplan. A later
+round ends early only when timing and the limits are met, no clock
+changes, and there is no routing violation or antenna violation left.
 
 11 Spare cells and the B1 respin
 ================================

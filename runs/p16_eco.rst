@@ -667,3 +667,32 @@ latency lies 114.3 ps after ``core_clk``'s (5,104.2 against 4,989.9 ps; at
 ff 1,916.1 against 1,973.4 ps), over its 100 ps (pending row
 ``clock_axi_mean``). The lane proof passed all three tasks (``make formal``,
 beside the rounds).
+
+10.6 P16o: the exchange with its trials fixed
+---------------------------------------------
+
+``make eco ECO_BASE=p16 FLOW_VARIANT=p16o ECO_ROUND_START=5 ECO_ROUNDS=5
+ECO_INPUT_ODB=build/flow/results/sky130hd/smg/p16m/6_1_fill.odb
+ECO_DRC_REPORT=<P16m's routing report> ECO_SPEF_DIR=extract NUM_CORES=10``
+(commit ``dd1da8e``) is P16n's round again with the orientation set first.
+It made the same two exchanges, now predicted at 0.03842 ns for
+``addr1[5]`` (``addr1[3]`` 0.03963 ns) and 0.03797 ns for ``wmask0[1]``
+(``wmask0[2]`` 0.03779 ns), moved no other cell, and routed 8 nets with 0
+violations and no antenna violation. ``signoff run signoff/smg.toml -D
+variant=p16o --only slack,electrical`` (build/signoff/p16o_timing):
+
+.. code-block:: text
+
+   OPEN  electrical   17 of 19 items passed
+         fail slew/func/ss_100C_1v60: 1 pins over; worst u_stage_mem/u_macro/addr1[3] 0.04323 ns (at most 0.04)
+         fail slew/shift/ss_100C_1v60: the same pin
+   PASS  slack        45 of 45 items passed
+
+``u_chan_bank3`` is clean, so its P16n miss was the trials' row shift; but
+``addr1[3]`` on ``addr1[5]``'s old site reads 3.6 ps over its prediction, as
+``addr1[5]`` did there (0.04215 ns): that site, 30 um of wire from the pins
+above it, is too far for either. The exchange is therefore off by default
+too (commit after ``dd1da8e``), and the target stays open with five
+attempts. The other checks, B1 and the hand-off were not run on P16o (B1 was
+started and stopped once the electrical result was read); P16n stays the
+reference layout.

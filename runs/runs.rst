@@ -382,3 +382,14 @@ utilization.
      - 0 (sign-off)
      - 46% outline
      - :doc:`p16_eco`
+   * - P16o
+     - P16n's round again on P16m with the exchange's trials fixed
+     - GDS; sign-off of slack and electrical (one SRAM pin over, 0.04323 ns)
+     - P16m's (4 cells exchanged)
+     - +0.061 (sign-off, ss)
+     - 0 (sign-off, ss)
+     - +0.093 (sign-off, ff)
+     - no changed net over a macro
+     - 0 (router)
+     - 46% outline
+     - :doc:`p16_eco`

@@ -429,11 +429,15 @@ if {[info exists ::env(ECO_CLOCK_PINS)] && $::env(ECO_CLOCK_PINS)} {
 # the pin went from 0.04003 to 0.04215 ns (eco_pin_fixes.tcl).
 set sram_pin_slew [expr {[info exists ::env(ECO_SRAM_PIN_SLEW)] ? $::env(ECO_SRAM_PIN_SLEW) : ""}]
 # Exchanges of held drivers of one master (eco_pin_fixes.tcl) for SRAM input
-# pins over ECO_SRAM_SWAP_SLEW (ns; 0.0398 unless set, 0.5% under the
-# macro's 0.04 ns), from the second round on
-set sram_swap_slew [expr {[info exists ::env(ECO_SRAM_SWAP_SLEW)] && $::env(ECO_SRAM_SWAP_SLEW) ne "" ? $::env(ECO_SRAM_SWAP_SLEW) : 0.0398}]
+# pins over ECO_SRAM_SWAP_SLEW (ns), from the second round on. Off unless
+# the variable is set: tried at 0.0398 on runs P16n and P16o, the exchange
+# mended the pin it took, but its partner ended over the limit (u_stage_mem
+# addr1[3] at 0.04125 and 0.04323 ns; on P16o, with the trials fixed, 3.6 ps
+# over the prediction), since the placement estimates miss the routed wire
+# of the new site.
+set sram_swap_slew [expr {[info exists ::env(ECO_SRAM_SWAP_SLEW)] ? $::env(ECO_SRAM_SWAP_SLEW) : ""}]
 set sram_pins_over 0
-if {$round > 1} {
+if {$round > 1 && $sram_swap_slew ne ""} {
   set sram_pins_over [eco_sram_pin_drivers $sram_swap_slew 0]
   utl::report "Round $round: SRAM input pins over $sram_swap_slew ns: $sram_pins_over"
 }

@@ -21,7 +21,8 @@ setup (+0.061 ns at ss) and hold (+0.093 ns at ff) in both modes, clocks,
 DRC, LVS, antenna, routing, IR drop, power, equivalence, rtl, the bench and
 gate-level runs. It is open on electrical: two SRAM input pins at ss lie
 over the macro's 0.04 ns slew limit (`u_stage_mem` `addr1[3]` 0.04125 ns,
-`u_chan_bank3` `addr0[0]` 0.04034 ns), after four attempts at those pins.
+`u_chan_bank3` `addr0[0]` 0.04034 ns), after five attempts at those pins
+(the fifth, P16o, is judged on slack and electrical only).
 SIGNOFF FAIL (28 passed, electrical failed; the pending file held no
 sign-off row then, and lists `smg:electrical` now). The sign-off figures in
 this README come from runs of signoff 1.6d on the layouts that those
@@ -144,7 +145,11 @@ Open (each in `signoff/pending` or below, with its figure):
   mended the two pins it took but raised two others (P16n): its trials set
   a cell's location before its orientation, a flip moved the cell a row,
   and the legalizer then moved three drivers that the step did not mean to
-  move (design review C35, fixed since). What limits it: the pin
+  move (design review C35), and the same exchange with that fixed (P16o,
+  sign-off of slack and electrical only: one pin, `addr1[3]` at 0.04323 ns,
+  3.6 ps over its prediction, on the site where `addr1[5]` had read
+  0.04215 ns). The move and the exchange are both off by default now. What
+  limits it: the pin
   drivers are placed by the global placer, and those of these pins lie 20
   to 30 um of wire from their pins in full rows (`floorplan_pin_drivers`); fixing the pairs at their
   pins in the floorplan is the next step, and needs a rebuild of the base.
