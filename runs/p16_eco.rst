@@ -653,7 +653,10 @@ B1 passed frozen, equiv, rtl, bench, gate-level runs, slack (setup +0.058 ns
 at ss, hold +0.093 ns at ff), clocks, DRC, LVS, antenna and routing. Its
 electrical misses are the base's two SRAM pins and the nets that one-drive
 spare cells drive over long distances (pending row ``smg-b1:electrical``);
-no repair of them was tried.
+no repair of them was tried. Run again with ``--record`` and that row in
+place (build/signoff/p16n_b1_record): SIGNOFF OPEN smg-b1, 29 passed,
+electrical open, and the ``smg-b1`` figures written to
+``runs/signoff.csv``.
 
 The own checks on P16n (``make own-checks FLOW_VARIANT=p16n``, then ``make
 handoff HANDOFF_BASE=p16n`` and ``make clock-report FLOW_VARIANT=p16n``):
@@ -692,7 +695,7 @@ variant=p16o --only slack,electrical`` (build/signoff/p16o_timing):
 ``addr1[3]`` on ``addr1[5]``'s old site reads 3.6 ps over its prediction, as
 ``addr1[5]`` did there (0.04215 ns): that site, 30 um of wire from the pins
 above it, is too far for either. The exchange is therefore off by default
-too (commit after ``dd1da8e``), and the target stays open with five
+too (commit ``4a89d19``), and the target stays open with five
 attempts. The other checks, B1 and the hand-off were not run on P16o (B1 was
 started and stopped once the electrical result was read); P16n stays the
 reference layout.

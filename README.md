@@ -81,8 +81,10 @@ electrical, at ss: the base's two SRAM pins, and two long nets of the B1
 change driven by one-drive spare cells (`spare_2149_391_xor1/X` 2.58 ns and
 82.67 fF against 1.486 ns and 45.79 fF, 20 spare input pins on such nets up
 to 2.58 ns; one pin 0.04 fF over its capacitance at tt), and on record
-(`runs/signoff.csv` has no `smg-b1` row, since the run was not made with
-`--record`).
+(`runs/signoff.csv` had no `smg-b1` row). Run again with `--record`
+(build/signoff/p16n_b1_record), with the pending row `smg-b1:electrical`
+in place: SIGNOFF OPEN, 29 passed, electrical open, and the `smg-b1` figures
+written to `runs/signoff.csv`.
 
 ## What is closed and what is open
 
@@ -165,7 +167,7 @@ Open (each in `signoff/pending` or below, with its figure):
 - B1's electrical limits (pending row `smg-b1:electrical`): the spare
   cells that B1 joins lie up to 291 um from their targets, and a one-drive
   spare on such a net breaks the slew and capacitance limits at ss; no fix
-  was tried. B1's `smg-b1` record row is not written.
+  was tried.
 - The arbitration change of B1 still awaits the joint-detector team's
   approval.
 - Surviving mutants (three, one in control logic), each argued equivalent
