@@ -131,10 +131,10 @@ Closed:
   ports.
 - CI (`.ci/run`): lock, design, bench, coverage and mutants, the flow through
   global placement, the floorplan and scan check and `signoff run --early`.
-  CI passed on commit `ea2e60f` in 16.1 minutes (a clean clone, empty
-  HOME, beside a sign-off run of 8 cores on the 15); later commits change
-  documents, records and the pending file only. The aim is 20 minutes, the
-  limit 180.
+  CI passed on commit `0477c76` in 15.3 minutes and on `ea2e60f` in 16.1
+  minutes (clean clones, empty HOME; the second beside a sign-off run of 8
+  cores on the 15); the commit after `0477c76` changes documents only. The
+  aim is 20 minutes, the limit 180.
 
 Open (each in `signoff/pending` or below, with its figure):
 - SRAM input pin slew (`smg:electrical`): two pins over 0.04 ns on P16n
