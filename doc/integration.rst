@@ -38,8 +38,9 @@ the one that ``make handoff HANDOFF_BASE=p16n`` writes for both revisions.
 It is not signed off: its sign-off run passes every check but electrical,
 where two SRAM input pins lie over the macros' 0.04 ns slew limit at
 ss_100C_1v60 (0.04125 and 0.04034 ns); these are inside the block and need
-nothing from the chip. The ECO keeps P16's ports in place, so the pin order
-below (``doc/pin_order.csv``) holds for P16n. The own clock report on
+nothing from the chip. The ECO keeps P16's ports in place: the pin order
+below (``doc/pin_order.csv``) matches P16n's database (``make pin-order
+PIN_ORDER_VARIANT=p16n``). The own clock report on
 P16n's hand-off SPEF (mode ``func``) puts the mean latencies at 4.990 ns
 (``core_clk``) and 5.104 ns (``axi_clk``) at ss_100C_1v60, and at 1.973 ns
 and 1.916 ns at ff_n40C_1v95: ``axi_clk``'s mean lies 114.3 ps after

@@ -127,13 +127,13 @@ Closed:
   128.0 um (pending row) and the clock report at ss on `axi_clk`'s mean
   (pending row), and passes at ff.
 - The pin order (`doc/pin_order.csv`), written from run P16's database,
-  which `make pin-order` matches on P16; the ECO's rounds do not move
-  ports.
+  which `make pin-order` matches on P16 and on P16n (`make pin-order
+  PIN_ORDER_VARIANT=p16n`): the ECO's rounds move no port.
 - CI (`.ci/run`): lock, design, bench, coverage and mutants, the flow through
   global placement, the floorplan and scan check and `signoff run --early`.
   CI passed on commit `0477c76` in 15.3 minutes and on `ea2e60f` in 16.1
   minutes (clean clones, empty HOME; the second beside a sign-off run of 8
-  cores on the 15); the commit after `0477c76` changes documents only. The
+  cores on the 15); the commits after `0477c76` change documents only. The
   aim is 20 minutes, the limit 180.
 
 Open (each in `signoff/pending` or below, with its figure):
