@@ -58,6 +58,12 @@ ECO_SPEF_DIR ?= $(ROOT)/build/signoff/full/parasitics
 ECO_PORT_SKEW ?= 0
 ECO_CLOCK_PINS ?= 1
 ECO_DESIGN_ESTIMATE ?= 0
+# From the second round on: held SRAM pin drivers placed at pins over this
+# slew (ns), and axi_clk's root delay cell sized down where its mean latency
+# lies over 100 ps from core_clk's (flow/scripts/eco_pin_fixes.tcl and
+# eco_axi_root.tcl). Empty or 0 leaves them out.
+ECO_SRAM_PLACE_SLEW ?= 0.0395
+ECO_AXI_ROOT ?= 1
 ECO_ROUNDS ?= 1
 ECO_BASE_ODB ?= 6_final.odb
 # A later round of another variant's ECO: ECO_ROUND_START above 1 and its
@@ -88,6 +94,7 @@ eco: kit
 	    RUN_LOG_NAME_STEM=$$(if [ $$round -eq 1 ]; then echo 6_0_eco; else echo 6_0_eco_round$$round; fi) \
 	    ECO_BASE_RESULTS=$(ECO_BASE_RESULTS) ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_INPUT_ODB=$$input \
 	    ECO_SPEF_DIR=$$spefs ECO_PORT_SKEW=$(ECO_PORT_SKEW) ECO_CLOCK_PINS=$(ECO_CLOCK_PINS) ECO_DESIGN_ESTIMATE=$(ECO_DESIGN_ESTIMATE) \
+	    ECO_SRAM_PLACE_SLEW=$(ECO_SRAM_PLACE_SLEW) ECO_AXI_ROOT=$(ECO_AXI_ROOT) \
 	    ECO_ROUND=$$round ECO_ROUNDS=$(ECO_ROUNDS) ECO_DRC_REPORT=$$drc || exit 1; \
 	  test -f $(FLOW_RESULTS)/6_1_fill.odb && break; \
 	  input=$(FLOW_RESULTS)/eco_round$$round.odb; spefs=extract; drc=; \

@@ -419,6 +419,15 @@ if {[info exists ::env(ECO_CLOCK_PINS)] && $::env(ECO_CLOCK_PINS)} {
   }
 }
 
+# axi_clk's root delay cell for its weaker size (eco_axi_root.tcl), from the
+# second round on with ECO_AXI_ROOT = 1. On run P16n axi_clk's mean latency
+# lay 114.3 ps after core_clk's at ss_100C_1v60 against the 100 ps that the
+# clocking section allows.
+if {$round > 1 && [info exists ::env(ECO_AXI_ROOT)] && $::env(ECO_AXI_ROOT)} {
+  source $::env(SMG_SCRIPTS)/eco_axi_root.tcl
+  utl::report "Round $round: axi_clk root cells exchanged: [eco_axi_root]"
+}
+
 # A later round with nothing to repair ends the ECO on the previous round's
 # routing: timing and the limits met on its extraction, no clock change, no
 # net in the previous round's routing violations, no SRAM input pin over its
@@ -436,10 +445,19 @@ set sram_pin_slew [expr {[info exists ::env(ECO_SRAM_PIN_SLEW)] ? $::env(ECO_SRA
 # over the prediction), since the placement estimates miss the routed wire
 # of the new site.
 set sram_swap_slew [expr {[info exists ::env(ECO_SRAM_SWAP_SLEW)] ? $::env(ECO_SRAM_SWAP_SLEW) : ""}]
+# Placement of the held pair in front of its pin (eco_pin_fixes.tcl) for
+# SRAM input pins over ECO_SRAM_PLACE_SLEW (ns), from the second round on.
+set sram_place_slew [expr {[info exists ::env(ECO_SRAM_PLACE_SLEW)] ? $::env(ECO_SRAM_PLACE_SLEW) : ""}]
+if {$sram_place_slew eq "0"} { set sram_place_slew "" }
 set sram_pins_over 0
 if {$round > 1 && $sram_swap_slew ne ""} {
   set sram_pins_over [eco_sram_pin_drivers $sram_swap_slew 0]
   utl::report "Round $round: SRAM input pins over $sram_swap_slew ns: $sram_pins_over"
+}
+if {$round > 1 && $sram_place_slew ne ""} {
+  set sram_place_over [eco_sram_pin_drivers $sram_place_slew 0]
+  utl::report "Round $round: SRAM input pins over $sram_place_slew ns: $sram_place_over"
+  incr sram_pins_over $sram_place_over
 }
 set input_antennas 0
 if {$round > 1} {
@@ -471,12 +489,15 @@ if {$round > 1} {
   if {$input_antennas > 0} {
     utl::report "Round $round: antenna diodes added: [eco_antenna_diodes $reports/eco_${tag}input_antennas.log]"
   }
-  if {$sram_pins_over > 0} {
+  if {$sram_swap_slew ne "" && $sram_pins_over > 0} {
     utl::report "Round $round: SRAM pin driver exchanges: [eco_sram_driver_swaps $sram_swap_slew]"
     if {$::eco_estimated} { read_parasitics }
   }
   if {$sram_pin_slew ne ""} {
     utl::report "Round $round: SRAM pin drivers moved: [eco_sram_pin_drivers $sram_pin_slew]"
+  }
+  if {$sram_place_slew ne ""} {
+    utl::report "Round $round: SRAM pin driver pairs placed at their pins: [eco_sram_driver_place $sram_place_slew]"
   }
   eco_buffers
   sram_hold_chains
@@ -542,6 +563,11 @@ foreach inst [$block getInsts] {
     incr resized
     continue
   }
+  # on the sites of a placed SRAM driver pair
+  if {[dict exists $::eco_free_cells $name]} {
+    incr resized
+    continue
+  }
   # Tie cells stay free: their padding (padding.tcl) holds only for cells
   # that the legalizer moves, and a locked one took a new neighbour at its
   # side (run P15e's first ECO: DPL-0011 at spare_1415_1704_tie0).
@@ -558,10 +584,18 @@ utl::report "Round $round, ECO cells: $added added, $resized resized or moved, $
 source $::env(SMG_SCRIPTS)/padding.tcl
 log_cmd detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
+foreach inst $::eco_placed_drivers { $inst setPlacementStatus PLACED }
 check_placement -verbose
+foreach name [dict keys $::eco_free_cells] {
+  set inst [$block findInst $name]
+  lassign [lindex [dict get $::before_inst $name] 0] - x0 y0
+  lassign [$inst getLocation] x1 y1
+  utl::report [format "Displaced by an SRAM driver pair: %s by %.2f um" $name [expr {double(abs($x1 - $x0) + abs($y1 - $y0)) / $dbu}]]
+}
 
 eco_check_dont_use
 if {$round == 1} { log_cmd write_db $results/eco_1_edit.odb }
+if {$round > 1 && $trial} { log_cmd write_db $results/eco_${tag}edit.odb }
 if {$trial} {
   utl::report "ECO stopped after the edits (ECO_STOP_AFTER = edit)"
   exit

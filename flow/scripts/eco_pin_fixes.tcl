@@ -236,3 +236,152 @@ proc eco_sram_driver_swaps {limit} {
   }
   return $swaps
 }
+
+# SRAM input pins over the limit, by placing the pair at the pin. The move
+# and the exchange above leave the held drivers where the legalizer finds
+# room, and in the full rows beside the macros that was 20 to 30 um of wire
+# away. Here, for each pin over ECO_SRAM_PLACE_SLEW on the round's
+# extraction, the clkinv_16 takes the nearest legal site in front of the pin
+# and the inv_16 the nearest one beside it, both held FIRM through the
+# legalization, and the free cells on those sites are left for the legalizer
+# to move. Held cells, taps, tie cells with their padding and the macros are
+# never displaced. Returns the number of pins whose pair was placed.
+proc eco_box_overlaps {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+
+# Cells within window of a point: lists of {inst box held}
+proc eco_cells_near {x y window skip} {
+  set block [ord::get_db_block]
+  set site [expr {round(0.46 * [$block getDbUnitsPerMicron])}]
+  set cells {}
+  set area [list [expr {$x - $window}] [expr {$y - $window}] [expr {$x + $window}] [expr {$y + $window}]]
+  foreach inst [$block getInsts] {
+    if {$inst in $skip} continue
+    set bbox [$inst getBBox]
+    set box [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+    if {![eco_box_overlaps $box $area]} continue
+    set master [$inst getMaster]
+    set held [expr {[$inst isDoNotTouch] || [$master isBlock] || [$inst getPlacementStatus] ne "PLACED"
+                    || [$master getType] ne "CORE"}]
+    if {[$master getName] eq "sky130_fd_sc_hd__conb_1"} {
+      set held 1
+      lassign $box x0 y0 x1 y1
+      set box [list [expr {$x0 - $site}] $y0 [expr {$x1 + $site}] $y1]
+    }
+    lappend cells [list $inst $box $held]
+  }
+  return $cells
+}
+
+# The cheapest legal site for master near a point: {cost row x y box}, or
+# an empty list. Sites are tried in rows whose centre lies within reach of
+# the point in y, at every site whose cell comes within reach in x. The cost
+# is the cell's distance from the point plus a quarter of the width of free
+# cells that it displaces.
+proc eco_site_near {master x y reach cells taken} {
+  set block [ord::get_db_block]
+  set width [$master getWidth]
+  set best {}
+  foreach row [$block getRows] {
+    set rbox [$row getBBox]
+    set ry [expr {([$rbox yMin] + [$rbox yMax]) / 2}]
+    if {abs($ry - $y) > $reach} continue
+    set step [$row getSpacing]
+    set first [expr {[$rbox xMin] + max(0, ($x - $reach - $width - [$rbox xMin]) / $step) * $step}]
+    for {set sx $first} {$sx + $width <= [$rbox xMax] && $sx <= $x + $reach} {incr sx $step} {
+      set box [list $sx [$rbox yMin] [expr {$sx + $width}] [$rbox yMax]]
+      set displaced 0
+      set legal 1
+      foreach cell [concat $cells $taken] {
+        lassign $cell - cbox held
+        if {![eco_box_overlaps $box $cbox]} continue
+        if {$held} { set legal 0; break }
+        incr displaced [expr {min([lindex $box 2], [lindex $cbox 2]) - max([lindex $box 0], [lindex $cbox 0])}]
+      }
+      if {!$legal} continue
+      set cost [expr {max(0, $sx - $x, $x - $sx - $width) + abs($ry - $y) + $displaced / 4}]
+      if {$best eq {} || $cost < [lindex $best 0]} { set best [list $cost $row $sx [$rbox yMin] $box] }
+    }
+  }
+  return $best
+}
+
+proc eco_place_at {inst row x y} {
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+}
+
+set ::eco_placed_drivers {}
+set ::eco_free_cells {}
+proc eco_sram_driver_place {limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {8 * $dbu}]
+  set placed 0
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    foreach iterm [$macro getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 2} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set second [$driver getInst]
+      if {![$second isDoNotTouch] || [[$second getMaster] isBlock]} continue
+      set name "[$macro getName]/[[$iterm getMTerm] getName]"
+      set slew [eco_sram_pin_slew $name]
+      if {$slew <= $limit} continue
+      set feed [[$second findITerm A] getNet]
+      set first [expr {$feed eq "NULL" ? "NULL" : [$feed getFirstOutput]}]
+      if {$first eq "NULL" || ![[$first getInst] isDoNotTouch] || [llength [$feed getITerms]] != 2} {
+        utl::warn FLW 975 "SRAM pin $name at [format %.5f $slew] ns: its driver [$second getName] has no held first stage of its own"
+        continue
+      }
+      set first [$first getInst]
+
+      # second stage in front of the pin
+      lassign [eco_point_outside $macro $iterm [expr {round(($::env(MACRO_HALO) + 0.5) * $dbu)}]] px py
+      set cells [eco_cells_near $px $py [expr {40 * $dbu}] [list $second $first]]
+      set spot [eco_site_near [$second getMaster] $px $py $reach $cells {}]
+      if {$spot eq {}} {
+        utl::report "SRAM pin $name at [format %.5f $slew] ns: no legal site for its driver within 8 um"
+        continue
+      }
+      lassign $spot - row x y box
+      set taken [list [list $second $box 1]]
+
+      # first stage beside it
+      lassign $box x0 y0 x1 y1
+      set near [eco_site_near [$first getMaster] [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] \
+        [expr {2 * $reach}] $cells $taken]
+      if {$near eq {}} {
+        utl::report "SRAM pin $name at [format %.5f $slew] ns: no legal site for its first stage within 16 um"
+        continue
+      }
+      lassign $near - first_row fx fy first_box
+      lappend taken [list $first $first_box 1]
+
+      foreach cell $cells {
+        lassign $cell inst cbox held
+        if {$held} continue
+        if {[eco_box_overlaps $cbox $box] || [eco_box_overlaps $cbox $first_box]} {
+          dict set ::eco_free_cells [$inst getName] 1
+        }
+      }
+      lassign [$second getLocation] old_x old_y
+      eco_place_at $second $row $x $y
+      eco_place_at $first $first_row $fx $fy
+      lappend ::eco_placed_drivers $second $first
+      utl::report [format "SRAM pin %s at %.5f ns: %s from (%.2f, %.2f) to (%.2f, %.2f), %s to (%.2f, %.2f); cells to move: %d" \
+        $name $slew [$second getName] [expr {double($old_x) / $dbu}] [expr {double($old_y) / $dbu}] \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$first getName] \
+        [expr {double($fx) / $dbu}] [expr {double($fy) / $dbu}] [dict size $::eco_free_cells]]
+      incr placed
+    }
+  }
+  return $placed
+}

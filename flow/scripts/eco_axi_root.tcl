@@ -1,0 +1,56 @@
+# ----------------------------------------------------------------------------
+# eco_axi_root.tcl  axi_clk root delay cell exchanged for its weaker size
+# ----------------------------------------------------------------------------
+
+# axi_clk's mean register latency less core_clk's, in ps, at each corner of
+# the session, measured as sign-off measures it
+proc axi_root_gaps {} {
+  foreach clock {axi_clk core_clk} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    dict set found $clock $means
+  }
+  set gaps {}
+  dict for {corner seconds} [dict get $found axi_clk] {
+    dict set gaps $corner [expr {($seconds - [dict get $found core_clk $corner]) * 1e12}]
+  }
+  return $gaps
+}
+
+# The tree step put a clkdlybuf4s50_2 between the axi_clk port and its input
+# buffer (axi_clk_delay0). The clkdlybuf4s50_1 in its place is about 27 ps
+# faster at ss_100C_1v60 and 12 ps slower at ff_n40C_1v95 into the input
+# buffer's 9 fF, so it closes the slow corner's gap and narrows the fast one.
+# It is narrower than the cell it replaces, so it stays on its site.
+proc eco_axi_root {{limit_ps 100.0}} {
+  set block [ord::get_db_block]
+  set inst [$block findInst axi_clk_delay0]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne "sky130_fd_sc_hd__clkdlybuf4s50_2"} {
+    utl::report "axi_clk root: axi_clk_delay0 is no clkdlybuf4s50_2, left as it is"
+    return 0
+  }
+  set before [axi_root_gaps]
+  set over 0
+  dict for {corner gap} $before {
+    if {abs($gap) > $limit_ps} { incr over }
+  }
+  if {!$over} {
+    utl::report "axi_clk root: mean latencies within $limit_ps ps at every corner, left as it is"
+    return 0
+  }
+
+  # The tree's cells are held against the repairs, so the hold is lifted
+  # for the exchange alone.
+  $inst setDoNotTouch 0
+  replace_cell [get_cells axi_clk_delay0] sky130_fd_sc_hd__clkdlybuf4s50_1
+  $inst setDoNotTouch 1
+  if {[info exists ::clock_changes]} { incr ::clock_changes }
+
+  dict for {corner gap} [axi_root_gaps] {
+    utl::report [format "axi_clk root at %s: axi_clk mean %+.1f ps from core_clk's, was %+.1f ps" \
+      $corner $gap [dict get $before $corner]]
+    if {abs($gap) > $limit_ps} {
+      utl::warn FLW 983 [format "axi_clk mean %+.1f ps from core_clk's at %s after the root exchange" $gap $corner]
+    }
+  }
+  return 1
+}
