@@ -10,14 +10,14 @@ smg,die_aspect,1.39626
 smg,excepted_endpoints,2840
 smg,exceptions,8
 smg,full_update_excess_cycles,-588
-smg,hold_slack_ns,0.093331
+smg,hold_slack_ns,0.093332
 smg,max_delays_ns,30
 smg,period_ns,11.764
-smg,power_mw,175.347
-smg,setup_slack_ns,0.060599
+smg,power_mw,175.349
+smg,setup_slack_ns,0.087967
 smg,synth_cells,101106
 smg,timed_endpoints,94603
-smg,wire_length_um,5.47834e+06
+smg,wire_length_um,5.47845e+06
 smg-b1,beam_update_excess_cycles,-49
 smg-b1,bench_beam_update_cycles,611
 smg-b1,bench_full_update_cycles,4562
