@@ -922,8 +922,12 @@ only.
      - Move a driver only to a free site that shortens both of its wires,
        moving its first inverter with it, or fix the pairs at their pins in
        the floorplan.
-     - open: the move is off by default; the drivers' places stay with the
-       floorplan (project row floorplan_pin_drivers).
+     - fixed in the ECO: the move is off by default, and a later round
+       places the pair instead (``ECO_SRAM_PLACE_SLEW``), the clkinv_16 on
+       the nearest legal site in front of its pin and the inv_16 beside it,
+       both held through the legalization, which moves the free cells on
+       their sites (run P16p: ``addr1[3]`` 0.04125 to 0.03634 ns). The base
+       flow's drivers stay open (project row floorplan_pin_drivers).
    * - C35
      - The SRAM driver exchange of the later rounds sets a cell's location
        before its orientation. A flip then moves the cell by its height, so

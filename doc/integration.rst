@@ -33,21 +33,20 @@ ports at other positions on the same sides than in P13e's pin order, so the
 pin order of the hand-off views belongs to the run that wrote them, and a
 fixed pin order is still open.
 
-Run P16n, five rounds of the routed ECO on P16, is the newest layout and
-the one that ``make handoff HANDOFF_BASE=p16n`` writes for both revisions.
-It is not signed off: its sign-off run passes every check but electrical,
-where two SRAM input pins lie over the macros' 0.04 ns slew limit at
-ss_100C_1v60 (0.04125 and 0.04034 ns); these are inside the block and need
-nothing from the chip. The ECO keeps P16's ports in place: the pin order
-below (``doc/pin_order.csv``) matches P16n's database (``make pin-order
-PIN_ORDER_VARIANT=p16n``). The own clock report on
-P16n's hand-off SPEF (mode ``func``) puts the mean latencies at 4.990 ns
-(``core_clk``) and 5.104 ns (``axi_clk``) at ss_100C_1v60, and at 1.973 ns
-and 1.916 ns at ff_n40C_1v95: ``axi_clk``'s mean lies 114.3 ps after
-``core_clk``'s at ss, over the 100 ps that the chip's clock budget assumes
-(section 1.2), and 57.3 ps before it at ff. The release run's base measured
-+89.9 ps at ss; the ECO's clock steps changed the trees since, and the cause
-of the shift has not been traced.
+Run P16n, five rounds of the routed ECO on P16, missed the macros' 0.04 ns
+slew limit on two SRAM input pins and, by the own clock report, put
+``axi_clk``'s mean 114.3 ps after ``core_clk``'s at ss_100C_1v60.
+
+Run P16p, a sixth round on P16n, is the newest layout and the one that
+``make handoff HANDOFF_BASE=p16p`` writes. Its sign-off run passes every
+check at ``smg`` (SIGNOFF PASS, 29 checks). It was made round by round from
+P16, not by one ``make signoff`` from a clean checkout. The ECO keeps P16's
+ports in place, so the pin order below (``doc/pin_order.csv``) is P16's. The
+own clock report on P16p's hand-off SPEF (mode ``func``) puts the mean
+latencies at 4.990 ns (``core_clk``) and 5.078 ns (``axi_clk``) at
+ss_100C_1v60, and at 1.973 ns and 1.928 ns at ff_n40C_1v95, so ``axi_clk``'s
+mean lies 88.2 ps after ``core_clk``'s at ss and 45.0 ps before it at ff,
+within the 100 ps that the chip's clock budget assumes (section 1.2).
 
 
 1 Clocks

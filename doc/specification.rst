@@ -1220,6 +1220,17 @@ again after every change.
    ahead of it, and a late one is fed from the input of the buffer above it,
    which removes a stage. Each round ends within 120 ps of the target.
 
+The balance works at ss_100C_1v60 alone, and the two trees scale apart
+towards ff_n40C_1v95. The ``axi_clk`` path (its root delay cell, 97 clock
+gates and ``clkbuf_16`` stages) slows by 2.66 times from ff to ss, and the
+``core_clk`` inverter trunk, which carries more wire, by 2.53 times. A later
+round of the routed ECO (section 10.3) therefore replaces ``axi_clk``'s
+root delay cell, a ``clkdlybuf4s50_2``, by a ``clkdlybuf4s50_1`` where the
+means lie over 100 ps apart at a corner (``ECO_AXI_ROOT``). The weaker cell
+is 46 ps faster at ss and 4.5 ps slower at ff into its 8.8 fF load, by the
+Liberty tables of those corners. On run P16p the gap went from +114.3 to +88.2 ps at ss and from
+-57.3 to -45.0 ps at ff.
+
 A slew repair after the balance splits drivers in place, without adding a
 stage, and the leaves are balanced again to the same target. The port budgets of
 section 5.2 count from each clock's mean arrival at its registers, so every
@@ -1451,8 +1462,20 @@ extracted value plus the estimate's change, and the exchange that takes the
 pin lowest is made when both predictions lie under the limit. On runs P16n
 and P16o it mended the pin it took, but the partner pin ended over the
 limit (3.6 ps over its prediction on P16o), since the estimates miss the
-routed wire of the new site; it stays off unless the variable is set. The
-SRAM pins' slew belongs to the drivers' places in the floorplan. A later
+routed wire of the new site; it stays off unless the variable is set.
+
+What serves is to place the pair where the derivation of section 3.4 needs
+it. For each pin over ``ECO_SRAM_PLACE_SLEW`` (0.0395 ns by default) at the
+round's extraction, the ``clkinv_16`` takes the legal site nearest the point
+0.5 um outside the halo in front of its pin, within 8 um, and the ``inv_16``
+the legal site nearest the ``clkinv_16``, within 16 um. A site is legal when
+it lies in a row and overlaps no held cell, tap, diode, macro or tie cell
+with its padding, and the cost of a site adds a quarter of the width of the
+free cells that it displaces. Both cells are held in place through the
+legalization, and the displaced cells are left free for it. On run P16p
+this took ``u_stage_mem`` ``addr1[3]`` from 0.04125 to 0.03634 ns and
+``u_chan_bank3`` ``addr0[0]`` from 0.04034 to 0.03726 ns, and moved two
+band FIFO flops by 44 and 37 um. A later
 round ends early only when timing and the limits are met, no clock
 changes, and there is no routing violation or antenna violation left.
 

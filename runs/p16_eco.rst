@@ -699,3 +699,105 @@ too (commit ``4a89d19``), and the target stays open with five
 attempts. The other checks, B1 and the hand-off were not run on P16o (B1 was
 started and stopped once the electrical result was read); P16n stays the
 reference layout.
+
+11 P16p: driver pairs at their pins and the axi_clk root
+========================================================
+
+11.1 Causes and fixes
+---------------------
+
+P16n's two SRAM pin misses had one cause: the clkinv_16 of each held pair sat
+in a full row 20 to 30 um of wire from its pin, where the earlier move and
+exchange steps had left it. The channel east of ``u_stage_mem`` is only
+34.5 um wide, and the rows in front of ``addr1[3]`` held band FIFO flops and a
+spare cluster. The new step of a later round (``ECO_SRAM_PLACE_SLEW``, at
+0.0395 ns) therefore does not ask the legalizer for a site. It gives the
+clkinv_16 the nearest legal site in front of its pin and the inv_16 the
+nearest one beside it, holds both FIRM through the legalization, and leaves
+the free cells on those sites to be moved. Held cells, taps, diodes, tie
+cells with their padding and the macros are never displaced.
+
+The own clock report's ``axi_clk`` miss (+114.3 ps at ss) was traced on P16
+and P16n with one-corner STA sessions. The trees were balanced at ss only,
+and ``axi_clk``'s path (a ``clkdlybuf4s50_2`` root delay, 97 clock gates and
+``clkbuf_16`` stages) slows by 2.66 times from ff to ss against 2.53 times
+for ``core_clk``'s inverter trunk, which carries more wire. The ECO's clock
+step moved ``clock_split422`` onto a tap net, which took 14.2 ps off
+``core_clk``'s mean at ss, and rerouted trunk nets added 4.7 ps to
+``axi_clk``'s. The new step (``ECO_AXI_ROOT``) exchanges the root delay cell
+``axi_clk_delay0`` for a ``clkdlybuf4s50_1``, about 46 ps faster at ss and
+4.5 ps slower at ff into its 8.8 fF load. Predicted on P16n's extraction:
++86.9 ps at ss and -45.4 ps at ff, and the worst setup path (``axi_clk`` to
+``core_clk``) 29 ps better.
+
+11.2 The round and its sign-off
+-------------------------------
+
+``make eco ECO_BASE=p16 FLOW_VARIANT=p16p ECO_ROUND_START=6 ECO_ROUNDS=6
+ECO_INPUT_ODB=<P16n's routed database> ECO_DRC_REPORT=<its routing report>
+ECO_SPEF_DIR=extract NUM_CORES=8`` (commit ``bac35de``, the two new
+variables at their Makefile defaults) took 23 minutes. From its log:
+
+.. code-block:: text
+
+   axi_clk root at slow: axi_clk mean +86.9 ps from core_clk's, was +114.3 ps
+   axi_clk root at fast: axi_clk mean -45.4 ps from core_clk's, was -57.3 ps
+   SRAM pin u_chan_bank3/u_macro/addr0[0] at 0.04034 ns: ...u_second from (140.30, 1996.48) to (137.08, 1980.16), ...u_first to (133.40, 1982.88); cells to move: 0
+   SRAM pin u_chan_bank3/u_macro/addr0[1] at 0.03976 ns: no legal site for its driver within 8 um
+   SRAM pin u_stage_mem/u_macro/addr1[3] at 0.04125 ns: ...u_second from (2979.42, 1787.04) to (2962.86, 1778.88), ...u_first to (2967.92, 1776.16); cells to move: 2
+   round6_after_timing: worst setup 0.089 ns, worst hold 0.093 ns, setup TNS 0.000 ns
+   Displaced by an SRAM driver pair: u_engine.u_band_out/fifo_data\[3\]\[8\]$_DFFE_PP_ by 43.52 um
+   Displaced by an SRAM driver pair: u_engine.u_band_out/fifo_data\[4\]\[9\]$_DFFE_PP_ by 36.90 um
+   Round 6, nets to route again: 18
+   [INFO DRT-0199]   Number of violations = 0.
+   Round 6, antenna violations after the ECO's routing: 0 nets
+
+``signoff run signoff/smg.toml -D variant=p16p -j 7 --record --out
+build/signoff/p16p``, with the pending row ``smg:electrical`` taken out
+first:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 760 s
+   PASS  slack        45 of 45 items passed, 765 s
+   PASS  clocks       16 of 16 items passed, 1156 s
+   PASS  drc          3 of 3 items passed, 2258 s
+   figures: ... power_mw=175.35 ... setup_slack_ns=0.087967 hold_slack_ns=0.093332 ...
+   SIGNOFF PASS smg: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The pins' slews at ss_100C_1v60 were read from that run's parasitics in an
+STA session of their own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - P16n
+     - P16p
+   * - ``u_stage_mem`` ``addr1[3]``
+     - 0.04125 ns
+     - 0.03634 ns
+   * - ``u_chan_bank3`` ``addr0[0]``
+     - 0.04034 ns
+     - 0.03726 ns
+   * - Worst SRAM input pin
+     - 0.04125 ns
+     - 0.03981 ns (``u_chan_bank3`` ``addr0[1]``)
+   * - Setup at ss
+     - +0.061 ns
+     - +0.088 ns
+   * - Hold at ff
+     - +0.093 ns
+     - +0.093 ns
+   * - Sign-off
+     - FAIL, 28 passed
+     - PASS, 29 passed
+
+The worst pin left, ``addr0[1]``, is 0.19 ps under its limit, and the step
+found no legal site for its driver within 8 um. The mutants check passes but
+notes three survivors, the same as on P16n (``smg_chest_ingest.sv`` line 121,
+``smg_pin_driver.sv`` line 24, ``smg_sequencer.sv`` line 131): the bench does
+not yet catch them. P16p was made by a round on P16n, not by a rebuild from
+a clean checkout.
+
+.. image:: p16p_routed.png

@@ -393,3 +393,15 @@ utilization.
      - 0 (router)
      - 46% outline
      - :doc:`p16_eco`
+   * - P16p
+     - sixth round on P16n: held SRAM driver pairs placed at their pins,
+       ``axi_clk`` root delay cell sized down
+     - GDS and a full sign-off run: SIGNOFF PASS, 29 checks passed
+     - P16n's (2 pairs placed, 2 flops displaced, 1 cell resized)
+     - +0.088 (sign-off, ss)
+     - 0 (sign-off, ss)
+     - +0.093 (sign-off, ff)
+     - no changed net over a macro
+     - 0 (sign-off)
+     - 46% outline
+     - :doc:`p16_eco`

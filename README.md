@@ -9,34 +9,41 @@ lag-1 blocks, 392 entries) to the joint detector. It is one flat block, `smg`
 (top module `smg_top`), on sky130hd at 85 MHz with eight SRAM macros.
 Revision B1 is a metal-only respin of it made with spare cells.
 
-![Routed layout of run P16n](runs/p16n_routed.png)
+![Routed layout of run P16p](runs/p16p_routed.png)
 
-**Status: not signed off.** The newest layout is run P16n: run P16, the
-base rebuilt from the frozen RTL on the fixed outline with the flow of
-commit `1d340c0`, taken through five rounds of the routed ECO on its own
-extraction (Specification, section 10.3; record `runs/p16_eco.rst`,
-sections 9 and 10). Its full sign-off run (`signoff run signoff/smg.toml -D
-variant=p16n --record`, build/signoff/p16n) passed every check but one:
-setup (+0.061 ns at ss) and hold (+0.093 ns at ff) in both modes, clocks,
-DRC, LVS, antenna, routing, IR drop, power, equivalence, rtl, the bench and
-gate-level runs. It is open on electrical: two SRAM input pins at ss lie
-over the macro's 0.04 ns slew limit (`u_stage_mem` `addr1[3]` 0.04125 ns,
-`u_chan_bank3` `addr0[0]` 0.04034 ns), after five attempts at those pins
-(the fifth, P16o, is judged on slack and electrical only).
-SIGNOFF FAIL (28 passed, electrical failed; the pending file held no
-sign-off row then, and lists `smg:electrical` now). The sign-off figures in
-this README come from runs of signoff 1.6d on the layouts that those
-commits made; the documents are those of the newest commit.
+**Status: SIGNOFF PASS at `smg` on run P16p; not signed off as a whole.**
+Run P16p is run P16, the base rebuilt from the frozen RTL on the fixed
+outline with the flow of commit `1d340c0`, taken through six rounds of the
+routed ECO on its own extraction (Specification, section 10.3; record
+`runs/p16_eco.rst`, sections 9 to 11). Its full sign-off run (`signoff run
+signoff/smg.toml -D variant=p16p -j 7 --record`, build/signoff/p16p) ended
+`SIGNOFF PASS smg: 29 passed; not applicable: frozen, rebuilt, levels,
+faults, record`: setup +0.088 ns at ss and hold +0.093 ns at ff in both
+modes, clocks, electrical (every SRAM input pin under 0.04 ns, the worst
+0.03981 ns), DRC, LVS, antenna, routing, IR drop, power, equivalence, rtl,
+the bench, coverage, mutants and gate-level runs. What keeps the design
+from being signed off: P16p was made round by round, each round from its
+own commit on the previous round's database, and not by one `make signoff`
+from a clean checkout, which the requirements ask for (about seven hours;
+not run); revision B1 is not signed off (below); and three own checks keep
+pending rows. The sign-off figures in this README come from runs of
+signoff 1.6d on the layouts that the named commits made; the documents are
+those of the newest commit.
 
-P16n's rounds come from five commits of the ECO, each continuing the
+P16p's rounds come from six commits of the ECO, each continuing the
 previous round's database: round 1 from `8cbcdcc` (run P16j), round 2 from
 `8958afc` (P16k), round 3 from `c089aaf` (P16l), round 4 from `9aabeae`
-(P16m) and round 5 from `9dbfcd2`. `make signoff` from a clean checkout runs
-up to five rounds of the current ECO in one go; that run was not made (it
-takes about seven hours), so P16n does not rebuild from one commit.
+(P16m), round 5 from `9dbfcd2` (P16n) and round 6 from `bac35de` (P16p).
+Round 6 placed the held driver pairs of the two SRAM pins that P16n missed
+in front of their pins (`u_stage_mem` `addr1[3]` 0.04125 to 0.03634 ns,
+`u_chan_bank3` `addr0[0]` 0.04034 to 0.03726 ns) and sized `axi_clk`'s root
+delay cell down, which brought `axi_clk`'s mean latency from 114.3 to
+88.2 ps after `core_clk`'s at ss (own clock report, limit 100 ps). `make
+signoff` from a clean checkout runs up to five rounds of the current ECO in
+one go, so it would not repeat P16p's history exactly.
 
-Revision B1 was made on P16n (`make b1 B1_BASE=p16n`, variant `p16n_b1`,
-42 spare cells used); see the table below for its checks.
+Revision B1 was last judged on P16n (`make b1 B1_BASE=p16n`, variant
+`p16n_b1`, 42 spare cells used); see below.
 
 Release 1.0 (section below) is the clean-checkout `make signoff` of commit
 `1b2b885`, which rebuilt the base without the ECO; its verdict is given
@@ -48,27 +55,28 @@ applies to a copy.
 
 ## Targets and results
 
-The figures come from the full sign-off runs of P16n and P16m (the ECO's
-fifth and fourth rounds on P16) and of P16 (their base), unless a figure
+The figures come from the full sign-off runs of P16p and P16n (the ECO's
+sixth and fifth rounds on P16) and of P16 (their base), unless a figure
 names another run.
 
-| Target | Specification | P16n | P16m | P16 |
+| Target | Specification | P16p | P16n | P16 |
 |---|---|---|---|---|
 | Full update | at most 5,150 cycles (2 lanes) | 4,562 cycles (bench test=workload) | the same | the same RTL |
 | Single-beam update | at most 660 cycles | 611 cycles (bench test=workload) | the same | the same RTL |
 | Cells | planned 100,000, ceiling 200,000 | 101,106 after synthesis | the same | the same |
 | Die | at most 6,480,000 um2, width over height 1.35 to 1.45 | 3,007.785 x 2,154.175 um, 6,479,295 um2, 1.396 | the same | the same |
-| Setup, ss, OCV 5% | slack >= 0 | +0.061 ns (`u_regs/table_slot[3]` to `u_sequencer/entry_q[88]`) | +0.061 ns | -1.86 ns (21 endpoints) |
+| Setup, ss, OCV 5% | slack >= 0 | +0.088 ns (`u_regs/table_slot[3]` to `u_sequencer/entry_q[88]`) | +0.061 ns (the same path) | -1.86 ns (21 endpoints) |
 | Hold, ss, tt and ff | slack >= 0 | +0.419 / +0.170 / +0.093 ns, both modes | the same | met |
 | Port registers' clock arrival | within 0.5 ns of the clock's mean | met (clocks check) | met | 0.71 ns at ss |
 | Clock-pin slew | 150 ps at tt | met | met | 209 ps on 48 pins |
+| axi_clk mean against core_clk's | within 100 ps at ss and ff | +88.2 / -45.0 ps (own clock report) | +114.3 / -57.3 ps | +89.9 / -66.5 ps |
 | Other slew and capacitance | Liberty limits | met at every corner | met | 898 and 84 at ss |
-| SRAM address and mask pin slew | 0.04 ns (macro Liberty) | 2 pins over at ss: `u_stage_mem` `addr1[3]` 0.04125 ns, `u_chan_bank3` `addr0[0]` 0.04034 ns | 1 pin: `addr1[5]` 0.04215 ns | met |
+| SRAM address and mask pin slew | 0.04 ns (macro Liberty) | met, worst 0.03981 ns (`u_chan_bank3` `addr0[1]`) | 2 pins over at ss: 0.04125 and 0.04034 ns | met |
 | rtl check | RTL equal to the final netlist | passed | passed | passed |
-| Static IR drop | 3% per rail, fed at the met5 strap ends | 0.98% (VDD), 0.99% (VSS) | passed | 0.99% |
+| Static IR drop | 3% per rail, fed at the met5 strap ends | passed | 0.98% (VDD), 0.99% (VSS) | 0.99% |
 | DRC, LVS, antennas | clean | clean | clean | clean |
-| Spare cells | at least 2%, no flop over 120 um from a cluster | 2.10%, 128.0 um (one flop; own layout report on P16n) | as P16 | 2.10%, 128.0 um |
-| Power | reported | 175.3 mW | 175.35 mW | 175.3 mW |
+| Spare cells | at least 2%, no flop over 120 um from a cluster | 2.10%, 128.0 um (one flop; own layout report) | the same | 2.10%, 128.0 um |
+| Power | reported | 175.35 mW | 175.3 mW | 175.3 mW |
 
 Revision B1 on P16n (`p16n_b1`, `make b1 B1_BASE=p16n`, 42 spare cells
 used, map in `runs/p16n_b1_spare_map.csv`): the layer comparison passes
@@ -97,17 +105,26 @@ Closed:
   branches, mutants 93.3% (control 95%).
 - The lane no-wrap proof (`formal/`): all three tasks pass (`make formal`,
   about an hour on 3 cores, last run beside P16n's rounds).
+- Sign-off at `smg` on P16p: SIGNOFF PASS, 29 checks (build/signoff/p16p).
 - The rtl check's cause, fixed in synthesis (`flow/scripts/synth_named.tcl`);
-  the check passes on P16k, P16m and P16n.
-- Setup and hold: met on P16k, P16m and P16n (+0.061 ns setup at ss on
-  P16n), after the flow alone (P15, P16) and the earlier ECO's two rounds on
+  the check passes on P16k, P16m, P16n and P16p.
+- Setup and hold: met on P16k to P16p (+0.088 ns setup at ss on P16p),
+  after the flow alone (P15, P16) and the earlier ECO's two rounds on
   sign-off parasitics (P16h -3.73 ns, P16i -2.16 ns) had missed.
 - The clock tree's targets: the port-register window and the clock-pin slew
-  (sign-off's clocks check passes on P16i, P16k, P16m and P16n), by the
-  ECO's step that takes a tree delay cell off the late branches and its leaf
-  splits (Specification, section 10.2).
-- Slew and capacitance other than the SRAM input pins: met at every corner
-  on P16m and P16n (P16: 898 and 84 at ss).
+  (sign-off's clocks check passes on P16i, P16k, P16m, P16n and P16p), by
+  the ECO's step that takes a tree delay cell off the late branches and its
+  leaf splits (Specification, section 10.2); and `axi_clk`'s mean within
+  100 ps of `core_clk`'s (+88.2 ps at ss, -45.0 ps at ff on P16p's hand-off
+  SPEF), by a later round's exchange of `axi_clk`'s root delay cell
+  (Specification, section 10).
+- Slew and capacitance: met at every corner on P16p, the SRAM address and
+  mask pins included (worst 0.03981 ns), after a later round placed the
+  held driver pairs of the two pins that P16n missed in front of their pins
+  (Specification, section 10.3; design review C34). The earlier attempts at
+  those pins (the rounds alone on P16k, a move of the drivers on P16m, and
+  an exchange of drivers on P16n and P16o) are in `runs/p16_eco.rst`,
+  section 10.
 - DRC, LVS, antenna and routing on the ECO's later rounds: the net that the
   second round sent across `u_chan_bank1` is routed round it since the ECO's
   global routes negotiate 30 iterations, and a round now stops (FLW-0968) on
@@ -119,59 +136,42 @@ Closed:
   sign-off's rules, whose figures equal sign-off's (P16: -1.855 against
   -1.8554 ns; P16m: +0.061 against +0.0606 ns).
 - The die area and the outline.
-- The own checks were run on P16n (`make own-checks FLOW_VARIANT=p16n`, then
-  `make handoff HANDOFF_BASE=p16n` and `make clock-report`): scan shift
+- The own checks on P16p (`make own-checks FLOW_VARIANT=p16p OWN_CHECKS="scan-sim
+  xprop layout-report check-floorplan"`, `make handoff HANDOFF_BASE=p16p
+  HANDOFF_BASE_ONLY=1`, `make clock-report FLOW_VARIANT=p16p`): scan shift
   through all 8 chains (2,467 to 2,710 flops), four-state run 55 of 55,
-  floorplan and scan check with the pin-driver row pending, the hand-off
-  views of P16n and `p16n_b1`; the layout report fails on the one flop at
-  128.0 um (pending row) and the clock report at ss on `axi_clk`'s mean
-  (pending row), and passes at ff.
+  floorplan and scan check with the pin-driver row pending, hand-off views
+  of P16p, clock report PASS at ss and ff in both modes; the layout report
+  fails on the one flop at 128.0 um (pending row).
 - The pin order (`doc/pin_order.csv`), written from run P16's database,
-  which `make pin-order` matches on P16 and on P16n (`make pin-order
-  PIN_ORDER_VARIANT=p16n`): the ECO's rounds move no port.
+  which `make pin-order` matches on P16, P16n and P16p (`make pin-order
+  PIN_ORDER_VARIANT=p16p`): the ECO's rounds move no port.
 - CI (`.ci/run`): lock, design, bench, coverage and mutants, the flow through
   global placement, the floorplan and scan check and `signoff run --early`.
   CI passed on commit `0477c76` in 15.3 minutes and on `ea2e60f` in 16.1
   minutes (clean clones, empty HOME; the second beside a sign-off run of 8
-  cores on the 15); the commits after `0477c76` change documents only. The
-  aim is 20 minutes, the limit 180.
+  cores on the 15). The aim is 20 minutes, the limit 180.
 
 Open (each in `signoff/pending` or below, with its figure):
-- SRAM input pin slew (`smg:electrical`): two pins over 0.04 ns on P16n
-  (0.04125 and 0.04034 ns). Every SRAM pin met on P16; the ECO's rounds
-  reroute and move cells beside the drivers, and several pins sit within
-  2.5% of the limit (three over 0.039 ns on P16k's extraction). Attempts: the ECO in rounds (P16k, 0.04003 ns), a
-  move of held drivers to their pins, which made the worst pin worse since
-  the rows beside the macros are full (P16m, 0.04215 ns; design review
-  C34), and an exchange of held drivers chosen on placement estimates, which
-  mended the two pins it took but raised two others (P16n): its trials set
-  a cell's location before its orientation, a flip moved the cell a row,
-  and the legalizer then moved three drivers that the step did not mean to
-  move (design review C35), and the same exchange with that fixed (P16o,
-  sign-off of slack and electrical only: one pin, `addr1[3]` at 0.04323 ns,
-  3.6 ps over its prediction, on the site where `addr1[5]` had read
-  0.04215 ns). The move and the exchange are both off by default now. What
-  limits it: the pin
-  drivers are placed by the global placer, and those of these pins lie 20
-  to 30 um of wire from their pins in full rows (`floorplan_pin_drivers`); fixing the pairs at their
-  pins in the floorplan is the next step, and needs a rebuild of the base.
-- `axi_clk`'s mean latency lies 114.3 ps after `core_clk`'s at ss on P16n
-  (limit 100 ps; 57.3 ps before it at ff), by the own clock report on the
-  hand-off SPEF (pending row `clock_axi_mean`); the release run's base had
-  +89.9 ps, and the shift's cause is not traced.
-- SRAM pin drivers: 126 of 344 beyond 15 um (up to 31.8 um).
-- One flop 128.0 um from a spare cluster (limit 120 um).
 - `make signoff` from a clean checkout (base, up to five ECO rounds, B1 and
-  the own checks) was not run on the current commit; P16n rebuilds only
-  round by round from the commits named above.
-- B1's electrical limits (pending row `smg-b1:electrical`): the spare
-  cells that B1 joins lie up to 291 um from their targets, and a one-drive
-  spare on such a net breaks the slew and capacitance limits at ss; no fix
-  was tried.
+  the own checks) was not run on the current commit; P16p rebuilds only
+  round by round from the commits named above, so the design is not signed
+  off.
+- B1's electrical limits (pending row `smg-b1:electrical`, judged on
+  P16n's B1): the spare cells that B1 joins lie up to 291 um from their
+  targets, and a one-drive spare on such a net breaks the slew and
+  capacitance limits at ss.
+- SRAM pin drivers of the base flow: 126 of 344 beyond 15 um (up to
+  31.8 um) on P16 (`floorplan_pin_drivers`); the ECO's later round places
+  only the pairs of pins that its extraction reads over 0.0395 ns, and
+  `u_chan_bank3` `addr0[1]` (0.03981 ns) found no legal site within 8 um.
+- One flop 128.0 um from a spare cluster (limit 120 um, `layout_spare_reach`).
 - The arbitration change of B1 still awaits the joint-detector team's
   approval.
-- Surviving mutants (three, one in control logic), each argued equivalent
-  in the bench record; the multiplier's carry-save form is compared by
+- Three surviving mutants, the same on P16n and P16p
+  (`rtl/smg_chest_ingest.sv` line 121, `rtl/smg_pin_driver.sv` line 24,
+  `rtl/smg_sequencer.sv` line 131, the last in control logic): the bench
+  does not catch them yet. The multiplier's carry-save form is compared by
   simulation only; the four-state run applies both resets together from
   power-up only.
 
@@ -241,11 +241,11 @@ FLOW_VARIANT=p16i ECO_SPEF_DIR=$PWD/build/signoff/p16h/parasitics`; both
 were made with the ECO of commit `fae1716`. Run P16j is `make eco
 ECO_BASE=p16 FLOW_VARIANT=p16j ECO_SPEF_DIR=extract ECO_ROUNDS=2` at commit
 `8cbcdcc` (stopped in its second round), and P16k the second round again on
-P16j's first-round database (`runs/p16_eco.rst`, section 9). Runs P16l, P16m
-and P16n continue it one round each with `ECO_ROUND_START`, `ECO_INPUT_ODB`
+P16j's first-round database (`runs/p16_eco.rst`, section 9). Runs P16l, P16m,
+P16n and P16p continue it one round each with `ECO_ROUND_START`, `ECO_INPUT_ODB`
 (the previous variant's routed database) and `ECO_DRC_REPORT` (its routing
 report), at the commits named in the status above (`runs/p16_eco.rst`,
-section 10). B1 on a variant V is `make b1 B1_BASE=V`. Run P13e is rebuilt from a checkout of
+sections 10 and 11). B1 on a variant V is `make b1 B1_BASE=V`. Run P13e is rebuilt from a checkout of
 commit `6f1d0dc` (record `runs/p13_first_full_pass.rst`).
 `scripts/ir_sources.py` writes the IR feed points of `signoff/smg.toml` from a
 final database.
