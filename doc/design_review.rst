@@ -940,6 +940,67 @@ only.
        leave both cells in place.
      - fixed: the orientation is set first; a trial and its undoing on
        P16m's database left both cells where they were.
+   * - C36
+     - The SRAM driver pair step of run P16p marks the free cells on the
+       pair's sites and leaves them to the round's legalization, which runs
+       after the repairs and bounds no move. On P16p two band FIFO flops
+       moved 43.5 and 36.9 um after the last timing repair. Run over every
+       held pin of P16p, 50 of 169 chosen sites would displace free cells,
+       23 of them wrapper ``sdfxtp_4`` flops, three the pin's own.
+     - major
+     - Legalize the displaced cells at once, before the repairs, with every
+       other cell locked, and treat the pairs' wrapper flops as held.
+     - fixed after P16p: the step legalizes before the repairs, the wrapper
+       flops are held, and the pair stays locked through the round's own
+       legalization; each displaced cell's move is reported. No bound on
+       the move is set. P16p's two flops keep 0.21 ns of hold slack or more
+       and its sign-off passed.
+   * - C37
+     - The site cost measured the distance from the point in front of the
+       pin to the cell's whole span, so every site within a cell's width
+       cost nothing in x and the tie went to the westmost one, and the step
+       never compared the new sites with the present ones. Run over every
+       held pin of P16p, the chosen site would lengthen the pin wire of 31
+       pins (``u_weight_mem0`` ``addr0[0]``: 10.2 to 15.7 um).
+     - major
+     - Cost the cells' centres, and move a pair only when it gets shorter.
+     - fixed after P16p: centre distances, and a pair moves only when the
+       sum of its two centre distances falls by 1 um or more.
+   * - C38
+     - The round's early end counted every held pin over 0.0395 ns, also
+       pins that the step can't serve. On P16p ``u_chan_bank3``
+       ``addr0[1]`` (0.03981 ns) has no legal site within 8 um, so no later
+       round could end early, although sign-off passes.
+     - major
+     - Count only the pins whose pair the step would shorten.
+     - fixed after P16p: the count runs the step without moving, and the
+       specification's list of the early end's conditions names it.
+   * - C39
+     - The ``axi_clk`` root exchange acts whenever a gap exceeds 100 ps and
+       never undoes itself, so an early ``axi_clk`` (gap under -100 ps) or a
+       gap over the limit at ff alone would be made worse.
+     - minor
+     - Keep the exchange only when it narrows the widest gap.
+     - fixed after P16p: the exchange is measured and undone (FLW-0983)
+       unless the widest gap over the corners narrows.
+   * - C40
+     - The root cell's figures differed between the script (27 ps, 12 ps,
+       9 fF) and the specification (46 ps, 4.5 ps), and the weaker cell's
+       edge at ``axi_clk_trunk_input`` rises from 119 to 154 ps at ss, over
+       the 150 ps of the trunk stages.
+     - minor
+     - Give the arcs and the move of the mean apart, and state the edge.
+     - documents fixed; the 154 ps edge at ss stays (sign-off's clock-pin
+       limit applies at tt, where the clocks check passes on P16p).
+   * - C41
+     - An empty ``ECO_AXI_ROOT`` stopped a round with a Tcl error, a
+       ``ECO_SRAM_PLACE_SLEW`` of 0.0 turned the step on at a limit of 0,
+       the displacement report would stop on a cell that a repair removed,
+       and the script header and section 3.4 described the old steps.
+     - minor
+     - Parse both variables, skip removed cells, correct the texts.
+     - fixed after P16p: a value that is not a slew stops the round at once
+       (FLW-0976, seen with ``ECO_SRAM_PLACE_SLEW=0.04ns``).
 
 Findings C11 onwards come from a review of section 10.2 of the Pamba-SMG
 Specification and of the routed ECO's clock-pin step, made by reading the
@@ -953,4 +1014,9 @@ the partial step 0 and of the ECO's rounds, made by reading the specification,
 the scripts and the logs of the rounds' trials on a small block, and the
 delay cells of P16's tree database, looking for failing cases only. Row C33
 comes from run P16k's routing report, row C34 from run P16l's fourth-round
-extraction, row C35 from P16n's layout read against P16m's.
+extraction, row C35 from P16n's layout read against P16m's. Findings C36 to
+C41 come from a review of the SRAM driver pair step and the ``axi_clk`` root
+exchange, made by reading the requirements, sections 3.4, 10 and 10.3 of the
+Pamba-SMG Specification, the scripts and run P16p's round log, and by
+running the step's site choice in memory on P16n's and P16p's databases,
+looking for failing cases only.

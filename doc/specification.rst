@@ -489,7 +489,8 @@ found under 0.044 ns at ss_100C_1v60.
 
 Every address and mask pin is therefore driven by ``sdfxtp_4``, ``inv_16`` and
 ``clkinv_16``, which the floorplan step sizes before any repair and holds, and
-the pin driver placement keeps within 12 um of the pin. Synthesis keeps one
+the pin driver placement aims to keep within 12 um of the pin (on run P16,
+126 of 344 drivers lay beyond 15 um). Synthesis keeps one
 ``wmask0`` flop for each mask pin, so the mask pins take the same chain as the
 address pins and no pin is left to a limit that no cell meets.
 
@@ -1221,15 +1222,19 @@ again after every change.
    which removes a stage. Each round ends within 120 ps of the target.
 
 The balance works at ss_100C_1v60 alone, and the two trees scale apart
-towards ff_n40C_1v95. The ``axi_clk`` path (its root delay cell, 97 clock
-gates and ``clkbuf_16`` stages) slows by 2.66 times from ff to ss, and the
-``core_clk`` inverter trunk, which carries more wire, by 2.53 times. A later
+towards ff_n40C_1v95. The mean latency of ``axi_clk`` (a root delay cell,
+97 clock gates and ``clkbuf_16`` stages) grows by 2.66 times from ff to ss,
+and that of ``core_clk`` (an inverter trunk that carries more wire) by 2.53
+times. A later
 round of the routed ECO (section 10.3) therefore replaces ``axi_clk``'s
 root delay cell, a ``clkdlybuf4s50_2``, by a ``clkdlybuf4s50_1`` where the
-means lie over 100 ps apart at a corner (``ECO_AXI_ROOT``). The weaker cell
-is 46 ps faster at ss and 4.5 ps slower at ff into its 8.8 fF load, by the
-Liberty tables of those corners. On run P16p the gap went from +114.3 to +88.2 ps at ss and from
--57.3 to -45.0 ps at ff.
+means lie over 100 ps apart at a corner (``ECO_AXI_ROOT``), and keeps the
+exchange only when it narrows the widest gap over the corners. Into its
+8.8 fF load the weaker cell rises 46 ps sooner at ss and 4.8 ps later at ff
+by the Liberty tables of those corners, but its slower edge (119 to 154 ps
+at ss at the input buffer, over the trunk stages' 150 ps of section 10.1)
+slows the next stage, so the mean moves by less. On run P16p the gap went
+from +114.3 to +88.2 ps at ss and from -57.3 to -45.0 ps at ff.
 
 A slew repair after the balance splits drivers in place, without adding a
 stage, and the leaves are balanced again to the same target. The port budgets of
@@ -1466,18 +1471,26 @@ routed wire of the new site; it stays off unless the variable is set.
 
 What serves is to place the pair where the derivation of section 3.4 needs
 it. For each pin over ``ECO_SRAM_PLACE_SLEW`` (0.0395 ns by default) at the
-round's extraction, the ``clkinv_16`` takes the legal site nearest the point
-0.5 um outside the halo in front of its pin, within 8 um, and the ``inv_16``
-the legal site nearest the ``clkinv_16``, within 16 um. A site is legal when
-it lies in a row and overlaps no held cell, tap, diode, macro or tie cell
-with its padding, and the cost of a site adds a quarter of the width of the
-free cells that it displaces. Both cells are held in place through the
-legalization, and the displaced cells are left free for it. On run P16p
-this took ``u_stage_mem`` ``addr1[3]`` from 0.04125 to 0.03634 ns and
-``u_chan_bank3`` ``addr0[0]`` from 0.04034 to 0.03726 ns, and moved two
-band FIFO flops by 44 and 37 um. A later
-round ends early only when timing and the limits are met, no clock
-changes, and there is no routing violation or antenna violation left.
+round's extraction, the ``clkinv_16`` takes the legal site whose centre lies
+nearest the point 0.5 um outside the halo in front of its pin, within 8 um,
+and the ``inv_16`` the legal site whose centre lies nearest the
+``clkinv_16``'s, within 16 um. A site is legal when it lies in a row and
+overlaps no held cell, tap, diode, macro, wrapper flop of a pair or tie cell
+with its padding, and its cost adds a quarter of the width of the free
+cells that it displaces. The pair moves only when the sum of the two centre
+distances falls by 1 um or more. Both cells are then held while the
+displaced cells are legalized, before the round's repairs, so that the
+repairs time those cells where they end, and the pair keeps its sites
+through the round's own legalization. Run P16p was made before these last
+rules (commit ``bac35de``), with a cost on the cell's span, the displaced
+cells legalized after the repairs and no wrapper flop held. It took
+``u_stage_mem`` ``addr1[3]`` from 0.04125 to 0.03634 ns and ``u_chan_bank3``
+``addr0[0]`` from 0.04034 to 0.03726 ns, and moved two band FIFO flops by 44
+and 37 um.
+
+A later round ends early only when timing and the limits are met, no clock
+changes, no SRAM pin over ``ECO_SRAM_PLACE_SLEW`` has a pair that the step
+can shorten, and there is no routing violation or antenna violation left.
 
 11 Spare cells and the B1 respin
 ================================

@@ -24,6 +24,11 @@ set rounds [expr {[info exists ::env(ECO_ROUNDS)] && $::env(ECO_ROUNDS) ne "" ? 
 foreach value [list $round $rounds] {
   if {![string is integer -strict $value] || $value < 1} { utl::error FLW 963 "ECO_ROUND and ECO_ROUNDS must be counts from 1, not $round and $rounds" }
 }
+set sram_place_slew [expr {[info exists ::env(ECO_SRAM_PLACE_SLEW)] ? $::env(ECO_SRAM_PLACE_SLEW) : ""}]
+if {$sram_place_slew ne "" && (![string is double -strict $sram_place_slew] || $sram_place_slew < 0)} {
+  utl::error FLW 976 "ECO_SRAM_PLACE_SLEW must be a slew in ns, or empty or 0 to leave the step out, not $sram_place_slew"
+}
+if {$sram_place_slew ne "" && $sram_place_slew == 0} { set sram_place_slew "" }
 log_cmd read_db $input_odb
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -423,7 +428,7 @@ if {[info exists ::env(ECO_CLOCK_PINS)] && $::env(ECO_CLOCK_PINS)} {
 # second round on with ECO_AXI_ROOT = 1. On run P16n axi_clk's mean latency
 # lay 114.3 ps after core_clk's at ss_100C_1v60 against the 100 ps that the
 # clocking section allows.
-if {$round > 1 && [info exists ::env(ECO_AXI_ROOT)] && $::env(ECO_AXI_ROOT)} {
+if {$round > 1 && [info exists ::env(ECO_AXI_ROOT)] && $::env(ECO_AXI_ROOT) ne "" && $::env(ECO_AXI_ROOT)} {
   source $::env(SMG_SCRIPTS)/eco_axi_root.tcl
   utl::report "Round $round: axi_clk root cells exchanged: [eco_axi_root]"
 }
@@ -446,18 +451,18 @@ set sram_pin_slew [expr {[info exists ::env(ECO_SRAM_PIN_SLEW)] ? $::env(ECO_SRA
 # of the new site.
 set sram_swap_slew [expr {[info exists ::env(ECO_SRAM_SWAP_SLEW)] ? $::env(ECO_SRAM_SWAP_SLEW) : ""}]
 # Placement of the held pair in front of its pin (eco_pin_fixes.tcl) for
-# SRAM input pins over ECO_SRAM_PLACE_SLEW (ns), from the second round on.
-set sram_place_slew [expr {[info exists ::env(ECO_SRAM_PLACE_SLEW)] ? $::env(ECO_SRAM_PLACE_SLEW) : ""}]
-if {$sram_place_slew eq "0"} { set sram_place_slew "" }
+# SRAM input pins over ECO_SRAM_PLACE_SLEW (ns, read at the top), from the
+# second round on. Only pins whose pair the step would shorten count as left
+# to repair, so that a pin with no better site does not keep the rounds going.
 set sram_pins_over 0
 if {$round > 1 && $sram_swap_slew ne ""} {
   set sram_pins_over [eco_sram_pin_drivers $sram_swap_slew 0]
   utl::report "Round $round: SRAM input pins over $sram_swap_slew ns: $sram_pins_over"
 }
+set sram_place_over 0
 if {$round > 1 && $sram_place_slew ne ""} {
-  set sram_place_over [eco_sram_pin_drivers $sram_place_slew 0]
-  utl::report "Round $round: SRAM input pins over $sram_place_slew ns: $sram_place_over"
-  incr sram_pins_over $sram_place_over
+  set sram_place_over [eco_sram_driver_place $sram_place_slew 0]
+  utl::report "Round $round: SRAM input pins over $sram_place_slew ns whose pair can be shortened: $sram_place_over"
 }
 set input_antennas 0
 if {$round > 1} {
@@ -465,7 +470,7 @@ if {$round > 1} {
   utl::report "Round $round: nets over an antenna ratio on the input: $input_antennas"
 }
 if {$round > 1 && $setup >= 0.0 && $hold >= 0.0 && $count == 0 && $::clock_changes == 0
-    && [llength $drc_nets] == 0 && $sram_pins_over == 0 && $input_antennas == 0} {
+    && [llength $drc_nets] == 0 && $sram_pins_over == 0 && $sram_place_over == 0 && $input_antennas == 0} {
   utl::report "Round $round: nothing to repair, the previous round's routing is the result"
   eco_finish
   exit
@@ -496,8 +501,9 @@ if {$round > 1} {
   if {$sram_pin_slew ne ""} {
     utl::report "Round $round: SRAM pin drivers moved: [eco_sram_pin_drivers $sram_pin_slew]"
   }
-  if {$sram_place_slew ne ""} {
+  if {$sram_place_over > 0} {
     utl::report "Round $round: SRAM pin driver pairs placed at their pins: [eco_sram_driver_place $sram_place_slew]"
+    eco_sram_pairs_legalize
   }
   eco_buffers
   sram_hold_chains
@@ -558,13 +564,14 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [dict get $::before_inst $name] key status
-  # resized, or moved by a repair: left free for the legalizer
-  if {$key ne [inst_key $inst]} {
-    incr resized
+  # SRAM driver pairs stay where their step placed them
+  if {$inst in $::eco_pair_cells} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
     continue
   }
-  # on the sites of a placed SRAM driver pair
-  if {[dict exists $::eco_free_cells $name]} {
+  # resized, or moved by a repair: left free for the legalizer
+  if {$key ne [inst_key $inst]} {
     incr resized
     continue
   }
@@ -584,14 +591,7 @@ utl::report "Round $round, ECO cells: $added added, $resized resized or moved, $
 source $::env(SMG_SCRIPTS)/padding.tcl
 log_cmd detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
-foreach inst $::eco_placed_drivers { $inst setPlacementStatus PLACED }
 check_placement -verbose
-foreach name [dict keys $::eco_free_cells] {
-  set inst [$block findInst $name]
-  lassign [lindex [dict get $::before_inst $name] 0] - x0 y0
-  lassign [$inst getLocation] x1 y1
-  utl::report [format "Displaced by an SRAM driver pair: %s by %.2f um" $name [expr {double(abs($x1 - $x0) + abs($y1 - $y0)) / $dbu}]]
-}
 
 eco_check_dont_use
 if {$round == 1} { log_cmd write_db $results/eco_1_edit.odb }

@@ -1,8 +1,8 @@
 # ----------------------------------------------------------------------------
 # eco_pin_fixes.tcl  Antenna diodes at the pins left over, SRAM input drivers
 # ----------------------------------------------------------------------------
-# Two edits of a later ECO round, made on the previous round's routed
-# database before the repairs (eco.tcl, section 2).
+# Edits of a later ECO round, made on the previous round's routed database
+# before the repairs (eco.tcl, section 2).
 #
 # Antenna pins left over. The stock repair_antennas puts a diode beside a
 # gate and routes again; on run P16k its second pass left two combiner nets
@@ -15,16 +15,14 @@
 #
 # SRAM input pins. The flow reads the SRAMs' Liberty without their 0.04 ns
 # input limit (flow/config.mk), so no repair sees it, and the pin drivers are
-# held cells (floorplan_pre.tcl). Run P16k's sign-off read
-# u_stage_mem/u_macro/addr1[5] at 0.04003 ns, its clkinv_16 about 9 um off
-# the pin's row. With ECO_SRAM_PIN_SLEW set (ns), a held driver whose pin
-# reads over it on the round's extraction moves to the point just outside
-# the macro in front of its pin, and the legalizer places it. Tried at 0.039
-# on run P16l's third round, it made the pin worse: the rows beside the macro
-# were full, the legalizer gave the driver the site that the other moved
-# driver had left, 16 um further from its first inverter, and the pin read
-# 0.04215 ns. The step is therefore off unless the variable is set; the pin
-# drivers' places belong to the floorplan (floorplan_pre.tcl).
+# held cells (floorplan_pre.tcl). Three edits are here. The move
+# (ECO_SRAM_PIN_SLEW) sends a driver to the front of its pin and leaves its
+# site to the legalizer; on run P16l the rows beside the macro were full, the
+# driver took a site 16 um further from its first inverter, and the pin went
+# from 0.04003 to 0.04215 ns. The exchange (ECO_SRAM_SWAP_SLEW) trades the
+# places of two held drivers; on runs P16n and P16o the partner pin ended
+# over the limit. Both are off unless their variables are set. The placement
+# of the pair (ECO_SRAM_PLACE_SLEW, on by default) is the one that serves.
 
 set ::eco_diode_master sky130_fd_sc_hd__diode_2
 if {![info exists ::eco_diode_count]} { set ::eco_diode_count 0 }
@@ -99,32 +97,19 @@ proc eco_antenna_diodes {report} {
 # Moves each held SRAM input driver whose pin reads over the limit to the
 # front of its pin (with move 0, only counts them). Returns the number.
 proc eco_sram_pin_drivers {limit {move 1}} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set moved 0
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} continue
-      set cell [$driver getInst]
-      if {![$cell isDoNotTouch] || [[$cell getMaster] isBlock]} continue
-      set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
-      if {$pin eq "NULL" || $pin eq ""} { utl::error FLW 974 "no timing pin for [$inst getName]/[[$iterm getMTerm] getName]" }
-      set slew [get_property $pin slew_max]
-      if {$slew <= $limit} continue
-      if {!$move} { incr moved; continue }
-      set master [$cell getMaster]
-      lassign [eco_point_outside $inst $iterm [expr {2 * $dbu}]] x y
-      $cell setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-      $cell setPlacementStatus PLACED
-      utl::report [format "SRAM pin %s/%s at %.5f ns: driver %s moved to its front" \
-        [$inst getName] [[$iterm getMTerm] getName] $slew [$cell getName]]
-      incr moved
-    }
+  foreach pair [eco_sram_pairs] {
+    lassign $pair name macro iterm cell
+    set slew [eco_sram_pin_slew $name]
+    if {$slew <= $limit} continue
+    if {!$move} { incr moved; continue }
+    set master [$cell getMaster]
+    lassign [eco_point_outside $macro $iterm [expr {2 * $dbu}]] x y
+    $cell setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $cell setPlacementStatus PLACED
+    utl::report [format "SRAM pin %s at %.5f ns: driver %s moved to its front" $name $slew [$cell getName]]
+    incr moved
   }
   return $moved
 }
@@ -166,21 +151,11 @@ proc eco_sram_driver_swaps {limit} {
   # held drivers of macro inputs: pin name -> driver instance, per macro
   set drivers {}
   set over {}
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 2} continue
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} continue
-      set cell [$driver getInst]
-      if {![$cell isDoNotTouch] || [[$cell getMaster] isBlock]} continue
-      set name "[$inst getName]/[[$iterm getMTerm] getName]"
-      set slew [eco_sram_pin_slew $name]
-      dict set drivers $name [list [$inst getName] $cell $slew]
-      if {$slew > $limit} { lappend over $name }
-    }
+  foreach pair [eco_sram_pairs] {
+    lassign $pair name macro - cell
+    set slew [eco_sram_pin_slew $name]
+    dict set drivers $name [list [$macro getName] $cell $slew]
+    if {$slew > $limit} { lappend over $name }
   }
   utl::report "SRAM input pins with held drivers: [dict size $drivers], over $limit ns: [llength $over]"
   if {![llength $over]} { return 0 }
@@ -237,35 +212,48 @@ proc eco_sram_driver_swaps {limit} {
   return $swaps
 }
 
-# SRAM input pins over the limit, by placing the pair at the pin. The move
-# and the exchange above leave the held drivers where the legalizer finds
-# room, and in the full rows beside the macros that was 20 to 30 um of wire
-# away. Here, for each pin over ECO_SRAM_PLACE_SLEW on the round's
-# extraction, the clkinv_16 takes the nearest legal site in front of the pin
-# and the inv_16 the nearest one beside it, both held FIRM through the
-# legalization, and the free cells on those sites are left for the legalizer
-# to move. Held cells, taps, tie cells with their padding and the macros are
-# never displaced. Returns the number of pins whose pair was placed.
+# ----------------------------------------------------------------------------
+# SRAM driver pairs at their pins
+# ----------------------------------------------------------------------------
+# The move and the exchange above leave the held drivers where the legalizer
+# finds room, and in the full rows beside the macros that was 20 to 30 um of
+# wire away. For each pin over ECO_SRAM_PLACE_SLEW on the round's
+# extraction, the clkinv_16 takes the legal site whose centre lies nearest
+# the point just outside the halo in front of the pin, and the inv_16 the
+# one nearest the clkinv_16. The pair moves only when that shortens it by
+# 1 um or more. Held cells, taps, diodes, tie cells with their padding, the
+# macros and the pairs' wrapper flops are never displaced. The pair is held
+# FIRM while the displaced cells are legalized, at once and before the
+# round's repairs, so that the repairs time them where they end.
 proc eco_box_overlaps {a b} {
   lassign $a ax0 ay0 ax1 ay1
   lassign $b bx0 by0 bx1 by1
   return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
 }
 
+proc eco_box_centre_distance {box x y} {
+  lassign $box x0 y0 x1 y1
+  return [expr {abs(($x0 + $x1) / 2 - $x) + abs(($y0 + $y1) / 2 - $y)}]
+}
+
+proc eco_inst_box {inst} {
+  set bbox [$inst getBBox]
+  return [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+}
+
 # Cells within window of a point: lists of {inst box held}
-proc eco_cells_near {x y window skip} {
+proc eco_cells_near {x y window skip held_extra} {
   set block [ord::get_db_block]
   set site [expr {round(0.46 * [$block getDbUnitsPerMicron])}]
   set cells {}
   set area [list [expr {$x - $window}] [expr {$y - $window}] [expr {$x + $window}] [expr {$y + $window}]]
   foreach inst [$block getInsts] {
     if {$inst in $skip} continue
-    set bbox [$inst getBBox]
-    set box [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+    set box [eco_inst_box $inst]
     if {![eco_box_overlaps $box $area]} continue
     set master [$inst getMaster]
     set held [expr {[$inst isDoNotTouch] || [$master isBlock] || [$inst getPlacementStatus] ne "PLACED"
-                    || [$master getType] ne "CORE"}]
+                    || [$master getType] ne "CORE" || [dict exists $held_extra [$inst getName]]}]
     if {[$master getName] eq "sky130_fd_sc_hd__conb_1"} {
       set held 1
       lassign $box x0 y0 x1 y1
@@ -278,9 +266,9 @@ proc eco_cells_near {x y window skip} {
 
 # The cheapest legal site for master near a point: {cost row x y box}, or
 # an empty list. Sites are tried in rows whose centre lies within reach of
-# the point in y, at every site whose cell comes within reach in x. The cost
-# is the cell's distance from the point plus a quarter of the width of free
-# cells that it displaces.
+# the point in y, at every site whose centre lies within reach in x. The
+# cost is the distance of the cell's centre from the point plus a quarter
+# of the width of the free cells that it displaces.
 proc eco_site_near {master x y reach cells taken} {
   set block [ord::get_db_block]
   set width [$master getWidth]
@@ -290,8 +278,8 @@ proc eco_site_near {master x y reach cells taken} {
     set ry [expr {([$rbox yMin] + [$rbox yMax]) / 2}]
     if {abs($ry - $y) > $reach} continue
     set step [$row getSpacing]
-    set first [expr {[$rbox xMin] + max(0, ($x - $reach - $width - [$rbox xMin]) / $step) * $step}]
-    for {set sx $first} {$sx + $width <= [$rbox xMax] && $sx <= $x + $reach} {incr sx $step} {
+    set first [expr {[$rbox xMin] + max(0, ($x - $reach - $width / 2 - [$rbox xMin]) / $step) * $step}]
+    for {set sx $first} {$sx + $width <= [$rbox xMax] && $sx + $width / 2 <= $x + $reach} {incr sx $step} {
       set box [list $sx [$rbox yMin] [expr {$sx + $width}] [$rbox yMax]]
       set displaced 0
       set legal 1
@@ -302,7 +290,7 @@ proc eco_site_near {master x y reach cells taken} {
         incr displaced [expr {min([lindex $box 2], [lindex $cbox 2]) - max([lindex $box 0], [lindex $cbox 0])}]
       }
       if {!$legal} continue
-      set cost [expr {max(0, $sx - $x, $x - $sx - $width) + abs($ry - $y) + $displaced / 4}]
+      set cost [expr {[eco_box_centre_distance $box $x $y] + $displaced / 4}]
       if {$best eq {} || $cost < [lindex $best 0]} { set best [list $cost $row $sx [$rbox yMin] $box] }
     }
   }
@@ -315,73 +303,140 @@ proc eco_place_at {inst row x y} {
   $inst setPlacementStatus FIRM
 }
 
-set ::eco_placed_drivers {}
-set ::eco_free_cells {}
-proc eco_sram_driver_place {limit} {
+# Held SRAM input pairs: {pin macro iterm second first flop} each. A pin
+# whose net or first stage is not the pair's own is reported and left out.
+proc eco_sram_pairs {} {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set reach [expr {8 * $dbu}]
-  set placed 0
+  set pairs {}
   foreach macro [$block getInsts] {
     if {![[$macro getMaster] isBlock]} continue
     foreach iterm [$macro getITerms] {
       if {![$iterm isInputSignal]} continue
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 2} continue
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
       set driver [$net getFirstOutput]
       if {$driver eq "NULL"} continue
       set second [$driver getInst]
       if {![$second isDoNotTouch] || [[$second getMaster] isBlock]} continue
       set name "[$macro getName]/[[$iterm getMTerm] getName]"
-      set slew [eco_sram_pin_slew $name]
-      if {$slew <= $limit} continue
       set feed [[$second findITerm A] getNet]
       set first [expr {$feed eq "NULL" ? "NULL" : [$feed getFirstOutput]}]
-      if {$first eq "NULL" || ![[$first getInst] isDoNotTouch] || [llength [$feed getITerms]] != 2} {
-        utl::warn FLW 975 "SRAM pin $name at [format %.5f $slew] ns: its driver [$second getName] has no held first stage of its own"
+      if {[llength [$net getITerms]] != 2 || $first eq "NULL" || ![[$first getInst] isDoNotTouch]
+          || [llength [$feed getITerms]] != 2} {
+        utl::warn FLW 975 "SRAM pin $name: its held driver [$second getName] is not a pair of its own, left out"
         continue
       }
       set first [$first getInst]
-
-      # second stage in front of the pin
-      lassign [eco_point_outside $macro $iterm [expr {round(($::env(MACRO_HALO) + 0.5) * $dbu)}]] px py
-      set cells [eco_cells_near $px $py [expr {40 * $dbu}] [list $second $first]]
-      set spot [eco_site_near [$second getMaster] $px $py $reach $cells {}]
-      if {$spot eq {}} {
-        utl::report "SRAM pin $name at [format %.5f $slew] ns: no legal site for its driver within 8 um"
-        continue
-      }
-      lassign $spot - row x y box
-      set taken [list [list $second $box 1]]
-
-      # first stage beside it
-      lassign $box x0 y0 x1 y1
-      set near [eco_site_near [$first getMaster] [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] \
-        [expr {2 * $reach}] $cells $taken]
-      if {$near eq {}} {
-        utl::report "SRAM pin $name at [format %.5f $slew] ns: no legal site for its first stage within 16 um"
-        continue
-      }
-      lassign $near - first_row fx fy first_box
-      lappend taken [list $first $first_box 1]
-
-      foreach cell $cells {
-        lassign $cell inst cbox held
-        if {$held} continue
-        if {[eco_box_overlaps $cbox $box] || [eco_box_overlaps $cbox $first_box]} {
-          dict set ::eco_free_cells [$inst getName] 1
-        }
-      }
-      lassign [$second getLocation] old_x old_y
-      eco_place_at $second $row $x $y
-      eco_place_at $first $first_row $fx $fy
-      lappend ::eco_placed_drivers $second $first
-      utl::report [format "SRAM pin %s at %.5f ns: %s from (%.2f, %.2f) to (%.2f, %.2f), %s to (%.2f, %.2f); cells to move: %d" \
-        $name $slew [$second getName] [expr {double($old_x) / $dbu}] [expr {double($old_y) / $dbu}] \
-        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$first getName] \
-        [expr {double($fx) / $dbu}] [expr {double($fy) / $dbu}] [dict size $::eco_free_cells]]
-      incr placed
+      set input [[$first findITerm A] getNet]
+      set flop [expr {$input eq "NULL" ? "NULL" : [$input getFirstOutput]}]
+      set flop [expr {$flop eq "NULL" ? "NULL" : [$flop getInst]}]
+      lappend pairs [list $name $macro $iterm $second $first $flop]
     }
   }
+  return $pairs
+}
+
+set ::eco_placed_drivers {}
+set ::eco_pair_cells {}
+set ::eco_free_cells {}
+
+# Places the pairs of pins over limit; with move 0 only counts the pins
+# whose pair would move. Returns the number of pins.
+proc eco_sram_driver_place {limit {move 1}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {8 * $dbu}]
+  set pairs [eco_sram_pairs]
+  set flops {}
+  foreach pair $pairs {
+    set flop [lindex $pair 5]
+    if {$flop ne "NULL"} { dict set flops [$flop getName] 1 }
+  }
+  set placed 0
+  foreach pair $pairs {
+    lassign $pair name macro iterm second first flop
+    set slew [eco_sram_pin_slew $name]
+    if {$slew <= $limit} continue
+
+    # second stage in front of the pin
+    lassign [eco_point_outside $macro $iterm [expr {round(($::env(MACRO_HALO) + 0.5) * $dbu)}]] px py
+    set cells [eco_cells_near $px $py [expr {40 * $dbu}] [list $second $first] $flops]
+    set spot [eco_site_near [$second getMaster] $px $py $reach $cells {}]
+    if {$spot eq {}} {
+      utl::report "SRAM pin $name at [format %.5f $slew] ns: no legal site for its driver within 8 um"
+      continue
+    }
+    lassign $spot cost row x y box
+    set taken [list [list $second $box 1]]
+
+    # first stage beside it
+    lassign $box x0 y0 x1 y1
+    set sx [expr {($x0 + $x1) / 2}]
+    set sy [expr {($y0 + $y1) / 2}]
+    set near [eco_site_near [$first getMaster] $sx $sy [expr {2 * $reach}] $cells $taken]
+    if {$near eq {}} {
+      utl::report "SRAM pin $name at [format %.5f $slew] ns: no legal site for its first stage within 16 um"
+      continue
+    }
+    lassign $near - first_row fx fy first_box
+
+    # only where the pair gets shorter
+    set present_box [eco_inst_box $second]
+    lassign $present_box p0 q0 p1 q1
+    set present [expr {[eco_box_centre_distance $present_box $px $py]
+                       + [eco_box_centre_distance [eco_inst_box $first] [expr {($p0 + $p1) / 2}] [expr {($q0 + $q1) / 2}]]}]
+    set proposed [expr {[eco_box_centre_distance $box $px $py] + [eco_box_centre_distance $first_box $sx $sy]}]
+    if {$proposed > $present - $dbu} {
+      utl::report [format "SRAM pin %s at %.5f ns: its pair is as short where it is (%.2f against %.2f um)" \
+        $name $slew [expr {double($present) / $dbu}] [expr {double($proposed) / $dbu}]]
+      continue
+    }
+    incr placed
+    if {!$move} continue
+
+    foreach cell $cells {
+      lassign $cell inst cbox held
+      if {$held} continue
+      if {[eco_box_overlaps $cbox $box] || [eco_box_overlaps $cbox $first_box]} {
+        dict set ::eco_free_cells [$inst getName] [concat [$inst getLocation] [$inst getOrient]]
+      }
+    }
+    lassign [$second getLocation] old_x old_y
+    eco_place_at $second $row $x $y
+    eco_place_at $first $first_row $fx $fy
+    lappend ::eco_placed_drivers $second $first
+    utl::report [format "SRAM pin %s at %.5f ns: %s from (%.2f, %.2f) to (%.2f, %.2f), %s to (%.2f, %.2f); pair %.2f um, was %.2f um; cells to move: %d" \
+      $name $slew [$second getName] [expr {double($old_x) / $dbu}] [expr {double($old_y) / $dbu}] \
+      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$first getName] \
+      [expr {double($fx) / $dbu}] [expr {double($fy) / $dbu}] \
+      [expr {double($proposed) / $dbu}] [expr {double($present) / $dbu}] [dict size $::eco_free_cells]]
+  }
   return $placed
+}
+
+# Legalizes the cells that the pairs displaced, every other placed cell
+# locked, and reports how far each moved.
+proc eco_sram_pairs_legalize {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  if {![llength $::eco_placed_drivers]} { return }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $::eco_free_cells [$inst getName]]} continue
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  log_cmd detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  foreach inst $::eco_placed_drivers { $inst setPlacementStatus PLACED }
+  dict for {name before} $::eco_free_cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    lassign $before x0 y0
+    lassign [$inst getLocation] x1 y1
+    utl::report [format "Displaced by an SRAM driver pair: %s by %.2f um" $name [expr {double(abs($x1 - $x0) + abs($y1 - $y0)) / $dbu}]]
+  }
+  set ::eco_pair_cells [concat $::eco_pair_cells $::eco_placed_drivers]
+  set ::eco_placed_drivers {}
 }
