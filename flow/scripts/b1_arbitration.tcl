@@ -52,7 +52,7 @@ set differences {}
 for {set bit 0} {$bit < 7} {incr bit} {
   set beam [[[b1_register u_weight_ingest/beam_slot\[$bit\]] findITerm Q] getNet]
   set slot [[[b1_register [list u_sequencer/upd_slot\[$bit\] u_sequencer/last_full_slot\[$bit\]]] findITerm Q] getNet]
-  lappend differences [b1_gate xor2 [b1_at [list $beam $slot]] [list $beam $slot] b1_slot_difference$bit arbitration]
+  lappend differences [b1_gate xor2 [list $beam $slot] b1_slot_difference$bit arbitration]
 }
 
 # Same carrier-slot, full update
@@ -60,11 +60,11 @@ set pairs [list [lrange $differences 0 1] [lrange $differences 2 3] [lrange $dif
   [list [lindex $differences 6] $upd_beam]]
 set equal {}
 foreach pair $pairs label {01 23 45 6_full} {
-  lappend equal [b1_gate nor2 [b1_at $pair] $pair b1_slot_equal$label arbitration]
+  lappend equal [b1_gate nor2 $pair b1_slot_equal$label arbitration]
 }
-set low_n  [b1_gate nand2 [b1_at [lrange $equal 0 1]] [lrange $equal 0 1] b1_slot_low_n arbitration]
-set high_n [b1_gate nand2 [b1_at [lrange $equal 2 3]] [lrange $equal 2 3] b1_slot_high_n arbitration]
-set same   [b1_gate nor2 [b1_at [list $low_n $high_n]] [list $low_n $high_n] b1_same_slot_full arbitration]
+set low_n  [b1_gate nand2 [lrange $equal 0 1] b1_slot_low_n arbitration]
+set high_n [b1_gate nand2 [lrange $equal 2 3] b1_slot_high_n arbitration]
+set same   [b1_gate nor2 [list $low_n $high_n] b1_same_slot_full arbitration]
 
 # Grant term
 # On an inverted net (not grant, or not beam_pending) the new level is that
@@ -72,13 +72,12 @@ set same   [b1_gate nor2 [b1_at [list $low_n $high_n]] [list $low_n $high_n] b1_
 # an AOI21 and an inverter; on beam_grant itself it is grant and not (busy
 # and same slot), an inverter and an AOI21.
 set busy [b1_nearest_copy $band_busy $grant_at]
-set at   [b1_mean [list $grant_at [b1_at [list $same]]]]
 if {$inverted} {
-  set held [b1_gate aoi21 $at [list $busy $same $term_net] b1_beam_grant_held arbitration]
-  set new_net [b1_gate inv [b1_at [list $held]] [list $held] b1_beam_grant_n arbitration]
+  set held [b1_gate aoi21 [list $busy $same $term_net] b1_beam_grant_held arbitration]
+  set new_net [b1_gate inv [list $held] b1_beam_grant_n arbitration]
 } else {
-  set grant_n [b1_gate inv $grant_at [list $grant] b1_beam_grant_base_n arbitration]
-  set new_net [b1_gate aoi21 $at [list $busy $same $grant_n] b1_beam_grant arbitration]
+  set grant_n [b1_gate inv [list $grant] b1_beam_grant_base_n arbitration]
+  set new_net [b1_gate aoi21 [list $busy $same $grant_n] b1_beam_grant arbitration]
 }
 foreach iterm $loads {
   b1_connect [$iterm getInst] [[$iterm getMTerm] getName] $new_net

@@ -667,6 +667,16 @@ if {$stage eq "route"} {
                             [expr {min($x2 + $guide_margin, $region_x2)}] [expr {min($y2 + $guide_margin, $region_y2)}]]
     foreach layer $routing_layers { odb::dbGuide_create $net $layer $layer $rect 0 }
   }
+  # The router leaves its guides where it finds no room, and it took met5,
+  # the grid's layer, for a 436 um branch of the busy net (u_regs/net10100).
+  # Every layer above the top signal layer is blocked over the region, since
+  # set_routing_layers crashed the router on the ports above met4.
+  set top_level [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} {
+      odb::dbObstruction_create $block $layer $region_x1 $region_y1 $region_x2 $region_y2
+    }
+  }
   source $::env(SMG_SCRIPTS)/grt_pre.tcl
   log_cmd detailed_route -output_drc $reports/b1_route_drc.rpt {*}$::env(B1_ROUTE_ARGS) -verbose 1
 
@@ -794,12 +804,6 @@ proc b1_driver {net} {
   return [$driver getInst]
 }
 
-proc b1_mean {points} {
-  set x [expr {[::tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
-  set y [expr {[::tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
-  return [list $x $y]
-}
-
 # The copy of a signal nearest a point: the net itself or one that plain
 # buffers fan it out to, judged by its nearest pin
 proc b1_nearest_copy {net point} {
@@ -834,14 +838,15 @@ proc b1_nearest_copy {net point} {
 # ----------------------------------------------------------------------------
 # A spare is free while every input is on its cluster's tie net and its
 # output drives nothing.
+# The last column is the output's maximum capacitance at ss_100C_1v60 in fF.
 set b1_functions {
-  nand2 {sky130_fd_sc_hd__nand2_1  {A B}      Y}
-  nor2  {sky130_fd_sc_hd__nor2_1   {A B}      Y}
-  aoi21 {sky130_fd_sc_hd__a21oi_1  {A1 A2 B1} Y}
-  oai21 {sky130_fd_sc_hd__o21ai_1  {A1 A2 B1} Y}
-  mux2  {sky130_fd_sc_hd__mux2_1   {A0 A1 S}  X}
-  xor2  {sky130_fd_sc_hd__xor2_1   {A B}      X}
-  inv   {sky130_fd_sc_hd__inv_1    {A}        Y}
+  nand2 {sky130_fd_sc_hd__nand2_1  {A B}      Y   93.4}
+  nor2  {sky130_fd_sc_hd__nor2_1   {A B}      Y   50.4}
+  aoi21 {sky130_fd_sc_hd__a21oi_1  {A1 A2 B1} Y   44.9}
+  oai21 {sky130_fd_sc_hd__o21ai_1  {A1 A2 B1} Y   47.6}
+  mux2  {sky130_fd_sc_hd__mux2_1   {A0 A1 S}  X  108.0}
+  xor2  {sky130_fd_sc_hd__xor2_1   {A B}      X   45.8}
+  inv   {sky130_fd_sc_hd__inv_1    {A}        Y  115.4}
 }
 
 set b1_spares {}
@@ -934,46 +939,14 @@ proc b1_new_net {name} {
   return [odb::dbNet_create $block $name]
 }
 
-# Takes the free spare of a function nearest a point, connects its inputs in
-# pin order and drives a new net from it. Returns that net.
-proc b1_gate {function point inputs output change} {
-  lassign [dict get $::b1_functions $function] master pins out_pin
-  lassign $point x y
-  set best ""
-  set best_distance 0
-  foreach inst $::b1_spares {
-    if {[[$inst getMaster] getName] ne $master || [dict exists $::b1_used [$inst getName]]} continue
-    if {![b1_is_free $inst $pins $out_pin]} continue
-    lassign [b1_location $inst] sx sy
-    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-    set score [expr {$distance + [dict get $::b1_crowd [$inst getName]] * $::env(B1_CROWD_PENALTY) \
-                     * [[ord::get_db_block] getDbUnitsPerMicron]}]
-    if {$best eq "" || $score < $best_score} {
-      set best $inst
-      set best_distance $distance
-      set best_score $score
-    }
-  }
-  if {$best eq ""} { utl::error FLW 965 "no free $function spare left" }
-
-  foreach pin $pins net $inputs { b1_connect $best $pin $net }
+# A gate of a change is planned first and placed on a spare later, once all
+# gates are known, so that each choice can weigh the wire to its loads too.
+# Returns the new net that the gate will drive.
+set b1_plan {}
+proc b1_gate {function inputs output change} {
   set net [b1_new_net $output]
-  b1_connect $best $out_pin $net
-
-  dict set ::b1_used [$best getName] [list $change $output]
-  utl::report [format "%-8s %-24s %-28s %6.1f um from its target, %d shapes over it" $function [$best getName] \
-    $output [expr {double($best_distance) / [[ord::get_db_block] getDbUnitsPerMicron]}] \
-    [dict get $::b1_crowd [$best getName]]]
+  lappend ::b1_plan [dict create function $function inputs $inputs output $net change $change]
   return $net
-}
-
-proc b1_at {nets} {
-  set points {}
-  foreach net $nets {
-    set driver [b1_driver $net]
-    if {$driver ne "NULL"} { lappend points [b1_location $driver] }
-  }
-  return [b1_mean $points]
 }
 
 # ----------------------------------------------------------------------------
@@ -986,6 +959,196 @@ if {$arbitration} {
   utl::report "Arbitration change left out (B1_ARBITRATION = 0)"
 }
 source $::env(SMG_SCRIPTS)/b1_gram_sat.tcl
+
+# ----------------------------------------------------------------------------
+# Spare choice
+# ----------------------------------------------------------------------------
+# A planned gate's wire is estimated as the Manhattan distance from its spare
+# to the nearest pin of each input net and to each load of its output. The
+# gates are placed in plan order on their inputs alone, then placed again
+# with their loads, until no choice changes.
+set b1_points [dict create]
+proc b1_points {net} {
+  set name [$net getName]
+  if {![dict exists $::b1_points $name]} {
+    set points [lmap iterm [$net getITerms] {b1_location [$iterm getInst]}]
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    dict set ::b1_points $name $points
+  }
+  return [dict get $::b1_points $name]
+}
+
+proc b1_plan_index {} {
+  set ::b1_driven [dict create]
+  set ::b1_fed    [dict create]
+  set i 0
+  foreach gate $::b1_plan {
+    dict set ::b1_driven [[dict get $gate output] getName] $i
+    foreach net [dict get $gate inputs] { dict lappend ::b1_fed [$net getName] $i }
+    incr i
+  }
+}
+
+proc b1_input_wire {index x y} {
+  set wire 0
+  foreach net [dict get [lindex $::b1_plan $index] inputs] {
+    set name [$net getName]
+    if {[dict exists $::b1_driven $name]} {
+      set driver [dict get $::b1_driven $name]
+      if {[dict exists $::b1_place $driver]} {
+        lassign [lrange [dict get $::b1_place $driver] 1 2] px py
+        incr wire [expr {abs($px - $x) + abs($py - $y)}]
+      }
+      continue
+    }
+    set nearest -1
+    foreach point [b1_points $net] {
+      lassign $point px py
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {$nearest < 0 || $distance < $nearest} { set nearest $distance }
+    }
+    if {$nearest > 0} { incr wire $nearest }
+  }
+  return $wire
+}
+
+proc b1_output_wire {index x y} {
+  set net  [dict get [lindex $::b1_plan $index] output]
+  set wire 0
+  set points [b1_points $net]
+  if {[dict exists $::b1_fed [$net getName]]} {
+    foreach load [dict get $::b1_fed [$net getName]] {
+      if {[dict exists $::b1_place $load]} { lappend points [lrange [dict get $::b1_place $load] 1 2] }
+    }
+  }
+  foreach point $points {
+    lassign $point px py
+    incr wire [expr {abs($px - $x) + abs($py - $y)}]
+  }
+  return [list $wire [llength $points]]
+}
+
+# Free spares by function, each as {inst x y crowd}
+set b1_free [dict create]
+set crowd_cost [expr {$::env(B1_CROWD_PENALTY) * $dbu}]
+dict for {function entry} $b1_functions {
+  lassign $entry master pins out_pin
+  dict set b1_free $function {}
+  foreach inst $b1_spares {
+    if {[[$inst getMaster] getName] ne $master || ![b1_is_free $inst $pins $out_pin]} continue
+    dict lappend b1_free $function [list $inst {*}[b1_location $inst] \
+      [expr {[dict get $b1_crowd [$inst getName]] * $crowd_cost}]]
+  }
+}
+
+proc b1_choose {index with_loads} {
+  set function [dict get [lindex $::b1_plan $index] function]
+  set best {}
+  foreach spare [dict get $::b1_free $function] {
+    lassign $spare inst x y crowd
+    if {[dict exists $::b1_taken [$inst getName]] && [dict get $::b1_taken [$inst getName]] != $index} continue
+    set cost [expr {[b1_input_wire $index $x $y] + $crowd}]
+    if {$with_loads} { incr cost [lindex [b1_output_wire $index $x $y] 0] }
+    if {$best eq {} || $cost < [lindex $best 0]} { set best [list $cost $spare] }
+  }
+  if {$best eq {}} { utl::error FLW 965 "no free $function spare left" }
+  if {[dict exists $::b1_place $index]} { dict unset ::b1_taken [[lindex [dict get $::b1_place $index] 0] getName] }
+  set spare [lindex $best 1]
+  dict set ::b1_place $index $spare
+  dict set ::b1_taken [[lindex $spare 0] getName] $index
+}
+
+set b1_place [dict create]
+set b1_taken [dict create]
+b1_plan_index
+for {set i 0} {$i < [llength $b1_plan]} {incr i} { b1_choose $i 0 }
+for {set pass 1} {$pass <= 8} {incr pass} {
+  set before $b1_place
+  for {set i 0} {$i < [llength $b1_plan]} {incr i} { b1_choose $i 1 }
+  if {$b1_place eq $before} break
+}
+utl::report "Spare choice settled after $pass passes with loads"
+
+# Repeaters
+# One-drive xor2, nor2 and aoi21 spares reach their slew limit at ss near
+# 46 fF (P16n's B1: b1_slot_difference5, 335 um with nine antenna loads,
+# 82.7 fF and 2.58 ns). A net is estimated at 0.25 fF per um of wire: 0.19
+# as extracted there (b1_slot_difference1, 47.7 fF on 237 um) and 0.06 for
+# the antenna loads joined later, one input of about 2.3 fF per 37 um. Where
+# that and 2.5 fF per load pin exceed 70% of the driver's limit, an inverter
+# pair beside the driver takes the net's loads, and its second inverter
+# drives the long wire. The other 30% covers detours and the antenna loads'
+# exact count.
+proc b1_estimate {index} {
+  lassign [lrange [dict get $::b1_place $index] 1 2] x y
+  lassign [b1_output_wire $index $x $y] wire pins
+  return [expr {0.25 * $wire / [[ord::get_db_block] getDbUnitsPerMicron] + 2.5 * $pins}]
+}
+
+set count [llength $b1_plan]
+for {set i 0} {$i < $count} {incr i} {
+  set gate  [lindex $b1_plan $i]
+  set limit [lindex [dict get $b1_functions [dict get $gate function]] 3]
+  set estimate [b1_estimate $i]
+  if {$estimate <= 0.7 * $limit} continue
+
+  set net    [dict get $gate output]
+  set name   [$net getName]
+  set middle [b1_new_net ${name}_repeat_n]
+  set far    [b1_new_net ${name}_repeat]
+  if {[dict exists $b1_fed $name]} {
+    foreach load [dict get $b1_fed $name] {
+      set entry [lindex $b1_plan $load]
+      dict set entry inputs [lmap input [dict get $entry inputs] {expr {$input eq $net ? $far : $input}}]
+      lset b1_plan $load $entry
+    }
+  }
+  foreach iterm [$net getITerms] { b1_connect [$iterm getInst] [[$iterm getMTerm] getName] $far }
+  dict unset b1_points $name
+  lappend b1_plan [dict create function inv inputs [list $net] output $middle change [dict get $gate change]]
+  lappend b1_plan [dict create function inv inputs [list $middle] output $far change [dict get $gate change]]
+  b1_plan_index
+
+  # both inverters nearest the driver
+  lassign [lrange [dict get $b1_place $i] 1 2] x y
+  foreach index [list [expr {[llength $b1_plan] - 2}] [expr {[llength $b1_plan] - 1}]] {
+    set best {}
+    foreach spare [dict get $b1_free inv] {
+      lassign $spare inst sx sy crowd
+      if {[dict exists $b1_taken [$inst getName]]} continue
+      set cost [expr {abs($sx - $x) + abs($sy - $y) + $crowd}]
+      if {$best eq {} || $cost < [lindex $best 0]} { set best [list $cost $spare] }
+    }
+    if {$best eq {}} { utl::error FLW 965 "no free inv spare left" }
+    dict set b1_place $index [lindex $best 1]
+    dict set b1_taken [[lindex $best 1 0] getName] $index
+  }
+  utl::report [format "Repeater pair on %s, estimated %.1f fF against %.1f fF" $name $estimate $limit]
+}
+
+# Connections
+# The estimates are taken first, since a connected load would count twice.
+set estimates {}
+for {set i 0} {$i < [llength $b1_plan]} {incr i} {
+  lassign [dict get $b1_place $i] inst x y
+  lappend estimates [list [lindex [b1_output_wire $i $x $y] 0] [b1_estimate $i]]
+}
+set i 0
+foreach gate $b1_plan {
+  lassign [dict get $b1_functions [dict get $gate function]] master pins out_pin limit
+  lassign [dict get $b1_place $i] inst x y crowd
+  lassign [lindex $estimates $i] wire estimate
+  foreach pin $pins net [dict get $gate inputs] { b1_connect $inst $pin $net }
+  b1_connect $inst $out_pin [dict get $gate output]
+  dict set b1_used [$inst getName] [list [dict get $gate change] [[dict get $gate output] getName]]
+  utl::report [format "%-8s %-24s %-36s %6.1f um to its loads, %5.1f of %5.1f fF, %d shapes over it" \
+    [dict get $gate function] [$inst getName] [[dict get $gate output] getName] \
+    [expr {double($wire) / $dbu}] $estimate $limit [dict get $b1_crowd [$inst getName]]]
+  incr i
+}
 
 # ----------------------------------------------------------------------------
 # Antenna loads

@@ -13,6 +13,6 @@ set flag_at   [b1_location $flag]
 set reset_n   [b1_nearest_copy [b1_net core_rst_sync_n] $flag_at]
 utl::report "GRAM_SAT: [$flag getName], next state [$flag_d getName], reset [$reset_n getName]"
 
-set set_n [b1_gate aoi21 $flag_at [list $reset_n $sat_event $flag_d] b1_gram_sat_next_n gram_sat]
-set next  [b1_gate inv $flag_at [list $set_n] b1_gram_sat_next gram_sat]
+set set_n [b1_gate aoi21 [list $reset_n $sat_event $flag_d] b1_gram_sat_next_n gram_sat]
+set next  [b1_gate inv [list $set_n] b1_gram_sat_next gram_sat]
 b1_connect $flag D $next
