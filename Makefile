@@ -121,7 +121,7 @@ SIGNOFF_CONFIG = signoff/smg.toml
 SIGNOFF_CORES ?= 8
 FORMAL_WORK   ?= $(ROOT)/build/formal
 
-.PHONY: model-test bench mutants formal xprop
+.PHONY: model-test bench mutants formal xprop mutant-proof
 
 model-test:
 	cd $(ROOT) && python3 -m pytest -q -p no:cacheprovider tests/test_model.py
@@ -140,6 +140,22 @@ formal:
 
 xprop:
 	$(ROOT)/scripts/xprop_sim.sh
+
+# Survivor 2 of the mutant check (the channel ingest counting beats outside a
+# block) is equivalent at the ports. The mutant is made from the RTL here, the
+# proof task must pass, and the loose task, which also compares the bank
+# address while no bank is written, must fail.
+mutant-proof:
+	mkdir -p $(FORMAL_WORK)
+	sed -e "s/^module smg_chest_ingest (/module smg_chest_ingest_mut (/" \
+	    -e "s/end else if (in_block) begin/end else if (1'b1) begin/" \
+	    $(ROOT)/rtl/smg_chest_ingest.sv > $(FORMAL_WORK)/chest_ingest_mutant.sv
+	test $$(diff $(ROOT)/rtl/smg_chest_ingest.sv $(FORMAL_WORK)/chest_ingest_mutant.sv | grep -c '^>') -eq 2
+	cd $(ROOT) && sby -f --prefix $(FORMAL_WORK)/chest_beat_equiv formal/chest_beat_equiv.sby prove
+	cd $(ROOT) && if sby -f --prefix $(FORMAL_WORK)/chest_beat_equiv formal/chest_beat_equiv.sby loose; then \
+	  echo "mutant-proof: FAIL, the loose task passed, so the miter compares nothing" >&2; exit 1; fi
+	@echo "mutant-proof: PASS, the beat-count mutant is equivalent and the loose miter fails on it"
+
 
 # ----------------------------------------------------------------------------
 # Checks on the placed database

@@ -1588,7 +1588,9 @@ covers.
    * - ``+test=config +seed=5``
      - reset values, every register class, unmapped addresses, address bits
        [1:0], the holding buffer and partial strobes, both AW and W orders, an
-       entry replaced before, near and after the capture. Then 20 full
+       entry replaced before, near and after the capture, and a scrambling
+       word committed one core cycle before the last beat of a weight set that
+       ends after its channel block, at six AXI-cycle offsets. Then 20 full
        updates, each with ENTRY reads of other carrier-slots and of its own
        whose data edges fall 0 to 24 core cycles after its last channel beat
      - R7, S5, L6
@@ -1667,3 +1669,24 @@ The project's own checks are listed below with their limits.
        orientations, SRAM pin drivers within 15 um, scan chains by domain,
        routing layers
      - the placed database, before the clock tree and routing
+   * - beat-count mutant proof (``formal/chest_beat_equiv.sby``, ``make
+       mutant-proof``), abc pdr on a miter of ``smg_chest_ingest`` against
+       the mutant that counts beats outside a block
+     - the mutant equals the design at every port after reset, with the bank
+       address compared while a bank is written; a looser miter that also
+       compares it while no bank is written must fail
+     - one mutant of one module
+
+The sign-off command's mutant check leaves two survivors that no bench run
+can catch, since neither changes any port of the block. Survivor 2 counts
+channel beats outside a block (``smg_chest_ingest``). Every use of the count
+is guarded by the block's first beat, which reloads it, or lies on the
+address of the channel banks' port 0, which the macros ignore while no byte
+is written. The proof above shows it. Survivor 5 holds ``wmask0[0]`` of the
+response memory at one. The wrapper loads its mask register with all four
+bits of the write enable at the edge that loads the write strobe, so every
+write already has that bit set, and the macro ignores the mask on a read.
+This is argued from the wrapper's code and has not been proved. Survivor
+106 (the scrambling word taken a cycle early) is caught by the ``config``
+run, whose trials commit SCRAMBLE one core cycle before the last beat of a
+weight set that ends after its channel block.

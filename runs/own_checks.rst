@@ -123,6 +123,19 @@ trial on the P4 placement.
        (``something odd`` under a pin)
      - FLW-0970 "unparsed line"; on P16k's own report (2 nets) it gave a
        diode to each of the two pins
+   * - ``flow/scripts/eco.tcl``, SRAM pair slew value (FLW-0976)
+     - a later round on P16n with ``ECO_SRAM_PLACE_SLEW=0.04ns``
+     - FLW-0976 "must be a slew in ns", exit 2, before the database was read
+   * - ``flow/scripts/eco.tcl``, early end of a later round
+     - run P16p's routed database as a seventh round's input (variant
+       ``p16r``), on which every limit is met
+     - "nothing to repair, the previous round's routing is the result"; on
+       P16n's database the same code placed two pairs (trial ``p16q``)
+   * - ``formal/chest_beat_equiv.sby`` (``make mutant-proof``)
+     - its ``loose`` task, which also compares the bank address while no bank
+       is written
+     - the loose task fails, as the target requires; the ``prove`` task
+       passes
    * - ``tests/test_model.py``
      - a GRAM_SAT flag model in which the clear wins over a set in the same
        cycle, and a hold that ignores the update kind

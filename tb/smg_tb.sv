@@ -1841,6 +1841,81 @@ module smg_tb;
       for (int j = 0; j < 4; j++)
         expect_reg(ADDR_ENTRY + 12'(16 * cs + 4 * j), new_entry[32 * j +: 32]);
     end
+
+    // Scrambling word committed one core edge before the last weight beat,
+    // while the channel block is already FULL and waits for its set. The
+    // weight set is the later block, so the update must use the new word. The
+    // last channel beat is taken at an axi_clk edge and the write moves by one
+    // AXI cycle per trial, so the commit meets the repeated examination of the
+    // waiting side in each core-cycle phase.
+    for (int trial = 0; trial < 6; trial++) begin
+      int          cs;
+      int          cso;
+      int          differing;
+      logic [15:0] old_word;
+      smg_model    old_model;
+      axi_request  req;
+      longint      chest_done;
+      longint      weight_done;
+
+      cs  = 49 + 4 * trial;
+      cso = cs >> 2;
+      configure_slot(cs, random_entry(3, 6));
+      old_word = cfg_scramble[cso];
+      do cfg_scramble[cso] = 16'($urandom); while (cfg_scramble[cso] == old_word);
+      m = new_model(0);
+      r = full_record(cs, m);
+      old_model = r.model[0].copy();
+      old_model.scramble = old_word;
+      old_model.compute_full();
+      differing = 0;
+      for (int e = 0; e < ENTRIES; e++)
+        if (old_model.band[e] !== r.model[0].band[e])
+          differing++;
+      if (differing == 0)
+        fail("bench: the old and new scrambling words give the same band");
+      expq.push_back(r);
+
+      fork
+        send_chest(cs, m, 0, 1023);
+        run_bw(weight_block(cs, m, 0, 0, 127));
+      join
+      axi_step();
+      #1;
+      run_chest(chest_block(cs, m, 0, 1023, 1));
+      chest_done = last_chest_cycle;
+
+      repeat (4 + trial) axi_step();
+      #1;
+      req = new(ADDR_SCRAMBLE + 12'(4 * cso), {16'h0, cfg_scramble[cso]}, 4'hF, 0, 0);
+      write_jobs.push_back(req);
+
+      // W is taken at the axi_clk edge after a falling core edge that sees
+      // wvalid and wready, and the last weight beat at the core edge after it
+      do begin
+        @(negedge core_clk);
+        #1;
+      end while (!(axi_clk === 1'b0 && s_axi_wvalid === 1'b1 && s_wready === 1'b1));
+      core_step();
+      bw_data  = m.weight[CODES - 1][ANTENNAS - 1];
+      bw_slot  = 7'($urandom);
+      bw_first = 1'b0;
+      bw_last  = 1'b1;
+      bw_valid = 1'b1;
+      core_step();
+      if (s_bw_ready !== 1'b1)
+        fail("bw_ready low inside a weight block");
+      bw_valid    = 1'b0;
+      weight_done = core_cycle;
+      while (!req.done)
+        axi_step();
+      if (weight_done != req.accept_cycle + 1)
+        fail($sformatf("bench: last weight beat taken %0d cycles after the scrambling write, not one",
+                       weight_done - req.accept_cycle));
+      $display("NOTE scrambling word committed %0d cycles after the last channel beat, %0d before the last weight beat",
+               req.accept_cycle - chest_done, weight_done - req.accept_cycle);
+      wait_bands();
+    end
     finish_checks("config");
   endtask
 

@@ -168,12 +168,16 @@ Open (each in `signoff/pending` or below, with its figure):
 - One flop 128.0 um from a spare cluster (limit 120 um, `layout_spare_reach`).
 - The arbitration change of B1 still awaits the joint-detector team's
   approval.
-- Three surviving mutants, the same on P16n and P16p
-  (`rtl/smg_chest_ingest.sv` line 121, `rtl/smg_pin_driver.sv` line 24,
-  `rtl/smg_sequencer.sv` line 131, the last in control logic): the bench
-  does not catch them yet. The multiplier's carry-save form is compared by
-  simulation only; the four-state run applies both resets together from
-  power-up only.
+- Two surviving mutants that change no port (Specification, section 12.2):
+  the channel ingest's beat count outside a block, proved equivalent by
+  `make mutant-proof`, and the response memory's `wmask0[0]` held at one,
+  argued from the wrapper's code and not proved. The third survivor of
+  P16n's and P16p's runs (`rtl/smg_sequencer.sv` line 131, control logic) is
+  caught by the `config` run's new trials; a bench and mutants run on the
+  current testbench was made in a separate checkout (control 20 of 20), not
+  yet in a sign-off run of a layout. The multiplier's carry-save form is
+  compared by simulation only; the four-state run applies both resets
+  together from power-up only.
 
 ## Release 1.0
 
@@ -216,6 +220,7 @@ Icarus Verilog, SymbiYosys with Z3 and ABC, KLayout's Python module
 | `make mutants` | the mutant check |
 | `make model-test` | the reference model's tests |
 | `make formal` | the lane no-wrap proof (over an hour) |
+| `make mutant-proof` | the equivalence proof of the beat-count mutant (about five minutes) |
 | `make xprop` | the four-state reset simulation |
 | `make kit` | the run-time SRAM views that the flow reads |
 | `make place`, `make place-global` | synthesis, floorplan and placement (or global placement alone) under `build/flow` |
