@@ -168,7 +168,12 @@ proc b1_element_span {element} {
     lassign $element kind layer x1 y1 e1 x2 y2
     return [list [expr {min($x1, $x2)}] [expr {min($y1, $y2)}] [expr {max($x1, $x2)}] [expr {max($y1, $y2)}]]
   }
-  lassign [lrange $element 3 4] x y
+  # a via is {via NAME LAYER X Y}, a patch {rect LAYER X Y ...}
+  if {[lindex $element 0] eq "rect"} {
+    lassign [lrange $element 2 3] x y
+  } else {
+    lassign [lrange $element 3 4] x y
+  }
   return [list $x $y $x $y]
 }
 
