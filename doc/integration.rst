@@ -11,10 +11,10 @@ the Pamba-SMG Interface Specification, and the design, floorplan and clocking in
 the Pamba-SMG Specification.
 
 Every figure names the run that made it. The outline comes from run P13, and
-the other layout figures from run P13e, the scripted ECO on run P13's routed
-database, which is the reference layout until the final run replaces it. These
-figures will be measured again on the final run. The block is not signed off
-yet, and the misses that concern integration are named where they apply.
+the other layout figures in the sections below from run P13e, the scripted
+ECO on run P13's routed database, unless they name a later run. They have not
+all been measured again on run P16p, the newest layout, whose clock latencies
+and sign-off results are given below. The block is not signed off yet.
 
 Run P15 rebuilt the base with a new clock tree and is not signed off either.
 Its hand-off views put the mean latencies at 5.040 ns (``core_clk``) and
@@ -38,9 +38,11 @@ slew limit on two SRAM input pins and, by the own clock report, put
 ``axi_clk``'s mean 114.3 ps after ``core_clk``'s at ss_100C_1v60.
 
 Run P16p, a sixth round on P16n, is the newest layout and the one that
-``make handoff HANDOFF_BASE=p16p`` writes. Its sign-off run passes every
-check at ``smg`` (SIGNOFF PASS, 29 checks). It was made round by round from
-P16, not by one ``make signoff`` from a clean checkout. The ECO keeps P16's
+``make handoff HANDOFF_BASE=p16p`` writes, with its revision B1
+(``p16p_b1``). Its sign-off run passes every check at ``smg`` (SIGNOFF
+PASS, 29 checks), and B1's at ``smg-b1`` (SIGNOFF PASS, 30 checks). Both were
+made round by round from P16, not by one ``make signoff`` from a clean
+checkout, so the block is not signed off yet. The ECO keeps P16's
 ports in place, so the pin order below (``doc/pin_order.csv``) is P16's. The
 own clock report on P16p's hand-off SPEF (mode ``func``) puts the mean
 latencies at 4.990 ns (``core_clk``) and 5.078 ns (``axi_clk``) at
@@ -633,5 +635,7 @@ The arbitration change still awaits the joint-detector team's approval. If it
 is not given, B1 is built without that change and keeps the saturation flag
 (Pamba-SMG Interface Specification, section 10.4). B1 has views of its own,
 written by the same target from its final database, and the chip must be timed
-with those for B1. They have not been written yet, because the B1 database does
-not exist yet.
+with those for B1. ``make handoff HANDOFF_BASE=p16p`` writes them for
+``p16p_b1``, which passes its sign-off run (``smg-b1``, 30 checks) and keeps
+P16p's pins, pin order and outline. Its setup slack is +0.083 ns at
+ss_100C_1v60 and its hold slack +0.093 ns at ff_n40C_1v95.

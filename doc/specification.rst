@@ -1541,6 +1541,22 @@ B1 is a script on the routed base database, proved equivalent to the patched
 RTL, with its own sign-off configuration (``smg-b1``) and a frozen table. A
 layer comparison shows that it differs from the base only from mcon up.
 
+Every spare cell is of drive 1, so the script keeps B1's nets short rather
+than strong. It plans the change's gates first and then chooses their spares
+together: each gate takes the free spare whose wire to the nearest pin of each
+input net and to each of its loads is least, with a penalty for crowded
+clusters, and the choice is repeated with the loads known until nothing
+changes. A net is then estimated at 0.25 fF/um and 2.5 fF a load pin (0.19
+fF/um of extracted wire on P16n's B1, and the rest for antenna loads). Where
+that exceeds 70% of its driver's capacitance limit at ss_100C_1v60, a pair of
+spare inverters beside the driver takes the loads, and the second drives the
+long wire. On P16n's B1 the first choice, made gate by gate at the mean of its
+inputs, had spread seven xor2 gates over clusters 100 to 330 um apart and
+left one net at 82.67 fF and 2.58 ns against 45.79 fF and 1.486 ns. The new
+wiring is routed in a scratch session in which every other net's shapes
+near the change, patches included, are obstructions, and the layers above
+met4 are blocked.
+
 
 12 Verification
 ===============

@@ -801,3 +801,77 @@ not yet catch them. P16p was made by a round on P16n, not by a rebuild from
 a clean checkout.
 
 .. image:: p16p_routed.png
+
+11.3 B1 on P16p
+---------------
+
+``make b1 B1_BASE=p16p`` made revision B1 on P16p's routed database. The
+first run, with the spare choice of P16n's B1 (commit ``79cdd47``), used the
+same 42 spares as P16n's, and its ``smg-b1`` run was stopped by the kernel
+for memory before its verdict. The spare choice was then changed (section
+11.2 of the Pamba-SMG Specification): on P16n's B1 the seven xor2 gates of
+the carrier-slot compare had landed in seven clusters 100 to 330 um apart,
+so that a one-drive xor2 drove 335 um and nine antenna loads
+(``b1_slot_difference5``, 82.67 fF and 2.58 ns at ss). With the gates
+planned first and placed together by the wire to their inputs and loads,
+and a pair of spare inverters on each of four nets estimated over 70% of
+its driver's limit, the next B1 on P16p (commit ``b20fd21``) met every slew
+and capacitance limit, and its ``smg-b1`` run failed only routing (and
+electrical on the pending row that it no longer needed):
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed, 2047 s
+         fail rules/Metal_Spacing/met3: 1 in .../routing/violations.txt: clknet_0_u_regs/g_group[2].u_group/g_entry[7].entry_clk
+              and u_regs/net10100 at 2291.722 352.580 um
+
+The B1 router had counted no violation there. In the DEF the clock net's met3
+ends in a patch (``RECT ( -390 -150 0 150 )`` at 2,292.18 um), and
+``u_regs/net10100``'s via on met3 ended 0.135 um from it. The scratch routing
+session turns every held shape near the change into an obstruction, but the
+span of a patch element was read from the wrong fields (its y coordinate and
+an offset as x and y), so every held patch fell outside the region and was
+left out. With the span read from the patch's own point (commit
+``0b095ad``) the session held 687,339 shapes instead of 684,581, and the
+router again ended with no violation.
+
+``make b1 B1_BASE=p16p`` at commit ``0b095ad`` (45 spare cells, of them 19
+antenna loads, map in ``runs/p16p_b1_spare_map.csv``; the base's map before
+B1 is ``runs/p16_spare_map.csv``), then ``make b1-layers B1_BASE=p16p``
+(PASS, every layer below mcon the same) and ``signoff run
+signoff/smg_b1.toml -D base=p16p -D variant=p16p_b1 -j 8 --record --out
+build/signoff/p16p_b1``, with the pending row ``smg-b1:electrical`` taken
+out first:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 396 s
+   PASS  electrical   19 of 19 items passed, 911 s
+   PASS  slack        45 of 45 items passed, 919 s
+   PASS  routing      6 of 6 items passed, 1465 s
+   PASS  drc          3 of 3 items passed, 2840 s
+   figures: ... power_mw=175.35 ... setup_slack_ns=0.083094 hold_slack_ns=0.093226 ...
+   SIGNOFF PASS smg-b1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - B1 on P16n
+     - B1 on P16p
+   * - Spare cells used
+     - 42
+     - 45 (8 of them inverters of four repeater pairs)
+   * - Worst B1 net at ss
+     - 2.58 ns, 82.67 fF (limits 1.486 ns, 45.79 fF)
+     - met
+   * - Setup at ss, hold at ff
+     - +0.058 ns, +0.093 ns
+     - +0.083 ns, +0.093 ns
+   * - Sign-off
+     - OPEN, 29 passed (electrical)
+     - PASS, 30 passed
+
+Both revisions of P16p pass their sign-off runs. Neither was made by one
+``make signoff`` from a clean checkout.
+

@@ -405,3 +405,17 @@ utilization.
      - 0 (sign-off)
      - 46% outline
      - :doc:`p16_eco`
+   * - P16p_b1
+     - revision B1 on P16p by spare cells, spares chosen together, four
+       repeater pairs
+     - GDS and a full ``smg-b1`` sign-off run: SIGNOFF PASS, 30 checks
+       passed
+     - P16p's (45 spares rewired)
+     - +0.083 (sign-off, ss)
+     - 0 (sign-off, ss)
+     - +0.093 (sign-off, ff)
+     - n/a (B1 router)
+     - 0 (sign-off)
+     - 46% outline
+     - :doc:`p16_eco`
+

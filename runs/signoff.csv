@@ -32,8 +32,8 @@ smg-b1,full_update_excess_cycles,-588
 smg-b1,hold_slack_ns,0.093226
 smg-b1,max_delays_ns,30
 smg-b1,period_ns,11.764
-smg-b1,power_mw,175.35
-smg-b1,setup_slack_ns,0.05768
+smg-b1,power_mw,175.351
+smg-b1,setup_slack_ns,0.083094
 smg-b1,synth_cells,101161
 smg-b1,timed_endpoints,94605
-smg-b1,wire_length_um,5.48344e+06
+smg-b1,wire_length_um,5.48311e+06

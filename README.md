@@ -11,24 +11,26 @@ Revision B1 is a metal-only respin of it made with spare cells.
 
 ![Routed layout of run P16p](runs/p16p_routed.png)
 
-**Status: SIGNOFF PASS at `smg` on run P16p; not signed off as a whole.**
-Run P16p is run P16, the base rebuilt from the frozen RTL on the fixed
-outline with the flow of commit `1d340c0`, taken through six rounds of the
-routed ECO on its own extraction (Specification, section 10.3; record
-`runs/p16_eco.rst`, sections 9 to 11). Its full sign-off run (`signoff run
-signoff/smg.toml -D variant=p16p -j 7 --record`, build/signoff/p16p) ended
-`SIGNOFF PASS smg: 29 passed; not applicable: frozen, rebuilt, levels,
-faults, record`: setup +0.088 ns at ss and hold +0.093 ns at ff in both
-modes, clocks, electrical (every SRAM input pin under 0.04 ns, the worst
-0.03981 ns), DRC, LVS, antenna, routing, IR drop, power, equivalence, rtl,
-the bench, coverage, mutants and gate-level runs. What keeps the design
-from being signed off: P16p was made round by round, each round from its
-own commit on the previous round's database, and not by one `make signoff`
-from a clean checkout, which the requirements ask for (about seven hours;
-not run); revision B1 is not signed off (below); and three own checks keep
-pending rows. The sign-off figures in this README come from runs of
-signoff 1.6d on the layouts that the named commits made; the documents are
-those of the newest commit.
+**Status: SIGNOFF PASS at `smg` (run P16p) and at `smg-b1` (its B1,
+`p16p_b1`); not signed off, because neither layout was made by one `make
+signoff` from a clean checkout.** Run P16p is run P16, the base rebuilt
+from the frozen RTL on the fixed outline with the flow of commit `1d340c0`,
+taken through six rounds of the routed ECO on its own extraction
+(Specification, section 10.3; record `runs/p16_eco.rst`, sections 9 to 11).
+Its full sign-off run (`signoff run signoff/smg.toml -D variant=p16p -j 7
+--record`, build/signoff/p16p) ended `SIGNOFF PASS smg: 29 passed; not
+applicable: frozen, rebuilt, levels, faults, record`: setup +0.088 ns at
+ss and hold +0.093 ns at ff in both modes, clocks, electrical (every SRAM
+input pin under 0.04 ns, the worst 0.03981 ns), DRC, LVS, antenna,
+routing, IR drop, power, equivalence, rtl, the bench, coverage, mutants and
+gate-level runs. Revision B1 made on it (`make b1 B1_BASE=p16p` at commit
+`0b095ad`) ended `SIGNOFF PASS smg-b1: 30 passed` (build/signoff/p16p_b1).
+The requirements count the design as signed off when one `make signoff`
+from a clean checkout gives SIGNOFF PASS at every level and the own
+scripts pass; that run (about seven hours) was not made, and two own
+checks keep pending rows. The sign-off figures in this README come from
+runs of signoff 1.6d on the layouts that the named commits made; the
+documents are those of the newest commit.
 
 P16p's rounds come from six commits of the ECO, each continuing the
 previous round's database: round 1 from `8cbcdcc` (run P16j), round 2 from
@@ -42,8 +44,8 @@ delay cell down, which brought `axi_clk`'s mean latency from 114.3 to
 signoff` from a clean checkout runs up to five rounds of the current ECO in
 one go, so it would not repeat P16p's history exactly.
 
-Revision B1 was last judged on P16n (`make b1 B1_BASE=p16n`, variant
-`p16n_b1`, 42 spare cells used); see below.
+Revision B1 was made on P16p (`make b1 B1_BASE=p16p`, variant `p16p_b1`,
+45 spare cells used); see below.
 
 Release 1.0 (section below) is the clean-checkout `make signoff` of commit
 `1b2b885`, which rebuilt the base without the ECO; its verdict is given
@@ -78,21 +80,19 @@ names another run.
 | Spare cells | at least 2%, no flop over 120 um from a cluster | 2.10%, 128.0 um (one flop; own layout report) | the same | 2.10%, 128.0 um |
 | Power | reported | 175.35 mW | 175.3 mW | 175.3 mW |
 
-Revision B1 on P16n (`p16n_b1`, `make b1 B1_BASE=p16n`, 42 spare cells
-used, map in `runs/p16n_b1_spare_map.csv`): the layer comparison passes
-(`make b1-layers B1_BASE=p16n`: every layer below mcon the same). Its
-`smg-b1` sign-off run (`signoff run signoff/smg_b1.toml -D base=p16n -D
-variant=p16n_b1`, build/signoff/p16n_b1) passed 29 checks, among them
-frozen, equiv, rtl, bench, gatesim, slack (setup +0.058 ns at ss, hold
-+0.093 ns at ff), clocks, DRC, LVS, antenna and routing. SIGNOFF FAIL on
-electrical, at ss: the base's two SRAM pins, and two long nets of the B1
-change driven by one-drive spare cells (`spare_2149_391_xor1/X` 2.58 ns and
-82.67 fF against 1.486 ns and 45.79 fF, 20 spare input pins on such nets up
-to 2.58 ns; one pin 0.04 fF over its capacitance at tt), and on record
-(`runs/signoff.csv` had no `smg-b1` row). Run again with `--record`
-(build/signoff/p16n_b1_record), with the pending row `smg-b1:electrical`
-in place: SIGNOFF OPEN, 29 passed, electrical open, and the `smg-b1` figures
-written to `runs/signoff.csv`.
+Revision B1 on P16p (`p16p_b1`, `make b1 B1_BASE=p16p` at commit
+`0b095ad`, 45 spare cells used, map in `runs/p16p_b1_spare_map.csv`, the
+base's map in `runs/p16_spare_map.csv`): the layer comparison passes (`make
+b1-layers B1_BASE=p16p`: every layer below mcon the same), and its `smg-b1`
+sign-off run (`signoff run signoff/smg_b1.toml -D base=p16p -D
+variant=p16p_b1 -j 8 --record`, build/signoff/p16p_b1) passed all 30
+checks, among them frozen, equiv, rtl, bench, gatesim, slack (setup
++0.083 ns at ss, hold +0.093 ns at ff), clocks, electrical, DRC, LVS,
+antenna and routing. B1 on P16n had missed electrical on long nets that
+one-drive spares drove (2.58 ns and 82.67 fF at ss); the spares are now
+chosen together by the wire to their inputs and loads, with spare inverter
+pairs on four long nets (Specification, section 11.2; record
+`runs/p16_eco.rst`, section 11.3).
 
 ## What is closed and what is open
 
@@ -102,10 +102,13 @@ Closed:
   reference model and its 44 tests (`model/`, `tests/`).
 - Full RTL (`rtl/`, frozen) and a self-checking testbench (`tb/`): all runs
   pass on the RTL and the netlists, coverage 99.0% of lines and 98.3% of
-  branches, mutants 93.3% (control 95%).
+  branches, mutants 93.3% (control 20 of 20).
 - The lane no-wrap proof (`formal/`): all three tasks pass (`make formal`,
   about an hour on 3 cores, last run beside P16n's rounds).
-- Sign-off at `smg` on P16p: SIGNOFF PASS, 29 checks (build/signoff/p16p).
+- Sign-off at `smg` on P16p: SIGNOFF PASS, 29 checks (build/signoff/p16p),
+  and at `smg-b1` on its B1: SIGNOFF PASS, 30 checks
+  (build/signoff/p16p_b1). A further ECO round on P16p (variant `p16r`)
+  found nothing to repair.
 - The rtl check's cause, fixed in synthesis (`flow/scripts/synth_named.tcl`);
   the check passes on P16k, P16m, P16n and P16p.
 - Setup and hold: met on P16k to P16p (+0.088 ns setup at ss on P16p),
@@ -156,11 +159,8 @@ Open (each in `signoff/pending` or below, with its figure):
 - `make signoff` from a clean checkout (base, up to five ECO rounds, B1 and
   the own checks) was not run on the current commit; P16p rebuilds only
   round by round from the commits named above, so the design is not signed
-  off.
-- B1's electrical limits (pending row `smg-b1:electrical`, judged on
-  P16n's B1): the spare cells that B1 joins lie up to 291 um from their
-  targets, and a one-drive spare on such a net breaks the slew and
-  capacitance limits at ss.
+  off. A clean run would take the ECO's current steps in its rounds, so its
+  layout would differ from P16p's.
 - SRAM pin drivers of the base flow: 126 of 344 beyond 15 um (up to
   31.8 um) on P16 (`floorplan_pin_drivers`); the ECO's later round places
   only the pairs of pins that its extraction reads over 0.0395 ns, and
@@ -173,9 +173,9 @@ Open (each in `signoff/pending` or below, with its figure):
   `make mutant-proof`, and the response memory's `wmask0[0]` held at one,
   argued from the wrapper's code and not proved. The third survivor of
   P16n's and P16p's runs (`rtl/smg_sequencer.sv` line 131, control logic) is
-  caught by the `config` run's new trials; a bench and mutants run on the
-  current testbench was made in a separate checkout (control 20 of 20), not
-  yet in a sign-off run of a layout. The multiplier's carry-save form is
+  caught by the `config` run's new trials (CI run of commit `6d46bdc`: only
+  survivors 2 and 5 left); P16p's sign-off runs used the testbench before
+  those trials. The multiplier's carry-save form is
   compared by simulation only; the four-state run applies both resets
   together from power-up only.
 
