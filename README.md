@@ -140,15 +140,16 @@ Closed:
   -1.8554 ns; P16m: +0.061 against +0.0606 ns).
 - The die area and the outline.
 - The own checks on P16p (`make own-checks FLOW_VARIANT=p16p OWN_CHECKS="scan-sim
-  xprop layout-report check-floorplan"`, `make handoff HANDOFF_BASE=p16p
-  HANDOFF_BASE_ONLY=1`, `make clock-report FLOW_VARIANT=p16p`): scan shift
-  through all 8 chains (2,467 to 2,710 flops), four-state run 55 of 55,
-  floorplan and scan check with the pin-driver row pending, hand-off views
-  of P16p, clock report PASS at ss and ff in both modes; the layout report
-  fails on the one flop at 128.0 um (pending row).
+  xprop layout-report check-floorplan"`, `make handoff HANDOFF_BASE=p16p`,
+  `make clock-report FLOW_VARIANT=p16p`): scan shift through all 8 chains
+  (2,467 to 2,710 flops), four-state run 55 of 55, floorplan and scan check
+  with the pin-driver row pending, hand-off views of P16p and `p16p_b1`,
+  clock report PASS at ss and ff in both modes; the layout report fails on
+  the one flop at 128.0 um (pending row).
 - The pin order (`doc/pin_order.csv`), written from run P16's database,
-  which `make pin-order` matches on P16, P16n and P16p (`make pin-order
-  PIN_ORDER_VARIANT=p16p`): the ECO's rounds move no port.
+  which `make pin-order` matches on P16, P16n, P16p and `p16p_b1` (`make
+  pin-order PIN_ORDER_VARIANT=p16p_b1`): the ECO's rounds and B1 move no
+  port.
 - CI (`.ci/run`): lock, design, bench, coverage and mutants, the flow through
   global placement, the floorplan and scan check and `signoff run --early`.
   CI passed on commit `0477c76` in 15.3 minutes and on `ea2e60f` in 16.1
@@ -250,7 +251,11 @@ P16j's first-round database (`runs/p16_eco.rst`, section 9). Runs P16l, P16m,
 P16n and P16p continue it one round each with `ECO_ROUND_START`, `ECO_INPUT_ODB`
 (the previous variant's routed database) and `ECO_DRC_REPORT` (its routing
 report), at the commits named in the status above (`runs/p16_eco.rst`,
-sections 10 and 11). B1 on a variant V is `make b1 B1_BASE=V`. Run P13e is rebuilt from a checkout of
+sections 10 and 11). P16p is `make eco ECO_BASE=p16 FLOW_VARIANT=p16p
+ECO_ROUND_START=6 ECO_ROUNDS=6 ECO_INPUT_ODB=<P16n's 6_1_fill.odb>
+ECO_DRC_REPORT=<P16n's eco_route_drc.rpt> ECO_SPEF_DIR=extract NUM_CORES=8`
+at commit `bac35de`, and its B1 `make b1 B1_BASE=p16p` at commit `0b095ad`.
+B1 on a variant V is `make b1 B1_BASE=V`. Run P13e is rebuilt from a checkout of
 commit `6f1d0dc` (record `runs/p13_first_full_pass.rst`).
 `scripts/ir_sources.py` writes the IR feed points of `signoff/smg.toml` from a
 final database.
