@@ -152,9 +152,10 @@ Closed:
   port.
 - CI (`.ci/run`): lock, design, bench, coverage and mutants, the flow through
   global placement, the floorplan and scan check and `signoff run --early`.
-  CI passed on commit `0477c76` in 15.3 minutes and on `ea2e60f` in 16.1
-  minutes (clean clones, empty HOME; the second beside a sign-off run of 8
-  cores on the 15). The aim is 20 minutes, the limit 180.
+  CI passed on commit `6d46bdc` in 18.3 minutes (beside a B1 sign-off run
+  of 6 cores) and on `64a876c` in 14.6 minutes (clean clones, empty HOME);
+  the commits after `64a876c` change documents only. The aim is 20 minutes,
+  the limit 180.
 
 Open (each in `signoff/pending` or below, with its figure):
 - `make signoff` from a clean checkout (base, up to five ECO rounds, B1 and
