@@ -75,7 +75,7 @@ names another run.
 | Other slew and capacitance | Liberty limits | met at every corner | met | 898 and 84 at ss |
 | SRAM address and mask pin slew | 0.04 ns (macro Liberty) | met, worst 0.03981 ns (`u_chan_bank3` `addr0[1]`) | 2 pins over at ss: 0.04125 and 0.04034 ns | met |
 | rtl check | RTL equal to the final netlist | passed | passed | passed |
-| Static IR drop | 3% per rail, fed at the met5 strap ends | passed | 0.98% (VDD), 0.99% (VSS) | 0.99% |
+| Static IR drop | 3% per rail, fed at the met5 strap ends | 0.98% (VDD), 0.99% (VSS) | the same | 0.99% |
 | DRC, LVS, antennas | clean | clean | clean | clean |
 | Spare cells | at least 2%, no flop over 120 um from a cluster | 2.10%, 128.0 um (one flop; own layout report) | the same | 2.10%, 128.0 um |
 | Power | reported | 175.35 mW | 175.3 mW | 175.3 mW |
