@@ -394,8 +394,8 @@ The weight memories hold four weight sets. A set moves through these states:
   starts.
 
 A READY set also becomes FREE, without being counted, when a set that was opened
-after it becomes ACTIVE, and when the carrier-slot it belongs to is skipped as
-disabled (section 5.1).
+after it becomes ACTIVE, when the carrier-slot it belongs to is skipped as
+disabled, and when the late weights of a skipped side arrive (section 5.1).
 
 Between blocks, ``bw_ready`` is low while the next beat would start a full set
 and no set is FREE, so a set that an update may still read is never written. A
@@ -453,9 +453,17 @@ carrier-slots are never paired. The outcome is decided in the order below.
 
 After a start or a skip the next examination comes at least three cycles
 later. The third rule keeps both streams moving after a lost weight set. A READY
-set left by a lost channel block also satisfies it, so while such a set remains,
-a side whose own weight set has not yet begun to arrive can be skipped wrongly
-(section 8).
+set left by a lost channel block also satisfies it, so a side whose own weight
+set has not yet begun to arrive can be skipped although its weights are still
+to come. The block therefore keeps the carrier-slot of the last side skipped by
+the third rule until the next full update starts or a slot is skipped as
+disabled. If a full set of that carrier-slot opens meanwhile, or has opened
+when the skip takes effect, its weights were late and not lost. Every READY set
+then becomes FREE at once, and the late set becomes FREE at its last beat
+instead of READY. Neither is counted. A READY set left by a lost channel block
+therefore costs at most the sides that are FULL before the next weight set
+begins, one while the channel stream runs a block ahead, and every later
+carrier-slot whose blocks arrive whole gets its full update (section 8).
 
 A full update computes every entry from the channel block, the weight set and
 the captured configuration, as the reference model's full update does, and
@@ -853,11 +861,14 @@ that waits while a band of its carrier-slot is sent, as section 10.2 lists.
        carrier-slot's set is READY and none is FILLING, the side is skipped and
        SLOT_SKIPPED counts one (section 5.1).
    * - A channel block is lost and its weight set is complete
-     - The set stays READY until a set opened after it becomes ACTIVE, and is
-       then freed without being counted. While it remains, a later side whose
-       own set has not begun to arrive can be skipped and counted in
-       SLOT_SKIPPED although its weights are still to come. This is a known
-       limitation of the base revision.
+     - The set stays READY until a set opened after it becomes ACTIVE, or
+       until the late weights of a skipped side open, and is then freed
+       without being counted. Meanwhile a later side whose own set has not
+       begun to arrive can be skipped and counted in SLOT_SKIPPED although its
+       weights are still to come. Its late set frees every READY set and is
+       freed at its last beat, so no more than the sides that are FULL before
+       that set begins are skipped, one while the channel stream runs a block
+       ahead. Neither stream stalls for lack of a FREE side or set.
    * - A single-beam block waits for its grant while a full update runs
      - ``bw_ready`` stays low for every beat until the block is granted and
        copied, or refused. The weight stream can stall for up to a whole full
@@ -881,9 +892,11 @@ The block relies on the following rules at its ports.
   beat of its later block.
 * The joint detector discards a band update that is cut short by a core reset.
   A new update starts with the next beat.
-* When CHEST_LOST or WEIGHT_LOST advances, software checks whether the streams
-  have stalled or a carrier-slot was skipped wrongly (section 8), and applies a
-  core reset if so.
+* When CHEST_LOST or WEIGHT_LOST advances, the lost blocks' carrier-slots get
+  no update and the next carrier-slot can be skipped wrongly (section 8). The
+  streams go on without help. Software that applies a core reset then loses
+  the blocks in flight, and again at most the sides that are FULL before the
+  next weight set begins can be skipped.
 
 
 10 Revision B1

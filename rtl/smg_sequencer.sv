@@ -32,6 +32,8 @@ module smg_sequencer (
   output logic          set_activate,
   output logic [1:0]    activate_set,
   output logic          set_discard,
+  output logic          side_skip,
+  input  logic          skip_wait,
 
   // single-beam requests
   input  logic          beam_pending,
@@ -148,6 +150,7 @@ module smg_sequencer (
       side_release    <= 1'b0;
       set_activate    <= 1'b0;
       set_discard     <= 1'b0;
+      side_skip       <= 1'b0;
       slot_skipped    <= 1'b0;
       last_full_valid <= 1'b0;
     end else begin
@@ -156,6 +159,7 @@ module smg_sequencer (
       side_release  <= 1'b0;
       set_activate  <= 1'b0;
       set_discard   <= 1'b0;
+      side_skip     <= 1'b0;
       slot_skipped  <= 1'b0;
 
       case (state)
@@ -180,6 +184,8 @@ module smg_sequencer (
         // Weights arrive in the order of the channel blocks, so a finished set
         // of another carrier-slot with none in progress means that this side's
         // weights were lost. The side is then skipped to keep both streams moving.
+        // After a skip, the next skip waits until a full set opens and shows
+        // whether the READY sets were left by lost channel blocks instead.
         // The side and set commands land one edge later, and HOLD keeps the
         // table from being examined again before they have taken effect.
         DECIDE: begin
@@ -195,8 +201,9 @@ module smg_sequencer (
             set_activate    <= 1'b1;
             last_full_valid <= 1'b1;
             state           <= HOLD;
-          end else if (ready_any && !filling_any) begin
+          end else if (ready_any && !filling_any && !skip_wait) begin
             side_release <= 1'b1;
+            side_skip    <= 1'b1;
             slot_skipped <= 1'b1;
             state        <= HOLD;
           end else begin

@@ -103,6 +103,8 @@ module smg_top #(
   logic          set_activate;
   logic [1:0]    activate_set;
   logic          set_discard;
+  logic          side_skip;
+  logic          skip_wait;
   logic          last_full_valid;
   logic [6:0]    last_full_slot;
   logic [15:0]   last_full_mask;
@@ -294,6 +296,8 @@ module smg_top #(
     .set_activate     (set_activate),
     .activate_set     (activate_set),
     .set_discard      (set_discard),
+    .side_skip        (side_skip),
+    .skip_wait        (skip_wait),
     .last_full_valid  (last_full_valid),
     .last_full_slot   (last_full_slot),
     .last_full_mask   (last_full_mask),
@@ -332,6 +336,8 @@ module smg_top #(
     .set_activate    (set_activate),
     .activate_set    (activate_set),
     .set_discard     (set_discard),
+    .side_skip       (side_skip),
+    .skip_wait       (skip_wait),
     .beam_pending    (beam_pending),
     .beam_code       (beam_code),
     .beam_grant      (beam_grant),

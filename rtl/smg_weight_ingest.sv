@@ -31,6 +31,8 @@ module smg_weight_ingest (
   input  logic        set_activate,
   input  logic [1:0]  activate_set,
   input  logic        set_discard,
+  input  logic        side_skip,
+  output logic        skip_wait,
 
   // last full update
   input  logic        last_full_valid,
@@ -92,6 +94,13 @@ module smg_weight_ingest (
   logic        beam_ok_last;
   logic        beam_ok_grant;
   logic        seek_ready;
+
+  logic        skip_valid;
+  logic [6:0]  skip_slot;
+  logic        block_stale;
+  logic        stale_open;
+  logic        stale_now;
+  logic        stale_done;
 
   assign accept = bw_valid & bw_ready;
 
@@ -155,6 +164,48 @@ module smg_weight_ingest (
 
   assign drop_after_reset = accept & ~bw_first & ~in_block & after_reset;
 
+  // ---------------------------------------------------------------------------
+  // Late weights of a skipped side
+  // ---------------------------------------------------------------------------
+  // The sequencer skips a side when another slot's set is READY and none is
+  // FILLING. The next full set to open tells why. If it belongs to the skipped
+  // slot (or has just opened as the skip lands), the weights were late, not
+  // lost, so every READY set lost its channel block. Those sets are freed at
+  // once and the late set at its last beat, so a lost channel block costs one
+  // skipped side instead of stalling the weight stream. Until that set opens,
+  // skip_wait holds off further skips while a set can still open.
+  assign stale_open = open_block & ~bw_single &
+                      ((side_skip & (bw_slot == query_slot)) | (skip_valid & (bw_slot == skip_slot)));
+  assign stale_now  = side_skip & in_block & ~block_single & (block_slot == query_slot);
+  assign stale_done = block_stale | stale_now;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skip_valid  <= 1'b0;
+      block_stale <= 1'b0;
+    end else begin
+      if (side_skip) begin
+        skip_valid <= ~(in_block & ~block_single) & ~(open_block & ~bw_single);
+      end else if ((open_block && !bw_single) || set_activate || set_discard) begin
+        skip_valid <= 1'b0;
+      end
+
+      if (open_block && !bw_single) begin
+        block_stale <= stale_open;
+      end else if (stale_now) begin
+        block_stale <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (side_skip) begin
+      skip_slot <= query_slot;
+    end
+  end
+
+  assign skip_wait = skip_valid & any_free;
+
   always_comb begin
     in_block_n = in_block;
     if (accept && (bw_first || in_block)) begin
@@ -200,6 +251,10 @@ module smg_weight_ingest (
     always_comb begin
       set_state_n[s] = set_state[s];
 
+      if ((stale_open || stale_now) && set_state[s] == READY) begin
+        set_state_n[s] = FREE;
+      end
+
       if (set_activate) begin
         if (activate_set == 2'(s)) begin
           set_state_n[s] = ACTIVE;
@@ -221,7 +276,7 @@ module smg_weight_ingest (
 
       if (accept && !cur_single && cur_set == 2'(s) && (open_block || (!bw_first && in_block))) begin
         if (block_done) begin
-          set_state_n[s] = READY;
+          set_state_n[s] = stale_done ? FREE : READY;
         end else if (block_broken) begin
           set_state_n[s] = FREE;
         end else begin
