@@ -389,13 +389,15 @@ The weight memories hold four weight sets. A set moves through these states:
 * FREE.
 * FILLING(cs), from the first beat of a full set. The set is reserved from this
   beat on.
-* READY(cs), after the last beat.
+* READY(cs), after the last beat. The late set of a skipped side becomes FREE
+  at its last beat instead (section 5.1).
 * ACTIVE, when its full update starts. It becomes FREE when the next full update
   starts.
 
 A READY set also becomes FREE, without being counted, when a set that was opened
 after it becomes ACTIVE, when the carrier-slot it belongs to is skipped as
-disabled, and when the late weights of a skipped side arrive (section 5.1).
+disabled, and when the late set of a skipped side opens or waits for a FREE set
+(section 5.1).
 
 Between blocks, ``bw_ready`` is low while the next beat would start a full set
 and no set is FREE, so a set that an update may still read is never written. A
@@ -455,15 +457,23 @@ After a start or a skip the next examination comes at least three cycles
 later. The third rule keeps both streams moving after a lost weight set. A READY
 set left by a lost channel block also satisfies it, so a side whose own weight
 set has not yet begun to arrive can be skipped although its weights are still
-to come. The block therefore keeps the carrier-slot of the last side skipped by
-the third rule until the next full update starts or a slot is skipped as
-disabled. If a full set of that carrier-slot opens meanwhile, or has opened
-when the skip takes effect, its weights were late and not lost. Every READY set
-then becomes FREE at once, and the late set becomes FREE at its last beat
-instead of READY. Neither is counted. A READY set left by a lost channel block
-therefore costs at most the sides that are FULL before the next weight set
-begins, one while the channel stream runs a block ahead, and every later
-carrier-slot whose blocks arrive whole gets its full update (section 8).
+to come. The block keeps the carrier-slot of the last side skipped by the third
+rule until the next full update starts, a slot is skipped as disabled or the
+late set below opens. A full set of that carrier-slot that opens meanwhile, or
+that opened in the cycle of the skip, is a late set. Every READY set then
+becomes FREE at its first beat, and the late set itself becomes FREE at its
+last beat instead of READY. When no set is FREE and the late set's first beat
+is presented, every READY set becomes FREE so that it can be accepted. None of
+these is counted.
+
+After a lost channel block or a core reset, and until the next full update
+starts, a side that the third rule would skip after another such skip waits
+until the weight stream presents its next full set. While a set is FREE it
+waits until that set opens. While none is FREE it waits only while no full
+first beat of another carrier-slot is presented. A lost channel block therefore
+costs one wrongly skipped side, and every later carrier-slot whose blocks
+arrive whole gets its full update. A second side is skipped only when it
+becomes FULL after another full set has opened and before the late set opens.
 
 A full update computes every entry from the channel block, the weight set and
 the captured configuration, as the reference model's full update does, and
@@ -859,16 +869,21 @@ that waits while a band of its carrier-slot is sent, as section 10.2 lists.
    * - A weight set is lost and its channel block is complete
      - Blocks of different carrier-slots are never paired. Once another
        carrier-slot's set is READY and none is FILLING, the side is skipped and
-       SLOT_SKIPPED counts one (section 5.1).
+       SLOT_SKIPPED counts one (section 5.1). After a lost channel block or a
+       core reset, a second such skip before the next full update waits until
+       the weight stream presents its next full set.
    * - A channel block is lost and its weight set is complete
-     - The set stays READY until a set opened after it becomes ACTIVE, or
-       until the late weights of a skipped side open, and is then freed
-       without being counted. Meanwhile a later side whose own set has not
-       begun to arrive can be skipped and counted in SLOT_SKIPPED although its
-       weights are still to come. Its late set frees every READY set and is
-       freed at its last beat, so no more than the sides that are FULL before
-       that set begins are skipped, one while the channel stream runs a block
-       ahead. Neither stream stalls for lack of a FREE side or set.
+     - The set stays READY until a set opened after it becomes ACTIVE, or until
+       the late set of a skipped side opens, and is then freed without being
+       counted. Meanwhile the next side whose own set has not begun to arrive
+       can be skipped and counted in SLOT_SKIPPED although its weights are
+       still to come. Its late set frees every READY set (section 5.1). One
+       side is skipped, or two when another side becomes FULL after another
+       full set has opened and before the late set opens. Neither stream
+       stalls for lack of a FREE side or set.
+   * - The late set of a skipped side is presented in the cycle of the skip
+     - The side may be skipped or may start with that set. Either way the
+       READY sets that it shows to be stale become FREE.
    * - A single-beam block waits for its grant while a full update runs
      - ``bw_ready`` stays low for every beat until the block is granted and
        copied, or refused. The weight stream can stall for up to a whole full
@@ -892,11 +907,16 @@ The block relies on the following rules at its ports.
   beat of its later block.
 * The joint detector discards a band update that is cut short by a core reset.
   A new update starts with the next beat.
+* A carrier-slot is sent again on either stream only after at least four other
+  carrier-slots, since the block tells a late weight set from a lost one by its
+  carrier-slot.
+* After a lost channel block or a core reset, the weight stream presents its
+  next full set without waiting for a band or for the channel stream.
 * When CHEST_LOST or WEIGHT_LOST advances, the lost blocks' carrier-slots get
   no update and the next carrier-slot can be skipped wrongly (section 8). The
-  streams go on without help. Software that applies a core reset then loses
-  the blocks in flight, and again at most the sides that are FULL before the
-  next weight set begins can be skipped.
+  streams go on without a core reset. A core reset applied then loses the
+  blocks in flight and forgets the skipped carrier-slot, and every side whose
+  weight set the reset cleared or cut off is skipped.
 
 
 10 Revision B1

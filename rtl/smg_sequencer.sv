@@ -184,8 +184,8 @@ module smg_sequencer (
         // Weights arrive in the order of the channel blocks, so a finished set
         // of another carrier-slot with none in progress means that this side's
         // weights were lost. The side is then skipped to keep both streams moving.
-        // After a skip, the next skip waits until a full set opens and shows
-        // whether the READY sets were left by lost channel blocks instead.
+        // After a lost channel block, the READY set may be stale instead, so
+        // skip_wait can hold the next skip until a full set opens (weight ingest).
         // The side and set commands land one edge later, and HOLD keeps the
         // table from being examined again before they have taken effect.
         DECIDE: begin

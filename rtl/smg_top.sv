@@ -298,6 +298,7 @@ module smg_top #(
     .set_discard      (set_discard),
     .side_skip        (side_skip),
     .skip_wait        (skip_wait),
+    .channel_lost     (|chest_lost),
     .last_full_valid  (last_full_valid),
     .last_full_slot   (last_full_slot),
     .last_full_mask   (last_full_mask),

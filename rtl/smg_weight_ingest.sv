@@ -33,6 +33,7 @@ module smg_weight_ingest (
   input  logic        set_discard,
   input  logic        side_skip,
   output logic        skip_wait,
+  input  logic        channel_lost,
 
   // last full update
   input  logic        last_full_valid,
@@ -101,6 +102,10 @@ module smg_weight_ingest (
   logic        stale_open;
   logic        stale_now;
   logic        stale_done;
+  logic        stale_seek;
+  logic        skip_hold;
+  logic        loss_seen;
+  logic        other_offered;
 
   assign accept = bw_valid & bw_ready;
 
@@ -168,26 +173,49 @@ module smg_weight_ingest (
   // Late weights of a skipped side
   // ---------------------------------------------------------------------------
   // The sequencer skips a side when another slot's set is READY and none is
-  // FILLING. The next full set to open tells why. If it belongs to the skipped
-  // slot (or has just opened as the skip lands), the weights were late, not
-  // lost, so every READY set lost its channel block. Those sets are freed at
-  // once and the late set at its last beat, so a lost channel block costs one
-  // skipped side instead of stalling the weight stream. Until that set opens,
-  // skip_wait holds off further skips while a set can still open.
+  // FILLING. If a full set of the last skipped slot opens later (or has just
+  // opened as the skip lands), the weights were late, not lost, so every READY
+  // set lost its channel block. Those sets are freed at its first beat and the
+  // late set at its last beat, so a lost channel block costs a skipped side
+  // instead of stalling the weight stream. When no set is FREE, the waiting
+  // first beat of that slot frees them so that it can open.
   assign stale_open = open_block & ~bw_single &
                       ((side_skip & (bw_slot == query_slot)) | (skip_valid & (bw_slot == skip_slot)));
   assign stale_now  = side_skip & in_block & ~block_single & (block_slot == query_slot);
   assign stale_done = block_stale | stale_now;
+  assign stale_seek = skip_valid & ~any_free & ~in_block & bw_valid & bw_first & ~bw_single &
+                      (bw_slot == skip_slot);
+
+  // After a lost channel block or a core reset, a further skip waits until
+  // the next full set opens and shows whether the READY sets are stale. With
+  // no set FREE it waits while the skipped slot's set may still come, that is
+  // while no full set of another slot is offered.
+  assign other_offered = bw_valid & bw_first & ~bw_single & (bw_slot != skip_slot);
+  assign skip_wait     = loss_seen & ((skip_hold & any_free) | (skip_valid & ~any_free & ~other_offered));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       skip_valid  <= 1'b0;
+      skip_hold   <= 1'b0;
+      loss_seen   <= 1'b1;
       block_stale <= 1'b0;
     end else begin
       if (side_skip) begin
-        skip_valid <= ~(in_block & ~block_single) & ~(open_block & ~bw_single);
-      end else if ((open_block && !bw_single) || set_activate || set_discard) begin
+        skip_valid <= ~stale_now & ~stale_open;
+      end else if (stale_open || set_activate || set_discard) begin
         skip_valid <= 1'b0;
+      end
+
+      if (side_skip) begin
+        skip_hold <= ~(in_block & ~block_single) & ~(open_block & ~bw_single);
+      end else if ((open_block && !bw_single) || set_activate || set_discard) begin
+        skip_hold <= 1'b0;
+      end
+
+      if (channel_lost) begin
+        loss_seen <= 1'b1;
+      end else if (set_activate) begin
+        loss_seen <= 1'b0;
       end
 
       if (open_block && !bw_single) begin
@@ -203,8 +231,6 @@ module smg_weight_ingest (
       skip_slot <= query_slot;
     end
   end
-
-  assign skip_wait = skip_valid & any_free;
 
   always_comb begin
     in_block_n = in_block;
@@ -251,7 +277,7 @@ module smg_weight_ingest (
     always_comb begin
       set_state_n[s] = set_state[s];
 
-      if ((stale_open || stale_now) && set_state[s] == READY) begin
+      if ((stale_open || stale_now || stale_seek) && set_state[s] == READY) begin
         set_state_n[s] = FREE;
       end
 
