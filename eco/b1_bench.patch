@@ -1,6 +1,6 @@
 diff -ru a/tb/smg_tb.sv b/tb/smg_tb.sv
---- a/tb/smg_tb.sv	2026-12-26 05:37:18.155419466 +0000
-+++ b/tb/smg_tb.sv	2026-12-26 05:44:42.523915138 +0000
+--- a/tb/smg_tb.sv	2026-12-28 16:26:36.430886572 +0000
++++ b/tb/smg_tb.sv	2026-12-28 16:26:36.438124844 +0000
 @@ -128,6 +128,7 @@
  
    localparam int FLAG_CHEST_LOST   = 0;
@@ -84,7 +84,7 @@ diff -ru a/tb/smg_tb.sv b/tb/smg_tb.sv
    endfunction
  
    task automatic check_counters(string where);
-@@ -1990,15 +2007,16 @@
+@@ -2260,15 +2277,16 @@
      repeat (50) core_step();
  
      read_reg(ADDR_STATUS, status);
@@ -104,7 +104,7 @@ diff -ru a/tb/smg_tb.sv b/tb/smg_tb.sv
      read_reg(ADDR_STATUS, status);
      check_equal("STATUS after clearing all", status, 0);
  
-@@ -2461,9 +2479,731 @@
+@@ -2731,6 +2749,686 @@
      finish_checks("table port");
    endtask
  
@@ -788,37 +788,44 @@ diff -ru a/tb/smg_tb.sv b/tb/smg_tb.sv
 +    finish_checks("b1_sat_clear");
 +  endtask
 +
-+  // --------------------------------------------------------------------------
-+  // Several tests in one run
-+  // --------------------------------------------------------------------------
-+  // Tests named together (+test=a,b) run in turn, with both resets at their
-+  // minimum length between them, since a design has at most twelve runs.
-+  task automatic restart_both();
-+    wait_bands();
+   // --------------------------------------------------------------------------
+   // Several tests in one run
+   // --------------------------------------------------------------------------
+@@ -2738,7 +3436,9 @@
+   // minimum length between them, since a design has at most twelve runs.
+   task automatic restart_both();
+     wait_bands();
+-    ready_mode = 0;
 +    ready_mode    = 0;
 +    ready_credits = 0;
 +    allow_late    = 1'b0;
-+    repeat (20) core_step();
-+    fork
-+      core_reset_pulse();
-+      axi_reset_pulse();
-+    join
-+  endtask
-+
-   // --------------------------------------------------------------------------
-   // Run
-   // --------------------------------------------------------------------------
-+  task automatic run_test(string name);
-+    $display("NOTE test %s", name);
-+    case (name)
+     repeat (20) core_step();
+     fork
+       core_reset_pulse();
+@@ -2752,21 +3452,26 @@
+   task automatic run_test(string name);
+     $display("NOTE test %s", name);
+     case (name)
+-      "workload":   test_workload();
+-      "stalls":     test_stalls();
+-      "beams":      test_beams();
+-      "weights":    test_weights();
+-      "lost_block": test_lost_block();
 +      "workload":       test_workload();
 +      "stalls":         test_stalls();
 +      "beams":          test_beams();
 +      "weights":        test_weights();
-+      "config": begin
-+        test_config();
-+        test_table_port();
-+      end
++      "lost_block":     test_lost_block();
+       "config": begin
+         test_config();
+         test_table_port();
+       end
+-      "status":     test_status();
+-      "core_reset": test_core_reset();
+-      "axi_reset":  test_axi_reset();
+-      "resets":     test_resets();
+-      "table_port": test_table_port();
+-      default:      fail($sformatf("unknown test %s", name));
 +      "status":         test_status();
 +      "core_reset":     test_core_reset();
 +      "axi_reset":      test_axi_reset();
@@ -830,13 +837,10 @@ diff -ru a/tb/smg_tb.sv b/tb/smg_tb.sv
 +      "b1_gram_sat":    test_b1_gram_sat();
 +      "b1_sat_clear":   test_b1_sat_clear();
 +      default:          fail($sformatf("unknown test %s", name));
-+    endcase
-+  endtask
-+
-   initial begin
-     longint limit_cycles;
+     endcase
+   endtask
  
-@@ -2523,6 +3263,8 @@
+@@ -2829,6 +3534,8 @@
        test_name = "workload";
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
@@ -845,56 +849,9 @@ diff -ru a/tb/smg_tb.sv b/tb/smg_tb.sv
      void'($urandom(seed));
  
      // watchdog
-@@ -2536,22 +3278,31 @@
-     join_none
- 
-     power_up();
--    case (test_name)
--      "workload":   test_workload();
--      "stalls":     test_stalls();
--      "beams":      test_beams();
--      "weights":    test_weights();
--      "config": begin
--        test_config();
--        test_table_port();
-+    begin
-+      string rest;
-+      string name;
-+      int    comma;
-+      bit    first_test;
-+      rest = test_name;
-+      first_test = 1'b1;
-+      while (rest.len() > 0) begin
-+        comma = -1;
-+        for (int i = 0; i < rest.len() && comma < 0; i++)
-+          if (rest.getc(i) == ",")
-+            comma = i;
-+        if (comma < 0) begin
-+          name = rest;
-+          rest = "";
-+        end else begin
-+          name = rest.substr(0, comma - 1);
-+          rest = rest.substr(comma + 1, rest.len() - 1);
-+        end
-+        if (!first_test)
-+          restart_both();
-+        first_test = 1'b0;
-+        run_test(name);
-       end
--      "status":     test_status();
--      "core_reset": test_core_reset();
--      "axi_reset":  test_axi_reset();
--      "resets":     test_resets();
--      "table_port": test_table_port();
--      default:      fail($sformatf("unknown test %s", test_name));
--    endcase
-+    end
-     $display("NOTE %0d full and %0d single-beam bands checked, %0d optional updates not run, %0d cycles",
-              full_done_seen, beam_done_seen, optional_dropped, core_cycle);
-     finish_run();
 diff -ru a/tb/smg_tb_pkg.sv b/tb/smg_tb_pkg.sv
---- a/tb/smg_tb_pkg.sv	2026-12-26 05:37:18.155538653 +0000
-+++ b/tb/smg_tb_pkg.sv	2026-12-26 05:38:47.283400649 +0000
+--- a/tb/smg_tb_pkg.sv	2026-12-28 16:26:36.431035561 +0000
++++ b/tb/smg_tb_pkg.sv	2026-12-28 16:26:36.439175204 +0000
 @@ -342,6 +342,7 @@
      longint      start_cycle;
      bit          measured;

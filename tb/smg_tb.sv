@@ -1268,14 +1268,14 @@ module smg_tb;
   endtask
 
   // Waits for every expected band; an optional update that has sent nothing
-  // 5,000 cycles after all else is done did not run and is dropped
-  task automatic wait_required(output int dropped, input int limit_cycles = 20000);
+  // idle_cycles after all else is done did not run and is dropped
+  task automatic wait_required(output int dropped, input int limit_cycles = 20000, input int idle_cycles = 5000);
     int waited;
     int unstarted_cycles;
     bit required;
     waited  = 0;
     unstarted_cycles = 0;
-    while (expq.size() > 0 && unstarted_cycles < 5000) begin
+    while (expq.size() > 0 && unstarted_cycles < idle_cycles) begin
       required = 1'b0;
       foreach (expq[q])
         if (!expq[q].optional_update || expq[q].beats > 0)
@@ -1663,6 +1663,201 @@ module smg_tb;
       send_weights(slots[4], models[4], 0);
     join
     finish_checks("weights, set left by a lost channel block");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // A READY set left by a lost channel block, with the channel stream a block
+  // ahead of the weight stream
+  // --------------------------------------------------------------------------
+  localparam int WEIGHT_LAG     = 100;
+  localparam int RECOVERY_DELAY = 50;
+
+  stream_job  lagging_blocks  [$];
+  stream_job  lagging_sets    [$];
+  int         lagging_follows [$];
+  band_record lagging_records [$];
+
+  // No side or set is held for longer than one full update here, so a first
+  // beat that waits past the limit means that the stream has stalled.
+  task automatic send_watched(stream_job job, bit weights, int limit_cycles);
+    string block;
+    string ready;
+    if (weights) begin
+      block = "weight set";
+      ready = "bw_ready";
+      bw_jobs.push_back(job);
+    end else begin
+      block = "channel block";
+      ready = "chest_ready";
+      chest_jobs.push_back(job);
+    end
+    while (!job.done) begin
+      core_step();
+      if (job.offer_cycle >= 0 && job.first_cycle < 0 && core_cycle - job.offer_cycle > limit_cycles) begin
+        fail($sformatf("%s of slot %0d not accepted: %s low for %0d cycles with its first beat offered", block,
+                       job.slot, ready, limit_cycles));
+        finish_run();
+      end
+    end
+  endtask
+
+  // Channel block and weight set of one slot, with an update that may be skipped
+  task automatic add_lagging(int cs, smg_model m);
+    band_record r;
+    r = expect_full(cs, m);
+    r.optional_update = 1'b1;
+    lagging_records.push_back(r);
+    lagging_blocks.push_back(chest_block(cs, m, 0));
+    lagging_sets.push_back(weight_block(cs, m, 0));
+    lagging_follows.push_back(lagging_blocks.size() - 1);
+  endtask
+
+  // Channel blocks go at full rate. Weight set i starts WEIGHT_LAG cycles
+  // after the last beat of channel block lagging_follows[i], or at once when
+  // that index is -1.
+  task automatic send_lagging(int limit_cycles);
+    longint block_done [$];
+
+    foreach (lagging_blocks[i])
+      block_done.push_back(-1);
+    fork
+      foreach (lagging_blocks[i]) begin
+        send_watched(lagging_blocks[i], 1'b0, limit_cycles);
+        block_done[i] = lagging_blocks[i].last_cycle;
+      end
+      foreach (lagging_sets[i]) begin
+        if (lagging_follows[i] >= 0) begin
+          while (block_done[lagging_follows[i]] < 0)
+            core_step();
+          while (core_cycle < block_done[lagging_follows[i]] + WEIGHT_LAG)
+            core_step();
+        end
+        send_watched(lagging_sets[i], 1'b1, limit_cycles);
+      end
+    join
+    lagging_blocks.delete();
+    lagging_sets.delete();
+    lagging_follows.delete();
+  endtask
+
+  // Skipped slots, counters and flags of one part
+  task automatic finish_lost_part(string where, int limit_cycles, int least_skips, int most_skips);
+    int          dropped;
+    int          skips;
+    string       skipped;
+    logic [31:0] status;
+
+    wait_required(dropped, 4 * limit_cycles, limit_cycles);
+    skips   = 0;
+    skipped = "";
+    foreach (lagging_records[i])
+      if (lagging_records[i].beats == 0) begin
+        skips++;
+        skipped = {skipped, $sformatf(" %0d", lagging_records[i].slot)};
+      end
+    lagging_records.delete();
+    $display("NOTE %s: %0d slots skipped%s", where, skips, skipped);
+    if (skips < least_skips || skips > most_skips)
+      fail($sformatf("%s: %0d slots skipped (%s ), expected %0d to %0d", where, skips, skipped, least_skips,
+                     most_skips));
+    exp_slot_skipped += skips;
+
+    // counters and flags
+    repeat (20) core_step();
+    check_counters(where);
+    read_reg(ADDR_STATUS, status);
+    check_equal({where, ": CHEST_LOST flag"}, status[FLAG_CHEST_LOST], exp_chest_lost > 0);
+    check_equal({where, ": WEIGHT_LOST flag"}, status[FLAG_WEIGHT_LOST], exp_weight_lost > 0);
+    check_equal({where, ": BEAM_REFUSED flag"}, status[FLAG_BEAM_REFUSED], exp_beam_refused > 0);
+    check_equal({where, ": SLOT_SKIPPED flag"}, status[FLAG_SLOT_SKIPPED], exp_slot_skipped > 0);
+  endtask
+
+  task automatic test_lost_block();
+    smg_model   models [10];
+    band_record r;
+    stream_job  lost;
+    stream_job  held;
+    int         limit_cycles;
+    int         reset_beat;
+
+    // slots 0 to 11 with all 16 codes, enabled
+    read_capability();
+    limit_cycles = 3 * (1100 + 8100 / (gram_lanes > 0 ? gram_lanes : 1));
+    write_shift(20);
+    for (int cs = 0; cs < 12; cs++)
+      prepare_slot(cs, random_entry(16, 16));
+    for (int cs = 0; cs < 12; cs++)
+      write_entry(cs, cfg_entry[cs]);
+    for (int cso = 0; cso < 3; cso++)
+      write_scramble(cso, cfg_scramble[cso]);
+    write_enables(cfg_enable);
+    foreach (models[s])
+      models[s] = new_model(0);
+
+    // slot 0 complete
+    r = expect_full(0, models[0]);
+    send_chest(0, models[0], 0);
+    send_weights(0, models[0], 0);
+    wait_bands();
+    check_counters("lost block, slot 0");
+
+    // Core reset inside slot 1's channel block. The source goes on with the
+    // rest of the block, which is dropped, and slot 1's weight set is left
+    // READY with no channel block. After a loss the next full set is sent at
+    // once, without waiting for the channel stream.
+    lost = chest_block(1, models[1], 0);
+    reset_beat = $urandom_range(600, 400);
+    fork
+      run_chest(lost);
+      begin
+        while (lost.sent < reset_beat)
+          core_step();
+        core_reset_pulse();
+      end
+    join
+    $display("NOTE core reset after %0d beats of slot 1's channel block", lost.sent);
+    exp_chest_lost = 1;
+    lagging_blocks.push_back(chest_block(1, models[1], 0, lost.sent, 1024 - lost.sent));
+    lagging_sets.push_back(weight_block(1, models[1], 0));
+    lagging_follows.push_back(-1);
+    for (int s = 2; s <= 5; s++)
+      add_lagging(s, models[s]);
+    send_lagging(limit_cycles);
+    finish_lost_part("lost block, core reset in a channel block", limit_cycles, 1, 1);
+
+    // Recovery reset while slot 6's channel block is FULL and its weight set
+    // has not started. Slot 7's block waits for a side, since slot 5's side
+    // stays ACTIVE until the next full update starts.
+    send_watched(chest_block(6, models[6], 0), 1'b0, limit_cycles);
+    held = chest_block(7, models[7], 0);
+    chest_jobs.push_back(held);
+    repeat (RECOVERY_DELAY) core_step();
+    core_reset_pulse();
+    if (held.sent != 0)
+      fail($sformatf("%0d beats of slot 7's channel block accepted while neither side was FREE", held.sent));
+    lagging_sets.push_back(weight_block(6, models[6], 0));
+    lagging_follows.push_back(-1);
+    for (int s = 7; s <= 9; s++)
+      add_lagging(s, models[s]);
+    send_lagging(limit_cycles);
+    finish_lost_part("lost block, recovery reset", limit_cycles, 0, 1);
+
+    // Length error: slot 0's channel block ends at beat 500, and its weight
+    // set follows whole
+    core_reset_pulse();
+    for (int s = 0; s <= 4; s++)
+      models[s] = new_model(0);
+    lost = chest_block(0, models[0], 0, 0, 501);
+    lost.last[500] = 1'b1;
+    run_chest(lost);
+    exp_chest_lost++;
+    lagging_sets.push_back(weight_block(0, models[0], 0));
+    lagging_follows.push_back(-1);
+    for (int s = 1; s <= 4; s++)
+      add_lagging(s, models[s]);
+    send_lagging(limit_cycles);
+    finish_lost_part("lost block, length error", limit_cycles, 0, 1);
+    finish_checks("lost block");
   endtask
 
   // --------------------------------------------------------------------------
@@ -2537,8 +2732,44 @@ module smg_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Several tests in one run
+  // --------------------------------------------------------------------------
+  // Tests named together (+test=a,b) run in turn, with both resets at their
+  // minimum length between them, since a design has at most twelve runs.
+  task automatic restart_both();
+    wait_bands();
+    ready_mode = 0;
+    repeat (20) core_step();
+    fork
+      core_reset_pulse();
+      axi_reset_pulse();
+    join
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run
   // --------------------------------------------------------------------------
+  task automatic run_test(string name);
+    $display("NOTE test %s", name);
+    case (name)
+      "workload":   test_workload();
+      "stalls":     test_stalls();
+      "beams":      test_beams();
+      "weights":    test_weights();
+      "lost_block": test_lost_block();
+      "config": begin
+        test_config();
+        test_table_port();
+      end
+      "status":     test_status();
+      "core_reset": test_core_reset();
+      "axi_reset":  test_axi_reset();
+      "resets":     test_resets();
+      "table_port": test_table_port();
+      default:      fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   initial begin
     longint limit_cycles;
 
@@ -2611,22 +2842,31 @@ module smg_tb;
     join_none
 
     power_up();
-    case (test_name)
-      "workload":   test_workload();
-      "stalls":     test_stalls();
-      "beams":      test_beams();
-      "weights":    test_weights();
-      "config": begin
-        test_config();
-        test_table_port();
+    begin
+      string rest;
+      string name;
+      int    comma;
+      bit    first_test;
+      rest = test_name;
+      first_test = 1'b1;
+      while (rest.len() > 0) begin
+        comma = -1;
+        for (int i = 0; i < rest.len() && comma < 0; i++)
+          if (rest.getc(i) == ",")
+            comma = i;
+        if (comma < 0) begin
+          name = rest;
+          rest = "";
+        end else begin
+          name = rest.substr(0, comma - 1);
+          rest = rest.substr(comma + 1, rest.len() - 1);
+        end
+        if (!first_test)
+          restart_both();
+        first_test = 1'b0;
+        run_test(name);
       end
-      "status":     test_status();
-      "core_reset": test_core_reset();
-      "axi_reset":  test_axi_reset();
-      "resets":     test_resets();
-      "table_port": test_table_port();
-      default:      fail($sformatf("unknown test %s", test_name));
-    endcase
+    end
     $display("NOTE %0d full and %0d single-beam bands checked, %0d optional updates not run, %0d cycles",
              full_done_seen, beam_done_seen, optional_dropped, core_cycle);
     finish_run();
