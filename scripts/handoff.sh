@@ -38,7 +38,7 @@ command -v openroad > /dev/null || fail "openroad not found"
 for folder in gds lef lib spef sdc verilog work logs; do
   rm -rf "${OUT:?}/$folder"
 done
-rm -f "$OUT/pin_order.csv" "$OUT/spare_map.csv" "$OUT/views.txt"
+rm -f "$OUT/pin_order.csv" "$OUT/spare_map.csv" "$OUT/views.txt" "$OUT/crossings.txt"
 mkdir -p "$OUT/logs" || fail "cannot create $OUT"
 started=$(date +%s)
 
@@ -164,11 +164,49 @@ if not medians[0] > medians[1] > medians[2]:
 EOF
 
 # ----------------------------------------------------------------------------
+# Crossing slack and the clock-pin skew it allows
+# ----------------------------------------------------------------------------
+# A lag of axi_clk behind core_clk at the pins uses up the core-to-axi hold
+# slack and the axi-to-core setup slack, and a lead the other two.
+python3 - "$OUT" $CORNERS > "$OUT/crossings.txt" <<'EOF' || failed=1
+import re
+import sys
+
+out, corners = sys.argv[1], sys.argv[2:]
+pattern = re.compile(r"^(\w+)\s+to\s+(\w+)\s+(setup|hold)\s+slack\s+(-?[0-9.]+) ns\s+(\S+)$")
+print(f"{'corner':14} {'core>axi setup':>14} {'core>axi hold':>13} {'axi>core setup':>14} {'axi>core hold':>13} {'axi lag max':>11} {'axi lead max':>12}")
+for corner in corners:
+    slack = {}
+    try:
+        lines = open(f"{out}/work/{corner}_crossings.txt").read().splitlines()
+    except OSError:
+        print(f"handoff: missing {out}/work/{corner}_crossings.txt")
+        sys.exit(1)
+    for line in lines:
+        match = pattern.match(line.strip())
+        if not match:
+            print(f"handoff: unparsed crossing line at {corner}: {line}")
+            sys.exit(1)
+        launch, capture, check, value, endpoint = match.groups()
+        slack[(launch, capture, check)] = float(value)
+    if len(slack) != 4:
+        print(f"handoff: {corner} has {len(slack)} crossing checks, not 4")
+        sys.exit(1)
+    core_axi_setup = slack[("core_clk", "axi_clk", "setup")]
+    core_axi_hold = slack[("core_clk", "axi_clk", "hold")]
+    axi_core_setup = slack[("axi_clk", "core_clk", "setup")]
+    axi_core_hold = slack[("axi_clk", "core_clk", "hold")]
+    print(f"{corner:14} {core_axi_setup:14.3f} {core_axi_hold:13.3f} {axi_core_setup:14.3f} {axi_core_hold:13.3f}"
+          f" {min(core_axi_hold, axi_core_setup):11.3f} {min(axi_core_hold, core_axi_setup):12.3f}")
+EOF
+cat "$OUT/crossings.txt"
+
+# ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
 views="gds/$DESIGN.gds lef/$DESIGN.lef verilog/$DESIGN.v verilog/${DESIGN}_power.v"
 views="$views sdc/${DESIGN}_func.sdc sdc/${DESIGN}_shift.sdc sdc/source/smg_func.sdc sdc/source/smg_shift.sdc"
-views="$views sdc/views/smg_func_views.sdc pin_order.csv spare_map.csv"
+views="$views sdc/views/smg_func_views.sdc pin_order.csv spare_map.csv crossings.txt"
 for corner in $CORNERS; do
   views="$views lib/${DESIGN}_$corner.lib spef/${DESIGN}_$corner.spef"
 done
