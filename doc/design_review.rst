@@ -1020,3 +1020,82 @@ exchange, made by reading the requirements, sections 3.4, 10 and 10.3 of the
 Pamba-SMG Specification, the scripts and run P16p's round log, and by
 running the step's site choice in memory on P16n's and P16p's databases,
 looking for failing cases only.
+
+
+3 Findings on lost channel blocks
+=================================
+
+The rule for weight sets left READY by a lost channel block (Pamba-SMG
+Interface Specification, section 5.1) was reviewed after its first form, by
+reading the requirements, sections 4, 5.1, 8 and 9 and the RTL, and by
+directed simulation of the channel ingest, weight ingest and sequencer with a
+stub engine and of ``smg_top``, looking for failing cases only. The findings
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 29 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Two or three lost channel blocks in a row still stopped ``bw_ready``
+       for good. The skipped slot was forgotten when another stale set
+       opened, and with every set READY or ACTIVE the late set could not
+       open at all.
+     - critical
+     - The skipped slot is kept until its late set opens, a full update
+       starts or a disabled skip. The late set's waiting first beat frees the
+       READY sets when none is FREE. A second skip after a lost channel block
+       waits until the weight stream presents its next full set.
+     - bench: test=lost_block, parts 4 and 5
+   * - D2
+     - With two carrier-slots in rotation, a lost weight set was taken for a
+       late one when the next round's set of the skipped slot opened, and
+       every later update paired with the next round's weights.
+     - major
+     - Integration rule: a carrier-slot comes again on either stream only
+       after at least four others (Interface Specification, section 9).
+     - not simulated on the project's bench, since the rotation breaks the
+       rule
+   * - D3
+     - The hold of a second skip also delayed the third rule's own case: with
+       two weight sets lost in a row and the weight stream pausing, the
+       second side waited for the next set, and a whole side's update with
+       it.
+     - major
+     - The second skip is held only after a lost channel block or a core
+       reset, until the next full update starts. Integration rule: after
+       such a loss the weight stream presents its next full set without
+       waiting for a band or for the channel stream.
+     - bench: test=lost_block, part 6
+   * - D4
+     - The specification left out the hold of a second skip, gave the wrong
+       lifetime of the skipped slot, named an instant that cannot be seen at
+       the ports, and did not list the late set's path from FILLING to FREE.
+     - minor
+     - Sections 4.2, 5.1 and 8 state them, with either outcome allowed when
+       the late set's first beat meets the skip.
+     - documents
+   * - D5
+     - Section 9 said that a recovery core reset costs at most the sides that
+       are FULL before the next weight set begins, but the reset forgets the
+       skipped slot, and every side whose weight set the reset cleared or cut
+       off is skipped.
+     - minor
+     - Section 9 says so.
+     - bench: test=lost_block, part 2 (one skip after the reset)
+   * - D6
+     - After a lost weight set, a weight source that sends each set only after
+       its channel block stalls both streams: the side waits for another
+       carrier-slot's set to become READY, and the next channel block waits
+       for a FREE side. The base revision behaves the same.
+     - major
+     - Integration rule: after a lost block on either stream or a core reset,
+       the weight stream presents its next full set without waiting for the
+       channel stream (Interface Specification, section 9).
+     - bench: test=lost_block, part 6, sends the next set at once; the stall
+       was seen with a set sent after its channel block

@@ -877,7 +877,8 @@ that waits while a band of its carrier-slot is sent, as section 10.2 lists.
        the late set of a skipped side opens, and is then freed without being
        counted. Meanwhile the next side whose own set has not begun to arrive
        can be skipped and counted in SLOT_SKIPPED although its weights are
-       still to come. Its late set frees every READY set (section 5.1). One
+       still to come. Its late set frees every READY set when it opens, or
+       when its first beat waits while no set is FREE (section 5.1). One
        side is skipped, or two when another side becomes FULL after another
        full set has opened and before the late set opens. Neither stream
        stalls for lack of a FREE side or set.
@@ -910,8 +911,10 @@ The block relies on the following rules at its ports.
 * A carrier-slot is sent again on either stream only after at least four other
   carrier-slots, since the block tells a late weight set from a lost one by its
   carrier-slot.
-* After a lost channel block or a core reset, the weight stream presents its
-  next full set without waiting for a band or for the channel stream.
+* After a lost block on either stream or a core reset, the weight stream
+  presents its next full set without waiting for a band or for the channel
+  stream, since a side whose set was lost waits for another carrier-slot's set
+  to become READY.
 * When CHEST_LOST or WEIGHT_LOST advances, the lost blocks' carrier-slots get
   no update and the next carrier-slot can be skipped wrongly (section 8). The
   streams go on without a core reset. A core reset applied then loses the

@@ -1594,13 +1594,23 @@ covers.
        carrier-slot and for an inactive code, a single-beam block racing the
        next carrier-slot's start
      - R5, R12, S2, S3
-   * - ``+test=weights +seed=4``
+   * - ``+test=weights,lost_block +seed=4``, test weights
      - five weight sets sent during a slow first channel block, the first
        four accepted at once, two carrier-sectors of one slot back to back
        with the next set sent during combining, a READY set left by a lost
        channel block freed when a later set becomes ACTIVE, a single-beam
        block accepted while no set is FREE
      - R5, S1
+   * - the same run, test lost_block
+     - READY sets left by lost channel blocks with the channel stream a block
+       ahead: a core reset inside a channel block, a recovery core reset while
+       a side is FULL, a channel block cut by a length error, two and three
+       lost channel blocks in a row (the last with no set FREE), and lost
+       weight sets with no channel block lost. Each part allows the skips that
+       the Interface Specification, section 5.1, allows and checks the later
+       bands against the model, the counters and a stall watchdog on every
+       first beat
+     - D1, D3, D5
    * - ``+test=config +seed=5``
      - reset values, every register class, unmapped addresses, address bits
        [1:0], the holding buffer and partial strobes, both AW and W orders, an
@@ -1630,7 +1640,7 @@ covers.
 
 Revision B1 (section 11.2) has a bench of its own, the patched copy of this
 one. It runs the same arguments, and five of them run a B1 test after the base
-test, with both resets between them. Its B1 tests are listed below, with the
+tests, with both resets between tests. Its B1 tests are listed below, with the
 Pamba-SMG Interface Specification, section 10, as their reference.
 
 .. list-table::

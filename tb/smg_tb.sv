@@ -1666,11 +1666,12 @@ module smg_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // A READY set left by a lost channel block, with the channel stream a block
-  // ahead of the weight stream
+  // READY sets left by lost channel blocks, with the channel stream a block
+  // ahead of the weight stream, and sides left by lost weight sets
   // --------------------------------------------------------------------------
-  localparam int WEIGHT_LAG     = 100;
-  localparam int RECOVERY_DELAY = 50;
+  localparam int WEIGHT_LAG       = 100;
+  localparam int RECOVERY_DELAY   = 50;
+  localparam int SKIP_WAIT_CYCLES = 64;
 
   stream_job  lagging_blocks  [$];
   stream_job  lagging_sets    [$];
@@ -1701,15 +1702,51 @@ module smg_tb;
     end
   endtask
 
-  // Channel block and weight set of one slot, with an update that may be skipped
-  task automatic add_lagging(int cs, smg_model m);
+  // Optional full update of one slot
+  function automatic void expect_lagging(int cs, smg_model m);
     band_record r;
     r = expect_full(cs, m);
     r.optional_update = 1'b1;
     lagging_records.push_back(r);
+  endfunction
+
+  // Both blocks of one slot
+  task automatic add_lagging(int cs, smg_model m, bit set_ahead = 1'b0);
+    expect_lagging(cs, m);
     lagging_blocks.push_back(chest_block(cs, m, 0));
     lagging_sets.push_back(weight_block(cs, m, 0));
-    lagging_follows.push_back(lagging_blocks.size() - 1);
+    lagging_follows.push_back(set_ahead ? -1 : lagging_blocks.size() - 1);
+  endtask
+
+  // Channel blocks cut at beat 500
+  task automatic send_cut_blocks(int first_slot, int count);
+    smg_model  m;
+    stream_job cut;
+    for (int cs = first_slot; cs < first_slot + count; cs++) begin
+      m = new_model(0);
+      cut = chest_block(cs, m, 0, 0, 501);
+      cut.last[500] = 1'b1;
+      run_chest(cut);
+      exp_chest_lost++;
+      lagging_sets.push_back(weight_block(cs, m, 0));
+      lagging_follows.push_back(-1);
+    end
+  endtask
+
+  // Whole channel block of one slot and its weight set cut by bw_last on
+  // beat 60. The set goes at once, since the next channel block can only
+  // start once a later set is READY and the side is skipped.
+  task automatic add_lost_set(int cs);
+    smg_model  m;
+    stream_job cut;
+    m = new_model(0);
+    expect_lagging(cs, m);
+    lagging_blocks.push_back(chest_block(cs, m, 0));
+    cut = weight_block(cs, m, 0, 0, 61);
+    cut.last[60] = 1'b1;
+    lagging_sets.push_back(cut);
+    lagging_follows.push_back(-1);
+    exp_weight_lost++;
   endtask
 
   // Channel blocks go at full rate. Weight set i starts WEIGHT_LAG cycles
@@ -1740,27 +1777,53 @@ module smg_tb;
     lagging_follows.delete();
   endtask
 
+  // Side freed by a skip. A skip comes a few cycles after the side before
+  // is FULL, so SKIP_WAIT_CYCLES only allows for the sequencer's pipeline.
+  task automatic check_skip_wait(string where, stream_job waiting);
+    longint waited;
+    waited = waiting.first_cycle - waiting.offer_cycle;
+    $display("NOTE %s: channel block of slot %0d accepted %0d cycles after it was offered", where, waiting.slot,
+             waited);
+    if (waited > SKIP_WAIT_CYCLES)
+      fail($sformatf("%s: channel block of slot %0d waited %0d cycles for the side before it to be skipped", where,
+                     waiting.slot, waited));
+  endtask
+
+  function automatic logic [71:0] slots_of(int first, int second = -1);
+    logic [71:0] slots;
+    slots = '0;
+    slots[first] = 1'b1;
+    if (second >= 0)
+      slots[second] = 1'b1;
+    return slots;
+  endfunction
+
+  function automatic string slot_list(logic [71:0] slots);
+    string text;
+    text = "";
+    for (int cs = 0; cs < 72; cs++)
+      if (slots[cs])
+        text = {text, $sformatf(" %0d", cs)};
+    return text;
+  endfunction
+
   // Skipped slots, counters and flags of one part
-  task automatic finish_lost_part(string where, int limit_cycles, int least_skips, int most_skips);
+  task automatic finish_lost_part(string where, int limit_cycles, logic [71:0] expected_skips);
     int          dropped;
-    int          skips;
-    string       skipped;
+    logic [71:0] skipped;
     logic [31:0] status;
 
     wait_required(dropped, 4 * limit_cycles, limit_cycles);
-    skips   = 0;
-    skipped = "";
+    skipped = '0;
     foreach (lagging_records[i])
-      if (lagging_records[i].beats == 0) begin
-        skips++;
-        skipped = {skipped, $sformatf(" %0d", lagging_records[i].slot)};
-      end
+      if (lagging_records[i].beats == 0)
+        skipped[lagging_records[i].slot] = 1'b1;
     lagging_records.delete();
-    $display("NOTE %s: %0d slots skipped%s", where, skips, skipped);
-    if (skips < least_skips || skips > most_skips)
-      fail($sformatf("%s: %0d slots skipped (%s ), expected %0d to %0d", where, skips, skipped, least_skips,
-                     most_skips));
-    exp_slot_skipped += skips;
+    $display("NOTE %s: %0d slots skipped%s", where, $countones(skipped), slot_list(skipped));
+    if (skipped !== expected_skips)
+      fail($sformatf("%s: slots skipped (%s ), expected (%s )", where, slot_list(skipped),
+                     slot_list(expected_skips)));
+    exp_slot_skipped += $countones(skipped);
 
     // counters and flags
     repeat (20) core_step();
@@ -1777,6 +1840,9 @@ module smg_tb;
     band_record r;
     stream_job  lost;
     stream_job  held;
+    stream_job  late;
+    stream_job  waiting;
+    stream_job  waiting_next;
     int         limit_cycles;
     int         reset_beat;
 
@@ -1823,7 +1889,7 @@ module smg_tb;
     for (int s = 2; s <= 5; s++)
       add_lagging(s, models[s]);
     send_lagging(limit_cycles);
-    finish_lost_part("lost block, core reset in a channel block", limit_cycles, 1, 1);
+    finish_lost_part("lost block, core reset in a channel block", limit_cycles, slots_of(2));
 
     // Recovery reset while slot 6's channel block is FULL and its weight set
     // has not started. Slot 7's block waits for a side, since slot 5's side
@@ -1840,7 +1906,7 @@ module smg_tb;
     for (int s = 7; s <= 9; s++)
       add_lagging(s, models[s]);
     send_lagging(limit_cycles);
-    finish_lost_part("lost block, recovery reset", limit_cycles, 0, 1);
+    finish_lost_part("lost block, recovery reset", limit_cycles, slots_of(7));
 
     // Length error: slot 0's channel block ends at beat 500, and its weight
     // set follows whole
@@ -1856,7 +1922,69 @@ module smg_tb;
     for (int s = 1; s <= 4; s++)
       add_lagging(s, models[s]);
     send_lagging(limit_cycles);
-    finish_lost_part("lost block, length error", limit_cycles, 0, 1);
+    finish_lost_part("lost block, length error", limit_cycles, slots_of(1));
+
+    // slots 12 to 34, all 16 codes
+    for (int cs = 12; cs < 35; cs++)
+      prepare_slot(cs, random_entry(16, 16));
+    for (int cs = 12; cs < 35; cs++)
+      write_entry(cs, cfg_entry[cs]);
+    for (int cso = 3; cso < 9; cso++)
+      write_scramble(cso, cfg_scramble[cso]);
+    write_enables(cfg_enable);
+
+    // Two channel blocks cut in a row leave two READY sets. Slot 14 is the
+    // first side whose own set has not begun, and its late set frees both.
+    core_reset_pulse();
+    send_cut_blocks(12, 2);
+    for (int s = 14; s <= 17; s++)
+      add_lagging(s, new_model(0));
+    send_lagging(limit_cycles);
+    finish_lost_part("two lost blocks", limit_cycles, slots_of(14));
+
+    // Three channel blocks cut in a row after a full update. With slot 18's
+    // ACTIVE set no set is FREE when slot 22 is skipped, so the first beat of
+    // its late set waits until the READY sets are freed.
+    core_reset_pulse();
+    full_update(18, new_model(0), 0, 1'b0, r);
+    wait_bands();
+    send_cut_blocks(19, 3);
+    for (int s = 22; s <= 25; s++)
+      add_lagging(s, new_model(0));
+    late = lagging_sets[3];
+    send_lagging(limit_cycles);
+    $display("NOTE three lost blocks: late set of slot %0d accepted %0d cycles after it was offered", late.slot,
+             late.first_cycle - late.offer_cycle);
+    finish_lost_part("three lost blocks", limit_cycles, slots_of(22));
+
+    // Weight set of slot 27 cut by a length error, its channel block whole,
+    // after a full update and with no channel block lost. Slot 28's set goes
+    // ahead, and the skip of slot 27 lets slot 28's channel block in at once.
+    core_reset_pulse();
+    full_update(26, new_model(0), 0, 1'b0, r);
+    wait_bands();
+    add_lost_set(27);
+    add_lagging(28, new_model(0), 1'b1);
+    waiting = lagging_blocks[1];
+    for (int s = 29; s <= 30; s++)
+      add_lagging(s, new_model(0));
+    send_lagging(limit_cycles);
+    check_skip_wait("lost weight set", waiting);
+    finish_lost_part("lost weight set", limit_cycles, slots_of(27));
+
+    // Two weight sets lost in a row with no channel loss since slot 30's
+    // update started. The second skip does not wait for a further weight
+    // set, which here would only come after slot 34's channel block.
+    add_lost_set(31);
+    add_lost_set(32);
+    add_lagging(33, new_model(0), 1'b1);
+    add_lagging(34, new_model(0));
+    waiting = lagging_blocks[1];
+    waiting_next = lagging_blocks[2];
+    send_lagging(limit_cycles);
+    check_skip_wait("two lost weight sets", waiting);
+    check_skip_wait("two lost weight sets", waiting_next);
+    finish_lost_part("two lost weight sets", limit_cycles, slots_of(31, 32));
     finish_checks("lost block");
   endtask
 
