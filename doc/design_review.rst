@@ -1051,7 +1051,7 @@ are listed below.
        starts or a disabled skip. The late set's waiting first beat frees the
        READY sets when none is FREE. A second skip after a lost channel block
        waits until the weight stream presents its next full set.
-     - bench: test=lost_block, parts 4 and 5
+     - bench: test=lost_block, parts 4, 5 and 7
    * - D2
      - With two carrier-slots in rotation, a lost weight set was taken for a
        late one when the next round's set of the skipped slot opened, and

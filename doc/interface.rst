@@ -472,8 +472,8 @@ until the weight stream presents its next full set. While a set is FREE it
 waits until that set opens. While none is FREE it waits only while no full
 first beat of another carrier-slot is presented. A lost channel block therefore
 costs one wrongly skipped side, and every later carrier-slot whose blocks
-arrive whole gets its full update. A second side is skipped only when it
-becomes FULL after another full set has opened and before the late set opens.
+arrive whole gets its full update. A second side is skipped only when another
+full set has opened after the first skip and before the late set opens.
 
 A full update computes every entry from the channel block, the weight set and
 the captured configuration, as the reference model's full update does, and
@@ -879,8 +879,8 @@ that waits while a band of its carrier-slot is sent, as section 10.2 lists.
        can be skipped and counted in SLOT_SKIPPED although its weights are
        still to come. Its late set frees every READY set when it opens, or
        when its first beat waits while no set is FREE (section 5.1). One
-       side is skipped, or two when another side becomes FULL after another
-       full set has opened and before the late set opens. Neither stream
+       side is skipped, or two when another full set has opened after the
+       first skip and before the late set opens. Neither stream
        stalls for lack of a FREE side or set.
    * - The late set of a skipped side is presented in the cycle of the skip
      - The side may be skipped or may start with that set. Either way the

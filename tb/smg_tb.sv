@@ -1836,15 +1836,23 @@ module smg_tb;
   endtask
 
   task automatic test_lost_block();
-    smg_model   models [10];
-    band_record r;
-    stream_job  lost;
-    stream_job  held;
-    stream_job  late;
-    stream_job  waiting;
-    stream_job  waiting_next;
-    int         limit_cycles;
-    int         reset_beat;
+    smg_model    models [10];
+    band_record  r;
+    stream_job   lost;
+    stream_job   held;
+    stream_job   late;
+    stream_job   waiting;
+    stream_job   waiting_next;
+    stream_job   skipped_block;
+    stream_job   held_block;
+    int          limit_cycles;
+    int          reset_beat;
+    logic [31:0] skip_count;
+    longint      read_cycle;
+    longint      skip_clear_cycle;
+    longint      skip_seen_cycle;
+    longint      held_check_cycle;
+    longint      held_done_cycle;
 
     // slots 0 to 11 with all 16 codes, enabled
     read_capability();
@@ -1985,6 +1993,92 @@ module smg_tb;
     check_skip_wait("two lost weight sets", waiting);
     check_skip_wait("two lost weight sets", waiting_next);
     finish_lost_part("two lost weight sets", limit_cycles, slots_of(31, 32));
+
+    // slots 35 to 39, all 16 codes
+    for (int cs = 35; cs < 40; cs++)
+      prepare_slot(cs, random_entry(16, 16));
+    for (int cs = 35; cs < 40; cs++)
+      write_entry(cs, cfg_entry[cs]);
+    for (int cso = 8; cso < 10; cso++)
+      write_scramble(cso, cfg_scramble[cso]);
+    write_enables(cfg_enable);
+
+    // Slot 35's channel block cut by a length error after a core reset, its
+    // set whole, then the channel blocks of slots 36 and 37 back to back.
+    // Slot 36 is skipped on slot 35's READY set. Slot 37's side is FULL
+    // before any later set opens, so it must wait for slot 36's late set
+    // and not be skipped as well.
+    core_reset_pulse();
+    models[0] = new_model(0);
+    lost = chest_block(35, models[0], 0, 0, 501);
+    lost.last[500] = 1'b1;
+    run_chest(lost);
+    exp_chest_lost++;
+    lagging_sets.push_back(weight_block(35, models[0], 0));
+    lagging_follows.push_back(-1);
+
+    for (int s = 1; s <= 2; s++) begin
+      models[s] = new_model(0);
+      expect_lagging(35 + s, models[s]);
+      lagging_blocks.push_back(chest_block(35 + s, models[s], 0));
+    end
+    for (int s = 1; s <= 2; s++) begin
+      lagging_sets.push_back(weight_block(35 + s, models[s], 0));
+      lagging_follows.push_back(1);
+    end
+    for (int s = 38; s <= 39; s++)
+      add_lagging(s, new_model(0));
+    skipped_block = lagging_blocks[0];
+    held_block    = lagging_blocks[1];
+    late          = lagging_sets[1];
+
+    // SLOT_SKIPPED is read while the sides fill. The second read is issued
+    // SKIP_WAIT_CYCLES after slot 37's side is FULL, so that side has been
+    // examined, and returns before slot 36's late set is offered.
+    skip_clear_cycle = -1;
+    skip_seen_cycle  = -1;
+    held_check_cycle = -1;
+    held_done_cycle  = -1;
+    fork
+      send_lagging(limit_cycles);
+      begin
+        while (!skipped_block.done)
+          core_step();
+        do begin
+          axi_read(ADDR_SLOT_SKIPPED, skip_count, read_cycle);
+          if (skip_count[15:0] == 0)
+            skip_clear_cycle = read_cycle;
+        end while (skip_count[15:0] == 0 && core_cycle < skipped_block.last_cycle + SKIP_WAIT_CYCLES);
+        skip_seen_cycle = core_cycle;
+        if (skip_count[15:0] != 1)
+          fail($sformatf("held second skip: SLOT_SKIPPED is %0d %0d cycles after slot 36's side became FULL, %s",
+                         skip_count[15:0], core_cycle - skipped_block.last_cycle,
+                         "expected 1 with slot 35's set READY"));
+
+        while (!held_block.done)
+          core_step();
+        while (core_cycle < held_block.last_cycle + SKIP_WAIT_CYCLES)
+          core_step();
+        axi_read(ADDR_SLOT_SKIPPED, skip_count, held_check_cycle);
+        held_done_cycle = core_cycle;
+        if (skip_count[15:0] != 1)
+          fail($sformatf("held second skip: SLOT_SKIPPED is %0d with slot 37's side FULL, expected 1. %s",
+                         skip_count[15:0], "Slot 37 must wait for slot 36's late set, not be skipped."));
+      end
+    join
+
+    // order of events
+    $display("NOTE held second skip: slot 36 FULL at cycle %0d, SLOT_SKIPPED read 1 by %0d%s",
+             skipped_block.last_cycle, skip_seen_cycle,
+             skip_clear_cycle < 0 ? "" : $sformatf(" (0 with AR at %0d)", skip_clear_cycle));
+    $display("NOTE held second skip: slot 37 FULL at cycle %0d, SLOT_SKIPPED read %0d from %0d to %0d",
+             held_block.last_cycle, skip_count[15:0], held_check_cycle, held_done_cycle);
+    $display("NOTE held second skip: first beat of slot 36's late set offered at %0d, taken at %0d",
+             late.offer_cycle, late.first_cycle);
+    if (skip_seen_cycle < 0 || skip_seen_cycle >= held_block.last_cycle || held_done_cycle < 0 ||
+        held_done_cycle >= late.offer_cycle)
+      fail("held second skip: the reads of SLOT_SKIPPED did not both end before slot 36's late set was offered");
+    finish_lost_part("held second skip", limit_cycles, slots_of(36));
     finish_checks("lost block");
   endtask
 
