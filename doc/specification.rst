@@ -1605,9 +1605,10 @@ covers.
      - READY sets left by lost channel blocks with the channel stream a block
        ahead: a core reset inside a channel block, a recovery core reset while
        a side is FULL, a channel block cut by a length error, two and three
-       lost channel blocks in a row (the last with no set FREE), a second side held until the late set opens, and lost
-       weight sets with no channel block lost. Each part allows the skips that
-       the Interface Specification, section 5.1, allows and checks the later
+       lost channel blocks in a row (the last with no set FREE), a second
+       FULL side held until the late set opens, and lost weight sets with no
+       channel block lost. Each part expects the skipped slot that the
+       Interface Specification, section 5.1, gives and checks the later
        bands against the model, the counters and a stall watchdog on every
        first beat
      - D1, D3, D5
