@@ -118,6 +118,11 @@ def clock_root(iterm):
     return ""
 
 
+def is_buffer(inst):
+    """A non-inverting buffer or delay cell; bufinv drives Y, inverted."""
+    return re.match(r"(clk)?buf|dlygate", master_kind(inst)) is not None and inst.findITerm("X") is not None
+
+
 def scan_loads(net):
     """Scan data pins fed by a net, through repair buffers."""
     found, pending, seen = [], [net], set()
@@ -133,7 +138,7 @@ def scan_loads(net):
             inst = iterm.getInst()
             if name == "SCD":
                 found.append(inst)
-            elif re.match(r"(clk)?buf|dlygate", master_kind(inst)) and name == "A":
+            elif is_buffer(inst) and name == "A":
                 pending.append(inst.findITerm("X").getNet())
     return found
 
@@ -145,7 +150,7 @@ def reaches_port(net, port, depth=0):
         return True
     for iterm in net.getITerms():
         inst = iterm.getInst()
-        if iterm.isInputSignal() and re.match(r"(clk)?buf|dlygate", master_kind(inst)):
+        if iterm.isInputSignal() and is_buffer(inst):
             if reaches_port(inst.findITerm("X").getNet(), port, depth + 1):
                 return True
     return False
