@@ -37,7 +37,16 @@ Run P16n, five rounds of the routed ECO on P16, missed the macros' 0.04 ns
 slew limit on two SRAM input pins and, by the own clock report, put
 ``axi_clk``'s mean 114.3 ps after ``core_clk``'s at ss_100C_1v60.
 
-Run P16p, a sixth round on P16n, is the newest layout and the one that
+The RTL was changed after run P16p to mend the weight-set rule (Pamba-SMG
+Interface Specification, section 5.1), so P16p and its B1 no longer match the
+RTL. Run P17 laid out the mended RTL with the flow. Its sign-off run fails on
+setup (-0.283 ns at ss_100C_1v60, the ``axi_clk`` to ``core_clk`` entry
+capture), on slew and capacitance, on clock-pin slew and on one antenna net,
+which the ECO's rounds repair. The ECO on P17 was not finished, so no layout
+of the current RTL is ready for integration, and neither is its B1.
+
+Run P16p, a sixth round on P16n, is the newest layout of the RTL before the
+mend and the one that
 ``make handoff HANDOFF_BASE=p16p`` writes, with its revision B1
 (``p16p_b1``). Its sign-off run passes every check at ``smg`` (SIGNOFF
 PASS, 29 checks), and B1's at ``smg-b1`` (SIGNOFF PASS, 30 checks). Both were
@@ -182,7 +191,15 @@ them rather than with the budgets alone.
 The paths between the two domains stay inside the block, so the Liberty views
 do not carry them. The block's timing takes the two clock pins as aligned, and
 any skew between them at the block's boundary uses up the slack listed below.
-It was measured in the Liberty view sessions of run P13e (section 6.2), in ns.
+A lag of ``axi_clk`` behind ``core_clk`` uses up the ``core_clk`` to
+``axi_clk`` hold slack and the ``axi_clk`` to ``core_clk`` setup slack, and a
+lead uses up the other two. The slack already allows for the uncertainty of
+0.35 ns for setup and 0.05 ns for hold.
+
+The table below gives the four checks of run P17's flow layout, measured by
+the hand-off sessions of each corner alone (OpenRCX extraction, ``make
+handoff FLOW_VARIANT=base HANDOFF_BASE=base HANDOFF_BASE_ONLY=1``), in ns.
+P17 is the layout of the current RTL before the ECO, not a final layout.
 
 .. list-table::
    :header-rows: 1
@@ -193,29 +210,43 @@ It was measured in the Liberty view sessions of run P13e (section 6.2), in ns.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``core_clk`` to ``axi_clk``, setup
-     - 5.421
-     - 8.356
-     - 9.471
+     - 5.897
+     - 8.515
+     - 9.545
    * - ``core_clk`` to ``axi_clk``, hold
-     - 0.773
-     - 0.350
-     - 0.197
+     - 1.396
+     - 0.656
+     - 0.390
    * - ``axi_clk`` to ``core_clk``, setup
-     - 0.398
-     - 5.841
-     - 7.957
+     - -0.286
+     - 5.586
+     - 7.722
    * - ``axi_clk`` to ``core_clk``, hold
-     - 1.091
-     - 0.432
-     - 0.211
+     - 1.246
+     - 0.440
+     - 0.192
+   * - Largest ``axi_clk`` lag
+     - none (-0.286)
+     - 0.656
+     - 0.390
+   * - Largest ``axi_clk`` lead
+     - 1.246
+     - 0.440
+     - 0.192
 
-A lag of ``axi_clk`` behind ``core_clk`` uses up the ``core_clk`` to
-``axi_clk`` hold slack and the ``axi_clk`` to ``core_clk`` setup slack, and a
-lead uses up the other two. The skew between the two pins, with the chip's own
-margin, must therefore stay below the smaller slack of each pair: a lag of at
-most 0.197 ns and a lead of at most 0.211 ns at ff, 0.350 and 0.432 ns at tt,
-and 0.398 and 1.091 ns at ss. The slack already allows for the uncertainty of
-0.35 ns for setup and 0.05 ns for hold.
+The ``axi_clk`` to ``core_clk`` setup check at ss is the capture of the
+configuration entry (``u_regs/table_slot`` to ``u_sequencer/entry_q``). It is
+the block's worst setup path on every layout so far: +0.088 ns on run P16p
+(sign-off, ss_100C_1v60), -0.283 ns on P17's flow layout (sign-off), +0.121 ns
+on the estimates of the ECO's first round on P17. The lag that the chip may
+allow at ss is therefore that path's final slack, under 0.1 ns on P16p and
+none before the ECO on P17, and the lead is bounded by 0.192 ns at ff. The
+0.398 ns lag of the earlier notes (run P13e) does not hold for these layouts.
+These bounds are too tight for an ``axi_clk`` made by a divider flop on the
+chip, whose clock-to-output delay alone exceeds them, unless the chip's clock
+tree balances the divider's output against ``core_clk`` at the block's pins
+to within them. The figures of the final layouts of both revisions are still
+to be measured, since the ECO on P17 was not finished.
 
 
 2 Resets

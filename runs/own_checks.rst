@@ -144,6 +144,16 @@ trial on the P4 placement.
      - the base RTL, which has neither B1 change
      - the five runs with a B1 test failed (86 wrong values in ``b1_hold``,
        "GRAM_SAT never read 1" in ``b1_sat_clear``)
+   * - ``scripts/handoff.sh``, crossing table
+     - corner files with one of the four checks missing, and with a line that
+       is not a crossing line
+     - "tt_025C_1v80 has 3 crossing checks, not 4" and "unparsed crossing
+       line at ff_n40C_1v95", exit 1 each
+   * - bench test ``lost_block``
+     - the RTL before the mend (``bb31eb9``) and the mend's first form
+       (``2813c32``)
+     - "weight set of slot 5 not accepted: bw_ready low for 15450 cycles"
+       on ``bb31eb9``; part 5 stalled on slot 22's weight set on ``2813c32``
 
 On the unchanged inputs the same scripts passed: the scan shift simulation
 shifted all 8 chains of run P13's placed netlist (2,465 to 2,692 flops a

@@ -418,4 +418,29 @@ utilization.
      - 0 (sign-off)
      - 46% outline
      - :doc:`p16_eco`
+   * - P17
+     - the mended weight-set rule, ``make signoff`` of a clean clone of
+       ``9909d44``
+     - GDS and a full sign-off run: SIGNOFF FAIL, 24 checks passed (slack,
+       electrical, clocks, antenna and record failed)
+     - 101,224
+     - -0.283 (sign-off, ss)
+     - -0.493 (sign-off, ss)
+     - +0.039 (sign-off, ff)
+     - 0
+     - 0 (sign-off)
+     - 46% outline
+     - :doc:`p17_lost_block`
+   * - P17 ECO
+     - the ECO's rounds on P17 in the same ``make signoff``
+     - first round routed; the second round's detailed routing stalled at
+       71 violations and was killed by the kernel for memory
+     - P17's + 37 (round 1)
+     - +0.121 (round 1's estimate)
+     - 0 (estimate)
+     - +0.058 (estimate)
+     - no changed net over a macro
+     - 0 (round 1, router)
+     - 46% outline
+     - :doc:`p17_lost_block`
 

@@ -9,78 +9,76 @@ lag-1 blocks, 392 entries) to the joint detector. It is one flat block, `smg`
 (top module `smg_top`), on sky130hd at 85 MHz with eight SRAM macros.
 Revision B1 is a metal-only respin of it made with spare cells.
 
-![Routed layout of run P16p](runs/p16p_routed.png)
+![Routed layout of run P17](runs/p17_routed.png)
 
-**Status: SIGNOFF PASS at `smg` (run P16p) and at `smg-b1` (its B1,
-`p16p_b1`); not signed off, because neither layout was made by one `make
-signoff` from a clean checkout.** Run P16p is run P16, the base rebuilt
-from the frozen RTL on the fixed outline with the flow of commit `1d340c0`,
-taken through six rounds of the routed ECO on its own extraction
-(Specification, section 10.3; record `runs/p16_eco.rst`, sections 9 to 11).
-Its full sign-off run (`signoff run signoff/smg.toml -D variant=p16p -j 7
---record`, build/signoff/p16p) ended `SIGNOFF PASS smg: 29 passed; not
-applicable: frozen, rebuilt, levels, faults, record`: setup +0.088 ns at
-ss and hold +0.093 ns at ff in both modes, clocks, electrical (every SRAM
-input pin under 0.04 ns, the worst 0.03981 ns), DRC, LVS, antenna,
-routing, IR drop, power, equivalence, rtl, the bench, coverage, mutants and
-gate-level runs. Revision B1 made on it (`make b1 B1_BASE=p16p` at commit
-`0b095ad`) ended `SIGNOFF PASS smg-b1: 30 passed` (build/signoff/p16p_b1).
-The requirements count the design as signed off when one `make signoff`
-from a clean checkout gives SIGNOFF PASS at every level and the own
-scripts pass; that run (about seven hours) was not made, and two own
-checks keep pending rows. The sign-off figures in this README come from
-runs of signoff 1.6d on the layouts that the named commits made; the
-documents are those of the newest commit.
+**Status: not signed off.** The RTL was changed after the last signed
+layouts to mend the weight-set rule (Interface Specification, sections 5.1,
+8 and 9): a READY weight set left by a lost channel block made every later
+side whose weights had not begun be skipped until the weight stream stopped
+for good. The mend is in `rtl/smg_weight_ingest.sv` and
+`rtl/smg_sequencer.sv` (commits `2813c32` and `9909d44`; 118 more cells
+after synthesis), and the bench's new test `lost_block` (seven parts) fails on
+the RTL before it and passes after it, on the RTL, on P17's flow netlist and
+on B1's sources (record `runs/p17_lost_block.rst`).
 
-P16p's rounds come from six commits of the ECO, each continuing the
-previous round's database: round 1 from `8cbcdcc` (run P16j), round 2 from
-`8958afc` (P16k), round 3 from `c089aaf` (P16l), round 4 from `9aabeae`
-(P16m), round 5 from `9dbfcd2` (P16n) and round 6 from `bac35de` (P16p).
-Round 6 placed the held driver pairs of the two SRAM pins that P16n missed
-in front of their pins (`u_stage_mem` `addr1[3]` 0.04125 to 0.03634 ns,
-`u_chan_bank3` `addr0[0]` 0.04034 to 0.03726 ns) and sized `axi_clk`'s root
-delay cell down, which brought `axi_clk`'s mean latency from 114.3 to
-88.2 ps after `core_clk`'s at ss (own clock report, limit 100 ps). `make
-signoff` from a clean checkout runs up to five rounds of the current ECO in
-one go, so it would not repeat P16p's history exactly.
+The layout of the mended RTL is run P17: one `make signoff` of a clean clone
+of commit `9909d44` (build under /var/cache, empty HOME), fast-forwarded to
+`4d73211` while the flow ran (bench, hand-off script and documents only). It
+took the base
+through the flow to GDS in 2.5 hours (variant `base`) and the lane proof
+passed beside it. The ECO's first round on its own extraction took setup
+from -0.283 to +0.121 ns on its estimates. The second round's detailed
+routing then stalled for about 50 minutes on one worker with 71 violations
+left, and was killed by the kernel for memory when the sign-off run of the
+flow's layout was started beside it. The ECO's result, its sign-off at
+`smg`, revision B1 on it, the `smg-b1` sign-off, the layer comparison and
+the own checks on it were therefore not run. The sign-off run of the flow's
+layout before the ECO (`signoff run signoff/smg.toml -D variant=base`,
+build/signoff/base in the clone) ended `SIGNOFF FAIL smg: 24 passed;
+failed: antenna, slack, clocks, electrical, record`, with setup -0.283 ns at
+ss on the `axi_clk` to `core_clk` entry capture, 784 slew misses at ss, 11
+clock pins at 193.67 ps at tt and one antenna net, the misses that the ECO's
+rounds repair; equivalence, rtl, bench, coverage, gate-level runs, DRC, LVS,
+routing, grid and IR drop passed there.
 
-Revision B1 was made on P16p (`make b1 B1_BASE=p16p`, variant `p16p_b1`,
-45 spare cells used); see below.
+Runs P16p and `p16p_b1` (SIGNOFF PASS at `smg` and `smg-b1`) were made from
+the RTL before the mend, so they no longer match `rtl/`, and their databases
+are no longer on the machine. Their figures stay in the table below as the
+previous layouts' and can be rebuilt from the commits named under Use.
 
-Release 1.0 (section below) is the clean-checkout `make signoff` of commit
-`1b2b885`, which rebuilt the base without the ECO; its verdict is given
-there.
-
-**RTL freeze** is declared at commit `64bcc7b`'s RTL: no RTL change has been
-made since. Revision B1's RTL and bench changes are patches in `eco/` that make
-applies to a copy.
+Revision B1's RTL and bench changes are patches in `eco/` that make applies
+to a copy. The RTL patches apply to the mended RTL with line offsets only,
+B1's bench patch was rebuilt on the new bench, and B1's bench passes 16 of
+16 runs on B1's sources (`signoff run signoff/smg_b1.toml --only
+design,bench`).
 
 ## Targets and results
 
-The figures come from the full sign-off runs of P16p and P16n (the ECO's
-sixth and fifth rounds on P16) and of P16 (their base), unless a figure
-names another run.
+The figures of P17 come from the sign-off run of its flow layout before the
+ECO (build/signoff/base in the P17 clone) and those of P16p, made from the
+RTL before the mend, from its full sign-off run, unless a figure names
+another run.
 
-| Target | Specification | P16p | P16n | P16 |
-|---|---|---|---|---|
-| Full update | at most 5,150 cycles (2 lanes) | 4,562 cycles (bench test=workload) | the same | the same RTL |
-| Single-beam update | at most 660 cycles | 611 cycles (bench test=workload) | the same | the same RTL |
-| Cells | planned 100,000, ceiling 200,000 | 101,106 after synthesis | the same | the same |
-| Die | at most 6,480,000 um2, width over height 1.35 to 1.45 | 3,007.785 x 2,154.175 um, 6,479,295 um2, 1.396 | the same | the same |
-| Setup, ss, OCV 5% | slack >= 0 | +0.088 ns (`u_regs/table_slot[3]` to `u_sequencer/entry_q[88]`) | +0.061 ns (the same path) | -1.86 ns (21 endpoints) |
-| Hold, ss, tt and ff | slack >= 0 | +0.419 / +0.170 / +0.093 ns, both modes | the same | met |
-| Port registers' clock arrival | within 0.5 ns of the clock's mean | met (clocks check) | met | 0.71 ns at ss |
-| Clock-pin slew | 150 ps at tt | met | met | 209 ps on 48 pins |
-| axi_clk mean against core_clk's | within 100 ps at ss and ff | +88.2 / -45.0 ps (own clock report) | +114.3 / -57.3 ps | +89.9 / -66.5 ps |
-| Other slew and capacitance | Liberty limits | met at every corner | met | 898 and 84 at ss |
-| SRAM address and mask pin slew | 0.04 ns (macro Liberty) | met, worst 0.03981 ns (`u_chan_bank3` `addr0[1]`) | 2 pins over at ss: 0.04125 and 0.04034 ns | met |
-| rtl check | RTL equal to the final netlist | passed | passed | passed |
-| Static IR drop | 3% per rail, fed at the met5 strap ends | 0.98% (VDD), 0.99% (VSS) | the same | 0.99% |
-| DRC, LVS, antennas | clean | clean | clean | clean |
-| Spare cells | at least 2%, no flop over 120 um from a cluster | 2.10%, 128.0 um (one flop; own layout report) | the same | 2.10%, 128.0 um |
-| Power | reported | 175.35 mW | 175.3 mW | 175.3 mW |
+| Target | Specification | P17 (current RTL, flow only) | P16p (RTL before the mend, six ECO rounds) |
+|---|---|---|---|
+| Full update | at most 5,150 cycles (2 lanes) | 4,562 cycles (bench test=workload) | the same |
+| Single-beam update | at most 660 cycles | 611 cycles (bench test=workload) | the same |
+| Cells | planned 100,000, ceiling 200,000 | 101,224 after synthesis | 101,106 |
+| Die | at most 6,480,000 um2, width over height 1.35 to 1.45 | 3,007.785 x 2,154.175 um, 6,479,295 um2, 1.396 | the same |
+| Setup, ss, OCV 5% | slack >= 0 | -0.283 ns, 4 endpoints (`u_regs/table_slot[5]` to `u_sequencer/entry_q[17]`); +0.121 ns on the ECO's first-round estimates | +0.088 ns (`u_regs/table_slot[3]` to `u_sequencer/entry_q[88]`) |
+| Hold, ss, tt and ff | slack >= 0 | +0.039 ns at ff | +0.419 / +0.170 / +0.093 ns, both modes |
+| Port registers' clock arrival | within 0.5 ns of the clock's mean | met (clocks check) | met |
+| Clock-pin slew | 150 ps at tt | 193.67 ps on 11 pins | met |
+| axi_clk mean against core_clk's | within 100 ps at ss and ff | not measured (own clock report not run) | +88.2 / -45.0 ps (own clock report) |
+| Other slew and capacitance | Liberty limits | 784 and 60 at ss, 10 and 3 at tt | met at every corner |
+| SRAM address and mask pin slew | 0.04 ns (macro Liberty) | within the electrical misses above | met, worst 0.03981 ns |
+| rtl check | RTL equal to the final netlist | passed (the mended RTL) | passed (the RTL before the mend) |
+| Static IR drop | 3% per rail, fed at the met5 strap ends | 0.98% (VDD), 0.98% (VSS) | 0.98% (VDD), 0.99% (VSS) |
+| DRC, LVS, antennas | clean | DRC and LVS clean, 1 antenna net | clean |
+| Spare cells | at least 2%, no flop over 120 um from a cluster | not measured (layout report not run) | 2.10%, 128.0 um (one flop) |
+| Power | reported | 175.07 mW | 175.35 mW |
 
-Revision B1 on P16p (`p16p_b1`, `make b1 B1_BASE=p16p` at commit
+Revision B1 on P16p, of the RTL before the mend (`p16p_b1`, `make b1 B1_BASE=p16p` at commit
 `0b095ad`, 45 spare cells used, map in `runs/p16p_b1_spare_map.csv`, the
 base's map in `runs/p16_spare_map.csv`): the layer comparison passes (`make
 b1-layers B1_BASE=p16p`: every layer below mcon the same), and its `smg-b1`
@@ -100,17 +98,28 @@ Closed:
 - Specification, interface datasheet with revision B1 (section 10),
   integration notes and review table (`doc/`), with the bit-exact Python
   reference model and its 44 tests (`model/`, `tests/`).
-- Full RTL (`rtl/`, frozen) and a self-checking testbench (`tb/`): all runs
-  pass on the RTL and the netlists, coverage 99.0% of lines and 98.3% of
-  branches, mutants 93.3% (control 20 of 20).
+- Full RTL (`rtl/`) and a self-checking testbench (`tb/`): all runs pass on
+  the RTL and on P17's flow netlist (sign-off's bench and gate-level checks,
+  24 of 24), coverage 99.3% of lines and 98.6% of branches, mutants 93.3%
+  (control 20 of 20; `signoff run --only mutants`, build/signoff/mutants_check,
+  and CI of commit `52b8a00`). Since RTL freeze (commit `64bcc7b`) the RTL has
+  changed only by the weight-set mend.
+- The weight-set mend (Interface Specification, sections 4.2, 5.1, 8 and 9):
+  a READY set left by a lost channel block costs one skipped side and no
+  longer stops the weight stream. The bench's test `lost_block` covers a core
+  reset inside a channel block, a recovery reset, a length error, two and
+  three lost channel blocks in a row, lost weight sets and a second FULL side
+  held until the late set opens; it stalls on the RTL before the mend
+  (`bb31eb9`) and on the mend's first form (`2813c32`). The mend's first form
+  was reviewed for failing cases by directed simulation, with findings D1 to
+  D6 in the design review.
 - The lane no-wrap proof (`formal/`): all three tasks pass (`make formal`,
-  about an hour on 3 cores, last run beside P16n's rounds).
-- Sign-off at `smg` on P16p: SIGNOFF PASS, 29 checks (build/signoff/p16p),
-  and at `smg-b1` on its B1: SIGNOFF PASS, 30 checks
-  (build/signoff/p16p_b1). A further ECO round on P16p (variant `p16r`)
-  found nothing to repair.
+  50 minutes on 3 cores beside P17's flow).
+- Sign-off at `smg` on P16p: SIGNOFF PASS, 29 checks, and at `smg-b1` on its
+  B1: SIGNOFF PASS, 30 checks, both of the RTL before the mend. A further ECO
+  round on P16p (variant `p16r`) found nothing to repair.
 - The rtl check's cause, fixed in synthesis (`flow/scripts/synth_named.tcl`);
-  the check passes on P16k, P16m, P16n and P16p.
+  the check passes on P16k, P16m, P16n, P16p and P17.
 - Setup and hold: met on P16k to P16p (+0.088 ns setup at ss on P16p),
   after the flow alone (P15, P16) and the earlier ECO's two rounds on
   sign-off parasitics (P16h -3.73 ns, P16i -2.16 ns) had missed.
@@ -138,7 +147,7 @@ Closed:
   first repairs the previous round's layout on its own extraction with
   sign-off's rules, whose figures equal sign-off's (P16: -1.855 against
   -1.8554 ns; P16m: +0.061 against +0.0606 ns).
-- The die area and the outline.
+- The die area and the outline (P16p and P17).
 - The own checks on P16p (`make own-checks FLOW_VARIANT=p16p OWN_CHECKS="scan-sim
   xprop layout-report check-floorplan"`, `make handoff HANDOFF_BASE=p16p`,
   `make clock-report FLOW_VARIANT=p16p`): scan shift through all 8 chains
@@ -152,17 +161,31 @@ Closed:
   port.
 - CI (`.ci/run`): lock, design, bench, coverage and mutants, the flow through
   global placement, the floorplan and scan check and `signoff run --early`.
-  CI passed on commit `6d46bdc` in 18.3 minutes (beside a B1 sign-off run
-  of 6 cores) and on `64a876c` in 14.6 minutes (clean clones, empty HOME);
-  the commits after `64a876c` change documents only. The aim is 20 minutes,
+  CI passed on commit `52b8a00` in 19.4 minutes (clean clone, empty HOME,
+  beside the sign-off run and hand-off of P17's flow layout); the commits
+  after it change documents and run records only. The aim is 20 minutes,
   the limit 180.
 
 Open (each in `signoff/pending` or below, with its figure):
-- `make signoff` from a clean checkout (base, up to five ECO rounds, B1 and
-  the own checks) was not run on the current commit; P16p rebuilds only
-  round by round from the commits named above, so the design is not signed
-  off. A clean run would take the ECO's current steps in its rounds, so its
-  layout would differ from P16p's.
+- No layout of the current RTL is signed off. P17's `make signoff` reached
+  the ECO's second round, whose detailed routing stalled at 71 violations on
+  one worker for about 50 minutes and was then killed by the kernel for
+  memory (record `runs/p17_lost_block.rst`, section 4); the flow's layout
+  fails sign-off on setup (-0.283 ns), slew and capacitance, clock-pin slew
+  and one antenna net. The ECO's result, its `smg` sign-off, B1 on it, the
+  `smg-b1` sign-off, the layer comparison and the own checks on a final
+  layout (scan shift simulation, layout and clock reports, hand-off views and
+  pin order) were not run on the current RTL.
+- The clock-crossing budget (integration notes, section 1.4): the entry
+  capture from `axi_clk` to `core_clk` is the worst setup path, so an
+  `axi_clk` lag at the pins may use at most its final slack at ss (+0.088 ns
+  on P16p, none on P17's flow layout) and a lead at most 0.192 ns at ff
+  (P17). That is too tight for a divided `axi_clk` unless the chip balances
+  it against `core_clk`; the final layouts' figures are not measured.
+- Two integration rules that the mend rests on (Interface Specification,
+  section 9): a carrier-slot comes again only after at least four others,
+  and after a lost block or a core reset the weight stream presents its next
+  full set without waiting for the channel stream (design review D2 and D6).
 - SRAM pin drivers of the base flow: 126 of 344 beyond 15 um (up to
   31.8 um) on P16 (`floorplan_pin_drivers`); the ECO's later round places
   only the pairs of pins that its extraction reads over 0.0395 ns, and
@@ -237,6 +260,13 @@ Icarus Verilog, SymbiYosys with Z3 and ABC, KLayout's Python module
 | `make check-floorplan`, `make early` | the floorplan and scan check and `signoff run --early` on the placed database (`PLACED_STAGE`) |
 | `make clock-report`, `make layout-report`, `make scan-sim` | the own clock, layout and scan shift checks |
 | `make picture` | the layout picture of a stage for `runs/` |
+
+Run P17 is `make signoff NUM_CORES=11` in a clean clone of commit `9909d44`
+or later (the flow, the ECO's rounds, sign-off, B1, the layer comparison and
+the own checks), and the sign-off of its flow layout `signoff run
+signoff/smg.toml -D variant=base`. The scripts of the ECO and of B1 that made
+P16p and `p16p_b1` are those of the commits named below, and the RTL before
+the mend is that of commit `bb31eb9`.
 
 Run P16 is rebuilt by `make finish FLOW_VARIANT=p16` (or `make signoff
 FLOW_VARIANT=p16`, which goes on to sign-off, B1 and the own checks), its
