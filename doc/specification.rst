@@ -513,6 +513,9 @@ carrier-slot, one or two core cycles, or up to two more behind an AXI entry
 read. It starts the full update when the slot is enabled and
 the weight set of the same carrier-slot is READY, and otherwise skips the block
 or waits, by the rules of the Pamba-SMG Interface Specification, section 5.1.
+A skip for lost weights is signalled to the weight ingest, which keeps the
+skipped carrier-slot (7 bits and 4 flags) to recognize its late set and free
+the stale READY sets, and returns a hold that defers a second such skip.
 After each start or skip it waits three cycles before it examines the tables
 again, so that the side and set commands have taken effect and the engine has
 dropped ``upd_idle``.
