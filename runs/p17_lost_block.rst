@@ -215,11 +215,35 @@ layouts of both revisions were not measured, since the ECO did not finish.
 .. image:: p17_routed.png
    :width: 100%
 
-7 Not run
+7 Own checks on the flow's layout
+=================================
+
+Three own checks ran on P17's flow layout (``make clock-report``, ``make
+layout-report`` and ``make scan-sim`` with ``FLOW_VARIANT=base`` in the
+clone), which the ECO would change only by its repairs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Outcome
+   * - Scan shift simulation
+     - 8 passed, 0 failed (2,467 to 2,727 flops a chain)
+   * - Layout and spare report
+     - PASS: spares 2.09% of the standard-cell area, every flop within
+       120 um of a cluster (farthest 115.2 um)
+   * - Clock report (hand-off SPEF)
+     - FAIL at ss in both modes: ``axi_clk``'s mean latency +137.0 ps from
+       ``core_clk``'s (limit 100 ps); at ff -52.7 ps, PASS. The ECO's round
+       step that sizes ``axi_clk``'s root delay cell down ran only in the
+       killed second round.
+
+8 Not run
 =========
 
 The ECO's result on P17 and its sign-off at ``smg``, revision B1 on it and
 the ``smg-b1`` sign-off, the layer comparison, and the own checks on a final
-layout (scan shift simulation, layout and spare report, clock report, hand-off
-views of both revisions, pin order) were not run on the current RTL. The
-four-state run and the floorplan and scan check ran in CI on the placement.
+layout (hand-off views of both revisions, pin order, and the three checks of
+section 7 again) were not run on the current RTL. The four-state run and the
+floorplan and scan check ran in CI on the placement.

@@ -69,13 +69,13 @@ another run.
 | Hold, ss, tt and ff | slack >= 0 | +0.039 ns at ff | +0.419 / +0.170 / +0.093 ns, both modes |
 | Port registers' clock arrival | within 0.5 ns of the clock's mean | met (clocks check) | met |
 | Clock-pin slew | 150 ps at tt | 193.67 ps on 11 pins | met |
-| axi_clk mean against core_clk's | within 100 ps at ss and ff | not measured (own clock report not run) | +88.2 / -45.0 ps (own clock report) |
+| axi_clk mean against core_clk's | within 100 ps at ss and ff | +137.0 / -52.7 ps (own clock report, hand-off SPEF) | +88.2 / -45.0 ps (own clock report) |
 | Other slew and capacitance | Liberty limits | 784 and 60 at ss, 10 and 3 at tt | met at every corner |
 | SRAM address and mask pin slew | 0.04 ns (macro Liberty) | within the electrical misses above | met, worst 0.03981 ns |
 | rtl check | RTL equal to the final netlist | passed (the mended RTL) | passed (the RTL before the mend) |
 | Static IR drop | 3% per rail, fed at the met5 strap ends | 0.98% (VDD), 0.98% (VSS) | 0.98% (VDD), 0.99% (VSS) |
 | DRC, LVS, antennas | clean | DRC and LVS clean, 1 antenna net | clean |
-| Spare cells | at least 2%, no flop over 120 um from a cluster | not measured (layout report not run) | 2.10%, 128.0 um (one flop) |
+| Spare cells | at least 2%, no flop over 120 um from a cluster | 2.09%, 115.2 um (own layout report) | 2.10%, 128.0 um (one flop) |
 | Power | reported | 175.07 mW | 175.35 mW |
 
 Revision B1 on P16p, of the RTL before the mend (`p16p_b1`, `make b1 B1_BASE=p16p` at commit
@@ -175,7 +175,11 @@ Open (each in `signoff/pending` or below, with its figure):
   and one antenna net. The ECO's result, its `smg` sign-off, B1 on it, the
   `smg-b1` sign-off, the layer comparison and the own checks on a final
   layout (scan shift simulation, layout and clock reports, hand-off views and
-  pin order) were not run on the current RTL.
+  pin order) were not run on the current RTL. On P17's flow layout the scan
+  shift simulation passes 8 of 8 chains, the layout report passes (spares
+  2.09%, farthest flop 115.2 um), and the clock report fails at ss
+  (`axi_clk`'s mean +137.0 ps from `core_clk`'s, limit 100 ps), which the
+  ECO's later round repairs by its root-cell step.
 - The clock-crossing budget (integration notes, section 1.4): the entry
   capture from `axi_clk` to `core_clk` is the worst setup path, so an
   `axi_clk` lag at the pins may use at most its final slack at ss (+0.088 ns
