@@ -179,7 +179,7 @@ Open (each in `signoff/pending` or below, with its figure):
   shift simulation passes 8 of 8 chains, the layout report passes (spares
   2.09%, farthest flop 115.2 um), and the clock report fails at ss
   (`axi_clk`'s mean +137.0 ps from `core_clk`'s, limit 100 ps), which the
-  ECO's later round repairs by its root-cell step.
+  ECO's root-cell step repaired on P16n's layout in a later round.
 - The clock-crossing budget (integration notes, section 1.4): the entry
   capture from `axi_clk` to `core_clk` is the worst setup path, so an
   `axi_clk` lag at the pins may use at most its final slack at ss (+0.088 ns
@@ -194,7 +194,9 @@ Open (each in `signoff/pending` or below, with its figure):
   31.8 um) on P16 (`floorplan_pin_drivers`); the ECO's later round places
   only the pairs of pins that its extraction reads over 0.0395 ns, and
   `u_chan_bank3` `addr0[1]` (0.03981 ns) found no legal site within 8 um.
-- One flop 128.0 um from a spare cluster (limit 120 um, `layout_spare_reach`).
+- One flop 128.0 um from a spare cluster on P16p (limit 120 um,
+  `layout_spare_reach`); on P17's flow layout the farthest flop is 115.2 um,
+  but the row stays until a final layout of the current RTL is measured.
 - The arbitration change of B1 still awaits the joint-detector team's
   approval.
 - Two surviving mutants that change no port (Specification, section 12.2):
