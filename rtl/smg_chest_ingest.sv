@@ -27,7 +27,11 @@ module smg_chest_ingest (
   input  logic        side_release,
   input  logic        command_side,
 
-  output logic [1:0]  chest_lost
+  output logic [1:0]  chest_lost,
+  output logic        lost_block_valid,
+  output logic [6:0]  lost_block_slot,
+  output logic        lost_beat_valid,
+  output logic [6:0]  lost_beat_slot
 );
 
   localparam logic [1:0] FREE    = 2'd0;
@@ -124,6 +128,22 @@ module smg_chest_ingest (
     end
   end
 
+  // Carrier-slots of lost blocks
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lost_block_valid <= 1'b0;
+      lost_beat_valid  <= 1'b0;
+    end else begin
+      lost_block_valid <= accept & in_block & (chest_first | (chest_last != (beat == 10'd1023)));
+      lost_beat_valid  <= accept & chest_first & chest_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lost_block_slot <= side_slot[fill_side];
+    lost_beat_slot  <= chest_slot;
+  end
+
   // ---------------------------------------------------------------------------
   // Side table
   // ---------------------------------------------------------------------------
@@ -169,10 +189,10 @@ module smg_chest_ingest (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       first_full <= 1'b0;
-    end else if (side_state_n[0] == FULL && side_state[0] != FULL && side_state_n[1] != FULL) begin
-      first_full <= 1'b0;
-    end else if (side_state_n[1] == FULL && side_state[1] != FULL && side_state_n[0] != FULL) begin
-      first_full <= 1'b1;
+    end else if (side_state_n[0] == FULL && side_state[0] != FULL) begin
+      first_full <= (side_state_n[1] == FULL);
+    end else if (side_state_n[1] == FULL && side_state[1] != FULL) begin
+      first_full <= (side_state_n[0] != FULL);
     end
   end
 

@@ -34,6 +34,7 @@ module smg_sequencer (
   output logic          set_discard,
   output logic          side_skip,
   input  logic          skip_wait,
+  input  logic          lost_hit,
 
   // single-beam requests
   input  logic          beam_pending,
@@ -181,11 +182,12 @@ module smg_sequencer (
 
         // The enable is judged only once the slot's weight set is READY, so a
         // slot can still be enabled while its weights are arriving.
-        // Weights arrive in the order of the channel blocks, so a finished set
-        // of another carrier-slot with none in progress means that this side's
-        // weights were lost. The side is then skipped to keep both streams moving.
-        // After a lost channel block, the READY set may be stale instead, so
-        // skip_wait can hold the next skip until a full set opens (weight ingest).
+        // A side whose weight set broke is skipped at once. Otherwise weights
+        // arrive in the order of the channel blocks, so a finished set of
+        // another carrier-slot with none in progress means that this side's
+        // weights were lost. After a lost channel block, the READY set may be
+        // stale instead, so skip_wait can hold the next such skip until a full
+        // set opens (weight ingest).
         // The side and set commands land one edge later, and HOLD keeps the
         // table from being examined again before they have taken effect.
         DECIDE: begin
@@ -201,7 +203,7 @@ module smg_sequencer (
             set_activate    <= 1'b1;
             last_full_valid <= 1'b1;
             state           <= HOLD;
-          end else if (ready_any && !filling_any && !skip_wait) begin
+          end else if (lost_hit || (ready_any && !filling_any && !skip_wait)) begin
             side_release <= 1'b1;
             side_skip    <= 1'b1;
             slot_skipped <= 1'b1;

@@ -105,6 +105,11 @@ module smg_top #(
   logic          set_discard;
   logic          side_skip;
   logic          skip_wait;
+  logic          lost_hit;
+  logic          lost_block_valid;
+  logic [6:0]    lost_block_slot;
+  logic          lost_beat_valid;
+  logic [6:0]    lost_beat_slot;
   logic          last_full_valid;
   logic [6:0]    last_full_slot;
   logic [15:0]   last_full_mask;
@@ -253,24 +258,28 @@ module smg_top #(
   // Ingest
   // ---------------------------------------------------------------------------
   smg_chest_ingest u_chest_ingest (
-    .clk           (core_clk),
-    .rst_n         (core_rst_sync_n),
-    .chest_data    (chest_data),
-    .chest_valid   (chest_valid),
-    .chest_ready   (chest_ready),
-    .chest_slot    (chest_slot),
-    .chest_first   (chest_first),
-    .chest_last    (chest_last),
-    .bank_en       (bank_en),
-    .bank_addr     (bank_addr),
-    .bank_wdata    (bank_wdata),
-    .full_valid    (full_valid),
-    .full_side     (full_side),
-    .full_slot     (full_slot),
-    .side_activate (side_activate),
-    .side_release  (side_release),
-    .command_side  (command_side),
-    .chest_lost    (chest_lost)
+    .clk              (core_clk),
+    .rst_n            (core_rst_sync_n),
+    .chest_data       (chest_data),
+    .chest_valid      (chest_valid),
+    .chest_ready      (chest_ready),
+    .chest_slot       (chest_slot),
+    .chest_first      (chest_first),
+    .chest_last       (chest_last),
+    .bank_en          (bank_en),
+    .bank_addr        (bank_addr),
+    .bank_wdata       (bank_wdata),
+    .full_valid       (full_valid),
+    .full_side        (full_side),
+    .full_slot        (full_slot),
+    .side_activate    (side_activate),
+    .side_release     (side_release),
+    .command_side     (command_side),
+    .chest_lost       (chest_lost),
+    .lost_block_valid (lost_block_valid),
+    .lost_block_slot  (lost_block_slot),
+    .lost_beat_valid  (lost_beat_valid),
+    .lost_beat_slot   (lost_beat_slot)
   );
 
   smg_weight_ingest u_weight_ingest (
@@ -299,6 +308,11 @@ module smg_top #(
     .side_skip        (side_skip),
     .skip_wait        (skip_wait),
     .channel_lost     (|chest_lost),
+    .lost_block_valid (lost_block_valid),
+    .lost_block_slot  (lost_block_slot),
+    .lost_beat_valid  (lost_beat_valid),
+    .lost_beat_slot   (lost_beat_slot),
+    .lost_hit         (lost_hit),
     .last_full_valid  (last_full_valid),
     .last_full_slot   (last_full_slot),
     .last_full_mask   (last_full_mask),
@@ -339,6 +353,7 @@ module smg_top #(
     .set_discard     (set_discard),
     .side_skip       (side_skip),
     .skip_wait       (skip_wait),
+    .lost_hit        (lost_hit),
     .beam_pending    (beam_pending),
     .beam_code       (beam_code),
     .beam_grant      (beam_grant),

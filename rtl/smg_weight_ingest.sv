@@ -34,6 +34,11 @@ module smg_weight_ingest (
   input  logic        side_skip,
   output logic        skip_wait,
   input  logic        channel_lost,
+  input  logic        lost_block_valid,
+  input  logic [6:0]  lost_block_slot,
+  input  logic        lost_beat_valid,
+  input  logic [6:0]  lost_beat_slot,
+  output logic        lost_hit,
 
   // last full update
   input  logic        last_full_valid,
@@ -106,6 +111,13 @@ module smg_weight_ingest (
   logic        skip_hold;
   logic        loss_seen;
   logic        other_offered;
+  logic        skip_known;
+  logic        skip_late;
+  logic        lost_old;
+  logic        lost_cur;
+  logic        stale_cur;
+  logic [71:0] set_lost;
+  logic [71:0] side_lost;
 
   assign accept = bw_valid & bw_ready;
 
@@ -180,8 +192,8 @@ module smg_weight_ingest (
   // instead of stalling the weight stream. When no set is FREE, the waiting
   // first beat of that slot frees them so that it can open.
   assign stale_open = open_block & ~bw_single &
-                      ((side_skip & (bw_slot == query_slot)) | (skip_valid & (bw_slot == skip_slot)));
-  assign stale_now  = side_skip & in_block & ~block_single & (block_slot == query_slot);
+                      ((skip_late & (bw_slot == query_slot)) | (skip_valid & (bw_slot == skip_slot)));
+  assign stale_now  = skip_late & in_block & ~block_single & (block_slot == query_slot);
   assign stale_done = block_stale | stale_now;
   assign stale_seek = skip_valid & ~any_free & ~in_block & bw_valid & bw_first & ~bw_single &
                       (bw_slot == skip_slot);
@@ -200,13 +212,13 @@ module smg_weight_ingest (
       loss_seen   <= 1'b1;
       block_stale <= 1'b0;
     end else begin
-      if (side_skip) begin
+      if (skip_late) begin
         skip_valid <= ~stale_now & ~stale_open;
       end else if (stale_open || set_activate || set_discard) begin
         skip_valid <= 1'b0;
       end
 
-      if (side_skip) begin
+      if (skip_late) begin
         skip_hold <= ~(in_block & ~block_single) & ~(open_block & ~bw_single);
       end else if ((open_block && !bw_single) || set_activate || set_discard) begin
         skip_hold <= 1'b0;
@@ -227,10 +239,71 @@ module smg_weight_ingest (
   end
 
   always_ff @(posedge clk) begin
-    if (side_skip) begin
+    if (skip_late) begin
       skip_slot <= query_slot;
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Lost weight sets
+  // ---------------------------------------------------------------------------
+  // A full set lost to a length error marks its carrier-slot, so that the
+  // sequencer skips that side at once and the skip is never taken for one
+  // that late weights may still undo. The mark is removed when the side is
+  // decided or the next full set of the slot opens. A set whose channel block
+  // is lost as well, or a late set whose side is already gone, leaves none.
+  // side_lost keeps a lost channel block's slot until a full set of that slot
+  // ends, whole or broken.
+  assign stale_cur = bw_first ? stale_open : stale_done;
+  assign lost_old  = old_broken & ~block_single & ~block_stale & ~stale_now;
+  assign lost_cur  = block_broken & ~cur_single & ~stale_cur;
+  assign lost_hit  = (query_slot < 7'd72) && set_lost[query_slot];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skip_known <= 1'b0;
+    end else begin
+      skip_known <= lost_hit;
+    end
+  end
+
+  assign skip_late = side_skip & ~skip_known;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      set_lost  <= '0;
+      side_lost <= '0;
+    end else begin
+      for (int i = 0; i < 72; i++) begin
+        if ((lost_block_valid && lost_block_slot == 7'(i)) || (lost_beat_valid && lost_beat_slot == 7'(i))) begin
+          side_lost[i] <= ~set_lost[i];
+        end
+        if ((block_done || lost_cur) && !cur_single && cur_slot == 7'(i)) begin
+          side_lost[i] <= 1'b0;
+        end
+        if (lost_old && block_slot == 7'(i)) begin
+          side_lost[i] <= 1'b0;
+        end
+
+        if (open_block && !bw_single && bw_slot == 7'(i)) begin
+          set_lost[i] <= 1'b0;
+        end
+        if ((set_activate || set_discard || side_skip) && query_slot == 7'(i)) begin
+          set_lost[i] <= 1'b0;
+        end
+        if (lost_old && block_slot == 7'(i)) begin
+          set_lost[i] <= ~side_lost[i];
+        end
+        if (lost_cur && cur_slot == 7'(i)) begin
+          set_lost[i] <= ~side_lost[i];
+        end
+        if ((lost_block_valid && lost_block_slot == 7'(i)) || (lost_beat_valid && lost_beat_slot == 7'(i))) begin
+          set_lost[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
 
   always_comb begin
     in_block_n = in_block;
