@@ -453,4 +453,23 @@ dict for {net_name leaf} $leaves {
 }
 utl::report "Clock pins, slew: $slow_leaves leaves over $::clock_slew ns at ss, $sized drivers sized, $split split"
 utl::report "Clock pins moved in all: $::pin_moves"
-set ::clock_changes [expr {$bypassed + $::pin_moves + $sized + $split}]
+
+# Emptied leaves
+# A leaf whose every register moved keeps only its driver, and the detailed
+# router stops on a pin that no guide visits (DRT-0222 on run P18's second
+# round), so the driver and its net are removed.
+set emptied 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [llength [$net getBTerms]]} continue
+  if {[llength [$net getITerms]] > 1} continue
+  if {![regexp {__clk(buf|inv)_} [[[$driver getInst] getMaster] getName]]} continue
+  set inst [$driver getInst]
+  utl::report "Clock pins: [$net getName] has no load left, [$inst getName] removed"
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  incr emptied
+}
+utl::report "Clock pins: emptied leaves removed: $emptied"
+set ::clock_changes [expr {$bypassed + $::pin_moves + $sized + $split + $emptied}]
