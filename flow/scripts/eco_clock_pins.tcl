@@ -145,6 +145,8 @@ proc best_leaf {leaves clock branch x y aim tolerance exclude} {
 
 proc move_pin {inst net_name distance} {
   set net [[ord::get_db_block] findNet $net_name]
+  set old [[$inst findITerm CLK] getNet]
+  if {$old ne "NULL"} { dict set ::pin_left [$old getName] 1 }
   [$inst findITerm CLK] connect $net
   dict incr ::pin_added $net_name
   dict set ::pin_wire $net_name [expr {([dict exists $::pin_wire $net_name] ? [dict get $::pin_wire $net_name] : 0.0) + $distance}]
@@ -200,6 +202,7 @@ proc branch_registers {inst} {
 set ::pin_added {}
 set ::pin_wire {}
 set ::leaf_slew {}
+set ::pin_left {}
 set ::pin_moves 0
 
 # ----------------------------------------------------------------------------
@@ -459,14 +462,17 @@ utl::report "Clock pins moved in all: $::pin_moves"
 # router stops on a pin that no guide visits (DRT-0222 on run P18's second
 # round), so the driver and its net are removed.
 set emptied 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
+foreach name [dict keys $::pin_left] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || [llength [$net getBTerms]]} continue
   if {[llength [$net getITerms]] > 1} continue
   if {![regexp {__clk(buf|inv)_} [[[$driver getInst] getMaster] getName]]} continue
   set inst [$driver getInst]
   utl::report "Clock pins: [$net getName] has no load left, [$inst getName] removed"
+  $inst setDoNotTouch 0
+  $net setDoNotTouch 0
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $net
   incr emptied
