@@ -460,22 +460,31 @@ utl::report "Clock pins moved in all: $::pin_moves"
 # Emptied leaves
 # A leaf whose every register moved keeps only its driver, and the detailed
 # router stops on a pin that no guide visits (DRT-0222 on run P18's second
-# round), so the driver and its net are removed.
+# round), so the driver and its net are removed, and so in turn is a tree
+# cell above it that drove only that driver.
 set emptied 0
-foreach name [dict keys $::pin_left] {
+set queue [dict keys $::pin_left]
+while {[llength $queue]} {
+  set name [lindex $queue 0]
+  set queue [lrange $queue 1 end]
   set net [$block findNet $name]
   if {$net eq "NULL"} continue
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || [llength [$net getBTerms]]} continue
   if {[llength [$net getITerms]] > 1} continue
-  if {![regexp {__clk(buf|inv)_} [[[$driver getInst] getMaster] getName]]} continue
   set inst [$driver getInst]
+  if {![regexp {__(clkbuf|clkinv|clkdlybuf|buf|inv|dlygate|dlymetal)} [[$inst getMaster] getName]]} continue
+  set above ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set above [[$iterm getNet] getName] }
+  }
   utl::report "Clock pins: [$net getName] has no load left, [$inst getName] removed"
   $inst setDoNotTouch 0
   $net setDoNotTouch 0
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $net
   incr emptied
+  if {$above ne ""} { lappend queue $above }
 }
 utl::report "Clock pins: emptied leaves removed: $emptied"
 set ::clock_changes [expr {$bypassed + $::pin_moves + $sized + $split + $emptied}]
