@@ -58,8 +58,8 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=stalls +seed=2",
-      "+test=beams +seed=3",
-      "+test=weights,lost_block +seed=4",
+      "+test=beams,codes +seed=3",
+      "+test=weights,lost_block,lost_order +seed=4",
       "+test=config +seed=5",
       "+test=status +seed=6",
       "+test=core_reset +seed=7",

@@ -1,6 +1,6 @@
 diff -ru a/tb/smg_tb.sv b/tb/smg_tb.sv
---- a/tb/smg_tb.sv	2026-12-28 16:26:36.430886572 +0000
-+++ b/tb/smg_tb.sv	2026-12-28 16:26:36.438124844 +0000
+--- a/tb/smg_tb.sv	2026-12-29 01:26:21.511560045 +0000
++++ b/tb/smg_tb.sv	2026-12-29 01:27:05.326430351 +0000
 @@ -128,6 +128,7 @@
  
    localparam int FLAG_CHEST_LOST   = 0;
@@ -84,7 +84,7 @@ diff -ru a/tb/smg_tb.sv b/tb/smg_tb.sv
    endfunction
  
    task automatic check_counters(string where);
-@@ -2260,15 +2277,16 @@
+@@ -2787,15 +2804,16 @@
      repeat (50) core_step();
  
      read_reg(ADDR_STATUS, status);
@@ -104,7 +104,7 @@ diff -ru a/tb/smg_tb.sv b/tb/smg_tb.sv
      read_reg(ADDR_STATUS, status);
      check_equal("STATUS after clearing all", status, 0);
  
-@@ -2731,6 +2749,686 @@
+@@ -3258,6 +3276,686 @@
      finish_checks("table port");
    endtask
  
@@ -791,7 +791,7 @@ diff -ru a/tb/smg_tb.sv b/tb/smg_tb.sv
    // --------------------------------------------------------------------------
    // Several tests in one run
    // --------------------------------------------------------------------------
-@@ -2738,7 +3436,9 @@
+@@ -3265,7 +3963,9 @@
    // minimum length between them, since a design has at most twelve runs.
    task automatic restart_both();
      wait_bands();
@@ -802,7 +802,7 @@ diff -ru a/tb/smg_tb.sv b/tb/smg_tb.sv
      repeat (20) core_step();
      fork
        core_reset_pulse();
-@@ -2752,21 +3452,26 @@
+@@ -3279,23 +3979,28 @@
    task automatic run_test(string name);
      $display("NOTE test %s", name);
      case (name)
@@ -811,11 +811,20 @@ diff -ru a/tb/smg_tb.sv b/tb/smg_tb.sv
 -      "beams":      test_beams();
 -      "weights":    test_weights();
 -      "lost_block": test_lost_block();
-+      "workload":       test_workload();
-+      "stalls":         test_stalls();
-+      "beams":          test_beams();
-+      "weights":        test_weights();
-+      "lost_block":     test_lost_block();
+-      "codes":      test_codes();
+-      "lost_order": test_lost_order();
++      "workload":      test_workload();
++      "stalls":        test_stalls();
++      "beams":         test_beams();
++      "weights":       test_weights();
++      "lost_block":    test_lost_block();
++      "codes":         test_codes();
++      "lost_order":    test_lost_order();
++      "b1_hold":       test_b1_hold();
++      "b1_other_slot": test_b1_other_slot();
++      "b1_hold_reset": test_b1_hold_reset();
++      "b1_gram_sat":   test_b1_gram_sat();
++      "b1_sat_clear":  test_b1_sat_clear();
        "config": begin
          test_config();
          test_table_port();
@@ -826,21 +835,16 @@ diff -ru a/tb/smg_tb.sv b/tb/smg_tb.sv
 -      "resets":     test_resets();
 -      "table_port": test_table_port();
 -      default:      fail($sformatf("unknown test %s", name));
-+      "status":         test_status();
-+      "core_reset":     test_core_reset();
-+      "axi_reset":      test_axi_reset();
-+      "resets":         test_resets();
-+      "table_port":     test_table_port();
-+      "b1_hold":        test_b1_hold();
-+      "b1_other_slot":  test_b1_other_slot();
-+      "b1_hold_reset":  test_b1_hold_reset();
-+      "b1_gram_sat":    test_b1_gram_sat();
-+      "b1_sat_clear":   test_b1_sat_clear();
-+      default:          fail($sformatf("unknown test %s", name));
++      "status":        test_status();
++      "core_reset":    test_core_reset();
++      "axi_reset":     test_axi_reset();
++      "resets":        test_resets();
++      "table_port":    test_table_port();
++      default:         fail($sformatf("unknown test %s", name));
      endcase
    endtask
  
-@@ -2829,6 +3534,8 @@
+@@ -3358,6 +4063,8 @@
        test_name = "workload";
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
@@ -850,8 +854,8 @@ diff -ru a/tb/smg_tb.sv b/tb/smg_tb.sv
  
      // watchdog
 diff -ru a/tb/smg_tb_pkg.sv b/tb/smg_tb_pkg.sv
---- a/tb/smg_tb_pkg.sv	2026-12-28 16:26:36.431035561 +0000
-+++ b/tb/smg_tb_pkg.sv	2026-12-28 16:26:36.439175204 +0000
+--- a/tb/smg_tb_pkg.sv	2026-12-29 01:26:21.511744992 +0000
++++ b/tb/smg_tb_pkg.sv	2026-12-29 01:26:43.195934345 +0000
 @@ -342,6 +342,7 @@
      longint      start_cycle;
      bit          measured;

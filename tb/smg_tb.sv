@@ -1370,6 +1370,50 @@ module smg_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Single-beam update time of every code
+  // --------------------------------------------------------------------------
+  // Each code of a 16-code carrier-slot, measured alone after its full update
+  // as the Interface Specification, section 5.4, defines.
+  task automatic test_codes();
+    band_record r;
+    smg_model   m;
+    int         beam_goal;
+    longint     saved;
+    longint     worst;
+    int         worst_code;
+
+    read_capability();
+    write_shift(20);
+    configure_slot(5, random_entry(16, 16));
+    m = new_model(0);
+    full_update(5, m, 0, 1'b0, r);
+    wait_bands();
+
+    beam_goal  = 180 + 960 / (gram_lanes > 0 ? gram_lanes : 1);
+    saved      = worst_beam_cycles;
+    worst      = 0;
+    worst_code = -1;
+    for (int c = 0; c < 16; c++) begin
+      worst_beam_cycles = 0;
+      beam_update(5, c, 0, 1'b1, r);
+      wait_bands();
+      $display("NOTE single-beam update of code %0d took %0d cycles", c, worst_beam_cycles);
+      if (worst_beam_cycles <= 0)
+        fail($sformatf("single-beam update of code %0d was not measured", c));
+      if (worst_beam_cycles > worst) begin
+        worst      = worst_beam_cycles;
+        worst_code = c;
+      end
+    end
+    $display("NOTE single-beam update, worst over the 16 codes: %0d cycles (code %0d), goal %0d",
+             worst, worst_code, beam_goal);
+    if (worst > beam_goal)
+      fail($sformatf("single-beam update of code %0d took %0d cycles, goal %0d", worst_code, worst, beam_goal));
+    worst_beam_cycles = saved > worst ? saved : worst;
+    finish_checks("codes");
+  endtask
+
+  // --------------------------------------------------------------------------
   // Full scale, band_ready stalls, overlapping single-beam
   // --------------------------------------------------------------------------
   task automatic test_stalls();
@@ -2080,6 +2124,267 @@ module smg_tb;
       fail("held second skip: the reads of SLOT_SKIPPED did not both end before slot 36's late set was offered");
     finish_lost_part("held second skip", limit_cycles, slots_of(36));
     finish_checks("lost block");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Later set of a skipped carrier-slot, a second skip after a core reset
+  // with every set READY, and the order in which FULL sides are examined
+  // --------------------------------------------------------------------------
+  band_record order_records [$];
+  bit         order_stalled = 1'b0;
+
+  // Full update that the part expects, in the order of the calls
+  function automatic void expect_order(int cs, smg_model m);
+    band_record r;
+    r = expect_full(cs, m);
+    r.optional_update = 1'b1;
+    order_records.push_back(r);
+  endfunction
+
+  // Weight set cut by bw_last on its 21st beat
+  function automatic stream_job cut_set(int cs, smg_model m);
+    stream_job job;
+    job = weight_block(cs, m, 0, 0, 21);
+    job.last[20] = 1'b1;
+    return job;
+  endfunction
+
+  // The jobs go back to back on one stream. No side or set is held here for
+  // longer than two full updates, so a first beat that waits past the limit
+  // means that the stream has stalled.
+  task automatic send_order(string where, stream_job jobs [$], bit weights, int limit_cycles);
+    string block;
+    string ready;
+    block = weights ? "weight set" : "channel block";
+    ready = weights ? "bw_ready" : "chest_ready";
+    foreach (jobs[i])
+      if (weights)
+        bw_jobs.push_back(jobs[i]);
+      else
+        chest_jobs.push_back(jobs[i]);
+
+    foreach (jobs[i])
+      while (!jobs[i].done && !order_stalled) begin
+        core_step();
+        if (jobs[i].offer_cycle >= 0 && jobs[i].first_cycle < 0 &&
+            core_cycle - jobs[i].offer_cycle > limit_cycles) begin
+          fail($sformatf("%s: %s of slot %0d not accepted, %s low for %0d cycles with its first beat offered",
+                         where, block, jobs[i].slot, ready, limit_cycles));
+          order_stalled = 1'b1;
+        end
+      end
+  endtask
+
+  task automatic wait_accepted(stream_job job);
+    while (!job.done && !order_stalled)
+      core_step();
+  endtask
+
+  function automatic string order_updates(bit started);
+    string text;
+    text = "";
+    foreach (order_records[i])
+      if (!started || order_records[i].beats > 0)
+        text = {text, $sformatf(" %0d", order_records[i].slot)};
+    if (text == "")
+      text = " none";
+    return text;
+  endfunction
+
+  // Updates made, counters and flags of one part
+  task automatic finish_order_part(string where, int limit_cycles, int skipped, int lost);
+    int          dropped;
+    string       seen;
+    string       expected;
+    logic [31:0] status;
+
+    // A stalled part is cleared by a core reset, so that the next part
+    // starts from a known state.
+    if (order_stalled) begin
+      $display("NOTE %s: updates of%s before the stall", where, order_updates(1'b1));
+      order_records.delete();
+      core_reset_pulse();
+      order_stalled = 1'b0;
+      return;
+    end
+
+    wait_required(dropped, 4 * limit_cycles, limit_cycles);
+    seen     = order_updates(1'b1);
+    expected = order_updates(1'b0);
+    order_records.delete();
+    $display("NOTE %s: updates of%s", where, seen);
+    if (seen != expected)
+      fail($sformatf("%s: updates of%s, expected%s", where, seen, expected));
+
+    // counters and flags
+    exp_slot_skipped = skipped;
+    exp_weight_lost  = lost;
+    repeat (20) core_step();
+    check_counters(where);
+    read_reg(ADDR_STATUS, status);
+    check_equal({where, ": WEIGHT_LOST flag"}, status[FLAG_WEIGHT_LOST], lost > 0);
+    check_equal({where, ": SLOT_SKIPPED flag"}, status[FLAG_SLOT_SKIPPED], skipped > 0);
+  endtask
+
+  // Slot 9 is updated first and its set stays ACTIVE. The sets of slots 10
+  // and 11 are lost, and those of 12 to 14 take the three FREE sets, so the
+  // second set of slot 10 waits for slot 12's update to free slot 9's set.
+  // It is a set of a slot sent again, not the late set of skipped slot 10.
+  // With hold_sets the source sends slot 15's set only once the second
+  // channel block of slot 10 has been accepted.
+  task automatic order_later_set(string where, bit hold_sets, int limit_cycles);
+    smg_model  models [9];
+    int        slots [9];
+    stream_job blocks [$];
+    stream_job sets [$];
+    stream_job later_sets [$];
+    stream_job second_set;
+
+    core_reset_pulse();
+    slots = '{9, 10, 11, 12, 13, 14, 10, 15, 16};
+    foreach (models[s])
+      models[s] = new_model(0);
+
+    // slot 9 whole
+    expect_order(slots[0], models[0]);
+    blocks.push_back(chest_block(slots[0], models[0], 0));
+    sets.push_back(weight_block(slots[0], models[0], 0));
+    fork
+      send_order(where, blocks, 1'b0, limit_cycles);
+      send_order(where, sets, 1'b1, limit_cycles);
+    join
+    if (order_stalled) begin
+      finish_order_part(where, limit_cycles, 0, 0);
+      return;
+    end
+    wait_bands(limit_cycles);
+    blocks.delete();
+    sets.delete();
+
+    // both streams from one cycle, two sets cut
+    for (int s = 1; s < 9; s++) begin
+      if (s > 2)
+        expect_order(slots[s], models[s]);
+      blocks.push_back(chest_block(slots[s], models[s], 0));
+    end
+    sets.push_back(cut_set(slots[1], models[1]));
+    sets.push_back(cut_set(slots[2], models[2]));
+    for (int s = 3; s < 7; s++)
+      sets.push_back(weight_block(slots[s], models[s], 0));
+    second_set = sets[5];
+    for (int s = 7; s < 9; s++)
+      if (hold_sets)
+        later_sets.push_back(weight_block(slots[s], models[s], 0));
+      else
+        sets.push_back(weight_block(slots[s], models[s], 0));
+    fork
+      send_order(where, blocks, 1'b0, limit_cycles);
+      begin
+        send_order(where, sets, 1'b1, limit_cycles);
+        wait_accepted(blocks[5]);
+        send_order(where, later_sets, 1'b1, limit_cycles);
+      end
+    join
+
+    // Sets 12 to 14 and slot 9's ACTIVE set hold all four until slot 12's
+    // update starts, which needs its whole channel block.
+    $display("NOTE %s: second set of slot 10 offered at %0d, taken at %0d, slot 12's channel block complete at %0d",
+             where, second_set.offer_cycle, second_set.first_cycle, blocks[2].last_cycle);
+    if (second_set.first_cycle >= 0 && (!blocks[2].done || second_set.first_cycle <= blocks[2].last_cycle))
+      fail($sformatf("%s: second set of slot 10 taken at cycle %0d, before slot 12's channel block was complete",
+                     where, second_set.first_cycle));
+    finish_order_part(where, limit_cycles, 2, 2);
+  endtask
+
+  // After a core reset the sets of slots 30 and 31 are lost and those of 32
+  // to 35 fill all four sets. Slot 36's set follows only once slot 35's
+  // channel block has been accepted, so side 31 must not wait for it.
+  task automatic order_second_skip(string where, int limit_cycles);
+    smg_model  models [7];
+    stream_job blocks [$];
+    stream_job sets [$];
+    stream_job later_sets [$];
+
+    core_reset_pulse();
+    foreach (models[s])
+      models[s] = new_model(0);
+    for (int s = 0; s < 7; s++) begin
+      if (s > 1)
+        expect_order(30 + s, models[s]);
+      blocks.push_back(chest_block(30 + s, models[s], 0));
+    end
+    sets.push_back(cut_set(30, models[0]));
+    sets.push_back(cut_set(31, models[1]));
+    for (int s = 2; s < 6; s++)
+      sets.push_back(weight_block(30 + s, models[s], 0));
+    later_sets.push_back(weight_block(36, models[6], 0));
+
+    fork
+      send_order(where, blocks, 1'b0, limit_cycles);
+      begin
+        send_order(where, sets, 1'b1, limit_cycles);
+        wait_accepted(blocks[5]);
+        send_order(where, later_sets, 1'b1, limit_cycles);
+      end
+    join
+    finish_order_part(where, limit_cycles, 2, 2);
+  endtask
+
+  // Slot 20 is disabled. Its side is skipped once its set arrives, while
+  // side 21 waits for its set, and slot 22's block fills the freed side.
+  // Side 21 is then the older FULL side and is examined first.
+  task automatic order_oldest_side(string where, int limit_cycles);
+    smg_model  models [3];
+    stream_job blocks [$];
+    stream_job first_sets [$];
+    stream_job later_sets [$];
+
+    core_reset_pulse();
+    foreach (models[s])
+      models[s] = new_model(0);
+    for (int s = 0; s < 3; s++) begin
+      if (s > 0)
+        expect_order(20 + s, models[s]);
+      blocks.push_back(chest_block(20 + s, models[s], 0));
+    end
+    first_sets.push_back(weight_block(20, models[0], 0));
+    for (int s = 1; s < 3; s++)
+      later_sets.push_back(weight_block(20 + s, models[s], 0));
+
+    fork
+      send_order(where, blocks, 1'b0, limit_cycles);
+      begin
+        wait_accepted(blocks[1]);
+        send_order(where, first_sets, 1'b1, limit_cycles);
+        wait_accepted(blocks[2]);
+        send_order(where, later_sets, 1'b1, limit_cycles);
+      end
+    join
+    finish_order_part(where, limit_cycles, 1, 0);
+  endtask
+
+  task automatic test_lost_order();
+    int limit_cycles;
+    int slots [$];
+
+    // slots 9 to 16, 20 to 22 and 30 to 36, slot 20 disabled
+    read_capability();
+    limit_cycles = 3 * (1100 + 8100 / (gram_lanes > 0 ? gram_lanes : 1));
+    write_shift(20);
+    slots = '{9, 10, 11, 12, 13, 14, 15, 16, 20, 21, 22, 30, 31, 32, 33, 34, 35, 36};
+    foreach (slots[s])
+      prepare_slot(slots[s], random_entry(4, 16));
+    cfg_enable[20] = 1'b0;
+    foreach (slots[s])
+      write_entry(slots[s], cfg_entry[slots[s]]);
+    for (int cso = 2; cso <= 9; cso++)
+      write_scramble(cso, cfg_scramble[cso]);
+    write_enables(cfg_enable);
+
+    order_later_set("lost order, later set of a skipped slot", 1'b0, limit_cycles);
+    order_later_set("lost order, later set of a skipped slot, source held", 1'b1, limit_cycles);
+    order_second_skip("lost order, second skip with every set READY", limit_cycles);
+    order_oldest_side("lost order, oldest FULL side first", limit_cycles);
   endtask
 
   // --------------------------------------------------------------------------
@@ -2979,6 +3284,8 @@ module smg_tb;
       "beams":      test_beams();
       "weights":    test_weights();
       "lost_block": test_lost_block();
+      "codes":      test_codes();
+      "lost_order": test_lost_order();
       "config": begin
         test_config();
         test_table_port();
