@@ -68,8 +68,8 @@ Pamba-SMG Specification, section 12.
      - Each job reloads its copy from the response memory, with the port
        schedule fixed cycle by cycle. A single-beam update takes its copy from
        the convolver and balances lanes by MAC. Estimates restated at about
-       3,430 and 430 cycles at 3 lanes. At the 2 lanes built, 4,542 and 608
-       cycles were measured.
+       3,430 and 430 cycles at 3 lanes. The figures measured at the 2 lanes
+       built are given in the Pamba-SMG Specification, section 4.5.
      - bench: test=workload (every entry against the model, FIGURE lines
        against the goals), test=stalls
    * - R5

@@ -292,8 +292,8 @@ given in the Pamba-SMG Interface Specification, section 7.
 -----------------
 
 ``test_mode`` is static. It must be 0 in functional use and 1 in scan test,
-where it bypasses the reset synchronizers and holds the clock gates open.
-``scan_en`` selects shift. In shift mode both clocks run at 20 MHz with the same
+where it bypasses the reset synchronizers. ``scan_en`` selects shift and holds
+the clock gates open. In shift mode both clocks run at 20 MHz with the same
 waveform, and the scan ports carry 10 ns of outside delay. In functional mode
 the scan ports are idle and carry the default 2 ns. The block's constraints
 cover the ``func`` and ``shift`` modes only, so a capture cycle with

@@ -58,13 +58,13 @@ from a flop, with at most one buffer after it. The ports are listed below.
      - in
      - 1
      - static
-     - 1 in scan test. Bypasses the reset synchronizers and holds the clock
-       gates open. 0 in functional use.
+     - 1 in scan test, where it bypasses the reset synchronizers. 0 in
+       functional use.
    * - ``scan_en``
      - in
      - 1
      - both
-     - Scan shift enable
+     - Scan shift enable. Holds the clock gates open.
    * - ``scan_in``
      - in
      - 8
@@ -371,10 +371,10 @@ moves through these states:
   after the update ends, because single-beam updates read it, and becomes FREE
   when the next full update starts.
 
-Between blocks, ``chest_ready`` is low while neither side is FREE. Beats that
-arrive before a ``chest_first`` (after a reset or after a broken block) are
-accepted and dropped. A block is broken when ``chest_first`` comes again before
-its 1,024th beat, when ``chest_last`` comes on another beat, or when the
+Between blocks, ``chest_ready`` is low while neither side is FREE. A beat
+without ``chest_first`` outside a block is accepted and dropped, and is counted
+only after a core reset. A block is broken when ``chest_first`` comes again
+before its 1,024th beat, when ``chest_last`` comes on another beat, or when the
 1,024th beat has no ``chest_last``. A broken block is dropped, its side becomes
 FREE and CHEST_LOST counts one. A ``chest_first`` that breaks a block starts a
 new block on the same side. If that beat also carries ``chest_last``, it is a
@@ -399,6 +399,13 @@ after it becomes ACTIVE, when the carrier-slot it belongs to is skipped as
 disabled, and when the late set of a skipped side opens or waits for a FREE set
 (section 5.1).
 
+A full set that is broken, or whose first beat is dropped, marks its
+carrier-slot as lost, so that the side of that carrier-slot is skipped when it
+is examined (section 5.1). The mark is removed when that side is decided, when
+the next full set of the carrier-slot opens and when the channel block of the
+carrier-slot is lost. A set whose channel block was lost before it, and the
+late set of a skipped side, leave no mark.
+
 Between blocks, ``bw_ready`` is low while the next beat would start a full set
 and no set is FREE, so a set that an update may still read is never written. A
 single-beam block does not need a FREE set. When its first beat is presented
@@ -408,9 +415,10 @@ handled as for channel blocks (section 4.1). The set of a broken block becomes
 FREE and WEIGHT_LOST counts one. A first beat that breaks the block in flight
 and cannot start a block of its own is dropped with the rest of its block. This
 happens to a full-set first beat inside a single-beam block while no set is
-FREE, and to a single-beam first beat inside a full set while the beam buffer is
-occupied. A beat that breaks the block in flight and is itself a broken block
-counts two in WEIGHT_LOST.
+FREE, and WEIGHT_LOST counts two. A beat that breaks the block in flight and is
+itself a broken block counts two in WEIGHT_LOST. A beat without ``bw_first``
+outside a block is accepted and dropped, and is counted only after a core
+reset.
 
 4.3 Single-beam blocks
 ----------------------
@@ -437,7 +445,8 @@ its last band beat.
 ---------------
 
 When the previous update has finished computing, the AXI domain is not in reset
-and no single-beam block waits, the sequencer examines the oldest FULL side. At
+and no single-beam block waits, the sequencer examines the oldest FULL side,
+whose last beat was accepted first. At
 one ``core_clk`` edge it reads the slot's enable bit and captures the 128-bit
 entry ENTRY[cs], SCRAMBLE[cs >> 2] and CONTROL.BAND_SHIFT. Blocks of different
 carrier-slots are never paired. The outcome is decided in the order below.
@@ -449,17 +458,20 @@ carrier-slots are never paired. The outcome is decided in the order below.
 * If a READY set of the same carrier-slot exists and the slot is enabled, the
   side and the oldest such set become ACTIVE and the full update starts. The previous ACTIVE side and set
   become FREE, and so does every READY set opened before the new ACTIVE set.
-* If another carrier-slot's set is READY and no set is FILLING, the side's
-  weights are taken as lost. The side becomes FREE and SLOT_SKIPPED counts one.
+* If the carrier-slot is marked lost (section 4.2), or another carrier-slot's
+  set is READY and no set is FILLING, the side's weights are taken as lost. The
+  side becomes FREE and SLOT_SKIPPED counts one.
 * Otherwise the side waits and is examined again.
 
 After a start or a skip the next examination comes at least three cycles
-later. The third rule keeps both streams moving after a lost weight set. A READY
-set left by a lost channel block also satisfies it, so a side whose own weight
-set has not yet begun to arrive can be skipped although its weights are still
-to come. The block keeps the carrier-slot of the last side skipped by the third
-rule until the next full update starts, a slot is skipped as disabled or the
-late set below opens. A full set of that carrier-slot that opens meanwhile, or
+later. A side whose carrier-slot is marked lost is skipped for good, and a later
+set of its carrier-slot is an ordinary set. The second condition of the third
+rule keeps both streams moving after a weight set is lost without a mark (cut
+off by a core reset). A READY set left by a lost channel block also satisfies
+it, so a side whose own weight set has not yet begun to arrive can be skipped
+although its weights are still to come. The block keeps the carrier-slot of the
+last side skipped on that condition until the next full update starts, a slot
+is skipped as disabled or the late set below opens. A full set of that carrier-slot that opens meanwhile, or
 that opened in the cycle of the skip, is a late set. Every READY set then
 becomes FREE at its first beat, and the late set itself becomes FREE at its
 last beat instead of READY. When no set is FREE and the late set's first beat
@@ -467,8 +479,8 @@ is presented, every READY set becomes FREE so that it can be accepted. None of
 these is counted.
 
 After a lost channel block or a core reset, and until the next full update
-starts, a side that the third rule would skip after another such skip waits
-until the weight stream presents its next full set. While a set is FREE it
+starts, a side that the second condition of the third rule would skip after
+another such skip waits until the weight stream presents its next full set. While a set is FREE it
 waits until that set opens. While none is FREE it waits only while no full
 first beat of another carrier-slot is presented. A lost channel block therefore
 costs one wrongly skipped side, and every later carrier-slot whose blocks
@@ -666,6 +678,12 @@ SAT_ENTRIES counts every saturated entry written by either update kind.
 FULL_DONE counts every band beat accepted with ``band_last`` = 1 and
 ``band_kind`` = 0, and BEAM_DONE every one with ``band_kind`` = 1.
 
+A counter and its flag include an event of a port beat (a beat that breaks or
+drops a block, the first beat dropped after a core reset, the last beat of a
+refused single-beam block) from the first ``core_clk`` edge after the edge that
+accepts that beat. FULL_DONE and BEAM_DONE include a band beat with
+``band_last`` from the edge that accepts it.
+
 6.3 STATUS
 ----------
 
@@ -712,7 +730,7 @@ counter, including events while the counter is saturated.
    * - 18
      - BAND_BUSY
      - RO
-     - pairs are still to be sent
+     - an update has started and its last pair has not yet been accepted
 
 In B1 GRAM_SAT follows the same rules as the other flags, its event being the
 saturation event that SAT_ENTRIES counts. An accepted write to STATUS with all
@@ -747,9 +765,10 @@ Each carrier-slot has a 128-bit entry E with the fields listed below.
 Word j of the entry holds E[32j + 31 : 32j], so win_5 spans words 2 and 3.
 Writes to words 0, 1 and 2 of any entry go to one shared 96-bit holding
 buffer. A write to word 3 of ENTRY[cs] commits {word 3, buffer word 2, buffer
-word 1, buffer word 0} to ENTRY[cs] at that write edge. An entry therefore
-changes only as a whole. Reads return the committed entry, never the buffer.
-The holding buffer is cleared by an AXI reset.
+word 1, buffer word 0} to ENTRY[cs] at that write edge. The buffer keeps its
+words after a commit. An entry therefore changes only as a whole. Reads return
+the committed entry, never the buffer. The holding buffer is cleared by an AXI
+reset.
 
 
 7 Resets
@@ -866,12 +885,18 @@ that waits while a band of its carrier-slot is sent, as section 10.2 lists.
        until the AXI domain leaves reset.
    * - An AXI reset during a read of a core counter
      - The read is abandoned without a response.
-   * - A weight set is lost and its channel block is complete
-     - Blocks of different carrier-slots are never paired. Once another
-       carrier-slot's set is READY and none is FILLING, the side is skipped and
-       SLOT_SKIPPED counts one (section 5.1). After a lost channel block or a
-       core reset, a second such skip before the next full update waits until
-       the weight stream presents its next full set.
+   * - A weight set is broken or dropped at its first beat and its channel
+       block is complete
+     - Blocks of different carrier-slots are never paired. The side is skipped
+       when it is examined and SLOT_SKIPPED counts one (section 5.1). A later
+       set of the carrier-slot is used by the later channel block of that
+       carrier-slot. Every other carrier-slot is updated.
+   * - A weight set is cut off by a core reset and its channel block is
+       complete
+     - Once another carrier-slot's set is READY and none is FILLING, the side
+       is skipped and SLOT_SKIPPED counts one (section 5.1).
+   * - Both blocks of a carrier-slot are lost
+     - No side of the carrier-slot is examined and nothing is skipped.
    * - A channel block is lost and its weight set is complete
      - The set stays READY until a set opened after it becomes ACTIVE, or until
        the late set of a skipped side opens, and is then freed without being
@@ -896,6 +921,7 @@ that waits while a band of its carrier-slot is sent, as section 10.2 lists.
 
 The block relies on the following rules at its ports.
 
+* ``chest_slot`` and ``bw_slot`` carry a carrier-slot from 0 to 71.
 * Both streams present carrier-slots in the same order, and each carrier-slot
   that is sent on one stream is sent whole on the other.
 * A single-beam block is sent only for the carrier-slot of the last full update,
@@ -916,8 +942,8 @@ The block relies on the following rules at its ports.
   stream, since a side whose set was lost waits for another carrier-slot's set
   to become READY.
 * When CHEST_LOST or WEIGHT_LOST advances, the lost blocks' carrier-slots get
-  no update and the next carrier-slot can be skipped wrongly (section 8). The
-  streams go on without a core reset. A core reset applied then loses the
+  no update. After a lost channel block, the next carrier-slot can be skipped
+  wrongly (section 8). The streams go on without a core reset. A core reset applied then loses the
   blocks in flight and forgets the skipped carrier-slot, and every side whose
   weight set the reset cleared or cut off is skipped.
 
@@ -1032,11 +1058,11 @@ below.
 
 In B1, STATUS bit 2 is a sticky flag in the core domain. It is set by every
 saturation event, an entry with a clipped part written by either update kind,
-which is the event that SAT_ENTRIES counts. It is also set while SAT_ENTRIES is
-at 0xFFFF. It is read as a level like the other flags, so a read returns the
-value that it holds just before the edge that loads ``s_axi_rdata``. An
-accepted write to STATUS with all four strobes and bit 2 set clears it in the
-first core cycle after the write edge, and in no other cycle.
+which is the event that SAT_ENTRIES counts. It is read as a level like the
+other flags, so a read returns the value that it holds just before the edge
+that loads ``s_axi_rdata``. An accepted write to STATUS with all four strobes
+and bit 2 set clears it in the first core cycle after the write edge, and in no
+other cycle.
 
 With the write edge at core edge E, the outcomes are listed below. T is the
 core edge at which the event sets the flag, so an event in the cycle from E to

@@ -513,9 +513,13 @@ carrier-slot, one or two core cycles, or up to two more behind an AXI entry
 read. It starts the full update when the slot is enabled and
 the weight set of the same carrier-slot is READY, and otherwise skips the block
 or waits, by the rules of the Pamba-SMG Interface Specification, section 5.1.
-A skip for lost weights is signalled to the weight ingest, which keeps the
-skipped carrier-slot (7 bits and 4 flags) to recognize its late set and free
-the stale READY sets, and returns a hold that defers a second such skip.
+The weight ingest keeps a 72-bit map of carrier-slots whose full set broke, so
+that such a side is skipped at once, and a second map of carrier-slots whose
+channel block was lost before their set, which the channel ingest reports with
+its carrier-slot. Any other skip for lost weights is signalled to the weight
+ingest, which keeps the skipped carrier-slot (7 bits and 4 flags) to recognize
+its late set and free the stale READY sets, and returns a hold that defers a
+second such skip.
 After each start or skip it waits three cycles before it examines the tables
 again, so that the side and set commands have taken effect and the engine has
 dropped ``upd_idle``.
@@ -732,14 +736,19 @@ listed below for each lane count.
      - 383
      - 420
 
-The testbench's workload run (``test=workload``) measures the block at 2 lanes
-from the last beat of the later input block, as the Pamba-SMG Interface
-Specification, section 5.4, defines. It reports 4,542 cycles for a full update
-against 5,150, and 608 cycles for a single-beam update against 660.
+The testbench's workload run (``+test=workload +seed=1``) measures the block
+at 2 lanes as the Pamba-SMG Interface Specification, section 5.4, defines. Its longest full update takes 4,562
+cycles against the limit of 5,150. Its longest single-beam update, the worst
+over the codes that the run sends, takes 611 cycles against 660. The
+single-beam time depends on the code. The testbench's codes test
+(``+test=beams,codes +seed=3``) measures each code of a 16-code carrier-slot
+in the same way, and its worst is 616 cycles (code 0), inside the limit of
+660.
 
-A subframe of 5 ms holds 425,000 core cycles. The 72 full updates take
-72 x 4,542 = 327,024 of them, and 72 x 5,150 = 370,800 at the limit. The
-remaining 97,976 cycles hold about 160 single-beam updates of 608 cycles.
+A subframe of 5 ms holds 425,000 core cycles. The 72 full updates of the
+workload run take 72 x 4,562 = 328,464 of them, and 72 x 5,150 = 370,800 at
+the limit. The remaining 96,536 cycles hold 158 single-beam updates of 611
+cycles, or 156 of 616.
 
 
 5 Clocks and timing
@@ -1591,13 +1600,18 @@ covers.
        4,500-cycle stall across the next update's start, saturation and
        SAT_ENTRIES
      - R3, R4, R12, S4
-   * - ``+test=beams +seed=3``
+   * - ``+test=beams,codes +seed=3``, test beams
      - single-beam updates of codes 0, 5 and 15, a 5-code slot after a 16-code
        slot, a single-beam update after changed registers, refusals for another
        carrier-slot and for an inactive code, a single-beam block racing the
        next carrier-slot's start
      - R5, R12, S2, S3
-   * - ``+test=weights,lost_block +seed=4``, test weights
+   * - the same run, test codes
+     - a single-beam update of each of the 16 codes of a 16-code carrier-slot,
+       each measured alone against the single-beam goal, with the worst code
+       reported
+     - R4
+   * - ``+test=weights,lost_block,lost_order +seed=4``, test weights
      - five weight sets sent during a slow first channel block, the first
        four accepted at once, two carrier-sectors of one slot back to back
        with the next set sent during combining, a READY set left by a lost
@@ -1615,6 +1629,15 @@ covers.
        bands against the model, the counters and a stall watchdog on every
        first beat
      - D1, D3, D5
+   * - the same run, test lost_order
+     - two weight sets broken by length errors ahead of three whole sets and
+       a later set of the first broken carrier-slot, with the weight source
+       free and with it held until that slot's second channel block is
+       accepted, two broken sets after a core reset with the next set held
+       back, and a disabled carrier-slot skipped while two FULL sides wait.
+       Each part checks the skipped carrier-slots, SLOT_SKIPPED, WEIGHT_LOST,
+       the later bands against the model and a stall watchdog on both streams
+     - R5
    * - ``+test=config +seed=5``
      - reset values, every register class, unmapped addresses, address bits
        [1:0], the holding buffer and partial strobes, both AW and W orders, an
@@ -1656,7 +1679,7 @@ Pamba-SMG Interface Specification, section 10, as their reference.
    * - ``+test=stalls,b1_hold +seed=2``
      - a single-beam request for the carrier-slot whose full band is being
        sent is held across the whole band and granted only after its last pair
-   * - ``+test=beams,b1_other_slot +seed=3``
+   * - ``+test=beams,b1_other_slot,codes +seed=3``
      - a request for another carrier-slot is not held
    * - ``+test=status,b1_gram_sat +seed=6``
      - a Gram entry driven into saturation sets GRAM_SAT, which stays set until

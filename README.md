@@ -62,7 +62,7 @@ another run.
 | Target | Specification | P17 (current RTL, flow only) | P16p (RTL before the mend, six ECO rounds) |
 |---|---|---|---|
 | Full update | at most 5,150 cycles (2 lanes) | 4,562 cycles (bench test=workload) | the same |
-| Single-beam update | at most 660 cycles | 611 cycles (bench test=workload) | the same |
+| Single-beam update | at most 660 cycles | 611 cycles, the worst over the codes that bench test=workload sends | the same |
 | Cells | planned 100,000, ceiling 200,000 | 101,224 after synthesis | 101,106 |
 | Die | at most 6,480,000 um2, width over height 1.35 to 1.45 | 3,007.785 x 2,154.175 um, 6,479,295 um2, 1.396 | the same |
 | Setup, ss, OCV 5% | slack >= 0 | -0.283 ns, 4 endpoints (`u_regs/table_slot[5]` to `u_sequencer/entry_q[17]`); +0.121 ns on the ECO's first-round estimates | +0.088 ns (`u_regs/table_slot[3]` to `u_sequencer/entry_q[88]`) |
