@@ -59,7 +59,7 @@
       "+test=workload +seed=1",
       "+test=stalls +seed=2",
       "+test=beams,codes +seed=3",
-      "+test=weights,lost_block,lost_order +seed=4",
+      "+test=weights,lost_block,lost_order,lost_both +seed=4",
       "+test=config +seed=5",
       "+test=status +seed=6",
       "+test=core_reset +seed=7",

@@ -1611,7 +1611,7 @@ covers.
        each measured alone against the single-beam goal, with the worst code
        reported
      - R4
-   * - ``+test=weights,lost_block,lost_order +seed=4``, test weights
+   * - ``+test=weights,lost_block,lost_order,lost_both +seed=4``, test weights
      - five weight sets sent during a slow first channel block, the first
        four accepted at once, two carrier-sectors of one slot back to back
        with the next set sent during combining, a READY set left by a lost
@@ -1637,6 +1637,13 @@ covers.
        back, and a disabled carrier-slot skipped while two FULL sides wait.
        Each part checks the skipped carrier-slots, SLOT_SKIPPED, WEIGHT_LOST,
        the later bands against the model and a stall watchdog on both streams
+     - R5
+   * - the same run, test lost_both
+     - both blocks of a carrier-slot lost, the channel block first (length
+       error) or the weight set first and then a one-beat channel block, four
+       whole carrier-slots after them, and the carrier-slot sent again with
+       its set held until its FULL side has been examined. The side is not
+       skipped (SLOT_SKIPPED 0) and every band is checked against the model
      - R5
    * - ``+test=config +seed=5``
      - reset values, every register class, unmapped addresses, address bits

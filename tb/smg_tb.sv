@@ -2388,6 +2388,101 @@ module smg_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Both blocks of a carrier-slot lost, in either order, and the slot's next
+  // side examined before its set opens
+  // --------------------------------------------------------------------------
+  localparam int EXAMINE_CYCLES = 300;
+
+  // The lost blocks go one after the other, then whole blocks of four other
+  // slots on both streams. The slot is sent again once the engine is idle,
+  // and its set is held until its side has been FULL for EXAMINE_CYCLES. A
+  // lost mark left behind by the first pair would skip that side.
+  task automatic lost_both_part(string where, int slot, bit set_first, int limit_cycles);
+    smg_model    models [6];
+    stream_job   lost_block [$];
+    stream_job   lost_set [$];
+    stream_job   blocks [$];
+    stream_job   sets [$];
+    stream_job   again_block [$];
+    stream_job   again_set [$];
+    stream_job   one_beat;
+    logic [31:0] skip_count;
+
+    core_reset_pulse();
+    foreach (models[s])
+      models[s] = new_model(0);
+
+    // both blocks of the slot lost
+    if (set_first) begin
+      one_beat = new(slot, 0);
+      one_beat.add(models[0].chan[0][0], 1'b1, 1'b1);
+      lost_block.push_back(one_beat);
+    end else begin
+      lost_block.push_back(chest_block(slot, models[0], 0, 0, 21));
+      lost_block[0].last[20] = 1'b1;
+    end
+    lost_set.push_back(cut_set(slot, models[0]));
+    if (set_first) begin
+      send_order(where, lost_set, 1'b1, limit_cycles);
+      send_order(where, lost_block, 1'b0, limit_cycles);
+    end else begin
+      send_order(where, lost_block, 1'b0, limit_cycles);
+      send_order(where, lost_set, 1'b1, limit_cycles);
+    end
+    exp_chest_lost = 1;
+
+    // four other slots whole
+    for (int s = 1; s <= 4; s++) begin
+      expect_order(slot + s, models[s]);
+      blocks.push_back(chest_block(slot + s, models[s], 0));
+      sets.push_back(weight_block(slot + s, models[s], 0));
+    end
+    fork
+      send_order(where, blocks, 1'b0, limit_cycles);
+      send_order(where, sets, 1'b1, limit_cycles);
+    join
+    if (order_stalled) begin
+      finish_order_part(where, limit_cycles, 0, 1);
+      return;
+    end
+    wait_bands(limit_cycles);
+
+    // the slot again, its set held
+    expect_order(slot, models[5]);
+    again_block.push_back(chest_block(slot, models[5], 0));
+    again_set.push_back(weight_block(slot, models[5], 0));
+    send_order(where, again_block, 1'b0, limit_cycles);
+    repeat (EXAMINE_CYCLES) core_step();
+    read_reg(ADDR_SLOT_SKIPPED, skip_count);
+    if (skip_count[15:0] != 0)
+      fail($sformatf("%s: SLOT_SKIPPED is %0d with slot %0d's side FULL and its set not yet offered, expected 0",
+                     where, skip_count[15:0], slot));
+    send_order(where, again_set, 1'b1, limit_cycles);
+    finish_order_part(where, limit_cycles, 0, 1);
+  endtask
+
+  task automatic test_lost_both();
+    int limit_cycles;
+    int slots [$];
+
+    // slots 40 to 44 and 50 to 54
+    read_capability();
+    limit_cycles = 3 * (1100 + 8100 / (gram_lanes > 0 ? gram_lanes : 1));
+    write_shift(20);
+    slots = '{40, 41, 42, 43, 44, 50, 51, 52, 53, 54};
+    foreach (slots[s])
+      prepare_slot(slots[s], random_entry(4, 16));
+    foreach (slots[s])
+      write_entry(slots[s], cfg_entry[slots[s]]);
+    for (int cso = 10; cso <= 13; cso++)
+      write_scramble(cso, cfg_scramble[cso]);
+    write_enables(cfg_enable);
+
+    lost_both_part("lost both, channel block first", 40, 1'b0, limit_cycles);
+    lost_both_part("lost both, weight set first, one-beat channel block", 50, 1'b1, limit_cycles);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Configuration registers
   // --------------------------------------------------------------------------
   task automatic test_config();
@@ -3286,6 +3381,7 @@ module smg_tb;
       "lost_block": test_lost_block();
       "codes":      test_codes();
       "lost_order": test_lost_order();
+      "lost_both":  test_lost_both();
       "config": begin
         test_config();
         test_table_port();
