@@ -443,4 +443,29 @@ utilization.
      - 0 (round 1, router)
      - 46% outline
      - :doc:`p17_lost_block`
+   * - P18
+     - the ingest mend of lost weight sets and FULL-side order, ``make
+       signoff`` of a clean clone of ``a8ec5ab``
+     - GDS (flow's report: -0.91 ns)
+     - 103,013
+     - -1.65 (global route)
+     - -180.26 (global route)
+     - n/a
+     - 0
+     - 0 (router)
+     - 46% outline
+     - :doc:`p18_lost_sets`
+   * - P18 ECO
+     - five ECO rounds on P18, rounds 2 to 5 resumed from round 1 after the
+       clock-pin step's fix for emptied leaves
+     - GDS and a full sign-off run: SIGNOFF FAIL, 26 checks passed (clocks,
+       electrical and record failed)
+     - P18's + 381 added, 409 resized or moved, 27 removed
+     - +0.050 (sign-off, ss)
+     - 0 (sign-off, ss)
+     - +0.017 (sign-off, tt)
+     - no changed net over a macro
+     - 0 (sign-off)
+     - 46% outline
+     - :doc:`p18_lost_sets`
 

@@ -9,74 +9,62 @@ lag-1 blocks, 392 entries) to the joint detector. It is one flat block, `smg`
 (top module `smg_top`), on sky130hd at 85 MHz with eight SRAM macros.
 Revision B1 is a metal-only respin of it made with spare cells.
 
-![Routed layout of run P17](runs/p17_routed.png)
+![Routed layout of run P18](runs/p18_routed.png)
 
-**Status: not signed off.** The RTL was changed after the last signed
-layouts to mend the weight-set rule (Interface Specification, sections 5.1,
-8 and 9): a READY weight set left by a lost channel block made every later
-side whose weights had not begun be skipped until the weight stream stopped
-for good. The mend is in `rtl/smg_weight_ingest.sv` and
-`rtl/smg_sequencer.sv` (commits `2813c32` and `9909d44`; 118 more cells
-after synthesis), and the bench's new test `lost_block` (seven parts) fails on
-the RTL before it and passes after it, on the RTL, on P17's flow netlist and
-on B1's sources (record `runs/p17_lost_block.rst`).
+**Status: not signed off.** The current RTL (commit `a8ec5ab` on, with the
+weight-set and FULL-side mends of the Interface Specification, sections
+4.2, 5.1, 8 and 9) was laid out as run P18, and its `smg` sign-off fails
+on clocks and electrical only (SIGNOFF FAIL before the pending rows were
+written, 26 checks passed): setup +0.050 ns at ss, hold met, DRC, LVS,
+antennas, routing, IR drop, equivalence and the bench passed; the
+port-register window misses by 0.653 ns (15 registers), 8 clock pins reach
+350.67 ps of slew at tt, and one SRAM pin reads 0.0406 ns against 0.04 ns.
+Both misses stand in `signoff/pending` (record `runs/p18_lost_sets.rst`).
 
-The layout of the mended RTL is run P17: one `make signoff` of a clean clone
-of commit `9909d44` (build under /var/cache, empty HOME), fast-forwarded to
-`4d73211` while the flow ran (bench, hand-off script and documents only). It
-took the base
-through the flow to GDS in 2.5 hours (variant `base`) and the lane proof
-passed beside it. The ECO's first round on its own extraction took setup
-from -0.283 to +0.121 ns on its estimates. The second round's detailed
-routing then stalled for about 50 minutes on one worker with 71 violations
-left, and was killed by the kernel for memory when the sign-off run of the
-flow's layout was started beside it. The ECO's result, its sign-off at
-`smg`, revision B1 on it, the `smg-b1` sign-off, the layer comparison and
-the own checks on it were therefore not run. The sign-off run of the flow's
-layout before the ECO (`signoff run signoff/smg.toml -D variant=base`,
-build/signoff/base in the clone) ended `SIGNOFF FAIL smg: 24 passed;
-failed: antenna, slack, clocks, electrical, record`, with setup -0.283 ns at
-ss on the `axi_clk` to `core_clk` entry capture, 784 slew misses at ss, 11
-clock pins at 193.67 ps at tt and one antenna net, the misses that the ECO's
-rounds repair; equivalence, rtl, bench, coverage, gate-level runs, DRC, LVS,
-routing, grid and IR drop passed there.
+Run P18 is `make signoff NUM_CORES=10` in a clean clone of commit `a8ec5ab`
+(build under /var/cache). The flow reached GDS in 2.4 hours. The ECO's
+second round stopped on a clock leaf that its clock-pin step had emptied
+(DRT-0222), so the step was fixed (commits `ccee1f6` to `3fe962f`) and
+rounds 2 to 5 were resumed from round 1's database with `make eco
+ECO_ROUND_START=2 ECO_INPUT_ODB=<round 1's eco_round1.odb>
+ECO_SPEF_DIR=extract ECO_ROUNDS=5 NUM_CORES=12`, followed by `make signoff
+NUM_CORES=12` in the same clone at commit `3fe962f` (sign-off, B1, `smg-b1`,
+layer comparison and own checks on variant `base_eco`). The RTL, flow and
+ECO scripts of that clone equal those of this commit; the later commits add
+bench tests (`lost_order`, `lost_both`, `codes`), documents and records.
 
 Runs P16p and `p16p_b1` (SIGNOFF PASS at `smg` and `smg-b1`) were made from
-the RTL before the mend, so they no longer match `rtl/`, and their databases
-are no longer on the machine. Their figures stay in the table below as the
-previous layouts' and can be rebuilt from the commits named under Use.
+the RTL before the mends, so they no longer match `rtl/`. Their figures stay
+in the table below as the previous layouts' and can be rebuilt from the
+commits named under Use.
 
 Revision B1's RTL and bench changes are patches in `eco/` that make applies
 to a copy. The RTL patches apply to the mended RTL with line offsets only,
-B1's bench patch was rebuilt on the new bench, and B1's bench passes 16 of
-16 runs on B1's sources (`signoff run signoff/smg_b1.toml --only
-design,bench`).
+and B1's bench patch is rebuilt on the current bench, on which B1's sources
+pass all 12 runs.
 
 ## Targets and results
 
-The figures of P17 come from the sign-off run of its flow layout before the
-ECO (build/signoff/base in the P17 clone) and those of P16p, made from the
-RTL before the mend, from its full sign-off run, unless a figure names
-another run.
+The figures of P18 come from the `smg` sign-off run of its ECO result
+(variant `base_eco`) and those of P16p, made from the RTL before the mends,
+from its full sign-off run, unless a figure names another run.
 
-| Target | Specification | P17 (current RTL, flow only) | P16p (RTL before the mend, six ECO rounds) |
+| Target | Specification | P18 (current RTL, five ECO rounds) | P16p (RTL before the mends, six ECO rounds) |
 |---|---|---|---|
 | Full update | at most 5,150 cycles (2 lanes) | 4,562 cycles (bench test=workload) | the same |
-| Single-beam update | at most 660 cycles | 611 cycles, the worst over the codes that bench test=workload sends | the same |
-| Cells | planned 100,000, ceiling 200,000 | 101,224 after synthesis | 101,106 |
+| Single-beam update | at most 660 cycles | 611 cycles, the worst over the codes that bench test=workload sends; 616 cycles (code 0), the worst of bench test=codes | 611 cycles (test=workload) |
+| Cells | planned 100,000, ceiling 200,000 | 103,013 after synthesis | 101,106 |
 | Die | at most 6,480,000 um2, width over height 1.35 to 1.45 | 3,007.785 x 2,154.175 um, 6,479,295 um2, 1.396 | the same |
-| Setup, ss, OCV 5% | slack >= 0 | -0.283 ns, 4 endpoints (`u_regs/table_slot[5]` to `u_sequencer/entry_q[17]`); +0.121 ns on the ECO's first-round estimates | +0.088 ns (`u_regs/table_slot[3]` to `u_sequencer/entry_q[88]`) |
-| Hold, ss, tt and ff | slack >= 0 | +0.039 ns at ff | +0.419 / +0.170 / +0.093 ns, both modes |
-| Port registers' clock arrival | within 0.5 ns of the clock's mean | met (clocks check) | met |
-| Clock-pin slew | 150 ps at tt | 193.67 ps on 11 pins | met |
-| axi_clk mean against core_clk's | within 100 ps at ss and ff | +137.0 / -52.7 ps (own clock report, hand-off SPEF) | +88.2 / -45.0 ps (own clock report) |
-| Other slew and capacitance | Liberty limits | 784 and 60 at ss, 10 and 3 at tt | met at every corner |
-| SRAM address and mask pin slew | 0.04 ns (macro Liberty) | within the electrical misses above | met, worst 0.03981 ns |
-| rtl check | RTL equal to the final netlist | passed (the mended RTL) | passed (the RTL before the mend) |
-| Static IR drop | 3% per rail, fed at the met5 strap ends | 0.98% (VDD), 0.98% (VSS) | 0.98% (VDD), 0.99% (VSS) |
-| DRC, LVS, antennas | clean | DRC and LVS clean, 1 antenna net | clean |
-| Spare cells | at least 2%, no flop over 120 um from a cluster | 2.09%, 115.2 um (own layout report) | 2.10%, 128.0 um (one flop) |
-| Power | reported | 175.07 mW | 175.35 mW |
+| Setup, ss, OCV 5% | slack >= 0 | +0.050 ns | +0.088 ns (`u_regs/table_slot[3]` to `u_sequencer/entry_q[88]`) |
+| Hold, ss, tt and ff | slack >= 0 | +0.216 / +0.017 / +0.055 ns, both modes | +0.419 / +0.170 / +0.093 ns, both modes |
+| Port registers' clock arrival | within 0.5 ns of the clock's mean | 1.153 ns at ss, 15 of 784 registers over (`u_status/counters[81]`) | met |
+| Clock-pin slew | 150 ps at tt | 350.67 ps on 8 pins | met |
+| Other slew and capacitance | Liberty limits | met at every corner | met at every corner |
+| SRAM address and mask pin slew | 0.04 ns (macro Liberty) | 0.0406 ns on `u_chan_bank2` `addr1[1]` at ss | met, worst 0.03981 ns |
+| rtl check | RTL equal to the final netlist | passed | passed (the RTL before the mends) |
+| Static IR drop | 3% per rail, fed at the met5 strap ends | 1.02% | 0.98% (VDD), 0.99% (VSS) |
+| DRC, LVS, antennas | clean | clean | clean |
+| Power | reported | 179.40 mW | 175.35 mW |
 
 Revision B1 on P16p, of the RTL before the mend (`p16p_b1`, `make b1 B1_BASE=p16p` at commit
 `0b095ad`, 45 spare cells used, map in `runs/p16p_b1_spare_map.csv`, the
