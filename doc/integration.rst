@@ -37,13 +37,19 @@ Run P16n, five rounds of the routed ECO on P16, missed the macros' 0.04 ns
 slew limit on two SRAM input pins and, by the own clock report, put
 ``axi_clk``'s mean 114.3 ps after ``core_clk``'s at ss_100C_1v60.
 
-The RTL was changed after run P16p to mend the weight-set rule (Pamba-SMG
-Interface Specification, section 5.1), so P16p and its B1 no longer match the
-RTL. Run P17 laid out the mended RTL with the flow. Its sign-off run fails on
-setup (-0.283 ns at ss_100C_1v60, the ``axi_clk`` to ``core_clk`` entry
-capture), on slew and capacitance, on clock-pin slew and on one antenna net,
-which the ECO's rounds repair. The ECO on P17 was not finished, so no layout
-of the current RTL is ready for integration, and neither is its B1.
+The RTL was changed after run P16p to mend the ingest of lost blocks
+(Pamba-SMG Interface Specification, sections 4.2, 5.1, 8 and 9), so P16p and
+its B1 no longer match the RTL. Run P18 is the layout of the current RTL, the
+flow and five ECO rounds (variant ``base_eco``), and ``make handoff
+HANDOFF_BASE=base_eco HANDOFF_BASE_ONLY=1`` writes its views. Its sign-off
+run is open on the port-register window (1.153 ns at ss_100C_1v60 on 15
+``u_status`` registers), on clock-pin slew (350.67 ps at tt_025C_1v80) and on
+one SRAM input pin (0.0406 ns), and setup, hold, DRC, LVS and IR drop pass.
+The own clock report on its hand-off SPEF puts ``axi_clk``'s mean 136.1 ps
+after ``core_clk``'s at ss_100C_1v60, outside the 100 ps that the chip's
+clock budget assumes (section 1.2), and 31.5 ps before it at ff_n40C_1v95.
+Its revision B1 was not made, so no B1 of the current RTL is ready for
+integration.
 
 Run P16p, a sixth round on P16n, is the newest layout of the RTL before the
 mend and the one that
@@ -196,10 +202,11 @@ A lag of ``axi_clk`` behind ``core_clk`` uses up the ``core_clk`` to
 lead uses up the other two. The slack already allows for the uncertainty of
 0.35 ns for setup and 0.05 ns for hold.
 
-The table below gives the four checks of run P17's flow layout, measured by
-the hand-off sessions of each corner alone (OpenRCX extraction, ``make
-handoff FLOW_VARIANT=base HANDOFF_BASE=base HANDOFF_BASE_ONLY=1``), in ns.
-P17 is the layout of the current RTL before the ECO, not a final layout.
+The table below gives the four checks of run P18's final base layout (the
+ECO's result, variant ``base_eco``), measured by the hand-off sessions of each
+corner alone on the sign-off run's parasitics (``make handoff
+HANDOFF_BASE=base_eco HANDOFF_BASE_ONLY=1``), in ns. Revision B1 was not made
+on P18, so its figures are not measured.
 
 .. list-table::
    :header-rows: 1
@@ -210,43 +217,39 @@ P17 is the layout of the current RTL before the ECO, not a final layout.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``core_clk`` to ``axi_clk``, setup
-     - 5.897
-     - 8.515
-     - 9.545
+     - 4.896
+     - 8.217
+     - 9.539
    * - ``core_clk`` to ``axi_clk``, hold
-     - 1.396
-     - 0.656
-     - 0.390
+     - 1.162
+     - 0.505
+     - 0.281
    * - ``axi_clk`` to ``core_clk``, setup
-     - -0.286
-     - 5.586
-     - 7.722
+     - 0.035
+     - 5.538
+     - 7.614
    * - ``axi_clk`` to ``core_clk``, hold
-     - 1.246
-     - 0.440
-     - 0.192
+     - 0.838
+     - 0.238
+     - 0.067
    * - Largest ``axi_clk`` lag
-     - none (-0.286)
-     - 0.656
-     - 0.390
+     - 0.035
+     - 0.505
+     - 0.281
    * - Largest ``axi_clk`` lead
-     - 1.246
-     - 0.440
-     - 0.192
+     - 0.838
+     - 0.238
+     - 0.067
 
 The ``axi_clk`` to ``core_clk`` setup check at ss is the capture of the
-configuration entry (``u_regs/table_slot`` to ``u_sequencer/entry_q``). It is
-the block's worst setup path on every layout so far: +0.088 ns on run P16p
-(sign-off, ss_100C_1v60), -0.283 ns on P17's flow layout (sign-off), +0.121 ns
-on the estimates of the ECO's first round on P17. The lag that the chip may
-allow at ss is therefore that path's final slack, under 0.1 ns on P16p and
-none before the ECO on P17, and the lead is bounded by 0.192 ns at ff. The
-0.398 ns lag of the earlier notes (run P13e) does not hold for these layouts.
-These bounds are too tight for an ``axi_clk`` made by a divider flop on the
-chip, whose clock-to-output delay alone exceeds them, unless the chip's clock
-tree balances the divider's output against ``core_clk`` at the block's pins
-to within them. The figures of the final layouts of both revisions are still
-to be measured, since the ECO on P17 was not finished.
+configuration entry (``u_regs/table_slot`` to ``u_sequencer/entry_q``), the
+block's worst setup path on every layout so far (+0.088 ns on P16p, +0.050 ns
+on P18 by sign-off). The chip may therefore let ``axi_clk`` lag ``core_clk``
+at the block's pins by at most 0.035 ns at ss and lead it by at most
+0.067 ns at ff. These bounds are too tight for an ``axi_clk`` made by a
+divider flop on the chip, whose clock-to-output delay alone exceeds them,
+unless the chip's clock tree balances the divider's output against
+``core_clk`` at the block's pins to within them.
 
 
 2 Resets

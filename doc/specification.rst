@@ -1639,11 +1639,13 @@ covers.
        the later bands against the model and a stall watchdog on both streams
      - R5
    * - the same run, test lost_both
-     - both blocks of a carrier-slot lost, the channel block first (length
-       error) or the weight set first and then a one-beat channel block, four
-       whole carrier-slots after them, and the carrier-slot sent again with
-       its set held until its FULL side has been examined. The side is not
-       skipped (SLOT_SKIPPED 0) and every band is checked against the model
+     - both blocks of each carrier-slot in 0, 4, ..., 68 lost with the channel
+       block first (length errors), and of each in 3, 7, ..., 71 with the
+       weight set first and a one-beat channel block, in batches of six, then
+       each sent again whole with its set held until its FULL side has been
+       examined. No side is skipped and every band is checked against the
+       model. The other 36 carrier-slots are not covered, since the run's
+       400,000-cycle limit leaves no room for them
      - R5
    * - ``+test=config +seed=5``
      - reset values, every register class, unmapped addresses, address bits

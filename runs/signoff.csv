@@ -3,21 +3,21 @@ smg,beam_update_excess_cycles,-49
 smg,bench_beam_update_cycles,611
 smg,bench_full_update_cycles,4562
 smg,bench_gram_lanes,2
-smg,cell_area_um2,1.2247e+06
+smg,cell_area_um2,1.26291e+06
 smg,core_area_um2,6.37023e+06
 smg,die_area_um2,6.4793e+06
 smg,die_aspect,1.39626
-smg,excepted_endpoints,2840
+smg,excepted_endpoints,3154
 smg,exceptions,8
 smg,full_update_excess_cycles,-588
-smg,hold_slack_ns,0.093332
+smg,hold_slack_ns,0.017029
 smg,max_delays_ns,30
 smg,period_ns,11.764
-smg,power_mw,175.349
-smg,setup_slack_ns,0.087967
-smg,synth_cells,101106
-smg,timed_endpoints,94603
-smg,wire_length_um,5.47845e+06
+smg,power_mw,179.397
+smg,setup_slack_ns,0.050189
+smg,synth_cells,103013
+smg,timed_endpoints,95324
+smg,wire_length_um,5.71948e+06
 smg-b1,beam_update_excess_cycles,-49
 smg-b1,bench_beam_update_cycles,611
 smg-b1,bench_full_update_cycles,4562

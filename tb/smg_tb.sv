@@ -2392,36 +2392,26 @@ module smg_tb;
   // side examined before its set opens
   // --------------------------------------------------------------------------
   localparam int EXAMINE_CYCLES = 300;
+  localparam int LOST_BATCH     = 6;
 
-  // The lost blocks go one after the other, then whole blocks of four other
-  // slots on both streams. The slot is sent again once the engine is idle,
-  // and its set is held until its side has been FULL for EXAMINE_CYCLES. A
-  // lost mark left behind by the first pair would skip that side.
-  task automatic lost_both_part(string where, int slot, bit set_first, int limit_cycles);
-    smg_model    models [6];
-    stream_job   lost_block [$];
-    stream_job   lost_set [$];
-    stream_job   blocks [$];
-    stream_job   sets [$];
-    stream_job   again_block [$];
-    stream_job   again_set [$];
-    stream_job   one_beat;
-    logic [31:0] skip_count;
+  // Both blocks of one slot lost, one after the other
+  task automatic lose_both(string where, int slot, bit set_first, int limit_cycles);
+    smg_model  model;
+    stream_job lost_block [$];
+    stream_job lost_set [$];
+    stream_job one_beat;
 
-    core_reset_pulse();
-    foreach (models[s])
-      models[s] = new_model(0);
-
-    // both blocks of the slot lost
+    model = new_model(0);
     if (set_first) begin
       one_beat = new(slot, 0);
-      one_beat.add(models[0].chan[0][0], 1'b1, 1'b1);
+      one_beat.add(model.chan[0][0], 1'b1, 1'b1);
       lost_block.push_back(one_beat);
     end else begin
-      lost_block.push_back(chest_block(slot, models[0], 0, 0, 21));
+      lost_block.push_back(chest_block(slot, model, 0, 0, 21));
       lost_block[0].last[20] = 1'b1;
     end
-    lost_set.push_back(cut_set(slot, models[0]));
+    lost_set.push_back(cut_set(slot, model));
+
     if (set_first) begin
       send_order(where, lost_set, 1'b1, limit_cycles);
       send_order(where, lost_block, 1'b0, limit_cycles);
@@ -2429,57 +2419,90 @@ module smg_tb;
       send_order(where, lost_block, 1'b0, limit_cycles);
       send_order(where, lost_set, 1'b1, limit_cycles);
     end
-    exp_chest_lost = 1;
-
-    // four other slots whole
-    for (int s = 1; s <= 4; s++) begin
-      expect_order(slot + s, models[s]);
-      blocks.push_back(chest_block(slot + s, models[s], 0));
-      sets.push_back(weight_block(slot + s, models[s], 0));
-    end
-    fork
-      send_order(where, blocks, 1'b0, limit_cycles);
-      send_order(where, sets, 1'b1, limit_cycles);
-    join
-    if (order_stalled) begin
-      finish_order_part(where, limit_cycles, 0, 1);
-      return;
-    end
-    wait_bands(limit_cycles);
-
-    // the slot again, its set held
-    expect_order(slot, models[5]);
-    again_block.push_back(chest_block(slot, models[5], 0));
-    again_set.push_back(weight_block(slot, models[5], 0));
-    send_order(where, again_block, 1'b0, limit_cycles);
-    repeat (EXAMINE_CYCLES) core_step();
-    read_reg(ADDR_SLOT_SKIPPED, skip_count);
-    if (skip_count[15:0] != 0)
-      fail($sformatf("%s: SLOT_SKIPPED is %0d with slot %0d's side FULL and its set not yet offered, expected 0",
-                     where, skip_count[15:0], slot));
-    send_order(where, again_set, 1'b1, limit_cycles);
-    finish_order_part(where, limit_cycles, 0, 1);
   endtask
 
+  // The slots go in batches. Both blocks of every slot of a batch are lost in
+  // turn, so each slot has the others of its batch between its lost pair and
+  // its next side. The batch is then sent again whole, and each set is held
+  // until its side has been FULL with the engine idle for EXAMINE_CYCLES. A
+  // lost mark left behind by a lost pair would skip that side. The channel
+  // block of the next slot fills the other side during the update.
+  task automatic lost_both_part(string where, int slots [$], bit set_first, int limit_cycles);
+    int          lost;
+    int          last;
+    string       batch_where;
+    logic [31:0] skip_count;
+    smg_model    model;
+    stream_job   again_block [$];
+    stream_job   again_set [$];
+
+    core_reset_pulse();
+    lost = 0;
+
+    for (int first = 0; first < slots.size(); first += LOST_BATCH) begin
+      last = (first + LOST_BATCH < slots.size() ? first + LOST_BATCH : slots.size()) - 1;
+      batch_where = $sformatf("%s, slots %0d to %0d", where, slots[first], slots[last]);
+
+      // both blocks of each slot lost
+      for (int s = first; s <= last; s++) begin
+        lose_both(batch_where, slots[s], set_first, limit_cycles);
+        lost++;
+        exp_chest_lost = lost;
+      end
+
+      // each slot again, its set held
+      for (int s = first; s <= last && !order_stalled; s++) begin
+        model = new_model(0);
+        again_block.delete();
+        again_set.delete();
+        again_block.push_back(chest_block(slots[s], model, 0));
+        again_set.push_back(weight_block(slots[s], model, 0));
+        send_order(batch_where, again_block, 1'b0, limit_cycles);
+        wait_bands(limit_cycles);
+        repeat (EXAMINE_CYCLES) core_step();
+
+        read_reg(ADDR_SLOT_SKIPPED, skip_count);
+        if (skip_count[15:0] != 0)
+          fail($sformatf("%s: SLOT_SKIPPED is %0d with slot %0d's side FULL and its set not yet offered, expected 0",
+                         batch_where, skip_count[15:0], slots[s]));
+
+        expect_order(slots[s], model);
+        send_order(batch_where, again_set, 1'b1, limit_cycles);
+      end
+
+      // A stall ends in a core reset, which clears the counters.
+      if (order_stalled)
+        lost = 0;
+      finish_order_part(batch_where, limit_cycles, 0, lost);
+      exp_chest_lost = lost;
+    end
+  endtask
+
+  // Part 1 takes every fourth slot from 0 and part 2 every fourth from 3,
+  // as the run's cycle limit holds no more. Few codes keep the updates short.
   task automatic test_lost_both();
     int limit_cycles;
-    int slots [$];
+    int first_slots [$];
+    int second_slots [$];
 
-    // slots 40 to 44 and 50 to 54
     read_capability();
     limit_cycles = 3 * (1100 + 8100 / (gram_lanes > 0 ? gram_lanes : 1));
     write_shift(20);
-    slots = '{40, 41, 42, 43, 44, 50, 51, 52, 53, 54};
-    foreach (slots[s])
-      prepare_slot(slots[s], random_entry(4, 16));
-    foreach (slots[s])
-      write_entry(slots[s], cfg_entry[slots[s]]);
-    for (int cso = 10; cso <= 13; cso++)
+    for (int cs = 0; cs < 72; cs++) begin
+      prepare_slot(cs, random_entry(2, 4));
+      if (cs % 4 == 0)
+        first_slots.push_back(cs);
+      if (cs % 4 == 3)
+        second_slots.push_back(cs);
+    end
+    for (int cs = 0; cs < 72; cs++)
+      write_entry(cs, cfg_entry[cs]);
+    for (int cso = 0; cso < 18; cso++)
       write_scramble(cso, cfg_scramble[cso]);
     write_enables(cfg_enable);
 
-    lost_both_part("lost both, channel block first", 40, 1'b0, limit_cycles);
-    lost_both_part("lost both, weight set first, one-beat channel block", 50, 1'b1, limit_cycles);
+    lost_both_part("lost both, channel block first", first_slots, 1'b0, limit_cycles);
+    lost_both_part("lost both, weight set first, one-beat channel block", second_slots, 1'b1, limit_cycles);
   endtask
 
   // --------------------------------------------------------------------------

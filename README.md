@@ -86,117 +86,62 @@ Closed:
 - Specification, interface datasheet with revision B1 (section 10),
   integration notes and review table (`doc/`), with the bit-exact Python
   reference model and its 44 tests (`model/`, `tests/`).
-- Full RTL (`rtl/`) and a self-checking testbench (`tb/`): all runs pass on
-  the RTL and on P17's flow netlist (sign-off's bench and gate-level checks,
-  24 of 24), coverage 99.3% of lines and 98.6% of branches, mutants 93.3%
-  (control 20 of 20; `signoff run --only mutants`, build/signoff/mutants_check,
-  and CI of commit `52b8a00`). Since RTL freeze (commit `64bcc7b`) the RTL has
-  changed only by the weight-set mend.
-- The weight-set mend (Interface Specification, sections 4.2, 5.1, 8 and 9):
-  a READY set left by a lost channel block costs one skipped side and no
-  longer stops the weight stream. The bench's test `lost_block` covers a core
-  reset inside a channel block, a recovery reset, a length error, two and
-  three lost channel blocks in a row, lost weight sets and a second FULL side
-  held until the late set opens; it stalls on the RTL before the mend
-  (`bb31eb9`) and on the mend's first form (`2813c32`). The mend's first form
-  was reviewed for failing cases by directed simulation, with findings D1 to
-  D6 in the design review.
-- The lane no-wrap proof (`formal/`): all three tasks pass (`make formal`,
-  50 minutes on 3 cores beside P17's flow).
-- Sign-off at `smg` on P16p: SIGNOFF PASS, 29 checks, and at `smg-b1` on its
-  B1: SIGNOFF PASS, 30 checks, both of the RTL before the mend. A further ECO
-  round on P16p (variant `p16r`) found nothing to repair.
-- The rtl check's cause, fixed in synthesis (`flow/scripts/synth_named.tcl`);
-  the check passes on P16k, P16m, P16n, P16p and P17.
-- Setup and hold: met on P16k to P16p (+0.088 ns setup at ss on P16p),
-  after the flow alone (P15, P16) and the earlier ECO's two rounds on
-  sign-off parasitics (P16h -3.73 ns, P16i -2.16 ns) had missed.
-- The clock tree's targets: the port-register window and the clock-pin slew
-  (sign-off's clocks check passes on P16i, P16k, P16m, P16n and P16p), by
-  the ECO's step that takes a tree delay cell off the late branches and its
-  leaf splits (Specification, section 10.2); and `axi_clk`'s mean within
-  100 ps of `core_clk`'s (+88.2 ps at ss, -45.0 ps at ff on P16p's hand-off
-  SPEF), by a later round's exchange of `axi_clk`'s root delay cell
-  (Specification, section 10).
-- Slew and capacitance: met at every corner on P16p, the SRAM address and
-  mask pins included (worst 0.03981 ns), after a later round placed the
-  held driver pairs of the two pins that P16n missed in front of their pins
-  (Specification, section 10.3; design review C34). The earlier attempts at
-  those pins (the rounds alone on P16k, a move of the drivers on P16m, and
-  an exchange of drivers on P16n and P16o) are in `runs/p16_eco.rst`,
-  section 10.
-- DRC, LVS, antenna and routing on the ECO's later rounds: the net that the
-  second round sent across `u_chan_bank1` is routed round it since the ECO's
-  global routes negotiate 30 iterations, and a round now stops (FLW-0968) on
-  any changed net whose guides a macro obstructs (design review C33); each
-  pin over an antenna ratio on a later round's input gets a diode of its own
-  (Specification, section 10.3).
-- The ECO in rounds (Specification, section 10.3): each round after the
-  first repairs the previous round's layout on its own extraction with
-  sign-off's rules, whose figures equal sign-off's (P16: -1.855 against
-  -1.8554 ns; P16m: +0.061 against +0.0606 ns).
-- The die area and the outline (P16p and P17).
-- The own checks on P16p (`make own-checks FLOW_VARIANT=p16p OWN_CHECKS="scan-sim
-  xprop layout-report check-floorplan"`, `make handoff HANDOFF_BASE=p16p`,
-  `make clock-report FLOW_VARIANT=p16p`): scan shift through all 8 chains
-  (2,467 to 2,710 flops), four-state run 55 of 55, floorplan and scan check
-  with the pin-driver row pending, hand-off views of P16p and `p16p_b1`,
-  clock report PASS at ss and ff in both modes; the layout report fails on
-  the one flop at 128.0 um (pending row).
-- The pin order (`doc/pin_order.csv`), written from run P16's database,
-  which `make pin-order` matches on P16, P16n, P16p and `p16p_b1` (`make
-  pin-order PIN_ORDER_VARIANT=p16p_b1`): the ECO's rounds and B1 move no
-  port.
+- Full RTL (`rtl/`) and a self-checking testbench (`tb/`): all 12 runs pass
+  on the RTL, on P18's final netlist (sign-off's bench and gate-level
+  checks, 24 of 24) and on B1's sources. Since RTL freeze (commit `64bcc7b`)
+  the RTL has changed only by the ingest mends of lost blocks.
+- The ingest mends (Interface Specification, sections 4.2, 5.1, 8 and 9): a
+  READY set left by a lost channel block costs one skipped side and no
+  longer stops the weight stream (bench test `lost_block`, seven parts); a
+  weight set broken by a length error marks its carrier-slot, whose side is
+  skipped at once, so a later set of that carrier-slot is not taken for a
+  late set and a second lost set does not wait (test `lost_order`); the
+  oldest FULL side is examined first (test `lost_order`); a mark is not left
+  behind when both blocks of a carrier-slot are lost (test `lost_both`).
+  Each test fails on the RTL before its mend and passes at 2, 3 and 4 lanes.
+- The cycle goals: 4,562 cycles for a full update and 611 for the workload
+  run's single-beam updates, 616 for the worst code (test `codes`), against
+  5,150 and 660 (Specification, section 4.5).
+- The lane no-wrap proof (`formal/`): PASS beside P18's flow.
+- Setup and hold on P18 (+0.050 ns at ss, hold met at every corner), DRC,
+  LVS, antennas, routing, equivalence, the rtl check, IR drop (1.02%) and
+  the die outline, by `signoff run signoff/smg.toml -D variant=base_eco`.
+- The own checks on P18's final layout: scan shift through all 8 chains
+  (2,467 to 2,757 flops), four-state run 55 of 55, layout report PASS
+  (spares 2.06% of the standard-cell area, farthest flop 111.1 um from a
+  cluster), floorplan and scan check with the pin-driver row pending.
 - CI (`.ci/run`): lock, design, bench, coverage and mutants, the flow through
   global placement, the floorplan and scan check and `signoff run --early`.
-  CI passed on commit `52b8a00` in 19.4 minutes (clean clone, empty HOME,
-  beside the sign-off run and hand-off of P17's flow layout); the commits
-  after it change documents and run records only. The aim is 20 minutes,
-  the limit 180.
+  It passed on commit `d4d5325` in 20.7 minutes (clean clone, empty HOME,
+  beside P18's sign-off); the aim is 20 minutes, the limit 180.
 
 Open (each in `signoff/pending` or below, with its figure):
-- No layout of the current RTL is signed off. P17's `make signoff` reached
-  the ECO's second round, whose detailed routing stalled at 71 violations on
-  one worker for about 50 minutes and was then killed by the kernel for
-  memory (record `runs/p17_lost_block.rst`, section 4); the flow's layout
-  fails sign-off on setup (-0.283 ns), slew and capacitance, clock-pin slew
-  and one antenna net. The ECO's result, its `smg` sign-off, B1 on it, the
-  `smg-b1` sign-off, the layer comparison and the own checks on a final
-  layout (scan shift simulation, layout and clock reports, hand-off views and
-  pin order) were not run on the current RTL. On P17's flow layout the scan
-  shift simulation passes 8 of 8 chains, the layout report passes (spares
-  2.09%, farthest flop 115.2 um), and the clock report fails at ss
-  (`axi_clk`'s mean +137.0 ps from `core_clk`'s, limit 100 ps), which the
-  ECO's root-cell step repaired on P16n's layout in a later round.
-- The clock-crossing budget (integration notes, section 1.4): the entry
-  capture from `axi_clk` to `core_clk` is the worst setup path, so an
-  `axi_clk` lag at the pins may use at most its final slack at ss (+0.088 ns
-  on P16p, none on P17's flow layout) and a lead at most 0.192 ns at ff
-  (P17). That is too tight for a divided `axi_clk` unless the chip balances
-  it against `core_clk`; the final layouts' figures are not measured.
-- Two integration rules that the mend rests on (Interface Specification,
-  section 9): a carrier-slot comes again only after at least four others,
-  and after a lost block or a core reset the weight stream presents its next
-  full set without waiting for the channel stream (design review D2 and D6).
-- SRAM pin drivers of the base flow: 126 of 344 beyond 15 um (up to
-  31.8 um) on P16 (`floorplan_pin_drivers`); the ECO's later round places
-  only the pairs of pins that its extraction reads over 0.0395 ns, and
-  `u_chan_bank3` `addr0[1]` (0.03981 ns) found no legal site within 8 um.
-- One flop 128.0 um from a spare cluster on P16p (limit 120 um,
-  `layout_spare_reach`); on P17's flow layout the farthest flop is 115.2 um,
-  but the row stays until a final layout of the current RTL is measured.
+- The block is not signed off. P18's `smg` sign-off fails on clocks (the
+  port-register window, 1.153 ns at ss on 15 `u_status` registers, and
+  350.67 ps of clock-pin slew on 8 pins at tt) and electrical (one SRAM pin
+  at 0.0406 ns), both from the flow's clock tree and pin drivers, which the
+  ECO's steps did not finish (record `runs/p18_lost_sets.rst`).
+- Revision B1 on P18 was not made: the B1 router left one met1 spacing
+  violation between `u_weight_ingest/beam_slot[4]` and a held net after 64
+  passes (FLW-0969), so the `smg-b1` sign-off, the layer comparison and B1's
+  hand-off views were not run on the current RTL. B1 on P16p, of the RTL
+  before the mends, passed `smg-b1`.
+- The clock-crossing budget (integration notes, section 1.4) is measured on
+  P18's final base only.
+- SRAM pin drivers: 123 of 344 beyond 15 um (up to 33.7 um) on P18
+  (`floorplan_pin_drivers`).
 - The arbitration change of B1 still awaits the joint-detector team's
   approval.
-- Two surviving mutants that change no port (Specification, section 12.2):
-  the channel ingest's beat count outside a block, proved equivalent by
-  `make mutant-proof`, and the response memory's `wmask0[0]` held at one,
-  argued from the wrapper's code and not proved. The third survivor of
-  P16n's and P16p's runs (`rtl/smg_sequencer.sv` line 131, control logic) is
-  caught by the `config` run's new trials (CI run of commit `6d46bdc`: only
-  survivors 2 and 5 left); P16p's sign-off runs used the testbench before
-  those trials. The multiplier's carry-save form is
-  compared by simulation only; the four-state run applies both resets
-  together from power-up only.
+- Surviving mutants (Specification, section 12.2): the channel ingest's beat
+  count outside a block, proved equivalent by `make mutant-proof`, and the
+  response memory's `wmask0[0]` held at one, argued from the wrapper's code
+  and not proved. The multiplier's carry-save form is compared by
+  simulation only; the four-state run applies both resets together from
+  power-up only.
+- Two integration rules that the mends rest on (Interface Specification,
+  section 9): a carrier-slot comes again only after at least four others,
+  and after a lost block or a core reset the weight stream presents its next
+  full set without waiting for the channel stream.
 
 ## Release 1.0
 
@@ -255,7 +200,8 @@ Icarus Verilog, SymbiYosys with Z3 and ABC, KLayout's Python module
 | `make clock-report`, `make layout-report`, `make scan-sim` | the own clock, layout and scan shift checks |
 | `make picture` | the layout picture of a stage for `runs/` |
 
-Run P17 is `make signoff NUM_CORES=11` in a clean clone of commit `9909d44`
+Run P18 is `make signoff NUM_CORES=10` in a clean clone of commit `a8ec5ab`,
+continued at commit `3fe962f` as the status above gives. Run P17 is `make signoff NUM_CORES=11` in a clean clone of commit `9909d44`
 or later (the flow, the ECO's rounds, sign-off, B1, the layer comparison and
 the own checks), and the sign-off of its flow layout `signoff run
 signoff/smg.toml -D variant=base`. The scripts of the ECO and of B1 that made
