@@ -158,3 +158,49 @@ after the core_clk mean, with the new lost-set maps and the u_status
 counters on it. The ECO's clock-pin step moved the registers that a nearby
 leaf could take, and 15 port registers were left. The tree was not built
 again in this run. Both misses stand in signoff/pending.
+
+The same run repeated with ``--record`` (a clone at ``31b1364`` with P18's
+results linked, build/signoff/full there) gave
+``SIGNOFF OPEN smg (not signed off): 26 passed; open: clocks, electrical``
+and wrote P18's figures to runs/signoff.csv.
+
+Hand-off and own checks
+=======================
+
+On the ECO result, ``make own-checks`` gave scan shift 8 of 8 chains (2,467
+to 2,757 flops), the four-state run 55 of 55, the layout report PASS (spares
+2.06%, farthest flop 111.1 um from a cluster) and the floorplan check with
+123 pin drivers beyond 15 um (pending row). Its hand-off step stopped
+because B1 was missing, so the base's views were written alone (``make
+handoff HANDOFF_BASE=base_eco HANDOFF_BASE_ONLY=1``), and the clock report
+ran on them:
+
+.. code-block:: text
+
+   FAIL  axi_clk mean latency +136.1 ps from core_clk's (limit 100 ps)     ss_100C_1v60
+   ok    axi_clk mean latency -31.5 ps from core_clk's (limit 100 ps)      ff_n40C_1v95
+
+   corner         core>axi setup core>axi hold axi>core setup axi>core hold axi lag max axi lead max
+   ss_100C_1v60            4.896         1.162          0.035         0.838       0.035        0.838
+   tt_025C_1v80            8.217         0.505          5.538         0.238       0.505        0.238
+   ff_n40C_1v95            9.539         0.281          7.614         0.067       0.281        0.067
+
+Revision B1
+===========
+
+``make b1 B1_BASE=base_eco`` stopped after its detailed route:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+     srcs: net:net11233 net:u_weight_ingest/beam_slot\[4\]
+     bbox = (2277.4300, 243.7250) - (2277.5300, 243.8200) on Layer met1
+   [ERROR FLW-0969] routing left 1 violations (b1_route_drc.rpt)
+
+The new branch of ``beam_slot[4]`` to the arbitration spares meets a held
+base wire on met1, and the router, which may only add wires inside the held
+region, kept the spacing miss through 64 passes. A second run with via-in-pin
+access up to met1 (``B1_ROUTE_ARGS``) ended with the same violation at the
+same place. The spare choice or the tap point of ``beam_slot[4]`` was not
+changed, so B1, the ``smg-b1`` sign-off and the layer comparison were not
+run on P18.

@@ -13,13 +13,17 @@ Revision B1 is a metal-only respin of it made with spare cells.
 
 **Status: not signed off.** The current RTL (commit `a8ec5ab` on, with the
 weight-set and FULL-side mends of the Interface Specification, sections
-4.2, 5.1, 8 and 9) was laid out as run P18, and its `smg` sign-off fails
-on clocks and electrical only (SIGNOFF FAIL before the pending rows were
-written, 26 checks passed): setup +0.050 ns at ss, hold met, DRC, LVS,
+4.2, 5.1, 8 and 9) was laid out as run P18, and its `smg` sign-off is open
+on clocks and electrical only (`SIGNOFF OPEN smg: 26 passed; open: clocks,
+electrical`, run with `--record` in a clone at `31b1364`): setup +0.050 ns at ss, hold met, DRC, LVS,
 antennas, routing, IR drop, equivalence and the bench passed; the
 port-register window misses by 0.653 ns (15 registers), 8 clock pins reach
 350.67 ps of slew at tt, and one SRAM pin reads 0.0406 ns against 0.04 ns.
 Both misses stand in `signoff/pending` (record `runs/p18_lost_sets.rst`).
+The own clock report puts `axi_clk`'s mean 136.1 ps after `core_clk`'s at
+ss (limit 100 ps, pending row `clock_axi_mean`). Revision B1 on P18 was not
+made: in two runs the B1 router left the same met1 spacing violation where
+the new branch of `u_weight_ingest/beam_slot[4]` meets a held base wire.
 
 Run P18 is `make signoff NUM_CORES=10` in a clean clone of commit `a8ec5ab`
 (build under /var/cache). The flow reached GDS in 2.4 hours. The ECO's
@@ -64,6 +68,8 @@ from its full sign-off run, unless a figure names another run.
 | rtl check | RTL equal to the final netlist | passed | passed (the RTL before the mends) |
 | Static IR drop | 3% per rail, fed at the met5 strap ends | 1.02% | 0.98% (VDD), 0.99% (VSS) |
 | DRC, LVS, antennas | clean | clean | clean |
+| axi_clk mean against core_clk's | within 100 ps at ss and ff | +136.1 / -31.5 ps (own clock report, hand-off SPEF) | +88.2 / -45.0 ps |
+| Spare cells | at least 2%, no flop over 120 um from a cluster | 2.06%, 111.1 um (own layout report) | 2.10%, 128.0 um (one flop) |
 | Power | reported | 179.40 mW | 175.35 mW |
 
 Revision B1 on P16p, of the RTL before the mend (`p16p_b1`, `make b1 B1_BASE=p16p` at commit
@@ -112,8 +118,10 @@ Closed:
   cluster), floorplan and scan check with the pin-driver row pending.
 - CI (`.ci/run`): lock, design, bench, coverage and mutants, the flow through
   global placement, the floorplan and scan check and `signoff run --early`.
-  It passed on commit `d4d5325` in 20.7 minutes (clean clone, empty HOME,
-  beside P18's sign-off); the aim is 20 minutes, the limit 180.
+  It passed on commit `2d1e443` in 18.7 minutes (clean clone, empty HOME,
+  beside P18's hand-off), mutants 2 of 2 items with survivors 2, 5 and 99;
+  the later commits change documents and run records only. The aim is 20
+  minutes, the limit 180.
 
 Open (each in `signoff/pending` or below, with its figure):
 - The block is not signed off. P18's `smg` sign-off fails on clocks (the
@@ -126,8 +134,20 @@ Open (each in `signoff/pending` or below, with its figure):
   passes (FLW-0969), so the `smg-b1` sign-off, the layer comparison and B1's
   hand-off views were not run on the current RTL. B1 on P16p, of the RTL
   before the mends, passed `smg-b1`.
-- The clock-crossing budget (integration notes, section 1.4) is measured on
-  P18's final base only.
+- The clock-crossing budget (integration notes, section 1.4), measured on
+  P18's final base only: `axi_clk` may lag `core_clk` at the pins by at
+  most 0.035 ns at ss and lead it by at most 0.067 ns at ff, too tight for
+  a divided `axi_clk` unless the chip balances it against `core_clk`.
+- `axi_clk`'s mean latency 136.1 ps after `core_clk`'s at ss on P18 (own
+  clock report, limit 100 ps, `clock_axi_mean`).
+- The bench's `lost_both` covers 36 of the 72 carrier-slots (0, 4, ..., 68
+  and 3, 7, ..., 71), because the run's cycle limit leaves no room for the
+  rest; a fault confined to another slot's bit of the lost-set maps would
+  not be seen. One mutant of those maps survives CI's draw (commit
+  `2d1e443`, survivor 99: a one-beat channel block lost before the weight
+  set of slot 27 or 59 does not set the slot's `side_lost` bit), because no
+  part loses a one-beat channel block first; it needs a third part of
+  `lost_both`.
 - SRAM pin drivers: 123 of 344 beyond 15 um (up to 33.7 um) on P18
   (`floorplan_pin_drivers`).
 - The arbitration change of B1 still awaits the joint-detector team's
