@@ -1186,8 +1186,37 @@ proc b1_pin_area {iterm} {
   return [expr {[dict exists $::b1_gate_area $key] ? [dict get $::b1_gate_area $key] : 0.0}]
 }
 
+# Gained input pins of the other nets, as {net x1 y1 x2 y2}
+# A load input beside another net's new pin takes the track that net needs:
+# on P18's B1 the loads on spare_2286_238_mux1 sat 1.3 um below the new pin
+# of the gram_sat gate, and the router left a met1 spacing miss there.
+if {![info exists ::env(B1_LOAD_CLEAR)]} { set ::env(B1_LOAD_CLEAR) 2.0 }
+set load_clear [expr {round($::env(B1_LOAD_CLEAR) * $dbu)}]
+proc b1_gained_boxes {} {
+  set boxes {}
+  foreach move $::b1_moves {
+    lassign $move pin old new
+    if {$new eq "" || [b1_is_tie [[ord::get_db_block] findNet $new]]} continue
+    set box [[b1_find_pin $pin] getBBox]
+    lappend boxes [list $new [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $boxes
+}
+
+proc b1_beside_other {pin net_name gained clear} {
+  set box [$pin getBBox]
+  foreach other $gained {
+    lassign $other name x1 y1 x2 y2
+    if {$name eq $net_name} continue
+    if {[$box xMin] - $clear < $x2 && $x1 < [$box xMax] + $clear
+        && [$box yMin] - $clear < $y2 && $y1 < [$box yMax] + $clear} { return 1 }
+  }
+  return 0
+}
+
 set b1_loads [dict create]
 set load_pins 0
+set load_skips 0
 foreach name [lsort [dict keys $b1_used]] {
   set inst [$block findInst $name]
   foreach iterm [$inst getITerms] {
@@ -1216,6 +1245,7 @@ foreach name [lsort [dict keys $b1_used]] {
     set added {}
     while {$side / $total > $::env(B1_ANTENNA_AIM)} {
       # the nearest unused spare with a tied input
+      set gained [b1_gained_boxes]
       set best ""
       foreach spare $b1_spares {
         if {[dict exists $b1_used [$spare getName]] || [string match *__sdf* [[$spare getMaster] getName]]} continue
@@ -1225,6 +1255,11 @@ foreach name [lsort [dict keys $b1_used]] {
         foreach pin [$spare getITerms] {
           if {![$pin isInputSignal] || [$pin getNet] eq "NULL" || ![b1_is_tie [$pin getNet]]} continue
           if {[b1_pin_area $pin] <= 0} continue
+          if {$best ne "" && $d >= $best_distance} continue
+          if {[b1_beside_other $pin [$net getName] $gained $load_clear]} {
+            incr load_skips
+            continue
+          }
           if {$best eq "" || $d < $best_distance} {
             set best $pin
             set best_distance $d
@@ -1247,7 +1282,7 @@ foreach name [lsort [dict keys $b1_used]] {
     }
   }
 }
-utl::report "Antenna loads: $load_pins spare inputs on [llength [lsort -unique [dict values $b1_loads]]] nets"
+utl::report "Antenna loads: $load_pins spare inputs on [llength [lsort -unique [dict values $b1_loads]]] nets, $load_skips inputs passed over beside another net's new pin"
 
 # Every used spare must have left its tie net.
 dict for {name entry} $b1_used {
