@@ -180,19 +180,25 @@ module smg_sequencer (
           end
         end
 
-        // The enable is judged only once the slot's weight set is READY, so a
-        // slot can still be enabled while its weights are arriving.
-        // A side whose weight set broke is skipped at once. Otherwise weights
-        // arrive in the order of the channel blocks, so a finished set of
-        // another carrier-slot with none in progress means that this side's
-        // weights were lost. After a lost channel block, the READY set may be
-        // stale instead, so skip_wait can hold the next such skip until a full
-        // set opens (weight ingest).
+        // A side whose weight set broke is skipped at once, even if a later
+        // set of its carrier-slot is READY, since that set belongs to the
+        // slot's next channel block. The enable is judged only once the
+        // slot's weight set is READY, so a slot can still be enabled while
+        // its weights are arriving. Weights arrive in the order of the
+        // channel blocks, so a finished set of another carrier-slot with none
+        // in progress means that this side's weights were lost. skip_wait can
+        // hold such a skip while late weights may still undo an earlier one
+        // (weight ingest).
         // The side and set commands land one edge later, and HOLD keeps the
         // table from being examined again before they have taken effect.
         DECIDE: begin
           hold_count <= 2'd0;
-          if (query_hit && !enable_q) begin
+          if (lost_hit) begin
+            side_release <= 1'b1;
+            side_skip    <= 1'b1;
+            slot_skipped <= 1'b1;
+            state        <= HOLD;
+          end else if (query_hit && !enable_q) begin
             side_release <= 1'b1;
             set_discard  <= 1'b1;
             slot_skipped <= 1'b1;
@@ -203,7 +209,7 @@ module smg_sequencer (
             set_activate    <= 1'b1;
             last_full_valid <= 1'b1;
             state           <= HOLD;
-          end else if (lost_hit || (ready_any && !filling_any && !skip_wait)) begin
+          end else if (ready_any && !filling_any && !skip_wait) begin
             side_release <= 1'b1;
             side_skip    <= 1'b1;
             slot_skipped <= 1'b1;
@@ -242,7 +248,7 @@ module smg_sequencer (
   // Update command
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (state == DECIDE && enable_q && query_hit) begin
+    if (state == DECIDE && enable_q && query_hit && !lost_hit) begin
       upd_beam     <= 1'b0;
       upd_slot     <= query_slot;
       upd_side     <= fetch_side;

@@ -101,18 +101,27 @@ module smg_weight_ingest (
   logic        beam_ok_grant;
   logic        seek_ready;
 
-  logic        skip_valid;
-  logic [6:0]  skip_slot;
   logic        block_stale;
   logic        stale_open;
   logic        stale_now;
   logic        stale_done;
   logic        stale_seek;
-  logic        skip_hold;
-  logic        loss_seen;
-  logic        other_offered;
   logic        skip_known;
   logic        skip_late;
+  logic        late_room;
+  logic        late_skip;
+  logic        reset_window;
+  logic        set_owed;
+  logic [2:0]  fresh_count;
+  logic        fill_known_lost;
+  logic        kept_offer;
+  logic        block_marked;
+  logic        beat_marked;
+  logic [3:0]  block_match;
+  logic [3:0]  beat_match;
+  logic [3:0]  stale_mark;
+  logic [3:0]  set_stale;
+  logic [71:0] skipped;
   logic        lost_old;
   logic        lost_cur;
   logic        stale_cur;
@@ -182,52 +191,74 @@ module smg_weight_ingest (
   assign drop_after_reset = accept & ~bw_first & ~in_block & after_reset;
 
   // ---------------------------------------------------------------------------
-  // Late weights of a skipped side
+  // Late weights of skipped sides
   // ---------------------------------------------------------------------------
   // The sequencer skips a side when another slot's set is READY and none is
-  // FILLING. If a full set of the last skipped slot opens later (or has just
-  // opened as the skip lands), the weights were late, not lost, so every READY
-  // set lost its channel block. Those sets are freed at its first beat and the
-  // late set at its last beat, so a lost channel block costs a skipped side
-  // instead of stalling the weight stream. When no set is FREE, the waiting
-  // first beat of that slot frees them so that it can open.
-  assign stale_open = open_block & ~bw_single &
-                      ((skip_late & (bw_slot == query_slot)) | (skip_valid & (bw_slot == skip_slot)));
-  assign stale_now  = skip_late & in_block & ~block_single & (block_slot == query_slot);
+  // FILLING. Late weights can undo that skip only while every READY or
+  // FILLING set may be stale: none beyond the sets whose channel block is
+  // known to be lost and, until the first full update after a core reset,
+  // two sets of the sides that the reset cleared. A pending lost mark shows
+  // that the weight stream has passed the skipped slot as well. Such skips
+  // are kept per slot, and a full set of a kept slot is a late set. It frees
+  // every READY set at its first beat, or while that beat waits with no set
+  // FREE, and is itself freed at its last beat.
+  assign fill_known_lost = (block_slot < 7'd72) && side_lost[block_slot];
+
+  always_comb begin
+    fresh_count = 3'd0;
+    for (int s = 0; s < 4; s++) begin
+      if (set_state[s] == READY && !set_stale[s]) begin
+        fresh_count = fresh_count + 3'd1;
+      end
+    end
+    if (in_block && !block_single && !block_stale && !fill_known_lost &&
+        !(skip_late && block_slot == query_slot)) begin
+      fresh_count = fresh_count + 3'd1;
+    end
+  end
+
+  assign late_room  = (fresh_count <= {1'b0, reset_window, 1'b0}) & ~(|set_lost);
+  assign late_skip  = skip_late & late_room;
+  assign kept_offer = (bw_slot < 7'd72) && skipped[bw_slot];
+
+  assign stale_open = open_block & ~bw_single & (kept_offer | (late_skip & (bw_slot == query_slot)));
+  assign stale_now  = late_skip & in_block & ~block_single & (block_slot == query_slot);
   assign stale_done = block_stale | stale_now;
-  assign stale_seek = skip_valid & ~any_free & ~in_block & bw_valid & bw_first & ~bw_single &
-                      (bw_slot == skip_slot);
+  assign stale_seek = kept_offer & ~any_free & ~in_block & bw_valid & bw_first & ~bw_single;
 
   // After a lost channel block or a core reset, a further skip waits until
-  // the next full set opens and shows whether the READY sets are stale. With
-  // no set FREE it waits while the skipped slot's set may still come, that is
-  // while no full set of another slot is offered.
-  assign other_offered = bw_valid & bw_first & ~bw_single & (bw_slot != skip_slot);
-  assign skip_wait     = loss_seen & ((skip_hold & any_free) | (skip_valid & ~any_free & ~other_offered));
+  // the weight stream presents its next full set, which it sends without
+  // waiting (Interface Specification, section 9).
+  assign skip_wait = set_owed & (|skipped);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      skip_valid  <= 1'b0;
-      skip_hold   <= 1'b0;
-      loss_seen   <= 1'b1;
-      block_stale <= 1'b0;
+      skipped      <= '0;
+      set_owed     <= 1'b1;
+      reset_window <= 1'b1;
+      block_stale  <= 1'b0;
     end else begin
-      if (skip_late) begin
-        skip_valid <= ~stale_now & ~stale_open;
-      end else if (stale_open || set_activate || set_discard) begin
-        skip_valid <= 1'b0;
-      end
-
-      if (skip_late) begin
-        skip_hold <= ~(in_block & ~block_single) & ~(open_block & ~bw_single);
-      end else if ((open_block && !bw_single) || set_activate || set_discard) begin
-        skip_hold <= 1'b0;
+      if (!late_room || set_activate || set_discard) begin
+        skipped <= '0;
+      end else begin
+        for (int i = 0; i < 72; i++) begin
+          if (late_skip && !stale_now && !stale_open && query_slot == 7'(i)) begin
+            skipped[i] <= 1'b1;
+          end
+          if (stale_open && bw_slot == 7'(i)) begin
+            skipped[i] <= 1'b0;
+          end
+        end
       end
 
       if (channel_lost) begin
-        loss_seen <= 1'b1;
-      end else if (set_activate) begin
-        loss_seen <= 1'b0;
+        set_owed <= 1'b1;
+      end else if (bw_valid && bw_first && !bw_single) begin
+        set_owed <= 1'b0;
+      end
+
+      if (set_activate || stale_open || stale_seek) begin
+        reset_window <= 1'b0;
       end
 
       if (open_block && !bw_single) begin
@@ -238,26 +269,21 @@ module smg_weight_ingest (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (skip_late) begin
-      skip_slot <= query_slot;
-    end
-  end
-
   // ---------------------------------------------------------------------------
   // Lost weight sets
   // ---------------------------------------------------------------------------
-  // A full set lost to a length error marks its carrier-slot, so that the
-  // sequencer skips that side at once and the skip is never taken for one
-  // that late weights may still undo. The mark is removed when the side is
-  // decided or the next full set of the slot opens. A set whose channel block
-  // is lost as well, or a late set whose side is already gone, leaves none.
-  // side_lost keeps a lost channel block's slot until a full set of that slot
-  // ends, whole or broken.
-  assign stale_cur = bw_first ? stale_open : stale_done;
-  assign lost_old  = old_broken & ~block_single & ~block_stale & ~stale_now;
-  assign lost_cur  = block_broken & ~cur_single & ~stale_cur;
-  assign lost_hit  = (query_slot < 7'd72) && set_lost[query_slot];
+  // A full set lost to a length error marks its carrier-slot, and the
+  // sequencer skips that side at once. The mark is removed when a side of the
+  // slot is decided or the slot's channel block is lost. A set whose channel
+  // block was lost before it, or a late set, leaves none. side_lost keeps a
+  // lost channel block's slot until a full set of that slot ends. A channel
+  // block lost after its set arrived marks that READY set stale instead.
+  assign stale_cur    = bw_first ? stale_open : stale_done;
+  assign lost_old     = old_broken & ~block_single & ~block_stale & ~stale_now;
+  assign lost_cur     = block_broken & ~cur_single & ~stale_cur;
+  assign lost_hit     = (query_slot < 7'd72) && set_lost[query_slot];
+  assign block_marked = (lost_block_slot < 7'd72) && set_lost[lost_block_slot];
+  assign beat_marked  = (lost_beat_slot < 7'd72) && set_lost[lost_beat_slot];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -269,13 +295,32 @@ module smg_weight_ingest (
 
   assign skip_late = side_skip & ~skip_known;
 
+  // Oldest unmarked READY set of a lost channel block's slot
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      block_match[s] = lost_block_valid & ~block_marked & (set_state[s] == READY) & ~set_stale[s] &
+                       (set_slot[s] == lost_block_slot);
+      beat_match[s]  = lost_beat_valid & ~beat_marked & (set_state[s] == READY) & ~set_stale[s] &
+                       (set_slot[s] == lost_beat_slot);
+    end
+    for (int s = 0; s < 4; s++) begin
+      stale_mark[s] = block_match[s] | beat_match[s];
+      for (int j = 0; j < 4; j++) begin
+        if ((block_match[s] && block_match[j] && older[j][s]) || (beat_match[s] && beat_match[j] && older[j][s])) begin
+          stale_mark[s] = 1'b0;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       set_lost  <= '0;
       side_lost <= '0;
     end else begin
       for (int i = 0; i < 72; i++) begin
-        if ((lost_block_valid && lost_block_slot == 7'(i)) || (lost_beat_valid && lost_beat_slot == 7'(i))) begin
+        if ((lost_block_valid && lost_block_slot == 7'(i) && !(|block_match)) ||
+            (lost_beat_valid && lost_beat_slot == 7'(i) && !(|beat_match))) begin
           side_lost[i] <= ~set_lost[i];
         end
         if ((block_done || lost_cur) && !cur_single && cur_slot == 7'(i)) begin
@@ -285,9 +330,6 @@ module smg_weight_ingest (
           side_lost[i] <= 1'b0;
         end
 
-        if (open_block && !bw_single && bw_slot == 7'(i)) begin
-          set_lost[i] <= 1'b0;
-        end
         if ((set_activate || set_discard || side_skip) && query_slot == 7'(i)) begin
           set_lost[i] <= 1'b0;
         end
@@ -303,7 +345,6 @@ module smg_weight_ingest (
       end
     end
   end
-
 
   always_comb begin
     in_block_n = in_block;
@@ -395,6 +436,17 @@ module smg_weight_ingest (
     always_ff @(posedge clk) begin
       if (open_block && !bw_single && cur_set == 2'(s)) begin
         set_slot[s] <= bw_slot;
+      end
+    end
+
+    // Known stale: the channel block of its carrier-slot was lost
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        set_stale[s] <= 1'b0;
+      end else if (open_block && !bw_single && cur_set == 2'(s)) begin
+        set_stale[s] <= 1'b0;
+      end else if (stale_mark[s] || (block_done && !cur_single && cur_set == 2'(s) && fill_known_lost)) begin
+        set_stale[s] <= 1'b1;
       end
     end
 

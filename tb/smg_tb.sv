@@ -2049,9 +2049,10 @@ module smg_tb;
 
     // Slot 35's channel block cut by a length error after a core reset, its
     // set whole, then the channel blocks of slots 36 and 37 back to back.
-    // Slot 36 is skipped on slot 35's READY set. Slot 37's side is FULL
-    // before any later set opens, so it must wait for slot 36's late set
-    // and not be skipped as well.
+    // Slot 36 is skipped on slot 35's READY set. The source owes no set after
+    // slot 35's, and sends slot 36's only after slot 37's channel block, so
+    // slot 37 is skipped as well rather than wait for it. The late sets of
+    // both then free the sets, and slots 38 and 39 are updated.
     core_reset_pulse();
     models[0] = new_model(0);
     lost = chest_block(35, models[0], 0, 0, 501);
@@ -2095,7 +2096,7 @@ module smg_tb;
         end while (skip_count[15:0] == 0 && core_cycle < skipped_block.last_cycle + SKIP_WAIT_CYCLES);
         skip_seen_cycle = core_cycle;
         if (skip_count[15:0] != 1)
-          fail($sformatf("held second skip: SLOT_SKIPPED is %0d %0d cycles after slot 36's side became FULL, %s",
+          fail($sformatf("second skip: SLOT_SKIPPED is %0d %0d cycles after slot 36's side became FULL, %s",
                          skip_count[15:0], core_cycle - skipped_block.last_cycle,
                          "expected 1 with slot 35's set READY"));
 
@@ -2105,24 +2106,24 @@ module smg_tb;
           core_step();
         axi_read(ADDR_SLOT_SKIPPED, skip_count, held_check_cycle);
         held_done_cycle = core_cycle;
-        if (skip_count[15:0] != 1)
-          fail($sformatf("held second skip: SLOT_SKIPPED is %0d with slot 37's side FULL, expected 1. %s",
-                         skip_count[15:0], "Slot 37 must wait for slot 36's late set, not be skipped."));
+        if (skip_count[15:0] != 2)
+          fail($sformatf("second skip: SLOT_SKIPPED is %0d with slot 37's side FULL, expected 2. %s",
+                         skip_count[15:0], "Slot 37 must not wait for slot 36's set, which the source does not owe."));
       end
     join
 
     // order of events
-    $display("NOTE held second skip: slot 36 FULL at cycle %0d, SLOT_SKIPPED read 1 by %0d%s",
+    $display("NOTE second skip: slot 36 FULL at cycle %0d, SLOT_SKIPPED read 1 by %0d%s",
              skipped_block.last_cycle, skip_seen_cycle,
              skip_clear_cycle < 0 ? "" : $sformatf(" (0 with AR at %0d)", skip_clear_cycle));
-    $display("NOTE held second skip: slot 37 FULL at cycle %0d, SLOT_SKIPPED read %0d from %0d to %0d",
+    $display("NOTE second skip: slot 37 FULL at cycle %0d, SLOT_SKIPPED read %0d from %0d to %0d",
              held_block.last_cycle, skip_count[15:0], held_check_cycle, held_done_cycle);
-    $display("NOTE held second skip: first beat of slot 36's late set offered at %0d, taken at %0d",
+    $display("NOTE second skip: first beat of slot 36's late set offered at %0d, taken at %0d",
              late.offer_cycle, late.first_cycle);
     if (skip_seen_cycle < 0 || skip_seen_cycle >= held_block.last_cycle || held_done_cycle < 0 ||
         held_done_cycle >= late.offer_cycle)
-      fail("held second skip: the reads of SLOT_SKIPPED did not both end before slot 36's late set was offered");
-    finish_lost_part("held second skip", limit_cycles, slots_of(36));
+      fail("second skip: the reads of SLOT_SKIPPED did not both end before slot 36's late set was offered");
+    finish_lost_part("second skip", limit_cycles, slots_of(36, 37));
     finish_checks("lost block");
   endtask
 
