@@ -400,11 +400,16 @@ disabled, and when the late set of a skipped side opens or waits for a FREE set
 (section 5.1).
 
 A full set that is broken, or whose first beat is dropped, marks its
-carrier-slot as lost, so that the side of that carrier-slot is skipped when it
-is examined (section 5.1). The mark is removed when that side is decided, when
-the next full set of the carrier-slot opens and when the channel block of the
-carrier-slot is lost. A set whose channel block was lost before it, and the
-late set of a skipped side, leave no mark.
+carrier-slot as lost, so that the next side of that carrier-slot is skipped
+when it is examined, even when a later set of the carrier-slot is READY by then
+(section 5.1). The mark is removed when a side of the carrier-slot is decided
+and when a channel block of the carrier-slot is lost. A set whose channel block
+was lost before it, and the late set of a skipped side, leave no mark.
+
+A set is known to be stale when a channel block of its carrier-slot is lost
+before its last beat, or while it is READY and its carrier-slot holds no mark.
+Where several READY sets of that carrier-slot exist, the oldest one is taken.
+A stale set stays READY and is freed as any READY set is.
 
 Between blocks, ``bw_ready`` is low while the next beat would start a full set
 and no set is FREE, so a set that an update may still read is never written. A
@@ -451,6 +456,9 @@ one ``core_clk`` edge it reads the slot's enable bit and captures the 128-bit
 entry ENTRY[cs], SCRAMBLE[cs >> 2] and CONTROL.BAND_SHIFT. Blocks of different
 carrier-slots are never paired. The outcome is decided in the order below.
 
+* If the carrier-slot is marked lost (section 4.2), the side's weights are lost.
+  The side becomes FREE and SLOT_SKIPPED counts one. A READY set of the
+  carrier-slot stays READY for the carrier-slot's next channel block.
 * If a READY set of the same carrier-slot exists and the slot is disabled, the
   side becomes FREE, every READY set of the same carrier-slot becomes FREE and
   SLOT_SKIPPED counts one. The enable is judged only once the weight set is
@@ -458,34 +466,38 @@ carrier-slots are never paired. The outcome is decided in the order below.
 * If a READY set of the same carrier-slot exists and the slot is enabled, the
   side and the oldest such set become ACTIVE and the full update starts. The previous ACTIVE side and set
   become FREE, and so does every READY set opened before the new ACTIVE set.
-* If the carrier-slot is marked lost (section 4.2), or another carrier-slot's
-  set is READY and no set is FILLING, the side's weights are taken as lost. The
-  side becomes FREE and SLOT_SKIPPED counts one.
+* If another carrier-slot's set is READY and no set is FILLING, the side's
+  weights are taken as lost. The side becomes FREE and SLOT_SKIPPED counts one.
 * Otherwise the side waits and is examined again.
 
 After a start or a skip the next examination comes at least three cycles
-later. A side whose carrier-slot is marked lost is skipped for good, and a later
-set of its carrier-slot is an ordinary set. The second condition of the third
-rule keeps both streams moving after a weight set is lost without a mark (cut
-off by a core reset). A READY set left by a lost channel block also satisfies
-it, so a side whose own weight set has not yet begun to arrive can be skipped
-although its weights are still to come. The block keeps the carrier-slot of the
-last side skipped on that condition until the next full update starts, a slot
-is skipped as disabled or the late set below opens. A full set of that carrier-slot that opens meanwhile, or
-that opened in the cycle of the skip, is a late set. Every READY set then
-becomes FREE at its first beat, and the late set itself becomes FREE at its
-last beat instead of READY. When no set is FREE and the late set's first beat
-is presented, every READY set becomes FREE so that it can be accepted. None of
-these is counted.
+later. A side whose carrier-slot is marked lost is skipped for good.
 
-After a lost channel block or a core reset, and until the next full update
-starts, a side that the second condition of the third rule would skip after
-another such skip waits until the weight stream presents its next full set. While a set is FREE it
-waits until that set opens. While none is FREE it waits only while no full
-first beat of another carrier-slot is presented. A lost channel block therefore
-costs one wrongly skipped side, and every later carrier-slot whose blocks
-arrive whole gets its full update. A second side is skipped only when another
-full set has opened after the first skip and before the late set opens.
+The last skip rule keeps both streams moving after a weight set is lost without
+a mark, cleared or cut off by a core reset. A READY set left by a lost channel
+block also satisfies it, so a side whose own set has not yet begun to arrive can
+be skipped although its weights are still to come. Such a skip can be undone by
+late weights only while every READY or FILLING set may be stale. Sets known to
+be stale (section 4.2) may be, and so may two further sets until the first full
+update after a core reset, since the reset can clear two sides whose sets
+arrive after it. When more sets are READY or FILLING, or a carrier-slot is
+marked lost, the weight stream has passed the skipped carrier-slot and the skip
+stands. Otherwise the block keeps the carrier-slot until its late set opens, a
+full update starts, a slot is skipped as disabled, or more sets are READY or
+FILLING than may be stale. A full set of a kept carrier-slot that opens
+meanwhile, or that opened in the cycle of the skip, is a late set. Every READY
+set then becomes FREE at its first beat, and the late set itself becomes FREE
+at its last beat instead of READY. When no set is FREE and the late set's first
+beat is presented, every READY set becomes FREE so that it can be accepted.
+None of these is counted.
+
+After a lost channel block or a core reset, and until the weight stream
+presents the first beat of its next full set, a side that the last skip rule
+would skip while a carrier-slot is kept waits. A lost channel block therefore
+costs one wrongly skipped side when the weight stream presents the late set
+before the next channel block is complete, and one more for each channel block
+that is complete before it. Every carrier-slot whose weight set arrives after
+the late set gets its full update.
 
 A full update computes every entry from the channel block, the weight set and
 the captured configuration, as the reference model's full update does, and
@@ -790,8 +802,9 @@ after the third, so the earliest transfer takes place at the fourth.
 A core reset alone aborts the running update and stops the band stream, which
 ends without ``band_last``. It makes every side and set FREE, empties the beam
 buffer, forgets the last full update (so single-beam blocks are refused until
-the next full update starts), and clears the counters and flags. The
-configuration is kept.
+the next full update starts), and clears the counters and flags. It also
+removes the lost marks of section 4.2, the known stale sets and the kept
+carrier-slots of section 5.1. The configuration is kept.
 
 An AXI reset alone clears CONTROL (BAND_SHIFT to 20), SLOT_ENABLE, SCRAMBLE, the
 entries and the holding buffer. An AXI transaction in progress is abandoned
@@ -888,13 +901,19 @@ that waits while a band of its carrier-slot is sent, as section 10.2 lists.
    * - A weight set is broken or dropped at its first beat and its channel
        block is complete
      - Blocks of different carrier-slots are never paired. The side is skipped
-       when it is examined and SLOT_SKIPPED counts one (section 5.1). A later
-       set of the carrier-slot is used by the later channel block of that
-       carrier-slot. Every other carrier-slot is updated.
-   * - A weight set is cut off by a core reset and its channel block is
-       complete
+       when it is examined, even when a later set of the carrier-slot is READY
+       by then, and SLOT_SKIPPED counts one (section 5.1). A later set of the
+       carrier-slot is used by the later channel block of that carrier-slot.
+       Every other carrier-slot is updated.
+   * - A weight set is cut off or cleared by a core reset and its channel
+       block is complete
      - Once another carrier-slot's set is READY and none is FILLING, the side
-       is skipped and SLOT_SKIPPED counts one (section 5.1).
+       is skipped and SLOT_SKIPPED counts one (section 5.1). When more than two
+       sets are READY or FILLING by then, a later set of the carrier-slot is an
+       ordinary set and serves the carrier-slot's later channel block. Every
+       other carrier-slot is updated. A later set of the carrier-slot that is
+       already READY when the side is examined, which needs the weight stream
+       to run five sets ahead of the channel stream, is taken by the side.
    * - Both blocks of a carrier-slot are lost
      - No side of the carrier-slot is examined and nothing is skipped.
    * - A channel block is lost and its weight set is complete
@@ -903,10 +922,10 @@ that waits while a band of its carrier-slot is sent, as section 10.2 lists.
        counted. Meanwhile the next side whose own set has not begun to arrive
        can be skipped and counted in SLOT_SKIPPED although its weights are
        still to come. Its late set frees every READY set when it opens, or
-       when its first beat waits while no set is FREE (section 5.1). One
-       side is skipped, or two when another full set has opened after the
-       first skip and before the late set opens. Neither stream
-       stalls for lack of a FREE side or set.
+       when its first beat waits while no set is FREE (section 5.1). One side
+       is skipped, and one more for each further channel block that is
+       complete before the late set is presented. Neither stream stalls for
+       lack of a FREE side or set.
    * - The late set of a skipped side is presented in the cycle of the skip
      - The side may be skipped or may start with that set. Either way the
        READY sets that it shows to be stale become FREE.
@@ -943,9 +962,9 @@ The block relies on the following rules at its ports.
   to become READY.
 * When CHEST_LOST or WEIGHT_LOST advances, the lost blocks' carrier-slots get
   no update. After a lost channel block, the next carrier-slot can be skipped
-  wrongly (section 8). The streams go on without a core reset. A core reset applied then loses the
-  blocks in flight and forgets the skipped carrier-slot, and every side whose
-  weight set the reset cleared or cut off is skipped.
+  wrongly (section 8). The streams go on without a core reset. A core reset
+  applied then loses the blocks in flight and forgets the kept carrier-slots,
+  and every side whose weight set the reset cleared or cut off is skipped.
 
 
 10 Revision B1

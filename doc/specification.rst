@@ -516,10 +516,12 @@ or waits, by the rules of the Pamba-SMG Interface Specification, section 5.1.
 The weight ingest keeps a 72-bit map of carrier-slots whose full set broke, so
 that such a side is skipped at once, and a second map of carrier-slots whose
 channel block was lost before their set, which the channel ingest reports with
-its carrier-slot. Any other skip for lost weights is signalled to the weight
-ingest, which keeps the skipped carrier-slot (7 bits and 4 flags) to recognize
-its late set and free the stale READY sets, and returns a hold that defers a
-second such skip.
+its carrier-slot. Each of the four sets has a flag for a set known to be stale.
+Any other skip for lost weights is signalled to the weight ingest, which keeps
+the skipped carrier-slot in a third 72-bit map while the READY and FILLING sets
+may all be stale, recognizes its late set there and frees the stale READY sets,
+and returns a hold that defers a further such skip until the weight stream has
+presented its next full set after a loss or a core reset.
 After each start or skip it waits three cycles before it examines the tables
 again, so that the side and set commands have taken effect and the engine has
 dropped ``upd_idle``.
@@ -1623,8 +1625,8 @@ covers.
        ahead: a core reset inside a channel block, a recovery core reset while
        a side is FULL, a channel block cut by a length error, two and three
        lost channel blocks in a row (the last with no set FREE), a second
-       FULL side held until the late set opens, and lost weight sets with no
-       channel block lost. Each part expects the skipped slot that the
+       FULL side skipped rather than held for a set that the source does not
+       owe, and lost weight sets with no channel block lost. Each part expects the skipped slot that the
        Interface Specification, section 5.1, gives and checks the later
        bands against the model, the counters and a stall watchdog on every
        first beat
