@@ -206,6 +206,98 @@ set ::pin_left {}
 set ::pin_moves 0
 
 # ----------------------------------------------------------------------------
+# Overloaded tree nets
+# ----------------------------------------------------------------------------
+# The tree step can leave one cell driving a wide spread of the next level:
+# on run P18 clock_delay188, a clkbuf_16, drove 70 clkbuf inputs and 330 fF
+# of wire (0.8 pF, 1.29 ns of slew at ss), and every register below it, the
+# tap9 branch, arrived 1.1 to 1.6 ns after the core_clk mean. A tree net
+# whose loads are clock cells, at least ECO_TREE_LOADS of them, and whose
+# pins exceed ECO_TREE_SLEW at ss gets a level of clkbuf_16 cells, one for
+# each ECO_TREE_GROUP loads, each placed at its group's centre. Groups are
+# cut along the wider axis, so that each new net stays short. Where this
+# changes the tree, steps 0 and 1 wait for the next round, whose extraction
+# shows the new arrivals.
+set ::tree_loads [eco_env ECO_TREE_LOADS 24]
+set ::tree_slew  [eco_env ECO_TREE_SLEW 0.40]
+set ::tree_group [eco_env ECO_TREE_GROUP 12]
+set ::tree_splits 0
+
+proc tree_groups {items count} {
+  if {$count <= 1} { return [list $items] }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set order [lsort -integer -index [expr {$wide ? 1 : 2}] $items]
+  set first [expr {$count / 2}]
+  set cut [expr {([llength $order] * $first + $count / 2) / $count}]
+  return [concat [tree_groups [lrange $order 0 [expr {$cut - 1}]] $first] \
+                 [tree_groups [lrange $order $cut end] [expr {$count - $first}]]]
+}
+
+set tree_nets 0
+set tree_cells 0
+set tree_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+foreach inst [$block getInsts] {
+  if {![regexp {__(clkbuf|clkinv|clkdlybuf4s[0-9]+)_[0-9]+$} [[$inst getMaster] getName]]} continue
+  set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  if {$output eq "" || [$output getNet] eq "NULL"} continue
+  set net [$output getNet]
+  set loads {}
+  set other 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[string match *diode* [$master getName]]} continue
+    if {![regexp {__(clkbuf|clkinv|clkdlybuf4s[0-9]+|s?dlclkp)_[0-9]+$} [$master getName]]} {
+      incr other
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    lappend loads [list $iterm [expr {$x + [$master getWidth] / 2}] [expr {$y + [$master getHeight] / 2}]]
+  }
+  if {$other || [llength $loads] < $::tree_loads} continue
+  set slew [net_pin_slew $net]
+  if {$slew <= $::tree_slew} continue
+
+  set count [expr {([llength $loads] + $::tree_group - 1) / $::tree_group}]
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  foreach group [tree_groups $loads $count] {
+    set name [eco_new_name eco_tree_split ::tree_splits]
+    set cell [odb::dbInst_create $block $tree_master $name]
+    set out [odb::dbNet_create $block ${name}_clk]
+    $out setSigType CLOCK
+    [$cell findITerm A] connect $net
+    [$cell findITerm X] connect $out
+    set sx 0
+    set sy 0
+    foreach item $group {
+      lassign $item iterm x y
+      set load [$iterm getInst]
+      set load_held [$load isDoNotTouch]
+      $load setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $out
+      $load setDoNotTouch $load_held
+      incr sx $x
+      incr sy $y
+    }
+    set n [llength $group]
+    $cell setLocation [expr {$sx / $n - [$tree_master getWidth] / 2}] [expr {$sy / $n - [$tree_master getHeight] / 2}]
+    $cell setPlacementStatus PLACED
+    $cell setDoNotTouch 1
+    $out setDoNotTouch 1
+    incr tree_cells
+  }
+  $net setDoNotTouch $held
+  incr tree_nets
+  utl::report [format "Clock tree: %s %.3f ns at ss over %d clock-cell loads, split over %d clkbuf_16" \
+    [$net getName] $slew [llength $loads] $count]
+}
+utl::report "Clock tree: $tree_nets nets split, $tree_cells cells added"
+
+# ----------------------------------------------------------------------------
 # 0. Delay cells above late branches
 # ----------------------------------------------------------------------------
 # The tree step balances each tap with delay cells (clock_delay*) on
@@ -226,7 +318,7 @@ set ports [port_registers]
 # Step 0 runs in the ECO's first round only; a later round measures the
 # window on its own extraction and moves pins (steps 1 and 2).
 set candidates {}
-foreach inst [expr {[info exists ::round] && $::round > 1 ? {} : [$block getInsts]}] {
+foreach inst [expr {([info exists ::round] && $::round > 1) || $tree_nets ? {} : [$block getInsts]}] {
   if {![string match clock_delay* [$inst getName]]} continue
   # only a non-inverting cell can leave its branch's polarity as it is
   if {![regexp {__(clkbuf|clkdlybuf4s[0-9]+|dlygate4sd[0-9]|buf)_[0-9]+$} [[$inst getMaster] getName]]} continue
@@ -355,6 +447,7 @@ set outside 0
 set moved 0
 set worst_before 0.0
 dict for {name -} $ports {
+  if {$tree_nets} break
   if {![dict exists $registers $name]} continue
   lassign [dict get $registers $name] clock seconds net inst
   set mean [dict get $means $clock]
@@ -375,8 +468,12 @@ dict for {name -} $ports {
   utl::report [format "Clock pin: %s at %+.3f ns from the %s mean moved from %s to %s (%.0f um), expected %+.3f ns" \
     $name $gap $clock [$net getName] $leaf_net $distance [expr {($predicted - $mean) * 1e9}]]
 }
-utl::report [format "Clock pins, port registers: %d outside %.2f ns of their clock's mean (worst %.3f ns), %d moved" \
-  $outside $::pin_window $worst_before $moved]
+if {$tree_nets} {
+  utl::report "Clock pins, port registers: left for the next round, whose extraction shows the split tree"
+} else {
+  utl::report [format "Clock pins, port registers: %d outside %.2f ns of their clock's mean (worst %.3f ns), %d moved" \
+    $outside $::pin_window $worst_before $moved]
+}
 
 # ----------------------------------------------------------------------------
 # 2. Clock-pin slew
@@ -427,12 +524,48 @@ dict for {net_name leaf} $leaves {
     continue
   }
   # A weak or delay cell above would slow both halves (0.06 ns at ss for a
-  # clkbuf_2 with two clkbuf_16 inputs), so such a leaf is left as it is.
+  # clkbuf_2 with two clkbuf_16 inputs). Where it drives this leaf driver
+  # alone, it is copied too, from its own input net, so that each copy keeps
+  # the stage's load (run P18: clock_delay1193, a clkbuf_2, above a leaf of
+  # nine scramble registers spread over 276 um). Otherwise the leaf is left
+  # as it is.
   set above [$input getFirstOutput]
+  set feed $input
   if {$above eq "NULL" || ![regexp {__clk(buf|inv)_(8|16)$} [[[$above getInst] getMaster] getName]]} {
-    utl::report [format "Clock slew: %s %.3f ns at ss, not split: its input comes from %s" $net_name $slew \
-      [expr {$above eq "NULL" ? "no cell" : [[[$above getInst] getMaster] getName]}]]
-    continue
+    set upper [expr {$above eq "NULL" ? "NULL" : [$above getInst]}]
+    set upper_input ""
+    set alone 0
+    if {$upper ne "NULL"} {
+      set upper_input [lindex [lmap iterm [$upper getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+      set sinks [lmap iterm [$input getITerms] {expr {[$iterm isInputSignal] &&
+        ![string match *diode* [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}}]
+      set alone [expr {[llength $sinks] == 1 && $upper_input ne "" && [$upper_input getNet] ne "NULL" &&
+        [regexp {__(clkbuf|clkinv|clkdlybuf4s[0-9]+|dlygate4sd[0-9]|buf|inv)_[0-9]+$} [[$upper getMaster] getName]]}]
+    }
+    if {!$alone} {
+      utl::report [format "Clock slew: %s %.3f ns at ss, not split: its input comes from %s" $net_name $slew \
+        [expr {$upper eq "NULL" ? "no cell" : [[$upper getMaster] getName]}]]
+      continue
+    }
+    set upper_name [eco_new_name eco_clock_split ::clock_splits]
+    set upper_clone [odb::dbInst_create $block [$upper getMaster] $upper_name]
+    set feed [odb::dbNet_create $block ${upper_name}_clk]
+    $feed setSigType CLOCK
+    set source [$upper_input getNet]
+    set source_held [$source isDoNotTouch]
+    $source setDoNotTouch 0
+    foreach iterm [$upper_clone getITerms] {
+      if {[$iterm isInputSignal]} { $iterm connect $source }
+      if {[$iterm isOutputSignal]} { $iterm connect $feed }
+    }
+    $source setDoNotTouch $source_held
+    lassign [$upper getLocation] ux uy
+    $upper_clone setLocation [expr {$ux + [[$upper getMaster] getWidth]}] $uy
+    $upper_clone setPlacementStatus PLACED
+    $upper_clone setDoNotTouch 1
+    $feed setDoNotTouch 1
+    utl::report [format "Clock slew: %s drives only the leaf driver %s, copied as %s" \
+      [$upper getName] [$dinst getName] $upper_name]
   }
   set wide [expr {[tcl::mathfunc::max {*}[lmap item $far {lindex $item 2}]] - [tcl::mathfunc::min {*}[lmap item $far {lindex $item 2}]] >=
                   [tcl::mathfunc::max {*}[lmap item $far {lindex $item 3}]] - [tcl::mathfunc::min {*}[lmap item $far {lindex $item 3}]]}]
@@ -441,10 +574,13 @@ dict for {net_name leaf} $leaves {
   set clone [odb::dbInst_create $block [$dinst getMaster] $name]
   set out [odb::dbNet_create $block ${name}_clk]
   $out setSigType CLOCK
+  set feed_held [$feed isDoNotTouch]
+  $feed setDoNotTouch 0
   foreach iterm [$clone getITerms] {
-    if {[$iterm isInputSignal]} { $iterm connect $input }
+    if {[$iterm isInputSignal]} { $iterm connect $feed }
     if {[$iterm isOutputSignal]} { $iterm connect $out }
   }
+  $feed setDoNotTouch $feed_held
   $clone setLocation [expr {$dx + [[$dinst getMaster] getWidth]}] $dy
   $clone setPlacementStatus PLACED
   foreach item [lrange $order [expr {[llength $order] / 2}] end] {
@@ -487,4 +623,4 @@ while {[llength $queue]} {
   if {$above ne ""} { lappend queue $above }
 }
 utl::report "Clock pins: emptied leaves removed: $emptied"
-set ::clock_changes [expr {$bypassed + $::pin_moves + $sized + $split + $emptied}]
+set ::clock_changes [expr {$tree_nets + $bypassed + $::pin_moves + $sized + $split + $emptied}]
