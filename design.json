@@ -60,9 +60,9 @@
       "+test=stalls +seed=2",
       "+test=beams,codes +seed=3",
       "+test=weights,lost_block,lost_order,lost_both +seed=4",
-      "+test=config +seed=5",
+      "+test=config,lost_marks +seed=5",
       "+test=status +seed=6",
-      "+test=core_reset +seed=7",
+      "+test=core_reset,lost_reset +seed=7",
       "+test=axi_reset +seed=8",
       "+test=axi_reset +seed=9",
       "+test=resets +seed=9",

@@ -1649,24 +1649,39 @@ covers.
        model. The other 36 carrier-slots are not covered, since the run's
        400,000-cycle limit leaves no room for them
      - R5
-   * - ``+test=config +seed=5``
+   * - ``+test=config,lost_marks +seed=5``
      - reset values, every register class, unmapped addresses, address bits
        [1:0], the holding buffer and partial strobes, both AW and W orders, an
        entry replaced before, near and after the capture, and a scrambling
        word committed one core cycle before the last beat of a weight set that
        ends after its channel block, at six AXI-cycle offsets. Then 20 full
        updates, each with ENTRY reads of other carrier-slots and of its own
-       whose data edges fall 0 to 24 core cycles after its last channel beat
-     - R7, S5, L6
+       whose data edges fall 0 to 24 core cycles after its last channel beat.
+       Test lost_marks: a channel block cut after its set is READY, then the
+       sets of that carrier-slot and the next one broken ahead of five whole
+       sets (no later set is taken for a late set), and three broken sets
+       followed by a later set of the first broken carrier-slot that opens
+       while its earlier channel block arrives (the earlier block is skipped,
+       the later set serves the later block). Each part checks the skipped
+       and updated carrier-slots, the bands against the model, every counter
+       and flag and a stall watchdog
+     - R5, R7, S5, L6
    * - ``+test=status +seed=6``
      - STATUS clears during events at every offset, every counter and flag,
        STATUS bits 16 to 18, saturation of CHEST_LOST, SAT_ENTRIES counted
        beyond 0x4000, two blocks lost at one beat
      - R8, S6
-   * - ``+test=core_reset +seed=7``
+   * - ``+test=core_reset,lost_reset +seed=7``
      - a core reset at beat 600, during an update and during a band, an access
-       from the first allowed edge, the configuration kept
-     - R6
+       from the first allowed edge, the configuration kept. Test lost_reset:
+       READY sets cleared by a core reset while both streams then run at full
+       rate, with the weight source free and with it held until channel
+       blocks are accepted (the cleared sides are skipped, a later set of
+       their carrier-slot is an ordinary set), and three READY sets cleared
+       with the source sending later sets only after channel blocks (no side
+       waits for a set that the source does not owe). Same checks as
+       lost_marks
+     - R5, R6
    * - ``+test=axi_reset +seed=8``, ``+seed=9``
      - an AXI reset across the configuration capture in both core phases, an
        update running through it, a reset in each core cycle of a status read
@@ -1695,7 +1710,7 @@ Pamba-SMG Interface Specification, section 10, as their reference.
    * - ``+test=status,b1_gram_sat +seed=6``
      - a Gram entry driven into saturation sets GRAM_SAT, which stays set until
        it is cleared
-   * - ``+test=core_reset,b1_hold_reset +seed=7``
+   * - ``+test=core_reset,b1_hold_reset,lost_reset +seed=7``
      - a core reset and an AXI reset in the middle of a hold
    * - ``+test=resets,b1_sat_clear +seed=10``
      - the STATUS write-one-to-clear at every cycle offset against a

@@ -1,6 +1,6 @@
 diff -ru a/tb/smg_tb.sv b/tb/smg_tb.sv
---- a/tb/smg_tb.sv	2026-12-29 02:13:29.982693400 +0000
-+++ b/tb/smg_tb.sv	2026-12-29 02:13:35.572240941 +0000
+--- a/tb/smg_tb.sv	2026-12-29 22:10:38.068118328 +0000
++++ b/tb/smg_tb.sv	2026-12-29 22:10:38.077396082 +0000
 @@ -128,6 +128,7 @@
  
    localparam int FLAG_CHEST_LOST   = 0;
@@ -84,7 +84,7 @@ diff -ru a/tb/smg_tb.sv b/tb/smg_tb.sv
    endfunction
  
    task automatic check_counters(string where);
-@@ -2882,15 +2899,16 @@
+@@ -3256,15 +3273,16 @@
      repeat (50) core_step();
  
      read_reg(ADDR_STATUS, status);
@@ -104,7 +104,7 @@ diff -ru a/tb/smg_tb.sv b/tb/smg_tb.sv
      read_reg(ADDR_STATUS, status);
      check_equal("STATUS after clearing all", status, 0);
  
-@@ -3353,6 +3371,686 @@
+@@ -3727,6 +3745,686 @@
      finish_checks("table port");
    endtask
  
@@ -791,7 +791,7 @@ diff -ru a/tb/smg_tb.sv b/tb/smg_tb.sv
    // --------------------------------------------------------------------------
    // Several tests in one run
    // --------------------------------------------------------------------------
-@@ -3360,7 +4058,9 @@
+@@ -3734,7 +4432,9 @@
    // minimum length between them, since a design has at most twelve runs.
    task automatic restart_both();
      wait_bands();
@@ -802,7 +802,7 @@ diff -ru a/tb/smg_tb.sv b/tb/smg_tb.sv
      repeat (20) core_step();
      fork
        core_reset_pulse();
-@@ -3374,24 +4074,29 @@
+@@ -3748,26 +4448,31 @@
    task automatic run_test(string name);
      $display("NOTE test %s", name);
      case (name)
@@ -814,6 +814,8 @@ diff -ru a/tb/smg_tb.sv b/tb/smg_tb.sv
 -      "codes":      test_codes();
 -      "lost_order": test_lost_order();
 -      "lost_both":  test_lost_both();
+-      "lost_reset": test_lost_reset();
+-      "lost_marks": test_lost_marks();
 +      "workload":      test_workload();
 +      "stalls":        test_stalls();
 +      "beams":         test_beams();
@@ -822,6 +824,8 @@ diff -ru a/tb/smg_tb.sv b/tb/smg_tb.sv
 +      "codes":         test_codes();
 +      "lost_order":    test_lost_order();
 +      "lost_both":     test_lost_both();
++      "lost_reset":    test_lost_reset();
++      "lost_marks":    test_lost_marks();
 +      "b1_hold":       test_b1_hold();
 +      "b1_other_slot": test_b1_other_slot();
 +      "b1_hold_reset": test_b1_hold_reset();
@@ -846,7 +850,7 @@ diff -ru a/tb/smg_tb.sv b/tb/smg_tb.sv
      endcase
    endtask
  
-@@ -3454,6 +4159,8 @@
+@@ -3830,6 +4535,8 @@
        test_name = "workload";
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
@@ -856,8 +860,8 @@ diff -ru a/tb/smg_tb.sv b/tb/smg_tb.sv
  
      // watchdog
 diff -ru a/tb/smg_tb_pkg.sv b/tb/smg_tb_pkg.sv
---- a/tb/smg_tb_pkg.sv	2026-12-29 02:13:29.982846137 +0000
-+++ b/tb/smg_tb_pkg.sv	2026-12-29 02:13:29.989124299 +0000
+--- a/tb/smg_tb_pkg.sv	2026-12-29 22:10:38.067932352 +0000
++++ b/tb/smg_tb_pkg.sv	2026-12-29 22:10:38.079746197 +0000
 @@ -342,6 +342,7 @@
      longint      start_cycle;
      bit          measured;

@@ -2507,6 +2507,356 @@ module smg_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Weight sets cleared by a core reset, and the lost marks of broken sets
+  // --------------------------------------------------------------------------
+  band_record side_records [$];
+  bit         side_skips [$];
+
+  // Side of one channel block, with whether it is to be skipped
+  function automatic void expect_side(int cs, smg_model m, bit skip);
+    band_record r;
+    r = expect_full(cs, m);
+    r.optional_update = 1'b1;
+    side_records.push_back(r);
+    side_skips.push_back(skip);
+  endfunction
+
+  // Slots of the sides skipped or updated, in stream order, as seen or as
+  // expected
+  function automatic string side_list(bit skipped, bit expected);
+    string text;
+    bit    skip;
+    text = "";
+    foreach (side_records[i]) begin
+      skip = expected ? side_skips[i] : (side_records[i].beats == 0);
+      if (skip == skipped)
+        text = {text, $sformatf(" %0d", side_records[i].slot)};
+    end
+    if (text == "")
+      text = " none";
+    return text;
+  endfunction
+
+  // A weight set that the source holds until a channel block has been accepted
+  task automatic send_after(string where, stream_job block, stream_job set, int limit_cycles);
+    stream_job jobs [$];
+    wait_accepted(block);
+    if (order_stalled)
+      return;
+    jobs.push_back(set);
+    send_order(where, jobs, 1'b1, limit_cycles);
+  endtask
+
+  // Skipped sides, band values, counters and flags of one part
+  task automatic finish_side_part(string where, int limit_cycles);
+    int          dropped;
+    int          skips;
+    string       updated;
+    string       skipped;
+    string       expected_updated;
+    string       expected_skipped;
+    logic [31:0] status;
+
+    // A stalled part is cleared by a core reset, so that the next part
+    // starts from a known state.
+    if (order_stalled) begin
+      $display("NOTE %s: updates of%s before the stall", where, side_list(1'b0, 1'b0));
+      side_records.delete();
+      side_skips.delete();
+      core_reset_pulse();
+      order_stalled = 1'b0;
+      return;
+    end
+
+    wait_required(dropped, 4 * limit_cycles, limit_cycles);
+    updated          = side_list(1'b0, 1'b0);
+    skipped          = side_list(1'b1, 1'b0);
+    expected_updated = side_list(1'b0, 1'b1);
+    expected_skipped = side_list(1'b1, 1'b1);
+    skips = 0;
+    foreach (side_skips[i])
+      skips += side_skips[i];
+    side_records.delete();
+    side_skips.delete();
+    $display("NOTE %s: updates of%s, skipped%s", where, updated, skipped);
+    if (skipped != expected_skipped)
+      fail($sformatf("%s: skipped%s, expected%s", where, skipped, expected_skipped));
+    if (updated != expected_updated)
+      fail($sformatf("%s: updates of%s, expected%s", where, updated, expected_updated));
+
+    // counters and flags
+    exp_slot_skipped += skips;
+    repeat (20) core_step();
+    check_counters(where);
+    read_reg(ADDR_STATUS, status);
+    check_equal({where, ": CHEST_LOST flag"}, status[FLAG_CHEST_LOST], exp_chest_lost > 0);
+    check_equal({where, ": WEIGHT_LOST flag"}, status[FLAG_WEIGHT_LOST], exp_weight_lost > 0);
+    check_equal({where, ": BEAM_REFUSED flag"}, status[FLAG_BEAM_REFUSED], exp_beam_refused > 0);
+    check_equal({where, ": SLOT_SKIPPED flag"}, status[FLAG_SLOT_SKIPPED], exp_slot_skipped > 0);
+  endtask
+
+  // The sets of slots 40 and 41 are READY when a core reset clears them, so
+  // sides 40 and 41 have no set and are skipped. The second set of slot 40
+  // waits behind the sets of 42 to 45, and is a set of a slot sent again,
+  // not a late set. With hold_sets the source sends slot 46's set only once
+  // the second channel block of slot 40 has been accepted, and slot 47's
+  // once slot 46's block has.
+  task automatic reset_cleared_sets(string where, bit hold_sets, int limit_cycles);
+    smg_model  models [9];
+    int        slots [9];
+    stream_job cleared [$];
+    stream_job blocks [$];
+    stream_job sets [$];
+    stream_job held [$];
+
+    core_reset_pulse();
+    slots = '{40, 41, 42, 43, 44, 45, 40, 46, 47};
+    foreach (models[s])
+      models[s] = new_model(0);
+
+    // sets of slots 40 and 41 READY
+    cleared.push_back(weight_block(40, new_model(0), 0));
+    cleared.push_back(weight_block(41, new_model(0), 0));
+    send_order(where, cleared, 1'b1, limit_cycles);
+    repeat (20) core_step();
+
+    // core reset, then both streams at full rate from its first accepting edge
+    core_reset_begin();
+    core_reset_end(CORE_RESET_CYCLES);
+    for (int s = 0; s < 9; s++) begin
+      expect_side(slots[s], models[s], s < 2);
+      blocks.push_back(chest_block(slots[s], models[s], 0));
+    end
+    for (int s = 2; s < 9; s++)
+      if (hold_sets && s > 6)
+        held.push_back(weight_block(slots[s], models[s], 0));
+      else
+        sets.push_back(weight_block(slots[s], models[s], 0));
+    fork
+      begin
+        repeat (FIRST_ACCEPT_EDGE - 1) core_step();
+        core_quiet = 1'b0;
+      end
+      send_order(where, blocks, 1'b0, limit_cycles);
+      begin
+        send_order(where, sets, 1'b1, limit_cycles);
+        foreach (held[i])
+          send_after(where, blocks[6 + i], held[i], limit_cycles);
+      end
+    join
+    finish_side_part(where, limit_cycles);
+  endtask
+
+  // The sets of slots 50 to 52 are READY when a core reset clears them, and
+  // those of 53 to 56 then fill all four sets. Slot 57's set follows only
+  // once slot 56's channel block has been accepted, and slot 58's once slot
+  // 57's has, so no side may wait for a further set.
+  task automatic reset_second_skip(string where, int limit_cycles);
+    smg_model  models [9];
+    stream_job cleared [$];
+    stream_job blocks [$];
+    stream_job sets [$];
+    stream_job held [$];
+
+    core_reset_pulse();
+    foreach (models[s])
+      models[s] = new_model(0);
+
+    // sets of slots 50 to 52 READY
+    for (int s = 0; s < 3; s++)
+      cleared.push_back(weight_block(50 + s, new_model(0), 0));
+    send_order(where, cleared, 1'b1, limit_cycles);
+    repeat (20) core_step();
+
+    // core reset, then both streams from its first accepting edge
+    core_reset_begin();
+    core_reset_end(CORE_RESET_CYCLES);
+    for (int s = 0; s < 9; s++) begin
+      expect_side(50 + s, models[s], s < 3);
+      blocks.push_back(chest_block(50 + s, models[s], 0));
+    end
+    for (int s = 3; s < 7; s++)
+      sets.push_back(weight_block(50 + s, models[s], 0));
+    for (int s = 7; s < 9; s++)
+      held.push_back(weight_block(50 + s, models[s], 0));
+    fork
+      begin
+        repeat (FIRST_ACCEPT_EDGE - 1) core_step();
+        core_quiet = 1'b0;
+      end
+      send_order(where, blocks, 1'b0, limit_cycles);
+      begin
+        send_order(where, sets, 1'b1, limit_cycles);
+        foreach (held[i])
+          send_after(where, blocks[6 + i], held[i], limit_cycles);
+      end
+    join
+    finish_side_part(where, limit_cycles);
+  endtask
+
+  task automatic test_lost_reset();
+    int limit_cycles;
+    int slots [$];
+
+    // slots 40 to 47 and 50 to 58, few codes
+    read_capability();
+    limit_cycles = 3 * (1100 + 8100 / (gram_lanes > 0 ? gram_lanes : 1));
+    write_shift(20);
+    for (int cs = 40; cs <= 58; cs++)
+      if (cs < 48 || cs >= 50)
+        slots.push_back(cs);
+    foreach (slots[s])
+      prepare_slot(slots[s], random_entry(2, 4));
+    foreach (slots[s])
+      write_entry(slots[s], cfg_entry[slots[s]]);
+    for (int cso = 10; cso <= 14; cso++)
+      write_scramble(cso, cfg_scramble[cso]);
+    write_enables(cfg_enable);
+
+    // Slots 50 to 58 go between the two parts on slots 40 to 47, so that no
+    // slot comes again within four others even across the resets.
+    reset_cleared_sets("lost reset, sets cleared by a core reset", 1'b0, limit_cycles);
+    reset_second_skip("lost reset, second skip after a core reset", limit_cycles);
+    reset_cleared_sets("lost reset, sets cleared by a core reset, source held", 1'b1, limit_cycles);
+  endtask
+
+  // Slot 9 whole, its update waited for
+  task automatic send_first_slot(string where, int limit_cycles);
+    smg_model  model;
+    stream_job blocks [$];
+    stream_job sets [$];
+    model = new_model(0);
+    expect_side(9, model, 1'b0);
+    blocks.push_back(chest_block(9, model, 0));
+    sets.push_back(weight_block(9, model, 0));
+    fork
+      send_order(where, blocks, 1'b0, limit_cycles);
+      send_order(where, sets, 1'b1, limit_cycles);
+    join
+    if (!order_stalled)
+      wait_bands(limit_cycles);
+  endtask
+
+  // Part one loses the channel block of slot 10 after its set has arrived.
+  // Part two follows without a reset: the sets of 10 and 11 are broken while
+  // their channel blocks arrive whole, and each must mark its slot lost
+  // although slot 10 lost a channel block before. A later set of slot 10 is
+  // then an ordinary set and frees no READY set.
+  task automatic marks_lost_block(string where_first, string where_second, int limit_cycles);
+    smg_model  models [12];
+    int        slots [12];
+    stream_job blocks [$];
+    stream_job sets [$];
+    stream_job cut [$];
+
+    core_reset_pulse();
+    slots = '{10, 11, 12, 13, 14, 10, 11, 15, 16, 17, 10, 18};
+    foreach (models[s])
+      models[s] = new_model(0);
+    send_first_slot(where_first, limit_cycles);
+    if (order_stalled) begin
+      finish_side_part(where_first, limit_cycles);
+      return;
+    end
+
+    // sets of slots 10 and 11 READY, then the channel block of 10 cut at beat 500
+    for (int s = 0; s < 2; s++)
+      sets.push_back(weight_block(slots[s], models[s], 0));
+    send_order(where_first, sets, 1'b1, limit_cycles);
+    sets.delete();
+    cut.push_back(chest_block(slots[0], models[0], 0, 0, 501));
+    cut[0].last[500] = 1'b1;
+    send_order(where_first, cut, 1'b0, limit_cycles);
+    exp_chest_lost++;
+
+    // slots 11 to 14 whole
+    for (int s = 1; s < 5; s++) begin
+      expect_side(slots[s], models[s], 1'b0);
+      blocks.push_back(chest_block(slots[s], models[s], 0));
+      if (s > 1)
+        sets.push_back(weight_block(slots[s], models[s], 0));
+    end
+    fork
+      send_order(where_first, blocks, 1'b0, limit_cycles);
+      send_order(where_first, sets, 1'b1, limit_cycles);
+    join
+    finish_side_part(where_first, limit_cycles);
+    blocks.delete();
+    sets.delete();
+
+    // both streams from one cycle, two sets cut
+    for (int s = 5; s < 12; s++) begin
+      expect_side(slots[s], models[s], s < 7);
+      blocks.push_back(chest_block(slots[s], models[s], 0));
+      sets.push_back(s < 7 ? cut_set(slots[s], models[s]) : weight_block(slots[s], models[s], 0));
+    end
+    exp_weight_lost += 2;
+    fork
+      send_order(where_second, blocks, 1'b0, limit_cycles);
+      send_order(where_second, sets, 1'b1, limit_cycles);
+    join
+    finish_side_part(where_second, limit_cycles);
+  endtask
+
+  // Slot 9's set is ACTIVE and three sets are FREE. The sets of 10, 11 and
+  // 12 are broken and take none, so the second set of slot 10 opens while
+  // the first channel block of 10 is still arriving. That side is still
+  // skipped, and the second channel block of 10 gets the second set.
+  task automatic marks_next_set(string where, int limit_cycles);
+    smg_model  models [7];
+    int        slots [7];
+    stream_job blocks [$];
+    stream_job sets [$];
+
+    core_reset_pulse();
+    slots = '{10, 11, 12, 13, 14, 10, 15};
+    foreach (models[s])
+      models[s] = new_model(0);
+    send_first_slot(where, limit_cycles);
+    if (order_stalled) begin
+      finish_side_part(where, limit_cycles);
+      return;
+    end
+
+    // both streams from one cycle, three sets cut
+    for (int s = 0; s < 7; s++) begin
+      expect_side(slots[s], models[s], s < 3);
+      blocks.push_back(chest_block(slots[s], models[s], 0));
+      sets.push_back(s < 3 ? cut_set(slots[s], models[s]) : weight_block(slots[s], models[s], 0));
+    end
+    exp_weight_lost += 3;
+    fork
+      send_order(where, blocks, 1'b0, limit_cycles);
+      send_order(where, sets, 1'b1, limit_cycles);
+    join
+    finish_side_part(where, limit_cycles);
+  endtask
+
+  task automatic test_lost_marks();
+    int limit_cycles;
+
+    // Slots 9 to 18 with two codes each, which keeps the updates short and
+    // the errors of a band paired from two occurrences within those printed.
+    read_capability();
+    limit_cycles = 3 * (1100 + 8100 / (gram_lanes > 0 ? gram_lanes : 1));
+    write_shift(20);
+    for (int cs = 9; cs <= 18; cs++)
+      prepare_slot(cs, random_entry(2, 2));
+    for (int cs = 9; cs <= 18; cs++)
+      write_entry(cs, cfg_entry[cs]);
+    for (int cso = 2; cso <= 4; cso++)
+      write_scramble(cso, cfg_scramble[cso]);
+    write_enables(cfg_enable);
+
+    // Slot 10 comes again within four others only across the core reset
+    // between the two tasks, which removes every lost mark and kept
+    // carrier-slot.
+    marks_lost_block("lost marks, channel block lost after its set",
+                     "lost marks, sets broken after a lost channel block", limit_cycles);
+    marks_next_set("lost marks, next set before the marked side", limit_cycles);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Configuration registers
   // --------------------------------------------------------------------------
   task automatic test_config();
@@ -3406,6 +3756,8 @@ module smg_tb;
       "codes":      test_codes();
       "lost_order": test_lost_order();
       "lost_both":  test_lost_both();
+      "lost_reset": test_lost_reset();
+      "lost_marks": test_lost_marks();
       "config": begin
         test_config();
         test_table_port();
