@@ -1606,7 +1606,9 @@ covers.
      - single-beam updates of codes 0, 5 and 15, a 5-code slot after a 16-code
        slot, a single-beam update after changed registers, refusals for another
        carrier-slot and for an inactive code, a single-beam block racing the
-       next carrier-slot's start
+       next carrier-slot's start, and two single-beam updates that must read
+       the ACTIVE side, one while the next carrier-slot's FULL side waits for
+       its set and one after a disabled carrier-slot's side is skipped
      - R5, R12, S2, S3
    * - the same run, test codes
      - a single-beam update of each of the 16 codes of a 16-code carrier-slot,
@@ -1662,9 +1664,15 @@ covers.
        sets (no later set is taken for a late set), and three broken sets
        followed by a later set of the first broken carrier-slot that opens
        while its earlier channel block arrives (the earlier block is skipped,
-       the later set serves the later block). Each part checks the skipped
-       and updated carrier-slots, the bands against the model, every counter
-       and flag and a stall watchdog
+       the later set serves the later block). One-beat channel blocks
+       (``chest_first`` with ``chest_last``): one lost after its set, which is
+       the newer of two READY sets, with the next sets lagging their blocks
+       (one side skipped, its late set frees the stale set), followed by
+       three broken sets of which the first must mark that carrier-slot, and
+       one lost before the set of each of the 72 carrier-slots, the set then
+       cut (no mark, every carrier-slot updated when sent again). Each part
+       checks the skipped and updated carrier-slots, the bands against the
+       model, every counter and flag and a stall watchdog
      - R5, R7, S5, L6
    * - ``+test=status +seed=6``
      - STATUS clears during events at every offset, every counter and flag,
@@ -1761,11 +1769,16 @@ can catch, since neither changes any port of the block. Survivor 2 counts
 channel beats outside a block (``smg_chest_ingest``). Every use of the count
 is guarded by the block's first beat, which reloads it, or lies on the
 address of the channel banks' port 0, which the macros ignore while no byte
-is written. The proof above shows it. Survivor 5 holds ``wmask0[0]`` of the
+is written. The proof above shows it. Survivor 6 holds ``wmask0[0]`` of the
 response memory at one. The wrapper loads its mask register with all four
 bits of the write enable at the edge that loads the write strobe, so every
 write already has that bit set, and the macro ignores the mask on a read.
 This is argued from the wrapper's code and has not been proved. Survivor
 106 (the scrambling word taken a cycle early) is caught by the ``config``
 run, whose trials commit SCRAMBLE one core cycle before the last beat of a
-weight set that ends after its channel block.
+weight set that ends after its channel block. Survivors 26, 94, 96 and 104
+(the stale mark of one weight set, and the record of a carrier-slot whose
+one-beat channel block is lost) are caught by the one-beat parts of the
+``lost_marks`` test. Survivor 95 (the sequencer's side register following
+each examined side) is caught by the ``beams`` test, whose single-beam
+updates read the ACTIVE side after another side has been examined.

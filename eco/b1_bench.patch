@@ -1,6 +1,6 @@
 diff -ru a/tb/smg_tb.sv b/tb/smg_tb.sv
---- a/tb/smg_tb.sv	2026-12-29 22:10:38.068118328 +0000
-+++ b/tb/smg_tb.sv	2026-12-29 22:10:38.077396082 +0000
+--- a/tb/smg_tb.sv	2026-12-30 03:11:44.856075144 +0000
++++ b/tb/smg_tb.sv	2026-12-30 03:11:44.859221654 +0000
 @@ -128,6 +128,7 @@
  
    localparam int FLAG_CHEST_LOST   = 0;
@@ -84,7 +84,7 @@ diff -ru a/tb/smg_tb.sv b/tb/smg_tb.sv
    endfunction
  
    task automatic check_counters(string where);
-@@ -3256,15 +3273,16 @@
+@@ -3406,15 +3423,16 @@
      repeat (50) core_step();
  
      read_reg(ADDR_STATUS, status);
@@ -104,7 +104,7 @@ diff -ru a/tb/smg_tb.sv b/tb/smg_tb.sv
      read_reg(ADDR_STATUS, status);
      check_equal("STATUS after clearing all", status, 0);
  
-@@ -3727,6 +3745,686 @@
+@@ -3877,6 +3895,686 @@
      finish_checks("table port");
    endtask
  
@@ -791,7 +791,7 @@ diff -ru a/tb/smg_tb.sv b/tb/smg_tb.sv
    // --------------------------------------------------------------------------
    // Several tests in one run
    // --------------------------------------------------------------------------
-@@ -3734,7 +4432,9 @@
+@@ -3884,7 +4582,9 @@
    // minimum length between them, since a design has at most twelve runs.
    task automatic restart_both();
      wait_bands();
@@ -802,7 +802,7 @@ diff -ru a/tb/smg_tb.sv b/tb/smg_tb.sv
      repeat (20) core_step();
      fork
        core_reset_pulse();
-@@ -3748,26 +4448,31 @@
+@@ -3898,26 +4598,31 @@
    task automatic run_test(string name);
      $display("NOTE test %s", name);
      case (name)
@@ -850,7 +850,7 @@ diff -ru a/tb/smg_tb.sv b/tb/smg_tb.sv
      endcase
    endtask
  
-@@ -3830,6 +4535,8 @@
+@@ -3980,6 +4685,8 @@
        test_name = "workload";
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
@@ -860,8 +860,8 @@ diff -ru a/tb/smg_tb.sv b/tb/smg_tb.sv
  
      // watchdog
 diff -ru a/tb/smg_tb_pkg.sv b/tb/smg_tb_pkg.sv
---- a/tb/smg_tb_pkg.sv	2026-12-29 22:10:38.067932352 +0000
-+++ b/tb/smg_tb_pkg.sv	2026-12-29 22:10:38.079746197 +0000
+--- a/tb/smg_tb_pkg.sv	2026-12-30 03:11:44.855922818 +0000
++++ b/tb/smg_tb_pkg.sv	2026-12-30 03:11:44.859099555 +0000
 @@ -342,6 +342,7 @@
      longint      start_cycle;
      bit          measured;

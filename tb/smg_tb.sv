@@ -1582,6 +1582,34 @@ module smg_tb;
       full_update(44, m, 0, 1'b0, r);
       wait_bands();
     end
+
+    // Slot 45's channel block is FULL and waits for its set, so its side is
+    // examined again and again. A single-beam update of slot 44 granted
+    // meanwhile reads slot 44's ACTIVE side.
+    m = new_model(0);
+    send_chest(45, m, 0);
+    repeat (300) core_step();
+    beam_update(44, 5, 0, 1'b0, r);
+    wait_bands();
+    check_counters("single-beam update beside a waiting side");
+    r = expect_full(45, m);
+    send_weights(45, m, 0);
+    wait_bands();
+
+    // Disabled slot 8's side is skipped after slot 45's update, and a
+    // single-beam update of slot 45 then reads slot 45's ACTIVE side.
+    prepare_slot(8, random_entry(4, 8));
+    cfg_enable[8] = 1'b0;
+    write_slot(8);
+    m = new_model(0);
+    fork
+      send_weights(8, m, 0);
+      send_chest(8, m, 0);
+    join
+    repeat (300) core_step();
+    exp_slot_skipped++;
+    check_counters("disabled side skipped after a full update");
+    beam_update(45, 1, 0, 1'b0, r);
     finish_checks("beams");
   endtask
 
@@ -2537,12 +2565,15 @@ module smg_tb;
     return text;
   endfunction
 
-  // A weight set that the source holds until a channel block has been accepted
-  task automatic send_after(string where, stream_job block, stream_job set, int limit_cycles);
+  // A weight set that the source holds until lag cycles after a channel
+  // block has been accepted
+  task automatic send_after(string where, stream_job block, stream_job set, int limit_cycles, int lag = 0);
     stream_job jobs [$];
     wait_accepted(block);
     if (order_stalled)
       return;
+    while (core_cycle < block.last_cycle + lag)
+      core_step();
     jobs.push_back(set);
     send_order(where, jobs, 1'b1, limit_cycles);
   endtask
@@ -2720,15 +2751,15 @@ module smg_tb;
     reset_cleared_sets("lost reset, sets cleared by a core reset, source held", 1'b1, limit_cycles);
   endtask
 
-  // Slot 9 whole, its update waited for
-  task automatic send_first_slot(string where, int limit_cycles);
+  // One slot whole, its update waited for
+  task automatic send_first_slot(string where, int limit_cycles, int slot = 9);
     smg_model  model;
     stream_job blocks [$];
     stream_job sets [$];
     model = new_model(0);
-    expect_side(9, model, 1'b0);
-    blocks.push_back(chest_block(9, model, 0));
-    sets.push_back(weight_block(9, model, 0));
+    expect_side(slot, model, 1'b0);
+    blocks.push_back(chest_block(slot, model, 0));
+    sets.push_back(weight_block(slot, model, 0));
     fork
       send_order(where, blocks, 1'b0, limit_cycles);
       send_order(where, sets, 1'b1, limit_cycles);
@@ -2798,25 +2829,17 @@ module smg_tb;
     finish_side_part(where_second, limit_cycles);
   endtask
 
-  // Slot 9's set is ACTIVE and three sets are FREE. The sets of 10, 11 and
-  // 12 are broken and take none, so the second set of slot 10 opens while
-  // the first channel block of 10 is still arriving. That side is still
-  // skipped, and the second channel block of 10 gets the second set.
-  task automatic marks_next_set(string where, int limit_cycles);
+  // One set is ACTIVE and three are FREE. The first three sets are broken
+  // and take none, so the second set of the first slot opens while the
+  // first channel block of that slot is still arriving. That side is still
+  // skipped, and the slot's second channel block gets the second set.
+  task automatic next_set_part(string where, int slots [7], int limit_cycles);
     smg_model  models [7];
-    int        slots [7];
     stream_job blocks [$];
     stream_job sets [$];
 
-    core_reset_pulse();
-    slots = '{10, 11, 12, 13, 14, 10, 15};
     foreach (models[s])
       models[s] = new_model(0);
-    send_first_slot(where, limit_cycles);
-    if (order_stalled) begin
-      finish_side_part(where, limit_cycles);
-      return;
-    end
 
     // both streams from one cycle, three sets cut
     for (int s = 0; s < 7; s++) begin
@@ -2832,19 +2855,143 @@ module smg_tb;
     finish_side_part(where, limit_cycles);
   endtask
 
+  // Slot 9 whole, then the next-set part on slots 10 to 15
+  task automatic marks_next_set(string where, int limit_cycles);
+    core_reset_pulse();
+    send_first_slot(where, limit_cycles);
+    if (order_stalled) begin
+      finish_side_part(where, limit_cycles);
+      return;
+    end
+    next_set_part(where, '{10, 11, 12, 13, 14, 10, 15}, limit_cycles);
+  endtask
+
+  // A channel block of a single beat that carries chest_first and chest_last
+  function automatic stream_job one_beat_block(int cs, smg_model m);
+    stream_job job;
+    job = new(cs, 0);
+    job.add(m.chan[0][0], 1'b1, 1'b1);
+    return job;
+  endfunction
+
+  // Slot 58 whole, then the sets of 59 and 60 READY and 59 updated. The
+  // channel block of 60 is a single beat, lost after its set, which is the
+  // newer of the two. Sets of 61 to 64 lag their channel blocks, so side 61
+  // is skipped and its late set frees the stale set of 60, and 62 to 64 are
+  // updated. Part two is the next-set part from slot 60 without a reset,
+  // where the broken set of 60 must mark it as any broken set does.
+  task automatic marks_one_beat_after(string where_first, string where_second, int limit_cycles);
+    smg_model  models [7];
+    stream_job blocks [$];
+    stream_job sets [$];
+    bit        stalled;
+
+    core_reset_pulse();
+    for (int s = 1; s < 7; s++)
+      models[s] = new_model(0);
+    send_first_slot(where_first, limit_cycles, 58);
+    if (order_stalled) begin
+      finish_side_part(where_first, limit_cycles);
+      return;
+    end
+
+    // sets of 59 and 60 READY, 59 updated
+    for (int s = 1; s < 3; s++)
+      sets.push_back(weight_block(58 + s, models[s], 0));
+    send_order(where_first, sets, 1'b1, limit_cycles);
+    sets.delete();
+    expect_side(59, models[1], 1'b0);
+    blocks.push_back(chest_block(59, models[1], 0));
+    send_order(where_first, blocks, 1'b0, limit_cycles);
+    blocks.delete();
+    if (!order_stalled)
+      wait_bands(limit_cycles);
+
+    // one beat of slot 60
+    blocks.push_back(one_beat_block(60, models[2]));
+    send_order(where_first, blocks, 1'b0, limit_cycles);
+    blocks.delete();
+    exp_chest_lost++;
+
+    // slots 61 to 64, each set WEIGHT_LAG cycles after its channel block
+    for (int s = 3; s < 7; s++) begin
+      expect_side(58 + s, models[s], s == 3);
+      blocks.push_back(chest_block(58 + s, models[s], 0));
+      sets.push_back(weight_block(58 + s, models[s], 0));
+    end
+    fork
+      send_order(where_first, blocks, 1'b0, limit_cycles);
+      foreach (sets[i])
+        send_after(where_first, blocks[i], sets[i], limit_cycles, WEIGHT_LAG);
+    join
+
+    // part two needs the state that part one leaves
+    stalled = order_stalled;
+    finish_side_part(where_first, limit_cycles);
+    if (stalled)
+      return;
+
+    next_set_part(where_second, '{60, 65, 66, 67, 68, 60, 69}, limit_cycles);
+  endtask
+
+  // Each slot's channel block is a single beat, lost before its set, and its
+  // set is then cut. Neither leaves a mark, so every slot is updated when
+  // its blocks are sent again whole. The slots go in batches of LOST_BATCH.
+  task automatic marks_one_beat_first(string where, int limit_cycles);
+    string     batch_where;
+    smg_model  model;
+    stream_job lost_block [$];
+    stream_job lost_set [$];
+    stream_job blocks [$];
+    stream_job sets [$];
+
+    core_reset_pulse();
+    for (int first = 0; first < 72 && !order_stalled; first += LOST_BATCH) begin
+      batch_where = $sformatf("%s, slots %0d to %0d", where, first, first + LOST_BATCH - 1);
+
+      // one beat, then a cut set, of each slot
+      for (int cs = first; cs < first + LOST_BATCH; cs++) begin
+        model = new_model(0);
+        lost_block.delete();
+        lost_set.delete();
+        lost_block.push_back(one_beat_block(cs, model));
+        lost_set.push_back(cut_set(cs, model));
+        send_order(batch_where, lost_block, 1'b0, limit_cycles);
+        send_order(batch_where, lost_set, 1'b1, limit_cycles);
+        exp_chest_lost++;
+        exp_weight_lost++;
+      end
+
+      // each slot again whole, both streams from one cycle
+      blocks.delete();
+      sets.delete();
+      for (int cs = first; cs < first + LOST_BATCH; cs++) begin
+        model = new_model(0);
+        expect_side(cs, model, 1'b0);
+        blocks.push_back(chest_block(cs, model, 0));
+        sets.push_back(weight_block(cs, model, 0));
+      end
+      fork
+        send_order(batch_where, blocks, 1'b0, limit_cycles);
+        send_order(batch_where, sets, 1'b1, limit_cycles);
+      join
+      finish_side_part(batch_where, limit_cycles);
+    end
+  endtask
+
   task automatic test_lost_marks();
     int limit_cycles;
 
-    // Slots 9 to 18 with two codes each, which keeps the updates short and
-    // the errors of a band paired from two occurrences within those printed.
+    // Every slot with two codes, which keeps the updates short and the
+    // errors of a band paired from two occurrences within those printed.
     read_capability();
     limit_cycles = 3 * (1100 + 8100 / (gram_lanes > 0 ? gram_lanes : 1));
     write_shift(20);
-    for (int cs = 9; cs <= 18; cs++)
+    for (int cs = 0; cs < 72; cs++)
       prepare_slot(cs, random_entry(2, 2));
-    for (int cs = 9; cs <= 18; cs++)
+    for (int cs = 0; cs < 72; cs++)
       write_entry(cs, cfg_entry[cs]);
-    for (int cso = 2; cso <= 4; cso++)
+    for (int cso = 0; cso < 18; cso++)
       write_scramble(cso, cfg_scramble[cso]);
     write_enables(cfg_enable);
 
@@ -2854,6 +3001,9 @@ module smg_tb;
     marks_lost_block("lost marks, channel block lost after its set",
                      "lost marks, sets broken after a lost channel block", limit_cycles);
     marks_next_set("lost marks, next set before the marked side", limit_cycles);
+    marks_one_beat_after("lost marks, one-beat channel block after its set",
+                         "lost marks, sets broken after a one-beat channel block", limit_cycles);
+    marks_one_beat_first("lost marks, one-beat channel block before its cut set", limit_cycles);
   endtask
 
   // --------------------------------------------------------------------------
