@@ -1342,8 +1342,34 @@ if {$stage ne "splice"} {
 set b1_wiring [dict create]
 source $results/b1_wiring.tcl
 set drc [open $reports/b1_route_drc.rpt r]
-set violations [regexp -all -line {^violation type} [read $drc]]
+set drc_text [read $drc]
 close $drc
+set violations [regexp -all -line {^violation type} $drc_text]
+
+# Notches of one net
+# The router can leave a stub of a net beside its own wire, closer than the
+# layer's spacing (run P19's B1: two met2 runs of one net 0.03 um apart). The
+# gap, which the report gives as the violation's box, is filled on that layer,
+# so both shapes become one. Only spacing misses whose sources are a single
+# rewired net and whose box is thinner than the layer's spacing are filled.
+set notches 0
+foreach {- type body} [regexp -all -inline {violation type: ([^\n]*)\n((?:\t[^\n]*\n?)*)} $drc_text] {
+  if {$type ne "Metal Spacing"} continue
+  set sources [lsort -unique [regexp -all -inline {net:\S+} $body]]
+  if {[llength $sources] != 1} continue
+  set name [string range [lindex $sources 0] 4 end]
+  if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $body - \
+          bx1 by1 bx2 by2 layer]} continue
+  if {![dict exists $b1_wiring $name]} continue
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [lmap value [list $bx1 $by1 $bx2 $by2] {expr {round($value * $dbu)}}] x1 y1 x2 y2
+  set spacing [[[ord::get_db_tech] findLayer $layer] getSpacing]
+  if {min($x2 - $x1, $y2 - $y1) >= $spacing} continue
+  dict lappend b1_wiring $name [list rect $layer $x1 $y1 0 0 [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+  utl::report "Notch of $name filled on $layer: ($bx1 $by1) ($bx2 $by2) um"
+  incr notches
+}
+set violations [expr {$violations - $notches}]
 # The router may land a via exactly on a kept one of its own net, which the
 # sign-off checker counts as a cut short, so repeated elements are dropped.
 dict for {name elements} $b1_wiring {
