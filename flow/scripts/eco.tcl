@@ -112,7 +112,24 @@ proc report_state {label} {
 # Fills the rows and writes the ECO's result
 proc eco_finish {} {
   log_cmd filler_placement $::env(FILL_CELLS)
+  # global_connect skips dont_touch cells, which left the supply pins of
+  # P19's copied clock cells on no net, so they are freed around it.
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+      lappend held $inst
+      $inst setDoNotTouch 0
+    }
+  }
   global_connect
+  foreach inst $held { $inst setDoNotTouch 1 }
+  set loose 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} { incr loose }
+    }
+  }
+  if {$loose > 0} { utl::error FLW 990 "$loose supply pins are on no net after global_connect" }
   check_placement
   log_cmd write_db $::results/6_1_fill.odb
   log_cmd write_sdc -no_timestamp $::results/6_1_fill.sdc
