@@ -203,7 +203,7 @@ HANDOFF_SIGNOFF_RUNS ?= $(foreach variant,$(HANDOFF_VARIANTS),$(ROOT)/build/sign
 # database. The check compares every line below the header, which names the
 # variant, so that B1 is held to the base's pins too.
 PIN_ORDER         = $(ROOT)/doc/pin_order.csv
-PIN_ORDER_VARIANT ?= p16
+PIN_ORDER_VARIANT ?= base_eco
 PIN_ORDER_ODB      = $(FLOW_WORK)/results/sky130hd/smg/$(PIN_ORDER_VARIANT)/6_final.odb
 
 .PHONY: handoff pin-order pin-order-update clock-report layout-report

@@ -10,60 +10,15 @@ what the chip must provide around it. Ports, registers and stream rules are in
 the Pamba-SMG Interface Specification, and the design, floorplan and clocking in
 the Pamba-SMG Specification.
 
-Every figure names the run that made it. The outline comes from run P13, and
-the other layout figures in the sections below from run P13e, the scripted
-ECO on run P13's routed database, unless they name a later run. They have not
-all been measured again on run P16p, the newest layout, whose clock latencies
-and sign-off results are given below. The block is not signed off yet.
-
-Run P15 rebuilt the base with a new clock tree and is not signed off either.
-Its hand-off views put the mean latencies at 5.040 ns (``core_clk``) and
-5.104 ns (``axi_clk``) at ss_100C_1v60, and at 2.001 ns and 1.917 ns at
-ff_n40C_1v95 (clock report on the views' SPEF, mode ``func``). Its die is
-6,502,100 um^2, larger than the outline below, so P15 is not a candidate for
-integration until the outline is restored.
-
-Run P16 rebuilt the base on the outline below and is not signed off either:
-its sign-off run is open on setup at ss_100C_1v60, on the port-register
-window and clock-pin slew, and on slew and capacitance. Its sign-off puts the
-mean latencies at 5.010 ns (``core_clk``) and 5.099 ns (``axi_clk``) at
-ss_100C_1v60, 2.882 ns and 2.845 ns at tt_025C_1v80, and 1.980 ns and
-1.914 ns at ff_n40C_1v95 (mode ``func``). The pin placer put 289 of its 303
-ports at other positions on the same sides than in P13e's pin order, so the
-pin order of the hand-off views belongs to the run that wrote them, and a
-fixed pin order is still open.
-
-Run P16n, five rounds of the routed ECO on P16, missed the macros' 0.04 ns
-slew limit on two SRAM input pins and, by the own clock report, put
-``axi_clk``'s mean 114.3 ps after ``core_clk``'s at ss_100C_1v60.
-
-The RTL was changed after run P16p to mend the ingest of lost blocks
-(Pamba-SMG Interface Specification, sections 4.2, 5.1, 8 and 9), so P16p and
-its B1 no longer match the RTL. Run P18 is the layout of the current RTL, the
-flow and five ECO rounds (variant ``base_eco``), and ``make handoff
-HANDOFF_BASE=base_eco HANDOFF_BASE_ONLY=1`` writes its views. Its sign-off
-run is open on the port-register window (1.153 ns at ss_100C_1v60 on 15
-``u_status`` registers), on clock-pin slew (350.67 ps at tt_025C_1v80) and on
-one SRAM input pin (0.0406 ns), and setup, hold, DRC, LVS and IR drop pass.
-The own clock report on its hand-off SPEF puts ``axi_clk``'s mean 136.1 ps
-after ``core_clk``'s at ss_100C_1v60, outside the 100 ps that the chip's
-clock budget assumes (section 1.2), and 31.5 ps before it at ff_n40C_1v95.
-Its revision B1 was not made, so no B1 of the current RTL is ready for
-integration.
-
-Run P16p, a sixth round on P16n, is the newest layout of the RTL before the
-mend and the one that
-``make handoff HANDOFF_BASE=p16p`` writes, with its revision B1
-(``p16p_b1``). Its sign-off run passes every check at ``smg`` (SIGNOFF
-PASS, 29 checks), and B1's at ``smg-b1`` (SIGNOFF PASS, 30 checks). Both were
-made round by round from P16, not by one ``make signoff`` from a clean
-checkout, so the block is not signed off yet. The ECO keeps P16's
-ports in place, so the pin order below (``doc/pin_order.csv``) is P16's. The
-own clock report on P16p's hand-off SPEF (mode ``func``) puts the mean
-latencies at 4.990 ns (``core_clk``) and 5.078 ns (``axi_clk``) at
-ss_100C_1v60, and at 1.973 ns and 1.928 ns at ff_n40C_1v95, so ``axi_clk``'s
-mean lies 88.2 ps after ``core_clk``'s at ss and 45.0 ps before it at ff,
-within the 100 ps that the chip's clock budget assumes (section 1.2).
+Every figure names the run that made it. The layout figures below come from
+run P19, the layout of the current RTL (variant ``base_eco``, the flow and
+its routed ECO), and from its revision B1 (``base_eco_b1``), unless they
+name another run. The block is not signed off: P19's sign-off run misses setup at
+ss_100C_1v60 by 0.313 ns on the ``bw_*`` inputs and one SRAM pin's slew
+limit, and 13 of its clock cells have their supply pins on no net in the
+database. The ports were placed by the
+flow's pin placer on the sides of section 3, and ``doc/pin_order.csv`` holds
+P19's pin order, which B1 keeps.
 
 
 1 Clocks
@@ -385,8 +340,8 @@ route there freely.
 4.2 Pins
 --------
 
-The pins are placed in the groups listed below (run P16, whose ports the
-ECO of run P16j leaves in place). Positions run along the edge from the die's
+The pins are placed in the groups listed below (run P19, whose ports its ECO
+and B1 leave in place). Positions run along the edge from the die's
 southwest corner. The pin placer chooses each port's position inside its
 group's region, so the positions are those of this layout.
 
@@ -403,23 +358,23 @@ group's region, so the positions are those of this layout.
      - ``chest_*``
      - 43
      - met3
-     - y 343.1 to 1,029.9
+     - y 674.9 to 1,025.8
    * - south
      - ``bw_*``
      - 48
      - met2
-     - x 1,139.2 to 1,872.4
+     - x 1,113.4 to 1,872.4
    * - south
-     - ``core_rst_n``, ``core_clk``, ``test_mode``, ``axi_clk``,
-       ``axi_rst_n``
+     - ``axi_rst_n``, ``test_mode``, ``core_rst_n``, ``axi_clk``,
+       ``core_clk``
      - 5
      - met2
-     - x 1,893.6 to 1,952.5
+     - x 1,893.6 to 1,897.3
    * - south
      - ``s_axi_*``
      - 106
      - met2
-     - x 1,972.7 to 2,726.2
+     - x 1,972.7 to 2,069.3
    * - east
      - ``band_*``, south of the keep-out
      - 83
@@ -429,12 +384,12 @@ group's region, so the positions are those of this layout.
      - ``scan_out[7:0]``
      - 8
      - met2
-     - x 82.1 to 88.6
+     - x 51.8 to 58.2
    * - north
      - ``scan_en``
      - 1
      - met2
-     - x 2,583.6
+     - x 1,479.6
    * - north
      - ``scan_in[7:0]``, west of the keep-out
      - 8
@@ -442,7 +397,7 @@ group's region, so the positions are those of this layout.
      - x 2,761.2 to 2,767.6
 
 The edge, layer and position of every port are in ``doc/pin_order.csv``,
-written by ``scripts/pin_order.py`` from run P16's final database.
+written by ``scripts/pin_order.py`` from run P19's final database.
 ``make pin-order`` writes it again from the database named by
 ``PIN_ORDER_VARIANT`` and fails if any line below the header differs from the
 committed file, and ``make pin-order-update`` renews the file.

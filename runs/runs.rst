@@ -469,3 +469,27 @@ utilization.
      - 46% outline
      - :doc:`p18_lost_sets`
 
+   * - P19
+     - the ingest mend of sets lost to a core reset and of lost marks,
+       ``make finish`` of a clean clone of ``9e72349``
+     - GDS (flow's report: -1.57 ns)
+     - 104,240
+     - -1.17 (global route)
+     - -125.09 (global route)
+     - n/a
+     - 0
+     - 0 (router)
+     - 46% outline
+     - :doc:`p19_lost_marks`
+   * - P19 ECO
+     - five ECO rounds on P19 (variant ``base_eco``)
+     - GDS and a full sign-off run: SIGNOFF FAIL, 23 checks passed (grid,
+       ir, slack and clocks failed, electrical open)
+     - P19's + 146 added, 289 resized or moved, 23 removed
+     - -0.313 (sign-off, ss)
+     - -8.109 (sign-off, ss)
+     - +0.052 (sign-off, ff)
+     - no changed net over a macro
+     - 0 (sign-off)
+     - 46% outline
+     - :doc:`p19_lost_marks`

@@ -3,21 +3,21 @@ smg,beam_update_excess_cycles,-49
 smg,bench_beam_update_cycles,611
 smg,bench_full_update_cycles,4562
 smg,bench_gram_lanes,2
-smg,cell_area_um2,1.26291e+06
+smg,cell_area_um2,1.26552e+06
 smg,core_area_um2,6.37023e+06
 smg,die_area_um2,6.4793e+06
 smg,die_aspect,1.39626
-smg,excepted_endpoints,3154
+smg,excepted_endpoints,3260
 smg,exceptions,8
 smg,full_update_excess_cycles,-588
-smg,hold_slack_ns,0.017029
+smg,hold_slack_ns,0.052164
 smg,max_delays_ns,30
 smg,period_ns,11.764
-smg,power_mw,179.397
-smg,setup_slack_ns,0.050189
-smg,synth_cells,103013
-smg,timed_endpoints,95324
-smg,wire_length_um,5.71948e+06
+smg,power_mw,179.144
+smg,setup_slack_ns,-0.312966
+smg,synth_cells,104242
+smg,timed_endpoints,95572
+smg,wire_length_um,5.73909e+06
 smg-b1,beam_update_excess_cycles,-49
 smg-b1,bench_beam_update_cycles,611
 smg-b1,bench_full_update_cycles,4562

@@ -9,38 +9,37 @@ lag-1 blocks, 392 entries) to the joint detector. It is one flat block, `smg`
 (top module `smg_top`), on sky130hd at 85 MHz with eight SRAM macros.
 Revision B1 is a metal-only respin of it made with spare cells.
 
-![Routed layout of run P18](runs/p18_routed.png)
+![Routed layout of run P19](runs/p19_routed.png)
 
-**Status: not signed off.** The current RTL (commit `a8ec5ab` on, with the
-weight-set and FULL-side mends of the Interface Specification, sections
-4.2, 5.1, 8 and 9) was laid out as run P18, and its `smg` sign-off is open
-on clocks and electrical only (`SIGNOFF OPEN smg: 26 passed; open: clocks,
-electrical`, run with `--record` in a clone at `31b1364`): setup +0.050 ns at ss, hold met, DRC, LVS,
-antennas, routing, IR drop, equivalence and the bench passed; the
-port-register window misses by 0.653 ns (15 registers), 8 clock pins reach
-350.67 ps of slew at tt, and one SRAM pin reads 0.0406 ns against 0.04 ns.
-Both misses stand in `signoff/pending` (record `runs/p18_lost_sets.rst`).
-The own clock report puts `axi_clk`'s mean 136.1 ps after `core_clk`'s at
-ss (limit 100 ps, pending row `clock_axi_mean`). Revision B1 on P18 was not
-made: in two runs the B1 router left the same met1 spacing violation where
-the new branch of `u_weight_ingest/beam_slot[4]` meets a held base wire.
+**Status: not signed off.** The current RTL (commit `8e538e9` on, with the
+ingest mends of the Interface Specification, sections 4.2, 5.1, 7, 8 and 9)
+was laid out as run P19: the flow and five rounds of its routed ECO
+(variant `base_eco`), and revision B1 on that result (`base_eco_b1`).
+Its `smg` sign-off run gives `SIGNOFF FAIL smg (not signed
+off): 23 passed; failed: grid, ir, slack, clocks; open: electrical`, where
+clocks failed only on the pending row that nothing fails under any more
+(port-register window and clock-pin slew met). Setup misses by 0.313 ns at
+ss on the `bw_*` input paths into the new lost-set decode, 52 supply pins of
+13 clock cells that the ECO copied are on no net (which also stops the IR
+drop from being computed), and one SRAM input pin reads 0.0677 ns against
+0.04 ns. Hold, DRC, LVS, antennas, routing, equivalence, the rtl check,
+gate-level simulation and crossings pass. Revision B1 was made on it after a
+notch fill of one net that its router left. Record `runs/p19_lost_marks.rst`.
 
-Run P18 is `make signoff NUM_CORES=10` in a clean clone of commit `a8ec5ab`
-(build under /var/cache). The flow reached GDS in 2.4 hours. The ECO's
-second round stopped on a clock leaf that its clock-pin step had emptied
-(DRT-0222), so the step was fixed (commits `ccee1f6` to `3fe962f`) and
-rounds 2 to 5 were resumed from round 1's database with `make eco
-ECO_ROUND_START=2 ECO_INPUT_ODB=<round 1's eco_round1.odb>
-ECO_SPEF_DIR=extract ECO_ROUNDS=5 NUM_CORES=12`, followed by `make signoff
-NUM_CORES=12` in the same clone at commit `3fe962f` (sign-off, B1, `smg-b1`,
-layer comparison and own checks on variant `base_eco`). The RTL, flow and
-ECO scripts of that clone equal those of this commit; the later commits add
-bench tests (`lost_order`, `lost_both`, `codes`), documents and records.
-
-Runs P16p and `p16p_b1` (SIGNOFF PASS at `smg` and `smg-b1`) were made from
-the RTL before the mends, so they no longer match `rtl/`. Their figures stay
-in the table below as the previous layouts' and can be rebuilt from the
-commits named under Use.
+Run P19 is `make finish NUM_CORES=13` in a clean clone of commit `9e72349`,
+whose RTL, flow and ECO scripts are those of this commit but for the two
+script fixes named below, followed in the same clone by `make eco
+ECO_BASE=base FLOW_VARIANT=base_eco ECO_SPEF_DIR=extract ECO_ROUNDS=5
+NUM_CORES=12` and `signoff run signoff/smg.toml -D variant=base_eco -j 8
+--record`. The flow reached GDS in 2.8 hours and the ECO took 2.4 more.
+`make b1 B1_BASE=base_eco` stopped on two met2 spacing violations between
+two wires of one net, so the notch fill of commit `8354bcf` was added and
+B1's splice was run again on the same routing (`B1_STAGE=splice` with the
+`b1` target's ORFS command, then `do-6_report do-gds`). The own checks ran
+as `make own-checks FLOW_VARIANT=base_eco` on the ECO result. The fix of
+commit `571a362`, which joins the supply pins of the ECO's dont_touch cells,
+came after P19's ECO and was not part of it. The later commits add bench
+parts, documents and run records.
 
 Revision B1's RTL and bench changes are patches in `eco/` that make applies
 to a copy. The RTL patches apply to the mended RTL with line offsets only,
@@ -49,42 +48,36 @@ pass all 12 runs.
 
 ## Targets and results
 
-The figures of P18 come from the `smg` sign-off run of its ECO result
-(variant `base_eco`) and those of P16p, made from the RTL before the mends,
-from its full sign-off run, unless a figure names another run.
+The figures of P19 come from the `smg` sign-off run of its ECO result
+(variant `base_eco`), unless a figure names another run. Those of P16p, the
+last layout that passed sign-off, were made from the RTL before the mends.
 
-| Target | Specification | P18 (current RTL, five ECO rounds) | P16p (RTL before the mends, six ECO rounds) |
+The table lists each target with P19's figure and P16p's.
+
+| Target | Specification | P19 (current RTL, five ECO rounds) | P16p (RTL before the mends, six ECO rounds) |
 |---|---|---|---|
 | Full update | at most 5,150 cycles (2 lanes) | 4,562 cycles (bench test=workload) | the same |
-| Single-beam update | at most 660 cycles | 611 cycles, the worst over the codes that bench test=workload sends; 616 cycles (code 0), the worst of bench test=codes | 611 cycles (test=workload) |
-| Cells | planned 100,000, ceiling 200,000 | 103,013 after synthesis | 101,106 |
+| Single-beam update | at most 660 cycles | 611 cycles (test=workload); 616 cycles (code 0), the worst of test=codes | 611 cycles (test=workload) |
+| Cells | planned 100,000, ceiling 200,000 | 104,240 after synthesis | 101,106 |
 | Die | at most 6,480,000 um2, width over height 1.35 to 1.45 | 3,007.785 x 2,154.175 um, 6,479,295 um2, 1.396 | the same |
-| Setup, ss, OCV 5% | slack >= 0 | +0.050 ns | +0.088 ns (`u_regs/table_slot[3]` to `u_sequencer/entry_q[88]`) |
-| Hold, ss, tt and ff | slack >= 0 | +0.216 / +0.017 / +0.055 ns, both modes | +0.419 / +0.170 / +0.093 ns, both modes |
-| Port registers' clock arrival | within 0.5 ns of the clock's mean | 1.153 ns at ss, 15 of 784 registers over (`u_status/counters[81]`) | met |
-| Clock-pin slew | 150 ps at tt | 350.67 ps on 8 pins | met |
+| Setup, ss, OCV 5% | slack >= 0 | -0.313 ns, 74 endpoints (`bw_slot[1]` to `u_weight_ingest/set_lost[43]`) | +0.088 ns |
+| Hold, ss, tt and ff | slack >= 0 | +0.292 / +0.141 / +0.052 ns, both modes | +0.419 / +0.170 / +0.093 ns |
+| Port registers' clock arrival | within 0.5 ns of the clock's mean | 0.335 ns (`core_clk`) and 0.414 ns (`axi_clk`, limit 0.706 ns) at ss | met |
+| Clock-pin slew | 150 ps at tt | 133.79 ps | met |
 | Other slew and capacitance | Liberty limits | met at every corner | met at every corner |
-| SRAM address and mask pin slew | 0.04 ns (macro Liberty) | 0.0406 ns on `u_chan_bank2` `addr1[1]` at ss | met, worst 0.03981 ns |
+| SRAM address and mask pin slew | 0.04 ns (macro Liberty) | 0.0677 ns at ss and 0.0430 ns at tt on `u_weight_mem1` `addr1[0]` | met, worst 0.03981 ns |
 | rtl check | RTL equal to the final netlist | passed | passed (the RTL before the mends) |
-| Static IR drop | 3% per rail, fed at the met5 strap ends | 1.02% | 0.98% (VDD), 0.99% (VSS) |
+| Supply pins on their nets | every pin | 52 pins of 13 ECO clock cells on no net | met |
+| Static IR drop | 3% per rail, fed at the met5 strap ends | not computed (the 13 cells above) | 0.98% (VDD), 0.99% (VSS) |
 | DRC, LVS, antennas | clean | clean | clean |
-| axi_clk mean against core_clk's | within 100 ps at ss and ff | +136.1 / -31.5 ps (own clock report, hand-off SPEF) | +88.2 / -45.0 ps |
-| Spare cells | at least 2%, no flop over 120 um from a cluster | 2.06%, 111.1 um (own layout report) | 2.10%, 128.0 um (one flop) |
-| Power | reported | 179.40 mW | 175.35 mW |
+| axi_clk mean against core_clk's | within 100 ps at ss and ff | not measured by the own clock report at this commit; the ECO's estimate is within 100 ps at every corner | +88.2 / -45.0 ps |
+| Spare cells | at least 2%, no flop over 120 um from a cluster | 2.08%, 120.2 um (own layout report) | 2.10%, 128.0 um (one flop) |
+| Power | reported | 179.14 mW | 175.35 mW |
 
-Revision B1 on P16p, of the RTL before the mend (`p16p_b1`, `make b1 B1_BASE=p16p` at commit
-`0b095ad`, 45 spare cells used, map in `runs/p16p_b1_spare_map.csv`, the
-base's map in `runs/p16_spare_map.csv`): the layer comparison passes (`make
-b1-layers B1_BASE=p16p`: every layer below mcon the same), and its `smg-b1`
-sign-off run (`signoff run signoff/smg_b1.toml -D base=p16p -D
-variant=p16p_b1 -j 8 --record`, build/signoff/p16p_b1) passed all 30
-checks, among them frozen, equiv, rtl, bench, gatesim, slack (setup
-+0.083 ns at ss, hold +0.093 ns at ff), clocks, electrical, DRC, LVS,
-antenna and routing. B1 on P16n had missed electrical on long nets that
-one-drive spares drove (2.58 ns and 82.67 fF at ss); the spares are now
-chosen together by the wire to their inputs and loads, with spare inverter
-pairs on four long nets (Specification, section 11.2; record
-`runs/p16_eco.rst`, section 11.3).
+Revision B1 on P19 (`base_eco_b1`, spare map in the build's
+`b1_spare_map.csv`) was made by `make b1 B1_BASE=base_eco` and the splice
+with the notch fill described above. Its router left no violation and no
+antenna violation.
 
 ## What is closed and what is open
 
@@ -93,63 +86,65 @@ Closed:
   integration notes and review table (`doc/`), with the bit-exact Python
   reference model and its 44 tests (`model/`, `tests/`).
 - Full RTL (`rtl/`) and a self-checking testbench (`tb/`): all 12 runs pass
-  on the RTL, on P18's final netlist (sign-off's bench and gate-level
-  checks, 24 of 24) and on B1's sources. Since RTL freeze (commit `64bcc7b`)
-  the RTL has changed only by the ingest mends of lost blocks.
-- The ingest mends (Interface Specification, sections 4.2, 5.1, 8 and 9): a
-  READY set left by a lost channel block costs one skipped side and no
-  longer stops the weight stream (bench test `lost_block`, seven parts); a
-  weight set broken by a length error marks its carrier-slot, whose side is
-  skipped at once, so a later set of that carrier-slot is not taken for a
-  late set and a second lost set does not wait (test `lost_order`); the
-  oldest FULL side is examined first (test `lost_order`); a mark is not left
-  behind when both blocks of a carrier-slot are lost (test `lost_both`).
-  Each test fails on the RTL before its mend and passes at 2, 3 and 4 lanes.
+  on the RTL, on P19's final netlist (sign-off's bench and gate-level checks, 24 of 24) and on B1's sources. Since RTL freeze (commit
+  `64bcc7b`) the RTL has changed only by the ingest mends of lost blocks.
+- The ingest mends (Interface Specification, sections 4.2, 5.1, 7, 8 and 9),
+  each with bench tests that fail on the RTL before the mend and pass at 2,
+  3 and 4 lanes:
+  - A READY set left by a lost channel block costs one skipped side and does
+    not stop the weight stream (test `lost_block`, seven parts).
+  - A weight set broken by a length error marks its carrier-slot, whose side
+    is skipped at once. The oldest FULL side is examined first (test
+    `lost_order`), and no mark is left behind when both blocks of a
+    carrier-slot are lost (test `lost_both`).
+  - Sets cleared or cut off by a core reset cost their own sides only, and a
+    further skip after a core reset does not wait for a set that the weight
+    source does not owe (test `lost_reset`, with the weight source free and
+    held back).
+  - A channel block lost after its set arrived marks that set stale, so a
+    later broken set of its carrier-slot still marks it. A lost mark stays
+    until a side of its carrier-slot is decided, so the earlier channel
+    block is skipped and the later set serves the later block (test
+    `lost_marks`, with one-beat channel blocks lost before and after their
+    sets).
+  - A core reset clears the lost marks and the kept skips (Interface
+    Specification, section 7).
 - The cycle goals: 4,562 cycles for a full update and 611 for the workload
   run's single-beam updates, 616 for the worst code (test `codes`), against
   5,150 and 660 (Specification, section 4.5).
-- The lane no-wrap proof (`formal/`): PASS beside P18's flow.
-- Setup and hold on P18 (+0.050 ns at ss, hold met at every corner), DRC,
-  LVS, antennas, routing, equivalence, the rtl check, IR drop (1.02%) and
-  the die outline, by `signoff run signoff/smg.toml -D variant=base_eco`.
-- The own checks on P18's final layout: scan shift through all 8 chains
-  (2,467 to 2,757 flops), four-state run 55 of 55, layout report PASS
-  (spares 2.06% of the standard-cell area, farthest flop 111.1 um from a
-  cluster), floorplan and scan check with the pin-driver row pending.
+- The lane no-wrap proof (`formal/`): PASS, all three tasks, on commit
+  `653c42d` (`make formal`, 58 minutes on 3 cores).
+- Mutant check: 28 of 30 and 20 of 20 caught in CI's draw on commit
+  `653c42d`, survivors 2 and 6 (below).
+- On P19's ECO result (`smg` sign-off run): hold at every corner in both
+  modes, the port-register window and clock-pin slew, DRC, LVS, antennas,
+  routing, equivalence, the rtl check, gate-level simulation, crossings and
+  the die outline. The sign-off run's bench and mutant checks ran on the
+  bench of commit `9e72349`, before the parts that catch survivors 26, 94,
+  95, 96 and 104 were added.
+- The own checks on P19's final layout: scan shift through all 8 chains
+  (2,467 to 2,790 flops), four-state run 55 of 55, and the floorplan and
+  scan check with the pin-driver row pending.
 - CI (`.ci/run`): lock, design, bench, coverage and mutants, the flow through
   global placement, the floorplan and scan check and `signoff run --early`.
-  It passed on commit `2d1e443` in 18.7 minutes (clean clone, empty HOME,
-  beside P18's hand-off), mutants 2 of 2 items with survivors 2, 5 and 99;
-  the later commits change documents and run records only. The aim is 20
-  minutes, the limit 180.
+  It passed on commit `653c42d` in 23.7 minutes (clean clone, empty HOME,
+  beside P19's detailed routing); the later commits change documents and run
+  records only. The aim is 20 minutes, the limit 180.
 
 Open (each in `signoff/pending` or below, with its figure):
-- The block is not signed off. P18's `smg` sign-off fails on clocks (the
-  port-register window, 1.153 ns at ss on 15 `u_status` registers, and
-  350.67 ps of clock-pin slew on 8 pins at tt) and electrical (one SRAM pin
-  at 0.0406 ns), both from the flow's clock tree and pin drivers, which the
-  ECO's steps did not finish (record `runs/p18_lost_sets.rst`).
-- Revision B1 on P18 was not made: the B1 router left one met1 spacing
-  violation between `u_weight_ingest/beam_slot[4]` and a held net after 64
-  passes (FLW-0969), so the `smg-b1` sign-off, the layer comparison and B1's
-  hand-off views were not run on the current RTL. B1 on P16p, of the RTL
-  before the mends, passed `smg-b1`.
-- The clock-crossing budget (integration notes, section 1.4), measured on
-  P18's final base only: `axi_clk` may lag `core_clk` at the pins by at
-  most 0.035 ns at ss and lead it by at most 0.067 ns at ff, too tight for
-  a divided `axi_clk` unless the chip balances it against `core_clk`.
-- `axi_clk`'s mean latency 136.1 ps after `core_clk`'s at ss on P18 (own
-  clock report, limit 100 ps, `clock_axi_mean`).
-- The bench's `lost_both` covers 36 of the 72 carrier-slots (0, 4, ..., 68
-  and 3, 7, ..., 71), because the run's cycle limit leaves no room for the
-  rest; a fault confined to another slot's bit of the lost-set maps would
-  not be seen. One mutant of those maps survives CI's draw (commit
-  `2d1e443`, survivor 99: a one-beat channel block lost before the weight
-  set of slot 27 or 59 does not set the slot's `side_lost` bit), because no
-  part loses a one-beat channel block first; it needs a third part of
-  `lost_both`.
-- SRAM pin drivers: 123 of 344 beyond 15 um (up to 33.7 um) on P18
+- The block is not signed off. P19's `smg` sign-off fails on setup at ss
+  (-0.313 ns on 74 `bw_*` input paths into the lost-set decode), on the
+  supply grid (52 pins of 13 clock cells that the ECO copied are on no net,
+  so the IR drop was not computed either) and is open on one SRAM pin
+  (0.0677 ns against 0.04 ns). The supply fault is mended in the ECO script
+  (commit `571a362`) but P19 was not rebuilt with it. The pending row of
+  clocks is removed, since nothing failed under it.
+- Revision B1 on P19 (made, with no routing violation left after the notch fill; its layer comparison, its `smg-b1` sign-off and the hand-off views of both revisions had not finished at this commit).
+- The clock-crossing budget (integration notes, section 1.4): not measured on P19 at this commit, so the section still gives P18's base figures.
+- SRAM pin drivers: 110 of 344 beyond 15 um (up to 33.2 um) on P19
   (`floorplan_pin_drivers`).
+- One flop 120.2 um from the nearest spare cluster against 120 um
+  (`layout_spare_reach`, own layout report).
 - The arbitration change of B1 still awaits the joint-detector team's
   approval.
 - Surviving mutants (Specification, section 12.2): the channel ingest's beat
@@ -158,10 +153,28 @@ Open (each in `signoff/pending` or below, with its figure):
   and not proved. The multiplier's carry-save form is compared by
   simulation only; the four-state run applies both resets together from
   power-up only.
-- Two integration rules that the mends rest on (Interface Specification,
+- The bench's `lost_both` covers 36 of the 72 carrier-slots (0, 4, ..., 68
+  and 3, 7, ..., 71), because the run's cycle limit leaves no room for the
+  rest. The one-beat part of `lost_marks` that loses a channel block after
+  its set covers slot 60 only. A fault confined to another slot's bit of the
+  lost-set maps would not be seen by those parts.
+- Integration rules that the mends rest on (Interface Specification,
   section 9): a carrier-slot comes again only after at least four others,
   and after a lost block or a core reset the weight stream presents its next
   full set without waiting for the channel stream.
+- Limits of the mends, found by reasoning about the RTL and not covered by
+  a bench part:
+  - After a core reset the block takes up to two READY or FILLING sets as
+    possibly stale. More stale sets, for example a set whose channel block
+    was lost just before the reset and which arrives after it, can cost
+    further skips, and in the worst case stop the weight stream.
+  - A weight stream five sets ahead after a core reset pairs the side of a
+    cleared set with its carrier-slot's next set, which was already READY
+    (Interface Specification, section 9, states this limit).
+  - A set of occurrence k+1 that is lost while the set of occurrence k of
+    the same carrier-slot is READY also skips the side of occurrence k.
+  - Test `lost_marks` sends slot 10 again across a core reset, which
+    section 9 allows because the reset clears the marks.
 
 ## Release 1.0
 
