@@ -64,10 +64,10 @@ Layout
 ======
 
 Run P19 is ``make finish NUM_CORES=13`` in a clean clone of ``9e72349``
-(build under /var/cache). The flow reached GDS in 2.8 hours: placement 33
+(build under /var/cache). The flow reached GDS in 2.8 hours: placement 34
 minutes, the clock tree 19, global routing 27 with no overflow, and
-detailed routing with its antenna rounds about 80, ending with no
-violation. Setup was -0.28 ns after the tree (estimates), -1.17 ns at global
+detailed routing with its antenna rounds and the finish about 80, with no
+routing violation left. Setup was -0.28 ns after the tree (estimates), -1.17 ns at global
 route and -1.57 ns in the flow's final report. After the tree's repair, the
 flow's own latency report put every register within -0.103/+0.114 ns of the
 ``core_clk`` mean at the slow corner, and the tree left no late branch of the

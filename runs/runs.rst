@@ -468,7 +468,6 @@ utilization.
      - 0 (sign-off)
      - 46% outline
      - :doc:`p18_lost_sets`
-
    * - P19
      - the ingest mend of sets lost to a core reset and of lost marks,
        ``make finish`` of a clean clone of ``9e72349``
