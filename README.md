@@ -233,8 +233,9 @@ Icarus Verilog, SymbiYosys with Z3 and ABC, KLayout's Python module
 | `make clock-report`, `make layout-report`, `make scan-sim` | the own clock, layout and scan shift checks |
 | `make picture` | the layout picture of a stage for `runs/` |
 
-Run P18 is `make signoff NUM_CORES=10` in a clean clone of commit `a8ec5ab`,
-continued at commit `3fe962f` as the status above gives. Run P17 is `make signoff NUM_CORES=11` in a clean clone of commit `9909d44`
+Run P18, the layout of the first ingest mend, is `make signoff
+NUM_CORES=10` in a clean clone of commit `a8ec5ab`, with ECO rounds 2 to 5
+resumed at commit `3fe962f` (record `runs/p18_lost_sets.rst`). Run P17 is `make signoff NUM_CORES=11` in a clean clone of commit `9909d44`
 or later (the flow, the ECO's rounds, sign-off, B1, the layer comparison and
 the own checks), and the sign-off of its flow layout `signoff run
 signoff/smg.toml -D variant=base`. The scripts of the ECO and of B1 that made
