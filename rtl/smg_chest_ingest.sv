@@ -31,7 +31,9 @@ module smg_chest_ingest (
   output logic        lost_block_valid,
   output logic [6:0]  lost_block_slot,
   output logic        lost_beat_valid,
-  output logic [6:0]  lost_beat_slot
+  output logic [6:0]  lost_beat_slot,
+  output logic [1:0]  side_taken,
+  output logic [13:0] side_slots
 );
 
   localparam logic [1:0] FREE    = 2'd0;
@@ -224,6 +226,10 @@ module smg_chest_ingest (
     bank_addr  <= {write_beat[9:8], write_beat[6:0]};
     bank_wdata <= chest_data;
   end
+
+  // Sides in use
+  assign side_taken = {side_state[1] != FREE, side_state[0] != FREE};
+  assign side_slots = {side_slot[1], side_slot[0]};
 
   // ---------------------------------------------------------------------------
   // Ready

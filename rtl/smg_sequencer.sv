@@ -35,6 +35,7 @@ module smg_sequencer (
   output logic          side_skip,
   input  logic          skip_wait,
   input  logic          lost_hit,
+  output logic          config_reset,
 
   // single-beam requests
   input  logic          beam_pending,
@@ -265,6 +266,7 @@ module smg_sequencer (
     end
   end
 
+  assign config_reset    = axi_reset_seen;
   assign command_side    = fetch_side;
   assign activate_set    = upd_set;
   assign last_full_slot  = upd_slot;

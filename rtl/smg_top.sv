@@ -106,6 +106,9 @@ module smg_top #(
   logic          side_skip;
   logic          skip_wait;
   logic          lost_hit;
+  logic          config_reset;
+  logic [1:0]    side_taken;
+  logic [13:0]   side_slots;
   logic          lost_block_valid;
   logic [6:0]    lost_block_slot;
   logic          lost_beat_valid;
@@ -279,7 +282,9 @@ module smg_top #(
     .lost_block_valid (lost_block_valid),
     .lost_block_slot  (lost_block_slot),
     .lost_beat_valid  (lost_beat_valid),
-    .lost_beat_slot   (lost_beat_slot)
+    .lost_beat_slot   (lost_beat_slot),
+    .side_taken       (side_taken),
+    .side_slots       (side_slots)
   );
 
   smg_weight_ingest u_weight_ingest (
@@ -313,6 +318,9 @@ module smg_top #(
     .lost_beat_valid  (lost_beat_valid),
     .lost_beat_slot   (lost_beat_slot),
     .lost_hit         (lost_hit),
+    .side_taken       (side_taken),
+    .side_slots       (side_slots),
+    .config_reset     (config_reset),
     .last_full_valid  (last_full_valid),
     .last_full_slot   (last_full_slot),
     .last_full_mask   (last_full_mask),
@@ -354,6 +362,7 @@ module smg_top #(
     .side_skip       (side_skip),
     .skip_wait       (skip_wait),
     .lost_hit        (lost_hit),
+    .config_reset    (config_reset),
     .beam_pending    (beam_pending),
     .beam_code       (beam_code),
     .beam_grant      (beam_grant),

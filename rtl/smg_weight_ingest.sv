@@ -40,6 +40,11 @@ module smg_weight_ingest (
   input  logic [6:0]  lost_beat_slot,
   output logic        lost_hit,
 
+  // sides and AXI reset state, for the record of sets that a core reset clears
+  input  logic [1:0]  side_taken,
+  input  logic [13:0] side_slots,
+  input  logic        config_reset,
+
   // last full update
   input  logic        last_full_valid,
   input  logic [6:0]  last_full_slot,
@@ -88,8 +93,6 @@ module smg_weight_ingest (
   logic        open_block;
   logic        cur_single;
   logic [1:0]  cur_set;
-  logic [6:0]  cur_slot;
-  logic [3:0]  cur_code;
   logic [6:0]  write_beat;
   logic        end_beat;
   logic        block_done;
@@ -123,12 +126,46 @@ module smg_weight_ingest (
   logic [3:0]  set_stale;
   logic [71:0] skipped;
   logic        lost_old;
-  logic        lost_cur;
-  logic        stale_cur;
   logic [71:0] set_lost;
   logic [71:0] side_lost;
 
+  logic [71:0] offer_is;
+  logic [71:0] block_is;
+  logic [71:0] query_is;
+  logic [71:0] lost_block_is;
+  logic [71:0] lost_beat_is;
+  logic        first_broken;
+  logic        cont_broken;
+  logic [71:0] open_stale;
+  logic [71:0] lost_now;
+  logic        kept_new;
+  logic        kept_waiting;
+  logic        keep_mark;
+  logic        mark_hit;
+  logic        block_later;
+  logic        beat_later;
+  logic [3:0]  mark_later;
+  logic [3:0]  mark_set;
+
+  logic [3:0]  cleared;
+  logic [6:0]  cleared_slot [4];
+  logic [3:0]  cleared_take;
+  logic [3:0]  cleared_match;
+  logic [3:0]  cleared_first;
+  logic        cleared_hit;
+
   assign accept = bw_valid & bw_ready;
+
+  // Carrier-slot decodes
+  // The bw_* inputs arrive late in the cycle, so each per-slot update uses
+  // the decoded port slot directly rather than a slot selected from it.
+  for (genvar i = 0; i < 72; i++) begin : g_slot
+    assign offer_is[i]      = (bw_slot == 7'(i));
+    assign block_is[i]      = (block_slot == 7'(i));
+    assign query_is[i]      = (query_slot == 7'(i));
+    assign lost_block_is[i] = (lost_block_slot == 7'(i));
+    assign lost_beat_is[i]  = (lost_beat_slot == 7'(i));
+  end
 
   // ---------------------------------------------------------------------------
   // Set selection
@@ -166,8 +203,6 @@ module smg_weight_ingest (
 
   assign cur_single = bw_first ? bw_single : block_single;
   assign cur_set    = (bw_first && !reuse_set) ? free_set : fill_set;
-  assign cur_slot   = bw_first ? bw_slot : block_slot;
-  assign cur_code   = bw_first ? bw_code : block_code;
   assign write_beat = bw_first ? 7'd0 : beat;
   assign end_beat   = cur_single ? (write_beat == 7'd7) : (write_beat == 7'd127);
 
@@ -197,11 +232,13 @@ module smg_weight_ingest (
   // FILLING. Late weights can undo that skip only while every READY or
   // FILLING set may be stale: none beyond the sets whose channel block is
   // known to be lost and, until the first full update after a core reset,
-  // two sets of the sides that the reset cleared. A pending lost mark shows
-  // that the weight stream has passed the skipped slot as well. Such skips
-  // are kept per slot, and a full set of a kept slot is a late set. It frees
-  // every READY set at its first beat, or while that beat waits with no set
-  // FREE, and is itself freed at its last beat.
+  // three sets of blocks that came before the reset. A fourth such set would
+  // show the weight stream past the skipped slot, and the slot's next set
+  // follows four others, so a kept slot's next set is always its late one.
+  // A pending lost mark shows that the weight stream has passed the skipped
+  // slot as well. Such skips are kept per slot, and a full set of a kept slot
+  // is a late set. It frees every READY set at its first beat, or while that
+  // beat waits with no set FREE, and is itself freed at its last beat.
   assign fill_known_lost = (block_slot < 7'd72) && side_lost[block_slot];
 
   always_comb begin
@@ -217,24 +254,27 @@ module smg_weight_ingest (
     end
   end
 
-  assign late_room  = (fresh_count <= {1'b0, reset_window, 1'b0}) & ~(|set_lost);
+  assign late_room  = (fresh_count <= {1'b0, reset_window, reset_window}) & ~(|set_lost);
   assign late_skip  = skip_late & late_room;
-  assign kept_offer = (bw_slot < 7'd72) && skipped[bw_slot];
+  assign kept_offer = |(offer_is & skipped);
 
-  assign stale_open = open_block & ~bw_single & (kept_offer | (late_skip & (bw_slot == query_slot)));
+  assign open_stale = {72{open_block & ~bw_single}} & offer_is & (skipped | ({72{late_skip}} & query_is));
+  assign stale_open = |open_stale;
   assign stale_now  = late_skip & in_block & ~block_single & (block_slot == query_slot);
   assign stale_done = block_stale | stale_now;
   assign stale_seek = kept_offer & ~any_free & ~in_block & bw_valid & bw_first & ~bw_single;
 
-  // After a lost channel block or a core reset, a further skip waits until
-  // the weight stream presents its next full set, which it sends without
-  // waiting (Interface Specification, section 9).
-  assign skip_wait = set_owed & (|skipped);
+  // After a lost channel block, a core reset or a kept skip, a further skip
+  // waits until the weight stream presents a full set, and while that set is
+  // a late one, until it has freed the stale sets.
+  assign skip_wait = (set_owed | kept_waiting) & (|skipped);
+  assign kept_new  = late_skip & ~stale_now & ~stale_open & ~set_activate & ~set_discard;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       skipped      <= '0;
       set_owed     <= 1'b1;
+      kept_waiting <= 1'b0;
       reset_window <= 1'b1;
       block_stale  <= 1'b0;
     end else begin
@@ -242,20 +282,22 @@ module smg_weight_ingest (
         skipped <= '0;
       end else begin
         for (int i = 0; i < 72; i++) begin
-          if (late_skip && !stale_now && !stale_open && query_slot == 7'(i)) begin
+          if (kept_new && query_is[i]) begin
             skipped[i] <= 1'b1;
           end
-          if (stale_open && bw_slot == 7'(i)) begin
+          if (open_stale[i]) begin
             skipped[i] <= 1'b0;
           end
         end
       end
 
-      if (channel_lost) begin
+      if (channel_lost || kept_new) begin
         set_owed <= 1'b1;
       end else if (bw_valid && bw_first && !bw_single) begin
         set_owed <= 1'b0;
       end
+
+      kept_waiting <= bw_valid & bw_first & ~bw_single & kept_offer & ~accept;
 
       if (set_activate || stale_open || stale_seek) begin
         reset_window <= 1'b0;
@@ -278,12 +320,20 @@ module smg_weight_ingest (
   // block was lost before it, or a late set, leaves none. side_lost keeps a
   // lost channel block's slot until a full set of that slot ends. A channel
   // block lost after its set arrived marks that READY set stale instead.
-  assign stale_cur    = bw_first ? stale_open : stale_done;
+  // A READY set of the slot that is older than the mark belongs to an
+  // earlier channel block (mark_later), which takes that set and leaves the
+  // mark to the side after it.
   assign lost_old     = old_broken & ~block_single & ~block_stale & ~stale_now;
-  assign lost_cur     = block_broken & ~cur_single & ~stale_cur;
-  assign lost_hit     = (query_slot < 7'd72) && set_lost[query_slot];
-  assign block_marked = (lost_block_slot < 7'd72) && set_lost[lost_block_slot];
-  assign beat_marked  = (lost_beat_slot < 7'd72) && set_lost[lost_beat_slot];
+  assign first_broken = block_broken & accept & bw_first & ~bw_single;
+  assign cont_broken  = block_broken & ~bw_first & ~block_single & ~stale_done;
+  assign lost_now     = ({72{first_broken}} & offer_is & ~open_stale) | ({72{cont_broken}} & block_is);
+  assign mark_hit     = query_hit & mark_later[query_set] & ~set_stale[query_set];
+  assign lost_hit     = (|(set_lost & query_is) & ~mark_hit) | cleared_hit;
+  assign block_marked = |(set_lost & lost_block_is);
+  assign beat_marked  = |(set_lost & lost_beat_is);
+  assign block_later  = |(block_match & mark_later);
+  assign beat_later   = |(beat_match & mark_later);
+  assign keep_mark    = (set_activate & mark_later[activate_set] & ~set_stale[activate_set]) | (set_discard & mark_hit);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -298,10 +348,10 @@ module smg_weight_ingest (
   // Oldest unmarked READY set of a lost channel block's slot
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      block_match[s] = lost_block_valid & ~block_marked & (set_state[s] == READY) & ~set_stale[s] &
-                       (set_slot[s] == lost_block_slot);
-      beat_match[s]  = lost_beat_valid & ~beat_marked & (set_state[s] == READY) & ~set_stale[s] &
-                       (set_slot[s] == lost_beat_slot);
+      block_match[s] = lost_block_valid & (~block_marked | mark_later[s]) & (set_state[s] == READY) &
+                       ~set_stale[s] & (set_slot[s] == lost_block_slot);
+      beat_match[s]  = lost_beat_valid & (~beat_marked | mark_later[s]) & (set_state[s] == READY) &
+                       ~set_stale[s] & (set_slot[s] == lost_beat_slot);
     end
     for (int s = 0; s < 4; s++) begin
       stale_mark[s] = block_match[s] | beat_match[s];
@@ -319,30 +369,69 @@ module smg_weight_ingest (
       side_lost <= '0;
     end else begin
       for (int i = 0; i < 72; i++) begin
-        if ((lost_block_valid && lost_block_slot == 7'(i) && !(|block_match)) ||
-            (lost_beat_valid && lost_beat_slot == 7'(i) && !(|beat_match))) begin
+        if ((lost_block_valid && lost_block_is[i] && !(|block_match)) ||
+            (lost_beat_valid && lost_beat_is[i] && !(|beat_match))) begin
           side_lost[i] <= ~set_lost[i];
         end
-        if ((block_done || lost_cur) && !cur_single && cur_slot == 7'(i)) begin
+        if ((block_done && !block_single && block_is[i]) || lost_now[i]) begin
           side_lost[i] <= 1'b0;
         end
-        if (lost_old && block_slot == 7'(i)) begin
+        if (lost_old && block_is[i]) begin
           side_lost[i] <= 1'b0;
         end
 
-        if ((set_activate || set_discard || side_skip) && query_slot == 7'(i)) begin
+        if ((set_activate || set_discard || side_skip) && query_is[i] && !keep_mark) begin
           set_lost[i] <= 1'b0;
         end
-        if (lost_old && block_slot == 7'(i)) begin
+        if (lost_old && block_is[i]) begin
           set_lost[i] <= ~side_lost[i];
         end
-        if (lost_cur && cur_slot == 7'(i)) begin
+        if (lost_now[i]) begin
           set_lost[i] <= ~side_lost[i];
         end
-        if ((lost_block_valid && lost_block_slot == 7'(i)) || (lost_beat_valid && lost_beat_slot == 7'(i))) begin
+        if ((lost_block_valid && lost_block_is[i] && !block_later) ||
+            (lost_beat_valid && lost_beat_is[i] && !beat_later)) begin
           set_lost[i] <= 1'b0;
         end
       end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Sets cleared by a core reset
+  // ---------------------------------------------------------------------------
+  // A READY or FILLING set that a core reset clears leaves its carrier-slot,
+  // unless a side of that slot was taken too. The next side of the slot is
+  // skipped on it, and the first update after the reset ends every such
+  // record, since the slot's later blocks follow four others. These flops
+  // see no core reset, so an AXI reset clears them, as at power-up.
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      cleared_take[s] = ((set_state[s] == READY && !set_stale[s]) ||
+                         (set_state[s] == FILLING && !block_stale && !fill_known_lost)) &&
+                        !(side_taken[0] && side_slots[6:0] == set_slot[s]) &&
+                        !(side_taken[1] && side_slots[13:7] == set_slot[s]);
+      cleared_match[s] = cleared[s] & (cleared_slot[s] == query_slot);
+    end
+    cleared_first = cleared_match & ~(cleared_match << 1) & ~(cleared_match << 2) & ~(cleared_match << 3);
+  end
+
+  assign cleared_hit = |cleared_match;
+
+  always_ff @(posedge clk) begin
+    if (config_reset) begin
+      cleared <= '0;
+    end else if (!rst_n) begin
+      for (int s = 0; s < 4; s++) begin
+        if (cleared_take[s]) begin
+          cleared[s]      <= 1'b1;
+          cleared_slot[s] <= set_slot[s];
+        end
+      end
+    end else if (set_activate) begin
+      cleared <= '0;
+    end else if (side_skip) begin
+      cleared <= cleared & ~cleared_first;
     end
   end
 
@@ -450,6 +539,21 @@ module smg_weight_ingest (
       end
     end
 
+    // Older than a lost mark of its carrier-slot
+    assign mark_set[s] = (set_state[s] == READY) & ~set_stale[s] &
+                         (((lost_old | cont_broken) & (set_slot[s] == block_slot)) |
+                          (first_broken & ~stale_open & (set_slot[s] == bw_slot)));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        mark_later[s] <= 1'b0;
+      end else if (open_block && !bw_single && cur_set == 2'(s)) begin
+        mark_later[s] <= 1'b0;
+      end else if (mark_set[s]) begin
+        mark_later[s] <= 1'b1;
+      end
+    end
+
     // Arrival order, older[i][j] = set i was opened before set j
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -486,7 +590,7 @@ module smg_weight_ingest (
   // ---------------------------------------------------------------------------
   // Beam buffer
   // ---------------------------------------------------------------------------
-  assign beam_ok_last  = last_full_valid & (cur_slot == last_full_slot) & last_full_mask[cur_code];
+  assign beam_ok_last  = last_full_valid & (block_slot == last_full_slot) & last_full_mask[block_code];
   assign beam_ok_grant = last_full_valid & (beam_slot == last_full_slot) & last_full_mask[beam_code] & active_valid;
 
   always_ff @(posedge clk) begin
@@ -528,8 +632,8 @@ module smg_weight_ingest (
 
   always_ff @(posedge clk) begin
     if (block_done && cur_single) begin
-      beam_slot <= cur_slot;
-      beam_code <= cur_code;
+      beam_slot <= block_slot;
+      beam_code <= block_code;
     end
   end
 
