@@ -157,54 +157,92 @@ A lag of ``axi_clk`` behind ``core_clk`` uses up the ``core_clk`` to
 lead uses up the other two. The slack already allows for the uncertainty of
 0.35 ns for setup and 0.05 ns for hold.
 
-The table below gives the four checks of run P18's final base layout (the
-ECO's result, variant ``base_eco``), measured by the hand-off sessions of each
-corner alone on the sign-off run's parasitics (``make handoff
-HANDOFF_BASE=base_eco HANDOFF_BASE_ONLY=1``), in ns. Revision B1 was not made
-on P18, so its figures are not measured.
+The tables below give the four checks on run P19's final layouts, in ns. The
+base is the ECO's result (variant ``base_eco``), measured by the hand-off
+sessions of each corner alone on its sign-off run's parasitics (``make
+handoff HANDOFF_BASE=base_eco``). Revision B1 (``base_eco_b1``) was measured
+by the same target on parasitics that OpenRCX extracted afresh, since B1's
+sign-off run had not finished. P19 is the layout of the RTL before the ingest
+mend that followed it, whose layout (run P20) had not finished at this
+writing.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 24 24 24
 
-   * - Crossing and check
+   * - Base, crossing and check
      - ss_100C_1v60
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``core_clk`` to ``axi_clk``, setup
-     - 4.896
-     - 8.217
-     - 9.539
+     - 6.235
+     - 8.775
+     - 9.816
    * - ``core_clk`` to ``axi_clk``, hold
-     - 1.162
-     - 0.505
-     - 0.281
+     - 0.859
+     - 0.436
+     - 0.267
    * - ``axi_clk`` to ``core_clk``, setup
-     - 0.035
-     - 5.538
-     - 7.614
+     - 0.136
+     - 5.769
+     - 7.827
    * - ``axi_clk`` to ``core_clk``, hold
-     - 0.838
-     - 0.238
-     - 0.067
+     - 1.119
+     - 0.398
+     - 0.172
    * - Largest ``axi_clk`` lag
-     - 0.035
-     - 0.505
-     - 0.281
+     - 0.136
+     - 0.436
+     - 0.267
    * - Largest ``axi_clk`` lead
-     - 0.838
-     - 0.238
-     - 0.067
+     - 1.119
+     - 0.398
+     - 0.172
+
+The same checks on B1 are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - B1, crossing and check
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - ``core_clk`` to ``axi_clk``, setup
+     - 6.167
+     - 8.684
+     - 9.762
+   * - ``core_clk`` to ``axi_clk``, hold
+     - 0.855
+     - 0.434
+     - 0.266
+   * - ``axi_clk`` to ``core_clk``, setup
+     - 0.130
+     - 5.767
+     - 7.825
+   * - ``axi_clk`` to ``core_clk``, hold
+     - 1.124
+     - 0.398
+     - 0.172
+   * - Largest ``axi_clk`` lag
+     - 0.130
+     - 0.434
+     - 0.266
+   * - Largest ``axi_clk`` lead
+     - 1.124
+     - 0.398
+     - 0.172
 
 The ``axi_clk`` to ``core_clk`` setup check at ss is the capture of the
 configuration entry (``u_regs/table_slot`` to ``u_sequencer/entry_q``), the
-block's worst setup path on every layout so far (+0.088 ns on P16p, +0.050 ns
-on P18 by sign-off). The chip may therefore let ``axi_clk`` lag ``core_clk``
-at the block's pins by at most 0.035 ns at ss and lead it by at most
-0.067 ns at ff. These bounds are too tight for an ``axi_clk`` made by a
-divider flop on the chip, whose clock-to-output delay alone exceeds them,
-unless the chip's clock tree balances the divider's output against
-``core_clk`` at the block's pins to within them.
+block's tightest crossing on every layout so far. Over both revisions the chip
+may therefore let ``axi_clk`` lag ``core_clk`` at the block's pins by at most
+0.130 ns (set by B1 at ss) and lead it by at most 0.172 ns (set at ff by
+both). These bounds are too tight for an ``axi_clk`` made by a divider flop on
+the chip, whose clock-to-output delay alone exceeds them, unless the chip's
+clock tree balances the divider's output against ``core_clk`` at the block's
+pins to within them.
 
 
 2 Resets

@@ -140,7 +140,6 @@ Open (each in `signoff/pending` or below, with its figure):
   (commit `571a362`) but P19 was not rebuilt with it. The pending row of
   clocks is removed, since nothing failed under it.
 - Revision B1 on P19 (made, with no routing violation left after the notch fill; its layer comparison, its `smg-b1` sign-off and the hand-off views of both revisions had not finished at this commit).
-- The clock-crossing budget (integration notes, section 1.4): not measured on P19 at this commit, so the section still gives P18's base figures.
 - SRAM pin drivers: 110 of 344 beyond 15 um (up to 33.2 um) on P19
   (`floorplan_pin_drivers`).
 - One flop 120.2 um from the nearest spare cluster against 120 um
