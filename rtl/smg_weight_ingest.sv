@@ -86,6 +86,26 @@ module smg_weight_ingest (
   logic        active_valid;
 
   logic        accept;
+  logic [31:0] in_data;
+  logic        in_valid;
+  logic [6:0]  in_slot;
+  logic [3:0]  in_code;
+  logic        in_single;
+  logic        in_first;
+  logic        in_last;
+
+  logic        port_accept;
+  logic        port_start;
+  logic        port_single;
+  logic [6:0]  port_beat;
+  logic        port_end;
+  logic        port_block;
+  logic        port_seek;
+  logic        any_free_n;
+  logic [6:0]  beat_n;
+  logic        block_single_n;
+  logic        beam_pending_n;
+  logic        copying_n;
   logic        reuse_set;
   logic        any_free;
   logic [1:0]  free_set;
@@ -102,7 +122,6 @@ module smg_weight_ingest (
   logic        in_block_n;
   logic        beam_ok_last;
   logic        beam_ok_grant;
-  logic        seek_ready;
 
   logic        block_stale;
   logic        stale_open;
@@ -154,13 +173,37 @@ module smg_weight_ingest (
   logic [3:0]  cleared_first;
   logic        cleared_hit;
 
-  assign accept = bw_valid & bw_ready;
+  // ---------------------------------------------------------------------------
+  // Port register
+  // ---------------------------------------------------------------------------
+  // Every beat is taken into this register first and handled one cycle later,
+  // since the weight inputs leave only part of the cycle. bw_ready is formed
+  // from the state that the handling of the registered beat leaves.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid  <= 1'b0;
+      accept    <= 1'b0;
+      in_single <= 1'b0;
+      in_first  <= 1'b0;
+      in_last   <= 1'b0;
+    end else begin
+      in_valid  <= bw_valid;
+      accept    <= bw_valid & bw_ready;
+      in_single <= bw_single;
+      in_first  <= bw_first;
+      in_last   <= bw_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_data <= bw_data;
+    in_slot <= bw_slot;
+    in_code <= bw_code;
+  end
 
   // Carrier-slot decodes
-  // The bw_* inputs arrive late in the cycle, so each per-slot update uses
-  // the decoded port slot directly rather than a slot selected from it.
   for (genvar i = 0; i < 72; i++) begin : g_slot
-    assign offer_is[i]      = (bw_slot == 7'(i));
+    assign offer_is[i]      = (in_slot == 7'(i));
     assign block_is[i]      = (block_slot == 7'(i));
     assign query_is[i]      = (query_slot == 7'(i));
     assign lost_block_is[i] = (lost_block_slot == 7'(i));
@@ -198,32 +241,32 @@ module smg_weight_ingest (
   // A full set may start only on a free set, or on the set of a full block
   // that the new first beat breaks. A block that finds neither is dropped.
   assign reuse_set  = in_block & ~block_single;
-  assign start_ok   = bw_single ? ~beam_pending : (reuse_set | any_free);
-  assign open_block = accept & bw_first & start_ok;
+  assign start_ok   = in_single ? ~beam_pending : (reuse_set | any_free);
+  assign open_block = accept & in_first & start_ok;
 
-  assign cur_single = bw_first ? bw_single : block_single;
-  assign cur_set    = (bw_first && !reuse_set) ? free_set : fill_set;
-  assign write_beat = bw_first ? 7'd0 : beat;
+  assign cur_single = in_first ? in_single : block_single;
+  assign cur_set    = (in_first && !reuse_set) ? free_set : fill_set;
+  assign write_beat = in_first ? 7'd0 : beat;
   assign end_beat   = cur_single ? (write_beat == 7'd7) : (write_beat == 7'd127);
 
   always_comb begin
-    old_broken   = accept & bw_first & in_block;
+    old_broken   = accept & in_first & in_block;
     block_done   = 1'b0;
     block_broken = 1'b0;
-    if (open_block || (accept && !bw_first && in_block)) begin
+    if (open_block || (accept && !in_first && in_block)) begin
       if (end_beat) begin
-        block_done   = bw_last;
-        block_broken = ~bw_last;
+        block_done   = in_last;
+        block_broken = ~in_last;
       end else begin
-        block_broken = bw_last;
+        block_broken = in_last;
       end
     end
-    if (accept && bw_first && !start_ok) begin
+    if (accept && in_first && !start_ok) begin
       block_broken = 1'b1;
     end
   end
 
-  assign drop_after_reset = accept & ~bw_first & ~in_block & after_reset;
+  assign drop_after_reset = accept & ~in_first & ~in_block & after_reset;
 
   // ---------------------------------------------------------------------------
   // Late weights of skipped sides
@@ -258,11 +301,11 @@ module smg_weight_ingest (
   assign late_skip  = skip_late & late_room;
   assign kept_offer = |(offer_is & skipped);
 
-  assign open_stale = {72{open_block & ~bw_single}} & offer_is & (skipped | ({72{late_skip}} & query_is));
+  assign open_stale = {72{open_block & ~in_single}} & offer_is & (skipped | ({72{late_skip}} & query_is));
   assign stale_open = |open_stale;
   assign stale_now  = late_skip & in_block & ~block_single & (block_slot == query_slot);
   assign stale_done = block_stale | stale_now;
-  assign stale_seek = kept_offer & ~any_free & ~in_block & bw_valid & bw_first & ~bw_single;
+  assign stale_seek = kept_offer & ~any_free & ~in_block & in_valid & in_first & ~in_single & ~accept;
 
   // After a lost channel block, a core reset or a kept skip, a further skip
   // waits until the weight stream presents a full set, and while that set is
@@ -293,17 +336,17 @@ module smg_weight_ingest (
 
       if (channel_lost || kept_new) begin
         set_owed <= 1'b1;
-      end else if (bw_valid && bw_first && !bw_single) begin
+      end else if (in_valid && in_first && !in_single) begin
         set_owed <= 1'b0;
       end
 
-      kept_waiting <= bw_valid & bw_first & ~bw_single & kept_offer & ~accept;
+      kept_waiting <= in_valid & in_first & ~in_single & kept_offer & ~accept;
 
       if (set_activate || stale_open || stale_seek) begin
         reset_window <= 1'b0;
       end
 
-      if (open_block && !bw_single) begin
+      if (open_block && !in_single) begin
         block_stale <= stale_open;
       end else if (stale_now) begin
         block_stale <= 1'b1;
@@ -324,8 +367,8 @@ module smg_weight_ingest (
   // earlier channel block (mark_later), which takes that set and leaves the
   // mark to the side after it.
   assign lost_old     = old_broken & ~block_single & ~block_stale & ~stale_now;
-  assign first_broken = block_broken & accept & bw_first & ~bw_single;
-  assign cont_broken  = block_broken & ~bw_first & ~block_single & ~stale_done;
+  assign first_broken = block_broken & accept & in_first & ~in_single;
+  assign cont_broken  = block_broken & ~in_first & ~block_single & ~stale_done;
   assign lost_now     = ({72{first_broken}} & offer_is & ~open_stale) | ({72{cont_broken}} & block_is);
   assign mark_hit     = query_hit & mark_later[query_set] & ~set_stale[query_set];
   assign lost_hit     = (|(set_lost & query_is) & ~mark_hit) | cleared_hit;
@@ -437,8 +480,21 @@ module smg_weight_ingest (
 
   always_comb begin
     in_block_n = in_block;
-    if (accept && (bw_first || in_block)) begin
-      in_block_n = (bw_first ? start_ok : 1'b1) & ~block_done & ~block_broken;
+    if (accept && (in_first || in_block)) begin
+      in_block_n = (in_first ? start_ok : 1'b1) & ~block_done & ~block_broken;
+    end
+  end
+
+  always_comb begin
+    beat_n         = beat;
+    block_single_n = block_single;
+    if (accept) begin
+      if (in_first) begin
+        block_single_n = in_single;
+        beat_n         = 7'd1;
+      end else if (in_block) begin
+        beat_n = beat + 7'd1;
+      end
     end
   end
 
@@ -451,25 +507,23 @@ module smg_weight_ingest (
       after_reset  <= 1'b1;
       weight_lost  <= 2'd0;
     end else begin
-      in_block    <= in_block_n;
-      weight_lost <= 2'(drop_after_reset | old_broken | block_broken) + 2'(old_broken & block_broken);
+      in_block     <= in_block_n;
+      block_single <= block_single_n;
+      beat         <= beat_n;
+      weight_lost  <= 2'(drop_after_reset | old_broken | block_broken) + 2'(old_broken & block_broken);
       if (accept) begin
         after_reset <= 1'b0;
-        if (bw_first) begin
-          block_single <= bw_single;
-          fill_set     <= cur_set;
-          beat         <= 7'd1;
-        end else if (in_block) begin
-          beat <= beat + 7'd1;
+        if (in_first) begin
+          fill_set <= cur_set;
         end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (accept && bw_first) begin
-      block_slot <= bw_slot;
-      block_code <= bw_code;
+    if (accept && in_first) begin
+      block_slot <= in_slot;
+      block_code <= in_code;
     end
   end
 
@@ -503,7 +557,7 @@ module smg_weight_ingest (
         set_state_n[s] = FREE;
       end
 
-      if (accept && !cur_single && cur_set == 2'(s) && (open_block || (!bw_first && in_block))) begin
+      if (accept && !cur_single && cur_set == 2'(s) && (open_block || (!in_first && in_block))) begin
         if (block_done) begin
           set_state_n[s] = stale_done ? FREE : READY;
         end else if (block_broken) begin
@@ -523,8 +577,8 @@ module smg_weight_ingest (
     end
 
     always_ff @(posedge clk) begin
-      if (open_block && !bw_single && cur_set == 2'(s)) begin
-        set_slot[s] <= bw_slot;
+      if (open_block && !in_single && cur_set == 2'(s)) begin
+        set_slot[s] <= in_slot;
       end
     end
 
@@ -532,7 +586,7 @@ module smg_weight_ingest (
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         set_stale[s] <= 1'b0;
-      end else if (open_block && !bw_single && cur_set == 2'(s)) begin
+      end else if (open_block && !in_single && cur_set == 2'(s)) begin
         set_stale[s] <= 1'b0;
       end else if (stale_mark[s] || (block_done && !cur_single && cur_set == 2'(s) && fill_known_lost)) begin
         set_stale[s] <= 1'b1;
@@ -542,12 +596,12 @@ module smg_weight_ingest (
     // Older than a lost mark of its carrier-slot
     assign mark_set[s] = (set_state[s] == READY) & ~set_stale[s] &
                          (((lost_old | cont_broken) & (set_slot[s] == block_slot)) |
-                          (first_broken & ~stale_open & (set_slot[s] == bw_slot)));
+                          (first_broken & ~stale_open & (set_slot[s] == in_slot)));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         mark_later[s] <= 1'b0;
-      end else if (open_block && !bw_single && cur_set == 2'(s)) begin
+      end else if (open_block && !in_single && cur_set == 2'(s)) begin
         mark_later[s] <= 1'b0;
       end else if (mark_set[s]) begin
         mark_later[s] <= 1'b1;
@@ -558,7 +612,7 @@ module smg_weight_ingest (
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         older[s] <= 4'd0;
-      end else if (open_block && !bw_single) begin
+      end else if (open_block && !in_single) begin
         if (cur_set == 2'(s)) begin
           older[s] <= 4'd0;
         end else begin
@@ -594,8 +648,22 @@ module smg_weight_ingest (
   assign beam_ok_grant = last_full_valid & (beam_slot == last_full_slot) & last_full_mask[beam_code] & active_valid;
 
   always_ff @(posedge clk) begin
-    if (accept && cur_single && (open_block || (!bw_first && in_block))) begin
-      beam_word[write_beat[2:0]] <= bw_data;
+    if (accept && cur_single && (open_block || (!in_first && in_block))) begin
+      beam_word[write_beat[2:0]] <= in_data;
+    end
+  end
+
+  always_comb begin
+    beam_pending_n = beam_pending;
+    copying_n      = copying;
+    if (block_done && cur_single) begin
+      beam_pending_n = beam_ok_last;
+    end
+    if (beam_grant && beam_pending) begin
+      copying_n      = beam_ok_grant;
+      beam_pending_n = 1'b0;
+    end else if (copying && copy_index == 2'd3) begin
+      copying_n = 1'b0;
     end
   end
 
@@ -607,23 +675,21 @@ module smg_weight_ingest (
       copying      <= 1'b0;
       copy_index   <= 2'd0;
     end else begin
+      beam_pending <= beam_pending_n;
+      copying      <= copying_n;
       beam_refused <= 1'b0;
       beam_copied  <= 1'b0;
 
       if (block_done && cur_single) begin
-        beam_pending <= beam_ok_last;
         beam_refused <= ~beam_ok_last;
       end
 
       if (beam_grant && beam_pending) begin
-        copying      <= beam_ok_grant;
-        beam_pending <= 1'b0;
         beam_refused <= ~beam_ok_grant;
         copy_index   <= 2'd0;
       end else if (copying) begin
         copy_index <= copy_index + 2'd1;
         if (copy_index == 2'd3) begin
-          copying     <= 1'b0;
           beam_copied <= 1'b1;
         end
       end
@@ -647,7 +713,7 @@ module smg_weight_ingest (
       weight_en <= 2'd0;
       if (copying) begin
         weight_en <= 2'b11;
-      end else if (accept && !cur_single && (open_block || (!bw_first && in_block))) begin
+      end else if (accept && !cur_single && (open_block || (!in_first && in_block))) begin
         weight_en[write_beat[0]] <= 1'b1;
       end
     end
@@ -660,23 +726,40 @@ module smg_weight_ingest (
       weight_wdata1 <= beam_word[{copy_index, 1'b1}];
     end else begin
       weight_addr   <= {cur_set, write_beat[6:3], write_beat[2:1]};
-      weight_wdata0 <= bw_data;
-      weight_wdata1 <= bw_data;
+      weight_wdata0 <= in_data;
+      weight_wdata1 <= in_data;
     end
   end
 
   // ---------------------------------------------------------------------------
   // Ready
   // ---------------------------------------------------------------------------
-  // Between blocks the waiting beat shows what it needs, because a stream
-  // source holds a beat until it is taken. Ready then rises one cycle later.
-  assign seek_ready = ~accept & bw_valid & ~beam_pending & ~copying & (~bw_first | bw_single | any_free);
+  // The port beat is framed against the state that the registered beat
+  // leaves, which is the state that will handle it. Between blocks the
+  // waiting beat shows what it needs, because a stream source holds a beat
+  // until it is taken. Ready then rises one cycle later.
+  always_comb begin
+    any_free_n = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      any_free_n = any_free_n | (set_state_n[i] == FREE);
+    end
+  end
+
+  assign port_accept = bw_valid & bw_ready;
+  assign port_start  = bw_single ? ~beam_pending_n : ((in_block_n & ~block_single_n) | any_free_n);
+  assign port_single = bw_first ? bw_single : block_single_n;
+  assign port_beat   = bw_first ? 7'd0 : beat_n;
+  assign port_end    = port_single ? (port_beat == 7'd7) : (port_beat == 7'd127);
+  assign port_block  = (port_accept && (bw_first || in_block_n)) ?
+                       ((bw_first ? port_start : 1'b1) & ~port_end & ~bw_last) : in_block_n;
+  assign port_seek   = ~port_accept & bw_valid & ~beam_pending_n & ~copying_n &
+                       (~bw_first | bw_single | any_free_n);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bw_ready <= 1'b0;
     end else begin
-      bw_ready <= in_block_n | seek_ready;
+      bw_ready <= port_block | port_seek;
     end
   end
 
