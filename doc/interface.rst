@@ -406,6 +406,11 @@ when it is examined, even when a later set of the carrier-slot is READY by then
 and when a channel block of the carrier-slot is lost. A set whose channel block
 was lost before it, and the late set of a skipped side, leave no mark.
 
+A READY set of the carrier-slot that was opened before the mark belongs to an
+earlier channel block. The next side of the carrier-slot takes that set as
+usual, and the mark stays for the side after it. A channel block of the
+carrier-slot that is lost meanwhile marks that set stale and leaves the mark.
+
 A set is known to be stale when a channel block of its carrier-slot is lost
 before its last beat, or while it is READY and its carrier-slot holds no mark.
 Where several READY sets of that carrier-slot exist, the oldest one is taken.
@@ -456,9 +461,11 @@ one ``core_clk`` edge it reads the slot's enable bit and captures the 128-bit
 entry ENTRY[cs], SCRAMBLE[cs >> 2] and CONTROL.BAND_SHIFT. Blocks of different
 carrier-slots are never paired. The outcome is decided in the order below.
 
-* If the carrier-slot is marked lost (section 4.2), the side's weights are lost.
-  The side becomes FREE and SLOT_SKIPPED counts one. A READY set of the
-  carrier-slot stays READY for the carrier-slot's next channel block.
+* If the carrier-slot is marked lost and no READY set of it was opened before
+  the mark (section 4.2), or a core reset cleared its set (section 7), the
+  side's weights are lost. The side becomes FREE and SLOT_SKIPPED counts one.
+  A READY set of the carrier-slot stays READY for the carrier-slot's next
+  channel block.
 * If a READY set of the same carrier-slot exists and the slot is disabled, the
   side becomes FREE, every READY set of the same carrier-slot becomes FREE and
   SLOT_SKIPPED counts one. The enable is judged only once the weight set is
@@ -474,15 +481,16 @@ After a start or a skip the next examination comes at least three cycles
 later. A side whose carrier-slot is marked lost is skipped for good.
 
 The last skip rule keeps both streams moving after a weight set is lost without
-a mark, cleared or cut off by a core reset. A READY set left by a lost channel
+a mark or a record of a core reset (section 7). A READY set left by a lost channel
 block also satisfies it, so a side whose own set has not yet begun to arrive can
 be skipped although its weights are still to come. Such a skip can be undone by
 late weights only while every READY or FILLING set may be stale. Sets known to
-be stale (section 4.2) may be, and so may two further sets until the first full
-update after a core reset, since the reset can clear two sides whose sets
-arrive after it. When more sets are READY or FILLING, or a carrier-slot is
-marked lost, the weight stream has passed the skipped carrier-slot and the skip
-stands. Otherwise the block keeps the carrier-slot until its late set opens, a
+be stale (section 4.2) may be, and so may three further sets until the first
+full update after a core reset. The reset can clear two sides whose sets arrive
+after it, and the record of a channel block lost just before it. A carrier-slot
+comes again only after four others, so a fourth such set shows that the weight
+stream has passed the skipped carrier-slot. When more sets are READY or
+FILLING, or a carrier-slot is marked lost, the skip stands. Otherwise the block keeps the carrier-slot until its late set opens, a
 full update starts, a slot is skipped as disabled, or more sets are READY or
 FILLING than may be stale. A full set of a kept carrier-slot that opens
 meanwhile, or that opened in the cycle of the skip, is a late set. Every READY
@@ -491,13 +499,13 @@ at its last beat instead of READY. When no set is FREE and the late set's first
 beat is presented, every READY set becomes FREE so that it can be accepted.
 None of these is counted.
 
-After a lost channel block or a core reset, and until the weight stream
-presents the first beat of its next full set, a side that the last skip rule
-would skip while a carrier-slot is kept waits. A lost channel block therefore
-costs one wrongly skipped side when the weight stream presents the late set
-before the next channel block is complete, and one more for each channel block
-that is complete before it. Every carrier-slot whose weight set arrives after
-the late set gets its full update.
+After a lost channel block, a core reset or a skip that is kept, and until the
+weight stream presents the first beat of its next full set, a side that the
+last skip rule would skip while a carrier-slot is kept waits. While that first
+beat is the late set of a kept carrier-slot, the side waits until the late set
+has opened. A lost channel block therefore costs at most the one wrongly
+skipped side that follows it, and every later carrier-slot whose blocks arrive
+whole gets its full update.
 
 A full update computes every entry from the channel block, the weight set and
 the captured configuration, as the reference model's full update does, and
@@ -806,6 +814,12 @@ the next full update starts), and clears the counters and flags. It also
 removes the lost marks of section 4.2, the known stale sets and the kept
 carrier-slots of section 5.1. The configuration is kept.
 
+A core reset records the carrier-slot of each READY or FILLING set that it
+clears, unless a side of that carrier-slot was FILLING or FULL as well. The
+next side of a recorded carrier-slot is skipped and counted in SLOT_SKIPPED,
+also when a later set of the carrier-slot is READY by then. The first full
+update after the reset ends every record, and so does an AXI reset.
+
 An AXI reset alone clears CONTROL (BAND_SHIFT to 20), SLOT_ENABLE, SCRAMBLE, the
 entries and the holding buffer. An AXI transaction in progress is abandoned
 without a response. While the AXI domain is in reset, no update starts. A
@@ -904,16 +918,15 @@ that waits while a band of its carrier-slot is sent, as section 10.2 lists.
        when it is examined, even when a later set of the carrier-slot is READY
        by then, and SLOT_SKIPPED counts one (section 5.1). A later set of the
        carrier-slot is used by the later channel block of that carrier-slot.
-       Every other carrier-slot is updated.
+       A READY set of the carrier-slot that was opened before the broken set
+       is used by its own, earlier channel block. Every other carrier-slot is
+       updated.
    * - A weight set is cut off or cleared by a core reset and its channel
        block is complete
-     - Once another carrier-slot's set is READY and none is FILLING, the side
-       is skipped and SLOT_SKIPPED counts one (section 5.1). When more than two
-       sets are READY or FILLING by then, a later set of the carrier-slot is an
-       ordinary set and serves the carrier-slot's later channel block. Every
-       other carrier-slot is updated. A later set of the carrier-slot that is
-       already READY when the side is examined, which needs the weight stream
-       to run five sets ahead of the channel stream, is taken by the side.
+     - The side is skipped when it is examined and SLOT_SKIPPED counts one
+       (section 7), also when a later set of the carrier-slot is READY by
+       then. That set serves the carrier-slot's later channel block. Every
+       other carrier-slot is updated.
    * - Both blocks of a carrier-slot are lost
      - No side of the carrier-slot is examined and nothing is skipped.
    * - A channel block is lost and its weight set is complete
@@ -922,10 +935,9 @@ that waits while a band of its carrier-slot is sent, as section 10.2 lists.
        counted. Meanwhile the next side whose own set has not begun to arrive
        can be skipped and counted in SLOT_SKIPPED although its weights are
        still to come. Its late set frees every READY set when it opens, or
-       when its first beat waits while no set is FREE (section 5.1). One side
-       is skipped, and one more for each further channel block that is
-       complete before the late set is presented. Neither stream stalls for
-       lack of a FREE side or set.
+       when its first beat waits while no set is FREE (section 5.1). At most
+       that one side is skipped. Neither stream stalls for lack of a FREE side
+       or set.
    * - The late set of a skipped side is presented in the cycle of the skip
      - The side may be skipped or may start with that set. Either way the
        READY sets that it shows to be stale become FREE.

@@ -2077,10 +2077,10 @@ module smg_tb;
 
     // Slot 35's channel block cut by a length error after a core reset, its
     // set whole, then the channel blocks of slots 36 and 37 back to back.
-    // Slot 36 is skipped on slot 35's READY set. The source owes no set after
-    // slot 35's, and sends slot 36's only after slot 37's channel block, so
-    // slot 37 is skipped as well rather than wait for it. The late sets of
-    // both then free the sets, and slots 38 and 39 are updated.
+    // Slot 36 is skipped on slot 35's READY set, and the skip is kept. Slot 37
+    // waits for the next full set, slot 36's late set, which the source sends
+    // only after slot 37's channel block. The late set frees slot 35's set,
+    // and slots 37 to 39 are updated.
     core_reset_pulse();
     models[0] = new_model(0);
     lost = chest_block(35, models[0], 0, 0, 501);
@@ -2134,9 +2134,9 @@ module smg_tb;
           core_step();
         axi_read(ADDR_SLOT_SKIPPED, skip_count, held_check_cycle);
         held_done_cycle = core_cycle;
-        if (skip_count[15:0] != 2)
-          fail($sformatf("second skip: SLOT_SKIPPED is %0d with slot 37's side FULL, expected 2. %s",
-                         skip_count[15:0], "Slot 37 must not wait for slot 36's set, which the source does not owe."));
+        if (skip_count[15:0] != 1)
+          fail($sformatf("second skip: SLOT_SKIPPED is %0d with slot 37's side FULL, expected 1. %s",
+                         skip_count[15:0], "Slot 37 must wait for the full set after slot 36's kept skip."));
       end
     join
 
@@ -2151,7 +2151,7 @@ module smg_tb;
     if (skip_seen_cycle < 0 || skip_seen_cycle >= held_block.last_cycle || held_done_cycle < 0 ||
         held_done_cycle >= late.offer_cycle)
       fail("second skip: the reads of SLOT_SKIPPED did not both end before slot 36's late set was offered");
-    finish_lost_part("second skip", limit_cycles, slots_of(36, 37));
+    finish_lost_part("second skip", limit_cycles, slots_of(36));
     finish_checks("lost block");
   endtask
 
@@ -2539,14 +2539,18 @@ module smg_tb;
   // --------------------------------------------------------------------------
   band_record side_records [$];
   bit         side_skips [$];
+  bit         side_either [$];
 
-  // Side of one channel block, with whether it is to be skipped
-  function automatic void expect_side(int cs, smg_model m, bit skip);
+  // Side of one channel block, with whether it is to be skipped. A side
+  // given as either may be skipped or updated, and its band is checked
+  // when it is updated.
+  function automatic void expect_side(int cs, smg_model m, bit skip, bit either = 1'b0);
     band_record r;
     r = expect_full(cs, m);
     r.optional_update = 1'b1;
     side_records.push_back(r);
     side_skips.push_back(skip);
+    side_either.push_back(either);
   endfunction
 
   // Slots of the sides skipped or updated, in stream order, as seen or as
@@ -2594,12 +2598,16 @@ module smg_tb;
       $display("NOTE %s: updates of%s before the stall", where, side_list(1'b0, 1'b0));
       side_records.delete();
       side_skips.delete();
+      side_either.delete();
       core_reset_pulse();
       order_stalled = 1'b0;
       return;
     end
 
     wait_required(dropped, 4 * limit_cycles, limit_cycles);
+    foreach (side_either[i])
+      if (side_either[i])
+        side_skips[i] = side_records[i].beats == 0;
     updated          = side_list(1'b0, 1'b0);
     skipped          = side_list(1'b1, 1'b0);
     expected_updated = side_list(1'b0, 1'b1);
@@ -2609,6 +2617,7 @@ module smg_tb;
       skips += side_skips[i];
     side_records.delete();
     side_skips.delete();
+    side_either.delete();
     $display("NOTE %s: updates of%s, skipped%s", where, updated, skipped);
     if (skipped != expected_skipped)
       fail($sformatf("%s: skipped%s, expected%s", where, skipped, expected_skipped));
@@ -2725,6 +2734,160 @@ module smg_tb;
     finish_side_part(where, limit_cycles);
   endtask
 
+  localparam int RELEASE_CYCLES = 20;
+  localparam int SET_LAG        = 16;
+
+  // Core reset at minimum length; returns RELEASE_CYCLES after its release
+  task automatic core_reset_wait();
+    core_reset_pulse();
+    repeat (RELEASE_CYCLES - FIRST_ACCEPT_EDGE) core_step();
+  endtask
+
+  // Entries, scrambling words and enables of a range of slots
+  task automatic configure_slots(int first, int last, int min_codes, int max_codes);
+    for (int cs = first; cs <= last; cs++)
+      prepare_slot(cs, random_entry(min_codes, max_codes));
+    for (int cs = first; cs <= last; cs++)
+      write_entry(cs, cfg_entry[cs]);
+    for (int cso = first >> 2; cso <= last >> 2; cso++)
+      write_scramble(cso, cfg_scramble[cso]);
+    write_enables(cfg_enable);
+  endtask
+
+  // Second band of a side: its own channel block with another set's weights
+  function automatic void add_candidate_weights(band_record r, smg_model other);
+    smg_model m;
+    m = r.model[0].copy();
+    m.weight = other.weight;
+    m.compute_full();
+    r.add_candidate(m);
+  endfunction
+
+  // Update of a slot that has no side. Its record only shows whether the
+  // slot sent band beats.
+  function automatic band_record expect_no_update(int cs, smg_model m);
+    band_record r;
+    r = full_record(cs, m);
+    r.optional_update = 1'b1;
+    expq.push_back(r);
+    return r;
+  endfunction
+
+  task automatic check_no_update(string where, band_record records [$]);
+    string expected;
+    expected = "";
+    foreach (records[i])
+      expected = {expected, $sformatf(" %0d", records[i].slot)};
+    foreach (records[i])
+      if (records[i].beats > 0)
+        fail($sformatf("%s: slot %0d sent %0d band beats, expected no update of%s", where, records[i].slot,
+                       records[i].beats, expected));
+  endtask
+
+  // Slot 30's channel block is cut by a length error, and those of 31 and
+  // 32 then fill both sides with no set sent. A core reset clears both FULL
+  // sides, so the sets of 30 to 32 that follow it are READY with no side.
+  // Each set of 33 to 40 follows its own channel block by SET_LAG cycles.
+  // Side 33 may be skipped on the READY sets or wait for its own set, and
+  // every later side must be updated.
+  task automatic reset_full_sides(string where, int limit_cycles);
+    smg_model   models [11];
+    band_record cleared [$];
+    stream_job  first_blocks [$];
+    stream_job  blocks [$];
+    stream_job  sets [$];
+    stream_job  lagging [$];
+
+    core_reset_pulse();
+    foreach (models[s])
+      models[s] = new_model(0);
+
+    // slot 30 cut at beat 500, 31 and 32 whole
+    first_blocks.push_back(chest_block(30, models[0], 0, 0, 501));
+    first_blocks[0].last[500] = 1'b1;
+    for (int s = 1; s < 3; s++)
+      first_blocks.push_back(chest_block(30 + s, models[s], 0));
+    send_order(where, first_blocks, 1'b0, limit_cycles);
+    if (order_stalled) begin
+      finish_side_part(where, limit_cycles);
+      return;
+    end
+    exp_chest_lost++;
+    repeat (SKIP_WAIT_CYCLES) core_step();
+    check_counters({where, ", both sides FULL"});
+
+    // core reset, then the sets of 30 to 32 at once and 33 to 40 behind their blocks
+    core_reset_wait();
+    for (int s = 0; s < 3; s++) begin
+      cleared.push_back(expect_no_update(30 + s, models[s]));
+      sets.push_back(weight_block(30 + s, models[s], 0));
+    end
+    for (int s = 3; s < 11; s++) begin
+      expect_side(30 + s, models[s], 1'b0, s == 3);
+      blocks.push_back(chest_block(30 + s, models[s], 0));
+      lagging.push_back(weight_block(30 + s, models[s], 0));
+    end
+    fork
+      send_order(where, blocks, 1'b0, limit_cycles);
+      begin
+        send_order(where, sets, 1'b1, limit_cycles);
+        foreach (lagging[i])
+          send_after(where, blocks[i], lagging[i], limit_cycles, SET_LAG);
+      end
+    join
+    finish_side_part(where, limit_cycles);
+    check_no_update(where, cleared);
+  endtask
+
+  // The sets of slots 40 and 41 are READY when a core reset clears them.
+  // The sets of 42 to 44 and a second set of 40 then fill all four sets
+  // before any channel block. That set of 40 belongs to the second channel
+  // block of 40, so the first side of 40 must be skipped and not take it.
+  task automatic reset_next_set(string where, int limit_cycles);
+    int         slots [7];
+    smg_model   models [7];
+    band_record first_side;
+    stream_job  cleared [$];
+    stream_job  ahead [$];
+    stream_job  blocks [$];
+    stream_job  last_set [$];
+
+    core_reset_pulse();
+    slots = '{40, 41, 42, 43, 44, 40, 45};
+    foreach (models[s])
+      models[s] = new_model(0);
+
+    // sets of slots 40 and 41 READY
+    for (int s = 0; s < 2; s++)
+      cleared.push_back(weight_block(slots[s], models[s], 0));
+    send_order(where, cleared, 1'b1, limit_cycles);
+    repeat (20) core_step();
+
+    // core reset, then four sets ahead of every channel block
+    core_reset_wait();
+    for (int s = 0; s < 7; s++) begin
+      expect_side(slots[s], models[s], s < 2);
+      blocks.push_back(chest_block(slots[s], models[s], 0));
+    end
+    first_side = side_records[0];
+    add_candidate_weights(first_side, models[5]);
+    for (int s = 2; s < 6; s++)
+      ahead.push_back(weight_block(slots[s], models[s], 0));
+    last_set.push_back(weight_block(slots[6], models[6], 0));
+    send_order(where, ahead, 1'b1, limit_cycles);
+
+    // channel blocks at full rate, and slot 45's set
+    if (!order_stalled)
+      fork
+        send_order(where, blocks, 1'b0, limit_cycles);
+        send_order(where, last_set, 1'b1, limit_cycles);
+      join
+    finish_side_part(where, limit_cycles);
+    if (first_side.beats > 0 && first_side.surviving() == 1)
+      fail($sformatf("%s: first channel block of slot 40 updated with the second set of 40, expected a skip",
+                     where));
+  endtask
+
   task automatic test_lost_reset();
     int limit_cycles;
     int slots [$];
@@ -2749,6 +2912,11 @@ module smg_tb;
     reset_cleared_sets("lost reset, sets cleared by a core reset", 1'b0, limit_cycles);
     reset_second_skip("lost reset, second skip after a core reset", limit_cycles);
     reset_cleared_sets("lost reset, sets cleared by a core reset, source held", 1'b1, limit_cycles);
+
+    // slots 30 to 39, few codes
+    configure_slots(30, 39, 2, 4);
+    reset_full_sides("lost reset, channel block lost before a reset of two FULL sides", limit_cycles);
+    reset_next_set("lost reset, second set of a slot READY before its first side", limit_cycles);
   endtask
 
   // One slot whole, its update waited for
@@ -2979,6 +3147,93 @@ module smg_tb;
     end
   endtask
 
+  // Slot 9 whole, then every set of slots 10 to 15 before any channel
+  // block. The second set of 10 is broken while the first is READY, so its
+  // mark must skip the second side of 10 and not the first.
+  task automatic marks_second_set(string where, int limit_cycles);
+    int         slots [7];
+    bit         broken [7];
+    smg_model   models [7];
+    band_record second_side;
+    stream_job  blocks [$];
+    stream_job  sets [$];
+
+    core_reset_pulse();
+    send_first_slot(where, limit_cycles);
+    if (order_stalled) begin
+      finish_side_part(where, limit_cycles);
+      return;
+    end
+
+    // four sets cut, among them the second set of 10
+    slots  = '{10, 11, 12, 13, 14, 10, 15};
+    broken = '{1'b0, 1'b1, 1'b1, 1'b0, 1'b1, 1'b1, 1'b0};
+    foreach (models[s])
+      models[s] = new_model(0);
+    for (int s = 0; s < 7; s++) begin
+      expect_side(slots[s], models[s], broken[s]);
+      if (s == 5)
+        second_side = side_records[$];
+      blocks.push_back(chest_block(slots[s], models[s], 0));
+      sets.push_back(broken[s] ? cut_set(slots[s], models[s]) : weight_block(slots[s], models[s], 0));
+      exp_weight_lost += broken[s];
+    end
+    add_candidate_weights(second_side, models[0]);
+
+    // sets at full rate, then the channel blocks
+    send_order(where, sets, 1'b1, limit_cycles);
+    send_order(where, blocks, 1'b0, limit_cycles);
+    finish_side_part(where, limit_cycles);
+    if (second_side.beats > 0 && second_side.surviving() == 1)
+      fail($sformatf("%s: second channel block of slot 10 updated with the first set of 10, expected a skip",
+                     where));
+  endtask
+
+  localparam int LATE_SET_LAG = 1100;
+
+  // Slot 0's channel block is cut by a length error before its set, which
+  // follows whole at once. The channel blocks of 1 to 7 go at full rate and
+  // each set follows its own block by LATE_SET_LAG cycles, so the channel
+  // stream runs a block ahead. Side 1 may be skipped on slot 0's stale set,
+  // but no later side.
+  task automatic marks_lagging_sets(string where, int limit_cycles);
+    smg_model   models [8];
+    band_record stale [$];
+    stream_job  cut [$];
+    stream_job  first_set [$];
+    stream_job  blocks [$];
+    stream_job  sets [$];
+
+    core_reset_pulse();
+    foreach (models[s])
+      models[s] = new_model(0);
+
+    // slot 0 cut at beat 500
+    cut.push_back(chest_block(0, models[0], 0, 0, 501));
+    cut[0].last[500] = 1'b1;
+    send_order(where, cut, 1'b0, limit_cycles);
+    exp_chest_lost++;
+
+    // slot 0's set at once, then slots 1 to 7 with lagging sets
+    stale.push_back(expect_no_update(0, models[0]));
+    first_set.push_back(weight_block(0, models[0], 0));
+    for (int s = 1; s < 8; s++) begin
+      expect_side(s, models[s], 1'b0, s == 1);
+      blocks.push_back(chest_block(s, models[s], 0));
+      sets.push_back(weight_block(s, models[s], 0));
+    end
+    fork
+      send_order(where, blocks, 1'b0, limit_cycles);
+      begin
+        send_order(where, first_set, 1'b1, limit_cycles);
+        foreach (sets[i])
+          send_after(where, blocks[i], sets[i], limit_cycles, LATE_SET_LAG);
+      end
+    join
+    finish_side_part(where, limit_cycles);
+    check_no_update(where, stale);
+  endtask
+
   task automatic test_lost_marks();
     int limit_cycles;
 
@@ -3004,6 +3259,8 @@ module smg_tb;
     marks_one_beat_after("lost marks, one-beat channel block after its set",
                          "lost marks, sets broken after a one-beat channel block", limit_cycles);
     marks_one_beat_first("lost marks, one-beat channel block before its cut set", limit_cycles);
+    marks_second_set("lost marks, second set of a slot broken with its first set READY", limit_cycles);
+    marks_lagging_sets("lost marks, channel block lost before its set, sets 1,100 cycles behind", limit_cycles);
   endtask
 
   // --------------------------------------------------------------------------
