@@ -741,16 +741,16 @@ listed below for each lane count.
 The testbench's workload run (``+test=workload +seed=1``) measures the block
 at 2 lanes as the Pamba-SMG Interface Specification, section 5.4, defines. Its longest full update takes 4,562
 cycles against the limit of 5,150. Its longest single-beam update, the worst
-over the codes that the run sends, takes 611 cycles against 660. The
+over the codes that the run sends, takes 612 cycles against 660. The
 single-beam time depends on the code. The testbench's codes test
 (``+test=beams,codes +seed=3``) measures each code of a 16-code carrier-slot
-in the same way, and its worst is 616 cycles (code 0), inside the limit of
-660.
+in the same way, and its worst is 617 cycles (code 0), inside the limit of
+660. The port register of the weight stream added one cycle to each.
 
 A subframe of 5 ms holds 425,000 core cycles. The 72 full updates of the
 workload run take 72 x 4,562 = 328,464 of them, and 72 x 5,150 = 370,800 at
-the limit. The remaining 96,536 cycles hold 158 single-beam updates of 611
-cycles, or 156 of 616.
+the limit. The remaining 96,536 cycles hold 157 single-beam updates of 612
+cycles, or 156 of 617.
 
 
 5 Clocks and timing

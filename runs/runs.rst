@@ -492,3 +492,15 @@ utilization.
      - 0 (sign-off)
      - 46% outline
      - :doc:`p19_lost_marks`
+   * - P20
+     - the ingest mend of pairing and stale sets, with the port slot decoded
+       directly, ``make signoff`` of a clean clone of ``4027f5c``
+     - detailed routing (stopped)
+     - 104,890
+     - -0.372 (global route)
+     - n/a
+     - +0.102 (global route)
+     - 0
+     - n/a
+     - 46% outline
+     - :doc:`p20_own_sets`

@@ -9,37 +9,43 @@ lag-1 blocks, 392 entries) to the joint detector. It is one flat block, `smg`
 (top module `smg_top`), on sky130hd at 85 MHz with eight SRAM macros.
 Revision B1 is a metal-only respin of it made with spare cells.
 
-![Routed layout of run P19](runs/p19_routed.png)
+![Routed layout of run P19, the last finished layout](runs/p19_routed.png)
 
-**Status: not signed off.** The current RTL (commit `8e538e9` on, with the
-ingest mends of the Interface Specification, sections 4.2, 5.1, 7, 8 and 9)
-was laid out as run P19: the flow and five rounds of its routed ECO
-(variant `base_eco`), and revision B1 on that result (`base_eco_b1`).
-Its `smg` sign-off run gives `SIGNOFF FAIL smg (not signed
-off): 23 passed; failed: grid, ir, slack, clocks; open: electrical`, where
-clocks failed only on the pending row that nothing fails under any more
-(port-register window and clock-pin slew met). Setup misses by 0.313 ns at
-ss on the `bw_*` input paths into the new lost-set decode, 52 supply pins of
-13 clock cells that the ECO copied are on no net (which also stops the IR
-drop from being computed), and one SRAM input pin reads 0.0677 ns against
+**Status: not signed off.** The current RTL (commit `cbd7f5b` on) holds the
+ingest mends of the Interface Specification, sections 4.2, 5.1, 7, 8 and 9,
+and a port register on the `bw_*` inputs. Its layout, run P20b, had not
+finished at this commit (record `runs/p20_own_sets.rst`, which gives the
+stage it reached). The last finished layout is run P19, of the RTL of commit
+`9e72349`, before the last ingest mend and the port register: the flow and
+five rounds of its routed ECO (variant `base_eco`), and revision B1 on that
+result (`base_eco_b1`). P19's `smg` sign-off run gives `SIGNOFF FAIL smg (not
+signed off): 23 passed; failed: grid, ir, slack, clocks; open: electrical`,
+where clocks failed only on a pending row that nothing failed under any more
+(port-register window and clock-pin slew met). Setup misses by 0.313 ns at ss
+on the `bw_*` input paths into the lost-set decode, 52 supply pins of 13
+clock cells that the ECO copied are on no net (which also stops the IR drop
+from being computed), and one SRAM input pin reads 0.0677 ns against
 0.04 ns. Hold, DRC, LVS, antennas, routing, equivalence, the rtl check,
 gate-level simulation and crossings pass. Revision B1 was made on it after a
-notch fill of one net that its router left. Record `runs/p19_lost_marks.rst`.
+notch fill of one net that its router left, and its layers below mcon match
+the base. Its `smg-b1` sign-off run did not reach a verdict: its grid check
+failed on the same 13 cells before the run was stopped. Record
+`runs/p19_lost_marks.rst`.
 
 Run P19 is `make finish NUM_CORES=13` in a clean clone of commit `9e72349`,
-whose RTL, flow and ECO scripts are those of this commit but for the two
-script fixes named below, followed in the same clone by `make eco
-ECO_BASE=base FLOW_VARIANT=base_eco ECO_SPEF_DIR=extract ECO_ROUNDS=5
-NUM_CORES=12` and `signoff run signoff/smg.toml -D variant=base_eco -j 8
---record`. The flow reached GDS in 2.8 hours and the ECO took 2.4 more.
-`make b1 B1_BASE=base_eco` stopped on two met2 spacing violations between
-two wires of one net, so the notch fill of commit `8354bcf` was added and
-B1's splice was run again on the same routing (`B1_STAGE=splice` with the
-`b1` target's ORFS command, then `do-6_report do-gds`). The own checks ran
-as `make own-checks FLOW_VARIANT=base_eco` on the ECO result. The fix of
-commit `571a362`, which joins the supply pins of the ECO's dont_touch cells,
-came after P19's ECO and was not part of it. The later commits add bench
-parts, documents and run records.
+followed in the same clone by `make eco ECO_BASE=base FLOW_VARIANT=base_eco
+ECO_SPEF_DIR=extract ECO_ROUNDS=5 NUM_CORES=12` and `signoff run
+signoff/smg.toml -D variant=base_eco -j 8 --record`. The flow reached GDS in
+2.8 hours and the ECO took 2.4 more. `make b1 B1_BASE=base_eco` stopped on
+two met2 spacing violations between two wires of one net, so the notch fill
+of commit `8354bcf` was added and B1's splice was run again on the same
+routing (`B1_STAGE=splice` with the `b1` target's ORFS command, then
+`do-6_report do-gds`). The own checks ran as `make own-checks
+FLOW_VARIANT=base_eco` on the ECO result. The fix of commit `571a362`, which
+joins the supply pins of the ECO's dont_touch cells, came after P19's ECO and
+was not part of it. Run P20b is `make finish NUM_CORES=11` in a clean clone
+of commit `cbd7f5b`, and `make signoff` in such a clone takes it on through
+the ECO, sign-off, B1 and the own checks.
 
 Revision B1's RTL and bench changes are patches in `eco/` that make applies
 to a copy. The RTL patches apply to the mended RTL with line offsets only,
@@ -54,10 +60,10 @@ last layout that passed sign-off, were made from the RTL before the mends.
 
 The table lists each target with P19's figure and P16p's.
 
-| Target | Specification | P19 (current RTL, five ECO rounds) | P16p (RTL before the mends, six ECO rounds) |
+| Target | Specification | P19 (RTL of `9e72349`, five ECO rounds) | P16p (RTL before the mends, six ECO rounds) |
 |---|---|---|---|
 | Full update | at most 5,150 cycles (2 lanes) | 4,562 cycles (bench test=workload) | the same |
-| Single-beam update | at most 660 cycles | 611 cycles (test=workload); 616 cycles (code 0), the worst of test=codes | 611 cycles (test=workload) |
+| Single-beam update | at most 660 cycles | 612 cycles (test=workload); 617 cycles (code 0), the worst of test=codes, both on the current RTL (611 and 616 on P19's) | 611 cycles (test=workload) |
 | Cells | planned 100,000, ceiling 200,000 | 104,240 after synthesis | 101,106 |
 | Die | at most 6,480,000 um2, width over height 1.35 to 1.45 | 3,007.785 x 2,154.175 um, 6,479,295 um2, 1.396 | the same |
 | Setup, ss, OCV 5% | slack >= 0 | -0.313 ns, 74 endpoints (`bw_slot[1]` to `u_weight_ingest/set_lost[43]`) | +0.088 ns |
@@ -86,8 +92,11 @@ Closed:
   integration notes and review table (`doc/`), with the bit-exact Python
   reference model and its 44 tests (`model/`, `tests/`).
 - Full RTL (`rtl/`) and a self-checking testbench (`tb/`): all 12 runs pass
-  on the RTL, on P19's final netlist (sign-off's bench and gate-level checks, 24 of 24) and on B1's sources. Since RTL freeze (commit
-  `64bcc7b`) the RTL has changed only by the ingest mends of lost blocks.
+  on the current RTL. On P19's final netlist the sign-off run's bench and
+  gate-level checks passed 24 of 24 with the bench and RTL of commit
+  `9e72349`. Since RTL freeze (commit `64bcc7b`) the RTL has changed only by
+  the ingest mends of lost blocks and the port register of the weight
+  stream.
 - The ingest mends (Interface Specification, sections 4.2, 5.1, 7, 8 and 9),
   each with bench tests that fail on the RTL before the mend and pass at 2,
   3 and 4 lanes:
@@ -107,15 +116,35 @@ Closed:
     block is skipped and the later set serves the later block (test
     `lost_marks`, with one-beat channel blocks lost before and after their
     sets).
-  - A core reset clears the lost marks and the kept skips (Interface
-    Specification, section 7).
-- The cycle goals: 4,562 cycles for a full update and 611 for the workload
-  run's single-beam updates, 616 for the worst code (test `codes`), against
+  - A core reset clears the lost marks and the kept skips, and records the
+    carrier-slots of the sets that it clears, whose next sides are skipped
+    even when the weight stream has sent a later set of the carrier-slot
+    (Interface Specification, section 7; `lost_reset`, part `second set of
+    a slot READY before its first side`).
+  - A channel block lost just before a core reset that clears two FULL sides
+    no longer stops the weight stream (`lost_reset`, part `channel block
+    lost before a reset of two FULL sides`).
+  - A READY set older than the lost mark of its carrier-slot serves its own
+    side (`lost_marks`, part `second set of a slot broken with its first set
+    READY`).
+  - A lost channel block costs at most the one side that follows it, also
+    when the sets come long after their channel blocks (`lost_marks`, part
+    `channel block lost before its set, sets 1,100 cycles behind`, and
+    `lost_block`, part `second skip`).
+  The four parts above fail on the RTL before the mend (commit `1c1d36c`)
+  and pass at 2, 3 and 4 lanes and on B1's sources.
+- The `bw_*` inputs enter a port register, so no path runs from these ports
+  through the weight-set logic (commit `cbd7f5b`). Its effect on setup is
+  not yet measured on a routed layout.
+- The cycle goals: 4,562 cycles for a full update and 612 for the workload
+  run's single-beam updates, 617 for the worst code (test `codes`), against
   5,150 and 660 (Specification, section 4.5).
 - The lane no-wrap proof (`formal/`): PASS, all three tasks, on commit
-  `653c42d` (`make formal`, 58 minutes on 3 cores).
-- Mutant check: 28 of 30 and 20 of 20 caught in CI's draw on commit
-  `653c42d`, survivors 2 and 6 (below).
+  `4027f5c` (`make formal` beside run P20, 50 minutes on 3 cores). The
+  later commits do not change the Gram lane.
+- Mutant check: 28 of 30 and 16 of 20 caught in CI's draw on commit
+  `57c8e68` (bars 26 and 14), survivors 2 and 6 and, in the new logic of the
+  weight ingest, 94, 96, 97 and 104 (below).
 - On P19's ECO result (`smg` sign-off run): hold at every corner in both
   modes, the port-register window and clock-pin slew, DRC, LVS, antennas,
   routing, equivalence, the rtl check, gate-level simulation, crossings and
@@ -127,25 +156,42 @@ Closed:
   scan check with the pin-driver row pending.
 - CI (`.ci/run`): lock, design, bench, coverage and mutants, the flow through
   global placement, the floorplan and scan check and `signoff run --early`.
-  It passed on commit `653c42d` in 23.7 minutes (clean clone, empty HOME,
-  beside P19's detailed routing); the later commits change documents and run
-  records only. The aim is 20 minutes, the limit 180.
+  It passed on commit `57c8e68` in 15.7 minutes (clean clone, empty HOME,
+  beside run P20b's flow). The aim is 20 minutes, the limit 180.
 
 Open (each in `signoff/pending` or below, with its figure):
-- The block is not signed off. P19's `smg` sign-off fails on setup at ss
+- The current RTL has no finished layout, so neither `smg` nor `smg-b1` is
+  signed off on it, B1 has not been made on it, and its own checks and
+  hand-off views have not been run. Run P20b's stage and figures are in its
+  record.
+- The last finished layout is not signed off either. P19's `smg` sign-off fails on setup at ss
   (-0.313 ns on 74 `bw_*` input paths into the lost-set decode), on the
   supply grid (52 pins of 13 clock cells that the ECO copied are on no net,
   so the IR drop was not computed either) and is open on one SRAM pin
   (0.0677 ns against 0.04 ns). The supply fault is mended in the ECO script
   (commit `571a362`) but P19 was not rebuilt with it. The pending row of
   clocks is removed, since nothing failed under it.
-- Revision B1 on P19 (made, with no routing violation left after the notch fill; its layer comparison, its `smg-b1` sign-off and the hand-off views of both revisions had not finished at this commit).
+- Revision B1 on P19: made, with no routing violation left after the notch
+  fill, and the layer comparison passed. Its `smg-b1` sign-off run was
+  stopped before its verdict, with its grid check failed on the same 13
+  clock cells as the base. The hand-off views of both revisions were
+  written, and their crossing checks are in the integration notes, section
+  1.4. The other figures of the integration notes (latency, port registers,
+  chains, IR drop, views and spares) are still those of the runs that they
+  name, mostly P13e.
 - SRAM pin drivers: 110 of 344 beyond 15 um (up to 33.2 um) on P19
   (`floorplan_pin_drivers`).
 - One flop 120.2 um from the nearest spare cluster against 120 um
   (`layout_spare_reach`, own layout report).
 - The arbitration change of B1 still awaits the joint-detector team's
   approval.
+- Surviving mutants of the new weight-ingest logic (commit `57c8e68`): 94
+  (`accept` stuck at 0 in `first_broken`, where `block_broken` already holds
+  only for an accepted beat, so the term is redundant by reading and not
+  proved), 96 (a lost channel block marking another carrier-slot's set
+  stale), 97 (bit 5 of the lost one-beat block's slot decode) and 104 (a
+  core reset recording no set while side 0 is in use). No bench part yet
+  separates 96, 97 and 104 from the design.
 - Surviving mutants (Specification, section 12.2): the channel ingest's beat
   count outside a block, proved equivalent by `make mutant-proof`, and the
   response memory's `wmask0[0]` held at one, argued from the wrapper's code
@@ -163,15 +209,12 @@ Open (each in `signoff/pending` or below, with its figure):
   full set without waiting for the channel stream.
 - Limits of the mends, found by reasoning about the RTL and not covered by
   a bench part:
-  - After a core reset the block takes up to two READY or FILLING sets as
-    possibly stale. More stale sets, for example a set whose channel block
-    was lost just before the reset and which arrives after it, can cost
-    further skips, and in the worst case stop the weight stream.
-  - A weight stream five sets ahead after a core reset pairs the side of a
-    cleared set with its carrier-slot's next set, which was already READY
-    (Interface Specification, section 9, states this limit).
-  - A set of occurrence k+1 that is lost while the set of occurrence k of
-    the same carrier-slot is READY also skips the side of occurrence k.
+  - The records of a core reset end at the first update after it. If every
+    side between a cleared set's carrier-slot and its next occurrence were
+    skipped, the next occurrence would be skipped as well.
+  - A kept skip makes the next skip wait for the next full first beat. A
+    weight source that sends nothing more after the skipped side's set was
+    really lost holds the next side until it sends again.
   - Test `lost_marks` sends slot 10 again across a core reset, which
     section 9 allows because the reset clears the marks.
 
