@@ -11,12 +11,13 @@ the Pamba-SMG Interface Specification, and the design, floorplan and clocking in
 the Pamba-SMG Specification.
 
 Every figure names the run that made it. The layout figures below come from
-run P19, the layout of the current RTL (variant ``base_eco``, the flow and
-its routed ECO), and from its revision B1 (``base_eco_b1``), unless they
-name another run. The block is not signed off: P19's sign-off run misses setup at
-ss_100C_1v60 by 0.313 ns on the ``bw_*`` inputs and one SRAM pin's slew
-limit, and 13 of its clock cells have their supply pins on no net in the
-database. The ports were placed by the
+run P19 (variant ``base_eco``, the flow and its routed ECO) and from its
+revision B1 (``base_eco_b1``), unless they name another run. P19 is the last
+finished layout, of the RTL before the last ingest mend and the port register
+of the weight stream, whose own layout had not finished at this writing. The
+block is not signed off: P19's sign-off run misses setup at ss_100C_1v60 by
+0.313 ns on the ``bw_*`` inputs and one SRAM pin's slew limit, and 13 of its
+clock cells have their supply pins on no net in the database. The ports were placed by the
 flow's pin placer on the sides of section 3, and ``doc/pin_order.csv`` holds
 P19's pin order, which B1 keeps.
 
