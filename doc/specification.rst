@@ -1776,9 +1776,13 @@ write already has that bit set, and the macro ignores the mask on a read.
 This is argued from the wrapper's code and has not been proved. Survivor
 106 (the scrambling word taken a cycle early) is caught by the ``config``
 run, whose trials commit SCRAMBLE one core cycle before the last beat of a
-weight set that ends after its channel block. Survivors 26, 94, 96 and 104
-(the stale mark of one weight set, and the record of a carrier-slot whose
-one-beat channel block is lost) are caught by the one-beat parts of the
-``lost_marks`` test. Survivor 95 (the sequencer's side register following
-each examined side) is caught by the ``beams`` test, whose single-beam
-updates read the ACTIVE side after another side has been examined.
+weight set that ends after its channel block. In the draw of the current RTL
+(commit ``57c8e68`` on), the record of a one-beat channel block lost before
+its set (bit 5 of its slot decode), the stale mark of a lost channel block's
+own set, and the record of a core reset while side 0 is in use are caught by
+the parts ``one-beat channel block of slot 5 before its cut set`` of
+``lost_marks``, and ``channel block lost with READY sets of other slots`` and
+``second set of a slot READY, a side of slot 39 cleared`` of ``lost_reset``.
+One survivor of the weight ingest remains: ``accept`` held at zero in
+``first_broken``, where ``block_broken`` already holds only for an accepted
+beat. It is redundant by reading of the code, and has not been proved.

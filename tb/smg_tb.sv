@@ -2843,21 +2843,35 @@ module smg_tb;
   // The sets of 42 to 44 and a second set of 40 then fill all four sets
   // before any channel block. That set of 40 belongs to the second channel
   // block of 40, so the first side of 40 must be skipped and not take it.
-  task automatic reset_next_set(string where, int limit_cycles);
+  // The slots run from first_slot. A held_slot of 0 or more has the first
+  // 500 beats of its channel block on side 0 and its set READY, ahead of
+  // the other two, when the core reset comes. That side must cancel the
+  // record of its own slot only.
+  task automatic reset_next_set(string where, int first_slot, int held_slot, int limit_cycles);
     int         slots [7];
     smg_model   models [7];
     band_record first_side;
+    stream_job  held [$];
     stream_job  cleared [$];
     stream_job  ahead [$];
     stream_job  blocks [$];
     stream_job  last_set [$];
 
     core_reset_pulse();
-    slots = '{40, 41, 42, 43, 44, 40, 45};
+    slots = '{first_slot, first_slot + 1, first_slot + 2, first_slot + 3, first_slot + 4, first_slot,
+              first_slot + 5};
     foreach (models[s])
       models[s] = new_model(0);
 
-    // sets of slots 40 and 41 READY
+    // part of a channel block on side 0
+    if (held_slot >= 0) begin
+      held.push_back(chest_block(held_slot, new_model(0), 0, 0, 500));
+      send_order(where, held, 1'b0, limit_cycles);
+    end
+
+    // sets of the first two slots READY
+    if (held_slot >= 0)
+      cleared.push_back(weight_block(held_slot, new_model(0), 0));
     for (int s = 0; s < 2; s++)
       cleared.push_back(weight_block(slots[s], models[s], 0));
     send_order(where, cleared, 1'b1, limit_cycles);
@@ -2884,8 +2898,72 @@ module smg_tb;
       join
     finish_side_part(where, limit_cycles);
     if (first_side.beats > 0 && first_side.surviving() == 1)
-      fail($sformatf("%s: first channel block of slot 40 updated with the second set of 40, expected a skip",
-                     where));
+      fail($sformatf("%s: first channel block of slot %0d updated with its second set, expected a skip",
+                     where, first_slot));
+  endtask
+
+  // As in the part on two FULL sides, the sets of 30 to 32 are READY with
+  // no side after a core reset. The channel block of 33 is then cut before
+  // its set arrives, so that set is known to be stale and its cut leaves no
+  // mark. Side 34 may be skipped, and 35 to 37 and the side of 33 after
+  // them must be updated.
+  task automatic reset_lost_block_ready_sets(string where, int limit_cycles);
+    int         slots [5];
+    smg_model   models [9];
+    band_record cleared [$];
+    stream_job  first_blocks [$];
+    stream_job  sets [$];
+    stream_job  cut [$];
+    stream_job  blocks [$];
+
+    core_reset_pulse();
+    slots = '{34, 35, 36, 37, 33};
+    foreach (models[s])
+      models[s] = new_model(0);
+
+    // slot 30 cut at beat 500, 31 and 32 whole
+    first_blocks.push_back(chest_block(30, models[0], 0, 0, 501));
+    first_blocks[0].last[500] = 1'b1;
+    for (int s = 1; s < 3; s++)
+      first_blocks.push_back(chest_block(30 + s, models[s], 0));
+    send_order(where, first_blocks, 1'b0, limit_cycles);
+    if (order_stalled) begin
+      finish_side_part(where, limit_cycles);
+      return;
+    end
+    repeat (SKIP_WAIT_CYCLES) core_step();
+
+    // core reset, then the sets of 30 to 32
+    core_reset_wait();
+    for (int s = 0; s < 3; s++) begin
+      cleared.push_back(expect_no_update(30 + s, models[s]));
+      sets.push_back(weight_block(30 + s, models[s], 0));
+    end
+    send_order(where, sets, 1'b1, limit_cycles);
+    sets.delete();
+
+    // channel block of 33 cut at beat 500, then its set cut
+    cut.push_back(chest_block(33, models[3], 0, 0, 501));
+    cut[0].last[500] = 1'b1;
+    send_order(where, cut, 1'b0, limit_cycles);
+    cut.delete();
+    cut.push_back(cut_set(33, models[3]));
+    send_order(where, cut, 1'b1, limit_cycles);
+    exp_chest_lost++;
+    exp_weight_lost++;
+
+    // slots 34 to 37 and 33 whole, both streams from one cycle
+    foreach (slots[s]) begin
+      expect_side(slots[s], models[4 + s], 1'b0, s == 0);
+      blocks.push_back(chest_block(slots[s], models[4 + s], 0));
+      sets.push_back(weight_block(slots[s], models[4 + s], 0));
+    end
+    fork
+      send_order(where, blocks, 1'b0, limit_cycles);
+      send_order(where, sets, 1'b1, limit_cycles);
+    join
+    finish_side_part(where, limit_cycles);
+    check_no_update(where, cleared);
   endtask
 
   task automatic test_lost_reset();
@@ -2916,7 +2994,10 @@ module smg_tb;
     // slots 30 to 39, few codes
     configure_slots(30, 39, 2, 4);
     reset_full_sides("lost reset, channel block lost before a reset of two FULL sides", limit_cycles);
-    reset_next_set("lost reset, second set of a slot READY before its first side", limit_cycles);
+    reset_next_set("lost reset, second set of a slot READY before its first side", 40, -1, limit_cycles);
+    reset_next_set("lost reset, second set of a slot READY, a side of slot 39 cleared", 50, 39,
+                   limit_cycles);
+    reset_lost_block_ready_sets("lost reset, channel block lost with READY sets of other slots", limit_cycles);
   endtask
 
   // One slot whole, its update waited for
@@ -3189,6 +3270,43 @@ module smg_tb;
                      where));
   endtask
 
+  // Slot 5's channel block is a single beat, lost before its set, and its
+  // set is then cut, with no other block lost since the core reset. Neither
+  // leaves a mark, so the side of 5 after slots 6 to 9 must be updated.
+  task automatic marks_one_beat_alone(string where, int limit_cycles);
+    int        slots [5];
+    smg_model  model;
+    stream_job lost_block [$];
+    stream_job lost_set [$];
+    stream_job blocks [$];
+    stream_job sets [$];
+
+    core_reset_pulse();
+    slots = '{6, 7, 8, 9, 5};
+
+    // one beat, then a cut set, of slot 5
+    model = new_model(0);
+    lost_block.push_back(one_beat_block(5, model));
+    lost_set.push_back(cut_set(5, model));
+    send_order(where, lost_block, 1'b0, limit_cycles);
+    send_order(where, lost_set, 1'b1, limit_cycles);
+    exp_chest_lost++;
+    exp_weight_lost++;
+
+    // slots 6 to 9 and 5 whole, both streams from one cycle
+    foreach (slots[s]) begin
+      model = new_model(0);
+      expect_side(slots[s], model, 1'b0);
+      blocks.push_back(chest_block(slots[s], model, 0));
+      sets.push_back(weight_block(slots[s], model, 0));
+    end
+    fork
+      send_order(where, blocks, 1'b0, limit_cycles);
+      send_order(where, sets, 1'b1, limit_cycles);
+    join
+    finish_side_part(where, limit_cycles);
+  endtask
+
   localparam int LATE_SET_LAG = 1100;
 
   // Slot 0's channel block is cut by a length error before its set, which
@@ -3260,6 +3378,7 @@ module smg_tb;
                          "lost marks, sets broken after a one-beat channel block", limit_cycles);
     marks_one_beat_first("lost marks, one-beat channel block before its cut set", limit_cycles);
     marks_second_set("lost marks, second set of a slot broken with its first set READY", limit_cycles);
+    marks_one_beat_alone("lost marks, one-beat channel block of slot 5 before its cut set", limit_cycles);
     marks_lagging_sets("lost marks, channel block lost before its set, sets 1,100 cycles behind", limit_cycles);
   endtask
 

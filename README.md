@@ -142,9 +142,12 @@ Closed:
 - The lane no-wrap proof (`formal/`): PASS, all three tasks, on commit
   `4027f5c` (`make formal` beside run P20, 50 minutes on 3 cores). The
   later commits do not change the Gram lane.
-- Mutant check: 28 of 30 and 16 of 20 caught in CI's draw on commit
-  `57c8e68` (bars 26 and 14), survivors 2 and 6 and, in the new logic of the
-  weight ingest, 94, 96, 97 and 104 (below).
+- Mutant check: 28 of 30 and 19 of 20 caught (bars 26 and 14) in the draw
+  of the current RTL with the bench of this commit (`signoff run --only
+  mutants`, 4 cores, beside run P20b; three of the caught ones hung rather
+  than failed). Survivors 2 and 6, and one in the weight ingest (below).
+  CI's run on commit `57c8e68`, before three bench parts were added, caught
+  28 of 30 and 16 of 20.
 - On P19's ECO result (`smg` sign-off run): hold at every corner in both
   modes, the port-register window and clock-pin slew, DRC, LVS, antennas,
   routing, equivalence, the rtl check, gate-level simulation, crossings and
@@ -185,13 +188,9 @@ Open (each in `signoff/pending` or below, with its figure):
   (`layout_spare_reach`, own layout report).
 - The arbitration change of B1 still awaits the joint-detector team's
   approval.
-- Surviving mutants of the new weight-ingest logic (commit `57c8e68`): 94
-  (`accept` stuck at 0 in `first_broken`, where `block_broken` already holds
-  only for an accepted beat, so the term is redundant by reading and not
-  proved), 96 (a lost channel block marking another carrier-slot's set
-  stale), 97 (bit 5 of the lost one-beat block's slot decode) and 104 (a
-  core reset recording no set while side 0 is in use). No bench part yet
-  separates 96, 97 and 104 from the design.
+- Surviving mutant of the new weight-ingest logic: `accept` held at zero
+  in `first_broken`, where `block_broken` already holds only for an
+  accepted beat, so the term is redundant by reading and not proved.
 - Surviving mutants (Specification, section 12.2): the channel ingest's beat
   count outside a block, proved equivalent by `make mutant-proof`, and the
   response memory's `wmask0[0]` held at one, argued from the wrapper's code
