@@ -93,9 +93,37 @@ P20b
 ----
 
 Run P20b is ``make finish NUM_CORES=11`` in a clean clone of ``cbd7f5b``.
+It reached GDS in 2.3 hours. Synthesis gave 105,164 cells, 274 more than
+P20. Global routing ended with no overflow, and detailed routing with no
+violation. Global route's repair gave:
+
+.. code-block:: text
+
+   Global route, before_repair: worst setup -2.737 ns, worst hold -1.226 ns
+   Global route, after_timing: worst setup -0.371 ns, worst hold -1.226 ns
+   Global route, after_detours: worst setup -0.098 ns, worst hold -1.226 ns
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+The port register took the ``bw_*`` paths off the list. The endpoints that the
+setup repair worked on last were ``bw_ready`` (the port framing), a status
+counter, one combiner flop and the sequencer's ``last_full_slot``. The hold
+miss is at the address pin ``addr1[7]`` of ``u_chan_bank1``, whose clock
+branch the tree left late: its last leaf balance ended 2.887 ns after the
+target, and its last slew pass reported 3.065 ns, where P20's ended at
+2.424 ns and 1.072 ns.
+
+The flow's final report gives -3.68 ns setup (TNS -14.73 ns) and 1,205 slew
+violations. The worst path ends at the sequencer's ``scramble_q`` behind one
+``nand2_1`` that drives 15 loads at 6.77 ns slew, an electrical miss of the
+kind that P19's ECO repaired (P19's flow report read -1.57 ns). Its
+routed layout is ``runs/p20b_routed.png``.
 
 Not run
 =======
 
-Neither P20 nor P20b was taken through the ECO, sign-off, B1 or the own
-checks.
+P20 was stopped in detailed routing. P20b was not taken through the ECO,
+the sign-off command, B1, the layer comparison, the own checks or the
+hand-off, so no figure of the current RTL's layout is a sign-off figure.
+The late clock branch of ``u_chan_bank1`` and its hold miss have not been
+diagnosed. They are the first work on P20b, ahead of the ECO
+(``make signoff`` in a clean clone of the current commit).

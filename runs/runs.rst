@@ -504,3 +504,15 @@ utilization.
      - n/a
      - 46% outline
      - :doc:`p20_own_sets`
+   * - P20b
+     - P20 with the port register of the weight stream, ``make finish`` of a
+       clean clone of ``cbd7f5b``
+     - GDS (flow's report: -3.68 ns, 1,205 slew violations)
+     - 105,164
+     - -0.371 (global route)
+     - n/a
+     - -1.226 (global route, ``u_chan_bank1`` ``addr1[7]``)
+     - 0
+     - 0 (router)
+     - 46% outline
+     - :doc:`p20_own_sets`

@@ -13,9 +13,12 @@ Revision B1 is a metal-only respin of it made with spare cells.
 
 **Status: not signed off.** The current RTL (commit `cbd7f5b` on) holds the
 ingest mends of the Interface Specification, sections 4.2, 5.1, 7, 8 and 9,
-and a port register on the `bw_*` inputs. Its layout, run P20b, had not
-finished at this commit (record `runs/p20_own_sets.rst`, which gives the
-stage it reached). The last finished layout is run P19, of the RTL of commit
+and a port register on the `bw_*` inputs. Its layout, run P20b, reached
+GDS with the flow alone (no ECO, no sign-off run): global route -0.371 ns
+setup and an unrepaired hold miss of -1.226 ns at `u_chan_bank1` `addr1[7]`
+behind a late clock branch, and the flow's final report -3.68 ns with 1,205
+slew violations (record `runs/p20_own_sets.rst`, picture
+`runs/p20b_routed.png`). The last finished layout is run P19, of the RTL of commit
 `9e72349`, before the last ingest mend and the port register: the flow and
 five rounds of its routed ECO (variant `base_eco`), and revision B1 on that
 result (`base_eco_b1`). P19's `smg` sign-off run gives `SIGNOFF FAIL smg (not
@@ -159,8 +162,8 @@ Closed:
   scan check with the pin-driver row pending.
 - CI (`.ci/run`): lock, design, bench, coverage and mutants, the flow through
   global placement, the floorplan and scan check and `signoff run --early`.
-  It passed on commit `57c8e68` in 15.7 minutes (clean clone, empty HOME,
-  beside run P20b's flow). The aim is 20 minutes, the limit 180.
+  It passed on commit `2a67226` (clean clone, empty HOME, beside run P20b's
+  flow), and on commit `57c8e68` in 15.7 minutes. The aim is 20 minutes, the limit 180.
 
 Open (each in `signoff/pending` or below, with its figure):
 - The current RTL has no finished layout, so neither `smg` nor `smg-b1` is
