@@ -701,7 +701,8 @@ FULL_DONE counts every band beat accepted with ``band_last`` = 1 and
 A counter and its flag include an event of a port beat (a beat that breaks or
 drops a block, the first beat dropped after a core reset, the last beat of a
 refused single-beam block) from the first ``core_clk`` edge after the edge that
-accepts that beat. FULL_DONE and BEAM_DONE include a band beat with
+accepts that beat on the channel stream, and from the second on the weight
+stream, whose beats pass the port register first. FULL_DONE and BEAM_DONE include a band beat with
 ``band_last`` from the edge that accepts it.
 
 6.3 STATUS
