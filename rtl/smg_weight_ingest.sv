@@ -147,6 +147,9 @@ module smg_weight_ingest (
   logic        lost_old;
   logic [71:0] set_lost;
   logic [71:0] side_lost;
+  logic [71:0] side_cut;
+  logic [71:0] side_has_set;
+  logic [71:0] side_cleared;
 
   logic [71:0] offer_is;
   logic [71:0] block_is;
@@ -171,6 +174,7 @@ module smg_weight_ingest (
   logic [3:0]  cleared_take;
   logic [3:0]  cleared_match;
   logic [3:0]  cleared_first;
+  logic [3:0]  cleared_lost;
   logic        cleared_hit;
 
   // ---------------------------------------------------------------------------
@@ -406,10 +410,34 @@ module smg_weight_ingest (
     end
   end
 
+  // A core reset keeps side_lost, since the sets of those carrier-slots still
+  // follow on the weight stream and are stale when they come, and adds the
+  // carrier-slots of the channel sides that it clears without a set of their
+  // own in the table or a lost mark: their sets still follow as well and
+  // have no channel block left. A set that the reset cuts ends its slot's
+  // entry. An AXI reset clears side_lost, as at power-up.
+  always_comb begin
+    for (int i = 0; i < 72; i++) begin
+      side_cut[i]    = in_block & ~block_single & block_is[i];
+      side_has_set[i] = 1'b0;
+      for (int s = 0; s < 4; s++) begin
+        if (set_state[s] != FREE && set_slot[s] == 7'(i)) begin
+          side_has_set[i] = 1'b1;
+        end
+      end
+      side_cleared[i] = ((side_taken[0] && side_slots[6:0] == 7'(i)) ||
+                         (side_taken[1] && side_slots[13:7] == 7'(i))) &&
+                        !side_has_set[i] && !set_lost[i];
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (config_reset) begin
       set_lost  <= '0;
       side_lost <= '0;
+    end else if (!rst_n) begin
+      set_lost  <= '0;
+      side_lost <= (side_lost & ~side_cut) | side_cleared;
     end else begin
       for (int i = 0; i < 72; i++) begin
         if ((lost_block_valid && lost_block_is[i] && !(|block_match)) ||
@@ -446,7 +474,9 @@ module smg_weight_ingest (
   // A READY or FILLING set that a core reset clears leaves its carrier-slot,
   // unless a side of that slot was taken too. The next side of the slot is
   // skipped on it, and the first update after the reset ends every such
-  // record, since the slot's later blocks follow four others. These flops
+  // record, since the slot's later blocks follow four others. A lost channel
+  // block of the slot ends its record too, since that block was the side
+  // that the record was for. These flops
   // see no core reset, so an AXI reset clears them, as at power-up.
   always_comb begin
     for (int s = 0; s < 4; s++) begin
@@ -455,6 +485,8 @@ module smg_weight_ingest (
                         !(side_taken[0] && side_slots[6:0] == set_slot[s]) &&
                         !(side_taken[1] && side_slots[13:7] == set_slot[s]);
       cleared_match[s] = cleared[s] & (cleared_slot[s] == query_slot);
+      cleared_lost[s]  = cleared[s] & ((lost_block_valid && cleared_slot[s] == lost_block_slot) ||
+                                       (lost_beat_valid && cleared_slot[s] == lost_beat_slot));
     end
     cleared_first = cleared_match & ~(cleared_match << 1) & ~(cleared_match << 2) & ~(cleared_match << 3);
   end
@@ -473,8 +505,8 @@ module smg_weight_ingest (
       end
     end else if (set_activate) begin
       cleared <= '0;
-    end else if (side_skip) begin
-      cleared <= cleared & ~cleared_first;
+    end else begin
+      cleared <= cleared & ~(side_skip ? cleared_first : 4'd0) & ~cleared_lost;
     end
   end
 
