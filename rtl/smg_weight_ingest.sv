@@ -414,12 +414,13 @@ module smg_weight_ingest (
   // follow on the weight stream and are stale when they come, and adds the
   // carrier-slots of the channel sides that it clears without a set of their
   // own in the table or a lost mark: their sets still follow as well and
-  // have no channel block left. A set that the reset cuts ends its slot's
-  // entry. An AXI reset clears side_lost, as at power-up.
+  // have no channel block left. A set that the reset cuts, its first beat
+  // still in the port register included, ends its slot's entry. An AXI reset clears side_lost, as at power-up.
   always_comb begin
     for (int i = 0; i < 72; i++) begin
-      side_cut[i]    = in_block & ~block_single & block_is[i];
-      side_has_set[i] = 1'b0;
+      side_cut[i]     = (in_block & ~block_single & block_is[i]) |
+                        (accept & in_first & ~in_single & (in_slot == 7'(i)));
+      side_has_set[i] = side_cut[i];
       for (int s = 0; s < 4; s++) begin
         if (set_state[s] != FREE && set_slot[s] == 7'(i)) begin
           side_has_set[i] = 1'b1;
