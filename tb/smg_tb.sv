@@ -2784,49 +2784,58 @@ module smg_tb;
                        records[i].beats, expected));
   endtask
 
-  // Slot 30's channel block is cut by a length error, and those of 31 and
-  // 32 then fill both sides with no set sent. A core reset clears both FULL
-  // sides, so the sets of 30 to 32 that follow it are READY with no side.
-  // Each set of 33 to 40 follows its own channel block by SET_LAG cycles.
-  // Side 33 may be skipped on the READY sets or wait for its own set, and
-  // every later side must be updated.
-  task automatic reset_full_sides(string where, int limit_cycles);
-    smg_model   models [11];
+  // The first lost_blocks channel blocks from slot 30 are cut by a length
+  // error, and the next two then fill both sides with no set sent. A core
+  // reset clears both FULL sides, so the sets of all these slots that follow
+  // it are READY with no side, and with two lost blocks they fill all four
+  // sets. Each of the next eight sets follows its own channel block by
+  // SET_LAG cycles. The first of those sides may be skipped on the READY
+  // sets or wait for its own set, and every later side must be updated.
+  task automatic reset_full_sides(string where, int lost_blocks, int limit_cycles);
+    int         stale_sets;
+    bit         stalled;
+    smg_model   models [$];
     band_record cleared [$];
+    band_record first_side;
     stream_job  first_blocks [$];
     stream_job  blocks [$];
     stream_job  sets [$];
     stream_job  lagging [$];
 
     core_reset_pulse();
-    foreach (models[s])
-      models[s] = new_model(0);
+    stale_sets = lost_blocks + 2;
+    for (int s = 0; s < stale_sets + 8; s++)
+      models.push_back(new_model(0));
 
-    // slot 30 cut at beat 500, 31 and 32 whole
-    first_blocks.push_back(chest_block(30, models[0], 0, 0, 501));
-    first_blocks[0].last[500] = 1'b1;
-    for (int s = 1; s < 3; s++)
-      first_blocks.push_back(chest_block(30 + s, models[s], 0));
+    // lost blocks cut at beat 500, the next two whole
+    for (int s = 0; s < stale_sets; s++)
+      if (s < lost_blocks) begin
+        first_blocks.push_back(chest_block(30 + s, models[s], 0, 0, 501));
+        first_blocks[s].last[500] = 1'b1;
+      end else begin
+        first_blocks.push_back(chest_block(30 + s, models[s], 0));
+      end
     send_order(where, first_blocks, 1'b0, limit_cycles);
     if (order_stalled) begin
       finish_side_part(where, limit_cycles);
       return;
     end
-    exp_chest_lost++;
+    exp_chest_lost += lost_blocks;
     repeat (SKIP_WAIT_CYCLES) core_step();
     check_counters({where, ", both sides FULL"});
 
-    // core reset, then the sets of 30 to 32 at once and 33 to 40 behind their blocks
+    // core reset, then the stale sets at once and the others behind their blocks
     core_reset_wait();
-    for (int s = 0; s < 3; s++) begin
+    for (int s = 0; s < stale_sets; s++) begin
       cleared.push_back(expect_no_update(30 + s, models[s]));
       sets.push_back(weight_block(30 + s, models[s], 0));
     end
-    for (int s = 3; s < 11; s++) begin
-      expect_side(30 + s, models[s], 1'b0, s == 3);
+    for (int s = stale_sets; s < stale_sets + 8; s++) begin
+      expect_side(30 + s, models[s], 1'b0, s == stale_sets);
       blocks.push_back(chest_block(30 + s, models[s], 0));
       lagging.push_back(weight_block(30 + s, models[s], 0));
     end
+    first_side = side_records[0];
     fork
       send_order(where, blocks, 1'b0, limit_cycles);
       begin
@@ -2835,8 +2844,11 @@ module smg_tb;
           send_after(where, blocks[i], lagging[i], limit_cycles, SET_LAG);
       end
     join
+    stalled = order_stalled;
     finish_side_part(where, limit_cycles);
     check_no_update(where, cleared);
+    if (!stalled)
+      $display("NOTE %s: side %0d %s", where, first_side.slot, first_side.beats > 0 ? "updated" : "skipped");
   endtask
 
   // The sets of slots 40 and 41 are READY when a core reset clears them.
@@ -2966,6 +2978,49 @@ module smg_tb;
     check_no_update(where, cleared);
   endtask
 
+  // The sets of slots 40 to 43 are READY when a core reset clears them, and
+  // the reset records all four slots. The channel block of 40 that follows
+  // is cut, so both blocks of that occurrence of 40 are lost, and the set of
+  // 44 is cut. Sides 41 to 44 are skipped. The record of 40 ends with its
+  // lost channel block, so the second side of 40 takes the second set of 40.
+  task automatic reset_record_lost_block(string where, int limit_cycles);
+    int        slots [7];
+    smg_model  models [7];
+    stream_job cleared [$];
+    stream_job blocks [$];
+    stream_job sets [$];
+
+    core_reset_pulse();
+    slots = '{40, 41, 42, 43, 44, 40, 45};
+    foreach (models[s])
+      models[s] = new_model(0);
+
+    // sets of 40 to 43 READY
+    for (int s = 0; s < 4; s++)
+      cleared.push_back(weight_block(slots[s], models[s], 0));
+    send_order(where, cleared, 1'b1, limit_cycles);
+    repeat (20) core_step();
+
+    // core reset, then both streams at full rate from one cycle
+    core_reset_wait();
+    blocks.push_back(chest_block(slots[0], models[0], 0, 0, 501));
+    blocks[0].last[500] = 1'b1;
+    for (int s = 1; s < 7; s++) begin
+      expect_side(slots[s], models[s], s < 5);
+      blocks.push_back(chest_block(slots[s], models[s], 0));
+    end
+    sets.push_back(cut_set(slots[4], models[4]));
+    for (int s = 5; s < 7; s++)
+      sets.push_back(weight_block(slots[s], models[s], 0));
+    exp_chest_lost++;
+    exp_weight_lost++;
+    fork
+      send_order(where, blocks, 1'b0, limit_cycles);
+      send_order(where, sets, 1'b1, limit_cycles);
+    join
+    finish_side_part(where, limit_cycles);
+  endtask
+
   task automatic test_lost_reset();
     int limit_cycles;
     int slots [$];
@@ -2993,11 +3048,14 @@ module smg_tb;
 
     // slots 30 to 39, few codes
     configure_slots(30, 39, 2, 4);
-    reset_full_sides("lost reset, channel block lost before a reset of two FULL sides", limit_cycles);
+    reset_full_sides("lost reset, channel block lost before a reset of two FULL sides", 1, limit_cycles);
     reset_next_set("lost reset, second set of a slot READY before its first side", 40, -1, limit_cycles);
     reset_next_set("lost reset, second set of a slot READY, a side of slot 39 cleared", 50, 39,
                    limit_cycles);
     reset_lost_block_ready_sets("lost reset, channel block lost with READY sets of other slots", limit_cycles);
+    reset_record_lost_block("lost reset, record of a cleared set whose slot then loses its channel block",
+                            limit_cycles);
+    reset_full_sides("lost reset, two channel blocks lost before a reset of two FULL sides", 2, limit_cycles);
   endtask
 
   // One slot whole, its update waited for
