@@ -412,7 +412,8 @@ usual, and the mark stays for the side after it. A channel block of the
 carrier-slot that is lost meanwhile marks that set stale and leaves the mark.
 
 A set is known to be stale when a channel block of its carrier-slot is lost
-before its last beat, or while it is READY and its carrier-slot holds no mark.
+before its last beat, or while it is READY and its carrier-slot holds no mark,
+and when a core reset has kept its carrier-slot for it (section 7).
 Where several READY sets of that carrier-slot exist, the oldest one is taken.
 A stale set stays READY and is freed as any READY set is.
 
@@ -485,11 +486,10 @@ a mark or a record of a core reset (section 7). A READY set left by a lost chann
 block also satisfies it, so a side whose own set has not yet begun to arrive can
 be skipped although its weights are still to come. Such a skip can be undone by
 late weights only while every READY or FILLING set may be stale. Sets known to
-be stale (section 4.2) may be, and so may three further sets until the first
-full update after a core reset. The reset can clear two sides whose sets arrive
-after it, and the record of a channel block lost just before it. A carrier-slot
-comes again only after four others, so a fourth such set shows that the weight
-stream has passed the skipped carrier-slot. When more sets are READY or
+be stale (sections 4.2 and 7) may be, and so may three further sets until the
+first full update after a core reset. A carrier-slot comes again only after
+four others, so a fourth such set shows that the weight stream has passed the
+skipped carrier-slot. When more sets are READY or
 FILLING, or a carrier-slot is marked lost, the skip stands. Otherwise the block keeps the carrier-slot until its late set opens, a
 full update starts, a slot is skipped as disabled, or more sets are READY or
 FILLING than may be stale. A full set of a kept carrier-slot that opens
@@ -815,11 +815,21 @@ the next full update starts), and clears the counters and flags. It also
 removes the lost marks of section 4.2, the known stale sets and the kept
 carrier-slots of section 5.1. The configuration is kept.
 
-A core reset records the carrier-slot of each READY or FILLING set that it
+A core reset keeps the carrier-slots of lost channel blocks whose sets have not
+yet begun to arrive. It adds the carrier-slot of each channel side that it
+clears, FILLING or FULL, while no set of that carrier-slot is FILLING, READY or
+ACTIVE and the carrier-slot holds no lost mark. The sets of these carrier-slots
+still follow on the weight stream (section 9), and each is known to be stale
+when it arrives (section 4.2). A set that the reset cuts off ends its
+carrier-slot's entry.
+
+A core reset also records the carrier-slot of each READY or FILLING set that it
 clears, unless a side of that carrier-slot was FILLING or FULL as well. The
 next side of a recorded carrier-slot is skipped and counted in SLOT_SKIPPED,
-also when a later set of the carrier-slot is READY by then. The first full
-update after the reset ends every record, and so does an AXI reset.
+also when a later set of the carrier-slot is READY by then. A lost channel
+block of a recorded carrier-slot ends its record, since it was the block of
+that side. The first full update after the reset ends every record, and so
+does an AXI reset, which also clears the carrier-slots kept for stale sets.
 
 An AXI reset alone clears CONTROL (BAND_SHIFT to 20), SLOT_ENABLE, SCRAMBLE, the
 entries and the holding buffer. An AXI transaction in progress is abandoned
@@ -929,7 +939,14 @@ that waits while a band of its carrier-slot is sent, as section 10.2 lists.
        then. That set serves the carrier-slot's later channel block. Every
        other carrier-slot is updated.
    * - Both blocks of a carrier-slot are lost
-     - No side of the carrier-slot is examined and nothing is skipped.
+     - No side of the carrier-slot is examined and nothing is skipped. This
+       holds across a core reset as well, also when the reset cleared the set.
+   * - A core reset clears channel sides whose sets have not yet arrived, or
+       follows lost channel blocks whose sets have not
+     - Those sets are stale when they arrive and get no update. They stay
+       READY until a full update starts or a late set opens (section 5.1).
+       At most the one side that follows them is skipped wrongly, and neither
+       stream stalls.
    * - A channel block is lost and its weight set is complete
      - The set stays READY until a set opened after it becomes ACTIVE, or until
        the late set of a skipped side opens, and is then freed without being
