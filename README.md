@@ -124,9 +124,17 @@ Closed:
     even when the weight stream has sent a later set of the carrier-slot
     (Interface Specification, section 7; `lost_reset`, part `second set of
     a slot READY before its first side`).
-  - A channel block lost just before a core reset that clears two FULL sides
-    no longer stops the weight stream (`lost_reset`, part `channel block
-    lost before a reset of two FULL sides`).
+  - A core reset keeps the carrier-slots of lost channel blocks whose sets
+    are still to come, and adds those of the channel sides that it clears
+    without a set, so those sets are stale when they arrive and no longer
+    fill the set table. Two channel blocks lost just before a reset of two
+    FULL sides no longer stop the weight stream (`lost_reset`, parts
+    `channel block lost before a reset of two FULL sides` and `two channel
+    blocks lost before a reset of two FULL sides`).
+  - A lost channel block of a carrier-slot that a core reset recorded ends
+    the record, so the carrier-slot's next occurrence is updated
+    (`lost_reset`, part `record of a cleared set whose slot then loses its
+    channel block`).
   - A READY set older than the lost mark of its carrier-slot serves its own
     side (`lost_marks`, part `second set of a slot broken with its first set
     READY`).
@@ -134,8 +142,9 @@ Closed:
     when the sets come long after their channel blocks (`lost_marks`, part
     `channel block lost before its set, sets 1,100 cycles behind`, and
     `lost_block`, part `second skip`).
-  The four parts above fail on the RTL before the mend (commit `1c1d36c`)
-  and pass at 2, 3 and 4 lanes and on B1's sources.
+  The parts above fail on the RTL before their mends (commit `1c1d36c`,
+  and commit `0953ed3` for the two parts of the last reset mend) and pass
+  at 2, 3 and 4 lanes and on B1's sources.
 - The `bw_*` inputs enter a port register, so no path runs from these ports
   through the weight-set logic (commit `cbd7f5b`). Its effect on setup is
   not yet measured on a routed layout.
@@ -211,9 +220,13 @@ Open (each in `signoff/pending` or below, with its figure):
   full set without waiting for the channel stream.
 - Limits of the mends, found by reasoning about the RTL and not covered by
   a bench part:
-  - The records of a core reset end at the first update after it. If every
-    side between a cleared set's carrier-slot and its next occurrence were
-    skipped, the next occurrence would be skipped as well.
+  - A core reset keeps a lost channel block's carrier-slot until its set
+    arrives. If a weight source left that set out, against section 9, the
+    carrier-slot's next set would be taken as stale. It would still serve
+    its own side, but a late set could free it first.
+  - In `lost_reset`'s part `two channel blocks lost before a reset of two
+    FULL sides`, side 34 may be updated or skipped. It was skipped in every
+    run, so the other outcome has not been exercised.
   - A kept skip makes the next skip wait for the next full first beat. A
     weight source that sends nothing more after the skipped side's set was
     really lost holds the next side until it sends again.
