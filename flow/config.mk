@@ -136,6 +136,10 @@ export MAX_ROUTING_LAYER            = met4
 # flow/scripts/grt_post.tcl), so the stock one is left out.
 export SKIP_INCREMENTAL_REPAIR      = 1
 export PRE_GLOBAL_ROUTE_TCL         = $(SMG_SCRIPTS)/grt_pre.tcl
+# A few tracks of overflow are left to the detailed router rather than
+# stopping the run, since each global route costs 20 minutes; the overflow
+# is read from the step's log and a run that routes with any is recorded so.
+export GLOBAL_ROUTE_ARGS            = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export POST_GLOBAL_ROUTE_TCL        = $(SMG_SCRIPTS)/grt_post.tcl
 # Antennas are repaired in the post hook with a ratio margin, in place of the
 # stock repair without one.

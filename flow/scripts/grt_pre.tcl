@@ -9,40 +9,14 @@ source $::env(SMG_SCRIPTS)/padding.tcl
 # detailed routing slows down. The adjustments are set here and not in the
 # platform's routing script, because the placer reads that one too and would
 # inflate the cells.
-# met3 and met4 carry no cell pins, so they keep only a small reserve.
-set_global_routing_layer_adjustment met1 0.45
+# Run P21 overflowed by one or two horizontal tracks on about a hundred
+# gcells with met1 at 0.45 (312 and, with met3 and met4 at 0.05, 374), so
+# met1 gives up one more track a gcell. met3 and met4 carry no cell pins and
+# keep a small reserve.
+set_global_routing_layer_adjustment met1 0.35
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.05
 set_global_routing_layer_adjustment met4 0.05
-
-# Strip under the weight memories
-# The 71 um between the core's south edge and the weight memories holds
-# their input registers and carries the bw_* port wires west to the gap
-# between the macros. Run P21 overflowed there by one horizontal track on
-# nine gcells at the gap's east mouth (x 1428 to 1435 um), so the strip
-# gets the rest of met1 and met3.
-set core [[ord::get_db_block] getCoreArea]
-set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
-set memory_bottom 1e12
-set memory_west   1e12
-set memory_east   0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {^u_weight_mem[01]/u_macro$} [string map {\\ ""} [$inst getName]]]} {
-    set box [$inst getBBox]
-    set memory_bottom [expr {min($memory_bottom, [$box yMin])}]
-    set memory_west   [expr {min($memory_west, [$box xMin])}]
-    set memory_east   [expr {max($memory_east, [$box xMax])}]
-  }
-}
-if {$memory_bottom < 1e12} {
-  set strip [list [expr {$memory_west / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
-    [expr {$memory_east / double($dbu)}] [expr {$memory_bottom / double($dbu)}]]
-  set_global_routing_region_adjustment $strip -layer met1 -adjustment 0.25
-  set_global_routing_region_adjustment $strip -layer met3 -adjustment 0.0
-  utl::report "Strip under the weight memories: $strip"
-} else {
-  utl::error FLW 941 "weight memories not found for the routing strip"
-}
 
 # Clock nets without their non-default rule
 # The tree's double-spacing rule stopped the repair's incremental route with
