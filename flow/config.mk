@@ -137,8 +137,10 @@ export MAX_ROUTING_LAYER            = met4
 export SKIP_INCREMENTAL_REPAIR      = 1
 export PRE_GLOBAL_ROUTE_TCL         = $(SMG_SCRIPTS)/grt_pre.tcl
 # A few tracks of overflow are left to the detailed router rather than
-# stopping the run, since each global route costs 20 minutes; the overflow
-# is read from the step's log and a run that routes with any is recorded so.
+# stopping the run, since each global route costs 20 minutes. Run P21 left
+# 312 edges of one or two tracks with the adjustments of grt_pre.tcl. With
+# met1 at 0.35 it left none, but long nets then ran on met1 and setup before
+# repair read -18.8 ns. A run that routes with overflow is recorded so.
 export GLOBAL_ROUTE_ARGS            = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export POST_GLOBAL_ROUTE_TCL        = $(SMG_SCRIPTS)/grt_post.tcl
 # Antennas are repaired in the post hook with a ratio margin, in place of the

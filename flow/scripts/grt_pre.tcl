@@ -9,14 +9,10 @@ source $::env(SMG_SCRIPTS)/padding.tcl
 # detailed routing slows down. The adjustments are set here and not in the
 # platform's routing script, because the placer reads that one too and would
 # inflate the cells.
-# Run P21 overflowed by one or two horizontal tracks on about a hundred
-# gcells with met1 at 0.45 (312 and, with met3 and met4 at 0.05, 374), so
-# met1 gives up one more track a gcell. met3 and met4 carry no cell pins and
-# keep a small reserve.
-set_global_routing_layer_adjustment met1 0.35
+set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.05
-set_global_routing_layer_adjustment met4 0.05
+set_global_routing_layer_adjustment met3 0.10
+set_global_routing_layer_adjustment met4 0.10
 
 # Clock nets without their non-default rule
 # The tree's double-spacing rule stopped the repair's incremental route with
