@@ -25,17 +25,19 @@ proc grt_report {label} {
 }
 
 # Slew, capacitance and fanout, then setup and hold
+# The incremental routes leave their overflow to the detailed router, as the
+# first route does (flow/config.mk).
 grt_report before_repair
 repair_design_helper
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 grt_report after_design
 
 repair_timing_helper
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 grt_report after_timing
 
 # Detoured nets
@@ -50,7 +52,7 @@ global_route -start_incremental
 detour_buffers $::env(REPORTS_DIR)/grt_limit_violators.rpt
 global_connect
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 grt_report after_detours
 
 # Antennas
