@@ -113,6 +113,10 @@ export SMG_FLOW_SDC           = $(SMG_ROOT)/flow/smg_flow.sdc
 export PRE_CTS_TCL            = $(SMG_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL           = $(SMG_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# 1 moves each macro clock pin over 0.15 ns from its aim to the net that
+# fits best after the last leaf balance (trial P21e); off until a run has
+# taken it through routing.
+export SMG_SRAM_REAIM        ?= 0
 
 # ----------------------------------------------------------------------------
 # Repair margins

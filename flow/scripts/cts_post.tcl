@@ -499,6 +499,140 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 
 # ----------------------------------------------------------------------------
+# SRAM clock aim (SMG_SRAM_REAIM = 1)
+# ----------------------------------------------------------------------------
+if {[info exists ::env(SMG_SRAM_REAIM)] && $::env(SMG_SRAM_REAIM) == 1} {
+set ::sram_lead   $sram_lead
+set ::corner_name $corner_name
+
+# Arrival in seconds of a pin's rising clock at the balance corner, or ""
+proc clock_pin_arrival {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} { return "" }
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $arrivals core_clk]} { return "" }
+  set corners [dict get $arrivals core_clk]
+  return [expr {[dict exists $corners $::corner_name] ? [dict get $corners $::corner_name] : [lindex $corners 1]}]
+}
+
+# Nets driven by a clkbuf_16 other than a delay cell: {net x y seconds}
+proc sram_candidates {} {
+  set candidates {}
+  foreach net [clock_tree_nets] {
+    set driver [$net getFirstOutput]
+    # Delay cells are too weak for a further load.
+    if {$driver eq "NULL" || [string match clock_delay* [[$driver getInst] getName]]} continue
+    if {![regexp {__clkbuf_16} [[[$driver getInst] getMaster] getName]]} continue
+    set seconds [clock_pin_arrival [string map {\\ ""} [$driver getName]]]
+    if {$seconds eq ""} continue
+    set box [[$driver getInst] getBBox]
+    lappend candidates [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $seconds]
+  }
+  return $candidates
+}
+
+# The candidate whose arrival plus delay comes closest to aim near (x y).
+# Nets beyond 250 um count only when there is none nearer.
+proc sram_choose {candidates x y aim delay used} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set best ""
+  set best_cost 0
+  set best_distance 0
+  foreach candidate $candidates {
+    lassign $candidate net cx cy seconds
+    if {[dict exists $used [$net getName]]} continue
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    set cost [expr {abs($seconds + $delay - $aim) + 0.5e-12 * $distance / $dbu}]
+    if {$distance > 250 * $dbu} { set cost [expr {$cost + 1e-9 * $distance / $dbu}] }
+    if {$best eq "" || $cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+      set best_distance $distance
+    }
+  }
+  return [list $best $best_distance]
+}
+
+# Macro clock pin -> the arrival it aims at, from its wrapper's registers
+proc sram_aims {} {
+  set register_times [register_arrivals $::corner_name]
+  set aims {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set wrapper [string map {\\ ""} [file dirname [$inst getName]]]/
+    set times {}
+    dict for {register seconds} $register_times {
+      if {[string first $wrapper $register] == 0} { lappend times $seconds }
+    }
+    if {![llength $times]} { utl::error FLW 933 "no registers found for [$inst getName]" }
+    foreach name {clk0 clk1} {
+      if {[$inst findITerm $name] ne "NULL"} {
+        dict set aims [list $inst $name] [expr {[mean_of $times] - $::sram_lead}]
+      }
+    }
+  }
+  return $aims
+}
+
+proc leaf_passes {target} {
+  for {set pass 0} {$pass < 3} {incr pass} {
+    lassign [clock_leaves] branches owner
+    clock_balance $branches $owner 0.9 Leaf $::corner_name $target
+    if {![clock_slew_repair 4 1]} break
+  }
+}
+
+# SRAM clock aim
+# The balance and the splits after the join move the nets that the macros
+# hang on, so a macro clock can end up to 0.8 ns after its aim (run P21's
+# tree), and a late macro clock eats the hold margin of its address pins,
+# whose held drivers hold repair cannot delay (run P20b: -1.226 ns at
+# u_chan_bank1 addr1[7]). Each pin over 0.15 ns from its aim moves its
+# buffer to the net that now fits best, with the buffer's own delay, and
+# the leaves are balanced again.
+for {set round 0} {$round < 2} {incr round} {
+  set aims [sram_aims]
+  set candidates [sram_candidates]
+  set moved 0
+  set worst 0.0
+  set used {}
+  dict for {key aim} $aims {
+    lassign $key inst name
+    set net [[$inst findITerm $name] getNet]
+    set buffer [[$net getFirstOutput] getInst]
+    set input [[$buffer findITerm A] getNet]
+    dict set used [$input getName] 1
+  }
+  dict for {key aim} $aims {
+    lassign $key inst name
+    set net [[$inst findITerm $name] getNet]
+    set buffer [[$net getFirstOutput] getInst]
+    set arrival [clock_pin_arrival [string map {\\ ""} [$inst getName]]/$name]
+    set start   [clock_pin_arrival [string map {\\ ""} [$buffer getName]]/A]
+    if {$arrival eq "" || $start eq ""} { utl::error FLW 934 "no clock arrival at [$inst getName]/$name" }
+    set off [expr {($arrival - $aim) * 1e9}]
+    set worst [expr {max($worst, abs($off))}]
+    if {abs($off) <= 0.15} continue
+    lassign [$buffer getLocation] x y
+    set input [[$buffer findITerm A] getNet]
+    dict unset used [$input getName]
+    lassign [sram_choose $candidates $x $y $aim [expr {$arrival - $start}] $used] best distance
+    dict set used [$best getName] 1
+    if {[$best getName] eq [$input getName]} continue
+    [$buffer findITerm A] connect $best
+    utl::report [format "%s/%s %+.3f ns from its aim, moved to %s, %.0f um away" [$inst getName] $name \
+      $off [$best getName] [expr {$distance / $dbu}]]
+    incr moved
+  }
+  utl::report [format "SRAM clock aim, round %d: widest %.3f ns from the aim, %d buffers moved" $round $worst $moved]
+  if {!$moved} break
+  clock_legalize
+  leaf_passes $target
+}
+
+}
+
+# ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
 # The gates moved to their registers, so their enable and scan-enable nets
