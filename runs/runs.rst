@@ -516,3 +516,48 @@ utilization.
      - 0 (router)
      - 46% outline
      - :doc:`p20_own_sets`
+   * - P21
+     - the core-reset mends, ``make finish`` of a clean clone of ``f0f959a``
+     - global routing (GRT-0116)
+     - 106,249
+     - n/a
+     - n/a
+     - n/a
+     - 312
+     - n/a
+     - 46% outline
+     - :doc:`p21_reset_records`
+   * - P21a
+     - P21's tree, strip under the weight memories, met3 and met4 at 0.05
+     - global routing (GRT-0116)
+     - 106,249
+     - n/a
+     - n/a
+     - n/a
+     - 374
+     - n/a
+     - 46% outline
+     - :doc:`p21_reset_records`
+   * - P21b
+     - P21's tree, met1 at 0.35, met3 and met4 at 0.05
+     - global routing (GRT-0116 after timing repair)
+     - 106,249
+     - -18.795 (before repair), -4.714 (after slew repair)
+     - n/a
+     - -0.015 (after hold repair)
+     - 0 at the first route
+     - n/a
+     - 46% outline
+     - :doc:`p21_reset_records`
+   * - P21c
+     - P21's placement, tree step with macro-clock re-aim and single-load
+       repeaters
+     - clock tree (trial)
+     - 106,249
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 46% outline
+     - :doc:`p21_reset_records`

@@ -1,0 +1,118 @@
+====================================================
+Run P21: the reset mends laid out, global routing
+====================================================
+
+RTL
+===
+
+Two inputs still stopped the weight stream or skipped a carrier-slot whose
+blocks arrived whole. Two channel blocks lost just before a core reset that
+cleared two FULL sides left four stale sets after the reset, one more than
+the skip rule allows, so no set was FREE and ``bw_ready`` stayed low. A
+reset record of a carrier-slot whose channel block was then lost passed to
+the carrier-slot's next occurrence and skipped it.
+
+Commits ``80d997f`` and ``f0f959a`` mend both in the weight ingest. A core
+reset keeps ``side_lost`` (the carrier-slots of lost channel blocks whose
+sets are still to come) and adds the carrier-slots of the channel sides
+that it clears with no set of their own in the table and no lost mark, so
+those sets are known stale when they arrive. A set that the reset cuts
+off, its first beat still in the port register included, ends its entry.
+A lost channel block of a recorded carrier-slot ends the record. An AXI
+reset clears both. Commit ``deadaef`` adds the bench parts, which fail on
+the RTL before the mend (``0953ed3``) at 2, 3 and 4 lanes:
+
+.. code-block:: text
+
+   ERROR ... lost reset, record of a cleared set whose slot then loses its channel block: skipped 41 42 43 44 40, expected 41 42 43 44
+   ERROR ... lost reset, record of a cleared set whose slot then loses its channel block: SLOT_SKIPPED is 5 (0x5), expected 4 (0x4)
+   ERROR ... lost reset, two channel blocks lost before a reset of two FULL sides: weight set of slot 34 not accepted, bw_ready low for 15450 cycles with its first beat offered
+
+On ``f0f959a`` all 12 bench runs pass at 2, 3 and 4 lanes, and B1's sources
+pass 16 of 16. Side 34 of the first input was skipped in every run, which
+the Interface Specification allows. The mutant check on ``5e4810c`` caught
+25 of 30 (bar 26) and 18 of 20. Its new survivors lie in the added logic:
+``!set_lost[i]`` inverted in ``side_cleared``, one slot compare in
+``side_has_set`` and one in ``cleared_lost``, each in one unrolled index.
+
+Layout
+======
+
+Run P21 is ``make finish NUM_CORES=10`` in a clean clone of ``f0f959a``.
+Synthesis gave 106,249 cells. Global placement took 18 minutes, its resizer
+18 and the clock tree 29. The tree met its targets on placement parasitics:
+
+.. code-block:: text
+
+   Leaf balance, round 3: target 4.971 ns, earliest 0.120 ns before it, latest 0.127 ns after, 0 cells added or changed
+   Clock slew, pass 0: worst 0.333 ns, 0 drivers sized or split
+   Mean latency at slow after repair: core_clk 4.959 ns, axi_clk 4.959 ns; registers from their mean: axi_clk -0.109/+0.107 ns, core_clk -0.119/+0.138 ns
+
+So the late branch of P20b (a leaf 2.887 ns after the target and a slew of
+3.065 ns) did not recur on this placement. A probe of the tree database
+(``openroad`` on ``4_cts.odb`` with placement parasitics at ss_100C_1v60)
+showed two weaknesses of the same kind:
+
+* The nets that the local slew repair leaves over 200 ps are all
+  single-load nets of 600 to 950 um (``clock_split528_out``, 949 um, 0.333
+  ns), since that repair splits only nets with two or more loads.
+* Macro clock pins end up to 0.83 ns after their aim of 0.4 ns ahead of
+  their wrapper's registers (``u_chan_bank3`` ``clk1`` 5.394 ns against
+  4.567 ns, ``u_chan_bank0`` ``clk0`` 5.267 ns against 4.538 ns), because
+  the balance and splits after the join move the nets they hang on. A late
+  macro clock eats the hold margin of its address pins, whose held drivers
+  hold repair cannot delay, which is the mechanism of P20b's -1.226 ns at
+  ``u_chan_bank1`` ``addr1[7]``.
+
+Trial P21c ran the tree step again on P21's placement with both mended
+(commit ``b714812``): a repeater halfway on long single-load nets in the
+local repair, and each macro clock pin over 0.15 ns from its aim moved to
+the net that fits best after the last balance. The re-aim took the widest
+macro clock from 0.927 to 0.447 ns off its aim, moving five buffers. The
+repeaters added a stage to leaves that the balance cannot make earlier
+again, and the tree ended with a leaf 0.929 ns after the target, so both
+were taken out (commit ``1c9153c``) and the tree of
+P21 was kept.
+
+Global routing failed twice on overflow and once on the repair's
+incremental route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Adjustments met1 to met4
+     - Overflow (edges)
+     - Outcome
+   * - P21
+     - 0.45, 0.35, 0.10, 0.10
+     - 312 (met3 222, met4 86)
+     - GRT-0116 after 30 extra iterations
+   * - P21a
+     - 0.45, 0.35, 0.05, 0.05, strip under the weight memories at 0.25
+       (met1) and 0 (met3)
+     - 374
+     - GRT-0116; the strip's east edge made a new hotspot (capacity 2)
+   * - P21b
+     - 0.35, 0.35, 0.05, 0.05
+     - 0
+     - setup before repair -18.795 ns with 811 slew or capacitance
+       violators, since long nets ran on met1; GRT-0116 on the
+       incremental route after timing repair
+
+P21's overflow was one or two horizontal tracks a gcell on about a hundred
+gcells: a column at the east mouth of the gap between the weight memories
+(x 1428 to 1435 um, y 0 to 83 um), and the logic east of ``u_weight_mem1``
+(x 1900 to 2500 um, y 340 to 500 um). P20b, whose placement differed only
+by the RTL change, had none.
+
+Run P21d keeps P21's adjustments and tree and leaves the overflow to the
+detailed router (``-allow_congestion`` on the first and the incremental
+routes, commits ``cc631e8`` and ``9db2dc9``).
+
+Not run
+=======
+
+No layout of the current RTL has reached the ECO, the sign-off command,
+B1, the layer comparison, the own checks or the hand-off views, so there is
+no sign-off figure of it.

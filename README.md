@@ -11,15 +11,22 @@ Revision B1 is a metal-only respin of it made with spare cells.
 
 ![Routed layout of run P19, the last finished layout](runs/p19_routed.png)
 
-**Status: not signed off.** The current RTL (commit `cbd7f5b` on) holds the
+**Status: not signed off.** The current RTL (commit `f0f959a` on) holds the
 ingest mends of the Interface Specification, sections 4.2, 5.1, 7, 8 and 9,
-and a port register on the `bw_*` inputs. Its layout, run P20b, reached
-GDS with the flow alone (no ECO, no sign-off run): global route -0.371 ns
-setup and an unrepaired hold miss of -1.226 ns at `u_chan_bank1` `addr1[7]`
-behind a late clock branch, and the flow's final report -3.68 ns with 1,205
-slew violations (record `runs/p20_own_sets.rst`, picture
-`runs/p20b_routed.png`). The last finished layout is run P19, of the RTL of commit
-`9e72349`, before the last ingest mend and the port register: the flow and
+with the two core-reset mends of commits `80d997f` and `f0f959a`, and a
+port register on the `bw_*` inputs. It has no finished layout. Its run P21
+(`make finish` in a clean clone of `f0f959a`) built a clock tree with every
+register within -0.119/+0.138 ns of its clock's mean and no late branch,
+and then stopped in global routing on 312 edges of overflow. Two further
+attempts, a strip adjustment under the weight memories and met1 at 0.35,
+stopped too (374 edges, and -18.8 ns before repair with long nets on met1).
+Run P21d leaves P21's overflow to the detailed router (record
+`runs/p21_reset_records.rst`). The earlier run P20b, of commit `cbd7f5b`,
+reached GDS with the flow alone and a hold miss of -1.226 ns behind a late
+clock branch (`runs/p20_own_sets.rst`).
+
+The last finished layout is run P19, of the RTL of commit
+`9e72349`, before the last ingest mends and the port register: the flow and
 five rounds of its routed ECO (variant `base_eco`), and revision B1 on that
 result (`base_eco_b1`). P19's `smg` sign-off run gives `SIGNOFF FAIL smg (not
 signed off): 23 passed; failed: grid, ir, slack, clocks; open: electrical`,
@@ -46,9 +53,8 @@ routing (`B1_STAGE=splice` with the `b1` target's ORFS command, then
 `do-6_report do-gds`). The own checks ran as `make own-checks
 FLOW_VARIANT=base_eco` on the ECO result. The fix of commit `571a362`, which
 joins the supply pins of the ECO's dont_touch cells, came after P19's ECO and
-was not part of it. Run P20b is `make finish NUM_CORES=11` in a clean clone
-of commit `cbd7f5b`, and `make signoff` in such a clone takes it on through
-the ECO, sign-off, B1 and the own checks.
+was not part of it. `make signoff` in a clean clone takes the current
+commit through the flow, the ECO, sign-off, B1 and the own checks.
 
 Revision B1's RTL and bench changes are patches in `eco/` that make applies
 to a copy. The RTL patches apply to the mended RTL with line offsets only,
@@ -176,9 +182,15 @@ Closed:
 
 Open (each in `signoff/pending` or below, with its figure):
 - The current RTL has no finished layout, so neither `smg` nor `smg-b1` is
-  signed off on it, B1 has not been made on it, and its own checks and
-  hand-off views have not been run. Run P20b's stage and figures are in its
-  record.
+  signed off on it, B1 has not been made on it, and its own checks, hand-off
+  views and crossing checks have not been run. Runs P21 to P21b stopped in
+  global routing, and their figures are in the record of P21.
+- Macro clock pins end up to 0.83 ns after their aim on P21's tree, found by
+  a probe of its database. A late macro clock eats the hold margin of its
+  SRAM's address pins (P20b: -1.226 ns at `u_chan_bank1` `addr1[7]`). The
+  re-aim of trial P21c brought the widest to 0.447 ns. It is in the tree
+  step behind `SMG_SRAM_REAIM=1`, off by default until a run has taken it
+  through routing.
 - The last finished layout is not signed off either. P19's `smg` sign-off fails on setup at ss
   (-0.313 ns on 74 `bw_*` input paths into the lost-set decode), on the
   supply grid (52 pins of 13 clock cells that the ECO copied are on no net,
