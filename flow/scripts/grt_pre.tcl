@@ -14,6 +14,19 @@ set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
 
+# Incremental routes with overflow
+# The stock step's incremental route after power recovery stops on any
+# overflow that the first route left (GRT-0116 in run P21d), so every
+# incremental end takes -allow_congestion, as the first route does
+# (flow/config.mk).
+if {[info commands ::smg_global_route] eq ""} {
+  rename ::global_route ::smg_global_route
+  proc ::global_route {args} {
+    if {"-end_incremental" in $args && "-allow_congestion" ni $args} { lappend args -allow_congestion }
+    return [::smg_global_route {*}$args]
+  }
+}
+
 # Clock nets without their non-default rule
 # The tree's double-spacing rule stopped the repair's incremental route with
 # a heap underflow on a register-file gate net (GRT-0183 on
