@@ -56,7 +56,7 @@ showed two weaknesses of the same kind:
 * The nets that the local slew repair leaves over 200 ps are all
   single-load nets of 600 to 950 um (``clock_split528_out``, 949 um, 0.333
   ns), since that repair splits only nets with two or more loads.
-* Macro clock pins end up to 0.83 ns after their aim of 0.4 ns ahead of
+* Macro clock pins end up to 0.83 ns (probe) after their aim of 0.4 ns ahead of
   their wrapper's registers (``u_chan_bank3`` ``clk1`` 5.394 ns against
   4.567 ns, ``u_chan_bank0`` ``clk0`` 5.267 ns against 4.538 ns), because
   the balance and splits after the join move the nets they hang on. A late
@@ -73,6 +73,23 @@ repeaters added a stage to leaves that the balance cannot make earlier
 again, and the tree ended with a leaf 0.929 ns after the target, so both
 were taken out (commit ``1c9153c``) and the tree of
 P21 was kept.
+
+Trial P21e ran the tree step once more with the re-aim alone
+(``SMG_SRAM_REAIM=1``, commit after ``1c9153c``). The leaves ended as in
+P21, and the re-aim moved one buffer:
+
+.. code-block:: text
+
+   Leaf balance, round 3: target 4.971 ns, earliest 0.120 ns before it, latest 0.127 ns after, 0 cells added or changed
+   u_chan_bank3/u_macro/clk1 +0.535 ns from its aim, moved to clock_split175_out, 166 um away
+   SRAM clock aim, round 0: widest 0.535 ns from the aim, 1 buffers moved
+   SRAM clock aim, round 1: widest 0.478 ns from the aim, 0 buffers moved
+
+The tree step's own measure, at the slow corner with both corners loaded,
+puts the widest macro clock 0.535 ns off its aim, where the probe, with the
+ss Liberty alone, read 0.83 ns. No net within reach fits much better, so
+the re-aim gains little, and it stays off until a routed run shows its
+effect on the address pins' hold.
 
 Global routing failed twice on overflow and once on the repair's
 incremental route:

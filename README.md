@@ -185,11 +185,12 @@ Open (each in `signoff/pending` or below, with its figure):
   signed off on it, B1 has not been made on it, and its own checks, hand-off
   views and crossing checks have not been run. Runs P21 to P21b stopped in
   global routing, and their figures are in the record of P21.
-- Macro clock pins end up to 0.83 ns after their aim on P21's tree, found by
-  a probe of its database. A late macro clock eats the hold margin of its
-  SRAM's address pins (P20b: -1.226 ns at `u_chan_bank1` `addr1[7]`). The
-  re-aim of trial P21c brought the widest to 0.447 ns. It is in the tree
-  step behind `SMG_SRAM_REAIM=1`, off by default until a run has taken it
+- Macro clock pins end up to 0.535 ns after their aim on P21's tree (the
+  tree step's own measure at the slow corner; 0.83 ns by a probe with the
+  ss Liberty alone). A late macro clock eats the hold margin of its SRAM's
+  address pins (P20b: -1.226 ns at `u_chan_bank1` `addr1[7]`). The re-aim
+  of trial P21e brought the widest to 0.478 ns. It is in the tree step
+  behind `SMG_SRAM_REAIM=1`, off by default until a run has taken it
   through routing.
 - The last finished layout is not signed off either. P19's `smg` sign-off fails on setup at ss
   (-0.313 ns on 74 `bw_*` input paths into the lost-set decode), on the
