@@ -561,3 +561,14 @@ utilization.
      - n/a
      - 46% outline
      - :doc:`p21_reset_records`
+   * - P21e
+     - P21's placement, tree step with the macro-clock re-aim alone
+     - clock tree (trial)
+     - 106,249
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 46% outline
+     - :doc:`p21_reset_records`
