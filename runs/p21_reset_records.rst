@@ -123,9 +123,25 @@ gcells: a column at the east mouth of the gap between the weight memories
 (x 1900 to 2500 um, y 340 to 500 um). P20b, whose placement differed only
 by the RTL change, had none.
 
-Run P21d keeps P21's adjustments and tree and leaves the overflow to the
-detailed router (``-allow_congestion`` on the first and the incremental
-routes, commits ``cc631e8`` and ``9db2dc9``).
+Run P21d kept P21's adjustments and tree and left the overflow to the
+detailed router (``-allow_congestion`` on the first and every incremental
+route, commits ``cc631e8``, ``9db2dc9`` and the one after). Its first route
+again left 312 edges, and the hook's first report read:
+
+.. code-block:: text
+
+   Global route, before_repair: worst setup -28.320 ns, worst hold -0.271 ns, 1158 slew or capacitance violators
+   u_weight_ingest/_11009_/Y               1.47   30.98  -29.50 (VIOLATED)
+
+The nor3_1 ``_11009_`` and its one load lie 85 um apart, so its 31 ns slew
+is a detour of millimetres round the congestion. The logic east of
+``u_weight_mem1`` (x 1880 to 2520 um, y 300 to 520 um) holds 91,000 um2 of
+cells in 140,800 um2, 65% against the placement density of 50%: 24,500 um2
+of the weight ingest, 46,700 um2 of the register file and 18,200 um2 of
+buffers and other cells. The core-reset mend added 72-way decodes to the
+weight ingest there. P21d was stopped during its repair, and run P22 places
+again with one site of padding on each side of the weight ingest's cells
+(commit ``890aa5e``).
 
 Not run
 =======
