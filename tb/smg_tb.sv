@@ -2978,22 +2978,29 @@ module smg_tb;
     check_no_update(where, cleared);
   endtask
 
-  // The sets of slots 40 to 43 are READY when a core reset clears them, and
-  // the reset records all four slots. The channel block of 40 that follows
-  // is cut, so both blocks of that occurrence of 40 are lost, and the set of
-  // 44 is cut. Sides 41 to 44 are skipped. The record of 40 ends with its
-  // lost channel block, so the second side of 40 takes the second set of 40.
-  task automatic reset_record_lost_block(string where, int limit_cycles);
-    int        slots [7];
-    smg_model  models [7];
+  // The sets of slots 40 to 43 take the four sets in order and are READY
+  // when a core reset clears them, so the reset records all four slots. The
+  // channel block that follows for the slot in set `lost` is cut, so both
+  // blocks of that occurrence are lost, and the other three sides are
+  // skipped on their records. The sets of the lost + 1 slots from 44 are cut
+  // and their sides skipped too, so that the slot of the lost block comes
+  // round again before any full update has ended the other records. Its own
+  // record ended with its lost channel block, so its second side takes its
+  // second set.
+  task automatic reset_record_lost_block(string where, int lost, int limit_cycles);
+    int        slots [$];
+    smg_model  models [$];
     stream_job cleared [$];
     stream_job blocks [$];
     stream_job sets [$];
 
     core_reset_pulse();
-    slots = '{40, 41, 42, 43, 44, 40, 45};
-    foreach (models[s])
-      models[s] = new_model(0);
+    for (int s = 0; s < lost + 5; s++)
+      slots.push_back(40 + s);
+    slots.push_back(40 + lost);
+    slots.push_back(45 + lost);
+    foreach (slots[s])
+      models.push_back(new_model(0));
 
     // sets of 40 to 43 READY
     for (int s = 0; s < 4; s++)
@@ -3003,17 +3010,96 @@ module smg_tb;
 
     // core reset, then both streams at full rate from one cycle
     core_reset_wait();
-    blocks.push_back(chest_block(slots[0], models[0], 0, 0, 501));
-    blocks[0].last[500] = 1'b1;
-    for (int s = 1; s < 7; s++) begin
-      expect_side(slots[s], models[s], s < 5);
-      blocks.push_back(chest_block(slots[s], models[s], 0));
-    end
-    sets.push_back(cut_set(slots[4], models[4]));
-    for (int s = 5; s < 7; s++)
+    foreach (slots[s])
+      if (s == lost) begin
+        blocks.push_back(chest_block(slots[s], models[s], 0, 0, 501));
+        blocks[s].last[500] = 1'b1;
+      end else begin
+        expect_side(slots[s], models[s], s < lost + 5);
+        blocks.push_back(chest_block(slots[s], models[s], 0));
+      end
+    for (int s = 4; s < lost + 5; s++)
+      sets.push_back(cut_set(slots[s], models[s]));
+    for (int s = lost + 5; s < slots.size(); s++)
       sets.push_back(weight_block(slots[s], models[s], 0));
     exp_chest_lost++;
-    exp_weight_lost++;
+    exp_weight_lost += lost + 1;
+    fork
+      send_order(where, blocks, 1'b0, limit_cycles);
+      send_order(where, sets, 1'b1, limit_cycles);
+    join
+    finish_side_part(where, limit_cycles);
+  endtask
+
+  // The channel block of slots[0] is cut and its set follows at once, so
+  // that set is stale. The update of slots[1] then starts from the second
+  // set and frees the first, and the channel block of slots[2] fills the
+  // other side while the weight stream holds its set back, so that side
+  // waits with no set READY. A first core reset clears it while the table
+  // holds only the ACTIVE set of slots[1], so the set of slots[2] that
+  // follows is known to be stale. A second core reset clears it together
+  // with the sets of slots[3] to slots[5], and records only those three.
+  // Their sides are skipped, the channel block of slots[6] is cut, and the
+  // second side of slots[2] must take its own set.
+  task automatic reset_stale_set(string where, int slots [7], int limit_cycles);
+    smg_model  models [8];
+    stream_job first_blocks [$];
+    stream_job first_sets [$];
+    stream_job stale_sets [$];
+    stream_job blocks [$];
+    stream_job sets [$];
+
+    core_reset_pulse();
+    foreach (models[s])
+      models[s] = new_model(0);
+
+    // slots[0] cut, its set and that of slots[1] after the lost block
+    first_blocks.push_back(chest_block(slots[0], models[0], 0, 0, 501));
+    first_blocks[0].last[500] = 1'b1;
+    for (int s = 1; s < 3; s++)
+      first_blocks.push_back(chest_block(slots[s], models[s], 0));
+    for (int s = 0; s < 2; s++)
+      first_sets.push_back(weight_block(slots[s], models[s], 0));
+    void'(expect_full(slots[1], models[1]));
+    exp_chest_lost++;
+    fork
+      send_order(where, first_blocks, 1'b0, limit_cycles);
+      begin
+        wait_accepted(first_blocks[0]);
+        if (!order_stalled)
+          send_order(where, first_sets, 1'b1, limit_cycles);
+      end
+    join
+    if (order_stalled) begin
+      finish_side_part(where, limit_cycles);
+      return;
+    end
+
+    // update of slots[1] done, side of slots[2] still FULL
+    wait_bands(limit_cycles);
+    repeat (20) core_step();
+    check_counters({where, ", side FULL"});
+
+    // first reset, then four sets with no channel block
+    core_reset_wait();
+    for (int s = 2; s < 6; s++)
+      stale_sets.push_back(weight_block(slots[s], models[s], 0));
+    send_order(where, stale_sets, 1'b1, limit_cycles);
+    repeat (20) core_step();
+
+    // second reset, then both streams at full rate from one cycle
+    core_reset_wait();
+    for (int s = 3; s < 6; s++) begin
+      expect_side(slots[s], models[s], 1'b1);
+      blocks.push_back(chest_block(slots[s], models[s], 0));
+    end
+    blocks.push_back(chest_block(slots[6], models[6], 0, 0, 501));
+    blocks[3].last[500] = 1'b1;
+    expect_side(slots[2], models[7], 1'b0);
+    blocks.push_back(chest_block(slots[2], models[7], 0));
+    sets.push_back(weight_block(slots[6], models[6], 0));
+    sets.push_back(weight_block(slots[2], models[7], 0));
+    exp_chest_lost++;
     fork
       send_order(where, blocks, 1'b0, limit_cycles);
       send_order(where, sets, 1'b1, limit_cycles);
@@ -3053,9 +3139,20 @@ module smg_tb;
     reset_next_set("lost reset, second set of a slot READY, a side of slot 39 cleared", 50, 39,
                    limit_cycles);
     reset_lost_block_ready_sets("lost reset, channel block lost with READY sets of other slots", limit_cycles);
-    reset_record_lost_block("lost reset, record of a cleared set whose slot then loses its channel block",
+    reset_record_lost_block("lost reset, record of a cleared set whose slot then loses its channel block", 0,
                             limit_cycles);
     reset_full_sides("lost reset, two channel blocks lost before a reset of two FULL sides", 2, limit_cycles);
+
+    // Slots 0 to 7, few codes. Slot 0 holds the second set when side 2 is
+    // cleared, and only a set of slot 2 itself may stop the reset from
+    // keeping slot 2 for a stale set.
+    configure_slots(0, 7, 2, 4);
+    reset_stale_set("lost reset, stale set of a cleared side cleared by a second reset",
+                    '{50, 51, 52, 53, 54, 55, 56}, limit_cycles);
+    reset_stale_set("lost reset, stale set of a cleared side cleared by a second reset, slot 0 in the second set",
+                    '{1, 0, 2, 3, 4, 5, 6}, limit_cycles);
+    reset_record_lost_block("lost reset, record of the third cleared set whose slot then loses its channel block",
+                            2, limit_cycles);
   endtask
 
   // One slot whole, its update waited for
