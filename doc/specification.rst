@@ -1765,7 +1765,7 @@ The project's own checks are listed below with their limits.
      - one mutant of one module
 
 The sign-off command's mutant check leaves two survivors that no bench run
-can catch, since neither changes any port of the block. Survivor 2 counts
+can catch, since neither changes any port of the block. Survivor 3 counts
 channel beats outside a block (``smg_chest_ingest``). Every use of the count
 is guarded by the block's first beat, which reloads it, or lies on the
 address of the channel banks' port 0, which the macros ignore while no byte
@@ -1783,6 +1783,15 @@ own set, and the record of a core reset while side 0 is in use are caught by
 the parts ``one-beat channel block of slot 5 before its cut set`` of
 ``lost_marks``, and ``channel block lost with READY sets of other slots`` and
 ``second set of a slot READY, a side of slot 39 cleared`` of ``lost_reset``.
-One survivor of the weight ingest remains: ``accept`` held at zero in
-``first_broken``, where ``block_broken`` already holds only for an accepted
-beat. It is redundant by reading of the code, and has not been proved.
+In the draw of commit ``0e8f6a6``, the core-reset logic's mutants
+(``!set_lost[i]`` inverted in ``side_cleared``, a slot compare of
+``side_has_set`` and one of ``cleared_lost``, each in one loop index) are
+caught by the ``lost_reset`` parts ``stale set of a cleared side cleared by
+a second reset`` (with the slot in either set index) and ``record of the
+third cleared set whose slot then loses its channel block``. Three control
+survivors of the weight ingest remain. Survivor 94 holds ``accept`` at zero
+in ``first_broken``, where ``block_broken`` already holds only for an
+accepted beat, so it is redundant by reading of the code and has not been
+proved. Survivor 96 holds one set index's slot compare in ``block_match`` at
+one, and survivor 97 inverts bit 5 of the lost one-beat block's slot decode.
+No bench part catches either yet.

@@ -139,8 +139,12 @@ Closed:
     blocks lost before a reset of two FULL sides`).
   - A lost channel block of a carrier-slot that a core reset recorded ends
     the record, so the carrier-slot's next occurrence is updated
-    (`lost_reset`, part `record of a cleared set whose slot then loses its
-    channel block`).
+    (`lost_reset`, parts `record of a cleared set whose slot then loses its
+    channel block` and `record of the third cleared set whose slot then
+    loses its channel block`). A set that is stale on arrival after one
+    reset is not recorded by a second (`lost_reset`, part `stale set of a
+    cleared side cleared by a second reset`, with the slot in either set
+    index).
   - A READY set older than the lost mark of its carrier-slot serves its own
     side (`lost_marks`, part `second set of a slot broken with its first set
     READY`).
@@ -160,12 +164,11 @@ Closed:
 - The lane no-wrap proof (`formal/`): PASS, all three tasks, on commit
   `4027f5c` (`make formal` beside run P20, 50 minutes on 3 cores). The
   later commits do not change the Gram lane.
-- Mutant check: 28 of 30 and 19 of 20 caught (bars 26 and 14) in the draw
-  of the current RTL with the bench of this commit (`signoff run --only
-  mutants`, 4 cores, beside run P20b; three of the caught ones hung rather
-  than failed). Survivors 2 and 6, and one in the weight ingest (below).
-  CI's run on commit `57c8e68`, before three bench parts were added, caught
-  28 of 30 and 16 of 20.
+- Mutant check: 28 of 30 and 17 of 20 caught (bars 26 and 14) in the draw
+  of the current RTL with the bench of commit `0e8f6a6` (`signoff run
+  --only mutants`, 4 cores, 16 minutes). Survivors 3 and 6, and three
+  control survivors in the weight ingest (below). On commit `5e4810c`,
+  before the parts of the last reset mend's logic, it caught 25 of 30.
 - On P19's ECO result (`smg` sign-off run): hold at every corner in both
   modes, the port-register window and clock-pin slew, DRC, LVS, antennas,
   routing, equivalence, the rtl check, gate-level simulation, crossings and
@@ -213,9 +216,11 @@ Open (each in `signoff/pending` or below, with its figure):
   (`layout_spare_reach`, own layout report).
 - The arbitration change of B1 still awaits the joint-detector team's
   approval.
-- Surviving mutant of the new weight-ingest logic: `accept` held at zero
-  in `first_broken`, where `block_broken` already holds only for an
-  accepted beat, so the term is redundant by reading and not proved.
+- Surviving mutants of the weight ingest (Specification, section 12.2):
+  `accept` held at zero in `first_broken`, redundant by reading and not
+  proved; one set index's slot compare in `block_match` held at one, and
+  bit 5 of the lost one-beat block's slot decode inverted, which no bench
+  part catches yet.
 - Surviving mutants (Specification, section 12.2): the channel ingest's beat
   count outside a block, proved equivalent by `make mutant-proof`, and the
   response memory's `wmask0[0]` held at one, argued from the wrapper's code
