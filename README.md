@@ -180,8 +180,10 @@ Closed:
   scan check with the pin-driver row pending.
 - CI (`.ci/run`): lock, design, bench, coverage and mutants, the flow through
   global placement, the floorplan and scan check and `signoff run --early`.
-  It passed on commit `2a67226` (clean clone, empty HOME, beside run P20b's
-  flow), and on commit `57c8e68` in 15.7 minutes. The aim is 20 minutes, the limit 180.
+  It passed on commit `0e8f6a6` in 35 minutes, in a clean clone with an
+  empty HOME beside run P22's placement and clock tree, whose load doubled
+  the placement lane (30 minutes), and on commit `57c8e68` in 15.7 minutes
+  alone. The aim is 20 minutes, the limit 180.
 
 Open (each in `signoff/pending` or below, with its figure):
 - The current RTL has no finished layout, so neither `smg` nor `smg-b1` is
