@@ -143,6 +143,37 @@ weight ingest there. P21d was stopped during its repair, and run P22 places
 again with one site of padding on each side of the weight ingest's cells
 (commit ``890aa5e``).
 
+P22
+===
+
+Run P22 placed P21's netlist again with the padding (ORFS ``do-place
+do-cts do-grt`` in P21's clone at ``890aa5e``). Its tree step, the same
+script as P21's, ended with a late leaf, the kind of P20b:
+
+.. code-block:: text
+
+   Clock slew, pass 0: worst 1.214 ns, 0 drivers sized or split
+   Leaf balance, round 2: target 5.009 ns, earliest 0.120 ns before it, latest 0.962 ns after, 0 cells added or changed
+   Mean latency at slow after repair: core_clk 4.991 ns, axi_clk 4.984 ns; registers from their mean: axi_clk -0.106/+0.131 ns, core_clk -0.101/+0.981 ns
+
+The probe of its tree database found the net:
+
+.. code-block:: text
+
+   1.214 clock_delay530_out | clock_delay530 sky130_fd_sc_hd__clkdlybuf4s15_1 | pins 4 | hpwl 280 um
+
+This is the cause of the late branch. The leaf balance puts delay cells
+ahead of a leaf buffer's input, and the local slew repair that follows
+splits the leaf buffer by a second driver on the same input net. That net
+is the delay cell's output, so each split adds a clkbuf_16 input to a
+clkdlybuf4s15_1 that was sized for one, here three inputs over 280 um. The
+slew repair leaves delay cells alone and the balance can only delay
+branches, so the leaf stays late. In P20b the same chain reached 3.065 ns
+and its leaf 2.887 ns, and the macro clock of ``u_chan_bank1`` hung on that
+part of the tree. The fix is for the split to hang on a strong driver: a
+clkbuf_16 after the delay chain that the balance counts, with the chain
+shortened by the same delay. It has not been written or run.
+
 Not run
 =======
 

@@ -20,8 +20,11 @@ register within -0.119/+0.138 ns of its clock's mean and no late branch,
 and then stopped in global routing on 312 edges of overflow. Two further
 attempts, a strip adjustment under the weight memories and met1 at 0.35,
 stopped too (374 edges, and -18.8 ns before repair with long nets on met1).
-Run P21d leaves P21's overflow to the detailed router (record
-`runs/p21_reset_records.rst`). The earlier run P20b, of commit `cbd7f5b`,
+Run P21d left P21's overflow to the detailed router and showed
+detours of millimetres (-28.3 ns before repair) round the weight ingest and
+register file, packed to 65% east of `u_weight_mem1`. Run P22 placed again
+with padding on the weight ingest, and its tree left a late leaf behind a
+delay cell (record `runs/p21_reset_records.rst`). The earlier run P20b, of commit `cbd7f5b`,
 reached GDS with the flow alone and a hold miss of -1.226 ns behind a late
 clock branch (`runs/p20_own_sets.rst`).
 
@@ -190,6 +193,12 @@ Open (each in `signoff/pending` or below, with its figure):
   signed off on it, B1 has not been made on it, and its own checks, hand-off
   views and crossing checks have not been run. Runs P21 to P21b stopped in
   global routing, and their figures are in the record of P21.
+- The tree step can leave a late leaf behind a delay cell: the local slew
+  repair splits a leaf buffer onto the delay cell's output net, which then
+  drives several loads (run P22: a clkdlybuf4s15_1 with three clkbuf_16
+  inputs over 280 um at 1.214 ns slew, registers up to 0.981 ns after the
+  mean; run P20b: 2.887 ns, behind its hold miss). The fix is described in
+  the record of P21 and has not been written.
 - Macro clock pins end up to 0.535 ns after their aim on P21's tree (the
   tree step's own measure at the slow corner; 0.83 ns by a probe with the
   ss Liberty alone). A late macro clock eats the hold margin of its SRAM's
