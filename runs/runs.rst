@@ -572,3 +572,25 @@ utilization.
      - n/a
      - 46% outline
      - :doc:`p21_reset_records`
+   * - P21d
+     - P21's tree and adjustments, overflow left to the detailed router
+     - global routing (stopped in repair)
+     - 106,249
+     - -28.320 (before repair)
+     - n/a
+     - -0.271 (before repair)
+     - 312
+     - n/a
+     - 46% outline
+     - :doc:`p21_reset_records`
+   * - P22
+     - P21's netlist placed again with padding on the weight ingest
+     - clock tree (registers up to +0.981 ns from the mean), global routing
+     - 106,249
+     - n/a
+     - n/a
+     - n/a
+     - see record
+     - n/a
+     - 46% outline
+     - :doc:`p21_reset_records`
