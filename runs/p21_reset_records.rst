@@ -174,6 +174,14 @@ part of the tree. The fix is for the split to hang on a strong driver: a
 clkbuf_16 after the delay chain that the balance counts, with the chain
 shortened by the same delay. It has not been written or run.
 
+P22's first global route left 393 edges of overflow (met3 307, met4 79),
+against P21's 312, so the padding did not cure it. Of the 17 regions in its
+congestion report, 12 lie again in the strip under the weight memories near
+x 1400 to 1600 um and y 0 to 200 um, where the ``bw_*`` port wires, the
+SRAM input registers and their pin drivers meet, and the rest east of
+``u_weight_mem1``. P22 was left running its repair when this record was
+written, and no figure after its first route is part of it.
+
 Not run
 =======
 

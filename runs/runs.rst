@@ -585,12 +585,13 @@ utilization.
      - :doc:`p21_reset_records`
    * - P22
      - P21's netlist placed again with padding on the weight ingest
-     - clock tree (registers up to +0.981 ns from the mean), global routing
+     - global routing, first route (tree: registers up to +0.981 ns from
+       the mean)
      - 106,249
      - n/a
      - n/a
      - n/a
-     - see record
+     - 393
      - n/a
      - 46% outline
      - :doc:`p21_reset_records`

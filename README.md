@@ -23,8 +23,10 @@ stopped too (374 edges, and -18.8 ns before repair with long nets on met1).
 Run P21d left P21's overflow to the detailed router and showed
 detours of millimetres (-28.3 ns before repair) round the weight ingest and
 register file, packed to 65% east of `u_weight_mem1`. Run P22 placed again
-with padding on the weight ingest, and its tree left a late leaf behind a
-delay cell (record `runs/p21_reset_records.rst`). The earlier run P20b, of commit `cbd7f5b`,
+with padding on the weight ingest, its tree left a late leaf behind a
+delay cell, and its first global route left 393 edges of overflow, mostly
+in the strip under the weight memories (record
+`runs/p21_reset_records.rst`). The earlier run P20b, of commit `cbd7f5b`,
 reached GDS with the flow alone and a hold miss of -1.226 ns behind a late
 clock branch (`runs/p20_own_sets.rst`).
 
