@@ -141,7 +141,7 @@ of the weight ingest, 46,700 um2 of the register file and 18,200 um2 of
 buffers and other cells. The core-reset mend added 72-way decodes to the
 weight ingest there. P21d was stopped during its repair, and run P22 places
 again with one site of padding on each side of the weight ingest's cells
-(commit ``890aa5e``).
+(commit ``890aa5e``, taken out again after P22).
 
 P22
 ===
