@@ -195,6 +195,14 @@ Open (each in `signoff/pending` or below, with its figure):
   signed off on it, B1 has not been made on it, and its own checks, hand-off
   views and crossing checks have not been run. Runs P21 to P21b stopped in
   global routing, and their figures are in the record of P21.
+- Global routing of the current RTL overflows. Three fixes have missed: a
+  strip adjustment under the weight memories (374 edges), met1 at 0.35
+  (none, but setup -18.8 ns before repair with long nets on met1) and
+  padding on the weight ingest (393). The best is P21's 312 edges with the
+  stock adjustments, in the strip under the weight memories and the logic
+  east of `u_weight_mem1`, both packed above the placement density. The
+  flow now leaves such overflow to the detailed router, which no run has
+  tried on this RTL.
 - The tree step can leave a late leaf behind a delay cell: the local slew
   repair splits a leaf buffer onto the delay cell's output net, which then
   drives several loads (run P22: a clkdlybuf4s15_1 with three clkbuf_16
