@@ -1787,8 +1787,11 @@ In the draw of commit ``0e8f6a6``, the core-reset logic's mutants
 (``!set_lost[i]`` inverted in ``side_cleared``, a slot compare of
 ``side_has_set`` and one of ``cleared_lost``, each in one loop index) are
 caught by the ``lost_reset`` parts ``stale set of a cleared side cleared by
-a second reset`` (with the slot in either set index) and ``record of the
-third cleared set whose slot then loses its channel block``. Three control
+a second reset`` (slot 52), its variant ``slot 0 in the second set`` (slot
+2 in set 1 beside a set of slot 0) and ``record of the third cleared set
+whose slot then loses its channel block`` (set index 2). The record's end
+on a lost channel block is exercised in set indices 0 and 2 only, and the
+slot compare of ``side_has_set`` for the one case above. Three control
 survivors of the weight ingest remain. Survivor 94 holds ``accept`` at zero
 in ``first_broken``, where ``block_broken`` already holds only for an
 accepted beat, so it is redundant by reading of the code and has not been

@@ -147,9 +147,9 @@ Closed:
     (`lost_reset`, parts `record of a cleared set whose slot then loses its
     channel block` and `record of the third cleared set whose slot then
     loses its channel block`). A set that is stale on arrival after one
-    reset is not recorded by a second (`lost_reset`, part `stale set of a
-    cleared side cleared by a second reset`, with the slot in either set
-    index).
+    reset is not recorded by a second (`lost_reset`, parts `stale set of a
+    cleared side cleared by a second reset` and its variant `slot 0 in the
+    second set`).
   - A READY set older than the lost mark of its carrier-slot serves its own
     side (`lost_marks`, part `second set of a slot broken with its first set
     READY`).
@@ -263,6 +263,15 @@ Open (each in `signoff/pending` or below, with its figure):
     arrives. If a weight source left that set out, against section 9, the
     carrier-slot's next set would be taken as stale. It would still serve
     its own side, but a late set could free it first.
+  - The reset-record parts cover a lost channel block ending the record in
+    set indices 0 and 2 only, and the `side_has_set` compare for slot 2 in
+    set 1 beside a set of slot 0 only. Each part opens with a core reset
+    after which one set is held about 500 cycles until its cut channel block
+    is accepted, which section 9 does not allow strictly (no side waits then,
+    so nothing can stall).
+  - The bench's runs take 33 s in all on the base and came to 42 s on B1's
+    sources on a loaded machine, at or over the 40 s that the sign-off
+    command's bench budget gives, which the sign-off run warns of.
   - In `lost_reset`'s part `two channel blocks lost before a reset of two
     FULL sides`, side 34 may be updated or skipped. It was skipped in every
     run, so the other outcome has not been exercised.
