@@ -97,7 +97,11 @@ proc clock_slew_repair {passes local} {
       set inst [$driver getInst]
       set master [[$inst getMaster] getName]
       # A delay cell keeps its size, since a larger one has no delay to give.
-      if {[regexp {(^clock_delay|_clk_delay)[0-9]+$} [$inst getName]]} continue
+      # The clkbuf_16 that heads a balanced branch with several inputs is
+      # repaired like any leaf: promoted leaves had loaded one with 28
+      # inputs at 0.461 ns (run P23b).
+      if {[regexp {(^clock_delay|_clk_delay)[0-9]+$} [$inst getName]]
+          && (![info exists ::delay_cells] || [dict exists $::delay_cells $master])} continue
       if {[regexp {__(clkbuf|clkinv)_([0-9]+)$} $master -> kind size]} {
         if {$size < 16} {
           $inst swapMaster [$db findMaster sky130_fd_sc_hd__${kind}_16]
@@ -147,8 +151,11 @@ proc clock_slew_repair {passes local} {
         incr sum_x [lindex $xs $k]
         incr sum_y [lindex $ys $k]
       }
-      set input [[lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
-      if {!$local} {
+      set input_pin [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+      set input [$input_pin getNet]
+      if {$local} {
+        set input [split_feed $input $x $y]
+      } else {
         set x [expr {$sum_x / [llength $half]}]
         set y [expr {$sum_y / [llength $half]}]
       }
@@ -163,6 +170,48 @@ proc clock_slew_repair {passes local} {
   }
   return $total
 }
+
+# The net that a local split or a promoted leaf hangs on, given the input
+# net of the split driver or of the buffer that the leaf skips.
+# A leaf after the leaf balance is fed by the last of its delay cells, which
+# is sized for one clkbuf_16 input and is never sized up. A split hung on
+# that net loads the delay cell with a second and third input, and once the
+# legalizer has moved them apart, with their wire (run P22: a clkdlybuf4s15_1
+# driving three clkbuf_16 inputs over 280 um at 1.214 ns, and its leaves
+# 0.962 ns after the target). So a clkbuf_16 goes after the delay cell and
+# takes over its loads, the split hangs on the buffer's output, and the
+# delay cell gives up the buffer's 0.25 ns: it is swapped for the largest
+# delay cell that fits in what is left, or taken out. The leaf then comes
+# out early by less than one delay cell, which the next leaf balance adds
+# ahead of each leaf. The buffer is named clock_delay_buffer, so that the
+# balance never promotes a leaf past it and the SRAM clocks never hang on it.
+proc split_feed {net x y} {
+  set feeder [$net getFirstOutput]
+  if {$feeder eq "NULL"} { return $net }
+  set cell [$feeder getInst]
+  set master [[$cell getMaster] getName]
+  if {![regexp {^clock_delay[0-9]+$} [$cell getName]] || ![dict exists $::delay_cells $master]} { return $net }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  set out [clock_cell sky130_fd_sc_hd__clkbuf_16 clock_delay_buffer[incr ::clock_delay_buffer] $x $y $net]
+  foreach iterm $loads { $iterm connect $out }
+  set left [expr {[dict get $::delay_cells $master] - 0.25}]
+  set choice ""
+  foreach {name delay} $::delay_cells {
+    if {$choice eq "" && $delay <= $left} { set choice $name }
+  }
+  if {$choice ne ""} {
+    $cell swapMaster [[ord::get_db] findMaster $choice]
+  } else {
+    [[[$out getFirstOutput] getInst] findITerm A] connect [[$cell findITerm A] getNet]
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $net
+  }
+  return $out
+}
+set ::clock_delay_buffer 0
 
 proc clock_legalize {} {
   global_connect
@@ -278,6 +327,11 @@ proc promote {inst} {
   if {[regexp {^(core_clk|axi_clk)_} $name] || [string match clock_delay* $name]} { return 0 }
   set input [[$upstream findITerm A] getNet]
   if {$input eq "NULL"} { return 0 }
+  # A leaf promoted onto a delay cell's net would load it as a split does
+  # (run P23c: leaves up to 1.6 ns late and a 1.32 ns slew behind delay
+  # cells), so it hangs on the buffer that split_feed puts after the cell.
+  lassign [$upstream getLocation] x y
+  set input [split_feed $input $x $y]
   $pin connect $input
   return 1
 }
