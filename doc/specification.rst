@@ -1084,7 +1084,8 @@ the core's southwest corner).
      - write ports of a pair share one channel, read ports of neighbours the
        next
    * - 2 weight memories
-     - south row at y = 70 um, under the combiner
+     - south row at y = 250 um, under the combiner, with a strip under
+       them for the ``bw_*`` wires and the write buses
      - R0
      - port 0 faces the south pins, port 1 faces the combiner
    * - response memory

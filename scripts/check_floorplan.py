@@ -293,7 +293,7 @@ def main():
         text = ", ".join(f"{c:.1f}" for c in channels)
         check(abs(channels[0] - 40) <= 3 and channels[4] >= 37, f"bank end channels at least 40 um ({text})")
         check(all(abs(c - 85) <= 3 for c in channels[1:4]), f"bank middle channels about 85 um ({text})")
-        check(all(abs(boxes[w][1] - 70.0) < 3.0 for w in ("u_weight_mem0", "u_weight_mem1")), "weight memories at y = 70 um")
+        check(all(abs(boxes[w][1] - 250.0) < 3.0 for w in ("u_weight_mem0", "u_weight_mem1")), "weight memories at y = 250 um")
         resp = boxes["u_resp_mem"]
         centre = ((resp[0] + resp[2]) / 2 - core_width / 2, (resp[1] + resp[3]) / 2 - core_height / 2)
         check(all(abs(c) < 5.0 for c in centre), f"response memory centred (off by {centre[0]:.1f}, {centre[1]:.1f} um)")

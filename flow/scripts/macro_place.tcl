@@ -75,8 +75,16 @@ for {set b 0} {$b < 4} {incr b} {
 # Weight memories, response memory and band staging
 # ----------------------------------------------------------------------------
 # Weight memories sit in the south row under the combiner, port 0 down to the
-# bw_ pins and port 1 up to the combiner.
-set weight_y    70.0
+# bw_ pins and port 1 up to the combiner. The strip under them carries the
+# bw_ port wires east to the weight ingest and both memories' write buses
+# west from it, with the pin drivers and input registers of port 0. At
+# 70 um it held about 100 met3 tracks for some 140 nets, and global routing
+# overflowed there and in the weight ingest and register file east of
+# u_weight_mem1 (runs P21 and P22: 312 and 393 edges). At 160 um the first
+# route still left 430 edges, and at 250 um none (runs P23d and P23c). 250 um
+# is 66 rows (179.52 um) above 70 um, about one 180 um met5 strap pitch, so
+# the straps cross the memories at the same heights within 0.5 um.
+set weight_y    250.0
 set weight0_x   [expr {$column_x + $bank_width + 100.0}]
 set weight1_x   [expr {$weight0_x + $weight_width + 60.0}]
 put_sram [find_sram $block $weight_master u_weight_mem0] $weight0_x $weight_y R0
