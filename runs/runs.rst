@@ -595,3 +595,48 @@ utilization.
      - n/a
      - 46% outline
      - :doc:`p21_reset_records`
+   * - P23d
+     - weight memories at y = 160 um (P23a's placement), tree step of
+       ``5861b71`` without the branch-head repair
+     - global routing, first route
+     - 106,249
+     - n/a
+     - n/a
+     - n/a
+     - 430
+     - n/a
+     - 46% outline
+     - :doc:`p23_floorplan_tree`
+   * - P23b
+     - weight memories at y = 160 um, placement density 0.45
+     - global routing, first route (tree: registers up to +0.465 ns)
+     - 106,249
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 46% outline
+     - :doc:`p23_floorplan_tree`
+   * - P23c
+     - weight memories at y = 250 um, P21's tree step
+     - global routing (tree: registers up to +1.299 ns)
+     - 106,249
+     - -0.845 (after detours)
+     - n/a
+     - -0.109
+     - 0
+     - n/a
+     - 46% outline
+     - :doc:`p23_floorplan_tree`
+   * - P23f
+     - P23c's placement, tree step of ``5861b71``
+     - global routing (tree: registers -0.099/+0.193 ns)
+     - 106,249
+     - -1.560 (after detours)
+     - n/a
+     - -0.044
+     - 0
+     - n/a
+     - 46% outline
+     - :doc:`p23_floorplan_tree`

@@ -1,0 +1,107 @@
+==========================================================
+P23: weight memories raised, clock-tree splits behind delay
+==========================================================
+
+Runs P23a to P23f take the RTL of commit ``f0f959a`` (the netlist of
+commit ``683d9ee``, 106,249 cells after synthesis, the same as P21's)
+through placement, the clock tree and global routing, to find the cause of
+the global-routing overflow of P21 and P22 and of the late clock leaves of
+P20b and P22. Each ran in its own clone with ORFS ``do-`` targets on four
+threads, from one synthesis.
+
+Overflow
+========
+
+P21's overflow lay in the strip under the weight memories, which stood at
+y = 70 um, and in the weight ingest and register file east of
+``u_weight_mem1``. The strip carries the ``bw_*`` port wires east to the
+weight ingest and both memories' write buses west from it, with the pin
+drivers and input registers of port 0: about 140 nets across some 100 met3
+tracks. Three placements raised the memories:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Weight memories at
+     - Placement density
+     - First global route, overflow (edges)
+   * - P23d (P23a's placement)
+     - y = 160 um
+     - 0.50
+     - 430 (17 regions: the bank 0 and 1 channel mouth, the gap between
+       the weight memories, and the register file and weight ingest east
+       of ``u_weight_mem1``)
+   * - P23b
+     - y = 160 um
+     - 0.45
+     - 0 (after 30 extra iterations)
+   * - P23c, P23e, P23f (one placement)
+     - y = 250 um
+     - 0.50
+     - 0 (after 28 to 30 extra iterations)
+
+y = 250 um was taken (commit ``6690dcc``), since it changes the floorplan
+alone and its first route needed the least wire (839,334 of 2,602,283
+resources against P23b's 908,083). 250 um lies 66 rows (179.52 um) above
+70 um, about one 180 um met5 strap pitch. The combiner between the weight
+memories and the response memory keeps 210 um.
+
+Late clock leaves
+=================
+
+P22's late leaf came from a local slew split hung on a delay cell's output.
+The trees of P23b and P23c showed two more ways in which the tree step
+loaded a weak or unrepaired driver:
+
+.. code-block:: text
+
+   P23c  clock_delay1184 sky130_fd_sc_hd__clkdlybuf4s15_1 loads 6   registers up to +1.299 ns from the mean
+   P23b  clock_delay203  sky130_fd_sc_hd__clkbuf_16       loads 28  0.461 ns slew, registers up to +0.465 ns
+
+In P23c the leaf balance promoted late leaves past their buffer onto a net
+that a delay cell drives. In P23b promoted leaves loaded the clkbuf_16 that
+heads a balanced branch with several inputs, and the slew repair skipped it
+because its name is that of a delay cell. Commit ``5861b71`` hangs a split
+or a promoted leaf behind a delay cell on a clkbuf_16 placed after the
+cell, which gives up the buffer's 0.25 ns (the cell is swapped for the
+largest delay cell that fits what is left, or taken out), and repairs a
+branch head like any leaf. With it, P23f's tree step on P23c's placement
+ended:
+
+.. code-block:: text
+
+   Leaf balance, round 0: target 5.107 ns, earliest 0.120 ns before it, latest 0.172 ns after, 0 cells added or changed
+   Mean latency at slow after repair: core_clk 5.086 ns, axi_clk 5.085 ns; registers from their mean: axi_clk -0.112/+0.140 ns, core_clk -0.099/+0.193 ns
+   Mean latency at fast after repair: core_clk 2.117 ns, axi_clk 1.970 ns; registers from their mean: axi_clk -0.046/+0.054 ns, core_clk -0.051/+0.104 ns
+
+One leaf stays 0.172 ns late: its promotion is blocked once it hangs behind
+the new buffer. Upper-tree nets with a single load keep up to 0.38 ns of
+slew at ss, since the local repair leaves single
+loads alone (trial P21c). A probe of P23f's tree database (slews by the
+placement estimate at ss) found 14 clock nets over 0.2 ns, the worst
+0.377 ns, every one with a single load, no delay cell driving more than one
+input, and three of the new buffers.
+
+Global route of P23f
+====================
+
+P23f's global route (ORFS ``do-grt``, four threads, 31 minutes) ended with
+no overflow after 28 extra iterations, and its repair hook read:
+
+.. code-block:: text
+
+   Global route, before_repair: worst setup -6.271 ns, worst hold -0.404 ns, 423 slew or capacitance violators
+   Global route, after_design: worst setup -1.576 ns, worst hold -0.404 ns, 10 slew or capacitance violators
+   Global route, after_timing: worst setup -3.973 ns, worst hold -0.044 ns, 124 slew or capacitance violators
+   Global route, after_detours: worst setup -1.560 ns, worst hold -0.044 ns, 101 slew or capacitance violators
+
+The repair of timing ended at +0.066 ns by its own estimate, and the
+incremental route after it made the figure -3.973 ns. Of the 101 slew
+misses left, most are the loads of one register-file net,
+``u_regs/g_group[6].u_group/_3850_``, at 1.92 to 1.94 ns against 1.5 ns in
+the weight ingest; the flow leaves them to the routed ECO. By the placement
+estimate (a probe of ``5_1_grt.odb`` with the ss Liberty) the worst
+``core_clk`` setup slack is +0.35 ns at ``u_weight_ingest/bw_ready``. The
+antenna repair put in 62 diodes and left 4 nets (5 pins) to the later
+checks.

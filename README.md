@@ -14,19 +14,19 @@ Revision B1 is a metal-only respin of it made with spare cells.
 **Status: not signed off.** The current RTL (commit `f0f959a` on) holds the
 ingest mends of the Interface Specification, sections 4.2, 5.1, 7, 8 and 9,
 with the two core-reset mends of commits `80d997f` and `f0f959a`, and a
-port register on the `bw_*` inputs. It has no finished layout. Its run P21
-(`make finish` in a clean clone of `f0f959a`) built a clock tree with every
-register within -0.119/+0.138 ns of its clock's mean and no late branch,
-and then stopped in global routing on 312 edges of overflow. Two further
-attempts, a strip adjustment under the weight memories and met1 at 0.35,
-stopped too (374 edges, and -18.8 ns before repair with long nets on met1).
-Run P21d left P21's overflow to the detailed router and showed
-detours of millimetres (-28.3 ns before repair) round the weight ingest and
-register file, packed to 65% east of `u_weight_mem1`. Run P22 placed again
-with padding on the weight ingest, its tree left a late leaf behind a
-delay cell, and its first global route left 393 edges of overflow, mostly
-in the strip under the weight memories (record
-`runs/p21_reset_records.rst`). The earlier run P20b, of commit `cbd7f5b`,
+port register on the `bw_*` inputs. It has no finished layout yet. Its
+global routing overflowed in runs P21 and P22 (312 and 393 edges) in the
+strip under the weight memories and in the weight ingest and register file
+east of `u_weight_mem1`, which stopped `make signoff` in the flow. The
+weight memories now stand at y = 250 um instead of 70 um (commit
+`6690dcc`), and run P23f's first global route left no overflow. The clock
+tree's late leaves of runs P20b and P22 came from splits and promoted
+leaves that loaded a delay cell or a branch head; commit `5861b71` hangs
+them on a buffer after the delay cell, and P23f's registers lie within
+-0.099/+0.193 ns of their clock's mean at ss. P23f's global route ended at
+-1.560 ns of setup by the router's estimate, with 101 slew misses on one
+register-file net, which the routed ECO is to repair (record
+`runs/p23_floorplan_tree.rst`). The earlier run P20b, of commit `cbd7f5b`,
 reached GDS with the flow alone and a hold miss of -1.226 ns behind a late
 clock branch (`runs/p20_own_sets.rst`).
 
@@ -185,7 +185,9 @@ Closed:
   scan check with the pin-driver row pending.
 - CI (`.ci/run`): lock, design, bench, coverage and mutants, the flow through
   global placement, the floorplan and scan check and `signoff run --early`.
-  It passed on commit `0e8f6a6` in 35 minutes, in a clean clone with an
+  It passed on commit `6690dcc` in 15 minutes in a clean clone with an
+  empty HOME, beside the tree and global-route steps of runs P23e and P23f. It passed on commit
+  `0e8f6a6` in 35 minutes, in a clean clone with an
   empty HOME beside run P22's placement and clock tree, whose load doubled
   the placement lane (30 minutes), and on commit `57c8e68` in 15.7 minutes
   alone. The aim is 20 minutes, the limit 180.
@@ -193,22 +195,16 @@ Closed:
 Open (each in `signoff/pending` or below, with its figure):
 - The current RTL has no finished layout, so neither `smg` nor `smg-b1` is
   signed off on it, B1 has not been made on it, and its own checks, hand-off
-  views and crossing checks have not been run. Runs P21 to P21b stopped in
-  global routing, and their figures are in the record of P21.
-- Global routing of the current RTL overflows. Three fixes have missed: a
-  strip adjustment under the weight memories (374 edges), met1 at 0.35
-  (none, but setup -18.8 ns before repair with long nets on met1) and
-  padding on the weight ingest (393). The best is P21's 312 edges with the
-  stock adjustments, in the strip under the weight memories and the logic
-  east of `u_weight_mem1`, both packed above the placement density. The
-  flow now leaves such overflow to the detailed router, which no run has
-  tried on this RTL.
-- The tree step can leave a late leaf behind a delay cell: the local slew
-  repair splits a leaf buffer onto the delay cell's output net, which then
-  drives several loads (run P22: a clkdlybuf4s15_1 with three clkbuf_16
-  inputs over 280 um at 1.214 ns slew, registers up to 0.981 ns after the
-  mean; run P20b: 2.887 ns, behind its hold miss). The fix is described in
-  the record of P21 and has not been written.
+  views and crossing checks have not been run. Run P23f, the first of this
+  RTL to pass global routing without overflow, is the one in progress
+  (record `runs/p23_floorplan_tree.rst`).
+- P23f's global route ends at -1.560 ns of setup by the router's estimate
+  (+0.35 ns by the placement estimate), with 101 slew misses, most on the
+  loads of one register-file net (1.94 ns against 1.5 ns). The flow leaves
+  them to the routed ECO.
+- One leaf of P23f's tree stays 0.172 ns after the balance target, and 14
+  upper-tree nets with a single load keep 0.2 to 0.377 ns of slew at ss by
+  the placement estimate, since the local repair leaves single loads alone.
 - Macro clock pins end up to 0.535 ns after their aim on P21's tree (the
   tree step's own measure at the slow corner; 0.83 ns by a probe with the
   ss Liberty alone). A late macro clock eats the hold margin of its SRAM's
