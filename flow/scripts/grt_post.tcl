@@ -62,3 +62,6 @@ grt_report after_detours
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+
+# A full route of the result, which stops the flow on any overflow left
+source $::env(SMG_SCRIPTS)/grt_final.tcl
