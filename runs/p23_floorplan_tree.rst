@@ -105,3 +105,32 @@ estimate (a probe of ``5_1_grt.odb`` with the ss Liberty) the worst
 ``core_clk`` setup slack is +0.35 ns at ``u_weight_ingest/bw_ready``. The
 antenna repair put in 62 diodes and left 4 nets (5 pins) to the later
 checks.
+
+The antenna repair then inserted 8,536 diodes and 578 jumpers in five
+passes, from 1,907 nets over the ratio, each pass with an incremental
+route. Those routes left two gcells east of ``u_weight_mem1`` (x 1898 to
+1953 um, y 255 to 262 um) one track over capacity, and marked the guides of
+228,978 segments congested, so the detailed-route step refused the result
+("Global routing failed"). The clean-checkout run of ``683d9ee`` had
+stopped at the same point with GRT-0232 inside the antenna repair.
+
+Commit ``5f6babb`` routes the repaired netlist once more from scratch at the
+end of the global-route step (``grt_final.tcl``), without
+``-allow_congestion``. On P23f it ran in a session of its own on the saved
+``5_1_grt.odb`` (``grt_final_run.tcl``, ten threads, 4 minutes 38 seconds
+of routing):
+
+.. code-block:: text
+
+   Total          2602278        852903           32.78%             0 /  0 /  0
+   Global route, final: worst setup -6.417 ns, worst hold -0.088 ns, 829 slew or capacitance violators
+
+No gcell is over capacity, but nets of the weight ingest now take long
+detours round its crowded cells: the worst path runs through
+``u_weight_ingest/_08283_`` (a31oi_1), whose one load carries 222 fF and
+a 7.79 ns slew at ss, into ``side_lost[23]``, and a diode net reads 9.94 ns.
+The detailed route takes this routing, and the ECO rounds are left to
+repair it on extracted parasitics. The cause is the crowding of the weight
+ingest's cells east of ``u_weight_mem1``, where the routing is at its
+capacity after 28 extra iterations of the first route; run P23g places
+again with a placement density of 0.45 to spread them.
