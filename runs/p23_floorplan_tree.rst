@@ -134,3 +134,67 @@ repair it on extracted parasitics. The cause is the crowding of the weight
 ingest's cells east of ``u_weight_mem1``, where the routing is at its
 capacity after 28 extra iterations of the first route; run P23g places
 again with a placement density of 0.45 to spread them.
+
+Detailed route and sign-off of P23f
+===================================
+
+The detailed route (ORFS ``do-5_2_route`` to ``do-5_route``, ten threads)
+took the final global route to no violation after 22 iterations, and its
+antenna passes from 29 nets to none. ``do-finish`` and ``do-gds`` wrote the
+GDS. The flow's final report read -6.55 ns of setup (ORFS's own
+parasitics). The sign-off command then judged variant ``base``
+(``signoff run signoff/smg.toml -D variant=base -j 4``, beside the ECO):
+
+.. code-block:: text
+
+   PASS  equiv, bench (16 of 16), antenna, rtl, lvs, crossings, drc, coverage, power, placement, parasitics, corners, gatesim (24 of 24)
+   FAIL  grid, ir: nothing fails under the pending rows smg:grid and smg:ir (P19's loose supply pins): remove the row
+   OPEN  electrical: slew/func/ss_100C_1v60: 1008 pins over; worst u_weight_ingest/_08283_/Y 9.014 ns (at most 1.492)
+         capacitance/func/ss_100C_1v60: 106 pins over; worst u_weight_ingest/place11667/X 782.1 fF (at most 198.7)
+   OPEN  slack: setup/func/ss_100C_1v60: -7.3049 ns, u_chest_ingest.lost_block_slot[6]$_DFF_P_/Q to u_weight_ingest/side_lost[6]$_SDFFE_PP0P_/D; 268 of 47248 endpoints miss, by 596.9 ns in all
+         hold/func/ss_100C_1v60: -0.80163 ns, u_weight_ingest/side_lost[54]$_SDFFE_PP0P_/Q to u_weight_mem1/addr1_q[1]$_DFF_P_/SCD
+
+The checks mutants, macros, routing, clocks, levels, goals, faults and
+record had not reported when this record was written. The pending rows of
+grid and IR drop were removed and those of slack and electrical give
+P23f's figures.
+
+The worst setup path runs from the channel ingest's lost-block slot
+through ``u_weight_ingest/_08283_``, whose single load carries 222 fF by
+the router's detour. A probe of the flow's final SPEF found the capture
+clock of ``u_weight_ingest/set_lost[7]`` 1.67 ns after the tree step's
+mean at ss, through ``clkbuf_2_3_0_core_clk_tap2_out`` with 0.413 pF on one
+load: the clock nets in the weight ingest are routed long too.
+
+The routed ECO (``make eco ECO_BASE=base FLOW_VARIANT=base_eco
+ECO_SPEF_DIR=extract ECO_ROUNDS=5 NUM_CORES=10``) started on P23f. Its first
+round read:
+
+.. code-block:: text
+
+   Round 1 of 5 starts at setup -7.305 ns, hold -0.802 ns, 1117 slew, capacitance or fanout violators
+   after_design: worst setup -1.589 ns, worst hold -0.802 ns, setup TNS -109.279 ns
+   after_timing: worst setup 0.051 ns, worst hold 0.050 ns, setup TNS 0.000 ns
+   Round 1, nets to route again: 717
+
+These are the ECO's estimates before its detailed route. No routed ECO
+result of P23f is part of this record.
+
+Run P23g placed the same netlist with the weight memories at 250 um and a
+placement density of 0.45. Its first global route left 236 edges of
+overflow; its repairs read -0.039 ns of setup after timing repair, and its
+antenna repair stopped with GRT-0232, the failure of the clean-checkout run
+of ``683d9ee``.
+
+How P23f was run
+================
+
+P23f is not one ``make`` run. Synthesis ran in clone ``p23`` at
+``683d9ee``; floorplan and placement in clone ``p23c`` with the weight
+memories at 250 um (the placement of commit ``6690dcc``, four threads); the
+tree and global-route steps in clone ``p23f`` with the tree step of
+``5861b71`` (four threads); the final full route of ``5f6babb`` on the saved
+``5_1_grt.odb`` in a session of its own (ten threads), and the detailed
+route, ``do-finish`` and ``do-gds`` with ten threads. A ``make signoff`` of
+the current commit in a clean clone takes the same steps in one run, with
+the final route inside the global-route step; it has not been run.

@@ -630,13 +630,14 @@ utilization.
      - 46% outline
      - :doc:`p23_floorplan_tree`
    * - P23f
-     - P23c's placement, tree step of ``5861b71``
-     - global routing (tree: registers -0.099/+0.193 ns)
+     - P23c's placement, tree step of ``5861b71``, final full global route
+       of ``5f6babb``
+     - GDS, the flow alone (``smg`` sign-off run of variant ``base``)
      - 106,249
-     - -1.560 (after detours)
-     - n/a
-     - -0.044
+     - -7.305
+     - -596.9
+     - -0.802
      - 0
-     - n/a
+     - 0
      - 46% outline
      - :doc:`p23_floorplan_tree`

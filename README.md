@@ -9,28 +9,39 @@ lag-1 blocks, 392 entries) to the joint detector. It is one flat block, `smg`
 (top module `smg_top`), on sky130hd at 85 MHz with eight SRAM macros.
 Revision B1 is a metal-only respin of it made with spare cells.
 
-![Routed layout of run P19, the last finished layout](runs/p19_routed.png)
+![Routed layout of run P23f, the flow alone on the current RTL, before the routed ECO](runs/p23f_routed.png)
 
 **Status: not signed off.** The current RTL (commit `f0f959a` on) holds the
 ingest mends of the Interface Specification, sections 4.2, 5.1, 7, 8 and 9,
 with the two core-reset mends of commits `80d997f` and `f0f959a`, and a
-port register on the `bw_*` inputs. It has no finished layout yet. Its
-global routing overflowed in runs P21 and P22 (312 and 393 edges) in the
-strip under the weight memories and in the weight ingest and register file
-east of `u_weight_mem1`, which stopped `make signoff` in the flow. The
-weight memories now stand at y = 250 um instead of 70 um (commit
-`6690dcc`), and run P23f's first global route left no overflow. The clock
-tree's late leaves of runs P20b and P22 came from splits and promoted
-leaves that loaded a delay cell or a branch head; commit `5861b71` hangs
-them on a buffer after the delay cell, and P23f's registers lie within
--0.099/+0.193 ns of their clock's mean at ss. P23f's global route ended at
--1.560 ns of setup by the router's estimate, with 101 slew misses on one
-register-file net, which the routed ECO is to repair (record
-`runs/p23_floorplan_tree.rst`). The earlier run P20b, of commit `cbd7f5b`,
-reached GDS with the flow alone and a hold miss of -1.226 ns behind a late
-clock branch (`runs/p20_own_sets.rst`).
+port register on the `bw_*` inputs. Its global routing had overflowed
+(runs P21 and P22: 312 and 393 edges) in the strip under the weight
+memories and in the weight ingest and register file east of
+`u_weight_mem1`, which stopped `make signoff` in the flow. The weight
+memories now stand at y = 250 um instead of 70 um (commit `6690dcc`); the
+clock tree's late leaves came from splits and promoted leaves that loaded a
+delay cell or a branch head, and commit `5861b71` hangs them on a buffer
+after the delay cell; and the global-route step ends with a full route
+without overflow (commit `5f6babb`), since the incremental routes of the
+repairs and diodes had left congested guides that the detailed router
+refused. Run P23f (record `runs/p23_floorplan_tree.rst`) took the current
+RTL to GDS with the flow alone: first and final global routes without
+overflow, registers within -0.099/+0.193 ns of their clock's mean at ss
+after the tree, detailed routing and antennas clean. Its `smg` sign-off
+run (variant `base`) reads: DRC, LVS, antennas, equivalence, the rtl check,
+bench, gate-level simulation, crossings, corners, parasitics, power and the
+supply grid pass; setup misses by 7.305 ns at ss (268 endpoints), hold by
+0.802 ns on one scan input, and 1,008 pins break the slew limit at ss, on
+weight-ingest nets that the router takes round the crowded weight ingest.
+Its checks mutants, macros, routing, clocks, levels, goals, faults and
+record had not reported when these figures were written, so the run has no
+verdict line here. The routed ECO (`make eco ... ECO_ROUNDS=5`) was running on P23f when these
+figures were written, its first round estimating +0.051 ns setup and
++0.050 ns hold; it is not part of any figure here. `make signoff` itself
+has not been run end to end on the current commit: P23f ran its stages one
+by one in a clone (see the record).
 
-The last finished layout is run P19, of the RTL of commit
+The last layout taken through the routed ECO and B1 is run P19, of the RTL of commit
 `9e72349`, before the last ingest mends and the port register: the flow and
 five rounds of its routed ECO (variant `base_eco`), and revision B1 on that
 result (`base_eco_b1`). P19's `smg` sign-off run gives `SIGNOFF FAIL smg (not
@@ -193,15 +204,24 @@ Closed:
   alone. The aim is 20 minutes, the limit 180.
 
 Open (each in `signoff/pending` or below, with its figure):
-- The current RTL has no finished layout, so neither `smg` nor `smg-b1` is
-  signed off on it, B1 has not been made on it, and its own checks, hand-off
-  views and crossing checks have not been run. Run P23f, the first of this
-  RTL to pass global routing without overflow, is the one in progress
-  (record `runs/p23_floorplan_tree.rst`).
-- P23f's global route ends at -1.560 ns of setup by the router's estimate
-  (+0.35 ns by the placement estimate), with 101 slew misses, most on the
-  loads of one register-file net (1.94 ns against 1.5 ns). The flow leaves
-  them to the routed ECO.
+- The current RTL is not signed off at `smg` or `smg-b1`: B1 has not been
+  made on it, and its own checks, hand-off views and crossing checks have
+  not been run. P23f's `smg` run (the flow alone) fails slack and
+  electrical, listed in `signoff/pending` with their figures; its grid and
+  IR-drop rows of P19 were removed, since nothing failed under them.
+- The weight ingest's cells east of `u_weight_mem1` crowd the routing: the
+  first global route needed 28 extra iterations, the final full route
+  sends some of their nets round them (a31oi_1 `_08283_` with 222 fF on one
+  load, 9.0 ns of slew at ss in the sign-off run), and P23f's clock nets
+  there are long as well (a probe of the flow's final SPEF at ss clocks
+  `u_weight_ingest/set_lost[7]` 1.67 ns after the tree step's mean, through
+  a tap branch with 0.41 pF on one load). A
+  placement density of 0.45 (run P23g) read -0.039 ns setup after timing
+  repair, but its first route left 236 edges and its antenna repair
+  stopped with GRT-0232, as the clean-checkout run of `683d9ee` did.
+- The antenna repair after global routing puts in about 8,500 diodes on
+  P23f (1,907 nets over the ratio with its 30% margin), each pass with an
+  incremental route.
 - One leaf of P23f's tree stays 0.172 ns after the balance target, and 14
   upper-tree nets with a single load keep 0.2 to 0.377 ns of slew at ss by
   the placement estimate, since the local repair leaves single loads alone.
@@ -212,7 +232,7 @@ Open (each in `signoff/pending` or below, with its figure):
   of trial P21e brought the widest to 0.478 ns. It is in the tree step
   behind `SMG_SRAM_REAIM=1`, off by default until a run has taken it
   through routing.
-- The last finished layout is not signed off either. P19's `smg` sign-off fails on setup at ss
+- P19 (the RTL of `9e72349`) is not signed off either. Its `smg` sign-off fails on setup at ss
   (-0.313 ns on 74 `bw_*` input paths into the lost-set decode), on the
   supply grid (52 pins of 13 clock cells that the ECO copied are on no net,
   so the IR drop was not computed either) and is open on one SRAM pin
