@@ -154,10 +154,17 @@ parasitics). The sign-off command then judged variant ``base``
    OPEN  slack: setup/func/ss_100C_1v60: -7.3049 ns, u_chest_ingest.lost_block_slot[6]$_DFF_P_/Q to u_weight_ingest/side_lost[6]$_SDFFE_PP0P_/D; 268 of 47248 endpoints miss, by 596.9 ns in all
          hold/func/ss_100C_1v60: -0.80163 ns, u_weight_ingest/side_lost[54]$_SDFFE_PP0P_/Q to u_weight_mem1/addr1_q[1]$_DFF_P_/SCD
 
-The checks mutants, macros, routing, clocks, levels, goals, faults and
-record had not reported when this record was written. The pending rows of
-grid and IR drop were removed and those of slack and electrical give
-P23f's figures.
+.. code-block:: text
+
+   FAIL  clocks: port_skew/func/ss_100C_1v60/core_clk: 1.4978 ns (at most 0.5), u_weight_ingest/in_single$_SDFF_PN0_/CLK at 7.031, mean 5.533; 7 of 266 port registers over
+   FAIL  record: setup_slack_ns -7.3049, recorded as -0.31297 (and four more figures of P19)
+   SIGNOFF FAIL smg (not signed off): 23 passed; failed: grid, ir, clocks, record; open: slack, electrical; not applicable: lock, frozen, rebuilt, levels, faults
+
+Mutants, routing, macros, goals and the rest passed. The pending rows of
+grid and IR drop were removed, those of slack and electrical give P23f's
+figures, and a row of clocks gives the port-register skew. The record
+check compares with ``runs/signoff.csv``, which holds P19's figures and was
+not renewed.
 
 The worst setup path runs from the channel ingest's lost-block slot
 through ``u_weight_ingest/_08283_``, whose single load carries 222 fF by

@@ -33,9 +33,14 @@ bench, gate-level simulation, crossings, corners, parasitics, power and the
 supply grid pass; setup misses by 7.305 ns at ss (268 endpoints), hold by
 0.802 ns on one scan input, and 1,008 pins break the slew limit at ss, on
 weight-ingest nets that the router takes round the crowded weight ingest.
-Its checks mutants, macros, routing, clocks, levels, goals, faults and
-record had not reported when these figures were written, so the run has no
-verdict line here. The routed ECO (`make eco ... ECO_ROUNDS=5`) was running on P23f when these
+The port registers' clock arrival misses too: `u_weight_ingest/in_single`
+is clocked 1.498 ns after the `core_clk` mean at ss (7 of 266 port
+registers over 0.5 ns). Its verdict is `SIGNOFF FAIL smg (not signed off):
+23 passed; failed: grid, ir, clocks, record; open: slack, electrical`,
+where grid and IR drop failed only on P19's pending rows, which nothing
+failed under and which are now removed, and record fails because
+`runs/signoff.csv` still holds P19's figures, since no sign-off run of the
+current RTL has been recorded. The routed ECO (`make eco ... ECO_ROUNDS=5`) was running on P23f when these
 figures were written, its first round estimating +0.051 ns setup and
 +0.050 ns hold; it is not part of any figure here. `make signoff` itself
 has not been run end to end on the current commit: P23f ran its stages one
@@ -206,9 +211,11 @@ Closed:
 Open (each in `signoff/pending` or below, with its figure):
 - The current RTL is not signed off at `smg` or `smg-b1`: B1 has not been
   made on it, and its own checks, hand-off views and crossing checks have
-  not been run. P23f's `smg` run (the flow alone) fails slack and
-  electrical, listed in `signoff/pending` with their figures; its grid and
-  IR-drop rows of P19 were removed, since nothing failed under them.
+  not been run. P23f's `smg` run (the flow alone) fails slack, electrical
+  and the port registers' clock arrival, listed in `signoff/pending` with
+  their figures; its grid and IR-drop rows of P19 were removed, since
+  nothing failed under them. Its record check fails against P19's figures
+  in `runs/signoff.csv`, which were not renewed.
 - The weight ingest's cells east of `u_weight_mem1` crowd the routing: the
   first global route needed 28 extra iterations, the final full route
   sends some of their nets round them (a31oi_1 `_08283_` with 222 fF on one
