@@ -88,27 +88,27 @@ The figures of P19 come from the `smg` sign-off run of its ECO result
 (variant `base_eco`), unless a figure names another run. Those of P16p, the
 last layout that passed sign-off, were made from the RTL before the mends.
 
-The table lists each target with P19's figure and P16p's.
+The table lists each target with P19's figure, P16p's, and that of P23f's `smg` sign-off run (variant `base`, record `runs/p23_floorplan_tree.rst`).
 
-| Target | Specification | P19 (RTL of `9e72349`, five ECO rounds) | P16p (RTL before the mends, six ECO rounds) |
-|---|---|---|---|
-| Full update | at most 5,150 cycles (2 lanes) | 4,562 cycles (bench test=workload) | the same |
-| Single-beam update | at most 660 cycles | 612 cycles (test=workload); 617 cycles (code 0), the worst of test=codes, both on the current RTL (611 and 616 on P19's) | 611 cycles (test=workload) |
-| Cells | planned 100,000, ceiling 200,000 | 104,240 after synthesis | 101,106 |
-| Die | at most 6,480,000 um2, width over height 1.35 to 1.45 | 3,007.785 x 2,154.175 um, 6,479,295 um2, 1.396 | the same |
-| Setup, ss, OCV 5% | slack >= 0 | -0.313 ns, 74 endpoints (`bw_slot[1]` to `u_weight_ingest/set_lost[43]`) | +0.088 ns |
-| Hold, ss, tt and ff | slack >= 0 | +0.292 / +0.141 / +0.052 ns, both modes | +0.419 / +0.170 / +0.093 ns |
-| Port registers' clock arrival | within 0.5 ns of the clock's mean | 0.335 ns (`core_clk`) and 0.414 ns (`axi_clk`, limit 0.706 ns) at ss | met |
-| Clock-pin slew | 150 ps at tt | 133.79 ps | met |
-| Other slew and capacitance | Liberty limits | met at every corner | met at every corner |
-| SRAM address and mask pin slew | 0.04 ns (macro Liberty) | 0.0677 ns at ss and 0.0430 ns at tt on `u_weight_mem1` `addr1[0]` | met, worst 0.03981 ns |
-| rtl check | RTL equal to the final netlist | passed | passed (the RTL before the mends) |
-| Supply pins on their nets | every pin | 52 pins of 13 ECO clock cells on no net | met |
-| Static IR drop | 3% per rail, fed at the met5 strap ends | not computed (the 13 cells above) | 0.98% (VDD), 0.99% (VSS) |
-| DRC, LVS, antennas | clean | clean | clean |
-| axi_clk mean against core_clk's | within 100 ps at ss and ff | not measured by the own clock report at this commit; the ECO's estimate is within 100 ps at every corner | +88.2 / -45.0 ps |
-| Spare cells | at least 2%, no flop over 120 um from a cluster | 2.08%, 120.2 um (own layout report) | 2.10%, 128.0 um (one flop) |
-| Power | reported | 179.14 mW | 175.35 mW |
+| Target | Specification | P19 (RTL of `9e72349`, five ECO rounds) | P16p (RTL before the mends, six ECO rounds) | P23f (current RTL, the flow alone, no ECO) |
+|---|---|---|---| --- |
+| Full update | at most 5,150 cycles (2 lanes) | 4,562 cycles (bench test=workload) | the same | 4,562 cycles (figures of the run) |
+| Single-beam update | at most 660 cycles | 612 cycles (test=workload); 617 cycles (code 0), the worst of test=codes, both on the current RTL (611 and 616 on P19's) | 611 cycles (test=workload) | 612 cycles (figures of the run) |
+| Cells | planned 100,000, ceiling 200,000 | 104,240 after synthesis | 101,106 | 106,249 after synthesis |
+| Die | at most 6,480,000 um2, width over height 1.35 to 1.45 | 3,007.785 x 2,154.175 um, 6,479,295 um2, 1.396 | the same | the same |
+| Setup, ss, OCV 5% | slack >= 0 | -0.313 ns, 74 endpoints (`bw_slot[1]` to `u_weight_ingest/set_lost[43]`) | +0.088 ns | -7.305 ns, 268 endpoints (`u_chest_ingest.lost_block_slot[6]` to `u_weight_ingest/side_lost[6]`) |
+| Hold, ss, tt and ff | slack >= 0 | +0.292 / +0.141 / +0.052 ns, both modes | +0.419 / +0.170 / +0.093 ns | -0.802 / -0.559 / -0.347 ns (one scan input, `u_weight_mem1/addr1_q[1]`) |
+| Port registers' clock arrival | within 0.5 ns of the clock's mean | 0.335 ns (`core_clk`) and 0.414 ns (`axi_clk`, limit 0.706 ns) at ss | met | 1.498 ns at ss (`u_weight_ingest/in_single`), 7 of 266 over |
+| Clock-pin slew | 150 ps at tt | 133.79 ps | met | met |
+| Other slew and capacitance | Liberty limits | met at every corner | met at every corner | 1,008 slew and 106 capacitance pins over at ss |
+| SRAM address and mask pin slew | 0.04 ns (macro Liberty) | 0.0677 ns at ss and 0.0430 ns at tt on `u_weight_mem1` `addr1[0]` | met, worst 0.03981 ns | not read out: the run lists the worst of its 1,008 slew misses only |
+| rtl check | RTL equal to the final netlist | passed | passed (the RTL before the mends) | passed |
+| Supply pins on their nets | every pin | 52 pins of 13 ECO clock cells on no net | met | met |
+| Static IR drop | 3% per rail, fed at the met5 strap ends | not computed (the 13 cells above) | 0.98% (VDD), 0.99% (VSS) | 1.00% (VDD), 1.03% (VSS) |
+| DRC, LVS, antennas | clean | clean | clean | clean |
+| axi_clk mean against core_clk's | within 100 ps at ss and ff | not measured by the own clock report at this commit; the ECO's estimate is within 100 ps at every corner | +88.2 / -45.0 ps | not measured by the own clock report |
+| Spare cells | at least 2%, no flop over 120 um from a cluster | 2.08%, 120.2 um (own layout report) | 2.10%, 128.0 um (one flop) | not measured (own layout report not run) |
+| Power | reported | 179.14 mW | 175.35 mW | 178.83 mW |
 
 Revision B1 on P19 (`base_eco_b1`, spare map in the build's
 `b1_spare_map.csv`) was made by `make b1 B1_BASE=base_eco` and the splice
