@@ -201,8 +201,10 @@ Closed:
   scan check with the pin-driver row pending.
 - CI (`.ci/run`): lock, design, bench, coverage and mutants, the flow through
   global placement, the floorplan and scan check and `signoff run --early`.
-  It passed on commit `6690dcc` in 15 minutes in a clean clone with an
-  empty HOME, beside the tree and global-route steps of runs P23e and P23f. It passed on commit
+  It passed on commit `d2e9777` in 17 minutes in a clean clone with an
+  empty HOME, beside P23f's routed ECO, and on commits `baea85b` and
+  `6690dcc` (15 minutes, beside the tree and global-route steps of runs
+  P23e and P23f). It passed on commit
   `0e8f6a6` in 35 minutes, in a clean clone with an
   empty HOME beside run P22's placement and clock tree, whose load doubled
   the placement lane (30 minutes), and on commit `57c8e68` in 15.7 minutes
