@@ -184,14 +184,34 @@ round read:
    after_timing: worst setup 0.051 ns, worst hold 0.050 ns, setup TNS 0.000 ns
    Round 1, nets to route again: 717
 
-These are the ECO's estimates before its detailed route. No routed ECO
-result of P23f is part of this record.
+These are the ECO's estimates before its detailed route. The detailed
+route of round 1 took about 110 minutes beside the sign-off run (71
+violations left at its ninth iteration for 35 minutes), and round 2 read
+the routed result of round 1 on its own extraction:
+
+.. code-block:: text
+
+   Round 2 of 5 starts at setup -2.507 ns, hold 0.052 ns, 37 slew, capacitance or fanout violators
+   round2_after_timing: worst setup 0.065 ns, worst hold 0.059 ns, setup TNS 0.000 ns
+   Round 2, nets to route again: 124
+
+These are the ECO's own figures. Its later rounds had not ended when this
+record was written, and no sign-off run of an ECO result of P23f exists.
 
 Run P23g placed the same netlist with the weight memories at 250 um and a
 placement density of 0.45. Its first global route left 236 edges of
 overflow; its repairs read -0.039 ns of setup after timing repair, and its
 antenna repair stopped with GRT-0232, the failure of the clean-checkout run
 of ``683d9ee``.
+
+Trial P23h placed P23c's floorplan with the weight ingest's 6,134 cells
+fenced into the strip under the weight memories (x 853 to 1872 um, y 24 to
+225 um, an exclusive region made in the global-placement hook of that clone
+only), so that the column between ``u_weight_mem1`` and the configuration
+table array (x 1873 to 2094 um) is left to the register file. Its detailed
+placement stopped twice on DPL-0033 (a region check of single ingest flops,
+``beam_refused``, ``weight_lost[1]`` and then ``beam_pending``) and it has
+no global route; it is not in the flow.
 
 How P23f was run
 ================
