@@ -209,9 +209,11 @@ fenced into the strip under the weight memories (x 853 to 1872 um, y 24 to
 225 um, an exclusive region made in the global-placement hook of that clone
 only), so that the column between ``u_weight_mem1`` and the configuration
 table array (x 1873 to 2094 um) is left to the register file. Its detailed
-placement stopped twice on DPL-0033 (a region check of single ingest flops,
-``beam_refused``, ``weight_lost[1]`` and then ``beam_pending``) and it has
-no global route; it is not in the flow.
+placement stopped three times on DPL-0033, the region check of single
+ingest flops (``beam_refused`` and ``weight_lost[1]``, then
+``beam_pending`` twice, which the legalizer moved out of the fence after
+they were taken out of the group or left in it), and it has no global
+route; it is not in the flow.
 
 How P23f was run
 ================

@@ -227,7 +227,13 @@ Open (each in `signoff/pending` or below, with its figure):
   a tap branch with 0.41 pF on one load). A
   placement density of 0.45 (run P23g) read -0.039 ns setup after timing
   repair, but its first route left 236 edges and its antenna repair
-  stopped with GRT-0232, as the clean-checkout run of `683d9ee` did.
+  stopped with GRT-0232, as the clean-checkout run of `683d9ee` did. A
+  fence of the weight ingest under the weight memories (trial P23h) did not
+  get through detailed placement.
+- P23f's routed ECO had finished one of its five rounds when these figures
+  were written: -2.507 ns setup, +0.052 ns hold and 37 electrical
+  violators on the ECO's own extraction (record). No sign-off run of an
+  ECO result of the current RTL exists.
 - The antenna repair after global routing puts in about 8,500 diodes on
   P23f (1,907 nets over the ratio with its 30% margin), each pass with an
   incremental route.
