@@ -24,8 +24,9 @@ delay cell or a branch head, and commit `5861b71` hangs them on a buffer
 after the delay cell; and the global-route step ends with a full route
 without overflow (commit `5f6babb`), since the incremental routes of the
 repairs and diodes had left congested guides that the detailed router
-refused. Run P23f (record `runs/p23_floorplan_tree.rst`) took the current
-RTL to GDS with the flow alone: first and final global routes without
+refused. Run P23f (record `runs/p23_floorplan_tree.rst`; the RTL and flow
+of commit `5f6babb`, run stage by stage) took the current RTL to GDS with
+the flow alone: first and final global routes without
 overflow, registers within -0.099/+0.193 ns of their clock's mean at ss
 after the tree, detailed routing and antennas clean. Its `smg` sign-off
 run (variant `base`) reads: DRC, LVS, antennas, equivalence, the rtl check,
