@@ -828,11 +828,13 @@ clears, unless a side of that carrier-slot was FILLING or FULL as well. The
 next side of a recorded carrier-slot is skipped and counted in SLOT_SKIPPED,
 also when a later set of the carrier-slot is READY by then. A lost channel
 block of a recorded carrier-slot ends its record, since it was the block of
-that side. The first full update after the reset ends every record, and so
+that side, and so does a later core reset that cuts or clears a channel side
+of that carrier-slot, since that block is lost as well. The first full update after the reset ends every record, and so
 does an AXI reset, which also clears the carrier-slots kept for stale sets.
 
 An AXI reset alone clears CONTROL (BAND_SHIFT to 20), SLOT_ENABLE, SCRAMBLE, the
-entries and the holding buffer. An AXI transaction in progress is abandoned
+entries and the holding buffer. It keeps the lost marks of section 4.2, which
+are made and removed during the reset as at any other time. An AXI transaction in progress is abandoned
 without a response. While the AXI domain is in reset, no update starts. A
 running update finishes with its captured configuration and its band is sent.
 An accepted single-beam block waits and is granted after the release if it still

@@ -175,6 +175,7 @@ module smg_weight_ingest (
   logic [3:0]  cleared_match;
   logic [3:0]  cleared_first;
   logic [3:0]  cleared_lost;
+  logic [3:0]  cleared_cut;
   logic        cleared_hit;
 
   // ---------------------------------------------------------------------------
@@ -434,10 +435,8 @@ module smg_weight_ingest (
 
   always_ff @(posedge clk) begin
     if (config_reset) begin
-      set_lost  <= '0;
       side_lost <= '0;
     end else if (!rst_n) begin
-      set_lost  <= '0;
       side_lost <= (side_lost & ~side_cut) | side_cleared;
     end else begin
       for (int i = 0; i < 72; i++) begin
@@ -451,7 +450,16 @@ module smg_weight_ingest (
         if (lost_old && block_is[i]) begin
           side_lost[i] <= 1'b0;
         end
+      end
+    end
+  end
 
+  // The marks see no AXI reset, since a marked side is still owed its skip.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      set_lost <= '0;
+    end else begin
+      for (int i = 0; i < 72; i++) begin
         if ((set_activate || set_discard || side_skip) && query_is[i] && !keep_mark) begin
           set_lost[i] <= 1'b0;
         end
@@ -477,7 +485,8 @@ module smg_weight_ingest (
   // skipped on it, and the first update after the reset ends every such
   // record, since the slot's later blocks follow four others. A lost channel
   // block of the slot ends its record too, since that block was the side
-  // that the record was for. These flops
+  // that the record was for, and so does a later core reset that cuts or
+  // clears a channel side of the slot, which loses that block. These flops
   // see no core reset, so an AXI reset clears them, as at power-up.
   always_comb begin
     for (int s = 0; s < 4; s++) begin
@@ -488,6 +497,8 @@ module smg_weight_ingest (
       cleared_match[s] = cleared[s] & (cleared_slot[s] == query_slot);
       cleared_lost[s]  = cleared[s] & ((lost_block_valid && cleared_slot[s] == lost_block_slot) ||
                                        (lost_beat_valid && cleared_slot[s] == lost_beat_slot));
+      cleared_cut[s]   = cleared[s] & ((side_taken[0] && side_slots[6:0] == cleared_slot[s]) ||
+                                       (side_taken[1] && side_slots[13:7] == cleared_slot[s]));
     end
     cleared_first = cleared_match & ~(cleared_match << 1) & ~(cleared_match << 2) & ~(cleared_match << 3);
   end
@@ -499,6 +510,9 @@ module smg_weight_ingest (
       cleared <= '0;
     end else if (!rst_n) begin
       for (int s = 0; s < 4; s++) begin
+        if (cleared_cut[s]) begin
+          cleared[s] <= 1'b0;
+        end
         if (cleared_take[s]) begin
           cleared[s]      <= 1'b1;
           cleared_slot[s] <= set_slot[s];

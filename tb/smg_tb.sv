@@ -3107,6 +3107,79 @@ module smg_tb;
     finish_side_part(where, limit_cycles);
   endtask
 
+  // The sets of slots 39 and 40 are READY and the channel block of 39 has
+  // sent 300 beats when a core reset clears them all, so the reset records
+  // 40 alone. The set of 41 and 300 beats of the channel block of 40 follow,
+  // and a second core reset clears both. That reset records 41, and the cut
+  // block of 40 ends the record of 40, since it was the block of that side.
+  // Slots 42 to 44 are disabled, so no full update ends the records before
+  // the second side of 40, which must take its own set.
+  task automatic reset_record_cut_block(string where, int limit_cycles);
+    int          slots [6];
+    smg_model    models [6];
+    smg_model    first_models [2];
+    logic [71:0] enables;
+    stream_job   cleared [$];
+    stream_job   cut [$];
+    stream_job   blocks [$];
+    stream_job   sets [$];
+
+    core_reset_pulse();
+    slots = '{41, 42, 43, 44, 40, 45};
+    foreach (models[s])
+      models[s] = new_model(0);
+    foreach (first_models[s])
+      first_models[s] = new_model(0);
+
+    // sets of 39 and 40 READY, channel block of 39 cut by the first reset
+    for (int s = 0; s < 2; s++)
+      cleared.push_back(weight_block(39 + s, first_models[s], 0));
+    send_order(where, cleared, 1'b1, limit_cycles);
+    cut.push_back(chest_block(39, first_models[0], 0, 0, 300));
+    send_order(where, cut, 1'b0, limit_cycles);
+    if (order_stalled) begin
+      finish_side_part(where, limit_cycles);
+      return;
+    end
+    repeat (20) core_step();
+    core_reset_wait();
+
+    // set of 41 READY, channel block of 40 cut by the second reset
+    cleared.delete();
+    cut.delete();
+    cleared.push_back(weight_block(41, models[0], 0));
+    cut.push_back(chest_block(40, first_models[1], 0, 0, 300));
+    fork
+      send_order(where, cleared, 1'b1, limit_cycles);
+      send_order(where, cut, 1'b0, limit_cycles);
+    join
+    if (order_stalled) begin
+      finish_side_part(where, limit_cycles);
+      return;
+    end
+    repeat (20) core_step();
+    check_counters({where, ", before the second reset"});
+    enables = cfg_enable;
+    for (int cs = 42; cs <= 44; cs++)
+      cfg_enable[cs] = 1'b0;
+    write_enables(cfg_enable);
+    core_reset_wait();
+
+    // both streams at full rate from one cycle, 42 to 44 disabled
+    for (int s = 0; s < 6; s++) begin
+      expect_side(slots[s], models[s], s < 4);
+      blocks.push_back(chest_block(slots[s], models[s], 0));
+      if (s > 0)
+        sets.push_back(weight_block(slots[s], models[s], 0));
+    end
+    fork
+      send_order(where, blocks, 1'b0, limit_cycles);
+      send_order(where, sets, 1'b1, limit_cycles);
+    join
+    finish_side_part(where, limit_cycles);
+    write_enables(enables);
+  endtask
+
   task automatic test_lost_reset();
     int limit_cycles;
     int slots [$];
@@ -3153,6 +3226,8 @@ module smg_tb;
                     '{1, 0, 2, 3, 4, 5, 6}, limit_cycles);
     reset_record_lost_block("lost reset, record of the third cleared set whose slot then loses its channel block",
                             2, limit_cycles);
+    reset_record_cut_block("lost reset, record of a cleared set whose slot's channel block a second reset cuts",
+                           limit_cycles);
   endtask
 
   // One slot whole, its update waited for
@@ -3507,6 +3582,71 @@ module smg_tb;
     check_no_update(where, stale);
   endtask
 
+  localparam int AXI_RELEASE_CYCLES = 10;
+
+  // The sets of slots 10 and 11 are cut, and those of 12 to 14 and a second
+  // set of 10 then fill all four sets before any channel block. An AXI
+  // reset comes with the weight stream idle, and software then writes the
+  // configuration of slots 10 to 16 again. The marks of 10 and 11 must
+  // outlast that reset, so both sides are skipped and the second set of 10
+  // waits for the second channel block of 10. Slot 15's set can only open
+  // once the update of 13 frees the set of 12.
+  task automatic marks_axi_reset(string where, int limit_cycles);
+    int         slots [8];
+    smg_model   models [8];
+    band_record first_side;
+    stream_job  early_sets [$];
+    stream_job  blocks [$];
+    stream_job  late_sets [$];
+
+    core_reset_pulse();
+    slots = '{10, 11, 12, 13, 14, 10, 15, 16};
+    foreach (models[s])
+      models[s] = new_model(0);
+
+    // sets of 10 and 11 cut, then 12 to 14 and the second 10 READY
+    for (int s = 0; s < 6; s++)
+      early_sets.push_back(s < 2 ? cut_set(slots[s], models[s]) : weight_block(slots[s], models[s], 0));
+    exp_weight_lost += 2;
+    send_order(where, early_sets, 1'b1, limit_cycles);
+    if (order_stalled) begin
+      finish_side_part(where, limit_cycles);
+      return;
+    end
+    repeat (20) core_step();
+    check_counters({where, ", four sets READY"});
+
+    // AXI reset, then the configuration of 10 to 16 again
+    axi_reset_begin();
+    axi_reset_end(AXI_RESET_CYCLES);
+    repeat (FIRST_ACCEPT_EDGE - 1) axi_step();
+    axi_quiet = 1'b0;
+    repeat (AXI_RELEASE_CYCLES - FIRST_ACCEPT_EDGE) axi_step();
+    configure_slots(10, 16, 2, 2);
+    expect_reg(ADDR_CONTROL, 32'(cfg_shift));
+
+    // channel blocks at full rate, and the sets of 15 and 16
+    for (int s = 0; s < 8; s++) begin
+      expect_side(slots[s], models[s], s < 2);
+      blocks.push_back(chest_block(slots[s], models[s], 0));
+    end
+    first_side = side_records[0];
+    add_candidate_weights(first_side, models[5]);
+    for (int s = 6; s < 8; s++)
+      late_sets.push_back(weight_block(slots[s], models[s], 0));
+    fork
+      send_order(where, blocks, 1'b0, limit_cycles);
+      send_order(where, late_sets, 1'b1, limit_cycles);
+    join
+    if (!order_stalled && late_sets[0].first_cycle <= blocks[3].last_cycle)
+      fail($sformatf("%s: set of slot 15 taken at cycle %0d, before the channel block of 13 ended at %0d",
+                     where, late_sets[0].first_cycle, blocks[3].last_cycle));
+    finish_side_part(where, limit_cycles);
+    if (first_side.beats > 0 && first_side.surviving() == 1)
+      fail($sformatf("%s: first channel block of slot 10 updated with the second set of 10, expected a skip",
+                     where));
+  endtask
+
   task automatic test_lost_marks();
     int limit_cycles;
 
@@ -3535,6 +3675,10 @@ module smg_tb;
     marks_second_set("lost marks, second set of a slot broken with its first set READY", limit_cycles);
     marks_one_beat_alone("lost marks, one-beat channel block of slot 5 before its cut set", limit_cycles);
     marks_lagging_sets("lost marks, channel block lost before its set, sets 1,100 cycles behind", limit_cycles);
+
+    // The AXI reset clears the configuration of every other slot, so this
+    // part goes last.
+    marks_axi_reset("lost marks, broken sets of slots 10 and 11 before an AXI reset", limit_cycles);
   endtask
 
   // --------------------------------------------------------------------------
