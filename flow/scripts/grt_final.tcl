@@ -17,4 +17,5 @@ estimate_parasitics -global_routing
 utl::report [format "Global route, final: worst setup %.3f ns, worst hold %.3f ns, %d slew or capacitance violators" \
   [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}] \
   [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]]
+report_checks -path_delay max -group_path_count 1 -format end
 check_antennas -report_file $::env(REPORTS_DIR)/grt_final_antennas.log

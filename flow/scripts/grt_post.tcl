@@ -22,6 +22,7 @@ proc grt_report {label} {
   set violators [llength [limit_violators $::env(REPORTS_DIR)/grt_${label}_violators.rpt]]
   utl::report [format "Global route, %s: worst setup %.3f ns, worst hold %.3f ns, %d slew or capacitance violators" \
     $label [expr {$setup * 1e9}] [expr {$hold * 1e9}] $violators]
+  report_checks -path_delay max -group_path_count 1 -format end
 }
 
 # Slew, capacitance and fanout, then setup and hold

@@ -8,11 +8,14 @@ source $::env(SMG_SCRIPTS)/padding.tcl
 # The stock 0.2 on every layer leaves met1 and met2 so full at the pins that
 # detailed routing slows down. The adjustments are set here and not in the
 # platform's routing script, because the placer reads that one too and would
-# inflate the cells.
+# inflate the cells. met3 and met4 keep no reserve: with 0.10 the weight
+# ingest's corner east of u_weight_mem1 overflowed them by one to three
+# tracks (run P24a), the incremental routes of the repairs detoured through
+# it, and the antenna repair's route stopped on it with GRT-0232.
 set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.10
-set_global_routing_layer_adjustment met4 0.10
+set_global_routing_layer_adjustment met3 0.0
+set_global_routing_layer_adjustment met4 0.0
 
 # Incremental routes with overflow
 # The stock step's incremental route after power recovery stops on any

@@ -1,0 +1,146 @@
+===============================================================
+P24: the last ingest mends, and the weight ingest's crowding
+===============================================================
+
+Runs P24a to P24e take the RTL of commit ``992986c`` (the AXI reset keeps
+the lost marks, and a second core reset ends a record whose channel block
+it cuts) through synthesis, placement, the clock tree and global routing.
+Synthesis gives 106,283 cells (P23f: 106,249). Each run is a clone with the
+flow of ``992986c`` and one change, made by ORFS on four threads.
+
+The RTL mends
+=============
+
+Two inputs of the Interface Specification's section 9 gave wrong updates on
+the RTL of ``d6c292b``, in the base and in B1 and at 2, 3 and 4 lanes. Bench
+part ``marks_axi_reset`` (test ``lost_marks``) breaks the sets of slots 10
+and 11, fills the four sets, and applies an AXI reset before the channel
+blocks. Part ``reset_record_cut_block`` (test ``lost_reset``) lets a core
+reset record slot 40, and a second core reset cut 300 beats of 40's channel
+block. On ``d6c292b``:
+
+.. code-block:: text
+
+   marks_axi_reset         skipped 11 12 13 14 10, expected 10 11; updates of 10 15 16, expected 12 13 14 10 15 16
+                           SLOT_SKIPPED is 5 (0x5), expected 2 (0x2)
+   reset_record_cut_block  skipped 41 42 43 44 40, expected 41 42 43 44; updates of 45, expected 40 45
+                           SLOT_SKIPPED is 5 (0x5), expected 4 (0x4)
+
+The AXI reset cleared ``set_lost`` with ``side_lost``, and a core reset
+ended a record only at a lost-block or one-beat strobe. With the mends of
+``992986c`` both parts pass, and every other part too, at 2, 3 and 4 lanes,
+and B1's sources pass all 12 runs. The 12 bench runs take 13.3 s in all
+(12.9 s before). CI passed on ``992986c`` in 15 minutes (mutants 28 of 30
+and 17 of 20, the same five survivors as before).
+
+Crowding of the weight ingest
+=============================
+
+The weight ingest (6,264 cells and 39,200 um2 after synthesis, mostly
+two-input gates of its slot-wide marks and decodes) overflows global
+routing wherever it is placed. Three placements were tried against it, and
+the P23f flow itself:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Weight ingest placed
+     - First global route, overflow (edges)
+     - Outcome
+   * - P24a
+     - none (P23f's flow)
+     - at the placement density (41 to 49%) east of ``u_weight_mem1``, x 1650 to 2100 um, y 0 to 300 um
+     - 275 (met3 139, met4 127), all at x 1800 to 2000 um, y 0 to 300 um
+     - GRT-0232 in the antenna repair's incremental route, as in the
+       clean-checkout run of ``683d9ee``
+   * - P24b
+     - soft stripes over half of x 1650 to 2090 um, y up to 330 um, in
+       global placement only
+     - 20% in the stripes, the rest pushed north to y 500 um and into
+       the configuration-table array
+     - 404 (met3 234), moved to the table array's west edge (x 2000 to
+       2200 um)
+     - stopped
+   * - P24c
+     - EXCLUSIVE fence under the weight memories (x 853 to 1872 um, y 24
+       to 225 um), released after detailed placement
+     - 30 to 35% across the whole strip
+     - 0 (after 30 extra iterations)
+     - setup at the hook's repair -4.387 ns (509 endpoints, TNS -245 ns);
+       the final full route after the diodes left 549 edges (met3 274,
+       met4 274) under the memories, GRT-0116
+
+The stripes of P24b moved the crowding, and the fence of P24c spread it
+until the weight ingest's paths were too long and its own nets still
+overflowed under the memories. In P23h the same fence had stopped in
+detailed placement on one member whose edge stood outside the fence; in
+P24c no member needed moving and detailed placement passed.
+
+The repair hook of P24a and P24c read:
+
+.. code-block:: text
+
+   P24a  before_repair: worst setup -17.725 ns, worst hold -0.300 ns, 531 slew or capacitance violators
+         after_design:  worst setup -14.193 ns, worst hold -0.298 ns, 43 slew or capacitance violators
+         after_timing:  worst setup -12.387 ns, worst hold 0.136 ns, 121 slew or capacitance violators
+         after_detours: worst setup -14.059 ns, worst hold 0.136 ns, 64 slew or capacitance violators
+   P24c  before_repair: worst setup -25.970 ns, worst hold -0.314 ns, 942 slew or capacitance violators
+         after_design:  worst setup -6.327 ns, worst hold -0.314 ns, 1 slew or capacitance violators
+         after_timing:  worst setup -5.593 ns, worst hold 0.039 ns, 42 slew or capacitance violators
+         after_detours: worst setup -5.460 ns, worst hold 0.039 ns, 33 slew or capacitance violators
+
+P24a's repair of timing ended at -0.991 ns by its own estimate
+(``u_weight_ingest/bw_ready``, 359 endpoints); the incremental route after
+it detoured the repaired nets through the congested corner, which gave
+-12.387 ns, as in P23f (+0.066 ns, then -3.973 ns).
+
+Routing reserve on met3 and met4
+================================
+
+The overflow of P24a was one to three tracks on met3 and met4, the layers
+that the global router's adjustments of 0.10 hold in reserve. Runs P24d
+and P24e start from P24a's clock tree and route without that reserve; P24e
+also lowers met1 from 0.45 to 0.35 and met2 from 0.35 to 0.25:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Adjustments, met1 to met4
+     - First global route
+     - Repair hook, after detours
+     - Antenna repair
+     - Final full route
+   * - P24a
+     - 0.45, 0.35, 0.10, 0.10
+     - 275 edges over
+     - -14.059 ns, 64 violators
+     - GRT-0232
+     - not reached
+   * - P24d
+     - 0.45, 0.35, 0, 0
+     - no overflow, 7,896,277 um
+     - -0.074 ns (``u_weight_ingest/bw_ready``), hold +0.149 ns, 4
+       violators
+     - 9,682 diodes, 533 jumpers in five passes, 12 violations left
+     - no overflow, setup -1.368 ns, hold -0.056 ns, 612 slew or
+       capacitance violators
+   * - P24e
+     - 0.35, 0.25, 0, 0
+     - no overflow, 7,754,026 um
+     - -0.042 ns (``u_weight_ingest/bw_ready``), hold +0.150 ns, 2
+       violators
+     - 8,538 diodes, 638 jumpers in five passes, 7 violations left
+     - no overflow, setup -0.140 ns, hold +0.100 ns, 742 slew or
+       capacitance violators
+
+Without the reserve the router's first passes find room in the corner, so
+the repaired nets are no longer detoured, and setup after the repairs comes
+within 0.1 ns of the repair's own estimate. The flow takes P24d's change
+(``flow/scripts/grt_pre.tcl``), the smaller of the two. A trial that padded each weight
+ingest cell by one site on either side in detailed placement (P24f) was
+stopped in its clock-tree step once P24d and P24e had routed; its first
+legalisation had failed the padding check on one cell after the placement
+improvement step, and passed without that step.
