@@ -11,41 +11,44 @@ Revision B1 is a metal-only respin of it made with spare cells.
 
 ![Routed layout of run P23f, the flow alone on the current RTL, before the routed ECO](runs/p23f_routed.png)
 
-**Status: not signed off.** The current RTL (commit `f0f959a` on) holds the
+**Status: not signed off.** The current RTL (commit `992986c`) holds the
 ingest mends of the Interface Specification, sections 4.2, 5.1, 7, 8 and 9,
-with the two core-reset mends of commits `80d997f` and `f0f959a`, and a
-port register on the `bw_*` inputs. Its global routing had overflowed
-(runs P21 and P22: 312 and 393 edges) in the strip under the weight
-memories and in the weight ingest and register file east of
-`u_weight_mem1`, which stopped `make signoff` in the flow. The weight
-memories now stand at y = 250 um instead of 70 um (commit `6690dcc`); the
-clock tree's late leaves came from splits and promoted leaves that loaded a
-delay cell or a branch head, and commit `5861b71` hangs them on a buffer
-after the delay cell; and the global-route step ends with a full route
-without overflow (commit `5f6babb`), since the incremental routes of the
-repairs and diodes had left congested guides that the detailed router
-refused. Run P23f (record `runs/p23_floorplan_tree.rst`; the RTL and flow
-of commit `5f6babb`, run stage by stage) took the current RTL to GDS with
-the flow alone: first and final global routes without
-overflow, registers within -0.099/+0.193 ns of their clock's mean at ss
-after the tree, detailed routing and antennas clean. Its `smg` sign-off
-run (variant `base`) reads: DRC, LVS, antennas, equivalence, the rtl check,
-bench, gate-level simulation, crossings, corners, parasitics, power and the
-supply grid pass; setup misses by 7.305 ns at ss (268 endpoints), hold by
-0.802 ns on one scan input, and 1,008 pins break the slew limit at ss, on
-weight-ingest nets that the router takes round the crowded weight ingest.
-The port registers' clock arrival misses too: `u_weight_ingest/in_single`
-is clocked 1.498 ns after the `core_clk` mean at ss (7 of 266 port
-registers over 0.5 ns). Its verdict is `SIGNOFF FAIL smg (not signed off):
-23 passed; failed: grid, ir, clocks, record; open: slack, electrical`,
-where grid and IR drop failed only on P19's pending rows, which nothing
-failed under and which are now removed, and record fails because
-`runs/signoff.csv` still holds P19's figures, since no sign-off run of the
-current RTL has been recorded. The routed ECO (`make eco ... ECO_ROUNDS=5`) was running on P23f when these
-figures were written, its first round estimating +0.051 ns setup and
-+0.050 ns hold; it is not part of any figure here. `make signoff` itself
-has not been run end to end on the current commit: P23f ran its stages one
-by one in a clone (see the record).
+the last two of which keep the lost marks across an AXI reset and end a
+core reset's record when a second core reset cuts that carrier-slot's
+channel block, and a port register on the `bw_*` inputs. No layout of this
+RTL has been signed off, and `make signoff` has not been run end to end on
+it.
+
+The weight ingest's cells crowd the corner east of `u_weight_mem1`, and on
+this RTL the first global route of P23f's flow left 275 edges over there,
+266 on met3 and met4 (run P24a). The repairs' incremental routes detoured
+through it, and the antenna repair stopped with GRT-0232, as the
+clean-checkout run of `683d9ee` had. Three placements against the crowding
+did not cure it: a lower placement density (P23g), soft stripes over the
+corner (P24b), and a fence under the weight memories (P24c). The global
+router's reserve of 0.10 on met3 and met4 did: without it (commit
+`2c591e3`, run P24d) the first and final global routes have no overflow,
+setup after the repairs reads -0.074 ns and after the final full route
+-1.368 ns (hold -0.056 ns, 612 slew or capacitance violators, mostly diode
+nets), from -14.059 ns and GRT-0232. Record `runs/p24_ingest_mends.rst`.
+P24d's detailed route was running when these figures were written, so it
+has no sign-off figure yet.
+
+The last layout of the RTL before these two mends is run P23f (record
+`runs/p23_floorplan_tree.rst`, the RTL and flow of commit `5f6babb`, the
+flow alone). Its `smg` sign-off run (variant `base`) reads: DRC, LVS,
+antennas, equivalence, the rtl check, bench, gate-level simulation,
+crossings, corners, parasitics, power and the supply grid pass; setup
+misses by 7.305 ns at ss (268 endpoints), hold by 0.802 ns on one scan
+input, and 1,008 pins break the slew limit at ss, on weight-ingest nets
+that the router takes round the crowded weight ingest, and the port
+registers' clock arrival misses by 1.498 ns against 0.5 ns. Its verdict is
+`SIGNOFF FAIL smg (not signed off): 23 passed; failed: grid, ir, clocks,
+record; open: slack, electrical`, where grid and IR drop failed only on
+P19's pending rows, since removed, and record fails because
+`runs/signoff.csv` still holds P19's figures. The routed ECO's first round
+on P23f read -2.507 ns setup and +0.052 ns hold on its own extraction; its
+later rounds did not end.
 
 The last layout taken through the routed ECO and B1 is run P19, of the RTL of commit
 `9e72349`, before the last ingest mends and the port register: the flow and
@@ -91,7 +94,7 @@ last layout that passed sign-off, were made from the RTL before the mends.
 
 The table lists each target with P19's figure, P16p's, and that of P23f's `smg` sign-off run (variant `base`, record `runs/p23_floorplan_tree.rst`).
 
-| Target | Specification | P19 (RTL of `9e72349`, five ECO rounds) | P16p (RTL before the mends, six ECO rounds) | P23f (current RTL, the flow alone, no ECO) |
+| Target | Specification | P19 (RTL of `9e72349`, five ECO rounds) | P16p (RTL before the mends, six ECO rounds) | P23f (RTL of `5f6babb`, before the last two mends, the flow alone) |
 |---|---|---|---| --- |
 | Full update | at most 5,150 cycles (2 lanes) | 4,562 cycles (bench test=workload) | the same | 4,562 cycles (figures of the run) |
 | Single-beam update | at most 660 cycles | 612 cycles (test=workload); 617 cycles (code 0), the worst of test=codes, both on the current RTL (611 and 616 on P19's) | 611 cycles (test=workload) | 612 cycles (figures of the run) |
@@ -174,9 +177,17 @@ Closed:
     when the sets come long after their channel blocks (`lost_marks`, part
     `channel block lost before its set, sets 1,100 cycles behind`, and
     `lost_block`, part `second skip`).
+  - An AXI reset keeps the lost marks, so sides whose sets broke before it
+    are still skipped and the sets that followed serve their own sides
+    (`lost_marks`, part `broken sets of slots 10 and 11 before an AXI
+    reset`). A core reset that cuts or clears a channel side of a recorded
+    carrier-slot ends that record, so the slot's next side takes its own
+    set (`lost_reset`, part `record of a cleared set whose slot's channel
+    block a second reset cuts`). Commit `992986c`.
   The parts above fail on the RTL before their mends (commit `1c1d36c`,
-  and commit `0953ed3` for the two parts of the last reset mend) and pass
-  at 2, 3 and 4 lanes and on B1's sources.
+  commit `0953ed3` for the two parts of the reset mend after it, and
+  commit `d6c292b` for the two parts of `992986c`) and pass at 2, 3 and 4
+  lanes and on B1's sources.
 - The `bw_*` inputs enter a port register, so no path runs from these ports
   through the weight-set logic (commit `cbd7f5b`). Its effect on setup is
   not yet measured on a routed layout.
@@ -187,7 +198,9 @@ Closed:
   `4027f5c` (`make formal` beside run P20, 50 minutes on 3 cores). The
   later commits do not change the Gram lane.
 - Mutant check: 28 of 30 and 17 of 20 caught (bars 26 and 14) in the draw
-  of the current RTL with the bench of commit `0e8f6a6` (`signoff run
+  of the RTL and bench of commit `992986c` (CI's run, with the survivors
+  below), and the same in the draw of the RTL of `d6c292b` with the bench of
+  commit `0e8f6a6` (`signoff run
   --only mutants`, 4 cores, 16 minutes). Survivors 3 and 6, and three
   control survivors in the weight ingest (below). On commit `5e4810c`,
   before the parts of the last reset mend's logic, it caught 25 of 30.
@@ -202,7 +215,8 @@ Closed:
   scan check with the pin-driver row pending.
 - CI (`.ci/run`): lock, design, bench, coverage and mutants, the flow through
   global placement, the floorplan and scan check and `signoff run --early`.
-  It passed on commit `d2e9777` in 17 minutes in a clean clone with an
+  It passed on commit `992986c` in 12 minutes in a clean clone with an
+  empty HOME, beside runs P24a to P24c, and on commit `d2e9777` in 17 minutes in a clean clone with an
   empty HOME, beside P23f's routed ECO, and on commits `baea85b` and
   `6690dcc` (15 minutes, beside the tree and global-route steps of runs
   P23e and P23f). It passed on commit
@@ -212,32 +226,36 @@ Closed:
   alone. The aim is 20 minutes, the limit 180.
 
 Open (each in `signoff/pending` or below, with its figure):
-- The current RTL is not signed off at `smg` or `smg-b1`: B1 has not been
-  made on it, and its own checks, hand-off views and crossing checks have
-  not been run. P23f's `smg` run (the flow alone) fails slack, electrical
-  and the port registers' clock arrival, listed in `signoff/pending` with
-  their figures; its grid and IR-drop rows of P19 were removed, since
-  nothing failed under them. Its record check fails against P19's figures
-  in `runs/signoff.csv`, which were not renewed.
-- The weight ingest's cells east of `u_weight_mem1` crowd the routing: the
-  first global route needed 28 extra iterations, the final full route
-  sends some of their nets round them (a31oi_1 `_08283_` with 222 fF on one
-  load, 9.0 ns of slew at ss in the sign-off run), and P23f's clock nets
-  there are long as well (a probe of the flow's final SPEF at ss clocks
-  `u_weight_ingest/set_lost[7]` 1.67 ns after the tree step's mean, through
-  a tap branch with 0.41 pF on one load). A
-  placement density of 0.45 (run P23g) read -0.039 ns setup after timing
-  repair, but its first route left 236 edges and its antenna repair
-  stopped with GRT-0232, as the clean-checkout run of `683d9ee` did. A
-  fence of the weight ingest under the weight memories (trial P23h) did not
-  get through detailed placement.
-- P23f's routed ECO had finished one of its five rounds when these figures
-  were written: -2.507 ns setup, +0.052 ns hold and 37 electrical
-  violators on the ECO's own extraction (record). No sign-off run of an
-  ECO result of the current RTL exists.
-- The antenna repair after global routing puts in about 8,500 diodes on
-  P23f (1,907 nets over the ratio with its 30% margin), each pass with an
-  incremental route.
+- The current RTL is not signed off at `smg` or `smg-b1`. Its layout
+  (run P24d) had not finished detailed routing when these figures were
+  written, so it has no sign-off run, no routed ECO, no B1, no own checks,
+  hand-off views or crossing checks yet. The rows of `signoff/pending`
+  give P23f's figures (the RTL before the last two mends), and the record
+  check fails against P19's figures in `runs/signoff.csv`, which were not
+  renewed.
+- The weight ingest (6,264 cells after synthesis, mostly two-input gates
+  of its slot-wide marks and decodes) overflows global routing wherever it
+  is placed: east of `u_weight_mem1` at the placement density (P24a: 275
+  edges), with soft stripes over that corner (P24b: 404 edges, moved into
+  the table array), and fenced under the weight memories at 30 to 35%
+  (P24c: no overflow at first, setup -4.387 ns after repair on the longer
+  paths, and 549 edges in the final full route after the diodes). A
+  placement density of 0.45 (P23g) left 236 edges. Global routing passes
+  only since met3 and met4 keep no reserve (P24d), which leaves the
+  detailed router less room there; P24d's detailed route is the test of
+  that.
+- The antenna repair after global routing puts in 9,682 diodes and 533
+  jumpers on P24d (2,004 violations at its first pass), each pass with an
+  incremental route, and the final full route then reads 612 slew or
+  capacitance violators, mostly on diode nets, left to the routed ECO.
+- A trial that pads each weight-ingest cell by one site (P24f) was stopped
+  before its global route. Its first legalisation failed the padding check
+  on one cell after the placement improvement step (DPL-0011), and passed
+  without that step.
+- P23f's routed ECO had finished one of its five rounds: -2.507 ns setup,
+  +0.052 ns hold and 37 electrical violators on the ECO's own extraction
+  (record `runs/p23_floorplan_tree.rst`). No sign-off run of an ECO result
+  of either RTL exists.
 - One leaf of P23f's tree stays 0.172 ns after the balance target, and 14
   upper-tree nets with a single load keep 0.2 to 0.377 ns of slew at ss by
   the placement estimate, since the local repair leaves single loads alone.
@@ -301,9 +319,10 @@ Open (each in `signoff/pending` or below, with its figure):
     after which one set is held about 500 cycles until its cut channel block
     is accepted, which section 9 does not allow strictly (no side waits then,
     so nothing can stall).
-  - The bench's runs take 33 s in all on the base and came to 42 s on B1's
-    sources on a loaded machine, at or over the 40 s that the sign-off
-    command's bench budget gives, which the sign-off run warns of.
+  - The bench's 12 runs took 13.3 s in all on the base and 14.3 s on B1's
+    sources at commit `992986c`. On a loaded machine they had come to 33 s
+    and 42 s, at or over the 40 s of the sign-off command's bench budget,
+    which the sign-off run warns of.
   - In `lost_reset`'s part `two channel blocks lost before a reset of two
     FULL sides`, side 34 may be updated or skipped. It was skipped in every
     run, so the other outcome has not been exercised.
@@ -312,6 +331,16 @@ Open (each in `signoff/pending` or below, with its figure):
     really lost holds the next side until it sends again.
   - Test `lost_marks` sends slot 10 again across a core reset, which
     section 9 allows because the reset clears the marks.
+  - The AXI-reset part covers marks made before the reset only: no part
+    makes or removes a mark during an AXI reset, or applies one with a
+    channel block in flight or a side FULL. It runs last in `lost_marks`,
+    since the reset clears the configuration of every other slot.
+  - The part on a record ended by a second core reset covers a FILLING
+    channel block only, not a FULL side cleared by the reset, which is
+    skipped at its first examination and hard to reach. In that part the
+    second reset also keeps slot 40 for a stale set (section 7), and the
+    second set of 40 still serves its own side, as a stale set that stays
+    READY does. Each new part runs with one seed.
 
 ## Release 1.0
 
