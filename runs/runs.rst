@@ -641,3 +641,59 @@ utilization.
      - 0
      - 46% outline
      - :doc:`p23_floorplan_tree`
+   * - P24a
+     - RTL of ``992986c``, P23f's flow
+     - global routing, antenna repair (GRT-0232)
+     - 106,283
+     - -14.059 (after detours)
+     - n/a
+     - 0.136
+     - 275
+     - n/a
+     - 46% outline
+     - :doc:`p24_ingest_mends`
+   * - P24b
+     - P24a with soft stripes over the weight ingest's corner in global
+       placement
+     - global routing, first route
+     - 106,283
+     - n/a
+     - n/a
+     - n/a
+     - 404
+     - n/a
+     - 46% outline
+     - :doc:`p24_ingest_mends`
+   * - P24c
+     - P24a with the weight ingest fenced under the weight memories
+     - global routing, final full route (GRT-0116)
+     - 106,283
+     - -5.460 (after detours)
+     - n/a
+     - 0.039
+     - 0 (first route), 549 (final)
+     - n/a
+     - 46% outline
+     - :doc:`p24_ingest_mends`
+   * - P24d
+     - P24a's tree, no reserve on met3 and met4 (``2c591e3``)
+     - global routing, final full route; detailed route running
+     - 106,283
+     - -1.368 (final global route)
+     - n/a
+     - -0.056
+     - 0
+     - n/a
+     - 46% outline
+     - :doc:`p24_ingest_mends`
+   * - P24e
+     - P24d with met1 at 0.35 and met2 at 0.25
+     - global routing, final full route; detailed route running
+     - 106,283
+     - -0.140 (final global route)
+     - n/a
+     - 0.100
+     - 0
+     - n/a
+     - 46% outline
+     - :doc:`p24_ingest_mends`
