@@ -139,8 +139,44 @@ also lowers met1 from 0.45 to 0.35 and met2 from 0.35 to 0.25:
 Without the reserve the router's first passes find room in the corner, so
 the repaired nets are no longer detoured, and setup after the repairs comes
 within 0.1 ns of the repair's own estimate. The flow takes P24d's change
-(``flow/scripts/grt_pre.tcl``), the smaller of the two. A trial that padded each weight
+(``flow/scripts/grt_pre.tcl``), the smaller of the two. Both went on to
+detailed routing on seven threads each. P24e's lower met1 and met2
+reserves left the detailed router more to mend (violations after the
+first three passes 85,013, 51,803 and 49,166, against P24d's 73,357,
+37,374 and 34,486), and it was stopped there. A trial that padded each weight
 ingest cell by one site on either side in detailed placement (P24f) was
 stopped in its clock-tree step once P24d and P24e had routed; its first
 legalisation had failed the padding check on one cell after the placement
 improvement step, and passed without that step.
+
+Detailed route and GDS of P24d
+==============================
+
+P24d's detailed route (ORFS ``do-5_2_route`` to ``do-5_route``, seven
+threads, 2 hours 1 minute) reached no violation after 17 passes, from
+73,357 after the first. The antenna repair after it then took five rounds
+of diodes and routing, from 390 nets over the ratio to 29, 4, 1 and 1, and
+left one:
+
+.. code-block:: text
+
+   Net: u_chan_bank0/net12653
+     Pin:   u_chan_bank0/u_macro/din0[27] (sky130_sram_2kbyte_1rw1r_32x512_8)
+       Layer: met4
+         Partial area ratio: 15893.20
+         Required ratio: 13232.60 (Side area) (VIOLATED)
+
+The ratio counts the gate area of 0.06 um2 that the run-time view gives
+each SRAM input. ``do-finish`` and ``do-gds`` wrote the GDS, and the flow's
+final report reads, on ORFS's own parasitics at the slow corner:
+
+.. code-block:: text
+
+   wns max -1.67
+   tns max -94.91
+   max slew violation count 851
+   max fanout violation count 1
+   max cap violation count 91
+
+.. image:: p24d_routed.png
+   :alt: Routed layout of run P24d

@@ -9,7 +9,7 @@ lag-1 blocks, 392 entries) to the joint detector. It is one flat block, `smg`
 (top module `smg_top`), on sky130hd at 85 MHz with eight SRAM macros.
 Revision B1 is a metal-only respin of it made with spare cells.
 
-![Routed layout of run P23f, the flow alone on the current RTL, before the routed ECO](runs/p23f_routed.png)
+![Routed layout of run P24d, the flow alone on the current RTL, before the routed ECO](runs/p24d_routed.png)
 
 **Status: not signed off.** The current RTL (commit `992986c`) holds the
 ingest mends of the Interface Specification, sections 4.2, 5.1, 7, 8 and 9,
@@ -31,8 +31,13 @@ router's reserve of 0.10 on met3 and met4 did: without it (commit
 setup after the repairs reads -0.074 ns and after the final full route
 -1.368 ns (hold -0.056 ns, 612 slew or capacitance violators, mostly diode
 nets), from -14.059 ns and GRT-0232. Record `runs/p24_ingest_mends.rst`.
-P24d's detailed route was running when these figures were written, so it
-has no sign-off figure yet.
+P24d's detailed route then ended with no violation after 17 passes, and
+its antenna repair left one SRAM input net over the ratio by OpenROAD's
+check (`u_chan_bank0` `din0[27]`, side-area ratio 15,893 against 13,233).
+The flow's final report of P24d reads -1.67 ns setup at ss (TNS -94.9 ns),
+851 slew and 91 capacitance violators on ORFS's own parasitics. Its `smg`
+sign-off run, the routed ECO and B1 on it were running when these figures
+were written.
 
 The last layout of the RTL before these two mends is run P23f (record
 `runs/p23_floorplan_tree.rst`, the RTL and flow of commit `5f6babb`, the
@@ -227,9 +232,9 @@ Closed:
 
 Open (each in `signoff/pending` or below, with its figure):
 - The current RTL is not signed off at `smg` or `smg-b1`. Its layout
-  (run P24d) had not finished detailed routing when these figures were
-  written, so it has no sign-off run, no routed ECO, no B1, no own checks,
-  hand-off views or crossing checks yet. The rows of `signoff/pending`
+  (run P24d, the flow alone) reached GDS; its sign-off run, routed ECO and
+  B1 had not ended when these figures were written, and its own checks,
+  hand-off views and crossing checks have not been run. The rows of `signoff/pending`
   give P23f's figures (the RTL before the last two mends), and the record
   check fails against P19's figures in `runs/signoff.csv`, which were not
   renewed.
