@@ -180,3 +180,17 @@ final report reads, on ORFS's own parasitics at the slow corner:
 
 .. image:: p24d_routed.png
    :alt: Routed layout of run P24d
+
+How P24d was run
+================
+
+P24a ran in a clone of ``d6c292b`` with the RTL of ``992986c`` and the soft
+stripes of P24b behind a switch left off, ``make cts NUM_CORES=4`` and ORFS
+``do-5_1_grt``. P24d copied P24a's results through the clock tree into a
+clone with the ``grt_pre.tcl`` and ``grt_post.tcl`` of ``2c591e3`` and ran
+ORFS ``do-5_1_grt``, then ``do-5_2_route do-5_3_fillcell do-5_route
+do-5_route.sdc`` and ``do-finish do-gds`` on seven threads. The only
+difference from the flow of ``2c591e3`` is the report line that
+``grt_final.tcl`` gained in that commit, so ``make finish`` in a clean clone
+of ``2c591e3`` or later runs the same steps. The sign-off run, the routed
+ECO and B1 ran in a clean clone of ``2c591e3`` that reads P24d's results.
