@@ -181,6 +181,52 @@ final report reads, on ORFS's own parasitics at the slow corner:
 .. image:: p24d_routed.png
    :alt: Routed layout of run P24d
 
+Sign-off of P24d
+================
+
+``signoff run signoff/smg.toml -D variant=base -j 6`` (38 minutes, beside
+the routed ECO and B1):
+
+.. code-block:: text
+
+   FAIL  antenna: 1 nets break an antenna rule: u_chan_bank0/net12653 on met4 at u_chan_bank0/u_macro/din0[27] (ratio 15893.20, at most 13232.60)
+   OPEN  electrical: slew/func/ss_100C_1v60: 989 pins over; worst u_weight_ingest/_08833_/Y 3.338 ns (at most 1.496)
+         capacitance/func/ss_100C_1v60: 110 pins over; worst u_weight_ingest/_08661_/Y 223.5 fF (at most 115.4)
+   OPEN  slack: setup/func/ss_100C_1v60: -2.1841 ns, u_chest_ingest.lost_beat_slot[3]$_DFF_P_/Q to u_weight_ingest/side_lost[36]$_SDFFE_PP0P_/D; 326 of 47248 endpoints miss, by 193.2 ns in all
+         removal/func/ff_n40C_1v95: -0.008363 ns, u_core_reset.sync_n$_DFF_PN0_/Q to spare_1895_431_dff3/RESET_B; 3 of 525 endpoints miss
+   OPEN  clocks: port_skew/func/ss_100C_1v60/core_clk: 0.52336 ns (at most 0.5), u_chest_ingest.bank_wdata[31]$_DFF_P_/CLK at 6.037, mean 5.514; 1 of 266 port registers over
+   FAIL  record: setup_slack_ns -2.1841, recorded as -0.31297 (and three more figures of P19)
+   SIGNOFF FAIL smg (not signed off): 24 passed; failed: antenna, record; open: slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults
+
+Hold passed at every corner in both modes (+0.353, +0.097 and +0.034 ns in
+``func``), IR drop read 1.01% on VDD and 1.04% on VSS, power 181.58 mW, and
+DRC, LVS, equivalence, the rtl check, bench (16 of 16), gate-level
+simulation (24 of 24), crossings, mutants, routing and the rest passed.
+The lock check was not applicable in the clone, which lies outside the
+project's tree; ``signoff lock`` passes in the project. Against P23f (the
+RTL before the last two mends, the same floorplan and tree step) setup
+improved from -7.305 ns to -2.184 ns, hold from -0.802 ns to +0.034 ns,
+the port-register skew from 1.498 ns to 0.523 ns and the slew misses at ss
+from 1,008 to 989, whose worst fell from 9.0 ns to 3.3 ns.
+
+The routed ECO (``make eco ECO_BASE=base FLOW_VARIANT=base_eco
+ECO_SPEF_DIR=extract ECO_ROUNDS=5 NUM_CORES=5``) then started on P24d:
+
+.. code-block:: text
+
+   Round 1 of 5 starts at setup -2.184 ns, hold -0.008 ns, 1100 slew, capacitance or fanout violators
+   after_design: worst setup -0.481 ns, worst hold -0.008 ns, setup TNS -49.834 ns
+   after_timing: worst setup 0.052 ns, worst hold 0.061 ns, setup TNS 0.000 ns
+   Round 1, nets to route again: 678
+
+These are the ECO's estimates before its detailed route, which was running
+when this record was written. B1 on P24d (``make b1 B1_BASE=base``) first
+stopped with FLW-0963, since the flow had removed the clkbuf_1 that
+synthesis named ``core_rst_sync_n``; commit ``92ad478`` finds the net by
+that buffer's input. The second attempt stopped after B1's route with one
+met1 short on a spare tie net (``spare_2139_391_tie0_lo`` at 2146.52,
+393.14 um, FLW-0969), so no ``smg-b1`` run exists.
+
 How P24d was run
 ================
 
@@ -193,4 +239,4 @@ do-5_route.sdc`` and ``do-finish do-gds`` on seven threads. The only
 difference from the flow of ``2c591e3`` is the report line that
 ``grt_final.tcl`` gained in that commit, so ``make finish`` in a clean clone
 of ``2c591e3`` or later runs the same steps. The sign-off run, the routed
-ECO and B1 ran in a clean clone of ``2c591e3`` that reads P24d's results.
+ECO and B1 ran in a clean clone of ``2c591e3`` (``92ad478`` for B1's second attempt) that reads P24d's results.

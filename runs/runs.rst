@@ -677,18 +677,19 @@ utilization.
      - :doc:`p24_ingest_mends`
    * - P24d
      - P24a's tree, no reserve on met3 and met4 (``2c591e3``)
-     - global routing, final full route; detailed route running
+     - GDS, the flow alone (``smg`` sign-off run of variant ``base``)
      - 106,283
-     - -1.368 (final global route)
-     - n/a
-     - -0.056
+     - -2.184
+     - -193.2
+     - 0.034
      - 0
-     - n/a
+     - 0
      - 46% outline
      - :doc:`p24_ingest_mends`
    * - P24e
      - P24d with met1 at 0.35 and met2 at 0.25
-     - global routing, final full route; detailed route running
+     - detailed route, stopped after its third pass (49,166 violations,
+       P24d 34,486)
      - 106,283
      - -0.140 (final global route)
      - n/a

@@ -34,10 +34,22 @@ nets), from -14.059 ns and GRT-0232. Record `runs/p24_ingest_mends.rst`.
 P24d's detailed route then ended with no violation after 17 passes, and
 its antenna repair left one SRAM input net over the ratio by OpenROAD's
 check (`u_chan_bank0` `din0[27]`, side-area ratio 15,893 against 13,233).
-The flow's final report of P24d reads -1.67 ns setup at ss (TNS -94.9 ns),
-851 slew and 91 capacitance violators on ORFS's own parasitics. Its `smg`
-sign-off run, the routed ECO and B1 on it were running when these figures
-were written.
+Its `smg` sign-off run (variant `base`, the flow alone) reads `SIGNOFF
+FAIL smg (not signed off): 24 passed; failed: antenna, record; open:
+slack, clocks, electrical`. DRC, LVS, equivalence, the rtl check, bench,
+gate-level simulation, crossings, corners, parasitics, routing, the supply
+grid, IR drop (1.04% at most) and power pass, and hold passes at every
+corner. Setup misses by 2.184 ns at ss on 326 endpoints, removal by 8 ps at
+ff on three spare-flop resets, one port register is clocked 0.523 ns after
+the `core_clk` mean at ss against 0.5 ns, 989 pins break the slew limit
+and 110 the capacitance limit at ss, all in the weight ingest's nets, and
+the antenna check fails on the one SRAM input net. Record fails because
+`runs/signoff.csv` still holds P19's figures. Each miss is a row of
+`signoff/pending`. The routed ECO on P24d was in its first round's
+detailed route when these figures were written (its estimate before that
+route: +0.052 ns setup, +0.061 ns hold). B1 on P24d stopped with one met1
+short on a spare tie net that its router left (`spare_2139_391_tie0_lo`,
+at 2146.5, 393.1 um), so no `smg-b1` run exists.
 
 The last layout of the RTL before these two mends is run P23f (record
 `runs/p23_floorplan_tree.rst`, the RTL and flow of commit `5f6babb`, the
@@ -97,27 +109,27 @@ The figures of P19 come from the `smg` sign-off run of its ECO result
 (variant `base_eco`), unless a figure names another run. Those of P16p, the
 last layout that passed sign-off, were made from the RTL before the mends.
 
-The table lists each target with P19's figure, P16p's, and that of P23f's `smg` sign-off run (variant `base`, record `runs/p23_floorplan_tree.rst`).
+The table lists each target with P19's figure, P16p's, and that of P24d's `smg` sign-off run (variant `base`, the flow alone, record `runs/p24_ingest_mends.rst`). P23f's figures, of the RTL before the last two mends, are in its record.
 
-| Target | Specification | P19 (RTL of `9e72349`, five ECO rounds) | P16p (RTL before the mends, six ECO rounds) | P23f (RTL of `5f6babb`, before the last two mends, the flow alone) |
+| Target | Specification | P19 (RTL of `9e72349`, five ECO rounds) | P16p (RTL before the mends, six ECO rounds) | P24d (current RTL, `992986c`, the flow alone, no ECO) |
 |---|---|---|---| --- |
 | Full update | at most 5,150 cycles (2 lanes) | 4,562 cycles (bench test=workload) | the same | 4,562 cycles (figures of the run) |
 | Single-beam update | at most 660 cycles | 612 cycles (test=workload); 617 cycles (code 0), the worst of test=codes, both on the current RTL (611 and 616 on P19's) | 611 cycles (test=workload) | 612 cycles (figures of the run) |
-| Cells | planned 100,000, ceiling 200,000 | 104,240 after synthesis | 101,106 | 106,249 after synthesis |
+| Cells | planned 100,000, ceiling 200,000 | 104,240 after synthesis | 101,106 | 106,283 after synthesis |
 | Die | at most 6,480,000 um2, width over height 1.35 to 1.45 | 3,007.785 x 2,154.175 um, 6,479,295 um2, 1.396 | the same | the same |
-| Setup, ss, OCV 5% | slack >= 0 | -0.313 ns, 74 endpoints (`bw_slot[1]` to `u_weight_ingest/set_lost[43]`) | +0.088 ns | -7.305 ns, 268 endpoints (`u_chest_ingest.lost_block_slot[6]` to `u_weight_ingest/side_lost[6]`) |
-| Hold, ss, tt and ff | slack >= 0 | +0.292 / +0.141 / +0.052 ns, both modes | +0.419 / +0.170 / +0.093 ns | -0.802 / -0.559 / -0.347 ns (one scan input, `u_weight_mem1/addr1_q[1]`) |
-| Port registers' clock arrival | within 0.5 ns of the clock's mean | 0.335 ns (`core_clk`) and 0.414 ns (`axi_clk`, limit 0.706 ns) at ss | met | 1.498 ns at ss (`u_weight_ingest/in_single`), 7 of 266 over |
-| Clock-pin slew | 150 ps at tt | 133.79 ps | met | met |
-| Other slew and capacitance | Liberty limits | met at every corner | met at every corner | 1,008 slew and 106 capacitance pins over at ss |
-| SRAM address and mask pin slew | 0.04 ns (macro Liberty) | 0.0677 ns at ss and 0.0430 ns at tt on `u_weight_mem1` `addr1[0]` | met, worst 0.03981 ns | not read out: the run lists the worst of its 1,008 slew misses only |
+| Setup, ss, OCV 5% | slack >= 0 | -0.313 ns, 74 endpoints (`bw_slot[1]` to `u_weight_ingest/set_lost[43]`) | +0.088 ns | -2.184 ns, 326 endpoints (`u_chest_ingest.lost_beat_slot[3]` to `u_weight_ingest/side_lost[36]`) |
+| Hold, ss, tt and ff | slack >= 0 | +0.292 / +0.141 / +0.052 ns, both modes | +0.419 / +0.170 / +0.093 ns | +0.353 / +0.097 / +0.034 ns, both modes; removal -0.008 ns at ff on 3 spare-flop resets |
+| Port registers' clock arrival | within 0.5 ns of the clock's mean | 0.335 ns (`core_clk`) and 0.414 ns (`axi_clk`, limit 0.706 ns) at ss | met | 0.523 ns at ss (`u_chest_ingest.bank_wdata[31]`), 1 of 266 over; `axi_clk` 0.284 ns (limit 0.706 ns) |
+| Clock-pin slew | 150 ps at tt | 133.79 ps | met | 121.04 ps |
+| Other slew and capacitance | Liberty limits | met at every corner | met at every corner | 989 slew and 110 capacitance pins over at ss, 9 and 5 at tt, none and 3 at ff |
+| SRAM address and mask pin slew | 0.04 ns (macro Liberty) | 0.0677 ns at ss and 0.0430 ns at tt on `u_weight_mem1` `addr1[0]` | met, worst 0.03981 ns | met at ff (worst 0.02086 ns); at ss and tt not read out, since the run lists the worst two of its slew misses only |
 | rtl check | RTL equal to the final netlist | passed | passed (the RTL before the mends) | passed |
 | Supply pins on their nets | every pin | 52 pins of 13 ECO clock cells on no net | met | met |
-| Static IR drop | 3% per rail, fed at the met5 strap ends | not computed (the 13 cells above) | 0.98% (VDD), 0.99% (VSS) | 1.00% (VDD), 1.03% (VSS) |
-| DRC, LVS, antennas | clean | clean | clean | clean |
+| Static IR drop | 3% per rail, fed at the met5 strap ends | not computed (the 13 cells above) | 0.98% (VDD), 0.99% (VSS) | 1.01% (VDD), 1.04% (VSS) |
+| DRC, LVS, antennas | clean | clean | clean | DRC and LVS clean; one SRAM input net over the antenna ratio (`u_chan_bank0` `din0[27]`) |
 | axi_clk mean against core_clk's | within 100 ps at ss and ff | not measured by the own clock report at this commit; the ECO's estimate is within 100 ps at every corner | +88.2 / -45.0 ps | not measured by the own clock report |
 | Spare cells | at least 2%, no flop over 120 um from a cluster | 2.08%, 120.2 um (own layout report) | 2.10%, 128.0 um (one flop) | not measured (own layout report not run) |
-| Power | reported | 179.14 mW | 175.35 mW | 178.83 mW |
+| Power | reported | 179.14 mW | 175.35 mW | 181.58 mW |
 
 Revision B1 on P19 (`base_eco_b1`, spare map in the build's
 `b1_spare_map.csv`) was made by `make b1 B1_BASE=base_eco` and the splice
@@ -232,9 +244,13 @@ Closed:
 
 Open (each in `signoff/pending` or below, with its figure):
 - The current RTL is not signed off at `smg` or `smg-b1`. Its layout
-  (run P24d, the flow alone) reached GDS; its sign-off run, routed ECO and
-  B1 had not ended when these figures were written, and its own checks,
-  hand-off views and crossing checks have not been run. The rows of `signoff/pending`
+  (run P24d, the flow alone) fails `smg` sign-off on setup (-2.184 ns at
+  ss), removal (-0.008 ns at ff), one port register's clock arrival
+  (0.523 ns), slew and capacitance (989 and 110 pins at ss) and one SRAM
+  input net's antenna ratio, each in `signoff/pending`. Its routed ECO had
+  not ended, B1 on it stopped on one met1 short that B1's router left, and
+  its own checks, hand-off views, layer comparison and crossing checks
+  (integration notes, section 1.4) have not been run. The rows of `signoff/pending`
   give P23f's figures (the RTL before the last two mends), and the record
   check fails against P19's figures in `runs/signoff.csv`, which were not
   renewed.
