@@ -227,6 +227,24 @@ that buffer's input. The second attempt stopped after B1's route with one
 met1 short on a spare tie net (``spare_2139_391_tie0_lo`` at 2146.52,
 393.14 um, FLW-0969), so no ``smg-b1`` run exists.
 
+Own checks on P24d
+==================
+
+``make check-floorplan layout-report scan-sim xprop FLOW_VARIANT=base`` in
+the sign-off clone:
+
+.. code-block:: text
+
+   OPEN  pin drivers within 15 um of their pins (128 far: u_chan_bank2/u_macro/addr1[4] 32.9 um) (listed as floorplan_pin_drivers)
+   0 violation(s), 1 open item(s) listed as pending
+   Spares from the spare map: 2762 cells in 222 clusters, 28166 um2, 2.08% of the standard-cell area
+   Flops: 20267, farthest 118.8 um from a cluster (u_chan_bank0/addr1_q\[7\]$_DFF_P_, nearest spare_774_106)
+   layout_report: PASS (6 checks)
+   scan: 8 passed, 0 failed (2467 to 2799 flops a chain)
+   xprop: 55 passed, 0 failed
+
+The lane proof, the hand-off views and the own clock report were not run.
+
 How P24d was run
 ================
 

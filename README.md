@@ -128,7 +128,7 @@ The table lists each target with P19's figure, P16p's, and that of P24d's `smg` 
 | Static IR drop | 3% per rail, fed at the met5 strap ends | not computed (the 13 cells above) | 0.98% (VDD), 0.99% (VSS) | 1.01% (VDD), 1.04% (VSS) |
 | DRC, LVS, antennas | clean | clean | clean | DRC and LVS clean; one SRAM input net over the antenna ratio (`u_chan_bank0` `din0[27]`) |
 | axi_clk mean against core_clk's | within 100 ps at ss and ff | not measured by the own clock report at this commit; the ECO's estimate is within 100 ps at every corner | +88.2 / -45.0 ps | not measured by the own clock report |
-| Spare cells | at least 2%, no flop over 120 um from a cluster | 2.08%, 120.2 um (own layout report) | 2.10%, 128.0 um (one flop) | not measured (own layout report not run) |
+| Spare cells | at least 2%, no flop over 120 um from a cluster | 2.08%, 120.2 um (own layout report) | 2.10%, 128.0 um (one flop) | 2.08%, 118.8 um (own layout report) |
 | Power | reported | 179.14 mW | 175.35 mW | 181.58 mW |
 
 Revision B1 on P19 (`base_eco_b1`, spare map in the build's
@@ -227,6 +227,12 @@ Closed:
   the die outline. The sign-off run's bench and mutant checks ran on the
   bench of commit `9e72349`, before the parts that catch survivors 26, 94,
   95, 96 and 104 were added.
+- The own checks on P24d (the flow's final layout of the current RTL):
+  scan shift through all 8 chains (2,467 to 2,799 flops), the four-state
+  run 55 of 55, the layout report (spares 2.08%, farthest flop 118.8 um
+  from a cluster) and the floorplan and scan check with the pin-driver row
+  pending. The lane proof, the hand-off views and the own clock report were
+  not run on it.
 - The own checks on P19's final layout: scan shift through all 8 chains
   (2,467 to 2,790 flops), four-state run 55 of 55, and the floorplan and
   scan check with the pin-driver row pending.
@@ -302,10 +308,8 @@ Open (each in `signoff/pending` or below, with its figure):
   1.4. The other figures of the integration notes (latency, port registers,
   chains, IR drop, views and spares) are still those of the runs that they
   name, mostly P13e.
-- SRAM pin drivers: 110 of 344 beyond 15 um (up to 33.2 um) on P19
-  (`floorplan_pin_drivers`).
-- One flop 120.2 um from the nearest spare cluster against 120 um
-  (`layout_spare_reach`, own layout report).
+- SRAM pin drivers: 128 of 344 beyond 15 um (up to 32.9 um) on P24d
+  (`floorplan_pin_drivers`, floorplan check on the flow's result).
 - The arbitration change of B1 still awaits the joint-detector team's
   approval.
 - Surviving mutants of the weight ingest (Specification, section 12.2):
