@@ -238,8 +238,9 @@ Closed:
   scan check with the pin-driver row pending.
 - CI (`.ci/run`): lock, design, bench, coverage and mutants, the flow through
   global placement, the floorplan and scan check and `signoff run --early`.
-  It passed on commit `992986c` in 12 minutes in a clean clone with an
-  empty HOME, beside runs P24a to P24c, and on commit `d2e9777` in 17 minutes in a clean clone with an
+  It passed on commit `63a2f4b` in 13 minutes in a clean clone with an
+  empty HOME, beside P24d's routed ECO, on commit `992986c` in 12 minutes,
+  beside runs P24a to P24c, and on commit `d2e9777` in 17 minutes in a clean clone with an
   empty HOME, beside P23f's routed ECO, and on commits `baea85b` and
   `6690dcc` (15 minutes, beside the tree and global-route steps of runs
   P23e and P23f). It passed on commit
