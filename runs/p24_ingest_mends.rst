@@ -219,8 +219,10 @@ ECO_SPEF_DIR=extract ECO_ROUNDS=5 NUM_CORES=5``) then started on P24d:
    after_timing: worst setup 0.052 ns, worst hold 0.061 ns, setup TNS 0.000 ns
    Round 1, nets to route again: 678
 
-These are the ECO's estimates before its detailed route, which was running
-when this record was written. B1 on P24d (``make b1 B1_BASE=base``) first
+These are the ECO's estimates before its detailed route. That route
+reached 372 violations after five passes, and then the kernel stopped it
+for memory (signal 9, ``Error 137``) while the sign-off run and B1 ran
+beside it, so no ECO result exists. B1 on P24d (``make b1 B1_BASE=base``) first
 stopped with FLW-0963, since the flow had removed the clkbuf_1 that
 synthesis named ``core_rst_sync_n``; commit ``92ad478`` finds the net by
 that buffer's input. The second attempt stopped after B1's route with one
