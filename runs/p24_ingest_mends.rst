@@ -247,6 +247,32 @@ the sign-off clone:
 
 The lane proof, the hand-off views and the own clock report were not run.
 
+ECO round 1 on P24d
+===================
+
+The first ECO was stopped by the kernel; it was run again alone as one
+round (``make eco ECO_BASE=base FLOW_VARIANT=base_eco ECO_SPEF_DIR=extract
+ECO_ROUNDS=1 NUM_CORES=12``, 40 minutes to GDS). Its detailed route ended
+with no violation and its antenna passes with no net over the ratio. The
+sign-off run of the result (``signoff run signoff/smg.toml -D
+variant=base_eco -j 12``) read:
+
+.. code-block:: text
+
+   OPEN  slack: setup/func/ss_100C_1v60: -4.7061 ns, u_regs/table_slot[6]$_DFF_P_/Q to u_sequencer/entry_q[8]$_DFFE_PP_/D; 449 of 47248 endpoints miss, by 297.5 ns in all
+   OPEN  electrical: slew/func/ss_100C_1v60: 49 pins over; worst u_regs/_3911_/Y 5.545 ns (at most 1.479)
+         capacitance/func/ss_100C_1v60: 6 pins over; worst u_weight_ingest/side_lost[52]$_SDFFE_PP0P_/Q 467.5 fF (at most 194.1)
+   FAIL  clocks: nothing fails under the pending row smg:clocks: remove the row
+   SIGNOFF FAIL smg (not signed off): 25 passed; failed: clocks, record; open: slack, electrical; not applicable: lock, frozen, rebuilt, levels, faults
+
+DRC, antenna, hold and removal at every corner, the port-register window, LVS,
+equivalence, routing, IR drop, bench and gate-level simulation passed. The
+round cut the slew misses at ss from 989 to 49 and mended the antenna net
+and the removal miss, but its route took a register-file net round the
+crowded corner (``u_regs/_3911_``, 196 fF and 5.5 ns of slew at ss), and
+setup fell from -2.184 ns to -4.706 ns. The pending rows stay those of
+P24d's flow result, whose setup is the better of the two.
+
 How P24d was run
 ================
 

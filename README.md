@@ -45,11 +45,15 @@ the `core_clk` mean at ss against 0.5 ns, 989 pins break the slew limit
 and 110 the capacitance limit at ss, all in the weight ingest's nets, and
 the antenna check fails on the one SRAM input net. Record fails because
 `runs/signoff.csv` still holds P19's figures. Each miss is a row of
-`signoff/pending`. The routed ECO's first round on P24d estimated
-+0.052 ns setup and +0.061 ns hold before its detailed route, which the
-kernel then stopped for memory (signal 9, at 372 violations after its
-fifth pass) while the sign-off run and B1 shared the machine, so no ECO
-result exists. B1 on P24d stopped with one met1
+`signoff/pending`. The routed ECO's first round on P24d was stopped by
+the kernel for memory beside the sign-off run and B1, and was run again
+alone as one round (variant `base_eco`). Its sign-off run (`SIGNOFF FAIL
+smg: 25 passed; failed: clocks, record; open: slack, electrical`, where
+clocks fails only on the pending row of the flow result) passes DRC, antenna,
+hold, removal and the port-register window and cuts the slew misses at ss
+to 49, but its route takes a register-file net round the crowded corner
+(`u_regs/_3911_`, 5.5 ns of slew), so setup falls to -4.706 ns at ss (449
+endpoints). The pending rows stay those of the flow result. B1 on P24d stopped with one met1
 short on a spare tie net that its router left (`spare_2139_391_tie0_lo`,
 at 2146.5, 393.1 um), so no `smg-b1` run exists.
 
@@ -256,8 +260,9 @@ Open (each in `signoff/pending` or below, with its figure):
   (run P24d, the flow alone) fails `smg` sign-off on setup (-2.184 ns at
   ss), removal (-0.008 ns at ff), one port register's clock arrival
   (0.523 ns), slew and capacitance (989 and 110 pins at ss) and one SRAM
-  input net's antenna ratio, each in `signoff/pending`. Its routed ECO was
-  stopped by the kernel for memory in its first detailed route, B1 on it
+  input net's antenna ratio, each in `signoff/pending`. One round of its
+  routed ECO (`base_eco`) mends the antenna, removal and port-register
+  misses but reads -4.706 ns setup at ss and 49 slew pins, B1 on it
   stopped on one met1 short that B1's router left, and
   its own checks, hand-off views, layer comparison and crossing checks
   (integration notes, section 1.4) have not been run. The rows of `signoff/pending`
